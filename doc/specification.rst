@@ -1,0 +1,482 @@
+===========================
+Rumonge-DNR specification
+===========================
+
+Rumonge-DNR removes coding noise from decoded 10-bit video on its way from the frame store to the
+scaler. It works on vertical stripes up to 768 samples wide. Every 8x8 window whose origin lies on
+an even row and an even column is transformed with the HEVC 8-point integer basis, its small AC
+coefficients are zeroed, and it is transformed back. Each output sample is the weighted mean of
+the windows that cover it. The block is hardened as one flat ASAP7 macro, ``dnr``, with core_clk
+at 1.41 GHz, 18 SRAM macros and three transform lanes (``LANES = 3``, accepted from 2 to 4).
+
+The ports, stream formats and registers are in the interface specification (``interface.rst``).
+This document covers the function, the arithmetic, the processing order, timing, clocks and the
+physical plan. The Python reference model (``model/dnr_model.py``) is bit-exact to the function
+described here and is the reference for every test.
+
+
+Function
+========
+
+A stripe is W samples wide and H rows tall. The core works on
+``W = clamp(WIDTH & ~7, 8, 768)`` and ``H = max(HEIGHT & ~7, 8)``, so both are multiples of 8.
+Window origins are ``r0 = 0, 2, ..., H-8`` and ``c0 = 0, 2, ..., W-8``. An interior sample is
+covered by 16 windows, four in each direction. Samples near an edge are covered by fewer and are
+averaged over the windows that exist. Along a row of a 16-wide stripe the counts are
+1, 1, 2, 2, 3, 3, 4, 4, 4, 4, 3, 3, 2, 2, 1, 1 (the same holds down a column).
+
+Each window goes through these steps:
+
+#. Forward transform with the HEVC basis M, rows first, with the reference encoder's shifts for
+   10-bit video (4 after the rows, 9 after the columns).
+#. The window QP is the highest QP of the one, two or four coded 8x8 blocks that the window
+   overlaps, that is of ``QP[br][bc]`` for ``br`` in ``{r0>>3, (r0+7)>>3}`` and ``bc`` in
+   ``{c0>>3, (c0+7)>>3}``. QP bytes above 63 count as 63.
+#. ``T = THRESHOLD[qp]`` from the active 64-entry table. Every AC coefficient with ``|C| < T``
+   becomes zero. DC is always kept. N counts the AC coefficients that are non-zero afterwards.
+#. Weight ``w = floor(64 / (1 + N))``, from 64 (N = 0) down to 1.
+#. Inverse transform, columns first, with the standard's shifts (7, then 20 - 10 = 10) and its
+   clip to 16-bit signed after the column stage.
+#. Every position of the window adds w to the sample's weight sum Sw and ``w * x`` to its
+   weighted sum S.
+
+The output sample is ``y = clip(floor((2*S + Sw) / (2*Sw)), 0, 1023)``, the quotient rounded to
+nearest with ties up. The floor is toward minus infinity. For example S = 5, Sw = 2 gives 3, and
+S = -5, Sw = 2 gives -2, which the clip turns into 0.
+
+Threshold 0 zeroes nothing, and the output then equals the input within 2 LSB (the round trip of
+the integer basis is not exact). Threshold 0xFFFF zeroes every AC coefficient, since
+``|C| <= 32736``, so every window has N = 0 and w = 64.
+
+
+Arithmetic
+==========
+
+.. math::
+
+   E[r][k] = (\sum_c M[k][c]\,X[r][c] + 8) \gg 4, \qquad
+   C[v][u] = (\sum_r M[v][r]\,E[r][u] + 256) \gg 9
+
+.. math::
+
+   G[r][u] = \mathrm{clip}_{16}((\sum_v M[v][r]\,C'[v][u] + 64) \gg 7), \qquad
+   x[r][c] = (\sum_u M[u][c]\,G[r][u] + 512) \gg 10
+
+Here v is the vertical and u the horizontal frequency, C' is C after the threshold, and every
+shift is arithmetic. The widths below hold for every 10-bit input. The ranges come from
+``model/bounds.py``, which derives them from the basis and fails if a field is too narrow.
+
+=============================== =================== ===================================
+Value                           Range               Field
+=============================== =================== ===================================
+Sample X                        0 .. 1023           10-bit unsigned
+Row stage sum                   -261,888 .. 523,776 20-bit signed
+E (row stage output)            -16,368 .. 32,736   16-bit signed
+Column stage sum                -8.38 M .. 16.76 M  25-bit signed
+Coefficient C                   -16,368 .. 32,736   16-bit signed, no clip
+Threshold T                     0 .. 65,535         16-bit unsigned
+N                               0 .. 63             6-bit
+Weight w                        1 .. 64             7-bit unsigned
+G (inverse column stage)        -19,966 .. 28,150   16-bit signed, clip never active
+x (reconstruction)              -2,634 .. 3,657     13-bit signed, no saturation
+w * x                           -168,576 .. 234,048 19-bit signed
+Sw (weight sum)                 1 .. 1,024          11-bit unsigned
+S (weighted sum)                within +-3,744,768  23-bit signed
+Partial sum entry               {Sw, S}             34 bits, [33:23] Sw, [22:0] S
+=============================== =================== ===================================
+
+The clip after the inverse column stage is kept because the standard has it, although G never
+reaches it. S and Sw are added in two separate fields with no carry between them.
+
+Coefficient bound
+-----------------
+
+The rows of a window are independent, so each first-stage value reaches its own extremes. For
+frequency k the extremes are 1023 times the sum of the positive and of the negative entries of
+``M[k]``, shifted. That gives 0 .. 32,736 for k = 0, and at most 16,368 in magnitude for the AC
+rows (k = 4 has the largest sum, 256). The column stage picks, for each row r, the extreme of
+``E[r][u]`` that matches the sign of ``M[v][r]``. DC reaches 0 .. 32,736 (all samples 0 or
+1023), and the largest AC magnitude is 16,368. Both fit 16-bit signed, so the forward transform
+needs no clip. These bounds are exact.
+
+Reconstruction bound
+--------------------
+
+The threshold keeps some set K of coefficients, DC always among them. Ignoring rounding, x at
+position (r, c) is then a linear function of the window, ``x = sum X[i][j] * P_K(i, j)``, where
+``P_K`` is the projection of the unit impulse at (r, c) onto the kept basis functions. The entries
+of ``P_K`` add up to exactly 1 (only the DC function has a non-zero sum, and
+``64 * 64 * 512 * 512 / 2^30 = 1``). With samples between 0 and 1023, x therefore lies in
+``[-1023 (L - 1) / 2, 1023 (L + 1) / 2]``, where L is the sum of the magnitudes of ``P_K``.
+
+We bound L in two ways, by the 64 entries and the 2-norm of ``P_K``, and by the complete
+projection (almost the impulse itself) plus the 2-norm of the dropped part. The two 2-norms
+share one budget, so one bound falls as the other rises, and their crossing gives L <= 6.15 for
+every K and every position. The largest eigenvalue of ``M M^T`` (Gershgorin bound) covers the
+basis not being exactly orthogonal. The rounding of the four stages adds at most 2.5 in
+magnitude. The result is -2,634 <= x <= 3,657, which fits 13-bit signed [-4096, 4095] with at
+least 438 to spare. The same argument in one dimension bounds G to -19,966 .. 28,150.
+
+The bound holds for any set of kept coefficients, not only for those a threshold can select, so
+it is not tight, but it is all that the 13-bit field needs. The model asserts the 16-bit and
+13-bit bounds on every window of every case it runs.
+
+Sum widths
+----------
+
+A sample collects at most 16 windows of weight 64, so Sw <= 1024 needs 11 bits. The weights of
+one sample add up to Sw, so ``|S| <= 1024 * 3657 = 3,744,768``, inside the 23-bit signed range of
++-4,194,304. Even the full 13-bit range of x would fit (``16 * 64 * 4096 = 2^22``). The divider
+takes a 25-bit signed numerator ``2*S + Sw`` and a 12-bit denominator ``2*Sw``.
+
+
+Processing order
+================
+
+Passes and batches
+------------------
+
+The core works through a stripe one origin row at a time. The windows of one origin row form a
+pass, and pass r0 reads line-buffer rows r0 .. r0+7 and adds into partial sums of the same eight
+rows. A pass holds ``NW = W/2 - 3`` windows. LANES consecutive windows form a batch, issued
+together and run in lockstep, one window row per lane per cycle, so a batch lasts 8 cycles. A pass
+has ``NB = ceil(NW / LANES)`` batches.
+
+With L = LANES, batch b holds windows ``c0 = 2Lb + 2l`` for ``l = 0 .. L-1`` (those with
+``c0 <= W-8``). It covers columns 2Lb .. 2Lb+2L+5, starts (first touches) columns
+2Lb+6 .. 2Lb+2L+5, or 0 .. 2L+5 for batch 0, and completes columns 2Lb .. 2Lb+2L-1. The last batch
+of a pass completes every column up to W-1.
+
+At W = 768 and three lanes a pass has 381 windows in 127 batches, 1,016 cycles, and gives
+1,536 output samples (rows r0 and r0+1).
+
+===== ================= ================= ============= ================
+Batch Windows (c0)      Columns covered   Starts        Completes
+===== ================= ================= ============= ================
+0     0, 2, 4           0 .. 11           0 .. 11       0 .. 5
+1     6, 8, 10          6 .. 17           12 .. 17      6 .. 11
+2     12, 14, 16        12 .. 23          18 .. 23      12 .. 17
+b     6b .. 6b+4        6b .. 6b+11       6b+6 .. 6b+11 6b .. 6b+5
+126   756, 758, 760     756 .. 767        762 .. 767    756 .. 767
+===== ================= ================= ============= ================
+
+At W = 16 a pass has five windows in two batches. Lane 2 is idle in the second batch.
+
+===== ================= ================= ============= ================
+Batch Windows (c0)      Columns covered   Starts        Completes
+===== ================= ================= ============= ================
+0     0, 2, 4           0 .. 11           0 .. 11       0 .. 5
+1     6, 8              6 .. 15           12 .. 15      6 .. 15
+===== ================= ================= ============= ================
+
+Rows r0 and r0+1 are covered by the same windows of pass r0 and by none of the later passes, so
+they complete column by column as the pass moves along. Rows r0+2 .. r0+7 go to the carried-row
+store and come back as starting sums in the next three passes. The last pass (r0 = H-8) completes
+all eight rows. Its rows H-6 .. H-1 are written to the store like any other and read out
+afterwards (the flush).
+
+Accumulation tile
+-----------------
+
+The tile holds 8 rows by 16 slots of 34-bit partial sums in flops. Tile row k holds stripe row
+r0+k, and column c lives in slot ``c mod 16``. A batch touches 2L+6 columns (12 at three lanes,
+14 at four), so 16 slots hold every live column for all accepted lane counts.
+
+In the cycle that row k of a batch reaches the tile, the tile reads row k, and each slot s is
+written with ``(first[s] ? fill[s] : old[s]) + contribution[s]``. Slots that the batch does not
+touch get a zero contribution and keep their value. ``first`` marks the columns that the batch
+starts. The fill is the column's starting sum for stripe row r0+k, which is
+
+* zero in pass 0 (the store still holds the previous stripe or random data after reset),
+* zero for tile rows 6 and 7, which no earlier pass has touched,
+* otherwise the carried sum of stripe row r0+k from the store.
+
+In the same cycle the new sums of the columns that the batch completes leave on the drain port.
+Tile rows 0 and 1 drain to the normalizer and rows 2 .. 7 to the store. The contribution, the
+first flags and the fill are registered a cycle ahead in slot order, so the one-cycle loop is an
+8:1 row read, a 2:1 fill select, a 34-bit add in two fields and the row's flops.
+
+Take W = 768 again. Batch 1 starts column 16, which shares slot 0 with column 0. Batch 0
+completes column 0 in its row-k update at cycle t, and batch 1 updates row k eight cycles later,
+taking the fill instead of the old sum. The slot holds the finished sum of column 0 for those
+eight cycles, which is harmless.
+
+Why the fill moved to the first update
+--------------------------------------
+
+The plan wrote a slot's starting sum through the fill port in the cycle its previous column was
+drained. At W = 8, 16 and 24 that value does not exist yet at drain time. At W = 8, for example,
+every pass is one batch over slots 0 .. 7, so pass r0+2's starting sums for tile row k would be
+written when pass r0 drains tile row k. They are the carried sums of stripe row r0+2+k, which
+pass r0 produces in tile row k+2, two cycles after that drain. Taking the fill at the column's
+first update removes the dependency, and a batch simply waits until the carried words it reads
+are written. Wide stripes never wait, because pass r0 has written a word hundreds of cycles
+before pass r0+2 reads it.
+
+Carried-row store
+-----------------
+
+The store is eight 256x128 single-port macros. Stripe row R lives in macro ``R mod 8``, and word j
+holds columns 3j, 3j+1 and 3j+2 in bits [33:0], [67:34] and [101:68] (bits 127:102 are written as
+zero). 256 words hold a 768-wide row exactly.
+
+Pass r0 reads rows r0 .. r0+5 (fills of tile rows 0 .. 5, none in pass 0) and writes rows
+r0+2 .. r0+7 (drains of tile rows 2 .. 7). These are eight different rows, one per macro. Rows
+r0+2 .. r0+5 are read and written in the same pass, each word first read at its column's first
+update and written at its last update, at least eight cycles later. A word written by pass r0 is
+next read by pass r0+2.
+
+At three lanes a batch advances six columns, two words per row. The four macros that hold rows
+r0+2 .. r0+5 see two reads and two writes every 8 cycles, 512 accesses in a 1,016-cycle pass
+(50.4% of the port). The macros of rows r0 and r0+1 only read and those of rows r0+6 and r0+7
+only write, at 25%. At four lanes the busiest macros reach 67%.
+
+The peak falls at a pass boundary. The last batch of pass r0 completes 12 columns, four words per
+written row, and the first batch of pass r0+2, eight cycles later, starts 12 columns, four words
+per read row. A macro holding one of rows r0+4 .. r0+7 then sees 2 reads and 4 writes in the last
+batch, 4 reads and 2 writes in the next, and 2 and 2 in the one after, 16 accesses in 24 cycles
+(67%). The writes can wait and the reads cannot, because a fill must be in its register a cycle
+before the update. Each macro therefore has a write buffer and a read-ahead buffer of four words,
+served with reads first. The fill words of a batch are fetched from its issue on, about 35 cycles
+before its first update, and the backlog at the boundary is at most four writes, which the write
+buffer holds. No batch of a W = 768 stripe waits for the store.
+
+A batch whose carried words are not written yet waits until they are, and the wait counts in
+STALL_CYCLES. Pass r0 updates tile row k+2 of a column, which pass r0+2 needs as the fill of its
+tile row k, at least ``8 (NB - 1)`` cycles before pass r0+2 updates tile row k of that column, and
+never less than 8 cycles before. Taking off the two rows between them leaves 6 cycles for the
+drain register, the store write, the store read and the fill register in the narrowest stripes
+(W = 8 and 16 at three lanes have gaps of 8 cycles), against at least 14 cycles from W = 24 on.
+
+Output rows
+-----------
+
+The output leaves in raster order, with tlast on every row. Row r0 is normalized and sent as its
+columns complete. Row r0+1 completes at the same time but has to wait for the whole of row r0, so
+it is normalized, packed into 6-sample words and parked in line-buffer macro ``(r0+1) mod 10`` at
+the word index of its columns. The fetch has finished with that word by then: batch b completes
+columns 6b .. 6b+5, which is word b, and the fetch last read word b in batch b.
+
+The parked row is read out, 128 words at one a cycle, as soon as row r0 has been fully sent, and
+word j is read only after it has been parked. Input row r0+11, the next row for that macro, is
+not written until the readout has finished.
+
+Meanwhile the first results of pass r0+2 collect in the output FIFO of 128 samples. At three
+lanes a pass completes six row-0 samples every 8 cycles, so the 128 cycles of a readout add about
+96 samples. A batch is issued only when the FIFO has room for the row-0 samples it completes,
+which is how a slow sink holds the pipeline without a stall signal across the lanes.
+
+The output rows therefore come from three sources:
+
+================================ ======================================
+Output row                       Source
+================================ ======================================
+even rows r0 (passes 0 .. H-8)   output FIFO, as the pass completes them
+odd rows up to H-7               parked words in the line buffer
+rows H-6 .. H-1                  flush from the store, through the FIFO
+================================ ======================================
+
+Stripe boundaries
+-----------------
+
+The first beat of a stripe is accepted, and WIDTH, HEIGHT, ENABLE and the threshold table are
+captured, only after the previous stripe's last output beat has left. Every stripe starts at
+line-buffer macro 0 and finds the store free, so a new stripe can never use the previous stripe's
+settings, cut its flush short, or overwrite line-buffer rows or carried words it still needs.
+This matters for heights that are not multiples of 10 (H = 1080 ends in macro 9, but H = 1088
+would end in macro 7). The cost is one pipeline drain between stripes, a few thousand cycles
+against more than 545,000 for a full stripe.
+
+
+Timing
+======
+
+Window latency
+--------------
+
+From a window's first line-buffer read to its row 7 entering the tile takes at most 44 cycles,
+counted from the first read of any word of the window and including both end cycles. The fetch
+therefore re-reads every word a batch needs in that batch and never reuses a word read for an
+earlier one.
+
+=============================================== ================
+Step                                            Cycles
+=============================================== ================
+Serial reads of one line-buffer macro           2 (3 at 2 or 4 lanes)
+Register after the macro                        1
+Alignment into lane rows                        1
+Forward row engine                              3
+Transpose                                       8
+Forward column engine                           3
+Threshold and count                             1
+Inverse column engine                           3
+Transpose                                       8
+Inverse row engine                              3
+Weight multiply                                 1
+Lane combine                                    1
+Rows 1 .. 7 behind row 0, and the update cycle  8
+Total                                           43 (44 at 2 or 4 lanes)
+=============================================== ================
+
+The lane itself is the 30 cycles from the forward row engine to the weight multiply
+(``LANE_LATENCY`` in ``dnr_pkg``). If timing needs another register, an engine gives one up
+first. MAX_LATENCY reports the worst latency of the last stripe as ``update - read + 1``.
+
+Issue rule
+----------
+
+A batch is *ready* when its line-buffer words have been written by the input, its QP block rows
+are present, and the output FIFO has room for the row-0 samples it completes. It is *issued* when,
+in addition, the store agrees (``store_ok``): the carried words it reads are written and the
+store's buffers can take its traffic. The FIFO room is reserved at issue and returned as samples
+leave. An issued batch never stalls. Batches issue every 8 cycles at best, and a pass starts
+directly after the one before. STALL_CYCLES counts cycles in which a batch was ready but not
+issued for lack of a tile or store slot.
+
+Throughput
+----------
+
+The goal is 99% of LANES/2 output samples a cycle, measured from the first input beat to the last
+output beat of one 768 x 1080 stripe, with the input always valid and the output always ready.
+
+At three lanes a pass takes 1,016 cycles and yields 1,536 samples, 1.512 a cycle, which is
+100.8% of 1.5. The stripe has 537 passes, 545,592 cycles, and 829,440 samples. The 99% bar
+allows ``829,440 / 1.485 = 558,545`` cycles, so the overhead outside the passes may be at most
+12,953 cycles. The main items are
+
+* the fill: the first batch waits for row 7's first two words, 674 input beats,
+* the first window's latency, 43 cycles,
+* the flush: six rows of 768 sums through two dividers, about 2,304 cycles,
+* the readout of row H-7 and the output of the last row, a few hundred cycles.
+
+That is about 3,100 cycles, leaving some 9,800 cycles (18 a pass) for gaps between passes. The
+expected figure is near 100.7%. Two lanes give 1.41 G samples/s at most, short of the 1.49 G that
+4K 120 Hz 4:2:0 needs, and four lanes give exactly 100% before overhead.
+
+================================== =================
+Figure (768 x 1080, three lanes)   Result
+================================== =================
+throughput_pct                     not yet measured
+rf_stall_cycles                    not yet measured
+window_latency_cycles              not yet measured
+================================== =================
+
+
+Clocks and resets
+=================
+
+========== ========= =========================================================
+Clock      Period    Use
+========== ========= =========================================================
+core_clk   709.2 ps  datapath, streams, memories
+cfg_clk    1418.4 ps AXI4-Lite, registers, interrupt
+========== ========= =========================================================
+
+cfg_clk is core_clk divided by two outside the block, from the same source and with rising edges
+aligned. Paths between the clocks are ordinary single-cycle paths without synchronizers. A
+signal from the core to the registers is a level held for at least two core cycles, or a toggle,
+and a cfg pulse lasts two core cycles, so events cross as toggles both ways.
+
+Each clock has its own active-low reset, ``core_rst_n`` and ``cfg_rst_n``, synchronous to that
+clock and pipelined through two flops inside the block. No port accepts a transfer while the
+logic behind it is in reset. The minimum length of each reset is 4 cycles of its own clock, which
+covers the two pipeline flops and the two core cycles of a transfer between the clocks.
+
+A core reset alone ends the stripe in progress and returns every core unit to idle. The output
+stream stops, and a packet cut by the reset is not completed. The registers, the shadow table
+and the interrupt keep their values. After the reset both input streams are accepted and dropped
+until a beat with tuser.
+
+A cfg reset alone clears the registers, the shadow table and the interrupt status. The stripe in
+progress finishes with the WIDTH, HEIGHT and active table that it captured, which are held in
+core_clk flops.
+
+
+Modes and scan
+==============
+
+======== ===================== ==================== ==============================
+Mode     Name in SDC, sign-off Clocks               Case analysis
+======== ===================== ==================== ==============================
+Function ``func``              as above             scan_en = 0
+Shift    ``shift``             both at 10 ns        scan_en = 1
+======== ===================== ==================== ==============================
+
+The design has full scan in 16 chains. A chain holds flops of one clock only, so it needs no
+lockup latches, and the chains are balanced in length. With about 26,000 flops, roughly 1,300 on
+cfg_clk (registers and the shadow table) fill one chain and the core flops fill the other 15,
+near 1,650 flops each, 16.5 us a load at 100 MHz. The clock gates (one per lane and one per tile
+row) take scan_en on their test enable. The scan ports are in the RTL with scan_out tied low and
+are stitched after placement. The flow's own SDC leaves scan_en free so that shift paths through
+the gated branches get hold repair, and only the sign-off modes fix it by case analysis.
+
+
+Floorplan
+=========
+
+The outline is a rectangle 1.5 times as wide (west to east) as it is tall, sized so that the
+cells and the macros fill 62% of the core.
+
+================================= ===== ================== =============
+Macro                             Count Size (um)          Area (um2)
+================================= ===== ================== =============
+``fakeregfile_128x64`` (line buf) 10    8.36 x 33.6        2,809
+``fakeram_256x128`` (store)       8     16.72 x 84.0       11,236
+Total                                                      14,045
+================================= ===== ================== =============
+
+With the plan's estimate of 18,000 um2 of cells after scan, the core needs
+``(18,000 + 14,045) / 0.62 = 51,685 um2``, which at 1.5:1 is 278.4 by 185.6 um. The first
+synthesis replaces the cell estimate, and the outline follows it.
+
+================================== =================================================================
+Region                             Contents
+================================== =================================================================
+West band, 36 um                   Line buffer in two columns of five macros (168 um tall), mirrored
+                                   so that the pins face east, with a routing channel beside each
+                                   column. West pins cross the band on M6.
+South-west                         QP buffer and input unpacking, scan pins on the south edge
+North-west                         Registers and threshold tables, near the AXI4-Lite pins
+Middle                             Window fetch beside the line buffer, then the lanes as three
+                                   bands running west to east
+Centre-east, above the store       Lane combine and the tile, kept compact, since the one-cycle
+                                   loop has no useful skew
+South-east, 84 um tall             Store as four mirrored pairs (133.8 um wide), each pair sharing
+                                   one pin channel under the tile
+East                               Normalizer and output FIFO beside the output pins, above the store
+================================== =================================================================
+
+Input streams enter on the west edge and the output leaves on the east. AXI4-Lite, the
+interrupt, clocks and resets are on the north edge, with the clocks at its middle, and scan is on
+the south. Signals are routed on M1 to M7, and M8 and M9 carry the power mesh, with M5 straps
+over the macros down to their M4 pins.
+
+
+Clock trees
+===========
+
+Both trees are built to one insertion target of at most 380 ps, matching the DMA and scaler trees
+that the streams run flop to flop with, and the skew is held to 60 ps within each clock and
+between the two. Single-cycle paths between the clocks see the difference of the two insertion
+delays, which is why one target is used. The macros' clock pins are sinks of the core tree and
+count in its insertion and skew. The project's own script measures both at every corner over
+every sink, since the sign-off figures count registers only.
+
+
+Power
+=====
+
+Static IR drop must stay within 3% of the supply on each rail at SS (18.9 mV at 0.63 V). The
+macro currents for the IR analysis are the estimates below, because the kit's Liberty for both
+macros is typical only. The same applies to every timing figure on a macro path, which carries a
+10% derate.
+
+=========================== ====== ============ ===========
+Macro                       Count  Each (mW)    Total (mW)
+=========================== ====== ============ ===========
+``fakeram_256x128``         8      3.0          24.0
+``fakeregfile_128x64``      10     1.5          15.0
+Total                                           39.0
+=========================== ====== ============ ===========
+
+The standard-cell power comes from the workload run's activity and is not yet measured.
