@@ -1,0 +1,313 @@
+=============================
+Rumonge-DNR interface
+=============================
+
+The block has three AXI4-Stream ports on core_clk (pixels in, QP map in, pixels out), an AXI4-Lite
+slave and a level interrupt on cfg_clk, two clocks with a synchronous reset each, and the scan
+ports. This document gives everything that is seen at these ports and registers, and it is what
+the testbench checks. The processing inside is described in the specification
+(``specification.rst``).
+
+
+Ports
+=====
+
+All inputs are sampled and all outputs are launched on the rising edge of the clock given. Every
+output is driven from a flop.
+
+======================= === ===== ========= ======================================================
+Port                    Dir Width Clock     Use
+======================= === ===== ========= ======================================================
+core_clk                in  1               1.41 GHz (709.2 ps)
+cfg_clk                 in  1               core_clk / 2, same source, rising edges aligned
+core_rst_n              in  1     core_clk  active low, synchronous
+cfg_rst_n               in  1     cfg_clk   active low, synchronous
+s_axis_pix_tdata        in  80    core_clk  8 samples, sample i in bits 10i+9 .. 10i
+s_axis_pix_tvalid       in  1     core_clk
+s_axis_pix_tready       out 1     core_clk
+s_axis_pix_tuser        in  1     core_clk  first beat of a stripe
+s_axis_pix_tlast        in  1     core_clk  last beat of each row
+s_axis_qp_tdata         in  8     core_clk  one QP, unsigned
+s_axis_qp_tvalid        in  1     core_clk
+s_axis_qp_tready        out 1     core_clk
+s_axis_qp_tuser         in  1     core_clk  first QP of a stripe's map
+s_axis_qp_tlast         in  1     core_clk  last QP of each block row
+m_axis_pix_tdata        out 80    core_clk  as s_axis_pix_tdata
+m_axis_pix_tvalid       out 1     core_clk
+m_axis_pix_tready       in  1     core_clk
+m_axis_pix_tuser        out 1     core_clk  first beat of a stripe
+m_axis_pix_tlast        out 1     core_clk  last beat of each row
+s_axil_awaddr           in  12    cfg_clk   byte address
+s_axil_awvalid          in  1     cfg_clk
+s_axil_awready          out 1     cfg_clk
+s_axil_wdata            in  32    cfg_clk
+s_axil_wstrb            in  4     cfg_clk
+s_axil_wvalid           in  1     cfg_clk
+s_axil_wready           out 1     cfg_clk
+s_axil_bresp            out 2     cfg_clk   always OKAY (0)
+s_axil_bvalid           out 1     cfg_clk
+s_axil_bready           in  1     cfg_clk
+s_axil_araddr           in  12    cfg_clk   byte address
+s_axil_arvalid          in  1     cfg_clk
+s_axil_arready          out 1     cfg_clk
+s_axil_rdata            out 32    cfg_clk
+s_axil_rresp            out 2     cfg_clk   always OKAY (0)
+s_axil_rvalid           out 1     cfg_clk
+s_axil_rready           in  1     cfg_clk
+irq                     out 1     cfg_clk   level
+scan_en                 in  1               scan shift enable, 0 in functional use
+scan_in                 in  16              scan chain inputs, unused before stitching
+scan_out                out 16              scan chain outputs, tied low before stitching
+======================= === ===== ========= ======================================================
+
+The AXI4-Lite port has no protection signals (awprot, arprot).
+
+
+Streams
+=======
+
+Pixel input and output
+----------------------
+
+A beat carries 8 consecutive samples of one row, the lowest column in bits 9 .. 0. A row of a
+W-wide stripe is W/8 beats, and a stripe is H rows in raster order. tuser marks the first beat of
+the stripe and tlast the last beat of every row. The output has exactly the same format and
+carries the same W x H samples.
+
+QP map
+------
+
+Each beat carries the QP of one coded 8x8 block. A block row is W/8 QPs from left to right, and a
+stripe's map is H/8 block rows. tuser marks the first QP of the map and tlast the last QP of every
+block row. QP bytes above 63 count as 63.
+
+The source must be able to send QP block row j before pixel row 8j, one block row ahead of the
+pixels. The block holds three block rows and frees one after the last pass that uses it. Block
+row j is last used by the pass at origin row 8j+6.
+
+Example
+-------
+
+A 16 x 8 stripe is 16 input beats, two a row, and a map of two QPs.
+
+===== ===================== ===== ===== ==========================
+Beat  Samples (row, cols)   tuser tlast Note
+===== ===================== ===== ===== ==========================
+0     row 0, 0 .. 7         1     0     first beat of the stripe
+1     row 0, 8 .. 15        0     1
+2     row 1, 0 .. 7         0     0
+3     row 1, 8 .. 15        0     1
+...   ...                   0     ...   tlast on every odd beat
+15    row 7, 8 .. 15        0     1     last beat of the stripe
+===== ===================== ===== ===== ==========================
+
+===== =========================== ===== =====
+Beat  QP                          tuser tlast
+===== =========================== ===== =====
+0     block (0, 0), columns 0..7  1     0
+1     block (0, 1), columns 8..15 0     1
+===== =========================== ===== =====
+
+If beat 0 carries samples 100, 101, ..., 107, then ``tdata = {107, 106, ..., 101, 100}`` with
+sample 100 in bits 9 .. 0 and 107 in bits 79 .. 70. The output stripe is 16 beats with the same
+tuser and tlast pattern.
+
+
+Registers
+=========
+
+The registers are 32 bits wide at byte addresses on cfg_clk. wstrb enables each byte of a write.
+Unmapped addresses read as 0 and ignore writes, and every response is OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 7 16 7 46
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000
+     - CTRL
+     - RW
+     - [0] ENABLE
+     - 0
+     - The core may start a new stripe
+   * - 0x004
+     - WIDTH
+     - RW
+     - [9:0]
+     - 768
+     - Stripe width. The core uses ``clamp(WIDTH & ~7, 8, 768)``
+   * - 0x008
+     - HEIGHT
+     - RW
+     - [11:0]
+     - 1080
+     - Stripe height. The core uses ``max(HEIGHT & ~7, 8)``
+   * - 0x00C
+     - STATUS
+     - RO
+     - [0] BUSY
+     - 0
+     - A stripe is in the core, from its first input beat until its last output beat is accepted
+   * - 0x010
+     - IRQ_STATUS
+     - RW1C
+     - [0] DONE, [1] STREAM_ERROR
+     - 0
+     - DONE: a stripe's last output beat was accepted. STREAM_ERROR: a malformed stream was seen
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - [1:0]
+     - 0
+     - ``irq = |(IRQ_STATUS & IRQ_ENABLE)``
+   * - 0x018
+     - STALL_CYCLES
+     - RO
+     - [31:0]
+     - 0
+     - Cycles of the last stripe in which a ready batch waited for a tile or store slot, saturating
+   * - 0x01C
+     - MAX_LATENCY
+     - RO
+     - [7:0]
+     - 0
+     - Worst window latency of the last stripe, in core cycles
+   * - 0x020
+     - STRIPE_COUNT
+     - RO
+     - [15:0]
+     - 0
+     - Stripes completed since cfg reset, wrapping
+   * - 0x100 + 4i
+     - THRESHOLD[i]
+     - RW
+     - [15:0]
+     - 0
+     - Shadow threshold for QP i, i = 0 .. 63
+
+WIDTH and HEIGHT read back exactly as written, including the low bits that the core ignores.
+THRESHOLD reads return the shadow table. STALL_CYCLES and MAX_LATENCY are cleared when a stripe
+starts and hold their values after it ends. They count core cycles, and MAX_LATENCY is the
+number of cycles from a window's first line-buffer read to its row 7 entering the accumulation
+tile, both cycles included.
+
+Write and read timing
+---------------------
+
+The slave takes one write and one read at a time, and the two channels are independent. AW and W
+may arrive in either order or together. A write changes its register at the cfg_clk edge at which
+bvalid is asserted, two cycles after the later of the AW and W handshakes. A read returns the
+register's value in the cycle after its AR handshake, and rvalid is asserted one cycle after
+that. With bready and rready held high, a write takes three cycles and a read three cycles
+before the next one is accepted.
+
+A read and a write to the same register whose handshakes (the later of AW and W for the write)
+fall in the same cycle give the old value to the read. A read whose AR handshake is at least one
+cycle after the write's gets the new value.
+
+The interrupt follows IRQ_STATUS and IRQ_ENABLE one cfg_clk cycle later. When hardware sets a
+status bit in the same cycle as a write clears it, the bit stays set.
+
+
+Stripe start and settings
+=========================
+
+A stripe starts when the core accepts a pixel beat with tuser while it is idle. At that core_clk
+edge it captures ``WIDTH``, ``HEIGHT`` and the shadow table into its own flops, and the stripe
+runs with those values to its end. Writes to these registers at any other time, including during
+a stripe, only change what the next stripe captures. A write is captured when its bvalid was
+asserted at an edge before the accepting edge. A write whose bvalid is asserted at the accepting
+edge itself is not captured.
+
+ENABLE only matters while the core is idle. With ENABLE = 0 a tuser beat is not accepted
+(tready stays low) until ENABLE is set. Clearing ENABLE during a stripe does not affect it.
+
+A new stripe's first beat is accepted only after the previous stripe's last output beat has been
+accepted by the sink. Until then tready stays low with the tuser beat waiting. BUSY rises at the
+accepting edge and falls at the edge that accepts the last output beat. DONE is set one or two
+cfg_clk edges after that, and STRIPE_COUNT counts up at the same edge.
+
+
+Backpressure
+============
+
+Any tvalid and tready pattern is allowed on every stream, and no data is lost or repeated.
+
+* Pixel input: tready is low while the line buffer has no free row for the beat, while a tuser
+  beat waits for ENABLE or for the previous stripe, and in reset.
+* QP map: tready is low while the three block rows of the QP buffer are full, and in reset.
+* Pixel output: with m_axis_pix_tready low the output FIFO fills, and batches wait for room
+  before they issue. Nothing inside the block stalls mid-window, and throughput drops only by
+  the sink's own rate.
+
+tvalid, tdata, tuser and tlast of the output are held while tvalid is high and tready low.
+
+
+Malformed streams
+=================
+
+The core counts rows by the captured width, not by tlast. Every case below sets STREAM_ERROR, and
+the block then goes on as described without other side effects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - Pixel beat whose tlast is not that of the core's own row count
+     - Used as the count says
+   * - Pixel beat with tuser in the middle of a stripe
+     - Used as an ordinary beat
+   * - Pixel beat without tuser while idle
+     - Accepted and dropped
+   * - QP row that ends (tlast) before W/8 QPs
+     - The missing QPs read as 0
+   * - QP row of more than W/8 QPs
+     - The extra QPs are stored and never used, and no error is flagged
+   * - 96th QP of a row without tlast
+     - Ends the row
+   * - QP without tuser while no map is open
+     - Accepted and dropped
+   * - QP with tuser while the open map still expects rows
+     - Starts a new map
+
+After any of these the stream realigns at the next beat with tuser.
+
+
+Resets
+======
+
+Each reset is active low, synchronous to its own clock, and must be held for at least 4 cycles of
+that clock. The two may be asserted alone or together, at any time.
+
+core_rst_n alone
+  The stripe in progress ends and every core unit returns to idle. s_axis_pix_tready,
+  s_axis_qp_tready and m_axis_pix_tvalid are low from the first edge that samples the reset low.
+  A packet cut by the reset is not completed. Both input streams are then accepted and dropped
+  until a beat with tuser, so a source that carries on with the rest of its stripe sees its beats
+  taken and STREAM_ERROR set. STATUS.BUSY reads 0, STALL_CYCLES and MAX_LATENCY read 0, and
+  DONE is not set for the abandoned stripe. The registers, the shadow table, IRQ_STATUS and
+  STRIPE_COUNT keep their values.
+
+cfg_rst_n alone
+  Every register returns to its reset value, the shadow table to 0, IRQ_STATUS to 0 and irq to
+  low. awready, wready, arready, bvalid and rvalid are low from the first edge that samples the
+  reset low, and a transfer in progress is abandoned without a response. The stripe in the core
+  runs on with its captured settings and completes normally, and DONE is set if it completes after
+  the reset has ended. Since ENABLE is 0 after the reset, no new stripe starts until software sets
+  it.
+
+Both together
+  Each domain behaves as above, and the block is as after power-up once both have ended.
+
+First access after a reset
+  On cfg_clk, awready, wready and arready rise at the third edge that samples cfg_rst_n high. An
+  AXI4-Lite request presented earlier waits with its valid held and is then served normally. On
+  core_clk, s_axis_pix_tready and s_axis_qp_tready may rise at the third edge that samples
+  core_rst_n high, and the first beat accepted must carry tuser to start a stripe.
