@@ -1,0 +1,149 @@
+===========================
+Rumonge-DNR design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+They worked concrete cases through it and reported the faults they could show (rows 1 to 15). A
+second reading of the corrected plan found four more (rows 16 to 19). Every fix is in the
+specification. Bench runs are named as ``test=NAME``, as listed in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Rows r0 and r0+1 complete together, but the output is raster order. At W = 768, 756 samples
+       of row r0+1 wait for the end of row r0, a small output FIFO fills after about ten batches,
+       the issue rule holds every batch, and pass 0 deadlocks.
+     - serious
+     - Row r0+1 is normalized and parked in its own line-buffer macro, then read out at the start
+       of the next pass. The output FIFO holds 128 samples.
+     - test=workload, test=backpressure (raster order and tlast on every row, watchdog)
+   * - 2
+     - Fill and drain used the read-modify-write row one cycle after the last update. At three
+       lanes, batch b+1's first add to column 6b+16 lands in the slot of column 6b in the cycle
+       the fill writes it, and the carried sum is lost.
+     - serious
+     - The drain takes the adder outputs in the cycle of the last update. The fill is taken at
+       the column's first update (row 18). No second row read.
+     - test=sizes against the model. Back-end unit assertion that no slot is added to before its
+       fill. Two and four lanes are not run at the top level
+   * - 3
+     - The latency budget was miscounted (20 cycles remain, not 21) and counted one line-buffer
+       read, while a batch needs two or three. Keeping the strip across batches gave 51 to 59
+       cycles against the limit of 44.
+     - serious
+     - Every word a batch needs is re-read in that batch. 17 registers and the serial reads fit
+       in 20 cycles, 43 in all at three lanes.
+     - FIGURE window_latency_cycles in test=workload, goal at most 44
+   * - 4
+     - A store macro is busy 50.4% of the time at three lanes, so a fixed table of 4 slots in 8
+       falls 4 accesses short a pass. At a pass boundary 12 columns complete while the next
+       pass's fills fall due.
+     - serious
+     - A four-word write buffer and read-ahead buffer per macro, reads first. The specification
+       gives the peak load.
+     - FIGURE rf_stall_cycles equal to 0 in test=workload
+   * - 5
+     - rf_stall_cycles counted ready batches while store slots were part of readiness, so it could
+       never count.
+     - minor
+     - Ready means window data, QPs and FIFO room. The figure counts cycles in which a ready batch
+       waits for a tile or store slot.
+     - test=narrow (W = 8 and 16 wait for carried words) reads a non-zero STALL_CYCLES
+   * - 6
+     - Pass 0 filled rows 0 to 5 from the store, which holds the previous stripe or random data.
+       Back-to-back 768 x 1080 stripes lose up to 588 columns of rows 1077 to 1079.
+     - serious
+     - Pass 0 fills zero into every row. A new stripe starts only after the previous one has left
+       (row 16).
+     - test=sizes (back-to-back stripes of different sizes). Gate simulation from random state
+   * - 7
+     - The limits gave no budget for the resets in functional mode and none for any port in shift
+       mode.
+     - serious
+     - core_rst_n 320 ps and cfg_rst_n 710 ps in func, 30% of the period both ways on every port
+       in shift.
+     - Sign-off constraint and port budget checks in both modes
+   * - 8
+     - The core read registers live. WIDTH written during the last pass changes its end test and
+       the flush, a cfg reset changes geometry under the running core, and a table write during
+       threshold-and-count gives a result that neither table predicts.
+     - serious
+     - The core captures WIDTH, HEIGHT, ENABLE and the table at the stripe's first beat. Table
+       writes go to a shadow table. A cfg reset leaves the running stripe alone.
+     - test=registers, test=reset_cfg, test=reset_both
+   * - 9
+     - QP held in 6 bits wraps, so QP 70 becomes 6 and a byte 0xF4 becomes 52.
+     - minor
+     - QP bytes saturate to 63 on entry.
+     - test=qp (QP 64 to 255). Golden cases with QP above 63
+   * - 10
+     - With scan_en fixed at 1 in the flow, no clock edge passes the clock gates, so shift paths
+       into gated flops get no hold repair.
+     - minor
+     - The flow's SDC leaves scan_en free, and only the sign-off modes fix it.
+     - Sign-off hold in shift mode at FF
+   * - 11
+     - Each tree was held to 380 ps and 60 ps alone. A 150 ps cfg tree against a 330 ps core tree
+       costs about 90 ps of hold padding on each path between them.
+     - minor
+     - Both trees are built to one insertion target, and the skew between them is held to 60 ps.
+     - The project's insertion and skew script, both clocks and between them
+   * - 12
+     - The 13-bit saturation of the inverse output is never reached.
+     - minor
+     - No saturation logic. x stays within -2,634 .. 3,657 for any kept set.
+     - ``model/bounds.py``, and the model's assertion on every golden case
+   * - 13
+     - Two lanes give 1.41 G samples/s, short of the 1.49 G that 4K 120 Hz 4:2:0 needs.
+     - minor
+     - Stated. Two lanes are accepted only for area.
+     - None needed
+   * - 14
+     - The cell limit of 170,000 lets synthesis pass the size check up to 255,000 cells.
+     - not changed
+     - The limit is twice the estimate, since settings alone move the count by half. LANES is set
+       from the first synthesis.
+     - First synthesis cell count in runs/
+   * - 15
+     - Insertion delay and skew are not goals in the limits, so a 450 ps tree could pass.
+     - not changed in the limits
+     - Sign-off counts registers only. The project's own script measures both clocks over every
+       sink at every corner, and make signoff fails on a miss.
+     - The project's insertion and skew script in make signoff
+   * - 16
+     - A new stripe's settings and table took effect while the previous stripe was still in its
+       last pass and flush, so its last rows used the new values, and a narrower new width cut
+       its flush.
+     - serious
+     - The first beat of a stripe is accepted, and its settings and table captured, only after
+       the previous stripe's last sample has left.
+     - test=registers (writes in every cycle around a stripe start), test=sizes (a narrow stripe
+       after a wide one)
+   * - 17
+     - The QP stream had no stripe or row marker, so a core reset in mid-row or a width change
+       misaligned it for good.
+     - serious
+     - tuser on a map's first QP and tlast on each block row's last QP, rows delimited by tlast.
+       After a core reset both streams are dropped until tuser.
+     - test=malformed, test=reset_core
+   * - 18
+     - Stripes 8, 16 or 24 wide needed a fill value before it existed. The fill at drain time read
+       a carried sum that the same batch produces two cycles later.
+     - serious
+     - The fill is taken at the column's first update, and a batch waits until its carried words
+       are written.
+     - test=narrow, golden cases at W = 8, 16 and 24
+   * - 19
+     - With H not a multiple of 10 (1088, say), the next stripe's rows 0 and 1 landed on
+       line-buffer rows still in use by the last pass.
+     - serious
+     - Covered by row 16: no row of the next stripe is accepted before the previous stripe has
+       left, and every stripe starts at macro 0.
+     - test=sizes (back-to-back stripes with H = 8 and 16)
