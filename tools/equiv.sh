@@ -1,0 +1,80 @@
+#!/bin/bash
+# Equivalence of a dnr netlist with the RTL
+# tools/equiv.sh synth|layout WORK NETLIST STAGES RTL..
+set -euo pipefail
+
+kind=$1
+work=$2
+netlist=$3
+stages=$4
+shift 4
+
+threads=${EQUIV_THREADS:-4}
+wall=${EQUIV_WALL_S:-3600}
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# eqcheck refuses paths through links and inputs in its own folder
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+cp "$netlist" "$work/in/dnr.v"
+cp -r "$stages" "$work/in/stages"
+
+# Libraries: every SS cell the layout may use, and the macros
+libs=()
+for vt in LVT SLVT; do
+    for group in SEQ INVBUF SIMPLE AO OA; do
+        libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*)")
+    done
+done
+libs+=("$lib_dir/fakeregfile_128x64.lib" "$lib_dir/fakeram_256x128.lib")
+
+# Reference
+# The layout stitches the scan chains, so its scan_out is compared nowhere and taken off both sides.
+ref_options=()
+if [ "$kind" = layout ]; then
+    ref_options+=(--remove-port scan_out)
+    python3 - "$work/in/dnr.v" <<'PY'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+head = re.search(r"module\s+dnr\s*\((.*?)\);", text, re.S)
+ports = re.sub(r"\\?\bscan_out\b\s*,?", "", head.group(1)).rstrip().rstrip(",")
+text = text[:head.start(1)] + ports + text[head.end(1):]
+text, count = re.subn(r"\boutput\s+(\[15:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", text)
+if count != 1:
+    sys.exit("scan_out declaration not found in " + path)
+open(path, "w").write(text)
+PY
+fi
+gatesyn ref --top dnr $(printf -- '--lib %s ' "${libs[@]}") "${ref_options[@]}" \
+    -o "$work/in/ref.v" --findings "$work/in/ref.found" "$@"
+
+# Job
+{
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/dnr.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: 'dnr'"
+    echo "verilog_design2_top: 'dnr'"
+    echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock: ['core_clk', 'cfg_clk']"
+    # Two clocks: the pulse guard on clocks and resets is off, and crossings are left to sign-off.
+    echo "control_rule: off"
+    if [ "$kind" = layout ]; then
+        echo "constants: {scan_en: 0}"
+        echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"
+    fi
+    echo "hints: ['in/stages']"
+    echo "threads: $threads"
+    echo "budget_wall_s: $wall"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'eqcheck.log'"
+} > "$work/job.yaml"
+
+cd "$work"
+eqcheck --config job.yaml

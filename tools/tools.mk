@@ -1,0 +1,23 @@
+# Tool commands and pinned settings, shared by the Makefile and flow/flow.mk
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_THREADS := 4
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Place and route
+PNR := laypnr
+PNR_THREADS := 8
+PNR_FLAGS := -exit -no_init -no_splash -threads $(PNR_THREADS)
+
+# Four-state simulation
+SIM := poppy
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_THREADS := 4
+EQUIV_WALL_S := 3600
+EQUIV_SCRIPT := tools/equiv.sh
+
+# Versions go into the input hashes, so a tool update redoes the steps it runs.
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(PNR) --version 2>&1; $(EQUIV) --version 2>&1)
