@@ -1,0 +1,117 @@
+=================================
+Rumonge-DNR integration notes
+=================================
+
+``dnr`` is one flat ASAP7 macro with a rectangular outline 1.5 times as wide as it is tall. It
+sits between the decoder's frame store DMA and the scaler, and its streams run flop to flop with
+both. This note lists what the chip integrator gets and what the macro expects from the chip.
+The ports and registers are specified in ``interface.rst``.
+
+
+Views
+=====
+
+``make`` builds every view from the final routed database under ``build/``.
+
+=========================== ================================================================
+View                        Content
+=========================== ================================================================
+GDS                         Layout with the SRAM macros merged in
+LEF                         Abstract with pins, obstructions on M1 to M7 and the M8/M9 mesh
+Netlist                     Post-route Verilog with scan stitched and the clock trees built
+Liberty, SS                 Timing model at SS, 0.63 V, 100 C
+Liberty, FF                 Timing model at FF
+SPEF                        Extracted parasitics of the routed block
+SDC                         The functional and scan shift constraints of the block
+=========================== ================================================================
+
+The SRAM macros are the kit's ``fakeregfile_128x64`` and ``fakeram_256x128``. Their Liberty is
+typical only, so every timing figure on a macro path is an estimate and carries a 10% derate.
+
+
+Pins
+====
+
+============ ======================================================= =======
+Edge         Ports                                                   Layer
+============ ======================================================= =======
+West         ``s_axis_pix_*``, ``s_axis_qp_*``                       M6
+East         ``m_axis_pix_*``, placed above the store                M4
+North        ``core_clk`` and ``cfg_clk`` at the middle of the edge, M5
+             then ``s_axil_*``, ``irq``, ``core_rst_n``,
+             ``cfg_rst_n``
+South        ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``      M5
+============ ======================================================= =======
+
+Every input is budgeted for a ``BUFx2_ASAP7_75t_L`` driver and every output for a 5 fF load.
+Budgets count from the mean clock arrival at the block's registers, and every minimum delay is 0.
+
+===================================================== ===== ================= ==================
+Ports                                                 Clock Input delay (max) Output delay (max)
+===================================================== ===== ================= ==================
+``s_axis_pix_*``, ``s_axis_qp_*``, ``m_axis_pix_*``   core  320 ps            355 ps
+``s_axil_*``, ``irq``                                 cfg   710 ps            710 ps
+``core_rst_n``                                        core  320 ps
+``cfg_rst_n``                                         cfg   710 ps
+Every port, shift mode                                both  3 ns (30%)        3 ns (30%)
+===================================================== ===== ================= ==================
+
+
+Clocks
+======
+
+core_clk runs at 1.41 GHz (709.2 ps) and cfg_clk at half that, divided from the same source
+outside the block with rising edges aligned. The block treats them as one synchronous pair with
+single-cycle paths between them, so the chip must deliver both edges aligned at the pins. Both
+trees inside the block are built to one insertion target, at most 380 ps, with at most 60 ps of
+skew within and between the two clocks. The chip's DMA and scaler trees should be balanced to the
+measured insertion delays below.
+
+================================ ===================== ===================== =================
+Clock, corner                    Insertion (min, max)  Skew                  Run
+================================ ===================== ===================== =================
+core_clk, SS                     not yet measured      not yet measured      not yet measured
+core_clk, FF                     not yet measured      not yet measured      not yet measured
+cfg_clk, SS                      not yet measured      not yet measured      not yet measured
+cfg_clk, FF                      not yet measured      not yet measured      not yet measured
+between the clocks, SS and FF                          not yet measured      not yet measured
+================================ ===================== ===================== =================
+
+The table is filled from the clean sign-off run, which is named in the last column.
+
+
+Resets
+======
+
+core_rst_n and cfg_rst_n are active low and synchronous to their own clocks, with their own
+budgets above. Each is pipelined through two flops inside the block. Either can be asserted alone.
+Each must be held for at least 4 cycles of its own clock, so a chip reset that asserts both for
+4 cfg_clk cycles satisfies both. The behaviour of each reset is given in ``interface.rst``.
+
+
+Power
+=====
+
+VDD and VSS enter on the M8/M9 mesh, with pins on M9 over the whole block. The block's own
+budget is a static IR drop of 3% of the supply on each rail at SS (18.9 mV at 0.63 V), measured
+from its M9 pins. The chip grid's drop up to those pins adds to it, so the chip budget must keep
+that share in hand. The block's analysis uses estimates of 3.0 mW per ``fakeram_256x128`` and
+1.5 mW per ``fakeregfile_128x64`` (39 mW for the 18 macros). The standard-cell power and the
+block's total are not yet measured.
+
+
+Scan
+====
+
+The block has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``. A chain holds flops of
+one clock only and needs no lockup latches. Shift mode runs both clocks at 10 ns (100 MHz) with
+``scan_en`` high, and the per-lane and per-row clock gates are opened by ``scan_en``. In
+functional use ``scan_en`` must be held low and ``scan_in`` may be left at any value. The chain
+order and lengths are written by the layout flow next to the netlist.
+
+========================== ================
+Chain                      Length
+========================== ================
+Chains of cfg_clk          not yet measured
+Chains of core_clk         not yet measured
+========================== ================
