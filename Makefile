@@ -1,0 +1,135 @@
+# Rumonge-DNR: `make` rebuilds every result from the committed files, `make signoff` judges them
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+BUILD := build
+SIGNOFF_CONFIG := signoff/dnr.toml
+
+# RTL sources, in the order of design.json
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(RTL_FILES),)
+$(error design.json gives no RTL files)
+endif
+else
+RTL_FILES := rtl/dnr_pkg.sv $(filter-out rtl/dnr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# Content stamps
+# $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the hash of the inputs' contents and the
+# settings changes. A target that depends on FILE is then redone on a change of content, not of date.
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/dnr.v
+FLOW_SDC := constraints/dnr_flow.sdc
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SDC) /opt/signoff/sdc.tcl,$(SYNTH) $(SYNTH_THREADS) $(TOOL_VERSIONS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -f $@
+	$(SYNTH) $(SYNTH_SCRIPT) -out $(SYNTH_DIR) -threads $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	column -t $(SYNTH_DIR)/units.tsv
+
+$(SYNTH_DIR)/timing.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC) scripts/synth_timing.tcl,)
+
+$(SYNTH_DIR)/timing.txt: $(SYNTH_DIR)/timing.sha
+	NETLIST=$(SYNTH_NETLIST) REPORT=$@ sta -no_init -exit scripts/synth_timing.tcl > $(SYNTH_DIR)/timing.log 2>&1
+	grep -E '^(wns|tns|worst)' $@
+
+.PHONY: synth synth-timing
+synth: $(SYNTH_NETLIST)
+synth-timing: $(SYNTH_DIR)/timing.txt
+
+# Trial synthesis of one unit on its own clock: make synth-unit UNIT=dnr_lane
+UNIT ?= dnr_lane
+UNIT_CLOCK ?= clk
+UNIT_DIR := $(SYNTH_DIR)/unit/$(UNIT)
+
+.PHONY: synth-unit
+synth-unit:
+	mkdir -p $(UNIT_DIR)
+	echo 'create_clock -name $(UNIT_CLOCK) -period 709.2 [get_ports $(UNIT_CLOCK)]' > $(UNIT_DIR)/unit.sdc
+	echo 'set_clock_uncertainty -setup 21 [all_clocks]' >> $(UNIT_DIR)/unit.sdc
+	echo 'set_timing_derate -late -cell_delay 1.05' >> $(UNIT_DIR)/unit.sdc
+	$(SYNTH) $(SYNTH_SCRIPT) -out $(UNIT_DIR) -threads $(SYNTH_THREADS) -top $(UNIT) -sdc $(UNIT_DIR)/unit.sdc -resets rst_n \
+		$(RTL_FILES) > $(UNIT_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(UNIT_DIR)/synth.log
+	column -t $(UNIT_DIR)/units.tsv
+
+# Layout, from floorplan to the hand-off views and the picture
+-include flow/flow.mk
+
+# Equivalence with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+
+$(EQUIV_DIR)/synth/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV) $(EQUIV_THREADS) $(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.sha
+	rm -f $@
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) synth $(EQUIV_DIR)/synth \
+		$(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES) > $(EQUIV_DIR)/synth.log 2>&1 \
+		|| { tail -5 $(EQUIV_DIR)/synth.log; exit 1; }
+	grep Verdict $(EQUIV_DIR)/synth.log
+	touch $@
+
+# The routed netlist is named by flow/flow.mk as FINAL_NETLIST.
+$(EQUIV_DIR)/layout/inputs.sha: $(FINAL_NETLIST) FORCE
+	$(if $(FINAL_NETLIST),,$(error flow/flow.mk names no FINAL_NETLIST))
+	$(call stamp,$@,$(FINAL_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV) $(EQUIV_THREADS) $(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/layout/passed: $(EQUIV_DIR)/layout/inputs.sha
+	rm -f $@
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) layout $(EQUIV_DIR)/layout \
+		$(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES) > $(EQUIV_DIR)/layout.log 2>&1 \
+		|| { tail -5 $(EQUIV_DIR)/layout.log; exit 1; }
+	grep Verdict $(EQUIV_DIR)/layout.log
+	touch $@
+
+.PHONY: equiv equiv-layout
+equiv: $(EQUIV_DIR)/synth/passed
+equiv-layout: $(EQUIV_DIR)/layout/passed
+
+# Sign-off
+# Other makefiles add their own checks to OWN_CHECKS. They run even where the command fails,
+# and make signoff fails if any of them does.
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+OWN_CHECKS ?=
+
+.PHONY: signoff signoff-early signoff-bench own-checks
+signoff: final equiv-layout
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) own-checks || status=1; exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+signoff-early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Continuous integration
+.PHONY: ci
+ci: signoff-bench route equiv-layout signoff-early
+
+.PHONY: all
+all: synth synth-timing equiv final picture equiv-layout
