@@ -4,8 +4,7 @@ Rumonge-DNR integration notes
 
 ``dnr`` is one flat ASAP7 macro with a rectangular outline 1.5 times as wide as it is tall. It
 sits between the decoder's frame store DMA and the scaler, and its streams run flop to flop with
-both. This note lists what the chip integrator gets and what the macro expects from the chip.
-The ports and registers are specified in ``interface.rst``.
+both. The ports and registers are specified in *Rumonge-DNR interface*.
 
 
 Views
@@ -86,7 +85,7 @@ Resets
 core_rst_n and cfg_rst_n are active low and synchronous to their own clocks, with their own
 budgets above. Each is pipelined through two flops inside the block. Either can be asserted alone.
 Each must be held for at least 4 cycles of its own clock, so a chip reset that asserts both for
-4 cfg_clk cycles satisfies both. The behaviour of each reset is given in ``interface.rst``.
+4 cfg_clk cycles satisfies both. The behaviour of each reset is given in *Rumonge-DNR interface*.
 
 
 Power

@@ -4,9 +4,8 @@ Rumonge-DNR interface
 
 The block has three AXI4-Stream ports on core_clk (pixels in, QP map in, pixels out), an AXI4-Lite
 slave and a level interrupt on cfg_clk, two clocks with a synchronous reset each, and the scan
-ports. This document gives everything that is seen at these ports and registers, and it is what
-the testbench checks. The processing inside is described in the specification
-(``specification.rst``).
+ports. The testbench checks the block against what is written here. The processing inside is
+described in *Rumonge-DNR specification*.
 
 
 Ports

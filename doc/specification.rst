@@ -9,10 +9,8 @@ coefficients are zeroed, and it is transformed back. Each output sample is the w
 the windows that cover it. The block is hardened as one flat ASAP7 macro, ``dnr``, with core_clk
 at 1.41 GHz, 18 SRAM macros and three transform lanes (``LANES = 3``, accepted from 2 to 4).
 
-The ports, stream formats and registers are in the interface specification (``interface.rst``).
-This document covers the function, the arithmetic, the processing order, timing, clocks and the
-physical plan. The Python reference model (``model/dnr_model.py``) is bit-exact to the function
-described here and is the reference for every test.
+The ports, stream formats and registers are given in *Rumonge-DNR interface*. The Python model
+``model/dnr_model.py`` is bit-exact to the function below and is the reference for every test.
 
 
 Function
@@ -287,6 +285,39 @@ This matters for heights that are not multiples of 10 (H = 1080 ends in macro 9,
 would end in macro 7). The cost is one pipeline drain between stripes, a few thousand cycles
 against more than 545,000 for a full stripe.
 
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Item
+     - Size
+     - Reason
+   * - Line buffer
+     - 10 macros of 128 words of 6 samples
+     - A pass reads 8 rows while the input writes the 2 rows that the next pass adds. 128 words
+       of 6 samples hold 768 samples, the widest row.
+   * - QP buffer
+     - 3 block rows of 96 QPs, 6 bits each
+     - A pass reads block rows ``r0>>3`` and ``(r0+7)>>3``, and the stream fills the third.
+   * - Tile
+     - 8 rows of 16 slots of 34 bits, 4,352 flops
+     - A batch touches 2L+6 columns, 14 at four lanes.
+   * - Carried-row store
+     - 8 macros of 256 words of 3 sums
+     - A pass touches rows r0 .. r0+7. 256 words of 3 sums hold 768 columns.
+   * - Store buffers
+     - 4 words each way per macro
+     - The pass boundary leaves a backlog of 4 writes in a macro.
+   * - Drain port
+     - 2L+6 sums, 12 at three lanes
+     - The last batch of a pass completes every live column at once.
+   * - Output FIFO
+     - 128 samples
+     - A 128-cycle readout of a parked row lets about 96 row-0 samples collect.
 
 Timing
 ======
