@@ -46,7 +46,12 @@ set_reset_inputs [dict get $options -resets]
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
 # The lane and tile row gates must survive even where synthesis could prove one always open.
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+foreach cell [all_registers -cells] { set is_register([get_full_name $cell]) 1 }
+set clock_gates {}
+foreach cell [get_cells -hierarchical *] {
+    if {[info exists is_register([get_full_name $cell])]} continue
+    if {[string match ICG* [get_property $cell ref_name]]} { lappend clock_gates $cell }
+}
 set_dont_touch $clock_gates
 
 # Units by top-level instance, taken before the kept modules dissolve into the flat netlist
