@@ -58,9 +58,10 @@ $(SYNTH_DIR)/timing.txt: $(SYNTH_DIR)/timing.sha
 synth: $(SYNTH_NETLIST)
 synth-timing: $(SYNTH_DIR)/timing.txt
 
-# Trial synthesis of one unit on its own clock: make synth-unit UNIT=dnr_lane
+# Trial synthesis of one unit on its own clock: make synth-unit UNIT=dnr_regs UNIT_CLOCK=cfg_clk UNIT_RESET=cfg_rst_n
 UNIT ?= dnr_lane
 UNIT_CLOCK ?= clk
+UNIT_RESET ?= rst_n
 UNIT_DIR := $(SYNTH_DIR)/unit/$(UNIT)
 
 .PHONY: synth-unit
@@ -69,7 +70,7 @@ synth-unit:
 	echo 'create_clock -name $(UNIT_CLOCK) -period 709.2 [get_ports $(UNIT_CLOCK)]' > $(UNIT_DIR)/unit.sdc
 	echo 'set_clock_uncertainty -setup 21 [all_clocks]' >> $(UNIT_DIR)/unit.sdc
 	echo 'set_timing_derate -late -cell_delay 1.05' >> $(UNIT_DIR)/unit.sdc
-	$(SYNTH) $(SYNTH_SCRIPT) -out $(UNIT_DIR) -threads $(SYNTH_THREADS) -top $(UNIT) -sdc $(UNIT_DIR)/unit.sdc -resets rst_n \
+	$(SYNTH) $(SYNTH_SCRIPT) -out $(UNIT_DIR) -threads $(SYNTH_THREADS) -top $(UNIT) -sdc $(UNIT_DIR)/unit.sdc -resets $(UNIT_RESET) \
 		$(RTL_FILES) > $(UNIT_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(UNIT_DIR)/synth.log
 	column -t $(UNIT_DIR)/units.tsv
