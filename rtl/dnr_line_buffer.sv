@@ -1,0 +1,403 @@
+// Pixel input and the ten-row line buffer. Accepted beats pass a two-entry FIFO and are
+// unpacked into 6-sample words, which are written in order into macro R mod 10 for stripe row R,
+// once the row that held that macro before (R - 10) has been released by the fetch and, for a
+// parked row, by its readout. The fetch reads any macro through its own port, the normalizer
+// parks the second output row of a pass in its row's macro and reads it back later.
+module dnr_line_buffer (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   port_enable,
+
+  // pixel input
+  input  logic [79:0]            s_axis_pix_tdata,
+  input  logic                   s_axis_pix_tvalid,
+  input  logic                   s_axis_pix_tuser,
+  input  logic                   s_axis_pix_tlast,
+  output logic                   s_axis_pix_tready,
+
+  // stripe control
+  input  logic                   start_enable,
+  input  logic                   stripe_busy,
+  input  logic [9:0]             geometry_width,
+  input  logic [11:0]            geometry_height,
+  output logic                   first_beat,
+  output logic                   pix_error,
+
+  // fetch port and row progress
+  input  logic [9:0]             fetch_read_enable,
+  input  logic [10*7-1:0]        fetch_read_word,
+  output logic [10*60-1:0]       fetch_read_data,
+  input  logic [11:0]            fetch_released_rows,
+  output logic [11:0]            written_rows,
+  output logic [6:0]             written_words,
+
+  // parking and readout
+  input  logic                   park_wr_valid,
+  input  logic [11:0]            park_wr_row,
+  input  logic [6:0]             park_wr_word,
+  input  logic [59:0]            park_wr_data,
+  input  logic                   park_rd_valid,
+  input  logic [11:0]            park_rd_row,
+  input  logic [6:0]             park_rd_word,
+  output logic [59:0]            park_rd_data,
+  output logic                   park_rd_data_valid,
+  input  logic                   park_rd_done
+);
+
+  localparam int MACROS = 10;
+
+  typedef enum logic [1:0] {
+    INPUT_IDLE,
+    INPUT_RUN,
+    INPUT_FINISH
+  } input_state_t;
+
+  // accept side
+  input_state_t input_state;
+  logic [6:0]   accept_beat;
+  logic [11:0]  accept_row;
+  logic [1:0]   fifo_count;
+  logic         accept;
+  logic [6:0]   beats_per_row;
+  logic         accept_row_end;
+  logic         accept_stripe_end;
+  logic         push;
+
+  assign accept = s_axis_pix_tvalid && s_axis_pix_tready;
+  assign beats_per_row = geometry_width[9:3];
+  assign first_beat = accept && s_axis_pix_tuser && input_state == INPUT_IDLE;
+  assign push = accept && (input_state == INPUT_RUN || s_axis_pix_tuser);
+
+  always_comb begin
+    if (input_state == INPUT_IDLE) begin
+      accept_row_end = beats_per_row == 7'd1;
+      accept_stripe_end = 1'b0;
+    end else begin
+      accept_row_end = accept_beat == beats_per_row - 7'd1;
+      accept_stripe_end = accept_row_end && accept_row == geometry_height - 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_state <= INPUT_IDLE;
+      accept_beat <= '0;
+      accept_row <= '0;
+      pix_error <= 1'b0;
+    end else begin
+      pix_error <= 1'b0;
+
+      case (input_state)
+        INPUT_IDLE: begin
+          if (accept && s_axis_pix_tuser) begin
+            input_state <= INPUT_RUN;
+            accept_beat <= accept_row_end ? 7'd0 : 7'd1;
+            accept_row <= accept_row_end ? 12'd1 : 12'd0;
+            pix_error <= s_axis_pix_tlast != accept_row_end;
+          end else if (accept) begin
+            pix_error <= 1'b1;
+          end
+        end
+
+        INPUT_RUN: begin
+          if (accept) begin
+            accept_beat <= accept_row_end ? 7'd0 : accept_beat + 7'd1;
+            accept_row <= accept_row + {11'd0, accept_row_end};
+            pix_error <= s_axis_pix_tuser || s_axis_pix_tlast != accept_row_end;
+            if (accept_stripe_end) begin
+              input_state <= INPUT_FINISH;
+            end
+          end
+        end
+
+        default: begin
+          if (!stripe_busy) begin
+            input_state <= INPUT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The ready is a register. It promises room for one beat whatever the FIFO pops, and while
+  // idle it opens only when ENABLE is set and the previous stripe has left.
+  logic         pop;
+  logic [1:0]   fifo_count_next;
+  input_state_t input_state_next;
+
+  assign fifo_count_next = fifo_count + {1'b0, push} - {1'b0, pop};
+
+  always_comb begin
+    input_state_next = input_state;
+    if (input_state == INPUT_IDLE && accept && s_axis_pix_tuser) begin
+      input_state_next = INPUT_RUN;
+    end else if (input_state == INPUT_RUN && accept && accept_stripe_end) begin
+      input_state_next = INPUT_FINISH;
+    end else if (input_state == INPUT_FINISH && !stripe_busy) begin
+      input_state_next = INPUT_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_axis_pix_tready <= 1'b0;
+    end else begin
+      case (input_state_next)
+        INPUT_IDLE:   s_axis_pix_tready <= port_enable && start_enable && !stripe_busy && fifo_count_next == 2'd0;
+        INPUT_RUN:    s_axis_pix_tready <= port_enable && fifo_count_next < 2'd2;
+        default:      s_axis_pix_tready <= 1'b0;
+      endcase
+    end
+  end
+
+  // beat FIFO
+  logic [79:0] fifo_data [2];
+  logic        fifo_read_index;
+  logic        fifo_write_index;
+  logic [79:0] head_beat;
+  logic        head_valid;
+
+  assign head_valid = fifo_count != 2'd0;
+  assign head_beat = fifo_data[fifo_read_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_count <= '0;
+      fifo_read_index <= 1'b0;
+      fifo_write_index <= 1'b0;
+    end else begin
+      fifo_count <= fifo_count_next;
+      if (push) begin
+        fifo_write_index <= !fifo_write_index;
+      end
+      if (pop) begin
+        fifo_read_index <= !fifo_read_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_data[fifo_write_index] <= s_axis_pix_tdata;
+    end
+  end
+
+  // unpacking into words
+  logic [59:0]  left_data;
+  logic [2:0]   left_count;
+  logic         row_end_pending;
+  logic [6:0]   head_beat_index;
+  logic [11:0]  head_row;
+  logic [6:0]   head_word;
+  logic [9:0]   head_macro;
+  logic [11:0]  readout_released;
+  logic [11:0]  last_readout_row;
+  logic         row_writable;
+  logic         emit_left;
+  logic         take_beat;
+  logic         emit;
+  logic [59:0]  emit_data;
+  logic [59:0]  next_left_data;
+  logic [2:0]   next_left_count;
+  logic         head_row_end;
+  logic         emit_row_done;
+
+  assign emit_left = left_count == 3'd6 || row_end_pending;
+  assign take_beat = !emit_left && head_valid;
+  assign emit = (emit_left || take_beat) && row_writable;
+  assign pop = take_beat && row_writable;
+  assign head_row_end = head_beat_index == beats_per_row - 7'd1;
+  assign emit_row_done = emit_left && row_end_pending;
+
+  always_comb begin
+    emit_data = left_data;
+    next_left_data = left_data;
+    next_left_count = 3'd0;
+    if (emit_left) begin
+      case (left_count)
+        3'd2:    emit_data = {40'd0, left_data[19:0]};
+        3'd4:    emit_data = {20'd0, left_data[39:0]};
+        default: emit_data = left_data;
+      endcase
+    end else begin
+      case (left_count)
+        3'd0: begin
+          emit_data = head_beat[59:0];
+          next_left_data = {40'd0, head_beat[79:60]};
+          next_left_count = 3'd2;
+        end
+        3'd2: begin
+          emit_data = {head_beat[39:0], left_data[19:0]};
+          next_left_data = {20'd0, head_beat[79:40]};
+          next_left_count = 3'd4;
+        end
+        default: begin
+          emit_data = {head_beat[19:0], left_data[39:0]};
+          next_left_data = head_beat[79:20];
+          next_left_count = 3'd6;
+        end
+      endcase
+    end
+  end
+
+  // row ownership
+  logic [11:0] previous_row;
+  logic        previous_parked;
+
+  assign previous_row = head_row - 12'd10;
+  assign previous_parked = previous_row[0] && previous_row + 12'd7 <= geometry_height;
+  assign row_writable = head_row < 12'd10 ||
+                        (previous_row < fetch_released_rows &&
+                         (!previous_parked || previous_row < readout_released));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || first_beat) begin
+      left_data <= '0;
+      left_count <= '0;
+      row_end_pending <= 1'b0;
+      head_beat_index <= '0;
+      head_row <= '0;
+      head_word <= '0;
+      head_macro <= 10'd1;
+    end else if (emit) begin
+      head_word <= head_word + 7'd1;
+      if (emit_left) begin
+        left_count <= 3'd0;
+        row_end_pending <= 1'b0;
+      end else begin
+        left_data <= next_left_data;
+        left_count <= next_left_count;
+        head_beat_index <= head_row_end ? 7'd0 : head_beat_index + 7'd1;
+        row_end_pending <= head_row_end;
+      end
+      if (emit_row_done) begin
+        head_row <= head_row + 12'd1;
+        head_word <= '0;
+        head_macro <= {head_macro[MACROS-2:0], head_macro[MACROS-1]};
+      end
+    end
+  end
+
+  // readout release
+  always_ff @(posedge clk) begin
+    if (!rst_n || first_beat) begin
+      readout_released <= '0;
+      last_readout_row <= '0;
+    end else begin
+      if (park_rd_valid) begin
+        last_readout_row <= park_rd_row;
+      end
+      if (park_rd_done) begin
+        readout_released <= (park_rd_valid ? park_rd_row : last_readout_row) + 12'd1;
+      end
+    end
+  end
+
+  // input write stage
+  logic        write_valid;
+  logic        write_row_done;
+  logic [9:0]  write_macro;
+  logic [6:0]  write_word;
+  logic [59:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      write_row_done <= emit_row_done;
+      write_macro <= head_macro;
+      write_word <= head_word;
+      write_data <= emit_data;
+    end
+  end
+
+  // written progress
+  always_ff @(posedge clk) begin
+    if (!rst_n || first_beat) begin
+      written_rows <= '0;
+      written_words <= '0;
+    end else if (write_valid) begin
+      if (write_row_done) begin
+        written_rows <= written_rows + 12'd1;
+        written_words <= '0;
+      end else begin
+        written_words <= written_words + 7'd1;
+      end
+    end
+  end
+
+  // Parking and readout drive the macro pins in the request cycle, as the readout data must
+  // come back exactly two cycles after its request.
+  logic [3:0]  park_write_macro;
+  logic [3:0]  park_read_macro;
+  logic [9:0]  park_read_select [2];
+  logic [1:0]  park_read_pending;
+
+  assign park_write_macro = 4'(park_wr_row % 12'd10);
+  assign park_read_macro = 4'(park_rd_row % 12'd10);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_read_pending <= '0;
+    end else begin
+      park_read_pending <= {park_read_pending[0], park_rd_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_read_select[1] <= park_read_select[0];
+    for (int m = 0; m < MACROS; m++) begin
+      park_read_select[0][m] <= park_rd_valid && park_read_macro == 4'(m);
+    end
+  end
+
+  // macros
+  logic [59:0] macro_data [MACROS];
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    logic       parking;
+    logic       reading_out;
+    logic       read_enable;
+    logic [6:0] read_word;
+    logic       write_enable;
+    logic [6:0] write_address;
+    logic [59:0] write_value;
+
+    assign parking = park_wr_valid && park_write_macro == 4'(m);
+    assign reading_out = park_rd_valid && park_read_macro == 4'(m);
+    assign read_enable = fetch_read_enable[m] || reading_out;
+    assign read_word = reading_out ? park_rd_word : fetch_read_word[7*m +: 7];
+    assign write_enable = parking || (write_valid && write_macro[m]);
+    assign write_address = parking ? park_wr_word : write_word;
+    assign write_value = parking ? park_wr_data : write_data;
+
+    dnr_sram_lb u_row (
+      .clk          (clk),
+      .read_enable  (read_enable),
+      .read_word    (read_word),
+      .read_data    (macro_data[m]),
+      .write_enable (write_enable),
+      .write_word   (write_address),
+      .write_data   (write_value)
+    );
+
+    assign fetch_read_data[60*m +: 60] = macro_data[m];
+  end
+
+  // readout data
+  always_comb begin
+    park_rd_data = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      park_rd_data = park_rd_data | (macro_data[m] & {60{park_read_select[1][m]}});
+    end
+  end
+
+  assign park_rd_data_valid = park_read_pending[1];
+
+endmodule
