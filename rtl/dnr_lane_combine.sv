@@ -1,4 +1,8 @@
-// Lane combine (first version: ports only).
+// Lane combine: sums the lanes' weighted rows per batch column and hands them to the tile in slot order.
+// We keep the issued batch descriptors in a small FIFO with their issue cycle and take the next one
+// as the current batch before its row 0 leaves the lanes. In each lane output cycle the column sums,
+// the fill words from the store and the batch's first flags are rotated into slot order and
+// registered, so the tile's loop starts from flops. The same stage measures the window latency.
 module dnr_lane_combine #(
   parameter int LANES = 3
 ) (
@@ -45,21 +49,273 @@ module dnr_lane_combine #(
   output logic [7:0]                        core_max_latency
 );
 
-  assign fill_take = 1'b0;
-  assign fill_row = '0;
-  assign fill_r0 = '0;
-  assign fill_index = '0;
-  assign upd_valid = 1'b0;
-  assign upd_row = '0;
-  assign upd_row_select = '0;
-  assign upd_first = '0;
-  assign upd_fill = '0;
-  assign upd_contrib = '0;
-  assign upd_base = '0;
-  assign upd_r0 = '0;
-  assign upd_index = '0;
-  assign upd_col = '0;
-  assign upd_count = '0;
-  assign core_max_latency = '0;
+  localparam int SPAN = 2 * LANES + 6;
+  localparam int STEP = 2 * LANES;
+  localparam int SLOTS = 16;
+  localparam int DEPTH = 8;
+
+  // free-running cycle stamp
+  logic [7:0] cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle <= '0;
+    end else begin
+      cycle <= cycle + 8'd1;
+    end
+  end
+
+  // stripe width
+  logic [9:0] width;
+
+  always_ff @(posedge clk) begin
+    if (stripe_start) begin
+      width <= stripe_width;
+    end
+  end
+
+  // descriptor FIFO
+  logic [11:0] queue_r0      [DEPTH];
+  logic [6:0]  queue_index   [DEPTH];
+  logic        queue_last    [DEPTH];
+  logic [2:0]  queue_windows [DEPTH];
+  logic [7:0]  queue_t0      [DEPTH];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic [3:0]  queue_count;
+  logic        queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (batch_issue) begin
+      queue_r0[queue_write] <= batch_r0;
+      queue_index[queue_write] <= batch_index;
+      queue_last[queue_write] <= batch_last;
+      queue_windows[queue_write] <= batch_windows;
+      queue_t0[queue_write] <= cycle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+    end else begin
+      if (batch_issue) begin
+        queue_write <= queue_write + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 3'd1;
+      end
+      queue_count <= queue_count + 4'(batch_issue) - 4'(queue_pop);
+    end
+  end
+
+  // lane row counter
+  logic       row_active;
+  logic [2:0] row_count;
+  logic [2:0] row;
+  logic       batch_end;
+  logic       current_valid;
+
+  assign row_active = lane_out_valid[0] & current_valid;
+  assign row = lane_out_first[0] ? 3'd0 : row_count;
+  assign batch_end = row_active & (row == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_count <= '0;
+    end else if (row_active) begin
+      row_count <= row + 3'd1;
+    end
+  end
+
+  // next descriptor, decoded
+  logic [11:0]      head_r0;
+  logic [6:0]       head_index;
+  logic             head_last;
+  logic [2:0]       head_windows;
+  logic [9:0]       head_col;
+  logic [10:0]      head_room;
+  logic [SLOTS-1:0] head_first_columns;
+  logic [SLOTS-1:0] head_drain_columns;
+  logic [3:0]       head_count;
+
+  assign head_r0 = queue_r0[queue_read];
+  assign head_index = queue_index[queue_read];
+  assign head_last = queue_last[queue_read];
+  assign head_windows = queue_windows[queue_read];
+  assign head_col = 10'(head_index * STEP);
+  assign head_room = {1'b0, width} - {1'b0, head_col};
+  assign head_count = head_last ? head_room[3:0] : 4'(STEP);
+
+  // Columns past the stripe's right edge get no first flag, so their slots stay untouched.
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      head_first_columns[j] = (j < SPAN) && (11'(j) < head_room) && (head_index == '0 || j >= SPAN - STEP);
+      head_drain_columns[j] = 4'(j) < head_count;
+    end
+  end
+
+  // current batch
+  logic [11:0] current_r0;
+  logic [6:0]  current_index;
+  logic [LANES-1:0] current_lanes;
+  logic [7:0]  current_t0;
+  logic [9:0]  current_col;
+  logic [3:0]  current_base;
+  logic [3:0]  current_count;
+  logic [SLOTS-1:0] current_first;
+  logic [SLOTS-1:0] current_drain;
+
+  assign queue_pop = (queue_count != '0) & (~current_valid | batch_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+    end else if (queue_pop) begin
+      current_valid <= 1'b1;
+    end else if (batch_end) begin
+      current_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      current_r0 <= head_r0;
+      current_index <= head_index;
+      current_t0 <= queue_t0[queue_read];
+      current_col <= head_col;
+      current_base <= head_col[3:0];
+      current_count <= head_count;
+      for (int l = 0; l < LANES; l++) begin
+        current_lanes[l] <= 3'(l) < head_windows;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        current_first[s] <= head_first_columns[4'(s) - head_col[3:0]];
+        current_drain[s] <= head_drain_columns[4'(s) - head_col[3:0]];
+      end
+    end
+  end
+
+  // fill request to the store
+  assign fill_take = row_active;
+  assign fill_row = row;
+  assign fill_r0 = current_r0;
+  assign fill_index = current_index;
+
+  // column sums
+  logic [SLOTS-1:0][33:0] column_sum;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      column_sum[j] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (j >= 2 * l && j < 2 * l + 8 && j < SPAN && current_lanes[l]) begin
+          column_sum[j][33:23] = column_sum[j][33:23] + 11'(lane_out_weight[l]);
+          column_sum[j][22:0] = column_sum[j][22:0] + {{4{lane_out_wx[l][(j - 2 * l) * 19 + 18]}}, lane_out_wx[l][(j - 2 * l) * 19 +: 19]};
+        end
+      end
+    end
+  end
+
+  // fill words by column
+  logic [SLOTS-1:0][33:0] column_fill;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      if (j < SPAN) begin
+        column_fill[j] = fill_sums[j * 34 +: 34];
+      end else begin
+        column_fill[j] = '0;
+      end
+    end
+  end
+
+  // slot rotation and update register
+  logic [7:0] upd_t0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+      upd_row_select <= '0;
+    end else begin
+      upd_valid <= row_active;
+      for (int r = 0; r < 8; r++) begin
+        upd_row_select[r] <= row_active & (row == 3'(r));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      upd_contrib[s] <= column_sum[{3'(s / 2) - current_base[3:1], 1'(s % 2)}];
+      upd_fill[s] <= column_fill[{3'(s / 2) - current_base[3:1], 1'(s % 2)}];
+    end
+    upd_first <= current_first;
+    upd_row <= row;
+    upd_base <= current_base;
+    upd_r0 <= current_r0;
+    upd_index <= current_index;
+    upd_col <= current_col;
+    upd_count <= current_count;
+    upd_t0 <= current_t0;
+  end
+
+  // window latency, counted from the first line-buffer read to the row-7 update, both included
+  logic [7:0] latency;
+  logic [7:0] latency_max;
+
+  assign latency = cycle - upd_t0 + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latency_max <= '0;
+    end else if (stripe_start) begin
+      latency_max <= '0;
+    end else if (upd_row_select[7] && latency > latency_max) begin
+      latency_max <= latency;
+    end
+  end
+
+  assign core_max_latency = latency_max;
+
+  // Slots that hold a started column. Only the assertions read them.
+  logic [SLOTS-1:0] live;
+  logic [SLOTS-1:0] touched;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live <= '0;
+    end else if (batch_end) begin
+      live <= (live | current_first) & ~current_drain;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      touched[s] = column_sum[{3'(s / 2) - current_base[3:1], 1'(s % 2)}] != '0;
+    end
+  end
+
+  // rules
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(batch_issue && queue_count == 4'(DEPTH)))
+        else $error("descriptor FIFO overflow");
+      assert (!(lane_out_valid[0] && !current_valid))
+        else $error("lane output without an issued batch");
+      assert (!(row_active && lane_out_first[0] != (row_count == 3'd0)))
+        else $error("lane rows out of step");
+      assert (!(row_active && row == 3'd0 && current_index == '0 && live != '0))
+        else $error("pass started with live slots");
+      assert (!(row_active && (touched & ~current_first & ~live) != '0))
+        else $error("slot updated before its fill");
+      for (int l = 1; l < LANES; l++) begin
+        assert (!(row_active && current_lanes[l] && (lane_out_valid[l] != 1'b1 || lane_out_first[l] != lane_out_first[0])))
+          else $error("lanes out of lockstep");
+      end
+    end
+  end
 
 endmodule
