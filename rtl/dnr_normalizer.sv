@@ -1,4 +1,8 @@
-// Normalizer, output FIFO and output packing (first version: ports only).
+// Normalizer: turns finished partial sums into output samples and sends the stripe out
+// in raster order. Row-0 drains are divided into the output FIFO and row-1 drains are
+// divided, packed six to a word and parked in the line buffer, from where we read them back
+// once the row above has left the FIFO. After the last pass the store's flush rows run
+// through both dividers into the FIFO. FIFO room is handed to the sequencer as credits.
 module dnr_normalizer #(
   parameter int LANES = 3
 ) (
@@ -52,20 +56,496 @@ module dnr_normalizer #(
   input  logic                          m_axis_pix_tready
 );
 
-  assign stripe_done = 1'b0;
-  assign norm_room = 8'd0;
-  assign flush_ready = 1'b0;
-  assign park_wr_valid = 1'b0;
-  assign park_wr_row = '0;
-  assign park_wr_word = '0;
-  assign park_wr_data = '0;
-  assign park_rd_valid = 1'b0;
-  assign park_rd_row = '0;
-  assign park_rd_word = '0;
-  assign park_rd_done = 1'b0;
-  assign m_axis_pix_tdata = '0;
-  assign m_axis_pix_tvalid = 1'b0;
-  assign m_axis_pix_tuser = 1'b0;
-  assign m_axis_pix_tlast = 1'b0;
+  localparam int SPAN = 2 * LANES + 6;
+
+  // The FIFO holds 24 beats. While a parked row is read out (up to 131 cycles at W = 768)
+  // the next pass keeps issuing, and its reservations reach about 150 samples before the
+  // FIFO starts to drain again, so 128 samples would stall every pass.
+  localparam int FIFO_ROWS = 24;
+  localparam int FIFO_SAMPLES = 8 * FIFO_ROWS;
+
+  // readout gearbox, room for the words in flight and two beats
+  localparam int GEAR = 32;
+
+  // stripe geometry
+  logic [9:0]  width;
+  logic [11:0] last_row;
+  logic [11:0] last_parked_row;
+
+  always_ff @(posedge clk) begin
+    width <= stripe_width;
+    last_row <= stripe_height - 12'd1;
+    last_parked_row <= stripe_height - 12'd7;
+  end
+
+  // drain buffers, two records for each of rows 0 and 1
+  logic [SPAN*34-1:0] record_sums [2][2];
+  logic [3:0]         record_count [2][2];
+  logic [1:0]         record_used [2];
+  logic               record_write [2];
+  logic               record_read [2];
+  logic [3:0]         entry [2];
+  logic               entry_take [2];
+  logic [33:0]        entry_sum [2];
+
+  for (genvar row = 0; row < 2; row++) begin : g_drain
+    logic [1:0] used_next;
+
+    assign entry_take[row] = record_used[row] != 2'd0;
+    assign entry_sum[row] = record_sums[row][record_read[row]][34*entry[row] +: 34];
+    assign used_next = record_used[row] + ((norm_drain_valid && (norm_drain_row == row[0])) ? 2'd1 : 2'd0)
+                       - ((entry_take[row] && (entry[row] == record_count[row][record_read[row]] - 4'd1)) ? 2'd1 : 2'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_used[row] <= 2'd0;
+        record_write[row] <= 1'b0;
+        record_read[row] <= 1'b0;
+        entry[row] <= 4'd0;
+      end else begin
+        record_used[row] <= used_next;
+        if (norm_drain_valid && (norm_drain_row == row[0])) begin
+          record_write[row] <= !record_write[row];
+        end
+        if (entry_take[row]) begin
+          if (entry[row] == record_count[row][record_read[row]] - 4'd1) begin
+            entry[row] <= 4'd0;
+            record_read[row] <= !record_read[row];
+          end else begin
+            entry[row] <= entry[row] + 4'd1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (norm_drain_valid && (norm_drain_row == row[0])) begin
+        record_sums[row][record_write[row]] <= norm_drain_sums;
+        record_count[row][record_write[row]] <= norm_drain_count;
+      end
+    end
+  end
+
+  // flush queue
+  logic [33:0] flush_queue [6];
+  logic [2:0]  flush_used;
+  logic        flush_accept;
+  logic        flush_mode;
+  logic [1:0]  flush_take;
+  logic [2:0]  flush_kept;
+  logic [7:0]  room;
+
+  assign flush_ready = (flush_used <= 3'd3) && (room >= 8'd3);
+  assign flush_accept = flush_valid && flush_ready;
+
+  // Flush sums use the dividers only when no drain is waiting, so the flush rows enter the
+  // FIFO behind every row-0 sample of the last pass.
+  assign flush_mode = !entry_take[0] && !entry_take[1];
+  assign flush_take = !flush_mode ? 2'd0 : (flush_used >= 3'd2) ? 2'd2 : {1'b0, flush_used[0]};
+  assign flush_kept = flush_used - {1'b0, flush_take};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_used <= 3'd0;
+    end else begin
+      flush_used <= flush_kept + (flush_accept ? {1'b0, flush_count} : 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 6; i++) begin
+      if (flush_accept && (i >= flush_kept) && (i < flush_kept + {1'b0, flush_count})) begin
+        flush_queue[i] <= flush_sums[34*(i - flush_kept) +: 34];
+      end else if (i + flush_take < 6) begin
+        flush_queue[i] <= flush_queue[i + flush_take];
+      end
+    end
+  end
+
+  // dividers; divider 0 serves row 0 and the flush, divider 1 row 1 and the flush
+  logic        divide_valid [2];
+  logic        divide_park [2];
+  logic [33:0] divide_sum [2];
+  logic        result_valid [2];
+  logic        result_park [2];
+  logic [9:0]  result [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divide_valid[0] <= 1'b0;
+      divide_valid[1] <= 1'b0;
+    end else begin
+      divide_valid[0] <= entry_take[0] || (flush_take != 2'd0);
+      divide_valid[1] <= entry_take[1] || (flush_take == 2'd2);
+    end
+    divide_sum[0] <= entry_take[0] ? entry_sum[0] : flush_queue[0];
+    divide_sum[1] <= entry_take[1] ? entry_sum[1] : flush_queue[1];
+    divide_park[0] <= 1'b0;
+    divide_park[1] <= entry_take[1];
+  end
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_divider
+    dnr_divider #(.TAG_BITS(1)) u_divider (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (divide_valid[unit]),
+      .in_tag    (divide_park[unit]),
+      .in_sum    (divide_sum[unit]),
+      .out_valid (result_valid[unit]),
+      .out_tag   (result_park[unit]),
+      .out_sample(result[unit])
+    );
+  end
+
+  // output FIFO: an 8-sample staging row in front of 24 beat rows
+  logic [9:0]  staging [8];
+  logic [2:0]  staging_used;
+  logic [9:0]  combined [10];
+  logic [3:0]  combined_used;
+  logic        fifo_write;
+  logic [79:0] fifo [FIFO_ROWS];
+  logic [4:0]  fifo_write_row;
+  logic [4:0]  fifo_read_row;
+  logic [4:0]  fifo_rows_used;
+  logic        fifo_read;
+  logic        to_fifo [2];
+
+  assign to_fifo[0] = result_valid[0] && !result_park[0];
+  assign to_fifo[1] = result_valid[1] && !result_park[1];
+
+  always_comb begin
+    combined_used = {1'b0, staging_used} + (to_fifo[0] ? 4'd1 : 4'd0) + (to_fifo[1] ? 4'd1 : 4'd0);
+    for (int i = 0; i < 10; i++) begin
+      if (i < staging_used) begin
+        combined[i] = staging[i];
+      end else if (i == staging_used) begin
+        combined[i] = to_fifo[0] ? result[0] : result[1];
+      end else begin
+        combined[i] = result[1];
+      end
+    end
+  end
+
+  assign fifo_write = combined_used >= 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staging_used <= 3'd0;
+      fifo_write_row <= 5'd0;
+      fifo_read_row <= 5'd0;
+      fifo_rows_used <= 5'd0;
+    end else begin
+      staging_used <= combined_used[2:0];
+      if (fifo_write) begin
+        fifo_write_row <= (fifo_write_row == 5'(FIFO_ROWS - 1)) ? 5'd0 : fifo_write_row + 5'd1;
+      end
+      if (fifo_read) begin
+        fifo_read_row <= (fifo_read_row == 5'(FIFO_ROWS - 1)) ? 5'd0 : fifo_read_row + 5'd1;
+      end
+      fifo_rows_used <= fifo_rows_used + (fifo_write ? 5'd1 : 5'd0) - (fifo_read ? 5'd1 : 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      staging[i] <= fifo_write ? ((i < 2) ? combined[i + 8] : staging[i]) : combined[i];
+    end
+    if (fifo_write) begin
+      for (int i = 0; i < 8; i++) begin
+        fifo[fifo_write_row][10*i +: 10] <= combined[i];
+      end
+    end
+  end
+
+  // credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 8'(FIFO_SAMPLES);
+    end else begin
+      room <= room + (fifo_read ? 8'd8 : 8'd0)
+                   - (norm_reserve ? {3'd0, norm_reserve_count} : 8'd0)
+                   - (flush_accept ? {6'd0, flush_count} : 8'd0);
+    end
+  end
+
+  assign norm_room = room;
+
+  // parking: row-1 results packed into line-buffer words
+  logic [9:0]  park_column;
+  logic [2:0]  park_slot;
+  logic [6:0]  park_word;
+  logic [11:0] park_row;
+  logic [59:0] park_data;
+  logic [59:0] park_data_next;
+  logic        park_sample;
+  logic        park_row_end;
+  logic        park_wr_last;
+
+  assign park_sample = result_valid[1] && result_park[1];
+  assign park_row_end = park_column == width - 10'd1;
+
+  always_comb begin
+    park_data_next = park_data;
+    park_data_next[10*park_slot +: 10] = result[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_wr_valid <= 1'b0;
+      park_column <= 10'd0;
+      park_slot <= 3'd0;
+      park_word <= 7'd0;
+      park_row <= 12'd1;
+    end else begin
+      park_wr_valid <= park_sample && ((park_slot == 3'd5) || park_row_end);
+      if (stripe_start) begin
+        park_column <= 10'd0;
+        park_slot <= 3'd0;
+        park_word <= 7'd0;
+        park_row <= 12'd1;
+      end else if (park_sample) begin
+        if (park_row_end) begin
+          park_column <= 10'd0;
+          park_slot <= 3'd0;
+          park_word <= 7'd0;
+          park_row <= park_row + 12'd2;
+        end else begin
+          park_column <= park_column + 10'd1;
+          if (park_slot == 3'd5) begin
+            park_slot <= 3'd0;
+            park_word <= park_word + 7'd1;
+          end else begin
+            park_slot <= park_slot + 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_sample) begin
+      if ((park_slot == 3'd5) || park_row_end) begin
+        park_data <= 60'd0;
+      end else begin
+        park_data <= park_data_next;
+      end
+    end else if (stripe_start) begin
+      park_data <= 60'd0;
+    end
+    park_wr_row <= park_row;
+    park_wr_word <= park_word;
+    park_wr_data <= park_data_next;
+    park_wr_last <= park_row_end;
+  end
+
+  // Parking progress lags the write port by a cycle, so a readout request reaches the line
+  // buffer at least two cycles after the write of the same word.
+  logic [11:0] parked_row;
+  logic [6:0]  parked_words;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stripe_start) begin
+      parked_row <= 12'd1;
+      parked_words <= 7'd0;
+    end else if (park_wr_valid) begin
+      parked_row <= park_wr_last ? park_wr_row + 12'd2 : park_wr_row;
+      parked_words <= park_wr_last ? 7'd0 : park_wr_word + 7'd1;
+    end
+  end
+
+  // output sequence
+  logic        output_active;
+  logic [11:0] output_row;
+  logic [9:0]  output_column;
+  logic        output_parked;
+  logic        beat_ready;
+  logic        beat_push;
+  logic [79:0] beat_data;
+  logic        beat_user;
+  logic        beat_last;
+  logic        beat_end;
+  logic        skid_valid;
+
+  // readout gearbox
+  logic [9:0]  gear [GEAR];
+  logic [5:0]  gear_used;
+  logic        gear_take;
+
+  assign beat_ready = output_parked ? (gear_used >= 6'd8) : (fifo_rows_used != 5'd0);
+  assign beat_push = output_active && beat_ready && !skid_valid;
+  assign fifo_read = beat_push && !output_parked;
+  assign gear_take = beat_push && output_parked;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      beat_data[10*i +: 10] = output_parked ? gear[i] : fifo[fifo_read_row][10*i +: 10];
+    end
+  end
+
+  assign beat_user = (output_row == 12'd0) && (output_column == 10'd0);
+  assign beat_last = output_column == width - 10'd8;
+  assign beat_end = beat_last && (output_row == last_row);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_active <= 1'b0;
+      output_row <= 12'd0;
+      output_column <= 10'd0;
+      output_parked <= 1'b0;
+    end else if (stripe_start) begin
+      output_active <= 1'b1;
+      output_row <= 12'd0;
+      output_column <= 10'd0;
+      output_parked <= 1'b0;
+    end else if (beat_push) begin
+      if (beat_last) begin
+        output_column <= 10'd0;
+        output_row <= output_row + 12'd1;
+        output_parked <= !output_row[0] && (output_row + 12'd1 <= last_parked_row);
+        if (beat_end) begin
+          output_active <= 1'b0;
+        end
+      end else begin
+        output_column <= output_column + 10'd8;
+      end
+    end
+  end
+
+  // readout of a parked row
+  logic [6:0]  read_word;
+  logic [9:0]  read_column;
+  logic [9:0]  return_column;
+  logic [2:0]  in_flight;
+  logic        read_parked;
+  logic        read_request;
+  logic [5:0]  gear_kept;
+  logic        return_last;
+  logic [2:0]  return_samples;
+
+  assign read_parked = (parked_row != output_row) ? (parked_row > output_row) : (parked_words > read_word);
+  assign gear_kept = gear_used - (gear_take ? 6'd8 : 6'd0);
+  assign read_request = output_active && output_parked && (read_column < width) && read_parked
+                        && ({1'b0, gear_kept} + 7'd6 * ({4'd0, in_flight} + 7'd1) <= 7'(GEAR));
+  assign return_last = return_column + 10'd6 >= width;
+  assign return_samples = return_last ? 3'(width - return_column) : 3'd6;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_rd_valid <= 1'b0;
+      park_rd_done <= 1'b0;
+      in_flight <= 3'd0;
+      read_word <= 7'd0;
+      read_column <= 10'd0;
+      return_column <= 10'd0;
+    end else begin
+      park_rd_valid <= read_request;
+      park_rd_done <= park_rd_data_valid && return_last;
+      in_flight <= in_flight + (read_request ? 3'd1 : 3'd0) - (park_rd_data_valid ? 3'd1 : 3'd0);
+      if (stripe_start || (beat_push && beat_last)) begin
+        read_word <= 7'd0;
+        read_column <= 10'd0;
+        return_column <= 10'd0;
+      end else begin
+        if (read_request) begin
+          read_word <= read_word + 7'd1;
+          read_column <= read_column + 10'd6;
+        end
+        if (park_rd_data_valid) begin
+          return_column <= return_column + 10'd6;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_rd_row <= output_row;
+    park_rd_word <= read_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gear_used <= 6'd0;
+    end else begin
+      gear_used <= gear_kept + (park_rd_data_valid ? {3'd0, return_samples} : 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < GEAR; i++) begin
+      if (park_rd_data_valid && (i >= gear_kept) && (i < gear_kept + 6'd6)) begin
+        gear[i] <= park_rd_data[10*(i - gear_kept) +: 10];
+      end else if (gear_take) begin
+        gear[i] <= (i + 8 < GEAR) ? gear[i + 8] : 10'd0;
+      end
+    end
+  end
+
+  // output register with a skid entry, so m_axis_pix_tready only reaches these flops
+  logic [79:0] skid_data;
+  logic        skid_user;
+  logic        skid_last;
+  logic        skid_end;
+  logic        output_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_pix_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!m_axis_pix_tvalid || m_axis_pix_tready) begin
+      m_axis_pix_tvalid <= skid_valid || beat_push;
+      skid_valid <= 1'b0;
+    end else if (beat_push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_pix_tuser <= 1'b0;
+      m_axis_pix_tlast <= 1'b0;
+    end else if (!m_axis_pix_tvalid || m_axis_pix_tready) begin
+      m_axis_pix_tuser <= skid_valid ? skid_user : beat_user;
+      m_axis_pix_tlast <= skid_valid ? skid_last : beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!m_axis_pix_tvalid || m_axis_pix_tready) begin
+      if (skid_valid) begin
+        m_axis_pix_tdata <= skid_data;
+        output_end <= skid_end;
+      end else begin
+        m_axis_pix_tdata <= beat_data;
+        output_end <= beat_end;
+      end
+    end else if (beat_push) begin
+      skid_data <= beat_data;
+      skid_user <= beat_user;
+      skid_last <= beat_last;
+      skid_end <= beat_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stripe_done <= 1'b0;
+    end else begin
+      stripe_done <= m_axis_pix_tvalid && m_axis_pix_tready && output_end;
+    end
+  end
+
+  // buffer limits
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (record_used[0] != 2'd3 && record_used[1] != 2'd3)
+        else $error("drain buffer overflow");
+      assert (!(fifo_write && fifo_rows_used == 5'(FIFO_ROWS) && !fifo_read))
+        else $error("output FIFO overflow");
+      assert (gear_used <= 6'(GEAR))
+        else $error("readout gearbox overflow");
+      assert (room <= 8'(FIFO_SAMPLES))
+        else $error("credit count out of range");
+    end
+  end
 
 endmodule
