@@ -90,8 +90,10 @@ module dnr_qp_buffer #(
   logic       free_head;
   logic [1:0] truncate_count;
 
-  assign queue_tail = queue_head + queue_used >= 2'd3 ? queue_head + queue_used - 2'd3
-                                                      : queue_head + queue_used;
+  logic [2:0] tail_sum;
+
+  assign tail_sum = {1'b0, queue_head} + {1'b0, queue_used};
+  assign queue_tail = tail_sum >= 3'd3 ? 2'(tail_sum - 3'd3) : 2'(tail_sum);
 
   // open map, as written
   logic       map_open;

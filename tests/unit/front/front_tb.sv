@@ -1,0 +1,631 @@
+// Front-end unit testbench: line buffer, QP buffer and window fetch, with a stub of the
+// normalizer's parking and readout. It checks every lane row and threshold against the input
+// picture, the parked rows read back, the batch rate and the stream error rules.
+module front_tb;
+
+  import dnr_pkg::*;
+
+  localparam int MAX_WIDTH_SAMPLES = 768;
+  localparam int MAX_HEIGHT_ROWS = 1088;
+
+  // run settings
+  int width;
+  int height;
+  int seed;
+  int stripes;
+  int store_gap;
+  int qp_lead;
+  int test_errors;
+
+  // clock and reset
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic port_enable;
+
+  always #5 clk = !clk;
+
+  // stimulus memories
+  int picture [MAX_HEIGHT_ROWS][MAX_WIDTH_SAMPLES];
+  int qp_map [MAX_HEIGHT_ROWS / 8][MAX_WIDTH_SAMPLES / 8];
+  logic [15:0] table_value [64];
+
+  // DUT signals
+  logic [79:0]  pix_tdata;
+  logic         pix_tvalid;
+  logic         pix_tuser;
+  logic         pix_tlast;
+  logic         pix_tready;
+  logic [7:0]   qp_tdata;
+  logic         qp_tvalid;
+  logic         qp_tuser;
+  logic         qp_tlast;
+  logic         qp_tready;
+  logic         cfg_enable;
+  logic [9:0]   cfg_width;
+  logic [11:0]  cfg_height;
+  logic [64*16-1:0] cfg_threshold;
+
+  logic         first_beat;
+  logic         pix_error;
+  logic         qp_error;
+  logic         start_enable;
+  logic         stripe_busy;
+  logic         stripe_start;
+  logic [9:0]   stripe_width;
+  logic [11:0]  stripe_height;
+  logic         stripe_done;
+  logic [9:0]   geometry_width;
+  logic [11:0]  geometry_height;
+  logic [9:0]   fetch_read_enable;
+  logic [69:0]  fetch_read_word;
+  logic [599:0] fetch_read_data;
+  logic [11:0]  fetch_released_rows;
+  logic [11:0]  written_rows;
+  logic [6:0]   written_words;
+  logic         park_wr_valid;
+  logic [11:0]  park_wr_row;
+  logic [6:0]   park_wr_word;
+  logic [59:0]  park_wr_data;
+  logic         park_rd_valid;
+  logic [11:0]  park_rd_row;
+  logic [6:0]   park_rd_word;
+  logic [59:0]  park_rd_data;
+  logic         park_rd_data_valid;
+  logic         park_rd_done;
+  logic         qp_request_valid;
+  logic         qp_request_ready;
+  logic [11:0]  qp_request_r0;
+  logic [9:0]   qp_request_column;
+  logic         qp_request_pass_end;
+  logic         qp_request_stripe_end;
+  logic         qp_response_valid;
+  logic [6*LANES-1:0] qp_response_qp;
+  logic [LANES-1:0]   lane_in_valid;
+  logic [LANES-1:0]   lane_in_first;
+  logic [LANES*80-1:0] lane_in_row;
+  logic [LANES*16-1:0] lane_in_threshold;
+  logic [LANES-1:0]   lane_clock_enable;
+  logic         batch_issue;
+  logic [11:0]  batch_r0;
+  logic [6:0]   batch_index;
+  logic         batch_last;
+  logic [2:0]   batch_windows;
+  logic         store_ok;
+  logic [7:0]   norm_room;
+  logic         norm_reserve;
+  logic [4:0]   norm_reserve_count;
+  logic         core_stripe_toggle;
+  logic         core_done_toggle;
+  logic         core_error_toggle;
+  logic [31:0]  core_stall_cycles;
+
+  assign port_enable = rst_n;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      cfg_threshold[16*i +: 16] = table_value[i];
+    end
+  end
+
+  dnr_line_buffer u_line_buffer (
+    .clk (clk), .rst_n (rst_n), .port_enable (port_enable),
+    .s_axis_pix_tdata (pix_tdata), .s_axis_pix_tvalid (pix_tvalid),
+    .s_axis_pix_tuser (pix_tuser), .s_axis_pix_tlast (pix_tlast), .s_axis_pix_tready (pix_tready),
+    .start_enable (start_enable), .stripe_busy (stripe_busy),
+    .geometry_width (geometry_width), .geometry_height (geometry_height),
+    .first_beat (first_beat), .pix_error (pix_error),
+    .fetch_read_enable (fetch_read_enable), .fetch_read_word (fetch_read_word),
+    .fetch_read_data (fetch_read_data), .fetch_released_rows (fetch_released_rows),
+    .written_rows (written_rows), .written_words (written_words),
+    .park_wr_valid (park_wr_valid), .park_wr_row (park_wr_row), .park_wr_word (park_wr_word),
+    .park_wr_data (park_wr_data), .park_rd_valid (park_rd_valid), .park_rd_row (park_rd_row),
+    .park_rd_word (park_rd_word), .park_rd_data (park_rd_data),
+    .park_rd_data_valid (park_rd_data_valid), .park_rd_done (park_rd_done)
+  );
+
+  dnr_qp_buffer u_qp_buffer (
+    .clk (clk), .rst_n (rst_n), .port_enable (port_enable),
+    .s_axis_qp_tdata (qp_tdata), .s_axis_qp_tvalid (qp_tvalid), .s_axis_qp_tuser (qp_tuser),
+    .s_axis_qp_tlast (qp_tlast), .s_axis_qp_tready (qp_tready),
+    .stripe_start (stripe_start), .stripe_width (stripe_width), .stripe_height (stripe_height),
+    .qp_error (qp_error),
+    .qp_request_valid (qp_request_valid), .qp_request_ready (qp_request_ready),
+    .qp_request_r0 (qp_request_r0), .qp_request_column (qp_request_column),
+    .qp_request_pass_end (qp_request_pass_end), .qp_request_stripe_end (qp_request_stripe_end),
+    .qp_response_valid (qp_response_valid), .qp_response_qp (qp_response_qp)
+  );
+
+  dnr_window_fetch u_window_fetch (
+    .clk (clk), .rst_n (rst_n),
+    .cfg_enable (cfg_enable), .cfg_width (cfg_width), .cfg_height (cfg_height),
+    .cfg_threshold (cfg_threshold),
+    .first_beat (first_beat), .pix_error (pix_error), .qp_error (qp_error),
+    .stripe_done (stripe_done), .start_enable (start_enable), .stripe_busy (stripe_busy),
+    .stripe_start (stripe_start), .stripe_width (stripe_width), .stripe_height (stripe_height),
+    .geometry_width (geometry_width), .geometry_height (geometry_height),
+    .fetch_read_enable (fetch_read_enable), .fetch_read_word (fetch_read_word),
+    .fetch_read_data (fetch_read_data), .fetch_released_rows (fetch_released_rows),
+    .written_rows (written_rows), .written_words (written_words),
+    .qp_request_valid (qp_request_valid), .qp_request_ready (qp_request_ready),
+    .qp_request_r0 (qp_request_r0), .qp_request_column (qp_request_column),
+    .qp_request_pass_end (qp_request_pass_end), .qp_request_stripe_end (qp_request_stripe_end),
+    .qp_response_valid (qp_response_valid), .qp_response_qp (qp_response_qp),
+    .lane_in_valid (lane_in_valid), .lane_in_first (lane_in_first), .lane_in_row (lane_in_row),
+    .lane_in_threshold (lane_in_threshold), .lane_clock_enable (lane_clock_enable),
+    .batch_issue (batch_issue), .batch_r0 (batch_r0), .batch_index (batch_index),
+    .batch_last (batch_last), .batch_windows (batch_windows), .store_ok (store_ok),
+    .norm_room (norm_room), .norm_reserve (norm_reserve), .norm_reserve_count (norm_reserve_count),
+    .core_stripe_toggle (core_stripe_toggle), .core_done_toggle (core_done_toggle),
+    .core_error_toggle (core_error_toggle), .core_stall_cycles (core_stall_cycles)
+  );
+
+  // failures
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("FAIL %0t: %s", $time, message);
+    end
+  endfunction
+
+  // stimulus
+  int pix_beat;
+  int pix_total;
+  int qp_index;
+  int qp_total;
+  int pix_throttle;
+  int qp_throttle;
+  int stripe_number;
+
+  function automatic logic [79:0] beat_data(int beat);
+    int row;
+    int column;
+    logic [79:0] data;
+    row = beat / (width / 8);
+    column = 8 * (beat % (width / 8));
+    for (int j = 0; j < 8; j++) begin
+      data[10*j +: 10] = 10'(picture[row][column + j]);
+    end
+    return data;
+  endfunction
+
+  assign pix_tvalid = pix_beat < pix_total && pix_throttle == 0;
+  assign pix_tdata = beat_data(pix_beat < pix_total ? pix_beat : 0);
+  assign pix_tuser = pix_beat == 0;
+  assign pix_tlast = (pix_beat % (width / 8)) == width / 8 - 1;
+
+  assign qp_tvalid = qp_index < qp_total && qp_throttle == 0;
+  assign qp_tdata = 8'(qp_map[qp_index / (width / 8)][qp_index % (width / 8)]);
+  assign qp_tuser = qp_index == 0;
+  assign qp_tlast = (qp_index % (width / 8)) == width / 8 - 1;
+
+  always @(posedge clk) begin
+    if (pix_tvalid && pix_tready) begin
+      pix_beat <= pix_beat + 1;
+    end
+    if (qp_tvalid && qp_tready) begin
+      qp_index <= qp_index + 1;
+    end
+  end
+
+  // Keep the QP map a few block rows ahead of the pixels at most.
+  always @(posedge clk) begin
+    pix_throttle <= 0;
+    qp_throttle <= (qp_index / (width / 8)) > (pix_beat / width) + qp_lead ? 1 : 0;
+  end
+
+  // batch bookkeeping
+  typedef struct {
+    int r0;
+    int index;
+    int windows;
+    int last;
+    int issue_time;
+  } batch_record_t;
+
+  batch_record_t issued [$];
+  batch_record_t aligning;
+  int align_row = -1;
+  int rows_checked;
+  int readout_checked;
+  int batches_issued;
+  int first_issue_cycle;
+  int last_issue_cycle;
+  int cycle;
+  int first_beat_cycle;
+  int expected_r0;
+  int expected_index;
+  int batches_per_pass;
+  int passes;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  function automatic int window_qp(int r0, int c0);
+    int best;
+    best = 0;
+    for (int r = r0 / 8; r <= (r0 + 7) / 8; r++) begin
+      for (int c = c0 / 8; c <= (c0 + 7) / 8; c++) begin
+        int value;
+        value = qp_map[r][c] > 63 ? 63 : qp_map[r][c];
+        if (value > best) begin
+          best = value;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && batch_issue) begin
+      batch_record_t record;
+      int windows_left;
+      record.r0 = int'(batch_r0);
+      record.index = int'(batch_index);
+      record.windows = int'(batch_windows);
+      record.last = int'(batch_last);
+      record.issue_time = cycle;
+      issued.push_back(record);
+      if (batches_issued == 0) begin
+        first_issue_cycle = cycle;
+      end
+      last_issue_cycle = cycle;
+      batches_issued++;
+
+      // order and descriptor
+      if (record.r0 != expected_r0 || record.index != expected_index) begin
+        fail($sformatf("batch (%0d, %0d) issued, expected (%0d, %0d)",
+                       record.r0, record.index, expected_r0, expected_index));
+      end
+      windows_left = (width / 2 - 3) - LANES * record.index;
+      if (record.windows != (windows_left < LANES ? windows_left : LANES)) begin
+        fail($sformatf("batch (%0d, %0d) has %0d windows", record.r0, record.index, record.windows));
+      end
+      if (record.last != (record.index == batches_per_pass - 1)) begin
+        fail($sformatf("batch (%0d, %0d) last flag %0d", record.r0, record.index, record.last));
+      end
+      if (!norm_reserve) begin
+        fail("no credit reserve with the batch");
+      end
+      if (record.last) begin
+        expected_index = 0;
+        expected_r0 = expected_r0 + 2;
+      end else begin
+        expected_index = expected_index + 1;
+      end
+    end
+  end
+
+  // lane rows against the picture
+  always @(posedge clk) begin
+    if (rst_n && lane_in_valid[0]) begin
+      if (lane_in_first[0]) begin
+        if (issued.size() == 0) begin
+          fail("lane row without an issued batch");
+        end else begin
+          aligning = issued.pop_front();
+          align_row = 0;
+          if (cycle - aligning.issue_time != 2 + 2) begin
+            fail($sformatf("row 0 reached the lanes %0d cycles after issue",
+                           cycle - aligning.issue_time));
+          end
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        int c0;
+        c0 = 2 * LANES * aligning.index + 2 * l;
+        if (l < aligning.windows) begin
+          if (!lane_in_valid[l] || lane_in_first[l] != (align_row == 0)) begin
+            fail($sformatf("lane %0d valid or first wrong", l));
+          end
+          for (int j = 0; j < 8; j++) begin
+            int got;
+            int want;
+            got = int'(lane_in_row[80*l + 10*j +: 10]);
+            want = picture[aligning.r0 + align_row][c0 + j];
+            if (got != want) begin
+              fail($sformatf("batch (%0d, %0d) lane %0d row %0d sample %0d: %0d, expected %0d",
+                             aligning.r0, aligning.index, l, align_row, j, got, want));
+            end
+          end
+          if (align_row == 0 &&
+              lane_in_threshold[16*l +: 16] != table_value[window_qp(aligning.r0, c0)]) begin
+            fail($sformatf("batch (%0d, %0d) lane %0d threshold %0h, expected %0h",
+                           aligning.r0, aligning.index, l, lane_in_threshold[16*l +: 16],
+                           table_value[window_qp(aligning.r0, c0)]));
+          end
+        end else if (lane_in_valid[l]) begin
+          fail($sformatf("lane %0d valid beyond the batch's windows", l));
+        end
+        if (lane_in_valid[l] && !lane_clock_enable[l]) begin
+          fail($sformatf("lane %0d clock gate closed on a valid row", l));
+        end
+      end
+      align_row++;
+      rows_checked++;
+    end
+  end
+
+  // normalizer stub: parks row r0 + 1 after each pass and reads it back after the next one
+  typedef struct {
+    int row;
+    int ready_time;
+  } park_job_t;
+
+  park_job_t park_jobs [$];
+  park_job_t readout_jobs [$];
+  int park_word = -1;
+  park_job_t parking;
+  int readout_word = -1;
+  park_job_t reading;
+  int readouts_done;
+  int words_per_row;
+  int pending_checks [$];
+
+  function automatic logic [59:0] park_pattern(int row, int word);
+    return {row[11:0], word[6:0], 41'(row * 977 + word * 131 + 5)};
+  endfunction
+
+  always @(posedge clk) begin
+    park_wr_valid <= 1'b0;
+    park_rd_valid <= 1'b0;
+    park_rd_done <= 1'b0;
+    if (rst_n) begin
+      if (batch_issue && batch_last) begin
+        park_job_t job;
+        job.row = int'(batch_r0) + 1;
+        job.ready_time = cycle + 60;
+        park_jobs.push_back(job);
+      end
+
+      // parking, one word a cycle
+      if (park_word < 0 && park_jobs.size() > 0 && park_jobs[0].ready_time <= cycle) begin
+        parking = park_jobs.pop_front();
+        park_word = 0;
+      end
+      if (park_word >= 0) begin
+        park_wr_valid <= 1'b1;
+        park_wr_row <= 12'(parking.row);
+        park_wr_word <= 7'(park_word);
+        park_wr_data <= park_pattern(parking.row, park_word);
+        park_word++;
+        if (park_word == words_per_row) begin
+          park_job_t job;
+          job.row = parking.row;
+          job.ready_time = cycle + 40;
+          readout_jobs.push_back(job);
+          park_word = -1;
+        end
+      end
+
+      // readout
+      if (readout_word < 0 && readout_jobs.size() > 0 && readout_jobs[0].ready_time <= cycle) begin
+        reading = readout_jobs.pop_front();
+        readout_word = 0;
+      end
+      if (readout_word >= 0) begin
+        park_rd_valid <= 1'b1;
+        park_rd_row <= 12'(reading.row);
+        park_rd_word <= 7'(readout_word);
+        pending_checks.push_back(reading.row * 128 + readout_word);
+        readout_word++;
+        if (readout_word == words_per_row) begin
+          park_rd_done <= 1'b1;
+          readout_word = -1;
+          readouts_done++;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && park_rd_data_valid) begin
+      int key;
+      key = pending_checks.pop_front();
+      readout_checked++;
+      if (park_rd_data != park_pattern(key / 128, key % 128)) begin
+        fail($sformatf("readout of row %0d word %0d: %h", key / 128, key % 128, park_rd_data));
+      end
+    end
+  end
+
+  // stripe end: every parked row read back
+  always @(posedge clk) begin
+    stripe_done <= 1'b0;
+    if (rst_n && stripe_busy && readouts_done == passes && !stripe_done && batches_issued > 0 &&
+        park_jobs.size() == 0 && park_word < 0) begin
+      stripe_done <= 1'b1;
+      readouts_done = 0;
+    end
+  end
+
+  // back-end stub: store and FIFO room
+  int stall_model;
+
+  always @(posedge clk) begin
+    store_ok <= store_gap == 0 ? 1'b1 : ($urandom_range(0, store_gap) == 0);
+  end
+
+  assign norm_room = 8'd200;
+
+  // stream error counting
+  int error_toggles;
+  logic error_toggle_seen;
+
+  always @(posedge clk) begin
+    error_toggle_seen <= core_error_toggle;
+    if (rst_n && error_toggle_seen != core_error_toggle) begin
+      error_toggles++;
+    end
+  end
+
+  // picture and map
+  task automatic make_stripe(int stripe_width_value, int stripe_height_value);
+    width = stripe_width_value;
+    height = stripe_height_value;
+    for (int r = 0; r < height; r++) begin
+      for (int c = 0; c < width; c++) begin
+        picture[r][c] = $urandom_range(0, 1023);
+      end
+    end
+    for (int r = 0; r < height / 8; r++) begin
+      for (int c = 0; c < width / 8; c++) begin
+        qp_map[r][c] = $urandom_range(0, 3) == 0 ? $urandom_range(64, 255) : $urandom_range(0, 63);
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      table_value[i] = 16'($urandom);
+    end
+    batches_per_pass = (width / 2 - 3 + LANES - 1) / LANES;
+    passes = (height - 8) / 2 + 1;
+    words_per_row = (width + 5) / 6;
+  endtask
+
+  task automatic run_stripe();
+    expected_r0 = 0;
+    expected_index = 0;
+    batches_issued = 0;
+    cfg_width = 10'(width);
+    cfg_height = 12'(height);
+    cfg_enable = 1'b1;
+    pix_total = width * height / 8;
+    qp_total = (width / 8) * (height / 8);
+    pix_beat = 0;
+    qp_index = 0;
+    @(posedge clk);
+    wait (stripe_busy);
+    first_beat_cycle = cycle;
+    wait (!stripe_busy);
+    @(posedge clk);
+  endtask
+
+  // stream error checks while idle
+  task automatic idle_error_checks();
+    int errors_before;
+
+    // a beat without tuser while idle is dropped
+    cfg_enable = 1'b1;
+    errors_before = error_toggles;
+    pix_total = 0;
+    force pix_tvalid = 1'b1;
+    force pix_tuser = 1'b0;
+    @(posedge clk);
+    while (!pix_tready) @(posedge clk);
+    @(posedge clk);
+    release pix_tvalid;
+    release pix_tuser;
+    repeat (6) @(posedge clk);
+    if (error_toggles == errors_before) begin
+      fail("beat without tuser while idle set no error");
+    end
+    if (stripe_busy) begin
+      fail("beat without tuser started a stripe");
+    end
+
+    // ENABLE = 0 holds a first beat off
+    cfg_enable = 1'b0;
+    repeat (3) @(posedge clk);
+    force pix_tvalid = 1'b1;
+    force pix_tuser = 1'b1;
+    repeat (10) begin
+      @(posedge clk);
+      if (pix_tready) begin
+        fail("tready high while ENABLE is 0");
+      end
+    end
+    release pix_tvalid;
+    release pix_tuser;
+
+    // a QP without tuser while no map is open is dropped
+    errors_before = error_toggles;
+    qp_total = 0;
+    force qp_tvalid = 1'b1;
+    force qp_tuser = 1'b0;
+    @(posedge clk);
+    while (!qp_tready) @(posedge clk);
+    @(posedge clk);
+    release qp_tvalid;
+    release qp_tuser;
+    repeat (6) @(posedge clk);
+    if (error_toggles == errors_before) begin
+      fail("QP without tuser while no map is open set no error");
+    end
+  endtask
+
+  initial begin
+    int stripe_widths [4] = '{16, 24, 48, 8};
+    int stripe_heights [4] = '{16, 8, 24, 16};
+    real rate;
+
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("width=%d", width)) width = 0;
+    if (!$value$plusargs("height=%d", height)) height = 0;
+    if (!$value$plusargs("store_gap=%d", store_gap)) store_gap = 0;
+    if (!$value$plusargs("qp_lead=%d", qp_lead)) qp_lead = 1;
+    if (!$value$plusargs("errors=%d", test_errors)) test_errors = 1;
+    void'($urandom(seed));
+
+    pix_total = 0;
+    qp_total = 0;
+    pix_beat = 0;
+    qp_index = 0;
+    cfg_enable = 1'b0;
+    cfg_width = 10'd768;
+    cfg_height = 12'd1080;
+    for (int i = 0; i < 64; i++) begin
+      table_value[i] = '0;
+    end
+    repeat (4) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+
+    if (test_errors != 0) begin
+      idle_error_checks();
+    end
+
+    if (width != 0) begin
+      make_stripe(width, height);
+      run_stripe();
+      rate = real'(batches_issued * 8) / real'(last_issue_cycle - first_issue_cycle + 8);
+      $display("FIGURE batch_rate_pct %0.2f (%0d batches, first issue %0d cycles after the first beat)",
+               100.0 * rate, batches_issued, first_issue_cycle - first_beat_cycle);
+      $display("FIGURE stall_cycles %0d", core_stall_cycles);
+      if (batches_issued != passes * batches_per_pass) begin
+        fail($sformatf("%0d batches issued, expected %0d", batches_issued, passes * batches_per_pass));
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        make_stripe(stripe_widths[s], stripe_heights[s]);
+        run_stripe();
+        if (batches_issued != passes * batches_per_pass) begin
+          fail($sformatf("%0dx%0d: %0d batches issued, expected %0d", width, height,
+                         batches_issued, passes * batches_per_pass));
+        end
+        $display("stripe %0dx%0d: %0d batches", width, height, batches_issued);
+      end
+    end
+
+    $display("%0d lane rows checked, %0d readout words checked, %0d error toggles",
+             rows_checked, readout_checked, error_toggles);
+    if (errors == 0 && rows_checked > 0) begin
+      $display("PASS");
+      $finish;
+    end else begin
+      $display("FAIL: %0d errors", errors);
+      $fatal(1, "front end test failed");
+    end
+  end
+
+  // watchdog
+  initial begin
+    int limit;
+    if (!$value$plusargs("limit=%d", limit)) limit = 2000000;
+    repeat (limit) @(posedge clk);
+    $display("FAIL: watchdog, %0d batches issued, pixel beat %0d, QP %0d", batches_issued,
+             pix_beat, qp_index);
+    $fatal(1, "front end test hung");
+  end
+
+endmodule
