@@ -411,11 +411,11 @@ module tb_back;
     end
 
     $display("%0d sums checked, %0d errors", checked, errors);
-    if (errors == 0 && checked > 0) begin
-      $display("PASS");
-      $finish;
+    if (errors != 0 || checked == 0) begin
+      $fatal(1, "FAIL");
     end
-    $fatal(1, "FAIL");
+    $display("PASS");
+    $finish;
   end
 
 endmodule
