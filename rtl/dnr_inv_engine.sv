@@ -1,12 +1,13 @@
-// Inverse 8-point HEVC transform of one row or column a cycle.
-// Even and odd coefficients are first turned into shift-and-add product pairs, the pairs are summed
-// into the even part E and the odd part O, and the butterfly E + O, E - O gives the eight outputs.
-// The rounding offset rides in E, and the outputs are shifted right by SHIFT and either clipped to
-// 16-bit signed (SATURATE = 1) or cut to OUT_BITS, whose range the data never leaves.
+// Inverse 8-point HEVC transform of one row or column a cycle. The even part E (coefficients 0, 2,
+// 4, 6) and the odd part O (1, 3, 5, 7) of each output pair are built as shift-and-add constant
+// products in carry-save form, the second stage adds them into E + O and E - O with the rounding
+// offset, and the third shifts right and clips to OUT_BITS (SATURATE) or cuts to it. Without
+// OUT_REG the result leaves unregistered, for a transpose array that registers it.
 module dnr_inv_engine #(
   parameter int SHIFT = 7,
   parameter int OUT_BITS = 16,
-  parameter bit SATURATE = 1'b1
+  parameter bit SATURATE = 1'b1,
+  parameter bit OUT_REG = 1'b1
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -19,119 +20,104 @@ module dnr_inv_engine #(
 );
 
   localparam int COEF_BITS = dnr_pkg::COEF_BITS;
-  localparam int DC_BITS = COEF_BITS + 1;
-  localparam int PAIR_BITS = COEF_BITS + 8;
-  localparam int HALF_BITS = COEF_BITS + 9;
   localparam int SUM_BITS = COEF_BITS + 10;
-  localparam logic signed [HALF_BITS-1:0] ROUND = HALF_BITS'(2 ** (SHIFT - 1));
+  localparam logic [SUM_BITS-1:0] ROUND = SUM_BITS'(2 ** (SHIFT - 1));
   localparam logic signed [SUM_BITS-1:0] OUT_MAX = SUM_BITS'(2 ** (OUT_BITS - 1) - 1);
   localparam logic signed [SUM_BITS-1:0] OUT_MIN = -SUM_BITS'(2 ** (OUT_BITS - 1));
 
-  typedef logic signed [PAIR_BITS-1:0] pair_t;
-
-  function automatic pair_t times18(input pair_t v);
-    return (v <<< 4) + (v <<< 1);
-  endfunction
-
-  function automatic pair_t times36(input pair_t v);
-    return (v <<< 5) + (v <<< 2);
-  endfunction
-
-  function automatic pair_t times50(input pair_t v);
-    return (v <<< 5) + (v <<< 4) + (v <<< 1);
-  endfunction
-
-  function automatic pair_t times75(input pair_t v);
-    return (v <<< 6) + (v <<< 3) + (v <<< 1) + v;
-  endfunction
-
-  function automatic pair_t times83(input pair_t v);
-    return (v <<< 6) + (v <<< 4) + (v <<< 1) + v;
-  endfunction
-
-  function automatic pair_t times89(input pair_t v);
-    return (v <<< 6) + (v <<< 4) + (v <<< 3) + v;
-  endfunction
-
   // control pipeline
-  logic [2:0] valid_pipe;
-  logic [8:0] index_pipe;
+  localparam int STAGES = OUT_REG ? 3 : 2;
+
+  logic [STAGES-1:0] valid_pipe;
+  logic [3*STAGES-1:0] index_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_pipe <= '0;
       index_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[1:0], in_valid};
-      index_pipe <= {index_pipe[5:0], in_index};
+      valid_pipe <= {valid_pipe[STAGES-2:0], in_valid};
+      index_pipe <= {index_pipe[3*STAGES-4:0], in_index};
     end
   end
 
-  assign out_valid = valid_pipe[2];
-  assign out_index = index_pipe[8:6];
+  assign out_valid = valid_pipe[STAGES-1];
+  assign out_index = index_pipe[3*STAGES-1 -: 3];
 
-  // product pairs
-  pair_t c [8];
+  // even and odd coefficients
+  logic [4*COEF_BITS-1:0] even_coef;
+  logic [4*COEF_BITS-1:0] odd_coef;
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      c[k] = PAIR_BITS'($signed(in_data[COEF_BITS*k +: COEF_BITS]));
-    end
-  end
-
-  logic signed [DC_BITS-1:0] dc_sum_q [2];
-  pair_t even_pair_q [2];
-  pair_t odd_front_q [4];
-  pair_t odd_back_q [4];
-
-  always_ff @(posedge clk) begin
-    dc_sum_q[0] <= DC_BITS'(c[0]) + DC_BITS'(c[4]);
-    dc_sum_q[1] <= DC_BITS'(c[0]) - DC_BITS'(c[4]);
-
-    even_pair_q[0] <= times83(c[2]) + times36(c[6]);
-    even_pair_q[1] <= times36(c[2]) - times83(c[6]);
-
-    odd_front_q[0] <= times89(c[1]) + times75(c[3]);
-    odd_back_q[0] <= times50(c[5]) + times18(c[7]);
-    odd_front_q[1] <= times75(c[1]) - times18(c[3]);
-    odd_back_q[1] <= -times89(c[5]) - times50(c[7]);
-    odd_front_q[2] <= times50(c[1]) - times89(c[3]);
-    odd_back_q[2] <= times18(c[5]) + times75(c[7]);
-    odd_front_q[3] <= times18(c[1]) - times50(c[3]);
-    odd_back_q[3] <= times75(c[5]) - times89(c[7]);
-  end
-
-  // even and odd parts
-  logic signed [HALF_BITS-1:0] dc_part [2];
-
-  assign dc_part[0] = (HALF_BITS'(dc_sum_q[0]) <<< 6) + ROUND;
-  assign dc_part[1] = (HALF_BITS'(dc_sum_q[1]) <<< 6) + ROUND;
-
-  logic signed [HALF_BITS-1:0] even_q [4];
-  logic signed [HALF_BITS-1:0] odd_q [4];
-
-  always_ff @(posedge clk) begin
-    even_q[0] <= dc_part[0] + HALF_BITS'(even_pair_q[0]);
-    even_q[1] <= dc_part[1] + HALF_BITS'(even_pair_q[1]);
-    even_q[2] <= dc_part[1] - HALF_BITS'(even_pair_q[1]);
-    even_q[3] <= dc_part[0] - HALF_BITS'(even_pair_q[0]);
     for (int k = 0; k < 4; k++) begin
-      odd_q[k] <= HALF_BITS'(odd_front_q[k]) + HALF_BITS'(odd_back_q[k]);
+      even_coef[COEF_BITS*k +: COEF_BITS] = in_data[COEF_BITS*(2*k) +: COEF_BITS];
+      odd_coef[COEF_BITS*k +: COEF_BITS] = in_data[COEF_BITS*(2*k+1) +: COEF_BITS];
     end
   end
 
-  // butterfly, shift and range
+  // constant products, carry-save pairs of E0..E3 and O0..O3
+  logic [SUM_BITS-1:0] even_sum [4];
+  logic [SUM_BITS-1:0] even_carry [4];
+  logic [SUM_BITS-1:0] even_bias [4];
+  logic [SUM_BITS-1:0] odd_sum [4];
+  logic [SUM_BITS-1:0] odd_carry [4];
+  logic [SUM_BITS-1:0] odd_bias [4];
+
+  dnr_product_sum #(.IN_BITS(COEF_BITS), .WIDTH(SUM_BITS), .COEF0(64), .COEF1(83), .COEF2(64), .COEF3(36))
+    u_even0 (.in_data(even_coef), .sum(even_sum[0]), .carry(even_carry[0]), .bias(even_bias[0]));
+  dnr_product_sum #(.IN_BITS(COEF_BITS), .WIDTH(SUM_BITS), .COEF0(64), .COEF1(36), .COEF2(-64), .COEF3(-83))
+    u_even1 (.in_data(even_coef), .sum(even_sum[1]), .carry(even_carry[1]), .bias(even_bias[1]));
+  dnr_product_sum #(.IN_BITS(COEF_BITS), .WIDTH(SUM_BITS), .COEF0(64), .COEF1(-36), .COEF2(-64), .COEF3(83))
+    u_even2 (.in_data(even_coef), .sum(even_sum[2]), .carry(even_carry[2]), .bias(even_bias[2]));
+  dnr_product_sum #(.IN_BITS(COEF_BITS), .WIDTH(SUM_BITS), .COEF0(64), .COEF1(-83), .COEF2(64), .COEF3(-36))
+    u_even3 (.in_data(even_coef), .sum(even_sum[3]), .carry(even_carry[3]), .bias(even_bias[3]));
+
+  dnr_product_sum #(.IN_BITS(COEF_BITS), .WIDTH(SUM_BITS), .COEF0(89), .COEF1(75), .COEF2(50), .COEF3(18))
+    u_odd0 (.in_data(odd_coef), .sum(odd_sum[0]), .carry(odd_carry[0]), .bias(odd_bias[0]));
+  dnr_product_sum #(.IN_BITS(COEF_BITS), .WIDTH(SUM_BITS), .COEF0(75), .COEF1(-18), .COEF2(-89), .COEF3(-50))
+    u_odd1 (.in_data(odd_coef), .sum(odd_sum[1]), .carry(odd_carry[1]), .bias(odd_bias[1]));
+  dnr_product_sum #(.IN_BITS(COEF_BITS), .WIDTH(SUM_BITS), .COEF0(50), .COEF1(-89), .COEF2(18), .COEF3(75))
+    u_odd2 (.in_data(odd_coef), .sum(odd_sum[2]), .carry(odd_carry[2]), .bias(odd_bias[2]));
+  dnr_product_sum #(.IN_BITS(COEF_BITS), .WIDTH(SUM_BITS), .COEF0(18), .COEF1(-50), .COEF2(75), .COEF3(-89))
+    u_odd3 (.in_data(odd_coef), .sum(odd_sum[3]), .carry(odd_carry[3]), .bias(odd_bias[3]));
+
+  logic [SUM_BITS-1:0] even_sum_q [4];
+  logic [SUM_BITS-1:0] even_carry_q [4];
+  logic [SUM_BITS-1:0] odd_sum_q [4];
+  logic [SUM_BITS-1:0] odd_carry_q [4];
+
+  always_ff @(posedge clk) begin
+    even_sum_q <= even_sum;
+    even_carry_q <= even_carry;
+    odd_sum_q <= odd_sum;
+    odd_carry_q <= odd_carry;
+  end
+
+  // output pairs E + O and E - O
   logic signed [SUM_BITS-1:0] total [8];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      total[k] = even_sum_q[k] + even_carry_q[k] + odd_sum_q[k] + odd_carry_q[k]
+               + (even_bias[k] + odd_bias[k] + ROUND);
+      total[7-k] = even_sum_q[k] + even_carry_q[k] - odd_sum_q[k] - odd_carry_q[k]
+                 + (even_bias[k] - odd_bias[k] + ROUND);
+    end
+  end
+
+  logic signed [SUM_BITS-1:0] total_q [8];
+
+  always_ff @(posedge clk) begin
+    total_q <= total;
+  end
+
+  // shift and range
   logic signed [SUM_BITS-1:0] shifted [8];
   logic signed [OUT_BITS-1:0] result [8];
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      total[k] = SUM_BITS'(even_q[k]) + SUM_BITS'(odd_q[k]);
-      total[7-k] = SUM_BITS'(even_q[k]) - SUM_BITS'(odd_q[k]);
-    end
     for (int k = 0; k < 8; k++) begin
-      shifted[k] = total[k] >>> SHIFT;
+      shifted[k] = total_q[k] >>> SHIFT;
       if (SATURATE && shifted[k] > OUT_MAX) begin
         result[k] = OUT_MAX[OUT_BITS-1:0];
       end else if (SATURATE && shifted[k] < OUT_MIN) begin
@@ -142,15 +128,24 @@ module dnr_inv_engine #(
     end
   end
 
-  logic signed [OUT_BITS-1:0] result_q [8];
+  // output
+  if (OUT_REG) begin : g_out_reg
+    logic signed [OUT_BITS-1:0] result_q [8];
 
-  always_ff @(posedge clk) begin
-    result_q <= result;
-  end
+    always_ff @(posedge clk) begin
+      result_q <= result;
+    end
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      out_data[OUT_BITS*k +: OUT_BITS] = result_q[k];
+    always_comb begin
+      for (int k = 0; k < 8; k++) begin
+        out_data[OUT_BITS*k +: OUT_BITS] = result_q[k];
+      end
+    end
+  end else begin : g_out_direct
+    always_comb begin
+      for (int k = 0; k < 8; k++) begin
+        out_data[OUT_BITS*k +: OUT_BITS] = result[k];
+      end
     end
   end
 

@@ -1,8 +1,8 @@
-// Transform lane. A window enters one row a cycle and leaves as weighted rows w*x, in the same
-// order and exactly LANE_LATENCY cycles later. In between it passes the forward row and column
-// engines around a flop transpose, threshold and count, and the inverse column and row engines
-// around a second transpose. All state moves with the windows, so the clock may be stopped between
-// windows as long as it runs from the cycle of a window's row 0 in to the cycle of its row 7 out.
+// A window enters the transform lane one row a cycle and leaves as weighted rows w*x, in the same
+// order and LANE_LATENCY cycles later. On the way it passes the forward row and column engines
+// around a flop transpose, threshold and count, and the inverse column and row engines around a
+// second transpose. All state moves with the windows, so the clock may stop between windows as long
+// as it runs from the cycle of a window's row 0 in to the cycle of its row 7 out.
 module dnr_lane (
   input  logic                                   clk,
   input  logic                                   rst_n,
@@ -19,6 +19,8 @@ module dnr_lane (
   import dnr_pkg::*;
 
   // register budget
+  // The row engines in front of the transposes leave their last register to the transpose array,
+  // which in turn adds one at its output edge.
   localparam int ENGINE_STAGES = 3;
   localparam int TRANSPOSE_STAGES = 8;
   localparam int PIPELINE_DEPTH = 4 * ENGINE_STAGES + 2 * TRANSPOSE_STAGES + 2;
@@ -58,7 +60,8 @@ module dnr_lane (
 
   dnr_fwd_engine #(
     .IN_BITS (ROW_IN_BITS),
-    .SHIFT   (4)
+    .SHIFT   (4),
+    .OUT_REG (1'b0)
   ) u_fwd_row (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -94,7 +97,8 @@ module dnr_lane (
 
   dnr_fwd_engine #(
     .IN_BITS (COEF_BITS),
-    .SHIFT   (9)
+    .SHIFT   (9),
+    .OUT_REG (1'b1)
   ) u_fwd_col (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -134,7 +138,8 @@ module dnr_lane (
   dnr_inv_engine #(
     .SHIFT    (7),
     .OUT_BITS (COEF_BITS),
-    .SATURATE (1'b1)
+    .SATURATE (1'b1),
+    .OUT_REG  (1'b0)
   ) u_inv_col (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -171,7 +176,8 @@ module dnr_lane (
   dnr_inv_engine #(
     .SHIFT    (10),
     .OUT_BITS (RECON_BITS),
-    .SATURATE (1'b0)
+    .SATURATE (1'b0),
+    .OUT_REG  (1'b1)
   ) u_inv_row (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -184,17 +190,30 @@ module dnr_lane (
   );
 
   // weighting
+  // The weight is taken when row 0 is one register short of the multiply, two cycles after it
+  // left the second transpose.
+  logic [1:0] weight_take_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_take_pipe <= '0;
+    end else begin
+      weight_take_pipe <= {weight_take_pipe[0], inv_turn_valid && inv_turn_index == 3'd0};
+    end
+  end
+
   dnr_weight_mul u_weight (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .in_valid   (inv_row_valid),
-    .in_index   (inv_row_index),
-    .in_data    (inv_row_data),
-    .weight     (weight),
-    .out_valid  (out_valid),
-    .out_first  (out_first),
-    .out_wx     (out_wx),
-    .out_weight (out_weight)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (inv_row_valid),
+    .in_index    (inv_row_index),
+    .in_data     (inv_row_data),
+    .weight_take (weight_take_pipe[1]),
+    .weight      (weight),
+    .out_valid   (out_valid),
+    .out_first   (out_first),
+    .out_wx      (out_wx),
+    .out_weight  (out_weight)
   );
 
 endmodule

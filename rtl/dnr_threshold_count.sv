@@ -1,8 +1,7 @@
-// Threshold, survivor count and weight of a window, one coefficient column a cycle.
-// AC coefficients whose magnitude is below the window's threshold are zeroed and DC is kept. The
-// survivors are counted over the eight columns, and the weight floor(64 / (1 + N)) is held from the
-// second cycle after the last column's output for eight cycles.
-// Thresholds are queued at load time because three windows can be between load and use.
+// Threshold and survivor count of a window, one coefficient column a cycle. AC coefficients whose
+// magnitude is below the window's threshold are zeroed and DC is kept. The survivors are counted
+// over the eight columns, and the weight floor(64 / (1 + N)) is held from the second cycle after the
+// last column's output for eight cycles.
 module dnr_threshold_count (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -21,36 +20,45 @@ module dnr_threshold_count (
   localparam int THRESHOLD_BITS = dnr_pkg::THRESHOLD_BITS;
 
   // threshold queue
+  // A threshold is loaded with row 0 and used 14 cycles later, so up to three windows can be
+  // waiting. The slot pointers are one-hot.
   logic [THRESHOLD_BITS-1:0] queue [3];
-  logic [1:0] write_slot;
-  logic [1:0] read_slot;
+  logic [2:0] write_slot;
+  logic [2:0] read_slot;
   logic last_column;
 
   assign last_column = in_valid && in_index == 3'd7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= '0;
-      read_slot <= '0;
+      write_slot <= 3'b001;
+      read_slot <= 3'b001;
     end else begin
       if (load) begin
-        write_slot <= write_slot == 2'd2 ? 2'd0 : write_slot + 2'd1;
+        write_slot <= {write_slot[1:0], write_slot[2]};
       end
       if (last_column) begin
-        read_slot <= read_slot == 2'd2 ? 2'd0 : read_slot + 2'd1;
+        read_slot <= {read_slot[1:0], read_slot[2]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      queue[write_slot] <= load_threshold;
+    for (int k = 0; k < 3; k++) begin
+      if (load && write_slot[k]) begin
+        queue[k] <= load_threshold;
+      end
     end
   end
 
   logic [THRESHOLD_BITS-1:0] threshold;
 
-  assign threshold = queue[read_slot];
+  always_comb begin
+    threshold = '0;
+    for (int k = 0; k < 3; k++) begin
+      threshold = threshold | (queue[k] & {THRESHOLD_BITS{read_slot[k]}});
+    end
+  end
 
   // compare and zero
   logic signed [COEF_BITS-1:0] coef [8];

@@ -1,7 +1,9 @@
-// 8x8 flop transpose between the row and column engines.
-// A window's eight words are written in eight cycles and read back transposed in the eight cycles
-// after its last write. Windows alternate between writing rows and writing columns, so the next
-// window can overwrite each line in the same cycle that the previous window's line is read from it.
+// 8x8 shift-register transpose between a row engine and a column engine. A window's eight words
+// shift in over eight cycles, and in the next eight the array shifts the other way, which puts the
+// window out transposed while the next window shifts in. Windows therefore alternate between
+// shifting up (in at row 7, out at row 0) and shifting left (in at column 7, out at column 0).
+// The array stands in for the last register of the engine in front, and the output edge has a
+// register of its own.
 module dnr_transpose #(
   parameter int WIDTH = 16
 ) (
@@ -24,9 +26,8 @@ module dnr_transpose #(
     end
   end
 
-  // orientation and read sequence
-  logic write_by_column;
-  logic read_by_column;
+  // direction and read sequence
+  logic shift_left;
   logic read_valid;
   logic [2:0] read_index;
   logic last_write;
@@ -35,13 +36,11 @@ module dnr_transpose #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_by_column <= 1'b0;
-      read_by_column <= 1'b1;
+      shift_left <= 1'b0;
       read_valid <= 1'b0;
       read_index <= '0;
     end else if (last_write) begin
-      write_by_column <= !write_by_column;
-      read_by_column <= !write_by_column;
+      shift_left <= !shift_left;
       read_valid <= 1'b1;
       read_index <= '0;
     end else if (read_valid) begin
@@ -50,25 +49,54 @@ module dnr_transpose #(
     end
   end
 
-  // entry writes
+  // shift array
+  // The array shifts on every clock, also when no window needs it, so the cells need no hold
+  // path. This is safe because a window's eight writes and eight reads come in sixteen
+  // consecutive cycles.
   for (genvar i = 0; i < 8; i++) begin : g_row
     for (genvar j = 0; j < 8; j++) begin : g_column
+      logic [WIDTH-1:0] from_right;
+      logic [WIDTH-1:0] from_below;
+
+      if (j == 7) begin : g_right_edge
+        assign from_right = in_word[i];
+      end else begin : g_right_inner
+        assign from_right = entry[i][j+1];
+      end
+
+      if (i == 7) begin : g_bottom_edge
+        assign from_below = in_word[j];
+      end else begin : g_bottom_inner
+        assign from_below = entry[i+1][j];
+      end
+
       always_ff @(posedge clk) begin
-        if (in_valid && in_index == (write_by_column ? 3'(j) : 3'(i))) begin
-          entry[i][j] <= write_by_column ? in_word[i] : in_word[j];
-        end
+        entry[i][j] <= shift_left ? from_right : from_below;
       end
     end
   end
 
-  // transposed read
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      out_data[WIDTH*k +: WIDTH] = read_by_column ? entry[k][read_index] : entry[read_index][k];
+  // output register
+  logic out_valid_q;
+  logic [2:0] out_index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_index_q <= '0;
+    end else begin
+      out_valid_q <= read_valid;
+      out_index_q <= read_index;
     end
   end
 
-  assign out_valid = read_valid;
-  assign out_index = read_index;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      out_data[WIDTH*k +: WIDTH] <= shift_left ? entry[k][0] : entry[0][k];
+    end
+  end
+
+  assign out_valid = out_valid_q;
+  assign out_index = out_index_q;
 
 endmodule

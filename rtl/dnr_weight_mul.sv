@@ -5,6 +5,7 @@ module dnr_weight_mul (
   input  logic                                     in_valid,
   input  logic [2:0]                               in_index,
   input  logic [8*dnr_pkg::RECON_BITS-1:0]         in_data,
+  input  logic                                     weight_take,
   input  logic [dnr_pkg::WEIGHT_BITS-1:0]          weight,
   output logic                                     out_valid,
   output logic                                     out_first,
@@ -30,11 +31,15 @@ module dnr_weight_mul (
     end
   end
 
-  // The weight input moves on to the next window while this one is still passing (from row 3
-  // in back-to-back traffic), so row 0 takes it and the other rows reuse the copy in out_weight.
+  // The weight input moves on to the next window while this one is still passing (from row 3 in
+  // back-to-back traffic), so it is taken in the cycle before row 0 arrives and held for the window.
   logic [WEIGHT_BITS-1:0] row_weight;
 
-  assign row_weight = first ? weight : out_weight;
+  always_ff @(posedge clk) begin
+    if (weight_take) begin
+      row_weight <= weight;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (in_valid) begin

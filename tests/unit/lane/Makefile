@@ -6,6 +6,8 @@ SEED ?= 1
 
 RTL := $(addprefix $(ROOT)/rtl/, \
   dnr_pkg.sv \
+  dnr_carry_save.sv \
+  dnr_product_sum.sv \
   dnr_fwd_engine.sv \
   dnr_inv_engine.sv \
   dnr_transpose.sv \
