@@ -20,10 +20,10 @@ RTL := $(addprefix $(ROOT)/rtl/, \
 test: $(BUILD)/Vtb_lane
 	$(BUILD)/Vtb_lane +verilator+seed+$(SEED)
 
-$(BUILD)/Vtb_lane: $(RTL) tb_lane.sv
-	verilator --binary --timing -j 2 --threads 1 \
+$(BUILD)/Vtb_lane: $(RTL) tb_lane.sv tb_lane_main.cpp
+	verilator --cc --exe --build -j 2 --threads 1 \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	  --top-module tb_lane --Mdir $(BUILD) -o Vtb_lane $(RTL) tb_lane.sv
+	  --top-module tb_lane --Mdir $(BUILD) -o Vtb_lane $(RTL) tb_lane.sv $(abspath tb_lane_main.cpp)
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module dnr_lane $(RTL)

@@ -1,5 +1,7 @@
 // Lane unit testbench, checked against plain matrix products
-module tb_lane;
+module tb_lane (
+  input logic clk
+);
 
   import dnr_pkg::*;
 
@@ -258,7 +260,6 @@ module tb_lane;
   endtask
 
   // lane under test, on a clock gated like the lane's own gate
-  logic clk = 1'b0;
   logic gate_open = 1'b1;
   logic lane_clk;
   logic rst_n = 1'b0;
@@ -270,8 +271,6 @@ module tb_lane;
   logic out_first;
   logic [8*WX_BITS-1:0] out_wx;
   logic [WEIGHT_BITS-1:0] out_weight;
-
-  always #5 clk = !clk;
 
   assign lane_clk = clk && gate_open;
 
@@ -348,27 +347,10 @@ module tb_lane;
     in_threshold = k == 0 ? THRESHOLD_BITS'(threshold[w]) : 16'hA5A5;
   endtask
 
-  int first_in_cycle;
-  int first_out_cycle;
+  int first_in_cycle = -1;
+  int first_out_cycle = -1;
 
-  initial begin
-    plan();
-    first_in_cycle = -1;
-    first_out_cycle = -1;
-    for (int n = 0; n <= last_cycle; n++) begin
-      @(negedge clk);
-      if (n >= 2) begin
-        check_outputs(n);
-      end
-      if (first_out_cycle < 0 && out_valid === 1'b1 && out_first === 1'b1) begin
-        first_out_cycle = n;
-      end
-      if (first_in_cycle < 0 && in_window[n] == 0) begin
-        first_in_cycle = n;
-      end
-      drive_inputs(n);
-    end
-
+  task automatic report();
     $display("windows %0d, back to back %0d, gaps past the latency %0d, reset at cycle %0d",
              WINDOWS, back_to_back, idle_gaps, reset_cycle);
     $write("window kinds:");
@@ -393,6 +375,30 @@ module tb_lane;
     end
     $display("PASS");
     $finish;
+  endtask
+
+  initial begin
+    plan();
+  end
+
+  int cycle = 0;
+
+  always @(negedge clk) begin
+    if (cycle <= last_cycle) begin
+      if (cycle >= 2) begin
+        check_outputs(cycle);
+      end
+      if (first_out_cycle < 0 && out_valid === 1'b1 && out_first === 1'b1) begin
+        first_out_cycle = cycle;
+      end
+      if (first_in_cycle < 0 && in_window[cycle] == 0) begin
+        first_in_cycle = cycle;
+      end
+      drive_inputs(cycle);
+      cycle++;
+    end else begin
+      report();
+    end
   end
 
 endmodule
