@@ -58,14 +58,16 @@ module dnr_normalizer #(
 
   localparam int SPAN = 2 * LANES + 6;
 
-  // The FIFO holds 24 beats. While a parked row is read out (up to 131 cycles at W = 768)
-  // the next pass keeps issuing, and its reservations reach about 150 samples before the
-  // FIFO starts to drain again, so 128 samples would stall every pass.
-  localparam int FIFO_ROWS = 24;
+  // The FIFO holds 20 beats. While a parked row is read out (130 cycles at W = 768) the next
+  // pass keeps issuing, and samples held plus those reserved about 37 cycles ahead of their
+  // drain reach about 140 before the FIFO drains again. 128 samples would stall every pass by
+  // about 20 cycles, and 160 still hold a drain that comes 13 cycles later than planned.
+  localparam int FIFO_ROWS = 20;
   localparam int FIFO_SAMPLES = 8 * FIFO_ROWS;
 
-  // readout gearbox, room for the words in flight and two beats
-  localparam int GEAR = 32;
+  // readout gearbox, 48 samples for the three words in flight and two beats
+  localparam int GEAR_WORDS = 8;
+  localparam int GEAR = 6 * GEAR_WORDS;
 
   // stripe geometry
   logic [9:0]  width;
@@ -78,50 +80,60 @@ module dnr_normalizer #(
     last_parked_row <= stripe_height - 12'd7;
   end
 
-  // drain buffers, two records for each of rows 0 and 1
-  logic [SPAN*34-1:0] record_sums [2][2];
-  logic [3:0]         record_count [2][2];
-  logic [1:0]         record_used [2];
-  logic               record_write [2];
-  logic               record_read [2];
-  logic [3:0]         entry [2];
-  logic               entry_take [2];
-  logic [33:0]        entry_sum [2];
+  // Drain buffers. Each row has a head record that feeds its divider one entry a cycle and a
+  // tail that holds the next drain while the head is busy. Only the last batch of a pass brings
+  // more than 2L entries, and at one divider a row the backlog it leaves is gone two batches
+  // later, so a wide drain always finds the head free and the tail needs only 2L entries.
+  localparam int TAIL = 2 * LANES;
+
+  logic [33:0] head_sums [2][SPAN];
+  logic [3:0]  head_count [2];
+  logic        head_valid [2];
+  logic [33:0] tail_sums [2][TAIL];
+  logic [3:0]  tail_count [2];
+  logic        tail_valid [2];
+  logic [3:0]  entry [2];
+  logic        entry_take [2];
+  logic [33:0] entry_sum [2];
+  logic        drain_in [2];
+  logic        head_free [2];
 
   for (genvar row = 0; row < 2; row++) begin : g_drain
-    logic [1:0] used_next;
-
-    assign entry_take[row] = record_used[row] != 2'd0;
-    assign entry_sum[row] = record_sums[row][record_read[row]][34*entry[row] +: 34];
-    assign used_next = record_used[row] + ((norm_drain_valid && (norm_drain_row == row[0])) ? 2'd1 : 2'd0)
-                       - ((entry_take[row] && (entry[row] == record_count[row][record_read[row]] - 4'd1)) ? 2'd1 : 2'd0);
+    assign drain_in[row] = norm_drain_valid && (norm_drain_row == row[0]);
+    assign entry_take[row] = head_valid[row];
+    assign entry_sum[row] = head_sums[row][entry[row]];
+    assign head_free[row] = !head_valid[row] || (entry[row] == head_count[row] - 4'd1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        record_used[row] <= 2'd0;
-        record_write[row] <= 1'b0;
-        record_read[row] <= 1'b0;
+        head_valid[row] <= 1'b0;
+        tail_valid[row] <= 1'b0;
+        entry[row] <= 4'd0;
+      end else if (head_free[row]) begin
+        head_valid[row] <= tail_valid[row] || drain_in[row];
+        tail_valid[row] <= tail_valid[row] && drain_in[row];
         entry[row] <= 4'd0;
       end else begin
-        record_used[row] <= used_next;
-        if (norm_drain_valid && (norm_drain_row == row[0])) begin
-          record_write[row] <= !record_write[row];
-        end
-        if (entry_take[row]) begin
-          if (entry[row] == record_count[row][record_read[row]] - 4'd1) begin
-            entry[row] <= 4'd0;
-            record_read[row] <= !record_read[row];
-          end else begin
-            entry[row] <= entry[row] + 4'd1;
-          end
-        end
+        tail_valid[row] <= tail_valid[row] || drain_in[row];
+        entry[row] <= entry[row] + 4'd1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (norm_drain_valid && (norm_drain_row == row[0])) begin
-        record_sums[row][record_write[row]] <= norm_drain_sums;
-        record_count[row][record_write[row]] <= norm_drain_count;
+      if (head_free[row] && (tail_valid[row] || drain_in[row])) begin
+        for (int i = 0; i < TAIL; i++) begin
+          head_sums[row][i] <= tail_valid[row] ? tail_sums[row][i] : norm_drain_sums[34*i +: 34];
+        end
+        for (int i = TAIL; i < SPAN; i++) begin
+          head_sums[row][i] <= norm_drain_sums[34*i +: 34];
+        end
+        head_count[row] <= tail_valid[row] ? tail_count[row] : norm_drain_count;
+      end
+      if (drain_in[row] && (!head_free[row] || tail_valid[row])) begin
+        for (int i = 0; i < TAIL; i++) begin
+          tail_sums[row][i] <= norm_drain_sums[34*i +: 34];
+        end
+        tail_count[row] <= norm_drain_count;
       end
     end
   end
@@ -366,10 +378,14 @@ module dnr_normalizer #(
   logic        beat_end;
   logic        skid_valid;
 
-  // readout gearbox
-  logic [9:0]  gear [GEAR];
+  // Readout gearbox: a ring of eight 6-sample words. A parked row always starts at word 0 and
+  // beat 0, so beat k of the ring (k = 0..5) reads samples 8k .. 8k+7 from fixed places.
+  logic [59:0] gear [GEAR_WORDS];
+  logic [2:0]  gear_write;
+  logic [2:0]  gear_beat;
   logic [5:0]  gear_used;
   logic        gear_take;
+  logic [9:0]  gear_sample [8];
 
   assign beat_ready = output_parked ? (gear_used >= 6'd8) : (fifo_rows_used != 5'd0);
   assign beat_push = output_active && beat_ready && !skid_valid;
@@ -378,7 +394,13 @@ module dnr_normalizer #(
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      beat_data[10*i +: 10] = output_parked ? gear[i] : fifo[fifo_read_row][10*i +: 10];
+      gear_sample[i] = 10'd0;
+      for (int k = 0; k < GEAR / 8; k++) begin
+        if (gear_beat == 3'(k)) begin
+          gear_sample[i] = gear[(8 * k + i) / 6][10 * ((8 * k + i) % 6) +: 10];
+        end
+      end
+      beat_data[10*i +: 10] = output_parked ? gear_sample[i] : fifo[fifo_read_row][10*i +: 10];
     end
   end
 
@@ -465,18 +487,27 @@ module dnr_normalizer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gear_used <= 6'd0;
+      gear_write <= 3'd0;
+      gear_beat <= 3'd0;
     end else begin
       gear_used <= gear_kept + (park_rd_data_valid ? {3'd0, return_samples} : 6'd0);
+      if (stripe_start || (beat_push && beat_last)) begin
+        gear_write <= 3'd0;
+        gear_beat <= 3'd0;
+      end else begin
+        if (park_rd_data_valid) begin
+          gear_write <= gear_write + 3'd1;
+        end
+        if (gear_take) begin
+          gear_beat <= (gear_beat == 3'(GEAR / 8 - 1)) ? 3'd0 : gear_beat + 3'd1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < GEAR; i++) begin
-      if (park_rd_data_valid && (i >= gear_kept) && (i < gear_kept + 6'd6)) begin
-        gear[i] <= park_rd_data[10*(i - gear_kept) +: 10];
-      end else if (gear_take) begin
-        gear[i] <= (i + 8 < GEAR) ? gear[i + 8] : 10'd0;
-      end
+    if (park_rd_data_valid) begin
+      gear[gear_write] <= park_rd_data;
     end
   end
 
@@ -511,14 +542,14 @@ module dnr_normalizer #(
 
   always_ff @(posedge clk) begin
     if (!m_axis_pix_tvalid || m_axis_pix_tready) begin
-      if (skid_valid) begin
-        m_axis_pix_tdata <= skid_data;
-        output_end <= skid_end;
-      end else begin
-        m_axis_pix_tdata <= beat_data;
-        output_end <= beat_end;
-      end
-    end else if (beat_push) begin
+      m_axis_pix_tdata <= skid_valid ? skid_data : beat_data;
+      output_end <= skid_valid ? skid_end : beat_end;
+    end
+  end
+
+  // The skid entry copies every beat while it is empty, so only its valid flag waits on tready.
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
       skid_data <= beat_data;
       skid_user <= beat_user;
       skid_last <= beat_last;
@@ -526,19 +557,18 @@ module dnr_normalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stripe_done <= 1'b0;
-    end else begin
-      stripe_done <= m_axis_pix_tvalid && m_axis_pix_tready && output_end;
-    end
-  end
+  // Not registered, so BUSY falls at the edge that accepts the last beat. It only reaches a
+  // few flops in the fetch.
+  assign stripe_done = m_axis_pix_tvalid && m_axis_pix_tready && output_end;
 
   // buffer limits
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (record_used[0] != 2'd3 && record_used[1] != 2'd3)
+      assert (!(drain_in[0] && !head_free[0] && tail_valid[0]) && !(drain_in[1] && !head_free[1] && tail_valid[1]))
         else $error("drain buffer overflow");
+      assert (!(drain_in[0] && (!head_free[0] || tail_valid[0]) && norm_drain_count > 4'(TAIL))
+              && !(drain_in[1] && (!head_free[1] || tail_valid[1]) && norm_drain_count > 4'(TAIL)))
+        else $error("wide drain while the head is busy");
       assert (!(fifo_write && fifo_rows_used == 5'(FIFO_ROWS) && !fifo_read))
         else $error("output FIFO overflow");
       assert (gear_used <= 6'(GEAR))

@@ -6,7 +6,7 @@ module normalizer_tb;
 
   localparam int LANES = 3;
   localparam int SPAN = 2 * LANES + 6;
-  localparam int ROOM = 192;
+  localparam int ROOM = 160;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -162,6 +162,8 @@ module normalizer_tb;
   bit written [][];
   bit read_pending;
   int read_row;
+  longint read_start = -1;
+  longint longest_readout;
   logic [59:0] read_data;
 
   // output checking
@@ -269,6 +271,7 @@ module normalizer_tb;
     read_pending = park_rd_valid;
     if (park_rd_valid) begin
       automatic int row = int'(park_rd_row);
+      if (row != read_row || read_start < 0) read_start = cycle;
       read_row = row;
       if (row >= height || !written[row][park_rd_word] || released[row]) begin
         fail($sformatf("readout of row %0d word %0d before it was parked or after release", row,
@@ -278,6 +281,8 @@ module normalizer_tb;
     end
     if (park_rd_done) begin
       automatic int row = read_row;
+      if (cycle - read_start > longest_readout) longest_readout = cycle - read_start;
+      read_start = -1;
       if (row >= height || released[row]) fail($sformatf("park_rd_done for row %0d", row));
       else released[row] = 1'b1;
       for (int word = 0; word < 128; word++) line_buffer[row % 10][word] = {$urandom, $urandom};
@@ -361,6 +366,7 @@ module normalizer_tb;
     expect_done = 1'b1;
     done_seen = 1'b0;
     credit_stalls = 0;
+    longest_readout = 0;
     release_stalls = 0;
     pass_r0 = 0;
     batch = 0;
@@ -374,8 +380,8 @@ module normalizer_tb;
     repeat (4) @(negedge clk);
     if (norm_room != ROOM) fail($sformatf("credits not returned: norm_room %0d", norm_room));
     if (flushing || drains.size() != 0) fail("stripe ended before its inputs");
-    if (out_row == height) $display("stripe %0d x %0d: %0d cycles, %0d credit stalls, %0d release stalls, %0.1f cycles a pass",
-             width, height, stripe_end - stripe_begin, credit_stalls, release_stalls,
+    if (out_row == height) $display("stripe %0d x %0d: %0d cycles, %0d credit stalls, %0d release stalls, readout %0d cycles, %0.1f cycles a pass",
+             width, height, stripe_end - stripe_begin, credit_stalls, release_stalls, longest_readout,
              real'(flush_start - stripe_begin) / real'((height - 6) / 2));
   endtask
 
