@@ -1,8 +1,8 @@
 // Carried-row store: eight single-port macros, stripe row R in macro R mod 8, three sums a word.
-// Each macro has a write buffer that takes one drained row of a batch (up to four words) and a
-// four-word read-ahead buffer that is filled from the batch's issue on and emptied by the fill of
-// the tile row. Writes go first: a drain brings at most four words and the next drain to the same
-// macro comes at least eight cycles later, so the write buffer is always empty when it arrives.
+// A drained tile row (up to four words) is written on the following cycles, word w after w cycles,
+// so writes always go first and need only a three-stage pipeline shared by all macros. Reads for
+// the fills start at a batch's issue and collect in a four-word read-ahead buffer per macro, kept
+// as two queues of even and odd words so that a fill always takes its words from fixed places.
 // After the stripe's last pass the six rows still held are read out in order for the normalizer.
 module dnr_carry_store #(
   parameter int LANES = 3
@@ -49,7 +49,6 @@ module dnr_carry_store #(
   localparam int SPAN = 2 * LANES + 6;
   localparam int WORDS = SPAN / 3;
   localparam int MACROS = 8;
-  localparam int DEPTH = 4;
   localparam int BACKLOG = 12;
 
   // Words and batches line up only at three lanes (a batch advances two words).
@@ -97,19 +96,32 @@ module dnr_carry_store #(
     last_r0 <= height - 12'd8;
   end
 
-  // read words of a batch row: the columns it starts
-  function automatic logic [2:0] read_words(input logic [6:0] index, input logic [9:0] stripe);
-    logic [10:0] start;
-    logic [10:0] left;
+  // Read words of a batch row, the words of the columns it starts: 4 in batch 0 (3 at W = 8), then
+  // 2 up to batch pair_last, 1 up to batch single_last and none after it.
+  logic [6:0]  pair_last;
+  logic [6:0]  single_last;
+  logic [2:0]  first_words;
+  logic [19:0] pair_product;
+  logic [19:0] single_product;
 
-    start = (index == '0) ? 11'd0 : 11'(index * 6 + 6);
-    left = {1'b0, stripe} - start;
-    if (start >= {1'b0, stripe}) begin
-      read_words = 3'd0;
-    end else if (index == '0) begin
-      read_words = words_of((left > 11'd12) ? 4'd12 : left[3:0]);
+  assign pair_product = 20'(width - 10'd10) * 20'd683;
+  assign single_product = 20'(width - 10'd7) * 20'd683;
+
+  always_ff @(posedge clk) begin
+    pair_last <= (width < 10'd16) ? 7'd0 : pair_product[18:12];
+    single_last <= single_product[18:12];
+    first_words <= (width < 10'd16) ? 3'd3 : 3'd4;
+  end
+
+  function automatic logic [2:0] read_words(input logic [6:0] index);
+    if (index == '0) begin
+      read_words = first_words;
+    end else if (index <= pair_last) begin
+      read_words = 3'd2;
+    end else if (index <= single_last) begin
+      read_words = 3'd1;
     end else begin
-      read_words = words_of((left > 11'd6) ? 4'd6 : left[3:0]);
+      read_words = 3'd0;
     end
   endfunction
 
@@ -134,7 +146,22 @@ module dnr_carry_store #(
     end
   end
 
-  assign issue_words = read_words(issue_index, width);
+  // read words of the issued batch, a further cycle late
+  logic       count_valid;
+  logic [2:0] count_r0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= issue_valid && issue_r0 != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_words <= read_words(issue_index);
+    count_r0 <= issue_r0[2:0];
+  end
 
   // next batch in order
   logic [11:0] next_r0;
@@ -184,7 +211,7 @@ module dnr_carry_store #(
 
   assign take_macro = fill_r0[2:0] + fill_row;
   assign take_zero = fill_r0 == '0 || fill_row >= 3'd6;
-  assign take_words = read_words(fill_index, width);
+  assign take_words = read_words(fill_index);
 
   // flush control
   logic       flush_pending;
@@ -193,48 +220,107 @@ module dnr_carry_store #(
   logic [2:0] flush_line;
   logic [7:0] flush_word_count;
   logic [2:0] flush_macro;
+  logic       flush_odd;
   logic       flush_pop;
   logic       writes_idle;
 
   assign flush_start = flush_pending & writes_idle & ~flush_active;
-  assign flush_macro = last_r0[2:0] + 3'd2 + flush_line;
+  assign flush_odd = flush_word_count[0];
+
+  // write pipeline: stage s holds words s .. 3 of the row drained s cycles ago
+  logic [101:0] drain_word [WORDS];
+  logic [2:0]   stage_count [WORDS];
+  logic [2:0]   stage_macro [WORDS];
+  logic [7:0]   stage_base  [WORDS];
+  logic [10:0]  stage_seq   [WORDS];
+  logic [101:0] stage_word  [1:WORDS-1][WORDS];
+
+  always_comb begin
+    for (int w = 0; w < WORDS; w++) begin
+      for (int i = 0; i < 3; i++) begin
+        drain_word[w][i * 34 +: 34] = (4'(3 * w + i) < carry_drain_count) ? carry_drain_sums[(3 * w + i) * 34 +: 34] : 34'd0;
+      end
+    end
+    stage_count[0] = carry_drain_valid ? drain_words : 3'd0;
+    stage_macro[0] = drain_macro;
+    stage_base[0] = {carry_drain_index, 1'b0};
+    stage_seq[0] = drain_seq;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 1; s < WORDS; s++) begin
+      if (!rst_n) begin
+        stage_count[s] <= '0;
+      end else begin
+        stage_count[s] <= stage_count[s - 1];
+      end
+      stage_macro[s] <= stage_macro[s - 1];
+      stage_base[s] <= stage_base[s - 1];
+      stage_seq[s] <= stage_seq[s - 1];
+    end
+    for (int w = 1; w < WORDS; w++) begin
+      stage_word[1][w] <= drain_word[w];
+    end
+    for (int s = 2; s < WORDS; s++) begin
+      for (int w = s; w < WORDS; w++) begin
+        stage_word[s][w] <= stage_word[s - 1][w];
+      end
+    end
+  end
 
   // per-macro state
   logic [8:0]   read_pending [MACROS];
   logic [7:0]   read_address [MACROS];
-  logic [2:0]   read_fill    [MACROS];
-  logic [1:0]   read_head    [MACROS];
   logic         read_flight  [MACROS];
-  logic [101:0] read_entry   [MACROS][DEPTH];
-  logic [2:0]   write_left   [MACROS];
-  logic [1:0]   write_slot   [MACROS];
-  logic [7:0]   write_address [MACROS];
-  logic [10:0]  write_seq    [MACROS];
-  logic [101:0] write_entry  [MACROS][WORDS];
+  logic         read_flight_odd [MACROS];
+  logic [1:0]   queue_count  [MACROS][2];
+  logic [101:0] queue_entry  [MACROS][2][2];
   logic [10:0]  written_seq  [MACROS];
 
   logic [MACROS-1:0] do_write;
   logic [MACROS-1:0] do_read;
+  logic [MACROS-1:0] write_last;
+  logic [10:0]       write_seq [MACROS];
+  logic [7:0]        write_address [MACROS];
+  logic [101:0]      write_data [MACROS];
   logic [MACROS-1:0] issue_reads;
   logic [MACROS-1:0] flush_reads;
-  logic [2:0]        pop_words [MACROS];
+  logic [1:0]        pop_count [MACROS][2];
   logic [101:0]      read_data [MACROS];
 
   always_comb begin
     writes_idle = 1'b1;
     for (int m = 0; m < MACROS; m++) begin
-      do_write[m] = write_left[m] != '0;
-      do_read[m] = !do_write[m] && read_pending[m] != '0 && (read_fill[m] + 3'(read_flight[m])) < 3'(DEPTH);
-      issue_reads[m] = issue_valid && issue_r0 != '0 && (3'(m) - issue_r0[2:0]) < 3'd6;
+      do_write[m] = 1'b0;
+      write_last[m] = 1'b0;
+      write_seq[m] = stage_seq[0];
+      write_address[m] = stage_base[0];
+      write_data[m] = drain_word[0];
+      for (int s = 0; s < WORDS; s++) begin
+        if (stage_count[s] > 3'(s) && stage_macro[s] == 3'(m)) begin
+          do_write[m] = 1'b1;
+          write_last[m] = stage_count[s] == 3'(s + 1);
+          write_seq[m] = stage_seq[s];
+          write_address[m] = stage_base[s] + 8'(s);
+          write_data[m] = (s == 0) ? drain_word[0] : stage_word[s][s];
+        end
+      end
+      do_read[m] = !do_write[m] && read_pending[m] != '0
+        && (2'(queue_count[m][read_address[m][0]]) + 2'(read_flight[m] && read_flight_odd[m] == read_address[m][0])) < 2'd2;
+      issue_reads[m] = count_valid && (3'(m) - count_r0) < 3'd6;
       flush_reads[m] = (3'(m) - last_r0[2:0] - 3'd2) < 3'd6;
-      pop_words[m] = '0;
+      pop_count[m][0] = '0;
+      pop_count[m][1] = '0;
       if (fill_take && !take_zero && take_macro == 3'(m)) begin
-        pop_words[m] = take_words;
+        pop_count[m][0] = 2'((take_words + 3'd1) >> 1);
+        pop_count[m][1] = 2'(take_words >> 1);
       end
       if (flush_pop && flush_macro == 3'(m)) begin
-        pop_words[m] = 3'd1;
+        pop_count[m][flush_odd] = 2'd1;
       end
-      writes_idle = writes_idle & !do_write[m];
+    end
+    for (int s = 0; s < WORDS; s++) begin
+      writes_idle = writes_idle & (stage_count[s] == '0);
     end
   end
 
@@ -245,24 +331,20 @@ module dnr_carry_store #(
       .enable     (do_write[m] | do_read[m]),
       .write      (do_write[m]),
       .address    (do_write[m] ? write_address[m] : read_address[m]),
-      .write_data (write_entry[m][write_slot[m]]),
+      .write_data (write_data[m]),
       .read_data  (read_data[m])
     );
   end
 
-  // read side
+  // read requests and addresses
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       if (!rst_n || stripe_start) begin
         read_pending[m] <= '0;
         read_address[m] <= '0;
-        read_fill[m] <= '0;
-        read_head[m] <= '0;
         read_flight[m] <= 1'b0;
       end else begin
         read_flight[m] <= do_read[m];
-        read_fill[m] <= read_fill[m] + 3'(read_flight[m]) - pop_words[m];
-        read_head[m] <= read_head[m] + pop_words[m][1:0];
         if (flush_start && flush_reads[m]) begin
           read_pending[m] <= row_words;
           read_address[m] <= '0;
@@ -273,67 +355,66 @@ module dnr_carry_store #(
           end
         end
       end
+      read_flight_odd[m] <= read_address[m][0];
+    end
+  end
+
+  // read-ahead queues, even and odd words, head in entry 0
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (!rst_n || stripe_start) begin
+          queue_count[m][p] <= '0;
+        end else begin
+          queue_count[m][p] <= queue_count[m][p] - pop_count[m][p] + 2'(read_flight[m] && read_flight_odd[m] == 1'(p));
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
-      if (read_flight[m]) begin
-        read_entry[m][read_head[m] + read_fill[m][1:0]] <= read_data[m];
+      for (int p = 0; p < 2; p++) begin
+        logic       arrive;
+        logic [1:0] kept;
+
+        arrive = read_flight[m] && read_flight_odd[m] == 1'(p);
+        kept = queue_count[m][p] - pop_count[m][p];
+        if (pop_count[m][p] == 2'd1 && queue_count[m][p] == 2'd2) begin
+          queue_entry[m][p][0] <= queue_entry[m][p][1];
+        end else if (arrive && kept == 2'd0) begin
+          queue_entry[m][p][0] <= read_data[m];
+        end
+        if (arrive && kept == 2'd1) begin
+          queue_entry[m][p][1] <= read_data[m];
+        end
       end
     end
   end
 
-  // write side
+  // carried words written
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       if (!rst_n || stripe_start) begin
-        write_left[m] <= '0;
         written_seq[m] <= '1;
-      end else if (carry_drain_valid && drain_macro == 3'(m)) begin
-        write_left[m] <= drain_words;
-      end else if (do_write[m]) begin
-        write_left[m] <= write_left[m] - 3'd1;
-        if (write_left[m] == 3'd1) begin
-          written_seq[m] <= write_seq[m];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < MACROS; m++) begin
-      if (carry_drain_valid && drain_macro == 3'(m)) begin
-        write_slot[m] <= '0;
-        write_address[m] <= {carry_drain_index, 1'b0};
-        write_seq[m] <= drain_seq;
-        for (int w = 0; w < WORDS; w++) begin
-          for (int i = 0; i < 3; i++) begin
-            write_entry[m][w][i * 34 +: 34] <= (4'(3 * w + i) < carry_drain_count) ? carry_drain_sums[(3 * w + i) * 34 +: 34] : 34'd0;
-          end
-        end
-      end else if (do_write[m]) begin
-        write_slot[m] <= write_slot[m] + 2'd1;
-        write_address[m] <= write_address[m] + 8'd1;
+      end else if (do_write[m] && write_last[m]) begin
+        written_seq[m] <= write_seq[m];
       end
     end
   end
 
   // fill words, batch column order
-  logic [101:0] take_entry [WORDS];
-
   always_comb begin
-    for (int w = 0; w < WORDS; w++) begin
-      take_entry[w] = read_entry[take_macro][read_head[take_macro] + 2'(w)];
-    end
     fill_sums = '0;
     if (!take_zero) begin
+      fill_sums[0 +: 102] = queue_entry[take_macro][0][0];
+      fill_sums[102 +: 102] = queue_entry[take_macro][1][0];
       if (fill_index == '0) begin
-        for (int w = 0; w < WORDS; w++) begin
-          fill_sums[w * 102 +: 102] = take_entry[w];
-        end
+        fill_sums[204 +: 102] = queue_entry[take_macro][0][1];
+        fill_sums[306 +: 102] = queue_entry[take_macro][1][1];
       end else begin
-        fill_sums[SPAN * 34 - 1 -: 204] = {take_entry[1], take_entry[0]};
+        fill_sums[204 +: 102] = queue_entry[take_macro][0][0];
+        fill_sums[306 +: 102] = queue_entry[take_macro][1][0];
       end
     end
   end
@@ -345,6 +426,7 @@ module dnr_carry_store #(
       flush_active <= 1'b0;
       flush_line <= '0;
       flush_word_count <= '0;
+      flush_macro <= '0;
     end else begin
       if (drain_final) begin
         flush_pending <= 1'b1;
@@ -355,10 +437,12 @@ module dnr_carry_store #(
         flush_active <= 1'b1;
         flush_line <= '0;
         flush_word_count <= '0;
+        flush_macro <= last_r0[2:0] + 3'd2;
       end else if (flush_pop) begin
         if (9'(flush_word_count) == row_words - 9'd1) begin
           flush_word_count <= '0;
           flush_line <= flush_line + 3'd1;
+          flush_macro <= flush_macro + 3'd1;
           if (flush_line == 3'd5) begin
             flush_active <= 1'b0;
           end
@@ -369,43 +453,58 @@ module dnr_carry_store #(
     end
   end
 
-  assign flush_valid = flush_active && read_fill[flush_macro] != '0;
+  assign flush_valid = flush_active && queue_count[flush_macro][flush_odd] != '0;
   assign flush_pop = flush_valid & flush_ready;
   assign flush_row = last_r0 + 12'd2 + 12'(flush_line);
   assign flush_word = flush_word_count;
   assign flush_count = (9'(flush_word_count) == row_words - 9'd1) ? tail_count : 2'd3;
-  assign flush_sums = read_entry[flush_macro][read_head[flush_macro]];
+  assign flush_sums = queue_entry[flush_macro][flush_odd][0];
 
-  // store_ok: the next batch's carried words are written and no macro owes too many reads
+  // store_ok, three registers deep: the next batch's carried words are written and no macro owes
+  // too many reads. It is held low for four cycles after an issue, until the pipe has seen it.
   logic [10:0]       depend_seq;
   logic [MACROS-1:0] next_reads;
+  logic              next_first_pass;
   logic              written_ok;
   logic              backlog_ok;
+  logic [2:0]        issue_history;
 
-  assign depend_seq = next_seq - 11'(last_index) - 11'd1 + 11'(next_index != last_index);
-
-  always_comb begin
-    written_ok = 1'b1;
-    backlog_ok = 1'b1;
+  always_ff @(posedge clk) begin
+    depend_seq <= next_seq - 11'(last_index) - 11'd1 + 11'(next_index != last_index);
+    next_first_pass <= next_r0 == '0;
     for (int m = 0; m < MACROS; m++) begin
-      logic [10:0] ahead;
-
-      next_reads[m] = (3'(m) - next_r0[2:0]) < 3'd6;
-      ahead = written_seq[m] - depend_seq;
-      if (next_reads[m] && next_r0 != '0 && ahead[10]) begin
-        written_ok = 1'b0;
-      end
-      if (next_reads[m] && read_pending[m] > 9'(BACKLOG)) begin
-        backlog_ok = 1'b0;
-      end
+      next_reads[m] <= (3'(m) - next_r0[2:0]) < 3'd6;
     end
   end
 
   always_ff @(posedge clk) begin
+    logic written_all;
+    logic backlog_all;
+
+    written_all = 1'b1;
+    backlog_all = 1'b1;
+    for (int m = 0; m < MACROS; m++) begin
+      logic [10:0] ahead;
+
+      ahead = written_seq[m] - depend_seq;
+      if (next_reads[m] && !next_first_pass && ahead[10]) begin
+        written_all = 1'b0;
+      end
+      if (next_reads[m] && read_pending[m] > 9'(BACKLOG)) begin
+        backlog_all = 1'b0;
+      end
+    end
+    written_ok <= written_all;
+    backlog_ok <= backlog_all;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      issue_history <= '0;
       store_ok <= 1'b0;
     end else begin
-      store_ok <= !batch_issue && !issue_valid && written_ok && backlog_ok;
+      issue_history <= {issue_history[1:0], batch_issue};
+      store_ok <= !batch_issue && issue_history == '0 && written_ok && backlog_ok;
     end
   end
 
@@ -420,12 +519,15 @@ module dnr_carry_store #(
         else $error("batch issued without store_ok");
       assert (!(carry_drain_valid && carry_drain_row < 3'd2))
         else $error("tile row 0 or 1 drained into the store");
-      assert (!(carry_drain_valid && write_left[drain_macro] != '0))
-        else $error("write buffer overflow");
-      assert (!(fill_take && !take_zero && read_fill[take_macro] < take_words))
+      for (int s = 1; s < WORDS; s++) begin
+        assert (!(carry_drain_valid && stage_count[s] > 3'(s) && stage_macro[s] == drain_macro))
+          else $error("two drains write one macro at once");
+      end
+      assert (!(fill_take && !take_zero && (queue_count[take_macro][0] < 2'((take_words + 3'd1) >> 1)
+          || queue_count[take_macro][1] < 2'(take_words >> 1))))
         else $error("fill words missing at the update");
       for (int m = 0; m < MACROS; m++) begin
-        assert (!(flush_start && (read_fill[m] != '0 || read_pending[m] != '0 || read_flight[m])))
+        assert (!(flush_start && (queue_count[m][0] != '0 || queue_count[m][1] != '0 || read_pending[m] != '0 || read_flight[m])))
           else $error("flush started with reads outstanding");
       end
     end

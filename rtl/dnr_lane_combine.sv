@@ -33,7 +33,7 @@ module dnr_lane_combine #(
   output logic [6:0]                        fill_index,
   input  logic [(2*LANES+6)*34-1:0]         fill_sums,
 
-  // tile update, slot order, registered
+  // tile update, slot order
   output logic                              upd_valid,
   output logic [2:0]                        upd_row,
   output logic [7:0]                        upd_row_select,
@@ -198,20 +198,14 @@ module dnr_lane_combine #(
     end
   end
 
-  // fill request to the store
-  assign fill_take = row_active;
-  assign fill_row = row;
-  assign fill_r0 = current_r0;
-  assign fill_index = current_index;
-
   // column sums
-  logic [SLOTS-1:0][33:0] column_sum;
+  logic [SPAN-1:0][33:0] column_sum;
 
   always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
+    for (int j = 0; j < SPAN; j++) begin
       column_sum[j] = '0;
       for (int l = 0; l < LANES; l++) begin
-        if (j >= 2 * l && j < 2 * l + 8 && j < SPAN && current_lanes[l]) begin
+        if (j >= 2 * l && j < 2 * l + 8 && current_lanes[l]) begin
           column_sum[j][33:23] = column_sum[j][33:23] + 11'(lane_out_weight[l]);
           column_sum[j][22:0] = column_sum[j][22:0] + {{4{lane_out_wx[l][(j - 2 * l) * 19 + 18]}}, lane_out_wx[l][(j - 2 * l) * 19 +: 19]};
         end
@@ -219,61 +213,104 @@ module dnr_lane_combine #(
     end
   end
 
-  // fill words by column
+  // sum register, column order
+  logic                  sum_valid;
+  logic [2:0]            sum_row;
+  logic [SPAN-1:0][33:0] sum_columns;
+  logic [11:0]           sum_r0;
+  logic [6:0]            sum_index;
+  logic [7:0]            sum_t0;
+  logic [9:0]            sum_col;
+  logic [3:0]            sum_base;
+  logic [3:0]            sum_count;
+  logic [SLOTS-1:0]      sum_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= row_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_columns <= column_sum;
+    sum_row <= row;
+    sum_r0 <= current_r0;
+    sum_index <= current_index;
+    sum_t0 <= current_t0;
+    sum_col <= current_col;
+    sum_base <= current_base;
+    sum_count <= current_count;
+    sum_first <= current_first;
+  end
+
+  // fill request to the store, answered in the same cycle
+  assign fill_take = sum_valid;
+  assign fill_row = sum_row;
+  assign fill_r0 = sum_r0;
+  assign fill_index = sum_index;
+
+  // slot rotation, registered in the tile
+  logic [SLOTS-1:0][33:0] column_contrib;
   logic [SLOTS-1:0][33:0] column_fill;
 
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
       if (j < SPAN) begin
+        column_contrib[j] = sum_columns[j];
         column_fill[j] = fill_sums[j * 34 +: 34];
       end else begin
+        column_contrib[j] = '0;
         column_fill[j] = '0;
       end
     end
+    for (int s = 0; s < SLOTS; s++) begin
+      upd_contrib[s] = column_contrib[{3'(s / 2) - sum_base[3:1], 1'(s % 2)}];
+      upd_fill[s] = column_fill[{3'(s / 2) - sum_base[3:1], 1'(s % 2)}];
+    end
+    for (int r = 0; r < 8; r++) begin
+      upd_row_select[r] = sum_valid & (sum_row == 3'(r));
+    end
   end
 
-  // slot rotation and update register
-  logic [7:0] upd_t0;
+  assign upd_valid = sum_valid;
+  assign upd_row = sum_row;
+  assign upd_first = sum_first;
+  assign upd_base = sum_base;
+  assign upd_r0 = sum_r0;
+  assign upd_index = sum_index;
+  assign upd_col = sum_col;
+  assign upd_count = sum_count;
+
+  // tile update cycle of row 7
+  logic       update_last;
+  logic [7:0] update_t0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      upd_valid <= 1'b0;
-      upd_row_select <= '0;
+      update_last <= 1'b0;
     end else begin
-      upd_valid <= row_active;
-      for (int r = 0; r < 8; r++) begin
-        upd_row_select[r] <= row_active & (row == 3'(r));
-      end
+      update_last <= sum_valid & (sum_row == 3'd7);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      upd_contrib[s] <= column_sum[{3'(s / 2) - current_base[3:1], 1'(s % 2)}];
-      upd_fill[s] <= column_fill[{3'(s / 2) - current_base[3:1], 1'(s % 2)}];
-    end
-    upd_first <= current_first;
-    upd_row <= row;
-    upd_base <= current_base;
-    upd_r0 <= current_r0;
-    upd_index <= current_index;
-    upd_col <= current_col;
-    upd_count <= current_count;
-    upd_t0 <= current_t0;
+    update_t0 <= sum_t0;
   end
 
   // window latency, counted from the first line-buffer read to the row-7 update, both included
   logic [7:0] latency;
   logic [7:0] latency_max;
 
-  assign latency = cycle - upd_t0 + 8'd1;
+  assign latency = cycle - update_t0 + 8'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       latency_max <= '0;
     end else if (stripe_start) begin
       latency_max <= '0;
-    end else if (upd_row_select[7] && latency > latency_max) begin
+    end else if (update_last && latency > latency_max) begin
       latency_max <= latency;
     end
   end
@@ -293,8 +330,9 @@ module dnr_lane_combine #(
   end
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      touched[s] = column_sum[{3'(s / 2) - current_base[3:1], 1'(s % 2)}] != '0;
+    touched = '0;
+    for (int j = 0; j < SPAN; j++) begin
+      touched[4'(j) + current_base] = column_sum[j] != '0;
     end
   end
 

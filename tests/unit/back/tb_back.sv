@@ -189,7 +189,7 @@ module tb_back;
       stripe_height <= 12'(height);
       stripe_start <= 1'b1;
       start_request = 0;
-      start_wait = 3;
+      start_wait = 6;
     end else if (start_wait > 0) begin
       start_wait--;
       if (start_wait == 0) begin
@@ -303,14 +303,12 @@ module tb_back;
       if (u_store.read_flight[m]) begin
         arrival[m].push_back(cycle + 1);
       end
-      if (u_store.pop_words[m] != 0 && !u_store.flush_active) begin
-        for (int i = 0; i < u_store.pop_words[m]; i++) begin
-          int slack;
+      for (int i = 0; i < u_store.pop_count[m][0] + u_store.pop_count[m][1]; i++) begin
+        int slack;
 
-          slack = cycle - arrival[m].pop_front();
-          if (slack < min_slack) begin
-            min_slack = slack;
-          end
+        slack = cycle - arrival[m].pop_front();
+        if (slack < min_slack) begin
+          min_slack = slack;
         end
       end
     end
@@ -381,7 +379,7 @@ module tb_back;
       stripe_running = 0;
       repeat (4) @(posedge clk);
 
-      expected_latency = LANE_DELAY + 9;
+      expected_latency = LANE_DELAY + 10;
       if (seen.num() != width * height) begin
         errors++;
         $display("ERROR stripe %0dx%0d: %0d of %0d samples reached the normalizer", width, height, seen.num(), width * height);
