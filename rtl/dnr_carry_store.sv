@@ -274,6 +274,7 @@ module dnr_carry_store #(
   logic         read_flight  [MACROS];
   logic         read_flight_odd [MACROS];
   logic [1:0]   queue_count  [MACROS][2];
+  logic         queue_head   [MACROS][2];
   logic [101:0] queue_entry  [MACROS][2][2];
   logic [10:0]  written_seq  [MACROS];
 
@@ -359,14 +360,16 @@ module dnr_carry_store #(
     end
   end
 
-  // read-ahead queues, even and odd words, head in entry 0
+  // read-ahead queues, even and odd words, two entries each with a head pointer
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       for (int p = 0; p < 2; p++) begin
         if (!rst_n || stripe_start) begin
           queue_count[m][p] <= '0;
+          queue_head[m][p] <= 1'b0;
         end else begin
           queue_count[m][p] <= queue_count[m][p] - pop_count[m][p] + 2'(read_flight[m] && read_flight_odd[m] == 1'(p));
+          queue_head[m][p] <= queue_head[m][p] ^ pop_count[m][p][0];
         end
       end
     end
@@ -375,19 +378,21 @@ module dnr_carry_store #(
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       for (int p = 0; p < 2; p++) begin
-        logic       arrive;
-        logic [1:0] kept;
+        if (read_flight[m] && read_flight_odd[m] == 1'(p)) begin
+          queue_entry[m][p][queue_head[m][p] ^ queue_count[m][p][0]] <= read_data[m];
+        end
+      end
+    end
+  end
 
-        arrive = read_flight[m] && read_flight_odd[m] == 1'(p);
-        kept = queue_count[m][p] - pop_count[m][p];
-        if (pop_count[m][p] == 2'd1 && queue_count[m][p] == 2'd2) begin
-          queue_entry[m][p][0] <= queue_entry[m][p][1];
-        end else if (arrive && kept == 2'd0) begin
-          queue_entry[m][p][0] <= read_data[m];
-        end
-        if (arrive && kept == 2'd1) begin
-          queue_entry[m][p][1] <= read_data[m];
-        end
+  // queue words in order of age
+  logic [101:0] queue_word [MACROS][2][2];
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      for (int p = 0; p < 2; p++) begin
+        queue_word[m][p][0] = queue_entry[m][p][queue_head[m][p]];
+        queue_word[m][p][1] = queue_entry[m][p][~queue_head[m][p]];
       end
     end
   end
@@ -407,14 +412,14 @@ module dnr_carry_store #(
   always_comb begin
     fill_sums = '0;
     if (!take_zero) begin
-      fill_sums[0 +: 102] = queue_entry[take_macro][0][0];
-      fill_sums[102 +: 102] = queue_entry[take_macro][1][0];
+      fill_sums[0 +: 102] = queue_word[take_macro][0][0];
+      fill_sums[102 +: 102] = queue_word[take_macro][1][0];
       if (fill_index == '0) begin
-        fill_sums[204 +: 102] = queue_entry[take_macro][0][1];
-        fill_sums[306 +: 102] = queue_entry[take_macro][1][1];
+        fill_sums[204 +: 102] = queue_word[take_macro][0][1];
+        fill_sums[306 +: 102] = queue_word[take_macro][1][1];
       end else begin
-        fill_sums[204 +: 102] = queue_entry[take_macro][0][0];
-        fill_sums[306 +: 102] = queue_entry[take_macro][1][0];
+        fill_sums[204 +: 102] = queue_word[take_macro][0][0];
+        fill_sums[306 +: 102] = queue_word[take_macro][1][0];
       end
     end
   end
@@ -458,7 +463,7 @@ module dnr_carry_store #(
   assign flush_row = last_r0 + 12'd2 + 12'(flush_line);
   assign flush_word = flush_word_count;
   assign flush_count = (9'(flush_word_count) == row_words - 9'd1) ? tail_count : 2'd3;
-  assign flush_sums = queue_entry[flush_macro][flush_odd][0];
+  assign flush_sums = queue_word[flush_macro][flush_odd][0];
 
   // store_ok, three registers deep: the next batch's carried words are written and no macro owes
   // too many reads. It is held low for four cycles after an issue, until the pipe has seen it.
