@@ -123,6 +123,7 @@ module normalizer_tb;
 
   // run settings
   int drain_delay = 37;
+  int row1_lag = 1;
   int ready_percent = 100;
   int hold_off_per_mille = 0;
   int hold_cycles = 0;
@@ -138,7 +139,7 @@ module normalizer_tb;
     int count;
   } drain_t;
 
-  drain_t drains [$];
+  drain_t drains [2][$];
   longint cycle = 0;
   longint next_issue;
   bit running = 1'b0;
@@ -194,8 +195,8 @@ module normalizer_tb;
       end else begin
         norm_reserve <= 1'b1;
         norm_reserve_count <= 5'(count);
-        drains.push_back('{cycle + drain_delay, 0, pass_r0, first_last, count});
-        drains.push_back('{cycle + drain_delay + 1, 1, pass_r0, first_last, count});
+        drains[0].push_back('{cycle + drain_delay, 0, pass_r0, first_last, count});
+        drains[1].push_back('{cycle + drain_delay + row1_lag, 1, pass_r0, first_last, count});
         next_issue = cycle + 8;
         batch++;
         if (batch == batches) begin
@@ -206,9 +207,10 @@ module normalizer_tb;
       end
     end
 
-    // drains
-    if (drains.size() != 0 && drains[0].cycle == cycle) begin
-      automatic drain_t event_ = drains.pop_front();
+    // drains; row 0 goes first when both are due
+    if ((drains[0].size() != 0 && drains[0][0].cycle <= cycle) || (drains[1].size() != 0 && drains[1][0].cycle <= cycle)) begin
+      automatic drain_t event_ = (drains[0].size() != 0 && drains[0][0].cycle <= cycle) ? drains[0].pop_front()
+                                                                                        : drains[1].pop_front();
       drain_valid <= 1'b1;
       drain_row <= event_.row[0];
       drain_r0 <= 12'(event_.r0);
@@ -218,7 +220,7 @@ module normalizer_tb;
         drain_sums[34*i +: 34] <= (i < event_.count) ? sums[event_.r0 + event_.row][event_.col + i] : 34'($urandom);
       end
       last_drain_cycle = cycle;
-      if (!running && drains.size() == 0) begin
+      if (!running && drains[0].size() == 0 && drains[1].size() == 0) begin
         flushing = 1'b1;
         flush_start = cycle + 12;
         flush_row_index = height - 6;
@@ -379,7 +381,7 @@ module normalizer_tb;
     expect_done = 1'b0;
     repeat (4) @(negedge clk);
     if (norm_room != ROOM) fail($sformatf("credits not returned: norm_room %0d", norm_room));
-    if (flushing || drains.size() != 0) fail("stripe ended before its inputs");
+    if (flushing || drains[0].size() != 0 || drains[1].size() != 0) fail("stripe ended before its inputs");
     if (out_row == height) $display("stripe %0d x %0d: %0d cycles, %0d credit stalls, %0d release stalls, readout %0d cycles, %0.1f cycles a pass",
              width, height, stripe_end - stripe_begin, credit_stalls, release_stalls, longest_readout,
              real'(flush_start - stripe_begin) / real'((height - 6) / 2));
@@ -408,6 +410,15 @@ module normalizer_tb;
     flush_gap_percent = 30;
     foreach (sizes[i]) run_stripe(sizes[i][0], sizes[i][1]);
 
+    // row-1 drains far behind row 0, so the readout has to wait for parked words
+    ready_percent = 100;
+    flush_gap_percent = 0;
+    row1_lag = 40;
+    run_stripe(8, 16);
+    run_stripe(24, 16);
+    run_stripe(768, 8);
+    row1_lag = 1;
+
     // long hold-offs
     ready_percent = 90;
     hold_off_per_mille = 3;
@@ -424,7 +435,8 @@ module normalizer_tb;
         @(negedge clk);
         running = 1'b0;
         flushing = 1'b0;
-        drains.delete();
+        drains[0].delete();
+        drains[1].delete();
         expect_done = 1'b0;
         done_seen = 1'b1;
         repeat (4) @(negedge clk);
