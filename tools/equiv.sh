@@ -60,7 +60,17 @@ gatesyn ref --top dnr $(printf -- '--lib %s ' "${libs[@]}") "${ref_options[@]}" 
     echo "verilog_design2_top: 'dnr'"
     echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
     echo "mode: replace"
-    echo "golden_x: free"
+    # Both resets are synchronous and pipelined inside, so the proof starts from a held reset
+    # of the minimum length that the specification gives.
+    echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"
+    echo "reset_cycles: 4"
+    # Where the RTL can read past the end of an array, the reference holds an x there, which
+    # any value of the netlist may meet.
+    if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found"; then
+        echo "golden_x: dont_care"
+    else
+        echo "golden_x: free"
+    fi
     echo "coarse_cells: true"
     echo "clock: ['core_clk', 'cfg_clk']"
     # Two clocks: the pulse guard on clocks and resets is off, and crossings are left to sign-off.
