@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/dnr.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/layout/8_final.def"
+gds = "build/layout/dnr.gds"
 
 [[mode]]
 name = "func"
