@@ -17,7 +17,7 @@ MODELS := $(ROOT)/tb/models/fakeregfile_128x64.v $(ROOT)/tb/models/ICGx1_ASAP7_7
 VERILATOR := verilator --binary --timing -j 3 --threads 1 -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
   -Wno-LATCH --x-assign unique --x-initial unique
 
-.PHONY: test small wide gate lint clean
+.PHONY: test small wide gate top top-cases top-wide lint clean
 
 test: small gate
 
@@ -39,6 +39,32 @@ $(BUILD)/gate/Vclock_gate_tb: $(ROOT)/rtl/dnr_clock_gate.sv $(MODELS) clock_gate
 	mkdir -p $(BUILD)/gate
 	$(VERILATOR) --top-module clock_gate_tb --Mdir $(BUILD)/gate -o Vclock_gate_tb \
 	  $(ROOT)/rtl/dnr_clock_gate.sv $(MODELS) clock_gate_tb.sv
+
+# whole design against the model, and a 768 x 1080 stripe at threshold 0
+ALL_RTL := $(ROOT)/rtl/dnr_pkg.sv $(filter-out $(ROOT)/rtl/dnr_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+ALL_MODELS := $(sort $(wildcard $(ROOT)/tb/models/*.v))
+CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/*.case))
+
+$(BUILD)/top/Vtop_tb: $(ALL_RTL) $(ALL_MODELS) top_tb.sv
+	mkdir -p $(BUILD)/top
+	$(VERILATOR) --top-module top_tb --Mdir $(BUILD)/top -o Vtop_tb $(ALL_RTL) $(ALL_MODELS) top_tb.sv
+
+top: $(BUILD)/top/Vtop_tb
+	set -e; for size in 16x16 24x16 48x24 64x40; do \
+	  python3 make_vectors.py $(BUILD)/top/random_$$size.hex --width $${size%x*} --height $${size#*x} --seed $(SEED); \
+	  $(BUILD)/top/Vtop_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 +seed=$(SEED) \
+	    +vectors=$(BUILD)/top/random_$$size.hex; \
+	done
+
+top-cases: $(BUILD)/top/Vtop_tb
+	set -e; for case in $(CASES); do \
+	  python3 make_vectors.py $(BUILD)/top/case.hex --case $$case; \
+	  echo "$$case"; \
+	  $(BUILD)/top/Vtop_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 +vectors=$(BUILD)/top/case.hex; \
+	done
+
+top-wide: $(BUILD)/top/Vtop_tb
+	$(BUILD)/top/Vtop_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 +seed=$(SEED) +width=768 +height=1080
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module dnr_window_fetch $(RTL)
