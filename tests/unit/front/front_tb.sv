@@ -14,7 +14,6 @@ module front_tb;
   int seed;
   int stripes;
   int store_gap;
-  int qp_lead;
   int test_errors;
 
   // clock and reset
@@ -27,6 +26,7 @@ module front_tb;
   // stimulus memories
   int picture [MAX_HEIGHT_ROWS][MAX_WIDTH_SAMPLES];
   int qp_map [MAX_HEIGHT_ROWS / 8][MAX_WIDTH_SAMPLES / 8];
+  int expected_map [MAX_HEIGHT_ROWS / 8][MAX_WIDTH_SAMPLES / 8];
   logic [15:0] table_value [64];
 
   // DUT signals
@@ -36,7 +36,7 @@ module front_tb;
   logic         pix_tlast;
   logic         pix_tready;
   logic [7:0]   qp_tdata;
-  logic         qp_tvalid;
+  logic         qp_tvalid = 1'b0;
   logic         qp_tuser;
   logic         qp_tlast;
   logic         qp_tready;
@@ -169,14 +169,11 @@ module front_tb;
     end
   endfunction
 
-  // stimulus
+  // pixel stimulus, with a tlast flip and a stray tuser on chosen beats
   int pix_beat;
   int pix_total;
-  int qp_index;
-  int qp_total;
-  int pix_throttle;
-  int qp_throttle;
-  int stripe_number;
+  int tlast_flip_beat = -1;
+  int stray_user_beat = -1;
 
   function automatic logic [79:0] beat_data(int beat);
     int row;
@@ -190,30 +187,57 @@ module front_tb;
     return data;
   endfunction
 
-  assign pix_tvalid = pix_beat < pix_total && pix_throttle == 0;
+  assign pix_tvalid = pix_beat < pix_total;
   assign pix_tdata = beat_data(pix_beat < pix_total ? pix_beat : 0);
-  assign pix_tuser = pix_beat == 0;
-  assign pix_tlast = (pix_beat % (width / 8)) == width / 8 - 1;
-
-  assign qp_tvalid = qp_index < qp_total && qp_throttle == 0;
-  assign qp_tdata = 8'(qp_map[qp_index / (width / 8)][qp_index % (width / 8)]);
-  assign qp_tuser = qp_index == 0;
-  assign qp_tlast = (qp_index % (width / 8)) == width / 8 - 1;
+  assign pix_tuser = pix_beat == 0 || pix_beat == stray_user_beat;
+  assign pix_tlast = ((pix_beat % (width / 8)) == width / 8 - 1) != (pix_beat == tlast_flip_beat);
 
   always @(posedge clk) begin
     if (pix_tvalid && pix_tready) begin
       pix_beat <= pix_beat + 1;
     end
-    if (qp_tvalid && qp_tready) begin
-      qp_index <= qp_index + 1;
+  end
+
+  // QP stimulus, any sequence of QPs with their tuser and tlast
+  typedef struct {
+    int value;
+    bit user;
+    bit last;
+  } qp_entry_t;
+
+  qp_entry_t qp_stream [$];
+
+  always @(posedge clk) begin
+    if (!qp_tvalid || qp_tready) begin
+      if (qp_stream.size() > 0) begin
+        qp_entry_t entry;
+        entry = qp_stream.pop_front();
+        qp_tvalid <= 1'b1;
+        qp_tdata <= 8'(entry.value);
+        qp_tuser <= entry.user;
+        qp_tlast <= entry.last;
+      end else begin
+        qp_tvalid <= 1'b0;
+      end
     end
   end
 
-  // Keep the QP map a few block rows ahead of the pixels at most.
-  always @(posedge clk) begin
-    pix_throttle <= 0;
-    qp_throttle <= (qp_index / (width / 8)) > (pix_beat / width) + qp_lead ? 1 : 0;
-  end
+  function automatic void push_qp(int value, bit user, bit last);
+    qp_entry_t entry;
+    entry.value = value;
+    entry.user = user;
+    entry.last = last;
+    qp_stream.push_back(entry);
+  endfunction
+
+  // Sends block rows first_row to last_row of the map, the first with tuser if asked.
+  function automatic void push_map_rows(int first_row, int last_row, bit with_user);
+    for (int r = first_row; r <= last_row; r++) begin
+      for (int c = 0; c < width / 8; c++) begin
+        push_qp(qp_map[r][c], with_user && r == first_row && c == 0, c == width / 8 - 1);
+      end
+    end
+  endfunction
 
   // batch bookkeeping
   typedef struct {
@@ -249,7 +273,7 @@ module front_tb;
     for (int r = r0 / 8; r <= (r0 + 7) / 8; r++) begin
       for (int c = c0 / 8; c <= (c0 + 7) / 8; c++) begin
         int value;
-        value = qp_map[r][c] > 63 ? 63 : qp_map[r][c];
+        value = expected_map[r][c] > 63 ? 63 : expected_map[r][c];
         if (value > best) begin
           best = value;
         end
@@ -473,6 +497,7 @@ module front_tb;
     for (int r = 0; r < height / 8; r++) begin
       for (int c = 0; c < width / 8; c++) begin
         qp_map[r][c] = $urandom_range(0, 3) == 0 ? $urandom_range(64, 255) : $urandom_range(0, 63);
+        expected_map[r][c] = qp_map[r][c];
       end
     end
     for (int i = 0; i < 64; i++) begin
@@ -483,22 +508,113 @@ module front_tb;
     words_per_row = (width + 5) / 6;
   endtask
 
-  task automatic run_stripe();
+  // Runs the stripe's pixels; its QP map must be queued already.
+  task automatic run_stripe(string name, bit expect_error);
+    int errors_before;
+    errors_before = error_toggles;
     expected_r0 = 0;
     expected_index = 0;
     batches_issued = 0;
     cfg_width = 10'(width);
     cfg_height = 12'(height);
     cfg_enable = 1'b1;
-    pix_total = width * height / 8;
-    qp_total = (width / 8) * (height / 8);
     pix_beat = 0;
-    qp_index = 0;
+    pix_total = width * height / 8;
     @(posedge clk);
     wait (stripe_busy);
     first_beat_cycle = cycle;
     wait (!stripe_busy);
-    @(posedge clk);
+    repeat (4) @(posedge clk);
+    if (batches_issued != passes * batches_per_pass) begin
+      fail($sformatf("%s: %0d batches issued, expected %0d", name, batches_issued,
+                     passes * batches_per_pass));
+    end
+    if (expect_error && error_toggles == errors_before) begin
+      fail($sformatf("%s: no stream error", name));
+    end
+    if (!expect_error && error_toggles != errors_before) begin
+      fail($sformatf("%s: unexpected stream error", name));
+    end
+    $display("%s: %0dx%0d, %0d batches, %0d error toggles", name, width, height, batches_issued,
+             error_toggles - errors_before);
+  endtask
+
+  task automatic wait_qp_drained();
+    while (qp_stream.size() > 0 || qp_tvalid) @(posedge clk);
+    repeat (10) @(posedge clk);
+  endtask
+
+  // malformed QP maps and pixel streams
+  task automatic stream_error_stripes();
+
+    // pixel tlast flipped on a row's middle beat, and a tuser inside the stripe
+    make_stripe(24, 16);
+    push_map_rows(0, 1, 1);
+    tlast_flip_beat = 4;
+    stray_user_beat = 7;
+    run_stripe("pixel tlast and tuser errors", 1);
+    tlast_flip_beat = -1;
+    stray_user_beat = -1;
+
+    // a short block row reads QP 0 beyond its end
+    make_stripe(48, 24);
+    push_map_rows(0, 0, 1);
+    for (int c = 0; c < 4; c++) begin
+      push_qp(qp_map[1][c], 0, c == 3);
+    end
+    expected_map[1][4] = 0;
+    expected_map[1][5] = 0;
+    push_map_rows(2, 2, 0);
+    run_stripe("short QP row", 1);
+
+    // a row of 96 QPs without tlast ends there
+    make_stripe(48, 24);
+    for (int c = 0; c < 96; c++) begin
+      push_qp(c < 6 ? qp_map[0][c] : 255, c == 0, 0);
+    end
+    push_map_rows(1, 2, 0);
+    run_stripe("QP row without tlast", 1);
+
+    // a new map in the middle of a map ends it, and its missing rows read QP 0
+    make_stripe(48, 40);
+    push_map_rows(0, 1, 1);
+    for (int r = 2; r < 5; r++) begin
+      for (int c = 0; c < 6; c++) begin
+        expected_map[r][c] = 0;
+      end
+    end
+    push_qp(9, 1, 0);
+    for (int c = 1; c < 6; c++) begin
+      push_qp(9, 0, c == 5);
+    end
+    for (int r = 1; r < 5; r++) begin
+      for (int c = 0; c < 6; c++) begin
+        push_qp(9, 0, c == 5);
+      end
+    end
+    run_stripe("QP map cut short", 1);
+    make_stripe(48, 40);
+    for (int r = 0; r < 5; r++) begin
+      for (int c = 0; c < 6; c++) begin
+        qp_map[r][c] = 9;
+        expected_map[r][c] = 9;
+      end
+    end
+    run_stripe("map after a cut map", 0);
+
+    // rows beyond the stripe's height, received before it starts, are discarded
+    make_stripe(48, 8);
+    push_map_rows(0, 0, 1);
+    for (int r = 1; r < 3; r++) begin
+      for (int c = 0; c < 6; c++) begin
+        push_qp(40, 0, c == 5);
+      end
+    end
+    wait_qp_drained();
+    run_stripe("QP rows beyond the stripe", 1);
+    make_stripe(48, 16);
+    push_map_rows(0, 1, 1);
+    run_stripe("map after discarded rows", 0);
   endtask
 
   // stream error checks while idle
@@ -540,15 +656,8 @@ module front_tb;
 
     // a QP without tuser while no map is open is dropped
     errors_before = error_toggles;
-    qp_total = 0;
-    force qp_tvalid = 1'b1;
-    force qp_tuser = 1'b0;
-    @(posedge clk);
-    while (!qp_tready) @(posedge clk);
-    @(posedge clk);
-    release qp_tvalid;
-    release qp_tuser;
-    repeat (6) @(posedge clk);
+    push_qp(5, 0, 1);
+    wait_qp_drained();
     if (error_toggles == errors_before) begin
       fail("QP without tuser while no map is open set no error");
     end
@@ -563,14 +672,11 @@ module front_tb;
     if (!$value$plusargs("width=%d", width)) width = 0;
     if (!$value$plusargs("height=%d", height)) height = 0;
     if (!$value$plusargs("store_gap=%d", store_gap)) store_gap = 0;
-    if (!$value$plusargs("qp_lead=%d", qp_lead)) qp_lead = 1;
     if (!$value$plusargs("errors=%d", test_errors)) test_errors = 1;
     void'($urandom(seed));
 
     pix_total = 0;
-    qp_total = 0;
     pix_beat = 0;
-    qp_index = 0;
     cfg_enable = 1'b0;
     cfg_width = 10'd768;
     cfg_height = 12'd1080;
@@ -581,30 +687,25 @@ module front_tb;
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
 
-    if (test_errors != 0) begin
-      idle_error_checks();
-    end
-
     if (width != 0) begin
       make_stripe(width, height);
-      run_stripe();
+      push_map_rows(0, height / 8 - 1, 1);
+      run_stripe("requested stripe", 0);
       rate = real'(batches_issued * 8) / real'(last_issue_cycle - first_issue_cycle + 8);
-      $display("FIGURE batch_rate_pct %0.2f (%0d batches, first issue %0d cycles after the first beat)",
-               100.0 * rate, batches_issued, first_issue_cycle - first_beat_cycle);
+      $display("FIGURE batch_rate_pct %0.2f (first issue %0d cycles after the first beat)",
+               100.0 * rate, first_issue_cycle - first_beat_cycle);
       $display("FIGURE stall_cycles %0d", core_stall_cycles);
-      if (batches_issued != passes * batches_per_pass) begin
-        fail($sformatf("%0d batches issued, expected %0d", batches_issued, passes * batches_per_pass));
-      end
     end else begin
       for (int s = 0; s < 4; s++) begin
         make_stripe(stripe_widths[s], stripe_heights[s]);
-        run_stripe();
-        if (batches_issued != passes * batches_per_pass) begin
-          fail($sformatf("%0dx%0d: %0d batches issued, expected %0d", width, height,
-                         batches_issued, passes * batches_per_pass));
-        end
-        $display("stripe %0dx%0d: %0d batches", width, height, batches_issued);
+        push_map_rows(0, height / 8 - 1, 1);
+        run_stripe("plain stripe", 0);
       end
+    end
+
+    if (test_errors != 0) begin
+      idle_error_checks();
+      stream_error_stripes();
     end
 
     $display("%0d lane rows checked, %0d readout words checked, %0d error toggles",
@@ -623,8 +724,8 @@ module front_tb;
     int limit;
     if (!$value$plusargs("limit=%d", limit)) limit = 2000000;
     repeat (limit) @(posedge clk);
-    $display("FAIL: watchdog, %0d batches issued, pixel beat %0d, QP %0d", batches_issued,
-             pix_beat, qp_index);
+    $display("FAIL: watchdog, %0d batches issued, pixel beat %0d, QP queue %0d", batches_issued,
+             pix_beat, qp_stream.size());
     $fatal(1, "front end test hung");
   end
 
