@@ -9,6 +9,10 @@ module dnr_normalizer #(
   input  logic                          clk,
   input  logic                          rst_n,
 
+  // Low from the first edge that samples core_rst_n low until the pipelined reset has ended.
+  // It defaults high so that the block still builds where it is not connected.
+  input  logic                          port_enable = 1'b1,
+
   // stripe control
   input  logic                          stripe_start,
   input  logic [9:0]                    stripe_width,
@@ -519,7 +523,7 @@ module dnr_normalizer #(
   logic        output_end;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_enable) begin
       m_axis_pix_tvalid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!m_axis_pix_tvalid || m_axis_pix_tready) begin

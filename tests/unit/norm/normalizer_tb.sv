@@ -9,7 +9,20 @@ module normalizer_tb;
   localparam int ROOM = 160;
 
   logic clk = 1'b0;
+  logic reset_pin = 1'b0;
   logic rst_n = 1'b0;
+  logic reset_stage1 = 1'b0;
+  logic port_enable;
+  logic pin_seen = 1'b0;
+
+  // reset pipeline as in the top
+  always @(posedge clk) begin
+    reset_stage1 <= reset_pin;
+    rst_n <= reset_stage1;
+    pin_seen <= reset_pin;
+  end
+
+  assign port_enable = reset_pin && reset_stage1 && rst_n;
 
   always #0.5 clk = !clk;
 
@@ -51,6 +64,7 @@ module normalizer_tb;
   dnr_normalizer #(.LANES(LANES)) dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .port_enable       (port_enable),
     .stripe_start      (stripe_start),
     .stripe_width      (stripe_width),
     .stripe_height     (stripe_height),
@@ -291,8 +305,11 @@ module normalizer_tb;
     end
 
     // output checks
+    // the output stops from the first edge that samples the reset pin low
+    if (!pin_seen && tvalid) fail("tvalid high after the reset pin was sampled low");
+
     // a core reset may drop a beat that was held
-    if (held && rst_n) begin
+    if (held && pin_seen) begin
       if (!tvalid || tdata !== held_data || tuser !== held_user || tlast !== held_last) begin
         fail("output beat changed under backpressure");
       end
@@ -393,8 +410,8 @@ module normalizer_tb;
     void'($value$plusargs("drain_delay=%d", drain_delay));
     void'($urandom(seed));
     repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge clk);
+    reset_pin = 1'b1;
+    repeat (3) @(negedge clk);
     if (norm_room != ROOM) fail("norm_room after reset");
 
     // always ready: pass time must stay at the batch rate
@@ -431,7 +448,7 @@ module normalizer_tb;
       run_stripe(768, 16);
       begin
         repeat (3000) @(negedge clk);
-        rst_n = 1'b0;
+        reset_pin = 1'b0;
         @(negedge clk);
         running = 1'b0;
         flushing = 1'b0;
@@ -439,11 +456,11 @@ module normalizer_tb;
         drains[1].delete();
         expect_done = 1'b0;
         done_seen = 1'b1;
-        repeat (4) @(negedge clk);
-        rst_n = 1'b1;
+        repeat (3) @(negedge clk);
+        reset_pin = 1'b1;
       end
     join
-    @(negedge clk);
+    repeat (3) @(negedge clk);
     if (tvalid || norm_room != ROOM) fail("state after core reset");
     ready_percent = 80;
     run_stripe(16, 16);
