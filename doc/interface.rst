@@ -216,20 +216,35 @@ status bit in the same cycle as a write clears it, the bit stays set.
 Stripe start and settings
 =========================
 
-A stripe starts when the core accepts a pixel beat with tuser while it is idle. At that core_clk
-edge it captures ``WIDTH``, ``HEIGHT`` and the shadow table into its own flops, and the stripe
-runs with those values to its end. Writes to these registers at any other time, including during
-a stripe, only change what the next stripe captures. A write is captured when its bvalid was
-asserted at an edge before the accepting edge. A write whose bvalid is asserted at the accepting
-edge itself is not captured.
+The pixel input has three states. While the core is *idle*, tready is high only when ENABLE is
+1 and no stripe is in the block. A beat with tuser is then accepted as the first beat of a stripe,
+and a beat without tuser is accepted and dropped (STREAM_ERROR). While a stripe is *running*,
+beats are accepted as the line buffer has room, until the stripe's last input beat by the
+captured width and height. From then on the input is *finishing* and tready stays low until the
+stripe's last output beat has been accepted by the sink. Beats offered meanwhile wait.
 
-ENABLE only matters while the core is idle. With ENABLE = 0 a tuser beat is not accepted
-(tready stays low) until ENABLE is set. Clearing ENABLE during a stripe does not affect it.
+At the core_clk edge that accepts the first beat, the core captures WIDTH, HEIGHT and the shadow
+table into its own flops, and the stripe runs with those values to its end. A register write takes
+part in the capture when its bvalid was asserted at an earlier edge. A write whose bvalid is
+asserted at the accepting edge itself is not captured. Writes at any other time, including during
+a stripe, only change what the next stripe captures.
 
-A new stripe's first beat is accepted only after the previous stripe's last output beat has been
-accepted by the sink. Until then tready stays low with the tuser beat waiting. BUSY rises at the
-accepting edge and falls at the edge that accepts the last output beat. DONE is set one or two
-cfg_clk edges after that, and STRIPE_COUNT counts up at the same edge.
+ENABLE reaches the input's tready through two core_clk registers. After a write that sets ENABLE
+(bvalid asserted at core edge E), tready can rise at E+2 and the first beat is accepted at E+3 at
+the earliest. After a write that clears it at edge E, a first beat can still be accepted at E+1
+and E+2. Clearing ENABLE does not affect a stripe that has started, and with ENABLE = 0 an idle
+core leaves every beat waiting, with or without tuser.
+
+The block holds one stripe at a time. BUSY rises at the edge that accepts the first beat and falls
+at the edge D that accepts the last output beat. The input becomes idle at D+1, so the next
+stripe's first beat is accepted at D+2 at the earliest. DONE is set, and STRIPE_COUNT counts up,
+at the first cfg_clk edge after D, and irq follows one cfg_clk cycle later.
+
+A QP map belongs to a stripe in order. A map belongs to the next stripe that starts after the
+map opened, or to the running stripe if that stripe started while no map was open, and the stripe
+then waits for it. The map is H/8 block rows long, with H as the stripe captured it, and it is
+closed when it has that many complete block rows. A map may open and fill the buffer before its
+stripe starts.
 
 
 Backpressure
@@ -237,25 +252,31 @@ Backpressure
 
 Any tvalid and tready pattern is allowed on every stream, and no data is lost or repeated.
 
-* Pixel input: tready is low while the line buffer has no free row for the beat, while a tuser
-  beat waits for ENABLE or for the previous stripe, and in reset.
-* QP map: tready is low while the three block rows of the QP buffer are full, and in reset.
+* Pixel input: tready is low while the line buffer has no free row, while the input is finishing
+  or idle with ENABLE = 0, and in reset. A two-beat FIFO sits behind it.
+* QP map: the buffer holds three block rows, and block row j is freed after pass 8j+6 or the
+  stripe's last pass, whichever comes first. While no row is free the next block row waits, and
+  tready falls once the two-entry input FIFO is full.
 * Pixel output: with m_axis_pix_tready low the output FIFO fills, and batches wait for room
   before they issue. Nothing inside the block stalls mid-window, and throughput drops only by
   the sink's own rate.
 
 tvalid, tdata, tuser and tlast of the output are held while tvalid is high and tready low.
 
+The source must be able to send QP block row j before pixel row 8j. A source that waits for
+pixel rows beyond 8j+1 to be accepted before it sends block row j can deadlock the block, because
+the pass that needs block row j holds the line-buffer rows the input would reuse.
+
 
 Malformed streams
 =================
 
-The core counts rows by the captured width, not by tlast. Every case below sets STREAM_ERROR, and
-the block then goes on as described without other side effects.
+The core counts pixel rows by the captured width, not by tlast. Every case below sets
+STREAM_ERROR (except where the table says otherwise), and the block then goes on as described.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 45 55
 
    * - Case
      - Outcome
@@ -263,18 +284,24 @@ the block then goes on as described without other side effects.
      - Used as the count says
    * - Pixel beat with tuser in the middle of a stripe
      - Used as an ordinary beat
-   * - Pixel beat without tuser while idle
+   * - Pixel beat without tuser while idle and ENABLE = 1
      - Accepted and dropped
-   * - QP row that ends (tlast) before W/8 QPs
-     - The missing QPs read as 0
-   * - QP row of more than W/8 QPs
-     - The extra QPs are stored and never used, and no error is flagged
-   * - 96th QP of a row without tlast
-     - Ends the row
    * - QP without tuser while no map is open
      - Accepted and dropped
+   * - QP block row ending (tlast) before W/8 QPs
+     - Every missing entry reads as QP 0, and each such read sets STREAM_ERROR
+   * - QP block row of more than W/8 QPs
+     - The extra entries are stored and never used, and no error is flagged
+   * - 96th QP of a block row without tlast
+     - Ends the block row, and the next QP starts the next one
+   * - Block rows received before the stripe starts beyond its H/8
+     - Discarded when the stripe starts, a partly received row included
    * - QP with tuser while the open map still expects rows
-     - Starts a new map
+     - Ends that map short. If the map's stripe has not started, the QP waits until it starts and
+       the row above applies first. Then the block row in progress ends at the QP before, every
+       block row the stripe has not received reads QP 0, and the tuser QP opens the next map
+   * - QP byte from 64 to 255
+     - Used as 63, not an error
 
 After any of these the stream realigns at the next beat with tuser.
 
