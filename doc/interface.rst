@@ -263,9 +263,10 @@ Any tvalid and tready pattern is allowed on every stream, and no data is lost or
 
 tvalid, tdata, tuser and tlast of the output are held while tvalid is high and tready low.
 
-The source must be able to send QP block row j before pixel row 8j. A source that waits for
-pixel rows beyond 8j+1 to be accepted before it sends block row j can deadlock the block, because
-the pass that needs block row j holds the line-buffer rows the input would reuse.
+The source must be able to send QP block row j before pixel row 8j. Pass 8j-6 is the first to
+need block row j, and until it has finished with rows 8j-6 and 8j-5 the line buffer can take no
+row beyond 8j+3. A source that needs pixel row 8j+4 accepted before it sends block row j
+therefore deadlocks the block.
 
 
 Malformed streams
@@ -315,7 +316,8 @@ that clock. The two may be asserted alone or together, at any time.
 core_rst_n alone
   The stripe in progress ends and every core unit returns to idle. s_axis_pix_tready,
   s_axis_qp_tready and m_axis_pix_tvalid are low from the first edge that samples the reset low.
-  A packet cut by the reset is not completed. Both input streams are then accepted and dropped
+  A beat whose handshake falls on that edge (tready or tvalid was still high in the cycle
+  before) belongs to the abandoned stripe. A packet cut by the reset is not completed. Both input streams are then accepted and dropped
   until a beat with tuser, so a source that carries on with the rest of its stripe sees its beats
   taken and STREAM_ERROR set. STATUS.BUSY reads 0, STALL_CYCLES and MAX_LATENCY read 0, and
   DONE is not set for the abandoned stripe. The registers, the shadow table, IRQ_STATUS and
@@ -335,5 +337,6 @@ Both together
 First access after a reset
   On cfg_clk, awready, wready and arready rise at the third edge that samples cfg_rst_n high. An
   AXI4-Lite request presented earlier waits with its valid held and is then served normally. On
-  core_clk, s_axis_pix_tready and s_axis_qp_tready may rise at the third edge that samples
-  core_rst_n high, and the first beat accepted must carry tuser to start a stripe.
+  core_clk, s_axis_qp_tready rises at the third edge that samples core_rst_n high, and so does
+  s_axis_pix_tready if ENABLE is 1. The first pixel beat accepted must carry tuser to start a
+  stripe, and the first QP must carry tuser to open a map.
