@@ -330,28 +330,27 @@ counted from the first read of any word of the window and including both end cyc
 therefore re-reads every word a batch needs in that batch and never reuses a word read for an
 earlier one.
 
-=============================================== ================
-Step                                            Cycles
-=============================================== ================
-Serial reads of one line-buffer macro           2 (3 at 2 or 4 lanes)
-Register after the macro                        1
-Alignment into lane rows                        1
-Forward row engine                              3
-Transpose                                       8
-Forward column engine                           3
-Threshold and count                             1
-Inverse column engine                           3
-Transpose                                       8
-Inverse row engine                              3
-Weight multiply                                 1
-Lane combine                                    1
-Rows 1 .. 7 behind row 0, and the update cycle  8
-Total                                           43 (44 at 2 or 4 lanes)
-=============================================== ================
+Take t0 as the cycle of a batch's first read, at three lanes.
 
-The lane itself is the 30 cycles from the forward row engine to the weight multiply
-(``LANE_LATENCY`` in ``dnr_pkg``). If timing needs another register, an engine gives one up
-first. MAX_LATENCY reports the worst latency of the last stripe as ``update - read + 1``.
+======== ================================================================
+Cycle    Row 0 of the batch
+======== ================================================================
+t0       word 0 read from the line-buffer macro of row r0
+t0+1     word 1 read from the same macro
+t0+2     word 0 in the wrapper's output register (the macro reads on one edge)
+t0+3     word 1 in the wrapper's output register, word 0 held
+t0+4     row 0 in the lane's input register, aligned to each lane's window
+t0+34    row 0 leaves the lane, 30 cycles later
+t0+35    row 0 summed across lanes in the combine register, tile row 0 updated
+t0+42    row 7, seven cycles behind, updates tile row 7
+======== ================================================================
+
+The latency is therefore 43 cycles at three lanes. At two or four lanes a batch spans three
+words, the third read adds a cycle, and the latency is 44.
+
+The lane's 30 cycles (``LANE_LATENCY`` in ``dnr_pkg``) are three registers in each of the four
+engines, two 8-cycle transposes, one for threshold-and-count and one for the weight multiply. If
+timing needs another register, an engine gives one up first. MAX_LATENCY reports the worst latency of the last stripe as ``update - read + 1``.
 
 Issue rule
 ----------
