@@ -119,13 +119,16 @@ module dnr_line_buffer (
     end
   end
 
-  // The ready is a register. It promises room for one beat whatever the FIFO pops, and while
-  // idle it opens only when ENABLE is set and the previous stripe has left.
+  // The ready is a register. Accepted beats reach the FIFO a cycle late through a plain input
+  // register, so the ready counts the beat in flight as well, and while idle it opens only
+  // when ENABLE is set and the previous stripe has left.
   logic         pop;
   logic [1:0]   fifo_count_next;
+  logic [79:0]  input_data;
+  logic         input_push;
   input_state_t input_state_next;
 
-  assign fifo_count_next = fifo_count + {1'b0, push} - {1'b0, pop};
+  assign fifo_count_next = fifo_count + {1'b0, input_push} - {1'b0, pop};
 
   always_comb begin
     input_state_next = input_state;
@@ -139,12 +142,19 @@ module dnr_line_buffer (
   end
 
   always_ff @(posedge clk) begin
+    input_data <= s_axis_pix_tdata;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      input_push <= 1'b0;
       s_axis_pix_tready <= 1'b0;
     end else begin
+      input_push <= push;
       case (input_state_next)
-        INPUT_IDLE:   s_axis_pix_tready <= port_enable && start_enable && !stripe_busy && fifo_count_next == 2'd0;
-        INPUT_RUN:    s_axis_pix_tready <= port_enable && fifo_count_next < 2'd2;
+        INPUT_IDLE:   s_axis_pix_tready <= port_enable && start_enable && !stripe_busy &&
+                                           fifo_count_next == 2'd0 && !push;
+        INPUT_RUN:    s_axis_pix_tready <= port_enable && {1'b0, fifo_count_next} + {2'd0, push} < 3'd2;
         default:      s_axis_pix_tready <= 1'b0;
       endcase
     end
@@ -167,7 +177,7 @@ module dnr_line_buffer (
       fifo_write_index <= 1'b0;
     end else begin
       fifo_count <= fifo_count_next;
-      if (push) begin
+      if (input_push) begin
         fifo_write_index <= !fifo_write_index;
       end
       if (pop) begin
@@ -177,8 +187,8 @@ module dnr_line_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_data[fifo_write_index] <= s_axis_pix_tdata;
+    if (input_push) begin
+      fifo_data[fifo_write_index] <= input_data;
     end
   end
 

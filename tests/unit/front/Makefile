@@ -52,7 +52,7 @@ $(BUILD)/top/Vtop_tb: $(ALL_RTL) $(ALL_MODELS) top_tb.sv
 top: $(BUILD)/top/Vtop_tb
 	set -e; for size in 16x16 24x16 48x24 64x40; do \
 	  python3 make_vectors.py $(BUILD)/top/random_$$size.hex --width $${size%x*} --height $${size#*x} --seed $(SEED); \
-	  $(BUILD)/top/Vtop_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 +seed=$(SEED) \
+	  $(BUILD)/top/Vtop_tb +verilator+seed+$(SEED) +seed=$(SEED) \
 	    +vectors=$(BUILD)/top/random_$$size.hex; \
 	done
 
@@ -60,11 +60,11 @@ top-cases: $(BUILD)/top/Vtop_tb
 	set -e; for case in $(CASES); do \
 	  python3 make_vectors.py $(BUILD)/top/case.hex --case $$case; \
 	  echo "$$case"; \
-	  $(BUILD)/top/Vtop_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 +vectors=$(BUILD)/top/case.hex; \
+	  $(BUILD)/top/Vtop_tb +verilator+seed+$(SEED) +vectors=$(BUILD)/top/case.hex; \
 	done
 
 top-wide: $(BUILD)/top/Vtop_tb
-	$(BUILD)/top/Vtop_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 +seed=$(SEED) +width=768 +height=1080
+	$(BUILD)/top/Vtop_tb +verilator+seed+$(SEED) +seed=$(SEED) +width=768 +height=1080
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module dnr_window_fetch $(RTL)
