@@ -49,3 +49,27 @@ names = ["s_axil_wstrb[2]", "s_axil_wstrb[3]", "s_axil_wdata[16]", "s_axil_wdata
          "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
          "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "No writable register has bits above 15, so the upper half word and its strobes are not stored."
+
+# The SoC feeds the block from its bumps, so the M9 pins are fed at points and not along their
+# whole length. The points are those that scripts/power_sources.py gives for the final DEF, and
+# they are renewed whenever the outline or the M9 straps move.
+[power]
+sources.VDD = [
+    ["M9", 18.360, 26.797], ["M9", 18.360, 80.392], ["M9", 18.360, 133.988], ["M9", 18.360, 187.582],
+    ["M9", 61.560, 26.797], ["M9", 61.560, 80.392], ["M9", 61.560, 133.988], ["M9", 61.560, 187.582],
+    ["M9", 104.760, 26.797], ["M9", 104.760, 80.392], ["M9", 104.760, 133.988], ["M9", 104.760, 187.582],
+    ["M9", 147.960, 26.797], ["M9", 147.960, 80.392], ["M9", 147.960, 133.988], ["M9", 147.960, 187.582],
+    ["M9", 191.160, 26.797], ["M9", 191.160, 80.392], ["M9", 191.160, 133.988], ["M9", 191.160, 187.582],
+    ["M9", 234.360, 26.797], ["M9", 234.360, 80.392], ["M9", 234.360, 133.988], ["M9", 234.360, 187.582],
+    ["M9", 277.560, 26.797], ["M9", 277.560, 80.392], ["M9", 277.560, 133.988], ["M9", 277.560, 187.582],
+]
+sources.VSS = [
+    ["M9", 7.560, 26.797], ["M9", 7.560, 80.392], ["M9", 7.560, 133.988], ["M9", 7.560, 187.582],
+    ["M9", 50.760, 26.797], ["M9", 50.760, 80.392], ["M9", 50.760, 133.988], ["M9", 50.760, 187.582],
+    ["M9", 93.960, 26.797], ["M9", 93.960, 80.392], ["M9", 93.960, 133.988], ["M9", 93.960, 187.582],
+    ["M9", 137.160, 26.797], ["M9", 137.160, 80.392], ["M9", 137.160, 133.988], ["M9", 137.160, 187.582],
+    ["M9", 180.360, 26.797], ["M9", 180.360, 80.392], ["M9", 180.360, 133.988], ["M9", 180.360, 187.582],
+    ["M9", 223.560, 26.797], ["M9", 223.560, 80.392], ["M9", 223.560, 133.988], ["M9", 223.560, 187.582],
+    ["M9", 266.760, 26.797], ["M9", 266.760, 80.392], ["M9", 266.760, 133.988], ["M9", 266.760, 187.582],
+    ["M9", 309.960, 26.797], ["M9", 309.960, 80.392], ["M9", 309.960, 133.988], ["M9", 309.960, 187.582],
+]
