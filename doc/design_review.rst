@@ -22,7 +22,7 @@ specification. Bench runs are named as ``test=NAME``, as listed in ``design.json
        the issue rule holds every batch, and pass 0 deadlocks.
      - serious
      - Row r0+1 is normalized and parked in its own line-buffer macro, then read out at the start
-       of the next pass. The output FIFO holds 128 samples.
+       of the next pass. The output FIFO holds 160 samples.
      - test=workload, test=backpressure (raster order and tlast on every row, watchdog)
    * - 2
      - Fill and drain used the read-modify-write row one cycle after the last update. At three
@@ -32,7 +32,7 @@ specification. Bench runs are named as ``test=NAME``, as listed in ``design.json
      - The drain takes the adder outputs in the cycle of the last update. The fill is taken at
        the column's first update (row 18). No second row read.
      - test=sizes against the model. Back-end unit assertion that no slot is added to before its
-       fill. Two and four lanes are not run at the top level
+       fill. The build has three lanes only
    * - 3
      - The latency budget was miscounted (20 cycles remain, not 21) and counted one line-buffer
        read, while a batch needs two or three. Keeping the strip across batches gave 51 to 59

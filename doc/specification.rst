@@ -7,7 +7,9 @@ scaler. It works on vertical stripes up to 768 samples wide. Every 8x8 window wh
 an even row and an even column is transformed with the HEVC 8-point integer basis, its small AC
 coefficients are zeroed, and it is transformed back. Each output sample is the weighted mean of
 the windows that cover it. The block is hardened as one flat ASAP7 macro, ``dnr``, with core_clk
-at 1.41 GHz, 18 SRAM macros and three transform lanes (``LANES = 3``, accepted from 2 to 4).
+at 1.41 GHz, 18 SRAM macros and three transform lanes (``LANES = 3``). The lane count was left
+open from 2 to 4 until trial synthesis, but the store and the latency budget are built for three
+lanes only, and the store rejects any other value.
 
 The ports, stream formats and registers are given in *Rumonge-DNR interface*. The Python model
 ``model/dnr_model.py`` is bit-exact to the function below and is the reference for every test.
@@ -229,22 +231,34 @@ r0+2 .. r0+5 see two reads and two writes every 8 cycles, 512 accesses in a 1,01
 (50.4% of the port). The macros of rows r0 and r0+1 only read and those of rows r0+6 and r0+7
 only write, at 25%. At four lanes the busiest macros reach 67%.
 
+The store writes first. A drained tile row of a batch, two words or four for the last batch of a
+pass, is written on the following cycles, one word a cycle. Rows of one batch go to different
+macros, and the next drain into the same macro comes at least six cycles later, so writes never
+queue and take at most four of any eight cycles of a macro. Reads for the fills are requested
+when a batch issues and are served in every cycle in which the macro does not write, into a
+read-ahead buffer of four words per macro. A fill takes its words from there in its update
+cycle, about 35 cycles after the issue.
+
 The peak falls at a pass boundary. The last batch of pass r0 completes 12 columns, four words per
 written row, and the first batch of pass r0+2, eight cycles later, starts 12 columns, four words
-per read row. A macro holding one of rows r0+4 .. r0+7 then sees 2 reads and 4 writes in the last
-batch, 4 reads and 2 writes in the next, and 2 and 2 in the one after, 16 accesses in 24 cycles
-(67%). The writes can wait and the reads cannot, because a fill must be in its register a cycle
-before the update. Each macro therefore has a write buffer and a read-ahead buffer of four words,
-served with reads first. The fill words of a batch are fetched from its issue on, about 35 cycles
-before its first update, and the backlog at the boundary is at most four writes, which the write
-buffer holds. No batch of a W = 768 stripe waits for the store.
+per read row. Each macro still has at least four free cycles in every eight for reads, against a
+demand of two words a batch, or four for the first batch of a pass, and a batch's reads start
+about 33 cycles before its first fill is due. A batch is not issued while a macro it reads from
+has more than 12 reads waiting. The 768 x 1080 run below counts no stall cycle.
 
-A batch whose carried words are not written yet waits until they are, and the wait counts in
-STALL_CYCLES. Pass r0 updates tile row k+2 of a column, which pass r0+2 needs as the fill of its
-tile row k, at least ``8 (NB - 1)`` cycles before pass r0+2 updates tile row k of that column, and
-never less than 8 cycles before. Taking off the two rows between them leaves 6 cycles for the
-drain register, the store write, the store read and the fill register in the narrowest stripes
-(W = 8 and 16 at three lanes have gaps of 8 cycles), against at least 14 cycles from W = 24 on.
+A batch is issued only when the batch that completes its first columns in the previous pass, which
+is NB-1 batches earlier in issue order, has written its carried words into every macro that the
+new batch reads. That happens about 48 cycles after the earlier batch was issued, while
+consecutive passes space the two ``8 (NB - 1)`` cycles apart. Passes of up to seven batches
+(W <= 48 at three lanes) can therefore wait, and the wait counts in STALL_CYCLES. Measured on
+40-row stripes with the input always valid and the output always ready:
+
+========== ==== ==== ==== ==== ==== ==== ====
+W          8    16   24   32   40   48   56
+========== ==== ==== ==== ==== ==== ==== ====
+Batches    1    2    3    5    6    7    9
+Stall/pass 30.8 37.4 26.6 10.6 1.7  0.3  0
+========== ==== ==== ==== ==== ==== ==== ====
 
 Output rows
 -----------
@@ -259,10 +273,13 @@ The parked row is read out, 128 words at one a cycle, as soon as row r0 has been
 word j is read only after it has been parked. Input row r0+11, the next row for that macro, is
 not written until the readout has finished.
 
-Meanwhile the first results of pass r0+2 collect in the output FIFO of 128 samples. At three
-lanes a pass completes six row-0 samples every 8 cycles, so the 128 cycles of a readout add about
-96 samples. A batch is issued only when the FIFO has room for the row-0 samples it completes,
-which is how a slow sink holds the pipeline without a stall signal across the lanes.
+Meanwhile the first results of pass r0+2 collect in the output FIFO. A batch is issued only when
+the FIFO has room for the row-0 samples it completes, which is how a slow sink holds the pipeline
+without a stall signal across the lanes. The room is reserved at issue, about 37 cycles before
+the samples arrive. At three lanes a pass completes six row-0 samples every 8 cycles, so the
+130 cycles of a readout at W = 768 add about 96 samples, and with the reservations in flight the
+FIFO must hold about 140. It holds 160 samples (20 beats). With 128, as first planned, every
+pass would wait about 20 cycles.
 
 The output rows therefore come from three sources:
 
@@ -316,8 +333,8 @@ Sizes
      - 2L+6 sums, 12 at three lanes
      - The last batch of a pass completes every live column at once.
    * - Output FIFO
-     - 128 samples
-     - A 128-cycle readout of a parked row lets about 96 row-0 samples collect.
+     - 160 samples
+     - A parked row's readout lets about 140 row-0 samples collect or be reserved.
 
 Timing
 ======
@@ -341,16 +358,19 @@ t0+2     word 0 in the wrapper's output register (the macro reads on one edge)
 t0+3     word 1 in the wrapper's output register, word 0 held
 t0+4     row 0 in the lane's input register, aligned to each lane's window
 t0+34    row 0 leaves the lane, 30 cycles later
-t0+35    row 0 summed across lanes in the combine register, tile row 0 updated
-t0+42    row 7, seven cycles behind, updates tile row 7
+t0+35    row 0 summed across lanes in the combine register
+t0+36    row 0 rotated to slot order in the tile's input register, tile row 0 updated
+t0+43    row 7, seven cycles behind, updates tile row 7
 ======== ================================================================
 
-The latency is therefore 43 cycles at three lanes. At two or four lanes a batch spans three
-words, the third read adds a cycle, and the latency is 44.
+The latency is therefore 44 cycles, exactly the limit. The first budget had 43, and the tile's
+input register, which lets the one-cycle loop start from flops next to the tile, took the last
+cycle. At two or four lanes a batch spans three words, and the third read would make it 45.
 
 The lane's 30 cycles (``LANE_LATENCY`` in ``dnr_pkg``) are three registers in each of the four
-engines, two 8-cycle transposes, one for threshold-and-count and one for the weight multiply. If
-timing needs another register, an engine gives one up first. MAX_LATENCY reports the worst latency of the last stripe as ``update - read + 1``.
+engines, two 8-cycle transposes, one for threshold-and-count and one for the weight multiply. A
+register added anywhere on this path must be paid for by an engine giving one up. MAX_LATENCY
+reports the worst latency of the last stripe as ``update - read + 1``.
 
 Issue rule
 ----------
@@ -375,21 +395,25 @@ allows ``829,440 / 1.485 = 558,545`` cycles, so the overhead outside the passes 
 12,953 cycles. The main items are
 
 * the fill: the first batch waits for row 7's first two words, 674 input beats,
-* the first window's latency, 43 cycles,
+* the first window's latency, 44 cycles,
 * the flush: six rows of 768 sums through two dividers, about 2,304 cycles,
 * the readout of row H-7 and the output of the last row, a few hundred cycles.
 
-That is about 3,100 cycles, leaving some 9,800 cycles (18 a pass) for gaps between passes. The
-expected figure is near 100.7%. Two lanes give 1.41 G samples/s at most, short of the 1.49 G that
-4K 120 Hz 4:2:0 needs, and four lanes give exactly 100% before overhead.
+That is about 3,100 cycles, leaving some 9,800 cycles (18 a pass) for gaps between passes. Two
+lanes give 1.41 G samples/s at most, short of the 1.49 G that 4K 120 Hz 4:2:0 needs, and four
+lanes give exactly 100% before overhead.
 
-================================== =================
-Figure (768 x 1080, three lanes)   Result
-================================== =================
-throughput_pct                     not yet measured
-rf_stall_cycles                    not yet measured
-window_latency_cycles              not yet measured
-================================== =================
+The front end's whole-design run (``tests/unit/front/top_tb.sv``, threshold 0, Verilator) takes
+549,151 cycles for the stripe, 3,559 cycles of overhead, and reads back the counters below. The
+testbench's workload run gives the sign-off figures.
+
+================================== ==================== ========================
+Figure (768 x 1080, three lanes)   Whole-design run     Testbench workload run
+================================== ==================== ========================
+throughput_pct                     100.69               not yet measured
+rf_stall_cycles (STALL_CYCLES)     0                    not yet measured
+window_latency_cycles (MAX_LAT.)   44                   not yet measured
+================================== ==================== ========================
 
 
 Clocks and resets
