@@ -77,7 +77,8 @@ specification. Bench runs are named as ``test=NAME``, as listed in ``design.json
      - serious
      - The core captures WIDTH, HEIGHT, ENABLE and the table at the stripe's first beat. Table
        writes go to a shadow table. A cfg reset leaves the running stripe alone.
-     - test=registers, test=reset_cfg, test=reset_both
+     - test=capture, test=registers (table writes during a stripe), test=reset_cfg,
+       test=reset_both
    * - 9
      - QP held in 6 bits wraps, so QP 70 becomes 6 and a byte 0xF4 becomes 52.
      - minor
@@ -124,7 +125,7 @@ specification. Bench runs are named as ``test=NAME``, as listed in ``design.json
      - serious
      - The first beat of a stripe is accepted, and its settings and table captured, only after
        the previous stripe's last sample has left.
-     - test=registers (writes in every cycle around a stripe start), test=sizes (a narrow stripe
+     - test=capture (writes in every cycle around a first beat), test=sizes (a narrow stripe
        after a wide one)
    * - 17
      - The QP stream had no stripe or row marker, so a core reset in mid-row or a width change
