@@ -201,8 +201,18 @@ module dnr_acc_tile #(
   assign carry_drain_sums = drain_sums;
 
   // rules
+  // The checks start with the first reset, because the pipelined reset itself starts unknown. The
+  // start value is for simulation only, and synthesis drops the flop since nothing else reads it.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert ($onehot0(upd_row_select))
         else $error("more than one tile row selected");
       assert (upd_valid == (upd_row_select != '0))

@@ -514,8 +514,18 @@ module dnr_carry_store #(
   end
 
   // rules
+  // The checks start with the first reset, because the pipelined reset itself starts unknown. The
+  // start value is for simulation only, and synthesis drops the flop since nothing else reads it.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(batch_issue && (batch_r0 != next_r0 || batch_index != next_index)))
         else $error("batch issued out of order");
       assert (!(batch_issue && batch_last != (batch_index == last_index)))

@@ -337,8 +337,18 @@ module dnr_lane_combine #(
   end
 
   // rules
+  // The checks start with the first reset, because the pipelined reset itself starts unknown. The
+  // start value is for simulation only, and synthesis drops the flop since nothing else reads it.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(batch_issue && queue_count == 4'(DEPTH)))
         else $error("descriptor FIFO overflow");
       assert (!(lane_out_valid[0] && !current_valid))
