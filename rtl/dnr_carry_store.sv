@@ -83,16 +83,16 @@ module dnr_carry_store #(
   end
 
   // Division by 3 as a multiply by 683 / 2048, exact for dividends below 2048.
-  logic [19:0] batches_product;
-  logic [19:0] words_product;
+  logic [6:0] batches_quotient;
+  logic [8:0] words_quotient;
 
-  assign batches_product = 20'({1'b0, width[9:1]} - 10'd4) * 20'd683;
-  assign words_product = 20'(width + 10'd2) * 20'd683;
+  assign batches_quotient = 7'((20'({1'b0, width[9:1]} - 10'd4) * 20'd683) >> 11);
+  assign words_quotient = 9'((20'(width + 10'd2) * 20'd683) >> 11);
 
   always_ff @(posedge clk) begin
-    last_index <= batches_product[17:11];
-    row_words <= words_product[19:11];
-    tail_count <= 2'(width - 10'(words_product[19:11]) * 10'd3 + 10'd3);
+    last_index <= batches_quotient;
+    row_words <= words_quotient;
+    tail_count <= 2'(width - 10'(words_quotient) * 10'd3 + 10'd3);
     last_r0 <= height - 12'd8;
   end
 
@@ -101,15 +101,15 @@ module dnr_carry_store #(
   logic [6:0]  pair_last;
   logic [6:0]  single_last;
   logic [2:0]  first_words;
-  logic [19:0] pair_product;
-  logic [19:0] single_product;
+  logic [6:0]  pair_quotient;
+  logic [6:0]  single_quotient;
 
-  assign pair_product = 20'(width - 10'd10) * 20'd683;
-  assign single_product = 20'(width - 10'd7) * 20'd683;
+  assign pair_quotient = 7'((20'(width - 10'd10) * 20'd683) >> 12);
+  assign single_quotient = 7'((20'(width - 10'd7) * 20'd683) >> 12);
 
   always_ff @(posedge clk) begin
-    pair_last <= (width < 10'd16) ? 7'd0 : pair_product[18:12];
-    single_last <= single_product[18:12];
+    pair_last <= (width < 10'd16) ? 7'd0 : pair_quotient;
+    single_last <= single_quotient;
     first_words <= (width < 10'd16) ? 3'd3 : 3'd4;
   end
 
@@ -489,10 +489,7 @@ module dnr_carry_store #(
     written_all = 1'b1;
     backlog_all = 1'b1;
     for (int m = 0; m < MACROS; m++) begin
-      logic [10:0] ahead;
-
-      ahead = written_seq[m] - depend_seq;
-      if (next_reads[m] && !next_first_pass && ahead[10]) begin
+      if (next_reads[m] && !next_first_pass && 11'(written_seq[m] - depend_seq) >= 11'd1024) begin
         written_all = 1'b0;
       end
       if (next_reads[m] && read_pending[m] > 9'(BACKLOG)) begin
