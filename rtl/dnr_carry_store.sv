@@ -227,13 +227,17 @@ module dnr_carry_store #(
   assign flush_start = flush_pending & writes_idle & ~flush_active;
   assign flush_odd = flush_word_count[0];
 
-  // write pipeline: stage s holds words s .. 3 of the row drained s cycles ago
+  // write pipeline: stage s holds words s .. 3 of the row drained s cycles ago, stage 0 is the drain
   logic [101:0] drain_word [WORDS];
+  logic [2:0]   held_count [1:WORDS-1];
+  logic [2:0]   held_macro [1:WORDS-1];
+  logic [7:0]   held_base  [1:WORDS-1];
+  logic [10:0]  held_seq   [1:WORDS-1];
+  logic [101:0] held_word  [1:WORDS-1][WORDS];
   logic [2:0]   stage_count [WORDS];
   logic [2:0]   stage_macro [WORDS];
   logic [7:0]   stage_base  [WORDS];
   logic [10:0]  stage_seq   [WORDS];
-  logic [101:0] stage_word  [1:WORDS-1][WORDS];
 
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
@@ -245,25 +249,31 @@ module dnr_carry_store #(
     stage_macro[0] = drain_macro;
     stage_base[0] = {carry_drain_index, 1'b0};
     stage_seq[0] = drain_seq;
+    for (int s = 1; s < WORDS; s++) begin
+      stage_count[s] = held_count[s];
+      stage_macro[s] = held_macro[s];
+      stage_base[s] = held_base[s];
+      stage_seq[s] = held_seq[s];
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 1; s < WORDS; s++) begin
       if (!rst_n) begin
-        stage_count[s] <= '0;
+        held_count[s] <= '0;
       end else begin
-        stage_count[s] <= stage_count[s - 1];
+        held_count[s] <= stage_count[s - 1];
       end
-      stage_macro[s] <= stage_macro[s - 1];
-      stage_base[s] <= stage_base[s - 1];
-      stage_seq[s] <= stage_seq[s - 1];
+      held_macro[s] <= stage_macro[s - 1];
+      held_base[s] <= stage_base[s - 1];
+      held_seq[s] <= stage_seq[s - 1];
     end
     for (int w = 1; w < WORDS; w++) begin
-      stage_word[1][w] <= drain_word[w];
+      held_word[1][w] <= drain_word[w];
     end
     for (int s = 2; s < WORDS; s++) begin
       for (int w = s; w < WORDS; w++) begin
-        stage_word[s][w] <= stage_word[s - 1][w];
+        held_word[s][w] <= held_word[s - 1][w];
       end
     end
   end
@@ -303,7 +313,7 @@ module dnr_carry_store #(
           write_last[m] = stage_count[s] == 3'(s + 1);
           write_seq[m] = stage_seq[s];
           write_address[m] = stage_base[s] + 8'(s);
-          write_data[m] = (s == 0) ? drain_word[0] : stage_word[s][s];
+          write_data[m] = (s == 0) ? drain_word[0] : held_word[s][s];
         end
       end
       do_read[m] = !do_write[m] && read_pending[m] != '0
