@@ -163,7 +163,7 @@ module dnr_lane_combine #(
   logic [LANES-1:0] current_lanes;
   logic [7:0]  current_t0;
   logic [9:0]  current_col;
-  logic [3:0]  current_base;
+  logic [3:1]  current_base;
   logic [3:0]  current_count;
   logic [SLOTS-1:0] current_first;
   logic [SLOTS-1:0] current_drain;
@@ -186,7 +186,7 @@ module dnr_lane_combine #(
       current_index <= head_index;
       current_t0 <= queue_t0[queue_read];
       current_col <= head_col;
-      current_base <= head_col[3:0];
+      current_base <= head_col[3:1];
       current_count <= head_count;
       for (int l = 0; l < LANES; l++) begin
         current_lanes[l] <= 3'(l) < head_windows;
@@ -221,7 +221,7 @@ module dnr_lane_combine #(
   logic [6:0]            sum_index;
   logic [7:0]            sum_t0;
   logic [9:0]            sum_col;
-  logic [3:0]            sum_base;
+  logic [3:1]            sum_base;
   logic [3:0]            sum_count;
   logic [SLOTS-1:0]      sum_first;
 
@@ -277,7 +277,7 @@ module dnr_lane_combine #(
   assign upd_valid = sum_valid;
   assign upd_row = sum_row;
   assign upd_first = sum_first;
-  assign upd_base = sum_base;
+  assign upd_base = {sum_base, 1'b0};
   assign upd_r0 = sum_r0;
   assign upd_index = sum_index;
   assign upd_col = sum_col;
@@ -332,7 +332,7 @@ module dnr_lane_combine #(
   always_comb begin
     touched = '0;
     for (int j = 0; j < SPAN; j++) begin
-      touched[4'(j) + current_base] = column_sum[j] != '0;
+      touched[4'(j) + {current_base, 1'b0}] = column_sum[j] != '0;
     end
   end
 
