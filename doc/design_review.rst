@@ -46,9 +46,11 @@ specification. Bench runs are named as ``test=NAME``, as listed in ``design.json
        falls 4 accesses short a pass. At a pass boundary 12 columns complete while the next
        pass's fills fall due.
      - serious
-     - A four-word write buffer and read-ahead buffer per macro, reads first. The specification
-       gives the peak load.
-     - FIGURE rf_stall_cycles equal to 0 in test=workload
+     - Writes go first through a shared write pipeline, and reads collect from issue in a
+       four-word read-ahead per macro. The peak is 14 accesses in 16 cycles with 2 cycles of
+       slack on the tightest fill.
+     - FIGURE rf_stall_cycles equal to 0 in test=workload. Back-end unit testbench on 760 and
+       768 wide stripes
    * - 5
      - rf_stall_cycles counted ready batches while store slots were part of readiness, so it could
        never count.

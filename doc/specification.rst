@@ -231,20 +231,26 @@ r0+2 .. r0+5 see two reads and two writes every 8 cycles, 512 accesses in a 1,01
 (50.4% of the port). The macros of rows r0 and r0+1 only read and those of rows r0+6 and r0+7
 only write, at 25%. At four lanes the busiest macros reach 67%.
 
-The store writes first. A drained tile row of a batch, two words or four for the last batch of a
-pass, is written on the following cycles, one word a cycle. Rows of one batch go to different
-macros, and the next drain into the same macro comes at least six cycles later, so writes never
-queue and take at most four of any eight cycles of a macro. Reads for the fills are requested
-when a batch issues and are served in every cycle in which the macro does not write, into a
-read-ahead buffer of four words per macro. A fill takes its words from there in its update
-cycle, about 35 cycles after the issue.
+The store writes first. A drained tile row of a batch is 2 words, or 3 or 4 in the last batch of a
+pass, and word w of a drain is written w cycles after the drain arrives, through a write pipeline
+shared by all macros. A macro gets at most one drain per batch, batches are at least 8 cycles
+apart, and a drain occupies its macro for at most 4 cycles, so writes never wait and need no
+buffer. Reads for the fills are requested when a batch issues and are served in every cycle in
+which the macro does not write, into a read-ahead buffer of two queues of two words per macro
+(one for even and one for odd word addresses). A fill takes its words in the cycle after its row
+leaves the lanes, so each word must be read at least two cycles earlier.
 
-The peak falls at a pass boundary. The last batch of pass r0 completes 12 columns, four words per
-written row, and the first batch of pass r0+2, eight cycles later, starts 12 columns, four words
-per read row. Each macro still has at least four free cycles in every eight for reads, against a
-demand of two words a batch, or four for the first batch of a pass, and a batch's reads start
-about 33 cycles before its first fill is due. A batch is not issued while a macro it reads from
-has more than 12 reads waiting. The 768 x 1080 run below counts no stall cycle.
+The peak falls at a pass boundary. The last batch of pass r0 writes 4 words into each of rows
+r0+2 .. r0+7, and batch 0 of pass r0+2, eight cycles later, reads 4 words of the same rows. A
+macro of row r0+4 or r0+5 then sees 2 reads and 4 writes in the last batch and 4 reads and 2
+writes in the next, 14 accesses in 16 cycles. The tightest read is also there. With the last
+batch's fill of such a macro at cycle c, its writes take cycles c+3 .. c+6 and batch 0's fill
+comes at c+6, so the two words of batch 0 still to be read use the free cycles c+1 and c+2 and
+arrive with 2 cycles to spare. A batch is not issued while a macro it reads from owes more than
+12 read words. At W = 768 a macro owes at most 8, because a batch's words are requested at least
+30 cycles before its fill and at most six batches lie between issue and fill. The back end's
+unit testbench measures these figures (14 accesses in 16 cycles, 8 words owed, 2 cycles of
+slack) on 760 and 768 wide stripes, with no store stall.
 
 A batch is issued only when the batch that completes its first columns in the previous pass, which
 is NB-1 batches earlier in issue order, has written its carried words into every macro that the
@@ -326,9 +332,9 @@ Sizes
    * - Carried-row store
      - 8 macros of 256 words of 3 sums
      - A pass touches rows r0 .. r0+7. 256 words of 3 sums hold 768 columns.
-   * - Store buffers
-     - 4 words each way per macro
-     - The pass boundary leaves a backlog of 4 writes in a macro.
+   * - Store read-ahead
+     - 2 queues of 2 words per macro
+     - A fill takes 2 words (4 in batch 0), and writes never queue.
    * - Drain port
      - 2L+6 sums, 12 at three lanes
      - The last batch of a pass completes every live column at once.
