@@ -105,8 +105,10 @@ Scan
 The block has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``. A chain holds flops of
 one clock only and needs no lockup latches. Shift mode runs both clocks at 10 ns (100 MHz) with
 ``scan_en`` high, and the per-lane and per-row clock gates are opened by ``scan_en``. In
-functional use ``scan_en`` must be held low and ``scan_in`` may be left at any value. The chain
-order and lengths are written by the layout flow next to the netlist.
+functional use ``scan_en`` must be held low and ``scan_in`` may be left at any value. The chains are shared between the clocks in proportion to their flops and cut by location from
+west to east. The scan flops of the kit have only an inverting output, so a chain of odd length
+delivers the inverse of what was shifted in. The layout flow writes ``scan_chains.txt`` beside the
+netlist, with each chain's clock, length, inversion and flops from scan_in to scan_out.
 
 ========================== ================
 Chain                      Length
