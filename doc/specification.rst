@@ -463,9 +463,10 @@ Shift    ``shift``             both at 10 ns        scan_en = 1
 ======== ===================== ==================== ==============================
 
 The design has full scan in 16 chains. A chain holds flops of one clock only, so it needs no
-lockup latches, and the chains are balanced in length. With about 26,000 flops, roughly 1,300 on
-cfg_clk (registers and the shadow table) fill one chain and the core flops fill the other 15,
-near 1,650 flops each, 16.5 us a load at 100 MHz. The clock gates (one per lane and one per tile
+lockup latches. The chains are shared between the clocks in proportion to their flops, with at
+least one each, and are balanced in length. The first synthesis has 38,017 flops, of which 1,150
+on cfg_clk (registers and the shadow table) make one chain, and the core flops make 15 chains of
+about 2,460, a load of 24.6 us at 100 MHz. The clock gates (one per lane and one per tile
 row) take scan_en on their test enable. The scan ports are in the RTL with scan_out tied low and
 are stitched after placement. The flow's own SDC leaves scan_en free so that shift paths through
 the gated branches get hold repair, and only the sign-off modes fix it by case analysis.
@@ -485,9 +486,12 @@ Macro                             Count Size (um)          Area (um2)
 Total                                                      14,045
 ================================= ===== ================== =============
 
-With the plan's estimate of 18,000 um2 of cells after scan, the core needs
-``(18,000 + 14,045) / 0.62 = 51,685 um2``, which at 1.5:1 is 278.4 by 185.6 um. The first
-synthesis replaces the cell estimate, and the outline follows it.
+The first synthesis (three lanes) gives 152,873 cells and 24,162 um2 of cell area before scan,
+against the 18,000 um2 first estimated. The core then needs
+``(24,162 + 14,045) / 0.62 = 61,624 um2``, which at 1.5:1 is 304.0 by 202.7 um. The floorplan
+script repeats this derivation from the netlist it reads, so the outline follows every new
+synthesis. The line-buffer band (168 um of macros) and the store (84 um tall) both fit that
+height with room for the routing channels.
 
 ================================== =================================================================
 Region                             Contents
