@@ -49,10 +49,14 @@ set_input_delay {*}$cfg_edge -max 710 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg_edge -min 0 [get_ports cfg_rst_n]
 
 # Scan
-# The scan ports carry no functional data, but they are timed at the stream budgets so that
-# scan_en gets a buffer tree and the stitched chain ends are constrained endpoints.
-set scan_ports_in [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_edge -max 320 $scan_ports_in
-set_input_delay {*}$core_edge -min 0 $scan_ports_in
+# The scan ports carry no functional data. They are timed here only so that the stitched chain
+# ends are constrained endpoints and scan_en gets a buffer tree.
+set_input_delay {*}$core_edge -max 320 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max 355 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+
+# scan_en gets no outside delay. It only changes between 100 MHz shift cycles, and with the stream
+# budget its tree to 38,000 scan enables was the worst path of a trial placement (-127 ps).
+set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
