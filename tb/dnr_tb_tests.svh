@@ -1,0 +1,882 @@
+// Test sequences of dnr_tb, included inside the module
+
+// ---------------------------------------------------------------------------------------------------
+// Shared pieces
+// ---------------------------------------------------------------------------------------------------
+
+function automatic void flat_table(output int thresholds[64], input int value);
+  foreach (thresholds[i]) thresholds[i] = value;
+endfunction
+
+// a stripe that reads THRESHOLD[qp] only
+function automatic Job make_flat_qp_job(string name, int width, int height, int pattern, int qp);
+  return make_job(name, width, height, pattern, qp, qp);
+endfunction
+
+task automatic read_count(output int count);
+  logic [31:0] data;
+  read_register(ADDR_STRIPE_COUNT, data);
+  count = int'(data[15:0]);
+endtask
+
+task automatic read_irq_status(output logic [1:0] status);
+  logic [31:0] data;
+  read_register(ADDR_IRQ_STATUS, data);
+  if (data[31:2] !== 0) fail($sformatf("IRQ_STATUS 0x%08h has bits set above bit 1", data));
+  status = data[1:0];
+endtask
+
+// STREAM_ERROR after a case, then cleared
+task automatic expect_stream_error(input bit expected, input string what);
+  logic [1:0] status;
+  cfg_cycles(6);
+  read_irq_status(status);
+  if (status[1] !== expected) fail($sformatf("%s: STREAM_ERROR %0b, expected %0b", what, status[1], expected));
+  clear_irq_status();
+endtask
+
+// Hold the job's last beat at the sink. release_and_reset then lets it be taken about release_at core
+// cycles later and asserts the chosen resets reset_at cycles later.
+task automatic hold_last_beat(Job job);
+  hold_job = job;
+  sink_hold = 1;
+  settle();
+  while (!(sink_holds() && m_axis_pix_tvalid)) @(posedge core_clk);
+  core_cycles(4);
+endtask
+
+task automatic release_and_reset(int release_at, int reset_at, int which, output longint reset_cycle);
+  fork
+    begin
+      core_cycles(release_at);
+      sink_hold = 0;
+    end
+    begin
+      core_cycles(reset_at);
+      case (which)
+        0: core_reset();
+        1: cfg_reset();
+        default: both_reset();
+      endcase
+    end
+  join
+  sink_hold = 0;
+  reset_cycle = which == 1 ? cfg_reset_seen : core_reset_seen;
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 1. Sustained workload
+// ---------------------------------------------------------------------------------------------------
+
+task automatic test_workload();
+  int thresholds[64];
+  Job job;
+  logic [31:0] stall;
+  logic [31:0] latency;
+  longint cycles;
+  real throughput;
+
+  cycle_limit = 700000;
+  realistic_table(thresholds);
+  configure(768, 1080, thresholds);
+  job = make_job("workload", 768, 1080, PATTERN_NATURAL, 0, 63);
+  send_job(job);
+  wait_finished(job);
+
+  cycles = job.done_cycle - first_input_cycle + 1;
+  throughput = 100.0 * (real'(768 * 1080) / real'(cycles)) / (real'(LANES) / 2.0);
+  cfg_cycles(8);
+  read_register(ADDR_STALL_CYCLES, stall);
+  read_register(ADDR_MAX_LATENCY, latency);
+  $display("workload: %0d output samples in %0d core cycles", 768 * 1080, cycles);
+  $display("FIGURE throughput_pct %0.2f", throughput);
+  $display("FIGURE rf_stall_cycles %0d", stall);
+  $display("FIGURE window_latency_cycles %0d", latency);
+
+  expect_register(ADDR_STATUS, 0, "after the workload");
+  expect_register(ADDR_STRIPE_COUNT, 1, "after the workload");
+  expect_irq_status(2'b01, "after the workload");
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 2. Back-to-back stripes of every edge size, the first straight after reset
+// ---------------------------------------------------------------------------------------------------
+
+task automatic test_sizes();
+  int widths[5] = '{16, 24, 760, 768, 8};
+  int heights[2] = '{8, 16};
+  int thresholds[64];
+  Job previous;
+  Job job;
+  int count;
+
+  cycle_limit = 150000;
+  realistic_table(thresholds);
+  for (int i = 0; i < 64; i++) write_register(ADDR_THRESHOLD + 12'(4 * i), thresholds[i]);
+  write_register(ADDR_CTRL, 1);
+
+  for (int round = 0; round < 2; round++) begin
+    sink_ready_percent = round == 0 ? 100 : 55;
+    foreach (heights[h]) begin
+      foreach (widths[w]) begin
+        if (previous != null) wait_started(previous);
+        write_register(ADDR_WIDTH, widths[w]);
+        write_register(ADDR_HEIGHT, heights[h]);
+        job = make_job($sformatf("sizes round %0d", round), widths[w], heights[h], PATTERN_NOISE, 0, 63);
+        send_job(job);
+        previous = job;
+      end
+    end
+  end
+
+  wait_idle();
+  read_count(count);
+  if (count != 20) fail($sformatf("STRIPE_COUNT %0d after 20 stripes", count));
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 3. Random gaps on both inputs and random tready at the sink
+// ---------------------------------------------------------------------------------------------------
+
+task automatic test_backpressure();
+  int thresholds[64];
+  Job previous;
+  Job job;
+
+  cycle_limit = 250000;
+  pixel_gap_percent = 30;
+  qp_gap_percent = 45;
+  sink_ready_percent = 50;
+  bready_percent = 70;
+  rready_percent = 70;
+  realistic_table(thresholds);
+  for (int i = 0; i < 64; i++) write_register(ADDR_THRESHOLD + 12'(4 * i), thresholds[i]);
+  write_register(ADDR_CTRL, 1);
+
+  for (int i = 0; i < 7; i++) begin
+    int width;
+    int height;
+    width = i == 0 ? 768 : 8 * random.range(1, 96);
+    height = 8 * random.range(1, i == 0 ? 4 : 5);
+    if (previous != null) wait_started(previous);
+    write_register(ADDR_WIDTH, width);
+    write_register(ADDR_HEIGHT, height);
+    job = make_job("backpressure", width, height, i % 2 ? PATTERN_NATURAL : PATTERN_NOISE, 0, 63);
+    send_job(job);
+    previous = job;
+  end
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 4. QP saturation and threshold extremes
+// ---------------------------------------------------------------------------------------------------
+
+task automatic test_qp();
+  int thresholds[64];
+  Job job;
+
+  cycle_limit = 120000;
+
+  // QP 64..255 all read entry 63
+  flat_table(thresholds, 0);
+  thresholds[63] = 90;
+  configure(64, 24, thresholds);
+  job = make_job("qp above 63", 64, 24, PATTERN_NOISE, 64, 255);
+  send_job(job);
+  wait_finished(job);
+
+  // every QP byte, random table
+  random_table(thresholds);
+  configure(96, 16, thresholds);
+  job = make_job("qp 0..255", 96, 16, PATTERN_NATURAL, 0, 255);
+  send_job(job);
+  wait_finished(job);
+
+  // threshold 0 keeps every coefficient, on the extreme image
+  flat_table(thresholds, 0);
+  configure(40, 32, thresholds);
+  job = make_job("threshold 0", 40, 32, PATTERN_EXTREME, 0, 255);
+  send_job(job);
+  wait_finished(job);
+
+  // threshold 0xFFFF zeroes every AC coefficient
+  flat_table(thresholds, 16'hFFFF);
+  configure(48, 16, thresholds);
+  job = make_job("threshold 0xFFFF", 48, 16, PATTERN_NOISE, 0, 255);
+  send_job(job);
+  wait_finished(job);
+
+  // random tables of 0, 0xFFFF and small values
+  for (int i = 0; i < 3; i++) begin
+    random_table(thresholds);
+    configure(8 * random.range(1, 12), 8 * random.range(1, 3), thresholds);
+    job = make_job("random table", registers.core_width(), registers.core_height(),
+                   i == 1 ? PATTERN_EXTREME : PATTERN_NOISE, 0, 255);
+    send_job(job);
+    wait_finished(job);
+  end
+
+  // flat and extreme images where the transform sees its largest inputs
+  realistic_table(thresholds);
+  configure(32, 16, thresholds);
+  job = make_job("flat", 32, 16, PATTERN_FLAT, 0, 63);
+  send_job(job);
+  wait_finished(job);
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 5. Registers
+// ---------------------------------------------------------------------------------------------------
+
+task automatic test_registers();
+  logic [11:0] unmapped[6] = '{12'h024, 12'h028, 12'h0FC, 12'h200, 12'h800, 12'hFFC};
+  logic [11:0] read_only[4] = '{ADDR_STATUS, ADDR_STALL_CYCLES, ADDR_MAX_LATENCY, ADDR_STRIPE_COUNT};
+  logic [11:0] writable[4] = '{ADDR_CTRL, ADDR_WIDTH, ADDR_HEIGHT, ADDR_IRQ_ENABLE};
+  int thresholds[64];
+  int other[64];
+  logic [31:0] data;
+  logic [31:0] latency;
+  logic [31:0] stall;
+  Job job;
+  int count;
+
+  cycle_limit = 150000;
+
+  // reset values
+  expect_register(ADDR_CTRL, 0, "reset value");
+  expect_register(ADDR_WIDTH, 768, "reset value");
+  expect_register(ADDR_HEIGHT, 1080, "reset value");
+  expect_register(ADDR_STATUS, 0, "reset value");
+  expect_register(ADDR_IRQ_STATUS, 0, "reset value");
+  expect_register(ADDR_IRQ_ENABLE, 0, "reset value");
+  expect_register(ADDR_STALL_CYCLES, 0, "reset value");
+  expect_register(ADDR_MAX_LATENCY, 0, "reset value");
+  expect_register(ADDR_STRIPE_COUNT, 0, "reset value");
+  for (int i = 0; i < 64; i++) expect_register(ADDR_THRESHOLD + 12'(4 * i), 0, "reset value");
+  foreach (unmapped[i]) expect_register(unmapped[i], 0, "unmapped");
+  if (irq !== 0) fail("irq high after reset");
+
+  // random data and byte strobes on every writable register
+  for (int round = 0; round < 6; round++) begin
+    foreach (writable[i]) begin
+      write_register(writable[i], random.next(), 4'(random.range(0, 15)));
+      expect_configuration("byte strobes");
+    end
+  end
+  write_register(ADDR_CTRL, 0);
+  write_register(ADDR_IRQ_ENABLE, 0);
+  for (int i = 0; i < 64; i++) write_register(ADDR_THRESHOLD + 12'(4 * i), random.next(), 4'(random.range(0, 15)));
+  expect_configuration("threshold strobes");
+
+  // read-only and unmapped addresses ignore writes
+  foreach (read_only[i]) write_register(read_only[i], 32'hFFFF_FFFF);
+  foreach (unmapped[i]) write_register(unmapped[i], 32'hFFFF_FFFF);
+  foreach (read_only[i]) expect_register(read_only[i], 0, "read-only after a write");
+  foreach (unmapped[i]) expect_register(unmapped[i], 0, "unmapped after a write");
+  expect_register(ADDR_IRQ_STATUS, 0, "unmapped writes");
+  expect_configuration("after writes to other addresses");
+
+  // a read and a write that start in the same cycle
+  for (int i = 0; i < 8; i++) begin
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    bit found;
+    address = i < 4 ? ADDR_THRESHOLD + 12'(4 * random.range(0, 63)) : writable[1 + i % 3];
+    old_value = registers.read(address, found);
+    value = random.next();
+    cfg_cycles(1);
+    fork
+      write_register(address, value);
+      read_register(address, data);
+    join
+    if (data !== old_value && data !== registers.read(address, found))
+      fail($sformatf("read of 0x%03h beside a write gave 0x%08h, neither the old nor the new value", address, data));
+    expect_configuration("read and write together");
+  end
+
+  // a stripe: BUSY, DONE, irq, W1C and the counters
+  realistic_table(thresholds);
+  configure(96, 48, thresholds);
+  write_register(ADDR_IRQ_ENABLE, 1);
+  job = make_job("registers", 96, 48, PATTERN_NATURAL, 0, 63);
+  send_job(job);
+  wait_started(job);
+  cfg_cycles(4);
+  expect_register(ADDR_STATUS, 1, "BUSY during a stripe");
+  if (irq !== 0) fail("irq high during the first stripe");
+
+  // table writes during the stripe go to the shadow table only
+  random_table(other);
+  for (int i = 0; i < 64; i++) write_register(ADDR_THRESHOLD + 12'(4 * i), other[i]);
+  write_register(ADDR_WIDTH, 40);
+  write_register(ADDR_HEIGHT, 16);
+  if (job.finished) fail("bench: the stripe ended before the table writes that should fall inside it");
+  wait_finished(job);
+  core_cycles(8);
+  expect_register(ADDR_STATUS, 0, "BUSY after a stripe");
+  expect_irq_status(2'b01, "DONE after a stripe");
+  if (irq !== 1) fail("irq low with DONE enabled");
+  read_register(ADDR_MAX_LATENCY, latency);
+  read_register(ADDR_STALL_CYCLES, stall);
+  $display("registers: MAX_LATENCY %0d, STALL_CYCLES %0d", latency, stall);
+  if (latency == 0 || latency > 255) fail($sformatf("MAX_LATENCY %0d after a stripe", latency));
+  expect_register(ADDR_STRIPE_COUNT, 1, "after one stripe");
+
+  // W1C: a zero leaves DONE, a one clears it
+  write_register(ADDR_IRQ_STATUS, 0);
+  expect_irq_status(2'b01, "W1C with zero");
+  write_register(ADDR_IRQ_STATUS, 32'h2);
+  expect_irq_status(2'b01, "W1C of the other bit");
+  write_register(ADDR_IRQ_STATUS, 32'h1, 4'h0);
+  expect_irq_status(2'b01, "W1C with no strobe");
+  write_register(ADDR_IRQ_STATUS, 32'h1);
+  expect_irq_status(2'b00, "W1C of DONE");
+  if (irq !== 0) fail("irq high after DONE was cleared");
+
+  // the next stripe takes the table and geometry written during the last
+  job = make_job("registers, new table", 40, 16, PATTERN_NOISE, 0, 63);
+  send_job(job);
+  wait_finished(job);
+  expect_irq_status(2'b01, "DONE after the second stripe");
+
+  // irq follows IRQ_ENABLE
+  write_register(ADDR_IRQ_ENABLE, 0);
+  expect_irq_status(2'b01, "DONE masked");
+  write_register(ADDR_IRQ_ENABLE, 2);
+  expect_irq_status(2'b01, "DONE masked by the other bit");
+  write_register(ADDR_IRQ_ENABLE, 1);
+  expect_irq_status(2'b01, "DONE enabled again");
+  clear_irq_status();
+  expect_register(ADDR_STRIPE_COUNT, 2, "after two stripes");
+
+  // STALL and LATENCY restart at each stripe and hold after it
+  job = make_job("registers, short", 16, 8, PATTERN_NOISE, 0, 63);
+  write_register(ADDR_WIDTH, 16);
+  write_register(ADDR_HEIGHT, 8);
+  send_job(job);
+  wait_finished(job);
+  cfg_cycles(8);
+  read_register(ADDR_MAX_LATENCY, data);
+  if (data == 0 || data > 255) fail($sformatf("MAX_LATENCY %0d after a short stripe", data));
+  cfg_cycles(50);
+  expect_register(ADDR_MAX_LATENCY, data, "MAX_LATENCY held after the stripe");
+  read_count(count);
+  if (count != 3) fail($sformatf("STRIPE_COUNT %0d after three stripes", count));
+
+  // ENABLE low holds a first beat off, and a running stripe finishes when it falls
+  write_register(ADDR_CTRL, 0);
+  write_register(ADDR_IRQ_STATUS, 3);
+  job = make_job("registers, disabled", 16, 8, PATTERN_NOISE, 0, 63);
+  send_job(job);
+  core_cycles(200);
+  if (job.pixel_started) fail("first beat taken with ENABLE at 0");
+  write_register(ADDR_CTRL, 1);
+  wait_started(job);
+  write_register(ADDR_CTRL, 0);
+  wait_finished(job);
+  expect_irq_status(2'b01, "DONE after a stripe that lost ENABLE");
+  clear_irq_status();
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 6. Register writes in every cycle around a stripe start
+// ---------------------------------------------------------------------------------------------------
+
+task automatic test_capture();
+  int base[64];
+  int changed[64];
+  Job job;
+
+  cycle_limit = 200000;
+  flat_table(base, 0);
+
+  // one write, one core cycle later each time, against a first beat offered at a fixed time:
+  // HEIGHT 8 to 16, WIDTH 16 to 24, THRESHOLD[20] 0 to 0xFFFF and ENABLE 0 to 1
+  for (int kind = 0; kind < 4; kind++) begin
+    for (int offset = -12; offset <= 12; offset++) begin
+      configure(kind == 1 ? 16 : 24, kind == 0 ? 8 : 16, base, kind != 3);
+      core_cycles(10);
+      job = make_flat_qp_job($sformatf("capture kind %0d offset %0d", kind, offset), 24, 16, PATTERN_NOISE, 20);
+      fork
+        begin
+          core_cycles(20);
+          send_job(job);
+        end
+        begin
+          core_cycles(20 + offset);
+          case (kind)
+            0: write_register(ADDR_HEIGHT, 16);
+            1: write_register(ADDR_WIDTH, 24);
+            2: write_register(ADDR_THRESHOLD + 12'(4 * 20), 16'hFFFF);
+            default: write_register(ADDR_CTRL, 1);
+          endcase
+        end
+      join
+      wait_idle();
+      clear_irq_status();
+      if (kind == 2) write_register(ADDR_THRESHOLD + 12'(4 * 20), 0);
+    end
+  end
+
+  // ENABLE falling around a first beat: either the stripe runs or it waits for ENABLE again
+  for (int offset = -8; offset <= 8; offset++) begin
+    configure(16, 8, base, 1);
+    core_cycles(10);
+    job = make_job($sformatf("capture, ENABLE falls at offset %0d", offset), 16, 8, PATTERN_NOISE, 0, 63);
+    fork
+      begin
+        core_cycles(20);
+        send_job(job);
+      end
+      begin
+        core_cycles(20 + offset);
+        write_register(ADDR_CTRL, 0);
+      end
+    join
+    core_cycles(100);
+    if (!job.pixel_started) write_register(ADDR_CTRL, 1);
+    wait_idle();
+  end
+
+  // a burst of table writes as fast as the slave takes them, across the first beat
+  for (int round = 0; round < 3; round++) begin
+    flat_table(base, 0);
+    configure(32, 16, base, 1);
+    random_table(changed);
+    core_cycles(10);
+    job = make_job("capture, table burst", 32, 16, PATTERN_NOISE, 0, 63);
+    fork
+      begin
+        core_cycles(60 + 40 * round);
+        send_job(job);
+      end
+      begin
+        for (int i = 0; i < 64; i++) write_register(ADDR_THRESHOLD + 12'(4 * i), changed[i]);
+      end
+    join
+    wait_idle();
+  end
+  clear_irq_status();
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 7. Malformed streams
+// ---------------------------------------------------------------------------------------------------
+
+task automatic test_malformed();
+  int thresholds[64];
+  Job job;
+  Job junk;
+
+  cycle_limit = 120000;
+  realistic_table(thresholds);
+  configure(32, 16, thresholds);
+
+  // a clean stripe leaves STREAM_ERROR clear
+  run_stripe("clean", 32, 16, PATTERN_NOISE, 0, 63, thresholds);
+  expect_stream_error(0, "clean stripe");
+
+  // pixel beats while idle, without tuser
+  junk = make_job("idle pixel beats", 32, 8, PATTERN_NOISE, 0, 63);
+  junk.expect_output = 0;
+  junk.qp_data.delete();
+  junk.pixel_user[0] = 0;
+  junk.pixel_data = junk.pixel_data[0:4];
+  send_job(junk);
+  wait_idle();
+  expect_stream_error(1, "pixel beats while idle");
+  run_stripe("after idle pixel beats", 32, 16, PATTERN_NOISE, 0, 63, thresholds);
+  expect_stream_error(0, "stripe after idle pixel beats");
+
+  // QPs while no map is open
+  junk = make_job("idle QPs", 32, 8, PATTERN_NOISE, 0, 63);
+  junk.expect_output = 0;
+  junk.pixel_data.delete();
+  junk.qp_user[0] = 0;
+  send_job(junk);
+  wait_idle();
+  expect_stream_error(1, "QPs while no map is open");
+  run_stripe("after idle QPs", 32, 16, PATTERN_NOISE, 0, 63, thresholds);
+  expect_stream_error(0, "stripe after idle QPs");
+
+  // tlast missing at one row end and set in the middle of another
+  job = make_job("wrong tlast", 32, 16, PATTERN_NOISE, 0, 63);
+  job.pixel_last[3 * 4 + 3] = 0;
+  job.pixel_last[5 * 4 + 1] = 1;
+  send_job(job);
+  wait_finished(job);
+  expect_stream_error(1, "wrong tlast");
+
+  // tuser on a beat in the middle of a stripe
+  job = make_job("stray tuser", 32, 16, PATTERN_NOISE, 0, 63);
+  job.pixel_user[21] = 1;
+  send_job(job);
+  wait_finished(job);
+  expect_stream_error(1, "stray tuser");
+  run_stripe("after stray tuser", 32, 16, PATTERN_NOISE, 0, 63, thresholds);
+  expect_stream_error(0, "stripe after stray tuser");
+
+  // a QP row two short: the missing blocks read QP 0
+  job = make_job("short QP row", 32, 16, PATTERN_NOISE, 40, 63);
+  job.qp_rows[1] = job.qp_rows[1][0:1];
+  job.send_qp_rows();
+  thresholds[0] = 0;
+  configure(32, 16, thresholds);
+  send_job(job);
+  wait_finished(job);
+  expect_stream_error(1, "short QP row");
+
+  // a QP row three long: the extra QPs are never used
+  job = make_job("long QP row", 32, 16, PATTERN_NOISE, 0, 30);
+  for (int i = 0; i < 3; i++) job.qp_rows[0].push_back(63);
+  job.send_qp_rows();
+  send_job(job);
+  wait_finished(job);
+  clear_irq_status();
+
+  // 96 QPs without tlast end a row at full width
+  configure(768, 16, thresholds);
+  job = make_job("QP row without tlast", 768, 16, PATTERN_NOISE, 0, 63);
+  for (int i = 0; i < 96; i++) job.qp_last[i] = 0;
+  send_job(job);
+  wait_finished(job);
+  expect_stream_error(1, "QP row without tlast");
+  configure(32, 16, thresholds);
+  run_stripe("after QP row without tlast", 32, 16, PATTERN_NOISE, 0, 63, thresholds);
+  expect_stream_error(0, "stripe after QP row without tlast");
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 8. Core reset alone
+// ---------------------------------------------------------------------------------------------------
+
+task automatic test_reset_core();
+  int thresholds[64];
+  Job job;
+  Job next;
+  int count;
+  int junk_count;
+  logic [1:0] status;
+  longint reset_cycle;
+
+  cycle_limit = 200000;
+  realistic_table(thresholds);
+  configure(64, 24, thresholds);
+  write_register(ADDR_IRQ_ENABLE, 3);
+
+  // mid-traffic: input, output and register reads all moving
+  job = make_job("cut by core reset", 64, 24, PATTERN_NOISE, 0, 63);
+  next = make_job("after core reset", 64, 24, PATTERN_NATURAL, 0, 63);
+  send_job(job);
+  settle();
+  while (!(current_job == job && beat_index >= 12)) @(posedge core_clk);
+  junk_count = junk_beats;
+  fork
+    core_reset();
+    begin
+      for (int i = 0; i < 6; i++) expect_configuration("registers during a core reset");
+    end
+  join
+  send_job(next);
+  wait_finished(next);
+  if (job.finished) fail("the stripe cut by a core reset was completed");
+  expect_configuration("registers after a core reset");
+  expect_register(ADDR_STATUS, 0, "BUSY after the stripe after a core reset");
+  read_count(count);
+  if (count != 1) fail($sformatf("STRIPE_COUNT %0d after a cut stripe and a whole one", count));
+  read_irq_status(status);
+  if (status[0] !== 1) fail("DONE not set by the stripe after a core reset");
+  if (junk_beats > junk_count && status[1] !== 1) fail("beats dropped after a core reset did not set STREAM_ERROR");
+  clear_irq_status();
+
+  // core reset in each cycle around a first beat
+  configure(16, 8, thresholds);
+  read_count(count);
+  for (int offset = -4; offset <= 6; offset++) begin
+    job = make_job($sformatf("core reset at first beat %0d", offset), 16, 8, PATTERN_NOISE, 0, 63);
+    next = make_job("after core reset at first beat", 16, 8, PATTERN_NOISE, 0, 63);
+    fork
+      begin
+        core_cycles(10);
+        send_job(job);
+      end
+      begin
+        core_cycles(10 + offset);
+        core_reset();
+      end
+    join
+    core_cycles(30);
+    send_job(next);
+    wait_finished(next);
+    wait_idle();
+    count += job.finished + 1;
+  end
+  expect_register(ADDR_STRIPE_COUNT, count, "stripes around core resets at a first beat");
+  clear_irq_status();
+
+  // core reset in each cycle around a stripe's last output beat
+  for (int offset = -4; offset <= 4; offset++) begin
+    int first_count;
+    int last_count;
+    read_count(first_count);
+    job = make_job($sformatf("core reset at last beat %0d", offset), 16, 8, PATTERN_NOISE, 0, 63);
+    send_job(job);
+    hold_last_beat(job);
+    release_and_reset(4, 4 + offset, 0, reset_cycle);
+    core_cycles(40);
+    read_count(last_count);
+    read_irq_status(status);
+    if (job.finished && job.done_cycle < reset_cycle) begin
+      if (last_count != first_count + 1 || status[0] !== 1)
+        fail($sformatf("last beat taken before a core reset: count %0d to %0d, DONE %0b", first_count, last_count, status[0]));
+    end else if (!job.finished) begin
+      if (last_count != first_count || status[0] !== 0)
+        fail($sformatf("stripe cut before its last beat: count %0d to %0d, DONE %0b", first_count, last_count, status[0]));
+    end else if (last_count - first_count > 1 || last_count - first_count != int'(status[0])) begin
+      fail($sformatf("last beat taken as a core reset began: count %0d to %0d, DONE %0b", first_count, last_count, status[0]));
+    end
+    clear_irq_status();
+    next = make_job("after core reset at last beat", 16, 8, PATTERN_NOISE, 0, 63);
+    send_job(next);
+    wait_finished(next);
+    wait_idle();
+    clear_irq_status();
+  end
+
+  // idle core reset with a register write during it, then a beat in the first cycle after
+  fork
+    core_reset();
+    write_register(ADDR_WIDTH, 24);
+  join
+  job = make_job("beat in the first cycle after a core reset", 24, 8, PATTERN_NOISE, 0, 63);
+  send_job(job);
+  wait_finished(job);
+  expect_configuration("after an idle core reset");
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 9. Cfg reset alone
+// ---------------------------------------------------------------------------------------------------
+
+task automatic test_reset_cfg();
+  int thresholds[64];
+  int zeros[64];
+  Job job;
+  int count;
+  logic [1:0] status;
+  logic [31:0] data;
+  longint reset_cycle;
+
+  cycle_limit = 200000;
+  flat_table(zeros, 0);
+  random_table(thresholds);
+  configure(64, 40, thresholds);
+  write_register(ADDR_IRQ_ENABLE, 3);
+
+  // mid-stripe: the stripe finishes with what it captured, the registers return to reset values
+  job = make_job("stripe across a cfg reset", 64, 40, PATTERN_NOISE, 0, 63);
+  send_job(job);
+  settle();
+  while (!(current_job == job && beat_index >= 8)) @(posedge core_clk);
+  fork
+    begin
+      bit completed;
+      axil_read(ADDR_WIDTH, data, completed);
+    end
+    cfg_reset();
+  join
+  expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after a cfg reset");
+  expect_register(ADDR_STRIPE_COUNT, 0, "STRIPE_COUNT after a cfg reset");
+  if (irq !== 0) fail("irq high straight after a cfg reset");
+  if (job.finished) fail("bench: the stripe ended before the cfg reset checks");
+  write_register(ADDR_IRQ_ENABLE, 1);
+  expect_configuration("registers after a cfg reset");
+  wait_finished(job);
+  expect_irq_status(2'b01, "DONE of the stripe that crossed a cfg reset");
+  expect_register(ADDR_STRIPE_COUNT, 1, "STRIPE_COUNT after the stripe that crossed a cfg reset");
+
+  // an idle cfg reset must not count a stripe again
+  cfg_reset();
+  cfg_cycles(20);
+  expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after an idle cfg reset");
+  expect_register(ADDR_STRIPE_COUNT, 0, "STRIPE_COUNT after an idle cfg reset");
+  configure(16, 8, thresholds);
+  run_stripe("second stripe since the cfg reset", 16, 8, PATTERN_NOISE, 0, 63, thresholds);
+  cfg_reset();
+  cfg_cycles(20);
+  expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after a second idle cfg reset");
+  expect_register(ADDR_STRIPE_COUNT, 0, "STRIPE_COUNT after a second idle cfg reset");
+
+  // cfg reset in each cycle around a register write and a first beat: the stripe either starts with
+  // what was written or waits for the registers to be written again
+  for (int offset = -6; offset <= 14; offset += 2) begin
+    configure(16, 8, zeros);
+    core_cycles(10);
+    job = make_job($sformatf("cfg reset at first beat %0d", offset), 24, 16, PATTERN_NOISE, 0, 63);
+    fork
+      begin
+        bit completed;
+        axil_write(ADDR_HEIGHT, 16, 4'hF, completed);
+        axil_write(ADDR_WIDTH, 24, 4'hF, completed);
+        send_job(job);
+      end
+      begin
+        core_cycles(14 + offset);
+        cfg_reset();
+      end
+    join
+    core_cycles(20);
+    if (!job.pixel_started) configure(24, 16, thresholds);
+    wait_idle();
+    clear_irq_status();
+  end
+
+  // cfg reset in each cycle around a stripe's done toggle
+  for (int offset = -12; offset <= 12; offset += 2) begin
+    configure(16, 8, thresholds);
+    job = make_job($sformatf("cfg reset at last beat %0d", offset), 16, 8, PATTERN_NOISE, 0, 63);
+    send_job(job);
+    hold_last_beat(job);
+    release_and_reset(14, 14 + offset, 1, reset_cycle);
+    core_cycles(40);
+    read_count(count);
+    read_irq_status(status);
+    if (count > 1 || count != int'(status[0]))
+      fail($sformatf("cfg reset at last beat %0d: STRIPE_COUNT %0d with DONE %0b", offset, count, status[0]));
+    else if (job.done_cycle < reset_cycle - 4 && count != 0)
+      fail($sformatf("cfg reset at last beat %0d: a stripe done before the reset was kept", offset));
+    else if (job.done_cycle > reset_cycle + 16 && count != 1)
+      fail($sformatf("cfg reset at last beat %0d: a stripe done after the reset was lost", offset));
+    clear_irq_status();
+  end
+
+  // an access in the first cycle after a cfg reset
+  fork
+    cfg_reset();
+    begin
+      settle();
+      while (cfg_rst_n) @(posedge cfg_clk);
+      while (!cfg_rst_n) @(posedge cfg_clk);
+      write_register(ADDR_HEIGHT, 8);
+    end
+  join
+  expect_configuration("write in the first cycle after a cfg reset");
+  configure(16, 8, thresholds);
+  run_stripe("after an access straight after a cfg reset", 16, 8, PATTERN_NOISE, 0, 63, thresholds);
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 10. Both resets together
+// ---------------------------------------------------------------------------------------------------
+
+task automatic test_reset_both();
+  int thresholds[64];
+  Job job;
+  Job next;
+  int count;
+  longint reset_cycle;
+  logic [1:0] status;
+
+  cycle_limit = 150000;
+  realistic_table(thresholds);
+  configure(40, 24, thresholds);
+
+  // mid-traffic, with a beat and an access waiting for the first cycle after
+  job = make_job("cut by both resets", 40, 24, PATTERN_NOISE, 0, 63);
+  send_job(job);
+  settle();
+  while (!(current_job == job && beat_index >= 6)) @(posedge core_clk);
+  fork
+    both_reset();
+    begin
+      settle();
+      while (cfg_rst_n) @(posedge cfg_clk);
+      while (!cfg_rst_n) @(posedge cfg_clk);
+      write_register(ADDR_IRQ_ENABLE, 2);
+    end
+  join
+  expect_configuration("after both resets");
+  expect_register(ADDR_STRIPE_COUNT, 0, "STRIPE_COUNT after both resets");
+  if (job.finished) fail("the stripe cut by both resets was completed");
+  wait_idle();
+  clear_irq_status();
+  configure(40, 24, thresholds);
+  run_stripe("after both resets", 40, 24, PATTERN_NATURAL, 0, 63, thresholds);
+  expect_register(ADDR_STRIPE_COUNT, 1, "after the stripe after both resets");
+  clear_irq_status();
+
+  // both resets in each cycle around a first beat
+  for (int offset = -4; offset <= 6; offset += 2) begin
+    configure(16, 8, thresholds);
+    job = make_job($sformatf("both resets at first beat %0d", offset), 16, 8, PATTERN_NOISE, 0, 63);
+    fork
+      begin
+        core_cycles(10);
+        send_job(job);
+      end
+      begin
+        core_cycles(10 + offset);
+        both_reset();
+      end
+    join
+    core_cycles(30);
+    configure(16, 8, thresholds);
+    next = make_job("after both resets at first beat", 16, 8, PATTERN_NOISE, 0, 63);
+    send_job(next);
+    wait_finished(next);
+    wait_idle();
+  end
+
+  // both resets in each cycle around a last beat
+  for (int offset = -6; offset <= 6; offset += 2) begin
+    configure(16, 8, thresholds);
+    clear_irq_status();
+    job = make_job($sformatf("both resets at last beat %0d", offset), 16, 8, PATTERN_NOISE, 0, 63);
+    send_job(job);
+    hold_last_beat(job);
+    release_and_reset(10, 10 + offset, 2, reset_cycle);
+    core_cycles(40);
+    read_count(count);
+    read_irq_status(status);
+    if (count > 1 || count != int'(status[0]))
+      fail($sformatf("both resets at last beat %0d: STRIPE_COUNT %0d with DONE %0b", offset, count, status[0]));
+    else if (job.done_cycle >= 0 && job.done_cycle < reset_cycle - 4 && count != 0)
+      fail($sformatf("both resets at last beat %0d: a stripe done before the reset was kept", offset));
+    configure(16, 8, thresholds);
+    run_stripe("after both resets at last beat", 16, 8, PATTERN_NOISE, 0, 63, thresholds);
+    wait_idle();
+  end
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 11. Narrow stripes, where a pass waits for the carried rows of the one before
+// ---------------------------------------------------------------------------------------------------
+
+task automatic test_narrow();
+  int widths[3] = '{8, 16, 24};
+  int heights[5] = '{8, 16, 24, 40, 64};
+  int thresholds[64];
+  Job previous;
+  Job job;
+
+  cycle_limit = 150000;
+  realistic_table(thresholds);
+  for (int i = 0; i < 64; i++) write_register(ADDR_THRESHOLD + 12'(4 * i), thresholds[i]);
+  write_register(ADDR_CTRL, 1);
+
+  for (int round = 0; round < 2; round++) begin
+    sink_ready_percent = round == 0 ? 100 : 40;
+    pixel_gap_percent = round == 0 ? 0 : 20;
+    foreach (widths[w]) begin
+      foreach (heights[h]) begin
+        if (previous != null) wait_started(previous);
+        write_register(ADDR_WIDTH, widths[w]);
+        write_register(ADDR_HEIGHT, heights[h]);
+        job = make_job("narrow", widths[w], heights[h], round == 0 ? PATTERN_NATURAL : PATTERN_NOISE, 0, 63);
+        send_job(job);
+        previous = job;
+      end
+    end
+  end
+endtask
