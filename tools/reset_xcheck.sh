@@ -1,0 +1,28 @@
+#!/bin/sh
+# Four-state reset check of dnr in Poppy: each reset alone and both, from an unknown start.
+# The design's own assertions are left out, since they are not what this judges and some read the
+# unknown state before reset.
+set -u
+cd "$(dirname "$0")/.."
+out=build/bench/xcheck
+mkdir -p "$out"
+
+python3 -c '
+import json
+design = json.load(open("design.json"))
+models = [name for name in design["bench"]["files"] if name.startswith("tb/models/")]
+print("\n".join(design["files"] + models + ["tb/dnr_xcheck_tb.sv"]))
+' > "$out/files.f" || exit 2
+
+status=0
+for reset in core cfg both; do
+  if poppy sim --timescale 1ns/1ps --no-assert -f "$out/files.f" --top dnr_xcheck_tb --seed 1 +reset=$reset > "$out/$reset.log" 2>&1 \
+     && grep -q "XCHECK PASS" "$out/$reset.log"; then
+    echo "reset_xcheck $reset: pass"
+  else
+    echo "reset_xcheck $reset: FAIL (see $out/$reset.log)"
+    grep "XCHECK" "$out/$reset.log" | head -8
+    status=1
+  fi
+done
+exit $status
