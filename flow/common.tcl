@@ -1,0 +1,115 @@
+# Shared set-up of the layout stages
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Options that only the team's router takes come from its own file in tools/.
+set cts_tool_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+set_thread_count $layout_threads
+file mkdir $layout_dir $layout_dir/reports
+
+proc liberty_files {corner} {
+    global platform_dir vt_flavors vt_lib_names macro_masters
+    set lib_dir $platform_dir/lib/NLDM
+    set files {}
+    foreach flavor $vt_flavors {
+        set vt [dict get $vt_lib_names $flavor]
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+        }
+    }
+    # The macros have a typical view only, which serves both corners.
+    foreach master $macro_masters {
+        lappend files $lib_dir/$master.lib
+    }
+    return $files
+}
+
+proc read_libraries {} {
+    define_corners slow fast
+    foreach corner {slow fast} kit_corner {SS FF} {
+        foreach file [liberty_files $kit_corner] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+proc read_lefs {} {
+    global platform_dir vt_flavors macro_masters
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavor $vt_flavors {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform_dir/lef/$master.lef
+    }
+}
+
+proc set_parasitic_models {} {
+    global platform_dir cts_wire_layer m8_resistance m9_resistance signal_layers clock_layers
+    source $platform_dir/setRC.tcl
+    # The kit gives M8 and M9 no resistance, which stops power analysis.
+    set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0.16
+    set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0.16
+    # Clock wires are routed on M5 and above, far less resistive than the kit's clock estimate.
+    set_wire_rc -clock -layer $cts_wire_layer
+}
+
+# Stages behind the clock tree time port budgets against its mean arrival.
+proc open_stage {name {tree_built 0}} {
+    global layout_dir
+    read_libraries
+    read_db $layout_dir/$name.odb
+    set ::clock_tree_built $tree_built
+    read_constraints
+    set_parasitic_models
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc read_constraints {} {
+    read_sdc $::sdc_file
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+proc save_stage {name args} {
+    global layout_dir
+    write_db $layout_dir/$name.odb
+    if {"-def" in $args} {
+        write_def $layout_dir/$name.def
+    }
+    if {"-verilog" in $args} {
+        write_verilog $layout_dir/$name.v
+    }
+}
+
+# Scan twin of a plain flop: DFFHQNx2_ASAP7_75t_L gives SDFHx2_ASAP7_75t_L
+proc scan_twin {master_name} {
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive flavor]} {
+        return SDFHx${drive}_ASAP7_75t_$flavor
+    }
+    return ""
+}
+
+proc is_flop {master_name} {
+    regexp {^(DFF|SDF)} $master_name
+}
+
+# Buffers and inverters: one signal input and one output
+proc is_repeater {inst} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        switch [$mterm getIoType] {
+            INPUT { incr inputs }
+            OUTPUT { incr outputs }
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1}
+}
+
+source [file join [file dirname [info script]] report.tcl]

@@ -1,0 +1,104 @@
+# Layout settings for dnr, by stage
+
+# Design and inputs
+set design dnr
+set repo_dir [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set layout_dir [file normalize [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "$repo_dir/build/layout"}]]
+set netlist_file [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$repo_dir/build/synth/dnr.v"}]
+set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "$repo_dir/constraints/dnr_flow.sdc"}]
+set layout_threads 8
+
+# Libraries
+# The netlist is LVT. SLVT is loaded so that timing repair can use it, within a quarter of the cells.
+set vt_flavors {L SL}
+set vt_lib_names {L LVT SL SLVT}
+set macro_masters {fakeregfile_128x64 fakeram_256x128}
+set slvt_cell_share 0.25
+
+# Floorplan
+set target_utilization 0.62
+set die_aspect 1.5
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_L
+
+# Macros
+# Line buffer corners sit on multiples of 0.432 um in x and 2.16 um in y, the smallest steps
+# that keep sites, rows and the M3 to M5 tracks in the same relation to the pins in every copy.
+set macro_grid_y 2.16
+set macro_grid_x 0.432
+set macro_halo 1.08
+set line_buffer_pattern *u_line_buffer*
+set line_buffer_columns 2
+set line_buffer_channel 9.72
+set line_buffer_orient MY
+set store_pattern *u_carry_store*
+set store_pairs 4
+set store_channel 19.44
+
+# Pins
+# West and east pins run on horizontal layers, north and south ones on M5. West pins sit on M6
+# because M4 is blocked by the line buffer columns they cross.
+set west_pins {s_axis_pix_* s_axis_qp_*}
+set east_pins {m_axis_pix_*}
+set north_pins {s_axil_* irq core_clk cfg_clk core_rst_n cfg_rst_n}
+set clock_pins {core_clk cfg_clk}
+set south_pins {scan_en scan_in* scan_out*}
+set west_pin_layer M6
+set east_pin_layer M4
+set vertical_pin_layer M5
+set clock_pin_span 10.0
+set pin_corner_keepout 4.32
+
+# Power
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 10.8
+set m5_macro_strap_pitch 4.32
+set upper_strap_width 1.6
+set upper_strap_pitch 21.6
+set pin_layer M9
+# Cut pitches that keep the stacked vias inside the spacing rules of V6 and V8
+set m5_m8_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+
+# Placement
+# Cells the kit marks as hard to route, the scan flops that only the scan stage places, and the
+# clock gates that only the RTL instantiates stay out of repair.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+set place_density 0.68
+set scan_chains 16
+set scan_clocks {core_clk cfg_clk}
+
+# Clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_wire_layer M5
+# The tree builder's skew bound includes a reserve for routing. The limits are 60 ps of skew and
+# 380 ps of insertion, so the bound leaves 10 ps for detailed routing.
+set cts_max_skew 50
+set max_skew 60
+set insertion_target 380
+set clock_balance_tolerance 8
+set hold_margin 5
+
+# Finishing
+# Each threshold flavour needs fill of its own implant.
+set fill_cells {}
+foreach flavor $vt_flavors {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
