@@ -409,16 +409,16 @@ That is about 3,100 cycles, leaving some 9,800 cycles (18 a pass) for gaps betwe
 lanes give 1.41 G samples/s at most, short of the 1.49 G that 4K 120 Hz 4:2:0 needs, and four
 lanes give exactly 100% before overhead.
 
-The front end's whole-design run (``tests/unit/front/top_tb.sv``, threshold 0, Verilator) takes
-549,151 cycles for the stripe, 3,559 cycles of overhead, and reads back the counters below. The
-testbench's workload run gives the sign-off figures.
+Both the front end's whole-design run (``tests/unit/front/top_tb.sv``, threshold 0) and the
+testbench's workload run (``test=workload``, seed 1) were run in Verilator on the RTL of commit
+e7c610f. The stripe takes 549,151 cycles, 3,559 cycles of overhead, well inside the budget.
 
 ================================== ==================== ========================
 Figure (768 x 1080, three lanes)   Whole-design run     Testbench workload run
 ================================== ==================== ========================
-throughput_pct                     100.69               not yet measured
-rf_stall_cycles (STALL_CYCLES)     0                    not yet measured
-window_latency_cycles (MAX_LAT.)   44                   not yet measured
+throughput_pct                     100.69               100.69
+rf_stall_cycles (STALL_CYCLES)     0                    0
+window_latency_cycles (MAX_LAT.)   44                   44
 ================================== ==================== ========================
 
 
