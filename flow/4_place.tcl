@@ -1,0 +1,24 @@
+# Placement: first spread, scan stitching, timing-driven placement, repair, legal placement
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 3_power
+set_dont_use $dont_use_cells
+
+# Spread for the scan order
+global_placement -density $place_density -skip_io
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Timing-driven placement
+global_placement -timing_driven -density $place_density -skip_initial_place
+report_stage 4_place_global -parasitics placement
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+
+report_stage 4_place -parasitics placement -paths 10
+save_stage 4_place -def
