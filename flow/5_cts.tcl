@@ -1,0 +1,112 @@
+# Clock trees for core_clk and cfg_clk, then timing repair on the propagated clocks
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 4_place
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Macro clock pins leave the clock nets while the trees are built
+# The tree builder would put the macros on a tree of their own and clock them well ahead of the
+# registers. They are hung on the register tree once it stands.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+        lappend macro_clock_pins $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+}
+
+# Trees
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_tool_options
+
+# Macro clock pins onto the register tree
+# Each macro clock pin gets a buffer of the leaf type, driven from the net above the leaf
+# buffer nearest to it, so that it sits as deep in the tree as the registers.
+proc clock_leaves {net} {
+    set leaves {}
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    set leaves [concat $leaves [clock_leaves [$term getNet]]]
+                }
+            }
+        } else {
+            set drives_register 1
+        }
+    }
+    if {$drives_register} { lappend leaves $net }
+    return $leaves
+}
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    list $x $y
+}
+
+set dbu [$block getDefUnits]
+foreach {iterm net_name} $macro_clock_pins {
+    lassign [pin_xy $iterm] x y
+    set best ""
+    foreach leaf [clock_leaves [$block findNet $net_name]] {
+        foreach term [$leaf getITerms] {
+            if {![$term isOutputSignal]} continue
+            lassign [pin_xy $term] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $term
+                set best_distance $distance
+            }
+        }
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$best eq ""} {
+        $iterm connect [$block findNet $net_name]
+        continue
+    }
+    set leaf_buffer [$best getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    $iterm connect $parent
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $pin_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_macro -net_name clk_macro
+}
+puts "clock: [expr {[llength $macro_clock_pins] / 2}] macro clock pins on register tree buffers"
+
+# One insertion delay for both clocks
+# The two trees are built apart, and cfg_clk with far fewer sinks comes out shallower. Buffers at
+# the root of the earlier clock bring its mean arrival to that of the other, since every path
+# between them is timed in one cycle.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set balance_buffer [lindex $cts_buffers end]
+for {set step 0} {$step < 20} {incr step} {
+    set core_mean [mean_clock_arrival core_clk slow]
+    set cfg_mean [mean_clock_arrival cfg_clk slow]
+    puts [format "clock: mean arrival at slow, core_clk %.1f ps, cfg_clk %.1f ps" $core_mean $cfg_mean]
+    if {abs($core_mean - $cfg_mean) <= $clock_balance_tolerance} break
+    set early [expr {$core_mean < $cfg_mean ? "core_clk" : "cfg_clk"}]
+    insert_buffer -buffer_cell $balance_buffer -net [[$block findBTerm $early] getNet] \
+        -buffer_name clkbuf_balance_$early -net_name clk_balance_$early
+    estimate_parasitics -placement
+}
+detailed_placement
+
+# Port budgets against the built tree
+read_constraints
+report_stage 5_cts_tree -parasitics placement
+
+# Timing repair
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+report_stage 5_cts -parasitics placement -paths 10
+save_stage 5_cts -def
