@@ -72,6 +72,8 @@ gatesyn ref --top dnr $(printf -- '--lib %s ' "${libs[@]}") "${ref_options[@]}" 
         echo "golden_x: free"
     fi
     echo "coarse_cells: true"
+    # Inferred clock gates stand for the enables of their flops.
+    echo "clock_gates: as_enables"
     echo "clock: ['core_clk', 'cfg_clk']"
     # Two clocks: the pulse guard on clocks and resets is off, and crossings are left to sign-off.
     echo "control_rule: off"
