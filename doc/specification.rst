@@ -126,7 +126,7 @@ Sum widths
 
 A sample collects at most 16 windows of weight 64, so Sw <= 1024 needs 11 bits. The weights of
 one sample add up to Sw, so ``|S| <= 1024 * 3657 = 3,744,768``, inside the 23-bit signed range of
-+-4,194,304. Even the full 13-bit range of x would fit (``16 * 64 * 4096 = 2^22``). The divider
++-4,194,304. Even the full 13-bit range of x would fit, since ``1024 * 4095`` and ``-1024 * 4096`` are inside it. The divider
 takes a 25-bit signed numerator ``2*S + Sw`` and a 12-bit denominator ``2*Sw``.
 
 
@@ -180,7 +180,7 @@ Accumulation tile
 
 The tile holds 8 rows by 16 slots of 34-bit partial sums in flops. Tile row k holds stripe row
 r0+k, and column c lives in slot ``c mod 16``. A batch touches 2L+6 columns (12 at three lanes,
-14 at four), so 16 slots hold every live column for all accepted lane counts.
+14 at four), so 16 slots would hold every live column for up to four lanes.
 
 In the cycle that row k of a batch reaches the tile, the tile reads row k, and each slot s is
 written with ``(first[s] ? fill[s] : old[s]) + contribution[s]``. Slots that the batch does not
@@ -191,10 +191,11 @@ starts. The fill is the column's starting sum for stripe row r0+k, which is
 * zero for tile rows 6 and 7, which no earlier pass has touched,
 * otherwise the carried sum of stripe row r0+k from the store.
 
-In the same cycle the new sums of the columns that the batch completes leave on the drain port.
-Tile rows 0 and 1 drain to the normalizer and rows 2 .. 7 to the store. The contribution, the
-first flags and the fill are registered a cycle ahead in slot order, so the one-cycle loop is an
-8:1 row read, a 2:1 fill select, a 34-bit add in two fields and the row's flops.
+The new sums of the columns that the batch completes are taken from the adder outputs in the same
+cycle and leave through two drain registers. Tile rows 0 and 1 drain to the normalizer and rows
+2 .. 7 to the store. The contribution, the first flags and the fill are held in the tile's input
+register in slot order, so the one-cycle loop is an 8:1 row read, a 2:1 fill select, a 34-bit add
+in two fields and the row's flops.
 
 Take W = 768 again. Batch 1 starts column 16, which shares slot 0 with column 0. Batch 0
 completes column 0 in its row-k update at cycle t, and batch 1 updates row k eight cycles later,
@@ -204,7 +205,7 @@ eight cycles, which is harmless.
 Why the fill moved to the first update
 --------------------------------------
 
-The plan wrote a slot's starting sum through the fill port in the cycle its previous column was
+The first version of the design wrote a slot's starting sum through the fill port in the cycle its previous column was
 drained. At W = 8, 16 and 24 that value does not exist yet at drain time. At W = 8, for example,
 every pass is one batch over slots 0 .. 7, so pass r0+2's starting sums for tile row k would be
 written when pass r0 drains tile row k. They are the carried sums of stripe row r0+2+k, which
@@ -257,7 +258,8 @@ is NB-1 batches earlier in issue order, has written its carried words into every
 new batch reads. That happens about 48 cycles after the earlier batch was issued, while
 consecutive passes space the two ``8 (NB - 1)`` cycles apart. Passes of up to seven batches
 (W <= 48 at three lanes) can therefore wait, and the wait counts in STALL_CYCLES. Measured on
-40-row stripes with the input always valid and the output always ready:
+40-row random stripes with the input always valid and the output always ready (front end's
+whole-design run):
 
 ========== ==== ==== ==== ==== ==== ==== ====
 W          8    16   24   32   40   48   56
@@ -300,8 +302,8 @@ rows H-6 .. H-1                  flush from the store, through the FIFO
 Stripe boundaries
 -----------------
 
-The first beat of a stripe is accepted, and WIDTH, HEIGHT, ENABLE and the threshold table are
-captured, only after the previous stripe's last output beat has left. Every stripe starts at
+The first beat of a stripe is accepted, and WIDTH, HEIGHT and the threshold table are captured,
+only after the previous stripe's last output beat has left. Every stripe starts at
 line-buffer macro 0 and finds the store free, so a new stripe can never use the previous stripe's
 settings, cut its flush short, or overwrite line-buffer rows or carried words it still needs.
 This matters for heights that are not multiples of 10 (H = 1080 ends in macro 9, but H = 1088
@@ -383,8 +385,8 @@ Issue rule
 
 A batch is *ready* when its line-buffer words have been written by the input, its QP block rows
 are present, and the output FIFO has room for the row-0 samples it completes. It is *issued* when,
-in addition, the store agrees (``store_ok``): the carried words it reads are written and the
-store's buffers can take its traffic. The FIFO room is reserved at issue and returned as samples
+in addition, the store agrees (``store_ok``): the carried words it reads are written, and no
+macro it reads from owes more than 12 read words. The FIFO room is reserved at issue and returned as samples
 leave. An issued batch never stalls. Batches issue every 8 cycles at best, and a pass starts
 directly after the one before. STALL_CYCLES counts cycles in which a batch was ready but not
 issued for lack of a tile or store slot.
@@ -445,7 +447,7 @@ covers the two pipeline flops and the two core cycles of a transfer between the 
 A core reset alone ends the stripe in progress and returns every core unit to idle. The output
 stream stops, and a packet cut by the reset is not completed. The registers, the shadow table
 and the interrupt keep their values. After the reset both input streams are accepted and dropped
-until a beat with tuser.
+until a beat with tuser (the pixel stream only while ENABLE is 1).
 
 A cfg reset alone clears the registers, the shadow table and the interrupt status. The stripe in
 progress finishes with the WIDTH, HEIGHT and active table that it captured, which are held in
@@ -505,7 +507,7 @@ Middle                             Window fetch beside the line buffer, then the
                                    bands running west to east
 Centre-east, above the store       Lane combine and the tile, kept compact, since the one-cycle
                                    loop has no useful skew
-South-east, 84 um tall             Store as four mirrored pairs (133.8 um wide), each pair sharing
+South-east, 84 um tall             Store as four mirrored pairs (about 212 um wide with the channels), each pair sharing
                                    one pin channel under the tile
 East                               Normalizer and output FIFO beside the output pins, above the store
 ================================== =================================================================
