@@ -78,11 +78,7 @@ QP map
 
 Each beat carries the QP of one coded 8x8 block. A block row is W/8 QPs from left to right, and a
 stripe's map is H/8 block rows. tuser marks the first QP of the map and tlast the last QP of every
-block row. QP bytes above 63 count as 63.
-
-The source must be able to send QP block row j before pixel row 8j, one block row ahead of the
-pixels. The block holds three block rows and frees one after the last pass that uses it. Block
-row j is last used by the pass at origin row 8j+6.
+block row. QP bytes above 63 count as 63. The map runs one block row ahead of the pixels (see Backpressure).
 
 Example
 -------
@@ -317,18 +313,20 @@ core_rst_n alone
   The stripe in progress ends and every core unit returns to idle. s_axis_pix_tready,
   s_axis_qp_tready and m_axis_pix_tvalid are low from the first edge that samples the reset low.
   A beat whose handshake falls on that edge (tready or tvalid was still high in the cycle
-  before) belongs to the abandoned stripe. A packet cut by the reset is not completed. Both input streams are then accepted and dropped
-  until a beat with tuser, so a source that carries on with the rest of its stripe sees its beats
-  taken and STREAM_ERROR set. STATUS.BUSY reads 0, STALL_CYCLES and MAX_LATENCY read 0, and
-  DONE is not set for the abandoned stripe. The registers, the shadow table, IRQ_STATUS and
-  STRIPE_COUNT keep their values.
+  before) belongs to the abandoned stripe. A packet cut by the reset is not completed. Both input
+  streams are then accepted and dropped until a beat with tuser (the pixel stream only while
+  ENABLE is 1), so a source that carries on with the rest of its stripe sees its beats taken and
+  STREAM_ERROR set. STATUS.BUSY reads 0, STALL_CYCLES and MAX_LATENCY read 0, and DONE is not
+  set for the abandoned stripe. The registers, the shadow table, IRQ_STATUS and STRIPE_COUNT keep
+  their values.
 
 cfg_rst_n alone
   Every register returns to its reset value, the shadow table to 0, IRQ_STATUS to 0 and irq to
   low. awready, wready, arready, bvalid and rvalid are low from the first edge that samples the
   reset low, and a transfer in progress is abandoned without a response. The stripe in the core
-  runs on with its captured settings and completes normally, and DONE is set if it completes after
-  the reset has ended. Since ENABLE is 0 after the reset, no new stripe starts until software sets
+  runs on with its captured settings and completes normally, and DONE is set, and the stripe counted, if
+  its last output beat is accepted after the reset has ended. A stripe that ends while the
+  reset is asserted or in the block's reset pipeline is not counted. Since ENABLE is 0 after the reset, no new stripe starts until software sets
   it.
 
 Both together
