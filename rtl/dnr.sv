@@ -73,6 +73,15 @@ module dnr (
   // that sees the reset and stay low until the pipelined reset has ended.
   assign core_port_enable = core_rst_n && core_reset_stage1 && core_reset_stage2;
 
+  // cfg reset as the core sees it
+  logic cfg_reset_stage1;
+  logic cfg_reset_stage2;
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_reset_stage1 <= cfg_rst_n;
+    cfg_reset_stage2 <= cfg_reset_stage1;
+  end
+
   // register block
   logic                  cfg_enable;
   logic [9:0]            cfg_width;
@@ -237,6 +246,8 @@ module dnr (
   ) u_window_fetch (
     .clk                   (core_clk),
     .rst_n                 (core_reset_stage2),
+    .cfg_rst_n             (cfg_reset_stage1),
+    .event_rst_n           (cfg_reset_stage2),
     .cfg_enable            (cfg_enable),
     .cfg_width             (cfg_width),
     .cfg_height            (cfg_height),
@@ -461,6 +472,7 @@ module dnr (
   ) u_normalizer (
     .clk                (core_clk),
     .rst_n              (core_reset_stage2),
+    .port_enable        (core_port_enable),
     .stripe_start       (stripe_start),
     .stripe_width       (stripe_width),
     .stripe_height      (stripe_height),

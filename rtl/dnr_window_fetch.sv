@@ -8,6 +8,8 @@ module dnr_window_fetch #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        cfg_rst_n,
+  input  logic                        event_rst_n,
 
   // configuration
   input  logic                        cfg_enable,
@@ -116,21 +118,36 @@ module dnr_window_fetch #(
   assign geometry_width = stripe_busy ? stripe_width : clamped_width;
   assign geometry_height = stripe_busy ? stripe_height : clamped_height;
 
+  // A cfg reset stops new stripes at once, a few cycles before the registers return to their
+  // reset values, so no stripe starts with a mix of old and reset settings.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stripe_busy <= 1'b0;
       stripe_start <= 1'b0;
       start_enable <= 1'b0;
-      core_stripe_toggle <= 1'b0;
-      core_done_toggle <= 1'b0;
     end else begin
-      start_enable <= cfg_enable;
+      start_enable <= cfg_enable && cfg_rst_n;
       stripe_start <= first_beat;
       if (first_beat) begin
         stripe_busy <= 1'b1;
-        core_stripe_toggle <= !core_stripe_toggle;
       end else if (stripe_done) begin
         stripe_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Event toggles to the register block clear with the cfg reset, while the register block
+  // ignores them, and keep their value through a core reset, which would otherwise look like
+  // an event.
+  always_ff @(posedge clk) begin
+    if (!event_rst_n) begin
+      core_stripe_toggle <= 1'b0;
+      core_done_toggle <= 1'b0;
+    end else if (rst_n) begin
+      if (first_beat) begin
+        core_stripe_toggle <= !core_stripe_toggle;
+      end
+      if (stripe_done && !first_beat) begin
         core_done_toggle <= !core_done_toggle;
       end
     end
@@ -156,16 +173,22 @@ module dnr_window_fetch #(
     if (!rst_n) begin
       error_pending <= 1'b0;
       error_cooldown <= 1'b0;
-      core_error_toggle <= 1'b0;
     end else begin
       error_cooldown <= 1'b0;
       if ((error_pending || pix_error || qp_error) && !error_cooldown) begin
-        core_error_toggle <= !core_error_toggle;
         error_pending <= 1'b0;
         error_cooldown <= 1'b1;
       end else if (pix_error || qp_error) begin
         error_pending <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!event_rst_n) begin
+      core_error_toggle <= 1'b0;
+    end else if (rst_n && (error_pending || pix_error || qp_error) && !error_cooldown) begin
+      core_error_toggle <= !core_error_toggle;
     end
   end
 
