@@ -105,6 +105,7 @@ module dnr_qp_buffer #(
   logic [6:0] row_length;
 
   // stripe being served
+  logic       stripe_done_serving;
   logic       stripe_active;
   logic       stripe_has_map;
   logic [8:0] stripe_rows;
@@ -283,7 +284,6 @@ module dnr_qp_buffer #(
   logic       bottom_real;
   logic       top_present;
   logic       bottom_present;
-  logic       stripe_done_serving;
 
   assign bottom_offset = qp_request_r0[2:1] != 2'd0;
   assign bottom_row = head_row + {8'd0, bottom_offset};
