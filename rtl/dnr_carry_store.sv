@@ -1,9 +1,9 @@
 // Carried-row store: eight single-port macros, stripe row R in macro R mod 8, three sums a word.
-// A drained tile row (up to four words) is written on the following cycles, word w after w cycles,
-// so writes always go first and need only a three-stage pipeline shared by all macros. Reads for
-// the fills start at a batch's issue and collect in a four-word read-ahead buffer per macro, kept
-// as two queues of even and odd words so that a fill always takes its words from fixed places.
-// After the stripe's last pass the six rows still held are read out in order for the normalizer.
+// A drained tile row is written on the following cycles, word w after w cycles, so writes always go
+// first and need only a short pipeline shared by all macros. At two lanes a batch drains four columns,
+// so the one or two sums past the last whole word wait in a small buffer for the next batch of that
+// row. Reads for the fills start at a batch's issue and collect in a four-word read-ahead buffer per
+// macro, kept as even and odd queues, and after the last pass the six rows still held are flushed.
 module dnr_carry_store #(
   parameter int LANES = 3
 ) (
@@ -47,30 +47,47 @@ module dnr_carry_store #(
 );
 
   localparam int SPAN = 2 * LANES + 6;
-  localparam int WORDS = SPAN / 3;
+  localparam int STEP = 2 * LANES;
+  localparam bit PHASED = STEP % 3 != 0;
+  localparam int WORDS = (SPAN + (PHASED ? 2 : 0) + 2) / 3;
+  localparam int AHEAD = LANES == 2 ? 2 : 1;
   localparam int MACROS = 8;
   localparam int BACKLOG = 12;
 
-  // Words and batches line up only at three lanes (a batch advances two words).
-  if (LANES != 3) begin : g_lanes
-    $error("dnr_carry_store supports LANES = 3 only");
+  if (LANES != 2 && LANES != 3) begin : g_lanes
+    $error("dnr_carry_store supports LANES = 2 and 3 only");
   end
 
-  // sums in read words
-  function automatic logic [2:0] words_of(input logic [3:0] count);
-    case (count)
-      4'd0: words_of = 3'd0;
-      4'd1, 4'd2, 4'd3: words_of = 3'd1;
-      4'd4, 4'd5, 4'd6: words_of = 3'd2;
-      4'd7, 4'd8, 4'd9: words_of = 3'd3;
-      default: words_of = 3'd4;
-    endcase
+  // Position of a batch in its pass: its number, the word of its first drained column and that
+  // column's place in the word. The first new column is two words further on, except in batch 0.
+  // We count batches here because the 7-bit batch index wraps at two lanes (191 batches a pass).
+  typedef struct packed {
+    logic       start;
+    logic [7:0] index;
+    logic [7:0] base;
+    logic [1:0] phase;
+  } cursor_t;
+
+  localparam cursor_t CURSOR_START = '{start: 1'b1, index: 8'd0, base: 8'd0, phase: 2'd0};
+
+  function automatic cursor_t advance(input cursor_t cursor);
+    logic [3:0] total;
+
+    total = 4'(cursor.phase) + 4'(STEP);
+    advance.start = 1'b0;
+    advance.index = cursor.index + 8'd1;
+    advance.base = cursor.base + 8'(total / 4'd3);
+    advance.phase = PHASED ? 2'(total % 4'd3) : 2'd0;
+  endfunction
+
+  function automatic logic [7:0] first_word(input cursor_t cursor);
+    first_word = cursor.start ? 8'd0 : cursor.base + 8'd2;
   endfunction
 
   // stripe geometry
   logic [9:0]  width;
   logic [11:0] height;
-  logic [6:0]  last_index;
+  logic [7:0]  last_index;
   logic [8:0]  row_words;
   logic [1:0]  tail_count;
   logic [11:0] last_r0;
@@ -83,10 +100,14 @@ module dnr_carry_store #(
   end
 
   // Division by 3 as a multiply by 683 / 2048, exact for dividends below 2048.
-  logic [6:0] batches_quotient;
+  logic [7:0] batches_quotient;
   logic [8:0] words_quotient;
 
-  assign batches_quotient = 7'((20'({1'b0, width[9:1]} - 10'd4) * 20'd683) >> 11);
+  if (LANES == 2) begin : g_batches_two
+    assign batches_quotient = 8'(({1'b0, width[9:1]} - 10'd4) >> 1);
+  end else begin : g_batches_three
+    assign batches_quotient = 8'((20'({1'b0, width[9:1]} - 10'd4) * 20'd683) >> 11);
+  end
   assign words_quotient = 9'((20'(width + 10'd2) * 20'd683) >> 11);
 
   always_ff @(posedge clk) begin
@@ -96,40 +117,18 @@ module dnr_carry_store #(
     last_r0 <= height - 12'd8;
   end
 
-  // Read words of a batch row, the words of the columns it starts: 4 in batch 0 (3 at W = 8), then
-  // 2 up to batch pair_last, 1 up to batch single_last and none after it.
-  logic [6:0]  pair_last;
-  logic [6:0]  single_last;
-  logic [2:0]  first_words;
-  logic [6:0]  pair_quotient;
-  logic [6:0]  single_quotient;
-
-  assign pair_quotient = 7'((20'(width - 10'd10) * 20'd683) >> 12);
-  assign single_quotient = 7'((20'(width - 10'd7) * 20'd683) >> 12);
-
-  always_ff @(posedge clk) begin
-    pair_last <= (width < 10'd16) ? 7'd0 : pair_quotient;
-    single_last <= single_quotient;
-    first_words <= (width < 10'd16) ? 3'd3 : 3'd4;
-  end
-
-  function automatic logic [2:0] read_words(input logic [6:0] index);
-    if (index == '0) begin
-      read_words = first_words;
-    end else if (index <= pair_last) begin
-      read_words = 3'd2;
-    end else if (index <= single_last) begin
-      read_words = 3'd1;
-    end else begin
-      read_words = 3'd0;
-    end
+  // Words a batch row needs end four words past its base, or at the row's end.
+  function automatic logic [8:0] end_word(input cursor_t cursor, input logic [8:0] words);
+    end_word = (9'(cursor.base) + 9'd4 > words) ? words : 9'(cursor.base) + 9'd4;
   endfunction
 
   // issue, one cycle late
   logic        issue_valid;
   logic [11:0] issue_r0;
-  logic [6:0]  issue_index;
+  logic        issue_last;
   logic [2:0]  issue_words;
+  cursor_t     issue_cursor;
+  logic [8:0]  issue_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,7 +141,7 @@ module dnr_carry_store #(
   always_ff @(posedge clk) begin
     if (batch_issue) begin
       issue_r0 <= batch_r0;
-      issue_index <= batch_index;
+      issue_last <= batch_last;
     end
   end
 
@@ -159,13 +158,25 @@ module dnr_carry_store #(
   end
 
   always_ff @(posedge clk) begin
-    issue_words <= read_words(issue_index);
+    if (!rst_n || stripe_start) begin
+      issue_cursor <= CURSOR_START;
+      issue_end <= '0;
+    end else if (issue_valid) begin
+      issue_cursor <= issue_last ? CURSOR_START : advance(issue_cursor);
+      issue_end <= end_word(issue_cursor, row_words);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      issue_words <= 3'(end_word(issue_cursor, row_words) - (issue_cursor.start ? 9'd0 : issue_end));
+    end
     count_r0 <= issue_r0[2:0];
   end
 
   // next batch in order
   logic [11:0] next_r0;
-  logic [6:0]  next_index;
+  logic [7:0]  next_index;
   logic [10:0] next_seq;
 
   always_ff @(posedge clk) begin
@@ -179,39 +190,117 @@ module dnr_carry_store #(
         next_index <= '0;
         next_r0 <= next_r0 + 12'd2;
       end else begin
-        next_index <= next_index + 7'd1;
+        next_index <= next_index + 8'd1;
       end
     end
   end
 
   // drained batches
-  logic [10:0] drain_seq;
-  logic [2:0]  drain_macro;
-  logic [2:0]  drain_words;
-  logic        drain_final;
+  logic [10:0]   drain_seq;
+  logic [2:0]    drain_macro;
+  logic          drain_last;
+  logic          drain_final;
+  cursor_t       drain_cursor;
+  logic [3:0]    drain_total;
+  logic [2:0]    drain_words;
 
   assign drain_macro = carry_drain_r0[2:0] + carry_drain_row;
-  assign drain_words = words_of(carry_drain_count);
+  assign drain_last = drain_cursor.index == last_index;
+  assign drain_total = 4'(drain_cursor.phase) + carry_drain_count;
+  assign drain_words = drain_last ? 3'((drain_total + 4'd2) / 4'd3) : 3'(drain_total / 4'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n || stripe_start) begin
       drain_seq <= '0;
+      drain_cursor <= CURSOR_START;
     end else if (carry_drain_valid && carry_drain_row == 3'd7) begin
       drain_seq <= drain_seq + 11'd1;
+      drain_cursor <= drain_last ? CURSOR_START : advance(drain_cursor);
     end
   end
 
-  assign drain_final = carry_drain_valid && carry_drain_row == 3'd7 && carry_drain_r0 == last_r0
-    && carry_drain_index == last_index;
+  assign drain_final = carry_drain_valid && carry_drain_row == 3'd7 && carry_drain_r0 == last_r0 && drain_last;
+
+  // The sums past a drain's last whole word wait for the same row of the next batch. Every batch
+  // drains rows 2 to 7 in order, so a six-deep shift register gives each row its own sums back.
+  logic [SPAN+1:0][33:0] drain_stream;
+
+  if (PHASED) begin : g_partial
+    logic [1:0][33:0] partial [6];
+    logic [1:0][33:0] partial_next;
+    logic [1:0]       next_phase;
+
+    assign next_phase = 2'((4'(drain_cursor.phase) + 4'(STEP)) % 4'd3);
+
+    always_comb begin
+      partial_next = '0;
+      for (int p = 1; p < 3; p++) begin
+        if (next_phase == 2'(p)) begin
+          for (int i = 0; i < p; i++) begin
+            partial_next[i] = carry_drain_sums[(STEP - p + i) * 34 +: 34];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (carry_drain_valid) begin
+        partial[5] <= partial_next;
+        for (int r = 0; r < 5; r++) begin
+          partial[r] <= partial[r + 1];
+        end
+      end
+    end
+
+    always_comb begin
+      drain_stream = '0;
+      for (int p = 0; p < 3; p++) begin
+        if (drain_cursor.phase == 2'(p)) begin
+          for (int i = 0; i < p; i++) begin
+            drain_stream[i] = partial[0][i];
+          end
+          for (int i = 0; i < SPAN; i++) begin
+            drain_stream[i + p] = (4'(i) < carry_drain_count) ? carry_drain_sums[i * 34 +: 34] : 34'd0;
+          end
+        end
+      end
+    end
+  end else begin : g_whole
+    always_comb begin
+      drain_stream = '0;
+      for (int i = 0; i < SPAN; i++) begin
+        drain_stream[i] = (4'(i) < carry_drain_count) ? carry_drain_sums[i * 34 +: 34] : 34'd0;
+      end
+    end
+  end
 
   // fill take
   logic [2:0] take_macro;
   logic       take_zero;
+  logic       take_last;
+  cursor_t    take_cursor;
+  logic [7:0] take_first;
+  logic [8:0] take_through;
   logic [2:0] take_words;
+  logic [2:0] take_needed;
 
   assign take_macro = fill_r0[2:0] + fill_row;
   assign take_zero = fill_r0 == '0 || fill_row >= 3'd6;
-  assign take_words = read_words(fill_index);
+  assign take_last = take_cursor.index == last_index;
+  assign take_first = first_word(take_cursor);
+
+  // A fill frees the words that the next batch does not share, and the last batch frees the rest.
+  assign take_through = take_last ? row_words : 9'(first_word(advance(take_cursor)));
+  assign take_words = 3'(take_through - 9'(take_first));
+  assign take_needed = 3'(end_word(take_cursor, row_words) - 9'(take_first));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stripe_start) begin
+      take_cursor <= CURSOR_START;
+    end else if (fill_take && fill_row == 3'd7) begin
+      take_cursor <= take_last ? CURSOR_START : advance(take_cursor);
+    end
+  end
 
   // flush control
   logic       flush_pending;
@@ -227,7 +316,7 @@ module dnr_carry_store #(
   assign flush_start = flush_pending & writes_idle & ~flush_active;
   assign flush_odd = flush_word_count[0];
 
-  // write pipeline: stage s holds words s .. 3 of the row drained s cycles ago, stage 0 is the drain
+  // write pipeline: stage s holds words s and up of the row drained s cycles ago, stage 0 is the drain
   logic [101:0] drain_word [WORDS];
   logic [2:0]   held_count [1:WORDS-1];
   logic [2:0]   held_macro [1:WORDS-1];
@@ -241,13 +330,11 @@ module dnr_carry_store #(
 
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
-      for (int i = 0; i < 3; i++) begin
-        drain_word[w][i * 34 +: 34] = (4'(3 * w + i) < carry_drain_count) ? carry_drain_sums[(3 * w + i) * 34 +: 34] : 34'd0;
-      end
+      drain_word[w] = {drain_stream[3 * w + 2], drain_stream[3 * w + 1], drain_stream[3 * w]};
     end
     stage_count[0] = carry_drain_valid ? drain_words : 3'd0;
     stage_macro[0] = drain_macro;
-    stage_base[0] = {carry_drain_index, 1'b0};
+    stage_base[0] = drain_cursor.base;
     stage_seq[0] = drain_seq;
     for (int s = 1; s < WORDS; s++) begin
       stage_count[s] = held_count[s];
@@ -323,8 +410,8 @@ module dnr_carry_store #(
       pop_count[m][0] = '0;
       pop_count[m][1] = '0;
       if (fill_take && !take_zero && take_macro == 3'(m)) begin
-        pop_count[m][0] = 2'((take_words + 3'd1) >> 1);
-        pop_count[m][1] = 2'(take_words >> 1);
+        pop_count[m][0] = 2'((take_words + 3'(!take_first[0])) >> 1);
+        pop_count[m][1] = 2'((take_words + 3'(take_first[0])) >> 1);
       end
       if (flush_pop && flush_macro == 3'(m)) begin
         pop_count[m][flush_odd] = 2'd1;
@@ -419,17 +506,27 @@ module dnr_carry_store #(
   end
 
   // fill words, batch column order
+  // Batch 0 finds column j in word j / 3 of the row. A later batch needs only its new columns,
+  // and the first of them sits at its phase in the first word that the batch has not freed.
+  logic [1:0][1:0][101:0] taken;
+
   always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int depth = 0; depth < 2; depth++) begin
+        taken[parity][depth] = queue_word[take_macro][parity][depth];
+      end
+    end
     fill_sums = '0;
     if (!take_zero) begin
-      fill_sums[0 +: 102] = queue_word[take_macro][0][0];
-      fill_sums[102 +: 102] = queue_word[take_macro][1][0];
-      if (fill_index == '0) begin
-        fill_sums[204 +: 102] = queue_word[take_macro][0][1];
-        fill_sums[306 +: 102] = queue_word[take_macro][1][1];
-      end else begin
-        fill_sums[204 +: 102] = queue_word[take_macro][0][0];
-        fill_sums[306 +: 102] = queue_word[take_macro][1][0];
+      for (int j = 0; j < SPAN; j++) begin
+        fill_sums[j * 34 +: 34] = taken[(j / 3) % 2][j / 6][(j % 3) * 34 +: 34];
+        if (!take_cursor.start && j >= SPAN - STEP) begin
+          for (int p = 0; p < 3; p++) begin
+            if (take_cursor.phase == 2'(p)) begin
+              fill_sums[j * 34 +: 34] = taken[(p + (p + j - SPAN + STEP) / 3) % 2][(p + j - SPAN + STEP) / 6][((p + j) % 3) * 34 +: 34];
+            end
+          end
+        end
       end
     end
   end
@@ -485,7 +582,7 @@ module dnr_carry_store #(
   logic [2:0]        issue_history;
 
   always_ff @(posedge clk) begin
-    depend_seq <= next_seq - 11'(last_index) - 11'd1 + 11'(next_index != last_index);
+    depend_seq <= next_seq - 11'(last_index) - 11'd1 + ((last_index - next_index < 8'(AHEAD)) ? 11'(last_index - next_index) : 11'(AHEAD));
     next_first_pass <= next_r0 == '0;
     for (int m = 0; m < MACROS; m++) begin
       next_reads[m] <= (3'(m) - next_r0[2:0]) < 3'd6;
@@ -533,9 +630,9 @@ module dnr_carry_store #(
 
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
-      assert (!(batch_issue && (batch_r0 != next_r0 || batch_index != next_index)))
+      assert (!(batch_issue && (batch_r0 != next_r0 || batch_index != next_index[6:0])))
         else $error("batch issued out of order");
-      assert (!(batch_issue && batch_last != (batch_index == last_index)))
+      assert (!(batch_issue && batch_last != (next_index == last_index)))
         else $error("batch_last disagrees with the stripe width");
       assert (!(batch_issue && !store_ok))
         else $error("batch issued without store_ok");
@@ -545,9 +642,15 @@ module dnr_carry_store #(
         assert (!(carry_drain_valid && stage_count[s] > 3'(s) && stage_macro[s] == drain_macro))
           else $error("two drains write one macro at once");
       end
-      assert (!(fill_take && !take_zero && (queue_count[take_macro][0] < 2'((take_words + 3'd1) >> 1)
-          || queue_count[take_macro][1] < 2'(take_words >> 1))))
+      assert (!(fill_take && !take_zero && (queue_count[take_macro][0] < 2'((take_needed + 3'(!take_first[0])) >> 1)
+          || queue_count[take_macro][1] < 2'((take_needed + 3'(take_first[0])) >> 1))))
         else $error("fill words missing at the update");
+      assert (!(fill_take && (take_cursor.index[6:0] != fill_index || take_cursor.start != (take_cursor.index == '0)
+          || 32'(take_cursor.base) * 3 + 32'(take_cursor.phase) != STEP * 32'(take_cursor.index))))
+        else $error("fill position out of step with the batch");
+      assert (!(carry_drain_valid && (drain_cursor.index[6:0] != carry_drain_index
+          || 32'(drain_cursor.base) * 3 + 32'(drain_cursor.phase) != STEP * 32'(drain_cursor.index))))
+        else $error("drain position out of step with the batch");
       for (int m = 0; m < MACROS; m++) begin
         assert (!(flush_start && (queue_count[m][0] != '0 || queue_count[m][1] != '0 || read_pending[m] != '0 || read_flight[m])))
           else $error("flush started with reads outstanding");

@@ -145,14 +145,13 @@ module dnr_lane_combine #(
   assign head_index = queue_index[queue_read];
   assign head_last = queue_last[queue_read];
   assign head_windows = queue_windows[queue_read];
-  assign head_col = 10'(head_index * STEP);
   assign head_room = {1'b0, width} - {1'b0, head_col};
   assign head_count = head_last ? head_room[3:0] : 4'(STEP);
 
   // Columns past the stripe's right edge get no first flag, so their slots stay untouched.
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
-      head_first_columns[j] = (j < SPAN) && (11'(j) < head_room) && (head_index == '0 || j >= SPAN - STEP);
+      head_first_columns[j] = (j < SPAN) && (11'(j) < head_room) && (head_col == '0 || j >= SPAN - STEP);
       head_drain_columns[j] = 4'(j) < head_count;
     end
   end
@@ -169,6 +168,15 @@ module dnr_lane_combine #(
   logic [SLOTS-1:0] current_drain;
 
   assign queue_pop = (queue_count != '0) & (~current_valid | batch_end);
+
+  // The first column is counted here, since the batch index wraps at two lanes.
+  always_ff @(posedge clk) begin
+    if (!rst_n || stripe_start) begin
+      head_col <= '0;
+    end else if (queue_pop) begin
+      head_col <= head_last ? 10'd0 : head_col + 10'(STEP);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,7 +363,7 @@ module dnr_lane_combine #(
         else $error("lane output without an issued batch");
       assert (!(row_active && lane_out_first[0] != (row_count == 3'd0)))
         else $error("lane rows out of step");
-      assert (!(row_active && row == 3'd0 && current_index == '0 && live != '0))
+      assert (!(row_active && row == 3'd0 && current_col == '0 && live != '0))
         else $error("pass started with live slots");
       assert (!(row_active && (touched & ~current_first & ~live) != '0))
         else $error("slot updated before its fill");

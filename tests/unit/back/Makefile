@@ -1,7 +1,8 @@
-# Back-end unit test: make -C tests/unit/back [SEED=n]
+# Back-end unit test: make -C tests/unit/back [LANES=n] [SEED=n]
 
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/back/unit
+LANES ?= 3
+BUILD ?= $(ROOT)/build/back/unit-l$(LANES)
 SEED ?= 1
 
 RTL := $(addprefix $(ROOT)/, \
@@ -21,12 +22,12 @@ test: $(BUILD)/Vtb_back
 $(BUILD)/Vtb_back: $(RTL) tb_back.sv
 	verilator --binary --timing --assert -j 3 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	  --top-module tb_back --Mdir $(BUILD) -o Vtb_back $(RTL) tb_back.sv
+	  -DLANES=$(LANES) --top-module tb_back --Mdir $(BUILD) -o Vtb_back $(RTL) tb_back.sv
 
 lint:
-	verilator --lint-only -Wall --top-module dnr_lane_combine $(ROOT)/rtl/dnr_lane_combine.sv
-	verilator --lint-only -Wall --top-module dnr_acc_tile $(RTL)
-	verilator --lint-only -Wall --top-module dnr_carry_store $(RTL)
+	verilator --lint-only -Wall -GLANES=$(LANES) --top-module dnr_lane_combine $(ROOT)/rtl/dnr_lane_combine.sv
+	verilator --lint-only -Wall -GLANES=$(LANES) --top-module dnr_acc_tile $(RTL)
+	verilator --lint-only -Wall -GLANES=$(LANES) --top-module dnr_carry_store $(RTL)
 
 clean:
 	rm -rf $(BUILD)

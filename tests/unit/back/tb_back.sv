@@ -1,8 +1,13 @@
 // Back-end unit testbench: lane combine, tile and carried-row store against sums computed here.
 module tb_back;
 
+`ifdef LANES
+  localparam int LANES = `LANES;
+`else
   localparam int LANES = 3;
+`endif
   localparam int SPAN = 2 * LANES + 6;
+  localparam int STEP = 2 * LANES;
   localparam int LANE_DELAY = 33;
   localparam int STRIPES = 11;
 
@@ -205,16 +210,16 @@ module tb_back;
           int pass;
           int index;
 
-          pass = batches_issued / ((windows_total + 2) / 3);
-          index = batches_issued % ((windows_total + 2) / 3);
-          windows = windows_total - 3 * index;
-          if (windows > 3) begin
-            windows = 3;
+          pass = batches_issued / ((windows_total + LANES - 1) / LANES);
+          index = batches_issued % ((windows_total + LANES - 1) / LANES);
+          windows = windows_total - LANES * index;
+          if (windows > LANES) begin
+            windows = LANES;
           end
           batch_issue <= 1'b1;
           batch_r0 <= 12'(2 * pass);
           batch_index <= 7'(index);
-          batch_last <= index == (windows_total + 2) / 3 - 1;
+          batch_last <= index == (windows_total + LANES - 1) / LANES - 1;
           batch_windows <= 3'(windows);
           issue_cycle.push_back(cycle);
           issue_r0.push_back(2 * pass);
@@ -243,7 +248,7 @@ module tb_back;
         int c0;
         int w;
 
-        c0 = 6 * issue_index[0] + 2 * l;
+        c0 = STEP * issue_index[0] + 2 * l;
         w = weight_of(issue_r0[0], c0);
         lane_out_valid[l] <= 1'b1;
         lane_out_first[l] <= k == 0;
@@ -268,7 +273,7 @@ module tb_back;
 
     if (carry_drain_valid) begin
       for (int i = 0; i < carry_drain_count; i++) begin
-        check_sum("carry", carry_drain_r0 + carry_drain_row, 6 * carry_drain_index + i, carry_drain_r0, carry_drain_sums[i * 34 +: 34]);
+        check_sum("carry", carry_drain_r0 + carry_drain_row, u_tile.drain_col + i, carry_drain_r0, carry_drain_sums[i * 34 +: 34]);
       end
     end
 
@@ -303,13 +308,15 @@ module tb_back;
       if (u_store.read_flight[m]) begin
         arrival[m].push_back(cycle + 1);
       end
-      for (int i = 0; i < u_store.pop_count[m][0] + u_store.pop_count[m][1]; i++) begin
-        int slack;
-
-        slack = cycle - arrival[m].pop_front();
-        if (slack < min_slack) begin
-          min_slack = slack;
+      if (u_store.fill_take && !u_store.take_zero && u_store.take_macro == 3'(m)) begin
+        for (int i = 0; i < u_store.take_needed; i++) begin
+          if (cycle - arrival[m][i] < min_slack) begin
+            min_slack = cycle - arrival[m][i];
+          end
         end
+      end
+      for (int i = 0; i < u_store.pop_count[m][0] + u_store.pop_count[m][1]; i++) begin
+        void'(arrival[m].pop_front());
       end
     end
     if (u_store.flush_active) begin
@@ -353,7 +360,7 @@ module tb_back;
       height = stripe_height_list[s];
       gaps = stripe_gaps_list[s];
       windows_total = width / 2 - 3;
-      batch_count = (height - 6) / 2 * ((windows_total + 2) / 3);
+      batch_count = (height - 6) / 2 * ((windows_total + LANES - 1) / LANES);
       batches_issued = 0;
       seen.delete();
       stalls_before = stall_cycles;
