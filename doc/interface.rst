@@ -326,8 +326,10 @@ cfg_rst_n alone
   reset low, and a transfer in progress is abandoned without a response. The stripe in the core
   runs on with its captured settings and completes normally, and DONE is set, and the stripe counted, if
   its last output beat is accepted after the reset has ended. A stripe that ends while the
-  reset is asserted or in the block's reset pipeline is not counted. Since ENABLE is 0 after the reset, no new stripe starts until software sets
-  it.
+  reset is asserted or in the block's reset pipeline is not counted. The idle pixel input closes within two core_clk edges of the first cfg_clk edge that samples the
+  reset low, before the registers return to their reset values (two cfg_clk edges later), so a
+  first beat is taken either with the settings from before the reset or, since ENABLE is 0
+  afterwards, only once software has written them again.
 
 Both together
   Each domain behaves as above, and the block is as after power-up once both have ended.

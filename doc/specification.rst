@@ -8,8 +8,9 @@ an even row and an even column is transformed with the HEVC 8-point integer basi
 coefficients are zeroed, and it is transformed back. Each output sample is the weighted mean of
 the windows that cover it. The block is hardened as one flat ASAP7 macro, ``dnr``, with core_clk
 at 1.41 GHz, 18 SRAM macros and three transform lanes (``LANES = 3``). The lane count was left
-open from 2 to 4 until trial synthesis, but the store and the latency budget are built for three
-lanes only, and the store rejects any other value.
+open from 2 to 4 until trial synthesis. The store and the combine take two or three lanes. At two
+lanes a batch spans three line-buffer words, and the third read makes the window latency 45, one
+cycle over the limit, so the build has three lanes.
 
 The ports, stream formats and registers are given in *Rumonge-DNR interface*. The Python model
 ``model/dnr_model.py`` is bit-exact to the function below and is the reference for every test.
