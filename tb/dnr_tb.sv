@@ -661,8 +661,12 @@ module dnr_tb;
       finish_run();
     end
     if (checks_on && work_pending() && core_cycle - last_progress > STALL_LIMIT) begin
-      fail($sformatf("watchdog: no beat moved for %0d cycles (%0d pixel jobs, %0d QP jobs, %0d stripes waiting)",
-                     STALL_LIMIT, pixel_queue.size(), qp_queue.size(), started_jobs.size()));
+      fail($sformatf("watchdog: no beat moved for %0d cycles (%0d pixel jobs, %0d QP jobs, %0d stripes waiting, output beat %0d, pixel tvalid %0b tready %0b, QP tvalid %0b tready %0b, output tvalid %0b)",
+                     STALL_LIMIT, pixel_queue.size(), qp_queue.size(), started_jobs.size(), beat_index, s_axis_pix_tvalid,
+                     s_axis_pix_tready, s_axis_qp_tvalid, s_axis_qp_tready, m_axis_pix_tvalid));
+      if (pixel_queue.size() != 0)
+        $display("ERROR watchdog: %s has sent %0d of %0d pixel beats and %0d of %0d QPs", pixel_queue[0].describe(),
+                 pixel_queue[0].pixel_sent, pixel_queue[0].pixel_data.size(), pixel_queue[0].qp_sent, pixel_queue[0].qp_data.size());
       finish_run();
     end
   end

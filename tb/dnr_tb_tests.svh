@@ -545,6 +545,19 @@ task automatic test_malformed();
   configure(32, 16, thresholds);
   run_stripe("after QP row without tlast", 32, 16, PATTERN_NOISE, 0, 63, thresholds);
   expect_stream_error(0, "stripe after QP row without tlast");
+
+  // ENABLE holds back only a tuser beat, so idle beats without tuser are still taken
+  write_register(ADDR_CTRL, 0);
+  junk = make_job("idle pixel beats with ENABLE 0", 32, 8, PATTERN_NOISE, 0, 63);
+  junk.expect_output = 0;
+  junk.qp_data.delete();
+  junk.pixel_user[0] = 0;
+  junk.pixel_data = junk.pixel_data[0:4];
+  send_job(junk);
+  wait_idle();
+  expect_stream_error(1, "pixel beats while idle with ENABLE 0");
+  write_register(ADDR_CTRL, 1);
+  run_stripe("after idle beats with ENABLE 0", 32, 16, PATTERN_NOISE, 0, 63, thresholds);
 endtask
 
 // ---------------------------------------------------------------------------------------------------
