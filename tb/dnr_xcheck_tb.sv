@@ -27,6 +27,8 @@ module dnr_xcheck_tb;
   logic irq;
   logic [15:0] scan_out;
   int misses = 0;
+  int core_edges = 0;
+  int cfg_edges = 0;
   bit core_checked = 0;
   bit cfg_checked = 0;
 
@@ -77,9 +79,15 @@ module dnr_xcheck_tb;
   always #0.3546ns core_clk = ~core_clk;
   always @(posedge core_clk) cfg_clk <= ~cfg_clk;
 
+  // edges counted from the first one that samples the reset low, which is edge 1
+  always @(posedge core_clk) if (!core_rst_n || core_edges != 0) core_edges <= core_edges + 1;
+  always @(posedge cfg_clk) if (!cfg_rst_n || cfg_edges != 0) cfg_edges <= cfg_edges + 1;
+
   function automatic void miss(string name, string domain);
     misses++;
-    if (misses <= 20) $display("XCHECK MISS %0t: %s unknown after the %s reset acted", $time, name, domain);
+    if (misses <= 20)
+      $display("XCHECK MISS: %s unknown at %s edge %0d of the %s reset", name, domain,
+               domain == "core" ? core_edges + 1 : cfg_edges + 1, which);
   endfunction
 
   // outputs are judged from the fourth edge that samples the reset low, when it has surely acted
