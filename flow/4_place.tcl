@@ -12,9 +12,13 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -timing_driven -density $place_density -skip_initial_place
 report_stage 4_place_global -parasitics placement
 
-# Electrical repair
+# Electrical and setup repair
+# The tile's fill select is deep logic between the lane combine and the store, which placement
+# alone leaves about a quarter period short. Setup repair here rebuilds and sizes those cones
+# before the tree is built.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # Legal placement
 detailed_placement
