@@ -10,7 +10,7 @@ PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 KLAYOUT ?= klayout
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_HOOKS
 
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl flow/report.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl flow/report.tcl $(LAYOUT_SDC)
 
 # One stage reads the database of the stage before it.
 define layout_stage
@@ -32,26 +32,43 @@ $(eval $(call layout_stage,8_final,$(LAYOUT_DIR)/7_route.odb))
 # GDS
 # The macros are abstracts without a layout, so their cells stay empty in the GDS.
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-$(LAYOUT_DIR)/dnr.gds: $(LAYOUT_DIR)/8_final.odb scripts/def_to_gds.py
+$(LAYOUT_DIR)/dnr.gds: $(LAYOUT_DIR)/8_final.def scripts/def_to_gds.py
 	$(KLAYOUT) -zz -rd platform=$(LAYOUT_PLATFORM) -rd def=$(LAYOUT_DIR)/8_final.def \
 	    -rd gds=$@ -rd empty_cells='fake*' -r scripts/def_to_gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 
 # Floorplan and scan targets
-layout-check: $(LAYOUT_DIR)/4_place.odb
+layout-check: $(LAYOUT_DIR)/2_scan.def $(LAYOUT_DIR)/4_place.def
 	CHECK_DEF=$(LAYOUT_DIR)/2_scan.def CHECK_STAGE=floorplan $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl
 	CHECK_DEF=$(LAYOUT_DIR)/4_place.def CHECK_STAGE=placed $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl
 
-# Pictures: the whole block for the README, placement density and routing demand for the records
-layout-pictures: $(LAYOUT_DIR)/4_place.odb
+# Placement density, routing demand and the clock tree for the run records
+layout-pictures: $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/8_final.def
+	PICTURE_DEF=$(LAYOUT_DIR)/8_final.def PICTURE_PNG=$(LAYOUT_DIR)/final_clock.png PICTURE_KIND=clock $(PICTURE) scripts/layout_picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(LAYOUT_DIR)/place_density.png PICTURE_KIND=density $(PICTURE) scripts/layout_picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(LAYOUT_DIR)/place_congestion.png PICTURE_KIND=congestion $(PICTURE) scripts/layout_picture.tcl
-	PICTURE_DEF=$(lastword $(wildcard $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/8_final.def)) PICTURE_PNG=$(LAYOUT_DIR)/dnr.png PICTURE_WIDTH=480 $(PICTURE) scripts/layout_picture.tcl
+
+# Files written beside a stage's database
+$(LAYOUT_DIR)/2_scan.def $(LAYOUT_DIR)/4_place.def: $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+$(LAYOUT_DIR)/8_final.def $(LAYOUT_DIR)/8_final.v $(LAYOUT_DIR)/8_final.spef: $(LAYOUT_DIR)/8_final.odb ;
+
+# A routed miss fails unless signoff/pending lists it.
+route-gate: $(LAYOUT_DIR)/7_route.odb
+	tclsh flow/route_gate.tcl $(LAYOUT_DIR)/reports/7_route.txt signoff/pending
+
+# README picture of the finished block
+picture: $(LAYOUT_DIR)/8_final.def
+	PICTURE_DEF=$(LAYOUT_DIR)/8_final.def PICTURE_PNG=$(LAYOUT_DIR)/dnr.png PICTURE_WIDTH=480 $(PICTURE) scripts/layout_picture.tcl
+
+FINAL_NETLIST := $(LAYOUT_DIR)/8_final.v
+EARLY_INPUT := $(LAYOUT_DIR)/4_place.def
+OWN_CHECKS += layout-check
 
 floorplan: $(LAYOUT_DIR)/3_power.odb
 place: $(LAYOUT_DIR)/4_place.odb
 cts: $(LAYOUT_DIR)/5_cts.odb
-route: $(LAYOUT_DIR)/7_route.odb
+route: $(LAYOUT_DIR)/7_route.odb route-gate
+final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/dnr.gds
 gds: $(LAYOUT_DIR)/dnr.gds
 
-.PHONY: floorplan place cts route gds layout-check layout-pictures
+.PHONY: floorplan place cts route route-gate final gds picture layout-check layout-pictures

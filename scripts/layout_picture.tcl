@@ -31,6 +31,11 @@ switch $kind {
             lappend options -display_option [list $control false]
         }
     }
+    clock {
+        foreach control {"Nets/Power" "Nets/Ground" "Nets/Signal" "Layers/M8" "Layers/M9"} {
+            lappend options -display_option [list $control false]
+        }
+    }
     power {
         foreach control {"Nets/Signal" "Nets/Clock" "Instances/StdCells/*"} {
             lappend options -display_option [list $control false]
