@@ -136,8 +136,8 @@ module dnr (
   logic [9:0]  stripe_width;
   logic [11:0] stripe_height;
   logic        stripe_done;
-  logic [9:0]  geometry_width;
-  logic [11:0] geometry_height;
+  logic [9:0]  pending_width;
+  logic [11:0] pending_height;
 
   // line buffer
   logic [9:0]         fetch_read_enable;
@@ -168,8 +168,10 @@ module dnr (
     .s_axis_pix_tready   (s_axis_pix_tready),
     .start_enable        (start_enable),
     .stripe_busy         (core_busy),
-    .geometry_width      (geometry_width),
-    .geometry_height     (geometry_height),
+    .pending_width       (pending_width),
+    .pending_height      (pending_height),
+    .stripe_width        (stripe_width),
+    .stripe_height       (stripe_height),
     .first_beat          (first_beat),
     .pix_error           (pix_error),
     .fetch_read_enable   (fetch_read_enable),
@@ -261,8 +263,8 @@ module dnr (
     .stripe_start          (stripe_start),
     .stripe_width          (stripe_width),
     .stripe_height         (stripe_height),
-    .geometry_width        (geometry_width),
-    .geometry_height       (geometry_height),
+    .pending_width         (pending_width),
+    .pending_height        (pending_height),
     .fetch_read_enable     (fetch_read_enable),
     .fetch_read_word       (fetch_read_word),
     .fetch_read_data       (fetch_read_data),

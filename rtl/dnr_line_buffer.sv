@@ -18,8 +18,10 @@ module dnr_line_buffer (
   // stripe control
   input  logic                   start_enable,
   input  logic                   stripe_busy,
-  input  logic [9:0]             geometry_width,
-  input  logic [11:0]            geometry_height,
+  input  logic [9:0]             pending_width,
+  input  logic [11:0]            pending_height,
+  input  logic [9:0]             stripe_width,
+  input  logic [11:0]            stripe_height,
   output logic                   first_beat,
   output logic                   pix_error,
 
@@ -52,37 +54,37 @@ module dnr_line_buffer (
     INPUT_FINISH
   } input_state_t;
 
-  // accept side
+  // accept side, counting down the beats of the row and the rows of the stripe
   input_state_t input_state;
-  logic [6:0]   accept_beat;
-  logic [11:0]  accept_row;
+  logic [6:0]   row_beats_left;
+  logic [11:0]  rows_left;
   logic [1:0]   fifo_count;
   logic         accept;
-  logic [6:0]   beats_per_row;
   logic         accept_row_end;
   logic         accept_stripe_end;
   logic         push;
+  logic [6:0]   first_row_beats;
 
   assign accept = s_axis_pix_tvalid && s_axis_pix_tready;
-  assign beats_per_row = geometry_width[9:3];
   assign first_beat = accept && s_axis_pix_tuser && input_state == INPUT_IDLE;
   assign push = accept && (input_state == INPUT_RUN || s_axis_pix_tuser);
+  assign first_row_beats = pending_width[9:3];
 
   always_comb begin
     if (input_state == INPUT_IDLE) begin
-      accept_row_end = beats_per_row == 7'd1;
+      accept_row_end = first_row_beats == 7'd1;
       accept_stripe_end = 1'b0;
     end else begin
-      accept_row_end = accept_beat == beats_per_row - 7'd1;
-      accept_stripe_end = accept_row_end && accept_row == geometry_height - 12'd1;
+      accept_row_end = row_beats_left == 7'd1;
+      accept_stripe_end = accept_row_end && rows_left == 12'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_state <= INPUT_IDLE;
-      accept_beat <= '0;
-      accept_row <= '0;
+      row_beats_left <= '0;
+      rows_left <= '0;
       pix_error <= 1'b0;
     end else begin
       pix_error <= 1'b0;
@@ -91,8 +93,8 @@ module dnr_line_buffer (
         INPUT_IDLE: begin
           if (accept && s_axis_pix_tuser) begin
             input_state <= INPUT_RUN;
-            accept_beat <= accept_row_end ? 7'd0 : 7'd1;
-            accept_row <= accept_row_end ? 12'd1 : 12'd0;
+            row_beats_left <= accept_row_end ? first_row_beats : first_row_beats - 7'd1;
+            rows_left <= accept_row_end ? pending_height - 12'd1 : pending_height;
             pix_error <= s_axis_pix_tlast != accept_row_end;
           end else if (accept) begin
             pix_error <= 1'b1;
@@ -101,8 +103,8 @@ module dnr_line_buffer (
 
         INPUT_RUN: begin
           if (accept) begin
-            accept_beat <= accept_row_end ? 7'd0 : accept_beat + 7'd1;
-            accept_row <= accept_row + {11'd0, accept_row_end};
+            row_beats_left <= accept_row_end ? stripe_width[9:3] : row_beats_left - 7'd1;
+            rows_left <= rows_left - {11'd0, accept_row_end};
             pix_error <= s_axis_pix_tuser || s_axis_pix_tlast != accept_row_end;
             if (accept_stripe_end) begin
               input_state <= INPUT_FINISH;
@@ -120,29 +122,46 @@ module dnr_line_buffer (
   end
 
   // The ready is a register. Accepted beats reach the FIFO a cycle late through a plain input
-  // register, so the ready counts the beat in flight as well, and while idle it opens only
-  // when ENABLE is set and the previous stripe has left.
+  // register, so the ready counts the beat in flight as well. While idle it opens only when
+  // ENABLE is set and the previous stripe has left.
   logic         pop;
   logic [1:0]   fifo_count_next;
   logic [79:0]  input_data;
   logic         input_push;
-  input_state_t input_state_next;
 
   assign fifo_count_next = fifo_count + {1'b0, input_push} - {1'b0, pop};
 
-  always_comb begin
-    input_state_next = input_state;
-    if (input_state == INPUT_IDLE && accept && s_axis_pix_tuser) begin
-      input_state_next = INPUT_RUN;
-    end else if (input_state == INPUT_RUN && accept && accept_stripe_end) begin
-      input_state_next = INPUT_FINISH;
-    end else if (input_state == INPUT_FINISH && !stripe_busy) begin
-      input_state_next = INPUT_IDLE;
-    end
-  end
-
   always_ff @(posedge clk) begin
     input_data <= s_axis_pix_tdata;
+  end
+
+  // The ready for either outcome of this cycle's handshake is worked out from registers, and
+  // the handshake only picks one at the end, to keep the input pins' paths short.
+  logic ready_idle;
+  logic ready_room;
+  logic ready_room_after_push;
+  logic ready_hold;
+  logic ready_taken;
+
+  assign ready_idle = port_enable && start_enable && !stripe_busy && fifo_count_next == 2'd0;
+  assign ready_room = port_enable && fifo_count_next < 2'd2;
+  assign ready_room_after_push = port_enable && fifo_count_next == 2'd0;
+
+  always_comb begin
+    case (input_state)
+      INPUT_IDLE: begin
+        ready_hold = ready_idle;
+        ready_taken = s_axis_pix_tuser ? ready_room_after_push : ready_idle;
+      end
+      INPUT_RUN: begin
+        ready_hold = ready_room;
+        ready_taken = ready_room_after_push && !accept_stripe_end;
+      end
+      default: begin
+        ready_hold = ready_idle;
+        ready_taken = ready_idle;
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -151,12 +170,7 @@ module dnr_line_buffer (
       s_axis_pix_tready <= 1'b0;
     end else begin
       input_push <= push;
-      case (input_state_next)
-        INPUT_IDLE:   s_axis_pix_tready <= port_enable && start_enable && !stripe_busy &&
-                                           fifo_count_next == 2'd0 && !push;
-        INPUT_RUN:    s_axis_pix_tready <= port_enable && {1'b0, fifo_count_next} + {2'd0, push} < 3'd2;
-        default:      s_axis_pix_tready <= 1'b0;
-      endcase
+      s_axis_pix_tready <= accept ? ready_taken : ready_hold;
     end
   end
 
@@ -192,6 +206,18 @@ module dnr_line_buffer (
     end
   end
 
+  // The first beat reaches the FIFO's head two cycles after its handshake, so the unpacking
+  // state clears a cycle after it, away from the input pins.
+  logic stripe_begin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stripe_begin <= 1'b0;
+    end else begin
+      stripe_begin <= first_beat;
+    end
+  end
+
   // unpacking into words
   logic [59:0]  left_data;
   logic [2:0]   left_count;
@@ -216,7 +242,7 @@ module dnr_line_buffer (
   assign take_beat = !emit_left && head_valid;
   assign emit = (emit_left || take_beat) && row_writable;
   assign pop = take_beat && row_writable;
-  assign head_row_end = head_beat_index == beats_per_row - 7'd1;
+  assign head_row_end = head_beat_index == stripe_width[9:3] - 7'd1;
   assign emit_row_done = emit_left && row_end_pending;
 
   always_comb begin
@@ -255,13 +281,13 @@ module dnr_line_buffer (
   logic        previous_parked;
 
   assign previous_row = head_row - 12'd10;
-  assign previous_parked = previous_row[0] && previous_row + 12'd7 <= geometry_height;
+  assign previous_parked = previous_row[0] && previous_row + 12'd7 <= stripe_height;
   assign row_writable = head_row < 12'd10 ||
                         (previous_row < fetch_released_rows &&
                          (!previous_parked || previous_row < readout_released));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || first_beat) begin
+    if (!rst_n || stripe_begin) begin
       left_data <= '0;
       left_count <= '0;
       row_end_pending <= 1'b0;
@@ -290,7 +316,7 @@ module dnr_line_buffer (
 
   // readout release
   always_ff @(posedge clk) begin
-    if (!rst_n || first_beat) begin
+    if (!rst_n || stripe_begin) begin
       readout_released <= '0;
       last_readout_row <= '0;
     end else begin
@@ -329,7 +355,7 @@ module dnr_line_buffer (
 
   // written progress
   always_ff @(posedge clk) begin
-    if (!rst_n || first_beat) begin
+    if (!rst_n || stripe_begin) begin
       written_rows <= '0;
       written_words <= '0;
     end else if (write_valid) begin

@@ -27,8 +27,8 @@ module dnr_window_fetch #(
   output logic                        stripe_start,
   output logic [9:0]                  stripe_width,
   output logic [11:0]                 stripe_height,
-  output logic [9:0]                  geometry_width,
-  output logic [11:0]                 geometry_height,
+  output logic [9:0]                  pending_width,
+  output logic [11:0]                 pending_height,
 
   // line buffer
   output logic [9:0]                  fetch_read_enable,
@@ -115,8 +115,8 @@ module dnr_window_fetch #(
     end
   end
 
-  assign geometry_width = stripe_busy ? stripe_width : clamped_width;
-  assign geometry_height = stripe_busy ? stripe_height : clamped_height;
+  assign pending_width = clamped_width;
+  assign pending_height = clamped_height;
 
   // A cfg reset stops new stripes at once, a few cycles before the registers return to their
   // reset values, so no stripe starts with a mix of old and reset settings.

@@ -54,8 +54,8 @@ module front_tb;
   logic [9:0]   stripe_width;
   logic [11:0]  stripe_height;
   logic         stripe_done;
-  logic [9:0]   geometry_width;
-  logic [11:0]  geometry_height;
+  logic [9:0]   pending_width;
+  logic [11:0]  pending_height;
   logic [9:0]   fetch_read_enable;
   logic [69:0]  fetch_read_word;
   logic [599:0] fetch_read_data;
@@ -112,7 +112,8 @@ module front_tb;
     .s_axis_pix_tdata (pix_tdata), .s_axis_pix_tvalid (pix_tvalid),
     .s_axis_pix_tuser (pix_tuser), .s_axis_pix_tlast (pix_tlast), .s_axis_pix_tready (pix_tready),
     .start_enable (start_enable), .stripe_busy (stripe_busy),
-    .geometry_width (geometry_width), .geometry_height (geometry_height),
+    .pending_width (pending_width), .pending_height (pending_height),
+    .stripe_width (stripe_width), .stripe_height (stripe_height),
     .first_beat (first_beat), .pix_error (pix_error),
     .fetch_read_enable (fetch_read_enable), .fetch_read_word (fetch_read_word),
     .fetch_read_data (fetch_read_data), .fetch_released_rows (fetch_released_rows),
@@ -142,7 +143,7 @@ module front_tb;
     .first_beat (first_beat), .pix_error (pix_error), .qp_error (qp_error),
     .stripe_done (stripe_done), .start_enable (start_enable), .stripe_busy (stripe_busy),
     .stripe_start (stripe_start), .stripe_width (stripe_width), .stripe_height (stripe_height),
-    .geometry_width (geometry_width), .geometry_height (geometry_height),
+    .pending_width (pending_width), .pending_height (pending_height),
     .fetch_read_enable (fetch_read_enable), .fetch_read_word (fetch_read_word),
     .fetch_read_data (fetch_read_data), .fetch_released_rows (fetch_released_rows),
     .written_rows (written_rows), .written_words (written_words),
