@@ -1,0 +1,14 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS, area is the standard cells
+without taps and fill, and overflow counts global route tracks over the reserved capacity.
+
+====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
+Run                                   Stage       WNS ps    TNS ps    Hold ps  Overflow  Markers  Area um2   Record
+====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
+Scratch netlist, first route          route       none      none      none     35        814      23,427     ``layout_line_buffer_grid.rst``
+Scratch netlist, line buffer on grid  route       -77.1     -19,107   -1.0     35        0        23,427     ``layout_line_buffer_grid.rst``
+First netlist, placement only         place       -183.3    -73,428   -9.5     none      none     27,763     ``layout_first_netlist.rst``
+First netlist, setup repair placed    route       -48.0     -506      4.6      504       0        29,168     ``layout_first_netlist.rst``
+====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
