@@ -492,8 +492,9 @@ Total                                                      14,045
 The first synthesis (three lanes) gives 152,873 cells and 24,162 um2 of cell area before scan,
 against the 18,000 um2 first estimated. The core then needs
 ``(24,162 + 14,045) / 0.62 = 61,624 um2``, which at 1.5:1 is 304.0 by 202.7 um. The floorplan
-script repeats this derivation from the netlist it reads, so the outline follows every new
-synthesis. The line-buffer band (168 um of macros) and the store (84 um tall) both fit that
+script repeats this derivation from the netlist it reads and adds the tap cells (7,111 of them)
+and a 2.16 um margin around the core, so the first layout has a core of 317.3 by 210.1 um and a
+die of 321.6 by 214.4 um. The outline follows every new synthesis. The line-buffer band (168 um of macros) and the store (84 um tall) both fit that
 height with room for the routing channels.
 
 ================================== =================================================================
