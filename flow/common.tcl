@@ -27,10 +27,10 @@ proc liberty_files {corner} {
     return $files
 }
 
-proc read_libraries {} {
-    define_corners slow fast
-    foreach corner {slow fast} kit_corner {SS FF} {
-        foreach file [liberty_files $kit_corner] {
+proc read_libraries {{corners {slow fast}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [liberty_files [dict get {slow SS typical TT fast FF} $corner]] {
             read_liberty -corner $corner $file
         }
     }

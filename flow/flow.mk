@@ -48,6 +48,13 @@ layout-pictures: $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/8_final.def
 	PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(LAYOUT_DIR)/place_density.png PICTURE_KIND=density $(PICTURE) scripts/layout_picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(LAYOUT_DIR)/place_congestion.png PICTURE_KIND=congestion $(PICTURE) scripts/layout_picture.tcl
 
+# Hand-off views, one corner a session
+$(LAYOUT_DIR)/views/dnr_%.lib: $(LAYOUT_DIR)/8_final.odb flow/9_views.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) flow/9_views.tcl > $(LAYOUT_DIR)/logs/9_views_$*.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/9_views_$*.log; exit 1; }
+$(LAYOUT_DIR)/views/dnr.lef: $(LAYOUT_DIR)/views/dnr_slow.lib ;
+
 # Files written beside a stage's database
 $(LAYOUT_DIR)/2_scan.def $(LAYOUT_DIR)/4_place.def: $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 $(LAYOUT_DIR)/8_final.def $(LAYOUT_DIR)/8_final.v $(LAYOUT_DIR)/8_final.spef: $(LAYOUT_DIR)/8_final.odb ;
@@ -68,7 +75,8 @@ floorplan: $(LAYOUT_DIR)/3_power.odb
 place: $(LAYOUT_DIR)/4_place.odb
 cts: $(LAYOUT_DIR)/5_cts.odb
 route: $(LAYOUT_DIR)/7_route.odb route-gate
-final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/dnr.gds
+final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/dnr.gds views
+views: $(LAYOUT_DIR)/views/dnr_slow.lib $(LAYOUT_DIR)/views/dnr_fast.lib $(LAYOUT_DIR)/views/dnr.lef
 gds: $(LAYOUT_DIR)/dnr.gds
 
-.PHONY: floorplan place cts route route-gate final gds picture layout-check layout-pictures
+.PHONY: floorplan place cts route route-gate final views gds picture layout-check layout-pictures
