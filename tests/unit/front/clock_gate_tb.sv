@@ -1,5 +1,4 @@
-// Clock-gate check: flops behind the gate sample what the ungated flops launched on the same
-// edge before, the gate passes no edge while disabled, and scan enable opens it.
+// Clock-gate cell model check.
 module clock_gate_tb;
 
   logic clk = 1'b0;

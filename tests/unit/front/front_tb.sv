@@ -1,6 +1,4 @@
-// Front-end unit testbench: line buffer, QP buffer and window fetch, with a stub of the
-// normalizer's parking and readout. It checks every lane row and threshold against the input
-// picture, the parked rows read back, the batch rate and the stream error rules.
+// Front-end testbench, with a stub of the normalizer's parking and readout.
 module front_tb;
 
   import dnr_pkg::*;
@@ -467,7 +465,6 @@ module front_tb;
   end
 
   // back-end stub: store and FIFO room
-  int stall_model;
 
   always @(posedge clk) begin
     store_ok <= store_gap == 0 ? 1'b1 : ($urandom_range(0, store_gap) == 0);

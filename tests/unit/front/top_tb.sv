@@ -1,7 +1,4 @@
-// Whole-design run from the front end's side: programs the registers, streams one stripe in
-// with input always valid, and compares the output with the reference model's vectors, or with
-// the input within 2 LSB at threshold 0. It reports the rate from the first input beat to the
-// last output beat.
+// Whole-design stripe run against the model's vectors, or against the input at threshold 0.
 module top_tb;
 
   localparam int LANES = dnr_pkg::LANES;
