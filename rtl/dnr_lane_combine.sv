@@ -221,43 +221,11 @@ module dnr_lane_combine #(
     end
   end
 
-  // sum register, column order
-  logic                  sum_valid;
-  logic [2:0]            sum_row;
-  logic [SPAN-1:0][33:0] sum_columns;
-  logic [11:0]           sum_r0;
-  logic [6:0]            sum_index;
-  logic [7:0]            sum_t0;
-  logic [9:0]            sum_col;
-  logic [3:1]            sum_base;
-  logic [3:0]            sum_count;
-  logic [SLOTS-1:0]      sum_first;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= row_active;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sum_columns <= column_sum;
-    sum_row <= row;
-    sum_r0 <= current_r0;
-    sum_index <= current_index;
-    sum_t0 <= current_t0;
-    sum_col <= current_col;
-    sum_base <= current_base;
-    sum_count <= current_count;
-    sum_first <= current_first;
-  end
-
   // fill request to the store, answered in the same cycle
-  assign fill_take = sum_valid;
-  assign fill_row = sum_row;
-  assign fill_r0 = sum_r0;
-  assign fill_index = sum_index;
+  assign fill_take = row_active;
+  assign fill_row = row_count;
+  assign fill_r0 = current_r0;
+  assign fill_index = current_index;
 
   // slot rotation, registered in the tile
   logic [SLOTS-1:0][33:0] column_contrib;
@@ -266,7 +234,7 @@ module dnr_lane_combine #(
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
       if (j < SPAN) begin
-        column_contrib[j] = sum_columns[j];
+        column_contrib[j] = column_sum[j];
         column_fill[j] = fill_sums[j * 34 +: 34];
       end else begin
         column_contrib[j] = '0;
@@ -274,22 +242,22 @@ module dnr_lane_combine #(
       end
     end
     for (int s = 0; s < SLOTS; s++) begin
-      upd_contrib[s] = column_contrib[{3'(s / 2) - sum_base[3:1], 1'(s % 2)}];
-      upd_fill[s] = column_fill[{3'(s / 2) - sum_base[3:1], 1'(s % 2)}];
+      upd_contrib[s] = column_contrib[{3'(s / 2) - current_base[3:1], 1'(s % 2)}];
+      upd_fill[s] = column_fill[{3'(s / 2) - current_base[3:1], 1'(s % 2)}];
     end
     for (int r = 0; r < 8; r++) begin
-      upd_row_select[r] = sum_valid & (sum_row == 3'(r));
+      upd_row_select[r] = row_active & (row_count == 3'(r));
     end
   end
 
-  assign upd_valid = sum_valid;
-  assign upd_row = sum_row;
-  assign upd_first = sum_first;
-  assign upd_base = {sum_base, 1'b0};
-  assign upd_r0 = sum_r0;
-  assign upd_index = sum_index;
-  assign upd_col = sum_col;
-  assign upd_count = sum_count;
+  assign upd_valid = row_active;
+  assign upd_row = row_count;
+  assign upd_first = current_first;
+  assign upd_base = {current_base, 1'b0};
+  assign upd_r0 = current_r0;
+  assign upd_index = current_index;
+  assign upd_col = current_col;
+  assign upd_count = current_count;
 
   // tile update cycle of row 7
   logic       update_last;
@@ -299,12 +267,12 @@ module dnr_lane_combine #(
     if (!rst_n) begin
       update_last <= 1'b0;
     end else begin
-      update_last <= sum_valid & (sum_row == 3'd7);
+      update_last <= row_active & (row_count == 3'd7);
     end
   end
 
   always_ff @(posedge clk) begin
-    update_t0 <= sum_t0;
+    update_t0 <= current_t0;
   end
 
   // window latency, counted from the first line-buffer read to the row-7 update, both included

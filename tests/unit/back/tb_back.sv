@@ -386,7 +386,7 @@ module tb_back;
       stripe_running = 0;
       repeat (4) @(posedge clk);
 
-      expected_latency = LANE_DELAY + 10;
+      expected_latency = LANE_DELAY + 9;
       if (seen.num() != width * height) begin
         errors++;
         $display("ERROR stripe %0dx%0d: %0d of %0d samples reached the normalizer", width, height, seen.num(), width * height);
