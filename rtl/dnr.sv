@@ -82,6 +82,25 @@ module dnr (
     cfg_reset_stage2 <= cfg_reset_stage1;
   end
 
+  // cfg_clk phase, high in the core cycles that begin at a cfg_clk edge
+  logic cfg_phase;
+  logic cfg_phase_seen;
+  logic cfg_cycle_start;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_reset_stage2) begin
+      cfg_phase <= 1'b0;
+    end else begin
+      cfg_phase <= !cfg_phase;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    cfg_phase_seen <= cfg_phase;
+  end
+
+  assign cfg_cycle_start = cfg_phase != cfg_phase_seen;
+
   // register block
   logic                  cfg_enable;
   logic [9:0]            cfg_width;
@@ -250,6 +269,7 @@ module dnr (
     .rst_n                 (core_reset_stage2),
     .cfg_rst_n             (cfg_reset_stage1),
     .event_rst_n           (cfg_reset_stage2),
+    .cfg_cycle_start       (cfg_cycle_start),
     .cfg_enable            (cfg_enable),
     .cfg_width             (cfg_width),
     .cfg_height            (cfg_height),

@@ -122,8 +122,7 @@ module dnr_line_buffer (
   end
 
   // The ready is a register. Accepted beats reach the FIFO a cycle late through a plain input
-  // register, so the ready counts the beat in flight as well. While idle it opens only when
-  // ENABLE is set and the previous stripe has left.
+  // register, so the ready counts the beat in flight as well.
   logic         pop;
   logic [1:0]   fifo_count_next;
   logic [79:0]  input_data;
@@ -143,14 +142,19 @@ module dnr_line_buffer (
   logic ready_hold;
   logic ready_taken;
 
+  logic ready_drop;
+
+  // A beat that waits at the port keeps its tuser, so while idle a waiting beat without tuser
+  // is taken and dropped in the next cycle, whatever ENABLE is.
   assign ready_idle = port_enable && start_enable && !stripe_busy && fifo_count_next == 2'd0;
+  assign ready_drop = port_enable && !stripe_busy && s_axis_pix_tvalid && !s_axis_pix_tuser;
   assign ready_room = port_enable && fifo_count_next < 2'd2;
   assign ready_room_after_push = port_enable && fifo_count_next == 2'd0;
 
   always_comb begin
     case (input_state)
       INPUT_IDLE: begin
-        ready_hold = ready_idle;
+        ready_hold = ready_idle || ready_drop;
         ready_taken = s_axis_pix_tuser ? ready_room_after_push : ready_idle;
       end
       INPUT_RUN: begin

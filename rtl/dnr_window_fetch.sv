@@ -10,6 +10,7 @@ module dnr_window_fetch #(
   input  logic                        rst_n,
   input  logic                        cfg_rst_n,
   input  logic                        event_rst_n,
+  input  logic                        cfg_cycle_start,
 
   // configuration
   input  logic                        cfg_enable,
@@ -118,15 +119,17 @@ module dnr_window_fetch #(
   assign pending_width = clamped_width;
   assign pending_height = clamped_height;
 
-  // A cfg reset stops new stripes at once, a few cycles before the registers return to their
-  // reset values, so no stripe starts with a mix of old and reset settings.
+  // The input may take a first beat only at the end of a core cycle that ends on a cfg_clk
+  // edge. Its registered ready is then set from ENABLE in the cycle before, which holds the same
+  // value, so a stripe starts only with ENABLE set in its accepting cycle. A cfg reset stops new
+  // stripes a few cycles before the registers return to their reset values.
+  assign start_enable = cfg_enable && cfg_rst_n && cfg_cycle_start;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stripe_busy <= 1'b0;
       stripe_start <= 1'b0;
-      start_enable <= 1'b0;
     end else begin
-      start_enable <= cfg_enable && cfg_rst_n;
       stripe_start <= first_beat;
       if (first_beat) begin
         stripe_busy <= 1'b1;

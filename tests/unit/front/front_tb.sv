@@ -135,7 +135,7 @@ module front_tb;
   );
 
   dnr_window_fetch u_window_fetch (
-    .clk (clk), .rst_n (rst_n), .cfg_rst_n (1'b1), .event_rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .cfg_rst_n (1'b1), .event_rst_n (rst_n), .cfg_cycle_start (1'b1),
     .cfg_enable (cfg_enable), .cfg_width (cfg_width), .cfg_height (cfg_height),
     .cfg_threshold (cfg_threshold),
     .first_beat (first_beat), .pix_error (pix_error), .qp_error (qp_error),
@@ -651,6 +651,20 @@ module front_tb;
     end
     release pix_tvalid;
     release pix_tuser;
+
+    // with ENABLE = 0 a beat without tuser is still dropped
+    errors_before = error_toggles;
+    force pix_tvalid = 1'b1;
+    force pix_tuser = 1'b0;
+    @(posedge clk);
+    while (!pix_tready) @(posedge clk);
+    @(posedge clk);
+    release pix_tvalid;
+    release pix_tuser;
+    repeat (6) @(posedge clk);
+    if (error_toggles == errors_before) begin
+      fail("beat without tuser while idle with ENABLE = 0 set no error");
+    end
 
     // a QP without tuser while no map is open is dropped
     errors_before = error_toggles;
