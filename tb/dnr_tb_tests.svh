@@ -467,6 +467,7 @@ endtask
 task automatic test_malformed();
   int thresholds[64];
   Job job;
+  Job next;
   Job junk;
 
   cycle_limit = 120000;
@@ -534,6 +535,24 @@ task automatic test_malformed();
   send_job(job);
   wait_finished(job);
   clear_irq_status();
+
+  // a map cut short by the next map's tuser: its stripe reads QP 0 past the two QPs it got, and
+  // the new map goes to the stripe after
+  job = make_job("map cut short by a tuser", 32, 16, PATTERN_NOISE, 0, 63);
+  job.qp_rows.delete();
+  job.qp_rows.push_back('{63, 63});
+  job.qp_data = '{8'd63, 8'd63};
+  job.qp_user = '{1'b1, 1'b0};
+  job.qp_last = '{1'b0, 1'b0};
+  foreach (job.pixel_qp_needed[i]) job.pixel_qp_needed[i] = 2;
+  thresholds[63] = 16'hFFFF;
+  thresholds[0] = 0;
+  configure(32, 16, thresholds);
+  send_job(job);
+  next = make_job("map after a cut one", 32, 16, PATTERN_NOISE, 0, 63);
+  send_job(next);
+  wait_finished(next);
+  expect_stream_error(1, "QP tuser while a map expects rows");
 
   // 96 QPs without tlast end a row at full width
   configure(768, 16, thresholds);
@@ -657,11 +676,21 @@ task automatic test_reset_core();
     clear_irq_status();
   end
 
-  // idle core reset with a register write during it, then a beat in the first cycle after
+  // idle core reset with a register write during it, then a beat in the first cycle after; the
+  // counters restart and the cfg side keeps its state
+  read_count(count);
+  write_register(ADDR_IRQ_ENABLE, 1);
+  run_stripe("before an idle core reset", 16, 8, PATTERN_NOISE, 0, 63, thresholds);
   fork
     core_reset();
     write_register(ADDR_WIDTH, 24);
   join
+  cfg_cycles(4);
+  expect_register(ADDR_STALL_CYCLES, 0, "STALL_CYCLES after a core reset");
+  expect_register(ADDR_MAX_LATENCY, 0, "MAX_LATENCY after a core reset");
+  expect_register(ADDR_STATUS, 0, "BUSY after a core reset");
+  expect_register(ADDR_STRIPE_COUNT, count + 1, "STRIPE_COUNT across a core reset");
+  expect_irq_status(2'b01, "IRQ_STATUS across a core reset");
   job = make_job("beat in the first cycle after a core reset", 24, 8, PATTERN_NOISE, 0, 63);
   send_job(job);
   wait_finished(job);
@@ -793,31 +822,6 @@ task automatic test_reset_both();
 
   cycle_limit = 150000;
   realistic_table(thresholds);
-  configure(40, 24, thresholds);
-
-  // mid-traffic, with a beat and an access waiting for the first cycle after
-  job = make_job("cut by both resets", 40, 24, PATTERN_NOISE, 0, 63);
-  send_job(job);
-  settle();
-  while (!(current_job == job && beat_index >= 6)) @(posedge core_clk);
-  fork
-    both_reset();
-    begin
-      settle();
-      while (cfg_rst_n) @(posedge cfg_clk);
-      while (!cfg_rst_n) @(posedge cfg_clk);
-      write_register(ADDR_IRQ_ENABLE, 2);
-    end
-  join
-  expect_configuration("after both resets");
-  expect_register(ADDR_STRIPE_COUNT, 0, "STRIPE_COUNT after both resets");
-  if (job.finished) fail("the stripe cut by both resets was completed");
-  wait_idle();
-  clear_irq_status();
-  configure(40, 24, thresholds);
-  run_stripe("after both resets", 40, 24, PATTERN_NATURAL, 0, 63, thresholds);
-  expect_register(ADDR_STRIPE_COUNT, 1, "after the stripe after both resets");
-  clear_irq_status();
 
   // both resets in each cycle around a first beat
   for (int offset = -4; offset <= 6; offset += 2) begin
@@ -860,6 +864,32 @@ task automatic test_reset_both();
     run_stripe("after both resets at last beat", 16, 8, PATTERN_NOISE, 0, 63, thresholds);
     wait_idle();
   end
+
+  // mid-traffic, with a beat and an access waiting for the first cycle after
+  configure(40, 24, thresholds);
+  clear_irq_status();
+  job = make_job("cut by both resets", 40, 24, PATTERN_NOISE, 0, 63);
+  send_job(job);
+  settle();
+  while (!(current_job == job && beat_index >= 6)) @(posedge core_clk);
+  fork
+    both_reset();
+    begin
+      settle();
+      while (cfg_rst_n) @(posedge cfg_clk);
+      while (!cfg_rst_n) @(posedge cfg_clk);
+      write_register(ADDR_IRQ_ENABLE, 2);
+    end
+  join
+  expect_configuration("after both resets");
+  expect_register(ADDR_STRIPE_COUNT, 0, "STRIPE_COUNT after both resets");
+  if (job.finished) fail("the stripe cut by both resets was completed");
+  wait_idle();
+  clear_irq_status();
+  configure(40, 24, thresholds);
+  run_stripe("after both resets", 40, 24, PATTERN_NATURAL, 0, 63, thresholds);
+  expect_register(ADDR_STRIPE_COUNT, 1, "after the stripe after both resets");
+  clear_irq_status();
 endtask
 
 // ---------------------------------------------------------------------------------------------------
