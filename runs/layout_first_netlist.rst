@@ -78,9 +78,36 @@ fail on a copy of the placed DEF with ``s_axis_qp_tvalid`` moved to the north ed
     MISS 324 signal pins on their planned sides and layers: s_axis_qp_tvalid on north M5, planned west M6
     1 targets missed in build/layout/bad/4_place_moved_pin.def (placed)
 
+The early sign-off run on the placed DEF (``make signoff-early``) passed lock, placement (taps),
+exceptions and constrained, and failed sdc. With the chains stitched, the scan ports are driven
+and timed in the functional mode, where no port budget covers them::
+
+    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: no [[timing.port]] gives input_ns (the SDC has [0, 0.32] ns as written at SS)
+    fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 13 more: no [[timing.port]] gives output_ns (the SDC has [0, 0.355] ns as written at SS)
+
+This needs a change in the functional constraints or the limits, not in the layout.
+
 The route gate failed on this run's setup miss until it was listed in ``signoff/pending``.
 The antenna check found nothing, since the kit has no antenna rules.
 
 Not checked here: sign-off timing with its own extraction, the hold at FF of the shift mode,
 IR drop, and the kit's DRC and LVS on the whole GDS. The hand-off LEF and Liberty views are not
 written yet.
+
+Partial blockage in the store channels
+--------------------------------------
+
+The global routes of this run crowd at the store's pin edges, although every crowded gcell edge
+still had free tracks. We tried keeping the four pin channels at half density with a partial
+placement blockage, judged at global route. The store logic was then pushed to the mouths of
+the channels, just above the macros:
+
+=========================  ==========  ===================
+Store channels             Full        Half density
+=========================  ==========  ===================
+Placed WNS (ps)            -32.4       -554.7
+Placed TNS (ns)            -0.24       -69.2
+Global route               routed      stopped, congestion
+=========================  ==========  ===================
+
+The channels stay open to the placer, and the blockage is not in the flow.
