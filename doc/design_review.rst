@@ -57,7 +57,7 @@ specification. Bench runs are named as ``test=NAME``, as listed in ``design.json
      - minor
      - Ready means window data, QPs and FIFO room. The figure counts cycles in which a ready batch
        waits for a tile or store slot.
-     - The front end's whole-design run counts 155 stall cycles on the golden case w16_h16, where
+     - The front end's whole-design run counts 151 stall cycles on the golden case w16_h16, where
        batches wait for carried words. No testbench run checks a non-zero value yet
    * - 6
      - Pass 0 filled rows 0 to 5 from the store, which holds the previous stripe or random data.

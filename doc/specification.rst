@@ -8,9 +8,8 @@ an even row and an even column is transformed with the HEVC 8-point integer basi
 coefficients are zeroed, and it is transformed back. Each output sample is the weighted mean of
 the windows that cover it. The block is hardened as one flat ASAP7 macro, ``dnr``, with core_clk
 at 1.41 GHz, 18 SRAM macros and three transform lanes (``LANES = 3``). The lane count was left
-open from 2 to 4 until trial synthesis. The store and the combine take two or three lanes. At two
-lanes a batch spans three line-buffer words, and the third read makes the window latency 45, one
-cycle over the limit, so the build has three lanes.
+open from 2 to 4 until trial synthesis. The store and the combine take two or three lanes, and
+this document describes the build at three lanes unless it says otherwise.
 
 The ports, stream formats and registers are given in *Rumonge-DNR interface*. The Python model
 ``model/dnr_model.py`` is bit-exact to the function below and is the reference for every test.
@@ -239,8 +238,8 @@ shared by all macros. A macro gets at most one drain per batch, batches are at l
 apart, and a drain occupies its macro for at most 4 cycles, so writes never wait and need no
 buffer. Reads for the fills are requested when a batch issues and are served in every cycle in
 which the macro does not write, into a read-ahead buffer of two queues of two words per macro
-(one for even and one for odd word addresses). A fill takes its words in the cycle after its row
-leaves the lanes, so each word must be read at least two cycles earlier.
+(one for even and one for odd word addresses). A fill takes its words in the cycle its row leaves
+the lanes, so each word must be read at least two cycles earlier.
 
 The peak falls at a pass boundary. The last batch of pass r0 writes 4 words into each of rows
 r0+2 .. r0+7, and batch 0 of pass r0+2, eight cycles later, reads 4 words of the same rows. A
@@ -266,7 +265,7 @@ whole-design run):
 W          8    16   24   32   40   48   56
 ========== ==== ==== ==== ==== ==== ==== ====
 Batches    1    2    3    5    6    7    9
-Stall/pass 30.8 37.4 26.6 10.6 1.7  0.3  0
+Stall/pass 29.8 36.4 25.6 9.6  0.7  0.2  0
 ========== ==== ==== ==== ==== ==== ==== ====
 
 Output rows
@@ -366,15 +365,15 @@ t0+1     word 1 read from the same macro
 t0+2     word 0 in the wrapper's output register (the macro reads on one edge)
 t0+3     word 1 in the wrapper's output register, word 0 held
 t0+4     row 0 in the lane's input register, aligned to each lane's window
-t0+34    row 0 leaves the lane, 30 cycles later
-t0+35    row 0 summed across lanes in the combine register
-t0+36    row 0 rotated to slot order in the tile's input register, tile row 0 updated
-t0+43    row 7, seven cycles behind, updates tile row 7
+t0+34    row 0 leaves the lane, 30 cycles later, and is summed across the lanes
+t0+35    row 0 in the tile's update register in slot order, tile row 0 updated
+t0+42    row 7, seven cycles behind, updates tile row 7
 ======== ================================================================
 
-The latency is therefore 44 cycles, exactly the limit. The first budget had 43, and the tile's
-input register, which lets the one-cycle loop start from flops next to the tile, took the last
-cycle. At two or four lanes a batch spans three words, and the third read would make it 45.
+The latency is therefore 43 cycles at three lanes. The sum across lanes, the slot rotation and
+the fill select feed the tile's update register directly, so the one-cycle loop starts from flops
+next to the tile without a register of its own for the combine. At two or four lanes a batch
+spans three words, and the third read makes the latency 44, exactly the limit.
 
 The lane's 30 cycles (``LANE_LATENCY`` in ``dnr_pkg``) are three registers in each of the four
 engines, two 8-cycle transposes, one for threshold-and-count and one for the weight multiply. A
@@ -404,7 +403,7 @@ allows ``829,440 / 1.485 = 558,545`` cycles, so the overhead outside the passes 
 12,953 cycles. The main items are
 
 * the fill: the first batch waits for row 7's first two words, 674 input beats,
-* the first window's latency, 44 cycles,
+* the first window's latency, 43 cycles,
 * the flush: six rows of 768 sums through two dividers, about 2,304 cycles,
 * the readout of row H-7 and the output of the last row, a few hundred cycles.
 
@@ -414,14 +413,15 @@ lanes give exactly 100% before overhead.
 
 Both the front end's whole-design run (``tests/unit/front/top_tb.sv``, threshold 0) and the
 testbench's workload run (``test=workload``, seed 1) were run in Verilator on the RTL of commit
-e7c610f. The stripe takes 549,151 cycles, 3,559 cycles of overhead, well inside the budget.
+3dfc143. The stripe takes 549,150 cycles, 3,558 cycles of overhead, well inside the budget. All
+twelve testbench runs pass on that RTL.
 
 ================================== ==================== ========================
 Figure (768 x 1080, three lanes)   Whole-design run     Testbench workload run
 ================================== ==================== ========================
 throughput_pct                     100.69               100.69
 rf_stall_cycles (STALL_CYCLES)     0                    0
-window_latency_cycles (MAX_LAT.)   44                   44
+window_latency_cycles (MAX_LAT.)   43                   43
 ================================== ==================== ========================
 
 
