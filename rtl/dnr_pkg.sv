@@ -1,7 +1,7 @@
 package dnr_pkg;
 
   // sizing
-  localparam int LANES = 3;
+  localparam int LANES = 2;
   localparam int SPAN = 2 * LANES + 6;
   localparam int SLOTS = 16;
   localparam int TILE_ROWS = 8;
