@@ -247,9 +247,32 @@ module dnr_qp_buffer #(
     end
   end
 
+  // The entry is written a cycle after the decision, which keeps the FIFO head off the wide
+  // write decode. A row is read no earlier than two cycles after its last QP is decided.
+  logic       store_valid;
+  logic [6:0] store_index;
+  logic [1:0] store_slot;
+  logic [5:0] store_qp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_valid <= 1'b0;
+    end else begin
+      store_valid <= write_qp;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (write_qp) begin
-      entry[allocate ? 7'd0 : row_length][allocate ? queue_tail : row_slot] <= head_qp;
+      store_index <= allocate ? 7'd0 : row_length;
+      store_slot <= allocate ? queue_tail : row_slot;
+      store_qp <= head_qp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_valid) begin
+      entry[store_index][store_slot] <= store_qp;
     end
   end
 
