@@ -90,7 +90,11 @@ This needs a change in the functional constraints or the limits, not in the layo
 The route gate failed on this run's setup miss until it was listed in ``signoff/pending``.
 The antenna check found nothing, since the kit has no antenna rules.
 
-Not checked here: sign-off timing with its own extraction, the hold at FF of the shift mode,
+The routed block was also timed in the shift mode (``constraints/dnr_shift.sdc``, scan_en held
+at 1) with the flow's extraction: the worst hold is +4.6 ps, on core_clk scan paths into the
+normalizer and the lanes, and setup has 6.6 ns to spare.
+
+Not checked here: sign-off timing with its own extraction,
 IR drop, and the kit's DRC and LVS on the whole GDS. The hand-off LEF and Liberty views are not
 written yet.
 
