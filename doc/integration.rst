@@ -10,19 +10,21 @@ both. The ports and registers are specified in *Rumonge-DNR interface*.
 Views
 =====
 
-``make`` builds every view from the final routed database under ``build/``.
+``make final`` builds every view from the routed database, in ``build/layout``.
 
-=========================== ================================================================
-View                        Content
-=========================== ================================================================
-GDS                         Layout with the SRAM macros merged in
-LEF                         Abstract with pins, obstructions on M1 to M7 and the M8/M9 mesh
-Netlist                     Post-route Verilog with scan stitched and the clock trees built
-Liberty, SS                 Timing model at SS, 0.63 V, 100 C
-Liberty, FF                 Timing model at FF
-SPEF                        Extracted parasitics of the routed block
-SDC                         The functional and scan shift constraints of the block
-=========================== ================================================================
+=========================== ============================================ ===============================
+View                        Content                                      File
+=========================== ============================================ ===============================
+GDS                         Layout with the SRAM macros merged in        ``dnr.gds``
+LEF                         Abstract with pins and obstructions          ``views/dnr.lef``
+Netlist                     Post-route Verilog, scan stitched, clock     ``8_final.v``
+                            trees built
+Liberty, SS                 Timing model at SS, 0.63 V, 100 C            ``views/dnr_slow.lib``
+Liberty, FF                 Timing model at FF                           ``views/dnr_fast.lib``
+SPEF                        Extracted parasitics of the routed block     ``8_final.spef``
+SDC                         Functional and scan shift constraints        ``constraints/dnr_func.sdc``,
+                                                                         ``constraints/dnr_shift.sdc``
+=========================== ============================================ ===============================
 
 The SRAM macros are the kit's ``fakeregfile_128x64`` and ``fakeram_256x128``. Their Liberty is
 typical only, so every timing figure on a macro path is an estimate and carries a 10% derate.
