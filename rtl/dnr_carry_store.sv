@@ -308,6 +308,7 @@ module dnr_carry_store #(
   logic       flush_start;
   logic [2:0] flush_line;
   logic [7:0] flush_word_count;
+  logic       flush_at_end;
   logic [2:0] flush_macro;
   logic       flush_odd;
   logic       flush_pop;
@@ -532,12 +533,14 @@ module dnr_carry_store #(
   end
 
   // flush sequence
+  // The row's last word is flagged a word ahead, so the sum count goes out from flops.
   always_ff @(posedge clk) begin
     if (!rst_n || stripe_start) begin
       flush_pending <= 1'b0;
       flush_active <= 1'b0;
       flush_line <= '0;
       flush_word_count <= '0;
+      flush_at_end <= 1'b0;
       flush_macro <= '0;
     end else begin
       if (drain_final) begin
@@ -549,10 +552,12 @@ module dnr_carry_store #(
         flush_active <= 1'b1;
         flush_line <= '0;
         flush_word_count <= '0;
+        flush_at_end <= row_words == 9'd1;
         flush_macro <= last_r0[2:0] + 3'd2;
       end else if (flush_pop) begin
-        if (9'(flush_word_count) == row_words - 9'd1) begin
+        if (flush_at_end) begin
           flush_word_count <= '0;
+          flush_at_end <= row_words == 9'd1;
           flush_line <= flush_line + 3'd1;
           flush_macro <= flush_macro + 3'd1;
           if (flush_line == 3'd5) begin
@@ -560,6 +565,7 @@ module dnr_carry_store #(
           end
         end else begin
           flush_word_count <= flush_word_count + 8'd1;
+          flush_at_end <= 9'(flush_word_count) + 9'd2 == row_words;
         end
       end
     end
@@ -569,7 +575,7 @@ module dnr_carry_store #(
   assign flush_pop = flush_valid & flush_ready;
   assign flush_row = last_r0 + 12'd2 + 12'(flush_line);
   assign flush_word = flush_word_count;
-  assign flush_count = (9'(flush_word_count) == row_words - 9'd1) ? tail_count : 2'd3;
+  assign flush_count = flush_at_end ? tail_count : 2'd3;
   assign flush_sums = queue_word[flush_macro][flush_odd][0];
 
   // store_ok, three registers deep: the next batch's carried words are written and no macro owes
