@@ -14,6 +14,14 @@ sdc = ["constraints/dnr_func.sdc"]
 name = "shift"
 sdc = ["constraints/dnr_shift.sdc"]
 
+# The scan ports carry nothing in the functional mode, but once the chains are stitched they
+# reach flops there. They are held to the stream budgets of core_clk, which the scan chains are on.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.355]
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
