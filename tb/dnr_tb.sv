@@ -369,6 +369,14 @@ module dnr_tb;
   // Input streams
   // ---------------------------------------------------------------------------------------------------
 
+  int sink_ready_percent = 100;
+  Job current_job = null;
+  int beat_index = 0;
+  bit current_lost = 0;
+  int stripes_completed = 0;
+  longint last_done_cycle = -1;
+  int output_samples = 0;
+
   Job pixel_queue[$];
   Job qp_queue[$];
   Job started_jobs[$];
@@ -383,6 +391,10 @@ module dnr_tb;
   endtask
 
   function automatic void stripe_accepted(Job job);
+    if (started_jobs.size() != 0 || (current_job != null && !current_job.finished && !current_job.lost))
+      fail($sformatf("%s: first beat taken at cycle %0d before the previous stripe had left", job.describe(), core_cycle));
+    else if (last_done_cycle >= 0 && core_cycle < last_done_cycle + 2)
+      fail($sformatf("%s: first beat taken at cycle %0d, one edge after the last output beat", job.describe(), core_cycle));
     job.pixel_started = 1;
     job.accepted_cycle = core_cycle;
     if (first_input_cycle < 0) first_input_cycle = core_cycle;
@@ -423,14 +435,6 @@ module dnr_tb;
   // Output sink and scoreboard
   // ---------------------------------------------------------------------------------------------------
 
-  int sink_ready_percent = 100;
-  Job current_job = null;
-  int beat_index = 0;
-  bit current_lost = 0;
-  int stripes_completed = 0;
-  longint last_done_cycle = -1;
-  longint last_output_cycle = -1;
-  int output_samples = 0;
 
   // With sink_hold set the sink takes every beat of hold_job but its last, so that a test can time a
   // reset against the last beat.
@@ -455,7 +459,6 @@ module dnr_tb;
     string first_miss;
 
     last_progress = core_cycle;
-    last_output_cycle = core_cycle;
     if (user) begin
       if (current_job != null) close_job(current_job);
       current_job = null;
@@ -677,6 +680,8 @@ module dnr_tb;
   endfunction
 
   function automatic void finish_run();
+    $display("%s: %0d stripes completed, %0d output samples compared, %0d core cycles", test_name, stripes_completed,
+             output_samples, core_cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;

@@ -76,12 +76,17 @@ task automatic test_workload();
   longint cycles;
   real throughput;
 
-  cycle_limit = 700000;
+  // 537 passes of 381 windows, at 8 cycles a batch of LANES windows, with half as much again to spare
+  cycle_limit = 537 * ((381 + LANES - 1) / LANES) * 8 * 3 / 2;
   realistic_table(thresholds);
   configure(768, 1080, thresholds);
   job = make_job("workload", 768, 1080, PATTERN_NATURAL, 0, 63);
   send_job(job);
   wait_finished(job);
+  if (!job.finished) begin
+    fail("the workload stripe did not complete, so no figure is given");
+    return;
+  end
 
   cycles = job.done_cycle - first_input_cycle + 1;
   throughput = 100.0 * (real'(768 * 1080) / real'(cycles)) / (real'(LANES) / 2.0);
@@ -659,14 +664,14 @@ task automatic test_reset_core();
     core_cycles(40);
     read_count(last_count);
     read_irq_status(status);
+    // a last beat taken at the reset's first edge belongs to the abandoned stripe
     if (job.finished && job.done_cycle < reset_cycle) begin
       if (last_count != first_count + 1 || status[0] !== 1)
         fail($sformatf("last beat taken before a core reset: count %0d to %0d, DONE %0b", first_count, last_count, status[0]));
-    end else if (!job.finished) begin
-      if (last_count != first_count || status[0] !== 0)
-        fail($sformatf("stripe cut before its last beat: count %0d to %0d, DONE %0b", first_count, last_count, status[0]));
-    end else if (last_count - first_count > 1 || last_count - first_count != int'(status[0])) begin
-      fail($sformatf("last beat taken as a core reset began: count %0d to %0d, DONE %0b", first_count, last_count, status[0]));
+    end else if (last_count != first_count || status[0] !== 0) begin
+      fail($sformatf("stripe abandoned by a core reset at offset %0d (last beat %s, reset first sampled at %0d): count %0d to %0d, DONE %0b",
+                     offset, job.finished ? $sformatf("taken at %0d", job.done_cycle) : "not taken", reset_cycle,
+                     first_count, last_count, status[0]));
     end
     clear_irq_status();
     next = make_job("after core reset at last beat", 16, 8, PATTERN_NOISE, 0, 63);
@@ -784,11 +789,13 @@ task automatic test_reset_cfg();
     core_cycles(40);
     read_count(count);
     read_irq_status(status);
+    // counted only when the last beat comes after the reset and its pipeline, about 12 core cycles
+    // from the first low edge; while the pin is low it is surely not counted
     if (count > 1 || count != int'(status[0]))
       fail($sformatf("cfg reset at last beat %0d: STRIPE_COUNT %0d with DONE %0b", offset, count, status[0]));
-    else if (job.done_cycle < reset_cycle - 4 && count != 0)
-      fail($sformatf("cfg reset at last beat %0d: a stripe done before the reset was kept", offset));
-    else if (job.done_cycle > reset_cycle + 16 && count != 1)
+    else if (job.done_cycle < reset_cycle + 8 && count != 0)
+      fail($sformatf("cfg reset at last beat %0d: a stripe done before the reset ended was counted", offset));
+    else if (job.done_cycle > reset_cycle + 14 && count != 1)
       fail($sformatf("cfg reset at last beat %0d: a stripe done after the reset was lost", offset));
     clear_irq_status();
   end
