@@ -1,4 +1,4 @@
-# Scan flops: every flop becomes its scan twin with SE on scan_en
+# Scan flops and clock gates: every flop becomes its scan twin, and every SE pin goes on scan_en
 
 source [file join [file dirname [info script]] common.tcl]
 open_stage 1_floorplan
@@ -44,6 +44,51 @@ if {[llength $refused]} {
     error "[llength $refused] flops have no scan twin, such as [lrange $refused 0 4]"
 }
 puts "scan: $swapped flops swapped to their scan twins"
+
+# Clock gate test enables
+# Synthesis ties the SE pin of every clock gate it infers low. Each one goes on scan_en, so that
+# shift clocks every flop, and a tie cell left with no load is removed.
+set gates 0
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq $scan_en_net} continue
+    if {$net ne "NULL"} {
+        $enable disconnect
+        lappend ties $net
+    }
+    $enable connect $scan_en_net
+    incr joined
+}
+set removed 0
+foreach net [lsort -unique $ties] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    if {[llength [lsearch -all -inline -not [lmap driver $drivers { [$driver getMaster] getName }] TIE*]]} continue
+    foreach driver $drivers {
+        odb::dbInst_destroy $driver
+        incr removed
+    }
+    odb::dbNet_destroy $net
+}
+set open_gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_en_net} {
+        incr open_gates
+    }
+}
+if {$open_gates} {
+    error "scan: $open_gates of $gates clock gates have SE off scan_en"
+}
+puts "scan: $joined of $gates clock gates joined to scan_en, $removed tie cells removed"
 
 report_stage 2_scan
 save_stage 2_scan -def

@@ -8,6 +8,11 @@ set_dont_use $dont_use_cells
 global_placement -density $place_density -skip_io
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Port buffers
+# Every switching port gets a buffer of its own, the scan ports too once the chains reach them.
+# Clock inputs and constant outputs are left out.
+buffer_ports -inputs -outputs
+
 # Timing-driven placement
 global_placement -timing_driven -density $place_density -skip_initial_place
 report_stage 4_place_global -parasitics placement

@@ -29,5 +29,5 @@ if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
     exit 1
 }
 write_spef $layout_dir/7_route.spef
-read_spef $layout_dir/7_route.spef
+read_parasitics $layout_dir/7_route.spef
 report_stage 7_route -drc [drc_count $drc_report] -paths 10

@@ -27,7 +27,7 @@ proc liberty_files {corner} {
     return $files
 }
 
-proc read_libraries {{corners {slow fast}}} {
+proc read_libraries {{corners {slow typical fast}}} {
     define_corners {*}$corners
     foreach corner $corners {
         foreach file [liberty_files [dict get {slow SS typical TT fast FF} $corner]] {
@@ -72,6 +72,14 @@ proc read_constraints {} {
     read_sdc $::sdc_file
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
+    }
+}
+
+# Every corner is annotated by name. A SPEF read once has left fast-corner hold several ps off
+# the sign-off figure in other flows.
+proc read_parasitics {spef} {
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $spef
     }
 }
 

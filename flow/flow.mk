@@ -27,7 +27,8 @@ $(eval $(call layout_stage,4_place,$(LAYOUT_DIR)/3_power.odb,flow/scan_stitch.tc
 $(eval $(call layout_stage,5_cts,$(LAYOUT_DIR)/4_place.odb))
 $(eval $(call layout_stage,6_grt,$(LAYOUT_DIR)/5_cts.odb))
 $(eval $(call layout_stage,7_route,$(LAYOUT_DIR)/6_grt.odb))
-$(eval $(call layout_stage,8_final,$(LAYOUT_DIR)/7_route.odb))
+$(eval $(call layout_stage,7_eco,$(LAYOUT_DIR)/7_route.odb))
+$(eval $(call layout_stage,8_final,$(LAYOUT_DIR)/7_eco.odb))
 
 # GDS
 # The macros are abstracts without a layout, so their cells stay empty in the GDS.
@@ -60,8 +61,8 @@ $(LAYOUT_DIR)/2_scan.def $(LAYOUT_DIR)/4_place.def: $(LAYOUT_DIR)/%.def: $(LAYOU
 $(LAYOUT_DIR)/8_final.def $(LAYOUT_DIR)/8_final.v $(LAYOUT_DIR)/8_final.spef: $(LAYOUT_DIR)/8_final.odb ;
 
 # A routed miss fails unless signoff/pending lists it.
-route-gate: $(LAYOUT_DIR)/7_route.odb
-	tclsh flow/route_gate.tcl $(LAYOUT_DIR)/reports/7_route.txt signoff/pending
+route-gate: $(LAYOUT_DIR)/7_eco.odb
+	tclsh flow/route_gate.tcl $(LAYOUT_DIR)/reports/7_eco.txt signoff/pending
 
 # README picture of the finished block
 picture: $(LAYOUT_DIR)/8_final.def
@@ -74,9 +75,10 @@ OWN_CHECKS += layout-check
 floorplan: $(LAYOUT_DIR)/3_power.odb
 place: $(LAYOUT_DIR)/4_place.odb
 cts: $(LAYOUT_DIR)/5_cts.odb
-route: $(LAYOUT_DIR)/7_route.odb route-gate
+route: $(LAYOUT_DIR)/7_eco.odb route-gate
+eco: $(LAYOUT_DIR)/7_eco.odb
 final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/dnr.gds views
 views: $(LAYOUT_DIR)/views/dnr_slow.lib $(LAYOUT_DIR)/views/dnr_fast.lib $(LAYOUT_DIR)/views/dnr.lef
 gds: $(LAYOUT_DIR)/dnr.gds
 
-.PHONY: floorplan place cts route route-gate final views gds picture layout-check layout-pictures
+.PHONY: floorplan place cts route eco route-gate final views gds picture layout-check layout-pictures

@@ -79,7 +79,7 @@ proc report_stage {stage args} {
 # Macro clock pins are on the same trees but only show in the slack.
 proc clock_figures {} {
     set figures {}
-    foreach corner {slow fast} {
+    foreach corner {slow typical fast} {
         set all {}
         foreach clock $::scan_clocks {
             set arrivals [dict values [dict get [::clock_arrival::sinks $clock] $corner]]

@@ -92,7 +92,9 @@ set cts_max_skew 50
 set max_skew 60
 set insertion_target 380
 set clock_balance_tolerance 8
-set hold_margin 5
+# Sign-off times each corner in a session of its own and found the port hold paths of a 5 ps
+# margin up to 8 ps short, so hold is repaired at every corner to 15 ps.
+set hold_margin 15
 
 # Finishing
 # Each threshold flavour needs fill of its own implant.
