@@ -63,21 +63,20 @@ reason = "No writable register has bits above 15, so the upper half word and its
 # they are renewed whenever the outline or the M9 straps move.
 [power]
 sources.VDD = [
-    ["M9", 18.360, 26.797], ["M9", 18.360, 80.392], ["M9", 18.360, 133.988], ["M9", 18.360, 187.582],
-    ["M9", 61.560, 26.797], ["M9", 61.560, 80.392], ["M9", 61.560, 133.988], ["M9", 61.560, 187.582],
-    ["M9", 104.760, 26.797], ["M9", 104.760, 80.392], ["M9", 104.760, 133.988], ["M9", 104.760, 187.582],
-    ["M9", 147.960, 26.797], ["M9", 147.960, 80.392], ["M9", 147.960, 133.988], ["M9", 147.960, 187.582],
-    ["M9", 191.160, 26.797], ["M9", 191.160, 80.392], ["M9", 191.160, 133.988], ["M9", 191.160, 187.582],
-    ["M9", 234.360, 26.797], ["M9", 234.360, 80.392], ["M9", 234.360, 133.988], ["M9", 234.360, 187.582],
-    ["M9", 277.560, 26.797], ["M9", 277.560, 80.392], ["M9", 277.560, 133.988], ["M9", 277.560, 187.582],
+    ["M9", 18.360, 24.840], ["M9", 18.360, 74.520], ["M9", 18.360, 124.200], ["M9", 18.360, 173.880],
+    ["M9", 61.560, 24.840], ["M9", 61.560, 74.520], ["M9", 61.560, 124.200], ["M9", 61.560, 173.880],
+    ["M9", 104.760, 24.840], ["M9", 104.760, 74.520], ["M9", 104.760, 124.200], ["M9", 104.760, 173.880],
+    ["M9", 147.960, 24.840], ["M9", 147.960, 74.520], ["M9", 147.960, 124.200], ["M9", 147.960, 173.880],
+    ["M9", 191.160, 24.840], ["M9", 191.160, 74.520], ["M9", 191.160, 124.200], ["M9", 191.160, 173.880],
+    ["M9", 234.360, 24.840], ["M9", 234.360, 74.520], ["M9", 234.360, 124.200], ["M9", 234.360, 173.880],
+    ["M9", 277.560, 24.840], ["M9", 277.560, 74.520], ["M9", 277.560, 124.200], ["M9", 277.560, 173.880],
 ]
 sources.VSS = [
-    ["M9", 7.560, 26.797], ["M9", 7.560, 80.392], ["M9", 7.560, 133.988], ["M9", 7.560, 187.582],
-    ["M9", 50.760, 26.797], ["M9", 50.760, 80.392], ["M9", 50.760, 133.988], ["M9", 50.760, 187.582],
-    ["M9", 93.960, 26.797], ["M9", 93.960, 80.392], ["M9", 93.960, 133.988], ["M9", 93.960, 187.582],
-    ["M9", 137.160, 26.797], ["M9", 137.160, 80.392], ["M9", 137.160, 133.988], ["M9", 137.160, 187.582],
-    ["M9", 180.360, 26.797], ["M9", 180.360, 80.392], ["M9", 180.360, 133.988], ["M9", 180.360, 187.582],
-    ["M9", 223.560, 26.797], ["M9", 223.560, 80.392], ["M9", 223.560, 133.988], ["M9", 223.560, 187.582],
-    ["M9", 266.760, 26.797], ["M9", 266.760, 80.392], ["M9", 266.760, 133.988], ["M9", 266.760, 187.582],
-    ["M9", 309.960, 26.797], ["M9", 309.960, 80.392], ["M9", 309.960, 133.988], ["M9", 309.960, 187.582],
+    ["M9", 7.560, 24.840], ["M9", 7.560, 74.520], ["M9", 7.560, 124.200], ["M9", 7.560, 173.880],
+    ["M9", 50.760, 24.840], ["M9", 50.760, 74.520], ["M9", 50.760, 124.200], ["M9", 50.760, 173.880],
+    ["M9", 93.960, 24.840], ["M9", 93.960, 74.520], ["M9", 93.960, 124.200], ["M9", 93.960, 173.880],
+    ["M9", 137.160, 24.840], ["M9", 137.160, 74.520], ["M9", 137.160, 124.200], ["M9", 137.160, 173.880],
+    ["M9", 180.360, 24.840], ["M9", 180.360, 74.520], ["M9", 180.360, 124.200], ["M9", 180.360, 173.880],
+    ["M9", 223.560, 24.840], ["M9", 223.560, 74.520], ["M9", 223.560, 124.200], ["M9", 223.560, 173.880],
+    ["M9", 266.760, 24.840], ["M9", 266.760, 74.520], ["M9", 266.760, 124.200], ["M9", 266.760, 173.880],
 ]
