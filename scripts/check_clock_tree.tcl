@@ -1,0 +1,169 @@
+# Clock insertion, skew and clock-path slew of the routed block at one corner and mode
+# Seen to fail on a copy of the DEF with the top levels of the core_clk tree made BUFx2_ASAP7_75t_L,
+# read with an SDC that adds a 40 ps clock-path slew limit.
+
+set repo_dir [file normalize [file join [file dirname [info script]] ..]]
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$repo_dir/build/layout/8_final.def"}]
+set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$repo_dir/build/layout/8_final.spef"}]
+set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$repo_dir/constraints/dnr_$mode.sdc"}]
+set report_file $::env(CHECK_REPORT)
+
+set insertion_limit 380.0
+set skew_limit 60.0
+set clock_names {core_clk cfg_clk}
+
+# Libraries and layout
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set macro_masters {fakeregfile_128x64 fakeram_256x128}
+foreach vt {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+    }
+}
+foreach master $macro_masters {
+    read_liberty $lib_dir/$master.lib
+}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor {L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+}
+read_def $def_file
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_spef $spef_file
+
+# Sinks by clock
+set sinks [dict create]
+foreach clock $clock_names { dict set sinks $clock {} }
+set problems {}
+set register_pins [all_registers -clock_pins]
+foreach cell [get_cells -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_clock]} { lappend register_pins $pin }
+    }
+}
+# A clock gate's latch is not a sink.
+foreach pin [lsort -unique $register_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {[llength $clocks] != 1 || [lindex $clocks 0] ni $clock_names} {
+        lappend problems "sink [get_full_name $pin] has clocks '$clocks'"
+        continue
+    }
+    dict lappend sinks [lindex $clocks 0] $pin
+}
+
+# Insertion by clock
+# Late arrivals with the mode's derates, so skew is the spread of one kind of arrival.
+set rows {}
+set everything {}
+dict for {clock pins} $sinks {
+    if {[llength $pins] == 0} {
+        lappend problems "$clock has no sinks"
+        continue
+    }
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    lappend everything {*}$arrivals
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend rows [list $clock [llength $pins] $low $high $mean [expr {$high - $low}]]
+    if {$high > $insertion_limit} {
+        set worst [lindex $pins [lsearch -exact $arrivals $high]]
+        lappend problems [format "%s insertion %.1f ps at %s over %.0f ps" $clock $high [get_full_name $worst] $insertion_limit]
+    }
+    if {$high - $low > $skew_limit} {
+        lappend problems [format "%s skew %.1f ps over %.0f ps" $clock [expr {$high - $low}] $skew_limit]
+    }
+}
+if {[llength $everything] > 0} {
+    set low [tcl::mathfunc::min {*}$everything]
+    set high [tcl::mathfunc::max {*}$everything]
+    lappend rows [list both [llength $everything] $low $high [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}] [expr {$high - $low}]]
+    if {$high - $low > $skew_limit} {
+        lappend problems [format "skew between core_clk and cfg_clk %.1f ps over %.0f ps" [expr {$high - $low}] $skew_limit]
+    }
+}
+
+# Clock-path slew, where the constraints bound it
+# The limit is read from the SDC text, since the timer keeps no query for it.
+set slew_limit ""
+set sdc_text ""
+foreach file [concat [list $sdc_file] [glob -nocomplain [file dirname $sdc_file]/dnr_flow.sdc]] {
+    set channel [open $file]
+    append sdc_text [read $channel] "\n"
+    close $channel
+}
+foreach line [regexp -all -inline -line {^\s*set_max_transition\s.*-clock_path.*$} $sdc_text] {
+    foreach word $line {
+        if {[string is double -strict $word]} {
+            if {$slew_limit eq "" || $word < $slew_limit} { set slew_limit $word }
+        }
+    }
+}
+
+proc tree_pins {net} {
+    set found {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lappend found $pin
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![string match BUF* $master] && ![string match INV* $master] && ![string match ICG* $master]} continue
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend found $output
+            set next [get_nets -quiet -of_objects $output]
+            if {$next ne ""} { lappend found {*}[tree_pins $next] }
+        }
+    }
+    return $found
+}
+
+set slew_worst ""
+if {$slew_limit ne ""} {
+    set slew_count 0
+    set slew_worst 0.0
+    foreach clock $clock_names {
+        foreach pin [tree_pins [get_nets -of_objects [get_ports $clock]]] {
+            incr slew_count
+            set slew [get_property $pin slew_max]
+            if {$slew > $slew_worst} { set slew_worst $slew }
+            if {$slew > $slew_limit} {
+                lappend problems [format "%s slew %.1f ps at %s over %s ps" $clock $slew [get_full_name $pin] $slew_limit]
+            }
+        }
+    }
+}
+
+# Report
+set channel [open $report_file w]
+puts $channel [format "%-8s %-5s %-5s %7s %8s %8s %8s %8s" clock mode corner sinks min_ps max_ps mean_ps skew_ps]
+foreach row $rows {
+    lassign $row clock count low high mean skew
+    puts $channel [format "%-8s %-5s %-5s %7d %8.1f %8.1f %8.1f %8.1f" $clock $mode $corner $count $low $high $mean $skew]
+}
+if {$slew_limit eq ""} {
+    puts $channel "clock-path slew: no set_max_transition -clock_path in $sdc_file"
+} else {
+    puts $channel [format "clock-path slew: worst %.1f ps over %d pins, limit %s ps" $slew_worst $slew_count $slew_limit]
+}
+foreach problem $problems {
+    puts $channel "FAIL $problem"
+}
+puts $channel [expr {[llength $problems] == 0 ? "PASS clock tree $mode $corner" : "FAIL clock tree $mode $corner: [llength $problems] problems"}]
+close $channel
+
+set channel [open $report_file]
+puts -nonewline [read $channel]
+close $channel
+if {[llength $problems] > 0} {
+    exit 1
+}
