@@ -114,13 +114,26 @@ equiv-layout: $(EQUIV_DIR)/layout/passed
 # and make signoff fails if any of them does.
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 OWN_CHECKS ?=
+SIGNOFF_JOBS := 6
+CHECK_THREADS := 4
+
+# $(call run_steps,LABEL,TARGETS) makes each target in turn, goes on past a failure, and fails at the end if any failed.
+define run_steps
+failed=0; \
+for step in $(2); do \
+  if $(MAKE) --no-print-directory $$step; then echo "$(1) step $$step: passed"; \
+  else echo "$(1) step $$step: FAILED"; failed=$$((failed + 1)); fi; \
+done; \
+echo "$(1): $$failed of $(words $(2)) steps failed"; test $$failed -eq 0
+endef
 
 .PHONY: signoff signoff-early signoff-bench own-checks
 signoff: final equiv-layout
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) own-checks || status=1; exit $$status
+	status=0; signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-own-checks: $(OWN_CHECKS)
+own-checks:
+	@$(call run_steps,own-checks,$(OWN_CHECKS))
 
 signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
@@ -128,9 +141,58 @@ signoff-early: $(EARLY_INPUT)
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
+# Own checks of the routed block
+CHECKS_DIR := $(BUILD)/checks
+CHECK_PNR_FLAGS := $(filter-out -threads $(PNR_THREADS),$(PNR_FLAGS)) -threads 1
+CLOCK_CHECKS := $(foreach mode,func shift,$(foreach corner,SS TT FF,clock-check-$(mode)-$(corner)))
+OWN_CHECKS += scan-check clock-check slvt-check acc-tile-check reset-xcheck
+
+.PHONY: scan-check clock-check slvt-check acc-tile-check reset-xcheck
+scan-check: $(LAYOUT_DIR)/8_final.odb
+	python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt \
+		--out $(CHECKS_DIR)/scan --jobs $(CHECK_THREADS)
+
+# One timer session a mode and corner. Pattern targets can't be phony, so they hang on FORCE.
+clock-check-%: $(LAYOUT_DIR)/8_final.odb FORCE
+	@mkdir -p $(CHECKS_DIR)/clock
+	CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	CHECK_DEF=$(LAYOUT_DIR)/8_final.def CHECK_SPEF=$(LAYOUT_DIR)/8_final.spef CHECK_REPORT=$(CHECKS_DIR)/clock/$*.txt \
+		$(PNR) $(CHECK_PNR_FLAGS) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock/$*.log 2>&1 \
+		|| { tail -12 $(CHECKS_DIR)/clock/$*.log; exit 1; }
+
+# The table is written even where a corner fails, so that a miss can be read against the rest.
+clock-check:
+	rm -f $(CLOCK_CHECKS:clock-check-%=$(CHECKS_DIR)/clock/%.txt)
+	status=0; $(MAKE) --no-print-directory -k $(CLOCK_CHECKS) || status=1; \
+	{ echo 'clock    mode  corner   sinks   min_ps   max_ps  mean_ps  skew_ps'; \
+	  for check in $(CLOCK_CHECKS:clock-check-%=%); do \
+	    grep -E '^(core_clk|cfg_clk|both) ' $(CHECKS_DIR)/clock/$$check.txt 2>/dev/null || echo "$$check: no result"; \
+	  done; } > $(CHECKS_DIR)/clock/insertion.txt; \
+	cat $(CHECKS_DIR)/clock/insertion.txt; exit $$status
+
+slvt-check: $(LAYOUT_DIR)/8_final.odb
+	python3 scripts/check_slvt.py --netlist $(FINAL_NETLIST)
+
+acc-tile-check: $(LAYOUT_DIR)/8_final.odb
+	python3 scripts/check_acc_tile.py --netlist $(FINAL_NETLIST)
+
+reset-xcheck:
+	sh tools/reset_xcheck.sh
+
 # Continuous integration
-.PHONY: ci
-ci: signoff-bench route equiv-layout signoff-early
+CI_STEPS := ci-bench ci-flow ci-early layout-check equiv-layout
+
+.PHONY: ci ci-bench ci-flow ci-early
+ci:
+	@$(call run_steps,ci,$(CI_STEPS))
+
+ci-bench:
+	signoff run -j $(CHECK_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+
+ci-flow: route final
+
+ci-early: $(LAYOUT_DIR)/4_place.def
+	signoff run -j $(CHECK_THREADS) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff-early
 
 .PHONY: all
 all: synth synth-timing equiv final picture equiv-layout
