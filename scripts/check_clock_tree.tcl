@@ -65,6 +65,7 @@ foreach pin [lsort -unique $register_pins] {
 # Insertion by clock
 # Late arrivals with the mode's derates, so skew is the spread of one kind of arrival.
 set rows {}
+set extremes {}
 set everything {}
 dict for {clock pins} $sinks {
     if {[llength $pins] == 0} {
@@ -77,9 +78,11 @@ dict for {clock pins} $sinks {
     set high [tcl::mathfunc::max {*}$arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     lappend rows [list $clock [llength $pins] $low $high $mean [expr {$high - $low}]]
+    set earliest [get_full_name [lindex $pins [lsearch -exact -real $arrivals $low]]]
+    set latest [get_full_name [lindex $pins [lsearch -exact -real $arrivals $high]]]
+    lappend extremes [format "%s earliest %.1f ps at %s, latest %.1f ps at %s" $clock $low $earliest $high $latest]
     if {$high > $insertion_limit} {
-        set worst [lindex $pins [lsearch -exact $arrivals $high]]
-        lappend problems [format "%s insertion %.1f ps at %s over %.0f ps" $clock $high [get_full_name $worst] $insertion_limit]
+        lappend problems [format "%s insertion %.1f ps at %s over %.0f ps" $clock $high $latest $insertion_limit]
     }
     if {$high - $low > $skew_limit} {
         lappend problems [format "%s skew %.1f ps over %.0f ps" $clock [expr {$high - $low}] $skew_limit]
@@ -149,6 +152,9 @@ puts $channel [format "%-8s %-5s %-5s %7s %8s %8s %8s %8s" clock mode corner sin
 foreach row $rows {
     lassign $row clock count low high mean skew
     puts $channel [format "%-8s %-5s %-5s %7d %8.1f %8.1f %8.1f %8.1f" $clock $mode $corner $count $low $high $mean $skew]
+}
+foreach line $extremes {
+    puts $channel $line
 }
 if {$slew_limit eq ""} {
     puts $channel "clock-path slew: no set_max_transition -clock_path in $sdc_file"
