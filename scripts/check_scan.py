@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Scan shift through all 16 chains of the routed netlist, in Verilator.
 
-Seen to fail on copies of the inputs: chain 12 one flop short in scan_chains.txt, and one clock gate's SE
-moved to a functional net in the netlist.
+Seen to fail on copies of the inputs: scan_out[3] and scan_out[4] swapped in the netlist, one clock gate's SE
+moved to a functional net, and chain 12 one flop short in scan_chains.txt.
 """
 
 import argparse
