@@ -96,6 +96,63 @@ for {set step 0} {$step < 20} {incr step} {
         -buffer_name clkbuf_balance_$early -net_name clk_balance_$early
     estimate_parasitics -placement
 }
+
+# Macro clock pins to the register mean
+# A macro far from any register leaf, as in the line buffer band, hangs on a long wire and comes
+# out up to 50 ps late, and one next to a leaf comes out early. A late pin is first given a
+# stronger buffer and then moved one level up the tree, and an early one gets a buffer in front.
+proc macro_arrivals {clock} {
+    set found {}
+    dict for {pin time} [dict get [::clock_arrival::sinks $clock] slow] {
+        dict set found [get_full_name $pin] $time
+    }
+    return $found
+}
+
+set macro_buffers [lrange $cts_buffers 1 end]
+lappend macro_buffers $cts_root_buffer
+for {set step 0} {$step < 8} {incr step} {
+    set moved 0
+    foreach clock $scan_clocks {
+        set mean [mean_clock_arrival $clock slow]
+        set arrivals [macro_arrivals $clock]
+        foreach {iterm net_name} $macro_clock_pins {
+            set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set timer_name [string map {\\ ""} $pin_name]
+            if {![dict exists $arrivals $timer_name]} continue
+            set offset [expr {[dict get $arrivals $timer_name] - $mean}]
+            if {abs($offset) <= $clock_balance_tolerance} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set buffer [$driver getInst]
+            if {$offset < 0} {
+                lassign [pin_xy $iterm] x y
+                insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $pin_name] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name clkbuf_macro_delay -net_name clk_macro_delay
+                incr moved
+                continue
+            }
+            set size [lsearch $macro_buffers [[$buffer getMaster] getName]]
+            if {$size >= 0 && $size < [llength $macro_buffers] - 1} {
+                $buffer swapMaster [[ord::get_db] findMaster [lindex $macro_buffers $size+1]]
+                incr moved
+                continue
+            }
+            set input [$buffer findITerm A]
+            set upper [[$input getNet] getFirstOutput]
+            if {$upper eq "NULL" || ![is_repeater [$upper getInst]]} continue
+            set upper_net [[[$upper getInst] findITerm A] getNet]
+            if {$upper_net eq "NULL"} continue
+            $input disconnect
+            $input connect $upper_net
+            incr moved
+        }
+    }
+    estimate_parasitics -placement
+    puts "clock: macro balance step $step, $moved macro clock pins moved"
+    if {!$moved} break
+}
 detailed_placement
 
 # Port budgets against the built tree
@@ -104,7 +161,9 @@ report_stage 5_cts_tree -parasitics placement
 
 # Timing repair
 repair_timing -setup
+lower_input_delays
 repair_timing -hold -hold_margin $hold_margin
+read_constraints
 detailed_placement
 check_placement -verbose
 

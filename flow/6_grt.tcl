@@ -18,6 +18,9 @@ proc overflow {report} {
 
 # Global routes
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $channel_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set congestion_report $layout_dir/reports/6_grt_congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report
@@ -25,7 +28,9 @@ report_stage 6_grt_first -parasitics global_routing -overflow [overflow $congest
 
 # Timing repair on the global routes
 repair_timing -setup
+lower_input_delays
 repair_timing -hold -hold_margin $hold_margin
+read_constraints
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

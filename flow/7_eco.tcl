@@ -17,7 +17,8 @@ proc drc_count {report} {
     return $count
 }
 
-# Misses after routing
+# Misses after routing, with input hold held to the port margin
+lower_input_delays
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -27,12 +28,13 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_befor
 # the nets it touched and keeps a round only if it gains.
 set drc_report $layout_dir/reports/7_eco_drc.rpt
 file delete $drc_report
-if {$setup_before < 0 || $hold_before < $hold_margin} {
+if {$setup_before < $eco_setup_margin || $hold_before < $hold_margin} {
     if {[info commands routed_repair] eq ""} {
         error "eco: routed setup $setup_before ps, hold $hold_before ps, and the hooks give no routed_repair"
     }
     routed_repair $drc_report
 }
+read_constraints
 if {![file exists $drc_report]} {
     file copy $layout_dir/reports/7_route_drc.rpt $drc_report
 }

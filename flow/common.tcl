@@ -83,6 +83,16 @@ proc read_parasitics {spef} {
     }
 }
 
+# Minimum input delays less the port hold margin, for hold repair only
+proc lower_input_delays {} {
+    set core_edge [at_mean_arrival core_clk]
+    set cfg_edge [at_mean_arrival cfg_clk]
+    set core_inputs [get_ports -filter "direction == input" {s_axis_pix_* s_axis_qp_* m_axis_pix_* core_rst_n scan_in* scan_en}]
+    set cfg_inputs [get_ports -filter "direction == input" {s_axil_* cfg_rst_n}]
+    set_input_delay {*}$core_edge -min -$::port_hold_margin $core_inputs
+    set_input_delay {*}$cfg_edge -min -$::port_hold_margin $cfg_inputs
+}
+
 proc save_stage {name args} {
     global layout_dir
     write_db $layout_dir/$name.odb

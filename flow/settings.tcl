@@ -72,7 +72,11 @@ set m9_resistance 8.9e-3
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustment 0.25
+# Routes across the store need nearly every track of M6 and M7, since M4 is blocked over the
+# macros, and the last overflow lay in the margin below them. Detailed routing stayed free of
+# markers with these reserves.
+set layer_adjustment 0.15
+set channel_layer_adjustment {M2 0.1 M4 0.05 M6 0 M7 0.05}
 
 # Placement
 # Cells the kit marks as hard to route, the scan flops that only the scan stage places, and the
@@ -92,9 +96,15 @@ set cts_max_skew 50
 set max_skew 60
 set insertion_target 380
 set clock_balance_tolerance 8
-# Sign-off times each corner in a session of its own and found the port hold paths of a 5 ps
-# margin up to 8 ps short, so hold is repaired at every corner to 15 ps.
-set hold_margin 15
+set hold_margin 8
+# Sign-off finds the port budgets from the register mean of one corner at a time. With three
+# corners in one session the flow refers to another register, and input hold read up to 13 ps
+# better than at sign-off, so input ports are repaired against a lower minimum delay.
+set port_hold_margin 15
+
+# Routed ECO
+# The router's repair times a selective extraction, which read up to 3 ps better than the full one.
+set eco_setup_margin 5
 
 # Finishing
 # Each threshold flavour needs fill of its own implant.
