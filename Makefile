@@ -158,17 +158,23 @@ clock-check-%: $(LAYOUT_DIR)/8_final.odb FORCE
 	CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
 	CHECK_DEF=$(LAYOUT_DIR)/8_final.def CHECK_SPEF=$(LAYOUT_DIR)/8_final.spef CHECK_REPORT=$(CHECKS_DIR)/clock/$*.txt \
 		$(PNR) $(CHECK_PNR_FLAGS) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock/$*.log 2>&1 \
-		|| { tail -12 $(CHECKS_DIR)/clock/$*.log; exit 1; }
+		|| { grep -m 20 '^FAIL' $(CHECKS_DIR)/clock/$*.txt || tail -12 $(CHECKS_DIR)/clock/$*.log; exit 1; }
 
 # The table is written even where a corner fails, so that a miss can be read against the rest.
+# It is a simple reStructuredText table, ready for the integration notes.
+CLOCK_TABLE_RULE := ======== ===== ====== ======= ======== ======== ======== ========
 clock-check:
 	rm -f $(CLOCK_CHECKS:clock-check-%=$(CHECKS_DIR)/clock/%.txt)
 	status=0; $(MAKE) --no-print-directory -k $(CLOCK_CHECKS) || status=1; \
-	{ echo 'clock    mode  corner   sinks   min_ps   max_ps  mean_ps  skew_ps'; \
+	{ echo '$(CLOCK_TABLE_RULE)'; \
+	  echo 'clock    mode  corner   sinks   min_ps   max_ps  mean_ps  skew_ps'; \
+	  echo '$(CLOCK_TABLE_RULE)'; \
 	  for check in $(CLOCK_CHECKS:clock-check-%=%); do \
-	    grep -E '^(core_clk|cfg_clk|both) ' $(CHECKS_DIR)/clock/$$check.txt 2>/dev/null || echo "$$check: no result"; \
-	  done; } > $(CHECKS_DIR)/clock/insertion.txt; \
-	cat $(CHECKS_DIR)/clock/insertion.txt; exit $$status
+	    grep -E '^(core_clk|cfg_clk|both) +(func|shift) ' $(CHECKS_DIR)/clock/$$check.txt 2>/dev/null \
+	      || echo "$$check: no result"; \
+	  done; \
+	  echo '$(CLOCK_TABLE_RULE)'; } > $(CHECKS_DIR)/clock/insertion.rst; \
+	cat $(CHECKS_DIR)/clock/insertion.rst; exit $$status
 
 slvt-check: $(LAYOUT_DIR)/8_final.odb
 	python3 scripts/check_slvt.py --netlist $(FINAL_NETLIST)

@@ -148,10 +148,10 @@ if {$slew_limit ne ""} {
 
 # Report
 set channel [open $report_file w]
-puts $channel [format "%-8s %-5s %-5s %7s %8s %8s %8s %8s" clock mode corner sinks min_ps max_ps mean_ps skew_ps]
+puts $channel [format "%-8s %-5s %-6s %7s %8s %8s %8s %8s" clock mode corner sinks min_ps max_ps mean_ps skew_ps]
 foreach row $rows {
     lassign $row clock count low high mean skew
-    puts $channel [format "%-8s %-5s %-5s %7d %8.1f %8.1f %8.1f %8.1f" $clock $mode $corner $count $low $high $mean $skew]
+    puts $channel [format "%-8s %-5s %-6s %7d %8.1f %8.1f %8.1f %8.1f" $clock $mode $corner $count $low $high $mean $skew]
 }
 foreach line $extremes {
     puts $channel $line
