@@ -91,5 +91,51 @@ own skew of 82.6 ps at SS includes the 28 macro clock pins. Its registers alone 
 line buffer band, hangs on a long wire. The 15 ps margin also cost 37,213 hold buffers, mostly
 on the scan paths, and those crowd the store's pin channels at global route.
 
-Not checked on this layout: the layout group of sign-off (started after the timing group), the
-equivalence of the routed netlist and the shift simulation of the chains.
+The layout group of sign-off on the same layout took 34 minutes. Placement, grid, macros,
+routing and power passed, at 228.9 mW, and IR drop failed far over its 3% limit at SS::
+
+    FAIL  ir           0 of 2 items passed, 2048 s
+          fail drop/VDD: 36.108 % (at most 3), 227 mV at u_line_buffer.g_macro[0].u_row.u_macro (6.34, 19.104)
+          fail drop/VSS: 17.101 % (at most 3), 108 mV at u_line_buffer.g_macro[1].u_row.u_macro (6.34, 57.6)
+
+The worst points are the line buffer macros in the west band, but the grid is short everywhere.
+The median VDD pin sees 596 mV, about 5% down, and the worst standard cell 491 mV. The grid
+needs wider or denser straps (or more feed points) before the block can pass. DRC and LVS are not
+part of this group and were not run.
+
+Macro clocks, port hold and the store's routes
+----------------------------------------------
+
+The second run changes three things. The tree stage moves each macro clock pin to the register
+mean, by a stronger or a higher buffer when late and an extra buffer when early, which took 18
+pins in the first step and none after the eighth. The hold margin falls to 8 ps, and only the
+input ports keep more: their minimum delays are lowered by 15 ps while hold is repaired, which
+covers the 13 ps between the flow's reference register and sign-off's. Hold buffers after the
+tree fell from 26,249 to 15,666. Global routing then overflowed on 1,049 edges across the store,
+and a reserve of 15% (10% on M2, 5% on M4 and M7, none on M6) took that to 0. The ECO also aims
+at 5 ps of setup now, since the router's repair read 3 ps better than the full extraction.
+
+=================  =======  ==========  =======  ========  =======  =========  =============
+Stage              WNS ps   TNS ps      Hold ps  Overflow  Markers  Area um2   Skew ps SS/FF
+=================  =======  ==========  =======  ========  =======  =========  =============
+Clock tree         -5.5     -6          6.7      none      none     24,144     34.0 / 29.5
+Global route       -21.7    -102        8.0      0         none     24,503     60.1 / 48.1
+Detailed route     -7.2     -30         4.4      none      0        24,503     43.6 / 34.0
+ECO                +5.7     0           8.1      none      0        24,505     43.6 / 34.0
+Final              +5.5     0           8.1      none      0        24,505     43.6 / 34.0
+=================  =======  ==========  =======  ========  =======  =========  =============
+
+Against the first run, that is 146,028 cells in place of 163,140 and 67.8% utilization in place
+of 70.2%. The core_clk registers and macros now lie from 270.0 to 313.7 ps at SS (mean 287.1),
+and cfg_clk from 291.9 to 300.3 ps. The worst path at global route is still the tile's fill
+behind the lane combine, which the ECO closes::
+
+    eco: routed setup -7.2 ps, hold 4.4 ps
+    [INFO RCX-0911] Round 1 kept: setup slack 5.628, total 0.000, hold slack 7.940, pins at or over limits 0.
+
+This run was made stage by stage with three threads from the first run's placement into
+``build/layout6``, in place of ``make final``, while sign-off judged the first run. Sign-off has
+not timed it, so the port hold margin is not yet confirmed there.
+
+Not checked: sign-off timing and layout of the second run, DRC and LVS of the GDS, the
+equivalence of either routed netlist, and the shift simulation of the chains.
