@@ -19,6 +19,8 @@ the die is 298.08 x 198.72 um and the core 293.76 x 194.40 um. Both macro groups
 their places: the five line buffer rows take 193 um of the 194 um core height, and the four
 store pairs 212 um of the width. The M9 straps moved with the outline, so the ``[power]`` feed
 points in ``signoff/dnr.toml`` were written again by ``scripts/power_sources.py``.
+The floorplan and scan check passed on both DEFs, with 15 core_clk chains of 2,096 or 2,097
+flops and the cfg_clk chain.
 
 Changes to the flow
 -------------------
