@@ -13,5 +13,6 @@ First netlist, placement only         place       -183.3    -73,428   -9.5     n
 First netlist, setup repair placed    route       -48.0     -506      4.6      504       0        29,168     ``layout_first_netlist.rst``
 Store channels at half density        place       -554.7    -69,203   -11.7    no route  none     none       ``layout_first_netlist.rst``
 Two lanes, routed ECO                 final       +0.6      0         15.0     1,377     0        25,873     ``layout_two_lanes.rst``
+Two lanes, macro clocks balanced      final       +5.5      0         8.1      0         0        24,505     ``layout_two_lanes.rst``
 Two lanes with clock gates, synthesis  synth       none      none      none     none      none     none       ``lanes_choice.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
