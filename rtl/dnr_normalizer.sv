@@ -562,8 +562,9 @@ module dnr_normalizer #(
   end
 
   // Not registered, so BUSY falls at the edge that accepts the last beat. It only reaches a
-  // few flops in the fetch.
-  assign stripe_done = m_axis_pix_tvalid && m_axis_pix_tready && output_end;
+  // few flops in the fetch. A beat taken on the edge that first samples core_rst_n low belongs
+  // to the abandoned stripe, so port_enable keeps that stripe from being counted.
+  assign stripe_done = m_axis_pix_tvalid && m_axis_pix_tready && output_end && port_enable;
 
   // buffer limits
   always_ff @(posedge clk) begin
