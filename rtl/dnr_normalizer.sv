@@ -102,10 +102,22 @@ module dnr_normalizer #(
   logic        drain_in [2];
   logic        head_free [2];
 
+  // The entry index is 4 bits for SPAN entries, so the select is written out to keep every
+  // tool from reading past the end of the head.
+  always_comb begin
+    for (int row = 0; row < 2; row++) begin
+      entry_sum[row] = '0;
+      for (int i = 0; i < SPAN; i++) begin
+        if (entry[row] == 4'(i)) begin
+          entry_sum[row] = head_sums[row][i];
+        end
+      end
+    end
+  end
+
   for (genvar row = 0; row < 2; row++) begin : g_drain
     assign drain_in[row] = norm_drain_valid && (norm_drain_row == row[0]);
     assign entry_take[row] = head_valid[row];
-    assign entry_sum[row] = head_sums[row][entry[row]];
     assign head_free[row] = !head_valid[row] || (entry[row] == head_count[row] - 4'd1);
 
     always_ff @(posedge clk) begin
@@ -168,10 +180,22 @@ module dnr_normalizer #(
     end
   end
 
+  logic [2:0]  flush_offset [6];
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      flush_offset[i] = 3'(i) - flush_kept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 6; i++) begin
       if (flush_accept && (i >= flush_kept) && (i < flush_kept + {1'b0, flush_count})) begin
-        flush_queue[i] <= flush_sums[34*(i - flush_kept) +: 34];
+        case (flush_offset[i])
+          3'd0: flush_queue[i] <= flush_sums[33:0];
+          3'd1: flush_queue[i] <= flush_sums[67:34];
+          default: flush_queue[i] <= flush_sums[101:68];
+        endcase
       end else if (i + flush_take < 6) begin
         flush_queue[i] <= flush_queue[i + flush_take];
       end
@@ -300,9 +324,12 @@ module dnr_normalizer #(
   assign park_sample = result_valid[1] && result_park[1];
   assign park_row_end = park_column == width - 10'd1;
 
+  // Each slot is selected on its own. Yosys read the variable part-select that stood here
+  // differently from Verilator, and parked words kept only slot 0.
   always_comb begin
-    park_data_next = park_data;
-    park_data_next[10*park_slot +: 10] = result[1];
+    for (int slot = 0; slot < 6; slot++) begin
+      park_data_next[10*slot +: 10] = (park_slot == 3'(slot)) ? result[1] : park_data[10*slot +: 10];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -390,6 +417,17 @@ module dnr_normalizer #(
   logic [5:0]  gear_used;
   logic        gear_take;
   logic [9:0]  gear_sample [8];
+  logic [79:0] fifo_head;
+
+  // FIFO_ROWS is not a power of two, so the head row is selected without reading past the end.
+  always_comb begin
+    fifo_head = '0;
+    for (int r = 0; r < FIFO_ROWS; r++) begin
+      if (fifo_read_row == 5'(r)) begin
+        fifo_head = fifo[r];
+      end
+    end
+  end
 
   assign beat_ready = output_parked ? (gear_used >= 6'd8) : (fifo_rows_used != 5'd0);
   assign beat_push = output_active && beat_ready && !skid_valid;
@@ -404,7 +442,7 @@ module dnr_normalizer #(
           gear_sample[i] = gear[(8 * k + i) / 6][10 * ((8 * k + i) % 6) +: 10];
         end
       end
-      beat_data[10*i +: 10] = output_parked ? gear_sample[i] : fifo[fifo_read_row][10*i +: 10];
+      beat_data[10*i +: 10] = output_parked ? gear_sample[i] : fifo_head[10*i +: 10];
     end
   end
 
