@@ -307,6 +307,23 @@ module dnr_qp_buffer #(
   logic       bottom_real;
   logic       top_present;
   logic       bottom_present;
+  logic       top_complete;
+  logic       bottom_complete;
+
+  // Slot indexes are 2 bits for three slots, so these selects are written out to keep every
+  // tool from reading past the end of the slot arrays. The same holds for the entry reads below.
+  always_comb begin
+    top_complete = 1'b0;
+    bottom_complete = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (top_slot == 2'(s)) begin
+        top_complete = slot_complete[s];
+      end
+      if (bottom_slot == 2'(s)) begin
+        bottom_complete = slot_complete[s];
+      end
+    end
+  end
 
   assign bottom_offset = qp_request_r0[2:1] != 2'd0;
   assign bottom_row = head_row + {8'd0, bottom_offset};
@@ -314,9 +331,9 @@ module dnr_qp_buffer #(
   assign bottom_real = !map_cut || bottom_row < real_rows;
   assign top_slot = queue_head;
   assign bottom_slot = bottom_offset ? (queue_head == 2'd2 ? 2'd0 : queue_head + 2'd1) : queue_head;
-  assign top_present = !top_real || (queue_used != 2'd0 && slot_complete[top_slot]);
+  assign top_present = !top_real || (queue_used != 2'd0 && top_complete);
   assign bottom_present = !bottom_real ||
-                          ({1'b0, bottom_offset} < queue_used && slot_complete[bottom_slot]);
+                          ({1'b0, bottom_offset} < queue_used && bottom_complete);
   assign qp_request_ready = stripe_active && stripe_has_map && !serving && top_present && bottom_present;
 
   // The top block row of a pass sits at the queue head, since the rows above it were freed
@@ -383,12 +400,39 @@ module dnr_qp_buffer #(
   logic       top_short;
   logic       bottom_short;
   logic       block_used;
+  logic [6:0] top_length;
+  logic [6:0] bottom_length;
+  logic [5:0] top_entry;
+  logic [5:0] bottom_entry;
+
+  always_comb begin
+    top_length = '0;
+    bottom_length = '0;
+    top_entry = '0;
+    bottom_entry = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (serve_top_slot == 2'(s)) begin
+        top_length = slot_length[s];
+      end
+      if (serve_bottom_slot == 2'(s)) begin
+        bottom_length = slot_length[s];
+      end
+      for (int b = 0; b < ROW_ENTRIES; b++) begin
+        if (serve_block == 7'(b) && serve_top_slot == 2'(s)) begin
+          top_entry = entry[b][s];
+        end
+        if (serve_block == 7'(b) && serve_bottom_slot == 2'(s)) begin
+          bottom_entry = entry[b][s];
+        end
+      end
+    end
+  end
 
   assign block_used = serve_block < width_blocks;
-  assign top_short = !serve_top_real || serve_block >= slot_length[serve_top_slot];
-  assign bottom_short = !serve_bottom_real || serve_block >= slot_length[serve_bottom_slot];
-  assign top_value = top_short ? 6'd0 : entry[serve_block][serve_top_slot];
-  assign bottom_value = bottom_short ? 6'd0 : entry[serve_block][serve_bottom_slot];
+  assign top_short = !serve_top_real || serve_block >= top_length;
+  assign bottom_short = !serve_bottom_real || serve_block >= bottom_length;
+  assign top_value = top_short ? 6'd0 : top_entry;
+  assign bottom_value = bottom_short ? 6'd0 : bottom_entry;
   assign read_error = serving && serve_step < 3'd3 && block_used && (top_short || bottom_short);
 
   always_ff @(posedge clk) begin
@@ -412,11 +456,22 @@ module dnr_qp_buffer #(
         logic [9:0] origin;
         logic [1:0] left;
         logic [1:0] right;
+        logic [5:0] left_max;
+        logic [5:0] right_max;
         origin = serve_column + 10'(2 * l);
         left = 2'(origin[9:3] - serve_column[9:3]);
         right = 2'((origin + 10'd7) >> 3) - 2'(serve_column[9:3]);
-        qp_response_qp[6*l +: 6] <= column_max[left] > column_max[right] ? column_max[left]
-                                                                         : column_max[right];
+        left_max = '0;
+        right_max = '0;
+        for (int c = 0; c < 3; c++) begin
+          if (left == 2'(c)) begin
+            left_max = column_max[c];
+          end
+          if (right == 2'(c)) begin
+            right_max = column_max[c];
+          end
+        end
+        qp_response_qp[6*l +: 6] <= left_max > right_max ? left_max : right_max;
       end
     end
   end

@@ -330,8 +330,10 @@ module dnr_window_fetch #(
       lookup_batch <= qp_stage_batch;
       lookup_qp <= qp_stage_qp;
     end
-    if (lookup_valid && lookup_step < 3'(LANES)) begin
-      lookup_index <= lookup_qp[6*lookup_step +: 6];
+    for (int l = 0; l < LANES; l++) begin
+      if (lookup_valid && lookup_step == 3'(l)) begin
+        lookup_index <= lookup_qp[6*l +: 6];
+      end
     end
     for (int l = 0; l < LANES; l++) begin
       if (lookup_valid && lookup_step == 3'(l + 1)) begin
