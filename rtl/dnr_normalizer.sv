@@ -572,13 +572,15 @@ module dnr_normalizer #(
     end
   end
 
+  // The width behind beat_last follows the cfg domain until a stripe starts, so tlast takes it
+  // only with a beat. Otherwise tlast would be unknown after a reset while the registers are.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_pix_tuser <= 1'b0;
       m_axis_pix_tlast <= 1'b0;
     end else if (!m_axis_pix_tvalid || m_axis_pix_tready) begin
       m_axis_pix_tuser <= skid_valid ? skid_user : beat_user;
-      m_axis_pix_tlast <= skid_valid ? skid_last : beat_last;
+      m_axis_pix_tlast <= skid_valid ? skid_last : beat_push && beat_last;
     end
   end
 
@@ -605,8 +607,18 @@ module dnr_normalizer #(
   assign stripe_done = m_axis_pix_tvalid && m_axis_pix_tready && output_end && port_enable;
 
   // buffer limits
+  // The checks start with the first reset, because the state they read starts unknown. The
+  // start value is for simulation only, and synthesis drops the flop since nothing else reads it.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(drain_in[0] && !head_free[0] && tail_valid[0]) && !(drain_in[1] && !head_free[1] && tail_valid[1]))
         else $error("drain buffer overflow");
       assert (!(drain_in[0] && (!head_free[0] || tail_valid[0]) && norm_drain_count > 4'(TAIL))
