@@ -8,6 +8,7 @@ module dnr_window_fetch #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        port_enable,
   input  logic                        cfg_rst_n,
   input  logic                        event_rst_n,
   input  logic                        cfg_cycle_start,
@@ -141,12 +142,13 @@ module dnr_window_fetch #(
 
   // Event toggles to the register block clear with the cfg reset, while the register block
   // ignores them, and keep their value through a core reset, which would otherwise look like
-  // an event.
+  // an event. A handshake on the edge that first samples the core reset belongs to the
+  // abandoned stripe, so it raises no event.
   always_ff @(posedge clk) begin
     if (!event_rst_n) begin
       core_stripe_toggle <= 1'b0;
       core_done_toggle <= 1'b0;
-    end else if (rst_n) begin
+    end else if (port_enable) begin
       if (first_beat) begin
         core_stripe_toggle <= !core_stripe_toggle;
       end
