@@ -71,14 +71,17 @@ measured insertion delays below.
 ================================ ===================== ===================== =================
 Clock, corner                    Insertion (min, max)  Skew                  Run
 ================================ ===================== ===================== =================
-core_clk, SS                     not yet measured      not yet measured      not yet measured
-core_clk, FF                     not yet measured      not yet measured      not yet measured
-cfg_clk, SS                      not yet measured      not yet measured      not yet measured
-cfg_clk, FF                      not yet measured      not yet measured      not yet measured
-between the clocks, SS and FF                          not yet measured      not yet measured
+core_clk, SS                     266.0, 352.5 ps       86.5 ps               first two-lane
+core_clk, FF                     168.4, 213.3 ps       44.9 ps               first two-lane
+cfg_clk, SS                      316.8, 326.9 ps       10.1 ps               first two-lane
+cfg_clk, FF                      191.7, 199.3 ps       7.6 ps                first two-lane
+between the clocks, SS and FF                          86.5 ps, 44.9 ps      first two-lane
 ================================ ===================== ===================== =================
 
-The table is filled from the clean sign-off run, which is named in the last column.
+These figures are the project's own clock check (every register and macro clock pin, func mode)
+on the first routed two-lane layout, which is recorded in the runs. They are not from a clean
+sign-off run, and core_clk skew at SS is over the 60 ps target there, set by the line-buffer
+macros' clock pins. The table is renewed from the clean sign-off run when there is one.
 
 
 Resets
@@ -115,6 +118,6 @@ netlist, with each chain's clock, length, inversion and flops from scan_in to sc
 ========================== ================
 Chain                      Length
 ========================== ================
-Chains of cfg_clk          not yet measured
-Chains of core_clk         not yet measured
+Chains of cfg_clk          1 chain of 1,153
+Chains of core_clk         15 chains of 2,096 or 2,097
 ========================== ================
