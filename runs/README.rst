@@ -15,4 +15,5 @@ Store channels at half density        place       -554.7    -69,203   -11.7    n
 Two lanes, routed ECO                 final       +0.6      0         15.0     1,377     0        25,873     ``layout_two_lanes.rst``
 Two lanes, macro clocks balanced      final       +5.5      0         8.1      0         0        24,505     ``layout_two_lanes.rst``
 Two lanes with clock gates, synthesis  synth       none      none      none     none      none     none       ``lanes_choice.rst``
+Own checks and CI, fresh clone        final       none      none      none     none      none     none       ``own_checks_first.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
