@@ -1,10 +1,11 @@
 // Four-state check that every control output is known once a reset has acted
 module dnr_xcheck_tb;
 
-  // +reset=core, cfg or both; only that domain's reset is asserted
+  // +reset=cfg, both or core_after_cfg. A core reset alone is defined only once the cfg side has
+  // been reset since power-up, so core_after_cfg resets the cfg side first and leaves the core
+  // unknown until its own reset. A core reset alone with the cfg side never reset is outside the
+  // interface.
   string which = "both";
-  bit reset_core;
-  bit reset_cfg;
 
   logic core_clk = 0;
   logic cfg_clk = 0;
@@ -114,16 +115,10 @@ module dnr_xcheck_tb;
     end
   end
 
-  initial begin
-    void'($value$plusargs("reset=%s", which));
-    reset_core = which == "core" || which == "both";
-    reset_cfg = which == "cfg" || which == "both";
-
-    // a few cycles of X before the resets, which then last their minimum
-    repeat (6) @(negedge core_clk);
-    @(negedge cfg_clk);
-    if (reset_core) core_rst_n = 0;
-    if (reset_cfg) cfg_rst_n = 0;
+  // Each reset lasts its minimum of 4 cycles of its own clock. Its domain's outputs are judged
+  // from the fourth edge that samples it low to the end of the run.
+  task automatic reset_core_alone();
+    core_rst_n = 0;
     fork
       begin
         repeat (4) @(posedge core_clk);
@@ -131,21 +126,53 @@ module dnr_xcheck_tb;
         core_rst_n = 1;
       end
       begin
+        repeat (3) @(posedge core_clk);
+        @(negedge core_clk);
+        core_checked = 1;
+      end
+    join
+  endtask
+
+  task automatic reset_cfg_alone();
+    cfg_rst_n = 0;
+    fork
+      begin
         repeat (4) @(posedge cfg_clk);
         @(negedge core_clk);
         cfg_rst_n = 1;
       end
       begin
-        repeat (3) @(posedge core_clk);
-        @(negedge core_clk);
-        core_checked = reset_core;
-      end
-      begin
         repeat (3) @(posedge cfg_clk);
         @(negedge core_clk);
-        cfg_checked = reset_cfg;
+        cfg_checked = 1;
       end
     join
+  endtask
+
+  initial begin
+    void'($value$plusargs("reset=%s", which));
+
+    // a few cycles of X before the first reset
+    repeat (6) @(negedge core_clk);
+    @(negedge cfg_clk);
+    case (which)
+      "cfg": reset_cfg_alone();
+      "both":
+        fork
+          reset_core_alone();
+          reset_cfg_alone();
+        join
+      "core_after_cfg": begin
+        reset_cfg_alone();
+        if ($isunknown({s_axis_pix_tready, s_axis_qp_tready, m_axis_pix_tvalid, m_axis_pix_tuser, m_axis_pix_tlast}))
+          $display("XCHECK NOTE: core outputs unknown when the core reset starts");
+        reset_core_alone();
+      end
+      default: begin
+        $error("XCHECK FAIL: no reset case named %s", which);
+        $finish;
+      end
+    endcase
 
     repeat (200) @(posedge core_clk);
     if (misses != 0) $error("XCHECK FAIL: %0d unknown control outputs after the %s reset", misses, which);
