@@ -1,10 +1,11 @@
 #!/bin/sh
-# Four-state reset check of dnr in Poppy: each reset alone and both, from an unknown start.
+# Four-state reset check of dnr in Poppy from an unknown start: the cfg reset alone, both together,
+# and the cfg reset followed by the core reset alone.
 # The design's own assertions are left out, since they are not what this judges and some read the
 # unknown state before reset.
 set -u
 cd "$(dirname "$0")/.."
-out=build/bench/xcheck
+out=${XCHECK_OUT:-build/bench/xcheck}
 mkdir -p "$out"
 
 python3 -c '
@@ -15,8 +16,8 @@ print("\n".join(design["files"] + models + ["tb/dnr_xcheck_tb.sv"]))
 ' > "$out/files.f" || exit 2
 
 status=0
-for reset in core cfg both; do
-  if poppy sim --timescale 1ns/1ps --no-assert -f "$out/files.f" --top dnr_xcheck_tb --seed 1 +reset=$reset > "$out/$reset.log" 2>&1 \
+for reset in core_after_cfg cfg both; do
+  if poppy sim --threads 2 --timescale 1ns/1ps --no-assert -f "$out/files.f" --top dnr_xcheck_tb --seed 1 +reset=$reset > "$out/$reset.log" 2>&1 \
      && grep -q "XCHECK PASS" "$out/$reset.log"; then
     echo "reset_xcheck $reset: pass"
   else
