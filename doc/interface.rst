@@ -212,29 +212,59 @@ status bit in the same cycle as a write clears it, the bit stays set.
 Stripe start and settings
 =========================
 
-The pixel input has three states. While the core is *idle*, tready is high only when ENABLE is
-1 and no stripe is in the block. A beat with tuser is then accepted as the first beat of a stripe,
-and a beat without tuser is accepted and dropped (STREAM_ERROR). While a stripe is *running*,
-beats are accepted as the line buffer has room, until the stripe's last input beat by the
-captured width and height. From then on the input is *finishing* and tready stays low until the
-stripe's last output beat has been accepted by the sink. Beats offered meanwhile wait.
+The pixel input is in one of three states. It is *running* from a stripe's first beat to the
+stripe's last input beat by the captured width and height, and beats are then accepted as the line
+buffer has room. It is *finishing* from there until the stripe's last output beat has been
+accepted by the sink, and tready is low meanwhile. It is *idle* otherwise, which includes the
+time after every reset.
 
-At the core_clk edge that accepts the first beat, the core captures WIDTH, HEIGHT and the shadow
-table into its own flops, and the stripe runs with those values to its end. A register write takes
-part in the capture when its bvalid was asserted at an earlier edge. A write whose bvalid is
-asserted at the accepting edge itself is not captured. Writes at any other time, including during
-a stripe, only change what the next stripe captures.
+While the input is idle, a beat without tuser is accepted and dropped whatever ENABLE is, and it
+sets STREAM_ERROR. A beat with tuser is the first beat of a stripe and is accepted only under two
+conditions:
 
-ENABLE reaches the input's tready through two core_clk registers. After a write that sets ENABLE
-(bvalid asserted at core edge E), tready can rise at E+2 and the first beat is accepted at E+3 at
-the earliest. After a write that clears it at edge E, a first beat can still be accepted at E+1
-and E+2. Clearing ENABLE does not affect a stripe that has started, and with ENABLE = 0 an idle
-core leaves every beat waiting, with or without tuser.
+* the accepting core_clk edge is also a cfg_clk edge, and
+* ENABLE holds 1 in the cfg_clk cycle that ends at that edge, and cfg_rst_n was sampled high at
+  the cfg_clk edge that begins it.
+
+Until then the beat waits with tready low. The rule for tready in an idle cycle follows from this.
+tready is high in a core cycle that ends on a cfg_clk edge if the second condition holds for that
+edge, and in the cycle after one in which a beat without tuser was offered and not accepted. It is
+low in every other idle cycle. With ENABLE at 1 and no beat offered, tready is therefore high in
+every other cycle. A beat without tuser is accepted at the latest at the end of the cycle after
+the one in which it is first offered, and the source must hold it unchanged meanwhile, as
+AXI4-Stream requires.
+
+At the edge A that accepts the first beat, the core captures WIDTH, HEIGHT and the shadow table
+into its own flops and runs the stripe with those values to its end. It captures the register
+values of the cfg_clk cycle that ends at A, which are the values that the ENABLE condition reads.
+In terms of bvalid, which rises at the cfg_clk edge at which a write changes its register (see
+Write and read timing):
+
+============================================ =======================================================
+Event, at cfg_clk edge E                     Outcome
+============================================ =======================================================
+Write with bvalid asserted at E, E < A       Captured by the stripe that starts at A
+Write with bvalid asserted at E = A          Not captured. The next stripe takes it
+ENABLE written 1 (was 0)                     tready can rise at E+1, a first beat is accepted at E+2
+                                             at the earliest
+ENABLE written 0 (was 1)                     A first beat is accepted at E at the latest. Beats
+                                             without tuser are still dropped
+cfg_rst_n first sampled low at E             A first beat is accepted at E at the latest, with the
+                                             settings from before the reset, and none after it
+                                             until software sets ENABLE again
+============================================ =======================================================
+
+Here E+1 and E+2 count core_clk edges. Clearing ENABLE does not affect a stripe that has started.
+For example, with cfg_clk edges at core edges 10, 12 and 14, a write of ENABLE = 1 whose bvalid
+rises at edge 10 lets tready rise at edge 11 and a waiting first beat be accepted at edge 12, and
+that stripe captures every write whose bvalid rose at edge 10 or earlier. A write whose bvalid
+rises at edge 12 goes to the next stripe.
 
 The block holds one stripe at a time. BUSY rises at the edge that accepts the first beat and falls
 at the edge D that accepts the last output beat. The input becomes idle at D+1, so the next
-stripe's first beat is accepted at D+2 at the earliest. DONE is set, and STRIPE_COUNT counts up,
-at the first cfg_clk edge after D, and irq follows one cfg_clk cycle later.
+stripe's first beat is accepted at the first cfg_clk edge from D+2 on. DONE is set, and
+STRIPE_COUNT counts up, at the first cfg_clk edge after D, and irq follows one cfg_clk cycle
+later.
 
 A QP map belongs to a stripe in order. A map belongs to the next stripe that starts after the
 map opened, or to the running stripe if that stripe started while no map was open, and the stripe
@@ -248,8 +278,9 @@ Backpressure
 
 Any tvalid and tready pattern is allowed on every stream, and no data is lost or repeated.
 
-* Pixel input: tready is low while the line buffer has no free row, while the input is finishing
-  or idle with ENABLE = 0, and in reset. A two-beat FIFO sits behind it.
+* Pixel input: tready is low while the line buffer has no free row, while the input is finishing,
+  and in reset. While the input is idle it follows the rule under Stripe start and settings. A
+  two-beat FIFO sits behind it.
 * QP map: the buffer holds three block rows, and block row j is freed after pass 8j+6 or the
   stripe's last pass, whichever comes first. While no row is free the next block row waits, and
   tready falls once the two-entry input FIFO is full.
@@ -281,7 +312,7 @@ STREAM_ERROR (except where the table says otherwise), and the block then goes on
      - Used as the count says
    * - Pixel beat with tuser in the middle of a stripe
      - Used as an ordinary beat
-   * - Pixel beat without tuser while idle and ENABLE = 1
+   * - Pixel beat without tuser while idle, whatever ENABLE is
      - Accepted and dropped
    * - QP without tuser while no map is open
      - Accepted and dropped
@@ -307,29 +338,35 @@ Resets
 ======
 
 Each reset is active low, synchronous to its own clock, and must be held for at least 4 cycles of
-that clock. The two may be asserted alone or together, at any time.
+that clock. After power-up both must be asserted, cfg_rst_n no later than core_rst_n, and a chip
+reset that asserts both together for 4 cfg_clk cycles meets this. From then on either may be
+asserted alone, or both together, at any time. A core reset alone is defined only once the cfg
+side has been reset since power-up, because the idle pixel input reads ENABLE. A core reset alone
+while the cfg side has never been reset is outside the interface, and s_axis_pix_tready is unknown
+after it.
 
 core_rst_n alone
   The stripe in progress ends and every core unit returns to idle. s_axis_pix_tready,
   s_axis_qp_tready and m_axis_pix_tvalid are low from the first edge that samples the reset low.
   A beat whose handshake falls on that edge (tready or tvalid was still high in the cycle
   before) belongs to the abandoned stripe. A packet cut by the reset is not completed. Both input
-  streams are then accepted and dropped until a beat with tuser (the pixel stream only while
-  ENABLE is 1), so a source that carries on with the rest of its stripe sees its beats taken and
+  streams are then accepted and dropped until a beat with tuser, the pixel stream whatever ENABLE
+  is, so a source that carries on with the rest of its stripe sees its beats taken and
   STREAM_ERROR set. STATUS.BUSY reads 0, STALL_CYCLES and MAX_LATENCY read 0, and DONE is not
-  set for the abandoned stripe. The registers, the shadow table, IRQ_STATUS and STRIPE_COUNT keep
-  their values.
+  set for the abandoned stripe. The registers (ENABLE included), the shadow table, IRQ_STATUS and
+  STRIPE_COUNT keep their values.
 
 cfg_rst_n alone
   Every register returns to its reset value, the shadow table to 0, IRQ_STATUS to 0 and irq to
   low. awready, wready, arready, bvalid and rvalid are low from the first edge that samples the
   reset low, and a transfer in progress is abandoned without a response. The stripe in the core
-  runs on with its captured settings and completes normally, and DONE is set, and the stripe counted, if
-  its last output beat is accepted after the reset has ended. A stripe that ends while the
-  reset is asserted or in the block's reset pipeline is not counted. The idle pixel input closes within two core_clk edges of the first cfg_clk edge that samples the
-  reset low, before the registers return to their reset values (two cfg_clk edges later), so a
-  first beat is taken either with the settings from before the reset or, since ENABLE is 0
-  afterwards, only once software has written them again.
+  runs on with its captured settings and completes normally, and DONE is set, and the stripe
+  counted, if its last output beat is accepted after the reset has ended. A stripe that ends while
+  the reset is asserted or in the block's reset pipeline is not counted. The registers return to
+  their reset values two cfg_clk edges after the first edge that samples the reset low, but the
+  idle pixel input takes a first beat at that first edge at the latest (see Stripe start and
+  settings). A stripe therefore starts either with the settings from before the reset or, since
+  ENABLE is 0 afterwards, only once software has written them again.
 
 Both together
   Each domain behaves as above, and the block is as after power-up once both have ended.
@@ -337,6 +374,8 @@ Both together
 First access after a reset
   On cfg_clk, awready, wready and arready rise at the third edge that samples cfg_rst_n high. An
   AXI4-Lite request presented earlier waits with its valid held and is then served normally. On
-  core_clk, s_axis_qp_tready rises at the third edge that samples core_rst_n high, and so does
-  s_axis_pix_tready if ENABLE is 1. The first pixel beat accepted must carry tuser to start a
-  stripe, and the first QP must carry tuser to open a map.
+  core_clk, s_axis_qp_tready rises at the third edge that samples core_rst_n high. So does
+  s_axis_pix_tready if a beat without tuser is already waiting in the cycle before. With ENABLE
+  at 1 and a beat with tuser or none waiting, s_axis_pix_tready rises at the third edge if the fourth
+  is a cfg_clk edge, and at the fourth otherwise. The first pixel beat with tuser starts a stripe,
+  and the first QP with tuser opens a map.
