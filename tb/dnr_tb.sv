@@ -390,8 +390,14 @@ module dnr_tb;
     if (job.qp_data.size() != 0) qp_queue.push_back(job);
   endtask
 
+  // A coverage build may evaluate both sides of &&, so a null handle is tested in an if of its own.
+  function automatic bit job_open(Job job);
+    if (job == null) return 0;
+    return !job.finished && !job.lost;
+  endfunction
+
   function automatic void stripe_accepted(Job job);
-    if (started_jobs.size() != 0 || (current_job != null && !current_job.finished && !current_job.lost))
+    if (started_jobs.size() != 0 || job_open(current_job))
       fail($sformatf("%s: first beat taken at cycle %0d before the previous stripe had left", job.describe(), core_cycle));
     else if (last_done_cycle >= 0 && core_cycle < last_done_cycle + 2)
       fail($sformatf("%s: first beat taken at cycle %0d, one edge after the last output beat", job.describe(), core_cycle));
@@ -442,8 +448,9 @@ module dnr_tb;
   Job hold_job = null;
 
   function automatic bit sink_holds();
-    return sink_hold && hold_job != null && current_job == hold_job && hold_job.candidates.size() != 0 &&
-           beat_index == hold_job.candidates[0].beats() - 1;
+    if (!sink_hold || hold_job == null || current_job != hold_job) return 0;
+    if (hold_job.candidates.size() == 0) return 0;
+    return beat_index == hold_job.candidates[0].beats() - 1;
   endfunction
 
   function automatic void close_job(Job job);
@@ -675,8 +682,7 @@ module dnr_tb;
   end
 
   function automatic bit work_pending();
-    return pixel_queue.size() != 0 || qp_queue.size() != 0 || started_jobs.size() != 0 ||
-           (current_job != null && !current_job.finished && !current_job.lost);
+    return pixel_queue.size() != 0 || qp_queue.size() != 0 || started_jobs.size() != 0 || job_open(current_job);
   endfunction
 
   function automatic void finish_run();
