@@ -7,9 +7,10 @@ scaler. It works on vertical stripes up to 768 samples wide. Every 8x8 window wh
 an even row and an even column is transformed with the HEVC 8-point integer basis, its small AC
 coefficients are zeroed, and it is transformed back. Each output sample is the weighted mean of
 the windows that cover it. The block is hardened as one flat ASAP7 macro, ``dnr``, with core_clk
-at 1.41 GHz, 18 SRAM macros and three transform lanes (``LANES = 3``). The lane count was left
-open from 2 to 4 until trial synthesis. The store and the combine take two or three lanes, and
-this document describes the build at three lanes unless it says otherwise.
+at 1.41 GHz, 18 SRAM macros and two transform lanes (``LANES = 2``), the count that trial
+synthesis chose from the range 2 to 4. The store and the combine take two or three lanes. The
+design was first sized at three lanes, and the worked figures below are for three lanes unless
+they name another count.
 
 The ports, stream formats and registers are given in *Rumonge-DNR interface*. The Python model
 ``model/dnr_model.py`` is bit-exact to the function below and is the reference for every test.
@@ -174,6 +175,41 @@ they complete column by column as the pass moves along. Rows r0+2 .. r0+7 go to 
 store and come back as starting sums in the next three passes. The last pass (r0 = H-8) completes
 all eight rows. Its rows H-6 .. H-1 are written to the store like any other and read out
 afterwards (the flush).
+
+Batch counters
+--------------
+
+At two lanes a pass at W = 768 has ``NB = ceil(381 / 2) = 191`` batches, which a 7-bit number
+cannot hold, while the descriptor that the sequencer hands to the back end carries a 7-bit
+``batch_index``. It wraps at 128 and serves as a label only. Every unit that needs a batch's place
+in its pass counts it itself, from the stripe start and the ``batch_last`` flag.
+
+================ ============================================================= ====
+Unit             Counts                                                        Bits
+================ ============================================================= ====
+dnr_window_fetch First column of the next batch, from 0 in steps of 2L. A       10
+                 batch is the last of its pass when the column after it would
+                 exceed W-8
+dnr_window_fetch ``batch_index``, counted beside the column, wrapping at 128     7
+dnr_lane_combine First column of the batch leaving the lanes, from 0 in steps   10
+                 of 2L and back to 0 after ``batch_last``. It gives the slot
+                 rotation, the first and drain flags and ``upd_col``
+dnr_acc_tile     Nothing. ``upd_col`` leaves as ``norm_drain_col``, and
+                 ``upd_index`` (``batch_index`` passed on) as
+                 ``carry_drain_index``
+dnr_carry_store  Batch number in the pass at issue, fill and drain, with the     8
+                 word and offset of its first column. The last batch is
+                 number NB-1, worked out from the captured width
+dnr_carry_store  Batches issued and drained in the stripe, compared modulo      11
+                 2048 to find whether a carried word is written
+dnr_normalizer   Nothing. Drained sums are placed by ``norm_drain_col``
+================ ============================================================= ====
+
+The stripe sequence numbers that the store compares lie within two passes of each other, under
+400 apart at two lanes, well inside the half range of 1024 that a modulo comparison allows. The
+store's assertions compare the low 7 bits of its own batch numbers with ``batch_index``,
+``fill_index`` and ``carry_drain_index``, which checks the order of the descriptors without
+relying on them. At three lanes NB is at most 127 and ``batch_index`` does not wrap.
 
 Accumulation tile
 -----------------
