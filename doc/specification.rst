@@ -211,6 +211,65 @@ store's assertions compare the low 7 bits of its own batch numbers with ``batch_
 ``fill_index`` and ``carry_drain_index``, which checks the order of the descriptors without
 relying on them. At three lanes NB is at most 127 and ``batch_index`` does not wrap.
 
+QP buffer
+---------
+
+The QP buffer keeps three block rows of the map in row slots of 96 entries of 6 bits. QP bytes
+enter through a two-entry FIFO and are saturated to 63 on the way in. The slots form a queue
+whose head is the upper block row of the current pass. Pass r0 reads block rows ``r0>>3`` and
+``(r0+7)>>3``, so block row j is used by passes 8j-6 to 8j+6. It is freed after pass 8j+6 or
+after the stripe's last pass, whichever comes first. While no slot is free the next block row
+waits, and tready falls once the FIFO is full. For each batch the sequencer asks for, the buffer
+reads the block columns that the batch's windows touch in both block rows and returns every
+window's highest QP.
+
+Take a 32 x 24 stripe, whose map is three block rows of four QPs and fits the buffer whole.
+
+========= ================= ================= ===========================
+Block row Received          Stored            Freed after
+========= ================= ================= ===========================
+0         20, 22, 30, 70    20, 22, 30, 63    pass 6
+1         18, 25, 26, 24    18, 25, 26, 24    pass 14
+2         40, 12, 12, 12    40, 12, 12, 12    pass 16, the last
+========= ================= ================= ===========================
+
+========== ============================================= ==========
+Window     Blocks (block row, block column)              Window QP
+========== ============================================= ==========
+(0, 0)     (0, 0)                                        20
+(0, 2)     (0, 0), (0, 1)                                22
+(6, 10)    (0, 1), (0, 2), (1, 1), (1, 2)                30
+(0, 24)    (0, 3)                                        63
+(16, 24)   (2, 3)                                        12
+========== ============================================= ==========
+
+A taller stripe's block row 3 would wait in the stream until pass 6 has freed block row 0.
+
+Maps and stripes pair in order. A map belongs to the next stripe that starts after the map
+opened, or to the running stripe if that stripe started while no map was open, and the stripe
+then waits for it. The map's length is H/8 block rows, with H as the stripe captured it, and the
+map is closed once it has that many complete block rows. Before its stripe starts, a map takes
+block rows as long as a slot is free.
+
+The outcome of every malformed map at the port is listed in *Rumonge-DNR interface*, section
+Malformed streams. Inside the buffer it comes from these rules, each of which sets STREAM_ERROR
+where the interface says so:
+
+#. While no map is open, a QP without tuser is dropped. A QP with tuser opens a map as entry 0 of
+   block row 0.
+#. A block row ends at a QP with tlast or at its 96th QP, and the next QP starts the next block
+   row.
+#. A window that reads past the end of a block row shorter than W/8 gets QP 0 for that entry.
+   Entries beyond W/8 are stored and never read.
+#. When the stripe starts, block rows beyond its H/8, a partly received one included, are
+   discarded.
+#. A QP with tuser while the open map still expects rows waits at the FIFO head until the map's
+   stripe has started, so that its length is known and rule 4 has acted. If the map is then still
+   short, the block row in progress ends at the QP before, every block row not received reads as
+   QP 0, and the tuser QP opens the next map.
+#. A core reset empties the buffer and closes any map, so the stream realigns at the next QP
+   with tuser.
+
 Accumulation tile
 -----------------
 
