@@ -540,10 +540,16 @@ clock and pipelined through two flops inside the block. No port accepts a transf
 logic behind it is in reset. The minimum length of each reset is 4 cycles of its own clock, which
 covers the two pipeline flops and the two core cycles of a transfer between the clocks.
 
+At power-up both resets are asserted, each for at least its minimum length, with cfg_rst_n
+asserted no later than core_rst_n. Either may then be asserted alone at any time. The core's idle
+pixel input reads ENABLE and a flop that tracks the cfg_clk phase, both of which only the cfg
+reset sets. A core reset alone is therefore defined only once the cfg side has been reset since
+power-up, and without that the four-state simulation shows s_axis_pix_tready unknown after it.
+
 A core reset alone ends the stripe in progress and returns every core unit to idle. The output
-stream stops, and a packet cut by the reset is not completed. The registers, the shadow table
-and the interrupt keep their values. After the reset both input streams are accepted and dropped
-until a beat with tuser (the pixel stream only while ENABLE is 1).
+stream stops, and a packet cut by the reset is not completed. The registers, ENABLE among them,
+the shadow table and the interrupt keep their values. After the reset both input streams are
+accepted and dropped until a beat with tuser, the pixel stream whatever ENABLE is.
 
 A cfg reset alone clears the registers, the shadow table and the interrupt status. The stripe in
 progress finishes with the WIDTH, HEIGHT and active table that it captured, which are held in
