@@ -31,8 +31,8 @@ specification. Bench runs are named as ``test=NAME``, as listed in ``design.json
      - serious
      - The drain takes the adder outputs in the cycle of the last update. The fill is taken at
        the column's first update (row 18). No second row read.
-     - test=sizes against the model. Back-end unit assertion that no slot is added to before its
-       fill. The build has three lanes only
+     - test=sizes against the model. The lane combine's assertion that no slot is added to
+       before its fill. The build has two lanes only
    * - 3
      - The latency budget was miscounted (20 cycles remain, not 21) and counted one line-buffer
        read, while a batch needs two or three. Keeping the strip across batches gave 51 to 59
