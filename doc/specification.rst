@@ -148,26 +148,27 @@ With L = LANES, batch b holds windows ``c0 = 2Lb + 2l`` for ``l = 0 .. L-1`` (th
 2Lb+6 .. 2Lb+2L+5, or 0 .. 2L+5 for batch 0, and completes columns 2Lb .. 2Lb+2L-1. The last batch
 of a pass completes every column up to W-1.
 
-At W = 768 and three lanes a pass has 381 windows in 127 batches, 1,016 cycles, and gives
-1,536 output samples (rows r0 and r0+1).
+At W = 768 and two lanes a pass has 381 windows in 191 batches, 1,528 cycles, and gives
+1,536 output samples (rows r0 and r0+1). The last batch holds one window, and lane 1 is idle in it.
 
 ===== ================= ================= ============= ================
 Batch Windows (c0)      Columns covered   Starts        Completes
 ===== ================= ================= ============= ================
-0     0, 2, 4           0 .. 11           0 .. 11       0 .. 5
-1     6, 8, 10          6 .. 17           12 .. 17      6 .. 11
-2     12, 14, 16        12 .. 23          18 .. 23      12 .. 17
-b     6b .. 6b+4        6b .. 6b+11       6b+6 .. 6b+11 6b .. 6b+5
-126   756, 758, 760     756 .. 767        762 .. 767    756 .. 767
+0     0, 2              0 .. 9            0 .. 9        0 .. 3
+1     4, 6              4 .. 13           10 .. 13      4 .. 7
+2     8, 10             8 .. 17           14 .. 17      8 .. 11
+b     4b, 4b+2          4b .. 4b+9        4b+6 .. 4b+9  4b .. 4b+3
+190   760               760 .. 767        766 .. 767    760 .. 767
 ===== ================= ================= ============= ================
 
-At W = 16 a pass has five windows in two batches. Lane 2 is idle in the second batch.
+At W = 16 a pass has five windows in three batches. Lane 1 is idle in the third batch.
 
 ===== ================= ================= ============= ================
 Batch Windows (c0)      Columns covered   Starts        Completes
 ===== ================= ================= ============= ================
-0     0, 2, 4           0 .. 11           0 .. 11       0 .. 5
-1     6, 8              6 .. 15           12 .. 15      6 .. 15
+0     0, 2              0 .. 9            0 .. 9        0 .. 3
+1     4, 6              4 .. 13           10 .. 13      4 .. 7
+2     8                 8 .. 15           14 .. 15      8 .. 15
 ===== ================= ================= ============= ================
 
 Rows r0 and r0+1 are covered by the same windows of pass r0 and by none of the later passes, so
@@ -209,7 +210,7 @@ The stripe sequence numbers that the store compares lie within two passes of eac
 400 apart at two lanes, well inside the half range of 1024 that a modulo comparison allows. The
 store's assertions compare the low 7 bits of its own batch numbers with ``batch_index``,
 ``fill_index`` and ``carry_drain_index``, which checks the order of the descriptors without
-relying on them. At three lanes NB is at most 127 and ``batch_index`` does not wrap.
+relying on them.
 
 QP buffer
 ---------
@@ -274,8 +275,9 @@ Accumulation tile
 -----------------
 
 The tile holds 8 rows by 16 slots of 34-bit partial sums in flops. Tile row k holds stripe row
-r0+k, and column c lives in slot ``c mod 16``. A batch touches 2L+6 columns (12 at three lanes,
-14 at four), so 16 slots would hold every live column for up to four lanes.
+r0+k, and column c lives in slot ``c mod 16``. A batch touches 2L+6 columns, which is 10 at two
+lanes. The 16 slots were sized for the 14 columns of four lanes, the top of the accepted range, so
+at two lanes six slots of every row hold no live column at any one time.
 
 In the cycle that row k of a batch reaches the tile, the tile reads row k, and each slot s is
 written with ``(first[s] ? fill[s] : old[s]) + contribution[s]``. Slots that the batch does not
@@ -292,10 +294,10 @@ cycle and leave through two drain registers. Tile rows 0 and 1 drain to the norm
 register in slot order, so the one-cycle loop is an 8:1 row read, a 2:1 fill select, a 34-bit add
 in two fields and the row's flops.
 
-Take W = 768 again. Batch 1 starts column 16, which shares slot 0 with column 0. Batch 0
-completes column 0 in its row-k update at cycle t, and batch 1 updates row k eight cycles later,
-taking the fill instead of the old sum. The slot holds the finished sum of column 0 for those
-eight cycles, which is harmless.
+Take W = 768 again. Batch 2 starts column 16, which shares slot 0 with column 0. Batch 0
+completes column 0 in its row-k update at cycle t, batch 1 leaves slot 0 alone, and batch 2
+updates row k sixteen cycles later, taking the fill instead of the old sum. The slot holds the
+finished sum of column 0 for those sixteen cycles, which is harmless.
 
 Why the fill moved to the first update
 --------------------------------------
@@ -425,7 +427,8 @@ Sizes
      - A pass reads block rows ``r0>>3`` and ``(r0+7)>>3``, and the stream fills the third.
    * - Tile
      - 8 rows of 16 slots of 34 bits, 4,352 flops
-     - A batch touches 2L+6 columns, 14 at four lanes.
+     - A batch touches 2L+6 columns, 10 at two lanes. The slots are sized for the 14 of four
+       lanes.
    * - Carried-row store
      - 8 macros of 256 words of 3 sums
      - A pass touches rows r0 .. r0+7. 256 words of 3 sums hold 768 columns.
@@ -433,7 +436,7 @@ Sizes
      - 2 queues of 2 words per macro
      - A fill takes 2 words (4 in batch 0), and writes never queue.
    * - Drain port
-     - 2L+6 sums, 12 at three lanes
+     - 2L+6 sums, 10 at two lanes
      - The last batch of a pass completes every live column at once.
    * - Output FIFO
      - 160 samples
