@@ -324,45 +324,71 @@ r0+2 .. r0+5 are read and written in the same pass, each word first read at its 
 update and written at its last update, at least eight cycles later. A word written by pass r0 is
 next read by pass r0+2.
 
-At three lanes a batch advances six columns, two words per row. The four macros that hold rows
-r0+2 .. r0+5 see two reads and two writes every 8 cycles, 512 accesses in a 1,016-cycle pass
-(50.4% of the port). The macros of rows r0 and r0+1 only read and those of rows r0+6 and r0+7
-only write, at 25%. At four lanes the busiest macros reach 67%.
+At two lanes a batch advances four columns, which is a word and a third per row. A drain
+therefore starts at phase 0, 1 or 2 of a word and writes one, one and two whole words in turn,
+and the fills' fresh reads also come as one, one and two words (four in batch 0). Over a pass every
+word of a row is read once and written once. At W = 768 the four macros that hold rows
+r0+2 .. r0+5 see 512 accesses in a 1,528-cycle pass (33.5% of the port), and the macros of rows
+r0 and r0+1, which only read, and of rows r0+6 and r0+7, which only write, see 256 (16.8%). The
+store's schedule was laid out for three lanes, where the middle macros reach 50.4%, so two lanes
+use two thirds of that load.
 
-The store writes first. A drained tile row of a batch is 2 words, or 3 or 4 in the last batch of a
-pass, and word w of a drain is written w cycles after the drain arrives, through a write pipeline
-shared by all macros. A macro gets at most one drain per batch, batches are at least 8 cycles
-apart, and a drain occupies its macro for at most 4 cycles, so writes never wait and need no
-buffer. Reads for the fills are requested when a batch issues and are served in every cycle in
-which the macro does not write, into a read-ahead buffer of two queues of two words per macro
-(one for even and one for odd word addresses). A fill takes its words in the cycle its row leaves
-the lanes, so each word must be read at least two cycles earlier.
+The store writes first. A drained tile row of a batch is 1 or 2 words, or 3 or 4 in the last
+batch of a pass, whose last word is padded with zeros. The one or two sums past a drain's last
+whole word wait in a shift register of six entries, one for each of tile rows 2 .. 7, and go out
+with the same row of the next batch. Word w of a drain is written w cycles after the drain
+arrives, through a write pipeline shared by all macros. A macro gets at most one drain per batch,
+batches are at least 8 cycles apart, and a drain occupies its macro for at most 4 cycles, so
+writes never wait and need no buffer. Reads for the fills are requested when a batch issues and
+are served in every cycle in which the macro does not write, into a read-ahead buffer of two
+queues of two words per macro (one for even and one for odd word addresses). A fill takes two
+words, or four in batch 0. The four new columns of a later batch reach into a word that the next
+batch needs as well, so that word stays in its queue. A fill takes its words in the cycle its
+row leaves the lanes, so each word must be read at least two cycles earlier.
 
-The peak falls at a pass boundary. The last batch of pass r0 writes 4 words into each of rows
-r0+2 .. r0+7, and batch 0 of pass r0+2, eight cycles later, reads 4 words of the same rows. A
-macro of row r0+4 or r0+5 then sees 2 reads and 4 writes in the last batch and 4 reads and 2
-writes in the next, 14 accesses in 16 cycles. The tightest read is also there. With the last
-batch's fill of such a macro at cycle c, its writes take cycles c+3 .. c+6 and batch 0's fill
-comes at c+6, so the two words of batch 0 still to be read use the free cycles c+1 and c+2 and
-arrive with 2 cycles to spare. A batch is not issued while a macro it reads from owes more than
-12 read words. At W = 768 a macro owes at most 8, because a batch's words are requested at least
-30 cycles before its fill and at most six batches lie between issue and fill. The back end's
-unit testbench measures these figures (14 accesses in 16 cycles, 8 words owed, 2 cycles of
-slack) on 760 and 768 wide stripes, with no store stall.
+The peak falls at a pass boundary. The last batch of pass r0 writes up to 4 words into each of
+rows r0+2 .. r0+7, and batch 0 of pass r0+2, eight cycles later, reads 4 words of the same rows.
+The worst width is W = 760, whose last batch (188, one window) starts at phase 2 and completes 8
+columns, so with the 2 sums carried from batch 187 it writes 4 words (250 .. 253). The tightest
+read is also there, for a macro of row r0+4 or r0+5. Its queues hold the last batch's words 252
+and 253 and batch 0's words 0 and 1. With the last batch's fill of that macro at cycle c, its
+writes take cycles c+3 .. c+6 and batch 0's fill comes at c+6, so words 2 and 3 use the free
+cycles c+1 and c+2 and arrive with 2 cycles to spare. At W = 768 the last batch (190) holds one
+word of its own and writes 3, and the slack is 3 cycles.
 
-A batch is issued only when the batch that completes its first columns in the previous pass, which
-is NB-1 batches earlier in issue order, has written its carried words into every macro that the
-new batch reads. That happens about 48 cycles after the earlier batch was issued, while
-consecutive passes space the two ``8 (NB - 1)`` cycles apart. Passes of up to seven batches
-(W <= 48 at three lanes) can therefore wait, and the wait counts in STALL_CYCLES. Measured on
-40-row random stripes with the input always valid and the output always ready (front end's
-whole-design run):
+A batch is not issued while a macro it reads from owes more than 12 read words. That limit was
+set for three lanes, where a macro owes at most 8 at full width. At two lanes a batch asks for
+one or two words a row instead of two, and a macro owes at most 6, so the limit never acts and
+leaves 6 words in hand.
+
+The back end's unit testbench measures these figures at ``LANES = 2`` (seed 1, RTL of commit
+0de2c8a), with every batch issued as early as ``store_ok`` allows:
+
+=========== =========== ============ ================== =========== ==========
+Stripe      Issue gaps  Store stalls Peak in 16 cycles  Words owed  Fill slack
+=========== =========== ============ ================== =========== ==========
+760 x 16    none        0            11                 6           2
+768 x 24    none        0            9                  5           3
+768 x 16    random      0            9                  5           3
+48 x 16     random      0            8                  4           4
+=========== =========== ============ ================== =========== ==========
+
+Built at ``LANES = 3`` on the same RTL, the bench gives at most 14 accesses in 16 cycles, 8 words
+owed and 2 cycles of slack.
+
+A batch is also issued only when the carried words it reads are written. The last new column of
+batch b lies in a word that batch b+2 completes, so the words come from batch b+2 of the previous
+pass (or its last batch), which is NB-2 batches earlier in issue order. Its writes are done about
+50 cycles after it was issued, while at full rate the two batches lie ``8 (NB - 2)`` cycles apart.
+Passes of up to seven batches (W <= 32) can therefore wait, and the wait counts in STALL_CYCLES.
+Measured on 40-row random stripes (17 passes, seed 1) with the input always valid and the output
+always ready, in the front end's whole-design run on the RTL of commit 0de2c8a:
 
 ========== ==== ==== ==== ==== ==== ==== ====
 W          8    16   24   32   40   48   56
 ========== ==== ==== ==== ==== ==== ==== ====
-Batches    1    2    3    5    6    7    9
-Stall/pass 29.8 36.4 25.6 9.6  0.7  0.2  0
+Batches    1    3    5    7    9    11   13
+Stall/pass 29.0 41.4 25.4 9.5  0    0    0
 ========== ==== ==== ==== ==== ==== ==== ====
 
 Output rows
