@@ -406,11 +406,17 @@ not written until the readout has finished.
 
 Meanwhile the first results of pass r0+2 collect in the output FIFO. A batch is issued only when
 the FIFO has room for the row-0 samples it completes, which is how a slow sink holds the pipeline
-without a stall signal across the lanes. The room is reserved at issue, about 37 cycles before
-the samples arrive. At three lanes a pass completes six row-0 samples every 8 cycles, so the
-130 cycles of a readout at W = 768 add about 96 samples, and with the reservations in flight the
-FIFO must hold about 140. It holds 160 samples (20 beats). With 128, as first planned, every
-pass would wait about 20 cycles.
+without a stall signal across the lanes. The room is reserved at issue, about 38 cycles before
+the samples arrive. At two lanes a pass completes four row-0 samples every 8 cycles, so the
+130 cycles of a readout at W = 768 add about 65 samples. With five batches of reservations in
+flight (20 samples) and a partly filled staging row, the FIFO must hold about 95. It holds 160
+samples (20 beats), a size set for three lanes, where the same sum comes to about 140. Two lanes
+therefore leave about 64 samples, or 128 cycles of row-0 results, in hand.
+
+We checked the figure with a monitor of the normalizer's credit count, added for this purpose to
+the front end's whole-design run (768 x 1080, threshold 0, RTL of commit 0de2c8a). Outside the
+flush, the free room falls to 64 of 160 at the first pass boundary and never lower, so 96
+samples are held or reserved at the peak. A batch reserves at most 8, so none waited for room.
 
 The output rows therefore come from three sources:
 
@@ -466,7 +472,8 @@ Sizes
      - The last batch of a pass completes every live column at once.
    * - Output FIFO
      - 160 samples
-     - A parked row's readout lets about 140 row-0 samples collect or be reserved.
+     - A parked row's readout lets 96 row-0 samples collect or be reserved at two lanes. The
+       size was set for the 140 of three lanes.
 
 Timing
 ======
