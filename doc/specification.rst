@@ -486,25 +486,28 @@ counted from the first read of any word of the window and including both end cyc
 therefore re-reads every word a batch needs in that batch and never reuses a word read for an
 earlier one.
 
-Take t0 as the cycle of a batch's first read, at three lanes.
+Take t0 as the cycle of a batch's first read. At two lanes the fetch reads three words of each
+row for every batch, although two batches in three need only two, so every window has the same
+latency.
 
 ======== ================================================================
 Cycle    Row 0 of the batch
 ======== ================================================================
 t0       word 0 read from the line-buffer macro of row r0
 t0+1     word 1 read from the same macro
-t0+2     word 0 in the wrapper's output register (the macro reads on one edge)
+t0+2     word 2 read, word 0 in the wrapper's output register (the macro reads on one edge)
 t0+3     word 1 in the wrapper's output register, word 0 held
-t0+4     row 0 in the lane's input register, aligned to each lane's window
-t0+34    row 0 leaves the lane, 30 cycles later, and is summed across the lanes
-t0+35    row 0 in the tile's update register in slot order, tile row 0 updated
-t0+42    row 7, seven cycles behind, updates tile row 7
+t0+4     word 2 in the wrapper's output register, words 0 and 1 held
+t0+5     row 0 in the lane's input register, aligned to each lane's window
+t0+35    row 0 leaves the lane, 30 cycles later, and is summed across the lanes
+t0+36    row 0 in the tile's update register in slot order, tile row 0 updated
+t0+43    row 7, seven cycles behind, updates tile row 7
 ======== ================================================================
 
-The latency is therefore 43 cycles at three lanes. The sum across lanes, the slot rotation and
-the fill select feed the tile's update register directly, so the one-cycle loop starts from flops
-next to the tile without a register of its own for the combine. At two or four lanes a batch
-spans three words, and the third read makes the latency 44, exactly the limit.
+The latency is therefore 44 cycles, exactly the limit, and both runs under Throughput measure 44.
+The sum across lanes, the slot rotation and the fill select feed the tile's update register
+directly, so the one-cycle loop starts from flops next to the tile without a register of its own
+for the combine. The fetch reads two words a row at three lanes, which gives 43.
 
 The lane's 30 cycles (``LANE_LATENCY`` in ``dnr_pkg``) are three registers in each of the four
 engines, two 8-cycle transposes, one for threshold-and-count and one for the weight multiply. A
@@ -528,31 +531,31 @@ Throughput
 The goal is 99% of LANES/2 output samples a cycle, measured from the first input beat to the last
 output beat of one 768 x 1080 stripe, with the input always valid and the output always ready.
 
-At three lanes a pass takes 1,016 cycles and yields 1,536 samples, 1.512 a cycle, which is
-100.8% of 1.5. The stripe has 537 passes, 545,592 cycles, and 829,440 samples. The 99% bar
-allows ``829,440 / 1.485 = 558,545`` cycles, so the overhead outside the passes may be at most
-12,953 cycles. The main items are
+At two lanes a pass takes 191 batches, 1,528 cycles, and yields 1,536 samples, 1.005 a cycle
+against the 1.0 of LANES/2. The stripe has 537 passes, 820,536 cycles, and 829,440 samples, the
+last six rows coming from the flush. The 99% bar allows ``829,440 / 0.99 = 837,818`` cycles, so
+the overhead outside the passes may be at most 17,282 cycles. The main items are
 
-* the fill: the first batch waits for row 7's first two words, 674 input beats,
-* the first window's latency, 43 cycles,
+* the fill: the first batch waits for words 0 and 1 of row 7, 674 input beats,
+* the first window's latency, 44 cycles,
 * the flush: six rows of 768 sums through two dividers, about 2,304 cycles,
 * the readout of row H-7 and the output of the last row, a few hundred cycles.
 
-That is about 3,100 cycles, leaving some 9,800 cycles (18 a pass) for gaps between passes. Two
-lanes give 1.41 G samples/s at most, short of the 1.49 G that 4K 120 Hz 4:2:0 needs, and four
-lanes give exactly 100% before overhead.
+That is about 3,100 cycles, leaving some 14,200 cycles (26 a pass) for gaps between passes. Two
+lanes give 1.41 G samples/s at most, short of the 1.49 G that 4K 120 Hz 4:2:0 needs.
 
-Both the front end's whole-design run (``tests/unit/front/top_tb.sv``, threshold 0) and the
-testbench's workload run (``test=workload``, seed 1) were run in Verilator on the RTL of commit
-3dfc143. The stripe takes 549,150 cycles, 3,558 cycles of overhead, well inside the budget. All
-twelve testbench runs pass on that RTL.
+The front end's whole-design run (``tests/unit/front/top_tb.sv``, threshold 0, seed 1) was run in
+Verilator on the RTL of commit 0de2c8a. The stripe takes 824,091 cycles, which is 3,555 cycles of
+overhead and well inside the budget. The testbench's workload run (``test=workload``, seed 1) is
+the one recorded with the lane choice, on the RTL of commit 4a6e2f3 with the carried-row store of
+commit ac51b4d.
 
 ================================== ==================== ========================
-Figure (768 x 1080, three lanes)   Whole-design run     Testbench workload run
+Figure (768 x 1080, two lanes)     Whole-design run     Testbench workload run
 ================================== ==================== ========================
-throughput_pct                     100.69               100.69
+throughput_pct                     100.65               100.65
 rf_stall_cycles (STALL_CYCLES)     0                    0
-window_latency_cycles (MAX_LAT.)   43                   43
+window_latency_cycles (MAX_LAT.)   44                   44
 ================================== ==================== ========================
 
 
