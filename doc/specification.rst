@@ -8,9 +8,7 @@ an even row and an even column is transformed with the HEVC 8-point integer basi
 coefficients are zeroed, and it is transformed back. Each output sample is the weighted mean of
 the windows that cover it. The block is hardened as one flat ASAP7 macro, ``dnr``, with core_clk
 at 1.41 GHz, 18 SRAM macros and two transform lanes (``LANES = 2``), the count that trial
-synthesis chose from the range 2 to 4. The store and the combine take two or three lanes. The
-design was first sized at three lanes, and the worked figures below are for three lanes unless
-they name another count.
+synthesis chose from the range 2 to 4. The store and the combine take two or three lanes.
 
 The ports, stream formats and registers are given in *Rumonge-DNR interface*. The Python model
 ``model/dnr_model.py`` is bit-exact to the function below and is the reference for every test.
@@ -607,9 +605,9 @@ Shift    ``shift``             both at 10 ns        scan_en = 1
 
 The design has full scan in 16 chains. A chain holds flops of one clock only, so it needs no
 lockup latches. The chains are shared between the clocks in proportion to their flops, with at
-least one each, and are balanced in length. The first synthesis has 38,017 flops, of which 1,150
-on cfg_clk (registers and the shadow table) make one chain, and the core flops make 15 chains of
-about 2,460, a load of 24.6 us at 100 MHz. The clock gates (one per lane and one per tile
+least one each, and are balanced in length. The two-lane layout has 32,605 flops, of which the
+1,153 on cfg_clk (registers and the shadow table) make one chain, and the core flops make 15
+chains of 2,096 or 2,097, a load of 21.0 us at 100 MHz. The clock gates (one per lane and one per tile
 row) take scan_en on their test enable. The scan ports are in the RTL with scan_out tied low and
 are stitched after placement. The flow's own SDC leaves scan_en free so that shift paths through
 the gated branches get hold repair, and only the sign-off modes fix it by case analysis.
@@ -629,13 +627,15 @@ Macro                             Count Size (um)          Area (um2)
 Total                                                      14,045
 ================================= ===== ================== =============
 
-The first synthesis (three lanes) gives 152,873 cells and 24,162 um2 of cell area before scan,
-against the 18,000 um2 first estimated. The core then needs
-``(24,162 + 14,045) / 0.62 = 61,624 um2``, which at 1.5:1 is 304.0 by 202.7 um. The floorplan
-script repeats this derivation from the netlist it reads and adds the tap cells (7,111 of them)
-and a 2.16 um margin around the core, so the first layout has a core of 317.3 by 210.1 um and a
-die of 321.6 by 214.4 um. The outline follows every new synthesis. The line-buffer band (168 um of macros) and the store (84 um tall) both fit that
-height with room for the routing channels.
+The two-lane synthesis gives 110,035 cells and 18,774 um2 of cell area before scan, and
+21,151 um2 after scan against the 18,000 um2 first estimated. The core then needs
+``(21,151 + 14,045) / 0.62 = 56,768 um2``, which at 1.5:1 is 291.8 by 194.5 um. The floorplan
+script repeats this derivation from the netlist it reads. It adds the tap cells, puts the die
+rather than the core at 1.5:1 and rounds the core to whole rows and sites inside a 2.16 um
+margin, so the two-lane layout has a core of 293.76 by 194.40 um and a die of 298.08 by
+198.72 um. The outline follows every new synthesis.
+The line-buffer band (168 um of macros) and the store (84 um tall) both fit that height with
+room for the routing channels.
 
 ================================== =================================================================
 Region                             Contents
@@ -645,7 +645,7 @@ West band, 36 um                   Line buffer in two columns of five macros (16
                                    column. West pins cross the band on M6.
 South-west                         QP buffer and input unpacking, scan pins on the south edge
 North-west                         Registers and threshold tables, near the AXI4-Lite pins
-Middle                             Window fetch beside the line buffer, then the lanes as three
+Middle                             Window fetch beside the line buffer, then the two lanes as
                                    bands running west to east
 Centre-east, above the store       Lane combine and the tile, kept compact, since the one-cycle
                                    loop has no useful skew
