@@ -88,9 +88,15 @@ Resets
 ======
 
 core_rst_n and cfg_rst_n are active low and synchronous to their own clocks, with their own
-budgets above. Each is pipelined through two flops inside the block. Either can be asserted alone.
-Each must be held for at least 4 cycles of its own clock, so a chip reset that asserts both for
-4 cfg_clk cycles satisfies both. The behaviour of each reset is given in *Rumonge-DNR interface*.
+budgets above. Each is pipelined through two flops inside the block and must be held for at least
+4 cycles of its own clock. At power-up both must be asserted, with cfg_rst_n asserted no later than
+core_rst_n, so a chip reset that asserts both together for 4 cfg_clk cycles is enough.
+
+After that either reset can be asserted alone. A cfg reset alone clears the registers, and the
+stripe in progress finishes with the settings it captured. A core reset alone ends the stripe in
+progress, and the registers keep their values through it. It is defined only once the cfg side has
+been reset since power-up, because the idle pixel input reads ENABLE. The behaviour of each reset
+at the ports is given in *Rumonge-DNR interface*, section Resets.
 
 
 Power
