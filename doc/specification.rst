@@ -395,8 +395,9 @@ Output rows
 The output leaves in raster order, with tlast on every row. Row r0 is normalized and sent as its
 columns complete. Row r0+1 completes at the same time but has to wait for the whole of row r0, so
 it is normalized, packed into 6-sample words and parked in line-buffer macro ``(r0+1) mod 10`` at
-the word index of its columns. The fetch has finished with that word by then: batch b completes
-columns 6b .. 6b+5, which is word b, and the fetch last read word b in batch b.
+the word index of its columns. The fetch has finished with that word by then, because the batch
+that completes a word's last column is the last batch to read the word. Take word 1 (columns
+6 .. 11) at two lanes. Batch 2 completes columns 8 .. 11, and batch 3 reads from word 2 on.
 
 The parked row is read out, 128 words at one a cycle, as soon as row r0 has been fully sent, and
 word j is read only after it has been parked. Input row r0+11, the next row for that macro, is
