@@ -216,8 +216,16 @@ module dnr_tb;
         last_progress = core_cycle;
       end
       settle();
-      if (address_done) s_axil_awvalid = 0;
-      if (data_done) s_axil_wvalid = 0;
+      // the slave has captured address and data once taken, so the bus carries noise from then on
+      if (address_done) begin
+        s_axil_awvalid = 0;
+        s_axil_awaddr = 12'(random.next());
+      end
+      if (data_done) begin
+        s_axil_wvalid = 0;
+        s_axil_wdata = random.next();
+        s_axil_wstrb = 4'(random.next());
+      end
       if (!address_done && order == 2) s_axil_awvalid = 1;
       if (!data_done && order == 1) s_axil_wvalid = 1;
     end
@@ -255,7 +263,10 @@ module dnr_tb;
         last_progress = core_cycle;
       end
       settle();
-      if (address_done) s_axil_arvalid = 0;
+      if (address_done) begin
+        s_axil_arvalid = 0;
+        s_axil_araddr = 12'(random.next());
+      end
     end
     s_axil_arvalid = 0;
     read_busy = 0;
@@ -299,9 +310,12 @@ module dnr_tb;
     if (registers.ctrl[0] != enable) write_register(ADDR_CTRL, enable);
   endtask
 
+  // rready_hold keeps a read response waiting, so that a test can change the register under it
+  bit rready_hold = 0;
+
   always @(posedge cfg_clk) begin
     s_axil_bready <= bready_percent >= 100 || stream_random.chance(bready_percent);
-    s_axil_rready <= rready_percent >= 100 || stream_random.chance(rready_percent);
+    s_axil_rready <= !rready_hold && (rready_percent >= 100 || stream_random.chance(rready_percent));
   end
 
   // ---------------------------------------------------------------------------------------------------
@@ -643,6 +657,9 @@ module dnr_tb;
     m_axis_pix_tready <= !sink_holds() && (sink_ready_percent >= 100 || stream_random.chance(sink_ready_percent));
   end
 
+  bit response_waiting = 0;
+  logic [31:0] waiting_rdata;
+
   always @(posedge cfg_clk) begin
     if (checks_on) begin
       if (cfg_ready_held() && (s_axil_awready || s_axil_wready || s_axil_arready))
@@ -651,6 +668,9 @@ module dnr_tb;
         fail($sformatf("cycle %0d: AXI4-Lite response valid during cfg reset", core_cycle));
       if (cfg_rst_n && s_axil_bvalid && !write_busy) fail($sformatf("cycle %0d: bvalid with no write outstanding", core_cycle));
       if (cfg_rst_n && s_axil_rvalid && !read_busy) fail($sformatf("cycle %0d: rvalid with no read outstanding", core_cycle));
+      if (cfg_pins[0] && response_waiting && s_axil_rvalid && s_axil_rdata !== waiting_rdata)
+        fail($sformatf("cycle %0d: rdata changed from 0x%08h to 0x%08h while rvalid waited for rready", core_cycle,
+                       waiting_rdata, s_axil_rdata));
       if (!cfg_pins[0] && !cfg_pins[1] && !cfg_pins[2] && irq)
         fail($sformatf("cycle %0d: irq high three cycles into a cfg reset", core_cycle));
       if (!cfg_rst_n && cfg_pins[0]) begin
@@ -662,6 +682,8 @@ module dnr_tb;
         registers.clear();
       end
     end
+    response_waiting <= s_axil_rvalid && !s_axil_rready;
+    waiting_rdata <= s_axil_rdata;
   end
 
   // watchdog

@@ -234,7 +234,8 @@ endtask
 // ---------------------------------------------------------------------------------------------------
 
 task automatic test_registers();
-  logic [11:0] unmapped[6] = '{12'h024, 12'h028, 12'h0FC, 12'h200, 12'h800, 12'hFFC};
+  // 0x500, 0x900, 0x9FC and 0xD80 differ from table addresses only in bits 10 and 11
+  logic [11:0] unmapped[10] = '{12'h024, 12'h028, 12'h0FC, 12'h200, 12'h800, 12'hFFC, 12'h500, 12'h900, 12'h9FC, 12'hD80};
   logic [11:0] read_only[4] = '{ADDR_STATUS, ADDR_STALL_CYCLES, ADDR_MAX_LATENCY, ADDR_STRIPE_COUNT};
   logic [11:0] writable[4] = '{ADDR_CTRL, ADDR_WIDTH, ADDR_HEIGHT, ADDR_IRQ_ENABLE};
   int thresholds[64];
@@ -280,6 +281,37 @@ task automatic test_registers();
   foreach (unmapped[i]) expect_register(unmapped[i], 0, "unmapped after a write");
   expect_register(ADDR_IRQ_STATUS, 0, "unmapped writes");
   expect_configuration("after writes to other addresses");
+
+  // AW and W a cycle apart in either order, with noise on the address and data once taken
+  for (int i = 0; i < 16; i++) begin
+    logic [11:0] address;
+    address = i % 4 == 0 ? writable[1 + i / 4 % 3] : ADDR_THRESHOLD + 12'(4 * random.range(0, 63));
+    write_register(address, random.next(), 4'hF, 1 + i % 2);
+  end
+  expect_configuration("AW and W apart");
+
+  // a read response held back by rready keeps its data while a write changes the register
+  for (int i = 0; i < 2; i++) begin
+    logic [11:0] address;
+    logic [31:0] old_value;
+    bit found;
+    address = i == 0 ? ADDR_WIDTH : ADDR_THRESHOLD + 12'(4 * random.range(0, 63));
+    old_value = registers.read(address, found);
+    rready_hold = 1;
+    fork
+      read_register(address, data);
+      begin
+        settle();
+        while (!s_axil_rvalid) @(posedge cfg_clk);
+        write_register(address, old_value ^ 32'h0155);
+        cfg_cycles(3);
+        rready_hold = 0;
+      end
+    join
+    if (data !== old_value)
+      fail($sformatf("read of 0x%03h held by rready gave 0x%08h, not the value 0x%08h from before the write", address, data, old_value));
+  end
+  expect_configuration("read held by rready");
 
   // a read and a write that start in the same cycle
   for (int i = 0; i < 8; i++) begin
