@@ -565,6 +565,20 @@ task automatic test_malformed();
   wait_finished(job);
   expect_stream_error(1, "short QP row");
 
+  // A short top block row is also read, beside the full row below it, by passes 2 to 6. Clearing
+  // STREAM_ERROR while pass 2 runs must therefore see it set again.
+  configure(64, 16, thresholds);
+  job = make_job("short top QP row", 64, 16, PATTERN_NOISE, 40, 63);
+  job.qp_rows[0] = job.qp_rows[0][0:1];
+  job.send_qp_rows();
+  send_job(job);
+  settle();
+  while (!(current_job == job && beat_index >= 12)) @(posedge core_clk);
+  clear_irq_status();
+  wait_finished(job);
+  expect_stream_error(1, "short top QP row, cleared in pass 2");
+  configure(32, 16, thresholds);
+
   // a QP row three long: the extra QPs are never used
   job = make_job("long QP row", 32, 16, PATTERN_NOISE, 0, 30);
   for (int i = 0; i < 3; i++) job.qp_rows[0].push_back(63);
