@@ -170,6 +170,17 @@ task automatic test_backpressure();
     send_job(job);
     previous = job;
   end
+
+  // A source slower than the block makes every pass wait for its newest input row, so batches
+  // issue at uneven gaps and a pass's first batch can come after the row above has been parked.
+  wait_started(previous);
+  wait_idle();
+  pixel_gap_percent = 93;
+  write_register(ADDR_WIDTH, 64);
+  write_register(ADDR_HEIGHT, 152);
+  job = make_job("slow source", 64, 152, PATTERN_NATURAL, 0, 63);
+  send_job(job);
+  wait_finished(job);
 endtask
 
 // ---------------------------------------------------------------------------------------------------
