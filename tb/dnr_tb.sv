@@ -396,6 +396,7 @@ module dnr_tb;
   Job started_jobs[$];
   int pixel_gap_percent = 0;
   int qp_gap_percent = 0;
+  bit qp_hold = 0;
   longint first_input_cycle = -1;
   int junk_beats = 0;
 
@@ -641,7 +642,7 @@ module dnr_tb;
     if (qp_taken || !s_axis_qp_tvalid || qp_offer_stale) begin
       qp_offer_stale = 0;
       s_axis_qp_tvalid <= 0;
-      if (qp_queue.size() != 0) begin
+      if (qp_queue.size() != 0 && !qp_hold) begin
         job = qp_queue[0];
         index = job.qp_sent;
         if (qp_gap_percent == 0 || !stream_random.chance(qp_gap_percent)) begin

@@ -125,7 +125,8 @@ task automatic test_sizes();
     foreach (heights[h]) begin
       foreach (widths[w]) begin
         if (previous != null) wait_started(previous);
-        write_register(ADDR_WIDTH, widths[w]);
+        // in the second round the widest stripe comes from a WIDTH above 768, which the core clamps
+        write_register(ADDR_WIDTH, round == 1 && widths[w] == 768 ? 1023 : widths[w]);
         write_register(ADDR_HEIGHT, heights[h]);
         job = make_job($sformatf("sizes round %0d", round), widths[w], heights[h], PATTERN_NOISE, 0, 63);
         send_job(job);
@@ -231,6 +232,18 @@ task automatic test_qp();
     send_job(job);
     wait_finished(job);
   end
+
+  // a stripe that starts before its map opens waits for the map
+  realistic_table(thresholds);
+  configure(48, 24, thresholds);
+  job = make_job("map after the first beat", 48, 24, PATTERN_NATURAL, 0, 63);
+  foreach (job.pixel_qp_needed[i]) job.pixel_qp_needed[i] = 0;
+  qp_hold = 1;
+  send_job(job);
+  wait_started(job);
+  core_cycles(300);
+  qp_hold = 0;
+  wait_finished(job);
 
   // flat and extreme images where the transform sees its largest inputs
   realistic_table(thresholds);
@@ -615,6 +628,18 @@ task automatic test_malformed();
   send_job(next);
   wait_finished(next);
   expect_stream_error(1, "QP tuser while a map expects rows");
+
+  // the same cut straight after a complete block row: the row already taken stays, the next reads QP 0
+  job = make_job("map cut after a whole row", 32, 16, PATTERN_NOISE, 0, 63);
+  job.qp_rows.delete();
+  job.qp_rows.push_back('{63, 63, 63, 63});
+  job.send_qp_rows();
+  foreach (job.pixel_qp_needed[i]) job.pixel_qp_needed[i] = 4;
+  send_job(job);
+  next = make_job("map after a cut at a row end", 32, 16, PATTERN_NOISE, 0, 63);
+  send_job(next);
+  wait_finished(next);
+  expect_stream_error(1, "QP tuser at the end of a block row while a map expects rows");
 
   // 96 QPs without tlast end a row at full width
   configure(768, 16, thresholds);
