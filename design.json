@@ -69,7 +69,7 @@
       "+test=backpressure +seed=3",
       "+test=backpressure +seed=4",
       "+test=qp +seed=5",
-      "+test=registers +seed=6",
+      "+test=registers +seed=6 +verilator+rand+reset+0",
       "+test=capture +seed=7",
       "+test=malformed +seed=8",
       "+test=reset_core +seed=9",
