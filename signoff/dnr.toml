@@ -58,6 +58,16 @@ names = ["s_axil_wstrb[2]", "s_axil_wstrb[3]", "s_axil_wdata[16]", "s_axil_wdata
          "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "No writable register has bits above 15, so the upper half word and its strobes are not stored."
 
+[[coverage.exclude]]
+module = "dnr_product_sum"
+text = ["return coefficient(i) < 0 ? -coefficient(i) : coefficient(i);"]
+reason = "The function runs on parameters only, and the one call left at run time, for the bias, passes negative coefficients alone."
+
+[[coverage.exclude]]
+module = "dnr_window_fetch"
+text = ["if (offset_sum >= 4'd12) begin"]
+reason = "At two lanes a batch steps four columns from a word offset of 0, 2 or 4, so the sum stays below 12, which only four lanes reach."
+
 # The SoC feeds the block from its bumps, so the M9 pins are fed at points and not along their
 # whole length. The points are those that scripts/power_sources.py gives for the final DEF, and
 # they are renewed whenever the outline or the M9 straps move.
