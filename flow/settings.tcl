@@ -56,18 +56,30 @@ set pin_corner_keepout 4.32
 # Power
 set power_net VDD
 set ground_net VSS
+set supply_slow 0.63
+set pin_layer M9
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 10.8
-set m5_macro_strap_pitch 4.32
-set upper_strap_width 1.6
-set upper_strap_pitch 21.6
-set pin_layer M9
+set m5_strap_pitch 5.4
+set mesh_strap_width 2.0
+set mesh_strap_pitch 6.0
+set mesh_strap_offset 0.5
+set macro_straps {
+    fakeregfile_128x64 {0.312 1.08}
+    fakeram_256x128 {0.12 2.16}
+}
 # Cut pitches that keep the stacked vias inside the spacing rules of V6 and V8
 set m5_m8_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
+# Stacks from M5 to the mesh are kept to a few rows of cuts, since each one blocks M6 and M7.
+set m5_m8_cut_rows 4
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+# Sign-off's sheet (ohm a square) and cut (ohm a cut) resistances, which the drop estimate uses
+set grid_resistance {
+    M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463
+    V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401
+}
 
 # Routing layers
 set signal_layers M2-M7
