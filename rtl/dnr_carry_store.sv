@@ -372,8 +372,11 @@ module dnr_carry_store #(
   logic         read_flight  [MACROS];
   logic         read_flight_odd [MACROS];
   logic [1:0]   queue_count  [MACROS][2];
-  logic         queue_head   [MACROS][2];
-  logic [101:0] queue_entry  [MACROS][2][2];
+  // Queue heads and entries are packed. Yosys reads an unpacked array as a memory and names its
+  // flops by memory word, which here did not follow the macro index, so the sign-off check
+  // against the RTL could not pair these flops with the netlist's.
+  logic [MACROS-1:0][1:0]              queue_head;
+  logic [MACROS-1:0][1:0][1:0][101:0]  queue_entry;
   logic [10:0]  written_seq  [MACROS];
 
   logic [MACROS-1:0] do_write;
