@@ -14,6 +14,8 @@ First netlist, setup repair placed    route       -48.0     -506      4.6      5
 Store channels at half density        place       -554.7    -69,203   -11.7    no route  none     none       ``layout_first_netlist.rst``
 Two lanes, routed ECO                 final       +0.6      0         15.0     1,377     0        25,873     ``layout_two_lanes.rst``
 Two lanes, macro clocks balanced      final       +5.5      0         8.1      0         0        24,505     ``layout_two_lanes.rst``
-Two lanes with clock gates, synthesis  synth       none      none      none     none      none     none       ``lanes_choice.rst``
+Two lanes, clock gates, synthesis     synth       none      none      none     none      none     none       ``lanes_choice.rst``
 Own checks and CI, fresh clone        final       none      none      none     none      none     none       ``own_checks_first.rst``
+Power grid, 2 um mesh and bump pads   final       +17.7     0         8.4      0         0        24,861     ``layout_power_grid.rst``
+First whole sign-off, old grid        sign-off    +28.5     0         5.4      0         0        24,629     ``signoff_first_full.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
