@@ -115,6 +115,8 @@ equiv-layout: $(EQUIV_DIR)/layout/passed
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 OWN_CHECKS ?=
 SIGNOFF_JOBS := 6
+# --record on make's command line writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CHECK_THREADS := 4
 
 # $(call run_steps,LABEL,TARGETS) makes each target in turn, goes on past a failure, and fails at the end if any failed.
@@ -129,7 +131,7 @@ endef
 
 .PHONY: signoff signoff-early signoff-bench own-checks
 signoff: final equiv-layout
-	status=0; signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) || status=1; \
+	status=0; signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks:
