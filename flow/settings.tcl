@@ -7,7 +7,13 @@ set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR)
 set layout_dir [file normalize [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "$repo_dir/build/layout"}]]
 set netlist_file [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$repo_dir/build/synth/dnr.v"}]
 set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "$repo_dir/constraints/dnr_flow.sdc"}]
-set layout_threads 8
+
+# Threads
+# The count is pinned so that a run repeats exactly. make passes it as PNR_THREADS, 8 by default.
+set layout_threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
+if {![string is integer -strict $layout_threads] || $layout_threads < 1} {
+    error "settings: PNR_THREADS must be a whole number of threads, not '$layout_threads'"
+}
 
 # Libraries
 # The netlist is LVT. SLVT is loaded so that timing repair can use it, within a quarter of the cells.
