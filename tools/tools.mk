@@ -6,8 +6,11 @@ SYNTH_THREADS := 4
 SYNTH_SCRIPT := tools/synth.tcl
 
 # Place and route
+# The thread count is pinned, since results can change with it. Set it on make's command line
+# (make final PNR_THREADS=4). The stages read it from the environment.
 PNR := laypnr
 PNR_THREADS := 8
+export PNR_THREADS
 PNR_FLAGS := -exit -no_init -no_splash -threads $(PNR_THREADS)
 
 # Four-state simulation
