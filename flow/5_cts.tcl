@@ -101,10 +101,17 @@ for {set step 0} {$step < 20} {incr step} {
 # A macro far from any register leaf, as in the line buffer band, hangs on a long wire and comes
 # out up to 50 ps late, and one next to a leaf comes out early. A late pin is first given a
 # stronger buffer and then moved one level up the tree, and an early one gets a buffer in front.
+# Each pin is timed on its own, midway between early and late as the register mean is. The
+# register query returns one clock pin a macro, so the line buffer's write clocks (wclk) went
+# unbalanced and came out 94 ps apart from each other after routing.
 proc macro_arrivals {clock} {
     set found {}
-    dict for {pin time} [dict get [::clock_arrival::sinks $clock] slow] {
-        dict set found [get_full_name $pin] $time
+    foreach {iterm net_name} $::macro_clock_pins {
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set time [clock_pin_arrival [get_pins $pin_name] $clock slow]
+        if {$time ne ""} {
+            dict set found [string map {\\ ""} $pin_name] $time
+        }
     }
     return $found
 }
@@ -153,6 +160,11 @@ for {set step 0} {$step < 8} {incr step} {
     puts "clock: macro balance step $step, $moved macro clock pins moved"
     if {!$moved} break
 }
+set registers [dict values [dict get [::clock_arrival::sinks core_clk] slow]]
+set macros [dict values [macro_arrivals core_clk]]
+puts [format "clock: core_clk at slow, registers %.1f .. %.1f ps, macro clock pins %.1f .. %.1f ps" \
+    [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+    [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
 detailed_placement
 
 # Port budgets against the built tree

@@ -83,6 +83,19 @@ proc read_parasitics {spef} {
     }
 }
 
+# Clock arrival at one pin, midway between early and late as the register mean counts it, or
+# nothing where the clock does not rise there
+proc clock_pin_arrival {pin clock corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        return ""
+    }
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
 # Minimum input delays less the port hold margin, for hold repair only
 proc lower_input_delays {} {
     set core_edge [at_mean_arrival core_clk]
