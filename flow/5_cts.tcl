@@ -172,7 +172,7 @@ read_constraints
 report_stage 5_cts_tree -parasitics placement
 
 # Timing repair
-repair_timing -setup
+repair_timing -setup -setup_margin $repair_setup_margin
 lower_input_delays
 repair_timing -hold -hold_margin $hold_margin
 read_constraints

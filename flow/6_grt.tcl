@@ -27,7 +27,7 @@ global_route -congestion_report_file $congestion_report
 report_stage 6_grt_first -parasitics global_routing -overflow [overflow $congestion_report]
 
 # Timing repair on the global routes
-repair_timing -setup
+repair_timing -setup -setup_margin $repair_setup_margin
 lower_input_delays
 repair_timing -hold -hold_margin $hold_margin
 read_constraints

@@ -120,9 +120,17 @@ set hold_margin 8
 # better than at sign-off, so input ports are repaired against a lower minimum delay.
 set port_hold_margin 15
 
+# Setup repair after the tree
+# The tree and global route stages aim above zero, so that the routed ECO starts near its own
+# margin and reroutes little.
+set repair_setup_margin 10
+
 # Routed ECO
-# The router's repair times a selective extraction, which read up to 3 ps better than the full one.
-set eco_setup_margin 5
+# Sign-off extracts with another engine. On the two-lane layouts the flow's final setup figure
+# was once 3.4 ps better than sign-off's (the tile's fill), and later at most 1.5 ps better over
+# the 1,213 endpoints within 60 ps of failing, while 5 ps worse at the median. The margin covers
+# that gap and leaves sign-off about 10 ps for the power grid work still to come.
+set eco_setup_margin 12
 
 # Finishing
 # Each threshold flavour needs fill of its own implant.
