@@ -22,7 +22,7 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC)))
 $(eval $(call layout_stage,2_scan,$(LAYOUT_DIR)/1_floorplan.odb))
-$(eval $(call layout_stage,3_power,$(LAYOUT_DIR)/2_scan.odb))
+$(eval $(call layout_stage,3_power,$(LAYOUT_DIR)/2_scan.odb,flow/power_grid.tcl))
 $(eval $(call layout_stage,4_place,$(LAYOUT_DIR)/3_power.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,5_cts,$(LAYOUT_DIR)/4_place.odb))
 $(eval $(call layout_stage,6_grt,$(LAYOUT_DIR)/5_cts.odb))
