@@ -71,17 +71,20 @@ measured insertion delays below.
 ================================ ===================== ===================== =================
 Clock, corner                    Insertion (min, max)  Skew                  Run
 ================================ ===================== ===================== =================
-core_clk, SS                     266.0, 352.5 ps       86.5 ps               first two-lane
-core_clk, FF                     168.4, 213.3 ps       44.9 ps               first two-lane
-cfg_clk, SS                      316.8, 326.9 ps       10.1 ps               first two-lane
-cfg_clk, FF                      191.7, 199.3 ps       7.6 ps                first two-lane
-between the clocks, SS and FF                          86.5 ps, 44.9 ps      first two-lane
+core_clk, SS                     302.9, 371.1 ps       68.1 ps               second whole run
+core_clk, TT                     224.9, 279.9 ps       55.0 ps               second whole run
+core_clk, FF                     179.5, 229.2 ps       49.7 ps               second whole run
+cfg_clk, SS                      318.2, 324.2 ps       6.0 ps                second whole run
+cfg_clk, TT                      237.3, 242.0 ps       4.6 ps                second whole run
+cfg_clk, FF                      191.5, 196.3 ps       4.8 ps                second whole run
+between the clocks, SS, TT, FF                         68.1, 55.0, 49.7 ps   second whole run
 ================================ ===================== ===================== =================
 
-These figures are the project's own clock check (every register and macro clock pin, func mode)
-on the first routed two-lane layout, which is recorded in the runs. They are not from a clean
-sign-off run, and core_clk skew at SS is over the 60 ps target there, set by the line-buffer
-macros' clock pins. The table is renewed from the clean sign-off run when there is one.
+These figures are the project's own clock check (every register and macro clock pin, func mode;
+shift mode reads the same) on the layout of the second whole sign-off run, which is recorded in
+the runs. The mean arrival at SS is 321.9 ps on core_clk and 320.6 ps on cfg_clk. core_clk skew
+at SS is over the 60 ps target, set by one clock gate branch of the carried-row store that
+arrives up to 49 ps after the mean.
 
 
 Resets
