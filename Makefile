@@ -195,7 +195,7 @@ ci:
 	@$(call run_steps,ci,$(CI_STEPS))
 
 ci-bench:
-	signoff run -j $(CHECK_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run -j $(CHECK_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 ci-flow: route final
 
