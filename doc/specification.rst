@@ -617,8 +617,10 @@ the gated branches get hold repair, and only the sign-off modes fix it by case a
 Floorplan
 =========
 
-The outline is a rectangle 1.5 times as wide (west to east) as it is tall, sized so that the
-cells and the macros fill 62% of the core.
+The outline is a rectangle 1.5 times as wide (west to east) as it is tall. It was sized at RTL
+freeze so that the cells, the tap cells and the macros of the frozen netlist fill 62% of the core,
+and it is fixed from then on. The die is 299.70 by 199.80 um (59,880 um2), with the core 2.16 um
+inside it.
 
 ================================= ===== ================== =============
 Macro                             Count Size (um)          Area (um2)
@@ -628,14 +630,37 @@ Macro                             Count Size (um)          Area (um2)
 Total                                                      14,045
 ================================= ===== ================== =============
 
-The two-lane synthesis gives 110,035 cells and 18,774 um2 of cell area before scan, and
-21,151 um2 after scan against the 18,000 um2 first estimated. The core then needs
-``(21,151 + 14,045) / 0.62 = 56,768 um2``, which at 1.5:1 is 291.8 by 194.5 um. The floorplan
-script repeats this derivation from the netlist it reads. It adds the tap cells, puts the die
-rather than the core at 1.5:1 and rounds the core to whole rows and sites inside a 2.16 um
-margin, so the two-lane layout has a core of 293.76 by 194.40 um and a die of 298.08 by
-198.72 um. The outline follows every new synthesis.
-The line-buffer band (168 um of macros) and the store (84 um tall) both fit that height with
+The areas below are those of the floorplan stage in the second whole sign-off run, read from its
+stage report and log. That run laid out the netlist of the frozen RTL, which has 113,029 cells
+and 19,070 um2 of cell area, or 21,447 um2 with every flop counted at the size of its scan twin
+(the scan flop replaces it after the floorplan). The taps were estimated at two row ends and one
+every 25 um in each of 724 rows.
+
+================================================ ==============
+Item                                             Area (um2)
+================================================ ==============
+Cells after scan                                 21,446.5
+Macros                                           14,044.8
+Taps, 10,136 of 0.029 um2                        295.6
+Core needed, ``35,786.9 / 0.62``                 57,720.8
+================================================ ==============
+
+With the die at 1.5:1 and a 2.16 um margin, that core needs a die 199.77 um tall. The core height
+is rounded to whole row pairs of 0.54 um, which gives 362 pairs (195.48 um), so the die is 199.80
+um tall and 299.70 um wide. The core width of 295.38 um is exactly 5,470 sites, and the core of
+57,740.9 um2 is 61.98% full on the estimate. The line-buffer band has no rows and takes no taps,
+so the layout has 6,343 taps instead, and the utilization after scan is 61.79%.
+
+The die is stated once in the layout settings, and the floorplan script takes it from there
+rather than from the netlist. The script only checks that the core is a whole number of sites and
+row pairs. A new synthesis therefore keeps the die, and its change in area shows as a change in
+utilization. The floorplan check reads the DEF after the scan swap and fails when the die is not
+the frozen outline or the utilization is more than one outline step from 62%. Neighbouring outlines at 1.5:1 differ by one
+row pair in height and 0.81 um in width, which is 0.34 points of utilization on this core. From
+61.79%, a later netlist may therefore gain about 320 um2 of cell area but lose only about 74 um2
+before the check fails.
+
+The line-buffer band (168 um of macros) and the store (84 um tall) both fit the core height with
 room for the routing channels.
 
 ================================== =================================================================

@@ -32,33 +32,24 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is 1.5 times as wide as it is tall. Taps are estimated at one per tap distance in
-# every row plus the two row ends, then the height is rounded to whole row pairs.
-set tap_master_obj [[ord::get_db] findMaster $tap_master]
-set tap_area [expr {[$tap_master_obj getWidth] * [$tap_master_obj getHeight] / double($dbu * $dbu)}]
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set a $die_aspect
-    set m $core_margin
-    set b [expr {-2.0 * $m * ($a + 1.0)}]
-    set c [expr {4.0 * $m * $m - $core_target}]
-    set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-    set row_pairs [expr {round(($die_height - 2.0 * $m) / (2.0 * $row_height))}]
-    set core_height [expr {$row_pairs * 2.0 * $row_height}]
-    set die_height [expr {$core_height + 2.0 * $m}]
-    set core_sites [expr {round(($die_aspect * $die_height - 2.0 * $m) / $site_width)}]
-    set core_width [expr {$core_sites * $site_width}]
-    set die_width [expr {$core_width + 2.0 * $m}]
-    set rows [expr {2 * $row_pairs}]
-    set taps [expr {$rows * (2 + int(ceil($core_width / $tap_distance)))}]
-    set core_target [expr {($cell_area + $macro_area + $taps * $tap_area) / $target_utilization}]
+# The die is frozen in the settings. The core inside the margin must still be a whole number of
+# sites and of row pairs, so that rows, sites and macro grid stay where they were.
+set core_width [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
+set core_sites [expr {$core_width / $site_width}]
+set row_pairs [expr {$core_height / (2.0 * $row_height)}]
+if {abs($core_sites - round($core_sites)) > 1e-6 || abs($row_pairs - round($row_pairs)) > 1e-6} {
+    error [format "floorplan: core %.3f x %.3f um is not %.3f um sites by %.3f um row pairs" \
+        $core_width $core_height $site_width [expr {2.0 * $row_height}]]
 }
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_margin + $core_width}]
 set core_ury [expr {$core_margin + $core_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, about %d taps" $cell_area $macro_area $taps]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+set fill [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, %.2f%% of the core before taps" $cell_area $macro_area $fill]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d sites by %d rows" \
+    $die_width $die_height $core_width $core_height [expr {round($core_sites)}] [expr {2 * round($row_pairs)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

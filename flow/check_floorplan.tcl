@@ -34,10 +34,15 @@ set die [$block getDieArea]
 set margin [expr {round($core_margin * $dbu)}]
 set core [odb::Rect]
 $core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
+set frozen [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die dx] == round($die_width * $dbu) && [$die dy] == round($die_height * $dbu)}]
+judge $frozen "die [um [$die dx]] x [um [$die dy]] um, frozen outline $die_width x $die_height um"
 set aspect [expr {double([$die dx]) / [$die dy]}]
-judge [expr {abs($aspect - $die_aspect) <= 0.01}] "die [um [$die dx]] x [um [$die dy]] um, aspect [format %.4f $aspect], target $die_aspect"
+judge [expr {abs($aspect - $die_aspect) <= 0.01}] "aspect [format %.4f $aspect], target $die_aspect"
 
 # Utilization at the floorplan: cells, taps and macros over the core
+# The outline was sized to whole row pairs at 1.5:1, so the nearest outlines differ by one row
+# pair (0.54 um) in height and 1.5 times that in width. The tolerance is the utilization step
+# between them, 0.34 points on this core. Beyond that another outline would have been chosen.
 if {$stage eq "floorplan"} {
     set area 0.0
     foreach inst [$block getInsts] {
@@ -47,7 +52,10 @@ if {$stage eq "floorplan"} {
     }
     set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
     set target [expr {100.0 * $target_utilization}]
-    judge [expr {abs($utilization - $target) <= 1.0}] "utilization [format %.2f $utilization]%, target $target% +- 1"
+    set pair [expr {2.0 * $row_height * $dbu}]
+    set tolerance [expr {$target * ($pair / [$core dy] + $die_aspect * $pair / [$core dx])}]
+    judge [expr {abs($utilization - $target) <= $tolerance}] \
+        "utilization [format %.2f $utilization]%, target $target% +- [format %.2f $tolerance] (one row pair)"
 }
 
 # Macros: orientation, halo, and the store pairs facing one channel

@@ -23,6 +23,10 @@ set macro_masters {fakeregfile_128x64 fakeram_256x128}
 set slvt_cell_share 0.25
 
 # Floorplan
+# The outline was frozen with the RTL, at 62% utilization and 1.5:1 for the frozen netlist. It
+# is kept for every later synthesis, so that the layout does not move with the netlist.
+set die_width 299.70
+set die_height 199.80
 set target_utilization 0.62
 set die_aspect 1.5
 set core_margin 2.16

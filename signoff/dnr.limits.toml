@@ -91,3 +91,9 @@ max = 0
 [[goal]]
 figure = "bench_window_latency_cycles"
 max = 44
+
+# Outline at RTL freeze: 62% starting utilization of the frozen netlist at 1.5:1, a die of
+# 299.70 by 199.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 59881
