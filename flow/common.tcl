@@ -57,6 +57,15 @@ proc set_parasitic_models {} {
     set_wire_rc -clock -layer $cts_wire_layer
 }
 
+# Estimates from the extraction rules
+# With the kit's wire values and the M5 clock estimate, the tree stage read every sink's clock
+# arrival 11 ps late on average and 6 ps apart from the routed figure, in both directions. Estimated
+# from the extraction rules, the same tree came within 0.4 ps on average and 2.4 ps apart.
+proc use_extraction_estimates {} {
+    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+    set_estimate_model forecast
+}
+
 # Stages behind the clock tree time port budgets against its mean arrival.
 proc open_stage {name {tree_built 0}} {
     global layout_dir
@@ -65,6 +74,7 @@ proc open_stage {name {tree_built 0}} {
     set ::clock_tree_built $tree_built
     read_constraints
     set_parasitic_models
+    if {$tree_built} { use_extraction_estimates }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
@@ -94,6 +104,36 @@ proc clock_pin_arrival {pin clock corner} {
         return ""
     }
     expr {($early + $late) / 2}
+}
+
+# Clock sinks as the project's clock check counts them
+# Every register and macro clock pin is a sink. A clock gate's latch is not.
+proc clock_sink_pins {} {
+    set pins [all_registers -clock_pins]
+    foreach cell [get_cells -filter "ref_name =~ fake*"] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin is_clock]} { lappend pins $pin }
+        }
+    }
+    set sinks {}
+    foreach pin [lsort -unique $pins] {
+        if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+# Late rising arrival with the derates at each sink, as {pin clock time} triples
+proc late_sink_arrivals {corner} {
+    set found {}
+    foreach pin [clock_sink_pins] {
+        with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+        if {[regexp {\((\S+) \^\) r \S+:(\S+)} $text -> clock late] && [string is double -strict $late]} {
+            lappend found [list $pin $clock $late]
+        }
+    }
+    return $found
 }
 
 # Minimum input delays less the port hold margin, for hold repair only

@@ -92,5 +92,17 @@ proc clock_figures {} {
         }
         lappend figures clocks_skew_${corner}_ps [format %.1f [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
     }
+
+    # Every sink at SS as the project's clock check counts it, macro clock pins and both clocks
+    # together, at the late arrival with derates
+    set late [lmap sink [late_sink_arrivals slow] { lindex $sink 2 }]
+    set low [tcl::mathfunc::min {*}$late]
+    set high [tcl::mathfunc::max {*}$late]
+    set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+    set ::last_sink_skew [expr {$high - $low}]
+    lappend figures sinks_late_slow_ps [format "%.1f .. %.1f, mean %.1f" $low $high $mean]
+    lappend figures sinks_skew_slow_ps [format %.1f $::last_sink_skew]
     return $figures
 }
+
+proc sinks_skew_slow {} { return $::last_sink_skew }

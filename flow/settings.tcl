@@ -118,6 +118,10 @@ set cts_max_skew 50
 set max_skew 60
 set insertion_target 380
 set clock_balance_tolerance 8
+# Every sink at SS, as the clock check counts them, should lie within this after the tree stage.
+# Routing moved that figure by at most 2.1 ps on three layouts whose tree was built on extraction
+# estimates, and by 6.4 ps on the last tree before them, so the target leaves 15 ps of the limit.
+set tree_skew_target 45
 set hold_margin 8
 # Sign-off finds the port budgets from the register mean of one corner at a time. With three
 # corners in one session the flow refers to another register, and input hold read up to 13 ps
@@ -126,8 +130,10 @@ set port_hold_margin 15
 
 # Setup repair after the tree
 # The tree and global route stages aim above zero, so that the routed ECO starts near its own
-# margin and reroutes little.
-set repair_setup_margin 10
+# margin and reroutes little. The stages behind the tree estimate wires from the extraction
+# rules, which no longer read setup pessimistically at global route, so the aim is set high
+# enough to carry the routed margin on its own.
+set repair_setup_margin 25
 
 # Routed ECO
 # Sign-off extracts with another engine. On the two-lane layouts the flow's final setup figure
