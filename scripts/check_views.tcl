@@ -1,0 +1,94 @@
+# The Liberty model of one corner read as the top level reads it, with the block's LEF
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set corner $::env(VIEW_CORNER)
+set corner_name [dict get {slow SS typical TT fast FF} $corner]
+set views_dir $layout_dir/views
+
+# Libraries and abstract
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $views_dir/dnr.lef
+read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner_name}_nldm_*]] 0]
+read_liberty $views_dir/dnr_$corner.lib
+
+# Top level with one instance of the block, its ports named as the block's
+set widths {}
+set directions {}
+set lef_file [open $views_dir/dnr.lef]
+set pin_name ""
+foreach line [split [read $lef_file] \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> pin_name]} continue
+    if {$pin_name ne "" && [regexp {^    DIRECTION (\S+) ;} $line -> direction]} {
+        if {[regexp {^(\w+)\[(\d+)\]$} $pin_name -> base index]} {
+            dict set widths $base [expr {max($index + 1, [expr {[dict exists $widths $base] ? [dict get $widths $base] : 0}])}]
+        } else {
+            set base $pin_name
+            dict set widths $base 0
+        }
+        dict set directions $base [string tolower $direction]
+        set pin_name ""
+    }
+}
+close $lef_file
+foreach supply [list $power_net $ground_net] {
+    dict unset widths $supply
+    dict unset directions $supply
+}
+set top_file [open $views_dir/liberty_check_top.v w]
+puts $top_file "module dnr_top ([join [dict keys $widths] {, }]);"
+dict for {base width} $widths {
+    set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
+    puts $top_file "  [dict get $directions $base] $range$base;"
+}
+puts $top_file "  dnr u_dnr ([join [lmap base [dict keys $widths] { string cat . $base ( $base ) }] {, }]);"
+puts $top_file "endmodule"
+close $top_file
+read_verilog $views_dir/liberty_check_top.v
+link_design dnr_top
+
+# Constraints
+# The stand-alone SDC of the corner gives clocks, drivers, loads and the port delays. Its
+# derates are left out, since the model already holds them.
+set source_file [open $views_dir/dnr_func_$corner_name.sdc]
+set top_sdc $views_dir/liberty_check_$corner_name.sdc
+set top_sdc_file [open $top_sdc w]
+foreach line [split [read $source_file] \n] {
+    if {[regexp {^(current_design|set_timing_derate) } $line]} continue
+    puts $top_sdc_file $line
+}
+close $source_file
+close $top_sdc_file
+read_sdc $top_sdc
+
+# Model figures and slack at every port
+# For an input the figure is the model's setup or hold time, and for an output the clock-to-output
+# delay from the block's clock pin, late for setup and early for hold.
+set lines {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$name in {core_clk cfg_clk}} continue
+    set key [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach side {max min} check {setup hold} {
+        set ends [sta::find_timing_paths $key $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        set ends [lsearch -all -inline -not [lmap end $ends { expr {[$end is_unconstrained] ? "" : $end} }] ""]
+        if {![llength $ends]} {
+            lappend lines [join [list $name $direction $check - - -] \t]
+            continue
+        }
+        set end [lindex [lsort -command {apply {{a b} { expr {[$a slack] < [$b slack] ? -1 : 1} }}} $ends] 0]
+        if {$direction eq "input"} {
+            set figure [sta::time_sta_ui [$end margin]]
+        } else {
+            set figure [sta::time_sta_ui [expr {[$end data_arrival_time] - [$end source_clk_latency]}]]
+        }
+        set clock_name [get_name [$end target_clk]]
+        lappend lines [join [list $name $direction $check $clock_name [format %.1f $figure] \
+            [format %.1f [sta::time_sta_ui [$end slack]]]] \t]
+    }
+}
+set out [open $views_dir/liberty_check_$corner_name.tsv w]
+puts $out [join [lsort $lines] \n]
+close $out
+puts "check_views: $corner_name model timed at [expr {[llength $lines] / 2}] ports"

@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Table of the Liberty models' port figures beside the port budgets, for the integration notes."""
+
+import argparse
+import fnmatch
+import sys
+from pathlib import Path
+
+# Port groups in the order of the table, with the budgets of constraints/dnr_flow.sdc (ps, max and min)
+INTERFACES = [
+    ("Pixel in", "input", "s_axis_pix_*", (320, 0), ["s_axis_pix_tdata[0]", "s_axis_pix_tdata[79]", "s_axis_pix_tvalid"]),
+    ("Pixel in", "output", "s_axis_pix_*", (355, 0), ["s_axis_pix_tready"]),
+    ("QP in", "input", "s_axis_qp_*", (320, 0), ["s_axis_qp_tdata[0]", "s_axis_qp_tvalid"]),
+    ("QP in", "output", "s_axis_qp_*", (355, 0), ["s_axis_qp_tready"]),
+    ("Pixel out", "output", "m_axis_pix_*", (355, 0), ["m_axis_pix_tdata[0]", "m_axis_pix_tvalid"]),
+    ("Pixel out", "input", "m_axis_pix_*", (320, 0), ["m_axis_pix_tready"]),
+    ("AXI4-Lite", "input", "s_axil_*", (710, 0), ["s_axil_awaddr[2]", "s_axil_wdata[0]", "s_axil_arvalid"]),
+    ("AXI4-Lite", "output", "s_axil_*", (710, 0), ["s_axil_rdata[0]", "s_axil_rvalid", "s_axil_awready"]),
+    ("Interrupt", "output", "irq", (710, 0), ["irq"]),
+]
+CORNERS = ["SS", "FF"]
+# Model and routed slack may differ by this much before a row is listed below the table (ps).
+AGREEMENT = 5.0
+
+
+def read_tsv(path, width):
+    if not path.is_file():
+        sys.exit(f"liberty_table: {path} is missing")
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != width:
+            sys.exit(f"liberty_table: {path}:{number} has {len(fields)} fields, not {width}")
+        rows.append(fields)
+    if not rows:
+        sys.exit(f"liberty_table: {path} is empty")
+    return rows
+
+
+def number(text):
+    return None if text == "-" else float(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    args = parser.parse_args()
+
+    # model[corner][(port, check)] = (direction, figure, slack); routed[corner][port] = (setup, hold)
+    model = {}
+    routed = {}
+    for corner in CORNERS:
+        model[corner] = {(port, check): (direction, number(figure), number(slack))
+                         for port, direction, check, _, figure, slack
+                         in read_tsv(args.views / f"liberty_check_{corner}.tsv", 6)}
+        routed[corner] = {port: (number(setup), number(hold))
+                          for port, _, setup, _, hold, _ in read_tsv(args.views / f"ports_func_{corner}.tsv", 6)}
+
+    rows = []
+    findings = []
+    for interface, direction, pattern, budget, named in INTERFACES:
+        ports = sorted({port for port, _ in model["SS"]
+                        if fnmatch.fnmatchcase(port, pattern) and model["SS"][(port, "setup")][0] == direction})
+        if not ports:
+            sys.exit(f"liberty_table: the model has no {direction} matching {pattern}")
+        for port in named:
+            if port not in ports:
+                sys.exit(f"liberty_table: the model has no {direction} {port}")
+        # The worst port of the group at either check joins the named ones.
+        chosen = list(named)
+        for check, corner in (("setup", "SS"), ("hold", "FF")):
+            timed = [port for port in ports if model[corner][(port, check)][2] is not None]
+            if timed:
+                worst = min(timed, key=lambda port: model[corner][(port, check)][2])
+                if worst not in chosen:
+                    chosen.append(worst)
+        for port in chosen:
+            for index, check in enumerate(("setup", "hold")):
+                cells = [interface, port, check if direction == "input" else ("output late" if index == 0 else "output early"),
+                         str(budget[index])]
+                for corner in CORNERS:
+                    _, figure, slack = model[corner][(port, check)]
+                    flat = routed[corner].get(port, (None, None))[index]
+                    cells += [format_ps(figure), format_ps(slack), format_ps(flat)]
+                    if slack is not None and slack < 0:
+                        findings.append(f"{port} {check} at {corner}: {slack:.1f} ps against the model")
+                    if slack is not None and flat is not None and abs(slack - flat) > AGREEMENT:
+                        findings.append(f"{port} {check} at {corner}: model slack {slack:.1f} ps, routed {flat:.1f} ps")
+                rows.append(cells)
+
+    header = ["Interface", "Port", "Check", "Budget", "SS model", "SS slack", "SS routed",
+              "FF model", "FF slack", "FF routed"]
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    lines.append("")
+    if findings:
+        lines.append("Rows to look at:")
+        lines.append("")
+        lines += [f"- {finding}" for finding in findings]
+    else:
+        lines.append(f"Every row has positive slack against the model, within {AGREEMENT:g} ps of the routed slack.")
+    args.out.write_text("\n".join(lines) + "\n")
+
+
+def format_ps(value):
+    return "-" if value is None else f"{value:.1f}"
+
+
+if __name__ == "__main__":
+    main()
