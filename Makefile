@@ -164,15 +164,15 @@ clock-check-%: $(LAYOUT_DIR)/8_final.odb FORCE
 
 # The table is written even where a corner fails, so that a miss can be read against the rest.
 # It is a simple reStructuredText table, ready for the integration notes.
-CLOCK_TABLE_RULE := ======== ===== ====== ======= ======== ======== ======== ========
+CLOCK_TABLE_RULE := ============== ===== ====== ======= ======== ======== ======== ========
 clock-check:
 	rm -f $(CLOCK_CHECKS:clock-check-%=$(CHECKS_DIR)/clock/%.txt)
 	status=0; $(MAKE) --no-print-directory -k $(CLOCK_CHECKS) || status=1; \
 	{ echo '$(CLOCK_TABLE_RULE)'; \
-	  echo 'clock    mode  corner   sinks   min_ps   max_ps  mean_ps  skew_ps'; \
+	  echo 'clock          mode  corner   sinks   min_ps   max_ps  mean_ps  skew_ps'; \
 	  echo '$(CLOCK_TABLE_RULE)'; \
 	  for check in $(CLOCK_CHECKS:clock-check-%=%); do \
-	    grep -E '^(core_clk|cfg_clk|both) +(func|shift) ' $(CHECKS_DIR)/clock/$$check.txt 2>/dev/null \
+	    grep -E '^(core_clk|cfg_clk|both)(/reg|/macro)? +(func|shift) ' $(CHECKS_DIR)/clock/$$check.txt 2>/dev/null \
 	      || echo "$$check: no result"; \
 	  done; \
 	  echo '$(CLOCK_TABLE_RULE)'; } > $(CHECKS_DIR)/clock/insertion.rst; \

@@ -78,6 +78,20 @@ dict for {clock pins} $sinks {
     set high [tcl::mathfunc::max {*}$arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     lappend rows [list $clock [llength $pins] $low $high $mean [expr {$high - $low}]]
+
+    # Registers and macro clock pins apart, for the integration notes
+    foreach kind {reg macro} {
+        set part {}
+        foreach pin $pins time $arrivals {
+            set macro [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]
+            if {$macro == ($kind eq "macro")} { lappend part $time }
+        }
+        if {[llength $part] == 0} continue
+        set part_low [tcl::mathfunc::min {*}$part]
+        set part_high [tcl::mathfunc::max {*}$part]
+        lappend rows [list $clock/$kind [llength $part] $part_low $part_high \
+            [expr {[tcl::mathop::+ {*}$part] / [llength $part]}] [expr {$part_high - $part_low}]]
+    }
     set earliest [get_full_name [lindex $pins [lsearch -exact -real $arrivals $low]]]
     set latest [get_full_name [lindex $pins [lsearch -exact -real $arrivals $high]]]
     lappend extremes [format "%s earliest %.1f ps at %s, latest %.1f ps at %s" $clock $low $earliest $high $latest]
@@ -148,10 +162,10 @@ if {$slew_limit ne ""} {
 
 # Report
 set channel [open $report_file w]
-puts $channel [format "%-8s %-5s %-6s %7s %8s %8s %8s %8s" clock mode corner sinks min_ps max_ps mean_ps skew_ps]
+puts $channel [format "%-14s %-5s %-6s %7s %8s %8s %8s %8s" clock mode corner sinks min_ps max_ps mean_ps skew_ps]
 foreach row $rows {
     lassign $row clock count low high mean skew
-    puts $channel [format "%-8s %-5s %-6s %7d %8.1f %8.1f %8.1f %8.1f" $clock $mode $corner $count $low $high $mean $skew]
+    puts $channel [format "%-14s %-5s %-6s %7d %8.1f %8.1f %8.1f %8.1f" $clock $mode $corner $count $low $high $mean $skew]
 }
 foreach line $extremes {
     puts $channel $line
