@@ -131,9 +131,9 @@ set port_hold_margin 15
 # Setup repair after the tree
 # The tree and global route stages aim above zero, so that the routed ECO starts near its own
 # margin and reroutes little. The stages behind the tree estimate wires from the extraction
-# rules, which no longer read setup pessimistically at global route, so the aim is set high
-# enough to carry the routed margin on its own.
-set repair_setup_margin 25
+# rules, which no longer read setup pessimistically at global route, so the aim carries the
+# routed margin on its own. At 25 ps sign-off read +25.5 ps of setup at SS, and at 35 ps +35.0.
+set repair_setup_margin 35
 
 # Routed ECO
 # Sign-off extracts with another engine. On the two-lane layouts the flow's final setup figure

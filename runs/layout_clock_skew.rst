@@ -91,8 +91,80 @@ Tries that were dropped
   register, so the collapse either missed ``clockgate$_488`` or its long wire on the gate's own
   output cost as much as the buffer. We did not look further.
 
-Not done
---------
+Estimates behind the tree
+-------------------------
+
+The tree stage's own figure (registers only, midway between early and late) read 39 to 44 ps
+where the routed check read 59 to 68 ps, so no idea could be judged at the tree stage. We made
+the stage report every sink as the check counts it (late arrival at SS with the derates, macro
+clock pins included, both clocks together) and compared each sink's arrival on the tree stage's
+database with the routed one of d9ad6c0:
+
+=====================================  ==========  ==========  ==========  ==========
+Tree of d9ad6c0, core_clk at SS        skew ps     routed      mean diff   sd of diff
+=====================================  ==========  ==========  ==========  ==========
+Kit's wire values, clock wires on M5   53.3        68.1        -11.4       5.8
+Extraction rules as estimates          61.7        68.1        +0.4        2.4
+=====================================  ==========  ==========  ==========  ==========
+
+The tree had been built and balanced on the kit's wire values, which put lane 0's registers
+22 ps later than routing did and the carry store's far branch 13 ps earlier. Estimated from the
+extraction rules, the same tree was within 2.4 ps of routing, except for that branch (20 ps).
+
+Change
+~~~~~~
+
+From the tree stage on, the stages estimate wires from the extraction rules
+(``use_extraction_estimates`` in the shared set-up), so the tree builder and the macro clock
+balancing work on figures close to routing. The stages after the tree no longer read setup
+pessimistically at global route, where the old estimates had given the routed ECO about 15 ps
+of setup for free, so the setup aim of the tree and global route stages went from 10 to 35 ps.
+The tree stage now reports ``sinks_skew_slow_ps`` and warns above ``tree_skew_target`` (45 ps).
+
+Results
+~~~~~~~
+
+Each trial started from the placement of d9ad6c0 and ran the tree stage to the final stage at
+four threads, followed by the clock check at every corner and mode. The shift mode gave the same
+figures as the functional one in every trial.
+
+==========================================  ========  ========  ========  ========  ========  ========  =========
+Trial (core_clk skew ps)                    tree SS   SS        TT        FF        setup ps  hold ps   area um2
+==========================================  ========  ========  ========  ========  ========  ========  =========
+d9ad6c0                                     53.3      68.1      55.0      49.7      +25.2     +8.9      24,813
+Rules at the tree stage only                44.5      46.5      40.3      36.8      +28.8     +8.2      24,849
+Rules from the tree on, setup aim 10 ps     44.5      44.3      38.7      35.5      +13.1     +9.8      24,634
+Rules from the tree on, setup aim 25 ps     44.5      46.6      40.4      36.8      +26.2     +9.8      24,758
+Rules from the tree on, setup aim 30 ps     44.5      44.5      none      none      +27.0     +9.8      24,779
+Rules from the tree on, setup aim 35 ps     44.5      44.6      38.8      35.5      +38.7     +9.8      24,840
+==========================================  ========  ========  ========  ========  ========  ========  =========
+
+Setup and hold are the flow's final figures over the three corners, and area is the standard
+cells after the final stage. The 30 ps trial was not taken through the clock check at TT and FF.
+Sign-off's timing (``--only slack,electrical``) read the 25 ps trial at +25.5 ps of setup at SS
+and +9.2 ps of hold at FF, and the 35 ps trial at +35.0 and +9.2 ps. The second whole run had
++26.4 and +8.4 ps, so the flow now aims at 35 ps. Its routed check::
+
+    core_clk       func  SS       31480    304.7    349.3    321.4     44.6
+    cfg_clk        func  SS        1153    320.0    326.0    322.7      6.0
+    both           func  SS       32633    304.7    349.3    321.4     44.6
+
+The latest sink is 349.3 ps, 31 ps under the 380 ps insertion limit, and the late end is now the
+line buffer's read registers beside macro 0, not the carry store. The early end is a carry store
+macro's clock pin. Routing moved the sink skew at SS by at most 2.1 ps in these trials, so the
+tree stage's target of 45 ps leaves 15 ps. The trials ran at four threads. The eight-thread run
+of the 25 ps setting gave the same figures to the last digit.
+
+Window step (dropped)
+~~~~~~~~~~~~~~~~~~~~~
+
+We also tried a step after the tree that sized up the drivers of sinks above a 40 ps window and
+slowed the drivers of sinks below it. Sizing up the leaf drivers of the late line buffer registers
+made them later in each round (351.1, 362.1, 373.5 ps), because the larger input loaded a long net
+above them, so the step was stopped after four rounds and not routed.
+
+Not done (resize trial)
+-----------------------
 
 The check still fails at SS. One branch sets the late end: without ``clockgate$_488`` the latest
 register would be 355.5 ps and the skew about 52 ps. A fix has to shorten that branch, for example
