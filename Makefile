@@ -195,12 +195,19 @@ ci:
 	@$(call run_steps,ci,$(CI_STEPS))
 
 ci-bench:
+	python3 model/issue_schedule.py --check tb/dnr_tb_stalls.svh
 	signoff run -j $(CHECK_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 ci-flow: route final
 
 ci-early: $(LAYOUT_DIR)/4_place.def
 	signoff run -j $(CHECK_THREADS) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff-early
+
+# Equivalence attempt for a surviving mutant: make mutant-equiv MUTANT=4
+MUTANT ?= 4
+.PHONY: mutant-equiv
+mutant-equiv:
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/mutant_equiv.sh $(MUTANT) $(BUILD)/mutants/$(MUTANT)
 
 .PHONY: all
 all: synth synth-timing equiv final picture equiv-layout

@@ -462,7 +462,12 @@ module dnr_tb;
   bit sink_hold = 0;
   Job hold_job = null;
 
+  // With pause_job set, the sink also stops before beat pause_beat of that job until the test clears it.
+  Job pause_job = null;
+  int pause_beat = 0;
+
   function automatic bit sink_holds();
+    if (pause_job != null && current_job == pause_job && beat_index == pause_beat) return 1;
     if (!sink_hold || hold_job == null || current_job != hold_job) return 0;
     if (hold_job.candidates.size() == 0) return 0;
     return beat_index == hold_job.candidates[0].beats() - 1;
@@ -854,6 +859,7 @@ module dnr_tb;
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();
       "narrow": test_narrow();
+      "stalls": test_stalls();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

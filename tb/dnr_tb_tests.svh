@@ -1011,4 +1011,58 @@ task automatic test_narrow();
       end
     end
   end
+
+  // The sink stops at the start of row 7, a parked row, whose readout then ends while its last beats
+  // wait in the normalizer. The fetch runs two passes on and reads row 17 from the same line-buffer
+  // macro while row 7 is still being sent. At 16 wide every beat of the row would already have left.
+  wait_idle();
+  sink_ready_percent = 100;
+  pixel_gap_percent = 0;
+  write_register(ADDR_WIDTH, 32);
+  write_register(ADDR_HEIGHT, 32);
+  job = make_job("parked row held at the sink", 32, 32, PATTERN_NOISE, 0, 63);
+  pause_job = job;
+  pause_beat = 7 * 4;
+  send_job(job);
+  settle();
+  while (!(current_job == job && beat_index == pause_beat)) @(posedge core_clk);
+  core_cycles(600);
+  pause_job = null;
+  wait_finished(job);
+
+  test_stalls();
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 12. STALL_CYCLES against the model, on stripes whose passes wait for carried words
+// ---------------------------------------------------------------------------------------------------
+
+`include "dnr_tb_stalls.svh"
+
+task automatic test_stalls();
+  int thresholds[64];
+  logic [31:0] stall;
+  Job job;
+
+  if (LANES != STALL_LANES) begin
+    fail($sformatf("the model's stall counts are for %0d lanes, not %0d", STALL_LANES, LANES));
+    return;
+  end
+
+  // each stripe from idle, input always valid and output always ready, as the model assumes
+  sink_ready_percent = 100;
+  pixel_gap_percent = 0;
+  realistic_table(thresholds);
+  for (int i = 0; i < STALL_STRIPES; i++) begin
+    wait_idle();
+    configure(STALL_WIDTH[i], STALL_HEIGHT[i], thresholds);
+    job = make_job("stall count", STALL_WIDTH[i], STALL_HEIGHT[i], PATTERN_NATURAL, 0, 63);
+    send_job(job);
+    wait_finished(job);
+    cfg_cycles(8);
+    read_register(ADDR_STALL_CYCLES, stall);
+    $display("%0d x %0d: STALL_CYCLES %0d, model %0d", STALL_WIDTH[i], STALL_HEIGHT[i], stall, STALL_EXPECTED[i]);
+    if (stall != STALL_EXPECTED[i])
+      fail($sformatf("%s: STALL_CYCLES %0d, the model gives %0d", job.describe(), stall, STALL_EXPECTED[i]));
+  end
 endtask

@@ -1,0 +1,116 @@
+Bench records after the second whole sign-off run
+=================================================
+
+The second whole run on d9ad6c0 passed the bench, gatesim and the four-state reset check, but
+three records still described the bench as it stood before it. The failure list named five
+open cases, the register file stall figure had never been seen above zero, and three of the 30
+general mutants had survived. We ran every open case again, added a stall count that the
+reference model predicts, and answered each survivor with a test or a proof attempt. The RTL
+was not touched and stays at b0961f5.
+
+Open cases
+----------
+
+Each case was run as the failure list gives it, on the current tree and on the trees just before
+and after the commit that we took for its fix. All four that failed then pass now.
+
+=====================================  ====================  =====================  ===================
+Case                                   Before                Fixed by               Now
+=====================================  ====================  =====================  ===================
+reset_core seed 9, beat at reset edge  fails at b2e0c5f      4eb7034 (RTL)          passes
+Parked row, RTL as Yosys reads it      fails at 4eb7034      b7c72ce (RTL)          passes
+Four-state check, both                 fails at 7772ae8      5d8d1b6 (RTL)          passes
+Normalizer assertions before reset     fire at 7772ae8       5d8d1b6 (RTL)          silent
+Four-state check, core alone           fails                 outside the interface  fails, as allowed
+=====================================  ====================  =====================  ===================
+
+The trees before each fix fail with the list's own figures, for example::
+
+   ERROR stripe abandoned by a core reset at offset 0 (last beat taken at 11464, reset first sampled at 11464): count 20 to 21, DONE 1
+   ERROR job 0 (sizes round 0, 16x8), seed 2, test sizes, cycle 665: first wrong sample at row 1 column 1: got 0, expected 659 (reading 16x8)
+   XCHECK MISS: m_axis_pix_tlast unknown at core edge 8 of the both reset
+
+The Yosys reading was repeated with the sign-off mutant check's own read script and built into
+the bench with Verilator. The assertions were checked by running the three four-state cases with
+assertions on, which the reset check leaves out. A core reset alone before any cfg reset still
+leaves s_axis_pix_tready unknown from core edge 8 on, and nothing else. The interface (section
+Resets) now defines that case as outside the interface, so it moved to its own heading in the
+failure list.
+
+Stall count
+-----------
+
+The model gives issue times from the issue rule of the specification: a batch issues 8 cycles
+after the one before at the earliest, and, from pass 1 on, only once batch b + 2 of the pass
+before (or its last batch) has written its carried words. That takes 48 + n cycles from that
+batch's issue, where n is the number of words it writes into a row (the 44-cycle window latency,
+the drain registers and the store's agreement registers). On a stripe started from idle, with
+the input always valid and the output always ready, the count is then the sum of the waits past
+the 8-cycle gap. The model reproduces the specification's table at 16 and 24 wide. At 8 and 32
+wide the input rows of a pass can arrive after the gap, because their line-buffer macro still
+holds a parked row, and the model counts too many:
+
+=========  ===============  =====  ==================
+Stripe     STALL_CYCLES     Model  Use
+=========  ===============  =====  ==================
+8 x 16     133              172    not used
+16 x 16    176              176    bench
+16 x 40    704              704    bench
+24 x 40    432              432    bench
+32 x 16    41               44     not used
+=========  ===============  =====  ==================
+
+The narrow run (``test=narrow``, seed 12) now ends with the three bench stripes, reads
+STALL_CYCLES over AXI4-Lite after each and fails where it differs from the model. The expected
+counts are written into the bench by the model. The check was seen to fail once, on a copy of
+the RTL whose store agreement waits one cycle longer (outputs still right)::
+
+   ERROR job 1 (stall count, 16x40): STALL_CYCLES 720, the model gives 704
+
+The workload figure stays at 0 stall cycles.
+
+Surviving mutants
+-----------------
+
+Survivor 26 (park_rd_valid stuck at 1 for line-buffer macro 7) lets the readout address drive
+macro 7 whenever the output row is 7, 17, 27 and so on, even when no readout runs. That shows only
+if the fetch reads that macro while such a row is still being sent. The narrow run now holds
+the sink at the start of row 7 of a 32 by 32 stripe for 600 cycles. Row 7's readout ends, the
+fetch runs two passes on and reads row 17 from macro 7, and the mutant gives wrong samples::
+
+   ERROR job 30 (parked row held at the sink, 32x32), seed 12, test narrow, cycle 27406: first wrong sample at row 10 column 0: got 326, expected 321 (reading 32x32)
+
+At 16 wide the whole row has left the normalizer before the sink stops, so that width was not
+enough. The mutant fails the same way in the bench built from the Yosys reading.
+
+Survivors 4 and 9 change no output that we could find. Mutant 4 adds a zero write at word
+base + 2 of store macro 7 after a drain of one or two words, and a later drain of the same row
+in the same pass writes that word again before any pass reads it. Mutant 9 gives first flags to
+the two columns past the right edge in a last batch of one window, whose tile slots are not
+read before a later first flag overwrites them. ``tools/mutant_equiv.sh`` synthesizes a
+mutated copy of the RTL, proves the netlist equal to the mutant's own RTL and then tries the
+design's RTL:
+
+==========  ==================  ==================  ======================================
+Mutant      Against own RTL     Against the design  Outcome
+==========  ==================  ==================  ======================================
+4           equivalent (0)      no answer (2)       stays a survivor
+9           equivalent (0)      no answer (2)       stays a survivor
+26          equivalent (0)      different (1)       caught by the narrow run
+==========  ==================  ==================  ======================================
+
+Mutant 26, which the bench catches, ends as not equivalent, so the script does fail on a real
+difference. Both no-answer runs report that no relation between the registers was found, after
+900 s and 1,574 s. Mutant 4 also differs at a macro's pins, which that proof compares, so it cannot pass
+there. Both stay listed in the failure list with this reasoning.
+
+Results
+-------
+
+The sign-off bench check (``--only lock,design,bench``) passes all 12 runs with these changes,
+in 96 s of building and running. The narrow run grew from 26,400 to 31,280 core cycles and takes
+0.25 s. Coverage stays at 100% of lines and 99.73% of branches (729 of 731).
+
+Not run: the mutant check itself (about 100 minutes), gatesim on the netlists, and a whole
+sign-off run. The new count of caught mutants (28 of 30 expected) rests on the hand-mutated runs
+above until the next mutant check.
