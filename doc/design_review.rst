@@ -57,8 +57,9 @@ specification. Bench runs are named as ``test=NAME``, as listed in ``design.json
      - minor
      - Ready means window data, QPs and FIFO room. The figure counts cycles in which a ready batch
        waits for a tile or store slot.
-     - The front end's whole-design run counts 151 stall cycles on the golden case w16_h16, where
-       batches wait for carried words. No testbench run checks a non-zero value yet
+     - test=narrow reads STALL_CYCLES after 16x16, 16x40 and 24x40 stripes, where batches wait
+       for carried words, and fails unless it equals the reference model's issue schedule (176,
+       704 and 432 cycles). The model is exact only at 16 and 24 wide
    * - 6
      - Pass 0 filled rows 0 to 5 from the store, which holds the previous stripe or random data.
        Back-to-back 768 x 1080 stripes lose up to 588 columns of rows 1077 to 1079.
