@@ -20,4 +20,6 @@ Power grid, 2 um mesh and bump pads   final       +17.7     0         8.4      0
 First whole sign-off, old grid        sign-off    +28.5     0         5.4      0         0        24,629     ``signoff_first_full.rst``
 Late gated branches resized (trial)   final       +25.2     0         8.9      0         0        24,864     ``layout_clock_skew.rst``
 Second whole sign-off, new grid       sign-off    +26.4     0         8.4      0         0        24,813     ``signoff_second_full.rst``
+Tree on extraction estimates          final       +38.7     0         9.8      0         0        24,840     ``layout_clock_skew.rst``
+Bench records renewed                 bench       none      none      none     none      none     none       ``bench_records.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
