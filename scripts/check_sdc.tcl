@@ -8,8 +8,10 @@ source [file join [file dirname [info script]] port_slacks.tcl]
 set corner $::env(CHECK_CORNER)
 set check_sdc $::env(CHECK_SDC)
 set reference_file $::env(CHECK_REFERENCE)
-# Slacks are compared to the thousandth of a ps that the files are written with.
-set tolerance 0.002
+# Slacks are compared to the thousandth of a ps that the files are written with. Five rounded
+# figures meet in each comparison (two slacks, the credit, the delay and the reference arrival),
+# so two ports of the shift mode once differed by 0.002 ps from rounding alone.
+set tolerance 0.003
 
 read_libraries [list $corner]
 read_db $layout_dir/8_final.odb
