@@ -23,4 +23,5 @@ Second whole sign-off, new grid       sign-off    +26.4     0         8.4      0
 Tree on extraction estimates          final       +38.7     0         9.8      0         0        24,840     ``layout_clock_skew.rst``
 Bench records renewed                 bench       none      none      none     none      none     none       ``bench_records.rst``
 Closing whole sign-off                sign-off    +35.0     0         9.2      0         0        24,840     ``signoff_closing.rst``
+Release 1.0, release bars             sign-off    +35.0     0         9.2      0         0        24,840     ``release_1_0.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

@@ -65,8 +65,12 @@ reason from a report, a review or a failing test, given in its commit message an
 
 ## Release
 
-Release 1.0 is built from commit 90b57d9, the commit of the closing run. Its release record
-(`runs/release_1_0.rst`) follows the release run of the sign-off command on that commit.
+Release 1.0 is commit 90b57d9. From a fresh clone of it with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS dnr: 28 passed` with every own check
+passing, and `signoff run signoff/dnr.toml --release` then gave `SIGNOFF PASS dnr: 29 passed`.
+The records of both runs (`runs/signoff_closing.rst`, `runs/release_1_0.rst`) and the figures in
+this README came in later commits that change no input of the build. The hand-off views are
+built by `make views` and listed in *Rumonge-DNR integration notes*, section Views.
 
 ## Building and testing
 
