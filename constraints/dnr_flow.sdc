@@ -1,10 +1,18 @@
 # dnr functional constraints as the layout uses them, with scan_en free (ps, fF)
 
 # Clocks
+# The layout is built for the 1.5 GHz grade. A mode's SDC that sets core_period before it reads
+# this file times the same layout at another grade (709.2 ps for 1.41 GHz).
 # cfg_clk is core_clk divided by two outside the block with rising edges aligned, so the two are
-# timed together and every path between them is an ordinary single-cycle path.
-create_clock -name core_clk -period 709.2 -waveform {0 354.6} [get_ports core_clk]
-create_clock -name cfg_clk -period 1418.4 -waveform {0 709.2} [get_ports cfg_clk]
+# timed together and every path between them is an ordinary single-cycle path. Its period is
+# derived from core_clk to stay exactly 2 to 1: a pair rounded apart, such as 666.7 and
+# 1,333.3 ps, has no common period and leaves the cfg_clk to core_clk paths a 0.1 ps window.
+if {![info exists core_period]} {
+    set core_period 666.6
+}
+set cfg_period [expr {2 * $core_period}]
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports core_clk]
+create_clock -name cfg_clk -period $cfg_period -waveform [list 0 $core_period] [get_ports cfg_clk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 

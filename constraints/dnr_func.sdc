@@ -1,5 +1,6 @@
-# dnr functional sign-off mode: the layout constraints with scan held off
+# dnr functional sign-off mode at 1.41 GHz: the layout constraints with scan held off
 
+set core_period 709.2
 source [file join [file dirname [info script]] dnr_flow.sdc]
 
 # Scan shift is off in functional mode. The layout leaves scan_en free so that the shift paths

@@ -13,7 +13,7 @@ if {[info exists ::env(IR_TRIAL)]} {
 
 set database [setting IR_DB $layout_dir/8_final.odb]
 set power_file [setting IR_POWER ""]
-set sources_file [setting IR_SOURCES $repo_dir/signoff/dnr.toml]
+set sources_file [setting IR_SOURCES $repo_dir/signoff/dnr_layout.toml]
 set limits_file [setting IR_LIMITS $repo_dir/signoff/dnr.limits.toml]
 set rebuild_grid [setting IR_REBUILD_GRID 0]
 set macro_report_power [setting IR_MACRO_REPORT_POWER 1]
