@@ -24,7 +24,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_t
 
 # Macro clock pins onto the register tree
 # Each macro clock pin gets a buffer of the leaf type, driven from the net above the leaf
-# buffer nearest to it, so that it sits as deep in the tree as the registers.
+# buffer nearest to it, so that it sits as deep in the tree as the registers. Only the tree's own
+# leaf buffers count: a net behind a clock gate or the root can also drive registers, and one
+# carried-row macro hung there came out 170 ps early.
 proc clock_leaves {net} {
     set leaves {}
     set drives_register 0
@@ -56,7 +58,7 @@ foreach {iterm net_name} $macro_clock_pins {
     set best ""
     foreach leaf [clock_leaves [$block findNet $net_name]] {
         foreach term [$leaf getITerms] {
-            if {![$term isOutputSignal]} continue
+            if {![$term isOutputSignal] || ![string match clkbuf_leaf_* [[$term getInst] getName]]} continue
             lassign [pin_xy $term] leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
@@ -101,7 +103,11 @@ for {set step 0} {$step < 20} {incr step} {
 # Macro clock pins to the register mean
 # A macro far from any register leaf, as in the line buffer band, hangs on a long wire and comes
 # out up to 50 ps late, and one next to a leaf comes out early. A late pin is first given a
-# stronger buffer and then moved one level up the tree, and an early one gets a buffer in front.
+# stronger buffer and then moved one level up the tree, and an early one gets a delay buffer in
+# front of its own clock buffer (about 15 ps a step; one at the macro pin added 45 ps and never
+# settled). A pin that has a delay buffer is never moved up again: on the first 666.6 ps layout
+# delay buffers moved up in turn until 36 of them hung on one trunk net, and the register skew
+# at SS rose from 40 to 90 ps.
 # Each pin is timed on its own, midway between early and late as the register mean is. The
 # register query returns one clock pin a macro, so the line buffer's write clocks (wclk) went
 # unbalanced and came out 94 ps apart from each other after routing.
@@ -119,6 +125,7 @@ proc macro_arrivals {clock} {
 
 set macro_buffers [lrange $cts_buffers 1 end]
 lappend macro_buffers $cts_root_buffer
+set macro_delayed [dict create]
 for {set step 0} {$step < 8} {incr step} {
     set moved 0
     foreach clock $scan_clocks {
@@ -130,14 +137,18 @@ for {set step 0} {$step < 8} {incr step} {
             if {![dict exists $arrivals $timer_name]} continue
             set offset [expr {[dict get $arrivals $timer_name] - $mean}]
             if {abs($offset) <= $clock_balance_tolerance} continue
+            if {$offset > 0 && [dict exists $macro_delayed $timer_name]} continue
             set driver [[$iterm getNet] getFirstOutput]
             if {$driver eq "NULL"} continue
             set buffer [$driver getInst]
             if {$offset < 0} {
-                lassign [pin_xy $iterm] x y
-                insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins $pin_name] \
+                set buffer_input [$buffer findITerm A]
+                lassign [pin_xy $buffer_input] x y
+                insert_buffer -buffer_cell [lindex $cts_buffers 0] \
+                    -load_pins [get_pins "[string map {\\ ""} [$buffer getName]]/A"] \
                     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                     -buffer_name clkbuf_macro_delay -net_name clk_macro_delay
+                dict set macro_delayed $timer_name 1
                 incr moved
                 continue
             }
@@ -167,6 +178,7 @@ puts [format "clock: core_clk at slow, registers %.1f .. %.1f ps, macro clock pi
     [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
     [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
 detailed_placement
+
 
 # Port budgets against the built tree
 read_constraints
