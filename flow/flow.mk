@@ -63,9 +63,20 @@ VIEW_CORNER_fast := FF
 VIEW_CORNER_SS := slow
 VIEW_CORNER_TT := typical
 VIEW_CORNER_FF := fast
-VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS_DIR)/dnr_$(mode)_$(corner).sdc))
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,dnr.gds dnr.lef dnr.v dnr_pwr.v dnr_slow.lib dnr_fast.lib \
-    dnr_SS.spef dnr_TT.spef dnr_FF.spef) $(VIEW_SDCS)
+
+# Speed grades of the one layout, each by its functional mode: func at 709.2 ps (release 1.0)
+# and func_1500 at 666.6 ps. A grade's models and checks take the mode's name after func, so
+# func keeps the release's file names and func_1500 writes dnr_1500_slow.lib.
+VIEW_GRADES ?= func func_1500
+view_tag = $(patsubst func%,%,$(1))
+view_corner = $(lastword $(subst _, ,$(1)))
+view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
+VIEW_SDCS := $(foreach mode,$(VIEW_GRADES) shift,$(foreach corner,SS TT FF,$(VIEWS_DIR)/dnr_$(mode)_$(corner).sdc))
+VIEW_MODELS := $(foreach mode,$(VIEW_GRADES),$(foreach corner,slow fast,$(VIEWS_DIR)/dnr$(call view_tag,$(mode))_$(corner).lib))
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,dnr.gds dnr.lef dnr.v dnr_pwr.v dnr_SS.spef dnr_TT.spef dnr_FF.spef) \
+    $(VIEW_MODELS) $(VIEW_SDCS)
+VIEW_CHECKS := $(foreach mode,$(VIEW_GRADES) shift,$(VIEWS_DIR)/sdc_check_$(mode).txt) \
+    $(foreach mode,$(VIEW_GRADES),$(VIEWS_DIR)/liberty_check$(call view_tag,$(mode)).rst)
 
 # Sign-off extracts once and times SS, TT and FF with the same parasitics.
 $(VIEWS_DIR)/dnr_SS.spef: $(LAYOUT_DIR)/8_final.def flow/9_extract.tcl flow/settings.tcl
@@ -79,10 +90,6 @@ $(VIEWS_DIR)/dnr.gds: $(LAYOUT_DIR)/dnr.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# One corner a session
-$(VIEWS_DIR)/dnr_%.lib: $(LAYOUT_DIR)/8_final.odb $(VIEWS_DIR)/dnr_SS.spef flow/9_views.tcl $(LAYOUT_COMMON)
-	VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) flow/9_views.tcl > $(LAYOUT_DIR)/logs/9_views_$*.log 2>&1 \
-	    || { tail -20 $(LAYOUT_DIR)/logs/9_views_$*.log; exit 1; }
 $(VIEWS_DIR)/dnr.lef: $(LAYOUT_DIR)/8_final.odb flow/9_abstract.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
 	$(PNR) $(PNR_FLAGS) flow/9_abstract.tcl > $(LAYOUT_DIR)/logs/9_abstract.log 2>&1 \
@@ -90,15 +97,46 @@ $(VIEWS_DIR)/dnr.lef: $(LAYOUT_DIR)/8_final.odb flow/9_abstract.tcl $(LAYOUT_COM
 	@grep '^views:' $(LAYOUT_DIR)/logs/9_abstract.log
 $(VIEWS_DIR)/dnr.v $(VIEWS_DIR)/dnr_pwr.v: $(VIEWS_DIR)/dnr.lef ;
 
+# Liberty model of one grade at one corner, one corner a session, and the model read back as
+# the top level reads it with the stand-alone SDC of that corner
+# $(call view_model,MODE,TAG,CORNER)
+define view_model
+$(VIEWS_DIR)/dnr$(2)_$(3).lib: $(LAYOUT_DIR)/8_final.odb $(VIEWS_DIR)/dnr_SS.spef flow/9_views.tcl \
+    constraints/dnr_$(1).sdc $(LAYOUT_COMMON)
+	VIEW_CORNER=$(3) VIEW_SDC=constraints/dnr_$(1).sdc VIEW_LIB=$$@ \
+	    $$(PNR) $$(PNR_FLAGS) flow/9_views.tcl > $(LAYOUT_DIR)/logs/9_views$(2)_$(3).log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/9_views$(2)_$(3).log; exit 1; }
+	@grep '^views: .* port figures,' $(LAYOUT_DIR)/logs/9_views$(2)_$(3).log
+
+$(VIEWS_DIR)/liberty_check$(2)_$(VIEW_CORNER_$(3)).tsv: $(VIEWS_DIR)/dnr$(2)_$(3).lib $(VIEWS_DIR)/dnr.lef \
+    $(VIEWS_DIR)/dnr_$(1)_$(VIEW_CORNER_$(3)).sdc scripts/check_views.tcl flow/settings.tcl
+	VIEW_CORNER=$(3) VIEW_LIB=$$< VIEW_SDC=$(VIEWS_DIR)/dnr_$(1)_$(VIEW_CORNER_$(3)).sdc VIEW_CHECK=$$@ \
+	    $$(EXTRACT) scripts/check_views.tcl > $(LAYOUT_DIR)/logs/liberty_check$(2)_$(VIEW_CORNER_$(3)).log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/liberty_check$(2)_$(VIEW_CORNER_$(3)).log; exit 1; }
+endef
+
+# Check table of one grade's models against the routed port slacks of its constraints
+# $(call view_grade,MODE,TAG)
+define view_grade
+$(VIEWS_DIR)/liberty_check$(2).rst: $(VIEWS_DIR)/liberty_check$(2)_SS.tsv $(VIEWS_DIR)/liberty_check$(2)_FF.tsv \
+    $(VIEWS_DIR)/ports_$(1)_SS.tsv $(VIEWS_DIR)/ports_$(1)_FF.tsv scripts/liberty_table.py
+	python3 scripts/liberty_table.py --views $(VIEWS_DIR) --mode $(1) --checks liberty_check$(2) --out $$@
+	cat $$@
+endef
+
+$(foreach mode,$(VIEW_GRADES),$(eval $(call view_grade,$(mode),$(call view_tag,$(mode)))) \
+    $(foreach corner,slow fast,$(eval $(call view_model,$(mode),$(call view_tag,$(mode)),$(corner)))))
+
 # Stand-alone SDC of each mode and corner, and the port slacks of the original constraints
+# One session writes both, the slacks first, so they are targets of one rule. Made from the SDC,
+# the slacks would look older on every later make and the checks would be redone.
 .SECONDEXPANSION:
-$(VIEWS_DIR)/dnr_%.sdc: $(LAYOUT_DIR)/8_final.odb $(VIEWS_DIR)/dnr_SS.spef flow/9_sdc.tcl scripts/port_slacks.tcl \
-    constraints/dnr_$$(word 1,$$(subst _, ,$$*)).sdc $(LAYOUT_COMMON)
-	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(VIEW_CORNER_$(word 2,$(subst _, ,$*))) \
+$(VIEWS_DIR)/dnr_%.sdc $(VIEWS_DIR)/ports_%.tsv: $(LAYOUT_DIR)/8_final.odb $(VIEWS_DIR)/dnr_SS.spef flow/9_sdc.tcl \
+    scripts/port_slacks.tcl constraints/dnr_$$(call view_mode,$$*).sdc $(LAYOUT_COMMON)
+	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(VIEW_CORNER_$(call view_corner,$*)) \
 	    $(PNR) $(PNR_FLAGS) flow/9_sdc.tcl > $(LAYOUT_DIR)/logs/9_sdc_$*.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/9_sdc_$*.log; exit 1; }
 	@grep '^sdc:' $(LAYOUT_DIR)/logs/9_sdc_$*.log
-$(VIEWS_DIR)/ports_%.tsv: $(VIEWS_DIR)/dnr_%.sdc ;
 .SECONDARY: $(VIEW_SDCS:$(VIEWS_DIR)/dnr_%.sdc=$(VIEWS_DIR)/ports_%.tsv)
 
 # The stand-alone SDC must time every port as the original at SS.
@@ -107,16 +145,6 @@ $(VIEWS_DIR)/sdc_check_%.txt: $(VIEWS_DIR)/dnr_%_SS.sdc $(VIEWS_DIR)/ports_%_SS.
 	    $(PNR) $(PNR_FLAGS) scripts/check_sdc.tcl > $(LAYOUT_DIR)/logs/sdc_check_$*.log 2>&1 \
 	    || { grep -m 20 -E '^(FAIL|check_sdc)' $(LAYOUT_DIR)/logs/sdc_check_$*.log || tail -12 $(LAYOUT_DIR)/logs/sdc_check_$*.log; exit 1; }
 	grep '^check_sdc:' $(LAYOUT_DIR)/logs/sdc_check_$*.log | tee $@
-
-# The models read back as the top level reads them, beside the port budgets
-$(VIEWS_DIR)/liberty_check_%.tsv: $(VIEWS_DIR)/dnr_$$(VIEW_CORNER_$$*).lib $(VIEWS_DIR)/dnr.lef $(VIEWS_DIR)/dnr_func_%.sdc \
-    scripts/check_views.tcl
-	VIEW_CORNER=$(VIEW_CORNER_$*) $(EXTRACT) scripts/check_views.tcl > $(LAYOUT_DIR)/logs/liberty_check_$*.log 2>&1 \
-	    || { tail -20 $(LAYOUT_DIR)/logs/liberty_check_$*.log; exit 1; }
-$(VIEWS_DIR)/liberty_check.rst: $(VIEWS_DIR)/liberty_check_SS.tsv $(VIEWS_DIR)/liberty_check_FF.tsv \
-    $(VIEWS_DIR)/ports_func_SS.tsv $(VIEWS_DIR)/ports_func_FF.tsv scripts/liberty_table.py
-	python3 scripts/liberty_table.py --views $(VIEWS_DIR) --out $@
-	cat $@
 
 # Files written beside a stage's database
 $(LAYOUT_DIR)/2_scan.def $(LAYOUT_DIR)/4_place.def: $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
@@ -145,7 +173,7 @@ route: $(LAYOUT_DIR)/7_eco.odb route-gate
 eco: $(LAYOUT_DIR)/7_eco.odb
 final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/dnr.gds views
 all: views
-views: $(VIEW_FILES) $(VIEWS_DIR)/sdc_check_func.txt $(VIEWS_DIR)/sdc_check_shift.txt $(VIEWS_DIR)/liberty_check.rst
+views: $(VIEW_FILES) $(VIEW_CHECKS)
 gds: $(LAYOUT_DIR)/dnr.gds
 
 .PHONY: floorplan place cts route eco route-gate final views gds picture layout-check layout-pictures

@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set corner $::env(VIEW_CORNER)
 set corner_name [dict get {slow SS typical TT fast FF} $corner]
+set model_file $::env(VIEW_LIB)
+set view_sdc $::env(VIEW_SDC)
+set check_file $::env(VIEW_CHECK)
 set views_dir $layout_dir/views
 
 # Libraries and abstract
@@ -10,7 +13,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $views_dir/dnr.lef
 read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner_name}_nldm_*]] 0]
-read_liberty $views_dir/dnr_$corner.lib
+read_liberty $model_file
 
 # Top level with one instance of the block, its ports named as the block's
 set widths {}
@@ -35,7 +38,8 @@ foreach supply [list $power_net $ground_net] {
     dict unset widths $supply
     dict unset directions $supply
 }
-set top_file [open $views_dir/liberty_check_top.v w]
+set top_verilog [file rootname $check_file]_top.v
+set top_file [open $top_verilog w]
 puts $top_file "module dnr_top ([join [dict keys $widths] {, }]);"
 dict for {base width} $widths {
     set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
@@ -44,22 +48,25 @@ dict for {base width} $widths {
 puts $top_file "  dnr u_dnr ([join [lmap base [dict keys $widths] { string cat . $base ( $base ) }] {, }]);"
 puts $top_file "endmodule"
 close $top_file
-read_verilog $views_dir/liberty_check_top.v
+read_verilog $top_verilog
 link_design dnr_top
 
 # Constraints
-# The stand-alone SDC of the corner gives clocks, drivers, loads and the port delays. Its
-# derates are left out, since the model already holds them.
-set source_file [open $views_dir/dnr_func_$corner_name.sdc]
-set top_sdc $views_dir/liberty_check_$corner_name.sdc
+# The stand-alone SDC of the corner gives clocks, drivers, loads, derates and the port delays.
+# The derates of the macros are left out with the block. The model already holds the block's
+# own derates, so they are taken off its arcs, while the drivers at the ports keep theirs.
+set source_file [open $view_sdc]
+set top_sdc [file rootname $check_file].sdc
 set top_sdc_file [open $top_sdc w]
 foreach line [split [read $source_file] \n] {
-    if {[regexp {^(current_design|set_timing_derate) } $line]} continue
+    if {[regexp {^current_design } $line] || [regexp {^set_timing_derate .*get_lib_cells} $line]} continue
     puts $top_sdc_file $line
 }
 close $source_file
 close $top_sdc_file
 read_sdc $top_sdc
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */dnr]
+set_timing_derate -late -cell_delay 1.0 [get_lib_cells */dnr]
 
 # Model figures and slack at every port
 # For an input the figure is the model's setup or hold time, and for an output the clock-to-output
@@ -88,7 +95,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
             [format %.1f [sta::time_sta_ui [$end slack]]]] \t]
     }
 }
-set out [open $views_dir/liberty_check_$corner_name.tsv w]
+set out [open $check_file w]
 puts $out [join [lsort $lines] \n]
 close $out
-puts "check_views: $corner_name model timed at [expr {[llength $lines] / 2}] ports"
+puts "check_views: [file tail $model_file] timed at [expr {[llength $lines] / 2}] ports with [file tail $view_sdc]"

@@ -19,8 +19,8 @@ INTERFACES = [
     ("Interrupt", "output", "irq", (710, 0), ["irq"]),
 ]
 CORNERS = ["SS", "FF"]
-# Model and routed slack may differ by this much before a row is listed below the table (ps).
-AGREEMENT = 5.0
+# A model may read a port's slack at most this much better than the routed layout (ps).
+OPTIMISM = 2.0
 
 
 def read_tsv(path, width):
@@ -44,18 +44,52 @@ def number(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--checks", default="liberty_check")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
-    # model[corner][(port, check)] = (direction, figure, slack); routed[corner][port] = (setup, hold)
+    # model[corner][(port, check)] = (direction, figure, slack)
+    # routed[corner][port] = ((setup, credit), (hold, credit))
     model = {}
     routed = {}
     for corner in CORNERS:
         model[corner] = {(port, check): (direction, number(figure), number(slack))
                          for port, direction, check, _, figure, slack
-                         in read_tsv(args.views / f"liberty_check_{corner}.tsv", 6)}
-        routed[corner] = {port: (number(setup), number(hold))
-                          for port, _, setup, _, hold, _ in read_tsv(args.views / f"ports_func_{corner}.tsv", 6)}
+                         in read_tsv(args.views / f"{args.checks}_{corner}.tsv", 6)}
+        routed[corner] = {port: ((number(setup), number(setup_credit)), (number(hold), number(hold_credit)))
+                          for port, _, setup, setup_credit, hold, hold_credit
+                          in read_tsv(args.views / f"ports_{args.mode}_{corner}.tsv", 6)}
+
+    # Every port and check, not only the rows of the table
+    failures = []
+    summary = []
+    for corner in CORNERS:
+        worst = None
+        uncredited = 0.0
+        count = 0
+        for (port, check), (direction, _, slack) in sorted(model[corner].items()):
+            pair = routed[corner].get(port)
+            flat, credit = pair[0 if check == "setup" else 1] if pair else (None, None)
+            if flat is None:
+                continue
+            if slack is None:
+                failures.append(f"{port} {check} at {corner}: timed on the routed layout, not against the model")
+                continue
+            count += 1
+            optimism = slack - flat
+            if worst is None or optimism > worst[0]:
+                worst = (optimism, port, check)
+            if optimism > OPTIMISM:
+                failures.append(f"{port} {check} at {corner}: model slack {slack:.1f} ps, routed {flat:.1f} ps")
+            if direction == "output":
+                uncredited = max(uncredited, abs(slack - (flat - (credit or 0.0))))
+        if worst is None:
+            sys.exit(f"liberty_table: no port is timed at {corner} on both sides")
+        summary.append(f"At {corner} the model reads {count} port checks at most {worst[0]:.1f} ps better than the "
+                       f"routed layout ({worst[1]} {worst[2]}). At the outputs, without the routed credit for "
+                       f"the clock path shared with the reference register, the two differ by at most "
+                       f"{uncredited:.1f} ps.")
 
     rows = []
     findings = []
@@ -81,12 +115,10 @@ def main():
                          str(budget[index])]
                 for corner in CORNERS:
                     _, figure, slack = model[corner][(port, check)]
-                    flat = routed[corner].get(port, (None, None))[index]
+                    flat = routed[corner].get(port, ((None, None), (None, None)))[index][0]
                     cells += [format_ps(figure), format_ps(slack), format_ps(flat)]
                     if slack is not None and slack < 0:
                         findings.append(f"{port} {check} at {corner}: {slack:.1f} ps against the model")
-                    if slack is not None and flat is not None and abs(slack - flat) > AGREEMENT:
-                        findings.append(f"{port} {check} at {corner}: model slack {slack:.1f} ps, routed {flat:.1f} ps")
                 rows.append(cells)
 
     header = ["Interface", "Port", "Check", "Budget", "SS model", "SS slack", "SS routed",
@@ -97,13 +129,22 @@ def main():
     lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
     lines.append(rule)
     lines.append("")
+    lines += summary
+    lines.append("")
+    if failures:
+        lines.append(f"Checks where the model is more than {OPTIMISM:g} ps optimistic or holds no arc:")
+        lines.append("")
+        lines += [f"- {failure}" for failure in failures]
+        lines.append("")
     if findings:
-        lines.append("Rows to look at:")
+        lines.append("Rows with negative slack against the model:")
         lines.append("")
         lines += [f"- {finding}" for finding in findings]
     else:
-        lines.append(f"Every row has positive slack against the model, within {AGREEMENT:g} ps of the routed slack.")
+        lines.append("Every row has positive slack against the model.")
     args.out.write_text("\n".join(lines) + "\n")
+    if failures:
+        sys.exit(f"liberty_table: {len(failures)} port checks fail, listed in {args.out}")
 
 
 def format_ps(value):
