@@ -179,6 +179,7 @@ puts [format "clock: core_clk at slow, registers %.1f .. %.1f ps, macro clock pi
     [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
 detailed_placement
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Port budgets against the built tree
 read_constraints

@@ -122,7 +122,10 @@ set clock_balance_tolerance 8
 # Routing moved that figure by at most 2.1 ps on three layouts whose tree was built on extraction
 # estimates, and by 6.4 ps on the last tree before them, so the target leaves 15 ps of the limit.
 set tree_skew_target 45
-set hold_margin 8
+# Sign-off read hold at FF up to 0.6 ps below the flow's own figure on the 666.6 ps layouts (a
+# scan hop between two gated branches of u_regs at +7.5 ps against a margin of 8), so the repair
+# keeps 10 ps in hand for a sign-off figure of at least 8.
+set hold_margin 10
 # Sign-off finds the port budgets from the register mean of one corner at a time. With three
 # corners in one session the flow refers to another register, and input hold read up to 13 ps
 # better than at sign-off, so input ports are repaired against a lower minimum delay.

@@ -1,0 +1,218 @@
+# Scan chains reordered by leaf clock net, sourced by the tree stage before timing repair
+
+# The chains are stitched by location before the tree exists, and a hop between two leaf nets
+# pays the clock derates below the point where the leaves part. Hold repair padded such hops at
+# FF with most of the block's hold buffers. Each chain keeps its flops, its clock and both end
+# flops, visits each of its leaf nets once in the order of the old chain, and walks the flops of
+# a leaf from near to near.
+
+set block [ord::get_db_block]
+
+proc scan_location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Next flop on the shift path from a net, or the chain's scan_out port, with the inversions on
+# the way. Placement repair has moved some SI pins onto buffered or twice inverted copies of QN.
+proc scan_successor {net {inverted 0} {depth 0}} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return [list port $bterm $inverted] }
+    }
+    set repeaters {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst $inverted] }
+        if {[is_repeater $inst] && $depth < 16} { lappend repeaters $inst }
+    }
+    foreach inst $repeaters {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set inverts [string match *INV* [[$inst getMaster] getName]]
+        set found [scan_successor [$output getNet] [expr {$inverted ^ $inverts}] [expr {$depth + 1}]]
+        if {$found ne ""} { return $found }
+    }
+    return ""
+}
+
+# Clock port behind a flop, through the tree's buffers and clock gates
+proc scan_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+        set term [$cell findITerm $input]
+        if {$term eq "NULL"} break
+        set net [$term getNet]
+    }
+    return ""
+}
+
+# Chains as stitched, traced from each scan_in port
+# The chains are read from the database rather than from scan_chains.txt, which this stage
+# rewrites, so that the stage gives the same result when it runs again.
+set chains {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set order {}
+    set net [$bterm getNet]
+    while {1} {
+        set next [scan_successor $net]
+        if {$next eq ""} {
+            error "scan reorder: chain $index stops after [llength $order] flops"
+        }
+        lassign $next kind object inverted
+        if {$inverted} {
+            error "scan reorder: chain $index inverts between flops after [llength $order] flops"
+        }
+        if {$kind eq "port"} {
+            if {[$object getName] ne "scan_out\[$index\]"} {
+                error "scan reorder: chain $index ends on [$object getName]"
+            }
+            break
+        }
+        lappend order $object
+        if {[llength $order] > 100000} {
+            error "scan reorder: chain $index does not end"
+        }
+        set net [[$object findITerm QN] getNet]
+    }
+    lappend chains [list $index [scan_clock [lindex $order 0]] $order]
+}
+set chains [lsort -integer -index 0 $chains]
+if {[llength $chains] != $scan_chains} {
+    error "scan reorder: [llength $chains] chains traced, $scan_chains planned"
+}
+
+# New order within each chain
+set reordered {}
+set hops_before 0
+set hops_after 0
+foreach chain $chains {
+    lassign $chain index clock order
+    set first [lindex $order 0]
+    set last [lindex $order end]
+
+    # Leaf nets in the order of the old chain, by the median place of their flops
+    set members [dict create]
+    set position 0
+    foreach inst $order {
+        if {$inst ne $first && $inst ne $last} {
+            dict lappend members [[$inst findITerm CLK] getNet] [list $inst $position]
+        }
+        incr position
+    }
+    set keyed {}
+    dict for {leaf entries} $members {
+        set places [lsort -integer [lmap entry $entries { lindex $entry 1 }]]
+        lappend keyed [list $leaf [lindex $places [expr {[llength $places] / 2}]]]
+    }
+    set leaves [lmap entry [lsort -integer -index 1 $keyed] { lindex $entry 0 }]
+
+    # The leaf of an end flop is walked next to that end.
+    set first_leaf [[$first findITerm CLK] getNet]
+    set last_leaf [[$last findITerm CLK] getNet]
+    if {$first_leaf in $leaves} {
+        set leaves [concat [list $first_leaf] [lsearch -all -inline -not -exact $leaves $first_leaf]]
+    }
+    if {$last_leaf in $leaves && $last_leaf ne $first_leaf} {
+        set leaves [concat [lsearch -all -inline -not -exact $leaves $last_leaf] [list $last_leaf]]
+    }
+
+    # Within a leaf, nearest flop next, from where the chain stands
+    set new_order [list $first]
+    lassign [scan_location $first] x y
+    foreach leaf $leaves {
+        set left {}
+        foreach entry [dict get $members $leaf] {
+            set inst [lindex $entry 0]
+            lappend left [list $inst {*}[scan_location $inst]]
+        }
+        while {[llength $left]} {
+            set best 0
+            set best_distance ""
+            set i 0
+            foreach entry $left {
+                set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $i
+                    set best_distance $distance
+                }
+                incr i
+            }
+            lassign [lindex $left $best] inst x y
+            lappend new_order $inst
+            set left [lreplace $left $best $best]
+        }
+    }
+    if {[llength $order] > 1} {
+        lappend new_order $last
+    }
+    if {[llength $new_order] != [llength $order] || [lsort $new_order] ne [lsort $order]} {
+        error "scan reorder: chain $index lost its flops"
+    }
+
+    foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+        if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr hops_before }
+    }
+    foreach previous [lrange $new_order 0 end-1] inst [lrange $new_order 1 end] {
+        if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr hops_after }
+    }
+    lappend reordered [list $index $clock $new_order]
+}
+
+# Rewiring
+# Every SI except the first of a chain goes straight onto the QN net of its new predecessor.
+# Buffers that only served a hop of the old order are left without loads and removed.
+set old_nets {}
+foreach chain $reordered {
+    lassign $chain index clock order
+    foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+        set si [$inst findITerm SI]
+        set net [[$previous findITerm QN] getNet]
+        if {[$si getNet] eq $net} continue
+        lappend old_nets [$si getNet]
+        $si disconnect
+        $si connect $net
+    }
+}
+set removed 0
+while {[llength $old_nets]} {
+    set next_nets {}
+    foreach net [lsort -unique $old_nets] {
+        if {[llength [$net getBTerms]]} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { incr loads }
+        }
+        if {$loads} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} continue
+        set buffer [$driver getInst]
+        foreach term [$buffer getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend next_nets [$term getNet] }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    set old_nets $next_nets
+}
+
+# Chain file for the shift simulation, in the stitching stage's format
+set chain_file [open $layout_dir/scan_chains.txt w]
+puts $chain_file "# chain index, clock, length, inverting (1 when scan_out is the inverse of scan_in shifted by length), then one flop a line from scan_in to scan_out"
+foreach chain $reordered {
+    lassign $chain index clock order
+    set length [llength $order]
+    puts $chain_file "chain $index $clock $length [expr {$length % 2}]"
+    foreach inst $order { puts $chain_file "  [$inst getName]" }
+}
+close $chain_file
+puts "scan reorder: $hops_before hops across leaf nets before, $hops_after after, $removed buffers removed"
