@@ -129,10 +129,18 @@ done; \
 echo "$(1): $$failed of $(words $(2)) steps failed"; test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-early signoff-bench own-checks
+.PHONY: signoff signoff-1500 signoff-early signoff-bench own-checks
 signoff: final equiv-layout
 	status=0; signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# The 1.5 GHz grade on the same layout, with its own functional SDC in the clock check
+GRADE_CONFIG := signoff/dnr_1500.toml
+GRADE_FUNC_SDC := constraints/dnr_func_1500.sdc
+signoff-1500: final equiv-layout
+	status=0; signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(GRADE_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks FUNC_SDC=$(GRADE_FUNC_SDC) CHECKS_DIR=$(BUILD)/checks-1500 || status=1; \
+	exit $$status
 
 own-checks:
 	@$(call run_steps,own-checks,$(OWN_CHECKS))
@@ -145,6 +153,7 @@ signoff-bench:
 
 # Own checks of the routed block
 CHECKS_DIR := $(BUILD)/checks
+FUNC_SDC := constraints/dnr_func.sdc
 CHECK_PNR_FLAGS := $(filter-out -threads $(PNR_THREADS),$(PNR_FLAGS)) -threads 1
 CLOCK_CHECKS := $(foreach mode,func shift,$(foreach corner,SS TT FF,clock-check-$(mode)-$(corner)))
 OWN_CHECKS += scan-check clock-check slvt-check acc-tile-check reset-xcheck
@@ -158,6 +167,7 @@ scan-check: $(LAYOUT_DIR)/8_final.odb
 clock-check-%: $(LAYOUT_DIR)/8_final.odb FORCE
 	@mkdir -p $(CHECKS_DIR)/clock
 	CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	CHECK_SDC=$(if $(filter func-%,$*),$(FUNC_SDC),constraints/dnr_shift.sdc) \
 	CHECK_DEF=$(LAYOUT_DIR)/8_final.def CHECK_SPEF=$(LAYOUT_DIR)/8_final.spef CHECK_REPORT=$(CHECKS_DIR)/clock/$*.txt \
 		$(PNR) $(CHECK_PNR_FLAGS) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock/$*.log 2>&1 \
 		|| { grep -m 20 '^FAIL' $(CHECKS_DIR)/clock/$*.txt || tail -12 $(CHECKS_DIR)/clock/$*.log; exit 1; }
@@ -185,7 +195,7 @@ acc-tile-check: $(LAYOUT_DIR)/8_final.odb
 	python3 scripts/check_acc_tile.py --netlist $(FINAL_NETLIST)
 
 reset-xcheck:
-	sh tools/reset_xcheck.sh
+	XCHECK_OUT=$(CHECKS_DIR)/xcheck sh tools/reset_xcheck.sh
 
 # Continuous integration
 CI_STEPS := ci-bench ci-flow ci-early layout-check equiv-layout
