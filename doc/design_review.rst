@@ -7,6 +7,10 @@ They worked concrete cases through it and reported the faults they could show (r
 second reading of the corrected plan found four more (rows 16 to 19). Every fix is in the
 specification. Bench runs are named as ``test=NAME``, as listed in ``design.json``.
 
+The plan of the 1.5 GHz speed grade (configuration ``dnr_1500``, core_clk at 666.6 ps) was read
+against the released repository and its rebuilt timing reports, which gave rows 20 to 23. Those
+rows name the runs that cover them.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 9 27 20
@@ -152,3 +156,35 @@ specification. Bench runs are named as ``test=NAME``, as listed in ``design.json
      - Covered by row 16: no row of the next stripe is accepted before the previous stripe has
        left, and every stripe starts at macro 0.
      - test=sizes (back-to-back stripes with H = 8 and 16)
+   * - 20
+     - A core_clk of 666.7 ps and a cfg_clk of 1,333.3 ps are not exactly 2 to 1. A cfg_clk launch
+       at 1,333.3 ps is captured by the core_clk edge at 1,333.4 ps, so about 1,042 endpoints from
+       the registers into the core get a setup window of 0.1 ps. For example
+       ``u_regs.width[5]`` into ``u_window_fetch.stripe_width[6]`` has +340.5 ps at 709.2 ps and
+       would have about -369 ps.
+     - serious
+     - core_clk at 666.6 ps and cfg_clk at 1,333.2 ps, with cfg_clk derived from core_clk in the
+       grade's SDC.
+     - The ``dnr_1500`` sign-off run, functional mode at SS, TT and FF with the paths between the
+       clocks included (``runs/release_1_1.rst``)
+   * - 21
+     - The only throughput bar was the locked 99% of LANES/2, which is 1.485 G samples/s at
+       666.6 ps, below the 1.493 G that 4K 120 Hz 4:2:0 needs.
+     - serious
+     - The grade adds a goal of bench_throughput_pct at least 99.6, and the integration notes give
+       the frame arithmetic.
+     - The ``dnr_1500`` goal bench_throughput_pct >= 99.6 on test=workload
+   * - 22
+     - The plan's endpoint count left out ``core_done_toggle`` in the window fetch, and did not
+       name the tile's read-add-write loop among the tile's endpoints (+57.7 ps, so about +15 ps
+       at 666.6 ps).
+     - minor
+     - Counted again at the new period, 300 endpoints under 62.6 ps. The loop is named as a path
+       for placement and sizing only.
+     - The grade's path classes in its run record (``runs/layout_grade_1500.rst``)
+   * - 23
+     - Taking the LVT hold buffers out raises the SLVT share without any swap, from 16.1% to about
+       18.6%, so there is less room for threshold repair than the share suggests.
+     - minor
+     - Stated, no change.
+     - The project's SLVT share check on the grade's layout

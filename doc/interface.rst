@@ -17,7 +17,7 @@ output is driven from a flop.
 ======================= === ===== ========= ======================================================
 Port                    Dir Width Clock     Use
 ======================= === ===== ========= ======================================================
-core_clk                in  1               1.41 GHz (709.2 ps)
+core_clk                in  1               1.41 GHz (709.2 ps) or 1.5 GHz (666.6 ps)
 cfg_clk                 in  1               core_clk / 2, same source, rising edges aligned
 core_rst_n              in  1     core_clk  active low, synchronous
 cfg_rst_n               in  1     cfg_clk   active low, synchronous

@@ -6,9 +6,12 @@ Rumonge-DNR removes coding noise from decoded 10-bit video on its way from the f
 scaler. It works on vertical stripes up to 768 samples wide. Every 8x8 window whose origin lies on
 an even row and an even column is transformed with the HEVC 8-point integer basis, its small AC
 coefficients are zeroed, and it is transformed back. Each output sample is the weighted mean of
-the windows that cover it. The block is hardened as one flat ASAP7 macro, ``dnr``, with core_clk
-at 1.41 GHz, 18 SRAM macros and two transform lanes (``LANES = 2``), the count that trial
-synthesis chose from the range 2 to 4. The store and the combine take two or three lanes.
+the windows that cover it. The block is hardened as one flat ASAP7 macro, ``dnr``, with 18 SRAM
+macros and two transform lanes (``LANES = 2``), the count that trial synthesis chose from the
+range 2 to 4. The store and the combine take two or three lanes. The one layout is signed off at
+two speed grades, core_clk at 1.41 GHz (709.2 ps, cfg_clk 1,418.4 ps) and at 1.5 GHz (666.6 ps,
+cfg_clk 1,333.2 ps). At each grade cfg_clk is exactly twice the core_clk period, and the port
+budgets are the same in picoseconds.
 
 The ports, stream formats and registers are given in *Rumonge-DNR interface*. The Python model
 ``model/dnr_model.py`` is bit-exact to the function below and is the reference for every test.
@@ -529,6 +532,8 @@ Throughput
 
 The goal is 99% of LANES/2 output samples a cycle, measured from the first input beat to the last
 output beat of one 768 x 1080 stripe, with the input always valid and the output always ready.
+The 1.5 GHz grade holds the same stripe to 99.6%, since 4K 120 Hz 4:2:0 needs 99.52% of LANES/2
+at 666.6 ps.
 
 At two lanes a pass takes 191 batches, 1,528 cycles, and yields 1,536 samples, 1.005 a cycle
 against the 1.0 of LANES/2. The stripe has 537 passes, 820,536 cycles, and 829,440 samples, the
@@ -540,8 +545,10 @@ the overhead outside the passes may be at most 17,282 cycles. The main items are
 * the flush: six rows of 768 sums through two dividers, about 2,304 cycles,
 * the readout of row H-7 and the output of the last row, a few hundred cycles.
 
-That is about 3,100 cycles, leaving some 14,200 cycles (26 a pass) for gaps between passes. Two
-lanes give 1.41 G samples/s at most, short of the 1.49 G that 4K 120 Hz 4:2:0 needs.
+That is about 3,100 cycles, leaving some 14,200 cycles (26 a pass) for gaps between passes. At
+1.41 GHz two lanes give 1.41 G samples/s at most, short of the 1.49 G that 4K 120 Hz 4:2:0 needs.
+At the 1.5 GHz grade they give about 1.51 G samples/s on the workload, enough for 4K 120 Hz 4:2:0
+with about 1.1% to spare (*Rumonge-DNR integration notes*, section Speed grades).
 
 The front end's whole-design run (``tests/unit/front/top_tb.sv``, threshold 0, seed 1) was run in
 Verilator on the RTL of commit 0de2c8a. The stripe takes 824,091 cycles, which is 3,555 cycles of
@@ -561,17 +568,18 @@ window_latency_cycles (MAX_LAT.)   44                   44
 Clocks and resets
 =================
 
-========== ========= =========================================================
-Clock      Period    Use
-========== ========= =========================================================
-core_clk   709.2 ps  datapath, streams, memories
-cfg_clk    1418.4 ps AXI4-Lite, registers, interrupt
-========== ========= =========================================================
+========== ============ ============ ==========================================
+Clock      1.41 GHz     1.5 GHz      Use
+========== ============ ============ ==========================================
+core_clk   709.2 ps     666.6 ps     datapath, streams, memories
+cfg_clk    1,418.4 ps   1,333.2 ps   AXI4-Lite, registers, interrupt
+========== ============ ============ ==========================================
 
 cfg_clk is core_clk divided by two outside the block, from the same source and with rising edges
-aligned. Paths between the clocks are ordinary single-cycle paths without synchronizers. A
-signal from the core to the registers is a level held for at least two core cycles, or a toggle,
-and a cfg pulse lasts two core cycles, so events cross as toggles both ways.
+aligned, so at each grade its period is exactly twice that of core_clk. Paths between the clocks
+are ordinary single-cycle paths without synchronizers. A signal from the core to the registers is a
+level held for at least two core cycles, or a toggle, and a cfg pulse lasts two core cycles, so
+events cross as toggles both ways.
 
 Each clock has its own active-low reset, ``core_rst_n`` and ``cfg_rst_n``, synchronous to that
 clock and pipelined through two flops inside the block. No port accepts a transfer while the

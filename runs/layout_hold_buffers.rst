@@ -134,6 +134,30 @@ The scan shift of the reordered netlist passes (``scripts/check_scan.py`` on the
 gives the flops in the order of the file, with the first and last flop of each chain and its
 clock as before.
 
+With the macro clock balance and the 10 ps hold margin
+------------------------------------------------------
+
+The grade's layout (run 4 of ``layout_grade_1500.rst``) has the reorder, the macro clock balance
+fixed in the same stage and hold repaired with 10 ps of margin. Its final netlist, counted the
+same way:
+
+======================  ============  ==========
+Hold buffers            Release 1.0   Run 4
+======================  ============  ==========
+Scan shift              16,126        3,593
+Flop to flop            2,593         3,103
+Input ports             627           688
+Macro pins              189           583
+Scan and functional     113           37
+Other                   4             4
+In the final netlist    19,652        8,008
+======================  ============  ==========
+
+The 10 ps margin costs few buffers against the 8 ps of the reorder run above (8,008 against
+8,160, on another tree). Sign-off timing of run 4 reads +12.0 ps of hold at FF, against +7.5 ps
+for the same layout repaired with 8 ps. Repair buffers (``rebuffer*``) are 10,804 against
+release 1.0's 9,461, since the same netlist is sized for 666.6 ps.
+
 Notes and what was not checked
 ------------------------------
 

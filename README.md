@@ -44,7 +44,7 @@ All figures come from the closing sign-off run, `make signoff` on commit 90b57d9
 | Cycles a ready batch waited for the register file or store | 0 | 0 |
 | Window latency | <= 44 cycles | 44 |
 | Register file holds only flops and standard logic | yes | yes, 6,543 flops and 9,847 logic cells (own check) |
-| Synthesized cells | about 85,000 | 113,029 at two lanes (112,580 without buffers and ties) |
+| Synthesized cells | about 85,000 | 113,029 at two lanes, 112,582 without buffers and ties (logic_cells of the sign-off size check) |
 
 ## Status
 
