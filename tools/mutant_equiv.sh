@@ -1,9 +1,15 @@
 #!/bin/bash
-# Equivalence of a surviving mutant with the RTL: tools/mutant_equiv.sh NUMBER [WORK]
-# NUMBER is the mutant's number in the sign-off mutant check's mutants.csv.
+# Equivalence of a surviving mutant with the RTL: tools/mutant_equiv.sh [--copy] NUMBER [WORK]
+# NUMBER is the mutant's number in the sign-off mutant check's mutants.csv. With --copy the script
+# stops after writing the mutated RTL to WORK/rtl, for the unit scripts.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+copy_only=0
+if [ "$1" = --copy ]; then
+    copy_only=1
+    shift
+fi
 number=$1
 work=${2:-build/mutants/$number}
 threads=${EQUIV_THREADS:-4}
@@ -48,6 +54,9 @@ if cmp -s "$file" "$work/$file"; then
 fi
 diff -u "$file" "$work/$file" > "$work/mutation.diff" || true
 cat "$work/mutation.diff"
+if [ $copy_only = 1 ]; then
+    exit 0
+fi
 
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 mutant_files=$(for name in $rtl_files; do echo "$work/$name"; done)

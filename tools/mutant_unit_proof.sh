@@ -1,0 +1,241 @@
+#!/bin/bash
+# Induction proof of surviving mutant 9 on the lane combine and tile: tools/mutant_unit_proof.sh NUMBER [WORK]
+# MUTANT_RTL=DIR takes the mutated RTL from DIR in place of the mutant table, to see the proof fail.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+number=$1
+work=${2:-build/mutants/proof-$number}
+threads=${EQUIV_THREADS:-1}
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+if [ "$number" != 9 ]; then
+    echo "mutant_unit_proof: no proof written for mutant $number" >&2
+    exit 2
+fi
+
+mkdir -p "$work"
+work=$(realpath "$work")
+if [ -n "${MUTANT_RTL:-}" ]; then
+    mutant_rtl=$(realpath "$MUTANT_RTL")
+else
+    tools/mutant_equiv.sh --copy "$number" "$work/copy"
+    mutant_rtl=$work/copy/rtl
+fi
+
+# Proof copies
+# One lane combine gives the design's first flags and the mutant's, computed from the mutated
+# head_room line, to two tiles. The tile's row gates become enables and its state goes to ports,
+# and the environment of the unit statement 'tile' gets its counters on ports. Assertions of the
+# RTL are dropped, since the environment covers more than the design does.
+rm -rf "$work/src"
+mkdir -p "$work/src"
+python3 - rtl "$mutant_rtl" "$work/src" tools/mutant_unit_tile.sv <<'PY'
+import re, sys
+design, mutant, out, tile = sys.argv[1:]
+
+def swap(text, old, new):
+    assert text.count(old) == 1, old
+    return text.replace(old, new)
+
+def drop_rules(text):
+    return text[:text.index("  // rules\n")] + "endmodule\n"
+
+# lane combine with both first-flag vectors
+text = open(f"{design}/dnr_lane_combine.sv").read()
+mutated = open(f"{mutant}/dnr_lane_combine.sv").read()
+line = re.compile(r"^  assign head_room = (.*);$", re.M)
+room = line.search(mutated).group(1)
+if line.sub("", text) != line.sub("", mutated):
+    sys.exit("mutant_unit_proof: the mutant changes more than the head_room line")
+for path in ["dnr_pkg.sv", "dnr_acc_tile.sv"]:
+    if open(f"{design}/{path}").read() != open(f"{mutant}/{path}").read():
+        sys.exit(f"mutant_unit_proof: the mutant changes {path}")
+
+text = swap(text, "module dnr_lane_combine #(", "module dnr_lane_combine_dual #(")
+text = swap(text, "  output logic [15:0]                       upd_first,\n",
+            "  output logic [15:0]                       upd_first,\n"
+            "  output logic [15:0]                       upd_first_mutant,\n")
+text = swap(text, "  output logic [7:0]                        core_max_latency\n);",
+            "  output logic [7:0]                        core_max_latency,\n"
+            "  output logic [9:0]                        probe_width,\n"
+            "  output logic [9:0]                        probe_head_col,\n"
+            "  output logic [3:0]                        probe_queue_count,\n"
+            "  output logic [2:0]                        probe_queue_read,\n"
+            "  output logic [2:0]                        probe_queue_write,\n"
+            "  output logic [7:0]                        probe_queue_last,\n"
+            "  output logic                              probe_current_valid,\n"
+            "  output logic [9:0]                        probe_current_col,\n"
+            "  output logic [3:0]                        probe_current_count,\n"
+            "  output logic [2:0]                        probe_row_count,\n"
+            "  output logic [15:0]                       probe_current_first,\n"
+            "  output logic [15:0]                       probe_current_first_mutant\n);")
+text = swap(text, "  assign head_room = {1'b0, width} - {1'b0, head_col};\n",
+            "  assign head_room = {1'b0, width} - {1'b0, head_col};\n"
+            "  logic [10:0] head_room_mutant;\n"
+            "  logic [SLOTS-1:0] head_first_columns_mutant;\n"
+            "  logic [SLOTS-1:0] current_first_mutant;\n"
+            f"  assign head_room_mutant = {room.replace('head_room', 'head_room_mutant')};\n")
+text = swap(text, "      head_first_columns[j] = (j < SPAN) && (11'(j) < head_room) && (head_col == '0 || j >= SPAN - STEP);\n",
+            "      head_first_columns[j] = (j < SPAN) && (11'(j) < head_room) && (head_col == '0 || j >= SPAN - STEP);\n"
+            "      head_first_columns_mutant[j] = (j < SPAN) && (11'(j) < head_room_mutant) && (head_col == '0 || j >= SPAN - STEP);\n")
+text = swap(text, "        current_first[s] <= head_first_columns[4'(s) - head_col[3:0]];\n",
+            "        current_first[s] <= head_first_columns[4'(s) - head_col[3:0]];\n"
+            "        current_first_mutant[s] <= head_first_columns_mutant[4'(s) - head_col[3:0]];\n")
+text = swap(text, "  assign upd_first = current_first;\n",
+            "  assign upd_first = current_first;\n  assign upd_first_mutant = current_first_mutant;\n")
+text = drop_rules(text)
+text = text[:-len("endmodule\n")] + """  assign probe_width = width;
+  assign probe_head_col = head_col;
+  assign probe_queue_count = queue_count;
+  assign probe_queue_read = queue_read;
+  assign probe_queue_write = queue_write;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_probe
+    assign probe_queue_last[k] = queue_last[k];
+  end
+  assign probe_current_valid = current_valid;
+  assign probe_current_col = current_col;
+  assign probe_current_count = current_count;
+  assign probe_row_count = row_count;
+  assign probe_current_first = current_first;
+  assign probe_current_first_mutant = current_first_mutant;
+
+endmodule
+"""
+open(f"{out}/dnr_lane_combine_dual.sv", "w").write(text)
+
+# tile with the row gates as enables
+text = open(f"{design}/dnr_acc_tile.sv").read()
+text = swap(text, "module dnr_acc_tile #(", "module dnr_acc_tile_probe #(")
+text = swap(text, "  output logic [(2*LANES+6)*34-1:0]         carry_drain_sums\n);",
+            "  output logic [(2*LANES+6)*34-1:0]         carry_drain_sums,\n"
+            "  output logic [7:0][15:0][33:0]            probe_rows,\n"
+            "  output logic [7:0]                        probe_row_select,\n"
+            "  output logic [15:0]                       probe_fill_select,\n"
+            "  output logic [2:0]                        probe_base,\n"
+            "  output logic [3:0]                        probe_count,\n"
+            "  output logic [9:0]                        probe_col\n);")
+gate = re.search(r"  for \(genvar r = 0; r < ROWS; r\+\+\) begin : g_gate.*?\n  end\n", text, re.S)
+text = text[:gate.start()] + text[gate.end():]
+text = swap(text, "    always_ff @(posedge row_clk[r]) begin\n      sums <= sum_next;\n    end\n",
+            "    always_ff @(posedge clk) begin\n      if (row_select[r]) begin\n        sums <= sum_next;\n      end\n    end\n\n"
+            "    assign probe_rows[r] = sums;\n")
+text = swap(text, "  assign carry_drain_sums = drain_sums;\n",
+            "  assign carry_drain_sums = drain_sums;\n"
+            "  assign probe_row_select = row_select;\n"
+            "  assign probe_fill_select = fill_select;\n"
+            "  assign probe_base = update_base;\n"
+            "  assign probe_count = update_count;\n"
+            "  assign probe_col = update_col;\n")
+open(f"{out}/dnr_acc_tile_probe.sv", "w").write(drop_rules(text))
+
+# environment with its counters on ports
+text = open(tile).read()
+text = text[text.index("module unit_environment"):text.index("module unit #(")]
+text = text[:text.rindex("endmodule")] + "endmodule\n"
+text = swap(text, "module unit_environment #(", "module unit_environment_probe #(")
+text = swap(text, "  output logic [LANES-1:0]                  lane_out_first\n);",
+            "  output logic [LANES-1:0]                  lane_out_first,\n"
+            "  output logic [3:0]                        probe_outstanding,\n"
+            "  output logic                              probe_started,\n"
+            "  output logic [9:0]                        probe_width,\n"
+            "  output logic [7:0]                        probe_issue_index,\n"
+            "  output logic [2:0]                        probe_lane_row\n);")
+text = text[:-len("endmodule\n")] + """  assign probe_outstanding = outstanding;
+  assign probe_started = started;
+  assign probe_width = width;
+  assign probe_issue_index = issue_index;
+  assign probe_lane_row = lane_row;
+
+endmodule
+"""
+open(f"{out}/unit_environment_probe.sv", "w").write(text)
+
+# views of the dual lane combine as each lane combine, for the equivalence check
+head = re.search(r"module\s+dnr_lane_combine\s*#\s*\(.*?\)\s*\((.*?)\);", open(f"{design}/dnr_lane_combine.sv").read(), re.S)
+ports = re.sub(r"//[^\n]*", "", head.group(1))
+probes = re.findall(r"output logic \[?[^\n]*?(probe_\w+)", open(f"{out}/dnr_lane_combine_dual.sv").read())
+for view, first in [("design", "upd_first"), ("mutant", "upd_first_mutant")]:
+    spare = "upd_first_mutant" if first == "upd_first" else "upd_first"
+    unused = ", ".join(f".{name}()" for name in [spare] + probes)
+    with open(f"{out}/view_{view}.sv", "w") as file:
+        file.write(f"module unit #(\n  parameter int LANES = dnr_pkg::LANES\n) ({ports});\n\n")
+        file.write(f"  dnr_lane_combine_dual #(.LANES(LANES)) u_unit (.{first}(upd_first), {unused}, .*);\n\nendmodule\n")
+with open(f"{out}/lane_combine.sv", "w") as file:
+    file.write(f"module unit #(\n  parameter int LANES = dnr_pkg::LANES\n) ({ports});\n\n")
+    file.write("  dnr_lane_combine #(.LANES(LANES)) u_unit (.*);\n\nendmodule\n")
+PY
+cp rtl/dnr_pkg.sv tools/mutant_9_miter.sv "$work/src/"
+cp tools/mutant_9.sby "$work/"
+
+# The dual lane combine must equal the design's lane combine as one view and the mutant's as the other
+libs=()
+for group in SEQ INVBUF SIMPLE AO OA; do
+    libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*)")
+done
+status=0
+for view in design mutant; do
+    job=$work/view-$view
+    rm -rf "$job"
+    mkdir -p "$job/in"
+    source_dir=rtl
+    [ $view = mutant ] && source_dir=$mutant_rtl
+    echo 'create_clock -name core_clk -period 709.2 [get_ports clk]' > "$job/unit.sdc"
+    gatesyn tools/synth.tcl -out "$job/synth" -threads "$threads" -top unit -sdc "$job/unit.sdc" -resets rst_n \
+        "$source_dir/dnr_pkg.sv" "$source_dir/dnr_lane_combine.sv" "$work/src/lane_combine.sv" \
+        > "$job/synth.log" 2>&1 || { tail -20 "$job/synth.log"; exit 2; }
+    cp "$job/synth/dnr.v" "$job/in/net.v"
+    cp -r "$job/synth/stages" "$job/in/stages"
+    gatesyn ref --top unit $(printf -- '--lib %s ' "${libs[@]}") \
+        -o "$job/in/view.v" --findings "$job/in/view.found" \
+        rtl/dnr_pkg.sv "$work/src/dnr_lane_combine_dual.sv" "$work/src/view_$view.sv" > "$job/ref.log" 2>&1 \
+        || { tail -20 "$job/ref.log"; exit 2; }
+    {
+        echo "input_paths:"
+        echo "  - ['in/view.v', 'in/view.v.boxes']"
+        echo "  - ['in/net.v', 'in/view.v.boxes']"
+        echo "verilog_design1_top: 'unit'"
+        echo "verilog_design2_top: 'unit'"
+        echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
+        echo "mode: replace"
+        echo "reset: {rst_n: 0}"
+        echo "reset_cycles: 4"
+        if grep -qE '^(x|undriven|full_case|parallel_case) ' "$job/in/view.found"; then
+            echo "golden_x: dont_care"
+        else
+            echo "golden_x: free"
+        fi
+        echo "coarse_cells: true"
+        echo "clock: ['clk']"
+        echo "hints: ['in/stages']"
+        echo "threads: $threads"
+        echo "budget_wall_s: 1800"
+        echo "report_json: 'view.json'"
+        echo "log_file: 'view.log'"
+    } > "$job/view.yaml"
+    result=0
+    (cd "$job" && eqcheck --config view.yaml > view.out 2>&1) || result=$?
+    grep -E 'Verdict' "$job/view.out" | cut -c 1-200 || true
+    echo "dual lane combine against the $view lane combine: eqcheck exit $result"
+    if [ $result -ne 0 ]; then
+        exit $result
+    fi
+done
+
+# Induction
+#   cover    the mutant does differ, and a differing row is cleared again (50 cycles)
+#   bounded  no differing slot reaches a drained column in 30 cycles from reset
+#   control  the same for every cycle, by induction with the batch order as invariants
+#   data     with that, the rows agree outside the marked slots and the drains agree where they are read
+cd "$work"
+for task in cover bounded control data; do
+    rm -rf "mutant_9_$task"
+    start=$SECONDS
+    result=0
+    sby -f mutant_9.sby $task > "$task.log" 2>&1 || result=$?
+    grep -E 'Assert failed|summary: (engine|failed|counterexample)|DONE' "$task.log" | cut -c 1-200 || true
+    echo "mutant $number, induction task $task: sby exit $result in $((SECONDS - start)) s"
+    if [ $result -ne 0 ]; then
+        exit 1
+    fi
+done
