@@ -2,7 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at SS, area is the standard cells
-without taps and fill, and overflow counts global route tracks over the reserved capacity.
+without taps and fill, and overflow counts global route tracks over the reserved capacity. Rows
+that name 666.6 ps give slack at that period; the sign-off rows among them ran the slack check
+alone, and their hold figure is at FF.
 
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
 Run                                   Stage       WNS ps    TNS ps    Hold ps  Overflow  Markers  Area um2   Record
@@ -24,4 +26,9 @@ Tree on extraction estimates          final       +38.7     0         9.8      0
 Bench records renewed                 bench       none      none      none     none      none     none       ``bench_records.rst``
 Closing whole sign-off                sign-off    +35.0     0         9.2      0         0        24,840     ``signoff_closing.rst``
 Release 1.0, release bars             sign-off    +35.0     0         9.2      0         0        24,840     ``release_1_0.rst``
+Liberty models against flat timing    views       none      none      none     none      none     none       ``views_liberty_check.rst``
+666.6 ps, first flow                  cts         +1.9      0         8.0      none      none     24,887     ``layout_grade_1500.rst``
+666.6 ps, macro clock balance fixed   sign-off    +17.0     0         8.1      0         0        25,247     ``layout_grade_1500.rst``
+666.6 ps, scan chains by leaf         sign-off    +21.5     0         7.5      1         0        24,164     ``layout_hold_buffers.rst``
+666.6 ps, hold with 10 ps margin      sign-off    +22.1     0         12.0     0         0        24,231     ``layout_grade_1500.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

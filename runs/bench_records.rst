@@ -102,7 +102,104 @@ Mutant      Against own RTL     Against the design  Outcome
 Mutant 26, which the bench catches, ends as not equivalent, so the script does fail on a real
 difference. Both no-answer runs report that no relation between the registers was found, after
 900 s and 1,574 s. Mutant 4 also differs at a macro's pins, which that proof compares, so it cannot pass
-there. Both stay listed in the failure list with this reasoning.
+there. Both stayed listed in the failure list with this reasoning until the unit proofs below.
+
+Unit proofs
+~~~~~~~~~~~
+
+``tools/mutant_unit_equiv.sh`` asks the same question on the unit that a mutant changes. It
+synthesizes the mutated unit alone (a wrapper sets LANES to 2, as the top does), proves the
+netlist equal to the mutant's own RTL and then compares it with the design's RTL, from a reset
+held for four cycles, with 5,400 s of wall time (four threads for mutants 4 and 26, three for
+mutant 9, whose run took 82 minutes). Each mutant has one or more statements, tried in order
+until one is proved:
+
+======  =====================================================  ===========  ==========================
+Mutant  Unit and statement                                     Own RTL      Design RTL
+======  =====================================================  ===========  ==========================
+4       carry store, macros compared at their pins             0 in 6 s     1 in 25 s
+9       lane combine, width as the window fetch clamps it      0 in 2 s     1 in 7 s
+9       lane combine and tile in the design's environment      0 in 4 s     2 after 4,896 s
+26      line buffer, macros compared at their pins             0 in 2 s     1 in 4 s
+======  =====================================================  ===========  ==========================
+
+Mutant 26 again ends not equivalent, now in 4 s, so the unit script fails on a mutant that the
+bench catches.
+
+Mutant 4 is not proved. Its unit differs at the pins of store macro 7, first at the address in
+frame 12 of the equivalence checker's trace, which is the extra write itself. A statement at the outputs of the
+carry store, with macro 7 read as a memory in both copies, would hold only for the order in
+which the tile drains rows (the same row drained again in the same pass before the next pass
+reads it), which a unit with free inputs does not have. So we did not run it. The extra write
+also takes macro 7's single port for a cycle, and a read due in that cycle waits one cycle. The
+failure list argues that this falls outside the fill deadlines, but nothing here proves it. A
+proof would need invariants over the read queues, read_pending and store_ok as well as over
+the dead words of the macro, and none was written. Mutant 4 stays a survivor.
+
+Mutant 9 differs at the lane combine's pins even with the clamped width. The first difference
+is upd_first[8] at W = 8. Bit 8 of W is 0 for every width below 256 and from 512 to 760, and
+there the last batch of a pass (head_room 8) gets first flags for columns 8 and 9. The width
+limit alone does not hide it, so the statement 'tile' (``tools/mutant_unit_tile.sv``) takes in
+the tile and the environment that the design gives the lane combine:
+
+* the width as the window fetch clamps it, a multiple of 8 from 8 to 768
+* a stripe starts only while no batch is outstanding, since the window fetch takes a first beat
+  only while stripe_busy is low
+* batch_last on batch (W/2 - 4)/2 of each pass, the rule that the store's assertion checks
+* eight lane rows a batch in order, lanes in lockstep, and at most eight batches outstanding,
+  as the lane combine's assertions require
+* drained sums past the drain count read as zero, since the normalizer takes entries below its
+  count and the store clears columns from the count on (its partial words take columns 2 and
+  3, below every count that a clamped width gives)
+
+The rules were read from the RTL and its assertions, which the bench checks. They were not
+proved. On this statement the equivalence checker gave no answer on three threads (exit 2 after
+4,894 s, no relation between the registers found), as we expected, since the tiles' slots past
+the edge do differ between the copies and no relation between registers says when they are read.
+Its log line is kept in ``tools/README.rst``.
+
+We also ran that job by hand with the option it suggests, which lets the unreset registers take
+values chosen after the reset, and 1,800 s. It ended the
+same way (exit 2 after 1,631 s, no relation found), and it found no run in which the designs
+part.
+
+Where the equivalence checker gave no answer, an induction proof with SymbiYosys stands in
+(``tools/mutant_unit_proof.sh``, ``tools/mutant_9_miter.sv``). One copy of the lane combine
+computes both first-flag vectors, the design's and the mutant's from the mutated head_room line,
+and feeds them to two tiles. The equivalence checker first shows that this lane combine equals the design's lane
+combine as one view and the mutant's as the other. A marker follows every slot whose sums may
+differ between the tiles. The proof then shows that a marked slot never holds a drained column
+and that the rows agree outside the marked slots, so the drains agree wherever they are read:
+
+===========  ========================================================  ======  ===========
+Task         Claim                                                     Result  Time
+===========  ========================================================  ======  ===========
+views        dual lane combine equals each lane combine (equivalence)  0, 0    10 s
+cover        the mutant differs (W >= 16 and W = 8), a marked row      pass    245 s
+             clears again
+bounded      no marked slot drained, 30 cycles from reset              pass    391 s
+control      the same for every cycle (k-induction, depth 4)           pass    59 s
+data         rows and read drains agree (k-induction, depth 4)         pass    1,739 s
+===========  ========================================================  ======  ===========
+
+The control task holds the batch order as invariants: the FIFO's last flags and the issue count
+against head_col, the current batch's column, count and first flags, and the marked slots, which
+lie in slots 0, 1, 8 and 9 and only ahead of a batch at column 0. The proof covers every width
+and every input sequence within the rules above, from a reset after which both copies power up
+alike, and every later core reset. It does not cover the rules themselves, the tile's clock gates
+(read as enables of their rows, as the equivalence checker reads them), scan, or the store and normalizer, whose
+reading of the count was taken from the RTL. The proof was seen to fail once: with width[4] held
+at 0 on the same line (a hand-made copy, which empties the first flags of batch 0 at W = 16), the
+bounded task fails at step 8, in 7 s::
+
+   SBY  9:46:18 [mutant_9_bounded] summary:   failed assertion mutant_9_miter._witness_.check_1869 at mutant_9_miter.sv:293.7-293.47 step 8
+
+An earlier hand-made copy, with width[3] held at 0, also changes the drain count, and the views
+check already refused it (exit 1 at upd_count[3]). The whole proof of mutant 9 took 41 minutes
+on one thread.
+
+With that, mutant 9 is proved equivalent on its unit under the stated rules, and mutant 4 stays
+a survivor.
 
 Results
 -------

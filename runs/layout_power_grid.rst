@@ -76,7 +76,7 @@ sign-off power report and the locked macro estimates. It can also rebuild the gr
 ``flow/power_grid.tcl`` on a routed database, which takes a few minutes a rail against a full
 layout run. On the last layout it gave 36.11% on VDD, exactly the sign-off figure. An example::
 
-    IR_POWER=.../power/instances.tsv laypnr -exit flow/ir_estimate.tcl
+    IR_POWER=.../power/instances.tsv, with the router running flow/ir_estimate.tcl
 
 The candidates below were rebuilt on the last layout with the old bump arrangement unless noted:
 
