@@ -2,15 +2,30 @@ name,figure,value
 dnr,bench_rf_stall_cycles,0
 dnr,bench_throughput_pct,100.65
 dnr,bench_window_latency_cycles,44
-dnr,cell_area_um2,24840.3
+dnr,cell_area_um2,24230.9
 dnr,core_area_um2,52346.8
 dnr,die_area_um2,59880.1
 dnr,excepted_endpoints,0
 dnr,exceptions,2
-dnr,hold_slack_ns,0.009159
+dnr,hold_slack_ns,0.011999
 dnr,period_ns,0.7092
-dnr,power_mw,228.369
-dnr,setup_slack_ns,0.03498
-dnr,synth_cells,113029
+dnr,power_mw,228.254
+dnr,setup_slack_ns,0.064704
+dnr,synth_cells,114812
 dnr,timed_endpoints,136622
-dnr,wire_length_um,1.12617e+06
+dnr,wire_length_um,1.17171e+06
+dnr_1500,bench_rf_stall_cycles,0
+dnr_1500,bench_throughput_pct,100.65
+dnr_1500,bench_window_latency_cycles,44
+dnr_1500,cell_area_um2,24230.9
+dnr_1500,core_area_um2,52346.8
+dnr_1500,die_area_um2,59880.1
+dnr_1500,excepted_endpoints,0
+dnr_1500,exceptions,2
+dnr_1500,hold_slack_ns,0.011999
+dnr_1500,period_ns,0.6666
+dnr_1500,power_mw,240.365
+dnr_1500,setup_slack_ns,0.022104
+dnr_1500,synth_cells,114812
+dnr_1500,timed_endpoints,136622
+dnr_1500,wire_length_um,1.17171e+06
