@@ -31,4 +31,6 @@ Liberty models against flat timing    views       none      none      none     n
 666.6 ps, macro clock balance fixed   sign-off    +17.0     0         8.1      0         0        25,247     ``layout_grade_1500.rst``
 666.6 ps, scan chains by leaf         sign-off    +21.5     0         7.5      1         0        24,164     ``layout_hold_buffers.rst``
 666.6 ps, hold with 10 ps margin      sign-off    +22.1     0         12.0     0         0        24,231     ``layout_grade_1500.rst``
+Whole sign-off at 709.2 ps, 655e24f   sign-off    +64.7     0         12.0     0         0        24,231     ``release_1_1.rst``
+Whole sign-off at 666.6 ps, 655e24f   sign-off    +22.1     0         12.0     0         0        24,231     ``release_1_1.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

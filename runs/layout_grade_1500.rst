@@ -59,13 +59,14 @@ Run                                  Setup SS   Setup TT   Setup FF   Hold FF  S
                                      666.6 ps   666.6 ps   666.6 ps            (flow)    um2
 ==================================== ========== ========== ========== ======== ========= ===========
 Release 1.0 at 666.6 (flow timing)   -11.0      none       none       +9.2     44.6      24,840
-1. Flow at 666.6 ps                  stopped at global route         none     103.4     24,887
+1. Flow at 666.6 ps                  +1.9 tree  none       none       none     103.4     24,887
 2. Macro clock balance fixed         +17.0      +97.5      +137.5     +8.1     37.9      25,247
 3. Scan chains ordered by leaf       +21.5      +107.9     +144.4     +7.5     40.1      24,164
 4. Hold repaired with 10 ps          +22.1      +103.2     +143.7     +12.0    38.8      24,231
 ==================================== ========== ========== ========== ======== ========= ===========
 
-Run 4 gives +64.7 ps of setup at SS at 709.2 ps, against +35.0 ps for release 1.0, and hold of
+Run 1 was stopped at global route, so its figures are the flow's own at the tree stage. Run 4
+gives +64.7 ps of setup at SS at 709.2 ps, against +35.0 ps for release 1.0, and hold of
 +28.8 / +20.1 / +12.0 ps at SS / TT / FF in both grades.
 
 1. The first run synthesized at 666.6 ps (114,830 cells against 113,029, the estimate missing

@@ -73,18 +73,18 @@ Release 1.0 layout, ``make views`` into a copy of its layout folder (with PNR_TH
 the port slacks of ``flow/9_sdc.tcl``. These are identical to the release's. Optimism is model
 slack less routed slack, in ps.
 
-===========================  =====  ======  ===========  ==========  =========  ========
-Port and check               Corner Routed  Slack before Slack after Opt before Opt after
-===========================  =====  ======  ===========  ==========  =========  ========
-s_axis_qp_tvalid setup       SS     61.6    69.8         61.1        +8.2       -0.5
-s_axis_pix_tdata[0] hold     SS     67.5    75.4         65.7        +7.9       -1.8
-m_axis_pix_tdata[38] setup   SS     73.4    88.8         62.9        +15.4      -10.5
-scan_out[10] setup           SS     90.8    114.9        90.7        +24.1      -0.1
-s_axis_qp_tvalid setup       FF     189.6   195.7        189.1       +6.1       -0.5
-s_axis_pix_tdata[0] hold     FF     31.1    37.6         29.1        +6.5       -2.0
-m_axis_pix_tdata[38] setup   FF     195.6   204.4        189.8       +8.8       -5.8
-scan_out[10] setup           FF     196.7   210.7        196.5       +14.0      -0.2
-===========================  =====  ======  ===========  ==========  =========  ========
+===========================  ======  =======  ============  ===========  ==========  =========
+Port and check               Corner  Routed   Slack before  Slack after  Opt before  Opt after
+===========================  ======  =======  ============  ===========  ==========  =========
+s_axis_qp_tvalid setup       SS      61.6     69.8          61.1         +8.2        -0.5
+s_axis_pix_tdata[0] hold     SS      67.5     75.4          65.7         +7.9        -1.8
+m_axis_pix_tdata[38] setup   SS      73.4     88.8          62.9         +15.4       -10.5
+scan_out[10] setup           SS      90.8     114.9         90.7         +24.1       -0.1
+s_axis_qp_tvalid setup       FF      189.6    195.7         189.1        +6.1        -0.5
+s_axis_pix_tdata[0] hold     FF      31.1     37.6          29.1         +6.5        -2.0
+m_axis_pix_tdata[38] setup   FF      195.6    204.4         189.8        +8.8        -5.8
+scan_out[10] setup           FF      196.7    210.7         196.5        +14.0       -0.2
+===========================  ======  =======  ============  ===========  ==========  =========
 
 Over all 590 checks the largest optimism is now 0.2 ps at SS (``s_axis_pix_tdata[3]`` hold) and
 0.1 ps at FF (``m_axis_pix_tready`` setup). The remaining differences are pessimistic. Outputs

@@ -1,19 +1,20 @@
 # Rumonge-DNR
 
 Rumonge-DNR is the deblocking denoiser of the TV display SoC, hardened as one flat ASAP7 macro,
-`dnr`, at 1.41 GHz. It runs the HEVC 8-point integer transform on every 8x8 window at an even
-row and column of a stripe (up to 768 samples wide, 10-bit), zeroes AC coefficients below a
-threshold chosen by the window's highest QP, transforms back and averages the overlapping windows
-with weights of floor(64/(1+N)). It sits between the decoder's frame store and the scaler, with
-80-bit AXI4-Stream pixels in and out, an 8-bit QP stream, AXI4-Lite registers and one interrupt.
-It is built with two transform lanes (one output sample a cycle), ten 128x64 line-buffer macros,
-eight 256x128 carried-row macros and a 4,352-flop accumulation register file.
+`dnr`, at two speed grades from one layout: 1.41 GHz (core_clk 709.2 ps) and 1.5 GHz (666.6 ps),
+each with cfg_clk at half the rate. It runs the HEVC 8-point integer transform on every 8x8 window
+at an even row and column of a stripe (up to 768 samples wide, 10-bit), zeroes AC coefficients
+below a threshold chosen by the window's highest QP, transforms back and averages the overlapping
+windows with weights of floor(64/(1+N)). It sits between the decoder's frame store and the
+scaler, with 80-bit AXI4-Stream pixels in and out, an 8-bit QP stream, AXI4-Lite registers and
+one interrupt. It is built with two transform lanes (one output sample a cycle), ten 128x64
+line-buffer macros, eight 256x128 carried-row macros and a 4,352-flop accumulation register file.
 
-![Placement of dnr by unit, from the closing sign-off run](runs/signoff_closing_units.png)
+![Placement of dnr by unit, from the sign-off run of both grades](runs/release_1_1_units.png)
 
-The picture shows the placement of the closing sign-off run with each unit in its own colour,
-the ten line-buffer macros in two columns on the west edge and the eight carried-row macros in
-four pairs on the south edge. The routed picture of each recorded run is in `runs/`.
+The picture shows the placement of the layout signed off at both grades, with each unit in its
+own colour, the ten line-buffer macros in two columns on the west edge and the eight carried-row
+macros in four pairs on the south edge. The routed picture of each recorded run is in `runs/`.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the design review in `doc/design_review.rst` and the notes for chip
@@ -22,55 +23,75 @@ listed in `runs/README.rst`.
 
 ## Targets
 
-All figures come from the closing sign-off run, `make signoff` on commit 90b57d9
-(`runs/signoff_closing.rst`), and the project's own checks that it ran on the same layout.
+The figures come from the sign-off runs of commit 655e24f from one clean checkout
+(`runs/release_1_1.rst`): `make signoff` for the 1.41 GHz grade (`signoff/dnr.toml`) and
+`make signoff-1500` for the 1.5 GHz grade (`signoff/dnr_1500.toml`), each with the project's own
+checks on the same layout. A figure given once holds for both grades.
 
-| Target | Limit | Measured |
-|---|---|---|
-| core_clk setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +35.0 ps |
-| Hold at SS / TT / FF | >= 0 | +28.8 / +15.4 / +9.2 ps |
-| Scan shift mode, setup / hold at SS | >= 0 | +6,599 / +28.8 ps |
-| Clock insertion delay, every sink | <= 380 ps | 349.3 ps at SS (own clock check) |
-| Clock skew, every sink, within and between clocks | <= 60 ps | 44.6 / 38.8 / 35.5 ps at SS / TT / FF, both modes (own clock check) |
-| Static IR drop, each rail at SS | <= 3% | VDD 1.63%, VSS 1.21% at 228.4 mW |
-| DRC, LVS, routing | no marker | 0 judged DRC markers, 0 opens, 0 shorts, 0 router markers |
-| Routing layers | signal M1 to M7, power M8 and M9 | no net above M7 |
-| Die area (outline frozen with the RTL) | <= 59,881 um2 | 59,880 um2, 299.70 x 199.80 um |
-| Coverage, lines / branches | >= 90% | 100% / 99.7% |
-| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 20 of 20 |
-| SLVT share of cells | <= 25% | 16.1% (own check) |
-| Scan chains | 16, one clock each | 16 (15 core_clk, 1 cfg_clk), shift simulation passes (own check) |
-| Throughput on a 768 x 1080 stripe | >= 99% of LANES/2 | 100.65% |
-| Cycles a ready batch waited for the register file or store | 0 | 0 |
-| Window latency | <= 44 cycles | 44 |
-| Register file holds only flops and standard logic | yes | yes, 6,543 flops and 9,847 logic cells (own check) |
-| Synthesized cells | about 85,000 | 113,029 at two lanes, 112,582 without buffers and ties (logic_cells of the sign-off size check) |
+| Target | Limit | 1.41 GHz | 1.5 GHz |
+|---|---|---|---|
+| core_clk period | 709.2 / 666.6 ps | 709.2 ps | 666.6 ps |
+| core_clk setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +64.7 ps | +22.1 ps |
+| Setup at TT / FF | >= 0 | +145.8 / +186.3 ps | +103.2 / +143.7 ps |
+| Hold at SS / TT / FF | >= 0 | +28.8 / +20.1 / +12.0 ps | +28.8 / +20.1 / +12.0 ps |
+| Scan shift mode (100 MHz), setup / hold at SS | >= 0 | +6,664 / +28.8 ps | same |
+| Clock insertion delay, every sink | <= 380 ps | 336.3 ps at SS (own clock check) | same |
+| Clock skew, every sink, within and between clocks | <= 60 ps | 38.8 / 36.3 / 36.1 ps at SS / TT / FF, both modes (own clock check) | same |
+| Power at SS on the workload | | 228.3 mW (148.3 in the macros) | 240.4 mW (155.3 in the macros) |
+| Static IR drop, VDD / VSS at SS | <= 3% | 1.88% / 1.54% | 2.00% / 1.63% |
+| DRC, LVS, routing | no marker | 0 judged DRC markers, 0 opens, 0 shorts, 0 router markers | same |
+| Routing layers | signal M1 to M7, power M8 and M9 | no net above M7 | same |
+| Die area (outline frozen with the RTL) | <= 59,881 um2 | 59,880 um2, 299.70 x 199.80 um | same |
+| Coverage, lines / branches | >= 90% | 100% / 99.7% | same |
+| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 20 of 20 | same |
+| SLVT share of cells | <= 25% | 18.0% (own check) | same |
+| Scan chains | 16, one clock each | 16 (15 core_clk, 1 cfg_clk), shift simulation passes (own check) | same |
+| Throughput on a 768 x 1080 stripe | >= 99% / 99.6% of LANES/2 | 100.65% | 100.65% |
+| Cycles a ready batch waited for the register file or store | 0 | 0 | same |
+| Window latency | <= 44 cycles | 44 | same |
+| Register file holds only flops and standard logic | yes | yes, 6,543 flops and 9,673 logic cells (own check) | same |
+| Synthesized cells | about 85,000 | 114,812 at two lanes, 114,397 without buffers and ties (logic_cells of the sign-off size check) | same |
+| Hold buffers in the routed netlist | | 8,008 (19,652 in release 1.0) | same |
 
 ## Status
 
-The block is **signed off**. The closing run of `make signoff` on commit 90b57d9 ended with
-`SIGNOFF PASS dnr` and every own check passing (scan shift, clock insertion and skew at SS, TT
-and FF in both modes, SLVT share, register file cells, four-state reset, floorplan), and
-`signoff/pending` is empty. The clock skew that the second whole run missed (68.1 ps at SS) was
-closed by building the tree on extraction-rule estimates (`runs/layout_clock_skew.rst`).
+Both grades are signed off on one layout. On commit 655e24f, `make signoff` ended with
+`SIGNOFF PASS dnr` and `make signoff-1500` with `SIGNOFF PASS dnr_1500`, and every own check
+passed for both (scan shift, clock insertion and skew at SS, TT and FF in both modes, SLVT share,
+register file cells, four-state reset, floorplan). `signoff/pending` is empty. The layout is
+built for 666.6 ps, and the 1.41 GHz grade keeps +64.7 ps of setup at SS against +35.0 ps in
+release 1.0 (`runs/layout_grade_1500.rst`).
 
-Still open, and not part of the verdict: two general mutants survive, argued harmless but not
-proved (`runs/bench_records.rst`); a core reset before any cfg reset leaves `s_axis_pix_tready`
-unknown, which the interface puts outside its rules (`tests/cases/bench_failures.txt`); the IR
-figure assumes a bump plan that the top-level owner must confirm; and the SRAM macros' timing and
-power rest on their typical-only Liberty.
+Still open, and not part of the verdict: general mutant 4 survives, argued harmless but not
+proved, while mutant 9 is proved equivalent on its unit under stated rules
+(`runs/bench_records.rst`); a core reset before any cfg reset leaves `s_axis_pix_tready` unknown,
+which the interface puts outside its rules (`tests/cases/bench_failures.txt`); the IR figure
+assumes a bump plan that the top-level owner must confirm; the SRAM macros' timing and power rest
+on their typical-only Liberty, and their power estimates are the specification's figures at
+either clock; and the bench is locked at release 1.0's, so the stall model stays checked at 16
+and 24 wide only.
 
-RTL freeze is declared at commit b0961f5, the last RTL change. From there an RTL change needs a
-reason from a report, a review or a failing test, given in its commit message and run record.
+RTL freeze is declared at commit b0961f5, the last RTL change. The 1.5 GHz grade needed no RTL
+change. From there an RTL change needs a reason from a report, a review or a failing test, given
+in its commit message and run record.
 
 ## Release
 
-Release 1.0 is commit 90b57d9. From a fresh clone of it with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS dnr: 28 passed` with every own check
-passing, and `signoff run signoff/dnr.toml --release` then gave `SIGNOFF PASS dnr: 29 passed`.
-The records of both runs (`runs/signoff_closing.rst`, `runs/release_1_0.rst`) and the figures in
-this README came in later commits that change no input of the build. The hand-off views are
-built by `make views` and listed in *Rumonge-DNR integration notes*, section Views.
+Release 1.0 is commit 90b57d9, signed off at 1.41 GHz on its own layout. From a fresh clone of it
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS dnr: 28
+passed` with every own check passing, and `signoff run signoff/dnr.toml --release` then gave
+`SIGNOFF PASS dnr: 29 passed` (`runs/signoff_closing.rst`, `runs/release_1_0.rst`).
+
+Release 1.1 is one layout at both grades, built from commit 655e24f. From a fresh clone of it with
+an empty build folder, `make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS dnr: 27 passed`
+and `make signoff-1500 SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS dnr_1500: 27 passed`, with
+every own check passing for both (`runs/release_1_1.rst`). The lock check had nothing to compare
+in that clone and `signoff lock` passes in the project's checkout. The release bars
+(`signoff run --release`) have not yet been applied to both configurations, so release 1.1 is not
+yet declared, and the record says which release runs were made.
+
+The hand-off views of both grades are built by `make views` and listed in *Rumonge-DNR
+integration notes*, section Views.
 
 ## Building and testing
 
@@ -85,7 +106,8 @@ verdict of `SIGNOFF PASS` from `signoff` signs the block off.
 | `make final` | Synthesis and the layout to GDS, DEF, netlist and SPEF in `build/layout`, with the hand-off views |
 | `make views` | The hand-off views in `build/layout/views` and their checks, from the routed database |
 | `make picture` | The routed picture and the placement by unit |
-| `make signoff` | Everything from a clean checkout to GDS, the whole `signoff run signoff/dnr.toml`, then the project's own checks (scan shift, clock insertion and skew, SLVT share, register file cells, four-state reset, floorplan) |
+| `make signoff` | Everything from a clean checkout to GDS, the whole `signoff run signoff/dnr.toml` (1.41 GHz), then the project's own checks (scan shift, clock insertion and skew, SLVT share, register file cells, four-state reset, floorplan) |
+| `make signoff-1500` | The same for the 1.5 GHz grade, `signoff run signoff/dnr_1500.toml` on the same layout, with the own checks under `build/checks-1500` |
 | `make all` | Every result, hand-off views included |
 
 `build/` is a working folder and is never committed.
