@@ -34,7 +34,9 @@ Release runs
 ------------
 
 ``signoff run -j 3 signoff/dnr.toml --release`` was started in the same checkout once the first
-record run had ended, with its own output folder. It had not ended when this record was written,
+record run had ended, with its own output folder. When this record was written it had ended 29
+checks with none failed (lock 3 of 3, DRC, gate-level simulation, power and IR among them) and
+was in the mutant check, so it gave no verdict,
 and the grade's release run was not started, since the two record runs used the session's time.
 Release 1.1 is therefore not declared yet: both release runs remain to be made on this commit's
 build, and this record gains their verdict lines then.
