@@ -1,5 +1,5 @@
 #!/bin/bash
-# Induction proof of surviving mutant 9 on the lane combine and tile: tools/mutant_unit_proof.sh NUMBER [WORK]
+# Induction proofs of surviving mutants on their units: tools/mutant_unit_proof.sh NUMBER [WORK]
 # MUTANT_RTL=DIR takes the mutated RTL from DIR in place of the mutant table, to see the proof fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -9,10 +9,13 @@ work=${2:-build/mutants/proof-$number}
 threads=${EQUIV_THREADS:-1}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
-if [ "$number" != 9 ]; then
-    echo "mutant_unit_proof: no proof written for mutant $number" >&2
-    exit 2
-fi
+case $number in
+    4|9) ;;
+    *)
+        echo "mutant_unit_proof: no proof written for mutant $number" >&2
+        exit 2
+        ;;
+esac
 
 mkdir -p "$work"
 work=$(realpath "$work")
@@ -21,6 +24,97 @@ if [ -n "${MUTANT_RTL:-}" ]; then
 else
     tools/mutant_equiv.sh --copy "$number" "$work/copy"
     mutant_rtl=$work/copy/rtl
+fi
+
+# Mutant 4: two carry stores on shared macros
+# Each copy of the store gets its macro pins as ports and three probes, and loses the assertions
+# of the RTL, since the miter checks its own. The macros are modelled in the miter.
+if [ "$number" = 4 ]; then
+    rm -rf "$work/src"
+    mkdir -p "$work/src"
+    python3 - rtl "$mutant_rtl" "$work/src" <<'PY'
+import re, sys
+design, mutant, out = sys.argv[1:]
+
+def swap(text, old, new):
+    assert text.count(old) == 1, old
+    return text.replace(old, new)
+
+texts = {name: open(f"{folder}/dnr_carry_store.sv").read() for name, folder in [("design", design), ("mutant", mutant)]}
+changed = [number for number, (a, b) in enumerate(zip(texts["design"].splitlines(), texts["mutant"].splitlines()), 1) if a != b]
+if len(texts["design"].splitlines()) != len(texts["mutant"].splitlines()) or len(changed) > 2 or any(abs(n - 402) > 4 for n in changed):
+    sys.exit("mutant_unit_proof: the mutant changes more than the write select of the store")
+
+for name, text in texts.items():
+    text = swap(text, "module dnr_carry_store #(", f"module dnr_carry_store_{name} #(")
+    text = swap(text, "  output logic [101:0]                      flush_sums\n);",
+                "  output logic [101:0]                      flush_sums,\n"
+                "  output logic [7:0]                        macro_enable,\n"
+                "  output logic [7:0]                        macro_write,\n"
+                "  output logic [7:0][7:0]                   macro_address,\n"
+                "  output logic [7:0][101:0]                 macro_write_data,\n"
+                "  input  logic [7:0][101:0]                 macro_read_data,\n"
+                "  output logic                              probe_flush_busy,\n"
+                "  output logic                              probe_writes_idle,\n"
+                "  output logic                              probe_words_missing\n);")
+    macros = re.search(r"  for \(genvar m = 0; m < MACROS; m\+\+\) begin : g_macro\n.*?\n  end\n", text, re.S)
+    text = text[:macros.start()] + """  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    assign macro_enable[m] = do_write[m] | do_read[m];
+    assign macro_write[m] = do_write[m];
+    assign macro_address[m] = do_write[m] ? write_address[m] : read_address[m];
+    assign macro_write_data[m] = write_data[m];
+    assign read_data[m] = macro_read_data[m];
+  end
+""" + text[macros.end():]
+    text = text[:text.index("  // rules\n")] + """  assign probe_flush_busy = flush_pending | flush_active;
+  assign probe_writes_idle = writes_idle;
+  assign probe_words_missing = fill_take && !take_zero && (queue_count[take_macro][0] < 2'((take_needed + 3'(!take_first[0])) >> 1)
+    || queue_count[take_macro][1] < 2'((take_needed + 3'(take_first[0])) >> 1));
+
+endmodule
+"""
+    open(f"{out}/dnr_carry_store_{name}.sv", "w").write(text)
+PY
+    cp tools/mutant_4_miter.sv tools/mutant_4_random_tb.sv "$work/src/"
+    cp tools/mutant_4.sby "$work/"
+
+    # Tasks
+    #   random     the miter's assertions in the simulator (poppy verilate), 30 runs of a million cycles in random stripes
+    #   cover      the extra write happens, reads of macro 7 wait for it, and the flush reads that macro
+    #   example    outputs and macro pins agree over one 16 by 16 stripe issued at the first chance
+    #   bounded    the same for 130 cycles from reset, for any stripe up to 32 wide
+    #   collision  for every cycle, the mutant writes as the design does, and more only with a zero
+    #              word at base + 2 of a drain of one or two words (property directed reachability)
+    # Only collision is a proof. The others check a bounded or sampled part of the statement.
+    cd "$work"
+    for task in ${PROOF_TASKS:-random cover example bounded collision}; do
+        if [ "$task" = random ]; then
+            rm -rf random
+            poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert --top-module mutant_4_random_tb \
+                --Mdir random -o run src/dnr_carry_store_design.sv src/dnr_carry_store_mutant.sv src/mutant_4_miter.sv \
+                src/mutant_4_random_tb.sv > random.log 2>&1 || { tail -20 random.log; exit 2; }
+            result=0
+            for seed in $(seq 1 30); do
+                random/run +seed=$seed +cycles=1000000 >> random.log 2>&1 || result=$?
+            done
+            grep -E '^seed|Assertion failed' random.log | tail -3 || true
+            echo "mutant $number, random runs: exit $result"
+            if [ $result -ne 0 ] || grep -q 'Assertion failed' random.log; then
+                exit 1
+            fi
+            continue
+        fi
+        rm -rf "mutant_4_$task"
+        start=$SECONDS
+        result=0
+        timeout "${PROOF_WALL_S:-5400}" sby -f mutant_4.sby $task > "$task.log" 2>&1 || result=$?
+        grep -E 'Assert failed|Reached cover|Unreached|summary: (engine|failed|counterexample)|DONE' "$task.log" | cut -c 1-200 || true
+        echo "mutant $number, task $task: sby exit $result in $((SECONDS - start)) s"
+        if [ $result -ne 0 ]; then
+            exit 1
+        fi
+    done
+    exit 0
 fi
 
 # Proof copies
