@@ -126,15 +126,42 @@ Mutant  Unit and statement                                     Own RTL      Desi
 Mutant 26 again ends not equivalent, now in 4 s, so the unit script fails on a mutant that the
 bench catches.
 
-Mutant 4 is not proved. Its unit differs at the pins of store macro 7, first at the address in
-frame 12 of the equivalence checker's trace, which is the extra write itself. A statement at the outputs of the
-carry store, with macro 7 read as a memory in both copies, would hold only for the order in
-which the tile drains rows (the same row drained again in the same pass before the next pass
-reads it), which a unit with free inputs does not have. So we did not run it. The extra write
-also takes macro 7's single port for a cycle, and a read due in that cycle waits one cycle. The
-failure list argues that this falls outside the fill deadlines, but nothing here proves it. A
-proof would need invariants over the read queues, read_pending and store_ok as well as over
-the dead words of the macro, and none was written. Mutant 4 stays a survivor.
+Mutant 4 is not proved equal, though part of it now is. Its unit differs at the pins of store
+macro 7, first at the address in frame 12 of the equivalence checker's trace, which is the extra
+write itself. The extra write comes two cycles after any drain of one or two words into macro 7,
+which is every batch of a pass but the last, and writes a zero word at base + 2 with
+``write_last`` low, so ``written_seq`` and the store's dependency rule do not change.
+
+We built a miter of the design's carry store and the mutant's on shared macros
+(``tools/mutant_4_miter.sv``, run by ``tools/mutant_unit_proof.sh 4``). Its environment is read
+from the neighbours' RTL: sizes as the window fetch clamps them, a stripe start only with no batch
+in flight and no flush, batches in order at most every 8 cycles and only with ``store_ok``, lane
+rows 35 cycles after ``batch_issue`` (the fetch stagger, two alignment cycles and the lane
+latency), and drains 3 cycles after their fill. A four-cycle reset and equal macro contents at
+power-up are assumed. Results:
+
+==================================  ==================================  ==============================
+Task                                Mutant 4                            Bad copy (zero at the base)
+==================================  ==================================  ==============================
+Write side, k-induction depth 4     proved, 739 s                       fails at step 61, 29 s
+One 16 by 16 stripe, 140 steps      passes, 683 s                       fails at step 122, 647 s
+30 random runs of 1 M cycles        pass (451 stripes, 3.48 M batches,  every run fails
+                                    2.60 M extra writes)
+Any stripe, bounded                 no failure to step 57, stopped      stopped at step 57
+Stripes up to 32 wide, bounded      no failure to step 59, stopped      stopped at step 56
+==================================  ==================================  ==============================
+
+The write-side proof says that the mutant writes every macro where and when the design does, and
+that its only other write is that zero word, which never falls in a cycle in which the design
+writes macro 7 (drains into one macro are at least six cycles apart). The extra write does delay a
+read of macro 7 by one cycle, 454 times in the 12 bench runs (counted by a probe that is not kept
+in the bench) and 6,853 times in the random runs. ``store_ok``, the fill words and the flush words
+agreed in every cycle of those runs, and ``read_pending`` of macro 7 never passed 6 outside a
+flush against the check at 12. The bounded runs with a free environment were stopped short of the
+first read of a rewritten word, near step 122. Output equality for every cycle would need
+invariants that we did not write: ``read_pending`` at most 11 outside a flush, the words a fill
+needs present a cycle before it, and a zero word never read before it is rewritten, which ties in
+``written_seq`` and ``depend_seq``. Mutant 4 stays a survivor.
 
 Mutant 9 differs at the lane combine's pins even with the clamped width. The first difference
 is upd_first[8] at W = 8. Bit 8 of W is 0 for every width below 256 and from 512 to 760, and
@@ -199,7 +226,7 @@ check already refused it (exit 1 at upd_count[3]). The whole proof of mutant 9 t
 on one thread.
 
 With that, mutant 9 is proved equivalent on its unit under the stated rules, and mutant 4 stays
-a survivor.
+a survivor with only its write side proved.
 
 Results
 -------
