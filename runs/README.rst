@@ -33,4 +33,6 @@ Liberty models against flat timing    views       none      none      none     n
 666.6 ps, hold with 10 ps margin      sign-off    +22.1     0         12.0     0         0        24,231     ``layout_grade_1500.rst``
 Whole sign-off at 709.2 ps, 655e24f   sign-off    +64.7     0         12.0     0         0        24,231     ``release_1_1.rst``
 Whole sign-off at 666.6 ps, 655e24f   sign-off    +22.1     0         12.0     0         0        24,231     ``release_1_1.rst``
+Release 1.1 at 709.2 ps, release bars sign-off    +64.7     0         12.0     0         0        24,231     ``release_1_1.rst``
+Release 1.1 at 666.6 ps, release bars sign-off    +22.1     0         12.0     0         0        24,231     ``release_1_1.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

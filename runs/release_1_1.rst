@@ -6,40 +6,52 @@ both grades: 1.41 GHz with release 1.0's configuration (``signoff/dnr.toml``, 70
 1.5 GHz with the grade's (``signoff/dnr_1500.toml``, name ``dnr_1500``, 666.6 ps). Outline,
 macros, pins, RTL and interface are as released in 1.0, and the bench is the locked one.
 
-From a fresh clone of commit 655e24f with an empty build folder we ran
-``make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record``, which built every result and the
+Release 1.1 is commit 9f6bd3e. It was built from a fresh clone of commit 655e24f with an empty
+build folder: ``make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` built every result and the
 hand-off views of both grades and ran the whole sign-off of release 1.0's configuration and the
-own checks, and then ``make signoff-1500 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record`` in the same
-checkout, which ran the grade's whole sign-off and its own checks on the same build. Later
-commits add the records and change no input of the build.
+own checks, and ``make signoff-1500 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record`` then ran the grade's
+whole sign-off and its own checks on the same build. The same checkout was then moved to
+9f6bd3e, whose changes after 655e24f are records, documents, the mutant proof scripts and the
+bench failure list. A diff of the RTL, constraints, flow, bench, configurations and Makefile
+between the two commits shows only the failure list, which no build step reads, and the
+synthesis input hash was equal. The release bars were applied there to both configurations on
+that build.
 
 Verdicts
 --------
 
-::
+Record runs on 655e24f::
 
    SIGNOFF PASS dnr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS dnr_1500: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The lock check had nothing to compare in that clone, which had no locked copy beside it.
-``signoff lock`` in the project's own checkout compares the same files and passes
-(``LOCK PASS``), and the release run below compared them in the clone once a locked copy stood
-beside it (3 of 3 items passed).
+Release runs on 9f6bd3e (``signoff run signoff/dnr.toml --release`` and
+``signoff run signoff/dnr_1500.toml --release``, each with its own output folder)::
 
-The first make took 130 minutes and the second 133. For part of the time the two ran side by
-side. A first start of the grade's run was stopped by our memory guard when a CI dry run joined
-them, and it was started again on the same build.
+   SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dnr_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release runs
-------------
+The lock check had nothing to compare in the record runs, since that clone had no locked copy
+beside it then. In the release runs it compared the locked files and pending list (and, for
+``dnr``, the locked limits file of that name, which ``dnr_1500`` includes but which is not named
+after it):
 
-``signoff run -j 3 signoff/dnr.toml --release`` was started in the same checkout once the first
-record run had ended, with its own output folder. When this record was written it had ended 29
-checks with none failed (lock 3 of 3, DRC, gate-level simulation, power and IR among them) and
-was in the mutant check, so it gave no verdict,
-and the grade's release run was not started, since the two record runs used the session's time.
-Release 1.1 is therefore not declared yet: both release runs remain to be made on this commit's
-build, and this record gains their verdict lines then.
+::
+
+   dnr       PASS  lock     3 of 3 items passed
+   dnr_1500  PASS  lock     2 of 2 items passed
+   both      PASS  record   17 of 17 items passed (every figure equal to runs/signoff.csv)
+   dnr       PASS  mutants  2 of 2 items passed, 6967 s: 28 of 30 caught, control 20 of 20
+   dnr_1500  PASS  mutants  2 of 2 items passed, 7145 s: 28 of 30 caught, control 20 of 20
+   dnr       figures: power_mw=228.25 period_ns=0.7092 setup_slack_ns=0.064704 hold_slack_ns=0.011999
+   dnr_1500  figures: power_mw=240.37 period_ns=0.6666 setup_slack_ns=0.022104 hold_slack_ns=0.011999
+
+The record runs took 130 and 133 minutes and the release runs 117 and 120, each pair partly
+side by side. Two starts were stopped by memory: the grade's first record run when a CI dry run
+joined the pair, and the first 1.41 GHz release run, killed nine minutes in when both release
+runs held their largest steps at once. Each was started again on the same build and is the run
+recorded here. An earlier 1.41 GHz release run on 655e24f, stopped in its mutant check by the end
+of a working session, gave no verdict and is not counted.
 
 Before and after
 ----------------
@@ -119,10 +131,12 @@ Open items
 
 ``signoff/pending`` is empty. Items that no check fails but that the top-level owner should know:
 
-- General mutant 4 survives (28 of 30 caught, at least 85% required). Its unit differs at store
-  macro 7's pins by its extra write, and the one-cycle read delay that it causes is argued
-  harmless, not proved. Mutant 9 is proved equivalent on the lane combine and tile under the
-  environment rules in ``bench_records.rst``, not on the whole block.
+- General mutant 4 survives (28 of 30 caught, at least 85% required). Its extra zero write into
+  store macro 7 is proved on the carry store never to meet or replace a real write, and the store's
+  outputs agreed in every cycle of the bench and of 30 random runs of a million cycles, but the
+  one-cycle read delay that it causes is not proved harmless for every input
+  (``bench_records.rst``, unit proofs). Mutant 9 is proved equivalent on the lane combine and tile
+  under the environment rules given there, not on the whole block.
 - A core reset before any cfg reset leaves ``s_axis_pix_tready`` unknown. The interface puts that
   case outside its rules.
 - STALL_CYCLES is checked against the model on 16 and 24 wide stripes only. The bench is locked,

@@ -58,12 +58,13 @@ checks on the same layout. A figure given once holds for both grades.
 Both grades are signed off on one layout. On commit 655e24f, `make signoff` ended with
 `SIGNOFF PASS dnr` and `make signoff-1500` with `SIGNOFF PASS dnr_1500`, and every own check
 passed for both (scan shift, clock insertion and skew at SS, TT and FF in both modes, SLVT share,
-register file cells, four-state reset, floorplan). `signoff/pending` is empty. The layout is
+register file cells, four-state reset, floorplan). The release bars then passed for both
+configurations on the same build at 9f6bd3e, which is release 1.1. `signoff/pending` is empty. The layout is
 built for 666.6 ps, and the 1.41 GHz grade keeps +64.7 ps of setup at SS against +35.0 ps in
 release 1.0 (`runs/layout_grade_1500.rst`).
 
-Still open, and not part of the verdict: general mutant 4 survives, argued harmless but not
-proved, while mutant 9 is proved equivalent on its unit under stated rules
+Still open, and not part of the verdict: general mutant 4 survives, with only its write side
+proved on the carry store, while mutant 9 is proved equivalent on its unit under stated rules
 (`runs/bench_records.rst`); a core reset before any cfg reset leaves `s_axis_pix_tready` unknown,
 which the interface puts outside its rules (`tests/cases/bench_failures.txt`); the IR figure
 assumes a bump plan that the top-level owner must confirm; the SRAM macros' timing and power rest
@@ -82,13 +83,14 @@ with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF 
 passed` with every own check passing, and `signoff run signoff/dnr.toml --release` then gave
 `SIGNOFF PASS dnr: 29 passed` (`runs/signoff_closing.rst`, `runs/release_1_0.rst`).
 
-Release 1.1 is one layout at both grades, built from commit 655e24f. From a fresh clone of it with
-an empty build folder, `make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS dnr: 27 passed`
-and `make signoff-1500 SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS dnr_1500: 27 passed`, with
-every own check passing for both (`runs/release_1_1.rst`). The lock check had nothing to compare
-in that clone and `signoff lock` passes in the project's checkout. The release bars
-(`signoff run --release`) have not yet been applied to both configurations, so release 1.1 is not
-yet declared, and the record says which release runs were made.
+Release 1.1 is commit 9f6bd3e, one layout at both grades. Its build was made from a fresh clone of
+commit 655e24f, whose build inputs 9f6bd3e keeps, with an empty build folder:
+`make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS dnr: 27 passed` and
+`make signoff-1500 SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS dnr_1500: 27 passed`, with every own
+check passing for both. On that build at 9f6bd3e, `signoff run signoff/dnr.toml --release` gave
+`SIGNOFF PASS dnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and
+`signoff run signoff/dnr_1500.toml --release` gave `SIGNOFF PASS dnr_1500: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults` (`runs/release_1_1.rst`).
 
 The hand-off views of both grades are built by `make views` and listed in *Rumonge-DNR
 integration notes*, section Views.
