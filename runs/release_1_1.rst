@@ -122,8 +122,8 @@ The SRAM macros have no layout here, so their cells are empty in the GDS. The be
 so the grade's bench figures come from release 1.0's workload, counted in cycles, while the
 grade's power workload ran at 0.6666 ns. The grade's sign-off noted that ``design.json`` names
 ``constraints/dnr_func.sdc`` as the flow SDC, which the grade's main mode does not list; the
-note changes nothing that is judged. CI was run dry on commit 6b6c4d3, the record of these release runs, from a fresh clone with an
-empty HOME: 7 passed, 0 failed, in 24 min 45 s.
+note changes nothing that is judged. CI was run dry on commit 6b6c4d3, the record of these
+release runs, from a fresh clone with an empty HOME: 7 passed, 0 failed, in 24 min 45 s.
 
 Open items
 ----------
