@@ -8,12 +8,15 @@ cd "$(dirname "$0")/.."
 out=${XCHECK_OUT:-build/bench/xcheck}
 mkdir -p "$out"
 
+# The design file and the check's testbench can be those of a patched copy.
+design=${XCHECK_DESIGN:-design.json}
+bench=${XCHECK_TB:-tb/dnr_xcheck_tb.sv}
 python3 -c '
-import json
-design = json.load(open("design.json"))
-models = [name for name in design["bench"]["files"] if name.startswith("tb/models/")]
-print("\n".join(design["files"] + models + ["tb/dnr_xcheck_tb.sv"]))
-' > "$out/files.f" || exit 2
+import json, sys
+design = json.load(open(sys.argv[1]))
+models = [name for name in design["bench"]["files"] if "tb/models/" in name]
+print("\n".join(design["files"] + models + [sys.argv[2]]))
+' "$design" "$bench" > "$out/files.f" || exit 2
 
 status=0
 for reset in core_after_cfg cfg both; do
