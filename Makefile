@@ -78,6 +78,9 @@ synth-unit:
 # Layout, from floorplan to the hand-off views and the picture
 -include flow/flow.mk
 
+# Functional ECO 1 on the routed database, with its own patched copy of the sources
+include eco/eco1.mk
+
 # Equivalence with the RTL
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -198,11 +201,17 @@ reset-xcheck:
 	XCHECK_OUT=$(CHECKS_DIR)/xcheck sh tools/reset_xcheck.sh
 
 # Continuous integration
-CI_STEPS := ci-bench ci-flow ci-early layout-check equiv-layout
+# The ECO's patched bench runs beside the flow, on cores that the flow leaves free.
+CI_STEPS := ci-bench ci-flow-eco ci-early layout-check equiv-layout
 
-.PHONY: ci ci-bench ci-flow ci-early
+.PHONY: ci ci-bench ci-flow ci-early ci-eco ci-flow-eco
 ci:
 	@$(call run_steps,ci,$(CI_STEPS))
+
+ci-flow-eco: ci-flow ci-eco
+
+ci-eco: eco1-source
+	signoff run -j $(CHECK_THREADS) $(ECO_CONFIG) --only design,bench --out $(BUILD)/signoff-ci-eco
 
 ci-bench:
 	python3 model/issue_schedule.py --check tb/dnr_tb_stalls.svh
