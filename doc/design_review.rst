@@ -11,6 +11,12 @@ The plan of the 1.5 GHz speed grade (configuration ``dnr_1500``, core_clk at 666
 against the released repository and its rebuilt timing reports, which gave rows 20 to 23. Those
 rows name the runs that cover them.
 
+The plan of release 1.2, the stripe statistics added as an ECO on release 1.1's routed layout,
+was read by one reviewer against the requirements and the released repository (RTL, flow,
+interface and scan tables). The reviewer worked cases through it and ran nothing, which gave rows
+24 to 30. Their tests are those of the patched bench, whose list adds ``test=statistics``, and
+the runs on the ECO'd layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 9 27 20
@@ -188,3 +194,64 @@ rows name the runs that cover them.
      - minor
      - Stated, no change.
      - The project's SLVT share check on the grade's layout
+   * - 24
+     - Stripes back to back with ENABLE at 1. The last output beat is accepted at edge D, the next
+       stripe can start at D+2 and clear the running figures at D+3, and irq then rises at D+4.
+       Software that reads after irq gets part of the next stripe. STALL_CYCLES and MAX_LATENCY
+       of release 1.1 have the same race.
+     - serious
+     - The running figures are hidden and copied into the registers at D+1, where they hold until
+       the next stripe ends. STALL_CYCLES and MAX_LATENCY get the same copy.
+     - test=statistics (back-to-back stripes read after every irq, one-window last batches, a read
+       registered at the copy edge), against the model
+   * - 25
+     - W = 16, H = 8. The windows at columns 0 to 8 go in batches {0, 2}, {4, 6} and {8}, and
+       lane 1 still holds N of column 6 in the last batch. Adding both counts whenever either
+       lane is done adds that N twice, and FLAT_WINDOWS reads 6 instead of 5 if it was 0. A
+       768 x 1080 stripe meets this 537 times.
+     - serious
+     - Each lane's count, and its flat window, is taken only in a cycle in which that lane's own
+       done is high.
+     - The patched bench's check of all four registers after every stripe of every test.
+       test=statistics (one-window last batches)
+   * - 26
+     - The patched synthesis turns an enable of 8 bits or more into a gate with its test enable
+       tied low, and the released scan stage that joins it to scan_en is not rerun, so in shift
+       the gate follows shifted data. A gate hung on a leaf near the mean (about 320 ps at SS)
+       and driving eight flops adds about 42 ps, so those sinks land near 365 ps against the
+       earliest at 297.5 ps, 67 ps of skew. A leaf behind an existing gate clocks the new flops
+       wrongly.
+     - serious
+     - The new flops hang on ungated core_clk leaf nets near the mean arrival. A gate that
+       synthesis adds takes scan_en on its test enable and is driven from above the leaves.
+     - The scan shift simulation and the clock check on the ECO'd layout at SS, TT and FF.
+       Equivalence of the ECO's routed netlist with the patched RTL, and the gate simulation of
+       both ECO sign-off configurations
+   * - 27
+     - About 60 new core_clk flops restitched into one chain make it about 2,156 long against
+       2,096 or 2,097 (2,258 with the 162 of the patched RTL), while each clock's chains must stay
+       within one flop.
+       The scan flops invert, so the chain table also needs new parity.
+     - serious
+     - The new flops are spread over the 15 core_clk chains, and the chain table is rewritten
+       with their lengths and inversions.
+     - The floorplan and scan check and the scan shift simulation on the ECO'd layout
+   * - 28
+     - The final stage fills every free site, so a frozen start on the filled database leaves the
+       ECO no room, and removed fill counts as removed start cells.
+     - minor
+     - The ECO starts from the routed database before fill and fills again.
+     - The frozen check of both ECO sign-off configurations (``dnr_eco1``, ``dnr_eco1_1500``)
+   * - 29
+     - A cfg reset alone was said to return every register to its reset value, while
+       STALL_CYCLES and MAX_LATENCY keep theirs.
+     - minor
+     - The interface states what each reset, alone and together, does to all four registers.
+     - test=reset_core, test=reset_cfg and test=reset_both, extended to the four registers
+   * - 30
+     - The locked bench reads 0x024 and 0x028 as unmapped addresses and passes only because it
+       reads them before any stripe.
+     - minor
+     - The bench patch drops both from that list and checks the new registers.
+     - The patched bench's check of all four registers after every stripe of every test, and the
+       mutant run of both ECO sign-off configurations on the patched design

@@ -112,7 +112,10 @@ Registers
 =========
 
 The registers are 32 bits wide at byte addresses on cfg_clk. wstrb enables each byte of a write.
-Unmapped addresses read as 0 and ignore writes, and every response is OKAY.
+Unmapped addresses read as 0 and ignore writes, bits outside the fields listed read as 0, and
+every response is OKAY. The table gives the map of release 1.2. Up to release 1.1, AC_SURVIVORS
+and FLAT_WINDOWS are unmapped, and STALL_CYCLES and MAX_LATENCY behave as described under Stripe
+statistics.
 
 .. list-table::
    :header-rows: 1
@@ -165,19 +168,32 @@ Unmapped addresses read as 0 and ignore writes, and every response is OKAY.
      - RO
      - [31:0]
      - 0
-     - Cycles of the last stripe in which a ready batch waited for a tile or store slot, saturating
+     - Cycles of the last completed stripe in which a ready batch waited for a tile or store slot,
+       saturating
    * - 0x01C
      - MAX_LATENCY
      - RO
      - [7:0]
      - 0
-     - Worst window latency of the last stripe, in core cycles
+     - Worst window latency of the last completed stripe, in core cycles
    * - 0x020
      - STRIPE_COUNT
      - RO
      - [15:0]
      - 0
      - Stripes completed since cfg reset, wrapping
+   * - 0x024
+     - AC_SURVIVORS
+     - RO
+     - [25:0]
+     - 0
+     - From release 1.2. Sum of N over every window of the last completed stripe
+   * - 0x028
+     - FLAT_WINDOWS
+     - RO
+     - [19:0]
+     - 0
+     - From release 1.2. Windows of the last completed stripe with N = 0
    * - 0x100 + 4i
      - THRESHOLD[i]
      - RW
@@ -186,10 +202,12 @@ Unmapped addresses read as 0 and ignore writes, and every response is OKAY.
      - Shadow threshold for QP i, i = 0 .. 63
 
 WIDTH and HEIGHT read back exactly as written, including the low bits that the core ignores.
-THRESHOLD reads return the shadow table. STALL_CYCLES and MAX_LATENCY are cleared when a stripe
-starts and hold their values after it ends. They count core cycles, and MAX_LATENCY is the
-number of cycles from a window's first line-buffer read to its row 7 entering the accumulation
-tile, both cycles included.
+THRESHOLD reads return the shadow table. STALL_CYCLES and MAX_LATENCY count core cycles, and
+MAX_LATENCY is the number of cycles from a window's first line-buffer read to its row 7 entering
+the accumulation tile, both cycles included. N is a window's count of AC coefficients left after
+the threshold, the count that sets its weight (*Rumonge-DNR specification*, section Function).
+The reset values of the four statistics registers are those of a core reset, since a cfg reset
+leaves them alone.
 
 Write and read timing
 ---------------------
@@ -197,8 +215,9 @@ Write and read timing
 The slave takes one write and one read at a time, and the two channels are independent. AW and W
 may arrive in either order or together. A write changes its register at the cfg_clk edge at which
 bvalid is asserted, two cycles after the later of the AW and W handshakes. A read returns the
-register's value in the cycle after its AR handshake, and rvalid is asserted one cycle after
-that. With bready and rready held high, a write takes three cycles and a read three cycles
+value that the register holds at the end of the cfg_clk cycle after its AR handshake, and rvalid
+is asserted one cycle after that. A register that changes at the edge ending that cycle gives its
+old value. With bready and rready held high, a write takes three cycles and a read three cycles
 before the next one is accepted.
 
 A read and a write to the same register whose handshakes (the later of AW and W for the write)
@@ -264,13 +283,118 @@ The block holds one stripe at a time. BUSY rises at the edge that accepts the fi
 at the edge D that accepts the last output beat. The input becomes idle at D+1, so the next
 stripe's first beat is accepted at the first cfg_clk edge from D+2 on. DONE is set, and
 STRIPE_COUNT counts up, at the first cfg_clk edge after D, and irq follows one cfg_clk cycle
-later.
+later. From release 1.2 the statistics registers take the stripe's figures at D+1 (see Stripe
+statistics).
 
 A QP map belongs to a stripe in order. A map belongs to the next stripe that starts after the
 map opened, or to the running stripe if that stripe started while no map was open, and the stripe
 then waits for it. The map is H/8 block rows long, with H as the stripe captured it, and it is
 closed when it has that many complete block rows. A map may open and fill the buffer before its
 stripe starts.
+
+
+Stripe statistics
+=================
+
+STALL_CYCLES, MAX_LATENCY, AC_SURVIVORS and FLAT_WINDOWS describe one stripe. From release 1.2 the
+core keeps running figures of the stripe in progress, which software cannot read, and copies all
+four into the registers when the stripe ends. The registers then hold until the next stripe ends,
+so a read made after DONE returns the stripe that set DONE, even when the next stripe has already
+started.
+
+========================== ============================================ ===========================
+Register                   Up to release 1.1                            From release 1.2
+========================== ============================================ ===========================
+STALL_CYCLES, MAX_LATENCY  Running count, cleared one core_clk edge     Figure of the last
+                           after a stripe's first beat and kept after   completed stripe, copied
+                           its end until the next stripe clears it      at its end
+AC_SURVIVORS, FLAT_WINDOWS Unmapped, read 0                             As above
+========================== ============================================ ===========================
+
+In release 1.1 the next stripe's first beat can be accepted at D+2 and clear the counters at
+D+3, before irq rises, so software that reads them after irq can get part of the next stripe.
+
+Copy at the stripe end
+----------------------
+
+With D the core_clk edge that accepts the stripe's last output beat, the copy is made at D+1.
+DONE is set at the first cfg_clk edge after D (D+1 or D+2), and irq rises one cfg_clk cycle
+later. The next stripe's first beat is accepted at D+2 at the earliest, and its running figures
+restart at the edge after that beat, so they reach the registers only at that stripe's own end.
+Under the read rule in Write and read timing, a read whose data is registered at D+1 returns the
+previous stripe's figures, and every later read returns the new ones. Every read whose AR
+handshake comes after DONE or irq has been seen therefore gets the completed stripe.
+
+With cfg_clk edges at the even core_clk edges:
+
+========================================== ======= ========
+Event (core_clk edge)                      D = 9   D = 10
+========================================== ======= ========
+Copy into the four registers               10      11
+DONE set, STRIPE_COUNT counted             10      12
+irq high                                   12      14
+Next stripe's first beat, at the earliest  12      12
+Its running figures restart                13      13
+First read data edge with the new figures  12      12
+========================================== ======= ========
+
+For D = 10, a read of AC_SURVIVORS registered at edge 12 already returns the new figure, while a
+read of IRQ_STATUS registered at the same edge still shows DONE at 0.
+
+As an example of the figures, with every threshold at 0xFFFF every window has N = 0, and a
+768 x 1080 stripe (381 windows in each of 537 passes) gives AC_SURVIVORS = 0 and
+FLAT_WINDOWS = 204,597.
+
+Statistics and resets
+---------------------
+
+A core reset clears the statistics registers two core_clk edges after the first edge that
+samples core_rst_n low, and they stay 0 while it lasts. The AXI4-Lite port is not in reset and
+goes on serving reads, so a read registered at or before that edge still returns the old values.
+
+======================== ========================================= =================================
+Reset                    STALL_CYCLES, MAX_LATENCY up to release   All four from release 1.2
+                         1.1
+======================== ========================================= =================================
+core_rst_n alone         Read 0 until the next stripe counts       Read 0 until a stripe completes
+                                                                   after the reset
+core_rst_n in mid-stripe Read 0, and the cut stripe's counts are   Read 0. The cut stripe is never
+                         lost                                      copied
+cfg_rst_n alone          Not affected, and a running stripe goes   Keep their values, and a running
+                         on counting                               stripe is copied at its end
+Both together            As core_rst_n alone                       As core_rst_n alone
+======================== ========================================= =================================
+
+A core reset also clears the figures of a stripe that completed just before it, although that
+stripe's DONE is set and counted as usual.
+
+Where requests meet
+-------------------
+
+The outcomes below are those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Read whose data is registered at the copy edge D+1
+     - Figures of the stripe before. Every later read returns the new ones
+   * - Read while a stripe runs
+     - Figures of the last completed stripe
+   * - Next stripe starts before software reads
+     - The registers keep the completed stripe's figures until the next stripe's copy edge. A
+       read after that returns the later stripe, and DONE, still set, does not show it. Software
+       that may read late can read STRIPE_COUNT before and after the four registers. Outside
+       resets, two equal values mean that the four belong to the stripe it counts
+   * - Stripe cut by a core reset
+     - Never copied. The registers read 0 until the next stripe completes
+   * - cfg reset during a stripe
+     - The stripe runs on and is copied at its end as usual, also when the end falls while
+       cfg_rst_n is low. DONE is then not set and the stripe is not counted, but the registers
+       update. No read is accepted during the reset, and the first read after it returns the last
+       stripe to have ended, which may be one that set no DONE
 
 
 Backpressure
@@ -352,19 +476,21 @@ core_rst_n alone
   before) belongs to the abandoned stripe. A packet cut by the reset is not completed. Both input
   streams are then accepted and dropped until a beat with tuser, the pixel stream whatever ENABLE
   is, so a source that carries on with the rest of its stripe sees its beats taken and
-  STREAM_ERROR set. STATUS.BUSY reads 0, STALL_CYCLES and MAX_LATENCY read 0, and DONE is not
-  set for the abandoned stripe. The registers (ENABLE included), the shadow table, IRQ_STATUS and
-  STRIPE_COUNT keep their values.
+  STREAM_ERROR set. STATUS.BUSY reads 0, the statistics registers read 0 (see Stripe
+  statistics), and DONE is not set for the abandoned stripe. The other registers (ENABLE
+  included), the shadow table, IRQ_STATUS and STRIPE_COUNT keep their values.
 
 cfg_rst_n alone
-  Every register returns to its reset value, the shadow table to 0, IRQ_STATUS to 0 and irq to
-  low. awready, wready, arready, bvalid and rvalid are low from the first edge that samples the
-  reset low, and a transfer in progress is abandoned without a response. The stripe in the core
-  runs on with its captured settings and completes normally, and DONE is set, and the stripe
-  counted, if its last output beat is accepted after the reset has ended. A stripe that ends while
-  the reset is asserted or in the block's reset pipeline is not counted. The registers return to
-  their reset values two cfg_clk edges after the first edge that samples the reset low, but the
-  idle pixel input takes a first beat at that first edge at the latest (see Stripe start and
+  CTRL, WIDTH, HEIGHT, IRQ_STATUS, IRQ_ENABLE and STRIPE_COUNT return to their reset values,
+  the shadow table to 0 and irq to low. STATUS and the statistics registers follow the core,
+  which this reset does not touch. awready, wready, arready, bvalid and rvalid are low from the
+  first edge that samples the reset low, and a transfer in progress is abandoned without a
+  response. The stripe in the core runs on with its captured settings and completes normally,
+  and DONE is set, and the stripe counted, if its last output beat is accepted after the reset
+  has ended. A stripe that ends while the reset is asserted or in the block's reset pipeline is
+  not counted, although from release 1.2 its figures are copied. The registers return to their
+  reset values two cfg_clk edges after the first edge that samples the reset low, but the idle
+  pixel input takes a first beat at that first edge at the latest (see Stripe start and
   settings). A stripe therefore starts either with the settings from before the reset or, since
   ENABLE is 0 afterwards, only once software has written them again.
 

@@ -11,7 +11,9 @@ macros and two transform lanes (``LANES = 2``), the count that trial synthesis c
 range 2 to 4. The store and the combine take two or three lanes. The one layout is signed off at
 two speed grades, core_clk at 1.41 GHz (709.2 ps, cfg_clk 1,418.4 ps) and at 1.5 GHz (666.6 ps,
 cfg_clk 1,333.2 ps). At each grade cfg_clk is exactly twice the core_clk period, and the port
-budgets are the same in picoseconds.
+budgets are the same in picoseconds. Release 1.2 adds stripe statistics for the picture-quality
+firmware as an ECO on that layout and leaves the data path as it was, so its output is
+bit-identical to release 1.1.
 
 The ports, stream formats and registers are given in *Rumonge-DNR interface*. The Python model
 ``model/dnr_model.py`` is bit-exact to the function below and is the reference for every test.
@@ -441,6 +443,60 @@ This matters for heights that are not multiples of 10 (H = 1080 ends in macro 9,
 would end in macro 7). The cost is one pipeline drain between stripes, a few thousand cycles
 against more than 545,000 for a full stripe.
 
+Stripe statistics
+-----------------
+
+From release 1.2 the core measures each stripe for the picture-quality firmware, which adapts the
+threshold table between frames and needs to know how much of each stripe the threshold left
+standing. The unit ``u_stripe_stats`` (``dnr_stripe_stats``) sits beside the register block on
+core_clk. It keeps two running sums over the stripe, the sum of N and the number of windows with
+N = 0, and at the stripe's end copies them, with the window fetch's stall count and the lane
+combine's worst window latency, into four held registers. The register block reads these as
+AC_SURVIVORS, FLAT_WINDOWS, STALL_CYCLES and MAX_LATENCY (*Rumonge-DNR interface*, section Stripe
+statistics). Up to release 1.1 the register block reads the fetch's and the combine's running
+counters directly.
+
+Each lane's threshold-and-count unit holds N in ``count``, which is valid in the one cycle of a
+window in which that lane's own ``count_done`` is high. The unit takes both lanes' count and done
+through one register stage, then adds a lane's count, and counts the window as flat if the count
+is 0, only in a cycle in which that lane's done is high. Adding both counts whenever either lane
+is done would be wrong, because a pass holds ``W/2 - 3`` windows, an odd number for every W. At
+two lanes the last batch of every pass therefore has one window, and lane 1 still holds the count
+of its previous one. At W = 16 and H = 8, for example, the windows at columns 0 to 8 go in
+batches {0, 2}, {4, 6} and {8}. Adding both counts in the last batch would add N of window 6
+twice, and if that window were flat FLAT_WINDOWS would read 6 instead of 5. A 768 x 1080 stripe
+has 537 such batches, one a pass.
+
+The fetch's busy flag falls at the edge D that accepts the stripe's last output beat, and the unit
+copies at D+1. Every window of the stripe has been counted long before, since the flush and the
+last output rows come after the last window. The next stripe's first beat is accepted at D+2 at
+the earliest, and the running sums, the stall count and the worst latency all restart at the
+edge after it, so a stripe's figures reach the held registers only at its own end. A core reset
+clears the sums and the held registers with the rest of the core. A cfg reset does not touch
+them, and a stripe that runs through it is copied at its end as usual.
+
+======================= ====== ===========================================================
+Value                   Bits   Largest value
+======================= ====== ===========================================================
+N of one window         6      63
+Sum of N in one cycle   7      126, both lanes done
+Sum of N (AC_SURVIVORS) 26     ``63 * 777,621 = 48,990,123``, below 2^26 = 67,108,864
+Flat windows            20     777,621, below 2^20 = 1,048,576
+======================= ====== ===========================================================
+
+A stripe holds at most 381 windows a pass (W = 768) and 2,041 passes (HEIGHT = 4095 gives
+H = 4,088), which is 777,621 windows, so neither sum can wrap or needs to saturate. STALL_CYCLES
+keeps its 32-bit saturating count and MAX_LATENCY its 8 bits.
+
+Nothing enters the tile's read-add-write loop or the 44-cycle window path. The unit's only loads
+on existing logic are one flop input on each lane's ``count`` and ``count_done`` flops, and the
+inputs of the held copies on the fetch's stall counter, the combine's worst latency and the busy
+flag. Its adders start from its own register stage. The cycle's total of both lanes is
+registered, and each running sum is kept in segments of five to seven bits whose carries enter the
+next segment a cycle later, so that no cycle holds a long carry chain. The carries have settled
+four cycles after the last window's count, long before the stripe's end. The ECO places the unit's cells in free sites
+of release 1.1's routed layout without moving any existing cell.
+
 
 Sizes
 -----
@@ -513,8 +569,9 @@ for the combine. The fetch reads two words a row at three lanes, which gives 43.
 
 The lane's 30 cycles (``LANE_LATENCY`` in ``dnr_pkg``) are three registers in each of the four
 engines, two 8-cycle transposes, one for threshold-and-count and one for the weight multiply. A
-register added anywhere on this path must be paid for by an engine giving one up. MAX_LATENCY
-reports the worst latency of the last stripe as ``update - read + 1``.
+register added anywhere on this path must be paid for by an engine giving one up. The lane
+combine keeps the worst latency of the stripe as ``update - read + 1``, and MAX_LATENCY reports
+it (from release 1.2 that of the last completed stripe).
 
 Issue rule
 ----------
@@ -579,7 +636,9 @@ cfg_clk is core_clk divided by two outside the block, from the same source and w
 aligned, so at each grade its period is exactly twice that of core_clk. Paths between the clocks
 are ordinary single-cycle paths without synchronizers. A signal from the core to the registers is a
 level held for at least two core cycles, or a toggle, and a cfg pulse lasts two core cycles, so
-events cross as toggles both ways.
+events cross as toggles both ways. Up to release 1.1, STALL_CYCLES and MAX_LATENCY are the
+exception. They are running counts, and a read samples them at one cfg_clk edge. From release
+1.2 the held statistics change only at a stripe's end and at a core reset.
 
 Each clock has its own active-low reset, ``core_rst_n`` and ``cfg_rst_n``, synchronous to that
 clock and pipelined through two flops inside the block. No port accepts a transfer while the
@@ -593,13 +652,16 @@ reset sets. A core reset alone is therefore defined only once the cfg side has b
 power-up, and without that the four-state simulation shows s_axis_pix_tready unknown after it.
 
 A core reset alone ends the stripe in progress and returns every core unit to idle. The output
-stream stops, and a packet cut by the reset is not completed. The registers, ENABLE among them,
-the shadow table and the interrupt keep their values. After the reset both input streams are
-accepted and dropped until a beat with tuser, the pixel stream whatever ENABLE is.
+stream stops, and a packet cut by the reset is not completed. The registers on cfg_clk, ENABLE
+among them, the shadow table and the interrupt keep their values. The statistics are core flops
+and clear to 0 (STALL_CYCLES and MAX_LATENCY up to release 1.1, all four from release 1.2), and
+from release 1.2 a stripe cut by the reset is never copied. After the reset both input streams
+are accepted and dropped until a beat with tuser, the pixel stream whatever ENABLE is.
 
-A cfg reset alone clears the registers, the shadow table and the interrupt status. The stripe in
-progress finishes with the WIDTH, HEIGHT and active table that it captured, which are held in
-core_clk flops.
+A cfg reset alone clears the registers on cfg_clk, the shadow table and the interrupt status. The
+stripe in progress finishes with the WIDTH, HEIGHT and active table that it captured, which are
+held in core_clk flops. The statistics keep their values, and from release 1.2 the stripe in
+progress is copied at its end even if the reset still lasts.
 
 
 Modes and scan
@@ -614,12 +676,20 @@ Shift    ``shift``             both at 10 ns        scan_en = 1
 
 The design has full scan in 16 chains. A chain holds flops of one clock only, so it needs no
 lockup latches. The chains are shared between the clocks in proportion to their flops, with at
-least one each, and are balanced in length. The two-lane layout has 32,605 flops, of which the
+least one each, and are balanced in length. Release 1.1's layout has 32,605 flops, of which the
 1,153 on cfg_clk (registers and the shadow table) make one chain, and the core flops make 15
-chains of 2,096 or 2,097, a load of 21.0 us at 100 MHz. The clock gates (one per lane and one per tile
-row) take scan_en on their test enable. The scan ports are in the RTL with scan_out tied low and
-are stitched after placement. The flow's own SDC leaves scan_en free so that shift paths through
-the gated branches get hold repair, and only the sign-off modes fix it by case analysis.
+chains of 2,096 or 2,097, a load of 21.0 us at 100 MHz. The clock gates (one per lane and one per
+tile row) take scan_en on their test enable. The scan ports are in the RTL with scan_out tied low
+and are stitched after placement. The flow's own SDC leaves scan_en free so that shift paths
+through the gated branches get hold repair, and only the sign-off modes fix it by case analysis.
+
+The stripe statistics of release 1.2 add 162 core_clk flops to the RTL: 12 for the lanes'
+counts, 2 for their done flags, 9 for the cycle's totals, 46 for the running sums and 6 for the
+carries between their segments, 1 for a delayed copy of the busy flag and 86 for the held
+registers. They are scan flops spread over the 15 core_clk chains, so that
+these stay within one flop of each other, and the chain table that the layout writes gives the
+new lengths and inversions. The held registers load only at a stripe's end. Where synthesis turns
+that enable into a clock gate, the gate takes scan_en on its test enable like the others.
 
 
 Floorplan
@@ -703,6 +773,12 @@ between the two. Single-cycle paths between the clocks see the difference of the
 delays, which is why one target is used. The macros' clock pins are sinks of the core tree and
 count in its insertion and skew. The project's own script measures both at every corner over
 every sink, since the sign-off figures count registers only.
+
+From release 1.2 the statistics flops hang on ungated core_clk leaf nets whose arrival lies near
+the mean, to keep the skew within 60 ps at every sink. A leaf behind an existing gate would clock
+them only while that gate is open. A gate that synthesis adds for them is driven from above the
+leaves, as the released gates are, because a gate hung on a leaf near the mean would add its own
+delay to the flops behind it and put them beyond the skew limit.
 
 
 Power
