@@ -16,6 +16,7 @@ parser.add_argument("--def", dest="def_file", default="build/layout/8_final.def"
 parser.add_argument("--png", default="build/layout/dnr_units.png")
 parser.add_argument("--width", type=int, default=640)
 parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+parser.add_argument("--added", help="change report of an ECO: its added cells are drawn by kind over the rest in grey")
 args = parser.parse_args()
 
 # Units
@@ -93,6 +94,25 @@ with open(args.def_file) as def_text:
 if dbu_per_micron is None or die is None or not components:
     sys.exit(f"unit_picture: {args.def_file} has no units, die area or components")
 
+# Cells that an ECO added, by kind, from lines "added KIND NAME MASTER"
+added_kinds = [
+    ("flop", "added flops", (214, 39, 40)),
+    ("clock_gate", "added clock gates", (31, 119, 180)),
+    ("logic", "added logic", (44, 160, 44)),
+    ("repair_buffer", "added hold and repair buffers", (255, 127, 14)),
+]
+added = {}
+if args.added:
+    with open(args.added) as report:
+        for line in report:
+            words = line.split()
+            if words and words[0] == "added":
+                if len(words) != 4 or words[1] not in dict((kind, 0) for kind, _, _ in added_kinds):
+                    sys.exit(f"unit_picture: unreadable line in {args.added}: {line.rstrip()}")
+                added[words[2].replace("\\", "")] = words[1]
+    if not added:
+        sys.exit(f"unit_picture: {args.added} lists no added cell")
+
 # Cells by unit
 lane_pattern = re.compile(r"g_lane\[(\d+)\]\.")
 regions = {}
@@ -115,6 +135,11 @@ for name, master, x, y, orient in components:
         continue
 
     key = "other"
+    if args.added:
+        key = added.get(name, "other")
+        regions.setdefault(key, db.Region()).insert(box)
+        counts[key] = counts.get(key, 0) + 1
+        continue
     for prefix, label, color in units:
         if name.startswith(prefix):
             key = prefix
@@ -128,7 +153,7 @@ for name, master, x, y, orient in components:
     counts[key] = counts.get(key, 0) + 1
 
 legend = []
-for prefix, label, color in units:
+for prefix, label, color in ([] if args.added else units):
     if prefix == "g_lane[":
         lanes = sorted(int(key.split()[1]) for key in counts if key.startswith("lane "))
         if not lanes or lanes != list(range(len(lanes))) or len(lanes) > len(lane_colors):
@@ -138,7 +163,14 @@ for prefix, label, color in units:
         sys.exit(f"unit_picture: no cell of {label} ({prefix}*) in {args.def_file}")
     else:
         legend.append((prefix, label, color))
-if "other" in counts:
+if args.added:
+    missing = sorted(set(added) - set(name for name, _, _, _, _ in components))
+    if missing:
+        sys.exit(f"unit_picture: {len(missing)} added cells are not in the DEF, such as {missing[0]}")
+    legend = [(kind, label, color) for kind, label, color in added_kinds if kind in counts]
+    if "other" in counts:
+        legend.append(("other", "released cells", (215, 215, 215)))
+elif "other" in counts:
     legend.append(("other", other_label, other_color))
 if not macros:
     sys.exit(f"unit_picture: no macro in {args.def_file}")
@@ -188,6 +220,13 @@ for row in range(layout_rows):
             total += value
             if value > 0.0 and (best is None or value > best[0]):
                 best = (value, color)
+        # An ECO's added cells show wherever they lie, at full strength.
+        if args.added:
+            for key, _, color in legend:
+                if key != "other" and covers[key][row][column] > 0.0:
+                    best = (1.0, color)
+                    total = full_density
+                    break
         if best:
             paint(margin + row, margin + column, best[1], total / full_density)
 
@@ -253,7 +292,9 @@ draw_box(margin, bar_top + 4, bar_length, 2, ink)
 draw_box(margin, bar_top, 2, 10, ink)
 draw_box(margin + bar_length - 2, bar_top, 2, 10, ink)
 draw_text(f"{bar_microns} um", margin + bar_length + 6, bar_top + 10)
-draw_text("standard cells by unit, no clock tree, taps, fill or wires", margin + bar_length + 60, bar_top + 10, (96, 96, 96))
+caption = "cells added by the eco, no clock tree, taps, fill or wires" if args.added else \
+    "standard cells by unit, no clock tree, taps, fill or wires"
+draw_text(caption, margin + bar_length + 60, bar_top + 10, (96, 96, 96))
 
 # PNG
 def chunk(kind, data):
