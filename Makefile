@@ -123,10 +123,12 @@ SIGNOFF_FLAGS ?=
 CHECK_THREADS := 4
 
 # $(call run_steps,LABEL,TARGETS) makes each target in turn, goes on past a failure, and fails at the end if any failed.
+# SUBMAKE_FLAGS carries options that make does not pass on itself, such as -o, to the makes below.
+SUBMAKE_FLAGS ?=
 define run_steps
 failed=0; \
 for step in $(2); do \
-  if $(MAKE) --no-print-directory $$step; then echo "$(1) step $$step: passed"; \
+  if $(MAKE) --no-print-directory $(SUBMAKE_FLAGS) $$step; then echo "$(1) step $$step: passed"; \
   else echo "$(1) step $$step: FAILED"; failed=$$((failed + 1)); fi; \
 done; \
 echo "$(1): $$failed of $(words $(2)) steps failed"; test $$failed -eq 0
@@ -180,7 +182,7 @@ clock-check-%: $(LAYOUT_DIR)/8_final.odb FORCE
 CLOCK_TABLE_RULE := ============== ===== ====== ======= ======== ======== ======== ========
 clock-check:
 	rm -f $(CLOCK_CHECKS:clock-check-%=$(CHECKS_DIR)/clock/%.txt)
-	status=0; $(MAKE) --no-print-directory -k $(CLOCK_CHECKS) || status=1; \
+	status=0; $(MAKE) --no-print-directory $(SUBMAKE_FLAGS) -k $(CLOCK_CHECKS) || status=1; \
 	{ echo '$(CLOCK_TABLE_RULE)'; \
 	  echo 'clock          mode  corner   sinks   min_ps   max_ps  mean_ps  skew_ps'; \
 	  echo '$(CLOCK_TABLE_RULE)'; \

@@ -14,6 +14,9 @@ ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_SOURCES := $(shell find rtl tb model tests -type f | LC_ALL=C sort) design.json
 ECO_CONFIG := signoff/dnr_eco1.toml
+# Release 1.1's layout folder, named apart from LAYOUT_DIR, which the finishing and check rules
+# below take as the ECO's folder
+RELEASED_LAYOUT := $(BUILD)/layout
 ECO_GRADE_CONFIG := signoff/dnr_eco1_1500.toml
 
 # RTL files of the patched copy, read from its design.json when the recipe runs
@@ -58,15 +61,17 @@ $(ECO_DIR)/patch.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH)/dnr.v eco/netlist_patch.py
 		--out $@ --summary $(ECO_DIR)/patch.txt
 
 # Layout stages: the edit and its routing, then timing repair
-# Each is redone when the content of its inputs changes.
-ECO_LAYOUT_INPUTS := $(ECO_DIR)/patch.tcl eco/eco1_layout.tcl eco/scan_chains.tcl $(LAYOUT_DIR)/7_eco.sha $(LAYOUT_COMMON)
+# Each is redone when the content of its inputs changes. The makes below that run the released
+# rules on the ECO's folder take the repaired database as made, so the rules are left out there.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+ECO_LAYOUT_INPUTS := $(ECO_DIR)/patch.tcl eco/eco1_layout.tcl eco/scan_chains.tcl $(RELEASED_LAYOUT)/7_eco.sha $(LAYOUT_COMMON)
 
-$(ECO_LAYOUT)/eco1_route.sha: $(ECO_DIR)/patch.tcl $(LAYOUT_DIR)/7_eco.odb FORCE
+$(ECO_LAYOUT)/eco1_route.sha: $(ECO_DIR)/patch.tcl $(RELEASED_LAYOUT)/7_eco.odb FORCE
 	$(call stamp,$@,$(ECO_LAYOUT_INPUTS) $(LAYOUT_HOOKS),$(PNR_FLAGS) $(TOOL_VERSIONS))
 
 $(ECO_LAYOUT)/eco1_route.odb: $(ECO_LAYOUT)/eco1_route.sha
 	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
-	ECO_DIR=$(ECO_DIR) RELEASED_LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_DIR=$(ECO_LAYOUT) \
+	ECO_DIR=$(ECO_DIR) RELEASED_LAYOUT_DIR=$(RELEASED_LAYOUT) LAYOUT_DIR=$(ECO_LAYOUT) \
 		$(PNR) $(PNR_FLAGS) eco/eco1_layout.tcl > $(ECO_LAYOUT)/logs/eco1_route.log 2>&1 \
 		|| { tail -20 $(ECO_LAYOUT)/logs/eco1_route.log; exit 1; }
 	@grep '^eco' $(ECO_LAYOUT)/logs/eco1_route.log
@@ -81,9 +86,13 @@ $(ECO_LAYOUT)/7_eco.odb: $(ECO_LAYOUT)/7_eco.sha
 		|| { tail -20 $(ECO_LAYOUT)/logs/7_eco.log; exit 1; }
 	@grep '^eco' $(ECO_LAYOUT)/logs/7_eco.log
 	@cat $(ECO_LAYOUT)/reports/7_eco.txt
+endif
 
 # Fill, GDS, views and pictures by the released rules on the ECO's folder
-ECO_MAKE := $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/7_eco.odb
+# The repaired database is marked as made (-o), in these makes and in those they call, so that
+# the released stage rules never rebuild the ECO's folder from a floorplan.
+ECO_MADE := -o $(ECO_LAYOUT)/7_eco.odb
+ECO_MAKE := $(MAKE) --no-print-directory $(ECO_MADE) LAYOUT_DIR=$(ECO_LAYOUT) SUBMAKE_FLAGS="$(ECO_MADE)"
 
 .PHONY: eco1-source eco1-synth eco1-patch eco1-route eco1 eco1-final eco1-views eco1-picture eco1-equiv
 eco1-source: $(ECO_DESIGN)
@@ -113,7 +122,7 @@ eco1-equiv: $(ECO_DIR)/equiv/passed
 # Sign-off of both grades on the ECO's layout, with the own checks
 # The floorplan and scan check reads the ECO's routed DEF before fill, and the reset check the
 # patched RTL.
-ECO_CHECK_MAKE = $(MAKE) --no-print-directory -o $(ECO_LAYOUT)/7_eco.odb LAYOUT_DIR=$(ECO_LAYOUT) \
+ECO_CHECK_MAKE = $(ECO_MAKE) \
 	FINAL_NETLIST=$(ECO_LAYOUT)/8_final.v XCHECK_DESIGN=$(ECO_DESIGN) XCHECK_TB=$(ECO_SRC)/tb/dnr_xcheck_tb.sv
 
 .PHONY: signoff-eco1 signoff-eco1-1500 eco1-checks eco1-checks-1500 eco1-layout-check
@@ -139,5 +148,5 @@ eco1-checks-1500:
 	$(MAKE) --no-print-directory eco1-layout-check || status=1; exit $$status
 
 eco1-layout-check: eco1-route
-	CHECK_DEF=$(LAYOUT_DIR)/2_scan.def CHECK_STAGE=floorplan $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl
+	CHECK_DEF=$(RELEASED_LAYOUT)/2_scan.def CHECK_STAGE=floorplan $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl
 	CHECK_DEF=$(ECO_LAYOUT)/7_eco.def CHECK_STAGE=placed $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl

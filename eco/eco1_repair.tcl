@@ -50,14 +50,19 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # Repair on the routed edit
-# Released cells are held untouchable, so that sizing and buffers go to the new cells and to the
-# nets that the edit touched. The router's own routed repair is named in the hooks.
+# Released cells are held untouchable and locked in place, so that sizing and buffers go to the
+# new cells and to the nets that the edit touched, and legalizing a new buffer moves no released
+# cell. The router's own routed repair is named in the hooks.
 set released [dict create]
 set file [open $eco_dir/layout/released_cells.txt]
 foreach name [split [string trim [read $file]] \n] { dict set released $name 1 }
 close $file
+set released_status {}
 foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {![dict exists $released [$inst getName]]} continue
+    lappend released_status $inst [$inst getPlacementStatus] [$inst getLocation]
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
 }
 set drc_report $eco_dir/layout/reports/7_eco_drc.rpt
 file delete $drc_report
@@ -67,7 +72,13 @@ if {$setup_before < $eco_setup_margin || $hold_before < $hold_margin} {
     }
     routed_repair $drc_report
 }
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+set moved 0
+foreach {inst status location} $released_status {
+    if {[$inst getLocation] ne $location} { incr moved }
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus $status
+}
+if {$moved} { error "eco: $moved released cells moved in the routed repair" }
 read_constraints
 if {![file exists $drc_report]} {
     file copy $eco_dir/layout/reports/eco1_route_drc.rpt $drc_report
