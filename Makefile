@@ -187,7 +187,7 @@ clock-check:
 	  echo 'clock          mode  corner   sinks   min_ps   max_ps  mean_ps  skew_ps'; \
 	  echo '$(CLOCK_TABLE_RULE)'; \
 	  for check in $(CLOCK_CHECKS:clock-check-%=%); do \
-	    grep -E '^(core_clk|cfg_clk|both)(/reg|/macro)? +(func|shift) ' $(CHECKS_DIR)/clock/$$check.txt 2>/dev/null \
+	    grep -E '^(core_clk|cfg_clk|both)(/reg|/macro|/new)? +(func|shift) ' $(CHECKS_DIR)/clock/$$check.txt 2>/dev/null \
 	      || echo "$$check: no result"; \
 	  done; \
 	  echo '$(CLOCK_TABLE_RULE)'; } > $(CHECKS_DIR)/clock/insertion.rst; \

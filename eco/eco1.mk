@@ -123,7 +123,9 @@ eco1-equiv: $(ECO_DIR)/equiv/passed
 # The floorplan and scan check reads the ECO's routed DEF before fill, and the reset check the
 # patched RTL.
 ECO_CHECK_MAKE = $(ECO_MAKE) \
-	FINAL_NETLIST=$(ECO_LAYOUT)/8_final.v XCHECK_DESIGN=$(ECO_DESIGN) XCHECK_TB=$(ECO_SRC)/tb/dnr_xcheck_tb.sv
+	FINAL_NETLIST=$(ECO_LAYOUT)/8_final.v XCHECK_DESIGN=$(ECO_DESIGN) XCHECK_TB=$(ECO_SRC)/tb/dnr_xcheck_tb.sv \
+	CHECK_NEW_SINKS='u_stripe_stats.*'
+
 
 .PHONY: signoff-eco1 signoff-eco1-1500 eco1-checks eco1-checks-1500 eco1-layout-check
 signoff-eco1: eco1-final eco1-equiv
@@ -147,6 +149,10 @@ eco1-checks-1500:
 		OWN_CHECKS="$(ECO_OWN_CHECKS)" own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-layout-check || status=1; exit $$status
 
+# The released check reads placed DEFs: it walks signal wires by a method that the router's
+# database lacks, so it gets the ECO's DEF without signal wires. Sign-off's routing check holds
+# the routed wires to M7.
 eco1-layout-check: eco1-route
 	CHECK_DEF=$(RELEASED_LAYOUT)/2_scan.def CHECK_STAGE=floorplan $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl
-	CHECK_DEF=$(ECO_LAYOUT)/7_eco.def CHECK_STAGE=placed $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl
+	python3 eco/def_placement.py $(ECO_LAYOUT)/7_eco.def $(ECO_LAYOUT)/7_eco_placed.def
+	CHECK_DEF=$(ECO_LAYOUT)/7_eco_placed.def CHECK_STAGE=placed $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl

@@ -231,7 +231,7 @@ def main():
         master = patched.cells[name][0]
         kinds["flops" if master.startswith(("DFF", "SDF")) else "clock gates" if master.startswith("ICG")
               else "ties" if master.startswith("TIE") else "logic"] += 1
-    units = collections.Counter(name.split(".")[0] for name in new_cells)
+    units = collections.Counter(name.split(".")[0] if "." in name else "top level" for name in new_cells)
     touched = collections.Counter(name.split(".")[0] for name, pin in changed_pins)
     with open(args.summary, "w") as summary:
         summary.write(f"new registers and gates {len(new_sequential)}\n")

@@ -80,10 +80,18 @@ dict for {clock pins} $sinks {
     lappend rows [list $clock [llength $pins] $low $high $mean [expr {$high - $low}]]
 
     # Registers and macro clock pins apart, for the integration notes
-    foreach kind {reg macro} {
+    # An ECO's new sinks get a row of their own where CHECK_NEW_SINKS gives their instance pattern.
+    set kinds {reg macro}
+    if {[info exists ::env(CHECK_NEW_SINKS)] && $::env(CHECK_NEW_SINKS) ne ""} { lappend kinds new }
+    foreach kind $kinds {
         set part {}
         foreach pin $pins time $arrivals {
-            set macro [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]
+            set cell [get_cells -of_objects $pin]
+            if {$kind eq "new"} {
+                if {[string match $::env(CHECK_NEW_SINKS) [get_full_name $cell]]} { lappend part $time }
+                continue
+            }
+            set macro [string match fake* [get_property $cell ref_name]]
             if {$macro == ($kind eq "macro")} { lappend part $time }
         }
         if {[llength $part] == 0} continue
