@@ -480,10 +480,12 @@ above. Each is pipelined through two flops inside the block and must be held for
 cycles of its own clock. At power-up both must be asserted, with cfg_rst_n asserted no later
 than core_rst_n, so a chip reset that asserts both together for 4 cfg_clk cycles is enough.
 
-After that either reset can be asserted alone. A cfg reset alone clears the registers, and the
-stripe in progress finishes with the settings it captured. A core reset alone ends the stripe in
-progress, drops ``m_axis_pix_tvalid`` and both ``tready`` outputs from the second core_clk edge
-that samples it low, and leaves the registers as they were. It is defined only once the cfg side
+After that either reset can be asserted alone. A cfg reset alone clears the registers on
+cfg_clk, and the stripe in progress finishes with the settings it captured. A core reset alone
+ends the stripe in progress, drops ``m_axis_pix_tvalid`` and both ``tready`` outputs from the
+first core_clk edge that samples it low, and leaves the registers on cfg_clk as they were. The
+statistics registers (STALL_CYCLES and MAX_LATENCY, and from release 1.2 AC_SURVIVORS and
+FLAT_WINDOWS) are core flops: a core reset clears them and a cfg reset alone keeps them. It is defined only once the cfg side
 has been reset since power-up, because the idle pixel input reads ENABLE. The behaviour at every
 port is given in *Rumonge-DNR interface*, section Resets.
 
