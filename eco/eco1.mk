@@ -103,6 +103,12 @@ eco1: eco1-route
 	$(ECO_MAKE) $(ECO_LAYOUT)/8_final.odb $(ECO_LAYOUT)/dnr.gds
 eco1-final: eco1
 	$(ECO_MAKE) final picture
+	$(MAKE) --no-print-directory $(ECO_LAYOUT)/eco1_added.png
+
+# The added cells by kind over the released placement
+$(ECO_LAYOUT)/eco1_added.png: $(ECO_LAYOUT)/8_final.def $(ECO_LAYOUT)/reports/eco1_changes.txt scripts/unit_picture.py
+	$(UNIT_PICTURE) --def $(ECO_LAYOUT)/8_final.def --platform $(LAYOUT_PLATFORM) \
+		--added $(ECO_LAYOUT)/reports/eco1_changes.txt --png $@
 eco1-views: eco1-final
 
 # Equivalence of the ECO's routed netlist with the patched RTL

@@ -32,7 +32,10 @@ units = [
     ("u_carry_store.", "carried-row store control", (140, 86, 75)),
     ("u_normalizer.", "normalizer", (227, 119, 194)),
     ("u_regs.", "registers", (25, 25, 112)),
+    ("u_stripe_stats.", "stripe statistics", (0, 200, 200)),
 ]
+# Units that a release before it lacks
+optional_units = ("u_stripe_stats.",)
 lane_colors = [(214, 39, 40), (255, 127, 14), (255, 152, 150), (255, 187, 120)]
 other_label = "top level and repair buffers"
 other_color = (190, 190, 190)
@@ -159,6 +162,8 @@ for prefix, label, color in ([] if args.added else units):
         if not lanes or lanes != list(range(len(lanes))) or len(lanes) > len(lane_colors):
             sys.exit(f"unit_picture: lanes found in the DEF are {lanes}")
         legend += [(f"lane {lane}", f"lane {lane}", lane_colors[lane]) for lane in lanes]
+    elif prefix not in counts and prefix in optional_units:
+        continue
     elif prefix not in counts:
         sys.exit(f"unit_picture: no cell of {label} ({prefix}*) in {args.def_file}")
     else:
