@@ -60,6 +60,16 @@ $(ECO_DIR)/patch.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH)/dnr.v eco/netlist_patch.py
 	python3 eco/netlist_patch.py --released $(SYNTH_NETLIST) --patched $(ECO_SYNTH)/dnr.v --lef $(ECO_LEFS) \
 		--out $@ --summary $(ECO_DIR)/patch.txt
 
+# Release 1.1's synthesized netlist with the same patch, the synthesis-level netlist of release
+# 1.2 that sign-off compares the routed netlist with. The patched synthesis itself draws the
+# lanes' multipliers otherwise, and a proof between the two does not conclude.
+$(ECO_DIR)/synth_eco/dnr.v: $(SYNTH_NETLIST) $(ECO_DIR)/patch.tcl eco/eco1_netlist.tcl
+	@mkdir -p $(ECO_DIR)/synth_eco
+	ECO_DIR=$(ECO_DIR) RELEASED_NETLIST=$(SYNTH_NETLIST) ECO_NETLIST=$@ \
+		$(PNR) $(PNR_FLAGS) eco/eco1_netlist.tcl > $(ECO_DIR)/synth_eco/netlist.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/synth_eco/netlist.log; exit 1; }
+	@grep '^eco netlist' $(ECO_DIR)/synth_eco/netlist.log
+
 # Layout stages: the edit and its routing, then timing repair
 # Each is redone when the content of its inputs changes. The makes below that run the released
 # rules on the ECO's folder take the repaired database as made, so the rules are left out there.
@@ -99,7 +109,7 @@ eco1-source: $(ECO_DESIGN)
 eco1-synth: $(ECO_SYNTH)/dnr.v
 eco1-patch: $(ECO_DIR)/patch.tcl
 eco1-route: $(ECO_LAYOUT)/7_eco.odb
-eco1: eco1-route
+eco1: eco1-route $(ECO_DIR)/synth_eco/dnr.v
 	$(ECO_MAKE) $(ECO_LAYOUT)/8_final.odb $(ECO_LAYOUT)/dnr.gds
 eco1-final: eco1
 	$(ECO_MAKE) final picture

@@ -53,13 +53,18 @@ close $file
 global_route -start_incremental
 
 # New cells
-# Flops go in as their scan twins, as the scan stage put every released flop.
+# Flops go in as their scan twins, as the scan stage put every released flop. A new clock gate
+# drives its seven or eight flops without a buffer, so it takes a stronger cell: from ICGx1 the
+# slew at those flops' clock pins reached 95 ps at TT, where sign-off allows 60.
 set added {}
+set eco_gate_master ICGx4_ASAP7_75t_L
 foreach entry $eco_cells {
     lassign $entry name master_name
     if {[is_flop $master_name]} {
         set master_name [scan_twin $master_name]
         if {$master_name eq ""} { error "eco: no scan twin for [lindex $entry 1] ($name)" }
+    } elseif {[string match ICG* $master_name]} {
+        set master_name $eco_gate_master
     }
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "eco: no master $master_name for $name" }
