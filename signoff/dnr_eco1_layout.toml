@@ -11,6 +11,22 @@ synth = "build/eco1/synth_eco/dnr.v"
 def = "build/eco1/layout/8_final.def"
 gds = "build/eco1/layout/dnr.gds"
 
+# The ECO's own bounds. No released cell moves or changes size. The cells added are at most the
+# patch's 1,178 (after its tie cell), a buffer for each of the 177 shift hops that the new flops
+# can bring (one before each of the 162 and one after each chain's run of 15), and four hold or
+# repair buffers for each new flop (648): 2,003 in all.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2003
+
 # The ECO starts from release 1.1's routed database before fill, as make rebuilds it.
 [frozen]
 start = "build/layout/7_eco.def"
