@@ -5,10 +5,78 @@ Rumonge-DNR integration notes
 ``dnr`` is one flat ASAP7 macro, 299.70 by 199.80 um, that sits between the decoder's frame
 store DMA and the scaler. Its pixel and QP streams run flop to flop with both, its registers sit
 on an AXI4-Lite port of the SoC's configuration bus, and it raises one interrupt. The ports and
-registers are specified in *Rumonge-DNR interface*. Every figure below comes from the sign-off
-runs of commit 655e24f (``make signoff`` and ``make signoff-1500``), on the one layout that
-``make final`` builds from that commit for both speed grades, unless it names another run. Release
-1.0 had a layout of its own, and its figures appear only where they are compared.
+registers are specified in *Rumonge-DNR interface*. Release 1.2 is release 1.1's layout with
+functional ECO 1, described in the next section with its own figures. Every figure after that
+section comes from the sign-off runs of release 1.1, commit 655e24f (``make signoff`` and
+``make signoff-1500``), on the one layout that ``make final`` builds from that commit for both
+speed grades, unless it names another run. Release 1.0 had a layout of its own, and its figures
+appear only where they are compared.
+
+
+Release 1.2
+===========
+
+Release 1.2 adds two read-only registers for the picture-quality firmware, AC_SURVIVORS at
+0x024 and FLAT_WINDOWS at 0x028, and from this release STALL_CYCLES and MAX_LATENCY hold the
+figure of the last completed stripe instead of running from the next stripe's first beat
+(*Rumonge-DNR interface*, section Stripe statistics). Software that reads the four after DONE
+gets the stripe that raised it, also when the next stripe has already started. The output pixels
+are the same as release 1.1's.
+
+The change is an ECO on release 1.1's routed layout (``make eco1``, run record *Functional ECO 1:
+stripe statistics on release 1.1's layout*). The outline, pins, pin order, macros and every
+released cell's place are release 1.1's, so the LEF abstract's pins and the floorplan above hold
+unchanged. The netlist gains 1,694 cells and loses 755, and 2,574 nets were routed again. The
+hand-off views of release 1.2 are built by ``make eco1-final`` into ``build/eco1/layout/views``
+under the names of the section Views, with the same checks, and the scan chain table is
+``build/eco1/layout/scan_chains.txt``.
+
+The figures of both grades on the release 1.2 layout, from its sign-off record runs of commit
+67b8b25 and the own checks, with release 1.1's beside them. The 1.5 GHz run was stopped by memory
+before its end, so its timing figures are read from that run's timing reports, and its power and
+IR figures are still to come:
+
+================================= ========== ====================== ====================== ======================
+Figure                            Limit      1.41 GHz               1.5 GHz                Release 1.1, 1.5 GHz
+================================= ========== ====================== ====================== ======================
+core_clk period                              709.2 ps               666.6 ps               666.6 ps
+Setup at SS / TT / FF             >= 0       +64.1 / +145.3 /       +21.5 / +102.7 /       +22.1 / +103.2 /
+                                             +187.0 ps              +144.4 ps              +143.7 ps
+Hold at SS / TT / FF              >= 0       +28.8 / +20.1 /        +28.8 / +20.1 /        +28.8 / +20.1 /
+                                             +12.0 ps               +12.0 ps               +12.0 ps
+Power at SS, stripe workload                 228.5 mW               not yet                240.4 mW
+Static IR drop, VDD / VSS at SS   <= 3%      1.88% / 1.54%          not yet                2.00% / 1.63%
+Latest clock sink at SS           <= 380 ps  337.5 ps               337.5 ps               336.3 ps
+Clock skew at SS / TT / FF        <= 60 ps   39.2 / 36.2 / 36.1 ps  39.2 / 36.2 / 36.1 ps  38.8 / 36.3 / 36.1 ps
+Hold buffers                                 8,404                  8,404                  8,008
+Sign-off verdict                             PASS, 29 passed        run stopped, 14 passed PASS
+================================= ========== ====================== ====================== ======================
+
+The new flops are on core_clk and hang on the released tree. For release 1.2 the own clock check
+gives these rows at SS, the same at both grades and in both modes; the section Clocks gives
+release 1.1's. Row ``core_clk/new`` is the ECO's 162 flops.
+
+============== ===== ====== ======= ======== ======== ======== ========
+clock          mode  corner   sinks   min_ps   max_ps  mean_ps  skew_ps
+============== ===== ====== ======= ======== ======== ======== ========
+core_clk       func  SS       31642    298.3    337.5    310.8     39.2
+core_clk/reg   func  SS       31614    298.3    337.5    310.8     39.2
+core_clk/macro func  SS          28    310.7    328.9    318.1     18.2
+core_clk/new   func  SS         162    313.9    337.5    323.9     23.6
+cfg_clk        func  SS        1153    303.7    311.3    307.6      7.6
+cfg_clk/reg    func  SS        1153    303.7    311.3    307.6      7.6
+both           func  SS       32795    298.3    337.5    310.7     39.2
+============== ===== ====== ======= ======== ======== ======== ========
+
+The 162 new flops are scan flops on core_clk, spread over the 15 core_clk chains:
+
+=============================== ========= ========================= ===========
+Chains (release 1.2)            Clock     Length (flops)            Inverting
+=============================== ========= ========================= ===========
+10                              cfg_clk   1,153                     yes
+0 to 7, 15                      core_clk  2,108                     no
+8, 9, 11 to 14                  core_clk  2,107                     yes
+=============================== ========= ========================= ===========
 
 
 Outline, pins and layers

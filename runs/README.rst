@@ -33,6 +33,11 @@ Liberty models against flat timing    views       none      none      none     n
 666.6 ps, hold with 10 ps margin      sign-off    +22.1     0         12.0     0         0        24,231     ``layout_grade_1500.rst``
 Whole sign-off at 709.2 ps, 655e24f   sign-off    +64.7     0         12.0     0         0        24,231     ``release_1_1.rst``
 Whole sign-off at 666.6 ps, 655e24f   sign-off    +22.1     0         12.0     0         0        24,231     ``release_1_1.rst``
-Release 1.1 at 709.2 ps, release bars sign-off    +64.7     0         12.0     0         0        24,231     ``release_1_1.rst``
-Release 1.1 at 666.6 ps, release bars sign-off    +22.1     0         12.0     0         0        24,231     ``release_1_1.rst``
+Release 1.1, 709.2 ps, release bars   sign-off    +64.7     0         12.0     0         0        24,231     ``release_1_1.rst``
+Release 1.1, 666.6 ps, release bars   sign-off    +22.1     0         12.0     0         0        24,231     ``release_1_1.rst``
+ECO 1, cells at the mean of pins      route       -389.9    none      -32.2    none      0        none       ``eco1_stripe_statistics.rst``
+ECO 1, placer and segmented sums      eco         +17.5     0         12.2     none      0        none       ``eco1_stripe_statistics.rst``
+ECO 1, first whole sign-off 709.2 ps  sign-off    +64.6     0         12.0     0         0        24,361     ``eco1_stripe_statistics.rst``
+ECO 1, ICGx4, 709.2 ps, 67b8b25       sign-off    +64.1     0         12.0     0         0        24,357     ``release_1_2.rst``
+ECO 1, ICGx4, 666.6 ps, stopped       sign-off    +21.5     0         12.0     0         0        24,357     ``release_1_2.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

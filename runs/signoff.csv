@@ -29,3 +29,18 @@ dnr_1500,setup_slack_ns,0.022104
 dnr_1500,synth_cells,114812
 dnr_1500,timed_endpoints,136622
 dnr_1500,wire_length_um,1.17171e+06
+dnr_eco1,bench_rf_stall_cycles,0
+dnr_eco1,bench_throughput_pct,100.65
+dnr_eco1,bench_window_latency_cycles,44
+dnr_eco1,cell_area_um2,24356.9
+dnr_eco1,core_area_um2,52346.8
+dnr_eco1,die_area_um2,59880.1
+dnr_eco1,excepted_endpoints,0
+dnr_eco1,exceptions,2
+dnr_eco1,hold_slack_ns,0.011999
+dnr_eco1,period_ns,0.7092
+dnr_eco1,power_mw,228.517
+dnr_eco1,setup_slack_ns,0.064102
+dnr_eco1,synth_cells,115317
+dnr_eco1,timed_endpoints,137292
+dnr_eco1,wire_length_um,1.18468e+06

@@ -9,12 +9,15 @@ windows with weights of floor(64/(1+N)). It sits between the decoder's frame sto
 scaler, with 80-bit AXI4-Stream pixels in and out, an 8-bit QP stream, AXI4-Lite registers and
 one interrupt. It is built with two transform lanes (one output sample a cycle), ten 128x64
 line-buffer macros, eight 256x128 carried-row macros and a 4,352-flop accumulation register file.
+Release 1.2 adds per-stripe statistics registers for the picture-quality firmware, made as an
+ECO on release 1.1's routed layout (`eco/`).
 
-![Placement of dnr by unit, from the sign-off run of both grades](runs/release_1_1_units.png)
+![Placement of dnr by unit, release 1.2 from its sign-off runs at both grades](runs/release_1_2_units.png)
 
-The picture shows the placement of the layout signed off at both grades, with each unit in its
-own colour, the ten line-buffer macros in two columns on the west edge and the eight carried-row
-macros in four pairs on the south edge. The routed picture of each recorded run is in `runs/`.
+The picture shows the placement of release 1.2 at both grades, with each unit in its own colour,
+the ten line-buffer macros in two columns on the west edge and the eight carried-row macros in
+four pairs on the south edge. The ECO's stripe statistics unit is the small cyan group beside the
+registers in the north-west. The routed picture of each recorded run is in `runs/`.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the design review in `doc/design_review.rst` and the notes for chip
@@ -23,39 +26,57 @@ listed in `runs/README.rst`.
 
 ## Targets
 
-The figures come from the sign-off runs of commit 655e24f from one clean checkout
-(`runs/release_1_1.rst`): `make signoff` for the 1.41 GHz grade (`signoff/dnr.toml`) and
-`make signoff-1500` for the 1.5 GHz grade (`signoff/dnr_1500.toml`), each with the project's own
-checks on the same layout. A figure given once holds for both grades.
+The figures of release 1.2 come from its record runs on commit 67b8b25
+(`runs/release_1_2.rst`): `signoff run signoff/dnr_eco1.toml --record` for the 1.41 GHz grade and
+`signoff run signoff/dnr_eco1_1500.toml --record` for the 1.5 GHz grade, on the ECO's layout, with
+the project's own checks (`make eco1-checks` and `make eco1-checks-1500`). Release 1.1's figures,
+from the runs of commit 655e24f (`runs/release_1_1.rst`), stand beside them. A figure given once
+holds for both grades of that release.
 
-| Target | Limit | 1.41 GHz | 1.5 GHz |
-|---|---|---|---|
-| core_clk period | 709.2 / 666.6 ps | 709.2 ps | 666.6 ps |
-| core_clk setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +64.7 ps | +22.1 ps |
-| Setup at TT / FF | >= 0 | +145.8 / +186.3 ps | +103.2 / +143.7 ps |
-| Hold at SS / TT / FF | >= 0 | +28.8 / +20.1 / +12.0 ps | +28.8 / +20.1 / +12.0 ps |
-| Scan shift mode (100 MHz), setup / hold at SS | >= 0 | +6,664 / +28.8 ps | same |
-| Clock insertion delay, every sink | <= 380 ps | 336.3 ps at SS (own clock check) | same |
-| Clock skew, every sink, within and between clocks | <= 60 ps | 38.8 / 36.3 / 36.1 ps at SS / TT / FF, both modes (own clock check) | same |
-| Power at SS on the workload | | 228.3 mW (148.3 in the macros) | 240.4 mW (155.3 in the macros) |
-| Static IR drop, VDD / VSS at SS | <= 3% | 1.88% / 1.54% | 2.00% / 1.63% |
-| DRC, LVS, routing | no marker | 0 judged DRC markers, 0 opens, 0 shorts, 0 router markers | same |
-| Routing layers | signal M1 to M7, power M8 and M9 | no net above M7 | same |
-| Die area (outline frozen with the RTL) | <= 59,881 um2 | 59,880 um2, 299.70 x 199.80 um | same |
-| Coverage, lines / branches | >= 90% | 100% / 99.7% | same |
-| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 20 of 20 | same |
-| SLVT share of cells | <= 25% | 18.0% (own check) | same |
-| Scan chains | 16, one clock each | 16 (15 core_clk, 1 cfg_clk), shift simulation passes (own check) | same |
-| Throughput on a 768 x 1080 stripe | >= 99% / 99.6% of LANES/2 | 100.65% | 100.65% |
-| Cycles a ready batch waited for the register file or store | 0 | 0 | same |
-| Window latency | <= 44 cycles | 44 | same |
-| Register file holds only flops and standard logic | yes | yes, 6,543 flops and 9,673 logic cells (own check) | same |
-| Synthesized cells | about 85,000 | 114,812 at two lanes, 114,397 without buffers and ties (logic_cells of the sign-off size check) | same |
-| Hold buffers in the routed netlist | | 8,008 (19,652 in release 1.0) | same |
+| Target | Limit | Release 1.2, 1.41 GHz | Release 1.2, 1.5 GHz | Release 1.1, 1.41 / 1.5 GHz |
+|---|---|---|---|---|
+| core_clk period | 709.2 / 666.6 ps | 709.2 ps | 666.6 ps | 709.2 / 666.6 ps |
+| core_clk setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +64.1 ps | +21.5 ps | +64.7 / +22.1 ps |
+| Setup at TT / FF | >= 0 | +145.3 / +187.0 ps | +102.7 / +144.4 ps | +145.8 / +186.3, +103.2 / +143.7 ps |
+| Hold at SS / TT / FF | >= 0 | +28.8 / +20.1 / +12.0 ps | same | same |
+| Scan shift mode (100 MHz), setup / hold at SS | >= 0 | +6,664 / +28.8 ps | same | +6,664 / +28.8 ps |
+| Clock insertion delay, every sink | <= 380 ps | 337.5 ps at SS (own clock check) | same | 336.3 ps |
+| Clock skew, every sink, within and between clocks | <= 60 ps | 39.2 / 36.2 / 36.1 ps at SS / TT / FF, both modes (own clock check) | same | 38.8 / 36.3 / 36.1 ps |
+| Power at SS on the workload | | 228.5 mW (148.3 in the macros) | check passed; the figure was lost with the run, stopped by memory | 228.3 / 240.4 mW |
+| Static IR drop, VDD / VSS at SS | <= 3% | 1.88% / 1.54% | not finished (run stopped) | 1.88% / 1.54%, 2.00% / 1.63% |
+| DRC, LVS, routing | no marker | 0 judged DRC markers, 0 opens, 0 shorts, 0 router markers | same | same |
+| Routing layers | signal M1 to M7, power M8 and M9 | no net above M7 | same | same |
+| Die area (outline frozen with the RTL) | <= 59,881 um2 | 59,880 um2, 299.70 x 199.80 um | same | same |
+| Coverage, lines / branches | >= 90% | 100% / 99.7% | same | 100% / 99.7% |
+| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 19 of 20 | not run (run stopped) | 28 of 30 / 20 of 20 |
+| SLVT share of cells | <= 25% | 17.8% (own check) | same | 18.0% |
+| Scan chains | 16, one clock each | 16 (15 core_clk of 2,107 or 2,108 flops, 1 cfg_clk of 1,153), shift simulation passes (own check) | same | 2,096 or 2,097 on core_clk |
+| Throughput on a 768 x 1080 stripe | >= 99% / 99.6% of LANES/2 | 100.65% | 100.65% | 100.65% |
+| Cycles a ready batch waited for the register file or store | 0 | 0 | same | 0 |
+| Window latency | <= 44 cycles | 44 | same | 44 |
+| Register file holds only flops and standard logic | yes | yes, 6,543 flops and 9,673 logic cells (own check) | same | same |
+| Synthesized cells | about 85,000 | 115,317 in the synthesis-level netlist of the ECO (114,892 logic cells) | same | 114,812 |
+| Hold buffers in the routed netlist | | 8,404 | same | 8,008 |
+| Released cells moved, resized / added, removed (frozen check) | 0 / at most 2,003 | 0, 0 / 1,694, 755 | same | |
 
 ## Status
 
-Both grades are signed off on one layout. On commit 655e24f, `make signoff` ended with
+Release 1.2 adds AC_SURVIVORS, FLAT_WINDOWS and the end-of-stripe copy of STALL_CYCLES and
+MAX_LATENCY (*Rumonge-DNR interface*, section Stripe statistics) by an ECO on release 1.1's routed
+layout: the released RTL, bench, flow and constraints are untouched, the change is a patch that
+make applies to a copy (`eco/eco1.patch`), and the ECO is a scripted stage on the routed database
+before fill (`runs/eco1_stripe_statistics.rst`). Its routed netlist is proved equal to the
+patched RTL, and no released cell moved or changed size. At 1.41 GHz the whole record run gave `SIGNOFF PASS dnr_eco1: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record`, with every own check passing. At 1.5 GHz
+the record run was stopped by the kernel's out-of-memory handler 53 minutes in, while both runs
+held their largest steps; the 14 checks it had reported passed (lock, size, structure, design,
+frozen, equiv, crossings, placement, LVS, coverage, grid, bench, rtl, power), its timing reports
+read setup +21.5 / +102.7 / +144.4 ps and hold +28.8 / +20.1 / +12.0 ps at SS / TT / FF, and the
+own checks with the grade's constraints passed. The grade's whole run, and the release runs of both
+configurations, are still to be made, so release 1.2 is not yet declared.
+
+Release 1.1, below, is unchanged and `make signoff` and `make signoff-1500` still rebuild it.
+Both of its grades are signed off on one layout. On commit 655e24f, `make signoff` ended with
 `SIGNOFF PASS dnr` and `make signoff-1500` with `SIGNOFF PASS dnr_1500`, and every own check
 passed for both (scan shift, clock insertion and skew at SS, TT and FF in both modes, SLVT share,
 register file cells, four-state reset, floorplan). The release bars then passed for both
@@ -92,8 +113,13 @@ check passing for both. On that build at 9f6bd3e, `signoff run signoff/dnr.toml 
 `signoff run signoff/dnr_1500.toml --release` gave `SIGNOFF PASS dnr_1500: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults` (`runs/release_1_1.rst`).
 
-The hand-off views of both grades are built by `make views` and listed in *Rumonge-DNR
-integration notes*, section Views.
+Release 1.2 is not yet declared: its release runs (`signoff run signoff/dnr_eco1.toml
+--release` and `signoff run signoff/dnr_eco1_1500.toml --release`) have not been made, and the
+1.5 GHz grade still needs a whole record run (`runs/release_1_2.rst`).
+
+The hand-off views of both grades are built by `make views` for release 1.1 and by
+`make eco1-final` for release 1.2, and listed in *Rumonge-DNR integration notes*, sections Views
+and Release 1.2.
 
 ## Building and testing
 
@@ -104,12 +130,16 @@ verdict of `SIGNOFF PASS` from `signoff` signs the block off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: `make ci`, which runs the sign-off lock, design, bench, mutant and coverage checks, the full flow through detailed routing, the early sign-off on the placed DEF, the floorplan and scan check and the equivalence of the routed netlist with the RTL |
+| `bash .ci/run` | The test command: `make ci`, which runs the sign-off lock, design, bench, mutant and coverage checks, the full flow through detailed routing, the patched bench of release 1.2 beside the flow, the early sign-off on the placed DEF, the floorplan and scan check and the equivalence of the routed netlist with the RTL |
 | `make final` | Synthesis and the layout to GDS, DEF, netlist and SPEF in `build/layout`, with the hand-off views |
 | `make views` | The hand-off views in `build/layout/views` and their checks, from the routed database |
 | `make picture` | The routed picture and the placement by unit |
 | `make signoff` | Everything from a clean checkout to GDS, the whole `signoff run signoff/dnr.toml` (1.41 GHz), then the project's own checks (scan shift, clock insertion and skew, SLVT share, register file cells, four-state reset, floorplan) |
 | `make signoff-1500` | The same for the 1.5 GHz grade, `signoff run signoff/dnr_1500.toml` on the same layout, with the own checks under `build/checks-1500` |
-| `make all` | Every result, hand-off views included |
+| `make eco1-final` | Release 1.2: the patched copy of the sources (`eco/eco1.patch`), its synthesis, the ECO's stages on release 1.1's routed database, fill, GDS and the hand-off views in `build/eco1/layout` |
+| `make eco1-equiv` | Equivalence of release 1.2's routed netlist with the patched RTL |
+| `make signoff-eco1` | Release 1.2 at 1.41 GHz: everything above, `signoff run signoff/dnr_eco1.toml` and the own checks on the ECO's layout, under `build/eco1/checks` |
+| `make signoff-eco1-1500` | The same for the 1.5 GHz grade, `signoff run signoff/dnr_eco1_1500.toml` |
+| `make all` | Every result of release 1.1, hand-off views included |
 
 `build/` is a working folder and is never committed.
