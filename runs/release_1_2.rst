@@ -44,7 +44,9 @@ Record runs on commit 67b8b25, side by side, each with ``-j 4``::
 
 The ``dnr_eco1`` run took 95 minutes. Its frozen check passed (0 changes beyond the 755 listed
 removals, and cells_added 1,694, cells_removed 755, cells_resized 0, cells_moved 0,
-nets_rerouted 4,198), its goals passed, and its lock check compared the locked limits. Mutants:
+nets_rerouted 4,198), its goals passed (the locked limits' four; the goals on the frozen figures
+were added to the configurations after the run had started, and no run has judged them yet,
+though its figures lie within them), and its lock check compared the locked limits. Mutants:
 28 of 30 caught (survivors 4 and 9, as in release 1.1), control 19 of 20 (survivor 110, an
 inverse transpose mutant that release 1.1's runs proved equivalent and this run did not, so it
 counts as a survivor here). Coverage 100% of lines and 99.7% of branches.
@@ -99,7 +101,7 @@ What was not run
 
 - The whole record run of ``dnr_eco1_1500`` (stopped by memory) and the release runs of both
   configurations, so release 1.2 is not declared.
-- The ECO configurations' goals on the frozen figures were judged in the ``dnr_eco1`` run only.
+- No run has judged the ECO configurations' goals on the frozen figures yet.
 - The fresh clone was not rebuilt after 1708a0b; the working build was made from the committed
   files of 67b8b25.
 - No CI dry run was made from a fresh clone with the final commits. The new CI step (the patch
