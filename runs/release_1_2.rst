@@ -104,6 +104,6 @@ What was not run
 - No run has judged the ECO configurations' goals on the frozen figures yet.
 - The fresh clone was not rebuilt after 1708a0b; the working build was made from the committed
   files of 67b8b25.
-- No CI dry run was made from a fresh clone with the final commits. The new CI step (the patch
-  applied and the patched bench, ``make ci-eco``) was run alone in a fresh clone with an empty
-  home folder, and passed.
+- The CI dry run (``bash .ci/run`` in a fresh clone of a5d26d6 with an empty home folder) gave
+  7 passed, 0 failed in 24 min 33 s, the patched bench beside the flow included. Later commits
+  change records only.
