@@ -44,3 +44,18 @@ dnr_eco1,setup_slack_ns,0.064102
 dnr_eco1,synth_cells,115317
 dnr_eco1,timed_endpoints,137292
 dnr_eco1,wire_length_um,1.18468e+06
+dnr_eco1_1500,bench_rf_stall_cycles,0
+dnr_eco1_1500,bench_throughput_pct,100.65
+dnr_eco1_1500,bench_window_latency_cycles,44
+dnr_eco1_1500,cell_area_um2,24356.9
+dnr_eco1_1500,core_area_um2,52346.8
+dnr_eco1_1500,die_area_um2,59880.1
+dnr_eco1_1500,excepted_endpoints,0
+dnr_eco1_1500,exceptions,2
+dnr_eco1_1500,hold_slack_ns,0.011999
+dnr_eco1_1500,period_ns,0.6666
+dnr_eco1_1500,power_mw,240.646
+dnr_eco1_1500,setup_slack_ns,0.021502
+dnr_eco1_1500,synth_cells,115317
+dnr_eco1_1500,timed_endpoints,137292
+dnr_eco1_1500,wire_length_um,1.18468e+06
