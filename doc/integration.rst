@@ -31,10 +31,10 @@ hand-off views of release 1.2 are built by ``make eco1-final`` into ``build/eco1
 under the names of the section Views, with the same checks, and the scan chain table is
 ``build/eco1/layout/scan_chains.txt``.
 
-The figures of both grades on the release 1.2 layout, from its sign-off record runs of commit
-67b8b25 and the own checks, with release 1.1's beside them. The 1.5 GHz run was stopped by memory
-before its end, so its timing figures are read from that run's timing reports, and its power and
-IR figures are still to come:
+Release 1.2 is commit 765e2b4. The figures of both grades on its layout come from its whole
+sign-off record runs (the 1.41 GHz grade on commit 67b8b25, the 1.5 GHz grade on commit c160c26,
+on builds equal to each other), which its release runs repeated, and from the own checks, with
+release 1.1's beside them:
 
 ================================= ========== ====================== ====================== ======================
 Figure                            Limit      1.41 GHz               1.5 GHz                Release 1.1, 1.5 GHz
@@ -44,12 +44,12 @@ Setup at SS / TT / FF             >= 0       +64.1 / +145.3 /       +21.5 / +102
                                              +187.0 ps              +144.4 ps              +143.7 ps
 Hold at SS / TT / FF              >= 0       +28.8 / +20.1 /        +28.8 / +20.1 /        +28.8 / +20.1 /
                                              +12.0 ps               +12.0 ps               +12.0 ps
-Power at SS, stripe workload                 228.5 mW               not yet                240.4 mW
-Static IR drop, VDD / VSS at SS   <= 3%      1.88% / 1.54%          not yet                2.00% / 1.63%
+Power at SS, stripe workload                 228.5 mW               240.6 mW               240.4 mW
+Static IR drop, VDD / VSS at SS   <= 3%      1.88% / 1.54%          2.00% / 1.63%          2.00% / 1.63%
 Latest clock sink at SS           <= 380 ps  337.5 ps               337.5 ps               336.3 ps
 Clock skew at SS / TT / FF        <= 60 ps   39.2 / 36.2 / 36.1 ps  39.2 / 36.2 / 36.1 ps  38.8 / 36.3 / 36.1 ps
 Hold buffers                                 8,404                  8,404                  8,008
-Sign-off verdict                             PASS, 29 passed        run stopped, 14 passed PASS
+Sign-off verdict                             PASS, 29 passed        PASS, 29 passed        PASS
 ================================= ========== ====================== ====================== ======================
 
 The new flops are on core_clk and hang on the released tree. For release 1.2 the own clock check

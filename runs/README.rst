@@ -40,4 +40,7 @@ ECO 1, placer and segmented sums      eco         +17.5     0         12.2     n
 ECO 1, first whole sign-off 709.2 ps  sign-off    +64.6     0         12.0     0         0        24,361     ``eco1_stripe_statistics.rst``
 ECO 1, ICGx4, 709.2 ps, 67b8b25       sign-off    +64.1     0         12.0     0         0        24,357     ``release_1_2.rst``
 ECO 1, ICGx4, 666.6 ps, stopped       sign-off    +21.5     0         12.0     0         0        24,357     ``release_1_2.rst``
+ECO 1, ICGx4, 666.6 ps, c160c26       sign-off    +21.5     0         12.0     0         0        24,357     ``release_1_2.rst``
+Release 1.2, 709.2 ps, release bars   sign-off    +64.1     0         12.0     0         0        24,357     ``release_1_2.rst``
+Release 1.2, 666.6 ps, release bars   sign-off    +21.5     0         12.0     0         0        24,357     ``release_1_2.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

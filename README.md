@@ -26,9 +26,10 @@ listed in `runs/README.rst`.
 
 ## Targets
 
-The figures of release 1.2 come from its record runs on commit 67b8b25
-(`runs/release_1_2.rst`): `signoff run signoff/dnr_eco1.toml --record` for the 1.41 GHz grade and
-`signoff run signoff/dnr_eco1_1500.toml --record` for the 1.5 GHz grade, on the ECO's layout, with
+The figures of release 1.2 come from its record runs (`runs/release_1_2.rst`):
+`signoff run signoff/dnr_eco1.toml --record` on commit 67b8b25 for the 1.41 GHz grade and
+`signoff run signoff/dnr_eco1_1500.toml --record` on commit c160c26 for the 1.5 GHz grade, on the
+ECO's layout (the same build for both), with
 the project's own checks (`make eco1-checks` and `make eco1-checks-1500`). Release 1.1's figures,
 from the runs of commit 655e24f (`runs/release_1_1.rst`), stand beside them. A figure given once
 holds for both grades of that release.
@@ -42,13 +43,13 @@ holds for both grades of that release.
 | Scan shift mode (100 MHz), setup / hold at SS | >= 0 | +6,664 / +28.8 ps | same | +6,664 / +28.8 ps |
 | Clock insertion delay, every sink | <= 380 ps | 337.5 ps at SS (own clock check) | same | 336.3 ps |
 | Clock skew, every sink, within and between clocks | <= 60 ps | 39.2 / 36.2 / 36.1 ps at SS / TT / FF, both modes (own clock check) | same | 38.8 / 36.3 / 36.1 ps |
-| Power at SS on the workload | | 228.5 mW (148.3 in the macros) | check passed; the figure was lost with the run, stopped by memory | 228.3 / 240.4 mW |
-| Static IR drop, VDD / VSS at SS | <= 3% | 1.88% / 1.54% | not finished (run stopped) | 1.88% / 1.54%, 2.00% / 1.63% |
+| Power at SS on the workload | | 228.5 mW (148.3 in the macros) | 240.6 mW (155.3 in the macros) | 228.3 / 240.4 mW |
+| Static IR drop, VDD / VSS at SS | <= 3% | 1.88% / 1.54% | 2.00% / 1.63% | 1.88% / 1.54%, 2.00% / 1.63% |
 | DRC, LVS, routing | no marker | 0 judged DRC markers, 0 opens, 0 shorts, 0 router markers | same | same |
 | Routing layers | signal M1 to M7, power M8 and M9 | no net above M7 | same | same |
 | Die area (outline frozen with the RTL) | <= 59,881 um2 | 59,880 um2, 299.70 x 199.80 um | same | same |
 | Coverage, lines / branches | >= 90% | 100% / 99.7% | same | 100% / 99.7% |
-| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 19 of 20 | not run (run stopped) | 28 of 30 / 20 of 20 |
+| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 19 of 20 | same | 28 of 30 / 20 of 20 |
 | SLVT share of cells | <= 25% | 17.8% (own check) | same | 18.0% |
 | Scan chains | 16, one clock each | 16 (15 core_clk of 2,107 or 2,108 flops, 1 cfg_clk of 1,153), shift simulation passes (own check) | same | 2,096 or 2,097 on core_clk |
 | Throughput on a 768 x 1080 stripe | >= 99% / 99.6% of LANES/2 | 100.65% | 100.65% | 100.65% |
@@ -66,14 +67,12 @@ MAX_LATENCY (*Rumonge-DNR interface*, section Stripe statistics) by an ECO on re
 layout: the released RTL, bench, flow and constraints are untouched, the change is a patch that
 make applies to a copy (`eco/eco1.patch`), and the ECO is a scripted stage on the routed database
 before fill (`runs/eco1_stripe_statistics.rst`). Its routed netlist is proved equal to the
-patched RTL, and no released cell moved or changed size. At 1.41 GHz the whole record run gave `SIGNOFF PASS dnr_eco1: 29 passed; not
-applicable: antenna, rebuilt, levels, faults, record`, with every own check passing. At 1.5 GHz
-the record run was stopped by the kernel's out-of-memory handler 53 minutes in, while both runs
-held their largest steps; the 14 checks it had reported passed (lock, size, structure, design,
-frozen, equiv, crossings, placement, LVS, coverage, grid, bench, rtl, power), its timing reports
-read setup +21.5 / +102.7 / +144.4 ps and hold +28.8 / +20.1 / +12.0 ps at SS / TT / FF, and the
-own checks with the grade's constraints passed. The grade's whole run, and the release runs of both
-configurations, are still to be made, so release 1.2 is not yet declared.
+patched RTL, and no released cell moved or changed size. Both grades are signed off on the ECO's
+layout. The whole record runs gave `SIGNOFF PASS dnr_eco1: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record` and `SIGNOFF PASS dnr_eco1_1500: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record`, every own check passed for both grades, and the
+release bars then passed for both configurations in a fresh clone that rebuilt the layout from
+nothing (`runs/release_1_2.rst`). `signoff/pending` is empty.
 
 Release 1.1, below, is unchanged and `make signoff` and `make signoff-1500` still rebuild it.
 Both of its grades are signed off on one layout. On commit 655e24f, `make signoff` ended with
@@ -84,7 +83,9 @@ configurations on the same build at 9f6bd3e, which is release 1.1. `signoff/pend
 built for 666.6 ps, and the 1.41 GHz grade keeps +64.7 ps of setup at SS against +35.0 ps in
 release 1.0 (`runs/layout_grade_1500.rst`).
 
-Still open, and not part of the verdict: general mutant 4 survives, with only its write side
+Still open, and not part of the verdict: control mutant 110 (the inverse transpose's write flag)
+survives in release 1.2's runs, which did not decide it, though release 1.1's runs proved it
+equivalent on the same, untouched RTL; general mutant 4 survives, with only its write side
 proved on the carry store, while mutant 9 is proved equivalent on its unit under stated rules
 (`runs/bench_records.rst`); a core reset before any cfg reset leaves `s_axis_pix_tready` unknown,
 which the interface puts outside its rules (`tests/cases/bench_failures.txt`); the IR figure
@@ -113,9 +114,16 @@ check passing for both. On that build at 9f6bd3e, `signoff run signoff/dnr.toml 
 `signoff run signoff/dnr_1500.toml --release` gave `SIGNOFF PASS dnr_1500: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults` (`runs/release_1_1.rst`).
 
-Release 1.2 is not yet declared: its release runs (`signoff run signoff/dnr_eco1.toml
---release` and `signoff run signoff/dnr_eco1_1500.toml --release`) have not been made, and the
-1.5 GHz grade still needs a whole record run (`runs/release_1_2.rst`).
+Release 1.2 is commit 765e2b4, release 1.1's layout with functional ECO 1, at both grades. A fresh
+clone of c160c26 with an empty build folder rebuilt the layout with `make eco1-final eco1-equiv`,
+equal file by file (date stamps aside) to the build of the record runs (`signoff run signoff/dnr_eco1.toml --record`
+on 67b8b25 and `signoff run signoff/dnr_eco1_1500.toml --record` on c160c26, both `SIGNOFF PASS`,
+29 passed), and ran `make eco1-checks` and `make eco1-checks-1500` with no failure. In that
+clone, `signoff run signoff/dnr_eco1.toml --release` gave `SIGNOFF PASS dnr_eco1: 30 passed; not
+applicable: antenna, rebuilt, levels, faults` on c160c26, and
+`signoff run signoff/dnr_eco1_1500.toml --release` gave `SIGNOFF PASS dnr_eco1_1500: 30 passed;
+not applicable: antenna, rebuilt, levels, faults` on 765e2b4, which adds only the grade's record
+rows (`runs/release_1_2.rst`).
 
 The hand-off views of both grades are built by `make views` for release 1.1 and by
 `make eco1-final` for release 1.2, and listed in *Rumonge-DNR integration notes*, sections Views
