@@ -116,14 +116,14 @@ applicable: frozen, antenna, rebuilt, levels, faults` (`runs/release_1_1.rst`).
 
 Release 1.2 is commit 765e2b4, release 1.1's layout with functional ECO 1, at both grades. A fresh
 clone of c160c26 with an empty build folder rebuilt the layout with `make eco1-final eco1-equiv`,
-equal file by file (date stamps aside) to the build of the record runs (`signoff run signoff/dnr_eco1.toml --record`
-on 67b8b25 and `signoff run signoff/dnr_eco1_1500.toml --record` on c160c26, both `SIGNOFF PASS`,
-29 passed), and ran `make eco1-checks` and `make eco1-checks-1500` with no failure. In that
-clone, `signoff run signoff/dnr_eco1.toml --release` gave `SIGNOFF PASS dnr_eco1: 30 passed; not
-applicable: antenna, rebuilt, levels, faults` on c160c26, and
-`signoff run signoff/dnr_eco1_1500.toml --release` gave `SIGNOFF PASS dnr_eco1_1500: 30 passed;
-not applicable: antenna, rebuilt, levels, faults` on 765e2b4, which adds only the grade's record
-rows (`runs/release_1_2.rst`).
+equal file by file (date stamps aside) to the build of the record runs (`signoff run
+signoff/dnr_eco1.toml --record` on 67b8b25 and `signoff run signoff/dnr_eco1_1500.toml --record` on
+c160c26, both `SIGNOFF PASS`, 29 passed), and ran `make eco1-checks` and `make eco1-checks-1500`
+with no failure. In that clone, `signoff run signoff/dnr_eco1.toml --release` gave `SIGNOFF PASS
+dnr_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults` on c160c26, and `signoff run
+signoff/dnr_eco1_1500.toml --release` gave `SIGNOFF PASS dnr_eco1_1500: 30 passed; not applicable:
+antenna, rebuilt, levels, faults` on 765e2b4, which adds only the grade's record rows
+(`runs/release_1_2.rst`).
 
 The hand-off views of both grades are built by `make views` for release 1.1 and by
 `make eco1-final` for release 1.2, and listed in *Rumonge-DNR integration notes*, sections Views
