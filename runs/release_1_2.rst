@@ -140,6 +140,6 @@ What was not run
   figure unchanged.
 - Release 1.1's configurations were not run again (build inputs unchanged, as above).
 - No simulation of the routed netlist with delays; sign-off's gate simulation runs without them.
-- The CI dry run (``bash .ci/run`` in a fresh clone of a5d26d6 with an empty home folder) gave
-  7 passed, 0 failed in 24 min 33 s, the patched bench beside the flow included. Later commits
-  change records only.
+- The CI dry runs (``bash .ci/run`` in a fresh clone with an empty home folder) gave 7 passed,
+  0 failed in 24 min 33 s on a5d26d6, and 7 passed, 0 failed in 25 min 26 s on 064b8d4, the
+  patched bench beside the flow included in both.
