@@ -81,6 +81,9 @@ synth-unit:
 # Functional ECO 1 on the routed database, with its own patched copy of the sources
 include eco/eco1.mk
 
+# Released designs, rebuilt and signed off from their release commits
+include release.mk
+
 # Equivalence with the RTL
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -134,19 +137,7 @@ done; \
 echo "$(1): $$failed of $(words $(2)) steps failed"; test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-1500 signoff-early signoff-bench own-checks
-signoff: final equiv-layout
-	status=0; signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
-
-# The 1.5 GHz grade on the same layout, with its own functional SDC in the clock check
-GRADE_CONFIG := signoff/dnr_1500.toml
-GRADE_FUNC_SDC := constraints/dnr_func_1500.sdc
-signoff-1500: final equiv-layout
-	status=0; signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(GRADE_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own-checks FUNC_SDC=$(GRADE_FUNC_SDC) CHECKS_DIR=$(BUILD)/checks-1500 || status=1; \
-	exit $$status
-
+.PHONY: signoff-early signoff-bench own-checks
 own-checks:
 	@$(call run_steps,own-checks,$(OWN_CHECKS))
 
@@ -203,26 +194,13 @@ reset-xcheck:
 	XCHECK_OUT=$(CHECKS_DIR)/xcheck sh tools/reset_xcheck.sh
 
 # Continuous integration
-# The ECO's patched bench runs beside the flow, on cores that the flow leaves free.
-CI_STEPS := ci-bench ci-flow-eco ci-early layout-check equiv-layout
+# Release 1.2 is built and checked from its release commit by its own continuous integration,
+# and the lock is compared at the project's root.
+CI_STEPS := lock ci-release-1.2
 
-.PHONY: ci ci-bench ci-flow ci-early ci-eco ci-flow-eco
+.PHONY: ci
 ci:
 	@$(call run_steps,ci,$(CI_STEPS))
-
-ci-flow-eco: ci-flow ci-eco
-
-ci-eco: eco1-source
-	signoff run -j $(CHECK_THREADS) $(ECO_CONFIG) --only design,bench --out $(BUILD)/signoff-ci-eco
-
-ci-bench:
-	python3 model/issue_schedule.py --check tb/dnr_tb_stalls.svh
-	signoff run -j $(CHECK_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
-
-ci-flow: route final
-
-ci-early: $(LAYOUT_DIR)/4_place.def
-	signoff run -j $(CHECK_THREADS) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff-early
 
 # Equivalence attempt for a surviving mutant: make mutant-equiv MUTANT=4
 MUTANT ?= 4
@@ -231,4 +209,4 @@ mutant-equiv:
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/mutant_equiv.sh $(MUTANT) $(BUILD)/mutants/$(MUTANT)
 
 .PHONY: all
-all: synth synth-timing equiv final picture equiv-layout
+all: release-1.2

@@ -13,6 +13,29 @@ speed grades, unless it names another run. Release 1.0 had a layout of its own, 
 appear only where they are compared.
 
 
+Building a release
+==================
+
+Each release is rebuilt from its own release commit, which ``make`` takes out of git into a
+folder under ``build/`` and builds there with that commit's Makefile, so later work on the
+sources leaves it unchanged.
+
+============================= ======= ============================================================
+Target                        Release What it builds and judges
+============================= ======= ============================================================
+``make release-1.2``          1.2     Layout, ECO 1, GDS and hand-off views in
+                                      ``build/release-1.2/build/eco1/layout``
+``make signoff``              1.2     The above, then ``signoff run`` on ``dnr_eco1`` and
+                                      ``dnr_eco1_1500`` with the own checks of both grades
+``make release-1.1``          1.1     Its layout and views in ``build/release-1.1/build/layout``
+``make signoff-release-1.1``  1.1     The above, then ``signoff run`` on ``dnr`` and ``dnr_1500``
+                                      with the own checks of both grades
+============================= ======= ============================================================
+
+The folders named in the rest of these notes (``build/eco1/layout/views`` and so on) lie inside
+the release's folder.
+
+
 Release 1.2
 ===========
 

@@ -1,6 +1,10 @@
 Runs
 ====
 
+Released designs are rebuilt from their release commits, release 1.2 by ``make release-1.2``
+and signed off by ``make signoff``, release 1.1 by ``make release-1.1`` and
+``make signoff-release-1.1``. Runs of a release name the commit whose sources they built.
+
 One row for each run that decided something. Slack is at SS, area is the standard cells
 without taps and fill, and overflow counts global route tracks over the reserved capacity. Rows
 that name 666.6 ps give slack at that period; the sign-off rows among them ran the slack check

@@ -74,7 +74,8 @@ antenna, rebuilt, levels, faults, record`, every own check passed for both grade
 release bars then passed for both configurations in a fresh clone that rebuilt the layout from
 nothing (`runs/release_1_2.rst`). `signoff/pending` is empty.
 
-Release 1.1, below, is unchanged and `make signoff` and `make signoff-1500` still rebuild it.
+Release 1.1, below, is unchanged, and `make signoff-release-1.1` rebuilds and signs it off from its
+release commit.
 Both of its grades are signed off on one layout. On commit 655e24f, `make signoff` ended with
 `SIGNOFF PASS dnr` and `make signoff-1500` with `SIGNOFF PASS dnr_1500`, and every own check
 passed for both (scan shift, clock insertion and skew at SS, TT and FF in both modes, SLVT share,
@@ -138,16 +139,17 @@ verdict of `SIGNOFF PASS` from `signoff` signs the block off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: `make ci`, which runs the sign-off lock, design, bench, mutant and coverage checks, the full flow through detailed routing, the patched bench of release 1.2 beside the flow, the early sign-off on the placed DEF, the floorplan and scan check and the equivalence of the routed netlist with the RTL |
-| `make final` | Synthesis and the layout to GDS, DEF, netlist and SPEF in `build/layout`, with the hand-off views |
-| `make views` | The hand-off views in `build/layout/views` and their checks, from the routed database |
-| `make picture` | The routed picture and the placement by unit |
-| `make signoff` | Everything from a clean checkout to GDS, the whole `signoff run signoff/dnr.toml` (1.41 GHz), then the project's own checks (scan shift, clock insertion and skew, SLVT share, register file cells, four-state reset, floorplan) |
-| `make signoff-1500` | The same for the 1.5 GHz grade, `signoff run signoff/dnr_1500.toml` on the same layout, with the own checks under `build/checks-1500` |
-| `make eco1-final` | Release 1.2: the patched copy of the sources (`eco/eco1.patch`), its synthesis, the ECO's stages on release 1.1's routed database, fill, GDS and the hand-off views in `build/eco1/layout` |
-| `make eco1-equiv` | Equivalence of release 1.2's routed netlist with the patched RTL |
-| `make signoff-eco1` | Release 1.2 at 1.41 GHz: everything above, `signoff run signoff/dnr_eco1.toml` and the own checks on the ECO's layout, under `build/eco1/checks` |
-| `make signoff-eco1-1500` | The same for the 1.5 GHz grade, `signoff run signoff/dnr_eco1_1500.toml` |
-| `make all` | Every result of release 1.1, hand-off views included |
+| `bash .ci/run` | The test command: `make ci`, which compares the lock and runs release 1.2's own continuous integration from its release commit (sign-off lock, design, bench, mutant and coverage checks, the full flow through detailed routing with the ECO's bench beside it, the early sign-off on the placed DEF, the floorplan and scan check and the equivalence of the routed netlist with the RTL) |
+| `make release-1.2` | Release 1.2 rebuilt from its release commit (765e2b4) in `build/release-1.2`: synthesis, release 1.1's layout, ECO 1, fill, GDS, the hand-off views and the equivalence of the routed netlist, each by that commit's own Makefile |
+| `make signoff` | Release 1.2, the released design, from a clean checkout: everything above, then `signoff run` on `dnr_eco1` (1.41 GHz) and `dnr_eco1_1500` (1.5 GHz) with the project's own checks of both grades (scan shift, clock insertion and skew, SLVT share, register file cells, four-state reset, floorplan and scan), and `signoff lock` at the project's root. It fails if any of them fails. `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs, and a record run's rows come back to `runs/signoff.csv` |
+| `make signoff-release-1.2`, `make signoff-release-1.2-1500` | One grade of release 1.2 alone |
+| `make release-1.1`, `make signoff-release-1.1` | Release 1.1 rebuilt from its own commit (9f6bd3e) in `build/release-1.1`, and its sign-off at both grades (`dnr`, `dnr_1500`) with its own checks |
+| `make all` | Every result of the released design, hand-off views included |
+
+A release is taken out of git with `git archive` and built by its own Makefile, so its folder
+under `build/` holds exactly the release's sources, with the project's `runs/signoff.csv` copied
+in for the record check. The clone must hold the release commits, and the target fails plainly if
+it does not. The release folder has no locked files beside it, so its own runs report the lock
+check as not applicable, and `make signoff` compares the lock at the project's root instead.
 
 `build/` is a working folder and is never committed.
