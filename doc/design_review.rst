@@ -17,6 +17,12 @@ interface and scan tables). The reviewer worked cases through it and ran nothing
 24 to 30. Their tests are those of the patched bench, whose list adds ``test=statistics``, and
 the runs on the ECO'd layout.
 
+The plan of the derivative ``dnr3``, three lanes in two levels with ``dnr_lane`` hardened once
+and placed three times, was read by one reviewer against the requirements, the released RTL, the
+flow settings and the run records. The reviewer worked cases through it and ran nothing, which
+gave rows 31 to 35. Where a row names a run of the derivative that has not been made yet, the
+row says so, and the runs table in ``runs/`` shows how far each level has come.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 9 27 20
@@ -255,3 +261,52 @@ the runs on the ECO'd layout.
      - The bench patch drops both from that list and checks the new registers.
      - The patched bench's check of all four registers after every stripe of every test, and the
        mutant run of both ECO sign-off configurations on the patched design
+   * - 31
+     - The die of about 318 by 212 um has a core of 313.7 by 207.7 um. The store row of four
+       mirrored pairs is 211.5 um wide and 84 um tall, which leaves 121.5 um above it. Three lanes
+       of 130 by 60 um need 180 um stacked, and only 66 um is left west of the store. Side by side
+       the blocks need about 400 by 268 um, near 40% utilization, so the die was sized from area
+       and not from where the blocks sit.
+     - serious
+     - The floorplan is derived from coordinates. The lanes are bands of about 184 by 38 um
+       stacked over the store, with the tile, combine and normalizer in the east strip and the
+       fetch, line-buffer control and QP buffer in the west strip and south-west corner. A
+       floorplan that cannot fit the 62% outline is shown with coordinates before anything is
+       given up.
+     - The trial floorplan of both levels (run records of the lane's first pass and of the top's
+       trial floorplan), and the floorplan and scan check on the placed top level once it exists
+   * - 32
+     - Every threshold at 0 on a noise image gives N = 63 in every window, and three lanes that
+       finish together add 189 in one cycle. Release 1.2's lowest sum segment is 7 bits with a
+       one-bit carry: from 0 it goes to 61 with a carry, then 122 with a carry, then 311, which
+       loses 256.
+     - serious
+     - Every segment of the running sums is sized for 3 x 63 a cycle, the lowest at least 8 bits
+       with a one-bit carry.
+     - The three-lane bench case with every threshold at 0 on noise, checked against the model
+       after every stripe
+   * - 33
+     - About 346 top nets cross the lane column west to east (the parked row, 162, fetch to back
+       end, 64, the statistics unit placed centre-east, 118, and the resets). M7 over the lanes
+       cannot carry any of them, because M7 runs north to south in the kit.
+     - serious
+     - The M7 route is dropped. The statistics unit sits beside the registers, with count and
+       done on the lane's west edge, which leaves about 240 crossing nets. Channels between the
+       lanes on M2, M4 and M6, or routes over the store, are sized for them at the trial
+       floorplan.
+     - The trial placement's congestion map and the global route overflow of the top level
+   * - 34
+     - A lane has about 4,350 um2 of cells after scan, which fills a 130 by 60 um outline to 56%,
+       not 62%. The boundary register adds 98 flops a lane, so a lane holds about 5,527 flops and
+       its segments 1,105 or 1,106, not 1,086.
+     - minor
+     - Both figures are corrected in the plan, and the chain table takes its lengths from the
+       lane's netlist.
+     - The floorplan and scan check and the scan shift simulation through all 16 chains
+   * - 35
+     - A spare flop with its inputs tied, its clock among them, stops the shift of any chain that
+       it is stitched into.
+     - minor
+     - Spare flops take the clock tree and join the chains. Only their functional data input is
+       tied.
+     - The scan shift simulation through all 16 chains
