@@ -19,6 +19,7 @@
     "rtl/dnr_regs.sv",
     "rtl/dnr_sram_carry.sv",
     "rtl/dnr_sram_lb.sv",
+    "rtl/dnr_stripe_stats.sv",
     "rtl/dnr_threshold_count.sv",
     "rtl/dnr_transpose.sv",
     "rtl/dnr_weight_mul.sv",

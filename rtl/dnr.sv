@@ -112,6 +112,10 @@ module dnr (
   logic                  core_busy;
   logic [31:0]           core_stall_cycles;
   logic [7:0]            core_max_latency;
+  logic [25:0]           stripe_survivors;
+  logic [19:0]           stripe_flat_windows;
+  logic [31:0]           stripe_stall_cycles;
+  logic [7:0]            stripe_max_latency;
 
   dnr_regs u_regs (
     .cfg_clk            (cfg_clk),
@@ -142,8 +146,10 @@ module dnr (
     .core_done_toggle   (core_done_toggle),
     .core_error_toggle  (core_error_toggle),
     .core_busy          (core_busy),
-    .core_stall_cycles  (core_stall_cycles),
-    .core_max_latency   (core_max_latency)
+    .core_stall_cycles  (stripe_stall_cycles),
+    .core_max_latency   (stripe_max_latency),
+    .core_survivors     (stripe_survivors),
+    .core_flat_windows  (stripe_flat_windows)
   );
 
   // stripe control
@@ -325,6 +331,8 @@ module dnr (
   logic [LANES-1:0]              lane_out_first;
   logic [LANES-1:0][151:0]       lane_out_wx;
   logic [LANES-1:0][6:0]         lane_out_weight;
+  logic [LANES*6-1:0]            lane_count;
+  logic [LANES-1:0]              lane_count_done;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic lane_clk;
@@ -337,6 +345,7 @@ module dnr (
       .gated_clk   (lane_clk)
     );
 
+    // The lane's scan segments are joined to the top's chains after placement.
     dnr_lane u_lane (
       .clk          (lane_clk),
       .rst_n        (core_reset_stage2),
@@ -347,7 +356,12 @@ module dnr (
       .out_valid    (lane_out_valid[l]),
       .out_first    (lane_out_first[l]),
       .out_wx       (lane_out_wx[l]),
-      .out_weight   (lane_out_weight[l])
+      .out_weight   (lane_out_weight[l]),
+      .count        (lane_count[6*l +: 6]),
+      .count_done   (lane_count_done[l]),
+      .scan_en      (scan_en),
+      .scan_in      (5'd0),
+      .scan_out     ()
     );
   end
 
@@ -402,6 +416,24 @@ module dnr (
     .upd_col          (upd_col),
     .upd_count        (upd_count),
     .core_max_latency (core_max_latency)
+  );
+
+  // stripe statistics
+  dnr_stripe_stats #(
+    .LANES (LANES)
+  ) u_stripe_stats (
+    .clk                  (core_clk),
+    .rst_n                (core_reset_stage2),
+    .lane_count           (lane_count),
+    .lane_count_done      (lane_count_done),
+    .stripe_start         (stripe_start),
+    .stripe_busy          (core_busy),
+    .stall_cycles         (core_stall_cycles),
+    .max_latency          (core_max_latency),
+    .stripe_survivors     (stripe_survivors),
+    .stripe_flat_windows  (stripe_flat_windows),
+    .stripe_stall_cycles  (stripe_stall_cycles),
+    .stripe_max_latency   (stripe_max_latency)
   );
 
   // accumulation tile

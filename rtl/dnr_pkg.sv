@@ -1,7 +1,7 @@
 package dnr_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = 3;
   localparam int SPAN = 2 * LANES + 6;
   localparam int SLOTS = 16;
   localparam int TILE_ROWS = 8;
@@ -30,7 +30,7 @@ package dnr_pkg;
   localparam int QP_BITS = 6;
   localparam int QP_ENTRIES = 64;
 
-  // transform lane, row 0 in to row 0 out
-  localparam int LANE_LATENCY = 30;
+  // transform lane, row 0 in to row 0 out, input register included
+  localparam int LANE_LATENCY = 31;
 
 endpackage

@@ -39,7 +39,9 @@ module dnr_regs (
   input  logic                core_error_toggle,
   input  logic                core_busy,
   input  logic [31:0]         core_stall_cycles,
-  input  logic [7:0]          core_max_latency
+  input  logic [7:0]          core_max_latency,
+  input  logic [25:0]         core_survivors,
+  input  logic [19:0]         core_flat_windows
 );
 
   localparam logic [9:0] ADDR_CTRL         = 10'h000;
@@ -51,6 +53,8 @@ module dnr_regs (
   localparam logic [9:0] ADDR_STALL_CYCLES = 10'h006;
   localparam logic [9:0] ADDR_MAX_LATENCY  = 10'h007;
   localparam logic [9:0] ADDR_STRIPE_COUNT = 10'h008;
+  localparam logic [9:0] ADDR_AC_SURVIVORS = 10'h009;
+  localparam logic [9:0] ADDR_FLAT_WINDOWS = 10'h00A;
 
   localparam logic [9:0]  WIDTH_RESET  = 10'd768;
   localparam logic [11:0] HEIGHT_RESET = 12'd1080;
@@ -268,6 +272,8 @@ module dnr_regs (
         ADDR_STALL_CYCLES: read_value = core_stall_cycles;
         ADDR_MAX_LATENCY:  read_value[7:0] = core_max_latency;
         ADDR_STRIPE_COUNT: read_value[15:0] = stripe_count;
+        ADDR_AC_SURVIVORS: read_value[25:0] = core_survivors;
+        ADDR_FLAT_WINDOWS: read_value[19:0] = core_flat_windows;
         default:           read_value = 32'd0;
       endcase
     end

@@ -1,7 +1,7 @@
 // Threshold and survivor count of a window, one coefficient column a cycle. AC coefficients whose
 // magnitude is below the window's threshold are zeroed and DC is kept. The survivors are counted
-// over the eight columns, and the weight floor(64 / (1 + N)) is held from the second cycle after the
-// last column's output for eight cycles.
+// over the eight columns, and the count N stands at the output in the cycle that count_done is
+// high. The weight floor(64 / (1 + N)) is held from the cycle after that for eight cycles.
 module dnr_threshold_count (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -13,7 +13,9 @@ module dnr_threshold_count (
   output logic                                out_valid,
   output logic [2:0]                          out_index,
   output logic [8*dnr_pkg::COEF_BITS-1:0]     out_data,
-  output logic [dnr_pkg::WEIGHT_BITS-1:0]     weight
+  output logic [dnr_pkg::WEIGHT_BITS-1:0]     weight,
+  output logic [5:0]                          count,
+  output logic                                count_done
 );
 
   localparam int COEF_BITS = dnr_pkg::COEF_BITS;
@@ -113,9 +115,6 @@ module dnr_threshold_count (
       column_count = column_count + 4'(survives_q[k]);
     end
   end
-
-  logic [5:0] count;
-  logic count_done;
 
   always_ff @(posedge clk) begin
     if (valid_q) begin

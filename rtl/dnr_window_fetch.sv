@@ -616,6 +616,10 @@ module dnr_window_fetch #(
   end
 
   // lane clock enables, open from issue until the window's last row has left the lane
+  // The gate passes the edges that end cycles 1 to GATE_CYCLES after the issue cycle. Row 0 meets
+  // the lane's input register in cycle WORDS + 3 and row 7 leaves the lane in cycle
+  // WORDS + LANE_LATENCY + 10, whose closing edge must pass too so that out_valid falls. That
+  // leaves two spare edges.
   logic [5:0] gate_count [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_gate

@@ -8,7 +8,7 @@ module tb_back;
 `endif
   localparam int SPAN = 2 * LANES + 6;
   localparam int STEP = 2 * LANES;
-  localparam int LANE_DELAY = 33;
+  localparam int LANE_DELAY = 34;
   localparam int STRIPES = 11;
 
   // stripes: width, height, issue gaps, flush backpressure

@@ -96,11 +96,11 @@ module clock_gate_tb;
       errors++;
     end
 
-    if (errors == 0) begin
-      $display("PASS");
-      $finish;
+    if (errors != 0) begin
+      $fatal(1, "clock gate test failed");
     end
-    $fatal(1, "clock gate test failed");
+    $display("PASS");
+    $finish;
   end
 
 endmodule

@@ -9,6 +9,11 @@ module tb_lane (
   localparam int RESET_WINDOW = WINDOWS / 2;
   localparam int GATE_BLOCK = 50;
 
+  // Row 0 in to row 0 out with the input register, and row 0 in to the cycle of count_done. Both
+  // are fixed here rather than taken from the package, so that a change of either is seen.
+  localparam int EXPECTED_LATENCY = 31;
+  localparam int COUNT_DELAY = 24;
+
   int matrix [8][8] = '{
     '{64,  64,  64,  64,  64,  64,  64,  64},
     '{89,  75,  50,  18, -18, -50, -75, -89},
@@ -26,11 +31,13 @@ module tb_lane (
   int start [WINDOWS];
   int expect_wx [WINDOWS][8][8];
   int expect_weight [WINDOWS];
+  int expect_count [WINDOWS];
   int coef [8][8];
 
   int in_window [];
   int out_window [];
   int out_row [];
+  int count_window [];
   bit gate_needed [];
   bit gate_free [];
   int reset_cycle;
@@ -45,6 +52,8 @@ module tb_lane (
   int clipped;
   int max_coef;
   int max_recon;
+  int flat_windows;
+  int counts_checked;
   int errors;
 
   // reference, forward half
@@ -132,6 +141,10 @@ module tb_lane (
       end
     end
     expect_weight[w] = weight;
+    expect_count[w] = survivors;
+    if (survivors == 0) begin
+      flat_windows++;
+    end
     weight_seen[weight]++;
   endfunction
 
@@ -235,11 +248,13 @@ module tb_lane (
     in_window = new[last_cycle + 1];
     out_window = new[last_cycle + 1];
     out_row = new[last_cycle + 1];
+    count_window = new[last_cycle + 1];
     gate_needed = new[last_cycle + 1];
     gate_free = new[last_cycle / GATE_BLOCK + 1];
     for (int n = 0; n <= last_cycle; n++) begin
       in_window[n] = -1;
       out_window[n] = -1;
+      count_window[n] = -1;
       gate_needed[n] = n < 8 || (n >= reset_cycle && n < reset_cycle + 4);
     end
     for (int b = 0; b <= last_cycle / GATE_BLOCK; b++) begin
@@ -252,6 +267,9 @@ module tb_lane (
           out_window[start[w] + k + LANE_LATENCY] = w;
           out_row[start[w] + k + LANE_LATENCY] = k;
         end
+      end
+      if (w >= RESET_WINDOW || start[w] + COUNT_DELAY <= reset_cycle) begin
+        count_window[start[w] + COUNT_DELAY] = w;
       end
       for (int n = start[w]; n <= start[w] + 7 + LANE_LATENCY; n++) begin
         gate_needed[n] = 1'b1;
@@ -271,6 +289,9 @@ module tb_lane (
   logic out_first;
   logic [8*WX_BITS-1:0] out_wx;
   logic [WEIGHT_BITS-1:0] out_weight;
+  logic [5:0] count;
+  logic count_done;
+  logic [4:0] scan_out;
 
   assign lane_clk = clk && gate_open;
 
@@ -284,7 +305,12 @@ module tb_lane (
     .out_valid    (out_valid),
     .out_first    (out_first),
     .out_wx       (out_wx),
-    .out_weight   (out_weight)
+    .out_weight   (out_weight),
+    .count        (count),
+    .count_done   (count_done),
+    .scan_en      (1'b0),
+    .scan_in      (5'd0),
+    .scan_out     (scan_out)
   );
 
   task automatic fail(int n, string what);
@@ -294,10 +320,32 @@ module tb_lane (
     end
   endtask
 
+  task automatic check_count(int n);
+    int w;
+    w = count_window[n];
+    if (w < 0) begin
+      if (count_done !== 1'b0) begin
+        fail(n, "count_done without a window");
+      end
+      return;
+    end
+    if (count_done !== 1'b1) begin
+      fail(n, $sformatf("window %0d: count_done missing", w));
+      return;
+    end
+    if (count !== 6'(expect_count[w])) begin
+      fail(n, $sformatf("window %0d: count %0d, expected %0d", w, count, expect_count[w]));
+    end
+    counts_checked++;
+  endtask
+
   task automatic check_outputs(int n);
     int w;
     int k;
     int got;
+    if (scan_out !== 5'd0) begin
+      fail(n, "scan_out not low");
+    end
     w = out_window[n];
     k = out_row[n];
     if (w < 0) begin
@@ -366,8 +414,13 @@ module tb_lane (
     $write("\n");
     $display("boundary thresholds %0d, largest |C| %0d, largest |x| %0d, inverse clips %0d",
              boundary_thresholds, max_coef, max_recon, clipped);
-    $display("measured latency %0d cycles, LANE_LATENCY %0d", first_out_cycle - first_in_cycle, LANE_LATENCY);
-    if (first_out_cycle - first_in_cycle != LANE_LATENCY) begin
+    $display("counts checked %0d, flat windows %0d", counts_checked, flat_windows);
+    $display("measured latency %0d cycles, LANE_LATENCY %0d, expected %0d",
+             first_out_cycle - first_in_cycle, LANE_LATENCY, EXPECTED_LATENCY);
+    if (first_out_cycle - first_in_cycle != EXPECTED_LATENCY || LANE_LATENCY != EXPECTED_LATENCY) begin
+      errors++;
+    end
+    if (counts_checked == 0 || flat_windows == 0) begin
       errors++;
     end
     if (errors != 0) begin
@@ -387,6 +440,7 @@ module tb_lane (
     if (cycle <= last_cycle) begin
       if (cycle >= 2) begin
         check_outputs(cycle);
+        check_count(cycle);
       end
       if (first_out_cycle < 0 && out_valid === 1'b1 && out_first === 1'b1) begin
         first_out_cycle = cycle;
