@@ -798,3 +798,171 @@ Total                                           39.0
 =========================== ====== ============ ===========
 
 The standard-cell power comes from the workload run's activity and is not yet measured.
+
+
+Derivative dnr3
+===============
+
+The derivative ``dnr3`` is module ``dnr`` with three lanes (``LANES = 3`` in ``dnr_pkg``) in two
+levels. The lane, ``dnr_lane``, is hardened once and placed three times under the top, which
+instantiates it with no parameter override as ``g_lane[l].u_lane`` behind its own clock gate
+``g_lane[l].u_lane_gate``. The function is that of release 1.2, and the stripe statistics of
+functional ECO 1 are part of the RTL. The sections above describe release 1.x at two lanes, and
+where their figures depend on the lane count this section gives the three-lane ones.
+
+At three lanes a batch steps six columns, exactly one line-buffer word, so the fetch reads two
+words a row for every batch and every window starts at offset 0 of its word. A batch touches
+``2 * 3 + 6 = 12`` tile columns, within the 16 slots. The carried-row store drains six columns,
+two whole words, so no sums wait for the next batch, and the lane combine sums twelve columns.
+
+Lane boundary
+-------------
+
+================= =================================================== ==== =========
+Group             Ports                                               Edge Direction
+================= =================================================== ==== =========
+Clock and reset   ``clk`` (core_clk after the lane's gate), ``rst_n`` west in
+Window in         ``in_valid``, ``in_first``, ``in_row[79:0]``,       west in
+                  ``in_threshold[15:0]``
+Weighted rows out ``out_valid``, ``out_first``, ``out_wx[151:0]``,    east out
+                  ``out_weight[6:0]``
+Count out         ``count[5:0]``, ``count_done``                      west out
+Scan              ``scan_en``, ``scan_in[4:0]``                       west in
+Scan              ``scan_out[4:0]``                                   west out
+================= =================================================== ==== =========
+
+Every lane output leaves a flop. The weighted rows come from the weight multiply's output
+register, and ``count`` and ``count_done`` are the threshold-and-count unit's own flops. The
+count is valid in the one cycle in which count_done is high, 24 cycles after the window's row 0
+enters the lane.
+
+In release 1.x the row butterfly of the forward row engine sat between the lane's inputs and its
+first register. Once the lane is a level of its own, that path would cross the boundary with
+logic on both sides, and its budget would have to be split between two layouts. The lane
+therefore registers all 98 input bits (in_valid, in_first, in_row and in_threshold) before any
+logic, and the path from the fetch's lane registers to the lane is a wire between two flops.
+The row-index select on in_first now follows this register.
+
+Latency and clock gate
+----------------------
+
+The input register makes ``LANE_LATENCY`` 31 cycles from row 0 in to row 0 out. It is the one
+register that the window path could take, since the window latency at three lanes was 43 cycles
+against the limit of 44.
+
+======== ================================================================
+Cycle    Row 0 of a batch at three lanes
+======== ================================================================
+t0       word 0 read from the line-buffer macro of row r0
+t0+1     word 1 read from the same macro
+t0+2     word 0 in the wrapper's output register
+t0+3     word 1 in the wrapper's output register, word 0 held
+t0+4     row 0 in the fetch's lane register, aligned to each lane's window
+t0+5     row 0 in the lane's input register
+t0+35    row 0 leaves the lane and is summed across the lanes
+t0+36    tile row 0 updated
+t0+43    tile row 7 updated
+======== ================================================================
+
+The window latency is therefore 44 cycles. At two or four lanes the fetch reads three words a
+row, and the same lane would give 45, so those lane counts need an engine to give up a register
+first.
+
+The lane's clock gate is enabled from the cycle after the batch issues and stays open for
+``GATE_CYCLES = WORDS + LANE_LATENCY + 12`` cycles, 45 at three lanes. Counting from the issue
+cycle, row 0 meets the lane's input register in cycle ``WORDS + 3`` and row 7 leaves the lane in
+cycle ``WORDS + LANE_LATENCY + 10``. The edge that ends that cycle must pass as well, so that
+out_valid falls before the clock stops. This leaves two spare edges, as in release 1.x, because
+the open time follows LANE_LATENCY.
+
+Stripe statistics at three lanes
+--------------------------------
+
+``u_stripe_stats`` sits beside the registers and takes each lane's count and count_done through
+one register stage. The rule of the section Stripe statistics holds unchanged: a lane's count is
+added, and its window counted as flat, only in a cycle in which that lane's own count_done is
+high. At three lanes a pass of ``W/2 - 3`` windows ends in a batch of one, two or three windows.
+At W = 16, for example, the windows at columns 0 to 8 go in batches {0, 2, 4} and {6, 8}, and in
+the second batch lane 2 still holds the count of window 4.
+
+The lanes finish a batch together, so a cycle can add ``3 * 63 = 189``. A segment of b bits that
+takes at most 2^b in a cycle never carries more than one, since ``(2^b - 1) + 2^b < 2^(b+1)``.
+The low segment of AC_SURVIVORS is therefore 8 bits wide, and each higher segment takes only the
+one-bit carry of the segment below, a cycle late.
+
+================ =========== ================== =================================
+Sum              Segment     Largest input      Largest total before the carry
+================ =========== ================== =================================
+AC_SURVIVORS     [7:0]       189                ``255 + 189 = 444``, below 512
+AC_SURVIVORS     [13:8]      carry 1            ``63 + 1 = 64``
+AC_SURVIVORS     [19:14]     carry 1            ``63 + 1 = 64``
+AC_SURVIVORS     [25:20]     carry 1            never wraps (largest sum 48,990,123)
+FLAT_WINDOWS     [4:0]       3                  ``31 + 3 = 34``, below 64
+FLAT_WINDOWS     [9:5]       carry 1            ``31 + 1 = 32``
+FLAT_WINDOWS     [14:10]     carry 1            ``31 + 1 = 32``
+FLAT_WINDOWS     [19:15]     carry 1            never wraps (largest count 777,621)
+================ =========== ================== =================================
+
+With every threshold at 0 on noise, every window has N = 63. From 0 the low segment goes to 189,
+then to 122 with a carry (378), then to 55 with a carry (311). The 7-bit low segment of release
+1.2 gives 61, 122 and then 311, which needs a carry of two and loses 256. Four lanes add at most 252, so the same segments
+hold for every lane count from 2 to 4, and the unit refuses to elaborate above that. The sums are
+whole six cycles after the last count_done, long before the stripe's last output beat.
+
+The unit has 170 core_clk flops at three lanes: 18 for the lanes' counts, 3 for their done flags,
+10 for the cycle's totals, 46 for the running sums, 6 for the carries, 1 for the delayed busy
+flag and 86 for the held registers.
+
+Scan
+----
+
+The top keeps release 1.x's scan ports, ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``,
+with scan_out tied low in the RTL. Each lane has ``scan_en`` and five segments, ``scan_in[4:0]``
+to ``scan_out[4:0]``. Each of the 15 core_clk chains runs through exactly one lane segment and one
+top segment, and the cfg_clk chain stays in the top. The top drives every lane's scan_en from its
+own scan_en port. Synthesis turns wide enables inside the lane into clock gates (six in the
+threshold-and-count unit in the lane's trial synthesis), and these take the lane's scan_en on
+their test enable after scan insertion, as do the scan flops.
+
+In the RTL the lane's scan_in is unread and its scan_out is tied low. The top ties each lane's
+scan_in low and leaves its scan_out open, and the top's scan stage connects both after placement.
+Which top chain enters which lane segment, and whether the top segment comes before or after the
+lane, is best chosen from where the lanes and the top's flops are placed. Fixed connections in the
+RTL would take that choice away and would have to be undone by the stitch.
+
+Figures at three lanes
+----------------------
+
+The figures below come from the RTL of commit 3cb5eff. The whole-design run is the front end's
+unit testbench (``tests/unit/front/top_tb.sv``, threshold 0, seed 1, ``make top`` and
+``make top-wide``) in Verilator, which compares every output sample with the model. The lane
+figures come from ``make synth-unit UNIT=dnr_lane SYNTH_THREADS=2``, a synthesis of the lane
+alone at 709.2 ps before scan insertion.
+
+=================== ============== =========== ============ ==============
+Stripe              Cycles         Throughput  STALL_CYCLES MAX_LATENCY
+=================== ============== =========== ============ ==============
+16 x 16             392            43.54%      155          44
+24 x 16             438            58.45%      114          44
+48 x 24             857            89.61%      4            44
+64 x 40             1,710          99.81%      0            44
+768 x 1080          549,151        100.69%     0            44
+=================== ============== =========== ============ ==============
+
+The 768 x 1080 stripe gives 829,440 samples in 549,151 cycles, which is 1,510 samples a thousand
+cycles against the bar of 1,485. The cycle counts run from the first input beat to the last
+output beat.
+
+=================== ============
+Lane, synthesis     Figure
+=================== ============
+Cells               24,112
+Flops               5,017
+Cell area           3,720.7 um2
+=================== ============
+
+The plan estimated about 23,000 cells for the lane. The first synthesis of the whole block at
+three lanes gave 22,716 cells a lane (*First synthesis of the whole block* in runs/), which had
+neither the input register nor the count outputs and was optimised across the lane's border. The
+5,017 flops include the 98 of the input register. Scan insertion adds no flops but replaces each
+with its scan twin.
