@@ -909,6 +909,13 @@ then to 122 with a carry (378), then to 55 with a carry (311). The 7-bit low seg
 hold for every lane count from 2 to 4, and the unit refuses to elaborate above that. The sums are
 whole six cycles after the last count_done, long before the stripe's last output beat.
 
+The unit testbench of the statistics (``tests/unit/stats/run.sh LANES``) runs stripes of 20,000
+batches with every window at N = 63, which carries into every segment, stripes of random counts
+whose last batch of each pass leaves lanes idle with stale counts, and stripes of flat windows
+alone. It passes at 2, 3 and 4 lanes. With the 7-bit low segment of release 1.2 at three lanes it
+reads AC_SURVIVORS as 1,340,419 against 3,777,795, and with counts added whenever any lane is
+done it reads 3,778,753.
+
 The unit has 170 core_clk flops at three lanes: 18 for the lanes' counts, 3 for their done flags,
 10 for the cycle's totals, 46 for the running sums, 6 for the carries, 1 for the delayed busy
 flag and 86 for the held registers.
@@ -962,7 +969,7 @@ Cell area           3,720.7 um2
 =================== ============
 
 The plan estimated about 23,000 cells for the lane. The first synthesis of the whole block at
-three lanes gave 22,716 cells a lane (*First synthesis of the whole block* in runs/), which had
+three lanes gave 22,716 cells a lane (run record *First synthesis of the whole block*), which had
 neither the input register nor the count outputs and was optimised across the lane's border. The
 5,017 flops include the 98 of the input register. Scan insertion adds no flops but replaces each
 with its scan twin.

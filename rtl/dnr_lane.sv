@@ -25,9 +25,11 @@ module dnr_lane (
   output logic [5:0]                             count,
   output logic                                   count_done,
 
-  // scan
+  // scan, read only by the chains stitched into the netlist
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                                   scan_en,
   input  logic [4:0]                             scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [4:0]                             scan_out
 );
 
@@ -45,7 +47,6 @@ module dnr_lane (
     $error("dnr_lane: pipeline depth %0d differs from LANE_LATENCY", PIPELINE_DEPTH);
   end
 
-  // Scan chains are stitched into the netlist after placement, so the RTL only carries the ports.
   assign scan_out = '0;
 
   // input register

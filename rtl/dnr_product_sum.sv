@@ -29,32 +29,32 @@ module dnr_product_sum #(
   endfunction
 
   function automatic int ones(int value);
-    int count;
-    count = 0;
+    int total;
+    total = 0;
     for (int b = 0; b < 8; b++) begin
-      count += (value >> b) & 1;
+      total += (value >> b) & 1;
     end
-    return count;
+    return total;
   endfunction
 
   function automatic int first_term(int i);
-    int count;
-    count = 0;
+    int total;
+    total = 0;
     for (int j = 0; j < i; j++) begin
-      count += ones(magnitude(j));
+      total += ones(magnitude(j));
     end
-    return count;
+    return total;
   endfunction
 
   function automatic int negative_terms();
-    int count;
-    count = 0;
+    int total;
+    total = 0;
     for (int j = 0; j < 4; j++) begin
       if (coefficient(j) < 0) begin
-        count += ones(magnitude(j));
+        total += ones(magnitude(j));
       end
     end
-    return count;
+    return total;
   endfunction
 
   localparam int TERMS = first_term(4);

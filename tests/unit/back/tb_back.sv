@@ -8,7 +8,8 @@ module tb_back;
 `endif
   localparam int SPAN = 2 * LANES + 6;
   localparam int STEP = 2 * LANES;
-  localparam int LANE_DELAY = 34;
+  // batch_issue to row 0 out of the lanes in the whole design at three lanes
+  localparam int LANE_DELAY = 35;
   localparam int STRIPES = 11;
 
   // stripes: width, height, issue gaps, flush backpressure
