@@ -841,7 +841,10 @@ first register. Once the lane is a level of its own, that path would cross the b
 logic on both sides, and its budget would have to be split between two layouts. The lane
 therefore registers all 98 input bits (in_valid, in_first, in_row and in_threshold) before any
 logic, and the path from the fetch's lane registers to the lane is a wire between two flops.
-The row-index select on in_first now follows this register.
+The row-index select on in_first now follows this register. In the lane's trial netlist (see
+Figures at three lanes) every output is driven by a flop through one inverter, because the kit's
+flops have only an inverted output, and in_valid and in_first pass one gate of their synchronous
+reset. in_row and in_threshold reach their flops directly.
 
 Latency and clock gate
 ----------------------
