@@ -8,7 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build
-SIGNOFF_CONFIG := signoff/dnr.toml
+SIGNOFF_CONFIG := signoff/dnr3.toml
 
 # RTL sources, in the order of design.json
 ifneq ($(wildcard design.json),)
@@ -77,9 +77,6 @@ synth-unit:
 
 # Layout, from floorplan to the hand-off views and the picture
 -include flow/flow.mk
-
-# Functional ECO 1 on the routed database, with its own patched copy of the sources
-include eco/eco1.mk
 
 # Released designs, rebuilt and signed off from their release commits
 include release.mk

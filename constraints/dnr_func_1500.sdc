@@ -1,8 +1,0 @@
-# dnr functional sign-off mode at 1.5 GHz: the layout constraints with scan held off
-
-set core_period 666.6
-source [file join [file dirname [info script]] dnr_flow.sdc]
-
-# Scan shift is off in functional mode. The layout leaves scan_en free so that the shift paths
-# through the clock gates get hold repair.
-set_case_analysis 0 [get_ports scan_en]
