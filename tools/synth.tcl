@@ -1,6 +1,6 @@
-# gatesyn script for dnr: gatesyn tools/synth.tcl -out DIR -threads N [-top T -sdc FILE -resets PORTS] SOURCES..
+# gatesyn script for dnr: gatesyn tools/synth.tcl -out DIR -threads N [-top T -sdc FILE -resets PORTS -blackbox MODULES -block_libs FILES] SOURCES..
 
-set options [dict create -top dnr -sdc constraints/dnr_flow.sdc -resets {core_rst_n cfg_rst_n} -threads 1]
+set options [dict create -top dnr -sdc constraints/dnr_flow.sdc -resets {core_rst_n cfg_rst_n} -threads 1 -blackbox {} -block_libs {}]
 while {[string match -* [lindex $argv 0]]} {
     set argv [lassign $argv option value]
     dict set options $option $value
@@ -22,6 +22,14 @@ foreach group {SEQ INVBUF SIMPLE AO OA} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# Hardened blocks
+# A block named by -blackbox stays one instance. Until its own timing model is given by
+# -block_libs, synthesis guesses its pin times from the period and counts its pins as loads only.
+set blackboxes [dict get $options -blackbox]
+foreach file [dict get $options -block_libs] {
+    read_liberty $file
+}
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeram_256x128.lef
@@ -41,7 +49,11 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # RTL and constraints
-read_rtl -top $top {*}$sources
+set box_options {}
+foreach module $blackboxes {
+    lappend box_options -blackbox $module
+}
+read_rtl -top $top {*}$box_options {*}$sources
 set_reset_inputs [dict get $options -resets]
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
@@ -78,7 +90,7 @@ report_cell_usage -flat > $out/cell_usage.txt
 report_self_check > $out/self_check.txt
 
 # Counts by unit
-set kinds {cells logic flops gates macros slvt cell_area macro_area}
+set kinds {cells logic flops gates macros slvt cell_area macro_area blocks}
 set units [list $top {*}[lsort [dict keys $unit_module]] total]
 foreach unit $units {
     foreach kind $kinds { set count($unit,$kind) 0 }
@@ -87,6 +99,10 @@ foreach cell [get_cells *] {
     set type [get_property $cell ref_name]
     set prefix [lindex [split [get_full_name $cell] /] 0]
     set unit [expr {[dict exists $unit_module $prefix] ? $prefix : $top}]
+    if {$type in $blackboxes} {
+        foreach key [list $unit total] { incr count($key,blocks) }
+        continue
+    }
     foreach key [list $unit total] {
         incr count($key,cells)
         if {![regexp {^(BUF|HB|TIE)} $type]} { incr count($key,logic) }
@@ -104,9 +120,13 @@ puts $table [join [list unit module {*}$kinds] \t]
 foreach unit $units {
     set module [expr {[dict exists $unit_module $unit] ? [dict get $unit_module $unit] : $unit}]
     set row [list $unit $module]
-    foreach kind $kinds { lappend row $count($unit,$kind) }
-    lset row end-1 [format %.1f [lindex $row end-1]]
-    lset row end [format %.1f [lindex $row end]]
+    foreach kind $kinds {
+        if {[string match *_area $kind]} {
+            lappend row [format %.1f $count($unit,$kind)]
+        } else {
+            lappend row $count($unit,$kind)
+        }
+    }
     puts $table [join $row \t]
 }
 close $table
