@@ -1,4 +1,4 @@
-# gatesyn script for dnr: gatesyn tools/synth.tcl -out DIR -threads N [-top T -sdc FILE -resets PORTS] SOURCES..
+# gatesyn script of a level: gatesyn tools/synth.tcl -out DIR -threads N [-name LEVEL -top T -sdc FILE -resets PORTS] SOURCES..
 
 set options [dict create -top dnr -sdc constraints/dnr_flow.sdc -resets {core_rst_n cfg_rst_n} -threads 1]
 while {[string match -* [lindex $argv 0]]} {
@@ -7,6 +7,7 @@ while {[string match -* [lindex $argv 0]]} {
 }
 set out [dict get $options -out]
 set top [dict get $options -top]
+set name [expr {[dict exists $options -name] ? [dict get $options -name] : $top}]
 set sources $argv
 
 file delete -force $out/stages
@@ -69,7 +70,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 synthesize -stages $out/stages
 
 # Netlist and reports
-write_netlist -flat -paths $out/dnr.v
+write_netlist -flat -paths $out/$name.v
 write_register_record -flat $out/registers.tsv
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
