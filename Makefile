@@ -8,7 +8,6 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build
-SIGNOFF_CONFIG := signoff/dnr.toml
 
 # RTL sources, in the order of design.json
 ifneq ($(wildcard design.json),)
@@ -32,17 +31,30 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Levels
+# The derivative is built in two levels: the lane, hardened once, and the top level that places it
+# three times. Every target works on the level that LEVEL names, from the files in flow/LEVEL/
+# and constraints/LEVEL_*.sdc, into build/LEVEL/.
+LEVELS := dnr_lane dnr3
+LEVEL ?= dnr_lane
+export LEVEL
+ifeq ($(wildcard flow/$(LEVEL)/level.mk),)
+$(error level $(LEVEL) has no flow/$(LEVEL)/level.mk)
+endif
+include flow/$(LEVEL)/level.mk
+
 # Synthesis
-SYNTH_DIR := $(BUILD)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/dnr.v
-FLOW_SDC := constraints/dnr_flow.sdc
+SYNTH_DIR := $(BUILD)/$(LEVEL)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).v
+FLOW_SDC := constraints/$(LEVEL)_flow.sdc
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SDC) /opt/signoff/sdc.tcl,$(SYNTH) $(SYNTH_THREADS) $(TOOL_VERSIONS))
+	$(call stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SDC) /opt/signoff/sdc.tcl,$(SYNTH) $(SYNTH_THREADS) $(LEVEL_MODULE) $(LEVEL_RESETS) $(LEVEL_SYNTH_OPTIONS) $(TOOL_VERSIONS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -f $@
-	$(SYNTH) $(SYNTH_SCRIPT) -out $(SYNTH_DIR) -threads $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_SCRIPT) -out $(SYNTH_DIR) -name $(LEVEL) -top $(LEVEL_MODULE) -sdc $(FLOW_SDC) \
+		-resets '$(LEVEL_RESETS)' $(LEVEL_SYNTH_OPTIONS) -threads $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 	column -t $(SYNTH_DIR)/units.tsv
@@ -51,7 +63,7 @@ $(SYNTH_DIR)/timing.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC) scripts/synth_timing.tcl,)
 
 $(SYNTH_DIR)/timing.txt: $(SYNTH_DIR)/timing.sha
-	NETLIST=$(SYNTH_NETLIST) REPORT=$@ sta -no_init -exit scripts/synth_timing.tcl > $(SYNTH_DIR)/timing.log 2>&1
+	NETLIST=$(SYNTH_NETLIST) MODULE=$(LEVEL_MODULE) SDC=$(FLOW_SDC) REPORT=$@ sta -no_init -exit scripts/synth_timing.tcl > $(SYNTH_DIR)/timing.log 2>&1
 	grep -E '^(wns|tns|worst)' $@
 
 .PHONY: synth synth-timing
@@ -76,13 +88,10 @@ synth-unit:
 	column -t $(UNIT_DIR)/units.tsv
 
 # Layout, from floorplan to the hand-off views and the picture
--include flow/flow.mk
-
-# Functional ECO 1 on the routed database, with its own patched copy of the sources
-include eco/eco1.mk
+include flow/flow.mk
 
 # Equivalence with the RTL
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR := $(BUILD)/$(LEVEL)/equiv
 
 $(EQUIV_DIR)/synth/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV) $(EQUIV_THREADS) $(TOOL_VERSIONS))
@@ -113,6 +122,7 @@ equiv: $(EQUIV_DIR)/synth/passed
 equiv-layout: $(EQUIV_DIR)/layout/passed
 
 # Sign-off
+SIGNOFF_CONFIG := $(LEVEL_CONFIG)
 # Other makefiles add their own checks to OWN_CHECKS. They run even where the command fails,
 # and make signoff fails if any of them does.
 EARLY_INPUT ?= $(SYNTH_NETLIST)
@@ -134,18 +144,10 @@ done; \
 echo "$(1): $$failed of $(words $(2)) steps failed"; test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-1500 signoff-early signoff-bench own-checks
+.PHONY: signoff signoff-early signoff-bench own-checks
 signoff: final equiv-layout
 	status=0; signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
-
-# The 1.5 GHz grade on the same layout, with its own functional SDC in the clock check
-GRADE_CONFIG := signoff/dnr_1500.toml
-GRADE_FUNC_SDC := constraints/dnr_func_1500.sdc
-signoff-1500: final equiv-layout
-	status=0; signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(GRADE_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own-checks FUNC_SDC=$(GRADE_FUNC_SDC) CHECKS_DIR=$(BUILD)/checks-1500 || status=1; \
-	exit $$status
 
 own-checks:
 	@$(call run_steps,own-checks,$(OWN_CHECKS))
@@ -157,11 +159,12 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # Own checks of the routed block
-CHECKS_DIR := $(BUILD)/checks
-FUNC_SDC := constraints/dnr_func.sdc
+CHECKS_DIR := $(BUILD)/$(LEVEL)/checks
+FUNC_SDC := constraints/$(LEVEL)_func.sdc
+SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
 CHECK_PNR_FLAGS := $(filter-out -threads $(PNR_THREADS),$(PNR_FLAGS)) -threads 1
 CLOCK_CHECKS := $(foreach mode,func shift,$(foreach corner,SS TT FF,clock-check-$(mode)-$(corner)))
-OWN_CHECKS += scan-check clock-check slvt-check acc-tile-check reset-xcheck
+OWN_CHECKS += $(LEVEL_OWN_CHECKS)
 
 .PHONY: scan-check clock-check slvt-check acc-tile-check reset-xcheck
 scan-check: $(LAYOUT_DIR)/8_final.odb
@@ -172,7 +175,7 @@ scan-check: $(LAYOUT_DIR)/8_final.odb
 clock-check-%: $(LAYOUT_DIR)/8_final.odb FORCE
 	@mkdir -p $(CHECKS_DIR)/clock
 	CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
-	CHECK_SDC=$(if $(filter func-%,$*),$(FUNC_SDC),constraints/dnr_shift.sdc) \
+	CHECK_SDC=$(if $(filter func-%,$*),$(FUNC_SDC),$(SHIFT_SDC)) \
 	CHECK_DEF=$(LAYOUT_DIR)/8_final.def CHECK_SPEF=$(LAYOUT_DIR)/8_final.spef CHECK_REPORT=$(CHECKS_DIR)/clock/$*.txt \
 		$(PNR) $(CHECK_PNR_FLAGS) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock/$*.log 2>&1 \
 		|| { grep -m 20 '^FAIL' $(CHECKS_DIR)/clock/$*.txt || tail -12 $(CHECKS_DIR)/clock/$*.log; exit 1; }
@@ -203,26 +206,29 @@ reset-xcheck:
 	XCHECK_OUT=$(CHECKS_DIR)/xcheck sh tools/reset_xcheck.sh
 
 # Continuous integration
-# The ECO's patched bench runs beside the flow, on cores that the flow leaves free.
-CI_STEPS := ci-bench ci-flow-eco ci-early layout-check equiv-layout
+# Each level runs its own flow and early sign-off in a make of its own, the lane first, since the
+# top level is placed with the lane's views.
+CI_STEPS := ci-bench ci-levels equiv-layout
 
-.PHONY: ci ci-bench ci-flow ci-early ci-eco ci-flow-eco
+.PHONY: ci ci-bench ci-levels ci-level ci-early
 ci:
 	@$(call run_steps,ci,$(CI_STEPS))
 
-ci-flow-eco: ci-flow ci-eco
+ci-levels:
+	@failed=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level ci-level || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
 
-ci-eco: eco1-source
-	signoff run -j $(CHECK_THREADS) $(ECO_CONFIG) --only design,bench --out $(BUILD)/signoff-ci-eco
+ci-level: $(LEVEL_CI_TARGETS) ci-early layout-check
 
+# The testbench runs on the whole design, so it is judged with the top level's configuration.
+BENCH_CONFIG := signoff/dnr3.toml
 ci-bench:
 	python3 model/issue_schedule.py --check tb/dnr_tb_stalls.svh
-	signoff run -j $(CHECK_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
-
-ci-flow: route final
+	signoff run -j $(CHECK_THREADS) $(BENCH_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 ci-early: $(LAYOUT_DIR)/4_place.def
-	signoff run -j $(CHECK_THREADS) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff-early
+	signoff run -j $(CHECK_THREADS) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/$(LEVEL)/signoff-early
 
 # Equivalence attempt for a surviving mutant: make mutant-equiv MUTANT=4
 MUTANT ?= 4

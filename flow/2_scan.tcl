@@ -1,4 +1,4 @@
-# Scan flops and clock gates: every flop becomes its scan twin, and every SE pin goes on scan_en
+# Scan flops, clock gates and spare cells: every flop becomes its scan twin, every SE pin goes on scan_en
 
 source [file join [file dirname [info script]] common.tcl]
 open_stage 1_floorplan
@@ -89,6 +89,8 @@ if {$open_gates} {
     error "scan: $open_gates of $gates clock gates have SE off scan_en"
 }
 puts "scan: $joined of $gates clock gates joined to scan_en, $removed tie cells removed"
+
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 report_stage 2_scan
 save_stage 2_scan -def

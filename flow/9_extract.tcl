@@ -9,8 +9,11 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavor $vt_flavors {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-foreach master $macro_masters {
+foreach master $kit_macros {
     read_lef $platform_dir/lef/$master.lef
+}
+foreach block $hardened_blocks {
+    read_lef $repo_dir/build/$block/layout/views/$block.lef
 }
 read_def $layout_dir/8_final.def
 
@@ -25,4 +28,4 @@ dict for {layer ohms} $grid_resistance {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 file mkdir $layout_dir/views
-write_spef $layout_dir/views/dnr_SS.spef
+write_spef $layout_dir/views/${level}_SS.spef

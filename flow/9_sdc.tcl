@@ -8,11 +8,11 @@ set views_dir $layout_dir/views
 
 read_libraries [list $corner]
 read_db $layout_dir/8_final.odb
-read_spef $views_dir/dnr_SS.spef
+read_spef $views_dir/${level}_SS.spef
 set ::clock_tree_built 1
-read_sdc $repo_dir/constraints/dnr_$mode.sdc
+read_sdc $repo_dir/constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc -digits 3 $views_dir/dnr_${mode}_$corner_name.resolved
+write_sdc -digits 3 $views_dir/${level}_${mode}_$corner_name.resolved
 
 # Port slacks under the original constraints, for scripts/check_sdc.tcl
 source $repo_dir/scripts/port_slacks.tcl
@@ -23,7 +23,7 @@ write_port_slacks $views_dir/ports_${mode}_$corner_name.tsv
 # max and output min and early for the other two. The stand-alone file writes exactly those into
 # the delays. It drops only the credit for the clock path that an output's register shares with
 # the reference, so its output slacks are that much smaller.
-set resolved_file [open $views_dir/dnr_${mode}_$corner_name.resolved]
+set resolved_file [open $views_dir/${level}_${mode}_$corner_name.resolved]
 set resolved_lines [split [read $resolved_file] \n]
 close $resolved_file
 set arrivals {}
@@ -40,7 +40,7 @@ foreach line $resolved_lines {
         $clock_name $corner_name $pin_name $early $late $mean]
 }
 if {![dict size $arrivals]} {
-    error "sdc: constraints/dnr_$mode.sdc gave no port delay a reference register"
+    error "sdc: constraints/${level}_$mode.sdc gave no port delay a reference register"
 }
 
 # Delays and other port commands are written once a port. Commands that differ only in the port
@@ -103,12 +103,12 @@ proc port_patterns {names} {
     }
     return $patterns
 }
-file delete $views_dir/dnr_${mode}_$corner_name.resolved
+file delete $views_dir/${level}_${mode}_$corner_name.resolved
 
 # Stand-alone file
-set sdc_out [open $views_dir/dnr_${mode}_$corner_name.sdc w]
-puts $sdc_out "# dnr $mode mode at $corner_name on the routed layout (ps, fF)"
-puts $sdc_out "# Written by flow/9_sdc.tcl from constraints/dnr_$mode.sdc. Port budgets count from the mean clock"
+set sdc_out [open $views_dir/${level}_${mode}_$corner_name.sdc w]
+puts $sdc_out "# $level $mode mode at $corner_name on the routed layout (ps, fF)"
+puts $sdc_out "# Written by flow/9_sdc.tcl from constraints/${level}_$mode.sdc. Port budgets count from the mean clock"
 puts $sdc_out "# arrival at the registers. Each input delay adds the arrival at the register nearest that mean"
 puts $sdc_out "# (late for -max, early for -min), and each output delay takes it off (early for -max, late for -min):"
 dict for {pin_name values} $arrivals {

@@ -10,7 +10,7 @@ file mkdir [file dirname $model_file]
 # One corner a session, since with several loaded the fast model takes the slow clock-to-output.
 read_libraries [list $corner]
 read_db $layout_dir/8_final.odb
-read_spef $views_dir/dnr_SS.spef
+read_spef $views_dir/${level}_SS.spef
 set scene [lindex [sta::scenes] 0]
 
 # The drivers of the ports would be counted into every arc of the model, so set_driving_cell

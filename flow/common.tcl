@@ -11,7 +11,7 @@ set_thread_count $layout_threads
 file mkdir $layout_dir $layout_dir/reports
 
 proc liberty_files {corner} {
-    global platform_dir vt_flavors vt_lib_names macro_masters
+    global platform_dir vt_flavors vt_lib_names kit_macros hardened_blocks repo_dir
     set lib_dir $platform_dir/lib/NLDM
     set files {}
     foreach flavor $vt_flavors {
@@ -20,14 +20,30 @@ proc liberty_files {corner} {
             lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
         }
     }
-    # The macros have a typical view only, which serves both corners.
-    foreach master $macro_masters {
+    # The kit macros have a typical view only, which serves every corner.
+    foreach master $kit_macros {
         lappend files $lib_dir/$master.lib
+    }
+    # A hardened block has a model at SS and FF only, each made in its own session.
+    foreach block $hardened_blocks {
+        set corner_name [dict get {SS slow TT typical FF fast} $corner]
+        set model [block_view $block ${block}_$corner_name.lib]
+        lappend files $model
     }
     return $files
 }
 
-proc read_libraries {{corners {slow typical fast}}} {
+# View of a hardened block, from that level's own build folder
+proc block_view {block file} {
+    set path $::repo_dir/build/$block/layout/views/$file
+    if {![file exists $path]} {
+        error "views: $block has no $file yet (make views LEVEL=$block)"
+    }
+    return $path
+}
+
+proc read_libraries {{corners ""}} {
+    if {$corners eq ""} { set corners $::timing_corners }
     define_corners {*}$corners
     foreach corner $corners {
         foreach file [liberty_files [dict get {slow SS typical TT fast FF} $corner]] {
@@ -37,13 +53,16 @@ proc read_libraries {{corners {slow typical fast}}} {
 }
 
 proc read_lefs {} {
-    global platform_dir vt_flavors macro_masters
+    global platform_dir vt_flavors kit_macros hardened_blocks
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach flavor $vt_flavors {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     }
-    foreach master $macro_masters {
+    foreach master $kit_macros {
         read_lef $platform_dir/lef/$master.lef
+    }
+    foreach block $hardened_blocks {
+        read_lef [block_view $block $block.lef]
     }
 }
 
@@ -138,12 +157,10 @@ proc late_sink_arrivals {corner} {
 
 # Minimum input delays less the port hold margin, for hold repair only
 proc lower_input_delays {} {
-    set core_edge [at_mean_arrival core_clk]
-    set cfg_edge [at_mean_arrival cfg_clk]
-    set core_inputs [get_ports -filter "direction == input" {s_axis_pix_* s_axis_qp_* m_axis_pix_* core_rst_n scan_in* scan_en}]
-    set cfg_inputs [get_ports -filter "direction == input" {s_axil_* cfg_rst_n}]
-    set_input_delay {*}$core_edge -min -$::port_hold_margin $core_inputs
-    set_input_delay {*}$cfg_edge -min -$::port_hold_margin $cfg_inputs
+    dict for {clock patterns} $::input_port_clocks {
+        set ports [get_ports -filter "direction == input" $patterns]
+        set_input_delay {*}[at_mean_arrival $clock] -min -$::port_hold_margin $ports
+    }
 }
 
 proc save_stage {name args} {
@@ -181,6 +198,42 @@ proc is_repeater {inst} {
         }
     }
     expr {$inputs == 1 && $outputs == 1}
+}
+
+# Pins along the west or east edge in the given order, on the tracks of one layer, evenly spread
+# between low and high
+proc place_edge_pins {ports edge layer low high} {
+    global die_width
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set width [expr {[$tech_layer getWidth] / double($dbu)}]
+    lassign [[[ord::get_db_block] findTrackGrid $tech_layer] getGridPatternY 0] origin lines pitch
+    set origin [expr {$origin / double($dbu)}]
+    set pitch [expr {$pitch / double($dbu)}]
+    set step [expr {floor(($high - $low) / [llength $ports] / $pitch) * $pitch}]
+    if {$step < 2 * $pitch} {
+        error "$edge edge from $low to $high has no room for [llength $ports] pins on $layer"
+    }
+    set length [expr {4 * $width}]
+    set x [expr {$edge eq "west" ? $length / 2 : $die_width - $length / 2}]
+    set y [expr {$low + $step / 2}]
+    foreach port $ports {
+        set track_y [expr {$origin + round(($y - $origin) / $pitch) * $pitch}]
+        place_pin -pin_name $port -layer $layer -location [list $x $track_y] \
+            -pin_size [list $length $width] -force_to_die_boundary
+        set y [expr {$y + $step}]
+    }
+}
+
+# Port names matching the patterns, each bus in index order
+proc ports_in_order {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach name [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]] {
+            if {$name ni $names} { lappend names $name }
+        }
+    }
+    return $names
 }
 
 source [file join [file dirname [info script]] report.tcl]

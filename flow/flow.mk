@@ -1,8 +1,8 @@
-# Layout stages of dnr, included by the top Makefile
+# Layout stages of one level, included by the top Makefile
 
-LAYOUT_DIR ?= build/layout
-LAYOUT_NETLIST ?= build/synth/dnr.v
-LAYOUT_SDC ?= constraints/dnr_flow.sdc
+LAYOUT_DIR ?= $(BUILD)/$(LEVEL)/layout
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= $(FLOW_SDC)
 PNR ?= openroad
 PNR_FLAGS ?= -exit -no_init
 LAYOUT_HOOKS ?= $(wildcard tools/pnr_hooks.tcl)
@@ -10,7 +10,19 @@ PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 KLAYOUT ?= klayout
 export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_HOOKS
 
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl flow/report.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl
+# Every stage reads the shared and the level's settings and scripts.
+LEVEL_SCRIPTS := $(sort $(wildcard flow/$(LEVEL)/*.tcl))
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl flow/report.tcl $(LEVEL_SCRIPTS) $(LAYOUT_SDC) /opt/signoff/sdc.tcl
+
+# Hardened blocks of the level
+# A level that places a block reads its LEF and its SS and FF models, which a make of the
+# block's own level writes. The stages hash their contents, so a block that did not change
+# redoes nothing here.
+BLOCK_VIEWS := $(foreach block,$(LEVEL_BLOCKS),$(addprefix $(BUILD)/$(block)/layout/views/$(block),.lef .gds _slow.lib _fast.lib))
+.PHONY: block-views
+block-views:
+	$(foreach block,$(LEVEL_BLOCKS),$(MAKE) --no-print-directory LEVEL=$(block) views &&) true
+$(BLOCK_VIEWS): block-views ;
 
 # One stage reads the database of the stage before it. Each stage keeps a hash of its inputs'
 # contents, the stage before it by its own hash, and is redone only when that changes.
@@ -25,9 +37,9 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
 	@cat $(LAYOUT_DIR)/reports/$(1).txt
 endef
 
-$(eval $(call layout_stage,1_floorplan,,$(LAYOUT_NETLIST)))
-$(eval $(call layout_stage,2_scan,1_floorplan))
-$(eval $(call layout_stage,3_power,2_scan,flow/power_grid.tcl))
+$(eval $(call layout_stage,1_floorplan,,$(LAYOUT_NETLIST) $(BLOCK_VIEWS)))
+$(eval $(call layout_stage,2_scan,1_floorplan,flow/spare_cells.tcl))
+$(eval $(call layout_stage,3_power,2_scan))
 $(eval $(call layout_stage,4_place,3_power,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,5_cts,4_place,flow/scan_reorder.tcl))
 $(eval $(call layout_stage,6_grt,5_cts))
@@ -36,17 +48,19 @@ $(eval $(call layout_stage,7_eco,7_route))
 $(eval $(call layout_stage,8_final,7_eco))
 
 # GDS
-# The macros are abstracts without a layout, so their cells stay empty in the GDS.
+# Kit macros are abstracts without a layout, so their cells stay empty in the GDS. A hardened
+# block's cell comes from its own GDS.
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-$(LAYOUT_DIR)/dnr.gds: $(LAYOUT_DIR)/8_final.def scripts/def_to_gds.py
+$(LAYOUT_DIR)/$(LEVEL).gds: $(LAYOUT_DIR)/8_final.def scripts/def_to_gds.py $(filter %.gds %.lef,$(BLOCK_VIEWS))
 	$(KLAYOUT) -zz -rd platform=$(LAYOUT_PLATFORM) -rd def=$(LAYOUT_DIR)/8_final.def \
-	    -rd gds=$@ -rd empty_cells='fake*' -r scripts/def_to_gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	    -rd gds=$@ -rd empty_cells='fake*' -rd block_lefs='$(filter %.lef,$(BLOCK_VIEWS))' \
+	    -rd block_gds='$(filter %.gds,$(BLOCK_VIEWS))' -r scripts/def_to_gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 
 # Floorplan and scan targets
 layout-check: $(LAYOUT_DIR)/2_scan.def $(LAYOUT_DIR)/4_place.def
-	CHECK_DEF=$(LAYOUT_DIR)/2_scan.def CHECK_STAGE=floorplan $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl
-	CHECK_DEF=$(LAYOUT_DIR)/4_place.def CHECK_STAGE=placed $(PNR) $(PNR_FLAGS) flow/check_floorplan.tcl
+	CHECK_DEF=$(LAYOUT_DIR)/2_scan.def CHECK_STAGE=floorplan $(PNR) $(PNR_FLAGS) flow/$(LEVEL)/check_floorplan.tcl
+	CHECK_DEF=$(LAYOUT_DIR)/4_place.def CHECK_STAGE=placed $(PNR) $(PNR_FLAGS) flow/$(LEVEL)/check_floorplan.tcl
 
 # Placement density, routing demand and the clock tree for the run records
 layout-pictures: $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/8_final.def
@@ -64,53 +78,52 @@ VIEW_CORNER_SS := slow
 VIEW_CORNER_TT := typical
 VIEW_CORNER_FF := fast
 
-# Speed grades of the one layout, each by its functional mode: func at 709.2 ps (release 1.0)
-# and func_1500 at 666.6 ps. A grade's models and checks take the mode's name after func, so
-# func keeps the release's file names and func_1500 writes dnr_1500_slow.lib.
-VIEW_GRADES ?= func func_1500
+# Models of each mode that the level names. func keeps the plain names ($(LEVEL)_slow.lib), and
+# another mode, such as func_1500, writes $(LEVEL)_1500_slow.lib.
+VIEW_GRADES ?= $(LEVEL_VIEW_MODES)
 view_tag = $(patsubst func%,%,$(1))
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
-VIEW_SDCS := $(foreach mode,$(VIEW_GRADES) shift,$(foreach corner,SS TT FF,$(VIEWS_DIR)/dnr_$(mode)_$(corner).sdc))
-VIEW_MODELS := $(foreach mode,$(VIEW_GRADES),$(foreach corner,slow fast,$(VIEWS_DIR)/dnr$(call view_tag,$(mode))_$(corner).lib))
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,dnr.gds dnr.lef dnr.v dnr_pwr.v dnr_SS.spef dnr_TT.spef dnr_FF.spef) \
+VIEW_SDCS := $(foreach mode,$(VIEW_GRADES) shift,$(foreach corner,SS TT FF,$(VIEWS_DIR)/$(LEVEL)_$(mode)_$(corner).sdc))
+VIEW_MODELS := $(foreach mode,$(VIEW_GRADES),$(foreach corner,slow fast,$(VIEWS_DIR)/$(LEVEL)$(call view_tag,$(mode))_$(corner).lib))
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(LEVEL),.gds .lef .v _pwr.v _SS.spef _TT.spef _FF.spef) \
     $(VIEW_MODELS) $(VIEW_SDCS)
 VIEW_CHECKS := $(foreach mode,$(VIEW_GRADES) shift,$(VIEWS_DIR)/sdc_check_$(mode).txt) \
     $(foreach mode,$(VIEW_GRADES),$(VIEWS_DIR)/liberty_check$(call view_tag,$(mode)).rst)
 
 # Sign-off extracts once and times SS, TT and FF with the same parasitics.
-$(VIEWS_DIR)/dnr_SS.spef: $(LAYOUT_DIR)/8_final.def flow/9_extract.tcl flow/settings.tcl
+$(VIEWS_DIR)/$(LEVEL)_SS.spef: $(LAYOUT_DIR)/8_final.def flow/9_extract.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
 	$(EXTRACT) flow/9_extract.tcl > $(LAYOUT_DIR)/logs/9_extract.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/9_extract.log; exit 1; }
-$(VIEWS_DIR)/dnr_TT.spef $(VIEWS_DIR)/dnr_FF.spef: $(VIEWS_DIR)/dnr_SS.spef
+$(VIEWS_DIR)/$(LEVEL)_TT.spef $(VIEWS_DIR)/$(LEVEL)_FF.spef: $(VIEWS_DIR)/$(LEVEL)_SS.spef
 	cp $< $@
 
-$(VIEWS_DIR)/dnr.gds: $(LAYOUT_DIR)/dnr.gds
+$(VIEWS_DIR)/$(LEVEL).gds: $(LAYOUT_DIR)/$(LEVEL).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/dnr.lef: $(LAYOUT_DIR)/8_final.odb flow/9_abstract.tcl $(LAYOUT_COMMON)
+$(VIEWS_DIR)/$(LEVEL).lef: $(LAYOUT_DIR)/8_final.odb flow/9_abstract.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
 	$(PNR) $(PNR_FLAGS) flow/9_abstract.tcl > $(LAYOUT_DIR)/logs/9_abstract.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/9_abstract.log; exit 1; }
 	@grep '^views:' $(LAYOUT_DIR)/logs/9_abstract.log
-$(VIEWS_DIR)/dnr.v $(VIEWS_DIR)/dnr_pwr.v: $(VIEWS_DIR)/dnr.lef ;
+$(VIEWS_DIR)/$(LEVEL).v $(VIEWS_DIR)/$(LEVEL)_pwr.v: $(VIEWS_DIR)/$(LEVEL).lef ;
 
 # Liberty model of one grade at one corner, one corner a session, and the model read back as
 # the top level reads it with the stand-alone SDC of that corner
 # $(call view_model,MODE,TAG,CORNER)
 define view_model
-$(VIEWS_DIR)/dnr$(2)_$(3).lib: $(LAYOUT_DIR)/8_final.odb $(VIEWS_DIR)/dnr_SS.spef flow/9_views.tcl \
-    constraints/dnr_$(1).sdc $(LAYOUT_COMMON)
-	VIEW_CORNER=$(3) VIEW_SDC=constraints/dnr_$(1).sdc VIEW_LIB=$$@ \
+$(VIEWS_DIR)/$(LEVEL)$(2)_$(3).lib: $(LAYOUT_DIR)/8_final.odb $(VIEWS_DIR)/$(LEVEL)_SS.spef flow/9_views.tcl \
+    constraints/$(LEVEL)_$(1).sdc $(LAYOUT_COMMON)
+	VIEW_CORNER=$(3) VIEW_SDC=constraints/$(LEVEL)_$(1).sdc VIEW_LIB=$$@ \
 	    $$(PNR) $$(PNR_FLAGS) flow/9_views.tcl > $(LAYOUT_DIR)/logs/9_views$(2)_$(3).log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/9_views$(2)_$(3).log; exit 1; }
 	@grep '^views: .* port figures,' $(LAYOUT_DIR)/logs/9_views$(2)_$(3).log
 
-$(VIEWS_DIR)/liberty_check$(2)_$(VIEW_CORNER_$(3)).tsv: $(VIEWS_DIR)/dnr$(2)_$(3).lib $(VIEWS_DIR)/dnr.lef \
-    $(VIEWS_DIR)/dnr_$(1)_$(VIEW_CORNER_$(3)).sdc scripts/check_views.tcl flow/settings.tcl
-	VIEW_CORNER=$(3) VIEW_LIB=$$< VIEW_SDC=$(VIEWS_DIR)/dnr_$(1)_$(VIEW_CORNER_$(3)).sdc VIEW_CHECK=$$@ \
+$(VIEWS_DIR)/liberty_check$(2)_$(VIEW_CORNER_$(3)).tsv: $(VIEWS_DIR)/$(LEVEL)$(2)_$(3).lib $(VIEWS_DIR)/$(LEVEL).lef \
+    $(VIEWS_DIR)/$(LEVEL)_$(1)_$(VIEW_CORNER_$(3)).sdc scripts/check_views.tcl flow/settings.tcl
+	VIEW_CORNER=$(3) VIEW_LIB=$$< VIEW_SDC=$(VIEWS_DIR)/$(LEVEL)_$(1)_$(VIEW_CORNER_$(3)).sdc VIEW_CHECK=$$@ \
 	    $$(EXTRACT) scripts/check_views.tcl > $(LAYOUT_DIR)/logs/liberty_check$(2)_$(VIEW_CORNER_$(3)).log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/liberty_check$(2)_$(VIEW_CORNER_$(3)).log; exit 1; }
 endef
@@ -131,17 +144,17 @@ $(foreach mode,$(VIEW_GRADES),$(eval $(call view_grade,$(mode),$(call view_tag,$
 # One session writes both, the slacks first, so they are targets of one rule. Made from the SDC,
 # the slacks would look older on every later make and the checks would be redone.
 .SECONDEXPANSION:
-$(VIEWS_DIR)/dnr_%.sdc $(VIEWS_DIR)/ports_%.tsv: $(LAYOUT_DIR)/8_final.odb $(VIEWS_DIR)/dnr_SS.spef flow/9_sdc.tcl \
-    scripts/port_slacks.tcl constraints/dnr_$$(call view_mode,$$*).sdc $(LAYOUT_COMMON)
+$(VIEWS_DIR)/$(LEVEL)_%.sdc $(VIEWS_DIR)/ports_%.tsv: $(LAYOUT_DIR)/8_final.odb $(VIEWS_DIR)/$(LEVEL)_SS.spef flow/9_sdc.tcl \
+    scripts/port_slacks.tcl constraints/$(LEVEL)_$$(call view_mode,$$*).sdc $(LAYOUT_COMMON)
 	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(VIEW_CORNER_$(call view_corner,$*)) \
 	    $(PNR) $(PNR_FLAGS) flow/9_sdc.tcl > $(LAYOUT_DIR)/logs/9_sdc_$*.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/9_sdc_$*.log; exit 1; }
 	@grep '^sdc:' $(LAYOUT_DIR)/logs/9_sdc_$*.log
-.SECONDARY: $(VIEW_SDCS:$(VIEWS_DIR)/dnr_%.sdc=$(VIEWS_DIR)/ports_%.tsv)
+.SECONDARY: $(VIEW_SDCS:$(VIEWS_DIR)/$(LEVEL)_%.sdc=$(VIEWS_DIR)/ports_%.tsv)
 
 # The stand-alone SDC must time every port as the original at SS.
-$(VIEWS_DIR)/sdc_check_%.txt: $(VIEWS_DIR)/dnr_%_SS.sdc $(VIEWS_DIR)/ports_%_SS.tsv scripts/check_sdc.tcl
-	CHECK_CORNER=slow CHECK_SDC=$(VIEWS_DIR)/dnr_$*_SS.sdc CHECK_REFERENCE=$(VIEWS_DIR)/ports_$*_SS.tsv \
+$(VIEWS_DIR)/sdc_check_%.txt: $(VIEWS_DIR)/$(LEVEL)_%_SS.sdc $(VIEWS_DIR)/ports_%_SS.tsv scripts/check_sdc.tcl
+	CHECK_CORNER=slow CHECK_SDC=$(VIEWS_DIR)/$(LEVEL)_$*_SS.sdc CHECK_REFERENCE=$(VIEWS_DIR)/ports_$*_SS.tsv \
 	    $(PNR) $(PNR_FLAGS) scripts/check_sdc.tcl > $(LAYOUT_DIR)/logs/sdc_check_$*.log 2>&1 \
 	    || { grep -m 20 -E '^(FAIL|check_sdc)' $(LAYOUT_DIR)/logs/sdc_check_$*.log || tail -12 $(LAYOUT_DIR)/logs/sdc_check_$*.log; exit 1; }
 	grep '^check_sdc:' $(LAYOUT_DIR)/logs/sdc_check_$*.log | tee $@
@@ -156,10 +169,10 @@ route-gate: $(LAYOUT_DIR)/7_eco.odb
 
 # Pictures of the finished block, routed and by unit
 UNIT_PICTURE ?= $(or $(PYTHON_EXE),python3) scripts/unit_picture.py
-picture: $(LAYOUT_DIR)/dnr.png $(LAYOUT_DIR)/dnr_units.png
-$(LAYOUT_DIR)/dnr.png: $(LAYOUT_DIR)/8_final.def scripts/layout_picture.tcl
+picture: $(LAYOUT_DIR)/$(LEVEL).png $(LAYOUT_DIR)/$(LEVEL)_units.png
+$(LAYOUT_DIR)/$(LEVEL).png: $(LAYOUT_DIR)/8_final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 $(PICTURE) scripts/layout_picture.tcl
-$(LAYOUT_DIR)/dnr_units.png: $(LAYOUT_DIR)/8_final.def scripts/unit_picture.py
+$(LAYOUT_DIR)/$(LEVEL)_units.png: $(LAYOUT_DIR)/8_final.def scripts/unit_picture.py
 	$(UNIT_PICTURE) --def $(LAYOUT_DIR)/8_final.def --platform $(LAYOUT_PLATFORM) --png $@
 
 FINAL_NETLIST := $(LAYOUT_DIR)/8_final.v
@@ -171,9 +184,9 @@ place: $(LAYOUT_DIR)/4_place.odb
 cts: $(LAYOUT_DIR)/5_cts.odb
 route: $(LAYOUT_DIR)/7_eco.odb route-gate
 eco: $(LAYOUT_DIR)/7_eco.odb
-final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/dnr.gds views
+final: $(LAYOUT_DIR)/8_final.odb $(LAYOUT_DIR)/$(LEVEL).gds views
 all: views
 views: $(VIEW_FILES) $(VIEW_CHECKS)
-gds: $(LAYOUT_DIR)/dnr.gds
+gds: $(LAYOUT_DIR)/$(LEVEL).gds
 
 .PHONY: floorplan place cts route eco route-gate final views gds picture layout-check layout-pictures

@@ -13,8 +13,8 @@ if {[info exists ::env(IR_TRIAL)]} {
 
 set database [setting IR_DB $layout_dir/8_final.odb]
 set power_file [setting IR_POWER ""]
-set sources_file [setting IR_SOURCES $repo_dir/signoff/dnr_layout.toml]
-set limits_file [setting IR_LIMITS $repo_dir/signoff/dnr.limits.toml]
+set sources_file [setting IR_SOURCES $repo_dir/signoff/$level.toml]
+set limits_file [setting IR_LIMITS $repo_dir/signoff/$level.limits.toml]
 set rebuild_grid [setting IR_REBUILD_GRID 0]
 set macro_report_power [setting IR_MACRO_REPORT_POWER 1]
 set ideal_layers [setting IR_IDEAL_LAYERS ""]
@@ -39,7 +39,7 @@ dict for {layer ohms} $grid_resistance {
 }
 
 # Grid under trial
-# The supply wiring of the routed database is replaced by the grid that flow/power_grid.tcl
+# The supply wiring of the routed database is replaced by the grid that the level's power_grid.tcl
 # defines now. Routing is judged only by a full layout run.
 if {$rebuild_grid} {
     # Old supply pins and signal wires would block the new straps, as they never do in the flow.
@@ -63,7 +63,11 @@ if {$rebuild_grid} {
     set margin [expr {round($core_margin * $dbu)}]
     $block setCoreArea [odb::Rect {} [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
         [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
-    source [file join [file dirname [info script]] power_grid.tcl]
+    add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+    add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+    global_connect
+    set_voltage_domain -name CORE -power $power_net -ground $ground_net
+    source $level_dir/power_grid.tcl
     # The feed points follow the new M9 straps, so the rebuilt grid is written out for
     # scripts/power_sources.py and analysed in a second run.
     if {[info exists ::env(IR_WRITE)]} {

@@ -81,7 +81,7 @@ proc clock_figures {} {
     set figures {}
     foreach corner {slow typical fast} {
         set all {}
-        foreach clock $::scan_clocks {
+        foreach clock $::clock_names {
             set arrivals [dict values [dict get [::clock_arrival::sinks $clock] $corner]]
             set low [tcl::mathfunc::min {*}$arrivals]
             set high [tcl::mathfunc::max {*}$arrivals]

@@ -42,15 +42,21 @@ proc location {inst} {
     list $x $y
 }
 
+# Place of a flop as {along away}: along the edge that holds the scan pins, and away from it
+proc edge_location {inst} {
+    lassign [location $inst] x y
+    expr {$::scan_pin_edge in {west east} ? [list $y $x] : [list $x $y]}
+}
+
 # Flops by clock
 set flops_of [dict create]
-foreach clock $scan_clocks { dict set flops_of $clock {} }
+foreach clock $scan_clock_ports { dict set flops_of $clock {} }
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clock_net [[$inst findITerm CLK] getNet]
     set clock [expr {$clock_net eq "NULL" ? "" : [clock_source $clock_net]}]
     if {![dict exists $flops_of $clock]} {
-        error "scan: [$inst getName] is clocked from '$clock', which is not one of $scan_clocks"
+        error "scan: [$inst getName] is clocked from '$clock', which is not one of $scan_clock_ports"
     }
     dict lappend flops_of $clock $inst
 }
@@ -79,35 +85,35 @@ if {$given != $scan_chains} {
     error "scan: $given chains planned for $scan_chains"
 }
 
-# Order within a half strip: bands of ten rows, walked east and west in turn
-proc snake {flops upward} {
+# Order within a half strip: bands of ten rows' height, walked back and forth along the edge in turn
+proc snake {flops outward} {
     set band [expr {10 * round($::row_height * [[ord::get_db_block] getDefUnits])}]
     set keyed {}
     foreach inst $flops {
-        lassign [location $inst] x y
-        set row_band [expr {$y / $band}]
-        lappend keyed [list $inst $row_band [expr {$row_band % 2 ? -$x : $x}]]
+        lassign [edge_location $inst] along away
+        set away_band [expr {$away / $band}]
+        lappend keyed [list $inst $away_band [expr {$away_band % 2 ? -$along : $along}]]
     }
     set ordered [lsort -integer -index 2 $keyed]
-    set ordered [lsort -integer -index 1 [expr {$upward ? "-increasing" : "-decreasing"}] $ordered]
+    set ordered [lsort -integer -index 1 [expr {$outward ? "-increasing" : "-decreasing"}] $ordered]
     lmap entry $ordered { lindex $entry 0 }
 }
 
-# Strips of equal count from west to east, one a chain. A chain climbs the western half of its
-# strip and comes back down the eastern half, so both ends lie near the scan pins on the south edge.
+# Strips of equal count along the scan pins' edge, one a chain. A chain runs away from the edge
+# in the first half of its strip and comes back in the second, so both ends lie near the scan pins.
 set chains {}
 dict for {clock flops} $flops_of {
     set count [dict get $chains_of $clock]
-    set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [location $inst] 0] }]]
-    set by_x [lmap entry $by_x { lindex $entry 0 }]
-    set size [llength $by_x]
+    set by_along [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [edge_location $inst] 0] }]]
+    set by_along [lmap entry $by_along { lindex $entry 0 }]
+    set size [llength $by_along]
     for {set strip 0} {$strip < $count} {incr strip} {
         set first [expr {$strip * $size / $count}]
         set last [expr {($strip + 1) * $size / $count - 1}]
-        set members [lrange $by_x $first $last]
+        set members [lrange $by_along $first $last]
         set half [expr {[llength $members] / 2}]
         set order [concat [snake [lrange $members 0 [expr {$half - 1}]] 1] [snake [lrange $members $half end] 0]]
-        lappend chains [list $clock [lindex [location [lindex $members 0]] 0] $order]
+        lappend chains [list $clock [lindex [edge_location [lindex $members 0]] 0] $order]
     }
 }
 
@@ -117,11 +123,12 @@ proc from_port {inst} {
     expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
 }
 
-# Chains to scan ports, both in west to east order
+# Chains to scan ports, both in order along the edge
 set chains [lsort -integer -index 1 $chains]
 set scan_in_ports [lsort -integer -index 1 [lmap bterm [$block getBTerms] {
     if {![string match {scan_in\[*\]} [$bterm getName]]} continue
-    list $bterm [[$bterm getBBox] xMin]
+    set box [$bterm getBBox]
+    list $bterm [expr {$scan_pin_edge in {west east} ? [$box yMin] : [$box xMin]}]
 }]]
 if {[llength $scan_in_ports] != $scan_chains} {
     error "scan: [llength $scan_in_ports] scan_in ports for $scan_chains chains"

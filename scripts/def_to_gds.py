@@ -10,6 +10,8 @@ platform = os.path.abspath(platform)
 def_file = os.path.abspath(globals()["def"])
 gds_file = os.path.abspath(gds)
 allowed_empty = empty_cells.split()
+block_lef_files = [os.path.abspath(path) for path in globals().get("block_lefs", "").split()]
+block_gds_files = [os.path.abspath(path) for path in globals().get("block_gds", "").split()]
 
 # Layer map and pin purpose from the kit's technology file, with the LEF files named in full,
 # since the file's own paths count from wherever the DEF lies.
@@ -19,11 +21,11 @@ config = options.lefdef_config
 lef_dir = os.path.join(platform, "lef")
 config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + sorted(
     glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef"))
-) + [os.path.join(lef_dir, name) for name in ("fakeregfile_128x64.lef", "fakeram_256x128.lef")]
+) + [os.path.join(lef_dir, name) for name in ("fakeregfile_128x64.lef", "fakeram_256x128.lef")] + block_lef_files
 
-# Cells take their layout from the kit's GDS and never from their LEF abstract.
+# Cells and hardened blocks take their layout from their GDS and never from their LEF abstract.
 cell_layouts = []
-for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
+for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))) + block_gds_files:
     layout = pya.Layout()
     layout.read(path)
     cell_layouts.append(layout)

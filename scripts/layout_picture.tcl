@@ -9,8 +9,11 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavor $vt_flavors {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-foreach master $macro_masters {
+foreach master $kit_macros {
     read_lef $platform_dir/lef/$master.lef
+}
+foreach block $hardened_blocks {
+    read_lef $repo_dir/build/$block/layout/views/$block.lef
 }
 read_def [file normalize $::env(PICTURE_DEF)]
 

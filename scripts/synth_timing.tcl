@@ -1,5 +1,5 @@
 # Worst paths of the synthesized netlist at SS with the layout constraints and ideal clocks
-# sta -no_init -exit scripts/synth_timing.tcl, with NETLIST and REPORT in the environment
+# sta -no_init -exit scripts/synth_timing.tcl, with NETLIST, MODULE, SDC and REPORT in the environment
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach group {SEQ INVBUF SIMPLE AO OA} {
@@ -12,8 +12,8 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 read_verilog $::env(NETLIST)
-link_design dnr
-read_sdc constraints/dnr_flow.sdc
+link_design $::env(MODULE)
+read_sdc $::env(SDC)
 
 set report $::env(REPORT)
 report_checks -path_delay max -group_path_count 10 -format end > $report

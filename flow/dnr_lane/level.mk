@@ -1,0 +1,11 @@
+# The transform lane as a level of its own
+
+LEVEL_MODULE := dnr_lane
+LEVEL_RESETS := rst_n
+LEVEL_SYNTH_OPTIONS :=
+LEVEL_BLOCKS :=
+LEVEL_VIEW_MODES := func
+LEVEL_CONFIG := signoff/dnr_lane.toml
+LEVEL_OWN_CHECKS := scan-check slvt-check layout-check
+# CI takes the lane to its hand-off views, since the top level is placed with them.
+LEVEL_CI_TARGETS := route final

@@ -1,0 +1,49 @@
+# Layout settings of the transform lane, dnr_lane, by stage
+
+set design dnr_lane
+
+# Clocks and ports
+# core_clk reaches the lane on its port clk, behind the lane's clock gate in the top level.
+set clock_names {core_clk}
+set input_port_clocks {core_clk {in_* rst_n scan_en scan_in*}}
+
+# Floorplan
+# The lane is a band placed three times in the top level, stacked over the carried-row store, so
+# its outline is set by coordinates. Its height is chosen and its width follows from the
+# starting utilization. The first trial netlist (release 1.2's lane) has 3,688.5 um2 of cells,
+# 4,047 um2 with its 4,919 flops at the size of their scan twins. With about 38 um2 of taps and
+# 22 um2 of spare cells, 4,107 um2 at 62% needs a core of 6,624 um2. A core of 136 rows
+# (36.72 um) is then 180.4 um wide, rounded up to 180.576 um (418 steps of 0.432 um, so that a
+# copy in the top level keeps its M3 to M5 tracks). The margin of 1.08 um gives a die of
+# 182.736 x 38.88 um, whose height is 72 row pairs.
+set die_width 182.736
+set die_height 38.88
+set core_margin 1.08
+
+# Pins
+# Window inputs, counts, clock, reset and scan face the window fetch and the statistics unit on
+# the west edge, and the weighted rows face the lane combine on the east edge. Both edges use M4,
+# whose 0.048 um tracks give the west edge's 119 pins about six tracks each.
+set west_pins {in_row* in_threshold* in_valid in_first rst_n count* scan_en scan_in* scan_out*}
+set east_pins {out_*}
+set clock_port clk
+set pin_layer_west M4
+set pin_layer_east M4
+
+# Power
+# The M8 straps of the mesh are the lane's supply pins. The top level's M9 mesh lands on them.
+set supply_pin_layer M8
+
+# Scan
+# Five chains of one clock, with both ends on the west edge
+set scan_chains 5
+set scan_clock_ports {clk}
+set scan_pin_edge west
+
+# Clock tree
+# The top level's tree delivers the lane's clock pin this much ahead of its own sinks, so the
+# lane's tree is built to a fixed insertion at SS with a tight skew.
+set cts_max_skew 15
+set insertion_target 150
+set insertion_tolerance 8
+set tree_skew_target 20
