@@ -4,6 +4,8 @@
 SYNTH := gatesyn
 SYNTH_THREADS := 4
 SYNTH_SCRIPT := tools/synth.tcl
+# Port list of a module as JSON, for the placeholder views of a block
+SYNTH_PORTS := $(SYNTH) ports
 
 # Place and route
 # The thread count is pinned, since results can change with it. Set it on make's command line
