@@ -33,9 +33,13 @@ proc liberty_files {corner} {
     return $files
 }
 
-# View of a hardened block, from that level's own build folder
+# View of a hardened block, from that level's own build folder, or from the folder that
+# BLOCK_VIEW_DIR_<block> names, such as the top level's placeholder of a block not yet laid out
 proc block_view {block file} {
     set path $::repo_dir/build/$block/layout/views/$file
+    if {[info exists ::env(BLOCK_VIEW_DIR_$block)]} {
+        set path $::env(BLOCK_VIEW_DIR_$block)/$file
+    }
     if {![file exists $path]} {
         error "views: $block has no $file yet (make views LEVEL=$block)"
     }

@@ -13,7 +13,11 @@ foreach master $kit_macros {
     read_lef $platform_dir/lef/$master.lef
 }
 foreach block $hardened_blocks {
-    read_lef $repo_dir/build/$block/layout/views/$block.lef
+    set views $repo_dir/build/$block/layout/views
+    if {[info exists ::env(BLOCK_VIEW_DIR_$block)]} {
+        set views $::env(BLOCK_VIEW_DIR_$block)
+    }
+    read_lef $views/$block.lef
 }
 read_def [file normalize $::env(PICTURE_DEF)]
 

@@ -1,0 +1,39 @@
+# The top level: module dnr with three lanes, each placed as a hardened block
+
+LEVEL_MODULE := dnr
+LEVEL_RESETS := core_rst_n cfg_rst_n
+LEVEL_BLOCKS := dnr_lane
+LEVEL_VIEW_MODES :=
+LEVEL_CONFIG := signoff/dnr3.toml
+LEVEL_OWN_CHECKS :=
+LEVEL_CI_TARGETS := place
+
+# Lane views
+# Synthesis keeps the lane a black box and times it from its SS model once the lane's own level
+# has written one. Until then it guesses the lane's pin times from the period.
+# LANE_VIEWS=placeholder lays the top out around an abstract and a model that
+# scripts/lane_placeholder.py writes from the lane's ports and budgets, in build/ only, while the
+# lane's own layout is not yet there. Every result of such a run is an estimate.
+LANE_VIEWS ?= lane
+LANE_MODEL := $(BUILD)/dnr_lane/layout/views/dnr_lane_slow.lib
+LEVEL_SYNTH_OPTIONS := -blackbox dnr_lane $(if $(wildcard $(LANE_MODEL)),-block_libs $(LANE_MODEL))
+
+ifeq ($(LANE_VIEWS),placeholder)
+LEVEL_BLOCKS :=
+LANE_PLACEHOLDER_DIR := $(BUILD)/dnr3/lane_placeholder
+LANE_PLACEHOLDER_OUTLINE ?= 182.736 38.88
+LANE_PLACEHOLDER_VIEWS := $(addprefix $(LANE_PLACEHOLDER_DIR)/dnr_lane,.lef _slow.lib _fast.lib)
+export BLOCK_VIEW_DIR_dnr_lane := $(abspath $(LANE_PLACEHOLDER_DIR))
+
+$(LANE_PLACEHOLDER_DIR)/ports.json: $(RTL_FILES)
+	@mkdir -p $(@D)
+	$(SYNTH_PORTS) --top dnr_lane -o $@ $(RTL_FILES) > $(@D)/ports.log 2>&1 || { tail -5 $(@D)/ports.log; exit 1; }
+
+$(LANE_PLACEHOLDER_VIEWS) &: $(LANE_PLACEHOLDER_DIR)/ports.json scripts/lane_placeholder.py
+	python3 scripts/lane_placeholder.py --ports $< --width $(word 1,$(LANE_PLACEHOLDER_OUTLINE)) \
+	    --height $(word 2,$(LANE_PLACEHOLDER_OUTLINE)) --lef $(LANE_PLACEHOLDER_DIR)/dnr_lane.lef \
+	    --lib $(LANE_PLACEHOLDER_DIR)/dnr_lane_slow.lib
+	cp $(LANE_PLACEHOLDER_DIR)/dnr_lane_slow.lib $(LANE_PLACEHOLDER_DIR)/dnr_lane_fast.lib
+
+$(BUILD)/dnr3/layout/1_floorplan.sha: $(LANE_PLACEHOLDER_VIEWS)
+endif

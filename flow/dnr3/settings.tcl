@@ -1,0 +1,94 @@
+# Layout settings of the top level, dnr3 (module dnr with three lanes), by stage
+
+set design dnr
+
+# Clocks and ports
+set clock_names {core_clk cfg_clk}
+set input_port_clocks {
+    core_clk {s_axis_pix_* s_axis_qp_* m_axis_pix_* core_rst_n scan_in* scan_en}
+    cfg_clk {s_axil_* cfg_rst_n}
+}
+
+# Libraries
+# The lanes have models at SS and FF only, so the top is timed at those two corners.
+set kit_macros {fakeregfile_128x64 fakeram_256x128}
+set hardened_blocks {dnr_lane}
+set timing_corners {slow fast}
+
+# Floorplan
+# The die is 1.5 times as wide as it is tall and sized so that the cells of both levels, at the
+# size of their scan twins, and the 18 SRAM macros fill 62% of the core. Trial synthesis of the
+# top with the lanes as black boxes gave 12,108.9 um2 of cells and 22,898 flops (13,778.2 um2 at
+# scan size). A lane alone gave 3,720.7 um2 and 5,017 flops (4,086.4 um2 at scan size, 12,259.2 um2
+# for three), and the macros' abstracts cover 14,044.8 um2. That is 40,082.2 um2, which at 62%
+# needs a core of 64,649 um2, or 311.4 x 207.6 um at 1.5:1. The nearest core of whole sites and
+# row pairs at that shape is 311.04 x 207.36 um (5,760 sites by 768 rows, 62.15%), and the margin
+# of 2.16 um gives a die of 315.36 x 211.68 um.
+set die_width 315.36
+set die_height 211.68
+set core_margin 2.16
+
+# Macros
+# Macro and lane corners sit on multiples of 0.432 um in x and 2.16 um in y, the smallest steps
+# that keep sites, rows and the M3 to M5 tracks in the same relation to the pins in every copy.
+set macro_grid_y 2.16
+set macro_grid_x 0.432
+set line_buffer_pattern *u_line_buffer*
+set line_buffer_columns 2
+set line_buffer_channel 9.72
+set line_buffer_orient MY
+set store_pattern *u_carry_store*
+set store_pairs 4
+set store_channel 19.44
+
+# Lanes
+# The three lanes are stacked over the store row, lane 0 to the north. The column starts 15.6 um
+# east of the line buffer band, which leaves the west strip for the registers at its north end
+# and the lane inputs from the window fetch, and about 84 um east of it for the lane combine, the
+# tile and the normalizer. The lane column holds no rows. Its channels and the gap above the
+# north lane carry the west to east nets that do not cross over the store.
+set lane_pattern *u_lane
+set lane_west 45.36
+set lane_channel 2.16
+set lane_orient R0
+
+# Pins
+# West and east pins run on horizontal layers, north and south ones on M5. West pins sit on M6
+# because M4 is blocked by the line buffer columns they cross.
+set west_pins {s_axis_pix_* s_axis_qp_*}
+set east_pins {m_axis_pix_*}
+set north_pins {s_axil_* irq core_rst_n cfg_rst_n}
+set clock_pins {core_clk cfg_clk}
+set south_pins {scan_en scan_in* scan_out*}
+set west_pin_layer M6
+set east_pin_layer M4
+set vertical_pin_layer M5
+set clock_pin_span 10.0
+
+# Power
+# The M9 straps are the block's supply pins. The top's M8 mesh stops at the lanes, whose own M8
+# straps are their supply pins, and the M9 mesh runs over them and lands on those straps.
+set supply_pin_layer M9
+set macro_straps {
+    fakeregfile_128x64 {0.312 1.08}
+    fakeram_256x128 {0.12 2.16}
+}
+
+# Routing layers
+# Routes across the store have nothing but M6 and M7 over the macros, since M4 is blocked there,
+# and the two-lane block overflowed on about 1,400 gcell edges with the uniform reserve.
+set channel_layer_adjustment {M2 0.1 M4 0.05 M6 0 M7 0.05}
+
+# Scan
+# Sixteen chains, one clock each, with both ends on the south edge. The 15 core_clk chains each
+# pass through one segment of a lane.
+set scan_chains 16
+set scan_clock_ports {core_clk cfg_clk}
+set scan_pin_edge south
+
+# Clock tree
+# The limits are 60 ps of skew and 380 ps of insertion over every sink of both levels, so the
+# bound leaves 10 ps for detailed routing.
+set cts_max_skew 50
+set insertion_target 380
+set tree_skew_target 45
