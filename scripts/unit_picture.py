@@ -17,6 +17,7 @@ parser.add_argument("--png", default="build/layout/dnr_units.png")
 parser.add_argument("--width", type=int, default=640)
 parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
 parser.add_argument("--added", help="change report of an ECO: its added cells are drawn by kind over the rest in grey")
+parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block placed in the DEF, such as a lane")
 args = parser.parse_args()
 
 # Units
@@ -47,6 +48,7 @@ background = (255, 255, 255)
 masters = {}
 lef_dir = os.path.join(args.platform, "lef")
 lef_files = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")) + glob.glob(os.path.join(lef_dir, "fake*.lef")))
+lef_files += args.lef
 if not lef_files:
     sys.exit(f"unit_picture: no cell LEF in {lef_dir}")
 for path in lef_files:
@@ -121,6 +123,7 @@ lane_pattern = re.compile(r"g_lane\[(\d+)\]\.")
 regions = {}
 counts = {}
 macros = []
+lane_blocks = {}
 for name, master, x, y, orient in components:
     if master not in masters or masters[master]["size"] is None:
         sys.exit(f"unit_picture: no LEF size for {master} ({name})")
@@ -129,8 +132,13 @@ for name, master, x, y, orient in components:
         width, height = height, width
     box = db.Box(x, y, x + width, y + height)
     cell_class = masters[master]["class"]
+    # A lane that is a hardened block is drawn whole in its lane's colour.
     if cell_class == "BLOCK":
-        macros.append(box)
+        lane = lane_pattern.match(name + ".")
+        if lane:
+            lane_blocks[int(lane.group(1))] = box
+        else:
+            macros.append(box)
         continue
 
     # Taps, fill and the clock tree are left out, since they hide the units at this scale.
@@ -155,12 +163,22 @@ for name, master, x, y, orient in components:
     regions.setdefault(key, db.Region()).insert(box)
     counts[key] = counts.get(key, 0) + 1
 
+# Where the lanes are blocks, cells named after a lane are its clock gate in the top level.
+if lane_blocks:
+    for key in [key for key in counts if key.startswith("lane ")]:
+        regions.setdefault("other", db.Region()).insert(regions.pop(key))
+        counts["other"] = counts.get("other", 0) + counts.pop(key)
+
 legend = []
 for prefix, label, color in ([] if args.added else units):
     if prefix == "g_lane[":
         lanes = sorted(int(key.split()[1]) for key in counts if key.startswith("lane "))
+        if lane_blocks:
+            lanes = sorted(lane_blocks)
         if not lanes or lanes != list(range(len(lanes))) or len(lanes) > len(lane_colors):
             sys.exit(f"unit_picture: lanes found in the DEF are {lanes}")
+        if lane_blocks:
+            continue
         legend += [(f"lane {lane}", f"lane {lane}", lane_colors[lane]) for lane in lanes]
     elif prefix not in counts and prefix in optional_units:
         continue
@@ -187,7 +205,7 @@ pixel = -(-die.width() // layout_columns)
 layout_rows = -(-die.height() // pixel)
 row_pitch = 19
 legend_columns = 2
-legend_rows = -(-(len(legend) + 1) // legend_columns)
+legend_rows = -(-(len(legend) + len(lane_blocks) + 1) // legend_columns)
 legend_top = margin + layout_rows + 10
 image_height = legend_top + legend_rows * row_pitch + row_pitch + margin
 image = [bytearray(bytes(background) * args.width) for _ in range(image_height)]
@@ -238,13 +256,20 @@ for row in range(layout_rows):
 # Macros and die outline
 # Frames are cut one macro at a time, because mirrored store pairs abut and would merge into one.
 frames = db.Region()
-for box in macros + [die]:
+for box in macros + list(lane_blocks.values()) + [die]:
     frames += db.Region(box) - db.Region(box.enlarged(-pixel, -pixel))
 macro_cover = coverage(db.Region(macros), layout_origin, pixel, layout_columns, layout_rows)
 frame_cover = coverage(frames, layout_origin, pixel, layout_columns, layout_rows)
 for row in range(layout_rows):
     for column in range(layout_columns):
         paint(margin + row, margin + column, macro_fill, macro_cover[row][column])
+for lane, box in lane_blocks.items():
+    lane_cover = coverage(db.Region(box), layout_origin, pixel, layout_columns, layout_rows)
+    for row in range(layout_rows):
+        for column in range(layout_columns):
+            paint(margin + row, margin + column, lane_colors[lane], 0.45 * lane_cover[row][column])
+for row in range(layout_rows):
+    for column in range(layout_columns):
         paint(margin + row, margin + column, ink, 1.5 * frame_cover[row][column])
 
 # Text
@@ -278,6 +303,7 @@ def draw_box(left, top, width, height, color):
 swatch = 11
 column_width = (args.width - 2 * margin) // legend_columns
 entries = [(f"{label} ({counts[key]:,})", color) for key, label, color in legend]
+entries = [(f"lane {lane} (block)", lane_colors[lane]) for lane in sorted(lane_blocks)] + entries
 entries.append((f"line buffer and store macros ({len(macros)})", None))
 for index, (label, color) in enumerate(entries):
     left = margin + (index // legend_rows) * column_width

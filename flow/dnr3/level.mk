@@ -37,3 +37,10 @@ $(LANE_PLACEHOLDER_VIEWS) &: $(LANE_PLACEHOLDER_DIR)/ports.json scripts/lane_pla
 
 $(BUILD)/dnr3/layout/1_floorplan.sha: $(LANE_PLACEHOLDER_VIEWS)
 endif
+
+# Trial global route of the placed top, before the tree: overflow, crossing nets, paths by unit
+trial-route: $(BUILD)/dnr3/layout/reports/trial_route.txt
+$(BUILD)/dnr3/layout/reports/trial_route.txt: $(BUILD)/dnr3/layout/4_place.odb flow/dnr3/trial_route.tcl
+	$(PNR) $(PNR_FLAGS) flow/dnr3/trial_route.tcl > $(BUILD)/dnr3/layout/logs/trial_route.log 2>&1 \
+	    || { tail -20 $(BUILD)/dnr3/layout/logs/trial_route.log; exit 1; }
+.PHONY: trial-route
