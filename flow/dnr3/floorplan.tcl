@@ -136,20 +136,20 @@ set store_west [expr {$pair_east - $store_pairs * $pair_width}]
 set store_top [expr {$core_lly + $store_height}]
 
 # Lanes
-# Stacked from the store's top edge upwards, lane 0 to the north, each with its inputs west and
-# its weighted rows east. The column must fit under the core's north edge, and the strip east of
-# it must stay wide enough for the tile, the combine and the normalizer.
+# Stacked down from the gap under the core's north edge, lane 0 to the north, each with its
+# inputs west and its weighted rows east. The column must clear the store row, and the strip east
+# of it must stay wide enough for the tile, the combine and the normalizer.
 set lanes [instances_of $lane_pattern]
 if {[llength $lanes] != 3} {
     error "floorplan: expected 3 lanes matching $lane_pattern, found [llength $lanes]"
 }
 lassign [master_size [lindex $lanes 0]] lane_width lane_height
 set lane_east [expr {$lane_west + $lane_width}]
-set lane_south [snap_up $store_top $macro_grid_y]
-set column_north [expr {$lane_south + 3 * $lane_height + 2 * $lane_channel}]
-if {$column_north > $core_ury + 1e-6} {
-    error [format "floorplan: three lanes of %.3f um and two channels of %.2f um reach from y %.2f to %.2f, above the core's north edge at %.2f" \
-        $lane_height $lane_channel $lane_south $column_north $core_ury]
+set column_north [expr {$core_ury - $lane_north_gap}]
+set lane_south [snap_down [expr {$column_north - 3 * $lane_height - 2 * $lane_channel}] $macro_grid_y]
+if {$lane_south < $store_top} {
+    error [format "floorplan: three lanes of %.3f um, two channels of %.2f um and a gap of %.2f um reach down to y %.2f, into the store row, whose top is at %.2f" \
+        $lane_height $lane_channel $lane_north_gap $lane_south $store_top]
 }
 if {$lane_west - $macro_halo < $band_east || $lane_east + $macro_halo > $core_urx} {
     error [format "floorplan: the lane column from x %.3f to %.3f does not fit between the band at %.3f and the core's east edge at %.3f" \
@@ -159,6 +159,7 @@ foreach inst [lreverse $lanes] slot {0 1 2} {
     set y [expr {$lane_south + $slot * ($lane_height + $lane_channel)}]
     place_macro -macro_name [$inst getName] -location [list $lane_west $y] -orientation $lane_orient
 }
+set column_north [expr {$lane_south + 3 * $lane_height + 2 * $lane_channel}]
 
 # Halos
 set halo [expr {round($macro_halo * $dbu)}]
@@ -169,9 +170,9 @@ foreach inst [concat $line_buffers $stores $lanes] {
 
 # Keep-outs
 # Rows in the line buffer band would be cut into pieces too short for taps, so the band has no
-# rows and takes no cells. The lane column from the store's top edge to the core's north edge
-# has no rows either: its channels are kept for routing, and cells there would only be repair
-# buffers cut off from the rails. Rows under the store macros are removed too, so that nothing
+# rows and takes no cells. The lane column, the channel under it down to the store row and the
+# gap above it have no rows either: they are kept for routing, and cells there would only be
+# repair buffers cut off from the rails. Rows under the store macros are removed too, so that nothing
 # that places cells by rows, the spare cells among them, can land under a macro.
 create_blockage -region [list $core_llx $core_lly $band_east $core_ury]
 cut_rows $core_llx $core_lly $band_east $core_ury
@@ -184,6 +185,8 @@ set column_west [expr {$lane_west - $macro_halo}]
 set column_east [expr {$lane_east + $macro_halo}]
 create_blockage -region [list $column_west $lane_south $column_east $core_ury]
 cut_rows $column_west $lane_south $column_east $core_ury
+create_blockage -region [list [expr {$store_west - $macro_halo}] $store_top $column_east $lane_south]
+cut_rows [expr {$store_west - $macro_halo}] $store_top $column_east $lane_south
 
 # Coordinates for the record
 foreach inst $line_buffers { report_inst "line buf" $inst }
@@ -194,9 +197,12 @@ report_box region "west strip" $band_east $lane_south $column_west $core_ury
 report_box region "south-west corner" $band_east $core_lly [expr {$store_west - $macro_halo}] $lane_south
 report_box region "east strip" $column_east [expr {$store_top + $macro_halo}] $core_urx $core_ury
 report_box region "lane column" $column_west $lane_south $column_east $core_ury
-set channel_south [expr {$lane_south + $lane_height}]
-foreach name {"channel 2 and 1" "channel 1 and 0"} {
-    report_box region $name $lane_west $channel_south $lane_east [expr {$channel_south + $lane_channel}]
-    set channel_south [expr {$channel_south + $lane_height + $lane_channel}]
+report_box region "store channel" [expr {$store_west - $macro_halo}] $store_top $column_east $lane_south
+if {$lane_channel > 0} {
+    set channel_south [expr {$lane_south + $lane_height}]
+    foreach name {"channel 2 and 1" "channel 1 and 0"} {
+        report_box region $name $lane_west $channel_south $lane_east [expr {$channel_south + $lane_channel}]
+        set channel_south [expr {$channel_south + $lane_height + $lane_channel}]
+    }
 }
 report_box region "gap north of lane 0" $lane_west $column_north $lane_east $core_ury

@@ -42,14 +42,19 @@ set store_pairs 4
 set store_channel 19.44
 
 # Lanes
-# The three lanes are stacked over the store row, lane 0 to the north. The column starts 15.6 um
-# east of the line buffer band, which leaves the west strip for the registers at its north end
-# and the lane inputs from the window fetch, and about 84 um east of it for the lane combine, the
-# tile and the normalizer. The lane column holds no rows. Its channels and the gap above the
-# north lane carry the west to east nets that do not cross over the store.
+# The three lanes are stacked over the store row, lane 0 to the north, and abut one another: the
+# trial placement found almost no net crossing the column between the strips west and east of
+# it. The column starts 8.5 um east of the line buffer band, which leaves the west strip for the
+# registers at its north end and the lane inputs from the window fetch, and about 90 um east of
+# it for the lane combine, the tile and the normalizer. It holds no rows. The gap north of lane 0
+# carries the clock trunk and the register interface from the north edge to both strips, and the
+# channel between the store row and lane 2 takes the height that is left, because every net
+# between the south-west corner and the store channels on one side and the east strip on the
+# other runs over the store, where only M6 is free.
 set lane_pattern *u_lane
-set lane_west 45.36
-set lane_channel 2.16
+set lane_west 39.312
+set lane_channel 0.0
+set lane_north_gap 2.16
 set lane_orient R0
 
 # Pins

@@ -109,6 +109,51 @@ foreach net $crossing {
 say "crossing nets by way: [join [lmap {way count} $ways { list $way $count }] {, }]"
 say "guides inside the column by layer: [join [lmap {layer count} [lsort -stride 2 $layers] { list $layer $count }] {, }]"
 
+# Routes over the store row
+# At each line where two store macros stand back to back, the global routes that pass it are
+# counted by layer in three bands: over the macros, in the channel between the store and the
+# lanes, and in the margin under the core. Their tracks are the capacity in that band.
+set store_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} { lappend store_boxes [$inst getBBox] }
+}
+set store_top [tcl::mathfunc::max {*}[lmap box $store_boxes { $box yMax }]]
+set cuts {}
+foreach box $store_boxes {
+    foreach other $store_boxes {
+        if {[$box xMax] == [$other xMin]} { lappend cuts [$box xMax] }
+    }
+}
+set core [$block getCoreArea]
+set bands [list margin 0 [$core yMin] store [$core yMin] $store_top channel $store_top $column_south]
+foreach cut [lsort -integer $cuts] {
+    set passing [dict create]
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box xMin] >= $cut || [$box xMax] <= $cut} continue
+            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach {band low high} $bands {
+                if {$middle >= $low && $middle < $high} {
+                    dict set passing "$band [[$guide getLayer] getName]" $net 1
+                }
+            }
+        }
+    }
+    set line [format "routes passing x %.2f um under the lanes:" [expr {$cut / $dbu}]]
+    foreach {band low high} $bands {
+        set total 0
+        set parts {}
+        foreach key [lsort [dict keys $passing "$band *"]] {
+            set count [dict size [dict get $passing $key]]
+            incr total $count
+            lappend parts "[lindex $key 1] $count"
+        }
+        append line [format " %s (%.2f um) %d \[%s\]," $band [expr {($high - $low) / $dbu}] $total [join $parts {, }]]
+    }
+    say [string trimright $line ,]
+}
+
 # Worst setup paths by unit
 # Endpoints are taken by the unit of the register or port they end at, each with its worst
 # start unit, on the global routes.
