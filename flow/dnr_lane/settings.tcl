@@ -10,13 +10,13 @@ set input_port_clocks {core_clk {in_* rst_n scan_en scan_in*}}
 # Floorplan
 # The lane is a band placed three times in the top level, stacked over the carried-row store, so
 # its outline is set by coordinates. Its height is chosen and its width follows from the
-# starting utilization. The first trial netlist (release 1.2's lane) has 3,688.5 um2 of cells,
-# 4,047 um2 with its 4,919 flops at the size of their scan twins. With about 38 um2 of taps and
-# 22 um2 of spare cells, 4,107 um2 at 62% needs a core of 6,624 um2. A core of 136 rows
-# (36.72 um) is then 180.4 um wide, rounded up to 180.576 um (418 steps of 0.432 um, so that a
-# copy in the top level keeps its M3 to M5 tracks). The margin of 1.08 um gives a die of
-# 182.736 x 38.88 um, whose height is 72 row pairs.
-set die_width 182.736
+# starting utilization. The lane's netlist has 3,713.2 um2 of cells, 4,078.9 um2 with its 5,017
+# flops at the size of their scan twins. With 22.0 um2 of taps and 20.0 um2 of spare cells,
+# 4,120.9 um2 at 62% needs a core of 6,646.6 um2. A core of 136 rows (36.72 um) is then 181.00 um
+# wide, rounded up to 181.008 um (419 steps of 0.432 um, so that a copy in the top level keeps its
+# M3 to M5 tracks). The margin of 1.08 um gives a die of 183.168 x 38.88 um, whose height is 72
+# row pairs.
+set die_width 183.168
 set die_height 38.88
 set core_margin 1.08
 
@@ -42,8 +42,11 @@ set scan_pin_edge west
 
 # Clock tree
 # The top level's tree delivers the lane's clock pin this much ahead of its own sinks, so the
-# lane's tree is built to a fixed insertion at SS with a tight skew.
+# lane's tree is built to a fixed insertion at SS with a tight skew. The tree alone, a root and
+# four levels of BUFx12f over 5,045 sinks, reaches its registers at 164 to 172 ps on average at
+# SS, whatever the sink clustering, so the insertion is fixed at 170 ps rather than the 150 ps
+# first planned. Root buffers hold it there when a later netlist gives a shallower tree.
 set cts_max_skew 15
-set insertion_target 150
+set insertion_target 170
 set insertion_tolerance 8
 set tree_skew_target 20
