@@ -9,14 +9,23 @@ include tools/tools.mk
 
 BUILD := build
 
-# RTL sources, in the order of design.json
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ifeq ($(RTL_FILES),)
-$(error design.json gives no RTL files)
+# Levels
+# The derivative is built in two levels: the lane, hardened once, and the top level that places it
+# three times. Every target works on the level that LEVEL names, from the files in flow/LEVEL/
+# and constraints/LEVEL_*.sdc, into build/LEVEL/.
+LEVELS := dnr_lane dnr3
+LEVEL ?= dnr_lane
+export LEVEL
+ifeq ($(wildcard flow/$(LEVEL)/level.mk),)
+$(error level $(LEVEL) has no flow/$(LEVEL)/level.mk)
 endif
-else
-RTL_FILES := rtl/dnr_pkg.sv $(filter-out rtl/dnr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+include flow/$(LEVEL)/level.mk
+
+# RTL sources of the level, in the order of its design file
+LEVEL_DESIGN ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))["files"]))')
+ifeq ($(RTL_FILES),)
+$(error $(LEVEL_DESIGN) gives no RTL files)
 endif
 
 # Content stamps
@@ -30,18 +39,6 @@ endef
 
 .PHONY: FORCE
 FORCE:
-
-# Levels
-# The derivative is built in two levels: the lane, hardened once, and the top level that places it
-# three times. Every target works on the level that LEVEL names, from the files in flow/LEVEL/
-# and constraints/LEVEL_*.sdc, into build/LEVEL/.
-LEVELS := dnr_lane dnr3
-LEVEL ?= dnr_lane
-export LEVEL
-ifeq ($(wildcard flow/$(LEVEL)/level.mk),)
-$(error level $(LEVEL) has no flow/$(LEVEL)/level.mk)
-endif
-include flow/$(LEVEL)/level.mk
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/$(LEVEL)/synth

@@ -170,8 +170,11 @@ foreach line $lines {
             set kind [dict get $kinds [dict get $group type]]
             if {$kind eq "late" && [dict get $group early]} { set kind early }
             set related [dict get $group related]
+            # Arcs name the clock's port, the figures its clock.
             if {[string match tree_* $kind]} {
                 set related [dict get $clock_of_port $pin_name]
+            } elseif {[dict exists $clock_of_port $related]} {
+                set related [dict get $clock_of_port $related]
             }
             set table [list $pin_name $related $kind $edge]
             set change ""

@@ -133,7 +133,7 @@ endef
 define view_grade
 $(VIEWS_DIR)/liberty_check$(2).rst: $(VIEWS_DIR)/liberty_check$(2)_SS.tsv $(VIEWS_DIR)/liberty_check$(2)_FF.tsv \
     $(VIEWS_DIR)/ports_$(1)_SS.tsv $(VIEWS_DIR)/ports_$(1)_FF.tsv scripts/liberty_table.py
-	python3 scripts/liberty_table.py --views $(VIEWS_DIR) --mode $(1) --checks liberty_check$(2) --out $$@
+	python3 scripts/liberty_table.py --level $(LEVEL) --views $(VIEWS_DIR) --mode $(1) --checks liberty_check$(2) --out $$@
 	cat $$@
 endef
 

@@ -15,7 +15,7 @@ set tolerance 0.003
 
 read_libraries [list $corner]
 read_db $layout_dir/8_final.odb
-read_spef $layout_dir/views/dnr_SS.spef
+read_spef $layout_dir/views/${level}_SS.spef
 read_sdc $check_sdc
 
 set found_file [file rootname $check_sdc].slacks

@@ -11,14 +11,14 @@ set views_dir $layout_dir/views
 # Libraries and abstract
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $views_dir/dnr.lef
+read_lef $views_dir/$level.lef
 read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner_name}_nldm_*]] 0]
 read_liberty $model_file
 
 # Top level with one instance of the block, its ports named as the block's
 set widths {}
 set directions {}
-set lef_file [open $views_dir/dnr.lef]
+set lef_file [open $views_dir/$level.lef]
 set pin_name ""
 foreach line [split [read $lef_file] \n] {
     if {[regexp {^  PIN (\S+)$} $line -> pin_name]} continue
@@ -40,16 +40,16 @@ foreach supply [list $power_net $ground_net] {
 }
 set top_verilog [file rootname $check_file]_top.v
 set top_file [open $top_verilog w]
-puts $top_file "module dnr_top ([join [dict keys $widths] {, }]);"
+puts $top_file "module ${design}_top ([join [dict keys $widths] {, }]);"
 dict for {base width} $widths {
     set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
     puts $top_file "  [dict get $directions $base] $range$base;"
 }
-puts $top_file "  dnr u_dnr ([join [lmap base [dict keys $widths] { string cat . $base ( $base ) }] {, }]);"
+puts $top_file "  $design u_block ([join [lmap base [dict keys $widths] { string cat . $base ( $base ) }] {, }]);"
 puts $top_file "endmodule"
 close $top_file
 read_verilog $top_verilog
-link_design dnr_top
+link_design ${design}_top
 
 # Constraints
 # The stand-alone SDC of the corner gives clocks, drivers, loads, derates and the port delays.
@@ -65,17 +65,18 @@ foreach line [split [read $source_file] \n] {
 close $source_file
 close $top_sdc_file
 read_sdc $top_sdc
-set_timing_derate -early -cell_delay 1.0 [get_lib_cells */dnr]
-set_timing_derate -late -cell_delay 1.0 [get_lib_cells */dnr]
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$design]
+set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$design]
 
 # Model figures and slack at every port
 # For an input the figure is the model's setup or hold time, and for an output the clock-to-output
 # delay from the block's clock pin, late for setup and early for hold.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set lines {}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
-    if {$name in {core_clk cfg_clk}} continue
+    if {$name in $clock_ports} continue
     set key [expr {$direction eq "input" ? "-from" : "-to"}]
     foreach side {max min} check {setup hold} {
         set ends [sta::find_timing_paths $key $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]

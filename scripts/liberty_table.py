@@ -6,18 +6,15 @@ import fnmatch
 import sys
 from pathlib import Path
 
-# Port groups in the order of the table, with the budgets of constraints/dnr_flow.sdc (ps, max and min)
-INTERFACES = [
-    ("Pixel in", "input", "s_axis_pix_*", (320, 0), ["s_axis_pix_tdata[0]", "s_axis_pix_tdata[79]", "s_axis_pix_tvalid"]),
-    ("Pixel in", "output", "s_axis_pix_*", (355, 0), ["s_axis_pix_tready"]),
-    ("QP in", "input", "s_axis_qp_*", (320, 0), ["s_axis_qp_tdata[0]", "s_axis_qp_tvalid"]),
-    ("QP in", "output", "s_axis_qp_*", (355, 0), ["s_axis_qp_tready"]),
-    ("Pixel out", "output", "m_axis_pix_*", (355, 0), ["m_axis_pix_tdata[0]", "m_axis_pix_tvalid"]),
-    ("Pixel out", "input", "m_axis_pix_*", (320, 0), ["m_axis_pix_tready"]),
-    ("AXI4-Lite", "input", "s_axil_*", (710, 0), ["s_axil_awaddr[2]", "s_axil_wdata[0]", "s_axil_arvalid"]),
-    ("AXI4-Lite", "output", "s_axil_*", (710, 0), ["s_axil_rdata[0]", "s_axil_rvalid", "s_axil_awready"]),
-    ("Interrupt", "output", "irq", (710, 0), ["irq"]),
-]
+# Port groups of each level in the order of the table, with the budgets of its flow SDC (ps, max and min)
+INTERFACES = {
+    "dnr_lane": [
+        ("Window in", "input", "in_*", (425.5, 0), ["in_row[0]", "in_row[79]", "in_threshold[0]", "in_valid", "in_first"]),
+        ("Reset", "input", "rst_n", (425.5, 0), ["rst_n"]),
+        ("Weighted rows out", "output", "out_*", (425.5, 0), ["out_wx[0]", "out_wx[151]", "out_weight[0]", "out_valid"]),
+        ("Count out", "output", "count*", (425.5, 0), ["count[0]", "count_done"]),
+    ],
+}
 CORNERS = ["SS", "FF"]
 # A model may read a port's slack at most this much better than the routed layout (ps).
 OPTIMISM = 2.0
@@ -44,6 +41,7 @@ def number(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--level", required=True, choices=sorted(INTERFACES))
     parser.add_argument("--mode", default="func")
     parser.add_argument("--checks", default="liberty_check")
     parser.add_argument("--out", type=Path, required=True)
@@ -93,7 +91,7 @@ def main():
 
     rows = []
     findings = []
-    for interface, direction, pattern, budget, named in INTERFACES:
+    for interface, direction, pattern, budget, named in INTERFACES[args.level]:
         ports = sorted({port for port, _ in model["SS"]
                         if fnmatch.fnmatchcase(port, pattern) and model["SS"][(port, "setup")][0] == direction})
         if not ports:

@@ -1,6 +1,7 @@
 # The transform lane as a level of its own
 
 LEVEL_MODULE := dnr_lane
+LEVEL_DESIGN := designs/dnr_lane.json
 LEVEL_RESETS := rst_n
 LEVEL_SYNTH_OPTIONS :=
 LEVEL_BLOCKS :=
