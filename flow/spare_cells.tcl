@@ -56,7 +56,7 @@ proc free_site {row taken x width} {
     set site [[$row getSite] getWidth]
     lassign [$row getOrigin] origin_x
     set row_end [[$row getBBox] xMax]
-    set x [expr {$origin_x + int(ceil(double($x - $origin_x) / $site)) * $site}]
+    set x [expr {$origin_x + int(ceil(double(max($x, $origin_x) - $origin_x) / $site)) * $site}]
     foreach span $taken {
         lassign $span low high
         if {$high <= $x} continue
