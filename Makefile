@@ -166,6 +166,7 @@ OWN_CHECKS += $(LEVEL_OWN_CHECKS)
 .PHONY: scan-check clock-check slvt-check acc-tile-check reset-xcheck
 scan-check: $(LAYOUT_DIR)/8_final.odb
 	python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt \
+		--count $(LEVEL_SCAN_CHAINS) --bench tests/scan/$(LEVEL)_scan_tb.sv --top $(LEVEL)_scan_tb \
 		--out $(CHECKS_DIR)/scan --jobs $(CHECK_THREADS)
 
 # One timer session a mode and corner. Pattern targets can't be phony, so they hang on FORCE.

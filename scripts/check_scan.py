@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift through all 16 chains of the routed netlist, in Verilator.
+"""Scan shift through every chain of a level's routed netlist, in Verilator.
 
 Seen to fail on copies of the inputs: scan_out[3] and scan_out[4] swapped in the netlist, one clock gate's SE
 moved to a functional net, and chain 12 one flop short in scan_chains.txt.
@@ -13,7 +13,6 @@ import subprocess
 import sys
 
 REPO = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-CHAIN_COUNT = 16
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
 REPEATERS = ("BUF", "INV", "CKINV", "HB")
@@ -22,6 +21,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", default="build/layout/8_final.v")
 parser.add_argument("--chains", default="build/layout/scan_chains.txt")
 parser.add_argument("--out", default="build/checks/scan")
+parser.add_argument("--count", type=int, default=16, help="chains that the level must have")
+parser.add_argument("--bench", default="tests/scan/dnr_scan_tb.sv")
+parser.add_argument("--top", default="dnr_scan_tb")
 parser.add_argument("--jobs", type=int, default=4)
 args = parser.parse_args()
 os.chdir(REPO)
@@ -42,10 +44,10 @@ with open(args.chains) as table:
         if words and words[0] == "chain":
             index, clock, length, inverting = int(words[1]), words[2], int(words[3]), int(words[4])
             chains[index] = (clock, length, inverting)
-if sorted(chains) != list(range(CHAIN_COUNT)):
-    sys.exit("scan: %s lists chains %s, not 0 to %d" % (args.chains, sorted(chains), CHAIN_COUNT - 1))
+if sorted(chains) != list(range(args.count)):
+    sys.exit("scan: %s lists chains %s, not 0 to %d" % (args.chains, sorted(chains), args.count - 1))
 with open(os.path.join(args.out, "chains.hex"), "w") as table:
-    for index in range(CHAIN_COUNT):
+    for index in range(args.count):
         clock, length, inverting = chains[index]
         table.write("%08x\n" % (length * 2 + inverting))
 
@@ -168,14 +170,14 @@ if failures:
 # Build and run
 build_dir = os.path.join(args.out, "obj")
 sources = [os.path.join(args.out, "cells.v"), "tb/models/fakeram_256x128.v", "tb/models/fakeregfile_128x64.v",
-           args.netlist, "tests/scan/dnr_scan_tb.sv"]
-command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--threads", "1", "--top-module", "dnr_scan_tb",
+           args.netlist, args.bench]
+command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--threads", "1", "--top-module", args.top,
            "--Mdir", build_dir, "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-Wno-SPECIFYIGN",
            "--x-initial", "unique", "--x-assign", "unique", "-CFLAGS", "-O1", "--timescale", "1ns/1ps"] + sources
 with open(os.path.join(args.out, "build.log"), "w") as log:
     if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
         sys.exit("scan: FAIL, Verilator build failed (see %s/build.log)" % args.out)
-run = subprocess.run([os.path.join(build_dir, "Vdnr_scan_tb"), "+chains=" + os.path.join(args.out, "chains.hex"),
+run = subprocess.run([os.path.join(build_dir, "V" + args.top), "+chains=" + os.path.join(args.out, "chains.hex"),
                       "+verilator+rand+reset+2", "+verilator+seed+7"], capture_output=True, text=True)
 with open(os.path.join(args.out, "run.log"), "w") as log:
     log.write(run.stdout + run.stderr)

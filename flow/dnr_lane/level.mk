@@ -7,6 +7,7 @@ LEVEL_SYNTH_OPTIONS :=
 LEVEL_BLOCKS :=
 LEVEL_VIEW_MODES := func
 LEVEL_CONFIG := signoff/dnr_lane.toml
+LEVEL_SCAN_CHAINS := 5
 LEVEL_OWN_CHECKS := scan-check slvt-check layout-check
 # CI takes the lane to its hand-off views, since the top level is placed with them.
 LEVEL_CI_TARGETS := route final
