@@ -173,7 +173,8 @@ picture: $(LAYOUT_DIR)/$(LEVEL).png $(LAYOUT_DIR)/$(LEVEL)_units.png
 $(LAYOUT_DIR)/$(LEVEL).png: $(LAYOUT_DIR)/8_final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 $(PICTURE) scripts/layout_picture.tcl
 $(LAYOUT_DIR)/$(LEVEL)_units.png: $(LAYOUT_DIR)/8_final.def scripts/unit_picture.py
-	$(UNIT_PICTURE) --def $(LAYOUT_DIR)/8_final.def --platform $(LAYOUT_PLATFORM) --png $@
+	$(UNIT_PICTURE) --level $(LEVEL) --width $(or $(LEVEL_PICTURE_WIDTH),640) --def $(LAYOUT_DIR)/8_final.def \
+	    --platform $(LAYOUT_PLATFORM) --png $@
 
 FINAL_NETLIST := $(LAYOUT_DIR)/8_final.v
 EARLY_INPUT := $(LAYOUT_DIR)/4_place.def

@@ -13,6 +13,7 @@ import klayout.db as db
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", default="build/layout/8_final.def")
+parser.add_argument("--level", default="dnr3", choices=["dnr3", "dnr_lane"])
 parser.add_argument("--png", default="build/layout/dnr_units.png")
 parser.add_argument("--width", type=int, default=640)
 parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
@@ -36,6 +37,19 @@ units = [
 ]
 # Units that a release before it lacks
 optional_units = ("u_stripe_stats.",)
+# The lane drawn alone, by the engines that a window passes in turn
+if args.level == "dnr_lane":
+    units = [
+        ("u_fwd_row.", "forward row engine", (31, 119, 180)),
+        ("u_fwd_transpose.", "forward transpose", (158, 218, 229)),
+        ("u_fwd_col.", "forward column engine", (44, 160, 44)),
+        ("u_threshold.", "threshold and count", (188, 189, 34)),
+        ("u_inv_col.", "inverse column engine", (148, 103, 189)),
+        ("u_inv_transpose.", "inverse transpose", (227, 119, 194)),
+        ("u_inv_row.", "inverse row engine", (214, 39, 40)),
+        ("u_weight.", "weight multiply", (255, 127, 14)),
+        ("spare_", "spare cells", (25, 25, 112)),
+    ]
 lane_colors = [(214, 39, 40), (255, 127, 14), (255, 152, 150), (255, 187, 120)]
 other_label = "top level and repair buffers"
 other_color = (190, 190, 190)
@@ -177,7 +191,7 @@ if args.added:
         legend.append(("other", "released cells", (215, 215, 215)))
 elif "other" in counts:
     legend.append(("other", other_label, other_color))
-if not macros:
+if not macros and args.level != "dnr_lane":
     sys.exit(f"unit_picture: no macro in {args.def_file}")
 
 # Canvas
@@ -278,7 +292,8 @@ def draw_box(left, top, width, height, color):
 swatch = 11
 column_width = (args.width - 2 * margin) // legend_columns
 entries = [(f"{label} ({counts[key]:,})", color) for key, label, color in legend]
-entries.append((f"line buffer and store macros ({len(macros)})", None))
+if macros:
+    entries.append((f"line buffer and store macros ({len(macros)})", None))
 for index, (label, color) in enumerate(entries):
     left = margin + (index // legend_rows) * column_width
     top = legend_top + (index % legend_rows) * row_pitch
