@@ -1,6 +1,6 @@
 #!/bin/bash
-# Equivalence of a dnr netlist with the RTL
-# tools/equiv.sh synth|layout WORK NETLIST STAGES RTL..
+# Equivalence of a level's netlist with the RTL
+# tools/equiv.sh synth|layout WORK NETLIST STAGES RTL.., with EQUIV_TOP, EQUIV_CLOCKS and EQUIV_RESETS
 set -euo pipefail
 
 kind=$1
@@ -11,6 +11,9 @@ shift 4
 
 threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_WALL_S:-3600}
+top=${EQUIV_TOP:-dnr}
+clocks=(${EQUIV_CLOCKS:-core_clk cfg_clk})
+resets=(${EQUIV_RESETS:-core_rst_n cfg_rst_n})
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # eqcheck refuses paths through links and inputs in its own folder
@@ -35,20 +38,20 @@ libs+=("$lib_dir/fakeregfile_128x64.lib" "$lib_dir/fakeram_256x128.lib")
 ref_options=()
 if [ "$kind" = layout ]; then
     ref_options+=(--remove-port scan_out)
-    python3 - "$work/in/dnr.v" <<'PY'
+    python3 - "$work/in/dnr.v" "$top" <<'PY'
 import re, sys
 path = sys.argv[1]
 text = open(path).read()
-head = re.search(r"module\s+dnr\s*\((.*?)\);", text, re.S)
+head = re.search(r"module\s+%s\s*\((.*?)\);" % re.escape(sys.argv[2]), text, re.S)
 ports = re.sub(r"\\?\bscan_out\b\s*,?", "", head.group(1)).rstrip().rstrip(",")
 text = text[:head.start(1)] + ports + text[head.end(1):]
-text, count = re.subn(r"\boutput\s+(\[15:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", text)
+text, count = re.subn(r"\boutput\s+(\[\d+:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", text)
 if count != 1:
     sys.exit("scan_out declaration not found in " + path)
 open(path, "w").write(text)
 PY
 fi
-gatesyn ref --top dnr $(printf -- '--lib %s ' "${libs[@]}") "${ref_options[@]}" \
+gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libs[@]}") "${ref_options[@]}" \
     -o "$work/in/ref.v" --findings "$work/in/ref.found" "$@"
 
 # Job
@@ -56,13 +59,13 @@ gatesyn ref --top dnr $(printf -- '--lib %s ' "${libs[@]}") "${ref_options[@]}" 
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
     echo "  - ['in/dnr.v', 'in/ref.v.boxes']"
-    echo "verilog_design1_top: 'dnr'"
-    echo "verilog_design2_top: 'dnr'"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
     echo "mode: replace"
-    # Both resets are synchronous and pipelined inside, so the proof starts from a held reset
+    # The resets are synchronous and pipelined inside, so the proof starts from a held reset
     # of the minimum length that the specification gives.
-    echo "reset: {core_rst_n: 0, cfg_rst_n: 0}"
+    echo "reset: {$(printf '%s: 0, ' "${resets[@]}" | sed 's/, $//')}"
     echo "reset_cycles: 4"
     # Where the RTL can read past the end of an array, the reference holds an x there, which
     # any value of the netlist may meet.
@@ -74,9 +77,11 @@ gatesyn ref --top dnr $(printf -- '--lib %s ' "${libs[@]}") "${ref_options[@]}" 
     echo "coarse_cells: true"
     # Inferred clock gates stand for the enables of their flops.
     echo "clock_gates: as_enables"
-    echo "clock: ['core_clk', 'cfg_clk']"
-    # Two clocks: the pulse guard on clocks and resets is off, and crossings are left to sign-off.
-    echo "control_rule: off"
+    echo "clock: [$(printf "'%s', " "${clocks[@]}" | sed 's/, $//')]"
+    # With two clocks the pulse guard on clocks and resets is off, and crossings are left to sign-off.
+    if [ "${#clocks[@]}" -gt 1 ]; then
+        echo "control_rule: off"
+    fi
     if [ "$kind" = layout ]; then
         echo "constants: {scan_en: 0}"
         echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"
