@@ -89,13 +89,14 @@ include flow/flow.mk
 
 # Equivalence with the RTL
 EQUIV_DIR := $(BUILD)/$(LEVEL)/equiv
+EQUIV_LEVEL := EQUIV_TOP=$(LEVEL_MODULE) EQUIV_RESETS='$(LEVEL_RESETS)' $(if $(LEVEL_CLOCK_PORTS),EQUIV_CLOCKS='$(LEVEL_CLOCK_PORTS)')
 
 $(EQUIV_DIR)/synth/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV) $(EQUIV_THREADS) $(TOOL_VERSIONS))
 
 $(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.sha
 	rm -f $@
-	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) synth $(EQUIV_DIR)/synth \
+	$(EQUIV_LEVEL) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) synth $(EQUIV_DIR)/synth \
 		$(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES) > $(EQUIV_DIR)/synth.log 2>&1 \
 		|| { tail -5 $(EQUIV_DIR)/synth.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/synth.log
@@ -108,7 +109,7 @@ $(EQUIV_DIR)/layout/inputs.sha: $(FINAL_NETLIST) FORCE
 
 $(EQUIV_DIR)/layout/passed: $(EQUIV_DIR)/layout/inputs.sha
 	rm -f $@
-	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) layout $(EQUIV_DIR)/layout \
+	$(EQUIV_LEVEL) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) layout $(EQUIV_DIR)/layout \
 		$(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES) > $(EQUIV_DIR)/layout.log 2>&1 \
 		|| { tail -5 $(EQUIV_DIR)/layout.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/layout.log

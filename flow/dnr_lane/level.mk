@@ -3,6 +3,7 @@
 LEVEL_MODULE := dnr_lane
 LEVEL_DESIGN := designs/dnr_lane.json
 LEVEL_RESETS := rst_n
+LEVEL_CLOCK_PORTS := clk
 LEVEL_SYNTH_OPTIONS :=
 LEVEL_BLOCKS :=
 LEVEL_VIEW_MODES := func
