@@ -9,14 +9,23 @@ include tools/tools.mk
 
 BUILD := build
 
-# RTL sources, in the order of design.json
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ifeq ($(RTL_FILES),)
-$(error design.json gives no RTL files)
+# Levels
+# The derivative is built in two levels: the lane, hardened once, and the top level that places it
+# three times. Every target works on the level that LEVEL names, from the files in flow/LEVEL/
+# and constraints/LEVEL_*.sdc, into build/LEVEL/.
+LEVELS := dnr_lane dnr3
+LEVEL ?= dnr_lane
+export LEVEL
+ifeq ($(wildcard flow/$(LEVEL)/level.mk),)
+$(error level $(LEVEL) has no flow/$(LEVEL)/level.mk)
 endif
-else
-RTL_FILES := rtl/dnr_pkg.sv $(filter-out rtl/dnr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+include flow/$(LEVEL)/level.mk
+
+# RTL sources of the level, in the order of its design file
+LEVEL_DESIGN ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))["files"]))')
+ifeq ($(RTL_FILES),)
+$(error $(LEVEL_DESIGN) gives no RTL files)
 endif
 
 # Content stamps
@@ -30,18 +39,6 @@ endef
 
 .PHONY: FORCE
 FORCE:
-
-# Levels
-# The derivative is built in two levels: the lane, hardened once, and the top level that places it
-# three times. Every target works on the level that LEVEL names, from the files in flow/LEVEL/
-# and constraints/LEVEL_*.sdc, into build/LEVEL/.
-LEVELS := dnr_lane dnr3
-LEVEL ?= dnr_lane
-export LEVEL
-ifeq ($(wildcard flow/$(LEVEL)/level.mk),)
-$(error level $(LEVEL) has no flow/$(LEVEL)/level.mk)
-endif
-include flow/$(LEVEL)/level.mk
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/$(LEVEL)/synth
@@ -92,13 +89,14 @@ include flow/flow.mk
 
 # Equivalence with the RTL
 EQUIV_DIR := $(BUILD)/$(LEVEL)/equiv
+EQUIV_LEVEL := EQUIV_TOP=$(LEVEL_MODULE) EQUIV_RESETS='$(LEVEL_RESETS)' $(if $(LEVEL_CLOCK_PORTS),EQUIV_CLOCKS='$(LEVEL_CLOCK_PORTS)')
 
 $(EQUIV_DIR)/synth/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV) $(EQUIV_THREADS) $(TOOL_VERSIONS))
 
 $(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.sha
 	rm -f $@
-	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) synth $(EQUIV_DIR)/synth \
+	$(EQUIV_LEVEL) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) synth $(EQUIV_DIR)/synth \
 		$(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES) > $(EQUIV_DIR)/synth.log 2>&1 \
 		|| { tail -5 $(EQUIV_DIR)/synth.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/synth.log
@@ -111,7 +109,7 @@ $(EQUIV_DIR)/layout/inputs.sha: $(FINAL_NETLIST) FORCE
 
 $(EQUIV_DIR)/layout/passed: $(EQUIV_DIR)/layout/inputs.sha
 	rm -f $@
-	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) layout $(EQUIV_DIR)/layout \
+	$(EQUIV_LEVEL) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) layout $(EQUIV_DIR)/layout \
 		$(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES) > $(EQUIV_DIR)/layout.log 2>&1 \
 		|| { tail -5 $(EQUIV_DIR)/layout.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/layout.log
@@ -169,6 +167,7 @@ OWN_CHECKS += $(LEVEL_OWN_CHECKS)
 .PHONY: scan-check clock-check slvt-check acc-tile-check reset-xcheck
 scan-check: $(LAYOUT_DIR)/8_final.odb
 	python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt \
+		--count $(LEVEL_SCAN_CHAINS) --bench tests/scan/$(LEVEL)_scan_tb.sv --top $(LEVEL)_scan_tb \
 		--out $(CHECKS_DIR)/scan --jobs $(CHECK_THREADS)
 
 # One timer session a mode and corner. Pattern targets can't be phony, so they hang on FORCE.

@@ -133,7 +133,7 @@ endef
 define view_grade
 $(VIEWS_DIR)/liberty_check$(2).rst: $(VIEWS_DIR)/liberty_check$(2)_SS.tsv $(VIEWS_DIR)/liberty_check$(2)_FF.tsv \
     $(VIEWS_DIR)/ports_$(1)_SS.tsv $(VIEWS_DIR)/ports_$(1)_FF.tsv scripts/liberty_table.py
-	python3 scripts/liberty_table.py --views $(VIEWS_DIR) --mode $(1) --checks liberty_check$(2) --out $$@
+	python3 scripts/liberty_table.py --level $(LEVEL) --views $(VIEWS_DIR) --mode $(1) --checks liberty_check$(2) --out $$@
 	cat $$@
 endef
 
@@ -173,7 +173,8 @@ picture: $(LAYOUT_DIR)/$(LEVEL).png $(LAYOUT_DIR)/$(LEVEL)_units.png
 $(LAYOUT_DIR)/$(LEVEL).png: $(LAYOUT_DIR)/8_final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 $(PICTURE) scripts/layout_picture.tcl
 $(LAYOUT_DIR)/$(LEVEL)_units.png: $(LAYOUT_DIR)/8_final.def scripts/unit_picture.py
-	$(UNIT_PICTURE) --def $(LAYOUT_DIR)/8_final.def --platform $(LAYOUT_PLATFORM) --png $@
+	$(UNIT_PICTURE) --level $(LEVEL) --width $(or $(LEVEL_PICTURE_WIDTH),640) --def $(LAYOUT_DIR)/8_final.def \
+	    --platform $(LAYOUT_PLATFORM) --png $@
 
 FINAL_NETLIST := $(LAYOUT_DIR)/8_final.v
 EARLY_INPUT := $(LAYOUT_DIR)/4_place.def
