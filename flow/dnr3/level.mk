@@ -2,6 +2,8 @@
 
 LEVEL_MODULE := dnr
 LEVEL_RESETS := core_rst_n cfg_rst_n
+LEVEL_CLOCK_PORTS := core_clk cfg_clk
+LEVEL_SCAN_CHAINS := 16
 LEVEL_BLOCKS := dnr_lane
 LEVEL_VIEW_MODES :=
 LEVEL_CONFIG := signoff/dnr3.toml
