@@ -976,3 +976,48 @@ three lanes gave 22,716 cells a lane (run record *First synthesis of the whole b
 neither the input register nor the count outputs and was optimised across the lane's border. The
 5,017 flops include the 98 of the input register. Scan insertion adds no flops but replaces each
 with its scan twin.
+
+Top-level floorplan
+-------------------
+
+The top's die is 315.36 by 211.68 um with the core 2.16 um inside it (311.04 by 207.36 um, 5,760
+sites by 768 rows), which is 1.5 to 1. It was sized so that the cells of both levels at the size
+of their scan twins and the 18 SRAM macros fill 62% of the core: 13,814.4 um2 of the top's own
+cells, 3 x 4,078.9 um2 of lane cells and 14,044.8 um2 of macros make 40,095.9 um2, or 62.17% of
+the core. The lane's own outline is 183.168 by 38.88 um.
+
+The line buffer and the store keep release 1.x's places and orientations. Above the store row
+(84 um) the core has 123.36 um, and the three lanes take 116.64 um of it, stacked north to south
+with lane 0 to the north, so the lanes stand over the store and nowhere else.
+
+============================== ======================================================
+Region                         Place and contents
+============================== ======================================================
+Line-buffer band               x 2.16 to 29.74, the ten macros in two columns, no rows
+Lane column                    x 39.312 to 222.480, the lanes abutting from y 90.72 to
+                               207.36, no rows
+Gap north of lane 0            y 207.36 to 209.52 over the column, clock trunk and
+                               register interface, no rows
+Channel over the store row     y 86.16 to 90.72 from the store's west end to the
+                               column's east edge, routing only
+West strip, south-west corner  Window fetch, line-buffer control, QP buffer, registers
+                               and statistics unit
+Store channels                 Store control
+East strip                     x 223.56 to 313.20 above the store: lane combine, tile,
+                               normalizer and output FIFO beside the output pins
+============================== ======================================================
+
+A lane blocks M1 to M7 over its outline, and in the kit M5 and M7 run north to south, so nets
+between the west and east of the column can pass only on M2, M4 and M6, around the lanes or under
+them. Under the lanes the store macros leave only M6 (15.6 tracks a um), so the height that the
+lanes leave above the store goes to a channel over the row rather than between the lanes. At the
+line where two store macros stand back to back under the column, the margin under the core, the
+M6 tracks over the store and the channel give about 1,590 tracks, against the 1,090 to 1,943 nets
+that trial placements route there. The derivation and the trials are in the run record *Trial
+floorplan of the top level*.
+
+The pins are those of release 1.x: input streams west on M6, the output east on M4 above the
+store, AXI4-Lite, the interrupt, the resets and the clocks north with the clocks at the middle,
+and scan south between the band and the store. The grid is release 1.x's, except that the top's
+M8 and M5 straps stop at the lanes' edges and its M9 straps cross the lanes and land on their M8
+supply straps, which are the lanes' supply pins.
