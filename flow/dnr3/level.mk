@@ -7,7 +7,7 @@ LEVEL_SCAN_CHAINS := 16
 LEVEL_BLOCKS := dnr_lane
 LEVEL_VIEW_MODES :=
 LEVEL_CONFIG := signoff/dnr3.toml
-LEVEL_OWN_CHECKS :=
+LEVEL_OWN_CHECKS := layout-check
 LEVEL_CI_TARGETS := place
 
 # Lane views

@@ -16,16 +16,17 @@ set hardened_blocks {dnr_lane}
 set timing_corners {slow fast}
 
 # Floorplan
-# The die is 1.5 times as wide as it is tall and sized so that the cells of both levels, at the
-# size of their scan twins, and the 18 SRAM macros fill 62% of the core. Trial synthesis of the
-# top with the lanes as black boxes gave 12,145.2 um2 of cells and 22,898 flops (13,814.4 um2 at
-# scan size). The lane's netlist has 4,078.9 um2 at scan size (12,236.7 um2 for three), and the
-# macros' abstracts cover 14,044.8 um2. That is 40,095.9 um2, which at 62% needs a core of
-# 64,671 um2, or 311.5 x 207.6 um at 1.5:1. The nearest core of whole sites and row pairs at that
-# shape is 311.04 x 207.36 um (5,760 sites by 768 rows, 62.17%), and the margin of 2.16 um gives
-# a die of 315.36 x 211.68 um.
-set die_width 315.36
-set die_height 211.68
+# The die is 1.5 times as wide as it is tall and sized so that the cells of both levels, every
+# flop at the size of its scan twin, with their taps and spare cells, and the 18 SRAM macros fill
+# 62% of the core. The top's trial netlist has 13,880.1 um2 of cells after scan with its spare
+# cells and 173.6 um2 of taps (14,053.7 um2), a lane 4,120.9 um2 as its own floorplan counts it
+# (12,362.7 um2 for three), and the macros' abstracts cover 14,044.8 um2. That is 40,461.2 um2,
+# which at 62% needs a core of 65,260 um2, or 312.9 x 208.6 um at 1.5:1. The nearest core of
+# whole sites and row pairs at that shape is 312.66 x 208.44 um (5,790 sites by 772 rows,
+# 62.09%), and the margin of 2.16 um gives a die of 316.98 x 212.76 um.
+set die_width 316.98
+set die_height 212.76
+set lane_cell_area 4120.9
 set core_margin 2.16
 
 # Macros
