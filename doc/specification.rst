@@ -980,14 +980,15 @@ with its scan twin.
 Top-level floorplan
 -------------------
 
-The top's die is 315.36 by 211.68 um with the core 2.16 um inside it (311.04 by 207.36 um, 5,760
-sites by 768 rows), which is 1.5 to 1. It was sized so that the cells of both levels at the size
-of their scan twins and the 18 SRAM macros fill 62% of the core: 13,814.4 um2 of the top's own
-cells, 3 x 4,078.9 um2 of lane cells and 14,044.8 um2 of macros make 40,095.9 um2, or 62.17% of
-the core. The lane's own outline is 183.168 by 38.88 um.
+The top's die is 316.98 by 212.76 um with the core 2.16 um inside it (312.66 by 208.44 um, 5,790
+sites by 772 rows), which is 1.5 to 1. It was sized so that the cells of both levels, every flop
+at the size of its scan twin, their taps and spare cells, and the 18 SRAM macros fill 62% of the
+core: 14,053.7 um2 of the top's own cells, taps and spares, 3 x 4,120.9 um2 for the lanes and
+14,044.8 um2 of macros make 40,461.2 um2, or 62.09% of the core. Each lane counts at its cell
+area, not its outline of 183.168 by 38.88 um, and the floorplan check counts it the same way.
 
 The line buffer and the store keep release 1.x's places and orientations. Above the store row
-(84 um) the core has 123.36 um, and the three lanes take 116.64 um of it, stacked north to south
+(84 um) the core has 124.44 um, and the three lanes take 116.64 um of it, stacked north to south
 with lane 0 to the north, so the lanes stand over the store and nowhere else.
 
 ============================== ======================================================
@@ -996,14 +997,14 @@ Region                         Place and contents
 Line-buffer band               x 2.16 to 29.74, the ten macros in two columns, no rows
 Lane column                    x 39.312 to 222.480, the lanes abutting from y 90.72 to
                                207.36, no rows
-Gap north of lane 0            y 207.36 to 209.52 over the column, clock trunk and
+Gap north of lane 0            y 207.36 to 210.60 over the column, clock trunk and
                                register interface, no rows
 Channel over the store row     y 86.16 to 90.72 from the store's west end to the
                                column's east edge, routing only
 West strip, south-west corner  Window fetch, line-buffer control, QP buffer, registers
                                and statistics unit
 Store channels                 Store control
-East strip                     x 223.56 to 313.20 above the store: lane combine, tile,
+East strip                     x 223.56 to 314.82 above the store: lane combine, tile,
                                normalizer and output FIFO beside the output pins
 ============================== ======================================================
 
@@ -1013,7 +1014,7 @@ them. Under the lanes the store macros leave only M6 (15.6 tracks a um), so the 
 lanes leave above the store goes to a channel over the row rather than between the lanes. At the
 line where two store macros stand back to back under the column, the margin under the core, the
 M6 tracks over the store and the channel give about 1,590 tracks, against the 1,090 to 1,943 nets
-that trial placements route there. The derivation and the trials are in the run record *Trial
+that trial placements routed there. The derivation and the trials are in the run record *Trial
 floorplan of the top level*.
 
 The pins are those of release 1.x: input streams west on M6, the output east on M4 above the

@@ -45,10 +45,12 @@ Release 1.2, 709.2 ps, release bars   sign-off    +64.1     0         12.0     0
 Release 1.2, 666.6 ps, release bars   sign-off    +21.5     0         12.0     0         0        24,357     ``release_1_2.rst``
 dnr3 trial synthesis, lanes boxed     synth       none      none      none     none      none     12,145     ``dnr3_trial_floorplan.rst``
 dnr3 lanes apart, placeholder lane    place       -199.1    -53,563   -3.6     24,462    none     14,538     ``dnr3_trial_floorplan.rst``
-dnr3 lanes apart                      place       -127.4    -39,515   -1.6     1,425     none     17,260     ``dnr3_trial_floorplan.rst``
 dnr3 store channel, placeholder       place       -156.3    -31,764   -1.5     0         none     14,502     ``dnr3_trial_floorplan.rst``
-dnr3 store channel                    place       -76.8     -18,060   -1.5     16        none     17,131     ``dnr3_trial_floorplan.rst``
-dnr3 store channel, seed 7            place       -41.5     -2,943    -1.4     7         none     17,285     ``dnr3_trial_floorplan.rst``
-dnr3 store channel, seed 3            place       -470.6    -102,957  -1.6     25        none     16,595     ``dnr3_trial_floorplan.rst``
 dnr3 no north gap, placeholder        place       -533.7    -128,979  -2.8     2,625     none     14,466     ``dnr3_trial_floorplan.rst``
+dnr3 lanes apart, first outline       place       -127.4    -39,515   -1.6     1,425     none     17,260     ``dnr3_trial_floorplan.rst``
+dnr3 store channel, first outline     place       -76.8     -18,060   -1.5     16        none     17,131     ``dnr3_trial_floorplan.rst``
+dnr3 lanes apart                      place       -84.7     -4,052    -1.9     20        none     17,214     ``dnr3_trial_floorplan.rst``
+dnr3 store channel                    place       -80.4     -2,517    -1.5     2         none     17,241     ``dnr3_trial_floorplan.rst``
+dnr3 store channel, seed 7            place       -35.1     -2,784    -1.5     2         none     17,137     ``dnr3_trial_floorplan.rst``
+dnr3 store channel, seed 3            place       -311.7    -71,728   -1.5     43        none     16,601     ``dnr3_trial_floorplan.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

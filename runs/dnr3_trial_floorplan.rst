@@ -5,9 +5,9 @@ The top level ``dnr3`` is module ``dnr`` with three lanes. It places the hardene
 ``dnr_lane`` three times beside its own logic, the ten line-buffer macros and the eight store
 macros. This record holds the trial synthesis of the top with the lane as a black box, the outline
 arithmetic of both levels, the floorplan by coordinates and the trial placements that decided it.
-The RTL is that of commit 3cb5eff and the lane's views come from the lane level's flow at commit
-1d8bb8e, made in this build folder by ``make views LEVEL=dnr_lane``. Every tool ran on four
-threads.
+The RTL is that of commit a1a96a8 (the first trials ran on 3cb5eff, whose netlists have the same
+counts), and the lane's views come from the lane level's flow at commit 1d8bb8e, made in this
+build folder by ``make views LEVEL=dnr_lane``. Every tool ran on four threads.
 
 .. image:: dnr3_trial_units.png
 
@@ -48,38 +48,41 @@ estimates core_clk 24 ps short, on the path from ``u_normalizer.m_axis_pix_tvali
 Outline arithmetic
 ------------------
 
-Both levels are sized so that their synthesized cells, every flop at the size of its scan twin
-(0.0729 um2 larger), fill 62% of the core at the start.
+Both levels are sized so that their cells, every flop at the size of its scan twin (0.0729 um2
+larger), with their taps and spare cells, fill 62% of the core at the start.
 
 =========================================  ================  =================
-Item                                       Lane (dnr_lane)   Top (dnr3)
+Item (um2 unless named)                    Lane (dnr_lane)   Top (dnr3)
 =========================================  ================  =================
-Cells after scan, own level (um2)          4,078.9           13,814.4
-Lanes' cells after scan (3 x 4,078.9)                        12,236.7
+Cells after scan, own level                4,078.9           13,814.4
+Spare cells                                20.0              65.7
+Taps (0.029 um2 each)                      22.0 (755)        173.6 (5,955)
+Lanes, 3 x 4,120.9                                           12,362.7
 SRAM macros (LEF, 10 + 8)                                    14,044.8
-Total to place (um2)                       4,078.9           40,095.9
-Core needed at 62% (um2)                   6,578.9           64,671
-Core chosen (um)                           181.008 x 36.72   311.04 x 207.36
-Core fill                                  61.37%            62.17%
+Total to place                             4,120.9           40,461.2
+Core needed at 62%                         6,646.6           65,260
+Core chosen (um)                           181.008 x 36.72   312.66 x 208.44
+Core fill                                  62.00%            62.09%
 Margin (um)                                1.08              2.16
-Die (um)                                   183.168 x 38.88   315.36 x 211.68
+Die (um)                                   183.168 x 38.88   316.98 x 212.76
 =========================================  ================  =================
 
-The lane's outline is set by its own level. It takes 136 rows and the width that its cells, taps
-and spare cells need at 62%, on a step of 0.432 um. At 1.5:1 the top's 64,671 um2 are 311.5 by
-207.6 um. The nearest core of whole sites (0.054 um) and row pairs (0.54 um) at that shape is
-5,760 sites by 768 rows, and its 64,497 um2 are 62.17% full. The plan's 318 by 212 um before
-trial synthesis is close to the 315.36 by 211.68 um die.
+The lane's outline is set by its own level. It takes 136 rows and the width that its cells need
+at 62%, on a step of 0.432 um. At 1.5:1 the top's 65,260 um2 are 312.9 by 208.6 um. The nearest
+core of whole sites (0.054 um) and row pairs (0.54 um) at that shape is 5,790 sites by 772 rows,
+and its 65,171 um2 are 62.09% full. The plan's 318 by 212 um before trial synthesis is close to
+the 316.98 by 212.76 um die. The first trials used a die of 315.36 by 211.68 um, sized without
+the taps and spare cells, and the record says where.
 
 The lanes stand in the top by their outlines, 21,364.7 um2 for three, so the top's own cells
-have 64,497 - 14,044.8 - 21,364.7 = 29,088 um2 of core, less the line-buffer band and the
-channels, which hold no rows. The placement by unit shows where that room lies.
+have 65,171 - 14,044.8 - 21,364.7 = 29,761 um2 of core, less the line-buffer band and the
+channels, which hold no rows.
 
 Floorplan
 ---------
 
 The line buffer and store keep release 1.x's arrangement. The lanes then have room only over the
-store: the core is 207.36 um tall and the store row 84 um, which leaves 123.36 um above it for
+store: the core is 208.44 um tall and the store row 84 um, which leaves 124.44 um above it for
 three lanes of 38.88 um (116.64 um). The lanes are stacked north to south over the store with
 their inputs west and their weighted rows east, and the strip east of them holds the tile, the
 combine and the normalizer. All coordinates are die coordinates in um, from
@@ -98,33 +101,34 @@ Line buffer 6  MY      20.304   45.360   8.36 x 33.60
 Line buffer 7  MY      20.304   88.560   8.36 x 33.60
 Line buffer 8  MY      20.304   131.760  8.36 x 33.60
 Line buffer 9  MY      20.304   174.960  8.36 x 33.60
-Store 0        R0      296.480  2.160    16.72 x 84.00
-Store 1        MY      260.320  2.160    16.72 x 84.00
-Store 2        R0      243.600  2.160    16.72 x 84.00
-Store 3        MY      207.440  2.160    16.72 x 84.00
-Store 4        R0      190.720  2.160    16.72 x 84.00
-Store 5        MY      154.560  2.160    16.72 x 84.00
-Store 6        R0      137.840  2.160    16.72 x 84.00
-Store 7        MY      101.680  2.160    16.72 x 84.00
+Store 0        R0      297.776  2.160    16.72 x 84.00
+Store 1        MY      261.616  2.160    16.72 x 84.00
+Store 2        R0      244.896  2.160    16.72 x 84.00
+Store 3        MY      208.736  2.160    16.72 x 84.00
+Store 4        R0      192.016  2.160    16.72 x 84.00
+Store 5        MY      155.856  2.160    16.72 x 84.00
+Store 6        R0      139.136  2.160    16.72 x 84.00
+Store 7        MY      102.976  2.160    16.72 x 84.00
 Lane 0         R0      39.312   168.480  183.168 x 38.88
 Lane 1         R0      39.312   129.600  183.168 x 38.88
 Lane 2         R0      39.312   90.720   183.168 x 38.88
 =============  ======  =======  =======  ===============
 
-==========================  =================  ================  ===============  ================================================
-Region                      Lower left         Upper right       Size             Contents
-==========================  =================  ================  ===============  ================================================
-Line-buffer band            2.160, 2.160       29.744, 209.520   27.58 x 207.36   Line buffer, no rows
-West strip                  29.744, 90.720     38.232, 209.520   8.49 x 118.80    Lane inputs, line-buffer reads
-South-west corner           29.744, 2.160      100.600, 90.720   70.86 x 88.56    Fetch, QP buffer, line-buffer control, registers
-Store channels (4)          see below                            19.44 x 84.00    Store control
-Store channel over the row  100.600, 86.160    223.560, 90.720   122.96 x 4.56    Routing only
-Lane column                 38.232, 90.720     223.560, 209.520  185.33 x 118.80  The lanes, no rows
-Gap north of lane 0         39.312, 207.360    222.480, 209.520  183.17 x 2.16    Clock trunk, register interface
-East strip                  223.560, 87.240    313.200, 209.520  89.64 x 122.28   Tile, combine, normalizer, output pins
-==========================  =================  ================  ===============  ================================================
+==========================  ===============  ================  ===============  ================================================
+Region                      Lower left       Upper right       Size             Contents
+==========================  ===============  ================  ===============  ================================================
+Line-buffer band            2.160, 2.160     29.744, 210.600   27.58 x 208.44   Line buffer, no rows
+West strip                  29.744, 90.720   38.232, 210.600   8.49 x 119.88    Lane inputs, line-buffer reads
+South-west corner           29.744, 2.160    101.896, 90.720   72.15 x 88.56    Fetch, QP buffer, line-buffer control, registers
+Store channels (4)          see below                          19.44 x 84.00    Store control
+Store channel over the row  101.896, 86.160  223.560, 90.720   121.66 x 4.56    Routing only
+Lane column                 38.232, 90.720   223.560, 210.600  185.33 x 119.88  The lanes, no rows
+Gap north of lane 0         39.312, 207.360  222.480, 210.600  183.17 x 3.24    Clock trunk, register interface
+East strip                  223.560, 87.240  314.820, 210.600  91.26 x 123.36   Tile, combine, normalizer, output pins
+==========================  ===============  ================  ===============  ================================================
 
-The store pairs share channels at x 118.400, 171.280, 224.160 and 277.040, each 19.44 um wide.
+
+The store pairs share channels at x 119.696, 172.576, 225.456 and 278.336, each 19.44 um wide.
 The contents are the plan's. In the chosen placement the fetch and the registers also spread into
 the two western store channels, and part of the normalizer into the south-west corner.
 
@@ -156,21 +160,23 @@ Channel without rows                      M2 7 a row of 0.27, M4 0.048, M6 0.064
 Over a store macro                        M6 0.064 only                            15.6
 ========================================  =======================================  ==============
 
-The column leaves 123.36 - 116.64 = 6.72 um of height for all its channels. At half of M4 and M6
+The column leaves 124.44 - 116.64 = 7.80 um of height for all its channels. At half of M4 and M6
 (a channel must also leave room to enter and leave), 240 nets need 240 / (0.5 x 36.4) = 13.2 um,
-twice that. Over the store the same 240 nets take 18% of the 1,312 M6 tracks in 84 um. So the
+far more than the column has. Over the store the same 240 nets take 18% of the 1,312 M6 tracks in 84 um. So the
 plan's nets go over the store, and the channels between the lanes are not needed for them.
 
 The trial placements confirmed the count from the other side. The placer puts the fetch, the QP
 buffer, the line-buffer control and the registers in the south-west corner and the store channels,
-so at most seven nets have pins both west and east of the column, and every other west to east net
+so at most nine nets have pins both west and east of the column, and every other west to east net
 passes under the lanes. That traffic is much larger than the plan's 240, because the store
-control, the tile and the normalizer exchange the store's data across the whole row: at the line
-where stores 3 and 4 stand back to back (x = 207.44) we counted 1,090 to 1,943 nets in the global
-routes of the trials, more than half of them inside the store control. That line has this capacity:
+control, the tile and the normalizer exchange the store's data along the whole row: at the line
+where stores 3 and 4 stand back to back (x = 208.736, or 207.44 on the first outline) the global
+routes of the trials pass 1,090 to 1,943 nets. In the one trial that we broke down by unit (the
+placeholder with the chosen floorplan), 976 of its 1,702 nets there belonged to the store control
+alone and 220 to the tile. That line has this capacity:
 
 ========================================  ===========  =====================================
-Band at x = 207.44                        Height (um)  Tracks
+Band at the back-to-back line             Height (um)  Tracks
 ========================================  ===========  =====================================
 Margin under the core                     2.16         M2 56, M4 45, M6 33 (134)
 Over the store                            84.00        M6 1,312, less about 140 cut by the store
@@ -179,11 +185,12 @@ Store channel over the row                4.56         M2 118, M4 95, M6 71 (284
 Total                                                  about 1,590
 ========================================  ===========  =====================================
 
-The 6.72 um left by the lanes therefore goes under them. The lanes abut one another, with no
-channel between them, 2.16 um stay north of lane 0 for the clock trunk and the register pins, and
-4.56 um become the store channel over the row. In the first floorplan the same height was split
-into two 2.16 um channels between the lanes and the north gap, the lanes stood directly on the
-store halo, and the passage under them had about 1,300 tracks.
+The 7.80 um left by the lanes therefore goes under them as far as the 2.16 um grid of the lanes
+allows. The lanes abut one another with no channel between them, 4.56 um become the store
+channel over the row, and 3.24 um stay north of lane 0 for the clock trunk and the register pins.
+In the first floorplan the same height was split into two 2.16 um channels between the lanes and
+the north gap, and the lanes stood directly on the store halo, so the passage under them had
+about 1,320 tracks.
 
 Power grid
 ----------
@@ -209,78 +216,84 @@ the placed design with the flow's layer reserves (``flow/dnr3/trial_route.tcl``)
 that cross or pass under the lane column and reports the worst setup path between each pair of
 units on the global routes.
 
-The first floorplan overflowed under the lanes. With the lane's own views, global routing left
-1,425 tracks of overflow on 814 gcell edges, and its report named the store row::
+The first floorplan left the passage under the lanes full. On the final outline, with the lane's
+own views, the global routes passed 1,281 nets at the back-to-back line against about 1,320
+tracks, crowded the store row and had 20 tracks of overflow::
 
-    13% of the die asks for more than detailed routing can fill, up to 142% near (191.5, 54.7) um.
-    routes passing x 207.44 um under the lanes: margin (2.16 um) 137, store (84.00 um) 1276
-      [M5 94, M6 1087, M7 95], channel (0.24 um) 29
+    11% of the die asks for more than detailed routing can fill, up to 138% near (193.8, 131.1) um.
+    routes passing x 208.74 um under the lanes: margin (2.16 um) 122, store (84.00 um) 1132
+      [M5 45, M6 1011, M7 76], channel (0.24 um) 27
 
-With a placeholder lane (below), whose pins and budgets differ, the same floorplan gave 24,462 on
-10,653 edges. The fix moved the height of the channels between the lanes to the channel over the
-store and moved the column 6 um west, which widened the east strip from 83.6 to 89.6 um.
+The nets detoured on M5 and M7, and the store control's writes into stores 3 and 4 became the
+worst class at -251.1 ps. On the first outline the same floorplan gave 1,425 tracks of overflow
+on 814 edges with the lane's views, and 24,462 on 10,653 edges with a placeholder lane (below).
+The fix moved the height of the channels between the lanes to the channel over the store, and
+moved the column 6 um west, which widened the east strip from 85.2 to 91.3 um.
 
-================================  ===================  ===================  ===================
-Figure                            First floorplan      Chosen floorplan     Chosen, no north gap
-================================  ===================  ===================  ===================
-Lane column x                     45.36                39.312               39.312
-Channels between lanes            2 x 2.16             none                 none
-Store channel over the row        0.24                 4.56                 6.72
-Placed cells                      97,266               95,784               placeholder only
-Placed cell area (um2)            17,260.3             17,131.1
-Placed setup WNS / TNS (ps)       -127.4 / -39,515     -76.8 / -18,060
-Global route overflow             1,425 on 814 edges   16 on 15 edges
-Nets passing x = 207.44           1,442                1,090
-Setup on global routes (ps)       -527.7               -93.8
-================================  ===================  ===================  ===================
+================================  =====================  =====================
+Final outline, lane's views       First floorplan        Chosen floorplan
+================================  =====================  =====================
+Lane column x                     45.360                 39.312
+Channels between lanes (um)       2 x 2.16               none
+Store channel over the row (um)   0.24                   4.56
+East strip width (um)             85.21                  91.26
+Placed cells                      96,758                 96,368
+Placed cell area (um2)            17,214.4               17,241.0
+Placed setup WNS / TNS (ps)       -84.7 / -4,052         -80.4 / -2,517
+Global route overflow             20 on 19 edges         2 on 2 edges
+Nets at the back-to-back line     1,281 of about 1,320   1,314 of about 1,590
+Setup on global routes (ps)       -251.1 / -42,861       -61.9 / -6,872
+================================  =====================  =====================
 
-The first and chosen floorplans used the lane's views. The third was tried with the placeholder:
-without the north gap the register pins moved over the band, and the placer put the QP buffer in
-the north-east corner, which gave 2,625 of overflow and -533.7 ps. Its row is left out of the
-table because the placeholder's figures are not comparable.
+On the first outline (315.36 by 211.68 um) the two floorplans gave 1,425 and 16 tracks of
+overflow and -527.7 and -93.8 ps on the global routes. A third floorplan, tried with the
+placeholder on that outline, dropped the north gap for a 6.72 um store channel and moved the
+register pins over the band: the placer put the QP buffer in the north-east corner, with 2,625 of
+overflow and -533.7 ps placed.
 
 The placement varies much with the placer's start. With two other seeds on the chosen floorplan
 the overflow stayed small, but the slack did not:
 
-==============  ==============  ==============  ===============  ===========================
-Seed            Placed WNS ps   Overflow        Passing 207.44   Worst class on global routes
-==============  ==============  ==============  ===============  ===========================
-default         -76.8           16 on 15        1,090            normalizer to output port, -93.8
-7               -41.5           7 on 6          1,359            combine to tile fill, -70.4
-3               -470.6          25 on 21        1,498            normalizer divider, -500.6
-==============  ==============  ==============  ===============  ===========================
+==============  ==============  ==============  ===============  ===============================
+Seed            Placed WNS ps   Overflow        Nets at 208.74   Worst class on global routes
+==============  ==============  ==============  ===============  ===============================
+default         -80.4           2 on 2          1,314            normalizer to output port, -61.9
+7               -35.1           2 on 2          1,255            window fetch lookup, -67.5
+3               -311.7          43 on 39        1,519            lane combine to tile, -293.9
+==============  ==============  ==============  ===============  ===============================
 
-With seed 3 the placer split the normalizer between the south-west corner and the east strip.
-Two ways to hold the units in place failed. Inclusive regions for the west units (fetch, QP
-buffer, line-buffer control, registers, statistics) and the east units (tile, combine,
-normalizer) gave 226,826 of overflow with the placeholder, and a region for the tile, the combine
-and the normalizer's dividers alone gave 190,829 and 302,609 at two seeds with the lane's views,
-with 34% and 37% of the die over capacity. A placement density of 0.60 in place of 0.68
-gave -271.6 and -261.0 ps at two seeds.
+Two ways to hold the units in place failed, on the first outline. Inclusive regions for the west
+units (fetch, QP buffer, line-buffer control, registers, statistics) and the east units (tile,
+combine, normalizer) gave 226,826 of overflow with the placeholder, and a region for the tile,
+the combine and the normalizer's dividers alone gave 190,829 and 302,609 at two seeds with the
+lane's views, with 34% and 37% of the die over capacity. A placement density of 0.60 in place of
+0.68 gave -271.6 and -261.0 ps placed at two seeds.
 
 The worst paths of the chosen floorplan on its global routes, by start and end unit:
 
-==================================  ========  =========  =========================================================
+==================================  ========  =========  ==============================================================
 Start to end                        Slack ps  Within 5%  Path
-==================================  ========  =========  =========================================================
-Normalizer to output port           -93.8     83         ``u_normalizer.m_axis_pix_tdata[72]`` to its port
-Lane combine to tile                -85.9     553        ``u_lane_combine.current_r0[1]`` to ``u_acc_tile.fill[243]``
-QP buffer                           -83.1     18         ``u_qp_buffer.serve_block[2]`` to ``column_max[1][0]``
-Window fetch                        -63.5     51         ``lookup_index[4]`` to ``lookup_threshold[8]``
-Normalizer                          -62.2     11         ``room[3]`` to ``room[7]``
-Store to tile                       -48.7     16         ``u_carry_store.queue_head[13]`` to ``u_acc_tile.fill[77]``
-Reset port to line buffer           -34.7     17         ``core_rst_n`` to ``s_axis_pix_tready``
-Normalizer to line buffer           -26.0     33         ``park_rd_row[9]`` to a line-buffer read enable
-Lanes to tile                       +36.9     0          ``g_lane[2].u_lane/out_wx[4]`` to ``u_acc_tile.contrib[416]``
-==================================  ========  =========  =========================================================
+==================================  ========  =========  ==============================================================
+Normalizer to output port           -61.9     45         ``u_normalizer.m_axis_pix_tdata[75]`` to its port
+Lane combine to tile                -42.4     541        ``u_lane_combine.row_count[1]`` to ``u_acc_tile.fill[88]``
+Reset port to line buffer           -25.2     14         ``core_rst_n`` to ``u_line_buffer.s_axis_pix_tready``
+Reset port to window fetch          -22.4     2          ``core_rst_n`` to ``u_window_fetch.core_done_toggle``
+Normalizer to line buffer           -22.2     84         ``park_rd_row[10]`` to a line-buffer read enable
+QP buffer                           -20.5     15         ``serve_bottom_slot[0]`` to ``column_max[1][0]``
+Store to tile                       -18.4     8          ``u_carry_store.queue_head[12]`` to ``u_acc_tile.fill[213]``
+Window fetch                        -7.5      49         ``lookup_index[1]`` to ``lookup_threshold[2]``
+Lanes to tile                       +46.5     0          ``g_lane[1].u_lane/out_wx[96]`` to ``u_acc_tile.contrib[447]``
+==================================  ========  =========  ==============================================================
 
 "Within 5%" counts the endpoints of that class with less than 35.5 ps of slack. Placed setup at
-SS is -76.8 ps, twice the 35 ps that the aim of 5% of the period allows. Three classes missed in
-all six trials of this record. The QP buffer's path is 18 cells of comparisons from
-``serve_block`` to ``column_max`` and missed by 55 to 631 ps, so it wants a register in the RTL
-more than a better placement. The tile's fill select missed by 70 to 637 ps from the lane combine
-and by 49 to 442 ps from the store. The normalizer's output path is the worst class of the chosen
-floorplan, because the placer spread the normalizer from the south-west corner to the east strip.
+SS is -80.4 ps, more than twice the 35 ps that the aim of 5% of the period allows, and -35.1 ps
+at seed 7. Four classes missed in all four trials on the final outline: the tile's fill select
+from the lane combine (42 to 294 ps) and from the store (18 to 203 ps), the QP buffer's
+comparisons from its serve registers to ``column_max`` (20 to 137 ps, about 18 cells deep) and
+the normalizer's output registers to their ports (35 to 88 ps). The fill select and the QP
+buffer's comparisons are logic depth more than placement, and want a look at the RTL. The
+normalizer's output path is long because the placer spreads the normalizer from the south-west
+corner, near the line buffer that holds its parked rows, to the east strip.
 
 The clocks are ideal here. The lane's model carries its own tree of about 180 ps, so its outputs
 read that much late and its input checks that much early until the top's tree delivers each
@@ -307,14 +320,27 @@ which is the lane's budget of 60% of the period outside the lane. Those runs dec
 abut and that the channel goes over the store (placeholder, first floorplan: overflow 24,462,
 placed -199.1 ps; chosen floorplan: overflow 0, placed -156.3 ps).
 
+Checks
+------
+
+``make layout-check LEVEL=dnr3`` (``flow/dnr3/check_floorplan.tcl``) holds the floorplan and the
+placed DEF to the outline, the 62% rule with each lane at its cell area (62.09%, one outline step
+is 0.32 points), the orientations and places of the macros and lanes, the lane column over the
+store with no rows in it or in the channel, the pin sides and layers, the clocks at the middle of
+the north edge, the supply layers, no top M5 or M8 over a lane, the chains and the spare cells.
+It passed on both DEFs of the chosen floorplan, and failed with exit 1 on a copy of the floorplan
+DEF in which lane 1 was mirrored::
+
+    MISS macro and lane orientations and places: g_lane\[1\].u_lane MY
+    1 targets missed in build/dnr3/badcheck/2_scan_mirrored_lane.def (floorplan)
+
 Not run
 -------
 
 No clock tree, detailed route or extraction was run at the top. The scan chains are stitched
 through the top's flops only (15 core_clk chains of 1,455 or 1,456 flops and the cfg_clk chain of
 1,153): the lanes' segments are not in them yet, and each lane's scan_in is still tied low. The
-static drop was not computed, no ``signoff`` run was made at the top (there is no top
-configuration yet), and the floorplan and scan check has no top version. The seeded runs, the
-first floorplan with the lane's views, the floorplan without the north gap and the region and
-density trials ran from copies of the placement stage or from settings changed by hand for the
-run, and are not rebuilt by make.
+static drop was not computed, and no ``signoff`` run was made at the top, which has no
+configuration yet. The seeded runs, the first floorplan with the lane's views, the floorplan
+without the north gap and the region and density trials ran from copies of the placement stage
+or from settings changed by hand for the run, and are not rebuilt by make.
