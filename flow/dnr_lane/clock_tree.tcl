@@ -1,6 +1,7 @@
 # Lane clock tree: one tree from clk, then root buffers up to the fixed insertion at SS
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_tool_options
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_tool_options
 
 set ::clock_tree_built 1
 read_constraints

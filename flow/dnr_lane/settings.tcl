@@ -32,7 +32,11 @@ set pin_layer_east M4
 
 # Power
 # The M8 straps of the mesh are the lane's supply pins. The top level's M9 mesh lands on them.
+# The lane has 1.0% of the static drop from its pins, and most of it lies in the M1 and M2 rails
+# between M5 straps. At the shared 5.4 um pitch the rails left 1.13% on VDD beside the clock's
+# root at the west edge, so the lane's M5 straps stand twice as dense.
 set supply_pin_layer M8
+set m5_strap_pitch 2.7
 
 # Scan
 # Five chains of one clock, with both ends on the west edge
@@ -42,11 +46,14 @@ set scan_pin_edge west
 
 # Clock tree
 # The top level's tree delivers the lane's clock pin this much ahead of its own sinks, so the
-# lane's tree is built to a fixed insertion at SS with a tight skew. The tree alone, a root and
-# four levels of BUFx12f over 5,045 sinks, reaches its registers at 164 to 172 ps on average at
-# SS, whatever the sink clustering, so the insertion is fixed at 170 ps rather than the 150 ps
-# first planned. Root buffers hold it there when a later netlist gives a shallower tree.
+# lane's tree is built to a fixed insertion at SS with a tight skew. Left to its own clustering,
+# the tree builder gave the same placement 154 or 298 buffers and 172 or 197 ps after small
+# changes elsewhere. Clusters of at most 40 sinks within 60 um gave 162 buffers and 175 ps, and
+# stayed there for diameters from 50 to 70 um, so the insertion is fixed at 170 ps rather than the
+# 150 ps first planned. Root buffers hold it there when a later netlist gives a shallower tree.
 set cts_max_skew 15
+set cts_cluster_size 40
+set cts_cluster_diameter 60
 set insertion_target 170
 set insertion_tolerance 8
 set tree_skew_target 20
