@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at SS, area is the standard cells
-without taps and fill, and overflow counts global route tracks over the reserved capacity. Rows
+without taps and fill, and overflow counts global route tracks over the reserved capacity.
+Rows that name the lane are the lane's own level, ``dnr_lane``. Rows
 that name 666.6 ps give slack at that period; the sign-off rows among them ran the slack check
 alone, and their hold figure is at FF.
 
@@ -43,4 +44,6 @@ ECO 1, ICGx4, 666.6 ps, stopped       sign-off    +21.5     0         12.0     0
 ECO 1, ICGx4, 666.6 ps, c160c26       sign-off    +21.5     0         12.0     0         0        24,357     ``release_1_2.rst``
 Release 1.2, 709.2 ps, release bars   sign-off    +64.1     0         12.0     0         0        24,357     ``release_1_2.rst``
 Release 1.2, 666.6 ps, release bars   sign-off    +21.5     0         12.0     0         0        24,357     ``release_1_2.rst``
+Lane, first grid and tree             sign-off    +36.1     0         12.0     0         0        4,299      ``lane_first_pass.rst``
+Lane, M5 at 2.7 um, sink clusters     sign-off    +37.2     0         11.8     0         0        4,292      ``lane_first_pass.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
