@@ -976,3 +976,92 @@ three lanes gave 22,716 cells a lane (run record *First synthesis of the whole b
 neither the input register nor the count outputs and was optimised across the lane's border. The
 5,017 flops include the 98 of the input register. Scan insertion adds no flops but replaces each
 with its scan twin.
+
+Lane layout
+-----------
+
+The lane is laid out once as a band with no macro, which the top level places three times over
+the store. Its outline is set by coordinates, with the height chosen for the stack of three bands
+and the width from the lane's own cells at the 62% starting utilization. The netlist of the lane
+with its input register has 3,713.2 um2 of cells, or 4,078.9 um2 with every flop at the size of
+its scan twin. With 22.0 um2 of taps and 20.0 um2 of spare cells that is 4,120.9 um2, which needs
+a core of 6,646.6 um2. A core of 136 rows (36.72 um) is then 181.00 um wide, and we round it up to
+181.008 um, a whole number of 0.432 um steps, so that every copy keeps its sites and its M3 to M5
+tracks where the top level expects them. A margin of 1.08 um gives the die.
+
+============================ ================================
+Item                         Lane
+============================ ================================
+Die                          183.168 x 38.88 um (7,121.6 um2)
+Core                         181.008 x 36.72 um, 1.08 um inside
+Utilization after scan       62.00%
+Rows and sites               136 rows of 3,352 sites
+============================ ================================
+
+========================================================== ==== =====
+Pins                                                       Edge Layer
+========================================================== ==== =====
+``in_*``, ``rst_n``, ``count*``, ``scan_*``, ``clk``       west M4
+``out_*``                                                  east M4
+========================================================== ==== =====
+
+The west pins are spread in bus order over the edge with ``clk`` in the middle, so that the
+tree's root is central, and the east pins likewise. M4 has 0.048 um tracks, which gives the 119
+west pins about six tracks each.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every lane input meets a flop and every output leaves one (see Lane boundary), so inside the lane
+a port path is a port buffer, a short wire and the flop's setup or clock-to-output. The rest of
+the period belongs to the top level, whose wires run from the fetch in the west strip to the
+lanes and from the lanes to the combine in the east strip. The lane's constraints start from 60%
+of the period outside the lane on every port, 425.5 ps at 709.2 ps, counted from the mean clock
+arrival at the lane's registers, with a minimum of 0. These budgets are to be corrected from the
+top level's placed arrivals. On the first layout the lane's worst setup slack at SS was +34.5 ps
+at an input (``rst_n``) and +70.8 ps at an output (``count[0]``), so the lane could give up a
+little more of the period to the top level if its wires need it.
+
+Clock
+~~~~~
+
+The lane's tree is built to a fixed insertion, so that its Liberty model carries one figure that
+the top level can plan for. The top level's tree delivers each lane's ``clk`` that much earlier
+than its own sinks, and the 380 ps and 60 ps limits then hold over the sinks of both levels. The
+tree is built from clusters of at most 40 sinks within 60 um with a skew bound of 15 ps, and the
+tree stage adds buffers between ``clk`` and the root when the mean register arrival at SS comes
+out below 162 ps. Its target is 170 ps, since no clustering that we tried brought the tree for
+5,045 sinks below 162 ps. On the first layout the registers' mean arrival at SS is 172.9 ps with
+10.8 ps of skew.
+
+Power
+~~~~~
+
+=====  ========  ========  =============================================
+Layer  Width um  Pitch um  Use
+=====  ========  ========  =============================================
+M1/M2  0.018     rows      rails on every row
+M5     0.12      2.7       straps, one VDD and one VSS a pitch
+M8     2.0       6.0       mesh and supply pins, 0.5 um from the die origin
+=====  ========  ========  =============================================
+
+The top level's M9 mesh runs over the lanes and lands on their M8 straps, and the top level's
+own M8 stops at the lanes' edges. The lane has 1.0% of the 3% static drop, 6.3 mV at 0.63 V,
+measured from its M8 pins. Most of the drop lies in the M1 and M2 rails between M5 straps, which
+is why the lane's M5 straps stand at half the top level's pitch. With them sign-off reads 0.42%
+on VDD and 0.33% on VSS on the first layout, with lane 0's power in the workload (19.8 mW at SS).
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The lane's five segments are stitched by location, each from ``scan_in[i]`` eastward and back to
+``scan_out[i]``, so both ends lie on the west edge. The 5,017 flops and 28 spare flops give five
+segments of 1,009 flops. Every segment inverts, since each SDFH flop shifts its inverse and the
+length is odd. The chain table lists the order.
+
+The lane carries 14 groups of spare cells on a grid of two rows by seven columns, 20.0 um2 or
+0.49% of its cells. A group holds two scan flops, a NAND2, a NOR2, two inverters, a buffer, an
+AOI21 and a full adder, with every gate input on the group's own TIELO cell. Its cells are named
+``spare_GG_KIND_N``, such as ``spare_07_aoi21_0``, so a metal-only change finds the group near its
+logic with a query such as ``get_cells spare_*_aoi21_*``. The spare flops are on the clock tree
+and in the segments, and only their D input is tied.
