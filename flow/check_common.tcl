@@ -102,7 +102,10 @@ proc check_layers {supply_wanted} {
     set found [lsort [dict keys $supply_layers]]
     set top [lindex $supply_wanted end]
     regexp {^M(\d+)$} $top -> top_level
-    set above [lsearch -all -inline -regexp $found "^M(\[[expr {$top_level + 1}]-9\])$"]
+    set above {}
+    foreach layer $found {
+        if {[regexp {^M(\d+)$} $layer -> level] && $level > $top_level} { lappend above $layer }
+    }
     set missing [lmap layer $supply_wanted { expr {[dict exists $supply_layers $layer] ? [continue] : $layer} }]
     judge [expr {![llength $missing] && ![llength $above]}] "supply straps on $found, wanted [join $supply_wanted {, }] up to $top"
     set high_signal 0
