@@ -46,7 +46,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).v
 FLOW_SDC := constraints/$(LEVEL)_flow.sdc
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SDC) /opt/signoff/sdc.tcl,$(SYNTH) $(SYNTH_THREADS) $(LEVEL_MODULE) $(LEVEL_RESETS) $(LEVEL_SYNTH_OPTIONS) $(TOOL_VERSIONS))
+	$(call stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SDC) /opt/signoff/sdc.tcl $(LEVEL_SYNTH_INPUTS),$(SYNTH) $(SYNTH_THREADS) $(LEVEL_MODULE) $(LEVEL_RESETS) $(LEVEL_SYNTH_OPTIONS) $(TOOL_VERSIONS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -f $@

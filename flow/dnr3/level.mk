@@ -11,16 +11,23 @@ LEVEL_OWN_CHECKS := layout-check
 LEVEL_CI_TARGETS := place
 
 # Lane views
-# Synthesis keeps the lane a black box and times it from its SS model once the lane's own level
-# has written one. Until then it guesses the lane's pin times from the period.
+# Synthesis keeps the lane a black box and times it from the SS model that the lane's own level
+# writes, so the lane's views are made first and a new model redoes the synthesis.
 # LANE_VIEWS=placeholder lays the top out around an abstract and a model that
 # scripts/lane_placeholder.py writes from the lane's ports and budgets, in build/ only, while the
-# lane's own layout is not yet there. Every result of such a run is an estimate.
+# lane's own layout is not yet there. Synthesis then guesses the lane's pin times from the
+# period. Every result of such a run is an estimate.
 LANE_VIEWS ?= lane
 LANE_MODEL := $(BUILD)/dnr_lane/layout/views/dnr_lane_slow.lib
-LEVEL_SYNTH_OPTIONS := -blackbox dnr_lane $(if $(wildcard $(LANE_MODEL)),-block_libs $(LANE_MODEL))
+
+ifneq ($(LANE_VIEWS),placeholder)
+LEVEL_SYNTH_OPTIONS := -blackbox dnr_lane -block_libs $(LANE_MODEL)
+LEVEL_SYNTH_INPUTS := $(LANE_MODEL)
+$(BUILD)/dnr3/synth/inputs.sha: | $(LANE_MODEL)
+endif
 
 ifeq ($(LANE_VIEWS),placeholder)
+LEVEL_SYNTH_OPTIONS := -blackbox dnr_lane
 LEVEL_BLOCKS :=
 LANE_PLACEHOLDER_DIR := $(BUILD)/dnr3/lane_placeholder
 LANE_PLACEHOLDER_OUTLINE ?= 182.736 38.88
