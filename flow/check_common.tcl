@@ -139,8 +139,8 @@ proc loads_through_buffers {net} {
     return $found
 }
 
-proc clock_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
+proc clock_of {inst {pin CLK}} {
+    set net [[$inst findITerm $pin] getNet]
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set next "NULL"
@@ -156,16 +156,17 @@ proc clock_of {inst} {
     return none
 }
 
-# Chains traced from every scan_in port, held to the chain count, the clocks, equal lengths and
-# every scan flop. Returns the flops found on the chains.
+# Chains traced from every scan_in port, held to the chain count, the clocks, equal lengths, every
+# scan flop and every segment of a hardened block. A segment counts with the length of the block's
+# chain table. Returns the flops found on the chains.
 proc check_chains {} {
-    global scan_chains scan_clock_ports
+    global scan_chains scan_clock_ports hardened_blocks
     set block [ord::get_db_block]
-    set in_chain 0
     set lengths {}
     set lengths_of {}
     set chains 0
     set on_chain {}
+    set segments_on 0
     foreach bterm [lsort -dictionary -index 0 [lmap term [$block getBTerms] { list [$term getName] $term }]] {
         lassign $bterm name bterm
         if {![regexp {^scan_in\[(\d+)\]$} $name -> index]} continue
@@ -181,18 +182,28 @@ proc check_chains {} {
                     if {[string match scan_out* [$load getName]]} { set end [$load getName] }
                     continue
                 }
+                set inst [$load getInst]
                 if {[[$load getMTerm] getName] eq "SI"} {
-                    set flop [$load getInst]
-                    dict set clocks [clock_of $flop] 1
-                    dict set on_chain [$flop getName] 1
+                    dict set clocks [clock_of $inst] 1
+                    dict set on_chain [$inst getName] 1
                     incr length
-                    set next [[$flop findITerm QN] getNet]
+                    set next [[$inst findITerm QN] getNet]
+                } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$load getMTerm] getName] -> segment]} {
+                    set segments [block_scan_segments [[$inst getMaster] getName]]
+                    if {![dict exists $segments $segment]} {
+                        judge 0 "chain $index enters [$inst getName] at scan_in\[$segment\], which its chain table lacks"
+                        break
+                    }
+                    lassign [dict get $segments $segment] port segment_length
+                    dict set clocks [clock_of $inst $port] 1
+                    incr length $segment_length
+                    incr segments_on
+                    set next [[$inst findITerm "scan_out\[$segment\]"] getNet]
                 }
             }
             if {$end ne ""} break
             set net $next
         }
-        incr in_chain $length
         lappend lengths $length
         dict lappend lengths_of [join [dict keys $clocks] ,] $length
         judge [expr {$end eq "scan_out\[$index\]" && [dict size $clocks] == 1 && [lindex [dict keys $clocks] 0] in $scan_clock_ports}] \
@@ -200,10 +211,17 @@ proc check_chains {} {
     }
     judge [expr {$chains == $scan_chains}] "$chains chains, planned $scan_chains"
     set flops 0
+    set segments_all 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+        if {[[$inst getMaster] getName] in $hardened_blocks} {
+            incr segments_all [dict size [block_scan_segments [[$inst getMaster] getName]]]
+        }
     }
-    judge [expr {$in_chain == $flops}] "$in_chain of $flops scan flops on a chain"
+    judge [expr {[dict size $on_chain] == $flops}] "[dict size $on_chain] of $flops scan flops on a chain"
+    if {$segments_all} {
+        judge [expr {$segments_on == $segments_all}] "$segments_on of $segments_all block segments on a chain"
+    }
     dict for {clock clock_lengths} $lengths_of {
         set spread [expr {[tcl::mathfunc::max {*}$clock_lengths] - [tcl::mathfunc::min {*}$clock_lengths]}]
         judge [expr {$spread <= 1}] "chains of $clock: lengths [lsort -unique -integer $clock_lengths], within one flop"

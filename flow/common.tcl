@@ -42,6 +42,61 @@ proc block_view {block file} {
     return $path
 }
 
+# Scan segments of a hardened block from its chain table, as a dict of chain index to
+# {clock_port length inverting}, or an empty dict when the block's layout has no table yet
+proc block_scan_segments {block} {
+    set path $::repo_dir/build/$block/layout/views/${block}_scan_chains.txt
+    if {[info exists ::env(BLOCK_VIEW_DIR_$block)]} {
+        set path $::env(BLOCK_VIEW_DIR_$block)/${block}_scan_chains.txt
+    }
+    set segments {}
+    if {![file exists $path]} { return $segments }
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^chain (\d+) (\S+) (\d+) ([01])$} $line -> index port length inverting]} {
+            dict set segments $index [list $port $length $inverting]
+        }
+    }
+    close $file
+    return $segments
+}
+
+# Chain table for the shift simulation and the level above, one chain a header line and then one
+# flop or block segment a line from scan_in to scan_out. SDFH has only QN, so every flop inverts
+# the shifted data. Returns the chain lengths.
+proc write_scan_chains {path chains} {
+    set file [open $path w]
+    puts $file "# chain index, clock, length, inverting (1 when scan_out is the inverse of scan_in shifted by length), then one flop a line from scan_in to scan_out,"
+    puts $file "# or a block's segment as: segment INSTANCE INDEX LENGTH INVERTING"
+    set lengths {}
+    foreach chain $chains {
+        lassign $chain index clock order
+        set length 0
+        set inverting 0
+        foreach element $order {
+            if {[llength $element] > 1} {
+                incr length [lindex $element 3]
+                set inverting [expr {$inverting ^ [lindex $element 4]}]
+            } else {
+                incr length
+                set inverting [expr {!$inverting}]
+            }
+        }
+        lappend lengths $length
+        puts $file "chain $index $clock $length $inverting"
+        foreach element $order {
+            if {[llength $element] > 1} {
+                lassign $element kind inst segment_index segment_length segment_inverting
+                puts $file "  segment [$inst getName] $segment_index $segment_length $segment_inverting"
+            } else {
+                puts $file "  [$element getName]"
+            }
+        }
+    }
+    close $file
+    return $lengths
+}
+
 proc read_libraries {{corners ""}} {
     if {$corners eq ""} { set corners $::timing_corners }
     define_corners {*}$corners

@@ -18,7 +18,7 @@ LAYOUT_COMMON := flow/settings.tcl flow/common.tcl flow/report.tcl $(LEVEL_SCRIP
 # A level that places a block reads its LEF and its SS and FF models, which a make of the
 # block's own level writes. The stages hash their contents, so a block that did not change
 # redoes nothing here.
-BLOCK_VIEWS := $(foreach block,$(LEVEL_BLOCKS),$(addprefix $(BUILD)/$(block)/layout/views/$(block),.lef .gds _slow.lib _fast.lib))
+BLOCK_VIEWS := $(foreach block,$(LEVEL_BLOCKS),$(addprefix $(BUILD)/$(block)/layout/views/$(block),.lef .gds _slow.lib _fast.lib _scan_chains.txt))
 .PHONY: block-views
 block-views:
 	$(foreach block,$(LEVEL_BLOCKS),$(MAKE) --no-print-directory LEVEL=$(block) views &&) true
@@ -86,7 +86,7 @@ view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 VIEW_SDCS := $(foreach mode,$(VIEW_GRADES) shift,$(foreach corner,SS TT FF,$(VIEWS_DIR)/$(LEVEL)_$(mode)_$(corner).sdc))
 VIEW_MODELS := $(foreach mode,$(VIEW_GRADES),$(foreach corner,slow fast,$(VIEWS_DIR)/$(LEVEL)$(call view_tag,$(mode))_$(corner).lib))
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(LEVEL),.gds .lef .v _pwr.v _SS.spef _TT.spef _FF.spef) \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(LEVEL),.gds .lef .v _pwr.v _SS.spef _TT.spef _FF.spef _scan_chains.txt) \
     $(VIEW_MODELS) $(VIEW_SDCS)
 VIEW_CHECKS := $(foreach mode,$(VIEW_GRADES) shift,$(VIEWS_DIR)/sdc_check_$(mode).txt) \
     $(foreach mode,$(VIEW_GRADES),$(VIEWS_DIR)/liberty_check$(call view_tag,$(mode)).rst)
@@ -98,6 +98,11 @@ $(VIEWS_DIR)/$(LEVEL)_SS.spef: $(LAYOUT_DIR)/8_final.def flow/9_extract.tcl flow
 	    || { tail -20 $(LAYOUT_DIR)/logs/9_extract.log; exit 1; }
 $(VIEWS_DIR)/$(LEVEL)_TT.spef $(VIEWS_DIR)/$(LEVEL)_FF.spef: $(VIEWS_DIR)/$(LEVEL)_SS.spef
 	cp $< $@
+
+# The chain table of the routed block, which the level above stitches its segments from
+$(VIEWS_DIR)/$(LEVEL)_scan_chains.txt: $(LAYOUT_DIR)/8_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/scan_chains.txt $@
 
 $(VIEWS_DIR)/$(LEVEL).gds: $(LAYOUT_DIR)/$(LEVEL).gds
 	@mkdir -p $(VIEWS_DIR)

@@ -13,8 +13,8 @@ proc scan_location {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Next flop on the shift path from a net, or the chain's scan_out port, with the inversions on
-# the way. Placement repair has moved some SI pins onto buffered or twice inverted copies of QN.
+# Next flop or block segment on the shift path from a net, or the chain's scan_out port, with
+# the inversions on the way. Placement repair has moved some SI pins onto buffered or twice inverted copies of QN.
 proc scan_successor {net {inverted 0} {depth 0}} {
     foreach bterm [$net getBTerms] {
         if {[string match scan_out* [$bterm getName]]} { return [list port $bterm $inverted] }
@@ -24,6 +24,9 @@ proc scan_successor {net {inverted 0} {depth 0}} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst $inverted] }
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+            return [list segment [list $inst $index] $inverted]
+        }
         if {[is_repeater $inst] && $depth < 16} { lappend repeaters $inst }
     }
     foreach inst $repeaters {
@@ -77,10 +80,21 @@ foreach bterm [$block getBTerms] {
             }
             break
         }
-        lappend order $object
         if {[llength $order] > 100000} {
             error "scan reorder: chain $index does not end"
         }
+        if {$kind eq "segment"} {
+            lassign $object segment_inst segment_index
+            set segments [block_scan_segments [[$segment_inst getMaster] getName]]
+            if {![dict exists $segments $segment_index]} {
+                error "scan reorder: [$segment_inst getName] has no segment $segment_index in its chain table"
+            }
+            lassign [dict get $segments $segment_index] port segment_length segment_inverting
+            lappend order [list segment $segment_inst $segment_index $segment_length $segment_inverting]
+            set net [[$segment_inst findITerm "scan_out\[$segment_index\]"] getNet]
+            continue
+        }
+        lappend order $object
         set net [[$object findITerm QN] getNet]
     }
     lappend chains [list $index [scan_clock [lindex $order 0]] $order]
@@ -90,12 +104,12 @@ if {[llength $chains] != $scan_chains} {
     error "scan reorder: [llength $chains] chains traced, $scan_chains planned"
 }
 
-# New order within each chain
-set reordered {}
-set hops_before 0
-set hops_after 0
-foreach chain $chains {
-    lassign $chain index clock order
+# New order within each part of a chain
+# A block's segment stays where it is, and the flops between two segments, or between a segment
+# and a chain end, are ordered as a chain of their own.
+proc reorder_part {order} {
+    global hops_before hops_after
+    if {[llength $order] < 3} { return $order }
     set first [lindex $order 0]
     set last [lindex $order end]
 
@@ -151,18 +165,35 @@ foreach chain $chains {
             set left [lreplace $left $best $best]
         }
     }
-    if {[llength $order] > 1} {
-        lappend new_order $last
-    }
-    if {[llength $new_order] != [llength $order] || [lsort $new_order] ne [lsort $order]} {
-        error "scan reorder: chain $index lost its flops"
-    }
+    lappend new_order $last
 
     foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
         if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr hops_before }
     }
     foreach previous [lrange $new_order 0 end-1] inst [lrange $new_order 1 end] {
         if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr hops_after }
+    }
+    return $new_order
+}
+
+set reordered {}
+set hops_before 0
+set hops_after 0
+foreach chain $chains {
+    lassign $chain index clock order
+    set new_order {}
+    set part {}
+    foreach element $order {
+        if {[llength $element] > 1} {
+            lappend new_order {*}[reorder_part $part] $element
+            set part {}
+        } else {
+            lappend part $element
+        }
+    }
+    lappend new_order {*}[reorder_part $part]
+    if {[llength $new_order] != [llength $order] || [lsort $new_order] ne [lsort $order]} {
+        error "scan reorder: chain $index lost its flops"
     }
     lappend reordered [list $index $clock $new_order]
 }
@@ -174,6 +205,7 @@ set old_nets {}
 foreach chain $reordered {
     lassign $chain index clock order
     foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+        if {[llength $previous] > 1 || [llength $inst] > 1} continue
         set si [$inst findITerm SI]
         set net [[$previous findITerm QN] getNet]
         if {[$si getNet] eq $net} continue
@@ -205,14 +237,6 @@ while {[llength $old_nets]} {
     set old_nets $next_nets
 }
 
-# Chain file for the shift simulation, in the stitching stage's format
-set chain_file [open $layout_dir/scan_chains.txt w]
-puts $chain_file "# chain index, clock, length, inverting (1 when scan_out is the inverse of scan_in shifted by length), then one flop a line from scan_in to scan_out"
-foreach chain $reordered {
-    lassign $chain index clock order
-    set length [llength $order]
-    puts $chain_file "chain $index $clock $length [expr {$length % 2}]"
-    foreach inst $order { puts $chain_file "  [$inst getName]" }
-}
-close $chain_file
+# Chain file, in the stitching stage's format
+write_scan_chains $layout_dir/scan_chains.txt $reordered
 puts "scan reorder: $hops_before hops across leaf nets before, $hops_after after, $removed buffers removed"
