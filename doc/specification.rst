@@ -1072,8 +1072,8 @@ Top-level floorplan
 The top's die is 316.98 by 212.76 um with the core 2.16 um inside it (312.66 by 208.44 um, 5,790
 sites by 772 rows), which is 1.5 to 1. It was sized so that the cells of both levels, every flop
 at the size of its scan twin, their taps and spare cells, and the 18 SRAM macros fill 62% of the
-core: 14,053.7 um2 of the top's own cells, taps and spares, 3 x 4,120.9 um2 for the lanes and
-14,044.8 um2 of macros make 40,461.2 um2, or 62.09% of the core. Each lane counts at its cell
+core: 14,001.9 um2 of the top's own cells, taps and spares, 3 x 4,120.9 um2 for the lanes and
+14,044.8 um2 of macros make 40,409.4 um2, or 62.01% of the core. Each lane counts at its cell
 area, not its outline of 183.168 by 38.88 um, and the floorplan check counts it the same way.
 
 The line buffer and the store keep release 1.x's places and orientations. Above the store row
@@ -1103,7 +1103,8 @@ them. Under the lanes the store macros leave only M6 (15.6 tracks a um), so the 
 lanes leave above the store goes to a channel over the row rather than between the lanes. At the
 line where two store macros stand back to back under the column, the margin under the core, the
 M6 tracks over the store and the channel give about 1,590 tracks, against the 1,090 to 1,943 nets
-that trial placements routed there. The derivation and the trials are in the run record *Trial
+that trial placements routed there, where the first floorplan, with channels between the lanes
+instead, had about 1,320. The derivation and the trials are in the run record *Trial
 floorplan of the top level*.
 
 The pins are those of release 1.x: input streams west on M6, the output east on M4 above the

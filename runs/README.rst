@@ -52,8 +52,8 @@ dnr3 store channel, placeholder       place       -156.3    -31,764   -1.5     0
 dnr3 no north gap, placeholder        place       -533.7    -128,979  -2.8     2,625     none     14,466     ``dnr3_trial_floorplan.rst``
 dnr3 lanes apart, first outline       place       -127.4    -39,515   -1.6     1,425     none     17,260     ``dnr3_trial_floorplan.rst``
 dnr3 store channel, first outline     place       -76.8     -18,060   -1.5     16        none     17,131     ``dnr3_trial_floorplan.rst``
-dnr3 lanes apart                      place       -84.7     -4,052    -1.9     20        none     17,214     ``dnr3_trial_floorplan.rst``
-dnr3 store channel                    place       -80.4     -2,517    -1.5     2         none     17,241     ``dnr3_trial_floorplan.rst``
-dnr3 store channel, seed 7            place       -35.1     -2,784    -1.5     2         none     17,137     ``dnr3_trial_floorplan.rst``
-dnr3 store channel, seed 3            place       -311.7    -71,728   -1.5     43        none     16,601     ``dnr3_trial_floorplan.rst``
+dnr3 lanes apart                      place       -62.4     -5,053    -2.3     5         none     17,018     ``dnr3_trial_floorplan.rst``
+dnr3 store channel                    place       -37.8     -4,319    -1.4     5         none     17,045     ``dnr3_trial_floorplan.rst``
+dnr3 store channel, seed 7            place       -239.4    -56,676   -1.0     4         none     16,225     ``dnr3_trial_floorplan.rst``
+dnr3 store channel, seed 3            place       -338.7    -80,397   -0.9     11        none     16,434     ``dnr3_trial_floorplan.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

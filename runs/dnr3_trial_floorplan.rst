@@ -5,15 +5,16 @@ The top level ``dnr3`` is module ``dnr`` with three lanes. It places the hardene
 ``dnr_lane`` three times beside its own logic, the ten line-buffer macros and the eight store
 macros. This record holds the trial synthesis of the top with the lane as a black box, the outline
 arithmetic of both levels, the floorplan by coordinates and the trial placements that decided it.
-The RTL is that of commit a1a96a8 (the first trials ran on 3cb5eff, whose netlists have the same
-counts), and the lane's views come from the lane level's flow at commit 1d8bb8e, made in this
-build folder by ``make views LEVEL=dnr_lane``. Every tool ran on four threads.
+Unless a run is named otherwise, the figures come from commit a1a96a8's RTL with the lane's views
+and chain table from the lane level's flow at commit deef8dd, made in this build folder by
+``make trial-route layout-check LEVEL=dnr3``, which makes the lane's views first. Every tool ran
+on four threads.
 
 .. image:: dnr3_trial_units.png
 
-The picture is the placement by unit of the chosen floorplan (``make trial-route LEVEL=dnr3``,
-default seed, the lane's own views), drawn by ``scripts/unit_picture.py``. The three lanes are the
-tinted bands, the store row lies along the south edge and the line buffer along the west edge.
+The picture is the placement by unit of the chosen floorplan, drawn by ``scripts/unit_picture.py``.
+The three lanes are the tinted bands, the store row lies along the south edge and the line buffer
+along the west edge.
 
 Trial synthesis
 ---------------
@@ -24,26 +25,28 @@ Logic cells leave out buffers and ties. Areas are in um2 and the macro area is t
 =========================  ========  ========  =======  =========  ==========
 Unit                       Cells     Logic     Flops    Cell area  Macro area
 =========================  ========  ========  =======  =========  ==========
-Tile (dnr_acc_tile)        21,637    21,184    6,611    3,772.5    0
-Normalizer                 12,945    12,941    5,082    2,387.9    0
-QP buffer                  10,441    10,377    1,913    1,380.1    0
-Carried-row store          10,417    10,406    4,444    1,980.5    11,007.5
-Window fetch               6,014     6,008     2,102    1,007.8    0
-Line buffer                3,374     3,372     1,123    574.8      2,751.9
-Registers                  2,313     2,311     1,150    493.5      0
-Lane combine               738       737       297      139.0      0
-Stripe statistics          481       481       170      80.4       0
+Tile (dnr_acc_tile)        21,254    20,981    6,611    3,738.1    0
+Normalizer                 13,110    13,105    5,082    2,392.8    0
+Carried-row store          10,455    10,452    4,444    1,982.7    11,007.5
+QP buffer                  10,231    10,179    1,913    1,360.2    0
+Window fetch               6,080     6,070     2,102    1,011.3    0
+Line buffer                3,376     3,374     1,123    573.0      2,751.9
+Registers                  2,305     2,304     1,150    493.2      0
+Lane combine               737       736       297      138.6      0
+Stripe statistics          479       479       170      80.3       0
 Lane clock gates (3)       6         6         0        0.9        0
-Top level                  2,857     2,656     6        327.8      0
-Total                      71,223    70,479    22,898   12,145.2   13,759.4
+Top level                  2,750     2,621     6        321.5      0
+Total                      70,783    70,307    22,898   12,092.6   13,759.4
 =========================  ========  ========  =======  =========  ==========
 
-The plan estimates about 70,000 cells of the top's own, and the trial has 71,223. Release 1.x's
+The plan estimates about 70,000 cells of the top's own, and the trial has 70,783. Release 1.x's
 flat top had about 59,000 besides its two lanes. The difference is mostly the tile and the
-combine at twelve live columns and the QP buffer at three windows a batch. Before the lane's
-model existed, synthesis guessed the lane's pin times from the period and gave the same 71,223
-cells (70,835 logic, 12,108.9 um2). Every register keeps its RTL name and polarity. Synthesis
-estimates core_clk 24 ps short, on the path from ``u_normalizer.m_axis_pix_tvalid`` to its port.
+combine at twelve live columns and the QP buffer at three windows a batch. The count moves a
+little with the lane's model, because synthesis spends more or less on the paths into and out of
+the lanes: with the guesses from the period it was 71,223 cells (70,835 logic, 12,108.9 um2), and
+with the lane's first model 71,223 (70,479 logic, 12,145.2 um2). Every register keeps its RTL
+name and polarity. Synthesis estimates core_clk 21 ps short, on the path from
+``u_normalizer.m_axis_pix_tlast`` to its port.
 
 Outline arithmetic
 ------------------
@@ -54,25 +57,25 @@ larger), with their taps and spare cells, fill 62% of the core at the start.
 =========================================  ================  =================
 Item (um2 unless named)                    Lane (dnr_lane)   Top (dnr3)
 =========================================  ================  =================
-Cells after scan, own level                4,078.9           13,814.4
+Cells after scan, own level                4,078.9           13,761.9
 Spare cells                                20.0              65.7
-Taps (0.029 um2 each)                      22.0 (755)        173.6 (5,955)
+Taps (0.029 um2 each)                      22.0 (755)        174.3 (5,977)
 Lanes, 3 x 4,120.9                                           12,362.7
 SRAM macros (LEF, 10 + 8)                                    14,044.8
-Total to place                             4,120.9           40,461.2
-Core needed at 62%                         6,646.6           65,260
+Total to place                             4,120.9           40,409.4
+Core needed at 62%                         6,646.6           65,177
 Core chosen (um)                           181.008 x 36.72   312.66 x 208.44
-Core fill                                  62.00%            62.09%
+Core fill                                  62.00%            62.01%
 Margin (um)                                1.08              2.16
 Die (um)                                   183.168 x 38.88   316.98 x 212.76
 =========================================  ================  =================
 
 The lane's outline is set by its own level. It takes 136 rows and the width that its cells need
-at 62%, on a step of 0.432 um. At 1.5:1 the top's 65,260 um2 are 312.9 by 208.6 um. The nearest
+at 62%, on a step of 0.432 um. At 1.5:1 the top's 65,177 um2 are 312.7 by 208.4 um. The nearest
 core of whole sites (0.054 um) and row pairs (0.54 um) at that shape is 5,790 sites by 772 rows,
-and its 65,171 um2 are 62.09% full. The plan's 318 by 212 um before trial synthesis is close to
+and its 65,171 um2 are 62.01% full. The plan's 318 by 212 um before trial synthesis is close to
 the 316.98 by 212.76 um die. The first trials used a die of 315.36 by 211.68 um, sized without
-the taps and spare cells, and the record says where.
+the taps and spare cells (the first outline below).
 
 The lanes stand in the top by their outlines, 21,364.7 um2 for three, so the top's own cells
 have 65,171 - 14,044.8 - 21,364.7 = 29,761 um2 of core, less the line-buffer band and the
@@ -162,12 +165,13 @@ Over a store macro                        M6 0.064 only                         
 
 The column leaves 124.44 - 116.64 = 7.80 um of height for all its channels. At half of M4 and M6
 (a channel must also leave room to enter and leave), 240 nets need 240 / (0.5 x 36.4) = 13.2 um,
-far more than the column has. Over the store the same 240 nets take 18% of the 1,312 M6 tracks in 84 um. So the
-plan's nets go over the store, and the channels between the lanes are not needed for them.
+far more than the column has. Over the store the same 240 nets take 18% of the 1,312 M6 tracks
+in 84 um. So the plan's nets go over the store, and the channels between the lanes are not
+needed for them.
 
 The trial placements confirmed the count from the other side. The placer puts the fetch, the QP
 buffer, the line-buffer control and the registers in the south-west corner and the store channels,
-so at most nine nets have pins both west and east of the column, and every other west to east net
+so at most 15 nets have pins both west and east of the column, and every other west to east net
 passes under the lanes. That traffic is much larger than the plan's 240, because the store
 control, the tile and the normalizer exchange the store's data along the whole row: at the line
 where stores 3 and 4 stand back to back (x = 208.736, or 207.44 on the first outline) the global
@@ -210,46 +214,48 @@ The static drop limit of the top is 2.0% down to the lanes' pins. The drop was n
 Trial placement
 ---------------
 
-Placement is the flow's stage with the top's scan flops, 5% OCV and the 21 ps setup
-uncertainty, ideal clocks and estimated wires. ``make trial-route LEVEL=dnr3`` then global routes
-the placed design with the flow's layer reserves (``flow/dnr3/trial_route.tcl``), counts the nets
-that cross or pass under the lane column and reports the worst setup path between each pair of
-units on the global routes.
+Placement is the flow's stage with the top's scan flops stitched through the lanes' segments
+(15 core_clk chains of 2,464 or 2,465 flops, each with one lane segment, and the cfg_clk chain of
+1,153), 5% OCV and the 21 ps setup uncertainty, ideal clocks and estimated wires.
+``make trial-route LEVEL=dnr3`` then global routes the placed design with the flow's layer
+reserves (``flow/dnr3/trial_route.tcl``), counts the nets that cross or pass under the lane column
+and reports the worst setup path between each pair of units on the global routes.
 
-The first floorplan left the passage under the lanes full. On the final outline, with the lane's
-own views, the global routes passed 1,281 nets at the back-to-back line against about 1,320
-tracks, crowded the store row and had 20 tracks of overflow::
+The first floorplan left the passage under the lanes nearly full. With the lane's views its
+global routes passed 1,274 nets at the back-to-back line against about 1,320 tracks, detoured on
+M5 and M7 over the store and crowded the store row::
 
-    11% of the die asks for more than detailed routing can fill, up to 138% near (193.8, 131.1) um.
-    routes passing x 208.74 um under the lanes: margin (2.16 um) 122, store (84.00 um) 1132
-      [M5 45, M6 1011, M7 76], channel (0.24 um) 27
+    10% of the die asks for more than detailed routing can fill, up to 131% near (215.5, 2.3) um.
+    routes passing x 208.74 um under the lanes: margin (2.16 um) 130, store (84.00 um) 1116
+      [M5 32, M6 1051, M7 33], channel (0.24 um) 28
 
-The nets detoured on M5 and M7, and the store control's writes into stores 3 and 4 became the
-worst class at -251.1 ps. On the first outline the same floorplan gave 1,425 tracks of overflow
-on 814 edges with the lane's views, and 24,462 on 10,653 edges with a placeholder lane (below).
-The fix moved the height of the channels between the lanes to the channel over the store, and
-moved the column 6 um west, which widened the east strip from 85.2 to 91.3 um.
+On the first outline, before the taps were counted, the same floorplan had 1,425 tracks of
+overflow on 814 edges with the lane's first views, and 24,462 on 10,653 edges with a placeholder
+lane (below). The fix moved the height of the channels between the lanes to the channel over the
+store, and moved the column 6 um west, which widened the east strip from 85.2 to 91.3 um.
 
 ================================  =====================  =====================
-Final outline, lane's views       First floorplan        Chosen floorplan
+Figure                            First floorplan        Chosen floorplan
 ================================  =====================  =====================
 Lane column x                     45.360                 39.312
 Channels between lanes (um)       2 x 2.16               none
 Store channel over the row (um)   0.24                   4.56
 East strip width (um)             85.21                  91.26
-Placed cells                      96,758                 96,368
-Placed cell area (um2)            17,214.4               17,241.0
-Placed setup WNS / TNS (ps)       -84.7 / -4,052         -80.4 / -2,517
-Global route overflow             20 on 19 edges         2 on 2 edges
-Nets at the back-to-back line     1,281 of about 1,320   1,314 of about 1,590
-Setup on global routes (ps)       -251.1 / -42,861       -61.9 / -6,872
+Placed cells                      95,791                 95,260
+Placed cell area (um2)            17,018.3               17,045.2
+Placed setup WNS / TNS (ps)       -62.4 / -5,053         -37.8 / -4,319
+Global route overflow             5 on 5 edges           5 on 5 edges
+Nets at the back-to-back line     1,274 of about 1,320   1,189 of about 1,590
+Setup on global routes (ps)       -138.0 / -27,698       -57.0 / -10,742
 ================================  =====================  =====================
 
-On the first outline (315.36 by 211.68 um) the two floorplans gave 1,425 and 16 tracks of
-overflow and -527.7 and -93.8 ps on the global routes. A third floorplan, tried with the
-placeholder on that outline, dropped the north gap for a 6.72 um store channel and moved the
-register pins over the band: the placer put the QP buffer in the north-east corner, with 2,625 of
-overflow and -533.7 ps placed.
+The chosen floorplan's global routes gave no warning of crowding. On earlier views of the lane
+the two floorplans compared the same way: 20 and 2 tracks of overflow and -251.1 and -61.9 ps on
+the global routes with the lane's first views on this outline, and 1,425 and 16 tracks with -527.7
+and -93.8 ps on the first outline. A third floorplan, tried with the placeholder on the first
+outline, dropped the north gap for a 6.72 um store channel and moved the register pins over the
+band: the placer put the QP buffer in the north-east corner, with 2,625 of overflow and -533.7 ps
+placed.
 
 The placement varies much with the placer's start. With two other seeds on the chosen floorplan
 the overflow stayed small, but the slack did not:
@@ -257,43 +263,43 @@ the overflow stayed small, but the slack did not:
 ==============  ==============  ==============  ===============  ===============================
 Seed            Placed WNS ps   Overflow        Nets at 208.74   Worst class on global routes
 ==============  ==============  ==============  ===============  ===============================
-default         -80.4           2 on 2          1,314            normalizer to output port, -61.9
-7               -35.1           2 on 2          1,255            window fetch lookup, -67.5
-3               -311.7          43 on 39        1,519            lane combine to tile, -293.9
+default         -37.8           5 on 5          1,189            normalizer to output port, -57.0
+7               -239.4          4 on 4          1,685            lane combine to tile, -396.8
+3               -338.7          11 on 11        1,605            lane combine to tile, -346.7
 ==============  ==============  ==============  ===============  ===============================
 
 Two ways to hold the units in place failed, on the first outline. Inclusive regions for the west
 units (fetch, QP buffer, line-buffer control, registers, statistics) and the east units (tile,
 combine, normalizer) gave 226,826 of overflow with the placeholder, and a region for the tile,
 the combine and the normalizer's dividers alone gave 190,829 and 302,609 at two seeds with the
-lane's views, with 34% and 37% of the die over capacity. A placement density of 0.60 in place of
-0.68 gave -271.6 and -261.0 ps placed at two seeds.
+lane's first views, with 34% and 37% of the die over capacity. A placement density of 0.60 in
+place of 0.68 gave -271.6 and -261.0 ps placed at two seeds.
 
 The worst paths of the chosen floorplan on its global routes, by start and end unit:
 
 ==================================  ========  =========  ==============================================================
 Start to end                        Slack ps  Within 5%  Path
 ==================================  ========  =========  ==============================================================
-Normalizer to output port           -61.9     45         ``u_normalizer.m_axis_pix_tdata[75]`` to its port
-Lane combine to tile                -42.4     541        ``u_lane_combine.row_count[1]`` to ``u_acc_tile.fill[88]``
-Reset port to line buffer           -25.2     14         ``core_rst_n`` to ``u_line_buffer.s_axis_pix_tready``
-Reset port to window fetch          -22.4     2          ``core_rst_n`` to ``u_window_fetch.core_done_toggle``
-Normalizer to line buffer           -22.2     84         ``park_rd_row[10]`` to a line-buffer read enable
-QP buffer                           -20.5     15         ``serve_bottom_slot[0]`` to ``column_max[1][0]``
-Store to tile                       -18.4     8          ``u_carry_store.queue_head[12]`` to ``u_acc_tile.fill[213]``
-Window fetch                        -7.5      49         ``lookup_index[1]`` to ``lookup_threshold[2]``
-Lanes to tile                       +46.5     0          ``g_lane[1].u_lane/out_wx[96]`` to ``u_acc_tile.contrib[447]``
+Normalizer to output port           -57.0     81         ``u_normalizer.m_axis_pix_tdata[32]`` to its port
+Lane combine to tile                -46.3     390        ``u_lane_combine.row_count[2]`` to ``u_acc_tile.fill[228]``
+Normalizer                          -38.4     9          ``room[4]`` to ``room[5]``
+Store to tile                       -38.3     164        ``u_carry_store.queue_head[11]`` to ``u_acc_tile.fill[379]``
+QP buffer                           -32.2     15         ``serve_bottom_slot[0]`` to ``column_max[1][2]``
+Normalizer to line buffer           -31.6     73         ``park_rd_row[11]`` to a line-buffer read enable
+Reset port to line buffer           -30.6     19         ``core_rst_n`` to ``u_line_buffer.s_axis_pix_tready``
+Window fetch                        -12.5     38         ``lookup_index[0]`` to ``lookup_threshold[22]``
+Lanes to tile                       +22.8     5          ``g_lane[2].u_lane/out_wx[30]`` to ``u_acc_tile.contrib[257]``
 ==================================  ========  =========  ==============================================================
 
 "Within 5%" counts the endpoints of that class with less than 35.5 ps of slack. Placed setup at
-SS is -80.4 ps, more than twice the 35 ps that the aim of 5% of the period allows, and -35.1 ps
-at seed 7. Four classes missed in all four trials on the final outline: the tile's fill select
-from the lane combine (42 to 294 ps) and from the store (18 to 203 ps), the QP buffer's
-comparisons from its serve registers to ``column_max`` (20 to 137 ps, about 18 cells deep) and
-the normalizer's output registers to their ports (35 to 88 ps). The fill select and the QP
-buffer's comparisons are logic depth more than placement, and want a look at the RTL. The
-normalizer's output path is long because the placer spreads the normalizer from the south-west
-corner, near the line buffer that holds its parked rows, to the east strip.
+SS is -37.8 ps, about the 35 ps that the aim of 5% of the period allows, but only at the default
+seed. Four classes missed in all four placements of the final state: the tile's fill select from
+the lane combine (46 to 397 ps) and from the store (38 to 289 ps), the QP buffer's comparisons
+from its serve registers to ``column_max`` (32 to 158 ps, about 18 cells deep) and the
+normalizer's output registers to their ports (57 to 272 ps). The fill select and the QP buffer's
+comparisons are logic depth more than placement, and want a look at the RTL. The normalizer's
+output path is long because the placer spreads the normalizer from the south-west corner, near
+the line buffer that holds its parked rows, to the east strip.
 
 The clocks are ideal here. The lane's model carries its own tree of about 180 ps, so its outputs
 read that much late and its input checks that much early until the top's tree delivers each
@@ -324,7 +330,7 @@ Checks
 ------
 
 ``make layout-check LEVEL=dnr3`` (``flow/dnr3/check_floorplan.tcl``) holds the floorplan and the
-placed DEF to the outline, the 62% rule with each lane at its cell area (62.09%, one outline step
+placed DEF to the outline, the 62% rule with each lane at its cell area (62.01%, one outline step
 is 0.32 points), the orientations and places of the macros and lanes, the lane column over the
 store with no rows in it or in the channel, the pin sides and layers, the clocks at the middle of
 the north edge, the supply layers, no top M5 or M8 over a lane, the chains and the spare cells.
@@ -337,10 +343,8 @@ DEF in which lane 1 was mirrored::
 Not run
 -------
 
-No clock tree, detailed route or extraction was run at the top. The scan chains are stitched
-through the top's flops only (15 core_clk chains of 1,455 or 1,456 flops and the cfg_clk chain of
-1,153): the lanes' segments are not in them yet, and each lane's scan_in is still tied low. The
-static drop was not computed, and no ``signoff`` run was made at the top, which has no
-configuration yet. The seeded runs, the first floorplan with the lane's views, the floorplan
-without the north gap and the region and density trials ran from copies of the placement stage
-or from settings changed by hand for the run, and are not rebuilt by make.
+No clock tree, detailed route or extraction was run at the top. The static drop was not
+computed, and no ``signoff`` run was made at the top, which has no configuration yet. The seeded
+runs, the first floorplan, the floorplan without the north gap and the region and density trials
+ran from copies of the placement stage or from settings changed by hand for the run, and are not
+rebuilt by make.
