@@ -209,7 +209,26 @@ every one of the lanes' 39 M8 straps carries vias from M9::
 
     power: 39 lane supply straps on M8 each carry vias from the M9 mesh
 
-The static drop limit of the top is 2.0% down to the lanes' pins. The drop was not computed.
+The static drop limit of the top is 2.0% down to the lanes' pins. We estimated the drop on the
+placed database with the flow's own estimate (``flow/ir_estimate.tcl``), fed at bump pads on a
+50 um grid as release 1.x assumes (``scripts/power_sources.py``). No workload power of the top
+exists yet, so ``flow/instance_power.tcl`` took the timer's default activity at SS for the cells
+(129 mW, about three times what release 1.x's workload gives for the same part of the block),
+19.8 mW for each lane from the lane's own record, and the macros' Liberty power with the locked
+estimates on top:
+
+==============================  ===============  ===============  ================
+Grid                            VDD              VSS              At lanes' pins
+==============================  ===============  ===============  ================
+As built, M5 every 5.4 um       30.2 mV, 4.80%   22.0 mV, 3.50%   5.6 mV, 0.88%
+M5 every 2.7 um over the cells  16.3 mV, 2.59%   14.5 mV, 2.30%   5.6 mV, 0.88%
+==============================  ===============  ===============  ================
+
+With the built grid the worst pins are repair buffers at the north end of the store channel under
+the lane column (173.9, 84.0), where the rails reach the mesh only through the M5 straps. With M5
+every 2.7 um, as the lane has, the worst moves to line-buffer macro 0 and the tile's north-east
+corner. The lanes' pins stay under 1%. Both figures rest on a power that is likely too high, so
+the grid is left as built until the workload's power is known.
 
 Trial placement
 ---------------
@@ -343,8 +362,9 @@ DEF in which lane 1 was mirrored::
 Not run
 -------
 
-No clock tree, detailed route or extraction was run at the top. The static drop was not
-computed, and no ``signoff`` run was made at the top, which has no configuration yet. The seeded
+No clock tree, detailed route or extraction was run at the top. The drop was estimated
+only with the timer's default activity, and no ``signoff`` run was made at the top, which has no
+configuration yet. The seeded
 runs, the first floorplan, the floorplan without the north gap and the region and density trials
 ran from copies of the placement stage or from settings changed by hand for the run, and are not
 rebuilt by make.
