@@ -359,6 +359,22 @@ DEF in which lane 1 was mirrored::
     MISS macro and lane orientations and places: g_lane\[1\].u_lane MY
     1 targets missed in build/dnr3/badcheck/2_scan_mirrored_lane.def (floorplan)
 
+The constraints were also read by sign-off's early run on the placed DEF, with a trial
+configuration in the build folder (the limits, both modes, the three macros and the scan ports
+as inserted), since the top has none of its own yet. Sign-off wants a typical view of every
+macro, and the lane has SS and FF views only, so the trial named the lane's SS model for TT too::
+
+    PASS  exceptions   3 of 3 items passed, 140 s
+    PASS  constrained  19 of 19 items passed, 141 s
+    FAIL  sdc          19 of 21 items passed, 141 s
+            fail derate/func: g_lane[0].u_lane, g_lane[1].u_lane, g_lane[2].u_lane: derated 5%,
+              with a typical view only (at least 10% each way)
+    figures: timed_endpoints=98924 exceptions=2 excepted_endpoints=0
+
+The two misses come from the stand-in typical view, which sign-off takes for a lane with a typical
+view only. The lane needs a TT model before the top's sign-off. ``check_setup`` was also clean
+in both modes in the flow's own session.
+
 Not run
 -------
 
