@@ -8,16 +8,24 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build
-SIGNOFF_CONFIG := signoff/dnr3.toml
 
-# RTL sources, in the order of design.json
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ifeq ($(RTL_FILES),)
-$(error design.json gives no RTL files)
+# Levels
+# The derivative is built in two levels: the lane, hardened once, and the top level that places it
+# three times. Every target works on the level that LEVEL names, from the files in flow/LEVEL/
+# and constraints/LEVEL_*.sdc, into build/LEVEL/.
+LEVELS := dnr_lane dnr3
+LEVEL ?= dnr_lane
+export LEVEL
+ifeq ($(wildcard flow/$(LEVEL)/level.mk),)
+$(error level $(LEVEL) has no flow/$(LEVEL)/level.mk)
 endif
-else
-RTL_FILES := rtl/dnr_pkg.sv $(filter-out rtl/dnr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+include flow/$(LEVEL)/level.mk
+
+# RTL sources of the level, in the order of its design file
+LEVEL_DESIGN ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LEVEL_DESIGN)"))["files"]))')
+ifeq ($(RTL_FILES),)
+$(error $(LEVEL_DESIGN) gives no RTL files)
 endif
 
 # Content stamps
@@ -33,16 +41,17 @@ endef
 FORCE:
 
 # Synthesis
-SYNTH_DIR := $(BUILD)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/dnr.v
-FLOW_SDC := constraints/dnr_flow.sdc
+SYNTH_DIR := $(BUILD)/$(LEVEL)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).v
+FLOW_SDC := constraints/$(LEVEL)_flow.sdc
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SDC) /opt/signoff/sdc.tcl,$(SYNTH) $(SYNTH_THREADS) $(TOOL_VERSIONS))
+	$(call stamp,$@,$(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SDC) /opt/signoff/sdc.tcl $(LEVEL_SYNTH_INPUTS),$(SYNTH) $(SYNTH_THREADS) $(LEVEL_MODULE) $(LEVEL_RESETS) $(LEVEL_SYNTH_OPTIONS) $(TOOL_VERSIONS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -f $@
-	$(SYNTH) $(SYNTH_SCRIPT) -out $(SYNTH_DIR) -threads $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_SCRIPT) -out $(SYNTH_DIR) -name $(LEVEL) -top $(LEVEL_MODULE) -sdc $(FLOW_SDC) \
+		-resets '$(LEVEL_RESETS)' $(LEVEL_SYNTH_OPTIONS) -threads $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 	column -t $(SYNTH_DIR)/units.tsv
@@ -51,7 +60,7 @@ $(SYNTH_DIR)/timing.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(SYNTH_NETLIST) $(FLOW_SDC) scripts/synth_timing.tcl,)
 
 $(SYNTH_DIR)/timing.txt: $(SYNTH_DIR)/timing.sha
-	NETLIST=$(SYNTH_NETLIST) REPORT=$@ sta -no_init -exit scripts/synth_timing.tcl > $(SYNTH_DIR)/timing.log 2>&1
+	NETLIST=$(SYNTH_NETLIST) MODULE=$(LEVEL_MODULE) SDC=$(FLOW_SDC) REPORT=$@ sta -no_init -exit scripts/synth_timing.tcl > $(SYNTH_DIR)/timing.log 2>&1
 	grep -E '^(wns|tns|worst)' $@
 
 .PHONY: synth synth-timing
@@ -76,20 +85,21 @@ synth-unit:
 	column -t $(UNIT_DIR)/units.tsv
 
 # Layout, from floorplan to the hand-off views and the picture
--include flow/flow.mk
+include flow/flow.mk
 
 # Released designs, rebuilt and signed off from their release commits
 include release.mk
 
 # Equivalence with the RTL
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR := $(BUILD)/$(LEVEL)/equiv
+EQUIV_LEVEL := EQUIV_TOP=$(LEVEL_MODULE) EQUIV_RESETS='$(LEVEL_RESETS)' $(if $(LEVEL_CLOCK_PORTS),EQUIV_CLOCKS='$(LEVEL_CLOCK_PORTS)')
 
 $(EQUIV_DIR)/synth/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV) $(EQUIV_THREADS) $(TOOL_VERSIONS))
 
 $(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.sha
 	rm -f $@
-	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) synth $(EQUIV_DIR)/synth \
+	$(EQUIV_LEVEL) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) synth $(EQUIV_DIR)/synth \
 		$(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES) > $(EQUIV_DIR)/synth.log 2>&1 \
 		|| { tail -5 $(EQUIV_DIR)/synth.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/synth.log
@@ -102,7 +112,7 @@ $(EQUIV_DIR)/layout/inputs.sha: $(FINAL_NETLIST) FORCE
 
 $(EQUIV_DIR)/layout/passed: $(EQUIV_DIR)/layout/inputs.sha
 	rm -f $@
-	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) layout $(EQUIV_DIR)/layout \
+	$(EQUIV_LEVEL) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) layout $(EQUIV_DIR)/layout \
 		$(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES) > $(EQUIV_DIR)/layout.log 2>&1 \
 		|| { tail -5 $(EQUIV_DIR)/layout.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/layout.log
@@ -113,6 +123,7 @@ equiv: $(EQUIV_DIR)/synth/passed
 equiv-layout: $(EQUIV_DIR)/layout/passed
 
 # Sign-off
+SIGNOFF_CONFIG := $(LEVEL_CONFIG)
 # Other makefiles add their own checks to OWN_CHECKS. They run even where the command fails,
 # and make signoff fails if any of them does.
 EARLY_INPUT ?= $(SYNTH_NETLIST)
@@ -134,7 +145,19 @@ done; \
 echo "$(1): $$failed of $(words $(2)) steps failed"; test $$failed -eq 0
 endef
 
-.PHONY: signoff-early signoff-bench own-checks
+.PHONY: signoff-level signoff-dnr3 signoff-early signoff-bench own-checks
+# make signoff judges the released design (release.mk). signoff-level judges the derivative's level
+# that LEVEL names, and signoff-dnr3 both levels, the lane first, since the top is judged with
+# the lane's run.
+signoff-level: final equiv-layout
+	status=0; signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+signoff-dnr3:
+	status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
+	done; exit $$status
+
 own-checks:
 	@$(call run_steps,own-checks,$(OWN_CHECKS))
 
@@ -145,22 +168,24 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # Own checks of the routed block
-CHECKS_DIR := $(BUILD)/checks
-FUNC_SDC := constraints/dnr_func.sdc
+CHECKS_DIR := $(BUILD)/$(LEVEL)/checks
+FUNC_SDC := constraints/$(LEVEL)_func.sdc
+SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
 CHECK_PNR_FLAGS := $(filter-out -threads $(PNR_THREADS),$(PNR_FLAGS)) -threads 1
 CLOCK_CHECKS := $(foreach mode,func shift,$(foreach corner,SS TT FF,clock-check-$(mode)-$(corner)))
-OWN_CHECKS += scan-check clock-check slvt-check acc-tile-check reset-xcheck
+OWN_CHECKS += $(LEVEL_OWN_CHECKS)
 
 .PHONY: scan-check clock-check slvt-check acc-tile-check reset-xcheck
 scan-check: $(LAYOUT_DIR)/8_final.odb
 	python3 scripts/check_scan.py --netlist $(FINAL_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt \
+		--count $(LEVEL_SCAN_CHAINS) --bench tests/scan/$(LEVEL)_scan_tb.sv --top $(LEVEL)_scan_tb \
 		--out $(CHECKS_DIR)/scan --jobs $(CHECK_THREADS)
 
 # One timer session a mode and corner. Pattern targets can't be phony, so they hang on FORCE.
 clock-check-%: $(LAYOUT_DIR)/8_final.odb FORCE
 	@mkdir -p $(CHECKS_DIR)/clock
 	CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
-	CHECK_SDC=$(if $(filter func-%,$*),$(FUNC_SDC),constraints/dnr_shift.sdc) \
+	CHECK_SDC=$(if $(filter func-%,$*),$(FUNC_SDC),$(SHIFT_SDC)) \
 	CHECK_DEF=$(LAYOUT_DIR)/8_final.def CHECK_SPEF=$(LAYOUT_DIR)/8_final.spef CHECK_REPORT=$(CHECKS_DIR)/clock/$*.txt \
 		$(PNR) $(CHECK_PNR_FLAGS) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock/$*.log 2>&1 \
 		|| { grep -m 20 '^FAIL' $(CHECKS_DIR)/clock/$*.txt || tail -12 $(CHECKS_DIR)/clock/$*.log; exit 1; }
@@ -192,12 +217,38 @@ reset-xcheck:
 
 # Continuous integration
 # Release 1.2 is built and checked from its release commit by its own continuous integration,
-# and the lock is compared at the project's root.
-CI_STEPS := lock ci-release-1.2
+# beside the derivative's bench and the flow of both of its levels, and the lock is compared at
+# the project's root.
+# Each level runs its own flow and early sign-off in a make of its own, the lane first, since the
+# top level is placed with the lane's views.
+CI_STEPS := lock ci-both
 
-.PHONY: ci
+.PHONY: ci ci-both ci-dnr3 ci-bench ci-levels ci-level ci-early
 ci:
 	@$(call run_steps,ci,$(CI_STEPS))
+
+# Under make -j the release's checks and the derivative's run side by side.
+ci-both: ci-release-1.2 ci-dnr3
+
+DNR3_CI_STEPS := ci-bench ci-levels equiv-layout
+ci-dnr3:
+	@$(call run_steps,ci-dnr3,$(DNR3_CI_STEPS))
+
+ci-levels:
+	@failed=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level ci-level || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+ci-level: $(LEVEL_CI_TARGETS) ci-early layout-check
+
+# The testbench runs on the whole design, so it is judged with the top level's configuration.
+BENCH_CONFIG := signoff/dnr3.toml
+ci-bench:
+	python3 model/issue_schedule.py --check tb/dnr_tb_stalls.svh
+	signoff run -j $(CHECK_THREADS) $(BENCH_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+
+ci-early: $(LAYOUT_DIR)/4_place.def
+	signoff run -j $(CHECK_THREADS) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/$(LEVEL)/signoff-early
 
 # Equivalence attempt for a surviving mutant: make mutant-equiv MUTANT=4
 MUTANT ?= 4

@@ -976,3 +976,139 @@ three lanes gave 22,716 cells a lane (run record *First synthesis of the whole b
 neither the input register nor the count outputs and was optimised across the lane's border. The
 5,017 flops include the 98 of the input register. Scan insertion adds no flops but replaces each
 with its scan twin.
+
+Lane layout
+-----------
+
+The lane is laid out once as a band with no macro, which the top level places three times over
+the store. Its outline is set by coordinates, with the height chosen for the stack of three bands
+and the width from the lane's own cells at the 62% starting utilization. The netlist of the lane
+with its input register has 3,713.2 um2 of cells, or 4,078.9 um2 with every flop at the size of
+its scan twin. With 22.0 um2 of taps and 20.0 um2 of spare cells that is 4,120.9 um2, which needs
+a core of 6,646.6 um2. A core of 136 rows (36.72 um) is then 181.00 um wide, and we round it up to
+181.008 um, a whole number of 0.432 um steps, so that every copy keeps its sites and its M3 to M5
+tracks where the top level expects them. A margin of 1.08 um gives the die.
+
+============================ ================================
+Item                         Lane
+============================ ================================
+Die                          183.168 x 38.88 um (7,121.6 um2)
+Core                         181.008 x 36.72 um, 1.08 um inside
+Utilization after scan       62.00%
+Rows and sites               136 rows of 3,352 sites
+============================ ================================
+
+========================================================== ==== =====
+Pins                                                       Edge Layer
+========================================================== ==== =====
+``in_*``, ``rst_n``, ``count*``, ``scan_*``, ``clk``       west M4
+``out_*``                                                  east M4
+========================================================== ==== =====
+
+The west pins are spread in bus order over the edge with ``clk`` in the middle, so that the
+tree's root is central, and the east pins likewise. M4 has 0.048 um tracks, which gives the 119
+west pins about six tracks each.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every lane input meets a flop and every output leaves one (see Lane boundary), so inside the lane
+a port path is a port buffer, a short wire and the flop's setup or clock-to-output. The rest of
+the period belongs to the top level, whose wires run from the fetch in the west strip to the
+lanes and from the lanes to the combine in the east strip. The lane's constraints start from 60%
+of the period outside the lane on every port, 425.5 ps at 709.2 ps, counted from the mean clock
+arrival at the lane's registers, with a minimum of 0. These budgets are to be corrected from the
+top level's placed arrivals. On the first layout the lane's worst setup slack at SS was +34.5 ps
+at an input (``rst_n``) and +70.8 ps at an output (``count[0]``), so the lane could give up a
+little more of the period to the top level if its wires need it.
+
+Clock
+~~~~~
+
+The lane's tree is built to a fixed insertion, so that its Liberty model carries one figure that
+the top level can plan for. The top level's tree delivers each lane's ``clk`` that much earlier
+than its own sinks, and the 380 ps and 60 ps limits then hold over the sinks of both levels. The
+tree is built from clusters of at most 40 sinks within 60 um with a skew bound of 15 ps, and the
+tree stage adds buffers between ``clk`` and the root when the mean register arrival at SS comes
+out below 162 ps. Its target is 170 ps, since no clustering that we tried brought the tree for
+5,045 sinks below 162 ps. On the first layout the registers' mean arrival at SS is 172.9 ps with
+10.8 ps of skew.
+
+Power
+~~~~~
+
+=====  ========  ========  =============================================
+Layer  Width um  Pitch um  Use
+=====  ========  ========  =============================================
+M1/M2  0.018     rows      rails on every row
+M5     0.12      2.7       straps, one VDD and one VSS a pitch
+M8     2.0       6.0       mesh and supply pins, 0.5 um from the die origin
+=====  ========  ========  =============================================
+
+The top level's M9 mesh runs over the lanes and lands on their M8 straps, and the top level's
+own M8 stops at the lanes' edges. The lane has 1.0% of the 3% static drop, 6.3 mV at 0.63 V,
+measured from its M8 pins. Most of the drop lies in the M1 and M2 rails between M5 straps, which
+is why the lane's M5 straps stand at half the top level's pitch. With them sign-off reads 0.42%
+on VDD and 0.33% on VSS on the first layout, with lane 0's power in the workload (19.8 mW at SS).
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The lane's five segments are stitched by location, each from ``scan_in[i]`` eastward and back to
+``scan_out[i]``, so both ends lie on the west edge. The 5,017 flops and 28 spare flops give five
+segments of 1,009 flops. Every segment inverts, since each SDFH flop shifts its inverse and the
+length is odd. The chain table lists the order.
+
+The lane carries 14 groups of spare cells on a grid of two rows by seven columns, 20.0 um2 or
+0.49% of its cells. A group holds two scan flops, a NAND2, a NOR2, two inverters, a buffer, an
+AOI21 and a full adder, with every gate input on the group's own TIELO cell. Its cells are named
+``spare_GG_KIND_N``, such as ``spare_07_aoi21_0``, so a metal-only change finds the group near its
+logic with a query such as ``get_cells spare_*_aoi21_*``. The spare flops are on the clock tree
+and in the segments, and only their D input is tied.
+
+Top-level floorplan
+-------------------
+
+The top's die is 316.98 by 212.76 um with the core 2.16 um inside it (312.66 by 208.44 um, 5,790
+sites by 772 rows), which is 1.5 to 1. It was sized so that the cells of both levels, every flop
+at the size of its scan twin, their taps and spare cells, and the 18 SRAM macros fill 62% of the
+core: 14,001.9 um2 of the top's own cells, taps and spares, 3 x 4,120.9 um2 for the lanes and
+14,044.8 um2 of macros make 40,409.4 um2, or 62.01% of the core. Each lane counts at its cell
+area, not its outline of 183.168 by 38.88 um, and the floorplan check counts it the same way.
+
+The line buffer and the store keep release 1.x's places and orientations. Above the store row
+(84 um) the core has 124.44 um, and the three lanes take 116.64 um of it, stacked north to south
+with lane 0 to the north, so the lanes stand over the store and nowhere else.
+
+============================== ======================================================
+Region                         Place and contents
+============================== ======================================================
+Line-buffer band               x 2.16 to 29.74, the ten macros in two columns, no rows
+Lane column                    x 39.312 to 222.480, the lanes abutting from y 90.72 to
+                               207.36, no rows
+Gap north of lane 0            y 207.36 to 210.60 over the column, clock trunk and
+                               register interface, no rows
+Channel over the store row     y 86.16 to 90.72 from the store's west end to the
+                               column's east edge, routing only
+West strip, south-west corner  Window fetch, line-buffer control, QP buffer, registers
+                               and statistics unit
+Store channels                 Store control
+East strip                     x 223.56 to 314.82 above the store: lane combine, tile,
+                               normalizer and output FIFO beside the output pins
+============================== ======================================================
+
+A lane blocks M1 to M7 over its outline, and in the kit M5 and M7 run north to south, so nets
+between the west and east of the column can pass only on M2, M4 and M6, around the lanes or under
+them. Under the lanes the store macros leave only M6 (15.6 tracks a um), so the height that the
+lanes leave above the store goes to a channel over the row rather than between the lanes. At the
+line where two store macros stand back to back under the column, the margin under the core, the
+M6 tracks over the store and the channel give about 1,590 tracks, against the 1,090 to 1,943 nets
+that trial placements routed there, where the first floorplan, with channels between the lanes
+instead, had about 1,320. The derivation and the trials are in the run record *Trial
+floorplan of the top level*.
+
+The pins are those of release 1.x: input streams west on M6, the output east on M4 above the
+store, AXI4-Lite, the interrupt, the resets and the clocks north with the clocks at the middle,
+and scan south between the band and the store. The grid is release 1.x's, except that the top's
+M8 and M5 straps stop at the lanes' edges and its M9 straps cross the lanes and land on their M8
+supply straps, which are the lanes' supply pins.

@@ -10,7 +10,7 @@ file mkdir [file dirname $model_file]
 # One corner a session, since with several loaded the fast model takes the slow clock-to-output.
 read_libraries [list $corner]
 read_db $layout_dir/8_final.odb
-read_spef $views_dir/dnr_SS.spef
+read_spef $views_dir/${level}_SS.spef
 set scene [lindex [sta::scenes] 0]
 
 # The drivers of the ports would be counted into every arc of the model, so set_driving_cell
@@ -170,8 +170,11 @@ foreach line $lines {
             set kind [dict get $kinds [dict get $group type]]
             if {$kind eq "late" && [dict get $group early]} { set kind early }
             set related [dict get $group related]
+            # Arcs name the clock's port, the figures its clock.
             if {[string match tree_* $kind]} {
                 set related [dict get $clock_of_port $pin_name]
+            } elseif {[dict exists $clock_of_port $related]} {
+                set related [dict get $clock_of_port $related]
             }
             set table [list $pin_name $related $kind $edge]
             set change ""

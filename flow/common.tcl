@@ -11,7 +11,7 @@ set_thread_count $layout_threads
 file mkdir $layout_dir $layout_dir/reports
 
 proc liberty_files {corner} {
-    global platform_dir vt_flavors vt_lib_names macro_masters
+    global platform_dir vt_flavors vt_lib_names kit_macros hardened_blocks repo_dir
     set lib_dir $platform_dir/lib/NLDM
     set files {}
     foreach flavor $vt_flavors {
@@ -20,14 +20,89 @@ proc liberty_files {corner} {
             lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
         }
     }
-    # The macros have a typical view only, which serves both corners.
-    foreach master $macro_masters {
+    # The kit macros have a typical view only, which serves every corner.
+    foreach master $kit_macros {
         lappend files $lib_dir/$master.lib
+    }
+    # A hardened block has a model at SS and FF only, each made in its own session.
+    foreach block $hardened_blocks {
+        set corner_name [dict get {SS slow TT typical FF fast} $corner]
+        set model [block_view $block ${block}_$corner_name.lib]
+        lappend files $model
     }
     return $files
 }
 
-proc read_libraries {{corners {slow typical fast}}} {
+# View of a hardened block, from that level's own build folder, or from the folder that
+# BLOCK_VIEW_DIR_<block> names, such as the top level's placeholder of a block not yet laid out
+proc block_view {block file} {
+    set path $::repo_dir/build/$block/layout/views/$file
+    if {[info exists ::env(BLOCK_VIEW_DIR_$block)]} {
+        set path $::env(BLOCK_VIEW_DIR_$block)/$file
+    }
+    if {![file exists $path]} {
+        error "views: $block has no $file yet (make views LEVEL=$block)"
+    }
+    return $path
+}
+
+# Scan segments of a hardened block from its chain table, as a dict of chain index to
+# {clock_port length inverting}, or an empty dict when the block's layout has no table yet
+proc block_scan_segments {block} {
+    set path $::repo_dir/build/$block/layout/views/${block}_scan_chains.txt
+    if {[info exists ::env(BLOCK_VIEW_DIR_$block)]} {
+        set path $::env(BLOCK_VIEW_DIR_$block)/${block}_scan_chains.txt
+    }
+    set segments {}
+    if {![file exists $path]} { return $segments }
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^chain (\d+) (\S+) (\d+) ([01])$} $line -> index port length inverting]} {
+            dict set segments $index [list $port $length $inverting]
+        }
+    }
+    close $file
+    return $segments
+}
+
+# Chain table for the shift simulation and the level above, one chain a header line and then one
+# flop or block segment a line from scan_in to scan_out. SDFH has only QN, so every flop inverts
+# the shifted data. Returns the chain lengths.
+proc write_scan_chains {path chains} {
+    set file [open $path w]
+    puts $file "# chain index, clock, length, inverting (1 when scan_out is the inverse of scan_in shifted by length), then one flop a line from scan_in to scan_out,"
+    puts $file "# or a block's segment as: segment INSTANCE INDEX LENGTH INVERTING"
+    set lengths {}
+    foreach chain $chains {
+        lassign $chain index clock order
+        set length 0
+        set inverting 0
+        foreach element $order {
+            if {[llength $element] > 1} {
+                incr length [lindex $element 3]
+                set inverting [expr {$inverting ^ [lindex $element 4]}]
+            } else {
+                incr length
+                set inverting [expr {!$inverting}]
+            }
+        }
+        lappend lengths $length
+        puts $file "chain $index $clock $length $inverting"
+        foreach element $order {
+            if {[llength $element] > 1} {
+                lassign $element kind inst segment_index segment_length segment_inverting
+                puts $file "  segment [$inst getName] $segment_index $segment_length $segment_inverting"
+            } else {
+                puts $file "  [$element getName]"
+            }
+        }
+    }
+    close $file
+    return $lengths
+}
+
+proc read_libraries {{corners ""}} {
+    if {$corners eq ""} { set corners $::timing_corners }
     define_corners {*}$corners
     foreach corner $corners {
         foreach file [liberty_files [dict get {slow SS typical TT fast FF} $corner]] {
@@ -37,13 +112,16 @@ proc read_libraries {{corners {slow typical fast}}} {
 }
 
 proc read_lefs {} {
-    global platform_dir vt_flavors macro_masters
+    global platform_dir vt_flavors kit_macros hardened_blocks
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach flavor $vt_flavors {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     }
-    foreach master $macro_masters {
+    foreach master $kit_macros {
         read_lef $platform_dir/lef/$master.lef
+    }
+    foreach block $hardened_blocks {
+        read_lef [block_view $block $block.lef]
     }
 }
 
@@ -138,12 +216,10 @@ proc late_sink_arrivals {corner} {
 
 # Minimum input delays less the port hold margin, for hold repair only
 proc lower_input_delays {} {
-    set core_edge [at_mean_arrival core_clk]
-    set cfg_edge [at_mean_arrival cfg_clk]
-    set core_inputs [get_ports -filter "direction == input" {s_axis_pix_* s_axis_qp_* m_axis_pix_* core_rst_n scan_in* scan_en}]
-    set cfg_inputs [get_ports -filter "direction == input" {s_axil_* cfg_rst_n}]
-    set_input_delay {*}$core_edge -min -$::port_hold_margin $core_inputs
-    set_input_delay {*}$cfg_edge -min -$::port_hold_margin $cfg_inputs
+    dict for {clock patterns} $::input_port_clocks {
+        set ports [get_ports -filter "direction == input" $patterns]
+        set_input_delay {*}[at_mean_arrival $clock] -min -$::port_hold_margin $ports
+    }
 }
 
 proc save_stage {name args} {
@@ -181,6 +257,42 @@ proc is_repeater {inst} {
         }
     }
     expr {$inputs == 1 && $outputs == 1}
+}
+
+# Pins along the west or east edge in the given order, on the tracks of one layer, evenly spread
+# between low and high
+proc place_edge_pins {ports edge layer low high} {
+    global die_width
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set width [expr {[$tech_layer getWidth] / double($dbu)}]
+    lassign [[[ord::get_db_block] findTrackGrid $tech_layer] getGridPatternY 0] origin lines pitch
+    set origin [expr {$origin / double($dbu)}]
+    set pitch [expr {$pitch / double($dbu)}]
+    set step [expr {floor(($high - $low) / [llength $ports] / $pitch) * $pitch}]
+    if {$step < 2 * $pitch} {
+        error "$edge edge from $low to $high has no room for [llength $ports] pins on $layer"
+    }
+    set length [expr {4 * $width}]
+    set x [expr {$edge eq "west" ? $length / 2 : $die_width - $length / 2}]
+    set y [expr {$low + $step / 2}]
+    foreach port $ports {
+        set track_y [expr {$origin + round(($y - $origin) / $pitch) * $pitch}]
+        place_pin -pin_name $port -layer $layer -location [list $x $track_y] \
+            -pin_size [list $length $width] -force_to_die_boundary
+        set y [expr {$y + $step}]
+    }
+}
+
+# Port names matching the patterns, each bus in index order
+proc ports_in_order {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach name [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]] {
+            if {$name ni $names} { lappend names $name }
+        }
+    }
+    return $names
 }
 
 source [file join [file dirname [info script]] report.tcl]

@@ -6,7 +6,8 @@ and signed off by ``make signoff``, release 1.1 by ``make release-1.1`` and
 ``make signoff-release-1.1``. Runs of a release name the commit whose sources they built.
 
 One row for each run that decided something. Slack is at SS, area is the standard cells
-without taps and fill, and overflow counts global route tracks over the reserved capacity. Rows
+without taps and fill, and overflow counts global route tracks over the reserved capacity.
+Rows that name the lane are the lane's own level, ``dnr_lane``. Rows
 that name 666.6 ps give slack at that period; the sign-off rows among them ran the slack check
 alone, and their hold figure is at FF.
 
@@ -47,4 +48,16 @@ ECO 1, ICGx4, 666.6 ps, stopped       sign-off    +21.5     0         12.0     0
 ECO 1, ICGx4, 666.6 ps, c160c26       sign-off    +21.5     0         12.0     0         0        24,357     ``release_1_2.rst``
 Release 1.2, 709.2 ps, release bars   sign-off    +64.1     0         12.0     0         0        24,357     ``release_1_2.rst``
 Release 1.2, 666.6 ps, release bars   sign-off    +21.5     0         12.0     0         0        24,357     ``release_1_2.rst``
+Lane, first grid and tree             sign-off    +36.1     0         12.0     0         0        4,299      ``lane_first_pass.rst``
+Lane, M5 at 2.7 um, sink clusters     sign-off    +37.2     0         11.8     0         0        4,292      ``lane_first_pass.rst``
+dnr3 trial synthesis, lanes boxed     synth       none      none      none     none      none     12,145     ``dnr3_trial_floorplan.rst``
+dnr3 lanes apart, placeholder lane    place       -199.1    -53,563   -3.6     24,462    none     14,538     ``dnr3_trial_floorplan.rst``
+dnr3 store channel, placeholder       place       -156.3    -31,764   -1.5     0         none     14,502     ``dnr3_trial_floorplan.rst``
+dnr3 no north gap, placeholder        place       -533.7    -128,979  -2.8     2,625     none     14,466     ``dnr3_trial_floorplan.rst``
+dnr3 lanes apart, first outline       place       -127.4    -39,515   -1.6     1,425     none     17,260     ``dnr3_trial_floorplan.rst``
+dnr3 store channel, first outline     place       -76.8     -18,060   -1.5     16        none     17,131     ``dnr3_trial_floorplan.rst``
+dnr3 lanes apart                      place       -62.4     -5,053    -2.3     5         none     17,018     ``dnr3_trial_floorplan.rst``
+dnr3 store channel                    place       -37.8     -4,319    -1.4     5         none     17,045     ``dnr3_trial_floorplan.rst``
+dnr3 store channel, seed 7            place       -239.4    -56,676   -1.0     4         none     16,225     ``dnr3_trial_floorplan.rst``
+dnr3 store channel, seed 3            place       -338.7    -80,397   -0.9     11        none     16,434     ``dnr3_trial_floorplan.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
