@@ -89,7 +89,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/dnr_func.sdc"
+      "constraints/dnr3_func.sdc"
     ]
   },
   "goal": {
