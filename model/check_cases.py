@@ -10,8 +10,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dnr_model  # noqa: E402
 
 
-def check(case_path):
-    """Return None when the model matches the expected file, else a one-line reason."""
+def check(case_path, statistics):
+    """Return None when the model matches the expected file, else a one-line reason.
+
+    AC_SURVIVORS and FLAT_WINDOWS of the stripe are appended to statistics.
+    """
     expected_path = case_path[:-len(".case")] + ".expected"
     if not os.path.exists(expected_path):
         return f"no {os.path.basename(expected_path)}"
@@ -19,9 +22,11 @@ def check(case_path):
     try:
         width, height, thresholds, qp_map, samples = dnr_model.read_case(case_path)
         expected_width, expected_height, expected = dnr_model.read_image(expected_path)
-        image = dnr_model.denoise_stripe(width, height, thresholds, qp_map, samples)
+        window_log = []
+        image = dnr_model.denoise_stripe(width, height, thresholds, qp_map, samples, window_log)
     except (ValueError, dnr_model.BoundError) as error:
         return str(error)
+    statistics.extend(dnr_model.stripe_statistics(window_log))
 
     if (expected_width, expected_height) != (width, height):
         return f"expected file is {expected_width} x {expected_height}, case is {width} x {height}"
@@ -49,10 +54,11 @@ def main():
 
     failed = 0
     for path in paths:
-        reason = check(path)
+        statistics = []
+        reason = check(path, statistics)
         name = os.path.basename(path)
         if reason is None:
-            print(f"PASS {name}")
+            print(f"PASS {name} (AC_SURVIVORS {statistics[0]}, FLAT_WINDOWS {statistics[1]})")
         else:
             failed += 1
             print(f"FAIL {name}: {reason}")

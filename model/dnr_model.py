@@ -127,6 +127,12 @@ def denoise_window(block, threshold):
     return weight_of(survivors), x, survivors, coefs
 
 
+def stripe_statistics(window_log):
+    """AC_SURVIVORS and FLAT_WINDOWS of a stripe, from the window log of denoise_stripe."""
+    survivors = [entry[4] for entry in window_log]
+    return sum(survivors), survivors.count(0)
+
+
 def normalize(weighted_sum, weight_sum):
     return clip((2 * weighted_sum + weight_sum) // (2 * weight_sum), 0, SAMPLE_MAX)
 
@@ -257,10 +263,12 @@ def main(argv=None):
     parser.add_argument("case", help="stripe case file")
     parser.add_argument("-o", "--output", help="expected-output file to write (default stdout)")
     parser.add_argument("--windows", help="also write one line per window: r0 c0 qp threshold n w")
+    parser.add_argument("--stats", action="store_true",
+                        help="print AC_SURVIVORS and FLAT_WINDOWS of the stripe on stderr")
     args = parser.parse_args(argv)
 
     width, height, thresholds, qp_map, samples = read_case(args.case)
-    window_log = [] if args.windows else None
+    window_log = [] if args.windows or args.stats else None
     try:
         image = denoise_stripe(width, height, thresholds, qp_map, samples, window_log)
     except BoundError as error:
@@ -275,7 +283,11 @@ def main(argv=None):
     else:
         sys.stdout.write(text)
 
-    if window_log is not None:
+    if args.stats:
+        ac_survivors, flat_windows = stripe_statistics(window_log)
+        print(f"{name}: AC_SURVIVORS {ac_survivors}, FLAT_WINDOWS {flat_windows}", file=sys.stderr)
+
+    if args.windows:
         with open(args.windows, "w") as handle:
             handle.write("# r0 c0 qp threshold survivors weight\n")
             for entry in window_log:

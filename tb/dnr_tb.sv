@@ -101,11 +101,14 @@ module dnr_tb;
     .scan_out(scan_out)
   );
 
+  `include "dnr_tb_stalls.svh"
+
   // run settings
   string test_name = "workload";
   int seed = 1;
   bit verbose = 0;
   longint cycle_limit = 200000;
+  longint test_start_cycle = 0;
   Random random;
   Random stream_random;
 
@@ -236,9 +239,13 @@ module dnr_tb;
 
   longint read_handshake_cycle = -1;
 
-  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output bit completed);
+  // noise, when given, replaces the test's generator for the address bus once the address is taken
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output bit completed,
+                           input Random noise = null);
     bit address_done;
+    longint handshake;
 
+    if (noise == null) noise = random;
     settle();
     while (read_busy) @(posedge cfg_clk);
     read_busy = 1;
@@ -255,17 +262,19 @@ module dnr_tb;
       if (s_axil_arvalid && s_axil_arready) begin
         address_done = 1;
         read_handshake_cycle = core_cycle;
+        handshake = core_cycle;
       end
       if (s_axil_rvalid && s_axil_rready) begin
         if (s_axil_rresp !== 2'b00) fail($sformatf("read 0x%03h: rresp %0d", address, s_axil_rresp));
         data = s_axil_rdata;
         completed = 1;
         last_progress = core_cycle;
+        check_statistics_read(address, data, handshake + 2);
       end
       settle();
       if (address_done) begin
         s_axil_arvalid = 0;
-        s_axil_araddr = 12'(random.next());
+        s_axil_araddr = 12'(noise.next());
       end
     end
     s_axil_arvalid = 0;
@@ -380,6 +389,219 @@ module dnr_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------------
+  // Stripe statistics
+  // ---------------------------------------------------------------------------------------------------
+
+  // STALL_CYCLES of a stripe that starts from idle with the input always valid and the output always
+  // ready, from the issue rule of model/issue_schedule.py
+  function automatic int model_batches(int width);
+    return ((width - 8) / 2 + STALL_LANES) / STALL_LANES;
+  endfunction
+
+  function automatic int model_drain_words(int width, int index, int count);
+    int step;
+    int column;
+    int phase;
+    step = 2 * STALL_LANES;
+    column = step * index;
+    phase = column % 3;
+    if (index < count - 1) return (phase + step) / 3;
+    return (phase + width - column + 2) / 3;
+  endfunction
+
+  function automatic int model_stall_cycles(int width, int height);
+    int count;
+    int ahead;
+    int written[];
+    longint previous[];
+    longint current[];
+    longint last;
+    int total;
+
+    count = model_batches(width);
+    ahead = STALL_LANES == 2 ? 2 : 1;
+    written = new[count];
+    previous = new[count];
+    current = new[count];
+    foreach (written[b]) written[b] = STALL_WRITTEN_LATENCY + model_drain_words(width, b, count);
+
+    total = 0;
+    last = -1;
+    for (int pass = 0; pass <= (height - 8) / 2; pass++) begin
+      for (int b = 0; b < count; b++) begin
+        longint ready;
+        longint issue;
+        int source;
+        ready = last < 0 ? 0 : last + STALL_ISSUE_GAP;
+        issue = ready;
+        if (pass > 0) begin
+          source = b + ahead < count - 1 ? b + ahead : count - 1;
+          if (previous[source] + written[source] > issue) issue = previous[source] + written[source];
+        end
+        total += int'(issue - ready);
+        current[b] = issue;
+        last = issue;
+      end
+      previous = current;
+    end
+    return total;
+  endfunction
+
+  // The model is exact for one pass, for widths at which no batch can wait, and for W = 16 and 24 under
+  // its own traffic. Elsewhere it has no cycle-level figure, and -1 says so. The bench sees only the
+  // ports, so such a stripe's STALL_CYCLES comes from its own first reading (check_statistics_read).
+  function automatic int model_stall_of(Job job, Candidate candidate);
+    if (candidate.height == 8 || candidate.width >= STALL_FREE_WIDTH) return 0;
+    if (job.steady && job.from_idle && (candidate.width == 16 || candidate.width == 24))
+      return model_stall_cycles(candidate.width, candidate.height);
+    return -1;
+  endfunction
+
+  localparam int IDLE_CYCLES = 40;
+
+  Figures statistics_history[$];
+  Figures statistics_pending[$];
+  bit statistics_paused = 0;
+  bit statistics_reading = 0;
+  Random statistics_random;
+
+  function automatic void add_value(Figures figures, int index, logic [31:0] value);
+    if (!figures.allows(index, value)) figures.values[index].push_back(value);
+  endfunction
+
+  // A stripe's last beat is taken at this edge, and its figures are copied at the next
+  function automatic void statistics_copied(Job job);
+    Figures figures;
+    figures = new(core_cycle + 1, job);
+    foreach (job.candidates[i]) begin
+      Candidate candidate;
+      int stall;
+      candidate = job.candidates[i];
+      if (!candidate.alive || candidate.beats() != beat_index) continue;
+      stall = model_stall_of(job, candidate);
+      if (stall < 0) figures.stall_known = 0;
+      else add_value(figures, 0, stall);
+      add_value(figures, 1, WINDOW_LATENCY);
+      add_value(figures, 2, candidate.ac_survivors);
+      add_value(figures, 3, candidate.flat_windows);
+    end
+    if (!figures.stall_known) figures.values[0].delete();
+    figures.stall_from_model = figures.stall_known;
+    job.figures = figures;
+    statistics_history.push_back(figures);
+    statistics_pending.push_back(figures);
+  endfunction
+
+  function automatic Figures zero_figures(longint update_edge);
+    Figures figures;
+    figures = new(update_edge, null);
+    foreach (figures.values[i]) figures.values[i].push_back(0);
+    return figures;
+  endfunction
+
+  // A core reset first sampled at this edge clears the four two edges later. A last beat taken at this
+  // same edge belongs to the abandoned stripe, which the core may or may not copy before it clears.
+  function automatic void statistics_cleared();
+    if (statistics_history.size() != 0 && statistics_history[$].update_edge == core_cycle + 1)
+      statistics_history[$].certain = 0;
+    statistics_history.push_back(zero_figures(core_cycle + 2));
+  endfunction
+
+  // What a read whose data is registered at the given core edge may return: the last certain update
+  // before that edge, or an uncertain one after it
+  function automatic void statistics_options(longint register_edge, output Figures options[$]);
+    options.delete();
+    for (int i = statistics_history.size() - 1; i >= 0; i--) begin
+      if (statistics_history[i].update_edge >= register_edge) continue;
+      options.push_front(statistics_history[i]);
+      if (statistics_history[i].certain) break;
+    end
+  endfunction
+
+  function automatic void check_statistics_read(logic [11:0] address, logic [31:0] data, longint register_edge);
+    Figures options[$];
+    Figures figures;
+    int index;
+    bit matched;
+    string expected;
+
+    index = statistics_index(address);
+    if (index < 0) return;
+    statistics_options(register_edge, options);
+    matched = 0;
+    expected = "";
+    foreach (options[i]) begin
+      figures = options[i];
+      expected = {expected, i == 0 ? "" : "; or ", figures.expected(index), " of ", figures.describe()};
+      if (index == 0 && !figures.stall_known) begin
+        // Without a model figure the first reading after the copy stands for the stripe, and every later
+        // one must agree. A stripe cannot wait for longer than it ran.
+        if (options.size() == 1 && data <= figures.job.done_cycle - figures.job.accepted_cycle) begin
+          figures.values[0].push_back(data);
+          figures.stall_known = 1;
+          matched = 1;
+          if (verbose) $display("%s: STALL_CYCLES %0d, taken from the first reading", figures.describe(), data);
+        end
+      end else if (figures.allows(index, data)) begin
+        matched = 1;
+      end
+    end
+    if (options.size() == 1 && matched) options[0].read_seen[index] = 1;
+    if (!matched)
+      fail($sformatf("%s read 0x%08h with its data registered at core edge %0d, expected %s", STATISTICS_NAMES[index],
+                     data, register_edge, expected));
+  endfunction
+
+  // Reads the four registers after every stripe, once DONE has surely been set. Stripes that end
+  // before it gets to them are superseded by the newest.
+  task automatic statistics_reader();
+    Figures figures;
+    forever begin
+      settle();
+      while (statistics_pending.size() == 0 || statistics_paused) @(posedge core_clk);
+      figures = statistics_pending[$];
+      statistics_pending.delete();
+      statistics_reading = 1;
+      while (core_cycle < figures.update_edge + 1) @(posedge core_clk);
+      foreach (STATISTICS_ADDRESSES[i]) begin
+        logic [31:0] data;
+        bit completed;
+        completed = 0;
+        while (!completed) begin
+          settle();
+          while (!cfg_rst_n || cfg_ready_held()) @(posedge cfg_clk);
+          axil_read(STATISTICS_ADDRESSES[i], data, completed, statistics_random);
+        end
+      end
+      statistics_reading = 0;
+    end
+  endtask
+
+  task automatic wait_statistics();
+    settle();
+    while (statistics_reading || (statistics_pending.size() != 0 && !statistics_paused)) @(posedge core_clk);
+  endtask
+
+  function automatic void statistics_summary();
+    int copied;
+    int checked;
+    int modelled;
+    copied = 0;
+    checked = 0;
+    modelled = 0;
+    foreach (statistics_history[i]) begin
+      if (statistics_history[i].job == null) continue;
+      copied++;
+      if (statistics_history[i].all_read()) checked++;
+      else if (verbose) $display("statistics: %s, copied at edge %0d, was not read in all four registers",
+                                 statistics_history[i].describe(), statistics_history[i].update_edge);
+      if (statistics_history[i].stall_from_model) modelled++;
+    end
+    $display("statistics: %0d stripes copied, %0d of them read in all four registers, STALL_CYCLES from the model in %0d",
+             copied, checked, modelled);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------
   // Input streams
   // ---------------------------------------------------------------------------------------------------
 
@@ -418,6 +640,7 @@ module dnr_tb;
       fail($sformatf("%s: first beat taken at cycle %0d, one edge after the last output beat", job.describe(), core_cycle));
     job.pixel_started = 1;
     job.accepted_cycle = core_cycle;
+    job.from_idle = last_done_cycle < 0 || core_cycle - last_done_cycle >= IDLE_CYCLES;
     if (first_input_cycle < 0) first_input_cycle = core_cycle;
     started_jobs.push_back(job);
   endfunction
@@ -558,6 +781,7 @@ module dnr_tb;
         last_done_cycle = core_cycle;
       end
     end
+    if (current_job.finished && current_job.figures == null) statistics_copied(current_job);
   endfunction
 
   // Core side, in a fixed order: beats taken at this edge, a reset that starts here, port checks, then
@@ -604,6 +828,7 @@ module dnr_tb;
       // a core reset ends every stripe not yet out
       if (!core_rst_n && core_pins[0]) begin
         core_reset_seen = core_cycle;
+        statistics_cleared();
         cut_inputs();
         pixel_offer_stale = 1;
         qp_offer_stale = 1;
@@ -621,6 +846,12 @@ module dnr_tb;
           fail($sformatf("cycle %0d: output beat changed before it was taken", core_cycle));
       end
     end
+    // traffic that the stall model does not describe
+    if (pixel_gap_percent != 0 || qp_gap_percent != 0 || qp_hold || sink_ready_percent < 100 || pause_job != null) begin
+      foreach (started_jobs[i]) started_jobs[i].steady = 0;
+      if (current_job != null) current_job.steady = 0;
+    end
+
     held_valid <= m_axis_pix_tvalid && !m_axis_pix_tready;
     held_data <= m_axis_pix_tdata;
     held_user <= m_axis_pix_tuser;
@@ -694,7 +925,7 @@ module dnr_tb;
 
   // watchdog
   always @(posedge core_clk) begin
-    if (core_cycle > cycle_limit) begin
+    if (core_cycle - test_start_cycle > cycle_limit) begin
       fail($sformatf("watchdog: run exceeded %0d core cycles", cycle_limit));
       finish_run();
     end
@@ -714,6 +945,7 @@ module dnr_tb;
   endfunction
 
   function automatic void finish_run();
+    statistics_summary();
     $display("%s: %0d stripes completed, %0d output samples compared, %0d core cycles", test_name, stripes_completed,
              output_samples, core_cycle);
     if (errors == 0) $display("BENCH PASS");
@@ -816,6 +1048,25 @@ module dnr_tb;
 
   `include "dnr_tb_tests.svh"
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "sizes": test_sizes();
+      "backpressure": test_backpressure();
+      "qp": test_qp();
+      "registers": test_registers();
+      "capture": test_capture();
+      "malformed": test_malformed();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_both": test_reset_both();
+      "narrow": test_narrow();
+      "stalls": test_stalls();
+      "statistics": test_statistics();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // ---------------------------------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------------------------------
@@ -826,6 +1077,7 @@ module dnr_tb;
     verbose = $test$plusargs("verbose");
     random = new(seed);
     stream_random = new(seed + 1000);
+    statistics_random = new(seed + 2000);
     registers = new();
 
     // both resets from the first edge, for their minimum length
@@ -846,24 +1098,36 @@ module dnr_tb;
     core_cycles(6);
     checks_on = 1;
     last_progress = core_cycle;
+    statistics_history.push_back(zero_figures(0));
+    fork
+      statistics_reader();
+    join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "sizes": test_sizes();
-      "backpressure": test_backpressure();
-      "qp": test_qp();
-      "registers": test_registers();
-      "capture": test_capture();
-      "malformed": test_malformed();
-      "reset_core": test_reset_core();
-      "reset_cfg": test_reset_cfg();
-      "reset_both": test_reset_both();
-      "narrow": test_narrow();
-      "stalls": test_stalls();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (STALL_EXPECTED[i]) begin
+      if (model_stall_cycles(STALL_WIDTH[i], STALL_HEIGHT[i]) != STALL_EXPECTED[i])
+        fail($sformatf("the bench's stall model gives %0d for %0d x %0d, model/issue_schedule.py %0d",
+                       model_stall_cycles(STALL_WIDTH[i], STALL_HEIGHT[i]), STALL_WIDTH[i], STALL_HEIGHT[i],
+                       STALL_EXPECTED[i]));
+    end
 
-    wait_idle();
+    // a comma-separated list runs its tests one after the other, each from where the last left the block
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_start_cycle = core_cycle;
+          run_test(name);
+          wait_idle();
+          name = "";
+        end else begin
+          name = {name, test_name[i]};
+        end
+      end
+    end
+
+    statistics_paused = 0;
+    wait_statistics();
     finish_run();
   end
 

@@ -11,6 +11,8 @@ package dnr_tb_pkg;
   localparam logic [11:0] ADDR_STALL_CYCLES = 12'h018;
   localparam logic [11:0] ADDR_MAX_LATENCY = 12'h01C;
   localparam logic [11:0] ADDR_STRIPE_COUNT = 12'h020;
+  localparam logic [11:0] ADDR_AC_SURVIVORS = 12'h024;
+  localparam logic [11:0] ADDR_FLAT_WINDOWS = 12'h028;
   localparam logic [11:0] ADDR_THRESHOLD = 12'h100;
 
   localparam int WIDTH_RESET = 768;
@@ -78,13 +80,12 @@ package dnr_tb_pkg;
     return int'(value);
   endfunction
 
-  // Transform one 8x8 window, threshold it and give back its samples and weight
+  // Transform one 8x8 window, threshold it and give back its samples, weight and surviving AC count
   function automatic void window_result(input int block[8][8], input int threshold, output int recon[8][8],
-                                        output int weight);
+                                        output int weight, output int count);
     int rows[8][8];
     int coef[8][8];
     int inter[8][8];
-    int count;
     longint sum;
 
     // forward rows, shift 4
@@ -282,6 +283,8 @@ package dnr_tb_pkg;
     int height;
     int thresholds[64];
     int expected[];
+    int ac_survivors;
+    int flat_windows;
     bit data_checked;
     bit alive;
     string label;
@@ -307,11 +310,14 @@ package dnr_tb_pkg;
       int block[8][8];
       int recon[8][8];
       int weight;
+      int count;
       int qp;
       int threshold;
       int index;
 
       expected = new[width * height];
+      ac_survivors = 0;
+      flat_windows = 0;
       weighted = new[width * height];
       weights = new[width * height];
 
@@ -334,7 +340,9 @@ package dnr_tb_pkg;
           for (int r = 0; r < 8; r++)
             for (int c = 0; c < 8; c++)
               block[r][c] = samples[(r0 + r) * width + c0 + c];
-          window_result(block, threshold, recon, weight);
+          window_result(block, threshold, recon, weight, count);
+          ac_survivors += count;
+          if (count == 0) flat_windows++;
 
           for (int r = 0; r < 8; r++) begin
             for (int c = 0; c < 8; c++) begin
@@ -352,6 +360,8 @@ package dnr_tb_pkg;
       end
     endfunction
   endclass
+
+  typedef class Figures;
 
   // One stripe as the bench sends it: the pixel and QP beats and the readings it may get
   class Job;
@@ -384,12 +394,18 @@ package dnr_tb_pkg;
     longint done_cycle;
     Candidate candidates[$];
 
+    // traffic as the stall model assumes it, from the first beat to the last
+    bit steady;
+    bit from_idle;
+    Figures figures;
+
     function new(int id, string name);
       this.id = id;
       this.name = name;
       expect_output = 1;
       accepted_cycle = -1;
       done_cycle = -1;
+      steady = 1;
     endfunction
 
     // pixel row r waits for every QP up to the end of block row r / 8
@@ -516,6 +532,62 @@ package dnr_tb_pkg;
 
     function string describe();
       return $sformatf("job %0d (%s, %0dx%0d)", id, name, width, height);
+    endfunction
+  endclass
+
+  localparam int STATISTICS_COUNT = 4;
+  localparam logic [11:0] STATISTICS_ADDRESSES[STATISTICS_COUNT] = '{ADDR_STALL_CYCLES, ADDR_MAX_LATENCY,
+                                                                     ADDR_AC_SURVIVORS, ADDR_FLAT_WINDOWS};
+  localparam string STATISTICS_NAMES[STATISTICS_COUNT] = '{"STALL_CYCLES", "MAX_LATENCY", "AC_SURVIVORS",
+                                                           "FLAT_WINDOWS"};
+
+  function automatic int statistics_index(logic [11:0] address);
+    foreach (STATISTICS_ADDRESSES[i]) if (STATISTICS_ADDRESSES[i] == address) return i;
+    return -1;
+  endfunction
+
+  // What the four statistics registers hold from the core edge after update_edge on: a completed stripe's
+  // figures, copied there, or the zeros of a core reset. A register may allow several values when
+  // more than one reading of the stripe matched its output.
+  class Figures;
+    longint update_edge;
+    bit certain;
+    Job job;
+    logic [31:0] values[STATISTICS_COUNT][$];
+    bit stall_known;
+    bit stall_from_model;
+    bit read_seen[STATISTICS_COUNT];
+
+    function new(longint update_edge, Job job);
+      this.update_edge = update_edge;
+      this.job = job;
+      certain = 1;
+      stall_known = 1;
+      stall_from_model = 0;
+      foreach (read_seen[i]) read_seen[i] = 0;
+    endfunction
+
+    function bit allows(int index, logic [31:0] data);
+      foreach (values[index][i]) if (values[index][i] === data) return 1;
+      return 0;
+    endfunction
+
+    function string expected(int index);
+      string text;
+      if (index == 0 && !stall_known) return "any figure";
+      text = "";
+      foreach (values[index][i]) text = {text, i == 0 ? "" : " or ", $sformatf("%0d", values[index][i])};
+      return text;
+    endfunction
+
+    function string describe();
+      if (job == null) return "the zeros of a core reset";
+      return job.describe();
+    endfunction
+
+    function bit all_read();
+      foreach (read_seen[i]) if (!read_seen[i]) return 0;
+      return 1;
     endfunction
   endclass
 

@@ -35,6 +35,88 @@ task automatic expect_stream_error(input bit expected, input string what);
   clear_irq_status();
 endtask
 
+// The four statistics registers, read with their own address noise so that the test's stimulus stays
+// as it was
+task automatic read_statistics(output logic [31:0] values[STATISTICS_COUNT]);
+  foreach (STATISTICS_ADDRESSES[i]) begin
+    bit completed;
+    axil_read(STATISTICS_ADDRESSES[i], values[i], completed, statistics_random);
+    if (!completed) fail($sformatf("read of %s was cut by a cfg reset", STATISTICS_NAMES[i]));
+  end
+endtask
+
+// against one stripe's figures, or against zeros with figures null
+task automatic expect_statistics(input Figures figures, input string what);
+  logic [31:0] values[STATISTICS_COUNT];
+  read_statistics(values);
+  foreach (values[i]) begin
+    if (figures == null) begin
+      if (values[i] !== 0) fail($sformatf("%s: %s reads %0d, expected 0", what, STATISTICS_NAMES[i], values[i]));
+    end else if ((i != 0 || figures.stall_known) && !figures.allows(i, values[i])) begin
+      fail($sformatf("%s: %s reads %0d, expected %s of %s", what, STATISTICS_NAMES[i], values[i], figures.expected(i),
+                     figures.describe()));
+    end
+  end
+endtask
+
+task automatic pause_statistics();
+  statistics_paused = 1;
+  wait_statistics();
+endtask
+
+// A whole stripe, then one cut by a reset (0 core, 1 cfg, 2 both) after a few output beats. A core
+// reset leaves the four at 0 until the next stripe ends. A cfg reset alone leaves them as they were, and
+// the stripe runs on and is copied at its end.
+task automatic statistics_across_reset(input int which, input int thresholds[64]);
+  Job whole;
+  Job job;
+  Job after;
+
+  pause_statistics();
+  configure(24, 16, thresholds);
+  whole = make_job("statistics before a reset", 24, 16, PATTERN_NATURAL, 0, 63);
+  send_job(whole);
+  wait_finished(whole);
+  cfg_cycles(4);
+  expect_statistics(whole.figures, "after a whole stripe");
+
+  configure(40, 24, thresholds);
+  job = make_job("statistics across a reset", 40, 24, PATTERN_NOISE, 0, 63);
+  send_job(job);
+  settle();
+  while (!(current_job == job && beat_index >= 8)) @(posedge core_clk);
+  expect_statistics(whole.figures, "while the next stripe runs");
+  case (which)
+    0: core_reset();
+    1: cfg_reset();
+    default: both_reset();
+  endcase
+
+  if (which == 1) begin
+    expect_statistics(whole.figures, "after a cfg reset during a stripe");
+    if (job.finished) fail("bench: the stripe ended before the reads after the cfg reset");
+    wait_finished(job);
+    cfg_cycles(4);
+    expect_statistics(job.figures, "at the end of a stripe that crossed a cfg reset");
+  end else begin
+    expect_statistics(null, "after a reset cut a stripe");
+    if (job.finished) fail("the stripe cut by a reset was completed");
+    wait_idle();
+    expect_statistics(null, "after a reset cut a stripe, once idle");
+    configure(24, 16, thresholds);
+    after = make_job("statistics after a reset", 24, 16, PATTERN_NATURAL, 0, 63);
+    send_job(after);
+    wait_started(after);
+    core_cycles(20);
+    expect_statistics(null, "during the stripe after a reset");
+    wait_finished(after);
+    cfg_cycles(4);
+    expect_statistics(after.figures, "after the stripe that followed a reset");
+  end
+  clear_irq_status();
+  statistics_paused = 0;
+endtask
+
 // Hold the job's last beat at the sink. release_and_reset then lets it be taken about release_at core
 // cycles later and asserts the chosen resets reset_at cycles later.
 task automatic hold_last_beat(Job job);
@@ -259,8 +341,9 @@ endtask
 
 task automatic test_registers();
   // 0x500, 0x900, 0x9FC and 0xD80 differ from table addresses only in bits 10 and 11
-  logic [11:0] unmapped[10] = '{12'h024, 12'h028, 12'h0FC, 12'h200, 12'h800, 12'hFFC, 12'h500, 12'h900, 12'h9FC, 12'hD80};
-  logic [11:0] read_only[4] = '{ADDR_STATUS, ADDR_STALL_CYCLES, ADDR_MAX_LATENCY, ADDR_STRIPE_COUNT};
+  logic [11:0] unmapped[8] = '{12'h0FC, 12'h200, 12'h800, 12'hFFC, 12'h500, 12'h900, 12'h9FC, 12'hD80};
+  logic [11:0] read_only[6] = '{ADDR_STATUS, ADDR_STALL_CYCLES, ADDR_MAX_LATENCY, ADDR_STRIPE_COUNT, ADDR_AC_SURVIVORS,
+                                ADDR_FLAT_WINDOWS};
   logic [11:0] writable[4] = '{ADDR_CTRL, ADDR_WIDTH, ADDR_HEIGHT, ADDR_IRQ_ENABLE};
   int thresholds[64];
   int other[64];
@@ -282,6 +365,8 @@ task automatic test_registers();
   expect_register(ADDR_STALL_CYCLES, 0, "reset value");
   expect_register(ADDR_MAX_LATENCY, 0, "reset value");
   expect_register(ADDR_STRIPE_COUNT, 0, "reset value");
+  expect_register(ADDR_AC_SURVIVORS, 0, "reset value");
+  expect_register(ADDR_FLAT_WINDOWS, 0, "reset value");
   for (int i = 0; i < 64; i++) expect_register(ADDR_THRESHOLD + 12'(4 * i), 0, "reset value");
   foreach (unmapped[i]) expect_register(unmapped[i], 0, "unmapped");
   if (irq !== 0) fail("irq high after reset");
@@ -782,6 +867,8 @@ task automatic test_reset_core();
   send_job(job);
   wait_finished(job);
   expect_configuration("after an idle core reset");
+
+  statistics_across_reset(0, thresholds);
 endtask
 
 // ---------------------------------------------------------------------------------------------------
@@ -895,6 +982,37 @@ task automatic test_reset_cfg();
   expect_configuration("write in the first cycle after a cfg reset");
   configure(16, 8, thresholds);
   run_stripe("after an access straight after a cfg reset", 16, 8, PATTERN_NOISE, 0, 63, thresholds);
+
+  statistics_across_reset(1, thresholds);
+
+  // A stripe whose last beat is taken while cfg_rst_n is low raises no DONE, but it is still copied
+  pause_statistics();
+  configure(16, 16, thresholds);
+  job = make_job("statistics, last beat during a cfg reset", 16, 16, PATTERN_NATURAL, 0, 63);
+  send_job(job);
+  hold_last_beat(job);
+  fork
+    begin
+      settle();
+      cfg_rst_n = 0;
+      repeat (12) @(posedge cfg_clk);
+      settle();
+      cfg_rst_n = 1;
+    end
+    begin
+      cfg_cycles(4);
+      settle();
+      sink_hold = 0;
+    end
+  join
+  if (!job.finished || job.done_cycle <= cfg_reset_seen || job.done_cycle >= cfg_reset_seen + 22)
+    fail($sformatf("bench: the last beat (cycle %0d) did not fall inside the cfg reset (from %0d)", job.done_cycle, cfg_reset_seen));
+  expect_statistics(job.figures, "after a stripe that ended during a cfg reset");
+  read_count(count);
+  read_irq_status(status);
+  if (count != 0 || status[0] !== 0)
+    fail($sformatf("stripe that ended during a cfg reset: STRIPE_COUNT %0d, DONE %0b", count, status[0]));
+  statistics_paused = 0;
 endtask
 
 // ---------------------------------------------------------------------------------------------------
@@ -979,6 +1097,8 @@ task automatic test_reset_both();
   run_stripe("after both resets", 40, 24, PATTERN_NATURAL, 0, 63, thresholds);
   expect_register(ADDR_STRIPE_COUNT, 1, "after the stripe after both resets");
   clear_irq_status();
+
+  statistics_across_reset(2, thresholds);
 endtask
 
 // ---------------------------------------------------------------------------------------------------
@@ -1037,8 +1157,6 @@ endtask
 // 12. STALL_CYCLES against the model, on stripes whose passes wait for carried words
 // ---------------------------------------------------------------------------------------------------
 
-`include "dnr_tb_stalls.svh"
-
 task automatic test_stalls();
   int thresholds[64];
   logic [31:0] stall;
@@ -1065,4 +1183,160 @@ task automatic test_stalls();
     if (stall != STALL_EXPECTED[i])
       fail($sformatf("%s: STALL_CYCLES %0d, the model gives %0d", job.describe(), stall, STALL_EXPECTED[i]));
   end
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 13. Stripe statistics: back-to-back stripes and reads at the copy edge
+// ---------------------------------------------------------------------------------------------------
+
+task automatic test_statistics();
+  // every pass of these ends with a batch of one window
+  int widths[10] = '{16, 16, 24, 24, 48, 16, 8, 40, 24, 16};
+  int heights[10] = '{16, 8, 8, 16, 16, 8, 8, 24, 8, 16};
+  int patterns[10] = '{PATTERN_NATURAL, PATTERN_FLAT, PATTERN_NATURAL, PATTERN_NOISE, PATTERN_NATURAL, PATTERN_EXTREME,
+                       PATTERN_NATURAL, PATTERN_FLAT, PATTERN_NATURAL, PATTERN_NOISE};
+  int thresholds[64];
+  Job jobs[10];
+  int overlapped;
+  longint shortest_gap;
+  int hits[STATISTICS_COUNT];
+
+  cycle_limit = 150000;
+  pause_statistics();
+  sink_ready_percent = 100;
+  pixel_gap_percent = 0;
+  qp_gap_percent = 0;
+  realistic_table(thresholds);
+  configure(widths[0], heights[0], thresholds);
+  write_register(ADDR_IRQ_ENABLE, 1);
+  clear_irq_status();
+  foreach (jobs[k]) jobs[k] = make_job("back to back", widths[k], heights[k], patterns[k], 0, 63);
+
+  // ENABLE stays at 1 and each stripe's beats wait at the input before the one ahead of it ends. Each
+  // irq is answered by reading the four, which must hold the stripe that raised it while the next runs.
+  overlapped = 0;
+  fork
+    begin
+      foreach (jobs[k]) begin
+        if (k > 0) begin
+          wait_started(jobs[k - 1]);
+          write_register(ADDR_WIDTH, widths[k]);
+          write_register(ADDR_HEIGHT, heights[k]);
+        end
+        send_job(jobs[k]);
+      end
+    end
+    begin
+      foreach (jobs[k]) begin
+        settle();
+        while (irq !== 1 && !jobs[k].lost) @(posedge cfg_clk);
+        if (jobs[k].lost) break;
+        if (!jobs[k].finished) begin
+          fail($sformatf("irq high before %s ended", jobs[k].describe()));
+          break;
+        end
+        if (k + 1 < $size(jobs) && jobs[k + 1].pixel_started) overlapped++;
+        expect_statistics(jobs[k].figures, $sformatf("after the irq of %s", jobs[k].describe()));
+        if (k + 1 < $size(jobs) && jobs[k + 1].finished)
+          fail($sformatf("bench: %s ended before the irq of the one ahead was answered", jobs[k + 1].describe()));
+        clear_irq_status();
+        cfg_cycles(2);
+      end
+    end
+  join
+
+  shortest_gap = -1;
+  for (int k = 1; k < $size(jobs); k++) begin
+    longint gap;
+    gap = jobs[k].accepted_cycle - jobs[k - 1].done_cycle;
+    if (shortest_gap < 0 || gap < shortest_gap) shortest_gap = gap;
+  end
+  $display("statistics: %0d of %0d irqs answered while the next stripe ran, first beats from %0d cycles after a last beat",
+           overlapped, $size(jobs) - 1, shortest_gap);
+  if (overlapped == 0) fail("bench: no irq was answered while the next stripe ran");
+
+  // A read whose data is registered at the copy edge gives the figure from before it, and the next
+  // read the new one. The figure before is either a stripe's or the zeros of a core reset, which also
+  // separates MAX_LATENCY, since every stripe gives the same latency.
+  wait_idle();
+  clear_irq_status();
+  foreach (hits[i]) hits[i] = 0;
+  foreach (STATISTICS_ADDRESSES[index]) begin
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        Job whole;
+        Job job;
+        Figures previous;
+        logic [31:0] first;
+        logic [31:0] second;
+        longint first_edge;
+        longint second_edge;
+        bit completed;
+        bit differs;
+
+        wait_idle();
+        if (kind == 0) begin
+          configure(16, 16, thresholds);
+          whole = make_job("before a read at the copy edge", 16, 16, PATTERN_NATURAL, 0, 63);
+          send_job(whole);
+          wait_finished(whole);
+          previous = whole.figures;
+        end else begin
+          core_reset();
+          previous = null;
+        end
+        cfg_cycles(4);
+        configure(24, 8, thresholds);
+        job = make_job($sformatf("read at the copy edge, %s, offset %0d", STATISTICS_NAMES[index], offset), 24, 8,
+                       PATTERN_NOISE, 0, 63);
+        send_job(job);
+
+        // the four hold the figures from before while the stripe runs
+        wait_started(job);
+        expect_statistics(previous, "during the stripe after");
+        hold_last_beat(job);
+
+        fork
+          begin
+            core_cycles(offset);
+            settle();
+            sink_hold = 0;
+          end
+          begin
+            axil_read(STATISTICS_ADDRESSES[index], first, completed, statistics_random);
+            first_edge = read_handshake_cycle + 2;
+          end
+        join
+        axil_read(STATISTICS_ADDRESSES[index], second, completed, statistics_random);
+        second_edge = read_handshake_cycle + 2;
+        wait_finished(job);
+
+        if (first_edge <= job.done_cycle + 1) begin
+          if (previous == null ? first !== 0 : !previous.allows(index, first))
+            fail($sformatf("%s registered at edge %0d, last beat at %0d: read %0d, not the figure from before",
+                           STATISTICS_NAMES[index], first_edge, job.done_cycle, first));
+        end else if (!job.figures.allows(index, first)) begin
+          fail($sformatf("%s registered at edge %0d, last beat at %0d: read %0d, not the new figure",
+                         STATISTICS_NAMES[index], first_edge, job.done_cycle, first));
+        end
+        if (second_edge > job.done_cycle + 1 && !job.figures.allows(index, second))
+          fail($sformatf("%s registered at edge %0d, last beat at %0d: read %0d, not the new figure",
+                         STATISTICS_NAMES[index], second_edge, job.done_cycle, second));
+        if (previous == null) differs = !job.figures.allows(index, 0);
+        else differs = previous.values[index].size() != 0 && !job.figures.allows(index, previous.values[index][0]);
+        if (first_edge == job.done_cycle + 1 && differs) hits[index]++;
+        if (verbose)
+          $display("%s: read registered at %0d and %0d, last beat %0d, read %0d then %0d", STATISTICS_NAMES[index],
+                   first_edge, second_edge, job.done_cycle, first, second);
+        expect_statistics(job.figures, "after a read at the copy edge");
+        clear_irq_status();
+      end
+    end
+  end
+  foreach (hits[i]) begin
+    $display("statistics: %0d reads of %s registered at the copy edge", hits[i], STATISTICS_NAMES[i]);
+    if (hits[i] == 0)
+      fail($sformatf("bench: no read of %s was registered at a copy edge between different figures", STATISTICS_NAMES[i]));
+  end
+  statistics_paused = 0;
 endtask

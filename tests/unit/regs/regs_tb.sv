@@ -58,6 +58,8 @@ module regs_tb;
   logic        busy = 1'b0;
   logic [31:0] stall_cycles = '0;
   logic [7:0]  max_latency = '0;
+  logic [25:0] survivors = '0;
+  logic [19:0] flat_windows = '0;
 
   dnr_regs dut (
     .cfg_clk           (cfg_clk),
@@ -89,7 +91,9 @@ module regs_tb;
     .core_error_toggle (error_toggle),
     .core_busy         (busy),
     .core_stall_cycles (stall_cycles),
-    .core_max_latency  (max_latency)
+    .core_max_latency  (max_latency),
+    .core_survivors    (survivors),
+    .core_flat_windows (flat_windows)
   );
 
   int errors = 0;
@@ -152,6 +156,8 @@ module regs_tb;
     if (word == 10'h006) return stall_cycles;
     if (word == 10'h007) return {24'd0, max_latency};
     if (word == 10'h008) return {16'd0, count};
+    if (word == 10'h009) return {6'd0, survivors};
+    if (word == 10'h00A) return {12'd0, flat_windows};
     if (word[9:6] == 4'h1) return {16'd0, model_threshold[word[5:0]]};
     return 32'd0;
   endfunction
@@ -339,11 +345,11 @@ module regs_tb;
 
     // unmapped addresses
     step = "unmapped addresses";
-    write(12'h024, 32'hFFFF_FFFF);
+    write(12'h02C, 32'hFFFF_FFFF);
     write(12'h0FC, 32'hFFFF_FFFF);
     write(12'h200, 32'hFFFF_FFFF);
     write(12'hFFC, 32'hFFFF_FFFF);
-    expect_read(12'h024, 32'd0);
+    expect_read(12'h02C, 32'd0);
     expect_read(12'h0FC, 32'd0);
     expect_read(12'h200, 32'd0);
     expect_read(12'hFFC, 32'd0);
@@ -492,12 +498,14 @@ module regs_tb;
     for (int i = 0; i < 300; i++) begin
       logic [11:0] addr;
       logic [31:0] value;
-      int pick = $urandom_range(0, 9);
+      int pick;
+      pick = $urandom_range(0, 9);
       if (pick < 4) addr = 12'(THRESHOLD + 4 * $urandom_range(0, 63));
-      else if (pick < 8) addr = 12'(4 * $urandom_range(0, 9));
+      else if (pick < 8) addr = 12'(4 * $urandom_range(0, 11));
       else addr = 12'($urandom_range(0, 4095) & 12'hFFC);
       if ($urandom_range(0, 1) == 0) begin
-        logic [3:0] strb = 4'($urandom);
+        logic [3:0] strb;
+        strb = 4'($urandom);
         value = $urandom;
         if (addr == IRQ_STATUS) value = 32'd0;
         write_bus(addr, value, strb, $urandom_range(0, 2), $urandom_range(0, 2));
@@ -505,6 +513,8 @@ module regs_tb;
       end else begin
         stall_cycles = $urandom;
         max_latency = 8'($urandom);
+        survivors = 26'($urandom);
+        flat_windows = 20'($urandom);
         busy = 1'($urandom);
         read(addr, data);
         check($sformatf("random read %03h", addr), data, model_read(addr, 2'b00, 16'd7));
