@@ -13,7 +13,8 @@ import dnr_model  # noqa: E402
 def check(case_path, statistics):
     """Return None when the model matches the expected file, else a one-line reason.
 
-    AC_SURVIVORS and FLAT_WINDOWS of the stripe are appended to statistics.
+    The four statistics registers after the stripe, run from idle at the bench's lane count, are
+    appended to statistics.
     """
     expected_path = case_path[:-len(".case")] + ".expected"
     if not os.path.exists(expected_path):
@@ -26,7 +27,7 @@ def check(case_path, statistics):
         image = dnr_model.denoise_stripe(width, height, thresholds, qp_map, samples, window_log)
     except (ValueError, dnr_model.BoundError) as error:
         return str(error)
-    statistics.extend(dnr_model.stripe_statistics(window_log))
+    statistics.extend(dnr_model.stripe_registers(width, height, window_log, dnr_model.issue_schedule.BENCH_LANES))
 
     if (expected_width, expected_height) != (width, height):
         return f"expected file is {expected_width} x {expected_height}, case is {width} x {height}"
@@ -58,7 +59,8 @@ def main():
         reason = check(path, statistics)
         name = os.path.basename(path)
         if reason is None:
-            print(f"PASS {name} (AC_SURVIVORS {statistics[0]}, FLAT_WINDOWS {statistics[1]})")
+            registers = ", ".join(f"{label} {value}" for label, value in zip(dnr_model.REGISTER_NAMES, statistics))
+            print(f"PASS {name} ({registers})")
         else:
             failed += 1
             print(f"FAIL {name}: {reason}")

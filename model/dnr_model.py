@@ -2,7 +2,11 @@
 """Bit-exact reference model of the Rumonge-DNR stripe denoiser."""
 
 import argparse
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import issue_schedule  # noqa: E402
 
 # HEVC 8-point integer basis, row k is frequency k
 BASIS = (
@@ -34,6 +38,9 @@ RECON_MAX = (1 << 12) - 1
 SW_MAX = (1 << 11) - 1
 S_MIN = -(1 << 22)
 S_MAX = (1 << 22) - 1
+
+
+REGISTER_NAMES = ("STALL_CYCLES", "MAX_LATENCY", "AC_SURVIVORS", "FLAT_WINDOWS")
 
 
 class BoundError(AssertionError):
@@ -131,6 +138,14 @@ def stripe_statistics(window_log):
     """AC_SURVIVORS and FLAT_WINDOWS of a stripe, from the window log of denoise_stripe."""
     survivors = [entry[4] for entry in window_log]
     return sum(survivors), survivors.count(0)
+
+
+def stripe_registers(width, height, window_log, lanes):
+    """The four statistics registers after a stripe started from idle, input always valid and
+    output always ready, in the order STALL_CYCLES, MAX_LATENCY, AC_SURVIVORS, FLAT_WINDOWS."""
+    ac_survivors, flat_windows = stripe_statistics(window_log)
+    return (issue_schedule.stall_cycles(width, height, lanes), issue_schedule.window_latency(lanes),
+            ac_survivors, flat_windows)
 
 
 def normalize(weighted_sum, weight_sum):
@@ -264,7 +279,8 @@ def main(argv=None):
     parser.add_argument("-o", "--output", help="expected-output file to write (default stdout)")
     parser.add_argument("--windows", help="also write one line per window: r0 c0 qp threshold n w")
     parser.add_argument("--stats", action="store_true",
-                        help="print AC_SURVIVORS and FLAT_WINDOWS of the stripe on stderr")
+                        help="print the four statistics registers after the stripe on stderr")
+    parser.add_argument("--lanes", type=int, default=3, help="lanes, for STALL_CYCLES and MAX_LATENCY")
     args = parser.parse_args(argv)
 
     width, height, thresholds, qp_map, samples = read_case(args.case)
@@ -284,8 +300,9 @@ def main(argv=None):
         sys.stdout.write(text)
 
     if args.stats:
-        ac_survivors, flat_windows = stripe_statistics(window_log)
-        print(f"{name}: AC_SURVIVORS {ac_survivors}, FLAT_WINDOWS {flat_windows}", file=sys.stderr)
+        registers = stripe_registers(width, height, window_log, args.lanes)
+        print(f"{name}: " + ", ".join(f"{label} {value}" for label, value in zip(REGISTER_NAMES, registers)),
+              file=sys.stderr)
 
     if args.windows:
         with open(args.windows, "w") as handle:

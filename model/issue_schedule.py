@@ -1,33 +1,39 @@
 #!/usr/bin/env python3
-"""Batch issue times, STALL_CYCLES and MAX_LATENCY of a stripe, from the specification's issue rule.
+"""Batch issue times, STALL_CYCLES, MAX_LATENCY and the workload figures, from the specification's issue rule.
 
 We model a stripe that starts from idle with the pixel and QP inputs always valid and the output
 always ready. A batch is then ready as soon as the 8-cycle gap after the previous issue has run
-out, and it waits only for the carried words that it reads, which batch b + 2 of the pass before
-writes (or that pass's last batch). STALL_CYCLES counts the cycles that it waits past the gap.
+out, and it waits only for the carried words that it reads, which batch b + 2 (two lanes) or
+b + 1 (three lanes) of the pass before writes, or that pass's last batch. STALL_CYCLES counts the
+cycles that it waits past the gap.
 
-The readiness rule holds at W = 16 and 24. At W = 8 and 32 the input rows that a pass needs can
-arrive after the gap, because their line-buffer macro still holds a parked row, and the model then
-counts too many cycles (172 against 133 at 8 x 16, 44 against 41 at 32 x 16).
+At two lanes the readiness rule holds at W = 16 and 24. At W = 8 and 32 the input rows that a pass
+needs can arrive after the gap, because their line-buffer macro still holds a parked row, and the
+model then counts too many cycles (172 against 133 at 8 x 16, 44 against 41 at 32 x 16). The
+widths at which it holds at three lanes are listed in BENCH_EXACT_WIDTHS.
 """
 
 import argparse
 import sys
 
-# A batch that reads the carried words of batch d may issue WRITTEN_LATENCY + n cycles after d, where
-# n is the number of words that d writes into each row. Row 7 of d updates the tile 44 cycles after
-# the issue (the window latency of 44 counts from the first read, which is in the cycle after the
-# issue, and includes both ends). Two drain registers follow, word w of the drain is written w cycles
-# later, so the last one at n - 1, and three registers lead from that write to the store's agreement.
-WRITTEN_LATENCY = 44 + 2 - 1 + 3
+# Cycles that a window row spends in a lane: three registers in each of the four engines, two 8-cycle
+# transposes, threshold-and-count, the weight multiply and, from the derivative on, the register at
+# the lane's inputs
+LANE_LATENCY = 31
 ISSUE_GAP = 8
 
 # Line-buffer reads of one row for a batch: three words at two and four lanes, two at three
 ROW_READS = {2: 3, 3: 2, 4: 3}
 
 # generated table of the bench's stall run
-BENCH_LANES = 2
+BENCH_LANES = 3
 BENCH_STRIPES = ((16, 16), (16, 40), (24, 40))
+BENCH_EXACT_WIDTHS = (16, 24)
+
+# The workload stripe, and the cycles before its first batch: words 0 and 1 of row 7 must be in, which
+# is beat 7 * W / 8 + 2 of the input
+WORKLOAD = (768, 1080)
+SUMS_PER_CYCLE_IN_FLUSH = 2
 
 
 def batches(width, lanes):
@@ -50,16 +56,45 @@ def drain_words(width, lanes, index, count):
     return -(-(phase + width - column) // 3)
 
 
-def issue_times(width, height, lanes=2):
-    """Issue cycle of every batch, one list a pass, counted from the first issue of the stripe."""
+def window_latency(lanes=BENCH_LANES, lane_latency=LANE_LATENCY):
+    """MAX_LATENCY of every stripe, since every window takes as long from its first read to row 7.
+
+    Row 0 reaches the lane's input register two cycles after the last of its serial reads, spends
+    the lane's latency there, and updates the tile a cycle later. Row 7 follows seven cycles
+    behind, and both end cycles count.
+    """
+    return ROW_READS[lanes] + 2 + lane_latency + 1 + 7 + 1
+
+
+def written_latency(lanes=BENCH_LANES, lane_latency=LANE_LATENCY):
+    """Cycles from a batch's issue until the carried words it writes may be read, less its word count.
+
+    The first read is in the cycle after the issue, so row 7 updates the tile MAX_LATENCY cycles
+    after the issue. Two drain registers follow, word w of the drain is written w cycles later, so
+    the last one at n - 1, and three registers lead from that write to the store's agreement.
+    """
+    return window_latency(lanes, lane_latency) + 2 - 1 + 3
+
+
+def ahead_of(lanes):
+    """Batches between a batch and the one of the pass before that completes its last carried word."""
+    return 2 if lanes == 2 else 1
+
+
+def check_geometry(width, height, lanes):
     if width % 8 or not 8 <= width <= 768 or height % 8 or height < 8:
         raise ValueError(f"stripe {width} x {height} is not a multiple of 8 within 768 wide")
     if lanes not in (2, 3):
         raise ValueError("the carried-row store supports 2 and 3 lanes")
 
+
+def issue_times(width, height, lanes=BENCH_LANES, lane_latency=LANE_LATENCY):
+    """Issue cycle of every batch, one list a pass, counted from the first issue of the stripe."""
+    check_geometry(width, height, lanes)
     count = batches(width, lanes)
-    ahead = 2 if lanes == 2 else 1
-    written = [WRITTEN_LATENCY + drain_words(width, lanes, b, count) for b in range(count)]
+    ahead = ahead_of(lanes)
+    latency = written_latency(lanes, lane_latency)
+    written = [latency + drain_words(width, lanes, b, count) for b in range(count)]
 
     passes = []
     last = None
@@ -79,7 +114,7 @@ def issue_times(width, height, lanes=2):
     return passes
 
 
-def never_waits(width, height, lanes=2):
+def never_waits(width, height, lanes=BENCH_LANES, lane_latency=LANE_LATENCY):
     """True when no batch of the stripe can wait for a carried word, whatever the gaps between issues.
 
     Batches issue at least ISSUE_GAP cycles apart, so a batch lies at least ISSUE_GAP times its
@@ -87,40 +122,31 @@ def never_waits(width, height, lanes=2):
     output only stretch that distance. A stripe of one pass reads no carried word.
     """
     count = batches(width, lanes)
-    ahead = 2 if lanes == 2 else 1
+    ahead = ahead_of(lanes)
+    latency = written_latency(lanes, lane_latency)
     if height == 8:
         return True
     for b in range(count):
         source = min(b + ahead, count - 1)
         distance = count - source + b
-        if ISSUE_GAP * distance < WRITTEN_LATENCY + drain_words(width, lanes, source, count):
+        if ISSUE_GAP * distance < latency + drain_words(width, lanes, source, count):
             return False
     return True
 
 
-def wait_free_width(lanes=2):
+def wait_free_width(lanes=BENCH_LANES, lane_latency=LANE_LATENCY):
     """Narrowest width from which every stripe, of any height, never waits."""
     width = 768
-    while width > 8 and never_waits(width - 8, 16, lanes):
+    while width > 8 and never_waits(width - 8, 16, lanes, lane_latency):
         width -= 8
     return width
 
 
-def window_latency(lanes=2):
-    """MAX_LATENCY of every stripe, since every window takes as long from its first read to row 7.
-
-    Row 0 reaches the lane's input register two cycles after the last of its serial reads, spends
-    LANE_LATENCY (30) cycles in the lane, and updates the tile a cycle later. Row 7 follows seven
-    cycles behind, and both end cycles count.
-    """
-    return ROW_READS[lanes] + 2 + 30 + 1 + 7 + 1
-
-
-def stall_cycles(width, height, lanes=2):
+def stall_cycles(width, height, lanes=BENCH_LANES, lane_latency=LANE_LATENCY):
     """STALL_CYCLES after the stripe: cycles in which a ready batch waited for the store."""
     total = 0
     last = None
-    for times in issue_times(width, height, lanes):
+    for times in issue_times(width, height, lanes, lane_latency):
         for issue in times:
             if last is not None:
                 total += issue - (last + ISSUE_GAP)
@@ -128,18 +154,51 @@ def stall_cycles(width, height, lanes=2):
     return total
 
 
+def workload_figures(lanes=BENCH_LANES, lane_latency=LANE_LATENCY):
+    """The bench figures of the workload stripe, from the issue rule and the fixed costs around it.
+
+    The bound counts the input up to the first batch and every batch at the full rate, which no
+    run can beat. The estimate adds the last window's latency and the flush of the six carried rows
+    through the dividers. It leaves out the readout of the last parked row and the output of the
+    last row behind it, a few hundred cycles.
+    """
+    width, height = WORKLOAD
+    samples = width * height
+    fill = 7 * width // 8 + 2
+    passes = issue_times(width, height, lanes, lane_latency)
+    issued = passes[-1][-1] + ISSUE_GAP
+    bound = fill + issued
+    estimate = bound + window_latency(lanes, lane_latency) + 6 * width // SUMS_PER_CYCLE_IN_FLUSH
+    figures = {
+        "output_samples": samples,
+        "bound_cycles": bound,
+        "estimate_cycles": estimate,
+        "rf_stall_cycles": stall_cycles(width, height, lanes, lane_latency),
+        "window_latency_cycles": window_latency(lanes, lane_latency),
+    }
+    for name, cycles in (("bound", bound), ("estimate", estimate)):
+        figures[f"{name}_throughput_pct"] = 100 * samples / cycles / (lanes / 2)
+        figures[f"{name}_output_samples_per_kcycle"] = 1000 * samples / cycles
+    return figures
+
+
 def bench_table():
     """The include file of the top-level bench with the expected counts."""
     expected = [stall_cycles(w, h, BENCH_LANES) for w, h in BENCH_STRIPES]
+    workload = workload_figures(BENCH_LANES)
     lines = [
         "// Generated by model/issue_schedule.py --svh; edit the generator, not this file.",
-        "// Issue rule and MAX_LATENCY of every stripe, and STALL_CYCLES of stripes started from idle",
-        "// with the input always valid and the output always ready",
+        "// Issue rule and MAX_LATENCY of every stripe, STALL_CYCLES of stripes started from idle",
+        "// with the input always valid and the output always ready, and the workload's cycle bound",
         f"localparam int STALL_LANES = {BENCH_LANES};",
-        f"localparam int STALL_WRITTEN_LATENCY = {WRITTEN_LATENCY};",
+        f"localparam int STALL_WRITTEN_LATENCY = {written_latency(BENCH_LANES)};",
         f"localparam int STALL_ISSUE_GAP = {ISSUE_GAP};",
         f"localparam int STALL_FREE_WIDTH = {wait_free_width(BENCH_LANES)};",
+        f"localparam int STALL_EXACT_COUNT = {len(BENCH_EXACT_WIDTHS)};",
+        "localparam int STALL_EXACT_WIDTH[STALL_EXACT_COUNT] = '{"
+        + ", ".join(str(w) for w in BENCH_EXACT_WIDTHS) + "};",
         f"localparam int WINDOW_LATENCY = {window_latency(BENCH_LANES)};",
+        f"localparam int WORKLOAD_BOUND_CYCLES = {workload['bound_cycles']};",
         f"localparam int STALL_STRIPES = {len(BENCH_STRIPES)};",
         "localparam int STALL_WIDTH[STALL_STRIPES] = '{"
         + ", ".join(str(w) for w, _ in BENCH_STRIPES) + "};",
@@ -152,10 +211,11 @@ def bench_table():
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="Issue times and STALL_CYCLES of narrow stripes.")
+    parser = argparse.ArgumentParser(description="Issue times, STALL_CYCLES and the workload figures.")
     parser.add_argument("stripes", nargs="*", help="WxH, for example 16x40")
-    parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--lanes", type=int, default=BENCH_LANES)
     parser.add_argument("--issues", action="store_true", help="also print each pass's issue cycles")
+    parser.add_argument("--workload", action="store_true", help="print the figures of the workload stripe")
     parser.add_argument("--svh", help="write the bench's table to this file")
     parser.add_argument("--check", help="fail if this bench table differs from the model")
     args = parser.parse_args(argv)
@@ -168,6 +228,17 @@ def main(argv=None):
         if args.issues:
             for number, times in enumerate(issue_times(width, height, args.lanes)):
                 print(f"  pass {number}: " + " ".join(str(t) for t in times))
+
+    if args.workload:
+        figures = workload_figures(args.lanes)
+        width, height = WORKLOAD
+        print(f"workload {width} x {height} at {args.lanes} lanes: {figures['output_samples']} output samples")
+        for name in ("bound", "estimate"):
+            print(f"  {name}: {figures[name + '_cycles']} cycles, "
+                  f"throughput_pct {figures[name + '_throughput_pct']:.2f}, "
+                  f"output_samples_per_kcycle {figures[name + '_output_samples_per_kcycle']:.1f}")
+        print(f"  rf_stall_cycles {figures['rf_stall_cycles']}, "
+              f"window_latency_cycles {figures['window_latency_cycles']}")
 
     if args.svh:
         with open(args.svh, "w") as handle:
