@@ -447,13 +447,16 @@ module dnr_tb;
     return total;
   endfunction
 
-  // The model is exact for one pass, for widths at which no batch can wait, and for W = 16 and 24 under
-  // its own traffic. Elsewhere it has no cycle-level figure, and -1 says so. The bench sees only the
-  // ports, so such a stripe's STALL_CYCLES comes from its own first reading (check_statistics_read).
+  // The model is exact for one pass, for widths at which no batch can wait, and for the widths of
+  // STALL_EXACT_WIDTH under its own traffic. Elsewhere it has no cycle-level figure, and -1 says so. The
+  // bench sees only the ports, so such a stripe's STALL_CYCLES comes from its own first reading
+  // (check_statistics_read).
   function automatic int model_stall_of(Job job, Candidate candidate);
     if (candidate.height == 8 || candidate.width >= STALL_FREE_WIDTH) return 0;
-    if (job.steady && job.from_idle && (candidate.width == 16 || candidate.width == 24))
-      return model_stall_cycles(candidate.width, candidate.height);
+    if (job.steady && job.from_idle) begin
+      foreach (STALL_EXACT_WIDTH[i])
+        if (candidate.width == STALL_EXACT_WIDTH[i]) return model_stall_cycles(candidate.width, candidate.height);
+    end
     return -1;
   endfunction
 
@@ -1063,6 +1066,7 @@ module dnr_tb;
       "narrow": test_narrow();
       "stalls": test_stalls();
       "statistics": test_statistics();
+      "zero_thresholds": test_zero_thresholds();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -157,6 +157,7 @@ task automatic test_workload();
   logic [31:0] latency;
   longint cycles;
   real throughput;
+  real per_kcycle;
 
   // 537 passes of 381 windows, at 8 cycles a batch of LANES windows, with half as much again to spare
   cycle_limit = 537 * ((381 + LANES - 1) / LANES) * 8 * 3 / 2;
@@ -172,13 +173,21 @@ task automatic test_workload();
 
   cycles = job.done_cycle - first_input_cycle + 1;
   throughput = 100.0 * (real'(768 * 1080) / real'(cycles)) / (real'(LANES) / 2.0);
+  per_kcycle = 1000.0 * real'(768 * 1080) / real'(cycles);
   cfg_cycles(8);
   read_register(ADDR_STALL_CYCLES, stall);
   read_register(ADDR_MAX_LATENCY, latency);
-  $display("workload: %0d output samples in %0d core cycles", 768 * 1080, cycles);
+  $display("workload: %0d output samples in %0d core cycles, the issue rule's bound %0d", 768 * 1080, cycles,
+           WORKLOAD_BOUND_CYCLES);
   $display("FIGURE throughput_pct %0.2f", throughput);
+  $display("FIGURE output_samples_per_kcycle %0.1f", per_kcycle);
   $display("FIGURE rf_stall_cycles %0d", stall);
   $display("FIGURE window_latency_cycles %0d", latency);
+
+  // A count below the bound means the measurement, not the block, is wrong.
+  if (cycles < WORKLOAD_BOUND_CYCLES)
+    fail($sformatf("workload measured over %0d cycles, fewer than the %0d that the issue rule allows", cycles,
+                   WORKLOAD_BOUND_CYCLES));
 
   expect_register(ADDR_STATUS, 0, "after the workload");
   expect_register(ADDR_STRIPE_COUNT, 1, "after the workload");
@@ -1190,8 +1199,8 @@ endtask
 // ---------------------------------------------------------------------------------------------------
 
 task automatic test_statistics();
-  // every pass of these ends with a batch of one window
-  int widths[10] = '{16, 16, 24, 24, 48, 16, 8, 40, 24, 16};
+  // Passes of 8 and 32 wide end with a batch of one window, of 16 and 40 with two, of 24 and 48 with three.
+  int widths[10] = '{16, 32, 24, 8, 48, 16, 8, 40, 32, 16};
   int heights[10] = '{16, 8, 8, 16, 16, 8, 8, 24, 8, 16};
   int patterns[10] = '{PATTERN_NATURAL, PATTERN_FLAT, PATTERN_NATURAL, PATTERN_NOISE, PATTERN_NATURAL, PATTERN_EXTREME,
                        PATTERN_NATURAL, PATTERN_FLAT, PATTERN_NATURAL, PATTERN_NOISE};
@@ -1338,5 +1347,105 @@ task automatic test_statistics();
     if (hits[i] == 0)
       fail($sformatf("bench: no read of %s was registered at a copy edge between different figures", STATISTICS_NAMES[i]));
   end
+  statistics_paused = 0;
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 14. Every threshold at 0 on noise, so that every lane finishes each batch with N = 63
+// ---------------------------------------------------------------------------------------------------
+
+// Uniform noise leaves an AC coefficient at exactly 0 in about one window in fifty. Such windows are
+// drawn again until every window of the stripe keeps all 63.
+function automatic Job make_full_noise_job(string name, int width, int height);
+  Job job;
+  int qp_map[$];
+  int block[8][8];
+  int recon[8][8];
+  int weight;
+  int count;
+  int short_windows;
+  int rounds;
+
+  job = new(job_count, name);
+  job_count++;
+  for (int i = 0; i < width * height; i++) job.samples.push_back(random.range(0, 1023));
+
+  rounds = 0;
+  do begin
+    short_windows = 0;
+    for (int r0 = 0; r0 <= height - 8; r0 += 2) begin
+      for (int c0 = 0; c0 <= width - 8; c0 += 2) begin
+        for (int r = 0; r < 8; r++)
+          for (int c = 0; c < 8; c++)
+            block[r][c] = job.samples[(r0 + r) * width + c0 + c];
+        window_result(block, 0, recon, weight, count);
+        if (count != 63) begin
+          short_windows++;
+          for (int r = 0; r < 8; r++)
+            for (int c = 0; c < 8; c++)
+              job.samples[(r0 + r) * width + c0 + c] = random.range(0, 1023);
+        end
+      end
+    end
+    rounds++;
+  end while (short_windows != 0 && rounds < 20);
+  if (short_windows != 0) fail($sformatf("bench: %s still has %0d windows with N below 63", job.describe(), short_windows));
+
+  job.build_beats(width, height);
+  for (int i = 0; i < (width / 8) * (height / 8); i++) qp_map.push_back(random.range(0, 255));
+  job.build_qp(qp_map);
+  return job;
+endfunction
+
+task automatic test_zero_thresholds();
+  // 24 and 48 wide fill every batch, 16 leaves two windows in a pass's last batch and 32 one
+  int widths[6] = '{24, 48, 16, 32, 768, 24};
+  int heights[6] = '{16, 24, 16, 8, 16, 40};
+  int thresholds[64];
+  Job jobs[6];
+
+  cycle_limit = 100000;
+  pause_statistics();
+  sink_ready_percent = 100;
+  pixel_gap_percent = 0;
+  qp_gap_percent = 0;
+  flat_table(thresholds, 0);
+  configure(widths[0], heights[0], thresholds);
+  write_register(ADDR_IRQ_ENABLE, 1);
+  clear_irq_status();
+  foreach (jobs[k]) jobs[k] = make_full_noise_job("every threshold 0 on noise", widths[k], heights[k]);
+
+  // Stripes follow back to back, and each irq is answered by reading the four.
+  fork
+    begin
+      foreach (jobs[k]) begin
+        if (k > 0) begin
+          wait_started(jobs[k - 1]);
+          write_register(ADDR_WIDTH, widths[k]);
+          write_register(ADDR_HEIGHT, heights[k]);
+        end
+        send_job(jobs[k]);
+      end
+    end
+    begin
+      foreach (jobs[k]) begin
+        int windows;
+        settle();
+        while (irq !== 1 && !jobs[k].lost) @(posedge cfg_clk);
+        if (jobs[k].lost) break;
+        if (!jobs[k].finished) begin
+          fail($sformatf("irq high before %s ended", jobs[k].describe()));
+          break;
+        end
+        windows = (widths[k] / 2 - 3) * (heights[k] / 2 - 3);
+        if (!jobs[k].figures.allows(2, 63 * windows) || !jobs[k].figures.allows(3, 0))
+          fail($sformatf("bench: the model gives %s for AC_SURVIVORS of %s, not 63 in each of %0d windows",
+                         jobs[k].figures.expected(2), jobs[k].describe(), windows));
+        expect_statistics(jobs[k].figures, $sformatf("after the irq of %s", jobs[k].describe()));
+        clear_irq_status();
+        cfg_cycles(2);
+      end
+    end
+  join
   statistics_paused = 0;
 endtask
