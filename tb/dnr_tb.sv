@@ -447,20 +447,14 @@ module dnr_tb;
     return total;
   endfunction
 
-  // The model is exact for one pass, for widths at which no batch can wait, and for the widths of
-  // STALL_EXACT_WIDTH under its own traffic. Elsewhere it has no cycle-level figure, and -1 says so. The
-  // bench sees only the ports, so such a stripe's STALL_CYCLES comes from its own first reading
-  // (check_statistics_read).
-  function automatic int model_stall_of(Job job, Candidate candidate);
+  // The model is exact for one pass and for widths at which no batch can wait. Elsewhere it has no
+  // cycle-level figure at three lanes, and -1 says so. The bench sees only the ports, so such a stripe's
+  // STALL_CYCLES comes from its own first reading (check_statistics_read), and test_stalls holds it
+  // between the model's least and most.
+  function automatic int model_stall_of(Candidate candidate);
     if (candidate.height == 8 || candidate.width >= STALL_FREE_WIDTH) return 0;
-    if (job.steady && job.from_idle) begin
-      foreach (STALL_EXACT_WIDTH[i])
-        if (candidate.width == STALL_EXACT_WIDTH[i]) return model_stall_cycles(candidate.width, candidate.height);
-    end
     return -1;
   endfunction
-
-  localparam int IDLE_CYCLES = 40;
 
   Figures statistics_history[$];
   Figures statistics_pending[$];
@@ -481,7 +475,7 @@ module dnr_tb;
       int stall;
       candidate = job.candidates[i];
       if (!candidate.alive || candidate.beats() != beat_index) continue;
-      stall = model_stall_of(job, candidate);
+      stall = model_stall_of(candidate);
       if (stall < 0) figures.stall_known = 0;
       else add_value(figures, 0, stall);
       add_value(figures, 1, WINDOW_LATENCY);
@@ -643,7 +637,6 @@ module dnr_tb;
       fail($sformatf("%s: first beat taken at cycle %0d, one edge after the last output beat", job.describe(), core_cycle));
     job.pixel_started = 1;
     job.accepted_cycle = core_cycle;
-    job.from_idle = last_done_cycle < 0 || core_cycle - last_done_cycle >= IDLE_CYCLES;
     if (first_input_cycle < 0) first_input_cycle = core_cycle;
     started_jobs.push_back(job);
   endfunction
@@ -848,11 +841,6 @@ module dnr_tb;
         else if (m_axis_pix_tdata !== held_data || m_axis_pix_tuser !== held_user || m_axis_pix_tlast !== held_last)
           fail($sformatf("cycle %0d: output beat changed before it was taken", core_cycle));
       end
-    end
-    // traffic that the stall model does not describe
-    if (pixel_gap_percent != 0 || qp_gap_percent != 0 || qp_hold || sink_ready_percent < 100 || pause_job != null) begin
-      foreach (started_jobs[i]) started_jobs[i].steady = 0;
-      if (current_job != null) current_job.steady = 0;
     end
 
     held_valid <= m_axis_pix_tvalid && !m_axis_pix_tready;

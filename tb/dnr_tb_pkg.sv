@@ -394,9 +394,6 @@ package dnr_tb_pkg;
     longint done_cycle;
     Candidate candidates[$];
 
-    // traffic as the stall model assumes it, from the first beat to the last
-    bit steady;
-    bit from_idle;
     Figures figures;
 
     function new(int id, string name);
@@ -405,7 +402,6 @@ package dnr_tb_pkg;
       expect_output = 1;
       accepted_cycle = -1;
       done_cycle = -1;
-      steady = 1;
     endfunction
 
     // pixel row r waits for every QP up to the end of block row r / 8

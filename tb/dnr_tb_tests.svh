@@ -1166,6 +1166,8 @@ endtask
 // 12. STALL_CYCLES against the model, on stripes whose passes wait for carried words
 // ---------------------------------------------------------------------------------------------------
 
+// Pass 1 waits exactly as the model says, and no stripe waits longer than the model's whole count,
+// in which every batch is ready at the 8-cycle gap.
 task automatic test_stalls();
   int thresholds[64];
   logic [31:0] stall;
@@ -1188,9 +1190,11 @@ task automatic test_stalls();
     wait_finished(job);
     cfg_cycles(8);
     read_register(ADDR_STALL_CYCLES, stall);
-    $display("%0d x %0d: STALL_CYCLES %0d, model %0d", STALL_WIDTH[i], STALL_HEIGHT[i], stall, STALL_EXPECTED[i]);
-    if (stall != STALL_EXPECTED[i])
-      fail($sformatf("%s: STALL_CYCLES %0d, the model gives %0d", job.describe(), stall, STALL_EXPECTED[i]));
+    $display("%0d x %0d: STALL_CYCLES %0d, model %0d in pass 1 and %0d in all", STALL_WIDTH[i], STALL_HEIGHT[i], stall,
+             STALL_FIRST_PASS[i], STALL_EXPECTED[i]);
+    if (stall < STALL_FIRST_PASS[i] || stall > STALL_EXPECTED[i])
+      fail($sformatf("%s: STALL_CYCLES %0d, the model gives %0d to %0d", job.describe(), stall, STALL_FIRST_PASS[i],
+                     STALL_EXPECTED[i]));
   end
 endtask
 

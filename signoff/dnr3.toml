@@ -1,0 +1,26 @@
+# dnr3, the three-lane derivative at 1.41 GHz: the RTL and its bench
+include = ["signoff/dnr3.limits.toml"]
+design = "design.json"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "Every AXI4-Lite response is OKAY, including those to unmapped addresses."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "Registers are 32 bits wide at word addresses, so the byte offset is not decoded."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb[2]", "s_axil_wstrb[3]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]",
+         "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+         "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
+         "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "No writable register has bits above 15, so the upper half word and its strobes are not stored."
+
+[[coverage.exclude]]
+module = "dnr_product_sum"
+text = ["return coefficient(i) < 0 ? -coefficient(i) : coefficient(i);"]
+reason = "The function runs on parameters only, and the one call left at run time, for the bias, passes negative coefficients alone."
