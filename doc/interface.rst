@@ -505,3 +505,43 @@ First access after a reset
   at 1 and a beat with tuser or none waiting, s_axis_pix_tready rises at the third edge if the fourth
   is a cfg_clk edge, and at the fourth otherwise. The first pixel beat with tuser starts a stripe,
   and the first QP with tuser opens a map.
+
+
+Three-lane derivative dnr3
+==========================
+
+The derivative dnr3 is the same block built with three transform lanes, each hardened once as
+its own level and placed three times. Its ports, register map, reset values, interrupt and reset
+behaviour are those of release 1.2 as described above, and the testbench checks them with the
+same cases. A lane retires one window every 8 cycles, so three lanes give at most 1.5 output
+samples a cycle against the one of release 1.x.
+
+What software and the streams can see at three lanes:
+
+* Throughput. On a wide stripe with the input always valid and the output always ready, the
+  output runs at about 1.5 samples a cycle, so the input is taken at that rate too. The figures of
+  the workload stripe are in the table below.
+* MAX_LATENCY reads 44 after every stripe, as in release 1.x. The lane's input register adds a
+  cycle, and the fetch saves one by reading two words a row for each batch instead of three.
+* STALL_CYCLES. A pass is shorter at three lanes, so stripes narrower than 56 samples can wait for
+  carried sums (40 at two lanes). From 56 wide on, STALL_CYCLES reads 0.
+* AC_SURVIVORS and FLAT_WINDOWS hold the same sums as in release 1.2. Three lanes can add
+  3 x 63 = 189 in one cycle, for example with every threshold at 0 on noise, and the sums take it
+  without loss.
+
+The workload stripe is 768 by 1080 with the input always valid and the output always ready,
+measured from the first input beat to the last output beat. The figures come from the
+testbench's run ``test=workload`` (seed 1) in the sign-off bench check on the RTL of commit
+3cb5eff, where 829,440 samples took 549,151 cycles:
+
+================================= =========== =========================
+Figure                            Goal        Three lanes
+================================= =========== =========================
+throughput_pct                    >= 99       100.69
+output_samples_per_kcycle         >= 1,485    1,510.4
+rf_stall_cycles                   0           0
+window_latency_cycles             <= 44       44
+================================= =========== =========================
+
+throughput_pct is 100 times the output samples a cycle divided by LANES/2, so it is 1.5 samples a
+cycle at 100. output_samples_per_kcycle is the output samples a thousand cycles.
