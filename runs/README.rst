@@ -43,4 +43,5 @@ ECO 1, ICGx4, 666.6 ps, stopped       sign-off    +21.5     0         12.0     0
 ECO 1, ICGx4, 666.6 ps, c160c26       sign-off    +21.5     0         12.0     0         0        24,357     ``release_1_2.rst``
 Release 1.2, 709.2 ps, release bars   sign-off    +64.1     0         12.0     0         0        24,357     ``release_1_2.rst``
 Release 1.2, 666.6 ps, release bars   sign-off    +21.5     0         12.0     0         0        24,357     ``release_1_2.rst``
+Bench at three lanes                  bench       none      none      none     none      none     none       ``bench_three_lanes.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

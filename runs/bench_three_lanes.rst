@@ -1,0 +1,90 @@
+Bench at three lanes
+====================
+
+The top-level testbench and its model were moved from release 1.2 to the derivative dnr3. The
+bench reads LANES from the design's package, so every run of release 1.2 now runs at three lanes,
+and all four statistics registers are still read against the model after every stripe. We added
+the workload's fourth figure, a run with every threshold at 0 on noise, and bounds on the stall
+count in place of the exact figures that the model gave at two lanes.
+
+Runs
+----
+
+``signoff run signoff/dnr3.toml --only lock,design,bench`` on aaae599 (RTL of 3cb5eff) passed the
+bench check with all 12 runs. Run times in Verilator, from the runs' own logs:
+
+=========================================  ==========  ==========
+Run                                        Wall time   Verdict
+=========================================  ==========  ==========
+test=workload seed=1                       5.61 s      BENCH PASS
+test=sizes seed=2                          0.43 s      BENCH PASS
+test=backpressure seed=3                   0.76 s      BENCH PASS
+test=backpressure seed=4                   0.27 s      BENCH PASS
+test=qp,zero_thresholds seed=5             1.74 s      BENCH PASS
+test=registers seed=6                      0.15 s      BENCH PASS
+test=capture seed=7                        0.43 s      BENCH PASS
+test=malformed seed=8                      0.15 s      BENCH PASS
+test=reset_core seed=9                     0.12 s      BENCH PASS
+test=reset_cfg seed=10                     0.17 s      BENCH PASS
+test=reset_both seed=11                    0.10 s      BENCH PASS
+test=narrow,statistics seed=12             0.44 s      BENCH PASS
+=========================================  ==========  ==========
+
+The 12 runs take 10.4 s together against the bar of 40 s. The lane level's bench check
+(``signoff/dnr_lane.toml``, the same bench with the lanes as ``dut.g_lane[0..2].u_lane``) passed
+its workload run with the same figures. Its design check failed only on the lane's flow settings
+and constraints, which are not on this branch.
+
+========================================  ==========  ==================
+Workload figure (768 x 1080)              Goal        Three lanes
+========================================  ==========  ==================
+throughput_pct                            >= 99       100.69
+output_samples_per_kcycle                 >= 1,485    1,510.4
+rf_stall_cycles                           0           0
+window_latency_cycles                     <= 44       44
+========================================  ==========  ==================
+
+The stripe took 549,151 cycles. The model's bound from the issue rule is 546,266 cycles and its
+estimate with the last window's latency and the flush is 548,614, so the measured count lies
+537 cycles above the estimate, which leaves out the last parked row's readout and the last row.
+
+Stall count
+-----------
+
+At two lanes the model's STALL_CYCLES was exact at 16 and 24 wide. At three lanes it is not. A
+survey of stripes from idle, with the input always valid and the output always ready, in a
+scratch copy of the bench on the same RTL gave:
+
+=========  =====  ======  =====================  ====================
+Stripe     Read   Model   Model, pass 1 alone    Later passes, read
+=========  =====  ======  =====================  ====================
+16 x 16    155    176     44                     37 a pass
+16 x 40    599    704     44                     37 a pass
+24 x 40    426    576     36                     26 a pass
+32 x 40    169    304     19                     about 10 a pass
+40 x 40    27     192     12                     about 1 a pass
+48 x 40    4      64      4                      0
+56 x 16    0      0       0                      0
+=========  =====  ======  =====================  ====================
+
+Pass 1 always waits exactly as the model says. Its input rows go to line-buffer macros that have
+held no parked row yet. From pass 2 on the batch waits for the store and for its input rows at
+once, since the rows now go to macros whose parked row must first be read out, and only the cycles
+in which the batch is ready count. The pass takes as long as the model says, but fewer of its
+cycles are stall cycles. The two-lane model had the same limit at 8 and 32 wide.
+
+The stall test therefore checks each of 16 x 16, 16 x 40, 24 x 40 and 48 x 40 to lie between the
+model's pass-1 wait and its whole-stripe count. The statistics check takes a narrow stripe's
+STALL_CYCLES from its first reading, as it did before for widths without a model figure, and
+holds every later reading to it. These bounds are weaker than the exact check at two lanes: a
+store agreement one cycle late would still pass them.
+
+Every threshold at 0
+--------------------
+
+``test=zero_thresholds`` sends six stripes (24 x 16, 48 x 24, 16 x 16, 32 x 8, 768 x 16 and
+24 x 40) of uniform noise in which every window keeps all 63 AC coefficients. Noise leaves a
+coefficient at exactly 0 in about one window in fifty, so the bench draws such windows again
+until none is left. Three lanes then add 189 a batch. The bench checks the model's sums
+(63 times the windows, and no flat window) and reads all four registers after each irq while the
+next stripe starts.
