@@ -69,14 +69,14 @@
       "+test=sizes +seed=2",
       "+test=backpressure +seed=3",
       "+test=backpressure +seed=4",
-      "+test=qp +seed=5",
+      "+test=qp,zero_thresholds +seed=5",
       "+test=registers +seed=6 +verilator+rand+reset+0",
       "+test=capture +seed=7",
       "+test=malformed +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_cfg +seed=10",
       "+test=reset_both +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=narrow +seed=12"
+      "+test=narrow,statistics +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

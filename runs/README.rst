@@ -60,4 +60,5 @@ dnr3 lanes apart                      place       -62.4     -5,053    -2.3     5
 dnr3 store channel                    place       -37.8     -4,319    -1.4     5         none     17,045     ``dnr3_trial_floorplan.rst``
 dnr3 store channel, seed 7            place       -239.4    -56,676   -1.0     4         none     16,225     ``dnr3_trial_floorplan.rst``
 dnr3 store channel, seed 3            place       -338.7    -80,397   -0.9     11        none     16,434     ``dnr3_trial_floorplan.rst``
+Bench at three lanes                  bench       none      none      none     none      none     none       ``bench_three_lanes.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
