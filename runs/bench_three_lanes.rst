@@ -88,3 +88,18 @@ coefficient at exactly 0 in about one window in fifty, so the bench draws such w
 until none is left. Three lanes then add 189 a batch. The bench checks the model's sums
 (63 times the windows, and no flat window) and reads all four registers after each irq while the
 next stripe starts.
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/dnr3.toml --only mutants,coverage`` on c1a9f6c passed coverage (4 of 4
+items, 772 s). The only points not reached are the two arms of the window fetch's offset step
+that three lanes never take (``dnr_window_fetch.sv`` lines 212 and 215): a batch steps six columns,
+exactly two words, so the offset stays 0 and its sum with the step is always 6.
+
+The mutant check was stopped after 35 of its 50 mutants, at the end of the time set for this
+work, so it gave no verdict. Mutants 4, 9 and 18 of its draw had passed every run by then. From
+the mutated netlist, 4 turns a comparison with 2 into one with 0 and 9 holds bit 8 of a width at 1
+before a subtraction, which look like release 1.2's survivors 4 (carry store) and 9 (lane
+combine). Mutant 18 holds a select of a 60-bit line-buffer word at 1 and has not been traced to
+its RTL line yet. None of the three has a new test or a proof.
