@@ -83,7 +83,8 @@
   "model": "model/dnr_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "dnr_lane"
   ],
   "platform": "asap7",
   "flow": {
