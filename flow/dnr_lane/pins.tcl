@@ -1,7 +1,8 @@
 # Lane pins: inputs, counts and scan west, weighted rows east, clock at the middle of the west edge
 
-set low [expr {$core_lly + $pin_corner_keepout / 4}]
-set high [expr {$core_ury - $pin_corner_keepout / 4}]
+# Pins stay 2.16 um clear of the die's corners.
+set low [expr {$core_lly + $core_margin}]
+set high [expr {$core_ury - $core_margin}]
 
 # The clock takes the middle slot of the west edge, so that the tree's root is central.
 set west [ports_in_order $west_pins]
@@ -14,7 +15,8 @@ place_edge_pins [ports_in_order $east_pins] east $pin_layer_east $low $high
 set unplaced {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
+    set pins [$bterm getBPins]
+    if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
 }
 if {[llength $unplaced]} {
     error "pins: [llength $unplaced] ports have no place, such as [lrange $unplaced 0 4]"

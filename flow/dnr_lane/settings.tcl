@@ -47,10 +47,10 @@ set scan_pin_edge west
 # Clock tree
 # The top level's tree delivers the lane's clock pin this much ahead of its own sinks, so the
 # lane's tree is built to a fixed insertion at SS with a tight skew. Left to its own clustering,
-# the tree builder gave the same placement 154 or 298 buffers and 172 or 197 ps after small
-# changes elsewhere. Clusters of at most 40 sinks within 60 um gave 162 buffers and 175 ps, and
-# stayed there for diameters from 50 to 70 um, so the insertion is fixed at 170 ps rather than the
-# 150 ps first planned. Root buffers hold it there when a later netlist gives a shallower tree.
+# the tree builder gave 154 buffers and 172 ps, and 298 buffers and 197 ps once only the M5 pitch
+# had changed. Clusters of at most 40 sinks within 60 um gave 162 buffers and 175 ps, for any
+# diameter from 50 to 70 um, and no clustering came below 162 ps, so the insertion is fixed at
+# 170 ps. Root buffers hold it there when a later netlist gives a shallower tree.
 set cts_max_skew 15
 set cts_cluster_size 40
 set cts_cluster_diameter 60
