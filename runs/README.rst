@@ -46,4 +46,5 @@ Release 1.2, 709.2 ps, release bars   sign-off    +64.1     0         12.0     0
 Release 1.2, 666.6 ps, release bars   sign-off    +21.5     0         12.0     0         0        24,357     ``release_1_2.rst``
 Lane, first grid and tree             sign-off    +36.1     0         12.0     0         0        4,299      ``lane_first_pass.rst``
 Lane, M5 at 2.7 um, sink clusters     sign-off    +37.2     0         11.8     0         0        4,292      ``lane_first_pass.rst``
+Lane, whole sign-off, retimed list    sign-off    +37.2     0         11.8     0         0        4,292      ``lane_first_pass.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
