@@ -18,7 +18,7 @@ LAYOUT_COMMON := flow/settings.tcl flow/common.tcl flow/report.tcl $(LEVEL_SCRIP
 # A level that places a block reads its LEF and its SS and FF models, which a make of the
 # block's own level writes. The stages hash their contents, so a block that did not change
 # redoes nothing here.
-BLOCK_VIEWS := $(foreach block,$(LEVEL_BLOCKS),$(addprefix $(BUILD)/$(block)/layout/views/$(block),.lef .gds _slow.lib _fast.lib _scan_chains.txt))
+BLOCK_VIEWS := $(foreach block,$(LEVEL_BLOCKS),$(addprefix $(BUILD)/$(block)/layout/views/$(block),.lef .gds _slow.lib _typical.lib _fast.lib _scan_chains.txt))
 .PHONY: block-views
 block-views:
 	$(foreach block,$(LEVEL_BLOCKS),$(MAKE) --no-print-directory LEVEL=$(block) views &&) true
@@ -85,7 +85,10 @@ view_tag = $(patsubst func%,%,$(1))
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 VIEW_SDCS := $(foreach mode,$(VIEW_GRADES) shift,$(foreach corner,SS TT FF,$(VIEWS_DIR)/$(LEVEL)_$(mode)_$(corner).sdc))
-VIEW_MODELS := $(foreach mode,$(VIEW_GRADES),$(foreach corner,slow fast,$(VIEWS_DIR)/$(LEVEL)$(call view_tag,$(mode))_$(corner).lib))
+# Sign-off times the level above at SS, TT and FF, so a block has a model at each, and the level
+# above's own flow reads the SS and FF ones.
+VIEW_MODEL_CORNERS := slow typical fast
+VIEW_MODELS := $(foreach mode,$(VIEW_GRADES),$(foreach corner,$(VIEW_MODEL_CORNERS),$(VIEWS_DIR)/$(LEVEL)$(call view_tag,$(mode))_$(corner).lib))
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(LEVEL),.gds .lef .v _pwr.v _SS.spef _TT.spef _FF.spef _scan_chains.txt) \
     $(VIEW_MODELS) $(VIEW_SDCS)
 VIEW_CHECKS := $(foreach mode,$(VIEW_GRADES) shift,$(VIEWS_DIR)/sdc_check_$(mode).txt) \
@@ -136,14 +139,14 @@ endef
 # Check table of one grade's models against the routed port slacks of its constraints
 # $(call view_grade,MODE,TAG)
 define view_grade
-$(VIEWS_DIR)/liberty_check$(2).rst: $(VIEWS_DIR)/liberty_check$(2)_SS.tsv $(VIEWS_DIR)/liberty_check$(2)_FF.tsv \
-    $(VIEWS_DIR)/ports_$(1)_SS.tsv $(VIEWS_DIR)/ports_$(1)_FF.tsv scripts/liberty_table.py
+$(VIEWS_DIR)/liberty_check$(2).rst: $(foreach corner,SS TT FF,$(VIEWS_DIR)/liberty_check$(2)_$(corner).tsv \
+    $(VIEWS_DIR)/ports_$(1)_$(corner).tsv) scripts/liberty_table.py
 	python3 scripts/liberty_table.py --level $(LEVEL) --views $(VIEWS_DIR) --mode $(1) --checks liberty_check$(2) --out $$@
 	cat $$@
 endef
 
 $(foreach mode,$(VIEW_GRADES),$(eval $(call view_grade,$(mode),$(call view_tag,$(mode)))) \
-    $(foreach corner,slow fast,$(eval $(call view_model,$(mode),$(call view_tag,$(mode)),$(corner)))))
+    $(foreach corner,$(VIEW_MODEL_CORNERS),$(eval $(call view_model,$(mode),$(call view_tag,$(mode)),$(corner)))))
 
 # Stand-alone SDC of each mode and corner, and the port slacks of the original constraints
 # One session writes both, the slacks first, so they are targets of one rule. Made from the SDC,

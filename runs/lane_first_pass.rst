@@ -74,9 +74,10 @@ marker. The routed ECO found hold at 9.8 ps against its 10 ps margin and repaire
 share is 9.7% of the cells and the utilization after routing 64.9%. In the shift mode sign-off
 read +6,754 ps of setup at SS and the same hold as in func.
 
-The Liberty models pass the project's check against the routed ports at SS and FF: the models
-read every port at most 0.3 ps better than the flat timing, and every port of the table has
-positive slack. The tree's delay in the SS model is 140.5 ps early to 177.5 ps late from an
+The Liberty models pass the project's check against the routed ports at SS, TT and FF: the
+models read every port at most 0.3 ps better than the flat timing, and every port of the table
+has positive slack. The TT model came after the whole sign-off run, once the top level's early
+run asked for a typical view of the lane. The tree's delay in the SS model is 140.5 ps early to 177.5 ps late from an
 ideal edge at ``clk``, and 89.7 to 114.6 ps in the FF model.
 
 Clock tree and drop

@@ -15,7 +15,7 @@ INTERFACES = {
         ("Count out", "output", "count*", (425.5, 0), ["count[0]", "count_done"]),
     ],
 }
-CORNERS = ["SS", "FF"]
+CORNERS = ["SS", "TT", "FF"]
 # A model may read a port's slack at most this much better than the routed layout (ps).
 OPTIMISM = 2.0
 
@@ -119,8 +119,9 @@ def main():
                         findings.append(f"{port} {check} at {corner}: {slack:.1f} ps against the model")
                 rows.append(cells)
 
-    header = ["Interface", "Port", "Check", "Budget", "SS model", "SS slack", "SS routed",
-              "FF model", "FF slack", "FF routed"]
+    header = ["Interface", "Port", "Check", "Budget"]
+    for corner in CORNERS:
+        header += [f"{corner} model", f"{corner} slack", f"{corner} routed"]
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
