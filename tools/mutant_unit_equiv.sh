@@ -87,7 +87,7 @@ PY
             rm "$target.inner"
             ;;
         tile)
-            cp tools/mutant_unit_tile.sv "$target"
+            cp tests/proofs/mutant_unit_tile.sv "$target"
             ;;
     esac
 }

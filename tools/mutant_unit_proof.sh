@@ -75,8 +75,8 @@ endmodule
 """
     open(f"{out}/dnr_carry_store_{name}.sv", "w").write(text)
 PY
-    cp tools/mutant_4_miter.sv tools/mutant_4_random_tb.sv "$work/src/"
-    cp tools/mutant_4.sby "$work/"
+    cp tests/proofs/mutant_4_miter.sv tests/proofs/mutant_4_random_tb.sv "$work/src/"
+    cp tests/proofs/mutant_4.sby "$work/"
 
     # Tasks
     #   random     the miter's assertions in the simulator (poppy verilate), 30 runs of a million cycles in random stripes
@@ -124,7 +124,7 @@ fi
 # RTL are dropped, since the environment covers more than the design does.
 rm -rf "$work/src"
 mkdir -p "$work/src"
-python3 - rtl "$mutant_rtl" "$work/src" tools/mutant_unit_tile.sv <<'PY'
+python3 - rtl "$mutant_rtl" "$work/src" tests/proofs/mutant_unit_tile.sv <<'PY'
 import re, sys
 design, mutant, out, tile = sys.argv[1:]
 
@@ -259,8 +259,8 @@ with open(f"{out}/lane_combine.sv", "w") as file:
     file.write(f"module unit #(\n  parameter int LANES = dnr_pkg::LANES\n) ({ports});\n\n")
     file.write("  dnr_lane_combine #(.LANES(LANES)) u_unit (.*);\n\nendmodule\n")
 PY
-cp rtl/dnr_pkg.sv tools/mutant_9_miter.sv "$work/src/"
-cp tools/mutant_9.sby "$work/"
+cp rtl/dnr_pkg.sv tests/proofs/mutant_9_miter.sv "$work/src/"
+cp tests/proofs/mutant_9.sby "$work/"
 
 # The dual lane combine must equal the design's lane combine as one view and the mutant's as the other
 libs=()
