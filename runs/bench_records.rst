@@ -133,8 +133,8 @@ which is every batch of a pass but the last, and writes a zero word at base + 2 
 ``write_last`` low, so ``written_seq`` and the store's dependency rule do not change.
 
 We built a miter of the design's carry store and the mutant's on shared macros
-(``tools/mutant_4_miter.sv``, run by ``tools/mutant_unit_proof.sh 4``). Its environment is read
-from the neighbours' RTL: sizes as the window fetch clamps them, a stripe start only with no batch
+(``tests/proofs/mutant_4_miter.sv``, run by ``tools/mutant_unit_proof.sh 4``). Its environment is
+read from the neighbours' RTL: sizes as the window fetch clamps them, a stripe start only with no batch
 in flight and no flush, batches in order at most every 8 cycles and only with ``store_ok``, lane
 rows 35 cycles after ``batch_issue`` (the fetch stagger, two alignment cycles and the lane
 latency), and drains 3 cycles after their fill. A four-cycle reset and equal macro contents at
@@ -166,8 +166,8 @@ needs present a cycle before it, and a zero word never read before it is rewritt
 Mutant 9 differs at the lane combine's pins even with the clamped width. The first difference
 is upd_first[8] at W = 8. Bit 8 of W is 0 for every width below 256 and from 512 to 760, and
 there the last batch of a pass (head_room 8) gets first flags for columns 8 and 9. The width
-limit alone does not hide it, so the statement 'tile' (``tools/mutant_unit_tile.sv``) takes in
-the tile and the environment that the design gives the lane combine:
+limit alone does not hide it, so the statement 'tile' (``tests/proofs/mutant_unit_tile.sv``) takes
+in the tile and the environment that the design gives the lane combine:
 
 * the width as the window fetch clamps it, a multiple of 8 from 8 to 768
 * a stripe starts only while no batch is outstanding, since the window fetch takes a first beat
@@ -191,7 +191,7 @@ same way (exit 2 after 1,631 s, no relation found), and it found no run in which
 part.
 
 Where the equivalence checker gave no answer, an induction proof with SymbiYosys stands in
-(``tools/mutant_unit_proof.sh``, ``tools/mutant_9_miter.sv``). One copy of the lane combine
+(``tools/mutant_unit_proof.sh``, ``tests/proofs/mutant_9_miter.sv``). One copy of the lane combine
 computes both first-flag vectors, the design's and the mutant's from the mutated head_room line,
 and feeds them to two tiles. The equivalence checker first shows that this lane combine equals the design's lane
 combine as one view and the mutant's as the other. A marker follows every slot whose sums may
