@@ -1,7 +1,8 @@
 #!/bin/bash
 # Equivalence of a surviving mutant with the RTL: tools/mutant_equiv.sh [--copy] NUMBER [WORK]
 # NUMBER is the mutant's number in the sign-off mutant check's mutants.csv. With --copy the script
-# stops after writing the mutated RTL to WORK/rtl, for the unit scripts.
+# stops after writing the mutated RTL to WORK/rtl, for the unit scripts. MUTANT_SOURCE=DIR takes the
+# RTL from DIR/rtl in place of rtl/, for a release's own sources.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,24 +36,38 @@ case $number in
         file=rtl/dnr_line_buffer.sv
         edit='413s/= park_rd_valid \&\&/= (m == 7 ? 1'"'"'b1 : park_rd_valid) \&\&/'
         ;;
+    110)
+        # in_valid held at 1 in the last-write term of lane 0's inverse transpose. The module has no
+        # instance index, so the copy changes every transpose and serves the unit proof alone, which
+        # places it at that one instance.
+        file=rtl/dnr_transpose.sv
+        edit='35s/= in_valid \&\& in_index == 3'"'"'d7;/= 1'"'"'b1 \&\& in_index == 3'"'"'d7;/'
+        unit_only=1
+        ;;
     *)
         echo "mutant_equiv: no mutation written for mutant $number" >&2
         exit 2
         ;;
 esac
 
+if [ "${unit_only:-0}" = 1 ] && [ $copy_only = 0 ]; then
+    echo "mutant_equiv: mutant $number is written for its unit proof only (--copy)" >&2
+    exit 2
+fi
+
 # eqcheck refuses paths through links and inputs in its own folder
+source_root=${MUTANT_SOURCE:-.}
 mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in" "$work/rtl" "$work/synth" "$work"/*.yaml "$work"/*.json "$work"/*.log
 mkdir -p "$work/in"
-cp -r rtl "$work/rtl"
+cp -r "$source_root/rtl" "$work/rtl"
 sed -i "$edit" "$work/$file"
-if cmp -s "$file" "$work/$file"; then
+if cmp -s "$source_root/$file" "$work/$file"; then
     echo "mutant_equiv: the edit for mutant $number changed nothing in $file" >&2
     exit 2
 fi
-diff -u "$file" "$work/$file" > "$work/mutation.diff" || true
+diff -u "$source_root/$file" "$work/$file" > "$work/mutation.diff" || true
 cat "$work/mutation.diff"
 if [ $copy_only = 1 ]; then
     exit 0

@@ -10,7 +10,7 @@ threads=${EQUIV_THREADS:-1}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 case $number in
-    4|9) ;;
+    4|9|110) ;;
     *)
         echo "mutant_unit_proof: no proof written for mutant $number" >&2
         exit 2
@@ -19,10 +19,23 @@ esac
 
 mkdir -p "$work"
 work=$(realpath "$work")
+
+# Release 1.2 sources for mutant 110
+# The mutant was drawn on release 1.2's patched design. Its lane is taken from the release commit,
+# so that later changes to rtl/ leave the proof as it was.
+release=.
+if [ "$number" = 110 ]; then
+    release=$work/release
+    rm -rf "$release"
+    mkdir -p "$release"
+    git archive 765e2b4 design.json model rtl tb tests eco | tar -x -C "$release"
+    patch -d "$release" -p1 -s --no-backup-if-mismatch < "$release/eco/eco1.patch"
+fi
+
 if [ -n "${MUTANT_RTL:-}" ]; then
     mutant_rtl=$(realpath "$MUTANT_RTL")
 else
-    tools/mutant_equiv.sh --copy "$number" "$work/copy"
+    MUTANT_SOURCE=$release tools/mutant_equiv.sh --copy "$number" "$work/copy"
     mutant_rtl=$work/copy/rtl
 fi
 
@@ -108,6 +121,145 @@ PY
         start=$SECONDS
         result=0
         timeout "${PROOF_WALL_S:-5400}" sby -f mutant_4.sby $task > "$task.log" 2>&1 || result=$?
+        grep -E 'Assert failed|Reached cover|Unreached|summary: (engine|failed|counterexample)|DONE' "$task.log" | cut -c 1-200 || true
+        echo "mutant $number, task $task: sby exit $result in $((SECONDS - start)) s"
+        if [ $result -ne 0 ]; then
+            exit 1
+        fi
+    done
+    exit 0
+fi
+
+# Mutant 110: the lane with a second inverse transpose
+# The design's transpose and the mutant's take the same inputs from the release lane, and each gets
+# its state on a probe. The data into both is cut to a free port, since the claim must hold for any
+# data and the lane's datapath then drops out of the model. The forward transpose gets probes too,
+# for the invariant on its read sequence.
+if [ "$number" = 110 ]; then
+    rm -rf "$work/src"
+    mkdir -p "$work/src"
+    python3 - "$release/rtl" "$mutant_rtl" "$work/src" <<'PY'
+import re, sys
+design, mutant, out = sys.argv[1:]
+
+def swap(text, old, new):
+    assert text.count(old) == 1, old
+    return text.replace(old, new)
+
+texts = {name: open(f"{folder}/dnr_transpose.sv").read() for name, folder in [("design", design), ("mutant", mutant)]}
+lines = {name: text.splitlines() for name, text in texts.items()}
+changed = [a for a, b in zip(lines["design"], lines["mutant"]) if a != b]
+if len(lines["design"]) != len(lines["mutant"]) or len(changed) != 1 or not changed[0].startswith("  assign last_write = "):
+    sys.exit("mutant_unit_proof: the mutant changes more than the last-write term of the transpose")
+
+for name, text in texts.items():
+    text = swap(text, "module dnr_transpose #(", f"module dnr_transpose_{name} #(")
+    text = swap(text, "  output logic [8*WIDTH-1:0] out_data\n);",
+                "  output logic [8*WIDTH-1:0] out_data,\n"
+                "  output logic               probe_read_valid,\n"
+                "  output logic [2:0]         probe_read_index,\n"
+                "  output logic [72*WIDTH+8:0] probe_state\n);")
+    text = text[:text.rindex("endmodule")] + """  logic [64*WIDTH-1:0] probe_entries;
+
+  for (genvar i = 0; i < 8; i++) begin : g_probe_row
+    for (genvar j = 0; j < 8; j++) begin : g_probe_column
+      assign probe_entries[WIDTH*(8*i+j) +: WIDTH] = entry[i][j];
+    end
+  end
+
+  assign probe_read_valid = read_valid;
+  assign probe_read_index = read_index;
+  assign probe_state = {shift_left, read_valid, read_index, out_valid_q, out_index_q, probe_entries, out_data};
+
+endmodule
+"""
+    open(f"{out}/dnr_transpose_{name}.sv", "w").write(text)
+
+lane = open(f"{design}/dnr_lane.sv").read()
+head = re.search(r"module dnr_lane \((.*?)\n\);", lane, re.S)
+instance = re.compile(r"  dnr_transpose #\(\n    \.WIDTH \(COEF_BITS\)\n  \) (u_\w+) \(\n(.*?)\n  \);\n", re.S)
+blocks = {match.group(1): match for match in instance.finditer(lane)}
+if sorted(blocks) != ["u_fwd_transpose", "u_inv_transpose"]:
+    sys.exit("mutant_unit_proof: the lane's transposes are not as expected")
+forward, inverse = blocks["u_fwd_transpose"].group(0), blocks["u_inv_transpose"].group(0)
+
+def transpose(block, module, probes):
+    block = swap(block, "  dnr_transpose #(", f"  dnr_transpose_{module} #(")
+    return block[:block.rindex("\n  );")] + ",\n" + probes + "\n  );\n"
+
+# dual lane, for the proof
+dual_ports = """,
+  input  logic [8*dnr_pkg::COEF_BITS-1:0]        inverse_data,
+  output logic                                   probe_forward_read_valid,
+  output logic [2:0]                             probe_forward_read_index,
+  output logic                                   probe_inverse_in_valid,
+  output logic [2:0]                             probe_inverse_in_index,
+  output logic                                   probe_mutant_out_valid,
+  output logic [2:0]                             probe_mutant_out_index,
+  output logic [8*dnr_pkg::COEF_BITS-1:0]        probe_mutant_out_data,
+  output logic [72*dnr_pkg::COEF_BITS+8:0]       probe_design_state,
+  output logic [72*dnr_pkg::COEF_BITS+8:0]       probe_mutant_state"""
+text = lane[:head.end(1)] + dual_ports + lane[head.end(1):]
+text = swap(text, "module dnr_lane (", "module dnr_lane_dual (")
+text = swap(text, forward, transpose(forward, "design",
+            "    .probe_read_valid (probe_forward_read_valid),\n"
+            "    .probe_read_index (probe_forward_read_index),\n"
+            "    .probe_state      ()"))
+design_block = transpose(swap(inverse, "(inv_col_data)", "(inverse_data)"), "design",
+                         "    .probe_read_valid (),\n    .probe_read_index (),\n    .probe_state      (probe_design_state)")
+mutant_block = transpose(swap(inverse, "(inv_col_data)", "(inverse_data)"), "mutant",
+                         "    .probe_read_valid (),\n    .probe_read_index (),\n    .probe_state      (probe_mutant_state)")
+mutant_block = swap(mutant_block, ") u_inv_transpose (", ") u_inv_transpose_mutant (")
+for port in ["valid", "index", "data"]:
+    mutant_block = swap(mutant_block, f"(inv_turn_{port})", f"(probe_mutant_out_{port})")
+text = swap(text, inverse, design_block + "\n" + mutant_block + "\n"
+            "  assign probe_inverse_in_valid = inv_col_valid;\n"
+            "  assign probe_inverse_in_index = inv_col_index;\n")
+open(f"{out}/dnr_lane_dual.sv", "w").write(text)
+
+# lane with the mutant's inverse transpose, for the random runs
+text = swap(lane, "module dnr_lane (", "module dnr_lane_mutant (")
+text = swap(text, inverse, transpose(inverse, "mutant",
+            "    .probe_read_valid (),\n    .probe_read_index (),\n    .probe_state      ()"))
+open(f"{out}/dnr_lane_mutant.sv", "w").write(text)
+PY
+    for name in dnr_pkg dnr_carry_save dnr_product_sum dnr_fwd_engine dnr_inv_engine dnr_transpose \
+        dnr_threshold_count dnr_weight_mul dnr_lane; do
+        cp "$release/rtl/$name.sv" "$work/src/"
+    done
+    cp tests/proofs/mutant_110_miter.sv tests/proofs/mutant_110_random_tb.sv "$work/src/"
+    cp tests/proofs/mutant_110.sby "$work/"
+
+    # Tasks
+    #   random   the release lane against the lane with the mutant's inverse transpose in the
+    #            simulator (poppy verilate), every output compared in every cycle
+    #   cover    windows pass both inverse transposes, back to back and after a reset
+    #   bounded  outputs and state agree for 40 cycles from reset (bit-level model checking)
+    #   proof    k-induction from a reset, for any lane inputs and later resets
+    cd "$work"
+    for task in ${PROOF_TASKS:-random cover bounded proof}; do
+        start=$SECONDS
+        if [ "$task" = random ]; then
+            rm -rf random
+            poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert --top-module mutant_110_random_tb \
+                --Mdir random -o run src/dnr_pkg.sv src/dnr_carry_save.sv src/dnr_product_sum.sv src/dnr_fwd_engine.sv \
+                src/dnr_inv_engine.sv src/dnr_transpose.sv src/dnr_transpose_mutant.sv src/dnr_threshold_count.sv \
+                src/dnr_weight_mul.sv src/dnr_lane.sv src/dnr_lane_mutant.sv src/mutant_110_random_tb.sv \
+                > random.log 2>&1 || { tail -20 random.log; exit 2; }
+            result=0
+            for seed in $(seq 1 ${RANDOM_SEEDS:-20}); do
+                random/run +seed=$seed +cycles=${RANDOM_CYCLES:-200000} >> random.log 2>&1 || result=$?
+            done
+            grep -E '^seed|Assertion failed|differ' random.log | tail -3 || true
+            echo "mutant $number, random runs: exit $result in $((SECONDS - start)) s"
+            if [ $result -ne 0 ] || grep -qE 'Assertion failed|differ' random.log; then
+                exit 1
+            fi
+            continue
+        fi
+        rm -rf "mutant_110_$task"
+        result=0
+        timeout "${PROOF_WALL_S:-5400}" sby -f mutant_110.sby $task > "$task.log" 2>&1 || result=$?
         grep -E 'Assert failed|Reached cover|Unreached|summary: (engine|failed|counterexample)|DONE' "$task.log" | cut -c 1-200 || true
         echo "mutant $number, task $task: sby exit $result in $((SECONDS - start)) s"
         if [ $result -ne 0 ]; then
