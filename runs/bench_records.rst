@@ -238,3 +238,92 @@ in 96 s of building and running. The narrow run grew from 26,400 to 31,280 core 
 Not run: the mutant check itself (about 100 minutes), gatesim on the netlists, and a whole
 sign-off run. The new count of caught mutants (28 of 30 expected) rests on the hand-mutated runs
 above until the next mutant check.
+
+Control mutant 110 of release 1.2
+---------------------------------
+
+Release 1.2's mutant check draws control mutant 110 in lane 0's inverse transpose. It holds
+``in_valid`` at 1 in the last-write term ``in_valid && in_index == 3'd7`` of ``dnr_transpose``
+(instance ``g_lane[0].u_lane.u_inv_transpose``). Release 1.1's runs proved it equivalent, but on
+the patched design the check's own proof gave no answer in its time, so it counted as a survivor
+in every release 1.2 run. The check alone on the patched copy of this branch (``signoff run
+signoff/dnr_eco1.toml --only mutants -j 2``, 1,132 s) drew it again and left it a survivor, with
+the same 28 of 30 general and 19 of 20 control mutants caught::
+
+   note: survivor 110 (control): ...dnr_transpose.sv:35: g_lane[0].u_lane.u_inv_transpose.in_valid stuck at 1 in 'in_valid && in_index == 3'd7', in the logic of g_lane[0].u_lane.u_inv_transpose.last_write
+
+The mutant acts only in a cycle in which the inverse transpose sees row index 7 without a valid
+row, and the lane never gives it one. The forward transpose clears its read index with a
+window's last write and counts it up only while ``read_valid`` is high, so the index wraps from 7
+to 0 as the read ends and is 0 whenever ``read_valid`` is low. From there the index and valid
+travel together through the forward column engine, threshold-and-count and the inverse column
+engine, whose pipeline registers load both in every cycle and reset both. A low ``in_valid`` at
+the inverse transpose therefore always comes with index 0, whatever the lane's inputs are, and
+the mutated term equals the original one in every cycle after a reset. Note that the same does
+not hold at the forward transpose, whose index is the lane's row count and rests at 7 when a
+window's rows stop after row 6. The window fetch never does that, but free lane inputs can.
+
+Unit proof
+~~~~~~~~~~
+
+``tools/mutant_unit_proof.sh 110`` checks this on the lane as release 1.2 has it. The script
+takes the release's sources from commit 765e2b4 with ``git archive`` and applies ECO 1's patch,
+so later changes to ``rtl/`` do not move the proof. It then writes a copy of the lane with a
+second inverse transpose beside the first, which takes the same valid, index and data and is the
+mutant's (``tests/proofs/mutant_110_miter.sv``). Each transpose brings its whole state out on a
+probe, the output registers included.
+
+* The lane's inputs are free, and so is its reset after the first cycle, which is a reset.
+* The data into both transposes is a free input, so the claim holds for any data, and the
+  lane's datapath drops out of the model.
+* Both transposes power up alike, since they stand for the one transpose of the mutated design.
+* The claim is that both states are equal in every cycle after the first. Two invariants carry
+  the induction: the forward transpose's read index is 0 while ``read_valid`` is low, and the
+  inverse transpose's input index is 0 while its ``in_valid`` is low.
+
+The random task runs release 1.2's lane against a lane whose inverse transpose is the mutant's,
+from a start of zeros, and compares every output (``out_valid``, ``out_first``, ``out_wx``,
+``out_weight``, ``survivors``, ``survivors_valid``) in every cycle. Most of its input is whole
+windows, back to back or apart, with thresholds from 0 to far above the coefficients. About one
+choice in 25 is a burst of fully random inputs, and one in 50 a reset of 1 to 4 cycles.
+
+Results of one run of the whole script (698 s, one thread but for the proof task, whose base
+case and induction run side by side):
+
+=======  ==========================================  ===================  =======================  ======
+Task     Check                                       Engine and depth     Result                   Time
+=======  ==========================================  ===================  =======================  ======
+random   every lane output, 20 seeds of 200,000      simulator            no difference            6 s
+         cycles (330,666 windows, 16,835 reset
+         cycles)
+cover    a window's last write reaches the inverse   smtbmc z3, 60 steps  3 of 3 reached, at       44 s
+         transpose, two windows leave it, and one                         steps 25, 35 and 36
+         leaves after a later reset
+bounded  equal state from the reset                  abc bmc3, 40 steps   pass                     483 s
+proof    equal state in every cycle                  smtbmc z3,           pass (base case and      164 s
+                                                     k-induction, 12      induction)
+=======  ==========================================  ===================  =======================  ======
+
+::
+
+   SBY  7:29:05 [mutant_110_proof] summary: engine_0 (smtbmc z3) returned pass for induction
+   SBY  7:29:05 [mutant_110_proof] summary: successful proof by k-induction.
+
+The random runs also count the mutated term's inputs. The inverse transpose took 301,935 last
+writes, and it never saw index 7 without ``in_valid``. The forward transpose did, 1,560 times,
+which only the bursts of random input can cause.
+
+The script was seen to fail on a bad input. A hand-made copy of the transpose with
+``in_index == 3'd6`` in the same term, which ends each window's write one row early, failed every
+random run at cycle 35, failed the bounded task at step 25 (141 s) and left the proof task with a
+failed induction step (exit 4, 140 s). The simulator's line is kept in ``tools/README.rst``::
+
+   SBY  6:41:07 [mutant_110_bounded] summary:   failed assertion mutant_110_miter._witness_.check_8430 at mutant_110_miter.sv:77.7-77.45 step 25
+
+Mutant 110 is therefore proved equivalent on release 1.2's lane, for any lane inputs and resets
+after a first reset, and so changes no output of the block. Lane 0 is the only path from the
+transpose to the ports, and its clock gate stays open through reset, so the lane sees the reset
+that the proof starts from. The proof does not cover scan, and the lane's clock is taken as
+running (a stopped clock only removes cycles). Sign-off's mutant check still counts mutant 110 as a
+survivor, since its own proof does not decide it on the whole design. No bench case was added,
+because no input can make the mutant show.

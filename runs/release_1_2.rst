@@ -91,7 +91,9 @@ proved equivalent), control 19 of 20 (mutant 99 proved equivalent, survivor 110)
 holds ``in_valid`` at 1 in lane 0's inverse transpose term ``in_valid && in_index == 3'd7``.
 Release 1.1's runs proved it equivalent on the same transpose and lane RTL, which the ECO does
 not touch; sign-off's mutant check did not decide it on the patched design, so it counts as a
-survivor here and stays open. Coverage 100% of lines and 99.7% of branches in every run.
+survivor here. The unit proof (``tools/mutant_unit_proof.sh 110``) has since proved it equivalent
+on release 1.2's lane for any lane inputs, by k-induction of depth 12 on smtbmc with z3, in 164 s
+(``bench_records.rst``). Coverage 100% of lines and 99.7% of branches in every run.
 
 Times: the record runs took 95 minutes each, the 1.41 GHz release run 105 minutes, of which 16
 it was held stopped while the 1.5 GHz record run beside it held its largest steps and memory ran

@@ -84,8 +84,9 @@ built for 666.6 ps, and the 1.41 GHz grade keeps +64.7 ps of setup at SS against
 release 1.0 (`runs/layout_grade_1500.rst`).
 
 Still open, and not part of the verdict: control mutant 110 (the inverse transpose's write flag)
-survives in release 1.2's runs, which did not decide it, though release 1.1's runs proved it
-equivalent on the same, untouched RTL; general mutant 4 survives, with only its write side
+survives in release 1.2's runs, which did not decide it, and is proved equivalent on release
+1.2's lane for any lane inputs by the unit proof, k-induction of depth 12 on smtbmc with z3
+(`runs/bench_records.rst`); general mutant 4 survives, with only its write side
 proved on the carry store, while mutant 9 is proved equivalent on its unit under stated rules
 (`runs/bench_records.rst`); a core reset before any cfg reset leaves `s_axis_pix_tready` unknown,
 which the interface puts outside its rules (`tests/cases/bench_failures.txt`); the IR figure
