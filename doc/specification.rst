@@ -346,8 +346,16 @@ writes never wait and need no buffer. Reads for the fills are requested when a b
 are served in every cycle in which the macro does not write, into a read-ahead buffer of two
 queues of two words per macro (one for even and one for odd word addresses). A fill takes two
 words, or four in batch 0. The four new columns of a later batch reach into a word that the next
-batch needs as well, so that word stays in its queue. A fill takes its words in the cycle its
-row leaves the lanes, so each word must be read at least two cycles earlier.
+batch needs as well, so that word stays in its queue.
+
+A fill takes its words in the cycle before its row leaves the lanes and holds them in a register
+of the store, so that only the slot rotation lies between that register and the tile's input
+register. The lane combine knows the cycle in advance, because row 0 of a batch leaves the lanes
+a fixed 35 cycles after ``batch_issue`` at three lanes: two serial reads, two registers and the
+lane's 31 cycles. It asks for each row's fill from a delayed copy of the issue and a read pointer of its
+own into the descriptor FIFO, and an assertion checks every request against the rows that the
+lanes then deliver. A word read in cycle x is in its queue from cycle x+2, so it must be read at
+least three cycles before its row leaves the lanes.
 
 The peak falls at a pass boundary. The last batch of pass r0 writes up to 4 words into each of
 rows r0+2 .. r0+7, and batch 0 of pass r0+2, eight cycles later, reads 4 words of the same rows.
@@ -355,7 +363,7 @@ The worst width is W = 760, whose last batch (188, one window) starts at phase 2
 columns, so with the 2 sums carried from batch 187 it writes 4 words (250 .. 253). The tightest
 read is also there, for a macro of row r0+4 or r0+5. Its queues hold the last batch's words 252
 and 253 and batch 0's words 0 and 1. With the last batch's fill of that macro at cycle c, its
-writes take cycles c+3 .. c+6 and batch 0's fill comes at c+6, so words 2 and 3 use the free
+writes take cycles c+4 .. c+7 and batch 0's fill comes at c+6, so words 2 and 3 use the free
 cycles c+1 and c+2 and arrive with 2 cycles to spare. At W = 768 the last batch (190) holds one
 word of its own and writes 3, and the slack is 3 cycles.
 
@@ -364,8 +372,9 @@ set for three lanes, where a macro owes at most 8 at full width. At two lanes a 
 one or two words a row instead of two, and a macro owes at most 6, so the limit never acts and
 leaves 6 words in hand.
 
-The back end's unit testbench measures these figures at ``LANES = 2`` (seed 1, RTL of commit
-0de2c8a), with every batch issued as early as ``store_ok`` allows:
+The back end's unit testbench (``tests/unit/back``, seed 1) measures these figures at
+``LANES = 2``, with every batch issued as early as ``store_ok`` allows and the fill taken a cycle
+before its row. Fill slack counts the cycles between a word's arrival in its queue and its take.
 
 =========== =========== ============ ================== =========== ==========
 Stripe      Issue gaps  Store stalls Peak in 16 cycles  Words owed  Fill slack
@@ -373,11 +382,11 @@ Stripe      Issue gaps  Store stalls Peak in 16 cycles  Words owed  Fill slack
 760 x 16    none        0            11                 6           2
 768 x 24    none        0            9                  5           3
 768 x 16    random      0            9                  5           3
-48 x 16     random      0            8                  4           4
+48 x 16     random      0            8                  5           3
 =========== =========== ============ ================== =========== ==========
 
-Built at ``LANES = 3`` on the same RTL, the bench gives at most 14 accesses in 16 cycles, 8 words
-owed and 2 cycles of slack.
+Built at ``LANES = 3``, the same run gives at most 14 accesses in 16 cycles, 8 words owed and 2
+cycles of slack.
 
 A batch is also issued only when the carried words it reads are written. The last new column of
 batch b lies in a word that batch b+2 completes, so the words come from batch b+2 of the previous
@@ -563,9 +572,10 @@ t0+43    row 7, seven cycles behind, updates tile row 7
 ======== ================================================================
 
 The latency is therefore 44 cycles, exactly the limit, and both runs under Throughput measure 44.
-The sum across lanes, the slot rotation and the fill select feed the tile's update register
-directly, so the one-cycle loop starts from flops next to the tile without a register of its own
-for the combine. The fetch reads two words a row at three lanes, which gives 43.
+The sum across lanes and the slot rotation feed the tile's update register directly, so the
+one-cycle loop starts from flops next to the tile without a register of its own for the combine.
+The fill words are taken a cycle earlier into a register of the store (section Carried-row store),
+which keeps the store's word select off this cycle. The fetch reads two words a row at three lanes, which gives 43.
 
 The lane's 30 cycles (``LANE_LATENCY`` in ``dnr_pkg``) are three registers in each of the four
 engines, two 8-cycle transposes, one for threshold-and-count and one for the weight multiply. A
@@ -862,6 +872,7 @@ t0+2     word 0 in the wrapper's output register
 t0+3     word 1 in the wrapper's output register, word 0 held
 t0+4     row 0 in the fetch's lane register, aligned to each lane's window
 t0+5     row 0 in the lane's input register
+t0+34    the store takes row 0's fill words into its fill register
 t0+35    row 0 leaves the lane and is summed across the lanes
 t0+36    tile row 0 updated
 t0+43    tile row 7 updated

@@ -173,10 +173,12 @@ module dnr (
   logic [6:0]         written_words;
   logic               park_wr_valid;
   logic [11:0]        park_wr_row;
+  logic [9:0]         park_wr_macro;
   logic [6:0]         park_wr_word;
   logic [59:0]        park_wr_data;
   logic               park_rd_valid;
   logic [11:0]        park_rd_row;
+  logic [9:0]         park_rd_macro;
   logic [6:0]         park_rd_word;
   logic [59:0]        park_rd_data;
   logic               park_rd_data_valid;
@@ -207,10 +209,12 @@ module dnr (
     .written_words       (written_words),
     .park_wr_valid       (park_wr_valid),
     .park_wr_row         (park_wr_row),
+    .park_wr_macro       (park_wr_macro),
     .park_wr_word        (park_wr_word),
     .park_wr_data        (park_wr_data),
     .park_rd_valid       (park_rd_valid),
     .park_rd_row         (park_rd_row),
+    .park_rd_macro       (park_rd_macro),
     .park_rd_word        (park_rd_word),
     .park_rd_data        (park_rd_data),
     .park_rd_data_valid  (park_rd_data_valid),
@@ -549,10 +553,12 @@ module dnr (
     .flush_sums         (flush_sums),
     .park_wr_valid      (park_wr_valid),
     .park_wr_row        (park_wr_row),
+    .park_wr_macro      (park_wr_macro),
     .park_wr_word       (park_wr_word),
     .park_wr_data       (park_wr_data),
     .park_rd_valid      (park_rd_valid),
     .park_rd_row        (park_rd_row),
+    .park_rd_macro      (park_rd_macro),
     .park_rd_word       (park_rd_word),
     .park_rd_data       (park_rd_data),
     .park_rd_data_valid (park_rd_data_valid),

@@ -3,7 +3,8 @@
 // first and need only a short pipeline shared by all macros. At two lanes a batch drains four columns,
 // so the one or two sums past the last whole word wait in a small buffer for the next batch of that
 // row. Reads for the fills start at a batch's issue and collect in a four-word read-ahead buffer per
-// macro, kept as even and odd queues, and after the last pass the six rows still held are flushed.
+// macro, kept as even and odd queues. A fill is taken a cycle before its row reaches the tile and
+// leaves from flops. After the last pass the six rows still held are flushed.
 module dnr_carry_store #(
   parameter int LANES = 3
 ) (
@@ -22,7 +23,7 @@ module dnr_carry_store #(
   input  logic                              batch_last,
   output logic                              store_ok,
 
-  // fills for the lane combine
+  // fills for the lane combine, taken a cycle before the row and returned in the next
   input  logic                              fill_take,
   input  logic [2:0]                        fill_row,
   input  logic [11:0]                       fill_r0,
@@ -512,7 +513,8 @@ module dnr_carry_store #(
   // fill words, batch column order
   // Batch 0 finds column j in word j / 3 of the row. A later batch needs only its new columns,
   // and the first of them sits at its phase in the first word that the batch has not freed.
-  logic [1:0][1:0][101:0] taken;
+  logic [1:0][1:0][101:0]  taken;
+  logic [SPAN*34-1:0]      fill_words;
 
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
@@ -520,19 +522,23 @@ module dnr_carry_store #(
         taken[parity][depth] = queue_word[take_macro][parity][depth];
       end
     end
-    fill_sums = '0;
+    fill_words = '0;
     if (!take_zero) begin
       for (int j = 0; j < SPAN; j++) begin
-        fill_sums[j * 34 +: 34] = taken[(j / 3) % 2][j / 6][(j % 3) * 34 +: 34];
+        fill_words[j * 34 +: 34] = taken[(j / 3) % 2][j / 6][(j % 3) * 34 +: 34];
         if (!take_cursor.start && j >= SPAN - STEP) begin
           for (int p = 0; p < 3; p++) begin
             if (take_cursor.phase == 2'(p)) begin
-              fill_sums[j * 34 +: 34] = taken[(p + (p + j - SPAN + STEP) / 3) % 2][(p + j - SPAN + STEP) / 6][((p + j) % 3) * 34 +: 34];
+              fill_words[j * 34 +: 34] = taken[(p + (p + j - SPAN + STEP) / 3) % 2][(p + j - SPAN + STEP) / 6][((p + j) % 3) * 34 +: 34];
             end
           end
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_sums <= fill_words;
   end
 
   // flush sequence
@@ -653,7 +659,7 @@ module dnr_carry_store #(
       end
       assert (!(fill_take && !take_zero && (queue_count[take_macro][0] < 2'((take_needed + 3'(!take_first[0])) >> 1)
           || queue_count[take_macro][1] < 2'((take_needed + 3'(take_first[0])) >> 1))))
-        else $error("fill words missing at the update");
+        else $error("fill words missing at the take");
       assert (!(fill_take && (take_cursor.index[6:0] != fill_index || take_cursor.start != (take_cursor.index == '0)
           || 32'(take_cursor.base) * 3 + 32'(take_cursor.phase) != STEP * 32'(take_cursor.index))))
         else $error("fill position out of step with the batch");

@@ -1,10 +1,15 @@
 // Lane combine: sums the lanes' weighted rows per batch column and hands them to the tile in slot order.
 // We keep the issued batch descriptors in a small FIFO with their issue cycle and take the next one
-// as the current batch before its row 0 leaves the lanes. In each lane output cycle the column sums,
-// the fill words from the store and the batch's first flags are rotated into slot order and
-// registered, so the tile's loop starts from flops. The same stage measures the window latency.
+// as the current batch before its row 0 leaves the lanes. A row leaves the lanes a fixed number of
+// cycles after its batch issued, so we ask the store for its fill a cycle ahead and get the words
+// back from flops. In each lane output cycle the column sums, the fill words and the batch's first
+// flags are rotated into slot order and registered, so the tile's loop starts from flops. The same
+// stage measures the window latency.
 module dnr_lane_combine #(
-  parameter int LANES = 3
+  parameter int LANES = 3,
+  // cycles from batch_issue to row 0 at the lane outputs: the fetch's serial reads, two
+  // registers and the lane
+  parameter int ARRIVAL = (LANES == 3 ? 2 : 3) + 2 + dnr_pkg::LANE_LATENCY
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -26,7 +31,7 @@ module dnr_lane_combine #(
   input  logic [LANES-1:0][151:0]           lane_out_wx,
   input  logic [LANES-1:0][6:0]             lane_out_weight,
 
-  // fill from the carried-row store, batch column order
+  // fill from the carried-row store, asked a cycle ahead of the row, answered in batch column order
   output logic                              fill_take,
   output logic [2:0]                        fill_row,
   output logic [11:0]                       fill_r0,
@@ -221,11 +226,41 @@ module dnr_lane_combine #(
     end
   end
 
-  // fill request to the store, answered in the same cycle
-  assign fill_take = row_active;
-  assign fill_row = row_count;
-  assign fill_r0 = current_r0;
-  assign fill_index = current_index;
+  // fill requests, a cycle ahead of the rows
+  // The request for row 0 comes from the issue cycle delayed, and the descriptor from a read
+  // pointer of its own, because the current batch changes only in the cycle before row 0.
+  logic [ARRIVAL-3:0] issue_age;
+  logic [2:0]         request_read;
+  logic               request_first;
+
+  assign request_first = issue_age[ARRIVAL-3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_age <= '0;
+      request_read <= '0;
+      fill_take <= 1'b0;
+      fill_row <= '0;
+    end else begin
+      issue_age <= {issue_age[ARRIVAL-4:0], batch_issue};
+      if (request_first) begin
+        request_read <= request_read + 3'd1;
+        fill_take <= 1'b1;
+        fill_row <= '0;
+      end else if (fill_take && fill_row != 3'd7) begin
+        fill_row <= fill_row + 3'd1;
+      end else begin
+        fill_take <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_first) begin
+      fill_r0 <= queue_r0[request_read];
+      fill_index <= queue_index[request_read];
+    end
+  end
 
   // slot rotation, registered in the tile
   logic [SLOTS-1:0][33:0] column_contrib;
@@ -312,6 +347,15 @@ module dnr_lane_combine #(
     end
   end
 
+  // Requests as the rows saw them. Only the assertions read them.
+  logic       request_seen;
+  logic [2:0] request_row_seen;
+
+  always_ff @(posedge clk) begin
+    request_seen <= fill_take;
+    request_row_seen <= fill_row;
+  end
+
   // rules
   // The checks start with the first reset, because the pipelined reset itself starts unknown. The
   // start value is for simulation only, and synthesis drops the flop since nothing else reads it.
@@ -331,6 +375,8 @@ module dnr_lane_combine #(
         else $error("lane output without an issued batch");
       assert (!(row_active && lane_out_first[0] != (row_count == 3'd0)))
         else $error("lane rows out of step");
+      assert (request_seen == lane_out_valid[0] && !(request_seen && request_row_seen != row))
+        else $error("fill request out of step with the lane rows");
       assert (!(row_active && row == 3'd0 && current_col == '0 && live != '0))
         else $error("pass started with live slots");
       assert (!(row_active && (touched & ~current_first & ~live) != '0))

@@ -36,10 +36,12 @@ module dnr_line_buffer (
   // parking and readout
   input  logic                   park_wr_valid,
   input  logic [11:0]            park_wr_row,
+  input  logic [9:0]             park_wr_macro,
   input  logic [6:0]             park_wr_word,
   input  logic [59:0]            park_wr_data,
   input  logic                   park_rd_valid,
   input  logic [11:0]            park_rd_row,
+  input  logic [9:0]             park_rd_macro,
   input  logic [6:0]             park_rd_word,
   output logic [59:0]            park_rd_data,
   output logic                   park_rd_data_valid,
@@ -135,7 +137,8 @@ module dnr_line_buffer (
   end
 
   // The ready for either outcome of this cycle's handshake is worked out from registers, and
-  // the handshake only picks one at the end, to keep the input pins' paths short.
+  // the handshake only picks one at the end, to keep the input pins' paths short. port_enable
+  // comes from the reset pin and meets the ready last for the same reason.
   logic ready_idle;
   logic ready_room;
   logic ready_room_after_push;
@@ -146,10 +149,10 @@ module dnr_line_buffer (
 
   // A beat that waits at the port keeps its tuser, so while idle a waiting beat without tuser
   // is taken and dropped in the next cycle, whatever ENABLE is.
-  assign ready_idle = port_enable && start_enable && !stripe_busy && fifo_count_next == 2'd0;
-  assign ready_drop = port_enable && !stripe_busy && s_axis_pix_tvalid && !s_axis_pix_tuser;
-  assign ready_room = port_enable && fifo_count_next < 2'd2;
-  assign ready_room_after_push = port_enable && fifo_count_next == 2'd0;
+  assign ready_idle = start_enable && !stripe_busy && fifo_count_next == 2'd0;
+  assign ready_drop = !stripe_busy && s_axis_pix_tvalid && !s_axis_pix_tuser;
+  assign ready_room = fifo_count_next < 2'd2;
+  assign ready_room_after_push = fifo_count_next == 2'd0;
 
   always_comb begin
     case (input_state)
@@ -174,7 +177,7 @@ module dnr_line_buffer (
       s_axis_pix_tready <= 1'b0;
     end else begin
       input_push <= push;
-      s_axis_pix_tready <= accept ? ready_taken : ready_hold;
+      s_axis_pix_tready <= port_enable && (accept ? ready_taken : ready_hold);
     end
   end
 
@@ -374,13 +377,8 @@ module dnr_line_buffer (
 
   // Parking and readout drive the macro pins in the request cycle, as the readout data must
   // come back exactly two cycles after its request.
-  logic [3:0]  park_write_macro;
-  logic [3:0]  park_read_macro;
   logic [9:0]  park_read_select [2];
   logic [1:0]  park_read_pending;
-
-  assign park_write_macro = 4'(park_wr_row % 12'd10);
-  assign park_read_macro = 4'(park_rd_row % 12'd10);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -393,7 +391,7 @@ module dnr_line_buffer (
   always_ff @(posedge clk) begin
     park_read_select[1] <= park_read_select[0];
     for (int m = 0; m < MACROS; m++) begin
-      park_read_select[0][m] <= park_rd_valid && park_read_macro == 4'(m);
+      park_read_select[0][m] <= park_rd_valid && park_rd_macro[m];
     end
   end
 
@@ -409,8 +407,8 @@ module dnr_line_buffer (
     logic [6:0] write_address;
     logic [59:0] write_value;
 
-    assign parking = park_wr_valid && park_write_macro == 4'(m);
-    assign reading_out = park_rd_valid && park_read_macro == 4'(m);
+    assign parking = park_wr_valid && park_wr_macro[m];
+    assign reading_out = park_rd_valid && park_rd_macro[m];
     assign read_enable = fetch_read_enable[m] || reading_out;
     assign read_word = reading_out ? park_rd_word : fetch_read_word[7*m +: 7];
     assign write_enable = parking || (write_valid && write_macro[m]);
@@ -439,5 +437,25 @@ module dnr_line_buffer (
   end
 
   assign park_rd_data_valid = park_read_pending[1];
+
+  // rules
+  // The checks start with the first reset, because the pipelined reset itself starts unknown. The
+  // start value is for simulation only, and synthesis drops the flop since nothing else reads it.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
+      assert (!(park_wr_valid && park_wr_macro != 10'(1 << (park_wr_row % 12'd10))))
+        else $error("parking macro differs from its row");
+      assert (!(park_rd_valid && park_rd_macro != 10'(1 << (park_rd_row % 12'd10))))
+        else $error("readout macro differs from its row");
+    end
+  end
 
 endmodule

@@ -41,12 +41,16 @@ module dnr_normalizer #(
   input  logic [101:0]                  flush_sums,
 
   // line buffer parking and readout
+  // The rows' macros (row mod 10) are kept one-hot beside the row numbers, so that the line
+  // buffer's macro pins see no division.
   output logic                          park_wr_valid,
   output logic [11:0]                   park_wr_row,
+  output logic [9:0]                    park_wr_macro,
   output logic [6:0]                    park_wr_word,
   output logic [59:0]                   park_wr_data,
   output logic                          park_rd_valid,
   output logic [11:0]                   park_rd_row,
+  output logic [9:0]                    park_rd_macro,
   output logic [6:0]                    park_rd_word,
   input  logic [59:0]                   park_rd_data,
   input  logic                          park_rd_data_valid,
@@ -163,7 +167,6 @@ module dnr_normalizer #(
   logic [2:0]  flush_kept;
   logic [7:0]  room;
 
-  assign flush_ready = (flush_used <= 3'd3) && (room >= 8'd3);
   assign flush_accept = flush_valid && flush_ready;
 
   // Flush sums use the dividers only when no drain is waiting, so the flush rows enter the
@@ -172,11 +175,15 @@ module dnr_normalizer #(
   assign flush_take = !flush_mode ? 2'd0 : (flush_used >= 3'd2) ? 2'd2 : {1'b0, flush_used[0]};
   assign flush_kept = flush_used - {1'b0, flush_take};
 
+  logic [2:0] flush_used_next;
+
+  assign flush_used_next = flush_kept + (flush_accept ? {1'b0, flush_count} : 3'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_used <= 3'd0;
     end else begin
-      flush_used <= flush_kept + (flush_accept ? {1'b0, flush_count} : 3'd0);
+      flush_used <= flush_used_next;
     end
   end
 
@@ -298,13 +305,21 @@ module dnr_normalizer #(
   end
 
   // credits
+  // The flush's ready is a register loaded from the next room and queue use, so the room's own
+  // update does not wait for the compare and for the accept's fan-out.
+  logic [7:0] room_next;
+
+  assign room_next = room + (fifo_read ? 8'd8 : 8'd0)
+                          - (norm_reserve ? {3'd0, norm_reserve_count} : 8'd0)
+                          - (flush_accept ? {6'd0, flush_count} : 8'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 8'(FIFO_SAMPLES);
+      flush_ready <= 1'b1;
     end else begin
-      room <= room + (fifo_read ? 8'd8 : 8'd0)
-                   - (norm_reserve ? {3'd0, norm_reserve_count} : 8'd0)
-                   - (flush_accept ? {6'd0, flush_count} : 8'd0);
+      room <= room_next;
+      flush_ready <= (flush_used_next <= 3'd3) && (room_next >= 8'd3);
     end
   end
 
@@ -315,6 +330,7 @@ module dnr_normalizer #(
   logic [2:0]  park_slot;
   logic [6:0]  park_word;
   logic [11:0] park_row;
+  logic [9:0]  park_macro;
   logic [59:0] park_data;
   logic [59:0] park_data_next;
   logic        park_sample;
@@ -339,6 +355,7 @@ module dnr_normalizer #(
       park_slot <= 3'd0;
       park_word <= 7'd0;
       park_row <= 12'd1;
+      park_macro <= 10'd2;
     end else begin
       park_wr_valid <= park_sample && ((park_slot == 3'd5) || park_row_end);
       if (stripe_start) begin
@@ -346,12 +363,14 @@ module dnr_normalizer #(
         park_slot <= 3'd0;
         park_word <= 7'd0;
         park_row <= 12'd1;
+        park_macro <= 10'd2;
       end else if (park_sample) begin
         if (park_row_end) begin
           park_column <= 10'd0;
           park_slot <= 3'd0;
           park_word <= 7'd0;
           park_row <= park_row + 12'd2;
+          park_macro <= {park_macro[7:0], park_macro[9:8]};
         end else begin
           park_column <= park_column + 10'd1;
           if (park_slot == 3'd5) begin
@@ -376,6 +395,7 @@ module dnr_normalizer #(
       park_data <= 60'd0;
     end
     park_wr_row <= park_row;
+    park_wr_macro <= park_macro;
     park_wr_word <= park_word;
     park_wr_data <= park_data_next;
     park_wr_last <= park_row_end;
@@ -399,6 +419,7 @@ module dnr_normalizer #(
   // output sequence
   logic        output_active;
   logic [11:0] output_row;
+  logic [9:0]  output_macro;
   logic [9:0]  output_column;
   logic        output_parked;
   logic        beat_ready;
@@ -454,17 +475,20 @@ module dnr_normalizer #(
     if (!rst_n) begin
       output_active <= 1'b0;
       output_row <= 12'd0;
+      output_macro <= 10'd1;
       output_column <= 10'd0;
       output_parked <= 1'b0;
     end else if (stripe_start) begin
       output_active <= 1'b1;
       output_row <= 12'd0;
+      output_macro <= 10'd1;
       output_column <= 10'd0;
       output_parked <= 1'b0;
     end else if (beat_push) begin
       if (beat_last) begin
         output_column <= 10'd0;
         output_row <= output_row + 12'd1;
+        output_macro <= {output_macro[8:0], output_macro[9]};
         output_parked <= !output_row[0] && (output_row + 12'd1 <= last_parked_row);
         if (beat_end) begin
           output_active <= 1'b0;
@@ -523,6 +547,7 @@ module dnr_normalizer #(
 
   always_ff @(posedge clk) begin
     park_rd_row <= output_row;
+    park_rd_macro <= output_macro;
     park_rd_word <= read_word;
   end
 

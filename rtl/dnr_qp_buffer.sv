@@ -394,7 +394,8 @@ module dnr_qp_buffer #(
   end
 
   // column reads, one block column a cycle, both block rows at once
-  logic [5:0] column_max [3];
+  logic [5:0] top_column [3];
+  logic [5:0] bottom_column [3];
   logic [5:0] top_value;
   logic [5:0] bottom_value;
   logic       top_short;
@@ -435,9 +436,27 @@ module dnr_qp_buffer #(
   assign bottom_value = bottom_short ? 6'd0 : bottom_entry;
   assign read_error = serving && serve_step < 3'd3 && block_used && (top_short || bottom_short);
 
+  // The read values are kept as they are, and both rows are compared in the last step with the
+  // window's other column, so that the entry select and a compare never share a cycle.
   always_ff @(posedge clk) begin
     if (serving && serve_step < 3'd3) begin
-      column_max[serve_step[1:0]] <= top_value > bottom_value ? top_value : bottom_value;
+      top_column[serve_step[1:0]] <= top_value;
+      bottom_column[serve_step[1:0]] <= bottom_value;
+    end
+  end
+
+  // block columns of each window, relative to the batch's first
+  logic [1:0] window_left [LANES];
+  logic [1:0] window_right [LANES];
+
+  always_ff @(posedge clk) begin
+    if (serving && serve_step == 3'd0) begin
+      for (int l = 0; l < LANES; l++) begin
+        logic [9:0] origin;
+        origin = serve_column + 10'(2 * l);
+        window_left[l] <= 2'(origin[9:3] - serve_column[9:3]);
+        window_right[l] <= 2'((origin + 10'd7) >> 3) - 2'(serve_column[9:3]);
+      end
     end
   end
 
@@ -453,24 +472,28 @@ module dnr_qp_buffer #(
   always_ff @(posedge clk) begin
     if (serving && serve_step == 3'd3) begin
       for (int l = 0; l < LANES; l++) begin
-        logic [9:0] origin;
-        logic [1:0] left;
-        logic [1:0] right;
+        logic [5:0] left_top;
+        logic [5:0] left_bottom;
+        logic [5:0] right_top;
+        logic [5:0] right_bottom;
         logic [5:0] left_max;
         logic [5:0] right_max;
-        origin = serve_column + 10'(2 * l);
-        left = 2'(origin[9:3] - serve_column[9:3]);
-        right = 2'((origin + 10'd7) >> 3) - 2'(serve_column[9:3]);
-        left_max = '0;
-        right_max = '0;
+        left_top = '0;
+        left_bottom = '0;
+        right_top = '0;
+        right_bottom = '0;
         for (int c = 0; c < 3; c++) begin
-          if (left == 2'(c)) begin
-            left_max = column_max[c];
+          if (window_left[l] == 2'(c)) begin
+            left_top = top_column[c];
+            left_bottom = bottom_column[c];
           end
-          if (right == 2'(c)) begin
-            right_max = column_max[c];
+          if (window_right[l] == 2'(c)) begin
+            right_top = top_column[c];
+            right_bottom = bottom_column[c];
           end
         end
+        left_max = left_top > left_bottom ? left_top : left_bottom;
+        right_max = right_top > right_bottom ? right_top : right_bottom;
         qp_response_qp[6*l +: 6] <= left_max > right_max ? left_max : right_max;
       end
     end

@@ -8,6 +8,7 @@ SEED ?= 1
 RTL := $(addprefix $(ROOT)/, \
   tb/models/ICGx1_ASAP7_75t_L.v \
   tb/models/fakeram_256x128.v \
+  rtl/dnr_pkg.sv \
   rtl/dnr_clock_gate.sv \
   rtl/dnr_sram_carry.sv \
   rtl/dnr_lane_combine.sv \
@@ -25,7 +26,7 @@ $(BUILD)/Vtb_back: $(RTL) tb_back.sv
 	  -DLANES=$(LANES) --top-module tb_back --Mdir $(BUILD) -o Vtb_back $(RTL) tb_back.sv
 
 lint:
-	verilator --lint-only -Wall -GLANES=$(LANES) --top-module dnr_lane_combine $(ROOT)/rtl/dnr_lane_combine.sv
+	verilator --lint-only -Wall -GLANES=$(LANES) --top-module dnr_lane_combine $(ROOT)/rtl/dnr_pkg.sv $(ROOT)/rtl/dnr_lane_combine.sv
 	verilator --lint-only -Wall -GLANES=$(LANES) --top-module dnr_acc_tile $(RTL)
 	verilator --lint-only -Wall -GLANES=$(LANES) --top-module dnr_carry_store $(RTL)
 

@@ -72,7 +72,7 @@ module tb_back;
   logic [1:0]                   flush_count;
   logic [101:0]                 flush_sums;
 
-  dnr_lane_combine #(.LANES(LANES)) u_combine (.*);
+  dnr_lane_combine #(.LANES(LANES), .ARRIVAL(LANE_DELAY)) u_combine (.*);
 
   dnr_acc_tile #(.LANES(LANES)) u_tile (
     .scan_en (1'b0),

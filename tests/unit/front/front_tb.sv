@@ -62,10 +62,12 @@ module front_tb;
   logic [6:0]   written_words;
   logic         park_wr_valid;
   logic [11:0]  park_wr_row;
+  logic [9:0]   park_wr_macro;
   logic [6:0]   park_wr_word;
   logic [59:0]  park_wr_data;
   logic         park_rd_valid;
   logic [11:0]  park_rd_row;
+  logic [9:0]   park_rd_macro;
   logic [6:0]   park_rd_word;
   logic [59:0]  park_rd_data;
   logic         park_rd_data_valid;
@@ -116,9 +118,10 @@ module front_tb;
     .fetch_read_enable (fetch_read_enable), .fetch_read_word (fetch_read_word),
     .fetch_read_data (fetch_read_data), .fetch_released_rows (fetch_released_rows),
     .written_rows (written_rows), .written_words (written_words),
-    .park_wr_valid (park_wr_valid), .park_wr_row (park_wr_row), .park_wr_word (park_wr_word),
-    .park_wr_data (park_wr_data), .park_rd_valid (park_rd_valid), .park_rd_row (park_rd_row),
-    .park_rd_word (park_rd_word), .park_rd_data (park_rd_data),
+    .park_wr_valid (park_wr_valid), .park_wr_row (park_wr_row), .park_wr_macro (park_wr_macro),
+    .park_wr_word (park_wr_word), .park_wr_data (park_wr_data), .park_rd_valid (park_rd_valid),
+    .park_rd_row (park_rd_row), .park_rd_macro (park_rd_macro), .park_rd_word (park_rd_word),
+    .park_rd_data (park_rd_data),
     .park_rd_data_valid (park_rd_data_valid), .park_rd_done (park_rd_done)
   );
 
@@ -413,6 +416,7 @@ module front_tb;
       if (park_word >= 0) begin
         park_wr_valid <= 1'b1;
         park_wr_row <= 12'(parking.row);
+        park_wr_macro <= 10'(1 << (parking.row % 10));
         park_wr_word <= 7'(park_word);
         park_wr_data <= park_pattern(parking.row, park_word);
         park_word++;
@@ -433,6 +437,7 @@ module front_tb;
       if (readout_word >= 0) begin
         park_rd_valid <= 1'b1;
         park_rd_row <= 12'(reading.row);
+        park_rd_macro <= 10'(1 << (reading.row % 10));
         park_rd_word <= 7'(readout_word);
         pending_checks.push_back(reading.row * 128 + readout_word);
         readout_word++;

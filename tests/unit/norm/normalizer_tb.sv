@@ -47,10 +47,12 @@ module normalizer_tb;
   logic [101:0]      flush_sums = '0;
   logic              park_wr_valid;
   logic [11:0]       park_wr_row;
+  logic [9:0]        park_wr_macro;
   logic [6:0]        park_wr_word;
   logic [59:0]       park_wr_data;
   logic              park_rd_valid;
   logic [11:0]       park_rd_row;
+  logic [9:0]        park_rd_macro;
   logic [6:0]        park_rd_word;
   logic [59:0]       park_rd_data = '0;
   logic              park_rd_data_valid = 1'b0;
@@ -86,10 +88,12 @@ module normalizer_tb;
     .flush_sums        (flush_sums),
     .park_wr_valid     (park_wr_valid),
     .park_wr_row       (park_wr_row),
+    .park_wr_macro     (park_wr_macro),
     .park_wr_word      (park_wr_word),
     .park_wr_data      (park_wr_data),
     .park_rd_valid     (park_rd_valid),
     .park_rd_row       (park_rd_row),
+    .park_rd_macro     (park_rd_macro),
     .park_rd_word      (park_rd_word),
     .park_rd_data      (park_rd_data),
     .park_rd_data_valid(park_rd_data_valid),
@@ -270,6 +274,8 @@ module normalizer_tb;
       automatic int row = int'(park_wr_row);
       if (row >= height || row[0] != 1'b1 || row > height - 7) begin
         fail($sformatf("park write to row %0d", row));
+      end else if (park_wr_macro != 10'(1 << (row % 10))) begin
+        fail($sformatf("park write to row %0d in macro %b", row, park_wr_macro));
       end else if (int'(park_wr_word) * 6 >= width) begin
         fail($sformatf("park write to word %0d of row %0d", park_wr_word, row));
       end else begin
@@ -292,6 +298,9 @@ module normalizer_tb;
       if (row >= height || !written[row][park_rd_word] || released[row]) begin
         fail($sformatf("readout of row %0d word %0d before it was parked or after release", row,
                        park_rd_word));
+      end
+      if (park_rd_macro != 10'(1 << (row % 10))) begin
+        fail($sformatf("readout of row %0d from macro %b", row, park_rd_macro));
       end
       read_data = line_buffer[row % 10][park_rd_word];
     end
