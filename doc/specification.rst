@@ -352,9 +352,10 @@ A fill takes its words in the cycle before its row leaves the lanes and holds th
 of the store, so that only the slot rotation lies between that register and the tile's input
 register. The lane combine knows the cycle in advance, because row 0 of a batch leaves the lanes
 a fixed 35 cycles after ``batch_issue`` at three lanes: two serial reads, two registers and the
-lane's 31 cycles. It asks for each row's fill from a delayed copy of the issue and a read pointer of its
-own into the descriptor FIFO, and an assertion checks every request against the rows that the
-lanes then deliver. A word read in cycle x is in its queue from cycle x+2, so it must be read at
+lane's 31 cycles. It asks for each row's fill two cycles before the row, from a delayed copy of
+the issue and a read pointer of its own into the descriptor FIFO, and the store decodes the
+request into a registered one-hot macro select for the take. An assertion checks every request
+against the rows that the lanes then deliver. A word read in cycle x is in its queue from cycle x+2, so it must be read at
 least three cycles before its row leaves the lanes.
 
 The peak falls at a pass boundary. The last batch of pass r0 writes up to 4 words into each of
@@ -872,6 +873,7 @@ t0+2     word 0 in the wrapper's output register
 t0+3     word 1 in the wrapper's output register, word 0 held
 t0+4     row 0 in the fetch's lane register, aligned to each lane's window
 t0+5     row 0 in the lane's input register
+t0+33    the lane combine asks the store for row 0's fill
 t0+34    the store takes row 0's fill words into its fill register
 t0+35    row 0 leaves the lane and is summed across the lanes
 t0+36    tile row 0 updated

@@ -3,8 +3,9 @@
 // first and need only a short pipeline shared by all macros. At two lanes a batch drains four columns,
 // so the one or two sums past the last whole word wait in a small buffer for the next batch of that
 // row. Reads for the fills start at a batch's issue and collect in a four-word read-ahead buffer per
-// macro, kept as even and odd queues. A fill is taken a cycle before its row reaches the tile and
-// leaves from flops. After the last pass the six rows still held are flushed.
+// macro, kept as even and odd queues. A fill is asked for two cycles before its row reaches the
+// tile, decoded into a registered macro select and taken in the next cycle into a register that
+// the tile's fill reads. After the last pass the six rows still held are flushed.
 module dnr_carry_store #(
   parameter int LANES = 3
 ) (
@@ -23,7 +24,7 @@ module dnr_carry_store #(
   input  logic                              batch_last,
   output logic                              store_ok,
 
-  // fills for the lane combine, taken a cycle before the row and returned in the next
+  // fills for the lane combine, asked two cycles before the row and returned in the cycle before it
   input  logic                              fill_take,
   input  logic [2:0]                        fill_row,
   input  logic [11:0]                       fill_r0,
@@ -275,8 +276,12 @@ module dnr_carry_store #(
     end
   end
 
-  // fill take
+  // fill take, a cycle after the request
+  logic       take_valid;
+  logic [2:0] take_row;
+  logic [6:0] take_index;
   logic [2:0] take_macro;
+  logic [7:0] take_select;
   logic       take_zero;
   logic       take_last;
   cursor_t    take_cursor;
@@ -285,8 +290,23 @@ module dnr_carry_store #(
   logic [2:0] take_words;
   logic [2:0] take_needed;
 
-  assign take_macro = fill_r0[2:0] + fill_row;
-  assign take_zero = fill_r0 == '0 || fill_row >= 3'd6;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_valid <= 1'b0;
+    end else begin
+      take_valid <= fill_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_row <= fill_row;
+    take_index <= fill_index;
+    take_macro <= fill_r0[2:0] + fill_row;
+    take_zero <= fill_r0 == '0 || fill_row >= 3'd6;
+    for (int m = 0; m < MACROS; m++) begin
+      take_select[m] <= fill_r0[2:0] + fill_row == 3'(m);
+    end
+  end
   assign take_last = take_cursor.index == last_index;
   assign take_first = first_word(take_cursor);
 
@@ -298,7 +318,7 @@ module dnr_carry_store #(
   always_ff @(posedge clk) begin
     if (!rst_n || stripe_start) begin
       take_cursor <= CURSOR_START;
-    end else if (fill_take && fill_row == 3'd7) begin
+    end else if (take_valid && take_row == 3'd7) begin
       take_cursor <= take_last ? CURSOR_START : advance(take_cursor);
     end
   end
@@ -414,7 +434,7 @@ module dnr_carry_store #(
       flush_reads[m] = (3'(m) - last_r0[2:0] - 3'd2) < 3'd6;
       pop_count[m][0] = '0;
       pop_count[m][1] = '0;
-      if (fill_take && !take_zero && take_macro == 3'(m)) begin
+      if (take_valid && !take_zero && take_select[m]) begin
         pop_count[m][0] = 2'((take_words + 3'(!take_first[0])) >> 1);
         pop_count[m][1] = 2'((take_words + 3'(take_first[0])) >> 1);
       end
@@ -517,9 +537,12 @@ module dnr_carry_store #(
   logic [SPAN*34-1:0]      fill_words;
 
   always_comb begin
-    for (int parity = 0; parity < 2; parity++) begin
-      for (int depth = 0; depth < 2; depth++) begin
-        taken[parity][depth] = queue_word[take_macro][parity][depth];
+    taken = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int depth = 0; depth < 2; depth++) begin
+          taken[parity][depth] = taken[parity][depth] | (queue_word[m][parity][depth] & {102{take_select[m]}});
+        end
       end
     end
     fill_words = '0;
@@ -657,10 +680,10 @@ module dnr_carry_store #(
         assert (!(carry_drain_valid && stage_count[s] > 3'(s) && stage_macro[s] == drain_macro))
           else $error("two drains write one macro at once");
       end
-      assert (!(fill_take && !take_zero && (queue_count[take_macro][0] < 2'((take_needed + 3'(!take_first[0])) >> 1)
+      assert (!(take_valid && !take_zero && (queue_count[take_macro][0] < 2'((take_needed + 3'(!take_first[0])) >> 1)
           || queue_count[take_macro][1] < 2'((take_needed + 3'(take_first[0])) >> 1))))
         else $error("fill words missing at the take");
-      assert (!(fill_take && (take_cursor.index[6:0] != fill_index || take_cursor.start != (take_cursor.index == '0)
+      assert (!(take_valid && (take_cursor.index[6:0] != take_index || take_cursor.start != (take_cursor.index == '0)
           || 32'(take_cursor.base) * 3 + 32'(take_cursor.phase) != STEP * 32'(take_cursor.index))))
         else $error("fill position out of step with the batch");
       assert (!(carry_drain_valid && (drain_cursor.index[6:0] != carry_drain_index

@@ -1,7 +1,7 @@
 // Lane combine: sums the lanes' weighted rows per batch column and hands them to the tile in slot order.
 // We keep the issued batch descriptors in a small FIFO with their issue cycle and take the next one
 // as the current batch before its row 0 leaves the lanes. A row leaves the lanes a fixed number of
-// cycles after its batch issued, so we ask the store for its fill a cycle ahead and get the words
+// cycles after its batch issued, so we ask the store for its fill two cycles ahead and get the words
 // back from flops. In each lane output cycle the column sums, the fill words and the batch's first
 // flags are rotated into slot order and registered, so the tile's loop starts from flops. The same
 // stage measures the window latency.
@@ -31,7 +31,7 @@ module dnr_lane_combine #(
   input  logic [LANES-1:0][151:0]           lane_out_wx,
   input  logic [LANES-1:0][6:0]             lane_out_weight,
 
-  // fill from the carried-row store, asked a cycle ahead of the row, answered in batch column order
+  // fill from the carried-row store, asked two cycles ahead of the row, answered in batch column order
   output logic                              fill_take,
   output logic [2:0]                        fill_row,
   output logic [11:0]                       fill_r0,
@@ -226,14 +226,14 @@ module dnr_lane_combine #(
     end
   end
 
-  // fill requests, a cycle ahead of the rows
+  // fill requests, two cycles ahead of the rows
   // The request for row 0 comes from the issue cycle delayed, and the descriptor from a read
   // pointer of its own, because the current batch changes only in the cycle before row 0.
-  logic [ARRIVAL-3:0] issue_age;
+  logic [ARRIVAL-4:0] issue_age;
   logic [2:0]         request_read;
   logic               request_first;
 
-  assign request_first = issue_age[ARRIVAL-3];
+  assign request_first = issue_age[ARRIVAL-4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -242,7 +242,7 @@ module dnr_lane_combine #(
       fill_take <= 1'b0;
       fill_row <= '0;
     end else begin
-      issue_age <= {issue_age[ARRIVAL-4:0], batch_issue};
+      issue_age <= {issue_age[ARRIVAL-5:0], batch_issue};
       if (request_first) begin
         request_read <= request_read + 3'd1;
         fill_take <= 1'b1;
@@ -348,12 +348,12 @@ module dnr_lane_combine #(
   end
 
   // Requests as the rows saw them. Only the assertions read them.
-  logic       request_seen;
-  logic [2:0] request_row_seen;
+  logic [1:0]       request_seen;
+  logic [1:0][2:0]  request_row_seen;
 
   always_ff @(posedge clk) begin
-    request_seen <= fill_take;
-    request_row_seen <= fill_row;
+    request_seen <= {request_seen[0], fill_take};
+    request_row_seen <= {request_row_seen[0], fill_row};
   end
 
   // rules
@@ -375,7 +375,7 @@ module dnr_lane_combine #(
         else $error("lane output without an issued batch");
       assert (!(row_active && lane_out_first[0] != (row_count == 3'd0)))
         else $error("lane rows out of step");
-      assert (request_seen == lane_out_valid[0] && !(request_seen && request_row_seen != row))
+      assert (request_seen[1] == lane_out_valid[0] && !(request_seen[1] && request_row_seen[1] != row))
         else $error("fill request out of step with the lane rows");
       assert (!(row_active && row == 3'd0 && current_col == '0 && live != '0))
         else $error("pass started with live slots");

@@ -309,7 +309,7 @@ module tb_back;
       if (u_store.read_flight[m]) begin
         arrival[m].push_back(cycle + 1);
       end
-      if (u_store.fill_take && !u_store.take_zero && u_store.take_macro == 3'(m)) begin
+      if (u_store.take_valid && !u_store.take_zero && u_store.take_macro == 3'(m)) begin
         for (int i = 0; i < u_store.take_needed; i++) begin
           if (cycle - arrival[m][i] < min_slack) begin
             min_slack = cycle - arrival[m][i];
