@@ -62,4 +62,7 @@ dnr3 store channel                    place       -37.8     -4,319    -1.4     5
 dnr3 store channel, seed 7            place       -239.4    -56,676   -1.0     4         none     16,225     ``dnr3_trial_floorplan.rst``
 dnr3 store channel, seed 3            place       -338.7    -80,397   -0.9     11        none     16,434     ``dnr3_trial_floorplan.rst``
 Bench at three lanes                  bench       none      none      none     none      none     none       ``bench_three_lanes.rst``
+dnr3 fill a cycle ahead, 7125f40      place       -172.5    -7,807    -1.7     4         none     17,444     ``dnr3_rtl_paths.rst``
+dnr3 fill a cycle ahead, seed 7       place       -198.9    -8,696    -1.4     18        none     16,778     ``dnr3_rtl_paths.rst``
+dnr3 fill a cycle ahead, seed 3       place       -63.7     -1,975    -1.7     37        none     17,598     ``dnr3_rtl_paths.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
