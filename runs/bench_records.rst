@@ -327,3 +327,33 @@ that the proof starts from. The proof does not cover scan, and the lane's clock 
 running (a stopped clock only removes cycles). Sign-off's mutant check still counts mutant 110 as a
 survivor, since its own proof does not decide it on the whole design. No bench case was added,
 because no input can make the mutant show.
+
+Proofs after the move to tests/proofs
+-------------------------------------
+
+The miters, SymbiYosys files and tile environment of mutants 4 and 9 were moved from ``tools/``
+to ``tests/proofs/``, because they name none of the four tools. The scripts that run them stay in
+``tools/`` and now read them from there. After the move we ran the scripts again on one thread
+each:
+
+=============================================  ===============================================  =======
+Script and task                                Result                                           Time
+=============================================  ===============================================  =======
+``mutant_unit_proof.sh 9``, every task         views 0 and 0, cover, bounded, control and data  1,696 s
+                                               pass, as before (data 1,147 s)
+``mutant_unit_proof.sh 4``, collision          pass, k-induction of depth 4                     586 s
+``mutant_unit_proof.sh 4``, random             30 seeds of 1 M cycles, no assertion fails       505 s
+``mutant_unit_proof.sh 4``, example            pass, 140 steps                                  591 s
+``mutant_unit_proof.sh 4``, cover              stopped by a 2,700 s limit at step 108, two of   2,700 s
+                                               three covers reached (steps 61 and 81)
+``mutant_unit_equiv.sh 9``, 120 s wall         width 1 in 8 s, tile 0 against its own RTL in    133 s
+                                               7 s and 2 against the design's after 111 s
+=============================================  ===============================================  =======
+
+The verdicts are those of the runs before the move: mutant 9 is proved on its unit, and mutant 4
+has its write side proved. The cover task of mutant 4 is no proof, and its third cover (two
+delayed reads and a fill from macro 7) was not reached by step 108. The unit equivalence of
+mutant 9 was given 120 s in place of 5,400 s, enough to show that it reads the tile environment
+from its new place, and it ended with no answer as before. Not run after the move: mutant 4's
+bounded task (stopped before at step 57), the unit equivalence of mutants 4 and 26, which read
+none of the moved files, and the whole-design script ``mutant_equiv.sh``, which reads none either.
