@@ -145,3 +145,34 @@ What was not run
 - The CI dry runs (``bash .ci/run`` in a fresh clone with an empty home folder) gave 7 passed,
   0 failed in 24 min 33 s on a5d26d6, and 7 passed, 0 failed in 25 min 26 s on 064b8d4, the
   patched bench beside the flow included in both.
+
+Rebuilding from the release commit
+----------------------------------
+
+Release 1.2 is now rebuilt from its own commit, 765e2b4, which ``make`` takes out of git into
+``build/release-1.2`` and builds there with that commit's Makefile, so that the working sources
+can move on to the derivative. ``make signoff`` runs ``signoff lock`` at the project's root, then
+the commit's ``signoff-eco1`` and ``signoff-eco1-1500`` targets, and fails if any of them fails.
+Release 1.1 has ``make signoff-release-1.1``, from its own commit 9f6bd3e.
+
+The target was tried as a new user would, in a fresh clone of 073c1df with an empty build folder
+and the default thread counts. What ran:
+
+- The release's sources were taken out of git, and the released synthesis started at once. The
+  layout, the ECO, fill, GDS, views and the equivalence of the routed netlist were rebuilt in
+  about 12 minutes.
+- ``signoff lock`` at the root gave ``LOCK PASS``.
+- ``signoff run signoff/dnr_eco1.toml`` started on the ECO's layout (lock not applicable, since
+  the release folder has no locked files beside it, ``size`` passed) and was stopped by hand after
+  one minute. The own checks of that grade then ran whole: ``own-checks: 0 of 5 steps failed``.
+- ``signoff run signoff/dnr_eco1_1500.toml`` started on the same layout, and passed ``size``,
+  ``placement``, ``structure``, ``design``, ``grid``, ``crossings`` and ``frozen`` before it was
+  stopped by hand after seven minutes. Its own checks did not run.
+
+Neither configuration was run whole from the new target. The layout that it built is the released
+one: the stamp of the routed netlist's equivalence, which hashes that netlist, was found current in
+the seeded working build, so the proof was not redone there.
+
+A CI dry run (``bash .ci/run`` in a fresh clone of e052b66 with an empty home folder), in which
+``make ci`` compares the lock and runs release 1.2's own continuous integration from its commit,
+gave 9 passed, 0 failed in 23 min 52 s.
