@@ -175,6 +175,10 @@ beyond the 23,105 of the rules that stock blocks break too. The register clock a
 ps at SS with 10.4 ps of skew, and 33.1 ps of clock slew at TT. ``make own-checks LEVEL=dnr_lane``
 passed its three checks (floorplan and scan, scan shift, 9.7% SLVT).
 
+From a fresh clone of commit d095bb9, ``make ci-level LEVEL=dnr_lane`` (synthesis, the layout to
+the views, the early sign-off run and the floorplan check) took about two and a half minutes on
+six threads and wrote the same final DEF, byte for byte.
+
 Not run
 -------
 
