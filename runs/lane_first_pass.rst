@@ -23,7 +23,7 @@ Release 1.2's lane, trial at 709.2 ps             23,960   4,919  3,688.5
 Lane with its new ports and input register        23,972   5,017  3,713.2
 ================================================  =======  =====  ==========
 
-The lane comes in at the plan's estimate of about 23,000 cells. It has 5,017 flops, not the
+The lane comes within 4% of the plan's estimate of about 23,000 cells. It has 5,017 flops, not the
 5,527 that the plan expected, because release 1.2's lane has 4,919 and the input register adds
 its 98. Synthesis estimated the outputs 18 ps short, with a clock tree counted into the launch
 of each output path, which the port budget gives back once the tree stands.
@@ -68,17 +68,17 @@ Sign-off, func mode              +37.2      +36.1      +128.2     +11.8
 Each stage's figures at SS and FF were timed again on its database with that stage's wire
 estimates, so they can differ from its report (+4.7 ps of setup for the tree stage, worst over
 the corners). Placed setup at SS was within 5% of the period from the start, so no path went
-back to the RTL. The worst routed path runs inside the inverse row engine (``u_inv_row.odd_sum_q[2][7]`` to
-``u_inv_row.total_q[5][21]``). Global routing had no overflow, and detailed routing left no
-marker. The routed ECO found hold at 9.8 ps against its 10 ps margin and repaired it. The SLVT
-share is 9.7% of the cells and the utilization after routing 64.9%. In the shift mode sign-off
-read +6,754 ps of setup at SS and the same hold as in func.
+back to the RTL. The worst routed path runs inside the inverse row engine, from
+``u_inv_row.odd_sum_q[2][7]`` to ``u_inv_row.total_q[5][21]``. Global routing had no overflow,
+and detailed routing left no marker. The routed ECO found hold at 9.8 ps against its 10 ps
+margin and repaired it. The SLVT share is 9.7% of the cells and the utilization after routing
+64.9%. In the shift mode sign-off read +6,754 ps of setup at SS and the same hold as in func.
 
 The Liberty models pass the project's check against the routed ports at SS, TT and FF: the
 models read every port at most 0.3 ps better than the flat timing, and every port of the table
 has positive slack. The TT model came after the whole sign-off run, once the top level's early
-run asked for a typical view of the lane. The tree's delay in the SS model is 140.5 ps early to 177.5 ps late from an
-ideal edge at ``clk``, and 89.7 to 114.6 ps in the FF model.
+run asked for a typical view of the lane. The tree's delay in the SS model is 140.5 ps early to
+177.5 ps late from an ideal edge at ``clk``, and 89.7 to 114.6 ps in the FF model.
 
 Clock tree and drop
 -------------------
