@@ -9,7 +9,7 @@ estimate_parasitics -placement
 
 # Fixed insertion
 # The lane's model carries its insertion, and the top level's tree delivers clk that much ahead
-# of its own sinks. Each buffer between the port and the tree's root adds about 15 ps at SS.
+# of its own sinks. Each buffer between the port and the tree's root adds about 20 ps at SS.
 set clock_net [[$block findBTerm $clock_port] getNet]
 for {set step 0} {$step < 12} {incr step} {
     set mean [mean_clock_arrival core_clk slow]
@@ -21,5 +21,5 @@ for {set step 0} {$step < 12} {incr step} {
     estimate_parasitics -placement
 }
 if {$mean > $insertion_target + $insertion_tolerance} {
-    puts [format "clock: WARNING the tree alone arrives at %.1f ps, later than the %.1f ps target" $mean $insertion_target]
+    puts [format "clock: WARNING the mean register arrival at slow is %.1f ps, later than the %.1f ps target" $mean $insertion_target]
 }
