@@ -20,7 +20,10 @@ LAYOUT_COMMON := flow/settings.tcl flow/common.tcl flow/report.tcl $(LEVEL_SCRIP
 # redoes nothing here.
 BLOCK_VIEWS := $(foreach block,$(LEVEL_BLOCKS),$(addprefix $(BUILD)/$(block)/layout/views/$(block),.lef .gds _slow.lib _typical.lib _fast.lib _scan_chains.txt))
 .PHONY: block-views
+# The block's make must not inherit this level's layout folder, netlist and constraints, which
+# are exported to the stages and would otherwise win over the block's own defaults.
 block-views:
+	unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; \
 	$(foreach block,$(LEVEL_BLOCKS),$(MAKE) --no-print-directory LEVEL=$(block) views &&) true
 $(BLOCK_VIEWS): block-views ;
 
