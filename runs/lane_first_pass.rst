@@ -184,7 +184,9 @@ Not run
 
 The lane's port budgets are still the starting share of 60% of the period outside the lane, not
 yet corrected from the top level's placed arrivals, and flat timing across both levels has not
-been run. The project's clock check (``scripts/check_clock_tree.tcl``) still measures the flat
+been run. The minimum input budget of 0 ps costs the lane 518 of its 816 hold buffers, about five
+on every input (128 ps at SS on ``in_row[0]``), which a minimum taken from the fetch's placed
+arrivals may save. The project's clock check (``scripts/check_clock_tree.tcl``) still measures the flat
 block and was not run on the lane, whose insertion and skew come from the flow's reports and
 sign-off. The drop is judged from the lane's M8 pins alone, and what the top level's mesh adds
 above them is the top level's share.
