@@ -223,16 +223,19 @@ reset-xcheck:
 # top level is placed with the lane's views.
 CI_STEPS := lock ci-both
 
-.PHONY: ci ci-both ci-dnr3 ci-bench ci-levels ci-level ci-early
+.PHONY: ci ci-both ci-dnr3-bench ci-dnr3-flow ci-bench ci-levels ci-level ci-early
 ci:
 	@$(call run_steps,ci,$(CI_STEPS))
 
-# Under make -j the release's checks and the derivative's run side by side.
-ci-both: ci-release-1.2 ci-dnr3
+# Under make -j the release's checks, the derivative's bench and the derivative's flow run side
+# by side, each on its own threads.
+ci-both: ci-release-1.2 ci-dnr3-bench ci-dnr3-flow
 
-DNR3_CI_STEPS := ci-bench ci-levels equiv-layout
-ci-dnr3:
-	@$(call run_steps,ci-dnr3,$(DNR3_CI_STEPS))
+ci-dnr3-bench:
+	@$(call run_steps,ci-dnr3,ci-bench)
+
+ci-dnr3-flow:
+	@$(call run_steps,ci-dnr3,ci-levels equiv-layout)
 
 ci-levels:
 	@failed=0; for level in $(LEVELS); do \
