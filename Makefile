@@ -154,7 +154,7 @@ signoff-level: final equiv-layout
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 signoff-dnr3:
-	status=0; for level in $(LEVELS); do \
+	unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; status=0; for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
 	done; exit $$status
 
@@ -237,8 +237,9 @@ ci-dnr3-bench:
 ci-dnr3-flow:
 	@$(call run_steps,ci-dnr3,ci-levels equiv-layout)
 
+# A level's make must not inherit this make's exported layout folder, netlist and constraints.
 ci-levels:
-	@failed=0; for level in $(LEVELS); do \
+	@unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; failed=0; for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level ci-level || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
