@@ -178,7 +178,8 @@ Rows r0 and r0+1 are covered by the same windows of pass r0 and by none of the l
 they complete column by column as the pass moves along. Rows r0+2 .. r0+7 go to the carried-row
 store and come back as starting sums in the next three passes. The last pass (r0 = H-8) completes
 all eight rows. Its rows H-6 .. H-1 are written to the store like any other and read out
-afterwards (the flush).
+afterwards (the flush). The store sends each flushed word to the normalizer from an output
+register, one word a cycle while the normalizer is ready.
 
 Batch counters
 --------------
@@ -344,8 +345,9 @@ arrives, through a write pipeline shared by all macros. A macro gets at most one
 batches are at least 8 cycles apart, and a drain occupies its macro for at most 4 cycles, so
 writes never wait and need no buffer. Reads for the fills are requested when a batch issues and
 are served in every cycle in which the macro does not write, into a read-ahead buffer of two
-queues of two words per macro (one for even and one for odd word addresses). A fill takes two
-words, or four in batch 0. The four new columns of a later batch reach into a word that the next
+queues of two words per macro (one for even and one for odd word addresses). The oldest word of
+a queue is always in its first entry, and a pop moves the younger word forward, so the fill and
+the flush read fixed entries. A fill takes two words, or four in batch 0. The four new columns of a later batch reach into a word that the next
 batch needs as well, so that word stays in its queue.
 
 A fill takes its words in the cycle before its row leaves the lanes and holds them in a register
@@ -382,12 +384,13 @@ Stripe      Issue gaps  Store stalls Peak in 16 cycles  Words owed  Fill slack
 =========== =========== ============ ================== =========== ==========
 760 x 16    none        0            11                 6           2
 768 x 24    none        0            9                  5           3
-768 x 16    random      0            9                  5           3
-48 x 16     random      0            8                  5           3
+768 x 16    random      0            8                  4           6
+48 x 16     random      0            9                  5           4
 =========== =========== ============ ================== =========== ==========
 
-Built at ``LANES = 3``, the same run gives at most 14 accesses in 16 cycles, 8 words owed and 2
-cycles of slack.
+The gaps of the random stripes come from one draw over the whole run, so a change that moves an
+earlier stripe by a cycle also moves these two rows. Built at ``LANES = 3``, the same run gives at
+most 14 accesses in 16 cycles, 8 words owed and 2 cycles of slack.
 
 A batch is also issued only when the carried words it reads are written. The last new column of
 batch b lies in a word that batch b+2 completes, so the words come from batch b+2 of the previous

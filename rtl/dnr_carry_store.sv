@@ -3,9 +3,10 @@
 // first and need only a short pipeline shared by all macros. At two lanes a batch drains four columns,
 // so the one or two sums past the last whole word wait in a small buffer for the next batch of that
 // row. Reads for the fills start at a batch's issue and collect in a four-word read-ahead buffer per
-// macro, kept as even and odd queues. A fill is asked for two cycles before its row reaches the
-// tile, decoded into a registered macro select and taken in the next cycle into a register that
-// the tile's fill reads. After the last pass the six rows still held are flushed.
+// macro, kept as even and odd queues with the oldest word always in entry 0. A fill is asked for
+// two cycles before its row reaches the tile, decoded into a registered macro select and taken in
+// the next cycle into a register that the tile's fill reads. After the last pass the six rows
+// still held are flushed through an output register.
 module dnr_carry_store #(
   parameter int LANES = 3
 ) (
@@ -324,16 +325,18 @@ module dnr_carry_store #(
   end
 
   // flush control
-  logic       flush_pending;
-  logic       flush_active;
-  logic       flush_start;
-  logic [2:0] flush_line;
-  logic [7:0] flush_word_count;
-  logic       flush_at_end;
-  logic [2:0] flush_macro;
-  logic       flush_odd;
-  logic       flush_pop;
-  logic       writes_idle;
+  logic              flush_pending;
+  logic              flush_active;
+  logic              flush_start;
+  logic [2:0]        flush_line;
+  logic [7:0]        flush_word_count;
+  logic              flush_at_end;
+  logic [MACROS-1:0] flush_select;
+  logic              flush_odd;
+  logic              flush_source;
+  logic              flush_load;
+  logic              flush_pop;
+  logic              writes_idle;
 
   assign flush_start = flush_pending & writes_idle & ~flush_active;
   assign flush_odd = flush_word_count[0];
@@ -393,10 +396,9 @@ module dnr_carry_store #(
   logic         read_flight  [MACROS];
   logic         read_flight_odd [MACROS];
   logic [1:0]   queue_count  [MACROS][2];
-  // Queue heads and entries are packed. Yosys reads an unpacked array as a memory and names its
-  // flops by memory word, which here did not follow the macro index, so the sign-off check
-  // against the RTL could not pair these flops with the netlist's.
-  logic [MACROS-1:0][1:0]              queue_head;
+  // Queue entries are packed. Yosys reads an unpacked array as a memory and names its flops by
+  // memory word, which here did not follow the macro index, so the sign-off check against the
+  // RTL could not pair these flops with the netlist's.
   logic [MACROS-1:0][1:0][1:0][101:0]  queue_entry;
   logic [10:0]  written_seq  [MACROS];
 
@@ -438,7 +440,7 @@ module dnr_carry_store #(
         pop_count[m][0] = 2'((take_words + 3'(!take_first[0])) >> 1);
         pop_count[m][1] = 2'((take_words + 3'(take_first[0])) >> 1);
       end
-      if (flush_pop && flush_macro == 3'(m)) begin
+      if (flush_pop && flush_select[m]) begin
         pop_count[m][flush_odd] = 2'd1;
       end
     end
@@ -482,16 +484,28 @@ module dnr_carry_store #(
     end
   end
 
-  // read-ahead queues, even and odd words, two entries each with a head pointer
+  // read-ahead queues, even and odd words, two entries each
+  // A pop moves the younger word into entry 0, so the fill and the flush read fixed entries and
+  // never select by age across the row of macros.
+  logic [1:0] queue_left [MACROS][2];
+  logic       queue_push [MACROS][2];
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      for (int p = 0; p < 2; p++) begin
+        queue_left[m][p] = queue_count[m][p] - pop_count[m][p];
+        queue_push[m][p] = read_flight[m] && read_flight_odd[m] == 1'(p);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       for (int p = 0; p < 2; p++) begin
         if (!rst_n || stripe_start) begin
           queue_count[m][p] <= '0;
-          queue_head[m][p] <= 1'b0;
         end else begin
-          queue_count[m][p] <= queue_count[m][p] - pop_count[m][p] + 2'(read_flight[m] && read_flight_odd[m] == 1'(p));
-          queue_head[m][p] <= queue_head[m][p] ^ pop_count[m][p][0];
+          queue_count[m][p] <= queue_left[m][p] + 2'(queue_push[m][p]);
         end
       end
     end
@@ -500,21 +514,14 @@ module dnr_carry_store #(
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACROS; m++) begin
       for (int p = 0; p < 2; p++) begin
-        if (read_flight[m] && read_flight_odd[m] == 1'(p)) begin
-          queue_entry[m][p][queue_head[m][p] ^ queue_count[m][p][0]] <= read_data[m];
+        if (queue_left[m][p] == 2'd0 && queue_push[m][p]) begin
+          queue_entry[m][p][0] <= read_data[m];
+        end else if (pop_count[m][p] == 2'd1) begin
+          queue_entry[m][p][0] <= queue_entry[m][p][1];
         end
-      end
-    end
-  end
-
-  // queue words in order of age
-  logic [101:0] queue_word [MACROS][2][2];
-
-  always_comb begin
-    for (int m = 0; m < MACROS; m++) begin
-      for (int p = 0; p < 2; p++) begin
-        queue_word[m][p][0] = queue_entry[m][p][queue_head[m][p]];
-        queue_word[m][p][1] = queue_entry[m][p][~queue_head[m][p]];
+        if (queue_left[m][p] == 2'd1 && queue_push[m][p]) begin
+          queue_entry[m][p][1] <= read_data[m];
+        end
       end
     end
   end
@@ -541,7 +548,7 @@ module dnr_carry_store #(
     for (int m = 0; m < MACROS; m++) begin
       for (int parity = 0; parity < 2; parity++) begin
         for (int depth = 0; depth < 2; depth++) begin
-          taken[parity][depth] = taken[parity][depth] | (queue_word[m][parity][depth] & {102{take_select[m]}});
+          taken[parity][depth] = taken[parity][depth] | (queue_entry[m][parity][depth] & {102{take_select[m]}});
         end
       end
     end
@@ -565,7 +572,6 @@ module dnr_carry_store #(
   end
 
   // flush sequence
-  // The row's last word is flagged a word ahead, so the sum count goes out from flops.
   always_ff @(posedge clk) begin
     if (!rst_n || stripe_start) begin
       flush_pending <= 1'b0;
@@ -573,7 +579,7 @@ module dnr_carry_store #(
       flush_line <= '0;
       flush_word_count <= '0;
       flush_at_end <= 1'b0;
-      flush_macro <= '0;
+      flush_select <= '0;
     end else begin
       if (drain_final) begin
         flush_pending <= 1'b1;
@@ -585,13 +591,15 @@ module dnr_carry_store #(
         flush_line <= '0;
         flush_word_count <= '0;
         flush_at_end <= row_words == 9'd1;
-        flush_macro <= last_r0[2:0] + 3'd2;
+        for (int m = 0; m < MACROS; m++) begin
+          flush_select[m] <= last_r0[2:0] + 3'd2 == 3'(m);
+        end
       end else if (flush_pop) begin
         if (flush_at_end) begin
           flush_word_count <= '0;
           flush_at_end <= row_words == 9'd1;
           flush_line <= flush_line + 3'd1;
-          flush_macro <= flush_macro + 3'd1;
+          flush_select <= {flush_select[MACROS-2:0], flush_select[MACROS-1]};
           if (flush_line == 3'd5) begin
             flush_active <= 1'b0;
           end
@@ -603,12 +611,40 @@ module dnr_carry_store #(
     end
   end
 
-  assign flush_valid = flush_active && queue_count[flush_macro][flush_odd] != '0;
-  assign flush_pop = flush_valid & flush_ready;
-  assign flush_row = last_r0 + 12'd2 + 12'(flush_line);
-  assign flush_word = flush_word_count;
-  assign flush_count = flush_at_end ? tail_count : 2'd3;
-  assign flush_sums = queue_word[flush_macro][flush_odd][0];
+  // flush output register
+  // The flushed word is gathered from the queue heads of the whole macro row, so it goes to the
+  // normalizer from a register of its own and only the load enable waits on flush_ready.
+  logic [101:0] flush_head;
+
+  always_comb begin
+    flush_source = 1'b0;
+    flush_head = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      flush_source = flush_source | (flush_select[m] && queue_count[m][flush_odd] != '0);
+      flush_head = flush_head | (queue_entry[m][flush_odd][0] & {102{flush_select[m]}});
+    end
+    flush_source = flush_source & flush_active;
+  end
+
+  assign flush_load = !flush_valid || flush_ready;
+  assign flush_pop = flush_source && flush_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stripe_start) begin
+      flush_valid <= 1'b0;
+    end else if (flush_load) begin
+      flush_valid <= flush_source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_pop) begin
+      flush_row <= last_r0 + 12'd2 + 12'(flush_line);
+      flush_word <= flush_word_count;
+      flush_count <= flush_at_end ? tail_count : 2'd3;
+      flush_sums <= flush_head;
+    end
+  end
 
   // store_ok, three registers deep: the next batch's carried words are written and no macro owes
   // too many reads. It is held low for four cycles after an issue, until the pipe has seen it.
