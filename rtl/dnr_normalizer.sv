@@ -73,7 +73,7 @@ module dnr_normalizer #(
   localparam int FIFO_ROWS = 20;
   localparam int FIFO_SAMPLES = 8 * FIFO_ROWS;
 
-  // readout gearbox, 48 samples for the three words in flight and two beats
+  // readout gearbox, 48 samples for the four words in flight and two beats
   localparam int GEAR_WORDS = 8;
   localparam int GEAR = 6 * GEAR_WORDS;
 
@@ -509,6 +509,9 @@ module dnr_normalizer #(
   logic [5:0]  gear_kept;
   logic        return_last;
   logic [2:0]  return_samples;
+  logic        gear_load;
+  logic [59:0] gear_data;
+  logic [2:0]  gear_samples;
 
   assign read_parked = (parked_row != output_row) ? (parked_row > output_row) : (parked_words > read_word);
   assign gear_kept = gear_used - (gear_take ? 6'd8 : 6'd0);
@@ -528,7 +531,7 @@ module dnr_normalizer #(
     end else begin
       park_rd_valid <= read_request;
       park_rd_done <= park_rd_data_valid && return_last;
-      in_flight <= in_flight + (read_request ? 3'd1 : 3'd0) - (park_rd_data_valid ? 3'd1 : 3'd0);
+      in_flight <= in_flight + (read_request ? 3'd1 : 3'd0) - (gear_load ? 3'd1 : 3'd0);
       if (stripe_start || (beat_push && beat_last)) begin
         read_word <= 7'd0;
         read_column <= 10'd0;
@@ -551,18 +554,36 @@ module dnr_normalizer #(
     park_rd_word <= read_word;
   end
 
+  // Parked words are registered once before the gearbox. They come from the line buffer on the
+  // west edge, and the register lets the gearbox, the FIFO and the output flops sit by the east
+  // pins. The line buffer's release still follows the returned words themselves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gear_load <= 1'b0;
+    end else begin
+      gear_load <= park_rd_data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_rd_data_valid) begin
+      gear_data <= park_rd_data;
+      gear_samples <= return_samples;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gear_used <= 6'd0;
       gear_write <= 3'd0;
       gear_beat <= 3'd0;
     end else begin
-      gear_used <= gear_kept + (park_rd_data_valid ? {3'd0, return_samples} : 6'd0);
+      gear_used <= gear_kept + (gear_load ? {3'd0, gear_samples} : 6'd0);
       if (stripe_start || (beat_push && beat_last)) begin
         gear_write <= 3'd0;
         gear_beat <= 3'd0;
       end else begin
-        if (park_rd_data_valid) begin
+        if (gear_load) begin
           gear_write <= gear_write + 3'd1;
         end
         if (gear_take) begin
@@ -573,8 +594,8 @@ module dnr_normalizer #(
   end
 
   always_ff @(posedge clk) begin
-    if (park_rd_data_valid) begin
-      gear[gear_write] <= park_rd_data;
+    if (gear_load) begin
+      gear[gear_write] <= gear_data;
     end
   end
 
