@@ -343,6 +343,12 @@ module dnr_qp_buffer #(
   logic [1:0] serve_top_slot;
   logic [1:0] serve_bottom_slot;
 
+  // The entry reads select by one-hot flops, loaded with the request and shifted a block column
+  // each step, so that no decode of the block number lies ahead of the 288-entry select.
+  logic [ROW_ENTRIES-1:0] serve_block_select;
+  logic [SLOTS-1:0]       serve_top_select;
+  logic [SLOTS-1:0]       serve_bottom_select;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       serving <= 1'b0;
@@ -388,8 +394,16 @@ module dnr_qp_buffer #(
       serve_bottom_real <= bottom_real;
       serve_top_slot <= top_slot;
       serve_bottom_slot <= bottom_slot;
+      for (int b = 0; b < ROW_ENTRIES; b++) begin
+        serve_block_select[b] <= qp_request_column[9:3] == 7'(b);
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        serve_top_select[s] <= top_slot == 2'(s);
+        serve_bottom_select[s] <= bottom_slot == 2'(s);
+      end
     end else if (serving) begin
       serve_block <= serve_block + 7'd1;
+      serve_block_select <= serve_block_select << 1;
     end
   end
 
@@ -406,6 +420,8 @@ module dnr_qp_buffer #(
   logic [5:0] top_entry;
   logic [5:0] bottom_entry;
 
+  logic [5:0] column_entry [SLOTS];
+
   always_comb begin
     top_length = '0;
     bottom_length = '0;
@@ -418,14 +434,12 @@ module dnr_qp_buffer #(
       if (serve_bottom_slot == 2'(s)) begin
         bottom_length = slot_length[s];
       end
+      column_entry[s] = '0;
       for (int b = 0; b < ROW_ENTRIES; b++) begin
-        if (serve_block == 7'(b) && serve_top_slot == 2'(s)) begin
-          top_entry = entry[b][s];
-        end
-        if (serve_block == 7'(b) && serve_bottom_slot == 2'(s)) begin
-          bottom_entry = entry[b][s];
-        end
+        column_entry[s] = column_entry[s] | (entry[b][s] & {6{serve_block_select[b]}});
       end
+      top_entry = top_entry | (column_entry[s] & {6{serve_top_select[s]}});
+      bottom_entry = bottom_entry | (column_entry[s] & {6{serve_bottom_select[s]}});
     end
   end
 

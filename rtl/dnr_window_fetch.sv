@@ -300,12 +300,15 @@ module dnr_window_fetch #(
     end
   end
 
-  // Threshold lookup, one lane a cycle through a registered 64-entry select.
+  // Threshold lookup, one lane a cycle through a registered 64-entry select. The entry is
+  // selected by one-hot flops, because the table's 1,024 flops spread too far for a decode and
+  // the select in one cycle.
   logic                      lookup_valid;
   logic [2:0]                lookup_step;
   batch_t                    lookup_batch;
   logic [6*LANES-1:0]        lookup_qp;
-  logic [5:0]                lookup_index;
+  logic [63:0]               lookup_select;
+  logic [15:0]               lookup_entry;
   logic [16*LANES-1:0]       lookup_threshold;
   logic                      lookup_done;
   logic                      queue_room;
@@ -334,13 +337,22 @@ module dnr_window_fetch #(
     end
     for (int l = 0; l < LANES; l++) begin
       if (lookup_valid && lookup_step == 3'(l)) begin
-        lookup_index <= lookup_qp[6*l +: 6];
+        for (int k = 0; k < 64; k++) begin
+          lookup_select[k] <= lookup_qp[6*l +: 6] == 6'(k);
+        end
       end
     end
     for (int l = 0; l < LANES; l++) begin
       if (lookup_valid && lookup_step == 3'(l + 1)) begin
-        lookup_threshold[16*l +: 16] <= active_table[lookup_index];
+        lookup_threshold[16*l +: 16] <= lookup_entry;
       end
+    end
+  end
+
+  always_comb begin
+    lookup_entry = '0;
+    for (int k = 0; k < 64; k++) begin
+      lookup_entry = lookup_entry | (active_table[k] & {16{lookup_select[k]}});
     end
   end
 
