@@ -333,6 +333,7 @@ module dnr_carry_store #(
   logic              flush_at_end;
   logic [MACROS-1:0] flush_select;
   logic              flush_odd;
+  logic [MACROS-1:0] flush_ready_word;
   logic              flush_source;
   logic              flush_load;
   logic              flush_pop;
@@ -440,7 +441,7 @@ module dnr_carry_store #(
         pop_count[m][0] = 2'((take_words + 3'(!take_first[0])) >> 1);
         pop_count[m][1] = 2'((take_words + 3'(take_first[0])) >> 1);
       end
-      if (flush_pop && flush_select[m]) begin
+      if (flush_ready_word[m] && flush_load) begin
         pop_count[m][flush_odd] = 2'd1;
       end
     end
@@ -613,19 +614,20 @@ module dnr_carry_store #(
 
   // flush output register
   // The flushed word is gathered from the queue heads of the whole macro row, so it goes to the
-  // normalizer from a register of its own and only the load enable waits on flush_ready.
+  // normalizer from a register of its own. Each macro pops its own queue from flush_load, and the
+  // register loads whenever flush_load is high, so no gathered signal comes back to the macros
+  // or to the register's enable.
   logic [101:0] flush_head;
 
   always_comb begin
-    flush_source = 1'b0;
     flush_head = '0;
     for (int m = 0; m < MACROS; m++) begin
-      flush_source = flush_source | (flush_select[m] && queue_count[m][flush_odd] != '0);
+      flush_ready_word[m] = flush_active && flush_select[m] && queue_count[m][flush_odd] != '0;
       flush_head = flush_head | (queue_entry[m][flush_odd][0] & {102{flush_select[m]}});
     end
-    flush_source = flush_source & flush_active;
   end
 
+  assign flush_source = |flush_ready_word;
   assign flush_load = !flush_valid || flush_ready;
   assign flush_pop = flush_source && flush_load;
 
@@ -638,7 +640,7 @@ module dnr_carry_store #(
   end
 
   always_ff @(posedge clk) begin
-    if (flush_pop) begin
+    if (flush_load) begin
       flush_row <= last_r0 + 12'd2 + 12'(flush_line);
       flush_word <= flush_word_count;
       flush_count <= flush_at_end ? tail_count : 2'd3;
