@@ -176,8 +176,10 @@ module dnr_normalizer #(
   assign flush_kept = flush_used - {1'b0, flush_take};
 
   logic [2:0] flush_used_next;
+  logic [2:0] flush_used_accepted;
 
-  assign flush_used_next = flush_kept + (flush_accept ? {1'b0, flush_count} : 3'd0);
+  assign flush_used_accepted = flush_kept + {1'b0, flush_count};
+  assign flush_used_next = flush_accept ? flush_used_accepted : flush_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,7 +254,7 @@ module dnr_normalizer #(
   logic        fifo_write;
   logic [79:0] fifo [FIFO_ROWS];
   logic [4:0]  fifo_write_row;
-  logic [4:0]  fifo_read_row;
+  logic [FIFO_ROWS-1:0] fifo_read_select;
   logic [4:0]  fifo_rows_used;
   logic        fifo_read;
   logic        to_fifo [2];
@@ -279,7 +281,7 @@ module dnr_normalizer #(
     if (!rst_n) begin
       staging_used <= 3'd0;
       fifo_write_row <= 5'd0;
-      fifo_read_row <= 5'd0;
+      fifo_read_select <= FIFO_ROWS'(1);
       fifo_rows_used <= 5'd0;
     end else begin
       staging_used <= combined_used[2:0];
@@ -287,7 +289,7 @@ module dnr_normalizer #(
         fifo_write_row <= (fifo_write_row == 5'(FIFO_ROWS - 1)) ? 5'd0 : fifo_write_row + 5'd1;
       end
       if (fifo_read) begin
-        fifo_read_row <= (fifo_read_row == 5'(FIFO_ROWS - 1)) ? 5'd0 : fifo_read_row + 5'd1;
+        fifo_read_select <= {fifo_read_select[FIFO_ROWS-2:0], fifo_read_select[FIFO_ROWS-1]};
       end
       fifo_rows_used <= fifo_rows_used + (fifo_write ? 5'd1 : 5'd0) - (fifo_read ? 5'd1 : 5'd0);
     end
@@ -306,20 +308,25 @@ module dnr_normalizer #(
 
   // credits
   // The flush's ready is a register loaded from the next room and queue use, so the room's own
-  // update does not wait for the compare and for the accept's fan-out.
-  logic [7:0] room_next;
+  // update does not wait for the compare and for the accept's fan-out. Both outcomes of a flush
+  // word are worked out ahead, and the accept, which comes from the store, only selects one.
+  logic [7:0] room_held;
+  logic [7:0] room_accepted;
+  logic       ready_held;
+  logic       ready_accepted;
 
-  assign room_next = room + (fifo_read ? 8'd8 : 8'd0)
-                          - (norm_reserve ? {3'd0, norm_reserve_count} : 8'd0)
-                          - (flush_accept ? {6'd0, flush_count} : 8'd0);
+  assign room_held = room + (fifo_read ? 8'd8 : 8'd0) - (norm_reserve ? {3'd0, norm_reserve_count} : 8'd0);
+  assign room_accepted = room_held - {6'd0, flush_count};
+  assign ready_held = (flush_kept <= 3'd3) && (room_held >= 8'd3);
+  assign ready_accepted = (flush_used_accepted <= 3'd3) && (room_accepted >= 8'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 8'(FIFO_SAMPLES);
       flush_ready <= 1'b1;
     end else begin
-      room <= room_next;
-      flush_ready <= (flush_used_next <= 3'd3) && (room_next >= 8'd3);
+      room <= flush_accept ? room_accepted : room_held;
+      flush_ready <= flush_accept ? ready_accepted : ready_held;
     end
   end
 
@@ -431,22 +438,22 @@ module dnr_normalizer #(
   logic        skid_valid;
 
   // Readout gearbox: a ring of eight 6-sample words. A parked row always starts at word 0 and
-  // beat 0, so beat k of the ring (k = 0..5) reads samples 8k .. 8k+7 from fixed places.
+  // beat 0, so beat k of the ring (k = 0..5) reads samples 8k .. 8k+7 from fixed places. The beat
+  // and the FIFO's head row are kept one-hot, so the output register's data is an AND-OR of flops.
+  localparam int GEAR_BEATS = GEAR / 8;
+
   logic [59:0] gear [GEAR_WORDS];
   logic [2:0]  gear_write;
-  logic [2:0]  gear_beat;
+  logic [GEAR_BEATS-1:0] gear_beat;
   logic [5:0]  gear_used;
   logic        gear_take;
   logic [9:0]  gear_sample [8];
   logic [79:0] fifo_head;
 
-  // FIFO_ROWS is not a power of two, so the head row is selected without reading past the end.
   always_comb begin
     fifo_head = '0;
     for (int r = 0; r < FIFO_ROWS; r++) begin
-      if (fifo_read_row == 5'(r)) begin
-        fifo_head = fifo[r];
-      end
+      fifo_head = fifo_head | (fifo[r] & {80{fifo_read_select[r]}});
     end
   end
 
@@ -458,10 +465,8 @@ module dnr_normalizer #(
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       gear_sample[i] = 10'd0;
-      for (int k = 0; k < GEAR / 8; k++) begin
-        if (gear_beat == 3'(k)) begin
-          gear_sample[i] = gear[(8 * k + i) / 6][10 * ((8 * k + i) % 6) +: 10];
-        end
+      for (int k = 0; k < GEAR_BEATS; k++) begin
+        gear_sample[i] = gear_sample[i] | (gear[(8 * k + i) / 6][10 * ((8 * k + i) % 6) +: 10] & {10{gear_beat[k]}});
       end
       beat_data[10*i +: 10] = output_parked ? gear_sample[i] : fifo_head[10*i +: 10];
     end
@@ -576,18 +581,18 @@ module dnr_normalizer #(
     if (!rst_n) begin
       gear_used <= 6'd0;
       gear_write <= 3'd0;
-      gear_beat <= 3'd0;
+      gear_beat <= GEAR_BEATS'(1);
     end else begin
       gear_used <= gear_kept + (gear_load ? {3'd0, gear_samples} : 6'd0);
       if (stripe_start || (beat_push && beat_last)) begin
         gear_write <= 3'd0;
-        gear_beat <= 3'd0;
+        gear_beat <= GEAR_BEATS'(1);
       end else begin
         if (gear_load) begin
           gear_write <= gear_write + 3'd1;
         end
         if (gear_take) begin
-          gear_beat <= (gear_beat == 3'(GEAR / 8 - 1)) ? 3'd0 : gear_beat + 3'd1;
+          gear_beat <= {gear_beat[GEAR_BEATS-2:0], gear_beat[GEAR_BEATS-1]};
         end
       end
     end
