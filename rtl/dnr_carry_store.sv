@@ -331,16 +331,15 @@ module dnr_carry_store #(
   logic [2:0]        flush_line;
   logic [7:0]        flush_word_count;
   logic              flush_at_end;
-  logic [MACROS-1:0] flush_select;
-  logic              flush_odd;
+  logic [MACROS-1:0][1:0] flush_select;
   logic [MACROS-1:0] flush_ready_word;
+  logic [MACROS-1:0] flush_popped;
   logic              flush_source;
   logic              flush_load;
   logic              flush_pop;
   logic              writes_idle;
 
   assign flush_start = flush_pending & writes_idle & ~flush_active;
-  assign flush_odd = flush_word_count[0];
 
   // write pipeline: stage s holds words s and up of the row drained s cycles ago, stage 0 is the drain
   logic [101:0] drain_word [WORDS];
@@ -441,8 +440,10 @@ module dnr_carry_store #(
         pop_count[m][0] = 2'((take_words + 3'(!take_first[0])) >> 1);
         pop_count[m][1] = 2'((take_words + 3'(take_first[0])) >> 1);
       end
-      if (flush_ready_word[m] && flush_load) begin
-        pop_count[m][flush_odd] = 2'd1;
+      for (int p = 0; p < 2; p++) begin
+        if (flush_select[m][p] && flush_popped[m]) begin
+          pop_count[m][p] = 2'd1;
+        end
       end
     end
     for (int s = 0; s < WORDS; s++) begin
@@ -592,15 +593,11 @@ module dnr_carry_store #(
         flush_line <= '0;
         flush_word_count <= '0;
         flush_at_end <= row_words == 9'd1;
-        for (int m = 0; m < MACROS; m++) begin
-          flush_select[m] <= last_r0[2:0] + 3'd2 == 3'(m);
-        end
       end else if (flush_pop) begin
         if (flush_at_end) begin
           flush_word_count <= '0;
           flush_at_end <= row_words == 9'd1;
           flush_line <= flush_line + 3'd1;
-          flush_select <= {flush_select[MACROS-2:0], flush_select[MACROS-1]};
           if (flush_line == 3'd5) begin
             flush_active <= 1'b0;
           end
@@ -608,6 +605,22 @@ module dnr_carry_store #(
           flush_word_count <= flush_word_count + 8'd1;
           flush_at_end <= 9'(flush_word_count) + 9'd2 == row_words;
         end
+      end
+    end
+  end
+
+  // The flushed queue is selected one-hot by macro and parity. Each macro moves the select on
+  // from its own pop: to the other parity, or at the row's end to parity 0 of the next macro.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      if (!rst_n || stripe_start) begin
+        flush_select[m] <= '0;
+      end else if (flush_start) begin
+        flush_select[m] <= {1'b0, last_r0[2:0] + 3'd2 == 3'(m)};
+      end else if (flush_popped[m]) begin
+        flush_select[m] <= flush_at_end ? 2'b00 : {flush_select[m][0], flush_select[m][1]};
+      end else if (flush_popped[(m + MACROS - 1) % MACROS] && flush_at_end) begin
+        flush_select[m] <= 2'b01;
       end
     end
   end
@@ -622,8 +635,13 @@ module dnr_carry_store #(
   always_comb begin
     flush_head = '0;
     for (int m = 0; m < MACROS; m++) begin
-      flush_ready_word[m] = flush_active && flush_select[m] && queue_count[m][flush_odd] != '0;
-      flush_head = flush_head | (queue_entry[m][flush_odd][0] & {102{flush_select[m]}});
+      flush_ready_word[m] = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        flush_ready_word[m] = flush_ready_word[m] | (flush_select[m][p] && queue_count[m][p] != '0);
+        flush_head = flush_head | (queue_entry[m][p][0] & {102{flush_select[m][p]}});
+      end
+      flush_ready_word[m] = flush_ready_word[m] & flush_active;
+      flush_popped[m] = flush_ready_word[m] & flush_load;
     end
   end
 
