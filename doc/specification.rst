@@ -593,8 +593,8 @@ Issue rule
 A batch is *ready* when its line-buffer words have been written by the input, its QP block rows
 are present, and the output FIFO has room for the row-0 samples it completes. It is *issued* when,
 in addition, the store agrees (``store_ok``): the carried words it reads are written, and no
-macro it reads from owes more than 12 read words. The FIFO room is reserved at issue and returned as samples
-leave. An issued batch never stalls. Batches issue every 8 cycles at best, and a pass starts
+macro it reads from owes more than 12 read words. The FIFO room is reserved at issue and returned in the cycle
+after its samples leave the FIFO. An issued batch never stalls. Batches issue every 8 cycles at best, and a pass starts
 directly after the one before. STALL_CYCLES counts cycles in which a batch was ready but not
 issued for lack of a tile or store slot.
 

@@ -310,12 +310,23 @@ module dnr_normalizer #(
   // The flush's ready is a register loaded from the next room and queue use, so the room's own
   // update does not wait for the compare and for the accept's fan-out. Both outcomes of a flush
   // word are worked out ahead, and the accept, which comes from the store, only selects one.
+  // A beat read from the FIFO returns its room a cycle later, from a flop, because the read is
+  // decided at the output register beside the east pins.
   logic [7:0] room_held;
   logic [7:0] room_accepted;
   logic       ready_held;
   logic       ready_accepted;
+  logic       room_freed;
 
-  assign room_held = room + (fifo_read ? 8'd8 : 8'd0) - (norm_reserve ? {3'd0, norm_reserve_count} : 8'd0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_freed <= 1'b0;
+    end else begin
+      room_freed <= fifo_read;
+    end
+  end
+
+  assign room_held = room + (room_freed ? 8'd8 : 8'd0) - (norm_reserve ? {3'd0, norm_reserve_count} : 8'd0);
   assign room_accepted = room_held - {6'd0, flush_count};
   assign ready_held = (flush_kept <= 3'd3) && (room_held >= 8'd3);
   assign ready_accepted = (flush_used_accepted <= 3'd3) && (room_accepted >= 8'd3);
