@@ -581,7 +581,6 @@ module dnr_carry_store #(
       flush_line <= '0;
       flush_word_count <= '0;
       flush_at_end <= 1'b0;
-      flush_select <= '0;
     end else begin
       if (drain_final) begin
         flush_pending <= 1'b1;
