@@ -65,4 +65,13 @@ Bench at three lanes                  bench       none      none      none     n
 dnr3 fill a cycle ahead, 7125f40      place       -172.5    -7,807    -1.7     4         none     17,444     ``dnr3_rtl_paths.rst``
 dnr3 fill a cycle ahead, seed 7       place       -198.9    -8,696    -1.4     18        none     16,778     ``dnr3_rtl_paths.rst``
 dnr3 fill a cycle ahead, seed 3       place       -63.7     -1,975    -1.7     37        none     17,598     ``dnr3_rtl_paths.rst``
+dnr3 store queues fixed, df18975      place       -181.3    -1,344    -1.6     18        none     17,168     ``dnr3_rtl_paths.rst``
+dnr3 store queues fixed, seed 7       place       -84.4     -810      -1.7     3         none     17,133     ``dnr3_rtl_paths.rst``
+dnr3 store queues fixed, seed 3       place       -42.3     -1,122    -0.8     24        none     17,267     ``dnr3_rtl_paths.rst``
+dnr3 flush pops local, e624941        place       -187.1    -3,062    -1.3     21        none     17,338     ``dnr3_rtl_paths.rst``
+dnr3 flush pops local, seed 7         place       -88.6     -316      -1.8     2         none     17,053     ``dnr3_rtl_paths.rst``
+dnr3 flush pops local, seed 3         place       -48.1     -624      -1.6     5         none     17,307     ``dnr3_rtl_paths.rst``
+dnr3 flush select one-hot, 5a90ca0    place       -46.4     -88.5     -1.4     1         none     17,365     ``dnr3_rtl_paths.rst``
+dnr3 flush select one-hot, seed 7     place       -336.1    -42,626   -1.9     15        none     16,572     ``dnr3_rtl_paths.rst``
+dnr3 flush select one-hot, seed 3     place       -200.3    -2,720    -3.2     3         none     17,023     ``dnr3_rtl_paths.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
