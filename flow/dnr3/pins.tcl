@@ -8,22 +8,22 @@ place_edge_pins [ports_in_order $east_pins] east $east_pin_layer \
 
 # North and south edges
 # The clocks enter at the middle of the north edge, over the gap above lane 0, which carries
-# their trunk to both strips. The register interface and the resets take the north edge from the
-# line buffer band to the clocks, above the registers at the north end of the west strip, and
-# scan uses the south edge between the band and the store.
+# their trunk to both strips. Scan uses the south edge between the band and the store.
 set middle [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names [get_ports $clock_pins] \
     -region top:[expr {$middle - $clock_pin_span / 2}]-[expr {$middle + $clock_pin_span / 2}]
-set north_rest {}
-foreach pattern $north_pins {
-    foreach port [get_ports $pattern] {
-        if {[get_full_name $port] ni $clock_pins} { lappend north_rest $port }
-    }
-}
-set_io_pin_constraint -pin_names $north_rest \
-    -region top:[expr {$band_east + $pin_corner_keepout}]-[expr {$middle - $clock_pin_span}]
 set_io_pin_constraint -pin_names [get_ports $south_pins] \
     -region bottom:[expr {$band_east + $pin_corner_keepout}]-[expr {$store_west - $pin_corner_keepout}]
+
+# Register interface and resets
+# Every other north pin stays west of the lane column. A pin over the column pulls its cells to
+# whichever strip the placer reaches first, and at some seeds that put the registers, the
+# statistics and half of the fetch in the north-east corner. core_rst_n sits next to the column,
+# over the west strip, so that its route down the strip to the port flops has rows for buffers.
+set reset_west [expr {$column_west - $reset_pin_span}]
+set_io_pin_constraint -pin_names [get_ports $register_pins] \
+    -region top:[expr {$core_llx + $pin_corner_keepout}]-$reset_west
+set_io_pin_constraint -pin_names [get_ports core_rst_n] -region top:$reset_west-$column_west
 place_pins -hor_layers $east_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance $pin_corner_keepout
 
 # Every port must have its place.

@@ -61,15 +61,19 @@ set lane_orient R0
 # Pins
 # West and east pins run on horizontal layers, north and south ones on M5. West pins sit on M6
 # because M4 is blocked by the line buffer columns they cross.
+# The output handshake takes the south end of the east edge, nearest by route to the store
+# channels, where the output flops that also wait for core_rst_n can reach both pins.
 set west_pins {s_axis_pix_* s_axis_qp_*}
-set east_pins {m_axis_pix_*}
+set east_pins {m_axis_pix_tvalid m_axis_pix_tready m_axis_pix_tlast m_axis_pix_tuser m_axis_pix_tdata*}
 set north_pins {s_axil_* irq core_rst_n cfg_rst_n}
+set register_pins {s_axil_* irq cfg_rst_n}
 set clock_pins {core_clk cfg_clk}
 set south_pins {scan_en scan_in* scan_out*}
 set west_pin_layer M6
 set east_pin_layer M4
 set vertical_pin_layer M5
 set clock_pin_span 10.0
+set reset_pin_span 2.0
 
 # Power
 # The M9 straps are the block's supply pins. The top's M8 mesh stops at the lanes, whose own M8
