@@ -1123,8 +1123,13 @@ that trial placements routed there, where the first floorplan, with channels bet
 instead, had about 1,320. The derivation and the trials are in the run record *Trial
 floorplan of the top level*.
 
-The pins are those of release 1.x: input streams west on M6, the output east on M4 above the
-store, AXI4-Lite, the interrupt, the resets and the clocks north with the clocks at the middle,
-and scan south between the band and the store. The grid is release 1.x's, except that the top's
+The input streams are on the west edge on M6 and the output stream on the east edge on M4 above
+the store, with its handshake (``m_axis_pix_tvalid``, ``tready``, ``tlast``, ``tuser``) at the
+south end and the data bits north of it. The clocks are on the north edge within 5 um of its
+middle. The AXI4-Lite pins, the interrupt and ``cfg_rst_n`` take the north edge over the band and
+the west strip, and ``core_rst_n`` sits next to the lane column over the west strip, so that no
+north pin but the clocks lies over the column, which has no rows for buffers. Scan is on the
+south edge between the band and the store. The run record *Top level's placement against the
+placer's seed* gives the reasons. The grid is release 1.x's, except that the top's
 M8 and M5 straps stop at the lanes' edges and its M9 straps cross the lanes and land on their M8
 supply straps, which are the lanes' supply pins.

@@ -74,4 +74,7 @@ dnr3 flush pops local, seed 3         place       -48.1     -624      -1.6     5
 dnr3 flush select one-hot, 5a90ca0    place       -46.4     -88.5     -1.4     1         none     17,365     ``dnr3_rtl_paths.rst``
 dnr3 flush select one-hot, seed 7     place       -336.1    -42,626   -1.9     15        none     16,572     ``dnr3_rtl_paths.rst``
 dnr3 flush select one-hot, seed 3     place       -200.3    -2,720    -3.2     3         none     17,023     ``dnr3_rtl_paths.rst``
+dnr3 pins west of column, 61239b5     place       -71.9     -631.5    -1.7     3         none     17,162     ``dnr3_placement_seeds.rst``
+dnr3 pins west of column, seed 7      place       -22.5     -40.1     -3.0     7         none     17,414     ``dnr3_placement_seeds.rst``
+dnr3 pins west of column, seed 3      place       -32.6     -319.9    -1.7     6         none     17,304     ``dnr3_placement_seeds.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

@@ -1,0 +1,133 @@
+Top level's placement against the placer's seed
+===============================================
+
+After the RTL path fixes (record *Top level's long paths in the RTL*), the placed setup of
+``dnr3`` at SS was -46.4, -336.1 and -200.3 ps at the default seed, seed 7 and seed 3. This
+record holds why the placement moved that much with the seed and the pin changes that took most
+of the swing out. Every figure comes from ``make trial-route LEVEL=dnr3`` on four threads with the
+lane's views from its own level: setup at SS after placement and on the global routes, ideal
+clocks, 5% OCV. Seeds 7 and 3 repeat the placement stage from each run's own ``3_power.odb`` with
+``-random_seed`` given to every ``global_placement`` through a hook file in the build folder, so
+they are not rebuilt by make. "Before" is commit 48fbcf9 (the RTL of commit 5a90ca0), whose
+default run repeated the record's figures exactly, and "after" is commit 61239b5.
+
+Causes
+------
+
+We located every unit in the three placements by the area of its cells in each region of the
+floorplan. The default run and seed 3 put the west units (registers, statistics, fetch, QP
+buffer) in the south-west corner and the tile and the normalizer's dividers in the east strip.
+Seed 7 swapped sides: the registers and the statistics went to the north-east corner, half of
+the fetch followed them, and the normalizer's dividers, FIFO and gearbox went to the store
+channels and the south-west corner.
+
+=====================  ====================  ====================  ====================
+Cell centroid (x, y)   Before, default       Before, seed 7        Before, seed 3
+=====================  ====================  ====================  ====================
+Registers              70, 46                270, 200              64, 45
+Stripe statistics      67, 88                195, 188              70, 82
+Window fetch           64, 77                162, 155              61, 75
+Normalizer FIFO        142, 34               64, 40                142, 37
+Normalizer dividers    250, 197              130, 49               247, 198
+=====================  ====================  ====================  ====================
+
+**North pins over the lane column.** The AXI4-Lite pins ran from x 34 to 148 um and
+``core_rst_n`` sat at x 92.5 um, all over the lane column, which has no rows up to the north
+edge. For a register pin at x 148 um the east strip (x 223.6 um) is nearer than the west strip
+(x 38.2 um), so the placer could pull the registers either way, and which strip won depended on
+the seed. The registers then took the statistics, the fetch's threshold lookup and the reset's
+port flops with them.
+
+**Reset to the port flops.** ``core_rst_n`` reaches the port flops of both streams in the same
+cycle (the ready of each input stream, ``m_axis_pix_tvalid`` and ``skid_valid``, and the fetch's
+``core_done_toggle`` and ``stripe_busy`` through ``stripe_done``). The output side also waits for
+``m_axis_pix_tready``, and both inputs have 320 ps of input delay. In the default run the path to
+``core_done_toggle`` spent 136 ps in four buffers down the west strip between the pin's own
+buffer and the port-enable gate::
+
+    320.00  347.38 ^ core_rst_n (in)
+     34.73  382.11 ^ input2/Y (BUFx4f_ASAP7_75t_SL)
+    ...
+     33.28  551.84 ^ _5644_/Y (AND3x1_ASAP7_75t_SL)
+    ...
+                                -46.38   slack (VIOLATED)
+
+A buffer there drove about 44 um of route in 38 ps, so the slack that the logic leaves allows
+roughly 280 um of buffered route from the pin. The gap north of lane 0 has no rows,
+so a route along it cannot be buffered, and from a pin over the column every port flop is at
+least one strip away. The output handshake pins sat at the north end of the east edge, so the
+output flops were pulled towards the north-east while the reset pulled them west, and their
+place between the two changed with every seed.
+
+**East strip.** The strip east of the lanes is no fuller than the rest: the top's rows hold
+about 71% of their area in cells at every seed, and the placer raises its target from 0.68 to
+0.707 on its own (``GPL-0079``), so the density setting does not decide where the FIFO goes.
+
+Fixes
+-----
+
+All changes are in the pins (``flow/dnr3/pins.tcl`` and ``flow/dnr3/settings.tcl``). The outline,
+the macros, the lanes and the density are unchanged.
+
+* The AXI4-Lite pins, ``irq`` and ``cfg_rst_n`` take the north edge from x 6.5 to 36.2 um, over
+  the line-buffer band and the west strip.
+* ``core_rst_n`` sits at x 38.2 um, over the west strip next to the lane column, so its net runs
+  down the strip, which has rows for buffers, to the port flops in the south-west corner.
+* The output handshake (``m_axis_pix_tvalid``, ``tready``, ``tlast``, ``tuser``) takes the south
+  end of the east edge, from y 92 um, and the 80 data pins follow north of it. The output flops
+  that also wait for the reset then have the store channels within reach of both pins.
+
+We also tried the reset pin at x 130 um and at x 228 um, a placement region for the four output
+handshake flops in the store channel at x 174 to 191 um, and rows in the gap north of lane 0.
+The middle pin was worse at seeds 7 and 3, the east pin at the default seed, the region moved the
+rest of the placement (seed 3 went to -287.5 ps with 101 tracks of overflow), and rows in the gap
+pulled cells into a 2 um band (-405.6 ps at the default seed). Moving the input handshake to the
+south end of the west edge gave 0.0 ps placed at the default seed but -173.1 and -242.9 ps at
+seeds 7 and 3, so it was left out.
+
+Results
+-------
+
+======================================  ===========================  ===========================
+Figure, default / seed 7 / seed 3       Before (48fbcf9)             After (61239b5)
+======================================  ===========================  ===========================
+Placed WNS (ps)                         -46.4 / -336.1 / -200.3      -71.9 / -22.5 / -32.6
+Placed TNS (ps)                         -88.5 / -42,626 / -2,720     -631.5 / -40.1 / -319.9
+Global route WNS (ps)                   -39.7 / -325.7 / -170.5      -92.7 / -43.2 / -33.3
+Global route TNS (ps)                   -143.4 / -59,132 / -1,961    -716.0 / -592.3 / -478.9
+Global route overflow (tracks)          1 / 15 / 3                   3 / 7 / 6
+Reset pin, worst on global routes (ps)  -39.7 / -202.4 / -170.5      none within 5%
+Registers' centroid x (um)              70 / 270 / 64                66 / 134 / 62
+Statistics' centroid x (um)             67 / 195 / 70                61 / 91 / 73
+Normalizer FIFO's centroid x (um)       142 / 64 / 142               143 / 87 / 143
+======================================  ===========================  ===========================
+
+After the change every seed keeps the registers, the statistics and the fetch west of the
+column and the tile and the dividers in the east strip, and no path from ``core_rst_n`` is among
+the endpoints within 5% of the period. The worst paths are now the input and output handshakes
+at the default seed and a few unit-internal paths::
+
+    -92.7 ps  20  top -> u_line_buffer    s_axis_pix_tlast -> u_line_buffer.pix_error        (default)
+    -69.7 ps   2  top -> u_window_fetch   m_axis_pix_tready -> u_window_fetch.core_done_toggle (default)
+    -43.2 ps   7  u_normalizer            head_valid[0] -> flush_ready                        (seed 7)
+    -33.3 ps  20  top -> u_line_buffer    s_axis_pix_tvalid -> u_line_buffer.rows_left[11]   (seed 3)
+
+``make layout-check LEVEL=dnr3`` passed on both DEFs of the after run (0 targets missed).
+
+Open
+----
+
+The aim of about -35 ps at every seed is met at seeds 7 and 3 but not at the default seed, where
+the placement is 36.9 ps worse than before. The runs in between show that a change of under
+1 um in one pin's place moves the default run's worst path by 40 ps or more (the first run of the
+same pins with ``core_rst_n`` at x 37.5 um gave -34.7 ps placed and -13.1 ps on the global
+routes), so what is left is spread within a unit rather than units changing sides. The input
+handshake pins at the north end of the west edge, about 100 um from the line buffer's input
+control in the south-west corner, are the next candidate, together with the stitching of the
+lanes' scan segments, which placed a divider flop beside lane 1 at seed 7 in one of the trials.
+The normalizer's FIFO still leaves the store channels at seed 7 (x 87 um), without a path of its
+own in the worst list.
+
+Not run: clock tree, detailed routing, sign-off timing and any seed beyond the three named.
+The trials were run from copies of the stages in the build folder, and only the after run is
+rebuilt by make.
