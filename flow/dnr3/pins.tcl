@@ -26,11 +26,18 @@ set_io_pin_constraint -pin_names [get_ports $register_pins] \
 set_io_pin_constraint -pin_names [get_ports core_rst_n] -region top:$reset_west-$column_west
 place_pins -hor_layers $east_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance $pin_corner_keepout
 
-# Every port must have its place.
+# Every port must have its place, and keeps it.
+# place_pins leaves its pins movable, and the first spread of the placement stage lets movable
+# pins float. That spread decides the scan chains, so the pins are fixed here for it to see them.
 set unplaced {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
+    set bpin [lindex [$bterm getBPins] 0]
+    if {[$bpin getPlacementStatus] eq "NONE"} {
+        lappend unplaced [$bterm getName]
+    } else {
+        $bpin setPlacementStatus FIRM
+    }
 }
 if {[llength $unplaced]} {
     error "pins: [llength $unplaced] ports have no place, such as [lrange $unplaced 0 4]"

@@ -61,9 +61,10 @@ set lane_orient R0
 # Pins
 # West and east pins run on horizontal layers, north and south ones on M5. West pins sit on M6
 # because M4 is blocked by the line buffer columns they cross.
-# The output handshake takes the south end of the east edge, nearest by route to the store
-# channels, where the output flops that also wait for core_rst_n can reach both pins.
-set west_pins {s_axis_pix_* s_axis_qp_*}
+# Each stream's handshake takes the south end of its edge, with the data bits north of it. The
+# input stream's control sits in the south-west corner, and the output flops that also wait for
+# core_rst_n can reach both of their pins only from the store channels.
+set west_pins {s_axis_pix_tvalid s_axis_pix_tready s_axis_pix_tlast s_axis_pix_tuser s_axis_pix_tdata* s_axis_qp_*}
 set east_pins {m_axis_pix_tvalid m_axis_pix_tready m_axis_pix_tlast m_axis_pix_tuser m_axis_pix_tdata*}
 set north_pins {s_axil_* irq core_rst_n cfg_rst_n}
 set register_pins {s_axil_* irq cfg_rst_n}
