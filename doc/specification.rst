@@ -1124,8 +1124,9 @@ instead, had about 1,320. The derivation and the trials are in the run record *T
 floorplan of the top level*.
 
 The input streams are on the west edge on M6 and the output stream on the east edge on M4 above
-the store, with its handshake (``m_axis_pix_tvalid``, ``tready``, ``tlast``, ``tuser``) at the
-south end and the data bits north of it. The clocks are on the north edge within 5 um of its
+the store. On both edges the pixel stream's handshake (``tvalid``, ``tready``, ``tlast``,
+``tuser``) takes the south end and its data bits follow north of it, and the QP stream takes the
+north end of the west edge. The clocks are on the north edge within 5 um of its
 middle. The AXI4-Lite pins, the interrupt and ``cfg_rst_n`` take the north edge over the band and
 the west strip, and ``core_rst_n`` sits next to the lane column over the west strip, so that no
 north pin but the clocks lies over the column, which has no rows for buffers. Scan is on the

@@ -77,4 +77,7 @@ dnr3 flush select one-hot, seed 3     place       -200.3    -2,720    -3.2     3
 dnr3 pins west of column, 61239b5     place       -71.9     -631.5    -1.7     3         none     17,162     ``dnr3_placement_seeds.rst``
 dnr3 pins west of column, seed 7      place       -22.5     -40.1     -3.0     7         none     17,414     ``dnr3_placement_seeds.rst``
 dnr3 pins west of column, seed 3      place       -32.6     -319.9    -1.7     6         none     17,304     ``dnr3_placement_seeds.rst``
+dnr3 handshakes south, 52c195a        place       0.0       0.0       -1.7     2         none     17,267     ``dnr3_placement_seeds.rst``
+dnr3 handshakes south, seed 7         place       -53.8     -507.8    -3.3     35        none     17,341     ``dnr3_placement_seeds.rst``
+dnr3 handshakes south, seed 3         place       -9.3      -9.3      -0.8     0         none     17,258     ``dnr3_placement_seeds.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

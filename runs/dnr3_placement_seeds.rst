@@ -4,12 +4,13 @@ Top level's placement against the placer's seed
 After the RTL path fixes (record *Top level's long paths in the RTL*), the placed setup of
 ``dnr3`` at SS was -46.4, -336.1 and -200.3 ps at the default seed, seed 7 and seed 3. This
 record holds why the placement moved that much with the seed and the pin changes that took most
-of the swing out. Every figure comes from ``make trial-route LEVEL=dnr3`` on four threads with the
+of the swing out. Every figure comes from the stages of ``make trial-route LEVEL=dnr3`` on four threads with the
 lane's views from its own level: setup at SS after placement and on the global routes, ideal
 clocks, 5% OCV. Seeds 7 and 3 repeat the placement stage from each run's own ``3_power.odb`` with
 ``-random_seed`` given to every ``global_placement`` through a hook file in the build folder, so
 they are not rebuilt by make. "Before" is commit 48fbcf9 (the RTL of commit 5a90ca0), whose
-default run repeated the record's figures exactly, and "after" is commit 61239b5.
+default run repeated the record's figures exactly. The fixes went in two steps, commits 61239b5
+and 52c195a.
 
 Causes
 ------
@@ -59,9 +60,26 @@ least one strip away. The output handshake pins sat at the north end of the east
 output flops were pulled towards the north-east while the reset pulled them west, and their
 place between the two changed with every seed.
 
+**Input handshake and the first spread.** With the north pins moved (commit 61239b5) the worst
+paths at the default seed and seed 3 ran from ``s_axis_pix_tlast`` and ``s_axis_pix_tvalid`` to
+the line buffer's input control (``pix_error``, ``rows_left``), -92.7 and -33.3 ps on the global
+routes. Those pins sat at the north end of the west edge (y 171 to 177 um), after the 80 data
+bits, while the control that they feed lies in the south-west corner at y 55 to 85 um. A trial
+that moved them to the south end of the edge came within the aim at the default seed and seed 3
+(-34.7 and -34.3 ps on the global routes) but lost 294.4 ps at seed 7 inside the statistics unit:
+``survivor_sum[18]`` and ``[19]``, the last flops of their chain before a segment of lane 0, were
+placed at (223.7, 180) um, beside the east strip, while the rest of the unit was west. The
+placement stage spreads the cells once with ``-skip_io`` and stitches the chains by location
+from that spread, and ``-skip_io`` lets every pin that is not fixed float. ``place_pins`` leaves
+the north and south pins movable (144 of them, against 180 fixed west and east pins), so the
+chains were stitched from a spread that had not seen the register pins or the reset.
+
 **East strip.** The strip east of the lanes is no fuller than the rest: the top's rows hold
 about 71% of their area in cells at every seed, and the placer raises its target from 0.68 to
-0.707 on its own (``GPL-0079``), so the density setting does not decide where the FIFO goes.
+0.707 on its own (``GPL-0079``), so the density setting does not decide where the FIFO
+goes. When the normalizer's output end does take the east strip (seed 3 after the second step,
+FIFO at (271.8, 202.7) um), the store's ``fill_sums`` register is pushed down into the east store channels and the store
+control spreads along the row.
 
 Fixes
 -----
@@ -76,58 +94,67 @@ the macros, the lanes and the density are unchanged.
 * The output handshake (``m_axis_pix_tvalid``, ``tready``, ``tlast``, ``tuser``) takes the south
   end of the east edge, from y 92 um, and the 80 data pins follow north of it. The output flops
   that also wait for the reset then have the store channels within reach of both pins.
+* The input stream's handshake takes the south end of the west edge in the same way, nearest to
+  the line buffer's input control, with its data bits and the QP stream north of it
+  (commit 52c195a).
+* Every pin is fixed once it is placed, so that the first spread, and with it the chains, sees
+  the north and south pins too (commit 52c195a).
 
 We also tried the reset pin at x 130 um and at x 228 um, a placement region for the four output
 handshake flops in the store channel at x 174 to 191 um, and rows in the gap north of lane 0.
 The middle pin was worse at seeds 7 and 3, the east pin at the default seed, the region moved the
 rest of the placement (seed 3 went to -287.5 ps with 101 tracks of overflow), and rows in the gap
 pulled cells into a 2 um band (-405.6 ps at the default seed). Moving the input handshake to the
-south end of the west edge gave 0.0 ps placed at the default seed but -173.1 and -242.9 ps at
-seeds 7 and 3, so it was left out.
+south end of the west edge together with the QP stream gave 0.0 ps placed at the default seed
+but -173.1 and -242.9 ps at seeds 7 and 3, and fixing the pins without the new input order left
+``s_axis_pix_tlast`` to ``pix_error`` at -135.9 ps on the global routes at the default seed.
 
 Results
 -------
 
-======================================  ===========================  ===========================
-Figure, default / seed 7 / seed 3       Before (48fbcf9)             After (61239b5)
-======================================  ===========================  ===========================
-Placed WNS (ps)                         -46.4 / -336.1 / -200.3      -71.9 / -22.5 / -32.6
-Placed TNS (ps)                         -88.5 / -42,626 / -2,720     -631.5 / -40.1 / -319.9
-Global route WNS (ps)                   -39.7 / -325.7 / -170.5      -92.7 / -43.2 / -33.3
-Global route TNS (ps)                   -143.4 / -59,132 / -1,961    -716.0 / -592.3 / -478.9
-Global route overflow (tracks)          1 / 15 / 3                   3 / 7 / 6
-Reset pin, worst on global routes (ps)  -39.7 / -202.4 / -170.5      none within 5%
-Registers' centroid x (um)              70 / 270 / 64                66 / 134 / 62
-Statistics' centroid x (um)             67 / 195 / 70                61 / 91 / 73
-Normalizer FIFO's centroid x (um)       142 / 64 / 142               143 / 87 / 143
-======================================  ===========================  ===========================
+The middle column is commit 61239b5 and the right column commit 52c195a.
 
-After the change every seed keeps the registers, the statistics and the fetch west of the
-column and the tile and the dividers in the east strip, and no path from ``core_rst_n`` is among
-the endpoints within 5% of the period. The worst paths are now the input and output handshakes
-at the default seed and a few unit-internal paths::
+======================================  ==========================  ==========================  ==========================
+Figure, default / seed 7 / seed 3       Before (48fbcf9)            North pins (61239b5)        Handshakes, fixed (52c195a)
+======================================  ==========================  ==========================  ==========================
+Placed WNS (ps)                         -46.4 / -336.1 / -200.3     -71.9 / -22.5 / -32.6       0.0 / -53.8 / -9.3
+Placed TNS (ps)                         -88.5 / -42,626 / -2,720    -631.5 / -40.1 / -319.9     0.0 / -507.8 / -9.3
+Global route WNS (ps)                   -39.7 / -325.7 / -170.5     -92.7 / -43.2 / -33.3       -4.8 / -58.8 / -117.4
+Global route TNS (ps)                   -143.4 / -59,132 / -1,961   -716.0 / -592.3 / -478.9    -7.1 / -1,213 / -3,528
+Global route overflow (tracks)          1 / 15 / 3                  3 / 7 / 6                   2 / 35 / 0
+Registers' centroid x (um)              70 / 270 / 64               66 / 134 / 62               60 / 132 / 57
+Statistics' centroid x (um)             67 / 195 / 70               61 / 91 / 73                68 / 127 / 66
+Normalizer FIFO's centroid x (um)       142 / 64 / 142              143 / 87 / 143              142 / 86 / 272
+======================================  ==========================  ==========================  ==========================
 
-    -92.7 ps  20  top -> u_line_buffer    s_axis_pix_tlast -> u_line_buffer.pix_error        (default)
-    -69.7 ps   2  top -> u_window_fetch   m_axis_pix_tready -> u_window_fetch.core_done_toggle (default)
-    -43.2 ps   7  u_normalizer            head_valid[0] -> flush_ready                        (seed 7)
-    -33.3 ps  20  top -> u_line_buffer    s_axis_pix_tvalid -> u_line_buffer.rows_left[11]   (seed 3)
+After both steps every seed keeps the registers, the statistics and the fetch west of the
+column and the tile and the dividers in the east strip. On the global routes every class that
+starts at the top level's pins or flops is within 27.0 ps of met at every seed (worst
+``m_axis_pix_tready`` to ``core_done_toggle``, -12.1 ps at seed 3, and ``core_reset_stage2`` to
+``flush_ready``, -27.0 ps at seed 7), where ``core_rst_n`` alone reached -202.4 ps before. The worst
+on the global routes at each seed is::
 
-``make layout-check LEVEL=dnr3`` passed on both DEFs of the after run (0 targets missed).
+     -4.8 ps    1  u_stripe_stats      count_q[0] -> add_survivors_q[6]              (default)
+    -58.8 ps   66  u_normalizer -> top  m_axis_pix_tdata[77] -> its port              (seed 7)
+   -117.4 ps  656  u_carry_store       take_select[4] -> fill_sums[310]               (seed 3)
+
+``make layout-check LEVEL=dnr3`` passed on both DEFs after each step (0 targets missed).
 
 Open
 ----
 
-The aim of about -35 ps at every seed is met at seeds 7 and 3 but not at the default seed, where
-the placement is 36.9 ps worse than before. The runs in between show that a change of under
-1 um in one pin's place moves the default run's worst path by 40 ps or more (the first run of the
-same pins with ``core_rst_n`` at x 37.5 um gave -34.7 ps placed and -13.1 ps on the global
-routes), so what is left is spread within a unit rather than units changing sides. The input
-handshake pins at the north end of the west edge, about 100 um from the line buffer's input
-control in the south-west corner, are the next candidate, together with the stitching of the
-lanes' scan segments, which placed a divider flop beside lane 1 at seed 7 in one of the trials.
-The normalizer's FIFO still leaves the store channels at seed 7 (x 87 um), without a path of its
-own in the worst list.
+The aim of about -35 ps at every seed is met after placement at the default seed and seed 3,
+and on the global routes at the default seed only. What is left depends on where the
+normalizer's output end lands. At seed 7 the FIFO and the gearbox sit in the south-west corner
+(x 86 um) and the output data flops are short of the east pins, and at seed 3 they take the
+north-east corner and the store's fill register is pushed into the store channels, where the
+take gather (``take_select`` to ``fill_sums``, already short at seed 7 in the second round of RTL
+fixes) misses by 117.4 ps. The one region that we tried, for four flops, moved the rest of the
+placement, and the density target is not what decides (above), so the output end was left to
+the placer. A density trial was not run. The runs also show that a small change of the pins alone
+moves a seed's worst path by 40 ps or more: the first run of the north pins with ``core_rst_n``
+at x 37.5 um in place of 38.2 um gave -34.7 ps placed at the default seed against -71.9 ps.
 
 Not run: clock tree, detailed routing, sign-off timing and any seed beyond the three named.
-The trials were run from copies of the stages in the build folder, and only the after run is
-rebuilt by make.
+The trials were run from copies of the stages in the build folder, and only the default run of
+commit 52c195a is rebuilt by make (it repeated the trial's figures exactly).
