@@ -85,6 +85,13 @@ set macro_straps {
     fakeram_256x128 {0.12 2.16}
 }
 
+# Placement
+# The top's cells fill about 71% of its rows, above the shared target of 0.68, so at that target
+# the placer pushed whole units out of the strips that they belong in, the normalizer's FIFO into
+# the south-west or the north-east corner depending on the seed. A target a few points above the
+# mean lets each region keep its own units.
+set place_density 0.75
+
 # Routing layers
 # Routes across the store have nothing but M6 and M7 over the macros, since M4 is blocked there,
 # and the two-lane block overflowed on about 1,400 gcell edges with the uniform reserve.
