@@ -80,4 +80,7 @@ dnr3 pins west of column, seed 3      place       -32.6     -319.9    -1.7     6
 dnr3 handshakes south, 52c195a        place       0.0       0.0       -1.7     2         none     17,267     ``dnr3_placement_seeds.rst``
 dnr3 handshakes south, seed 7         place       -53.8     -507.8    -3.3     35        none     17,341     ``dnr3_placement_seeds.rst``
 dnr3 handshakes south, seed 3         place       -9.3      -9.3      -0.8     0         none     17,258     ``dnr3_placement_seeds.rst``
+dnr3 density 0.75, 8a786d0            place       0.0       0.0       -2.6     6         none     17,279     ``dnr3_placement_seeds.rst``
+dnr3 density 0.75, seed 7             place       -22.8     -61.3     -1.5     0         none     17,141     ``dnr3_placement_seeds.rst``
+dnr3 density 0.75, seed 3             place       0.0       0.0       -2.3     5         none     17,316     ``dnr3_placement_seeds.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

@@ -3,14 +3,14 @@ Top level's placement against the placer's seed
 
 After the RTL path fixes (record *Top level's long paths in the RTL*), the placed setup of
 ``dnr3`` at SS was -46.4, -336.1 and -200.3 ps at the default seed, seed 7 and seed 3. This
-record holds why the placement moved that much with the seed and the pin changes that took most
-of the swing out. Every figure comes from the stages of ``make trial-route LEVEL=dnr3`` on four threads with the
-lane's views from its own level: setup at SS after placement and on the global routes, ideal
-clocks, 5% OCV. Seeds 7 and 3 repeat the placement stage from each run's own ``3_power.odb`` with
-``-random_seed`` given to every ``global_placement`` through a hook file in the build folder, so
-they are not rebuilt by make. "Before" is commit 48fbcf9 (the RTL of commit 5a90ca0), whose
-default run repeated the record's figures exactly. The fixes went in two steps, commits 61239b5
-and 52c195a.
+record holds why the placement moved that much with the seed and the pin and density changes
+that took most of the swing out. Every figure comes from the stages of
+``make trial-route LEVEL=dnr3`` on four threads with the lane's views from its own level: setup at
+SS after placement and on the global routes, ideal clocks, 5% OCV. Seeds 7 and 3 repeat the
+placement stage from each run's own ``3_power.odb`` with ``-random_seed`` given to every
+``global_placement`` through a hook file in the build folder, so they are not rebuilt by make.
+"Before" is commit 48fbcf9 (the RTL of commit 5a90ca0), whose default run repeated the record's
+figures exactly. The fixes went in three steps, commits 61239b5, 52c195a and 8a786d0.
 
 Causes
 ------
@@ -74,18 +74,20 @@ from that spread, and ``-skip_io`` lets every pin that is not fixed float. ``pla
 the north and south pins movable (144 of them, against 180 fixed west and east pins), so the
 chains were stitched from a spread that had not seen the register pins or the reset.
 
-**East strip.** The strip east of the lanes is no fuller than the rest: the top's rows hold
-about 71% of their area in cells at every seed, and the placer raises its target from 0.68 to
-0.707 on its own (``GPL-0079``), so the density setting does not decide where the FIFO
-goes. When the normalizer's output end does take the east strip (seed 3 after the second step,
-FIFO at (271.8, 202.7) um), the store's ``fill_sums`` register is pushed down into the east store channels and the store
-control spreads along the row.
+**East strip.** The top's cells fill about 71% of its rows at every seed (17,213 um2 of cells
+without taps on 24,400 um2 of rows in the default run), and the strip east of the lanes is no
+fuller than the rest. The shared target density of 0.68 is below that mean, and the placer
+raises its target only late in the run (to 0.707, ``GPL-0079``), so until then every region is
+over its target and units are spread into whichever region has room. After the second step the
+normalizer's FIFO sat in the store channels at the default seed (x 142 um), in the south-west
+corner at seed 7 (x 86 um) and in the north-east corner at seed 3 (at (271.8, 202.7) um), where it
+pushed the store's ``fill_sums`` register down into the east store channels.
 
 Fixes
 -----
 
-All changes are in the pins (``flow/dnr3/pins.tcl`` and ``flow/dnr3/settings.tcl``). The outline,
-the macros, the lanes and the density are unchanged.
+All changes are in the pins and the placement density (``flow/dnr3/pins.tcl`` and
+``flow/dnr3/settings.tcl``). The outline, the macros, the lanes and the keep-outs are unchanged.
 
 * The AXI4-Lite pins, ``irq`` and ``cfg_rst_n`` take the north edge from x 6.5 to 36.2 um, over
   the line-buffer band and the west strip.
@@ -99,62 +101,66 @@ the macros, the lanes and the density are unchanged.
   (commit 52c195a).
 * Every pin is fixed once it is placed, so that the first spread, and with it the chains, sees
   the north and south pins too (commit 52c195a).
+* The top's placement density is 0.75, a few points above the mean fill, so that each region can
+  keep its own units (commit 8a786d0). The FIFO then stays in the store channels at x 138 to
+  140 um at all three seeds, and ``fill_sums`` in the east strip.
 
-We also tried the reset pin at x 130 um and at x 228 um, a placement region for the four output
-handshake flops in the store channel at x 174 to 191 um, and rows in the gap north of lane 0.
-The middle pin was worse at seeds 7 and 3, the east pin at the default seed, the region moved the
-rest of the placement (seed 3 went to -287.5 ps with 101 tracks of overflow), and rows in the gap
-pulled cells into a 2 um band (-405.6 ps at the default seed). Moving the input handshake to the
-south end of the west edge together with the QP stream gave 0.0 ps placed at the default seed
-but -173.1 and -242.9 ps at seeds 7 and 3, and fixing the pins without the new input order left
-``s_axis_pix_tlast`` to ``pix_error`` at -135.9 ps on the global routes at the default seed.
+Trials that we made and did not keep: the reset pin at x 130 um and at x 228 um, a placement
+region for the four output handshake flops in the store channel at x 174 to 191 um, and rows in
+the gap north of lane 0. The middle pin was worse at seeds 7 and 3, the east pin at the default
+seed, the region moved the rest of the placement (seed 3 went to -287.5 ps with 101 tracks of
+overflow), and rows in the gap pulled cells into a 2 um band (-405.6 ps at the default seed).
+Moving the input handshake to the south end of the west edge together with the QP stream gave
+0.0 ps placed at the default seed but -173.1 and -242.9 ps at seeds 7 and 3, and fixing the pins
+without the new input order left ``s_axis_pix_tlast`` to ``pix_error`` at -135.9 ps on the global routes at the default seed.
 
 Results
 -------
 
-The middle column is commit 61239b5 and the right column commit 52c195a.
+=================================  =========================  ========================  ======================  ====================
+Figure, default / seed 7 / seed 3  Before (48fbcf9)           North pins (61239b5)      Handshakes (52c195a)    Density (8a786d0)
+=================================  =========================  ========================  ======================  ====================
+Placed WNS (ps)                    -46.4 / -336.1 / -200.3    -71.9 / -22.5 / -32.6     0.0 / -53.8 / -9.3      0.0 / -22.8 / 0.0
+Placed TNS (ps)                    -88.5 / -42,626 / -2,720   -631.5 / -40.1 / -319.9   0.0 / -507.8 / -9.3     0.0 / -61.3 / 0.0
+Global route WNS (ps)              -39.7 / -325.7 / -170.5    -92.7 / -43.2 / -33.3     -4.8 / -58.8 / -117.4   +6.8 / -82.4 / -27.2
+Global route TNS (ps)              -143.4 / -59,132 / -1,961  -716.0 / -592.3 / -478.9  -7.1 / -1,213 / -3,528  0.0 / -481.2 / -44.3
+Global route overflow (tracks)     1 / 15 / 3                 3 / 7 / 6                 2 / 35 / 0              6 / 0 / 5
+Registers' centroid x (um)         70 / 270 / 64              66 / 134 / 62             60 / 132 / 57           63 / 80 / 57
+Statistics' centroid x (um)        67 / 195 / 70              61 / 91 / 73              68 / 127 / 66           63 / 79 / 62
+Normalizer FIFO's centroid x (um)  142 / 64 / 142             143 / 87 / 143            142 / 86 / 272          138 / 140 / 138
+=================================  =========================  ========================  ======================  ====================
 
-======================================  ==========================  ==========================  ==========================
-Figure, default / seed 7 / seed 3       Before (48fbcf9)            North pins (61239b5)        Handshakes, fixed (52c195a)
-======================================  ==========================  ==========================  ==========================
-Placed WNS (ps)                         -46.4 / -336.1 / -200.3     -71.9 / -22.5 / -32.6       0.0 / -53.8 / -9.3
-Placed TNS (ps)                         -88.5 / -42,626 / -2,720    -631.5 / -40.1 / -319.9     0.0 / -507.8 / -9.3
-Global route WNS (ps)                   -39.7 / -325.7 / -170.5     -92.7 / -43.2 / -33.3       -4.8 / -58.8 / -117.4
-Global route TNS (ps)                   -143.4 / -59,132 / -1,961   -716.0 / -592.3 / -478.9    -7.1 / -1,213 / -3,528
-Global route overflow (tracks)          1 / 15 / 3                  3 / 7 / 6                   2 / 35 / 0
-Registers' centroid x (um)              70 / 270 / 64               66 / 134 / 62               60 / 132 / 57
-Statistics' centroid x (um)             67 / 195 / 70               61 / 91 / 73                68 / 127 / 66
-Normalizer FIFO's centroid x (um)       142 / 64 / 142              143 / 87 / 143              142 / 86 / 272
-======================================  ==========================  ==========================  ==========================
+After the three steps every seed keeps the registers, the statistics and the fetch in the
+south-west corner and the west strip, the normalizer's FIFO and gearbox in the store channels,
+and the tile, the dividers and ``fill_sums`` in the east strip. On the global routes every class
+that starts at the top level's pins or flops is no worse than -35.7 ps at every seed (worst
+``core_reset_stage2`` to the normalizer's ``flush_ready``, -35.7 ps at seed 7, and ``core_rst_n``
+to ``core_done_toggle``, -12.9 ps at seed 7), where ``core_rst_n`` alone reached -202.4 ps before.
+The worst on the global routes at each seed is::
 
-After both steps every seed keeps the registers, the statistics and the fetch west of the
-column and the tile and the dividers in the east strip. On the global routes every class that
-starts at the top level's pins or flops is within 27.0 ps of met at every seed (worst
-``m_axis_pix_tready`` to ``core_done_toggle``, -12.1 ps at seed 3, and ``core_reset_stage2`` to
-``flush_ready``, -27.0 ps at seed 7), where ``core_rst_n`` alone reached -202.4 ps before. The worst
-on the global routes at each seed is::
+      6.8 ps   40  u_carry_store  take_cursor[10] -> queue_entry[3094]     (default)
+    -82.4 ps  134  u_carry_store  take_select[0] -> fill_sums[361]         (seed 7)
+    -27.2 ps    3  top -> u_normalizer  core_reset_stage2 -> flush_ready   (seed 3)
 
-     -4.8 ps    1  u_stripe_stats      count_q[0] -> add_survivors_q[6]              (default)
-    -58.8 ps   66  u_normalizer -> top  m_axis_pix_tdata[77] -> its port              (seed 7)
-   -117.4 ps  656  u_carry_store       take_select[4] -> fill_sums[310]               (seed 3)
-
-``make layout-check LEVEL=dnr3`` passed on both DEFs after each step (0 targets missed).
+``make layout-check LEVEL=dnr3`` passed on both DEFs after each step (0 targets missed). The
+placed cell area of the runs after each step lies between 17,141 and 17,414 um2, and their
+placed hold between -0.8 and -3.3 ps.
 
 Open
 ----
 
-The aim of about -35 ps at every seed is met after placement at the default seed and seed 3,
-and on the global routes at the default seed only. What is left depends on where the
-normalizer's output end lands. At seed 7 the FIFO and the gearbox sit in the south-west corner
-(x 86 um) and the output data flops are short of the east pins, and at seed 3 they take the
-north-east corner and the store's fill register is pushed into the store channels, where the
-take gather (``take_select`` to ``fill_sums``, already short at seed 7 in the second round of RTL
-fixes) misses by 117.4 ps. The one region that we tried, for four flops, moved the rest of the
-placement, and the density target is not what decides (above), so the output end was left to
-the placer. A density trial was not run. The runs also show that a small change of the pins alone
-moves a seed's worst path by 40 ps or more: the first run of the north pins with ``core_rst_n``
-at x 37.5 um in place of 38.2 um gave -34.7 ps placed at the default seed against -71.9 ps.
+The aim of about -35 ps at every seed is met after placement at all three seeds, and on the
+global routes at the default seed and seed 3. At seed 7 the store's take gather
+(``take_select`` to ``fill_sums``, 134 endpoints) misses by 82.4 ps on the global routes. It
+gathers one queue word from each of the eight macros along 200 um of store row, and it was
+already the store's worst at seed 7 in the second round of RTL fixes (-174.9 ps), so it wants the
+RTL rather than the floorplan. The runs also show how much a small change moves one seed: the
+first run of the north pins with ``core_rst_n`` at x 37.5 um in place of 38.2 um gave -34.7 ps
+placed at the default seed against -71.9 ps. Three seeds are a small sample of that spread.
+
+A density of 0.75 leaves less room for the tree and repair than 0.68 did. Detailed routing at
+this density was not run, and the global routes gave at most 6 tracks of overflow.
 
 Not run: clock tree, detailed routing, sign-off timing and any seed beyond the three named.
 The trials were run from copies of the stages in the build folder, and only the default run of
-commit 52c195a is rebuilt by make (it repeated the trial's figures exactly).
+each commit is rebuilt by make (each repeated its trial's figures exactly, where one was made).
