@@ -12,6 +12,12 @@ placement stage from each run's own ``3_power.odb`` with ``-random_seed`` given 
 "Before" is commit 48fbcf9 (the RTL of commit 5a90ca0), whose default run repeated the record's
 figures exactly. The fixes went in three steps, commits 61239b5, 52c195a and 8a786d0.
 
+.. image:: dnr3_placement_seeds.png
+
+The picture is the seed 7 placement at commit 8a786d0, drawn by ``scripts/unit_picture.py`` from
+its ``4_place.def``. Before the change the same seed had the registers, the statistics and half of
+the fetch in the north-east corner (record *Top level's long paths in the RTL*).
+
 Causes
 ------
 
