@@ -164,6 +164,16 @@ RTL rather than the floorplan. The runs also show how much a small change moves 
 first run of the north pins with ``core_rst_n`` at x 37.5 um in place of 38.2 um gave -34.7 ps
 placed at the default seed against -71.9 ps. Three seeds are a small sample of that spread.
 
+The output handshake is still the most fragile class. ``core_done_toggle`` and ``stripe_busy``
+take ``m_axis_pix_tready`` from the south end of the east edge and ``core_rst_n`` from the north
+edge over the west strip, both with 320 ps of input delay, and only the store channels under the
+middle of the column are within reach of both. The placer does not see the detour that the
+column forces, so it can still put them in the south-west corner. A trial of this commit with 20
+um of rows under the clock pins in the gap north of lane 0, kept free by a soft blockage for the
+clock tree's roots, kept every unit on its side but placed ``core_done_toggle`` at (82.8, 89.4) um
+at seed 7, and ``m_axis_pix_tready`` to it missed by 203.3 ps on the global routes (placed
+0.0 / -193.1 / -42.3 ps, global routes -10.8 / -203.3 / -55.5 ps at the three seeds).
+
 A density of 0.75 leaves less room for the tree and repair than 0.68 did. Detailed routing at
 this density was not run, and the global routes gave at most 6 tracks of overflow.
 
