@@ -1,6 +1,6 @@
 # Top pins: streams in west and out east, registers, clocks and resets north, scan south
 
-# Streams in bus order
+# Streams, each handshake first and then its bus in order
 place_edge_pins [ports_in_order $west_pins] west $west_pin_layer \
     [expr {$core_lly + $pin_corner_keepout}] [expr {$core_ury - $pin_corner_keepout}]
 place_edge_pins [ports_in_order $east_pins] east $east_pin_layer \
@@ -26,7 +26,7 @@ set_io_pin_constraint -pin_names [get_ports $register_pins] \
 set_io_pin_constraint -pin_names [get_ports core_rst_n] -region top:$reset_west-$column_west
 place_pins -hor_layers $east_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance $pin_corner_keepout
 
-# Every port must have its place, and keeps it.
+# Every port placed and fixed
 # place_pins leaves its pins movable, and the first spread of the placement stage lets movable
 # pins float. That spread decides the scan chains, so the pins are fixed here for it to see them.
 set unplaced {}
