@@ -156,7 +156,8 @@ signoff-level: final equiv-layout
 signoff-dnr3:
 	status=0; for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory checks-dnr3 || status=1; exit $$status
 
 own-checks:
 	@$(call run_steps,own-checks,$(OWN_CHECKS))
@@ -214,6 +215,107 @@ acc-tile-check: $(LAYOUT_DIR)/8_final.odb
 
 reset-xcheck:
 	XCHECK_OUT=$(CHECKS_DIR)/xcheck sh tools/reset_xcheck.sh
+
+# Own checks of the derivative across both levels
+# make checks-dnr3 judges the routed lane and top together, as one flat design where a check
+# needs it, and prints one line for each check. It fails if any check fails or cannot run, and
+# a check that runs past FLAT_CHECK_TIMEOUT seconds counts as failed. The inputs can be given on
+# make's command line, such as a broken copy of a netlist in build/.
+FLAT_DIR := $(BUILD)/checks-dnr3
+FLAT_TIMEOUT := 3600
+LANE_LAYOUT := $(BUILD)/dnr_lane/layout
+TOP_LAYOUT := $(BUILD)/dnr3/layout
+LANE_NETLIST := $(LANE_LAYOUT)/8_final.v
+TOP_NETLIST := $(TOP_LAYOUT)/8_final.v
+LANE_SPEF := $(LANE_LAYOUT)/views/dnr_lane_SS.spef
+TOP_SPEF := $(TOP_LAYOUT)/views/dnr3_SS.spef
+LANE_CHAINS := $(LANE_LAYOUT)/views/dnr_lane_scan_chains.txt
+TOP_CHAINS := $(TOP_LAYOUT)/scan_chains.txt
+FLAT_SDC_DIR := constraints
+FLAT_DESIGN = CHECK_TOP=dnr CHECK_NETLISTS="$(LANE_NETLIST) $(TOP_NETLIST)" \
+	CHECK_PARASITICS="dnr $(TOP_SPEF) dnr_lane $(LANE_SPEF)" CHECK_WORK=$(FLAT_DIR)/netlist
+FLAT_TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)-$(corner)))
+FLAT_CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)-$(corner)))
+DNR3_CHECKS := flat-timing flat-clock flat-scan flat-ir flat-slvt flat-acc-tile flat-reset-xcheck flat-layout-check
+
+.PHONY: checks-dnr3 flat-timing flat-clock flat-scan flat-ir flat-slvt flat-acc-tile flat-reset-xcheck flat-layout-check
+checks-dnr3:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; for check in $(DNR3_CHECKS); do \
+	  timeout $(FLAT_TIMEOUT) $(MAKE) --no-print-directory $$check > $(FLAT_DIR)/$$check.log 2>&1; status=$$?; \
+	  summary=$$(grep -E '^(flat|scan|ir|slvt|acc_tile|reset_xcheck|layout)[ :]' $(FLAT_DIR)/$$check.log | tail -1); \
+	  if [ $$status -eq 0 ]; then echo "checks-dnr3 $$check: passed, $$summary"; \
+	  elif [ $$status -eq 124 ]; then echo "checks-dnr3 $$check: FAILED, no result in $(FLAT_TIMEOUT) s"; failed=$$((failed + 1)); \
+	  else echo "checks-dnr3 $$check: FAILED, $${summary:-no result} (see $(FLAT_DIR)/$$check.log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks-dnr3: $$failed of $(words $(DNR3_CHECKS)) checks failed"; test $$failed -eq 0
+
+# Setup and hold at SS and FF in both modes, one timer session each
+flat-timing-%: FORCE
+	@mkdir -p $(FLAT_DIR)/timing
+	CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	CHECK_SDC=$(FLAT_SDC_DIR)/dnr3_$(word 1,$(subst -, ,$*)).sdc CHECK_REPORT=$(FLAT_DIR)/timing/$*.txt $(FLAT_DESIGN) \
+		$(PNR) $(CHECK_PNR_FLAGS) scripts/check_flat_timing.tcl > $(FLAT_DIR)/timing/$*.log 2>&1 \
+		|| { grep -m 20 '^FAIL' $(FLAT_DIR)/timing/$*.txt || tail -12 $(FLAT_DIR)/timing/$*.log; exit 1; }
+
+flat-timing:
+	rm -f $(FLAT_TIMING_RUNS:%=$(FLAT_DIR)/timing/%.txt)
+	status=0; $(MAKE) --no-print-directory -k $(FLAT_TIMING_RUNS:%=flat-timing-%) || status=1; \
+	head -1 $(FLAT_DIR)/timing/func-SS.txt 2>/dev/null; \
+	for run in $(FLAT_TIMING_RUNS); do \
+	  grep -h -E '^(func|shift) ' $(FLAT_DIR)/timing/$$run.txt 2>/dev/null || echo "$$run: no result"; \
+	done; \
+	grep -h '^crossing' $(FLAT_DIR)/timing/*.txt | sort -t' ' -k4,4g | head -8; \
+	echo "flat timing: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) over $(words $(FLAT_TIMING_RUNS)) modes and corners"; exit $$status
+
+# Insertion and skew at every sink of both levels, at SS, TT and FF in both modes
+flat-clock-%: FORCE
+	@mkdir -p $(FLAT_DIR)/clock
+	CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	CHECK_SDC=$(FLAT_SDC_DIR)/dnr3_$(word 1,$(subst -, ,$*)).sdc CHECK_REPORT=$(FLAT_DIR)/clock/$*.txt $(FLAT_DESIGN) \
+		$(PNR) $(CHECK_PNR_FLAGS) scripts/check_clock_tree.tcl > $(FLAT_DIR)/clock/$*.log 2>&1 \
+		|| { grep -m 20 '^FAIL' $(FLAT_DIR)/clock/$*.txt || tail -12 $(FLAT_DIR)/clock/$*.log; exit 1; }
+
+flat-clock:
+	rm -f $(FLAT_CLOCK_RUNS:%=$(FLAT_DIR)/clock/%.txt)
+	status=0; $(MAKE) --no-print-directory -k $(FLAT_CLOCK_RUNS:%=flat-clock-%) || status=1; \
+	{ echo '$(CLOCK_TABLE_RULE)'; \
+	  echo 'clock          mode  corner   sinks   min_ps   max_ps  mean_ps  skew_ps'; \
+	  echo '$(CLOCK_TABLE_RULE)'; \
+	  for run in $(FLAT_CLOCK_RUNS); do \
+	    grep -E '^(core_clk|cfg_clk|both)(/reg|/macro)? +(func|shift) ' $(FLAT_DIR)/clock/$$run.txt 2>/dev/null \
+	      || echo "$$run: no result"; \
+	  done; \
+	  echo '$(CLOCK_TABLE_RULE)'; } > $(FLAT_DIR)/clock/insertion.rst; \
+	cat $(FLAT_DIR)/clock/insertion.rst; grep -h '^clock-path slew' $(FLAT_DIR)/clock/*.txt | sort -u; \
+	echo "flat clock: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) over $(words $(FLAT_CLOCK_RUNS)) modes and corners"; exit $$status
+
+# Shift through all 16 chains of the top netlist with the lanes' netlists
+flat-scan:
+	python3 scripts/check_scan.py --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) \
+		--block-chains dnr_lane=$(LANE_CHAINS) --count 16 --bench tests/scan/dnr_scan_tb.sv --top dnr_scan_tb \
+		--out $(FLAT_DIR)/scan --jobs $(CHECK_THREADS)
+
+# Static drop of each level against its share
+FLAT_IR_SIGNOFF := $(BUILD)/signoff
+flat-ir:
+	python3 scripts/check_ir.py --level dnr3=2.0 --level dnr_lane=1.0 --blocks 'g_lane' \
+		--signoff $(FLAT_IR_SIGNOFF) --build $(BUILD)
+
+flat-slvt:
+	python3 scripts/check_slvt.py --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST)
+
+flat-acc-tile:
+	python3 scripts/check_acc_tile.py --netlist $(TOP_NETLIST)
+
+flat-reset-xcheck:
+	XCHECK_OUT=$(FLAT_DIR)/xcheck sh tools/reset_xcheck.sh
+
+# The floorplan and scan check of each level, on its own floorplan and placed DEF
+flat-layout-check:
+	status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level layout-check || status=1; \
+	done; echo "layout check: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) at $(LEVELS)"; exit $$status
 
 # Continuous integration
 # Release 1.2 is built and checked from its release commit by its own continuous integration,

@@ -15,31 +15,43 @@ set skew_limit 60.0
 set clock_names {core_clk cfg_clk}
 
 # Libraries and layout
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform_dir/lib/NLDM
-set macro_masters {fakeregfile_128x64 fakeram_256x128}
-foreach vt {LVT SLVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+# With CHECK_NETLISTS the levels are read as one flat design, each with its own parasitics.
+if {[info exists ::env(CHECK_NETLISTS)]} {
+    source [file join [file dirname [info script]] flat_design.tcl]
+} else {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+    set lib_dir $platform_dir/lib/NLDM
+    set macro_masters {fakeregfile_128x64 fakeram_256x128}
+    foreach vt {LVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+        }
     }
-}
-foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
+    foreach master $macro_masters {
+        read_liberty $lib_dir/$master.lib
+    }
+
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavor {L SL} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform_dir/lef/$master.lef
+    }
+    read_def $def_file
+
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    read_spef $spef_file
+    set block_names {}
 }
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavor {L SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+proc original_names {text} {
+    set map {}
+    dict for {plain original} $::block_names { lappend map $plain/ $original/ }
+    string map $map $text
 }
-foreach master $macro_masters {
-    read_lef $platform_dir/lef/$master.lef
-}
-read_def $def_file
-
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-read_spef $spef_file
 
 # Sinks by clock
 set sinks [dict create]
@@ -56,7 +68,7 @@ foreach pin [lsort -unique $register_pins] {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
     if {[llength $clocks] != 1 || [lindex $clocks 0] ni $clock_names} {
-        lappend problems "sink [get_full_name $pin] has clocks '$clocks'"
+        lappend problems "sink [original_names [get_full_name $pin]] has clocks '$clocks'"
         continue
     }
     dict lappend sinks [lindex $clocks 0] $pin
@@ -100,8 +112,8 @@ dict for {clock pins} $sinks {
         lappend rows [list $clock/$kind [llength $part] $part_low $part_high \
             [expr {[tcl::mathop::+ {*}$part] / [llength $part]}] [expr {$part_high - $part_low}]]
     }
-    set earliest [get_full_name [lindex $pins [lsearch -exact -real $arrivals $low]]]
-    set latest [get_full_name [lindex $pins [lsearch -exact -real $arrivals $high]]]
+    set earliest [original_names [get_full_name [lindex $pins [lsearch -exact -real $arrivals $low]]]]
+    set latest [original_names [get_full_name [lindex $pins [lsearch -exact -real $arrivals $high]]]]
     lappend extremes [format "%s earliest %.1f ps at %s, latest %.1f ps at %s" $clock $low $earliest $high $latest]
     if {$high > $insertion_limit} {
         lappend problems [format "%s insertion %.1f ps at %s over %.0f ps" $clock $high $latest $insertion_limit]
@@ -120,13 +132,20 @@ if {[llength $everything] > 0} {
 }
 
 # Clock-path slew, where the constraints bound it
-# The limit is read from the SDC text, since the timer keeps no query for it.
+# The limit is read from the SDC text and the files that it sources beside it, since the timer
+# keeps no query for it.
 set slew_limit ""
 set sdc_text ""
-foreach file [concat [list $sdc_file] [glob -nocomplain [file dirname $sdc_file]/dnr_flow.sdc]] {
+set sdc_files [list $sdc_file]
+while {[llength $sdc_files] > 0} {
+    set sdc_files [lassign $sdc_files file]
     set channel [open $file]
-    append sdc_text [read $channel] "\n"
+    set text [read $channel]
     close $channel
+    append sdc_text $text "\n"
+    foreach {-> name} [regexp -all -inline -line {^\s*source\s.*?(\w+\.sdc)\]?\s*$} $text] {
+        lappend sdc_files [file join [file dirname $file] $name]
+    }
 }
 foreach line [regexp -all -inline -line {^\s*set_max_transition\s.*-clock_path.*$} $sdc_text] {
     foreach word $line {
@@ -136,35 +155,25 @@ foreach line [regexp -all -inline -line {^\s*set_max_transition\s.*-clock_path.*
     }
 }
 
-proc tree_pins {net} {
-    set found {}
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        lappend found $pin
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {![string match BUF* $master] && ![string match INV* $master] && ![string match ICG* $master]} continue
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-            lappend found $output
-            set next [get_nets -quiet -of_objects $output]
-            if {$next ne ""} { lappend found {*}[tree_pins $next] }
-        }
-    }
-    return $found
-}
-
+# Every pin from the clock ports to the sinks, buffers, gates and the blocks' trees among them
 set slew_worst ""
 if {$slew_limit ne ""} {
     set slew_count 0
+    set slew_misses 0
     set slew_worst 0.0
-    foreach clock $clock_names {
-        foreach pin [tree_pins [get_nets -of_objects [get_ports $clock]]] {
+    dict for {clock pins} $sinks {
+        # A net stands for its drivers, so the walk starts at the last buffer or gate of each sink.
+        foreach pin [lsort -unique [concat $pins [get_fanin -flat -to [get_nets -of_objects $pins]]]] {
             incr slew_count
             set slew [get_property $pin slew_max]
             if {$slew > $slew_worst} { set slew_worst $slew }
-            if {$slew > $slew_limit} {
-                lappend problems [format "%s slew %.1f ps at %s over %s ps" $clock $slew [get_full_name $pin] $slew_limit]
+            if {$slew > $slew_limit && [incr slew_misses] <= 20} {
+                lappend problems [format "%s slew %.1f ps at %s over %s ps" $clock $slew [original_names [get_full_name $pin]] $slew_limit]
             }
         }
+    }
+    if {$slew_misses > 20} {
+        lappend problems "[expr {$slew_misses - 20}] more clock pins over the slew limit"
     }
 }
 

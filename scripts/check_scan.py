@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift through every chain of a level's routed netlist, in Verilator.
+"""Scan shift through every chain of a routed netlist, or of both levels together, in Verilator.
 
 Seen to fail on copies of the inputs: scan_out[3] and scan_out[4] swapped in the netlist, one clock gate's SE
 moved to a functional net, and chain 12 one flop short in scan_chains.txt.
@@ -18,14 +18,17 @@ PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
 REPEATERS = ("BUF", "INV", "CKINV", "HB")
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--netlist", default="build/layout/8_final.v")
+parser.add_argument("--netlist", action="append", help="routed netlist, blocks first; given once for each level")
 parser.add_argument("--chains", default="build/layout/scan_chains.txt")
+parser.add_argument("--block-chains", action="append", default=[], metavar="MODULE=TABLE",
+                    help="chain table of a block whose segments the top's chains name")
 parser.add_argument("--out", default="build/checks/scan")
 parser.add_argument("--count", type=int, default=16, help="chains that the level must have")
 parser.add_argument("--bench", default="tests/scan/dnr_scan_tb.sv")
 parser.add_argument("--top", default="dnr_scan_tb")
 parser.add_argument("--jobs", type=int, default=4)
 args = parser.parse_args()
+args.netlist = args.netlist or ["build/layout/8_final.v"]
 os.chdir(REPO)
 os.makedirs(args.out, exist_ok=True)
 failures = []
@@ -36,49 +39,147 @@ def fail(message):
     failures.append(message)
 
 
-# Chain table
-chains = {}
-with open(args.chains) as table:
-    for line in table:
-        words = line.split()
-        if words and words[0] == "chain":
-            index, clock, length, inverting = int(words[1]), words[2], int(words[3]), int(words[4])
-            chains[index] = (clock, length, inverting)
+# Chain tables
+def read_chains(path):
+    chains = {}
+    current = None
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain" and len(words) == 5:
+                current = {"clock": words[2], "length": int(words[3]), "inverting": int(words[4]),
+                           "flops": [], "segments": []}
+                chains[int(words[1])] = current
+            elif words[0] == "segment" and len(words) == 5 and current is not None:
+                current["segments"].append((words[1].replace("\\", ""), int(words[2]), int(words[3]), int(words[4])))
+            elif len(words) == 1 and current is not None:
+                current["flops"].append(words[0].replace("\\", ""))
+            else:
+                sys.exit("scan: FAIL, %s line %d cannot be read: %s" % (path, number, line.strip()))
+    return chains
+
+
+chains = read_chains(args.chains)
 if sorted(chains) != list(range(args.count)):
     sys.exit("scan: %s lists chains %s, not 0 to %d" % (args.chains, sorted(chains), args.count - 1))
+block_chains = {}
+for entry in args.block_chains:
+    module, _, path = entry.partition("=")
+    block_chains[module] = read_chains(path)
+
+# Each chain's length and polarity from its flops and segments. Every flop inverts, since SDFH has only QN.
+for module, table in block_chains.items():
+    for index, chain in sorted(table.items()):
+        if chain["segments"] or len(chain["flops"]) != chain["length"] or chain["inverting"] != chain["length"] % 2:
+            fail("%s chain %d lists %d flops, but its header gives length %d inverting %d"
+                 % (module, index, len(chain["flops"]), chain["length"], chain["inverting"]))
+for index, chain in sorted(chains.items()):
+    length = len(chain["flops"])
+    inverting = length % 2
+    for instance, segment, segment_length, segment_inverting in chain["segments"]:
+        length += segment_length
+        inverting ^= segment_inverting
+    if (length, inverting) != (chain["length"], chain["inverting"]):
+        fail("chain %d adds up to length %d inverting %d, but its header gives %d %d"
+             % (index, length, inverting, chain["length"], chain["inverting"]))
+
+# Chains of one clock stay within one flop of each other.
+by_clock = {}
+for index, chain in sorted(chains.items()):
+    by_clock.setdefault(chain["clock"], []).append(chain["length"])
+for clock, lengths in sorted(by_clock.items()):
+    print("scan: %s %d chains of %d to %d flops" % (clock, len(lengths), min(lengths), max(lengths)))
+    if max(lengths) - min(lengths) > 1:
+        fail("%s chains differ by %d flops" % (clock, max(lengths) - min(lengths)))
+
 with open(os.path.join(args.out, "chains.hex"), "w") as table:
     for index in range(args.count):
-        clock, length, inverting = chains[index]
-        table.write("%08x\n" % (length * 2 + inverting))
+        table.write("%08x\n" % (chains[index]["length"] * 2 + chains[index]["inverting"]))
 
 # Instances of the netlist
-netlist = open(args.netlist).read()
+netlist = "\n".join(open(path).read() for path in args.netlist)
+defined = set(re.findall(r"^\s*module\s+(\w+)", netlist, re.M))
 instance_pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.M | re.S)
 connection_pattern = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 masters = set()
 driver_of = {}
 clock_gates = []
+scan_flops = {}
+block_instances = {}
+module = None
 for match in instance_pattern.finditer(netlist):
     master, name, body = match.groups()
-    if master in ("module", "input", "output", "wire", "assign"):
+    if master == "module":
+        module = name
+        continue
+    if master in ("input", "output", "wire", "assign"):
+        continue
+    if master in defined:
+        block_instances.setdefault(module, []).append((master, name.replace("\\", "").strip()))
         continue
     masters.add(master)
+    if master.startswith("SDF"):
+        scan_flops.setdefault(module, set()).add(name.replace("\\", "").strip())
     if master.startswith(REPEATERS):
         pins = {pin: net.strip() for pin, net in connection_pattern.findall(body)}
         if "Y" in pins and "A" in pins:
-            driver_of[pins["Y"]] = (master, pins["A"])
+            driver_of[module, pins["Y"]] = (master, pins["A"])
     elif master.startswith("ICG"):
         pins = {pin: net.strip() for pin, net in connection_pattern.findall(body)}
-        clock_gates.append((name, pins.get("SE")))
+        clock_gates.append((module, name, pins.get("SE")))
+
+# Every scan flop of each level on exactly one chain, and every block segment used once
+def compare_flops(level, table, flops):
+    listed = [flop for chain in table.values() for flop in chain["flops"]]
+    twice = len(listed) - len(set(listed))
+    missing = flops - set(listed)
+    unknown = set(listed) - flops
+    if twice or missing or unknown:
+        fail("%s: %d flops listed twice, %d scan flops on no chain (%s), %d listed flops not in the netlist (%s)"
+             % (level, twice, len(missing), " ".join(sorted(missing)[:3]), len(unknown), " ".join(sorted(unknown)[:3])))
+    else:
+        print("scan: %s has %d scan flops, each on one chain" % (level, len(flops)))
+
+
+top_modules = [name for name in scan_flops if name not in block_chains]
+if len(top_modules) != 1:
+    fail("cannot tell the top module among %s" % sorted(scan_flops))
+else:
+    top = top_modules[0]
+    compare_flops(top, chains, scan_flops[top])
+    used = {}
+    for index, chain in chains.items():
+        for instance, segment, segment_length, segment_inverting in chain["segments"]:
+            used.setdefault(instance, []).append(segment)
+    for master, instance in block_instances.get(top, []):
+        if master not in block_chains:
+            fail("no chain table given for block %s" % master)
+            continue
+        table = block_chains[master]
+        if sorted(used.pop(instance, [])) != sorted(table):
+            fail("%s segments on the top's chains are not exactly its chains %s" % (instance, sorted(table)))
+    for instance in used:
+        fail("segments of %s, which is no block instance" % instance)
+    for index, chain in chains.items():
+        for instance, segment, segment_length, segment_inverting in chain["segments"]:
+            master = dict((name, kind) for kind, name in block_instances.get(top, [])).get(instance)
+            block = block_chains.get(master, {}).get(segment)
+            if block and (block["length"], block["inverting"]) != (segment_length, segment_inverting):
+                fail("chain %d gives %s segment %d as %d %d, its block table as %d %d" % (
+                    index, instance, segment, segment_length, segment_inverting, block["length"], block["inverting"]))
+for module, table in block_chains.items():
+    compare_flops(module, table, scan_flops.get(module, set()))
 
 # Clock gates open in shift
 # Every test enable must come from scan_en through buffers and an even number of inverters.
-for name, net in clock_gates:
+for module, name, net in clock_gates:
     inversions = 0
     seen = set()
-    while net is not None and net != "scan_en" and net in driver_of and net not in seen:
+    while net is not None and net != "scan_en" and (module, net) in driver_of and net not in seen:
         seen.add(net)
-        master, net = driver_of[net]
+        master, net = driver_of[module, net]
         inversions += master.startswith(("INV", "CKINV"))
     if net != "scan_en" or inversions % 2:
         fail("clock gate %s has SE from %s, not from scan_en" % (name, net))
@@ -170,7 +271,7 @@ if failures:
 # Build and run
 build_dir = os.path.join(args.out, "obj")
 sources = [os.path.join(args.out, "cells.v"), "tb/models/fakeram_256x128.v", "tb/models/fakeregfile_128x64.v",
-           args.netlist, args.bench]
+           *args.netlist, args.bench]
 command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--threads", "1", "--top-module", args.top,
            "--Mdir", build_dir, "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-Wno-SPECIFYIGN",
            "--x-initial", "unique", "--x-assign", "unique", "-CFLAGS", "-O1", "--timescale", "1ns/1ps"] + sources
@@ -184,3 +285,4 @@ with open(os.path.join(args.out, "run.log"), "w") as log:
 print(run.stdout.strip())
 if run.returncode != 0 or "SCAN PASS" not in run.stdout:
     sys.exit("scan: FAIL (see %s/run.log)" % args.out)
+print("scan: PASS, %d chains shifted" % args.count)
