@@ -233,7 +233,7 @@ LANE_CHAINS := $(LANE_LAYOUT)/views/dnr_lane_scan_chains.txt
 TOP_CHAINS := $(TOP_LAYOUT)/scan_chains.txt
 FLAT_SDC_DIR := constraints
 FLAT_DESIGN = CHECK_TOP=dnr CHECK_NETLISTS="$(LANE_NETLIST) $(TOP_NETLIST)" \
-	CHECK_PARASITICS="dnr $(TOP_SPEF) dnr_lane $(LANE_SPEF)" CHECK_WORK=$(FLAT_DIR)/netlist
+	CHECK_PARASITICS="$(if $(TOP_SPEF),dnr $(TOP_SPEF)) dnr_lane $(LANE_SPEF)" CHECK_WORK=$(FLAT_DIR)/netlist
 FLAT_TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)-$(corner)))
 FLAT_CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)-$(corner)))
 DNR3_CHECKS := flat-timing flat-clock flat-scan flat-ir flat-slvt flat-acc-tile flat-reset-xcheck flat-layout-check
@@ -312,10 +312,18 @@ flat-reset-xcheck:
 	XCHECK_OUT=$(FLAT_DIR)/xcheck sh tools/reset_xcheck.sh
 
 # The floorplan and scan check of each level, on its own floorplan and placed DEF
+# The check runs here without the stage rules, whose hashes hold the thread count of the build
+# and would redo the layout under another one.
 flat-layout-check:
-	status=0; for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level layout-check || status=1; \
-	done; echo "layout check: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) at $(LEVELS)"; exit $$status
+	unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; status=0; \
+	for level in $(LEVELS); do \
+	  for stage in 2_scan:floorplan 4_place:placed; do \
+	    LEVEL=$$level PNR_THREADS=1 CHECK_DEF=$(BUILD)/$$level/layout/$${stage%:*}.def CHECK_STAGE=$${stage#*:} \
+	      $(PNR) $(CHECK_PNR_FLAGS) flow/$$level/check_floorplan.tcl > $(FLAT_DIR)/layout_$${level}_$${stage%:*}.log 2>&1 \
+	      || { status=1; grep -E '^MISS|missed' $(FLAT_DIR)/layout_$${level}_$${stage%:*}.log \
+	           || tail -5 $(FLAT_DIR)/layout_$${level}_$${stage%:*}.log; }; \
+	  done; \
+	done; echo "layout check: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) at $(LEVELS), floorplan and placed"; exit $$status
 
 # Continuous integration
 # Release 1.2 is built and checked from its release commit by its own continuous integration,

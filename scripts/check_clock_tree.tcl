@@ -12,7 +12,6 @@ set report_file $::env(CHECK_REPORT)
 
 set insertion_limit 380.0
 set skew_limit 60.0
-set clock_names {core_clk cfg_clk}
 
 # Libraries and layout
 # With CHECK_NETLISTS the levels are read as one flat design, each with its own parasitics.
@@ -54,6 +53,9 @@ proc original_names {text} {
 }
 
 # Sinks by clock
+# Every clock of the constraints must reach sinks, core_clk and cfg_clk at the top and the lane's
+# core_clk at its own level.
+set clock_names [lmap clock [all_clocks] { get_name $clock }]
 set sinks [dict create]
 foreach clock $clock_names { dict set sinks $clock {} }
 set problems {}
@@ -126,8 +128,8 @@ if {[llength $everything] > 0} {
     set low [tcl::mathfunc::min {*}$everything]
     set high [tcl::mathfunc::max {*}$everything]
     lappend rows [list both [llength $everything] $low $high [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}] [expr {$high - $low}]]
-    if {$high - $low > $skew_limit} {
-        lappend problems [format "skew between core_clk and cfg_clk %.1f ps over %.0f ps" [expr {$high - $low}] $skew_limit]
+    if {[llength $clock_names] > 1 && $high - $low > $skew_limit} {
+        lappend problems [format "skew between %s %.1f ps over %.0f ps" [join $clock_names " and "] [expr {$high - $low}] $skew_limit]
     }
 }
 

@@ -25,7 +25,7 @@ foreach pin [all_registers -clock_pins] {
     if {[dict exists $block_names [lindex [split $name /] 0]]} { incr block_registers }
     if {[llength [get_property $pin clocks]] == 0} { lappend unclocked $name }
 }
-if {$block_registers == 0} {
+if {[dict size $block_names] > 0 && $block_registers == 0} {
     lappend problems "no register of a block was linked"
 }
 foreach pin [lrange $unclocked 0 9] {
@@ -62,7 +62,7 @@ dict for {plain original} $block_names {
         }
     }
 }
-if {[llength $crossing] == 0} {
+if {[dict size $block_names] > 0 && [llength $crossing] == 0} {
     lappend problems "no timed path crosses a block boundary"
 }
 
