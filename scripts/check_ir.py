@@ -13,7 +13,7 @@ parser.add_argument("--level", action="append", required=True, metavar="NAME=PER
                     help="level and its share of the drop, such as dnr_lane=1.0")
 parser.add_argument("--signoff", default="build/signoff", help="folder of sign-off's runs, one folder a level")
 parser.add_argument("--build", default="build", help="build folder, whose LEVEL/layout/ir_estimate holds the flow's estimate")
-parser.add_argument("--blocks", default="", help="instance pattern of the hardened blocks at the top, such as 'g_lane'")
+parser.add_argument("--blocks", default="", help="regular expression for the names of the hardened blocks at the top")
 parser.add_argument("--supply", type=float, default=0.63, help="supply at SS, in volts")
 parser.add_argument("--power-net", default="VDD")
 args = parser.parse_args()
@@ -55,7 +55,7 @@ def read_drops(path, net):
             pins += 1
             if drop > worst[0]:
                 worst = (drop, row[0])
-            if args.blocks and re.match(args.blocks, row[0].replace("\\", "")) and drop > worst_block[0]:
+            if args.blocks and re.fullmatch(args.blocks, row[0].replace("\\", "")) and drop > worst_block[0]:
                 worst_block = (drop, row[0])
     if pins == 0:
         raise ValueError("no pin voltages")
