@@ -24,7 +24,7 @@ proc liberty_files {corner} {
     foreach master $kit_macros {
         lappend files $lib_dir/$master.lib
     }
-    # A hardened block has a model at SS and FF only, each made in its own session.
+    # A hardened block has a model at each corner, each made in its own session.
     foreach block $hardened_blocks {
         set corner_name [dict get {SS slow TT typical FF fast} $corner]
         set model [block_view $block ${block}_$corner_name.lib]
@@ -185,7 +185,8 @@ proc clock_pin_arrival {pin clock corner} {
 }
 
 # Clock sinks as the project's clock check counts them
-# Every register and macro clock pin is a sink. A clock gate's latch is not.
+# Every register and macro clock pin is a sink. A clock gate's latch is not, and neither is a
+# hardened block's clock pin, whose registers come later by the block's own tree.
 proc clock_sink_pins {} {
     set pins [all_registers -clock_pins]
     foreach cell [get_cells -filter "ref_name =~ fake*"] {
@@ -195,7 +196,8 @@ proc clock_sink_pins {} {
     }
     set sinks {}
     foreach pin [lsort -unique $pins] {
-        if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match ICG* $master] && $master ni $::hardened_blocks} {
             lappend sinks $pin
         }
     }
@@ -296,3 +298,82 @@ proc ports_in_order {patterns} {
 }
 
 source [file join [file dirname [info script]] report.tcl]
+
+# Insertion of a hardened block's own tree from its clock pin, as its model carries it: the rise
+# delay of the pin's min_clock_tree_path and max_clock_tree_path tables at the given input slew
+proc block_tree_delays {model pin slew} {
+    set file [open $model]
+    set text [read $file]
+    close $file
+    set templates {}
+    foreach {-> name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
+        dict set templates $name [split $index ,]
+    }
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} { error "clock: $model has no pin $pin" }
+    set delays {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind" $text $start]
+        if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+            error "clock: $model gives pin $pin no $kind table"
+        }
+        lappend delays [table_at [dict get $templates $template] [split $values ,] $slew]
+    }
+    return $delays
+}
+
+proc table_at {index values x} {
+    set last [expr {[llength $index] - 1}]
+    for {set i 0} {$i < $last - 1 && $x > [lindex $index $i+1]} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index $i+1]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values $i+1]
+    expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+# Clock pins of the hardened blocks, as {instance pin_name model_file} triples
+proc block_clock_pins {} {
+    set found {}
+    foreach block $::hardened_blocks {
+        set clock_pin [dict get $::block_clock_ports $block]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne $block} continue
+            lappend found [list $inst $clock_pin $block]
+        }
+    }
+    return $found
+}
+
+# Clock at the registers inside each hardened block at one corner, as {pin arrival mean spread}:
+# the arrival at its clock pin, midway as the register mean counts it, plus the half-sum of its
+# model's tree tables at the pin's slew, and the spread of its own registers from its last stage
+# report. The tables hold the earliest sink early and the latest late, so their span is no skew.
+proc block_register_arrivals {corner} {
+    set found {}
+    foreach entry [block_clock_pins] {
+        lassign $entry inst clock_pin block
+        set pin [get_pins [string map {\\ ""} [$inst getName]]/$clock_pin]
+        set arrival [clock_pin_arrival $pin core_clk $corner]
+        if {$arrival eq ""} {
+            error "clock: core_clk does not reach [get_full_name $pin]"
+        }
+        set slew [get_property $pin [expr {$corner eq "fast" ? "slew_min_rise" : "slew_max_rise"}]]
+        lassign [block_tree_delays [block_view $block ${block}_$corner.lib] $clock_pin $slew] low high
+        lappend found [list [get_full_name $pin] $arrival [expr {$arrival + ($low + $high) / 2}] \
+            [block_register_spread $block $corner]]
+    }
+    return $found
+}
+
+proc block_register_spread {block corner} {
+    set report $::repo_dir/build/$block/layout/reports/8_final.txt
+    if {[info exists ::env(BLOCK_VIEW_DIR_$block)]} { return 0.0 }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {![regexp "core_clk_latency_${corner}_ps\\s+(\\S+) \\.\\. (\\S+)," $text -> low high]} {
+        error "clock: $report gives no core_clk latency at $corner"
+    }
+    expr {$high - $low}
+}

@@ -91,6 +91,22 @@ proc clock_figures {} {
             set all [concat $all $arrivals]
         }
         lappend figures clocks_skew_${corner}_ps [format %.1f [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+
+        # Registers of both levels, each block's taken at its mean and own spread
+        if {[llength $::hardened_blocks]} {
+            set low [tcl::mathfunc::min {*}$all]
+            set high [tcl::mathfunc::max {*}$all]
+            set pins {}
+            foreach entry [block_register_arrivals $corner] {
+                lassign $entry pin arrival mean spread
+                lappend pins [format %.1f $arrival]
+                set low [expr {min($low, $mean - $spread / 2)}]
+                set high [expr {max($high, $mean + $spread / 2)}]
+            }
+            lappend figures block_clock_pins_${corner}_ps [join $pins ", "]
+            lappend figures levels_latency_${corner}_ps [format "%.1f .. %.1f" $low $high]
+            lappend figures levels_skew_${corner}_ps [format %.1f [expr {$high - $low}]]
+        }
     }
 
     # Every sink at SS as the project's clock check counts it, macro clock pins and both clocks

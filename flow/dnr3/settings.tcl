@@ -10,10 +10,9 @@ set input_port_clocks {
 }
 
 # Libraries
-# The lanes have models at SS and FF only, so the top is timed at those two corners.
 set kit_macros {fakeregfile_128x64 fakeram_256x128}
 set hardened_blocks {dnr_lane}
-set timing_corners {slow fast}
+set block_clock_ports {dnr_lane clk}
 
 # Floorplan
 # The die is 1.5 times as wide as it is tall and sized so that the cells of both levels, every
@@ -98,3 +97,4 @@ set scan_pin_edge south
 set cts_max_skew 50
 set insertion_target 380
 set tree_skew_target 45
+set clock_balance_tolerance 8

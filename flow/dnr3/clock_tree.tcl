@@ -1,0 +1,268 @@
+# Top clock trees: registers and SRAMs on both trees, lanes' clock pins ahead by their own tree
+
+set dbu [$block getDefUnits]
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    list $x $y
+}
+
+proc timer_name {iterm} {
+    string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock pins off the nets while the trees are built
+# The tree builder would put the SRAMs and the lanes on a macro tree of their own and clock them
+# well ahead of the registers. SRAM clock pins are hung on the register tree once it stands, and
+# each lane's gate is hung where its lane's registers come out at the register mean.
+set lane_gates {}
+foreach entry [block_clock_pins] {
+    lassign $entry lane clock_pin
+    set gate [[[$lane findITerm $clock_pin] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+        error "clock: [$lane getName] is not clocked from a clock gate"
+    }
+    set gate_clock [[$gate getInst] findITerm CLK]
+    lappend lane_gates [list $lane $clock_pin $gate_clock [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
+}
+
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $kit_macros} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+        lappend macro_clock_pins $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+}
+
+# Trees
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_tool_options
+
+# SRAM clock pins onto the register tree
+# Each pin gets a buffer of the leaf type, driven from the net above the tree's leaf buffer
+# nearest to it. Only the tree's own leaf buffers count, since a net behind a clock gate or the
+# root also drives registers and a macro hung there comes out far early.
+proc clock_leaves {net} {
+    set leaves {}
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    set leaves [concat $leaves [clock_leaves [$term getNet]]]
+                }
+            }
+        } else {
+            set drives_register 1
+        }
+    }
+    if {$drives_register} { lappend leaves $net }
+    return $leaves
+}
+
+foreach {iterm net_name} $macro_clock_pins {
+    lassign [pin_xy $iterm] x y
+    set best ""
+    foreach leaf [clock_leaves [$block findNet $net_name]] {
+        foreach term [$leaf getITerms] {
+            if {![$term isOutputSignal] || ![string match clkbuf_leaf_* [[$term getInst] getName]]} continue
+            lassign [pin_xy $term] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $term
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        $iterm connect [$block findNet $net_name]
+        continue
+    }
+    set leaf_buffer [$best getInst]
+    $iterm connect [[$leaf_buffer findITerm A] getNet]
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins [timer_name $iterm]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_macro -net_name clk_macro
+}
+puts "clock: [expr {[llength $macro_clock_pins] / 2}] SRAM clock pins on register tree buffers"
+
+# One insertion for both clocks
+# cfg_clk has far fewer sinks and comes out shallower. Buffers at the root of the earlier clock
+# bring its register mean to that of the other, since every path between them is single-cycle.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set balance_buffer [lindex $cts_buffers end]
+for {set step 0} {$step < 20} {incr step} {
+    set core_mean [mean_clock_arrival core_clk slow]
+    set cfg_mean [mean_clock_arrival cfg_clk slow]
+    puts [format "clock: mean arrival at slow, core_clk %.1f ps, cfg_clk %.1f ps" $core_mean $cfg_mean]
+    if {abs($core_mean - $cfg_mean) <= $clock_balance_tolerance} break
+    set early [expr {$core_mean < $cfg_mean ? "core_clk" : "cfg_clk"}]
+    insert_buffer -buffer_cell $balance_buffer -net [[$block findBTerm $early] getNet] \
+        -buffer_name clkbuf_balance_$early -net_name clk_balance_$early
+    estimate_parasitics -placement
+}
+
+# SRAM clock pins to the register mean
+# A late pin is first given a stronger buffer and then moved one level up the tree, and an early
+# one gets a delay buffer in front of its own clock buffer. A pin that has a delay buffer is never
+# moved up again, or delay buffers climb the tree in turn and pile up on one trunk net.
+proc macro_arrivals {clock} {
+    set found {}
+    foreach {iterm net_name} $::macro_clock_pins {
+        set time [clock_pin_arrival [get_pins [timer_name $iterm]] $clock slow]
+        if {$time ne ""} {
+            dict set found [timer_name $iterm] $time
+        }
+    }
+    return $found
+}
+
+set macro_buffers [lrange $cts_buffers 1 end]
+lappend macro_buffers $cts_root_buffer
+set macro_delayed [dict create]
+for {set step 0} {$step < 8} {incr step} {
+    set moved 0
+    foreach clock $clock_names {
+        set mean [mean_clock_arrival $clock slow]
+        set arrivals [macro_arrivals $clock]
+        foreach {iterm net_name} $macro_clock_pins {
+            set name [timer_name $iterm]
+            if {![dict exists $arrivals $name]} continue
+            set offset [expr {[dict get $arrivals $name] - $mean}]
+            if {abs($offset) <= $clock_balance_tolerance} continue
+            if {$offset > 0 && [dict exists $macro_delayed $name]} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set buffer [$driver getInst]
+            if {$offset < 0} {
+                lassign [pin_xy [$buffer findITerm A]] x y
+                insert_buffer -buffer_cell [lindex $cts_buffers 0] \
+                    -load_pins [get_pins [string map {\\ ""} [$buffer getName]]/A] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name clkbuf_macro_delay -net_name clk_macro_delay
+                dict set macro_delayed $name 1
+                incr moved
+                continue
+            }
+            set size [lsearch $macro_buffers [[$buffer getMaster] getName]]
+            if {$size >= 0 && $size < [llength $macro_buffers] - 1} {
+                $buffer swapMaster [[ord::get_db] findMaster [lindex $macro_buffers $size+1]]
+                incr moved
+                continue
+            }
+            set input [$buffer findITerm A]
+            set upper [[$input getNet] getFirstOutput]
+            if {$upper eq "NULL" || ![is_repeater [$upper getInst]]} continue
+            set upper_net [[[$upper getInst] findITerm A] getNet]
+            if {$upper_net eq "NULL"} continue
+            $input disconnect
+            $input connect $upper_net
+            incr moved
+        }
+    }
+    estimate_parasitics -placement
+    puts "clock: SRAM balance step $step, $moved SRAM clock pins moved"
+    if {!$moved} break
+}
+
+# Lanes' clock gates on a branch of their own
+# A lane's registers sit behind its own tree, which its model carries, so its gate must deliver
+# the lane's clock pin that much ahead of the top's register mean. Hung on a trunk net of the
+# register tree, the gates' long wires to the west strip slowed that trunk and moved the register
+# mean by 120 ps. The gates therefore take a branch from the clock port: a root buffer beside the
+# port drives one buffer in the west strip between the lanes' clock pins, which drives the three
+# gates, each moved next to its lane's pin. Delay buffers in front of each gate then bring its
+# lane to the register mean.
+proc lane_target {lane clock_pin} {
+    set pin [get_pins [string map {\\ ""} [$lane getName]]/$clock_pin]
+    set block_name [[$lane getMaster] getName]
+    lassign [block_tree_delays [block_view $block_name ${block_name}_slow.lib] $clock_pin [get_property $pin slew_max_rise]] low high
+    expr {[mean_clock_arrival core_clk slow] - ($low + $high) / 2}
+}
+
+set site_step [expr {round($site_width * $dbu)}]
+set gate_pins {}
+set pin_ys {}
+foreach entry $lane_gates {
+    lassign $entry lane clock_pin gate_clock root_name
+    set gate [$gate_clock getInst]
+    lassign [pin_xy [$lane findITerm $clock_pin]] pin_x pin_y
+    set gate_x [expr {$pin_x - round($macro_halo * $dbu) - [[$gate getMaster] getWidth] - 2 * $site_step}]
+    $gate setLocation [expr {$gate_x / $site_step * $site_step}] $pin_y
+    $gate setPlacementStatus PLACED
+    $gate_clock connect [[$block findBTerm core_clk] getNet]
+    lappend gate_pins [timer_name $gate_clock]
+    lappend pin_ys $pin_y
+}
+set branch_x [expr {double($gate_x) / $dbu}]
+set branch_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell [lindex $cts_buffers end] -load_pins [get_pins $gate_pins] \
+    -location [list $branch_x $branch_y] -buffer_name clkbuf_lane_branch -net_name clk_lane_branch
+set branch ""
+set root_x ""
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match clkbuf_lane_branch* $name]} { set branch $iterm }
+    if {[string match clkbuf_0_* $name]} { lassign [pin_xy $iterm] root_x root_y }
+}
+if {$root_x eq ""} { error "clock: the core_clk tree has no root buffer on the port's net" }
+insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [timer_name $branch]] \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+    -buffer_name clkbuf_lane_root -net_name clk_lane_root
+detailed_placement
+estimate_parasitics -placement
+
+# Each lane's pin to its target
+# An early pin gets a delay buffer in front of its gate, about 15 ps a step at SS, and a late one
+# loses the delay buffer nearest its gate.
+for {set step 0} {$step < 16} {incr step} {
+    set moved 0
+    foreach entry $lane_gates {
+        lassign $entry lane clock_pin gate_clock
+        set pin [get_pins [string map {\\ ""} [$lane getName]]/$clock_pin]
+        set arrival [clock_pin_arrival $pin core_clk slow]
+        set target [lane_target $lane $clock_pin]
+        set offset [expr {$arrival - $target}]
+        puts [format "clock: step %d, %s at %.1f ps, target %.1f ps" $step [get_full_name $pin] $arrival $target]
+        if {abs($offset) <= $clock_balance_tolerance} continue
+        set driver [[$gate_clock getNet] getFirstOutput]
+        set delayed [expr {$driver ne "NULL" && [string match clkbuf_lane_delay* [[$driver getInst] getName]]}]
+        if {$offset < 0} {
+            lassign [pin_xy $gate_clock] x y
+            insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins [timer_name $gate_clock]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clkbuf_lane_delay -net_name clk_lane_delay
+        } elseif {$delayed} {
+            set delay_net [$gate_clock getNet]
+            set upper_net [[[$driver getInst] findITerm A] getNet]
+            $gate_clock disconnect
+            $gate_clock connect $upper_net
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $delay_net
+        } else {
+            puts "clock: WARNING [get_full_name $pin] is late by [format %.1f $offset] ps with no delay buffer to take out"
+            continue
+        }
+        incr moved
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    if {!$moved} break
+}
+foreach entry [block_register_arrivals slow] {
+    lassign $entry pin arrival mean spread
+    puts [format "clock: %s at slow %.1f ps, its registers at %.1f ps, core_clk register mean %.1f ps" \
+        $pin $arrival $mean [mean_clock_arrival core_clk slow]]
+}
+
+set registers [dict values [dict get [::clock_arrival::sinks core_clk] slow]]
+set macros [dict values [macro_arrivals core_clk]]
+puts [format "clock: core_clk at slow, registers %.1f .. %.1f ps, SRAM clock pins %.1f .. %.1f ps" \
+    [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+    [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
