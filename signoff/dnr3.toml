@@ -42,7 +42,7 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "dnr_lane"
 lef = "build/dnr_lane/layout/views/dnr_lane.lef"
 gds = "build/dnr_lane/layout/dnr_lane.gds"
-lib = { slow = "build/dnr_lane/layout/views/dnr_lane_slow.lib", fast = "build/dnr_lane/layout/views/dnr_lane_fast.lib" }
+lib = { slow = "build/dnr_lane/layout/views/dnr_lane_slow.lib", typical = "build/dnr_lane/layout/views/dnr_lane_typical.lib", fast = "build/dnr_lane/layout/views/dnr_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
