@@ -242,7 +242,7 @@ DNR3_CHECKS := flat-timing flat-clock flat-scan flat-ir flat-slvt flat-acc-tile 
 checks-dnr3:
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; for check in $(DNR3_CHECKS); do \
-	  timeout $(FLAT_TIMEOUT) $(MAKE) --no-print-directory $$check > $(FLAT_DIR)/$$check.log 2>&1; status=$$?; \
+	  status=0; timeout $(FLAT_TIMEOUT) $(MAKE) --no-print-directory $$check > $(FLAT_DIR)/$$check.log 2>&1 || status=$$?; \
 	  summary=$$(grep -E '^(flat|scan|ir|slvt|acc_tile|reset_xcheck|layout)[ :]' $(FLAT_DIR)/$$check.log | tail -1); \
 	  if [ $$status -eq 0 ]; then echo "checks-dnr3 $$check: passed, $$summary"; \
 	  elif [ $$status -eq 124 ]; then echo "checks-dnr3 $$check: FAILED, no result in $(FLAT_TIMEOUT) s"; failed=$$((failed + 1)); \
@@ -265,7 +265,7 @@ flat-timing:
 	for run in $(FLAT_TIMING_RUNS); do \
 	  grep -h -E '^(func|shift) ' $(FLAT_DIR)/timing/$$run.txt 2>/dev/null || echo "$$run: no result"; \
 	done; \
-	grep -h '^crossing' $(FLAT_DIR)/timing/*.txt | sort -t' ' -k4,4g | head -8; \
+	grep -h '^crossing' $(FLAT_DIR)/timing/*.txt | sort -k4,4g | head -8; \
 	echo "flat timing: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) over $(words $(FLAT_TIMING_RUNS)) modes and corners"; exit $$status
 
 # Insertion and skew at every sink of both levels, at SS, TT and FF in both modes
@@ -283,7 +283,7 @@ flat-clock:
 	  echo 'clock          mode  corner   sinks   min_ps   max_ps  mean_ps  skew_ps'; \
 	  echo '$(CLOCK_TABLE_RULE)'; \
 	  for run in $(FLAT_CLOCK_RUNS); do \
-	    grep -E '^(core_clk|cfg_clk|both)(/reg|/macro)? +(func|shift) ' $(FLAT_DIR)/clock/$$run.txt 2>/dev/null \
+	    grep -E '^(core_clk|cfg_clk|both)(/reg|/macro|/block)? +(func|shift) ' $(FLAT_DIR)/clock/$$run.txt 2>/dev/null \
 	      || echo "$$run: no result"; \
 	  done; \
 	  echo '$(CLOCK_TABLE_RULE)'; } > $(FLAT_DIR)/clock/insertion.rst; \

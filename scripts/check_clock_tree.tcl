@@ -95,14 +95,20 @@ dict for {clock pins} $sinks {
 
     # Registers and macro clock pins apart, for the integration notes
     # An ECO's new sinks get a row of their own where CHECK_NEW_SINKS gives their instance pattern.
+    # Sinks inside the hardened blocks get a row of their own too, which shows the spread between levels.
     set kinds {reg macro}
     if {[info exists ::env(CHECK_NEW_SINKS)] && $::env(CHECK_NEW_SINKS) ne ""} { lappend kinds new }
+    if {[dict size $block_names] > 0} { lappend kinds block }
     foreach kind $kinds {
         set part {}
         foreach pin $pins time $arrivals {
             set cell [get_cells -of_objects $pin]
             if {$kind eq "new"} {
                 if {[string match $::env(CHECK_NEW_SINKS) [get_full_name $cell]]} { lappend part $time }
+                continue
+            }
+            if {$kind eq "block"} {
+                if {[dict exists $block_names [lindex [split [get_full_name $pin] /] 0]]} { lappend part $time }
                 continue
             }
             set macro [string match fake* [get_property $cell ref_name]]

@@ -44,7 +44,23 @@ set endpoints [llength [sta::endpoints]]
 if {$setup_wns < 0} { lappend problems "setup slack [ps $setup_wns] ps, total [ps $setup_tns] ps" }
 if {$hold_wns < 0} { lappend problems "hold slack [ps $hold_wns] ps, total [ps $hold_tns] ps" }
 
+# Worst path of each check, for the record
+set worst_paths {}
+foreach delay {max min} {
+    # One path comes back for each path group, so the worst is picked among them.
+    set path ""
+    foreach candidate [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+    }
+    if {$path ne ""} {
+        lappend worst_paths [format "worst %s %8.1f ps %s %s: %s -> %s" [dict get {max setup min hold} $delay] \
+            [get_property $path slack] $mode $corner [original_names [get_full_name [get_property $path startpoint]]] \
+            [original_names [get_full_name [get_property $path endpoint]]]]
+    }
+}
+
 # Paths across the lane boundary, into and out of each block instance
+# A path's own slack comes in the library's unit (ps), unlike the totals above.
 set crossing {}
 dict for {plain original} $block_names {
     foreach direction {input output} {
@@ -72,13 +88,16 @@ puts $channel [format "%-5s %-6s %8s %10s %11s %8s %10s %9s %8s" \
     mode corner endpoints setup_ps setup_tns_ps hold_ps hold_tns_ps registers in_lanes]
 puts $channel [format "%-5s %-6s %8d %10s %11s %8s %10s %9d %8d" $mode $corner $endpoints \
     [ps $setup_wns] [ps $setup_tns] [ps $hold_wns] [ps $hold_tns] $registers $block_registers]
+foreach line $worst_paths {
+    puts $channel $line
+}
 foreach delay {max min} {
     set check [dict get {max setup min hold} $delay]
     set rows [lsort -real -index 0 [lsearch -all -inline -index 1 $crossing $delay]]
     foreach row [lrange $rows 0 5] {
         lassign $row slack - direction instance from to
-        puts $channel [format "crossing %s %-6s %8s ps %s %s: %s -> %s" $check \
-            [dict get {input into output out_of} $direction] [ps $slack] $instance $mode $from $to]
+        puts $channel [format "crossing %s %-6s %8.1f ps %s %s %s: %s -> %s" $check \
+            [dict get {input into output out_of} $direction] $slack $instance $mode $corner $from $to]
     }
 }
 foreach problem $problems {

@@ -70,6 +70,12 @@ for entry in args.level:
         fail("%s: FAIL, no voltage table from sign-off (%s/%s/ir) or the flow's estimate"
              % (level, args.signoff, level))
         continue
+    # A table older than the level's final layout belongs to an earlier layout.
+    layout = os.path.join(args.build, level, "layout", "8_final.def")
+    stale = [path for path in tables if os.path.exists(layout) and os.path.getmtime(path) < os.path.getmtime(layout)]
+    if stale:
+        fail("%s: FAIL, the %s in %s is older than %s" % (level, source, os.path.dirname(stale[0]), layout))
+        continue
     nets = [os.path.basename(path).split(".")[0] for path in tables]
     if args.power_net not in nets:
         fail("%s: FAIL, the %s has no table for %s" % (level, source, args.power_net))
