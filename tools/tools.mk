@@ -17,6 +17,8 @@ PNR_FLAGS := -exit -no_init -no_splash -threads $(PNR_THREADS)
 
 # Four-state simulation
 SIM := poppy
+# Scan shift of a routed netlist: SCAN_SIM OUT_DIR TOP THREADS FILE... +PLUSARG...
+SCAN_SIM := tools/scan_sim.sh
 
 # Equivalence
 EQUIV := eqcheck
