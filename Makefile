@@ -294,7 +294,7 @@ flat-clock:
 flat-scan:
 	python3 scripts/check_scan.py --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) \
 		--block-chains dnr_lane=$(LANE_CHAINS) --count 16 --bench tests/scan/dnr_scan_tb.sv --top dnr_scan_tb \
-		--out $(FLAT_DIR)/scan --jobs $(CHECK_THREADS)
+		--out $(FLAT_DIR)/scan --jobs $(CHECK_THREADS) --simulator $(SCAN_SIM)
 
 # Static drop of each level against its share
 FLAT_IR_SIGNOFF := $(BUILD)/signoff

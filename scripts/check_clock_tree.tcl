@@ -169,12 +169,16 @@ if {$slew_limit ne ""} {
     set slew_count 0
     set slew_misses 0
     set slew_worst 0.0
+    set slew_worst_pin none
     dict for {clock pins} $sinks {
         # A net stands for its drivers, so the walk starts at the last buffer or gate of each sink.
         foreach pin [lsort -unique [concat $pins [get_fanin -flat -to [get_nets -of_objects $pins]]]] {
             incr slew_count
             set slew [get_property $pin slew_max]
-            if {$slew > $slew_worst} { set slew_worst $slew }
+            if {$slew > $slew_worst} {
+                set slew_worst $slew
+                set slew_worst_pin [original_names [get_full_name $pin]]
+            }
             if {$slew > $slew_limit && [incr slew_misses] <= 20} {
                 lappend problems [format "%s slew %.1f ps at %s over %s ps" $clock $slew [original_names [get_full_name $pin]] $slew_limit]
             }
@@ -198,7 +202,7 @@ foreach line $extremes {
 if {$slew_limit eq ""} {
     puts $channel "clock-path slew: no set_max_transition -clock_path in $sdc_file"
 } else {
-    puts $channel [format "clock-path slew: worst %.1f ps over %d pins, limit %s ps" $slew_worst $slew_count $slew_limit]
+    puts $channel [format "clock-path slew: worst %.1f ps at %s over %d pins, limit %s ps" $slew_worst $slew_worst_pin $slew_count $slew_limit]
 }
 foreach problem $problems {
     puts $channel "FAIL $problem"

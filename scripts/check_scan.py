@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift through every chain of a routed netlist, or of both levels together, in Verilator.
+"""Scan shift through every chain of a routed netlist, or of both levels together, in the simulator.
 
 Seen to fail on copies of the inputs: scan_out[3] and scan_out[4] swapped in the netlist, one clock gate's SE
 moved to a functional net, and chain 12 one flop short in scan_chains.txt.
@@ -27,6 +27,8 @@ parser.add_argument("--count", type=int, default=16, help="chains that the level
 parser.add_argument("--bench", default="tests/scan/dnr_scan_tb.sv")
 parser.add_argument("--top", default="dnr_scan_tb")
 parser.add_argument("--jobs", type=int, default=4)
+parser.add_argument("--simulator", default="tools/scan_sim.sh", help="simulator command, from tools/")
+parser.add_argument("--timeout", type=int, default=1800, help="seconds the simulation may take")
 args = parser.parse_args()
 args.netlist = args.netlist or ["build/layout/8_final.v"]
 os.chdir(REPO)
@@ -188,7 +190,7 @@ if not failures:
 
 # Cell models
 # Combinational cells come from the platform's RVT models under the L and SL names. The
-# sequential ones are written from the Liberty functions, because Verilator takes no sequential UDP.
+# sequential ones are written from the Liberty functions, so that the cells need no sequential UDP.
 platform_models = {}
 for path in sorted(glob.glob(os.path.join(PLATFORM, "verilog", "stdcell", "asap7sc7p5t_*_RVT_*.v"))):
     if "_SEQ_" in path:
@@ -268,21 +270,20 @@ with open(os.path.join(args.out, "cells.v"), "w") as output:
 if failures:
     sys.exit("scan: FAIL, %d problems before simulation" % len(failures))
 
-# Build and run
-build_dir = os.path.join(args.out, "obj")
+# Simulation
+# The simulator's own command stands in tools/, and takes the output folder, the bench's top, a
+# thread count, the sources and the plusargs.
 sources = [os.path.join(args.out, "cells.v"), "tb/models/fakeram_256x128.v", "tb/models/fakeregfile_128x64.v",
            *args.netlist, args.bench]
-command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--threads", "1", "--top-module", args.top,
-           "--Mdir", build_dir, "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-Wno-SPECIFYIGN",
-           "--x-initial", "unique", "--x-assign", "unique", "-CFLAGS", "-O1", "--timescale", "1ns/1ps"] + sources
-with open(os.path.join(args.out, "build.log"), "w") as log:
-    if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-        sys.exit("scan: FAIL, Verilator build failed (see %s/build.log)" % args.out)
-run = subprocess.run([os.path.join(build_dir, "V" + args.top), "+chains=" + os.path.join(args.out, "chains.hex"),
-                      "+verilator+rand+reset+2", "+verilator+seed+7"], capture_output=True, text=True)
+command = args.simulator.split() + [os.path.join(args.out, "sim"), args.top, str(args.jobs)] + sources \
+    + ["+chains=" + os.path.join(args.out, "chains.hex")]
+try:
+    run = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
+except subprocess.TimeoutExpired:
+    sys.exit("scan: FAIL, no result from the simulator in %d s" % args.timeout)
 with open(os.path.join(args.out, "run.log"), "w") as log:
     log.write(run.stdout + run.stderr)
-print(run.stdout.strip())
+print("\n".join(line for line in run.stdout.splitlines() if line.startswith(("chain", "SCAN"))))
 if run.returncode != 0 or "SCAN PASS" not in run.stdout:
     sys.exit("scan: FAIL (see %s/run.log)" % args.out)
 print("scan: PASS, %d chains shifted" % args.count)
