@@ -1,6 +1,7 @@
 #!/bin/bash
 # Equivalence of a level's netlist with the RTL
-# tools/equiv.sh synth|layout WORK NETLIST STAGES RTL.., with EQUIV_TOP, EQUIV_CLOCKS and EQUIV_RESETS
+# tools/equiv.sh synth|layout WORK NETLIST STAGES RTL.., with EQUIV_TOP, EQUIV_CLOCKS, EQUIV_RESETS
+# and EQUIV_BLACKBOX (hardened blocks, compared at their pins)
 set -euo pipefail
 
 kind=$1
@@ -14,6 +15,7 @@ wall=${EQUIV_WALL_S:-3600}
 top=${EQUIV_TOP:-dnr}
 clocks=(${EQUIV_CLOCKS:-core_clk cfg_clk})
 resets=(${EQUIV_RESETS:-core_rst_n cfg_rst_n})
+blackboxes=(${EQUIV_BLACKBOX:-})
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # eqcheck refuses paths through links and inputs in its own folder
@@ -36,6 +38,9 @@ libs+=("$lib_dir/fakeregfile_128x64.lib" "$lib_dir/fakeram_256x128.lib")
 # Reference
 # The layout stitches the scan chains, so its scan_out is compared nowhere and taken off both sides.
 ref_options=()
+for box in "${blackboxes[@]}"; do
+    ref_options+=(--blackbox "$box")
+done
 if [ "$kind" = layout ]; then
     ref_options+=(--remove-port scan_out)
     python3 - "$work/in/dnr.v" "$top" <<'PY'
