@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the [power] feed points of signoff/dnr_layout.toml for a DEF: power_sources.py DEF"""
+"""Print the [power] feed points of a sign-off configuration for a DEF: power_sources.py DEF"""
 import re
 import sys
 
