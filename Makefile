@@ -92,7 +92,8 @@ include release.mk
 
 # Equivalence with the RTL
 EQUIV_DIR := $(BUILD)/$(LEVEL)/equiv
-EQUIV_LEVEL := EQUIV_TOP=$(LEVEL_MODULE) EQUIV_RESETS='$(LEVEL_RESETS)' $(if $(LEVEL_CLOCK_PORTS),EQUIV_CLOCKS='$(LEVEL_CLOCK_PORTS)')
+EQUIV_LEVEL := EQUIV_TOP=$(LEVEL_MODULE) EQUIV_RESETS='$(LEVEL_RESETS)' $(if $(LEVEL_CLOCK_PORTS),EQUIV_CLOCKS='$(LEVEL_CLOCK_PORTS)') \
+	EQUIV_BLACKBOX='$(LEVEL_BLOCKS)'
 
 $(EQUIV_DIR)/synth/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV) $(EQUIV_THREADS) $(TOOL_VERSIONS))
@@ -230,7 +231,7 @@ ci:
 # Under make -j the release's checks and the derivative's run side by side.
 ci-both: ci-release-1.2 ci-dnr3
 
-DNR3_CI_STEPS := ci-bench ci-levels equiv-layout
+DNR3_CI_STEPS := ci-bench ci-levels
 ci-dnr3:
 	@$(call run_steps,ci-dnr3,$(DNR3_CI_STEPS))
 
@@ -239,7 +240,8 @@ ci-levels:
 	  $(MAKE) --no-print-directory LEVEL=$$level ci-level || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
-ci-level: $(LEVEL_CI_TARGETS) ci-early layout-check
+# Each level's last netlist is proved against the RTL, the top's with the lanes as black boxes.
+ci-level: $(LEVEL_CI_TARGETS) ci-early layout-check equiv-layout
 
 # The testbench runs on the whole design, so it is judged with the top level's configuration.
 BENCH_CONFIG := signoff/dnr3.toml

@@ -176,7 +176,7 @@ $(LAYOUT_DIR)/8_final.def $(LAYOUT_DIR)/8_final.v $(LAYOUT_DIR)/8_final.spef: $(
 
 # A routed miss fails unless signoff/pending lists it.
 route-gate: $(LAYOUT_DIR)/7_eco.odb
-	tclsh flow/route_gate.tcl $(LAYOUT_DIR)/reports/7_eco.txt signoff/pending
+	tclsh flow/route_gate.tcl $(LAYOUT_DIR)/reports/7_eco.txt signoff/pending $(LEVEL)
 
 # Pictures of the finished block, routed and by unit
 UNIT_PICTURE ?= $(or $(PYTHON_EXE),python3) scripts/unit_picture.py
@@ -185,7 +185,7 @@ $(LAYOUT_DIR)/$(LEVEL).png: $(LAYOUT_DIR)/8_final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/8_final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 $(PICTURE) scripts/layout_picture.tcl
 $(LAYOUT_DIR)/$(LEVEL)_units.png: $(LAYOUT_DIR)/8_final.def scripts/unit_picture.py
 	$(UNIT_PICTURE) --level $(LEVEL) --width $(or $(LEVEL_PICTURE_WIDTH),640) --def $(LAYOUT_DIR)/8_final.def \
-	    --platform $(LAYOUT_PLATFORM) --png $@
+	    --platform $(LAYOUT_PLATFORM) $(addprefix --lef ,$(filter %.lef,$(BLOCK_VIEWS))) --png $@
 
 FINAL_NETLIST := $(LAYOUT_DIR)/8_final.v
 EARLY_INPUT := $(LAYOUT_DIR)/4_place.def

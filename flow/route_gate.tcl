@@ -1,6 +1,7 @@
-# Fails on a routed layout's miss that signoff/pending does not list: tclsh flow/route_gate.tcl REPORT PENDING
+# Fails on a routed layout's miss that signoff/pending does not list: tclsh flow/route_gate.tcl REPORT PENDING [LEVEL]
+# A level's miss is listed under its own key (dnr3:layout-setup) or under the bare key.
 
-lassign $argv report_file pending_file
+lassign $argv report_file pending_file level
 
 set figures {}
 set file [open $report_file]
@@ -31,7 +32,7 @@ foreach {key figure test} {
     }
     set value [dict get $figures $figure]
     if {[expr $test]} {
-        set state [expr {$key in $listed ? "pending" : "MISS"}]
+        set state [expr {$key in $listed || "$level:$key" in $listed ? "pending" : "MISS"}]
         puts "$key: $figure $value ($state)"
         if {$state eq "MISS"} { lappend misses $key }
     } else {

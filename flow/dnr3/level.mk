@@ -8,7 +8,8 @@ LEVEL_BLOCKS := dnr_lane
 LEVEL_VIEW_MODES :=
 LEVEL_CONFIG := signoff/dnr3.toml
 LEVEL_OWN_CHECKS := layout-check
-LEVEL_CI_TARGETS := place
+# CI takes the top through detailed routing and the routed ECO to its final netlist and GDS.
+LEVEL_CI_TARGETS := route final
 
 # Lane views
 # Synthesis keeps the lane a black box and times it from the SS model that the lane's own level
