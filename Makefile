@@ -303,21 +303,20 @@ flat-ir:
 	python3 scripts/check_ir.py --level dnr3=2.0 --level dnr_lane=1.0 --blocks 'g_lane\[[0-9]+\]\.u_lane' \
 		--signoff $(FLAT_IR_SIGNOFF) --build $(BUILD)
 
-# Drop estimate of the top where sign-off has not run, fed at the bumps of scripts/power_sources.py
-# Each lane counts with the 19.8 mW of its own record, and the cells with the timer's default
-# activity, so the figure is an estimate. The exported layout folder is the default level's, so
-# the stages' own defaults for dnr3 are restored first.
+# Drop estimate of the top where sign-off has not run, fed at sign-off's own points in
+# signoff/dnr3.toml. Each lane counts with the 19.8 mW of its own record, and the cells with the
+# timer's default activity, so the figure is an estimate. The exported layout folder is the
+# default level's, so the stages' own defaults for dnr3 are restored first.
 IR_STAGE := 8_final
 IR_LANE_MW := 19.8
 .PHONY: ir-estimate-dnr3
 ir-estimate-dnr3:
 	@mkdir -p $(FLAT_DIR)/ir
-	python3 scripts/power_sources.py $(TOP_LAYOUT)/$(IR_STAGE).def > $(FLAT_DIR)/ir/dnr3_sources.toml
-	unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; LEVEL=dnr3 PNR_THREADS=$(CHECK_THREADS) POWER_STAGE=$(IR_STAGE) POWER_OUT=$(FLAT_DIR)/ir/dnr3_power.tsv \
-	POWER_BLOCK_MW="dnr_lane $(IR_LANE_MW)" $(PNR) $(CHECK_PNR_FLAGS) flow/instance_power.tcl > $(FLAT_DIR)/ir/power.log 2>&1 \
-		|| { tail -5 $(FLAT_DIR)/ir/power.log; exit 1; }
-	unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; LEVEL=dnr3 PNR_THREADS=$(CHECK_THREADS) IR_DB=$(TOP_LAYOUT)/$(IR_STAGE).odb IR_POWER=$(FLAT_DIR)/ir/dnr3_power.tsv \
-	IR_SOURCES=$(FLAT_DIR)/ir/dnr3_sources.toml IR_OUT=$(TOP_LAYOUT)/ir_estimate \
+	unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; LEVEL=dnr3 PNR_THREADS=$(CHECK_THREADS) POWER_STAGE=$(IR_STAGE) \
+	POWER_OUT=$(FLAT_DIR)/ir/dnr3_power.tsv POWER_BLOCK_MW="dnr_lane $(IR_LANE_MW)" \
+		$(PNR) $(CHECK_PNR_FLAGS) flow/instance_power.tcl > $(FLAT_DIR)/ir/power.log 2>&1 || { tail -5 $(FLAT_DIR)/ir/power.log; exit 1; }
+	unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; LEVEL=dnr3 PNR_THREADS=$(CHECK_THREADS) IR_DB=$(TOP_LAYOUT)/$(IR_STAGE).odb \
+	IR_POWER=$(FLAT_DIR)/ir/dnr3_power.tsv IR_SOURCES=signoff/dnr3.toml IR_OUT=$(TOP_LAYOUT)/ir_estimate \
 		$(PNR) $(CHECK_PNR_FLAGS) flow/ir_estimate.tcl > $(FLAT_DIR)/ir/estimate.log 2>&1 || { tail -5 $(FLAT_DIR)/ir/estimate.log; exit 1; }
 	cat $(TOP_LAYOUT)/ir_estimate/summary.txt
 
