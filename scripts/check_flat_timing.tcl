@@ -93,8 +93,12 @@ foreach line $worst_paths {
 }
 foreach delay {max min} {
     set check [dict get {max setup min hold} $delay]
-    set rows [lsort -real -index 0 [lsearch -all -inline -index 1 $crossing $delay]]
-    foreach row [lrange $rows 0 5] {
+    set rows {}
+    foreach direction {input output} {
+        set found [lsearch -all -inline -index 2 [lsearch -all -inline -index 1 $crossing $delay] $direction]
+        lappend rows {*}[lrange [lsort -real -index 0 $found] 0 2]
+    }
+    foreach row $rows {
         lassign $row slack - direction instance from to
         puts $channel [format "crossing %s %-6s %8.1f ps %s %s %s: %s -> %s" $check \
             [dict get {input into output out_of} $direction] $slack $instance $mode $corner $from $to]
