@@ -62,4 +62,5 @@ dnr3 store channel                    place       -37.8     -4,319    -1.4     5
 dnr3 store channel, seed 7            place       -239.4    -56,676   -1.0     4         none     16,225     ``dnr3_trial_floorplan.rst``
 dnr3 store channel, seed 3            place       -338.7    -80,397   -0.9     11        none     16,434     ``dnr3_trial_floorplan.rst``
 Bench at three lanes                  bench       none      none      none     none      none     none       ``bench_three_lanes.rst``
+dnr3 own checks, both levels          own checks  -214.6    -51,255   +6.9     7         0        17,576     ``dnr3_own_checks.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

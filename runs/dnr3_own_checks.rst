@@ -174,8 +174,8 @@ Check               Bad input                                               Seen
 flat-timing         the lane alone, its func SDC at 600 ps                  setup +34.2 ps with the real SDC, -66.5 ps
                                                                             (TNS -21,078.9 ps) with the copy
 flat-timing         the top's SPEF missing                                  ``FAIL missing input``
-flat-clock          the lane's first leaf buffer made HB4xp67_ASAP7_75t_L,   skew 10.5 ps on the real lane alone, 302.5
-                    alone and under the top                                 ps alone, 179.3 ps at FF under the top
+flat-clock          its first leaf buffer made HB4xp67_ASAP7_75t_L, the     skew 10.5 ps on the real lane alone, 302.5
+                    lane alone and under the top                            ps alone, 179.3 ps at FF under the top
                                                                             (41.3 ps with the real lane)
 flat-clock          a 40 ps clock-path slew limit in a copy of the SDC      50 clock pins over the limit at FF
 flat-scan           the lane's ``scan_out[1]`` and ``scan_out[2]`` swapped  chains 1, 2, 6, 7, 10 and 11 failed, about

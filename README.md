@@ -146,6 +146,7 @@ verdict of `SIGNOFF PASS` from `signoff` signs the block off.
 | `make signoff-release-1.2`, `make signoff-release-1.2-1500` | One grade of release 1.2 alone |
 | `make release-1.1`, `make signoff-release-1.1` | Release 1.1 rebuilt from its own commit (9f6bd3e) in `build/release-1.1`, and its sign-off at both grades (`dnr`, `dnr_1500`) with its own checks |
 | `make all` | Every result of the released design, hand-off views included |
+| `make checks-dnr3` | The derivative's own checks over both routed levels, one line each: flat timing at SS and FF and the clock tree at every sink at SS, TT and FF, both in func and shift, the scan shift through all 16 chains, each level's drop against its share, the SLVT share, the tile's cells, the four-state reset check and the floorplan and scan check of each level. `make signoff-dnr3` runs it after the sign-off of both levels |
 
 A release is taken out of git with `git archive` and built by its own Makefile, so its folder
 under `build/` holds exactly the release's sources, with the project's `runs/signoff.csv` copied
