@@ -220,7 +220,7 @@ reset-xcheck:
 # Own checks of the derivative across both levels
 # make checks-dnr3 judges the routed lane and top together, as one flat design where a check
 # needs it, and prints one line for each check. It fails if any check fails or cannot run, and
-# a check that runs past FLAT_CHECK_TIMEOUT seconds counts as failed. The inputs can be given on
+# a check that runs past FLAT_TIMEOUT seconds counts as failed. The inputs can be given on
 # make's command line, such as a broken copy of a netlist in build/.
 FLAT_DIR := $(BUILD)/checks-dnr3
 FLAT_TIMEOUT := 3600
@@ -234,7 +234,7 @@ LANE_CHAINS := $(LANE_LAYOUT)/views/dnr_lane_scan_chains.txt
 TOP_CHAINS := $(TOP_LAYOUT)/scan_chains.txt
 FLAT_SDC_DIR := constraints
 FLAT_DESIGN = CHECK_TOP=dnr CHECK_NETLISTS="$(LANE_NETLIST) $(TOP_NETLIST)" \
-	CHECK_PARASITICS="$(if $(TOP_SPEF),dnr $(TOP_SPEF)) dnr_lane $(LANE_SPEF)" CHECK_WORK=$(FLAT_DIR)/netlist
+	CHECK_PARASITICS="$(if $(TOP_SPEF),dnr $(TOP_SPEF)) dnr_lane $(LANE_SPEF)" CHECK_WORK=$(FLAT_DIR)/netlist/$@
 FLAT_TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)-$(corner)))
 FLAT_CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)-$(corner)))
 DNR3_CHECKS := flat-timing flat-clock flat-scan flat-ir flat-slvt flat-acc-tile flat-reset-xcheck flat-layout-check

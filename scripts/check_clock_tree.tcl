@@ -1,6 +1,7 @@
 # Clock insertion, skew and clock-path slew of the routed block at one corner and mode
 # Seen to fail on a copy of the DEF with the top levels of the core_clk tree made BUFx2_ASAP7_75t_L,
-# read with an SDC that adds a 40 ps clock-path slew limit.
+# read with an SDC that adds a 40 ps clock-path slew limit, and across both levels of dnr3 on a
+# lane whose first leaf buffer was made HB4xp67_ASAP7_75t_L.
 
 set repo_dir [file normalize [file join [file dirname [info script]] ..]]
 set mode $::env(CHECK_MODE)

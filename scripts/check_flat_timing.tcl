@@ -1,4 +1,5 @@
 # Setup and hold across both levels at one corner and mode, with the top's constraints
+# Seen to fail on the lane alone with its functional SDC at 600 ps, and on a missing SPEF.
 
 source [file join [file dirname [info script]] flat_design.tcl]
 set mode $::env(CHECK_MODE)

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Static drop of each level against its share of the 3% limit, from sign-off's voltage tables or the flow's estimate."""
+"""Static drop of each level against its share of the 3% limit, from sign-off's voltage tables or the flow's estimate.
+
+Seen to fail on a copy of the lane's VDD table with one pin at 620 mV, on an unreadable line and on tables older
+than the layout.
+"""
 
 import argparse
 import csv

@@ -2,7 +2,8 @@
 """Scan shift through every chain of a routed netlist, or of both levels together, in the simulator.
 
 Seen to fail on copies of the inputs: scan_out[3] and scan_out[4] swapped in the netlist, one clock gate's SE
-moved to a functional net, and chain 12 one flop short in scan_chains.txt.
+moved to a functional net, and chain 12 one flop short in scan_chains.txt. Across both levels of dnr3, on the
+lane's scan_out[1] and scan_out[2] swapped, and on its chain 3 one flop short in the lane's table.
 """
 
 import argparse

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """SLVT share of the routed standard cells, at most 25%, over one level or a block and the top that places it.
 
-Seen to fail on a copy of the routed netlist with every INVx1 and AO32x1 made SLVT (37.3%).
+Seen to fail on a copy of the routed netlist with every INVx1 and AO32x1 made SLVT (37.3%), and over both levels
+of dnr3 with every INV, BUF, NAND, NOR, XOR and XNOR of the lane made SLVT (25.7%).
 """
 
 import argparse
