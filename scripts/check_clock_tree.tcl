@@ -45,12 +45,7 @@ if {[info exists ::env(CHECK_NETLISTS)]} {
     set_propagated_clock [all_clocks]
     read_spef $spef_file
     set block_names {}
-}
-
-proc original_names {text} {
-    set map {}
-    dict for {plain original} $::block_names { lappend map $plain/ $original/ }
-    string map $map $text
+    proc original_names {text} { return $text }
 }
 
 # Sinks by clock

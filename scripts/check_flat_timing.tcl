@@ -6,12 +6,6 @@ set mode $::env(CHECK_MODE)
 set report_file $::env(CHECK_REPORT)
 set problems {}
 
-proc original_names {text} {
-    set map {}
-    dict for {plain original} $::block_names { lappend map $plain/ $original/ }
-    string map $map $text
-}
-
 proc ps {seconds} {
     format %.1f [expr {$seconds * 1e12}]
 }

@@ -93,3 +93,10 @@ dict for {module spef} $parasitics {
         }
     }
 }
+
+# Names in reports, with each block instance's original name
+proc original_names {text} {
+    set map {}
+    dict for {plain original} $::block_names { lappend map $plain/ $original/ }
+    string map $map $text
+}
