@@ -8,6 +8,10 @@
 
 set block [ord::get_db_block]
 
+# A hop between two flops far apart can pass many repair buffers: one at the top level passed 20
+# between the normalizer and a lane's scan_in pin.
+set scan_trace_depth 64
+
 proc scan_location {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -27,7 +31,7 @@ proc scan_successor {net {inverted 0} {depth 0}} {
         if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
             return [list segment [list $inst $index] $inverted]
         }
-        if {[is_repeater $inst] && $depth < 16} { lappend repeaters $inst }
+        if {[is_repeater $inst] && $depth < $::scan_trace_depth} { lappend repeaters $inst }
     }
     foreach inst $repeaters {
         set output [$inst findITerm Y]

@@ -80,17 +80,27 @@ set one_column [expr {[llength [lsort -unique [lmap box $lane_boxes { $box xMin 
 judge [expr {$one_column && $column_south >= $store_top && $column_north <= [$core yMax] && $column_west >= [$core xMin] && $column_east <= [$core xMax]}] \
     "lane column x [um $column_west] to [um $column_east], y [um $column_south] to [um $column_north], over the store's top at [um $store_top]"
 
-# No rows in the lane column, its gap north and the channel over the store
+# No rows in the lane column, its gap north and the channel over the store, but for the clock island
 set store_west [tcl::mathfunc::min {*}[lmap entry $stores { [lindex $entry 2] xMin }]]
 set column [odb::Rect]
 $column init $column_west $column_south $column_east [$core yMax]
 set channel [odb::Rect]
 $channel init $store_west $store_top $column_east $column_south
+set island [odb::Rect]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+$island init [expr {$middle - round($clock_island_width / 2 * $dbu)}] [expr {$column_north + round($macro_halo * $dbu)}] \
+    [expr {$middle + round($clock_island_width / 2 * $dbu)}] [$core yMax]
 set crossing 0
+set island_rows 0
 foreach row [$block getRows] {
-    if {[overlaps [$row getBBox] $column] || [overlaps [$row getBBox] $channel]} { incr crossing }
+    set box [$row getBBox]
+    if {[$island contains $box]} {
+        incr island_rows
+    } elseif {[overlaps $box $column] || [overlaps $box $channel]} {
+        incr crossing
+    }
 }
-judge [expr {$crossing == 0}] "$crossing rows in the lane column or the channel over the store"
+judge [expr {$crossing == 0}] "$crossing rows in the lane column or the channel over the store, $island_rows in the clock island"
 
 # Pins
 check_pin_sides [list west $west_pins $west_pin_layer east $east_pins $east_pin_layer \

@@ -1,6 +1,7 @@
 # Top clock trees: registers and SRAMs on both trees, lanes' clock pins ahead by their own tree
 
 set dbu [$block getDefUnits]
+set site_step [expr {round($site_width * $dbu)}]
 
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -90,12 +91,131 @@ foreach {iterm net_name} $macro_clock_pins {
 }
 puts "clock: [expr {[llength $macro_clock_pins] / 2}] SRAM clock pins on register tree buffers"
 
+set ::clock_tree_built 1
+read_constraints
+
+# Roots under the clock pins
+# The clock pins stand over the gap north of lane 0, whose rows under them are kept for the roots.
+# Left to the tree builder, the roots were legalized up to 66 um away in the east strip, and the
+# port's own driver then took 30 ps longer on that wire. Each root is fixed at the island's top
+# row under its pin, and the island's other cells move aside.
+set root_y [expr {round(($die_height - $core_margin) * $dbu) - round($row_height * $dbu)}]
+foreach clock $clock_names {
+    set root [$block findInst clkbuf_0_$clock]
+    if {$root eq "NULL"} { error "clock: the $clock tree has no root buffer clkbuf_0_$clock" }
+    set pin_box [[$block findBTerm $clock] getBBox]
+    set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+    $root setLocation [expr {$root_x / $site_step * $site_step}] $root_y
+    $root setPlacementStatus FIRM
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Lanes' clock gates on a branch of their own
+# A lane's registers sit behind its own tree, which its model carries, so its gate must deliver
+# the lane's clock pin that much ahead of the top's register mean. Hung on a trunk net of the
+# register tree, the gates' long wires to the west strip slowed that trunk and moved the register
+# mean by 120 ps. The gates therefore take a branch from the clock port: a root buffer beside the
+# port drives one buffer in the west strip between the lanes' clock pins, which drives the three
+# gates, each moved next to its lane's pin and sized up, since the branch came out 20 ps late
+# with the RTL's ICGx1. Delay buffers in front of each gate then bring its lane to the register
+# mean.
+proc lane_target {lane clock_pin} {
+    set pin [get_pins [string map {\\ ""} [$lane getName]]/$clock_pin]
+    set block_name [[$lane getMaster] getName]
+    lassign [block_tree_delays [block_view $block_name ${block_name}_slow.lib] $clock_pin [get_property $pin slew_max_rise]] low high
+    expr {[mean_clock_arrival core_clk slow] - ($low + $high) / 2}
+}
+
+set gate_pins {}
+set pin_ys {}
+foreach entry $lane_gates {
+    lassign $entry lane clock_pin gate_clock root_name
+    set gate [$gate_clock getInst]
+    lassign [pin_xy [$lane findITerm $clock_pin]] pin_x pin_y
+    set gate_x [expr {$pin_x - round($macro_halo * $dbu) - [[$gate getMaster] getWidth] - 2 * $site_step}]
+    $gate setLocation [expr {$gate_x / $site_step * $site_step}] $pin_y
+    $gate setPlacementStatus PLACED
+    $gate swapMaster [[ord::get_db] findMaster $lane_gate_cell]
+    $gate_clock connect [[$block findBTerm core_clk] getNet]
+    lappend gate_pins [timer_name $gate_clock]
+    lappend pin_ys $pin_y
+}
+set branch_x [expr {double($gate_x) / $dbu}]
+set branch_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell [lindex $cts_buffers end] -load_pins [get_pins $gate_pins] \
+    -location [list $branch_x $branch_y] -buffer_name clkbuf_lane_branch -net_name clk_lane_branch
+set branch ""
+set root_x ""
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match clkbuf_lane_branch* $name]} { set branch $iterm }
+    if {[string match clkbuf_0_* $name]} { lassign [pin_xy $iterm] root_x root_y }
+}
+if {$root_x eq ""} { error "clock: the core_clk tree has no root buffer on the port's net" }
+insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [timer_name $branch]] \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+    -buffer_name clkbuf_lane_root -net_name clk_lane_root
+set core_root [$block findInst clkbuf_0_core_clk]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_lane_root* [$inst getName]]} continue
+    lassign [$core_root getLocation] root_x root_y
+    $inst setLocation [expr {$root_x - [[$inst getMaster] getWidth] / $site_step * $site_step - $site_step}] [expr {$root_y - round($row_height * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Each lane's pin to its target
+# An early pin gets delay buffers in front of its gate, about 25 ps each at SS, which is more than
+# twice the tolerance. A buffer that leaves the pin further from its target than before is taken
+# out again, and the lane is then settled.
+proc lane_offset {lane clock_pin} {
+    set pin [get_pins [string map {\\ ""} [$lane getName]]/$clock_pin]
+    expr {[clock_pin_arrival $pin core_clk slow] - [lane_target $lane $clock_pin]}
+}
+
+set settled {}
+for {set step 0} {$step < 12} {incr step} {
+    set added {}
+    foreach entry $lane_gates {
+        lassign $entry lane clock_pin gate_clock
+        if {[$lane getName] in $settled} continue
+        set offset [lane_offset $lane $clock_pin]
+        puts [format "clock: step %d, %s/%s %.1f ps from its target" $step [$lane getName] $clock_pin $offset]
+        if {$offset >= -$clock_balance_tolerance} {
+            lappend settled [$lane getName]
+            continue
+        }
+        lassign [pin_xy $gate_clock] x y
+        insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins [timer_name $gate_clock]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clkbuf_lane_delay -net_name clk_lane_delay
+        lappend added [list $lane $clock_pin $gate_clock $offset]
+    }
+    if {![llength $added]} break
+    detailed_placement
+    estimate_parasitics -placement
+    set removed 0
+    foreach entry $added {
+        lassign $entry lane clock_pin gate_clock before
+        if {abs([lane_offset $lane $clock_pin]) <= abs($before)} continue
+        set driver [[$gate_clock getNet] getFirstOutput]
+        set delay_net [$gate_clock getNet]
+        set upper_net [[[$driver getInst] findITerm A] getNet]
+        $gate_clock disconnect
+        $gate_clock connect $upper_net
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $delay_net
+        lappend settled [$lane getName]
+        incr removed
+    }
+    if {$removed} { estimate_parasitics -placement }
+}
+
 # One insertion for both clocks
 # cfg_clk has far fewer sinks and comes out shallower. Buffers at the root of the earlier clock
 # bring its register mean to that of the other, since every path between them is single-cycle.
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
 set balance_buffer [lindex $cts_buffers end]
 for {set step 0} {$step < 20} {incr step} {
     set core_mean [mean_clock_arrival core_clk slow]
@@ -171,90 +291,6 @@ for {set step 0} {$step < 8} {incr step} {
     if {!$moved} break
 }
 
-# Lanes' clock gates on a branch of their own
-# A lane's registers sit behind its own tree, which its model carries, so its gate must deliver
-# the lane's clock pin that much ahead of the top's register mean. Hung on a trunk net of the
-# register tree, the gates' long wires to the west strip slowed that trunk and moved the register
-# mean by 120 ps. The gates therefore take a branch from the clock port: a root buffer beside the
-# port drives one buffer in the west strip between the lanes' clock pins, which drives the three
-# gates, each moved next to its lane's pin. Delay buffers in front of each gate then bring its
-# lane to the register mean.
-proc lane_target {lane clock_pin} {
-    set pin [get_pins [string map {\\ ""} [$lane getName]]/$clock_pin]
-    set block_name [[$lane getMaster] getName]
-    lassign [block_tree_delays [block_view $block_name ${block_name}_slow.lib] $clock_pin [get_property $pin slew_max_rise]] low high
-    expr {[mean_clock_arrival core_clk slow] - ($low + $high) / 2}
-}
-
-set site_step [expr {round($site_width * $dbu)}]
-set gate_pins {}
-set pin_ys {}
-foreach entry $lane_gates {
-    lassign $entry lane clock_pin gate_clock root_name
-    set gate [$gate_clock getInst]
-    lassign [pin_xy [$lane findITerm $clock_pin]] pin_x pin_y
-    set gate_x [expr {$pin_x - round($macro_halo * $dbu) - [[$gate getMaster] getWidth] - 2 * $site_step}]
-    $gate setLocation [expr {$gate_x / $site_step * $site_step}] $pin_y
-    $gate setPlacementStatus PLACED
-    $gate_clock connect [[$block findBTerm core_clk] getNet]
-    lappend gate_pins [timer_name $gate_clock]
-    lappend pin_ys $pin_y
-}
-set branch_x [expr {double($gate_x) / $dbu}]
-set branch_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2.0 / $dbu}]
-insert_buffer -buffer_cell [lindex $cts_buffers end] -load_pins [get_pins $gate_pins] \
-    -location [list $branch_x $branch_y] -buffer_name clkbuf_lane_branch -net_name clk_lane_branch
-set branch ""
-set root_x ""
-foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
-    set name [[$iterm getInst] getName]
-    if {[string match clkbuf_lane_branch* $name]} { set branch $iterm }
-    if {[string match clkbuf_0_* $name]} { lassign [pin_xy $iterm] root_x root_y }
-}
-if {$root_x eq ""} { error "clock: the core_clk tree has no root buffer on the port's net" }
-insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [timer_name $branch]] \
-    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
-    -buffer_name clkbuf_lane_root -net_name clk_lane_root
-detailed_placement
-estimate_parasitics -placement
-
-# Each lane's pin to its target
-# An early pin gets a delay buffer in front of its gate, about 15 ps a step at SS, and a late one
-# loses the delay buffer nearest its gate.
-for {set step 0} {$step < 16} {incr step} {
-    set moved 0
-    foreach entry $lane_gates {
-        lassign $entry lane clock_pin gate_clock
-        set pin [get_pins [string map {\\ ""} [$lane getName]]/$clock_pin]
-        set arrival [clock_pin_arrival $pin core_clk slow]
-        set target [lane_target $lane $clock_pin]
-        set offset [expr {$arrival - $target}]
-        puts [format "clock: step %d, %s at %.1f ps, target %.1f ps" $step [get_full_name $pin] $arrival $target]
-        if {abs($offset) <= $clock_balance_tolerance} continue
-        set driver [[$gate_clock getNet] getFirstOutput]
-        set delayed [expr {$driver ne "NULL" && [string match clkbuf_lane_delay* [[$driver getInst] getName]]}]
-        if {$offset < 0} {
-            lassign [pin_xy $gate_clock] x y
-            insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins [timer_name $gate_clock]] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name clkbuf_lane_delay -net_name clk_lane_delay
-        } elseif {$delayed} {
-            set delay_net [$gate_clock getNet]
-            set upper_net [[[$driver getInst] findITerm A] getNet]
-            $gate_clock disconnect
-            $gate_clock connect $upper_net
-            odb::dbInst_destroy [$driver getInst]
-            odb::dbNet_destroy $delay_net
-        } else {
-            puts "clock: WARNING [get_full_name $pin] is late by [format %.1f $offset] ps with no delay buffer to take out"
-            continue
-        }
-        incr moved
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    if {!$moved} break
-}
 foreach entry [block_register_arrivals slow] {
     lassign $entry pin arrival mean spread
     puts [format "clock: %s at slow %.1f ps, its registers at %.1f ps, core_clk register mean %.1f ps" \

@@ -183,8 +183,21 @@ foreach inst $stores {
 }
 set column_west [expr {$lane_west - $macro_halo}]
 set column_east [expr {$lane_east + $macro_halo}]
-create_blockage -region [list $column_west $lane_south $column_east $core_ury]
-cut_rows $column_west $lane_south $column_east $core_ury
+set gap_south [expr {$column_north + $macro_halo}]
+set island_west [expr {$die_width / 2 - $clock_island_width / 2}]
+set island_east [expr {$die_width / 2 + $clock_island_width / 2}]
+foreach box [list [list $column_west $lane_south $column_east $gap_south] \
+        [list $column_west $gap_south $island_west $core_ury] [list $island_east $gap_south $column_east $core_ury]] {
+    create_blockage -region $box
+    cut_rows {*}$box
+}
+
+# Clock island
+# With no rows in the gap the trees' roots stood at the east strip's corner, 61 um from the clock
+# pins, and the port's own driver took 32 ps to charge that wire. The rows of the gap under the
+# pins are kept for the roots: a soft blockage keeps the placer's cells out, and the tree's cells
+# are legalized into it.
+create_blockage -region [list $island_west $gap_south $island_east $core_ury] -soft
 create_blockage -region [list [expr {$store_west - $macro_halo}] $store_top $column_east $lane_south]
 cut_rows [expr {$store_west - $macro_halo}] $store_top $column_east $lane_south
 
@@ -206,3 +219,4 @@ if {$lane_channel > 0} {
     }
 }
 report_box region "gap north of lane 0" $lane_west $column_north $lane_east $core_ury
+report_box region "clock island" $island_west $gap_south $island_east $core_ury

@@ -69,6 +69,7 @@ set west_pin_layer M6
 set east_pin_layer M4
 set vertical_pin_layer M5
 set clock_pin_span 10.0
+set clock_island_width 20.0
 
 # Power
 # The M9 straps are the block's supply pins. The top's M8 mesh stops at the lanes, whose own M8
@@ -98,3 +99,4 @@ set cts_max_skew 50
 set insertion_target 380
 set tree_skew_target 45
 set clock_balance_tolerance 8
+set lane_gate_cell ICGx4_ASAP7_75t_L
