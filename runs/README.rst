@@ -63,4 +63,5 @@ dnr3 store channel, seed 7            place       -239.4    -56,676   -1.0     4
 dnr3 store channel, seed 3            place       -338.7    -80,397   -0.9     11        none     16,434     ``dnr3_trial_floorplan.rst``
 Bench at three lanes                  bench       none      none      none     none      none     none       ``bench_three_lanes.rst``
 dnr3 own checks, both levels          own checks  -214.6    -51,255   +6.9     7         0        17,576     ``dnr3_own_checks.rst``
+dnr3 own checks, clock island         own checks  -181.6    -34,548   +4.2     83        0        17,875     ``dnr3_own_checks.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

@@ -25,6 +25,7 @@ layout scripts are those of 4d2cd8f, with the lane's drop taken from a sign-off 
     checks-dnr3: 3 of 8 checks failed
 
 The three failures are misses of the layout, not of the checks. The top level is not closed yet.
+A second run on the top's next tree stage (commit 80b4be7) is at the end of this record.
 
 The checks
 ----------
@@ -193,6 +194,49 @@ flat-reset-xcheck   a copy of ``dnr_regs`` whose cfg reset leaves           ``ir
 flat-layout-check   line buffer macro 0 turned from FN to N in the top's    ``MISS macro and lane orientations and
                     floorplan DEF                                           places``
 ==================  ======================================================  ==========================================
+
+Second layout, commit 80b4be7
+-----------------------------
+
+The top's next tree stage roots both trees in a clock island under the clock pins, and its shared
+scan order stage rebuilt the lane from its tree stage on. We rebuilt both levels with ``make final
+LEVEL=dnr3 PNR_THREADS=4`` (40 minutes, most of it in the top's detailed routing) and ran the
+checks again with the same command. It took 2 min 21 s::
+
+    checks-dnr3 flat-timing: FAILED, flat timing: FAIL over 4 modes and corners
+    checks-dnr3 flat-clock: passed, flat clock: PASS over 6 modes and corners
+    checks-dnr3 flat-ir: FAILED, ir: FAIL, 3 problems
+    checks-dnr3: 2 of 8 checks failed
+
+The other five passed as before (SLVT 14.3% of 186,095 cells).
+
+==================================  ===================  ===================
+Figure                              4d2cd8f              80b4be7
+==================================  ===================  ===================
+Flat setup, func SS                 -214.6 ps            -181.6 ps
+Flat setup TNS, func SS             -51,255.3 ps         -34,547.6 ps
+Flat setup, func FF                 -3.0 ps              +13.4 ps
+Flat hold, FF                       +6.9 ps              +4.2 ps
+Worst crossing setup, func SS       +15.6 ps (out)       -98.3 ps (into)
+Insertion over both levels, SS      376.6 to 427.7 ps    326.9 to 366.6 ps
+Skew over both levels, SS           51.1 ps              39.7 ps
+Lanes' sinks, SS                    397.6 to 411.6 ps    352.5 to 366.6 ps
+Top drop estimate, VDD              6.08%                6.11%
+SLVT over both levels               13.1%                14.3%
+==================================  ===================  ===================
+
+The clock check now passes at every corner and in both modes, with the latest sink in lane 2.
+The top's input path from ``s_axis_pix_tuser`` is still the worst setup path at SS. The new miss
+is a scan path into lane 1, from a normalizer flop to the first flop of the lane's segment. At
+the top level it ends at the lane's ``scan_in`` pin, whose model carries a setup arc, and the
+top's sign-off has not been run on this layout to compare::
+
+    crossing setup into      -98.3 ps g_lane[1].u_lane func SS: u_normalizer.g_divider[0].u_divider.valid[2]$_SDFF_PP0_/QN -> g_lane[1].u_lane/window_row[22]$_DFF_P_/SI
+
+The drop check refused the lane's sign-off tables of the first layout, since they are older than
+the rebuilt lane::
+
+    ir: dnr_lane: FAIL, the sign-off in build/signoff-ir/dnr_lane/ir is older than build/dnr_lane/layout/8_final.def
 
 Not run
 -------
