@@ -238,10 +238,16 @@ the rebuilt lane::
 
     ir: dnr_lane: FAIL, the sign-off in build/signoff-ir/dnr_lane/ir is older than build/dnr_lane/layout/8_final.def
 
+A new ``--only ir`` run on the rebuilt lane (9 minutes) gave the same 0.42% on VDD and 0.33% on
+VSS, and with it ``make flat-ir FLAT_IR_SIGNOFF=build/signoff-ir`` failed on the top's estimate
+alone (6.11% on VDD and 4.50% on VSS against 2.0%, 0.89% at the lanes' pins).
+
 Not run
 -------
 
 ``make signoff-dnr3`` was not run as a whole, and the top level has no sign-off run yet, so its
-drop rests on the flow's estimate. The floorplan check's broken copy was run with the level's
+drop rests on the flow's estimate. A run of ``signoff run signoff/dnr3.toml --only ir`` on the
+first layout was stopped after 17 minutes, in its power step, when the second layout was started.
+The broken copies were run on the first layout only. The floorplan check's broken copy was run with the level's
 check script directly (``CHECK_DEF`` set to the copy), since the make target reads the build's
 own DEFs. The slew part of the clock check has only run with a limit added to a copy of the SDC.
