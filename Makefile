@@ -92,7 +92,8 @@ include release.mk
 
 # Equivalence with the RTL
 EQUIV_DIR := $(BUILD)/$(LEVEL)/equiv
-EQUIV_LEVEL := EQUIV_TOP=$(LEVEL_MODULE) EQUIV_RESETS='$(LEVEL_RESETS)' $(if $(LEVEL_CLOCK_PORTS),EQUIV_CLOCKS='$(LEVEL_CLOCK_PORTS)')
+EQUIV_LEVEL := EQUIV_TOP=$(LEVEL_MODULE) EQUIV_RESETS='$(LEVEL_RESETS)' $(if $(LEVEL_CLOCK_PORTS),EQUIV_CLOCKS='$(LEVEL_CLOCK_PORTS)') \
+	EQUIV_BLACKBOX='$(LEVEL_BLOCKS)'
 
 $(EQUIV_DIR)/synth/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV) $(EQUIV_THREADS) $(TOOL_VERSIONS))
@@ -156,7 +157,8 @@ signoff-level: final equiv-layout
 signoff-dnr3:
 	unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; status=0; for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory checks-dnr3 || status=1; exit $$status
 
 own-checks:
 	@$(call run_steps,own-checks,$(OWN_CHECKS))
@@ -215,6 +217,132 @@ acc-tile-check: $(LAYOUT_DIR)/8_final.odb
 reset-xcheck:
 	XCHECK_OUT=$(CHECKS_DIR)/xcheck sh tools/reset_xcheck.sh
 
+# Own checks of the derivative across both levels
+# make checks-dnr3 judges the routed lane and top together, as one flat design where a check
+# needs it, and prints one line for each check. It fails if any check fails or cannot run, and
+# a check that runs past FLAT_TIMEOUT seconds counts as failed. The inputs can be given on
+# make's command line, such as a broken copy of a netlist in build/.
+FLAT_DIR := $(BUILD)/checks-dnr3
+FLAT_TIMEOUT := 3600
+LANE_LAYOUT := $(BUILD)/dnr_lane/layout
+TOP_LAYOUT := $(BUILD)/dnr3/layout
+LANE_NETLIST := $(LANE_LAYOUT)/8_final.v
+TOP_NETLIST := $(TOP_LAYOUT)/8_final.v
+LANE_SPEF := $(LANE_LAYOUT)/views/dnr_lane_SS.spef
+TOP_SPEF := $(TOP_LAYOUT)/views/dnr3_SS.spef
+LANE_CHAINS := $(LANE_LAYOUT)/views/dnr_lane_scan_chains.txt
+TOP_CHAINS := $(TOP_LAYOUT)/scan_chains.txt
+FLAT_SDC_DIR := constraints
+FLAT_DESIGN = CHECK_TOP=dnr CHECK_NETLISTS="$(LANE_NETLIST) $(TOP_NETLIST)" \
+	CHECK_PARASITICS="$(if $(TOP_SPEF),dnr $(TOP_SPEF)) dnr_lane $(LANE_SPEF)" CHECK_WORK=$(FLAT_DIR)/netlist/$@
+FLAT_TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)-$(corner)))
+FLAT_CLOCK_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)-$(corner)))
+DNR3_CHECKS := flat-timing flat-clock flat-scan flat-ir flat-slvt flat-acc-tile flat-reset-xcheck flat-layout-check
+
+.PHONY: checks-dnr3 flat-timing flat-clock flat-scan flat-ir flat-slvt flat-acc-tile flat-reset-xcheck flat-layout-check
+checks-dnr3:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; for check in $(DNR3_CHECKS); do \
+	  status=0; timeout $(FLAT_TIMEOUT) $(MAKE) --no-print-directory $$check > $(FLAT_DIR)/$$check.log 2>&1 || status=$$?; \
+	  summary=$$(grep -E '^(flat|scan|ir|slvt|acc_tile|reset_xcheck|layout)[ :]' $(FLAT_DIR)/$$check.log | tail -1); \
+	  if [ $$status -eq 0 ]; then echo "checks-dnr3 $$check: passed, $$summary"; \
+	  elif [ $$status -eq 124 ]; then echo "checks-dnr3 $$check: FAILED, no result in $(FLAT_TIMEOUT) s"; failed=$$((failed + 1)); \
+	  else echo "checks-dnr3 $$check: FAILED, $${summary:-no result} (see $(FLAT_DIR)/$$check.log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks-dnr3: $$failed of $(words $(DNR3_CHECKS)) checks failed"; test $$failed -eq 0
+
+# Setup and hold at SS and FF in both modes, one timer session each
+flat-timing-%: FORCE
+	@mkdir -p $(FLAT_DIR)/timing
+	CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	CHECK_SDC=$(FLAT_SDC_DIR)/dnr3_$(word 1,$(subst -, ,$*)).sdc CHECK_REPORT=$(FLAT_DIR)/timing/$*.txt $(FLAT_DESIGN) \
+		$(PNR) $(CHECK_PNR_FLAGS) scripts/check_flat_timing.tcl > $(FLAT_DIR)/timing/$*.log 2>&1 \
+		|| { grep -m 20 '^FAIL' $(FLAT_DIR)/timing/$*.txt || tail -12 $(FLAT_DIR)/timing/$*.log; exit 1; }
+
+flat-timing:
+	rm -f $(FLAT_TIMING_RUNS:%=$(FLAT_DIR)/timing/%.txt)
+	status=0; $(MAKE) --no-print-directory -k $(FLAT_TIMING_RUNS:%=flat-timing-%) || status=1; \
+	head -1 $(FLAT_DIR)/timing/func-SS.txt 2>/dev/null; \
+	for run in $(FLAT_TIMING_RUNS); do \
+	  grep -h -E '^(func|shift) ' $(FLAT_DIR)/timing/$$run.txt 2>/dev/null || echo "$$run: no result"; \
+	done; \
+	grep -h '^crossing' $(FLAT_DIR)/timing/*.txt | sort -k4,4g | head -8; \
+	echo "flat timing: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) over $(words $(FLAT_TIMING_RUNS)) modes and corners"; exit $$status
+
+# Insertion and skew at every sink of both levels, at SS, TT and FF in both modes
+flat-clock-%: FORCE
+	@mkdir -p $(FLAT_DIR)/clock
+	CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	CHECK_SDC=$(FLAT_SDC_DIR)/dnr3_$(word 1,$(subst -, ,$*)).sdc CHECK_REPORT=$(FLAT_DIR)/clock/$*.txt $(FLAT_DESIGN) \
+		$(PNR) $(CHECK_PNR_FLAGS) scripts/check_clock_tree.tcl > $(FLAT_DIR)/clock/$*.log 2>&1 \
+		|| { grep -m 20 '^FAIL' $(FLAT_DIR)/clock/$*.txt || tail -12 $(FLAT_DIR)/clock/$*.log; exit 1; }
+
+flat-clock:
+	rm -f $(FLAT_CLOCK_RUNS:%=$(FLAT_DIR)/clock/%.txt)
+	status=0; $(MAKE) --no-print-directory -k $(FLAT_CLOCK_RUNS:%=flat-clock-%) || status=1; \
+	{ echo '$(CLOCK_TABLE_RULE)'; \
+	  echo 'clock          mode  corner   sinks   min_ps   max_ps  mean_ps  skew_ps'; \
+	  echo '$(CLOCK_TABLE_RULE)'; \
+	  for run in $(FLAT_CLOCK_RUNS); do \
+	    grep -E '^(core_clk|cfg_clk|both)(/reg|/macro|/block)? +(func|shift) ' $(FLAT_DIR)/clock/$$run.txt 2>/dev/null \
+	      || echo "$$run: no result"; \
+	  done; \
+	  echo '$(CLOCK_TABLE_RULE)'; } > $(FLAT_DIR)/clock/insertion.rst; \
+	cat $(FLAT_DIR)/clock/insertion.rst; grep -h '^clock-path slew' $(FLAT_DIR)/clock/*.txt | sort -u; \
+	echo "flat clock: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) over $(words $(FLAT_CLOCK_RUNS)) modes and corners"; exit $$status
+
+# Shift through all 16 chains of the top netlist with the lanes' netlists
+flat-scan:
+	python3 scripts/check_scan.py --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) \
+		--block-chains dnr_lane=$(LANE_CHAINS) --count 16 --bench tests/scan/dnr_scan_tb.sv --top dnr_scan_tb \
+		--out $(FLAT_DIR)/scan --jobs $(CHECK_THREADS) --simulator $(SCAN_SIM)
+
+# Static drop of each level against its share
+FLAT_IR_SIGNOFF := $(BUILD)/signoff
+flat-ir:
+	python3 scripts/check_ir.py --level dnr3=2.0 --level dnr_lane=1.0 --blocks 'g_lane\[[0-9]+\]\.u_lane' \
+		--signoff $(FLAT_IR_SIGNOFF) --build $(BUILD)
+
+# Drop estimate of the top where sign-off has not run, fed at sign-off's own points in
+# signoff/dnr3.toml. Each lane counts with the 19.8 mW of its own record, and the cells with the
+# timer's default activity, so the figure is an estimate. The exported layout folder is the
+# default level's, so the stages' own defaults for dnr3 are restored first.
+IR_STAGE := 8_final
+IR_LANE_MW := 19.8
+.PHONY: ir-estimate-dnr3
+ir-estimate-dnr3:
+	@mkdir -p $(FLAT_DIR)/ir
+	unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; LEVEL=dnr3 PNR_THREADS=$(CHECK_THREADS) POWER_STAGE=$(IR_STAGE) \
+	POWER_OUT=$(FLAT_DIR)/ir/dnr3_power.tsv POWER_BLOCK_MW="dnr_lane $(IR_LANE_MW)" \
+		$(PNR) $(CHECK_PNR_FLAGS) flow/instance_power.tcl > $(FLAT_DIR)/ir/power.log 2>&1 || { tail -5 $(FLAT_DIR)/ir/power.log; exit 1; }
+	unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; LEVEL=dnr3 PNR_THREADS=$(CHECK_THREADS) IR_DB=$(TOP_LAYOUT)/$(IR_STAGE).odb \
+	IR_POWER=$(FLAT_DIR)/ir/dnr3_power.tsv IR_SOURCES=signoff/dnr3.toml IR_OUT=$(TOP_LAYOUT)/ir_estimate \
+		$(PNR) $(CHECK_PNR_FLAGS) flow/ir_estimate.tcl > $(FLAT_DIR)/ir/estimate.log 2>&1 || { tail -5 $(FLAT_DIR)/ir/estimate.log; exit 1; }
+	cat $(TOP_LAYOUT)/ir_estimate/summary.txt
+
+flat-slvt:
+	python3 scripts/check_slvt.py --netlist $(LANE_NETLIST) --netlist $(TOP_NETLIST)
+
+flat-acc-tile:
+	python3 scripts/check_acc_tile.py --netlist $(TOP_NETLIST)
+
+flat-reset-xcheck:
+	XCHECK_OUT=$(FLAT_DIR)/xcheck sh tools/reset_xcheck.sh
+
+# The floorplan and scan check of each level, on its own floorplan and placed DEF
+# The check runs here without the stage rules, whose hashes hold the thread count of the build
+# and would redo the layout under another one.
+flat-layout-check:
+	unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; status=0; \
+	for level in $(LEVELS); do \
+	  for stage in 2_scan:floorplan 4_place:placed; do \
+	    LEVEL=$$level PNR_THREADS=1 CHECK_DEF=$(BUILD)/$$level/layout/$${stage%:*}.def CHECK_STAGE=$${stage#*:} \
+	      $(PNR) $(CHECK_PNR_FLAGS) flow/$$level/check_floorplan.tcl > $(FLAT_DIR)/layout_$${level}_$${stage%:*}.log 2>&1 \
+	      || { status=1; grep -E '^MISS|missed' $(FLAT_DIR)/layout_$${level}_$${stage%:*}.log \
+	           || tail -5 $(FLAT_DIR)/layout_$${level}_$${stage%:*}.log; }; \
+	  done; \
+	done; echo "layout check: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) at $(LEVELS), floorplan and placed"; exit $$status
+
 # Continuous integration
 # Release 1.2 is built and checked from its release commit by its own continuous integration,
 # beside the derivative's bench and the flow of both of its levels, and the lock is compared at
@@ -235,7 +363,7 @@ ci-dnr3-bench:
 	@$(call run_steps,ci-dnr3,ci-bench)
 
 ci-dnr3-flow:
-	@$(call run_steps,ci-dnr3,ci-levels equiv-layout)
+	@$(call run_steps,ci-dnr3,ci-levels)
 
 # A level's make must not inherit this make's exported layout folder, netlist and constraints.
 ci-levels:
@@ -243,7 +371,8 @@ ci-levels:
 	  $(MAKE) --no-print-directory LEVEL=$$level ci-level || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
-ci-level: $(LEVEL_CI_TARGETS) ci-early layout-check
+# Each level's last netlist is proved against the RTL, the top's with the lanes as black boxes.
+ci-level: $(LEVEL_CI_TARGETS) ci-early layout-check equiv-layout
 
 # The testbench runs on the whole design, so it is judged with the top level's configuration.
 BENCH_CONFIG := signoff/dnr3.toml

@@ -83,4 +83,6 @@ dnr3 handshakes south, seed 3         place       -9.3      -9.3      -0.8     0
 dnr3 density 0.75, 8a786d0            place       0.0       0.0       -2.6     6         none     17,279     ``dnr3_placement_seeds.rst``
 dnr3 density 0.75, seed 7             place       -22.8     -61.3     -1.5     0         none     17,141     ``dnr3_placement_seeds.rst``
 dnr3 density 0.75, seed 3             place       0.0       0.0       -2.3     5         none     17,316     ``dnr3_placement_seeds.rst``
+dnr3 own checks, both levels          own checks  -214.6    -51,255   +6.9     7         0        17,576     ``dnr3_own_checks.rst``
+dnr3 own checks, clock island         own checks  -181.6    -34,548   +4.2     83        0        17,875     ``dnr3_own_checks.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

@@ -1,6 +1,7 @@
 # Clock insertion, skew and clock-path slew of the routed block at one corner and mode
 # Seen to fail on a copy of the DEF with the top levels of the core_clk tree made BUFx2_ASAP7_75t_L,
-# read with an SDC that adds a 40 ps clock-path slew limit.
+# read with an SDC that adds a 40 ps clock-path slew limit, and across both levels of dnr3 on a
+# lane whose first leaf buffer was made HB4xp67_ASAP7_75t_L.
 
 set repo_dir [file normalize [file join [file dirname [info script]] ..]]
 set mode $::env(CHECK_MODE)
@@ -12,36 +13,45 @@ set report_file $::env(CHECK_REPORT)
 
 set insertion_limit 380.0
 set skew_limit 60.0
-set clock_names {core_clk cfg_clk}
 
 # Libraries and layout
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform_dir/lib/NLDM
-set macro_masters {fakeregfile_128x64 fakeram_256x128}
-foreach vt {LVT SLVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+# With CHECK_NETLISTS the levels are read as one flat design, each with its own parasitics.
+if {[info exists ::env(CHECK_NETLISTS)]} {
+    source [file join [file dirname [info script]] flat_design.tcl]
+} else {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+    set lib_dir $platform_dir/lib/NLDM
+    set macro_masters {fakeregfile_128x64 fakeram_256x128}
+    foreach vt {LVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+        }
     }
-}
-foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
-}
+    foreach master $macro_masters {
+        read_liberty $lib_dir/$master.lib
+    }
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavor {L SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach master $macro_masters {
-    read_lef $platform_dir/lef/$master.lef
-}
-read_def $def_file
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavor {L SL} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform_dir/lef/$master.lef
+    }
+    read_def $def_file
 
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-read_spef $spef_file
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    read_spef $spef_file
+    set block_names {}
+    proc original_names {text} { return $text }
+}
 
 # Sinks by clock
+# Every clock of the constraints must reach sinks, core_clk and cfg_clk at the top and the lane's
+# core_clk at its own level.
+set clock_names [lmap clock [all_clocks] { get_name $clock }]
 set sinks [dict create]
 foreach clock $clock_names { dict set sinks $clock {} }
 set problems {}
@@ -56,7 +66,7 @@ foreach pin [lsort -unique $register_pins] {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
     if {[llength $clocks] != 1 || [lindex $clocks 0] ni $clock_names} {
-        lappend problems "sink [get_full_name $pin] has clocks '$clocks'"
+        lappend problems "sink [original_names [get_full_name $pin]] has clocks '$clocks'"
         continue
     }
     dict lappend sinks [lindex $clocks 0] $pin
@@ -81,14 +91,20 @@ dict for {clock pins} $sinks {
 
     # Registers and macro clock pins apart, for the integration notes
     # An ECO's new sinks get a row of their own where CHECK_NEW_SINKS gives their instance pattern.
+    # Sinks inside the hardened blocks get a row of their own too, which shows the spread between levels.
     set kinds {reg macro}
     if {[info exists ::env(CHECK_NEW_SINKS)] && $::env(CHECK_NEW_SINKS) ne ""} { lappend kinds new }
+    if {[dict size $block_names] > 0} { lappend kinds block }
     foreach kind $kinds {
         set part {}
         foreach pin $pins time $arrivals {
             set cell [get_cells -of_objects $pin]
             if {$kind eq "new"} {
                 if {[string match $::env(CHECK_NEW_SINKS) [get_full_name $cell]]} { lappend part $time }
+                continue
+            }
+            if {$kind eq "block"} {
+                if {[dict exists $block_names [lindex [split [get_full_name $pin] /] 0]]} { lappend part $time }
                 continue
             }
             set macro [string match fake* [get_property $cell ref_name]]
@@ -100,8 +116,8 @@ dict for {clock pins} $sinks {
         lappend rows [list $clock/$kind [llength $part] $part_low $part_high \
             [expr {[tcl::mathop::+ {*}$part] / [llength $part]}] [expr {$part_high - $part_low}]]
     }
-    set earliest [get_full_name [lindex $pins [lsearch -exact -real $arrivals $low]]]
-    set latest [get_full_name [lindex $pins [lsearch -exact -real $arrivals $high]]]
+    set earliest [original_names [get_full_name [lindex $pins [lsearch -exact -real $arrivals $low]]]]
+    set latest [original_names [get_full_name [lindex $pins [lsearch -exact -real $arrivals $high]]]]
     lappend extremes [format "%s earliest %.1f ps at %s, latest %.1f ps at %s" $clock $low $earliest $high $latest]
     if {$high > $insertion_limit} {
         lappend problems [format "%s insertion %.1f ps at %s over %.0f ps" $clock $high $latest $insertion_limit]
@@ -114,19 +130,26 @@ if {[llength $everything] > 0} {
     set low [tcl::mathfunc::min {*}$everything]
     set high [tcl::mathfunc::max {*}$everything]
     lappend rows [list both [llength $everything] $low $high [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}] [expr {$high - $low}]]
-    if {$high - $low > $skew_limit} {
-        lappend problems [format "skew between core_clk and cfg_clk %.1f ps over %.0f ps" [expr {$high - $low}] $skew_limit]
+    if {[llength $clock_names] > 1 && $high - $low > $skew_limit} {
+        lappend problems [format "skew between %s %.1f ps over %.0f ps" [join $clock_names " and "] [expr {$high - $low}] $skew_limit]
     }
 }
 
 # Clock-path slew, where the constraints bound it
-# The limit is read from the SDC text, since the timer keeps no query for it.
+# The limit is read from the SDC text and the files that it sources beside it, since the timer
+# keeps no query for it.
 set slew_limit ""
 set sdc_text ""
-foreach file [concat [list $sdc_file] [glob -nocomplain [file dirname $sdc_file]/dnr_flow.sdc]] {
+set sdc_files [list $sdc_file]
+while {[llength $sdc_files] > 0} {
+    set sdc_files [lassign $sdc_files file]
     set channel [open $file]
-    append sdc_text [read $channel] "\n"
+    set text [read $channel]
     close $channel
+    append sdc_text $text "\n"
+    foreach {-> name} [regexp -all -inline -line {^\s*source\s.*?(\w+\.sdc)\]?\s*$} $text] {
+        lappend sdc_files [file join [file dirname $file] $name]
+    }
 }
 foreach line [regexp -all -inline -line {^\s*set_max_transition\s.*-clock_path.*$} $sdc_text] {
     foreach word $line {
@@ -136,35 +159,29 @@ foreach line [regexp -all -inline -line {^\s*set_max_transition\s.*-clock_path.*
     }
 }
 
-proc tree_pins {net} {
-    set found {}
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        lappend found $pin
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {![string match BUF* $master] && ![string match INV* $master] && ![string match ICG* $master]} continue
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-            lappend found $output
-            set next [get_nets -quiet -of_objects $output]
-            if {$next ne ""} { lappend found {*}[tree_pins $next] }
-        }
-    }
-    return $found
-}
-
+# Every pin from the clock ports to the sinks, buffers, gates and the blocks' trees among them
 set slew_worst ""
 if {$slew_limit ne ""} {
     set slew_count 0
+    set slew_misses 0
     set slew_worst 0.0
-    foreach clock $clock_names {
-        foreach pin [tree_pins [get_nets -of_objects [get_ports $clock]]] {
+    set slew_worst_pin none
+    dict for {clock pins} $sinks {
+        # A net stands for its drivers, so the walk starts at the last buffer or gate of each sink.
+        foreach pin [lsort -unique [concat $pins [get_fanin -flat -to [get_nets -of_objects $pins]]]] {
             incr slew_count
             set slew [get_property $pin slew_max]
-            if {$slew > $slew_worst} { set slew_worst $slew }
-            if {$slew > $slew_limit} {
-                lappend problems [format "%s slew %.1f ps at %s over %s ps" $clock $slew [get_full_name $pin] $slew_limit]
+            if {$slew > $slew_worst} {
+                set slew_worst $slew
+                set slew_worst_pin [original_names [get_full_name $pin]]
+            }
+            if {$slew > $slew_limit && [incr slew_misses] <= 20} {
+                lappend problems [format "%s slew %.1f ps at %s over %s ps" $clock $slew [original_names [get_full_name $pin]] $slew_limit]
             }
         }
+    }
+    if {$slew_misses > 20} {
+        lappend problems "[expr {$slew_misses - 20}] more clock pins over the slew limit"
     }
 }
 
@@ -181,7 +198,7 @@ foreach line $extremes {
 if {$slew_limit eq ""} {
     puts $channel "clock-path slew: no set_max_transition -clock_path in $sdc_file"
 } else {
-    puts $channel [format "clock-path slew: worst %.1f ps over %d pins, limit %s ps" $slew_worst $slew_count $slew_limit]
+    puts $channel [format "clock-path slew: worst %.1f ps at %s over %d pins, limit %s ps" $slew_worst $slew_worst_pin $slew_count $slew_limit]
 }
 foreach problem $problems {
     puts $channel "FAIL $problem"

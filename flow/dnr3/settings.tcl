@@ -10,10 +10,9 @@ set input_port_clocks {
 }
 
 # Libraries
-# The lanes have models at SS and FF only, so the top is timed at those two corners.
 set kit_macros {fakeregfile_128x64 fakeram_256x128}
 set hardened_blocks {dnr_lane}
-set timing_corners {slow fast}
+set block_clock_ports {dnr_lane clk}
 
 # Floorplan
 # The die is 1.5 times as wide as it is tall and sized so that the cells of both levels, every
@@ -75,6 +74,7 @@ set east_pin_layer M4
 set vertical_pin_layer M5
 set clock_pin_span 10.0
 set reset_pin_span 2.0
+set clock_island_width 20.0
 
 # Power
 # The M9 straps are the block's supply pins. The top's M8 mesh stops at the lanes, whose own M8
@@ -110,3 +110,5 @@ set scan_pin_edge south
 set cts_max_skew 50
 set insertion_target 380
 set tree_skew_target 45
+set clock_balance_tolerance 8
+set lane_gate_cell ICGx4_ASAP7_75t_L
