@@ -62,4 +62,8 @@ dnr3 store channel                    place       -37.8     -4,319    -1.4     5
 dnr3 store channel, seed 7            place       -239.4    -56,676   -1.0     4         none     16,225     ``dnr3_trial_floorplan.rst``
 dnr3 store channel, seed 3            place       -338.7    -80,397   -0.9     11        none     16,434     ``dnr3_trial_floorplan.rst``
 Bench at three lanes                  bench       none      none      none     none      none     none       ``bench_three_lanes.rst``
+dnr3 first pass, routed ECO           final       -222.0    -56,605   +7.9     7         0        17,576     ``dnr3_first_pass.rst``
+dnr3 first pass, whole sign-off       sign-off    -210.0    -43,930   +6.8     7         0        17,576     ``dnr3_first_pass.rst``
+dnr3 clock island, routed ECO         final       -173.1    -36,424   +4.6     83        0        17,875     ``dnr3_first_pass.rst``
+dnr3 clock island, timing sign-off    sign-off    -181.5    -27,230   +4.2     83        0        17,875     ``dnr3_first_pass.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
