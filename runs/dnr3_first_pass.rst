@@ -212,16 +212,23 @@ first pass, with the lane's run in ``build/signoff/dnr_lane`` beside it. Its fai
             fail setup/func/TT: -0.070558 ns (at least 0), s_axis_pix_tuser to u_line_buffer.s_axis_pix_tready$_SDFF_PP0_/D; 24 of 50404 endpoints miss, by 0.7565 ns in all
     FAIL  ir           1 of 2 items passed, 3432 s
 
-The run had not printed its verdict when this record was written: after 77 minutes its DRC deck
-and its mutant check were still at work, and the run was stopped there. Every other check had
-ended, with the four failures above and these passes: lock, size, structure, design, LVS, grid,
-placement, crossings, electrical, parasitics, corners, power, macros, bench, coverage, exceptions,
-constrained, clocks, SDC, routing and gatesim. The lane's own whole run had ended with::
+It ended after 83 minutes with::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail dnr_lane: build/signoff/dnr_lane/report.json says FAIL
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dnr3: run once with --record, and commit it
+    SIGNOFF FAIL dnr3 (not signed off): 24 passed; failed: equiv, rtl, ir, slack, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's own whole run, just before, had ended with::
 
     SIGNOFF FAIL dnr_lane (not signed off): 26 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-because the bench now prints ``bench_output_samples_per_kcycle``, which ``runs/signoff.csv`` has
-no column for until a run with ``--record``, so the top's levels check could not have passed.
+because the bench now prints ``bench_output_samples_per_kcycle``, which ``runs/signoff.csv`` holds
+no figure of until a run with ``--record``. The top's levels check fails on that alone. The top's
+goals passed (1,510.4 output samples a kilocycle, 100.69% throughput, no stall, 44 cycles), the
+mutant check kept three survivors (in the store's write stage count, the combine's head room and
+a lane's inverse transpose) and the DRC deck passed. The run's power was 252.7 mW.
 
 The equivalence and register checks compare the lanes' pins as macro inputs, and the scan chains
 rewire each lane's ``scan_in`` pins after synthesis. The configuration now lists those pins under
@@ -272,7 +279,7 @@ through routing and the routed ECO to its final netlist (``LEVEL_CI_TARGETS := r
 every level's ``ci-level`` ends with ``equiv-layout`` on that level's final netlist.
 
 The layout equivalence of the top had no stage hints to follow, because the synthesis stages
-name the lane but do not define it, and it was still searching after 28 minutes on four threads
+name the lane but do not define it, and it was still searching after 34 minutes on four threads
 on the clock-island netlist. It was stopped there, so the top's routed netlist is not yet proved.
 
 CI's derivative part was not run as a whole. Its layout steps took, on six threads: the lane from
@@ -289,6 +296,6 @@ No flat timing over both netlists was run, so the insertion and skew over both l
 the lane's model and its own report. The whole sign-off ran once, on the first pass, and the
 clock-island layout was judged by the timing checks alone. The equivalence and register checks
 were not run again after the configuration's fix for the lanes' scan pins. No grid with denser M5
-straps was built. The scan shift simulation and the project's own clock check were not run on the
+straps was built. Neither whole run was made with ``--record``. The scan shift simulation and the project's own clock check were not run on the
 top. The placement's room, the stream ports' reset term and the ECO's rounds are open, and the
 clock-island layout is not yet the one in ``build/dnr3/layout``.
