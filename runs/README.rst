@@ -85,4 +85,8 @@ dnr3 density 0.75, seed 7             place       -22.8     -61.3     -1.5     0
 dnr3 density 0.75, seed 3             place       0.0       0.0       -2.3     5         none     17,316     ``dnr3_placement_seeds.rst``
 dnr3 own checks, both levels          own checks  -214.6    -51,255   +6.9     7         0        17,576     ``dnr3_own_checks.rst``
 dnr3 own checks, clock island         own checks  -181.6    -34,548   +4.2     83        0        17,875     ``dnr3_own_checks.rst``
+dnr3 first pass, routed ECO           final       -222.0    -56,605   +7.9     7         0        17,576     ``dnr3_first_pass.rst``
+dnr3 first pass, whole sign-off       sign-off    -210.0    -43,930   +6.8     7         0        17,576     ``dnr3_first_pass.rst``
+dnr3 clock island, routed ECO         final       -173.1    -36,424   +4.6     83        0        17,875     ``dnr3_first_pass.rst``
+dnr3 clock island, timing sign-off    sign-off    -181.5    -27,230   +4.2     83        0        17,875     ``dnr3_first_pass.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
