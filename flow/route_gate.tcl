@@ -1,5 +1,6 @@
 # Fails on a routed layout's miss that signoff/pending does not list: tclsh flow/route_gate.tcl REPORT PENDING [LEVEL]
-# A level's miss is listed under its own key (dnr3:layout-setup) or under the bare key.
+# A level's miss is listed under its own key (dnr3-layout-setup) or under the bare key. The
+# project's own keys carry no colon, which sign-off keeps for its checks.
 
 lassign $argv report_file pending_file level
 
@@ -32,7 +33,7 @@ foreach {key figure test} {
     }
     set value [dict get $figures $figure]
     if {[expr $test]} {
-        set state [expr {$key in $listed || "$level:$key" in $listed ? "pending" : "MISS"}]
+        set state [expr {$key in $listed || "$level-$key" in $listed ? "pending" : "MISS"}]
         puts "$key: $figure $value ($state)"
         if {$state eq "MISS"} { lappend misses $key }
     } else {

@@ -1,30 +1,35 @@
 # Rumonge-DNR
 
-Rumonge-DNR is the deblocking denoiser of the TV display SoC, hardened as one flat ASAP7 macro,
-`dnr`, at two speed grades from one layout: 1.41 GHz (core_clk 709.2 ps) and 1.5 GHz (666.6 ps),
-each with cfg_clk at half the rate. It runs the HEVC 8-point integer transform on every 8x8 window
-at an even row and column of a stripe (up to 768 samples wide, 10-bit), zeroes AC coefficients
-below a threshold chosen by the window's highest QP, transforms back and averages the overlapping
-windows with weights of floor(64/(1+N)). It sits between the decoder's frame store and the
-scaler, with 80-bit AXI4-Stream pixels in and out, an 8-bit QP stream, AXI4-Lite registers and
-one interrupt. It is built with two transform lanes (one output sample a cycle), ten 128x64
-line-buffer macros, eight 256x128 carried-row macros and a 4,352-flop accumulation register file.
-Release 1.2 adds per-stripe statistics registers for the picture-quality firmware, made as an
-ECO on release 1.1's routed layout (`eco/`).
+Rumonge-DNR is the deblocking denoiser of the TV display SoC, hardened on ASAP7. It runs the HEVC
+8-point integer transform on every 8x8 window at an even row and column of a stripe (up to 768
+samples wide, 10-bit), zeroes AC coefficients below a threshold chosen by the window's highest QP,
+transforms back and averages the overlapping windows with weights of floor(64/(1+N)). It sits
+between the decoder's frame store and the scaler, with 80-bit AXI4-Stream pixels in and out, an
+8-bit QP stream, AXI4-Lite registers and one interrupt, ten 128x64 line-buffer macros, eight
+256x128 carried-row macros and an accumulation register file of flops.
+
+The released design is release 1.2 of `dnr`, one flat macro with two transform lanes (one output
+sample a cycle) at two speed grades from one layout: 1.41 GHz (core_clk 709.2 ps) and 1.5 GHz
+(666.6 ps), each with cfg_clk at half the rate. It is rebuilt and signed off from its release
+commit (`make signoff`). The working sources now hold the derivative `dnr3`: the same function
+with three lanes (1.5 output samples a cycle at 1.41 GHz), built in two levels, the lane `dnr_lane`
+hardened once and placed three times under the top level. The derivative is through its first full
+pass and is not signed off (section Status).
 
 ![Placement of dnr by unit, release 1.2 from its sign-off runs at both grades](runs/release_1_2_units.png)
 
 The picture shows the placement of release 1.2 at both grades, with each unit in its own colour,
 the ten line-buffer macros in two columns on the west edge and the eight carried-row macros in
-four pairs on the south edge. The ECO's stripe statistics unit is the small cyan group beside the
-registers in the north-west. The routed picture of each recorded run is in `runs/`.
+four pairs on the south edge. The stripe statistics unit is the small cyan group beside the
+registers in the north-west. The routed pictures of each recorded run, the derivative's included,
+are in `runs/`.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the design review in `doc/design_review.rst` and the notes for chip
 integration, with the hand-off views, in `doc/integration.rst`. Run records are in `runs/`,
-listed in `runs/README.rst`.
+listed in `runs/README.rst`. `tools/README.rst` names the tools of every step.
 
-## Targets
+## Targets of release 1.2
 
 The figures of release 1.2 come from its record runs (`runs/release_1_2.rst`):
 `signoff run signoff/dnr_eco1.toml --record` on commit 67b8b25 for the 1.41 GHz grade and
