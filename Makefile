@@ -389,5 +389,11 @@ MUTANT ?= 4
 mutant-equiv:
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/mutant_equiv.sh $(MUTANT) $(BUILD)/mutants/$(MUTANT)
 
-.PHONY: all
-all: release-1.2
+# Both levels of the derivative to their views, the lane first
+.PHONY: all derivative
+derivative:
+	unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level final || exit 1; \
+	done
+
+all: release-1.2 derivative

@@ -69,41 +69,70 @@ holds for both grades of that release.
 
 Release 1.2 adds AC_SURVIVORS, FLAT_WINDOWS and the end-of-stripe copy of STALL_CYCLES and
 MAX_LATENCY (*Rumonge-DNR interface*, section Stripe statistics) by an ECO on release 1.1's routed
-layout: the released RTL, bench, flow and constraints are untouched, the change is a patch that
-make applies to a copy (`eco/eco1.patch`), and the ECO is a scripted stage on the routed database
-before fill (`runs/eco1_stripe_statistics.rst`). Its routed netlist is proved equal to the
-patched RTL, and no released cell moved or changed size. Both grades are signed off on the ECO's
-layout. The whole record runs gave `SIGNOFF PASS dnr_eco1: 29 passed; not applicable: antenna,
-rebuilt, levels, faults, record` and `SIGNOFF PASS dnr_eco1_1500: 29 passed; not applicable:
-antenna, rebuilt, levels, faults, record`, every own check passed for both grades, and the
-release bars then passed for both configurations in a fresh clone that rebuilt the layout from
-nothing (`runs/release_1_2.rst`). `signoff/pending` is empty.
+layout (`runs/eco1_stripe_statistics.rst`). Its routed netlist is proved equal to the patched
+RTL, and no released cell moved or changed size. Both grades are signed off on the ECO's layout.
+The whole record runs gave `SIGNOFF PASS dnr_eco1: 29 passed; not applicable: antenna, rebuilt,
+levels, faults, record` and `SIGNOFF PASS dnr_eco1_1500: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record`, every own check passed for both grades, and the release bars
+then passed for both configurations in a fresh clone that rebuilt the layout from nothing
+(`runs/release_1_2.rst`). `make signoff` now rebuilds release 1.2 from its release commit and
+runs both configurations with their own checks. In a fresh clone it rebuilt the layout, and both
+configurations started on it and were stopped by hand, so no whole run has come from the new
+target yet (`runs/release_1_2.rst`, section Rebuilding from the release commit).
 
-Release 1.1, below, is unchanged, and `make signoff-release-1.1` rebuilds and signs it off from its
-release commit.
-Both of its grades are signed off on one layout. On commit 655e24f, `make signoff` ended with
-`SIGNOFF PASS dnr` and `make signoff-1500` with `SIGNOFF PASS dnr_1500`, and every own check
-passed for both (scan shift, clock insertion and skew at SS, TT and FF in both modes, SLVT share,
-register file cells, four-state reset, floorplan). The release bars then passed for both
-configurations on the same build at 9f6bd3e, which is release 1.1. `signoff/pending` is empty. The layout is
-built for 666.6 ps, and the 1.41 GHz grade keeps +64.7 ps of setup at SS against +35.0 ps in
-release 1.0 (`runs/layout_grade_1500.rst`).
+Release 1.1 is unchanged, and `make signoff-release-1.1` rebuilds and signs it off from its
+release commit. On commit 655e24f, `make signoff` ended with `SIGNOFF PASS dnr` and
+`make signoff-1500` with `SIGNOFF PASS dnr_1500`, every own check passed for both, and the
+release bars then passed for both configurations at 9f6bd3e (`runs/release_1_1.rst`).
 
-Still open, and not part of the verdict: control mutant 110 (the inverse transpose's write flag)
-survives in release 1.2's runs, which did not decide it, and is proved equivalent on release
-1.2's lane for any lane inputs by the unit proof, k-induction of depth 12 on smtbmc with z3
-(`runs/bench_records.rst`); general mutant 4 survives, with only its write side
+Still open for release 1.2, and not part of its verdict: control mutant 110 (the inverse
+transpose's write flag) survives in release 1.2's runs, which did not decide it, and is proved
+equivalent on release 1.2's lane for any lane inputs by the unit proof, k-induction of depth 12 on
+smtbmc with z3 (`runs/bench_records.rst`); general mutant 4 survives, with only its write side
 proved on the carry store, while mutant 9 is proved equivalent on its unit under stated rules
 (`runs/bench_records.rst`); a core reset before any cfg reset leaves `s_axis_pix_tready` unknown,
 which the interface puts outside its rules (`tests/cases/bench_failures.txt`); the IR figure
 assumes a bump plan that the top-level owner must confirm; the SRAM macros' timing and power rest
 on their typical-only Liberty, and their power estimates are the specification's figures at
-either clock; and the bench is locked at release 1.0's, so the stall model stays checked at 16
-and 24 wide only.
+either clock; and release 1.x's bench checks the stall model at 16 and 24 wide only. Release
+1.x's RTL froze at commit b0961f5.
 
-RTL freeze is declared at commit b0961f5, the last RTL change. The 1.5 GHz grade needed no RTL
-change. From there an RTL change needs a reason from a report, a review or a failing test, given
-in its commit message and run record.
+### Derivative dnr3
+
+`dnr3` is module `dnr` with LANES = 3, whose three `dnr_lane` instances are one hardened block.
+The lane gained a registered boundary, its count outputs and scan ports, and release 1.2's stripe
+statistics are designed RTL, with running sums sized for three lanes. Two rounds of RTL changes
+shortened the top's long paths and a third placed the pins so that units keep their sides at
+every placer seed (`runs/dnr3_rtl_paths.rst`, `runs/dnr3_placement_seeds.rst`).
+
+The lane is routed and signed off at its own level: `SIGNOFF PASS dnr_lane: 26 passed` on the
+lane's first pass, with its inverse transpose under `[[retimed]]` because sign-off's register
+check leaves its output registers unmatched while equivalence proves both netlists. The top level
+is routed with no router marker, and its first whole sign-off gave `SIGNOFF FAIL dnr3 (not signed
+off): 24 passed; failed: equiv, rtl, ir, slack, levels, record` (`runs/dnr3_first_pass.rst`).
+Setup at SS misses by about 180 to 210 ps on the stream handshakes, which take `core_rst_n`
+through the port enable, and the static drop of the top is 2.06% against its 2.0% share. The
+misses stand in `signoff/pending`. The own checks across both levels (`make checks-dnr3`,
+`runs/dnr3_own_checks.rst`) pass for scan, SLVT share, the register file, the reset check and the
+floorplan, and fail on flat setup at SS and the top's drop. The RTL is not frozen, and the lane's
+port budgets are still the starting 60% of the period outside the lane, not yet derived from the
+top's placed arrivals.
+
+| Target | Limit | dnr3 | Run |
+|---|---|---|---|
+| Synthesized cells, lane | about 23,000 | 23,972 (5,017 flops) | `make synth LEVEL=dnr_lane`, `runs/lane_first_pass.rst` |
+| Synthesized cells, top's own | about 70,000 | 70,783 at trial synthesis, 70,557 after the path changes | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_rtl_paths.rst` |
+| Outlines at 62% starting utilization | 1.5:1 die | lane 183.168 x 38.88 um, top 316.98 x 212.76 um | `runs/dnr3_trial_floorplan.rst` |
+| Lane setup / hold at SS, hold at FF | >= 0 | +37.2 / +36.1 / +11.8 ps | lane's whole sign-off, `runs/lane_first_pass.rst` |
+| Top setup at SS / TT / FF | >= 0 | -210.0 / -70.6 / +1.7 ps | top's whole sign-off, first pass |
+| Top hold at SS / FF | >= 0 | +22.7 / +6.8 ps | same |
+| Flat setup / hold across both levels at SS | >= 0 | -181.6 / +4.2 ps | own flat timing, clock-island layout |
+| Insertion and skew over every sink of both levels at SS | <= 380 ps, <= 60 ps | 326.9 to 366.6 ps, 39.7 ps | own clock check, clock-island layout |
+| Static drop, top / lane | <= 2.0% / 1.0% | 2.06% / 0.42% | top's whole sign-off, lane's sign-off |
+| SLVT share over both levels | <= 25% | 14.3% | own check, clock-island layout |
+| Scan chains | 16 | 15 core_clk of 2,501 flops (five lane segments of 1,009 each), cfg_clk 1,153; shift passes | own scan check |
+| Throughput, samples a kcycle, stalls, window latency | >= 99%, >= 1,485, 0, <= 44 | 100.69%, 1,510.4, 0, 44 | bench `test=workload` |
+| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 20 of 20 | `signoff run signoff/dnr3.toml --only mutants,coverage` on 6caa330, before the path changes |
 
 ## Release
 
@@ -145,12 +174,14 @@ verdict of `SIGNOFF PASS` from `signoff` signs the block off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: `make ci`, which compares the lock and runs release 1.2's own continuous integration from its release commit (sign-off lock, design, bench, mutant and coverage checks, the full flow through detailed routing with the ECO's bench beside it, the early sign-off on the placed DEF, the floorplan and scan check and the equivalence of the routed netlist with the RTL) |
+| `bash .ci/run` | The test command: `make ci`, which compares the lock and runs side by side release 1.2's own continuous integration from its release commit (its bench, mutants and coverage, its flow through detailed routing with the ECO's bench, early sign-off, floorplan and scan check and equivalence), the derivative's bench with mutants and coverage, and the derivative's flow at full size through detailed routing at both levels, each with its early sign-off on the placed DEF, its floorplan and scan check and the equivalence of its last netlist with the RTL |
 | `make release-1.2` | Release 1.2 rebuilt from its release commit (765e2b4) in `build/release-1.2`: synthesis, release 1.1's layout, ECO 1, fill, GDS, the hand-off views and the equivalence of the routed netlist, each by that commit's own Makefile |
 | `make signoff` | Release 1.2, the released design, from a clean checkout: everything above, then `signoff run` on `dnr_eco1` (1.41 GHz) and `dnr_eco1_1500` (1.5 GHz) with the project's own checks of both grades (scan shift, clock insertion and skew, SLVT share, register file cells, four-state reset, floorplan and scan), and `signoff lock` at the project's root. It fails if any of them fails. `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs, and a record run's rows come back to `runs/signoff.csv` |
 | `make signoff-release-1.2`, `make signoff-release-1.2-1500` | One grade of release 1.2 alone |
 | `make release-1.1`, `make signoff-release-1.1` | Release 1.1 rebuilt from its own commit (9f6bd3e) in `build/release-1.1`, and its sign-off at both grades (`dnr`, `dnr_1500`) with its own checks |
-| `make all` | Every result of the released design, hand-off views included |
+| `make all` | Every result of the released design, hand-off views included, and both levels of the derivative to their views |
+| `make final LEVEL=dnr_lane`, `make final LEVEL=dnr3` | One level of the derivative to GDS, DEF, netlist and SPEF in `build/LEVEL/layout`, with its hand-off views; the top makes the lane's views first (`flow/README.rst`) |
+| `make signoff-level LEVEL=...`, `make signoff-dnr3` | The whole `signoff run` of one level, or of both levels, the lane first, followed by `make checks-dnr3` |
 | `make checks-dnr3` | The derivative's own checks over both routed levels, one line each: flat timing at SS and FF and the clock tree at every sink at SS, TT and FF, both in func and shift, the scan shift through all 16 chains, each level's drop against its share, the SLVT share, the tile's cells, the four-state reset check and the floorplan and scan check of each level. `make signoff-dnr3` runs it after the sign-off of both levels |
 
 A release is taken out of git with `git archive` and built by its own Makefile, so its folder
