@@ -24,7 +24,7 @@ Build
 A fresh clone of commit c160c26 with an empty build folder ran ``make eco1-final eco1-equiv``
 from nothing: the released synthesis, flow and views of release 1.1, the patched copy and its
 synthesis, the ECO's stages, fill, GDS, views and pictures, and the proof of the routed netlist
-against the patched RTL (eqcheck EQUIVALENT), in 12 minutes. Its release 1.1 routed DEF, the
+against the patched RTL (the equivalence checker: EQUIVALENT), in 12 minutes. Its release 1.1 routed DEF, the
 ECO's DEFs before and after fill, routed netlist, SPEF of the routed edit and of the final
 layout, synthesis-level netlist, chain table, netlist patch and change report were equal to those
 of the working build from which the record runs read, apart from their date lines, and its GDS

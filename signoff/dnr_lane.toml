@@ -50,4 +50,4 @@ reason = "Scan chains are stitched after placement. In the RTL scan_out is tied 
 
 [[retimed]]
 registers = ["u_inv_transpose.*"]
-reason = "The register check leaves the inverse transpose's 128 output registers unmatched to the RTL, though they keep their names. eqcheck proves the lane's synthesized and routed netlists equal to its RTL from reset, and the equivalence check of sign-off passes."
+reason = "The register check leaves the inverse transpose's 128 output registers unmatched to the RTL, though they keep their names. The project's equivalence checker proves the lane's synthesized and routed netlists equal to its RTL from reset, and the equivalence check of sign-off passes."
