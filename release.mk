@@ -9,8 +9,11 @@ RELEASE_1_2_COMMIT := 765e2b45d79bac61257d17911b15bc00336054bd
 RELEASE_1_1_COMMIT := 9f6bd3efe4f8937fd780cbb56c3ac80da8a1cabc
 RELEASES := 1.2 1.1
 
+# The release's make must not inherit what this make exports for the derivative's levels (the
+# layout folder, netlist and constraints), or it would lay the release out from those.
 release_dir = $(BUILD)/release-$(1)
-release_make = $(MAKE) --no-print-directory -C $(call release_dir,$(1))
+release_make = env -u LEVEL -u LAYOUT_DIR -u LAYOUT_NETLIST -u LAYOUT_SDC -u LAYOUT_HOOKS \
+    $(MAKE) --no-print-directory -C $(call release_dir,$(1))
 
 # Release sources
 # The project's sign-off record goes in with the sources, so that a release's run is compared
