@@ -106,14 +106,24 @@ $(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.sha
 	grep Verdict $(EQUIV_DIR)/synth.log
 	touch $@
 
-# The routed netlist is named by flow/flow.mk as FINAL_NETLIST.
+# The routed netlist is named by flow/flow.mk as FINAL_NETLIST. A level whose level.mk sets
+# LEVEL_EQUIV_GOLDEN := synth compares it with its synthesized netlist, which the step above
+# proves against the RTL, so that together they prove the routed netlist against the RTL. At the
+# top level a direct proof against the RTL had not concluded after 34 minutes, and the two steps
+# take about three.
+ifeq ($(LEVEL_EQUIV_GOLDEN),synth)
+EQUIV_LAYOUT_GOLDEN := $(SYNTH_NETLIST)
+$(EQUIV_DIR)/layout/inputs.sha: $(EQUIV_DIR)/synth/passed
+endif
+
 $(EQUIV_DIR)/layout/inputs.sha: $(FINAL_NETLIST) FORCE
 	$(if $(FINAL_NETLIST),,$(error flow/flow.mk names no FINAL_NETLIST))
-	$(call stamp,$@,$(FINAL_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV) $(EQUIV_THREADS) $(TOOL_VERSIONS))
+	$(call stamp,$@,$(FINAL_NETLIST) $(EQUIV_LAYOUT_GOLDEN) $(RTL_FILES) $(EQUIV_SCRIPT),$(EQUIV) $(EQUIV_THREADS) $(TOOL_VERSIONS))
 
 $(EQUIV_DIR)/layout/passed: $(EQUIV_DIR)/layout/inputs.sha
 	rm -f $@
-	$(EQUIV_LEVEL) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_SCRIPT) layout $(EQUIV_DIR)/layout \
+	$(EQUIV_LEVEL) EQUIV_GOLDEN='$(EQUIV_LAYOUT_GOLDEN)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+		$(EQUIV_SCRIPT) layout $(EQUIV_DIR)/layout \
 		$(FINAL_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES) > $(EQUIV_DIR)/layout.log 2>&1 \
 		|| { tail -5 $(EQUIV_DIR)/layout.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/layout.log

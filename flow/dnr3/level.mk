@@ -10,6 +10,8 @@ LEVEL_CONFIG := signoff/dnr3.toml
 LEVEL_OWN_CHECKS := layout-check
 # CI takes the top through detailed routing and the routed ECO to its final netlist and GDS.
 LEVEL_CI_TARGETS := route final
+# The routed netlist is proved against the synthesized one, which is proved against the RTL.
+LEVEL_EQUIV_GOLDEN := synth
 
 # Lane views
 # Synthesis keeps the lane a black box and times it from the SS model that the lane's own level
