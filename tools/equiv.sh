@@ -1,7 +1,8 @@
 #!/bin/bash
 # Equivalence of a level's netlist with the RTL
-# tools/equiv.sh synth|layout WORK NETLIST STAGES RTL.., with EQUIV_TOP, EQUIV_CLOCKS, EQUIV_RESETS
-# and EQUIV_BLACKBOX (hardened blocks, compared at their pins)
+# tools/equiv.sh synth|layout WORK NETLIST STAGES RTL.., with EQUIV_TOP, EQUIV_CLOCKS, EQUIV_RESETS,
+# EQUIV_BLACKBOX (hardened blocks, compared at their pins) and EQUIV_GOLDEN (a netlist that
+# stands in for the RTL, itself proved against it)
 set -euo pipefail
 
 kind=$1
@@ -16,6 +17,7 @@ top=${EQUIV_TOP:-dnr}
 clocks=(${EQUIV_CLOCKS:-core_clk cfg_clk})
 resets=(${EQUIV_RESETS:-core_rst_n cfg_rst_n})
 blackboxes=(${EQUIV_BLACKBOX:-})
+golden=${EQUIV_GOLDEN:-}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # eqcheck refuses paths through links and inputs in its own folder
@@ -45,7 +47,13 @@ for box in "${blackboxes[@]}"; do
 done
 if [ "$kind" = layout ]; then
     ref_options+=(--remove-port scan_out)
-    python3 - "$work/in/dnr.v" "$top" <<'PY'
+    strip_targets=("$work/in/dnr.v")
+    if [ -n "$golden" ]; then
+        cp "$golden" "$work/in/golden.v"
+        strip_targets+=("$work/in/golden.v")
+    fi
+    for target in "${strip_targets[@]}"; do
+        python3 - "$target" "$top" <<'PY'
 import re, sys
 path = sys.argv[1]
 text = open(path).read()
@@ -57,6 +65,7 @@ if count != 1:
     sys.exit("scan_out declaration not found in " + path)
 open(path, "w").write(text)
 PY
+    done
     for box in "${blackboxes[@]}"; do
         python3 - "$work/in/dnr.v" "$box" <<'PY'
 import re, sys
@@ -89,7 +98,11 @@ gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libs[@]}") "${ref_options[@]
 # Job
 {
     echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    if [ -n "$golden" ]; then
+        echo "  - ['in/golden.v', 'in/ref.v.boxes']"
+    else
+        echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    fi
     echo "  - ['in/dnr.v', 'in/ref.v.boxes']"
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
@@ -118,7 +131,10 @@ gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libs[@]}") "${ref_options[@]
         echo "constants: {scan_en: 0}"
         echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"
     fi
-    echo "hints: ['in/stages']"
+    # The synthesis stages map the RTL to its netlist, so they help only where the RTL is the golden.
+    if [ -z "$golden" ]; then
+        echo "hints: ['in/stages']"
+    fi
     echo "threads: $threads"
     echo "budget_wall_s: $wall"
     echo "report_json: 'report.json'"
