@@ -89,4 +89,8 @@ dnr3 first pass, routed ECO           final       -222.0    -56,605   +7.9     7
 dnr3 first pass, whole sign-off       sign-off    -210.0    -43,930   +6.8     7         0        17,576     ``dnr3_first_pass.rst``
 dnr3 clock island, routed ECO         final       -173.1    -36,424   +4.6     83        0        17,875     ``dnr3_first_pass.rst``
 dnr3 clock island, timing sign-off    sign-off    -181.5    -27,230   +4.2     83        0        17,875     ``dnr3_first_pass.rst``
+dnr3 second pass, routed ECO          final       0.0       0         +10.1    10        0        17,485     ``dnr3_second_pass.rst``
+dnr3 second pass, timing sign-off     sign-off    +20.3     0         +9.4     10        0        17,485     ``dnr3_second_pass.rst``
+Lane, whole sign-off, record          sign-off    +37.2     0         11.8     0         0        4,292      ``dnr3_second_pass.rst``
+dnr3 own checks, second pass          own checks  +19.5     0         +9.4     10        0        17,485     ``dnr3_second_pass.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

@@ -59,6 +59,7 @@ dnr_eco1_1500,setup_slack_ns,0.021502
 dnr_eco1_1500,synth_cells,115317
 dnr_eco1_1500,timed_endpoints,137292
 dnr_eco1_1500,wire_length_um,1.18468e+06
+dnr_lane,bench_output_samples_per_kcycle,1510.4
 dnr_lane,bench_rf_stall_cycles,0
 dnr_lane,bench_throughput_pct,100.69
 dnr_lane,bench_window_latency_cycles,44
@@ -69,7 +70,7 @@ dnr_lane,excepted_endpoints,0
 dnr_lane,exceptions,2
 dnr_lane,hold_slack_ns,0.011794
 dnr_lane,period_ns,0.7092
-dnr_lane,power_mw,19.8009
+dnr_lane,power_mw,19.8006
 dnr_lane,setup_slack_ns,0.037248
 dnr_lane,synth_cells,23972
 dnr_lane,timed_endpoints,20322

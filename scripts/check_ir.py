@@ -8,6 +8,8 @@ than the layout.
 import argparse
 import csv
 import glob
+import hashlib
+import json
 import os
 import re
 import sys
@@ -38,6 +40,19 @@ def voltage_tables(level):
     if found:
         return "flow estimate", found
     return None, []
+
+
+def same_layout(report, layout):
+    """True where the sign-off report's inputs hold the layout file's present hash."""
+    try:
+        inputs = json.load(open(report)).get("inputs", {})
+    except (OSError, ValueError):
+        return False
+    recorded = [digest for name, digest in inputs.items() if os.path.normpath(name) == os.path.normpath(layout)]
+    if not recorded:
+        return False
+    with open(layout, "rb") as handle:
+        return recorded[0] == hashlib.sha256(handle.read()).hexdigest()
 
 
 def read_drops(path, net):
@@ -74,9 +89,14 @@ for entry in args.level:
         fail("%s: FAIL, no voltage table from sign-off (%s/%s/ir) or the flow's estimate"
              % (level, args.signoff, level))
         continue
-    # A table older than the level's final layout belongs to an earlier layout.
+    # A table older than the level's final layout belongs to an earlier layout, unless the
+    # sign-off run records the hash of exactly that layout (a rebuild at another thread count
+    # rewrites the same file later).
     layout = os.path.join(args.build, level, "layout", "8_final.def")
     stale = [path for path in tables if os.path.exists(layout) and os.path.getmtime(path) < os.path.getmtime(layout)]
+    if stale and source == "sign-off" and same_layout(os.path.join(args.signoff, level, "report.json"), layout):
+        print("ir: %s: the sign-off tables are older than %s, whose hash the run recorded" % (level, layout))
+        stale = []
     if stale:
         fail("%s: FAIL, the %s in %s is older than %s" % (level, source, os.path.dirname(stale[0]), layout))
         continue

@@ -46,9 +46,9 @@ lib = { slow = "build/dnr_lane/layout/views/dnr_lane_slow.lib", typical = "build
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_lane*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan chains are stitched after placement, through one segment of a lane each. In the RTL scan_out is tied low, and scan_in and each lane's scan_in pins are not on a chain."
+reason = "Scan chains are stitched after placement, through one segment of a lane each. In the RTL scan_out is tied low and scan_in drives nothing."
 
 [[allow]]
 what = "constant_output"
