@@ -106,9 +106,10 @@ What was not run
 - No whole sign-off of the top on this layout. The first pass's whole run had passed placement,
   routing, grid, DRC, LVS, structure, crossings, power, bench, coverage and the rest, and those
   were not run again here.
-- Sign-off's equivalence and register checks (``equiv``, ``rtl``) had failed on the first pass on
-  the lanes' scan_in pins, which the chains rewire while the RTL ties them low. The configuration
-  tried to list those pins as inserted, which sign-off refused (``[[inserted]] ports:
-  g_lane*/scan_in* matches no port of the final netlist``), so the entry was taken out and the
-  rows stay pending.
+- Sign-off's equivalence and register checks ran alone afterwards (``--only equiv,rtl``, 15
+  minutes) and stay open: 15 of 2,890 macro inputs, the lanes' scan_in pins, differ, since the
+  chains rewire them while the RTL ties them low, and 168 of 23,829 registers' next states are
+  undecided (``u_acc_tile.contrib``, fed by the lanes). The configuration had tried to list those
+  pins as inserted, which sign-off refused (``[[inserted]] ports: g_lane*/scan_in* matches no port
+  of the final netlist``), so the entry was taken out and the rows stay pending.
 - No figure of the top is recorded in ``runs/signoff.csv`` yet.

@@ -102,37 +102,38 @@ either clock; and release 1.x's bench checks the stall model at 16 and 24 wide o
 `dnr3` is module `dnr` with LANES = 3, whose three `dnr_lane` instances are one hardened block.
 The lane gained a registered boundary, its count outputs and scan ports, and release 1.2's stripe
 statistics are designed RTL, with running sums sized for three lanes. Two rounds of RTL changes
-shortened the top's long paths and a third placed the pins so that units keep their sides at
-every placer seed (`runs/dnr3_rtl_paths.rst`, `runs/dnr3_placement_seeds.rst`).
+shortened the top's long paths, and the pins were then placed so that every unit keeps its side of
+the lane column at every placer seed (`runs/dnr3_rtl_paths.rst`, `runs/dnr3_placement_seeds.rst`).
 
-The lane is routed and signed off at its own level: `SIGNOFF PASS dnr_lane: 26 passed` on the
-lane's first pass, with its inverse transpose under `[[retimed]]` because sign-off's register
-check leaves its output registers unmatched while equivalence proves both netlists. The top level
-is routed with no router marker, and its first whole sign-off gave `SIGNOFF FAIL dnr3 (not signed
-off): 24 passed; failed: equiv, rtl, ir, slack, levels, record` (`runs/dnr3_first_pass.rst`).
-Setup at SS misses by about 180 to 210 ps on the stream handshakes, which take `core_rst_n`
-through the port enable, and the static drop of the top is 2.06% against its 2.0% share. The
-misses stand in `signoff/pending`. The own checks across both levels (`make checks-dnr3`,
-`runs/dnr3_own_checks.rst`) pass for scan, SLVT share, the register file, the reset check and the
-floorplan, and fail on flat setup at SS and the top's drop. The RTL is not frozen, and the lane's
-port budgets are still the starting 60% of the period outside the lane, not yet derived from the
-top's placed arrivals.
+The lane is routed and signed off at its own level: `SIGNOFF PASS dnr_lane: 26 passed; not
+applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record`, a whole run with
+`--record` on the build of commit aa17101, with its inverse transpose under `[[retimed]]` because
+sign-off's register check leaves its output registers unmatched while equivalence proves both
+netlists. The top level's first whole sign-off, on the first pass, gave `SIGNOFF FAIL dnr3 (not
+signed off): 24 passed; failed: equiv, rtl, ir, slack, levels, record` (`runs/dnr3_first_pass.rst`).
+On the second pass (`runs/dnr3_second_pass.rst`), sign-off's slack, clock, electrical, constraint
+and drop checks all pass, and the own checks across both levels (`make checks-dnr3`) pass except
+one sink's clock insertion at 385.8 ps against 380 ps. No whole sign-off of the top has run on
+that layout, sign-off's equivalence and register checks still fail on the lanes' scan_in pins,
+which the chains rewire, and no figure of the top is recorded. These stand in `signoff/pending`.
+The RTL is not frozen, and the lane's port budgets are still the starting 60% of the period
+outside the lane, not yet derived from the top's placed arrivals.
 
 | Target | Limit | dnr3 | Run |
 |---|---|---|---|
 | Synthesized cells, lane | about 23,000 | 23,972 (5,017 flops) | `make synth LEVEL=dnr_lane`, `runs/lane_first_pass.rst` |
 | Synthesized cells, top's own | about 70,000 | 70,783 at trial synthesis, 70,557 after the path changes | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_rtl_paths.rst` |
 | Outlines at 62% starting utilization | 1.5:1 die | lane 183.168 x 38.88 um, top 316.98 x 212.76 um | `runs/dnr3_trial_floorplan.rst` |
-| Lane setup / hold at SS, hold at FF | >= 0 | +37.2 / +36.1 / +11.8 ps | lane's whole sign-off, `runs/lane_first_pass.rst` |
-| Top setup at SS / TT / FF | >= 0 | -210.0 / -70.6 / +1.7 ps | top's whole sign-off, first pass |
-| Top hold at SS / FF | >= 0 | +22.7 / +6.8 ps | same |
-| Flat setup / hold across both levels at SS | >= 0 | -181.6 / +4.2 ps | own flat timing, clock-island layout |
-| Insertion and skew over every sink of both levels at SS | <= 380 ps, <= 60 ps | 326.9 to 366.6 ps, 39.7 ps | own clock check, clock-island layout |
-| Static drop, top / lane | <= 2.0% / 1.0% | 2.06% / 0.42% | top's whole sign-off, lane's sign-off |
-| SLVT share over both levels | <= 25% | 14.3% | own check, clock-island layout |
+| Lane setup / hold at SS, hold at FF | >= 0 | +37.2 / +36.1 / +11.8 ps | lane's whole sign-off, aa17101 |
+| Top setup at SS / TT / FF | >= 0 | +20.3 / +126.4 / +165.5 ps | top's sign-off timing checks, second pass |
+| Top hold at SS / TT / FF | >= 0 | +28.8 / +16.1 / +9.4 ps | same |
+| Flat setup / hold across both levels | >= 0 | +19.5 / +28.8 ps at SS, +161.0 / +9.4 ps at FF | own flat timing, second pass |
+| Insertion and skew over every sink of both levels | <= 380 ps, <= 60 ps | 334.8 to 385.8 ps and 51.0 ps at SS (one sink over), 48.2 ps at TT, 50.2 ps at FF | own clock check, second pass |
+| Static drop, top / lane | <= 2.0% / 1.0% | 1.90% / 0.42% | top's sign-off drop check, second pass; lane's whole sign-off |
+| SLVT share over both levels | <= 25% | 12.6% | own check, second pass |
 | Scan chains | 16 | 15 core_clk of 2,501 flops (five lane segments of 1,009 each), cfg_clk 1,153; shift passes | own scan check |
 | Throughput, samples a kcycle, stalls, window latency | >= 99%, >= 1,485, 0, <= 44 | 100.69%, 1,510.4, 0, 44 | bench `test=workload` |
-| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 20 of 20 | `signoff run signoff/dnr3.toml --only mutants,coverage` on 6caa330, before the path changes |
+| Mutants, general / control | >= 85% / >= 70% | 26 of 30 / 20 of 20 | `signoff run signoff/dnr3.toml --only lock,design,bench,mutants,coverage` in the CI dry run of bdda1d3 |
 
 ## Release
 
