@@ -97,7 +97,7 @@ Equivalence
 The routed top is now proved in two steps: its synthesized netlist against the RTL, with the lanes
 and macros as black boxes, and the routed netlist against the synthesized one, which took 10
 seconds. A direct proof of the routed netlist against the RTL was still searching after 34 minutes
-on the first pass and after 15 minutes here, and was stopped both times. Both steps gave
+on the first pass and after 13 minutes here, and was stopped both times. Both steps gave
 ``EQUIVALENT (exit 0)``.
 
 What was not run
