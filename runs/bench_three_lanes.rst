@@ -103,3 +103,29 @@ the mutated netlist, 4 turns a comparison with 2 into one with 0 and 9 holds bit
 before a subtraction, which look like release 1.2's survivors 4 (carry store) and 9 (lane
 combine). Mutant 18 holds a select of a 60-bit line-buffer word at 1 and has not been traced to
 its RTL line yet. None of the three has a new test or a proof.
+
+Survivors 24 and 30
+-------------------
+
+Survivor 30 holds bit 10 of threshold entry 48 at 0 where the lookup selects it
+(``dnr_window_fetch.sv`` line 355). No run had an entry 48 of 1,024 or more. ``test=qp`` now ends
+with a table whose entries all lie between 1,024 and 4,095 with bit 10 set, and sends 64 stripes of
+16 x 8 noise, each with a flat QP map, so that every window of stripe k reads entry k. Noise puts AC
+coefficients on both sides of such thresholds, and a threshold that is 1,024 too low keeps some of
+them. The outputs and the four statistics registers are checked against the model after each
+stripe. This case runs in ``+test=qp,zero_thresholds +seed=5``.
+
+Survivor 24 turns ``room_accepted >= 3`` into ``>= 2`` in the flush's ready
+(``dnr_normalizer.sv`` line 332). The changed compare lets the store offer a flush word while only
+2 samples of output FIFO room are left. A full flush word of 3 samples then takes the room from 2
+to 255, the ready stays high and the flush overruns the FIFO while the sink holds it. This needs
+the FIFO to run full during the flush, which a sink that is ready half the time never does, since
+it takes about 4 samples a cycle and the flush brings at most 2. ``test=backpressure`` now ends with
+a 768 x 16 noise stripe behind a sink that is ready in 10% of cycles, so that the flush runs at the
+FIFO's last samples of room. This case runs in both backpressure runs (seeds 3 and 4).
+
+``signoff run signoff/dnr3.toml --only lock,design,bench`` on this bench passed all 12 runs in
+13.4 s of Verilator wall time together. The qp run grew from 1.74 s to 2.30 s (79 stripes, 33,312
+core cycles) and the backpressure runs to 1.05 s and 0.70 s. Neither mutant has yet been run
+against the new bench, because the mutated netlist's bench had not finished compiling when this
+was written, so neither catch is confirmed.

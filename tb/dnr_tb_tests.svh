@@ -273,6 +273,16 @@ task automatic test_backpressure();
   job = make_job("slow source", 64, 152, PATTERN_NATURAL, 0, 63);
   send_job(job);
   wait_finished(job);
+
+  // A sink slower than the flush keeps the output FIFO at its last few samples of room while the
+  // carried rows are flushed, so a flush word is often offered with less room than a full word.
+  pixel_gap_percent = 0;
+  sink_ready_percent = 10;
+  write_register(ADDR_WIDTH, 768);
+  write_register(ADDR_HEIGHT, 16);
+  job = make_job("slow sink", 768, 16, PATTERN_NOISE, 0, 63);
+  send_job(job);
+  wait_finished(job);
 endtask
 
 // ---------------------------------------------------------------------------------------------------
@@ -342,6 +352,17 @@ task automatic test_qp();
   job = make_job("flat", 32, 16, PATTERN_FLAT, 0, 63);
   send_job(job);
   wait_finished(job);
+
+  // high thresholds, one entry a stripe
+  // Every entry lies in 1,024..4,095 with bit 10 set, so that noise puts AC coefficients on both
+  // sides of it. A flat map makes every window of the stripe read its one entry.
+  foreach (thresholds[i]) thresholds[i] = random.range(1024, 4095) | 1024;
+  configure(16, 8, thresholds);
+  for (int qp = 0; qp < 64; qp++) begin
+    job = make_flat_qp_job($sformatf("threshold %0d at QP %0d", thresholds[qp], qp), 16, 8, PATTERN_NOISE, qp);
+    send_job(job);
+    wait_finished(job);
+  end
 endtask
 
 // ---------------------------------------------------------------------------------------------------
