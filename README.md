@@ -119,6 +119,12 @@ which the chains rewire, and no figure of the top is recorded. These stand in `s
 The RTL is not frozen, and the lane's port budgets are still the starting 60% of the period
 outside the lane, not yet derived from the top's placed arrivals.
 
+Known weaknesses of the derivative's verification: at three lanes the model gives STALL_CYCLES
+exactly only for a stripe's first pass, so the bench checks the count between that figure and the
+model's whole-stripe bound, and a store agreement one cycle late would pass
+(`runs/bench_three_lanes.rst`); mutants 4 and 9 survive as in release 1.2, and survivors 24 and 30,
+which the path changes brought, have new bench cases whose catch is not yet confirmed.
+
 | Target | Limit | dnr3 | Run |
 |---|---|---|---|
 | Synthesized cells, lane | about 23,000 | 23,972 (5,017 flops) | `make synth LEVEL=dnr_lane`, `runs/lane_first_pass.rst` |
