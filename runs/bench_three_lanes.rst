@@ -126,6 +126,12 @@ FIFO's last samples of room. This case runs in both backpressure runs (seeds 3 a
 
 ``signoff run signoff/dnr3.toml --only lock,design,bench`` on this bench passed all 12 runs in
 13.4 s of Verilator wall time together. The qp run grew from 1.74 s to 2.30 s (79 stripes, 33,312
-core cycles) and the backpressure runs to 1.05 s and 0.70 s. Neither mutant has yet been run
-against the new bench, because the mutated netlist's bench had not finished compiling when this
-was written, so neither catch is confirmed.
+core cycles) and the backpressure runs to 1.05 s and 0.70 s. The mutant check then ran on this bench in
+a CI dry run of commit fcd1e31 (``signoff run signoff/dnr3.toml --only
+lock,design,bench,mutants,coverage -j 4``, 1,015 s for the mutants) and caught both::
+
+    24,all,caught,"test=backpressure,seed=4","rtl/dnr_normalizer.sv:332: bit 0 of a constant inverted in 'room_accepted >= 8'd3', ...
+    30,all,caught,"test=qp,zero_thresholds,seed=5","rtl/dnr_window_fetch.sv:355: bit 10 of 'active_table[k]' stuck at 0 ...
+
+The general mutants now stand at 28 of 30 and the control mutants at 20 of 20. The two survivors
+are those of release 1.2, on the carry store's write stage count and the combine's head room.

@@ -122,8 +122,9 @@ outside the lane, not yet derived from the top's placed arrivals.
 Known weaknesses of the derivative's verification: at three lanes the model gives STALL_CYCLES
 exactly only for a stripe's first pass, so the bench checks the count between that figure and the
 model's whole-stripe bound, and a store agreement one cycle late would pass
-(`runs/bench_three_lanes.rst`); mutants 4 and 9 survive as in release 1.2, and survivors 24 and 30,
-which the path changes brought, have new bench cases whose catch is not yet confirmed.
+(`runs/bench_three_lanes.rst`); mutants 4 and 9 of release 1.2 survive again (on the carry store's
+write stage count and the combine's head room), while survivors 24 and 30, which the path changes
+brought, are caught by new bench cases.
 
 | Target | Limit | dnr3 | Run |
 |---|---|---|---|
@@ -139,7 +140,8 @@ which the path changes brought, have new bench cases whose catch is not yet conf
 | SLVT share over both levels | <= 25% | 12.6% | own check, second pass |
 | Scan chains | 16 | 15 core_clk of 2,501 flops (five lane segments of 1,009 each), cfg_clk 1,153; shift passes | own scan check |
 | Throughput, samples a kcycle, stalls, window latency | >= 99%, >= 1,485, 0, <= 44 | 100.69%, 1,510.4, 0, 44 | bench `test=workload` |
-| Mutants, general / control | >= 85% / >= 70% | 26 of 30 / 20 of 20 | `signoff run signoff/dnr3.toml --only lock,design,bench,mutants,coverage` in the CI dry run of bdda1d3 |
+| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 20 of 20 | `signoff run signoff/dnr3.toml --only lock,design,bench,mutants,coverage` in the CI dry run of fcd1e31 |
+| Coverage, lines / branches | >= 90% | 99.8% / 99.9% | same |
 
 ## Release
 
