@@ -111,11 +111,11 @@ tuser and tlast pattern.
 Registers
 =========
 
-The registers are 32 bits wide at byte addresses on cfg_clk. wstrb enables each byte of a write.
-Unmapped addresses read as 0 and ignore writes, bits outside the fields listed read as 0, and
-every response is OKAY. The table gives the map of release 1.2. Up to release 1.1, AC_SURVIVORS
-and FLAT_WINDOWS are unmapped, and STALL_CYCLES and MAX_LATENCY behave as described under Stripe
-statistics.
+The registers are 32 bits wide at byte addresses on cfg_clk. Address bits 1:0 are ignored. wstrb
+enables each byte of a write. Unmapped addresses read as 0 and ignore writes, bits outside the
+fields listed read as 0, and every response is OKAY. The table gives the map of release 1.2. Up to
+release 1.1, AC_SURVIVORS and FLAT_WINDOWS are unmapped, and STALL_CYCLES and MAX_LATENCY behave
+as described under Stripe statistics.
 
 .. list-table::
    :header-rows: 1
@@ -213,12 +213,12 @@ Write and read timing
 ---------------------
 
 The slave takes one write and one read at a time, and the two channels are independent. AW and W
-may arrive in either order or together. A write changes its register at the cfg_clk edge at which
-bvalid is asserted, two cycles after the later of the AW and W handshakes. A read returns the
-value that the register holds at the end of the cfg_clk cycle after its AR handshake, and rvalid
-is asserted one cycle after that. A register that changes at the edge ending that cycle gives its
-old value. With bready and rready held high, a write takes three cycles and a read three cycles
-before the next one is accepted.
+may arrive in either order or together. A write changes its register, and bvalid is asserted, at
+the first cfg_clk edge after the edge that completes the later of the AW and W handshakes. A read
+returns the value that the register holds at the end of the cfg_clk cycle after its AR handshake,
+and rvalid is asserted one cycle after that. A register that changes at the edge ending that cycle
+gives its old value. With bready and rready held high, a write takes three cycles and a read three
+cycles before the next one is accepted.
 
 A read and a write to the same register whose handshakes (the later of AW and W for the write)
 fall in the same cycle give the old value to the read. A read whose AR handshake is at least one
@@ -247,11 +247,11 @@ conditions:
 
 Until then the beat waits with tready low. The rule for tready in an idle cycle follows from this.
 tready is high in a core cycle that ends on a cfg_clk edge if the second condition holds for that
-edge, and in the cycle after one in which a beat without tuser was offered and not accepted. It is
-low in every other idle cycle. With ENABLE at 1 and no beat offered, tready is therefore high in
-every other cycle. A beat without tuser is accepted at the latest at the end of the cycle after
-the one in which it is first offered, and the source must hold it unchanged meanwhile, as
-AXI4-Stream requires.
+edge, and in the cycle after an idle cycle in which a beat without tuser was offered and not
+accepted. It is low in every other idle cycle. With ENABLE at 1 and no beat offered, tready is
+therefore high in every other cycle. A beat without tuser is accepted at the latest at the end of
+the cycle after the first idle cycle in which it is offered, and the source must hold it unchanged
+meanwhile, as AXI4-Stream requires.
 
 At the edge A that accepts the first beat, the core captures WIDTH, HEIGHT and the shadow table
 into its own flops and runs the stripe with those values to its end. It captures the register
@@ -455,6 +455,12 @@ STREAM_ERROR (except where the table says otherwise), and the block then goes on
    * - QP byte from 64 to 255
      - Used as 63, not an error
 
+STREAM_ERROR is set in IRQ_STATUS by the second cfg_clk edge after the core takes the malformed
+beat. A pixel beat is taken at its handshake and a QP as it leaves the two-entry input FIFO, where
+a QP with tuser may wait until its stripe starts. A missing QP entry is taken as a window reads
+it. For block rows beyond H/8 the count starts at the edge that accepts the stripe's first pixel
+beat.
+
 After any of these the stream realigns at the next beat with tuser.
 
 
@@ -473,7 +479,8 @@ core_rst_n alone
   The stripe in progress ends and every core unit returns to idle. s_axis_pix_tready,
   s_axis_qp_tready and m_axis_pix_tvalid are low from the first edge that samples the reset low.
   A beat whose handshake falls on that edge (tready or tvalid was still high in the cycle
-  before) belongs to the abandoned stripe. A packet cut by the reset is not completed. Both input
+  before) belongs to the abandoned stripe, even when it is the stripe's last output beat, so the
+  stripe sets no DONE and is not counted. A packet cut by the reset is not completed. Both input
   streams are then accepted and dropped until a beat with tuser, the pixel stream whatever ENABLE
   is, so a source that carries on with the rest of its stripe sees its beats taken and
   STREAM_ERROR set. STATUS.BUSY reads 0, the statistics registers read 0 (see Stripe
@@ -481,18 +488,21 @@ core_rst_n alone
   included), the shadow table, IRQ_STATUS and STRIPE_COUNT keep their values.
 
 cfg_rst_n alone
-  CTRL, WIDTH, HEIGHT, IRQ_STATUS, IRQ_ENABLE and STRIPE_COUNT return to their reset values,
-  the shadow table to 0 and irq to low. STATUS and the statistics registers follow the core,
-  which this reset does not touch. awready, wready, arready, bvalid and rvalid are low from the
-  first edge that samples the reset low, and a transfer in progress is abandoned without a
-  response. The stripe in the core runs on with its captured settings and completes normally,
-  and DONE is set, and the stripe counted, if its last output beat is accepted after the reset
-  has ended. A stripe that ends while the reset is asserted or in the block's reset pipeline is
-  not counted, although from release 1.2 its figures are copied. The registers return to their
+  CTRL, WIDTH, HEIGHT, IRQ_STATUS, IRQ_ENABLE and STRIPE_COUNT return to their reset values, the
+  shadow table to 0 and irq to low. STATUS and the statistics registers follow the core, which
+  this reset does not touch. awready, wready, arready, bvalid and rvalid are low from the first
+  edge that samples the reset low, and a transfer in progress is abandoned without a response.
+  cfg_rst_n is the ARESETn of the AXI4-Lite port, so the master is reset with it and must present
+  nothing of an abandoned transfer afterwards. The slave keeps no half of a write across the reset
+  and would pair an AW or W still presented with the next transfer. The stripe in the core runs on
+  with its captured settings and completes normally. With D the core_clk edge that accepts its
+  last output beat, a stripe that ends after the first edge that samples cfg_rst_n low sets DONE
+  and is counted if, and only if, D comes after the second cfg_clk edge that samples cfg_rst_n
+  high. From release 1.2 its figures are copied in either case. The registers return to their
   reset values two cfg_clk edges after the first edge that samples the reset low, but the idle
-  pixel input takes a first beat at that first edge at the latest (see Stripe start and
-  settings). A stripe therefore starts either with the settings from before the reset or, since
-  ENABLE is 0 afterwards, only once software has written them again.
+  pixel input takes a first beat at that first edge at the latest (see Stripe start and settings).
+  A stripe therefore starts either with the settings from before the reset or, since ENABLE is 0
+  afterwards, only once software has written them again.
 
 Both together
   Each domain behaves as above, and the block is as after power-up once both have ended.

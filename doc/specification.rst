@@ -48,9 +48,10 @@ The output sample is ``y = clip(floor((2*S + Sw) / (2*Sw)), 0, 1023)``, the quot
 nearest with ties up. The floor is toward minus infinity. For example S = 5, Sw = 2 gives 3, and
 S = -5, Sw = 2 gives -2, which the clip turns into 0.
 
-Threshold 0 zeroes nothing, and the output then equals the input within 2 LSB (the round trip of
-the integer basis is not exact). Threshold 0xFFFF zeroes every AC coefficient, since
-``|C| <= 32736``, so every window has N = 0 and w = 64.
+Threshold 0 zeroes nothing, and the output is then close to the input but not always equal to it,
+since the round trip of the integer basis is not exact (a window of samples 0 and 1023 can come
+back 5 off). Threshold 0xFFFF zeroes every AC coefficient, since ``|C| <= 32736``, so every window
+has N = 0 and w = 64.
 
 
 Arithmetic
