@@ -171,11 +171,11 @@ module dnr (
   logic [11:0]        fetch_released_rows;
   logic [11:0]        written_rows;
   logic [6:0]         written_words;
-  logic               park_wr_valid;
-  logic [11:0]        park_wr_row;
-  logic [9:0]         park_wr_macro;
-  logic [6:0]         park_wr_word;
-  logic [59:0]        park_wr_data;
+  logic [1:0]         park_wr_valid;
+  logic [2*12-1:0]    park_wr_row;
+  logic [2*10-1:0]    park_wr_macro;
+  logic [2*7-1:0]     park_wr_word;
+  logic [2*60-1:0]    park_wr_data;
   logic               park_rd_valid;
   logic [11:0]        park_rd_row;
   logic [9:0]         park_rd_macro;
@@ -268,9 +268,6 @@ module dnr (
   logic                     batch_last;
   logic [2:0]               batch_windows;
   logic                     store_ok;
-  logic [7:0]               norm_room;
-  logic                     norm_reserve;
-  logic [4:0]               norm_reserve_count;
 
   dnr_window_fetch #(
     .LANES (LANES)
@@ -321,9 +318,6 @@ module dnr (
     .batch_last            (batch_last),
     .batch_windows         (batch_windows),
     .store_ok              (store_ok),
-    .norm_room             (norm_room),
-    .norm_reserve          (norm_reserve),
-    .norm_reserve_count    (norm_reserve_count),
     .core_stripe_toggle    (core_stripe_toggle),
     .core_done_toggle      (core_done_toggle),
     .core_error_toggle     (core_error_toggle),
@@ -536,9 +530,6 @@ module dnr (
     .stripe_width       (stripe_width),
     .stripe_height      (stripe_height),
     .stripe_done        (stripe_done),
-    .norm_room          (norm_room),
-    .norm_reserve       (norm_reserve),
-    .norm_reserve_count (norm_reserve_count),
     .norm_drain_valid   (norm_drain_valid),
     .norm_drain_row     (norm_drain_row),
     .norm_drain_r0      (norm_drain_r0),

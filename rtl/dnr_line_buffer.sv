@@ -2,7 +2,8 @@
 // unpacked into 6-sample words, which are written in order into macro R mod 10 for stripe row R,
 // once the row that held that macro before (R - 10) has been released by the fetch and, for a
 // parked row, by its readout. The fetch reads any macro through its own port, the normalizer
-// parks the second output row of a pass in its row's macro and reads it back later.
+// parks both output rows of a pass in their rows' macros and reads them back in raster order,
+// in cycles in which the fetch leaves the macro alone.
 module dnr_line_buffer (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -33,12 +34,12 @@ module dnr_line_buffer (
   output logic [11:0]            written_rows,
   output logic [6:0]             written_words,
 
-  // parking and readout
-  input  logic                   park_wr_valid,
-  input  logic [11:0]            park_wr_row,
-  input  logic [9:0]             park_wr_macro,
-  input  logic [6:0]             park_wr_word,
-  input  logic [59:0]            park_wr_data,
+  // parking, even rows on port 0 and odd rows on port 1, and readout
+  input  logic [1:0]             park_wr_valid,
+  input  logic [2*12-1:0]        park_wr_row,
+  input  logic [2*10-1:0]        park_wr_macro,
+  input  logic [2*7-1:0]         park_wr_word,
+  input  logic [2*60-1:0]        park_wr_data,
   input  logic                   park_rd_valid,
   input  logic [11:0]            park_rd_row,
   input  logic [9:0]             park_rd_macro,
@@ -288,7 +289,7 @@ module dnr_line_buffer (
   logic        previous_parked;
 
   assign previous_row = head_row - 12'd10;
-  assign previous_parked = previous_row[0] && previous_row + 12'd7 <= stripe_height;
+  assign previous_parked = previous_row + 12'd7 <= stripe_height;
   assign row_writable = head_row < 12'd10 ||
                         (previous_row < fetch_released_rows &&
                          (!previous_parked || previous_row < readout_released));
@@ -375,8 +376,49 @@ module dnr_line_buffer (
     end
   end
 
-  // Parking and readout drive the macro pins in the request cycle, as the readout data must
-  // come back exactly two cycles after its request.
+  // readout queue
+  // Readout requests wait here until the fetch leaves their macro alone for a cycle. The fetch
+  // reads a macro at most WORDS cycles in every 8, and the normalizer never has more than
+  // 8 words in flight, so the queue never overflows.
+  localparam int READOUT_QUEUE = 8;
+
+  logic [9:0]  readout_macro [READOUT_QUEUE];
+  logic [6:0]  readout_word [READOUT_QUEUE];
+  logic [2:0]  readout_head;
+  logic [2:0]  readout_tail;
+  logic [3:0]  readout_count;
+  logic        readout_serve;
+  logic [9:0]  serve_macro;
+  logic [6:0]  serve_word;
+
+  assign serve_macro = readout_macro[readout_head];
+  assign serve_word = readout_word[readout_head];
+  assign readout_serve = readout_count != 4'd0 && (serve_macro & fetch_read_enable) == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readout_head <= '0;
+      readout_tail <= '0;
+      readout_count <= '0;
+    end else begin
+      if (park_rd_valid) begin
+        readout_tail <= readout_tail + 3'd1;
+      end
+      if (readout_serve) begin
+        readout_head <= readout_head + 3'd1;
+      end
+      readout_count <= readout_count + {3'd0, park_rd_valid} - {3'd0, readout_serve};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_rd_valid) begin
+      readout_macro[readout_tail] <= park_rd_macro;
+      readout_word[readout_tail] <= park_rd_word;
+    end
+  end
+
+  // A served word comes back two cycles later.
   logic [9:0]  park_read_select [2];
   logic [1:0]  park_read_pending;
 
@@ -384,21 +426,23 @@ module dnr_line_buffer (
     if (!rst_n) begin
       park_read_pending <= '0;
     end else begin
-      park_read_pending <= {park_read_pending[0], park_rd_valid};
+      park_read_pending <= {park_read_pending[0], readout_serve};
     end
   end
 
   always_ff @(posedge clk) begin
     park_read_select[1] <= park_read_select[0];
-    for (int m = 0; m < MACROS; m++) begin
-      park_read_select[0][m] <= park_rd_valid && park_rd_macro[m];
-    end
+    park_read_select[0] <= readout_serve ? serve_macro : '0;
   end
 
   // macros
+  // Even macros take parked words from port 0 and odd ones from port 1, since a row keeps its
+  // parity in macro R mod 10.
   logic [59:0] macro_data [MACROS];
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    localparam int PORT = m % 2;
+
     logic       parking;
     logic       reading_out;
     logic       read_enable;
@@ -407,13 +451,13 @@ module dnr_line_buffer (
     logic [6:0] write_address;
     logic [59:0] write_value;
 
-    assign parking = park_wr_valid && park_wr_macro[m];
-    assign reading_out = park_rd_valid && park_rd_macro[m];
+    assign parking = park_wr_valid[PORT] && park_wr_macro[10*PORT + m];
+    assign reading_out = readout_serve && serve_macro[m];
     assign read_enable = fetch_read_enable[m] || reading_out;
-    assign read_word = reading_out ? park_rd_word : fetch_read_word[7*m +: 7];
+    assign read_word = reading_out ? serve_word : fetch_read_word[7*m +: 7];
     assign write_enable = parking || (write_valid && write_macro[m]);
-    assign write_address = parking ? park_wr_word : write_word;
-    assign write_value = parking ? park_wr_data : write_data;
+    assign write_address = parking ? park_wr_word[7*PORT +: 7] : write_word;
+    assign write_value = parking ? park_wr_data[60*PORT +: 60] : write_data;
 
     dnr_sram_lb u_row (
       .clk          (clk),
@@ -451,8 +495,13 @@ module dnr_line_buffer (
 
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
-      assert (!(park_wr_valid && park_wr_macro != 10'(1 << (park_wr_row % 12'd10))))
-        else $error("parking macro differs from its row");
+      for (int port = 0; port < 2; port++) begin
+        assert (!(park_wr_valid[port] && (park_wr_macro[10*port +: 10] != 10'(1 << (park_wr_row[12*port +: 12] % 12'd10))
+                                          || park_wr_row[12*port] != 1'(port))))
+          else $error("parking macro differs from its row");
+      end
+      assert (!(park_rd_valid && readout_count == 4'(READOUT_QUEUE) && !readout_serve))
+        else $error("readout queue overflow");
       assert (!(park_rd_valid && park_rd_macro != 10'(1 << (park_rd_row % 12'd10))))
         else $error("readout macro differs from its row");
     end

@@ -1,8 +1,8 @@
 // Normalizer: turns finished partial sums into output samples and sends the stripe out
-// in raster order. Row-0 drains are divided into the output FIFO and row-1 drains are
-// divided, packed six to a word and parked in the line buffer, from where we read them back
-// once the row above has left the FIFO. After the last pass the store's flush rows run
-// through both dividers into the FIFO. FIFO room is handed to the sequencer as credits.
+// in raster order. Both rows that a pass completes are divided, packed six to a word and
+// parked in their own line-buffer macros, and we read each row back once the row above has
+// left. After the last pass the store's flush rows run through both dividers into the output
+// FIFO, whose room paces the flush.
 module dnr_normalizer #(
   parameter int LANES = 3
 ) (
@@ -18,11 +18,6 @@ module dnr_normalizer #(
   input  logic [9:0]                    stripe_width,
   input  logic [11:0]                   stripe_height,
   output logic                          stripe_done,
-
-  // output FIFO credits
-  output logic [7:0]                    norm_room,
-  input  logic                          norm_reserve,
-  input  logic [4:0]                    norm_reserve_count,
 
   // tile drains of rows 0 and 1
   input  logic                          norm_drain_valid,
@@ -41,13 +36,13 @@ module dnr_normalizer #(
   input  logic [101:0]                  flush_sums,
 
   // line buffer parking and readout
-  // The rows' macros (row mod 10) are kept one-hot beside the row numbers, so that the line
-  // buffer's macro pins see no division.
-  output logic                          park_wr_valid,
-  output logic [11:0]                   park_wr_row,
-  output logic [9:0]                    park_wr_macro,
-  output logic [6:0]                    park_wr_word,
-  output logic [59:0]                   park_wr_data,
+  // Port 0 parks the even rows and port 1 the odd ones. The rows' macros (row mod 10) are kept
+  // one-hot beside the row numbers, so that the line buffer's macro pins see no division.
+  output logic [1:0]                    park_wr_valid,
+  output logic [2*12-1:0]               park_wr_row,
+  output logic [2*10-1:0]               park_wr_macro,
+  output logic [2*7-1:0]                park_wr_word,
+  output logic [2*60-1:0]               park_wr_data,
   output logic                          park_rd_valid,
   output logic [11:0]                   park_rd_row,
   output logic [9:0]                    park_rd_macro,
@@ -66,10 +61,8 @@ module dnr_normalizer #(
 
   localparam int SPAN = 2 * LANES + 6;
 
-  // The FIFO holds 20 beats. While a parked row is read out (130 cycles at W = 768) the next
-  // pass keeps issuing, and samples held plus those reserved about 37 cycles ahead of their
-  // drain reach about 140 before the FIFO drains again. 128 samples would stall every pass by
-  // about 20 cycles, and 160 still hold a drain that comes 13 cycles later than planned.
+  // The FIFO holds 20 beats of the flush, which fills it while the last two parked rows are
+  // read out.
   localparam int FIFO_ROWS = 20;
   localparam int FIFO_SAMPLES = 8 * FIFO_ROWS;
 
@@ -229,7 +222,7 @@ module dnr_normalizer #(
     end
     divide_sum[0] <= entry_take[0] ? entry_sum[0] : flush_queue[0];
     divide_sum[1] <= entry_take[1] ? entry_sum[1] : flush_queue[1];
-    divide_park[0] <= 1'b0;
+    divide_park[0] <= entry_take[0];
     divide_park[1] <= entry_take[1];
   end
 
@@ -306,7 +299,7 @@ module dnr_normalizer #(
     end
   end
 
-  // credits
+  // flush credits
   // The flush's ready is a register loaded from the next room and queue use, so the room's own
   // update does not wait for the compare and for the accept's fan-out. Both outcomes of a flush
   // word are worked out ahead, and the accept, which comes from the store, only selects one.
@@ -326,7 +319,7 @@ module dnr_normalizer #(
     end
   end
 
-  assign room_held = room + (room_freed ? 8'd8 : 8'd0) - (norm_reserve ? {3'd0, norm_reserve_count} : 8'd0);
+  assign room_held = room + (room_freed ? 8'd8 : 8'd0);
   assign room_accepted = room_held - {6'd0, flush_count};
   assign ready_held = (flush_kept <= 3'd3) && (room_held >= 8'd3);
   assign ready_accepted = (flush_used_accepted <= 3'd3) && (room_accepted >= 8'd3);
@@ -341,96 +334,96 @@ module dnr_normalizer #(
     end
   end
 
-  assign norm_room = room;
+  // parking: results packed into line-buffer words, one packer for each row of the pass
+  logic [11:0] parked_row [2];
+  logic [6:0]  parked_words [2];
 
-  // parking: row-1 results packed into line-buffer words
-  logic [9:0]  park_column;
-  logic [2:0]  park_slot;
-  logic [6:0]  park_word;
-  logic [11:0] park_row;
-  logic [9:0]  park_macro;
-  logic [59:0] park_data;
-  logic [59:0] park_data_next;
-  logic        park_sample;
-  logic        park_row_end;
-  logic        park_wr_last;
+  for (genvar port = 0; port < 2; port++) begin : g_park
+    logic [9:0]  park_column;
+    logic [2:0]  park_slot;
+    logic [6:0]  park_word;
+    logic [11:0] park_row;
+    logic [9:0]  park_macro;
+    logic [59:0] park_data;
+    logic [59:0] park_data_next;
+    logic        park_sample;
+    logic        park_row_end;
+    logic        park_wr_last;
 
-  assign park_sample = result_valid[1] && result_park[1];
-  assign park_row_end = park_column == width - 10'd1;
+    assign park_sample = result_valid[port] && result_park[port];
+    assign park_row_end = park_column == width - 10'd1;
 
-  // Each slot is selected on its own. Yosys read the variable part-select that stood here
-  // differently from Verilator, and parked words kept only slot 0.
-  always_comb begin
-    for (int slot = 0; slot < 6; slot++) begin
-      park_data_next[10*slot +: 10] = (park_slot == 3'(slot)) ? result[1] : park_data[10*slot +: 10];
+    // Each slot is selected on its own. Yosys read a variable part-select here differently
+    // from Verilator, and parked words kept only slot 0.
+    always_comb begin
+      for (int slot = 0; slot < 6; slot++) begin
+        park_data_next[10*slot +: 10] = (park_slot == 3'(slot)) ? result[port] : park_data[10*slot +: 10];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      park_wr_valid <= 1'b0;
-      park_column <= 10'd0;
-      park_slot <= 3'd0;
-      park_word <= 7'd0;
-      park_row <= 12'd1;
-      park_macro <= 10'd2;
-    end else begin
-      park_wr_valid <= park_sample && ((park_slot == 3'd5) || park_row_end);
-      if (stripe_start) begin
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        park_wr_valid[port] <= 1'b0;
         park_column <= 10'd0;
         park_slot <= 3'd0;
         park_word <= 7'd0;
-        park_row <= 12'd1;
-        park_macro <= 10'd2;
-      end else if (park_sample) begin
-        if (park_row_end) begin
+        park_row <= 12'(port);
+        park_macro <= 10'(1 << port);
+      end else begin
+        park_wr_valid[port] <= park_sample && ((park_slot == 3'd5) || park_row_end);
+        if (stripe_start) begin
           park_column <= 10'd0;
           park_slot <= 3'd0;
           park_word <= 7'd0;
-          park_row <= park_row + 12'd2;
-          park_macro <= {park_macro[7:0], park_macro[9:8]};
-        end else begin
-          park_column <= park_column + 10'd1;
-          if (park_slot == 3'd5) begin
+          park_row <= 12'(port);
+          park_macro <= 10'(1 << port);
+        end else if (park_sample) begin
+          if (park_row_end) begin
+            park_column <= 10'd0;
             park_slot <= 3'd0;
-            park_word <= park_word + 7'd1;
+            park_word <= 7'd0;
+            park_row <= park_row + 12'd2;
+            park_macro <= {park_macro[7:0], park_macro[9:8]};
           end else begin
-            park_slot <= park_slot + 3'd1;
+            park_column <= park_column + 10'd1;
+            if (park_slot == 3'd5) begin
+              park_slot <= 3'd0;
+              park_word <= park_word + 7'd1;
+            end else begin
+              park_slot <= park_slot + 3'd1;
+            end
           end
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (park_sample) begin
-      if ((park_slot == 3'd5) || park_row_end) begin
+    always_ff @(posedge clk) begin
+      if (park_sample) begin
+        if ((park_slot == 3'd5) || park_row_end) begin
+          park_data <= 60'd0;
+        end else begin
+          park_data <= park_data_next;
+        end
+      end else if (stripe_start) begin
         park_data <= 60'd0;
-      end else begin
-        park_data <= park_data_next;
       end
-    end else if (stripe_start) begin
-      park_data <= 60'd0;
+      park_wr_row[12*port +: 12] <= park_row;
+      park_wr_macro[10*port +: 10] <= park_macro;
+      park_wr_word[7*port +: 7] <= park_word;
+      park_wr_data[60*port +: 60] <= park_data_next;
+      park_wr_last <= park_row_end;
     end
-    park_wr_row <= park_row;
-    park_wr_macro <= park_macro;
-    park_wr_word <= park_word;
-    park_wr_data <= park_data_next;
-    park_wr_last <= park_row_end;
-  end
 
-  // Parking progress lags the write port by a cycle, so a readout request reaches the line
-  // buffer at least two cycles after the write of the same word.
-  logic [11:0] parked_row;
-  logic [6:0]  parked_words;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || stripe_start) begin
-      parked_row <= 12'd1;
-      parked_words <= 7'd0;
-    end else if (park_wr_valid) begin
-      parked_row <= park_wr_last ? park_wr_row + 12'd2 : park_wr_row;
-      parked_words <= park_wr_last ? 7'd0 : park_wr_word + 7'd1;
+    // Parking progress lags the write port by a cycle, so a readout request reaches the line
+    // buffer at least two cycles after the write of the same word.
+    always_ff @(posedge clk) begin
+      if (!rst_n || stripe_start) begin
+        parked_row[port] <= 12'(port);
+        parked_words[port] <= 7'd0;
+      end else if (park_wr_valid[port]) begin
+        parked_row[port] <= park_wr_last ? park_wr_row[12*port +: 12] + 12'd2 : park_wr_row[12*port +: 12];
+        parked_words[port] <= park_wr_last ? 7'd0 : park_wr_word[7*port +: 7] + 7'd1;
+      end
     end
   end
 
@@ -499,13 +492,13 @@ module dnr_normalizer #(
       output_row <= 12'd0;
       output_macro <= 10'd1;
       output_column <= 10'd0;
-      output_parked <= 1'b0;
+      output_parked <= 1'b1;
     end else if (beat_push) begin
       if (beat_last) begin
         output_column <= 10'd0;
         output_row <= output_row + 12'd1;
         output_macro <= {output_macro[8:0], output_macro[9]};
-        output_parked <= !output_row[0] && (output_row + 12'd1 <= last_parked_row);
+        output_parked <= output_row + 12'd1 <= last_parked_row;
         if (beat_end) begin
           output_active <= 1'b0;
         end
@@ -519,7 +512,7 @@ module dnr_normalizer #(
   logic [6:0]  read_word;
   logic [9:0]  read_column;
   logic [9:0]  return_column;
-  logic [2:0]  in_flight;
+  logic [3:0]  in_flight;
   logic        read_parked;
   logic        read_request;
   logic [5:0]  gear_kept;
@@ -529,10 +522,15 @@ module dnr_normalizer #(
   logic [59:0] gear_data;
   logic [2:0]  gear_samples;
 
-  assign read_parked = (parked_row != output_row) ? (parked_row > output_row) : (parked_words > read_word);
+  logic [11:0] source_row;
+  logic [6:0]  source_words;
+
+  assign source_row = output_row[0] ? parked_row[1] : parked_row[0];
+  assign source_words = output_row[0] ? parked_words[1] : parked_words[0];
+  assign read_parked = (source_row != output_row) ? (source_row > output_row) : (source_words > read_word);
   assign gear_kept = gear_used - (gear_take ? 6'd8 : 6'd0);
   assign read_request = output_active && output_parked && (read_column < width) && read_parked
-                        && ({1'b0, gear_kept} + 7'd6 * ({4'd0, in_flight} + 7'd1) <= 7'(GEAR));
+                        && ({1'b0, gear_kept} + 7'd6 * ({3'd0, in_flight} + 7'd1) <= 7'(GEAR));
   assign return_last = return_column + 10'd6 >= width;
   assign return_samples = return_last ? 3'(width - return_column) : 3'd6;
 
@@ -540,14 +538,14 @@ module dnr_normalizer #(
     if (!rst_n) begin
       park_rd_valid <= 1'b0;
       park_rd_done <= 1'b0;
-      in_flight <= 3'd0;
+      in_flight <= 4'd0;
       read_word <= 7'd0;
       read_column <= 10'd0;
       return_column <= 10'd0;
     end else begin
       park_rd_valid <= read_request;
       park_rd_done <= park_rd_data_valid && return_last;
-      in_flight <= in_flight + (read_request ? 3'd1 : 3'd0) - (gear_load ? 3'd1 : 3'd0);
+      in_flight <= in_flight + (read_request ? 4'd1 : 4'd0) - (gear_load ? 4'd1 : 4'd0);
       if (stripe_start || (beat_push && beat_last)) begin
         read_word <= 7'd0;
         read_column <= 10'd0;

@@ -1,7 +1,7 @@
 // Stripe control and batch sequencer. A generator walks the batches of every pass in order,
 // fetches each batch's window QPs from the QP buffer, looks up the lanes' thresholds in the
-// active table and queues the batch. The head of the queue issues when its line-buffer words,
-// output FIFO room and the store are all there, at most every 8 cycles. An issued batch reads its
+// active table and queues the batch. The head of the queue issues when its line-buffer words and
+// the store are both there, at most every 8 cycles. An issued batch reads its
 // 8 rows staggered, one row a cycle per word, and the rows are aligned into the lanes.
 module dnr_window_fetch #(
   parameter int LANES = dnr_pkg::LANES
@@ -65,11 +65,6 @@ module dnr_window_fetch #(
   output logic [2:0]                  batch_windows,
   input  logic                        store_ok,
 
-  // normalizer credits
-  input  logic [7:0]                  norm_room,
-  output logic                        norm_reserve,
-  output logic [4:0]                  norm_reserve_count,
-
   // register block
   output logic                        core_stripe_toggle,
   output logic                        core_done_toggle,
@@ -96,7 +91,6 @@ module dnr_window_fetch #(
     logic        last_batch;
     logic        last_pass;
     logic [2:0]  windows;
-    logic [4:0]  reserve;
   } batch_t;
 
   // stripe control
@@ -232,8 +226,6 @@ module dnr_window_fetch #(
     next_batch.windows = next_batch.last_batch
                        ? 3'((stripe_width - 10'd8 - generate_batch.column) >> 1) + 3'd1
                        : 3'(LANES);
-    next_batch.reserve = next_batch.last_batch ? 5'(stripe_width - generate_batch.column)
-                                               : 5'(SPAN);
     span_end = {1'b0, generate_batch.offset} + 4'(SPAN + 5);
     next_batch.last_word = {1'b0, generate_batch.first_word}
                          + (span_end >= 4'd12 ? 8'd2 : (span_end >= 4'd6 ? 8'd1 : 8'd0));
@@ -398,7 +390,6 @@ module dnr_window_fetch #(
   // issue rule
   logic [2:0]  issue_gap;
   logic        words_present;
-  logic        room_present;
   logic        batch_ready;
   logic        issue;
   logic [11:0] bottom_row;
@@ -406,8 +397,7 @@ module dnr_window_fetch #(
   assign bottom_row = head.r0 + 12'd7;
   assign words_present = written_rows > bottom_row ||
                          (written_rows == bottom_row && {1'b0, written_words} > head.last_word);
-  assign room_present = norm_room >= {3'd0, head.reserve};
-  assign batch_ready = queue_count != 2'd0 && issue_gap == 3'd0 && words_present && room_present;
+  assign batch_ready = queue_count != 2'd0 && issue_gap == 3'd0 && words_present;
   assign issue = batch_ready && store_ok;
   assign queue_pop = issue;
 
@@ -427,7 +417,7 @@ module dnr_window_fetch #(
     end
   end
 
-  // descriptor and credits
+  // descriptor
   logic [2:0]           issued_offset;
   logic [16*LANES-1:0]  issued_threshold;
   logic [LANES-1:0]     issued_lanes;
@@ -435,10 +425,8 @@ module dnr_window_fetch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       batch_issue <= 1'b0;
-      norm_reserve <= 1'b0;
     end else begin
       batch_issue <= issue;
-      norm_reserve <= issue;
     end
   end
 
@@ -448,7 +436,6 @@ module dnr_window_fetch #(
       batch_index <= head.index;
       batch_last <= head.last_batch;
       batch_windows <= head.windows;
-      norm_reserve_count <= head.reserve;
       issued_offset <= head.offset;
       issued_threshold <= head_threshold;
       for (int l = 0; l < LANES; l++) begin
