@@ -14,6 +14,19 @@ INTERFACES = {
         ("Weighted rows out", "output", "out_*", (425.5, 0), ["out_wx[0]", "out_wx[151]", "out_weight[0]", "out_valid"]),
         ("Count out", "output", "count*", (425.5, 0), ["count[0]", "count_done"]),
     ],
+    "dnr3": [
+        ("Pixel in", "input", "s_axis_pix_*", (320, 0), ["s_axis_pix_tdata[0]", "s_axis_pix_tdata[79]", "s_axis_pix_tvalid"]),
+        ("Pixel in", "output", "s_axis_pix_*", (355, 0), ["s_axis_pix_tready"]),
+        ("QP in", "input", "s_axis_qp_*", (320, 0), ["s_axis_qp_tdata[0]", "s_axis_qp_tvalid"]),
+        ("QP in", "output", "s_axis_qp_*", (355, 0), ["s_axis_qp_tready"]),
+        ("Pixel out", "output", "m_axis_pix_*", (355, 0), ["m_axis_pix_tdata[0]", "m_axis_pix_tvalid"]),
+        ("Pixel out", "input", "m_axis_pix_*", (320, 0), ["m_axis_pix_tready"]),
+        ("AXI4-Lite", "input", "s_axil_*", (710, 0), ["s_axil_awaddr[2]", "s_axil_wdata[0]", "s_axil_arvalid"]),
+        ("AXI4-Lite", "output", "s_axil_*", (710, 0), ["s_axil_rdata[0]", "s_axil_rvalid", "s_axil_awready"]),
+        ("Interrupt", "output", "irq", (710, 0), ["irq"]),
+        ("Core reset", "input", "core_rst_n", (320, 0), ["core_rst_n"]),
+        ("Register reset", "input", "cfg_rst_n", (710, 0), ["cfg_rst_n"]),
+    ],
 }
 CORNERS = ["SS", "TT", "FF"]
 # A model may read a port's slack at most this much better than the routed layout (ps).

@@ -5,7 +5,7 @@ LEVEL_RESETS := core_rst_n cfg_rst_n
 LEVEL_CLOCK_PORTS := core_clk cfg_clk
 LEVEL_SCAN_CHAINS := 16
 LEVEL_BLOCKS := dnr_lane
-LEVEL_VIEW_MODES :=
+LEVEL_VIEW_MODES := func
 LEVEL_CONFIG := signoff/dnr3.toml
 LEVEL_OWN_CHECKS := layout-check
 # CI takes the top through detailed routing and the routed ECO to its final netlist and GDS.
