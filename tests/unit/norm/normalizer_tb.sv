@@ -7,6 +7,7 @@ module normalizer_tb;
   localparam int LANES = 3;
   localparam int SPAN = 2 * LANES + 6;
   localparam int ROOM = 160;
+  localparam int READOUT_QUEUE = 8;
 
   logic clk = 1'b0;
   logic reset_pin = 1'b0;
@@ -30,9 +31,6 @@ module normalizer_tb;
   logic [9:0]        stripe_width = '0;
   logic [11:0]       stripe_height = '0;
   logic              stripe_done;
-  logic [7:0]        norm_room;
-  logic              norm_reserve = 1'b0;
-  logic [4:0]        norm_reserve_count = '0;
   logic              drain_valid = 1'b0;
   logic              drain_row = 1'b0;
   logic [11:0]       drain_r0 = '0;
@@ -45,11 +43,11 @@ module normalizer_tb;
   logic [7:0]        flush_word = '0;
   logic [1:0]        flush_count = '0;
   logic [101:0]      flush_sums = '0;
-  logic              park_wr_valid;
-  logic [11:0]       park_wr_row;
-  logic [9:0]        park_wr_macro;
-  logic [6:0]        park_wr_word;
-  logic [59:0]       park_wr_data;
+  logic [1:0]        park_wr_valid;
+  logic [2*12-1:0]   park_wr_row;
+  logic [2*10-1:0]   park_wr_macro;
+  logic [2*7-1:0]    park_wr_word;
+  logic [2*60-1:0]   park_wr_data;
   logic              park_rd_valid;
   logic [11:0]       park_rd_row;
   logic [9:0]        park_rd_macro;
@@ -71,9 +69,6 @@ module normalizer_tb;
     .stripe_width      (stripe_width),
     .stripe_height     (stripe_height),
     .stripe_done       (stripe_done),
-    .norm_room         (norm_room),
-    .norm_reserve      (norm_reserve),
-    .norm_reserve_count(norm_reserve_count),
     .norm_drain_valid  (drain_valid),
     .norm_drain_row    (drain_row),
     .norm_drain_r0     (drain_r0),
@@ -147,6 +142,7 @@ module normalizer_tb;
   int hold_cycles = 0;
   int sizes [6][2] = '{'{8, 8}, '{8, 16}, '{16, 8}, '{16, 16}, '{768, 8}, '{768, 16}};
   int flush_gap_percent = 0;
+  int readout_wait = 3;
 
   // sequencer and tile model
   typedef struct {
@@ -165,25 +161,42 @@ module normalizer_tb;
   int batch;
   int batches;
   bit released [];
-  longint credit_stalls;
   longint release_stalls;
   longint last_drain_cycle;
   bit flushing = 1'b0;
   int flush_row_index;
   int flush_word_index;
   longint flush_start;
-  longint flush_first_ready;
   longint stripe_begin;
   longint stripe_end;
 
+  // flush pacing: flush samples taken in but not yet sent
+  int flush_held;
+  int flush_held_peak;
+  longint flush_ready_low;
+
   // line buffer model: written words and release state per stripe row
+  typedef struct {
+    int row;
+    int word;
+    longint request;
+    longint ready;
+  } readout_t;
+
   logic [59:0] line_buffer [10][128];
   bit written [][];
-  bit read_pending;
+  int returned [];
+  readout_t readout_queue [$];
+  int readout_queue_peak;
+  bit serve_pending = 1'b0;
+  logic [59:0] serve_data;
+  int served_row;
+  int returned_row;
   int read_row;
   longint read_start = -1;
   longint longest_readout;
-  logic [59:0] read_data;
+  longint shortest_latency;
+  longint longest_latency;
 
   // output checking
   int out_row;
@@ -198,21 +211,18 @@ module normalizer_tb;
 
   always @(posedge clk) begin
     cycle++;
-    norm_reserve <= 1'b0;
     drain_valid <= 1'b0;
 
     // batch issue
+    // Pass r0 needs rows r0+6 and r0+7 in the line buffer, and their macros are free once rows
+    // r0-4 and r0-3 have been read out.
     if (running && cycle >= next_issue) begin
       automatic int first_last = 6 * batch;
       automatic int count = (batch == batches - 1) ? width - first_last : 2 * LANES;
-      automatic bit release_ok = (pass_r0 < 4) || released[pass_r0 - 3];
+      automatic bit release_ok = (pass_r0 < 4) || (released[pass_r0 - 4] && released[pass_r0 - 3]);
       if (!release_ok) begin
         release_stalls++;
-      end else if (norm_room < count) begin
-        credit_stalls++;
       end else begin
-        norm_reserve <= 1'b1;
-        norm_reserve_count <= 5'(count);
         drains[0].push_back('{cycle + drain_delay, 0, pass_r0, first_last, count});
         drains[1].push_back('{cycle + drain_delay + row1_lag, 1, pass_r0, first_last, count});
         next_issue = cycle + 8;
@@ -248,6 +258,7 @@ module normalizer_tb;
 
     // flush
     if (flush_valid && flush_ready) begin
+      flush_held += int'(flush_count);
       flush_word_index++;
       if (3 * flush_word_index >= width) begin
         flush_word_index = 0;
@@ -255,6 +266,7 @@ module normalizer_tb;
         if (flush_row_index == height) flushing = 1'b0;
       end
     end
+    if (flushing && !flush_ready) flush_ready_low++;
     if (flushing && cycle >= flush_start && $urandom_range(1, 100) > flush_gap_percent) begin
       automatic int count = width - 3 * flush_word_index;
       if (count > 3) count = 3;
@@ -269,47 +281,76 @@ module normalizer_tb;
       flush_valid <= 1'b0;
     end
 
-    // line buffer: parking writes
-    if (park_wr_valid) begin
-      automatic int row = int'(park_wr_row);
-      if (row >= height || row[0] != 1'b1 || row > height - 7) begin
-        fail($sformatf("park write to row %0d", row));
-      end else if (park_wr_macro != 10'(1 << (row % 10))) begin
-        fail($sformatf("park write to row %0d in macro %b", row, park_wr_macro));
-      end else if (int'(park_wr_word) * 6 >= width) begin
-        fail($sformatf("park write to word %0d of row %0d", park_wr_word, row));
-      end else begin
-        if (row >= 10 && !released[row - 10]) begin
-          fail($sformatf("park write to row %0d before row %0d left its macro", row, row - 10));
+    // line buffer: parking writes, even rows on port 0 and odd rows on port 1
+    for (int port = 0; port < 2; port++) begin
+      if (park_wr_valid[port]) begin
+        automatic int row = int'(park_wr_row[12*port +: 12]);
+        automatic int word = int'(park_wr_word[7*port +: 7]);
+        if (row >= height || row % 2 != port || row > height - 7) begin
+          fail($sformatf("park write to row %0d on port %0d", row, port));
+        end else if (park_wr_macro[10*port +: 10] != 10'(1 << (row % 10))) begin
+          fail($sformatf("park write to row %0d in macro %b", row, park_wr_macro[10*port +: 10]));
+        end else if (word * 6 >= width) begin
+          fail($sformatf("park write to word %0d of row %0d", word, row));
+        end else begin
+          if (row >= 10 && !released[row - 10]) begin
+            fail($sformatf("park write to row %0d before row %0d left its macro", row, row - 10));
+          end
+          if (written[row][word]) begin
+            fail($sformatf("row %0d word %0d parked twice", row, word));
+          end
+          line_buffer[row % 10][word] = park_wr_data[60*port +: 60];
+          written[row][word] = 1'b1;
         end
-        line_buffer[row % 10][park_wr_word] = park_wr_data;
-        written[row][park_wr_word] = 1'b1;
       end
     end
 
-    // line buffer: readout, data two cycles after the request
-    park_rd_data_valid <= read_pending && rst_n;
-    park_rd_data <= read_data;
-    read_pending = park_rd_valid;
-    if (park_rd_valid) begin
+    // line buffer: readout
+    // Requests queue in order, and each is served after a random wait on top of the line
+    // buffer's shortest path, as the fetch may hold the macro. Data comes two cycles after
+    // the serve.
+    park_rd_data_valid <= serve_pending && rst_n;
+    park_rd_data <= serve_pending ? serve_data : {$urandom, $urandom};
+    if (serve_pending && rst_n) begin
+      returned_row = served_row;
+      returned[served_row]++;
+    end
+    serve_pending = 1'b0;
+    if (!rst_n) readout_queue.delete();
+    if (readout_queue.size() != 0 && readout_queue[0].ready <= cycle) begin
+      automatic readout_t request = readout_queue.pop_front();
+      serve_pending = 1'b1;
+      serve_data = line_buffer[request.row % 10][request.word];
+      served_row = request.row;
+      if (cycle + 2 - request.request < shortest_latency) shortest_latency = cycle + 2 - request.request;
+      if (cycle + 2 - request.request > longest_latency) longest_latency = cycle + 2 - request.request;
+    end
+    if (park_rd_valid && rst_n) begin
       automatic int row = int'(park_rd_row);
       if (row != read_row || read_start < 0) read_start = cycle;
       read_row = row;
-      if (row >= height || !written[row][park_rd_word] || released[row]) begin
+      if (row > height - 7 || !written[row][park_rd_word] || released[row]) begin
         fail($sformatf("readout of row %0d word %0d before it was parked or after release", row,
                        park_rd_word));
       end
       if (park_rd_macro != 10'(1 << (row % 10))) begin
         fail($sformatf("readout of row %0d from macro %b", row, park_rd_macro));
       end
-      read_data = line_buffer[row % 10][park_rd_word];
+      readout_queue.push_back('{row, int'(park_rd_word), cycle, cycle + 1 + $urandom_range(0, readout_wait)});
+      if (readout_queue.size() > READOUT_QUEUE) fail("readout queue overflow");
+      if (readout_queue.size() > readout_queue_peak) readout_queue_peak = readout_queue.size();
     end
     if (park_rd_done) begin
-      automatic int row = read_row;
+      automatic int row = returned_row;
       if (cycle - read_start > longest_readout) longest_readout = cycle - read_start;
       read_start = -1;
-      if (row >= height || released[row]) fail($sformatf("park_rd_done for row %0d", row));
-      else released[row] = 1'b1;
+      if (row >= height || released[row]) begin
+        fail($sformatf("park_rd_done for row %0d", row));
+      end else if (returned[row] != (width + 5) / 6) begin
+        fail($sformatf("park_rd_done for row %0d with %0d words returned", row, returned[row]));
+      end else begin
+        released[row] = 1'b1;
+      end
       for (int word = 0; word < 128; word++) line_buffer[row % 10][word] = {$urandom, $urandom};
     end
 
@@ -342,6 +383,7 @@ module normalizer_tb;
         end
         if (tuser !== (out_row == 0 && out_col == 0)) fail($sformatf("tuser at row %0d column %0d", out_row, out_col));
         if (tlast !== (out_col + 8 == width)) fail($sformatf("tlast at row %0d column %0d", out_row, out_col));
+        if (out_row >= height - 6) flush_held -= 8;
         out_col += 8;
         if (out_col == width) begin
           out_col = 0;
@@ -356,7 +398,11 @@ module normalizer_tb;
       done_seen = 1'b1;
     end
 
-    if (norm_room > ROOM) fail($sformatf("norm_room %0d", norm_room));
+    // The FIFO room is internal, so we read the counter behind flush_ready. The output register
+    // and its skid entry can hold two beats beyond the FIFO.
+    if (dut.room > ROOM) fail($sformatf("FIFO room %0d", dut.room));
+    if (flush_held > ROOM + 16) fail($sformatf("%0d flush samples taken beyond the FIFO room", flush_held));
+    if (flush_held > flush_held_peak) flush_held_peak = flush_held;
 
     // sink
     if (hold_off_per_mille != 0 && $urandom_range(0, 999) < hold_off_per_mille) begin
@@ -376,6 +422,7 @@ module normalizer_tb;
     sums = new[height];
     written = new[height];
     released = new[height];
+    returned = new[height];
     for (int row = 0; row < height; row++) begin
       sums[row] = new[width];
       written[row] = new[128];
@@ -393,9 +440,14 @@ module normalizer_tb;
     out_col = 0;
     expect_done = 1'b1;
     done_seen = 1'b0;
-    credit_stalls = 0;
     longest_readout = 0;
+    shortest_latency = 1 << 30;
+    longest_latency = 0;
+    readout_queue_peak = 0;
     release_stalls = 0;
+    flush_held = 0;
+    flush_held_peak = 0;
+    flush_ready_low = 0;
     pass_r0 = 0;
     batch = 0;
     batches = (width / 2 - 3 + LANES - 1) / LANES;
@@ -406,27 +458,36 @@ module normalizer_tb;
     while (!done_seen) @(negedge clk);
     expect_done = 1'b0;
     repeat (4) @(negedge clk);
-    if (norm_room != ROOM) fail($sformatf("credits not returned: norm_room %0d", norm_room));
+    if (dut.room != ROOM) fail($sformatf("FIFO room not returned: %0d", dut.room));
     if (flushing || drains[0].size() != 0 || drains[1].size() != 0) fail("stripe ended before its inputs");
-    if (out_row == height) $display("stripe %0d x %0d: %0d cycles, %0d credit stalls, %0d release stalls, readout %0d cycles, %0.1f cycles a pass",
-             width, height, stripe_end - stripe_begin, credit_stalls, release_stalls, longest_readout,
-             real'(flush_start - stripe_begin) / real'((height - 6) / 2));
+    if (readout_queue.size() != 0 || serve_pending) fail("readout requests left over");
+    if (out_row == height) begin
+      for (int row = 0; row <= height - 7; row++) begin
+        if (!released[row]) fail($sformatf("row %0d never released", row));
+      end
+      $display("stripe %0d x %0d: %0d cycles, %0d release stalls, readout %0d cycles, %0.1f cycles a pass",
+               width, height, stripe_end - stripe_begin, release_stalls, longest_readout,
+               real'(flush_start - stripe_begin) / real'((height - 6) / 2));
+      $display("  readout latency %0d..%0d cycles, queue up to %0d, flush held up to %0d samples, flush_ready low %0d cycles",
+               shortest_latency, longest_latency, readout_queue_peak, flush_held_peak, flush_ready_low);
+    end
   endtask
 
   initial begin
     int seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("drain_delay=%d", drain_delay));
+    void'($value$plusargs("readout_wait=%d", readout_wait));
     void'($urandom(seed));
     repeat (4) @(negedge clk);
     reset_pin = 1'b1;
     repeat (3) @(negedge clk);
-    if (norm_room != ROOM) fail("norm_room after reset");
+    if (dut.room != ROOM || !flush_ready) fail("FIFO room after reset");
 
     // always ready: pass time must stay at the batch rate
     ready_percent = 100;
     run_stripe(768, 24);
-    if (credit_stalls != 0) fail("credit stalls with the sink always ready");
+    if (release_stalls != 0) fail("release stalls with the sink always ready");
     run_stripe(768, 8);
     run_stripe(8, 8);
     run_stripe(16, 16);
@@ -470,7 +531,7 @@ module normalizer_tb;
       end
     join
     repeat (3) @(negedge clk);
-    if (tvalid || norm_room != ROOM) fail("state after core reset");
+    if (tvalid || dut.room != ROOM) fail("state after core reset");
     ready_percent = 80;
     run_stripe(16, 16);
 
