@@ -60,11 +60,11 @@ module front_tb;
   logic [11:0]  fetch_released_rows;
   logic [11:0]  written_rows;
   logic [6:0]   written_words;
-  logic         park_wr_valid;
-  logic [11:0]  park_wr_row;
-  logic [9:0]   park_wr_macro;
-  logic [6:0]   park_wr_word;
-  logic [59:0]  park_wr_data;
+  logic [1:0]   park_wr_valid;
+  logic [2*12-1:0] park_wr_row;
+  logic [2*10-1:0] park_wr_macro;
+  logic [2*7-1:0]  park_wr_word;
+  logic [2*60-1:0] park_wr_data;
   logic         park_rd_valid;
   logic [11:0]  park_rd_row;
   logic [9:0]   park_rd_macro;
@@ -91,9 +91,6 @@ module front_tb;
   logic         batch_last;
   logic [2:0]   batch_windows;
   logic         store_ok;
-  logic [7:0]   norm_room;
-  logic         norm_reserve;
-  logic [4:0]   norm_reserve_count;
   logic         core_stripe_toggle;
   logic         core_done_toggle;
   logic         core_error_toggle;
@@ -156,7 +153,6 @@ module front_tb;
     .lane_in_threshold (lane_in_threshold), .lane_clock_enable (lane_clock_enable),
     .batch_issue (batch_issue), .batch_r0 (batch_r0), .batch_index (batch_index),
     .batch_last (batch_last), .batch_windows (batch_windows), .store_ok (store_ok),
-    .norm_room (norm_room), .norm_reserve (norm_reserve), .norm_reserve_count (norm_reserve_count),
     .core_stripe_toggle (core_stripe_toggle), .core_done_toggle (core_done_toggle),
     .core_error_toggle (core_error_toggle), .core_stall_cycles (core_stall_cycles)
   );
@@ -314,8 +310,8 @@ module front_tb;
       if (record.last != (record.index == batches_per_pass - 1)) begin
         fail($sformatf("batch (%0d, %0d) last flag %0d", record.r0, record.index, record.last));
       end
-      if (!norm_reserve) begin
-        fail("no credit reserve with the batch");
+      if (!store_ok_before) begin
+        fail($sformatf("batch (%0d, %0d) issued without the store", record.r0, record.index));
       end
       if (record.last) begin
         expected_index = 0;
@@ -376,87 +372,140 @@ module front_tb;
     end
   end
 
-  // normalizer stub: parks row r0 + 1 after each pass and reads it back after the next one
+  // normalizer stub
+  // Both rows of a pass are parked word by word, 50 cycles behind the batch that completes the
+  // word, while the fetch still reads later words of the same macros. Rows are read back in
+  // raster order with up to 8 words in flight, and park_rd_done follows the row's last word.
+  // Requests skip random cycles, so that they meet the fetch in every phase of its batch.
   typedef struct {
     int row;
+    int word;
     int ready_time;
   } park_job_t;
 
-  park_job_t park_jobs [$];
-  park_job_t readout_jobs [$];
-  int park_word = -1;
-  park_job_t parking;
-  int readout_word = -1;
-  park_job_t reading;
+  localparam int PARK_DELAY = 50;
+  localparam int READOUT_IN_FLIGHT = 8;
+
+  park_job_t park_jobs [2][$];
+  int pass_batches;
+  int pass_words;
+  int parked_time [int];
+  int readout_row;
+  int readout_word;
+  int in_flight;
   int readouts_done;
   int words_per_row;
   int pending_checks [$];
+  int pending_times [$];
+  int shortest_latency;
+  int longest_latency;
+  bit released_by_readout [MAX_HEIGHT_ROWS];
 
   function automatic logic [59:0] park_pattern(int row, int word);
     return {row[11:0], word[6:0], 41'(row * 977 + word * 131 + 5)};
   endfunction
 
   always @(posedge clk) begin
-    park_wr_valid <= 1'b0;
+    park_wr_valid <= 2'b00;
     park_rd_valid <= 1'b0;
     park_rd_done <= 1'b0;
-    if (rst_n) begin
-      if (batch_issue && batch_last) begin
-        park_job_t job;
-        job.row = int'(batch_r0) + 1;
-        job.ready_time = cycle + 60;
-        park_jobs.push_back(job);
+    if (!rst_n || stripe_start) begin
+      park_jobs[0].delete();
+      park_jobs[1].delete();
+      parked_time.delete();
+      pass_batches = 0;
+      pass_words = 0;
+      readout_row = 0;
+      readout_word = 0;
+      in_flight = 0;
+      pending_checks.delete();
+      pending_times.delete();
+      shortest_latency = 1 << 30;
+      longest_latency = 0;
+      for (int r = 0; r < MAX_HEIGHT_ROWS; r++) released_by_readout[r] = 1'b0;
+    end else begin
+      bit row_finished;
+      row_finished = 1'b0;
+
+      // words completed by the batch
+      if (batch_issue) begin
+        int words_done;
+        pass_batches++;
+        words_done = batch_last ? words_per_row : 2 * LANES * pass_batches / 6;
+        for (int w = pass_words; w < words_done; w++) begin
+          park_jobs[0].push_back('{int'(batch_r0), w, cycle + PARK_DELAY});
+          park_jobs[1].push_back('{int'(batch_r0) + 1, w, cycle + PARK_DELAY + 1});
+        end
+        pass_words = batch_last ? 0 : words_done;
+        if (batch_last) pass_batches = 0;
       end
 
-      // parking, one word a cycle
-      if (park_word < 0 && park_jobs.size() > 0 && park_jobs[0].ready_time <= cycle) begin
-        parking = park_jobs.pop_front();
-        park_word = 0;
-      end
-      if (park_word >= 0) begin
-        park_wr_valid <= 1'b1;
-        park_wr_row <= 12'(parking.row);
-        park_wr_macro <= 10'(1 << (parking.row % 10));
-        park_wr_word <= 7'(park_word);
-        park_wr_data <= park_pattern(parking.row, park_word);
-        park_word++;
-        if (park_word == words_per_row) begin
+      // parking, one word a cycle on each port
+      for (int port = 0; port < 2; port++) begin
+        if (park_jobs[port].size() > 0 && park_jobs[port][0].ready_time <= cycle) begin
           park_job_t job;
-          job.row = parking.row;
-          job.ready_time = cycle + 40;
-          readout_jobs.push_back(job);
-          park_word = -1;
+          job = park_jobs[port].pop_front();
+          park_wr_valid[port] <= 1'b1;
+          park_wr_row[12*port +: 12] <= 12'(job.row);
+          park_wr_macro[10*port +: 10] <= 10'(1 << (job.row % 10));
+          park_wr_word[7*port +: 7] <= 7'(job.word);
+          park_wr_data[60*port +: 60] <= park_pattern(job.row, job.word);
+          parked_time[job.row * 128 + job.word] = cycle;
         end
       end
 
-      // readout
-      if (readout_word < 0 && readout_jobs.size() > 0 && readout_jobs[0].ready_time <= cycle) begin
-        reading = readout_jobs.pop_front();
-        readout_word = 0;
-      end
-      if (readout_word >= 0) begin
-        park_rd_valid <= 1'b1;
-        park_rd_row <= 12'(reading.row);
-        park_rd_macro <= 10'(1 << (reading.row % 10));
-        park_rd_word <= 7'(readout_word);
-        pending_checks.push_back(reading.row * 128 + readout_word);
-        readout_word++;
-        if (readout_word == words_per_row) begin
-          park_rd_done <= 1'b1;
-          readout_word = -1;
-          readouts_done++;
+      // readout data, in request order
+      if (park_rd_data_valid) begin
+        int key;
+        if (pending_checks.size() == 0) begin
+          fail("readout data without a request");
+        end else begin
+          key = pending_checks.pop_front();
+          if (cycle - pending_times[0] < shortest_latency) shortest_latency = cycle - pending_times[0];
+          if (cycle - pending_times[0] > longest_latency) longest_latency = cycle - pending_times[0];
+          void'(pending_times.pop_front());
+          readout_checked++;
+          in_flight--;
+          if (park_rd_data != park_pattern(key / 128, key % 128)) begin
+            fail($sformatf("readout of row %0d word %0d: %h", key / 128, key % 128, park_rd_data));
+          end
+          if (key % 128 == words_per_row - 1) begin
+            park_rd_done <= 1'b1;
+            row_finished = 1'b1;
+            released_by_readout[key / 128] = 1'b1;
+            readouts_done++;
+            readout_row++;
+            readout_word = 0;
+          end
         end
+      end
+
+      // Readout requests go in raster order, each word at least two cycles after its parking.
+      // The next row waits a cycle after park_rd_done, since the line buffer releases the
+      // requested row when both come together.
+      if (!row_finished && $urandom_range(0, 3) != 0 && readout_row <= height - 7 &&
+          readout_word < words_per_row && in_flight < READOUT_IN_FLIGHT &&
+          parked_time.exists(readout_row * 128 + readout_word) &&
+          parked_time[readout_row * 128 + readout_word] + 2 <= cycle) begin
+        park_rd_valid <= 1'b1;
+        park_rd_row <= 12'(readout_row);
+        park_rd_macro <= 10'(1 << (readout_row % 10));
+        park_rd_word <= 7'(readout_word);
+        pending_checks.push_back(readout_row * 128 + readout_word);
+        pending_times.push_back(cycle + 1);
+        in_flight++;
+        readout_word++;
       end
     end
   end
 
+  // An input row takes the macro of row R - 10 only after that row was read out.
   always @(posedge clk) begin
-    if (rst_n && park_rd_data_valid) begin
-      int key;
-      key = pending_checks.pop_front();
-      readout_checked++;
-      if (park_rd_data != park_pattern(key / 128, key % 128)) begin
-        fail($sformatf("readout of row %0d word %0d: %h", key / 128, key % 128, park_rd_data));
+    if (rst_n && u_line_buffer.write_valid) begin
+      int row;
+      row = int'(written_rows);
+      if (row >= 10 && row - 10 <= height - 7 && !released_by_readout[row - 10]) begin
+        fail($sformatf("input row %0d written before row %0d was read out", row, row - 10));
       end
     end
   end
@@ -464,20 +513,20 @@ module front_tb;
   // stripe end: every parked row read back
   always @(posedge clk) begin
     stripe_done <= 1'b0;
-    if (rst_n && stripe_busy && readouts_done == passes && !stripe_done && batches_issued > 0 &&
-        park_jobs.size() == 0 && park_word < 0) begin
+    if (rst_n && stripe_busy && readouts_done == 2 * passes && !stripe_done && batches_issued > 0 &&
+        park_jobs[0].size() == 0 && park_jobs[1].size() == 0) begin
       stripe_done <= 1'b1;
       readouts_done = 0;
     end
   end
 
-  // back-end stub: store and FIFO room
+  // back-end stub: store
+  logic store_ok_before;
 
   always @(posedge clk) begin
     store_ok <= store_gap == 0 ? 1'b1 : ($urandom_range(0, store_gap) == 0);
+    store_ok_before <= store_ok;
   end
-
-  assign norm_room = 8'd200;
 
   // stream error counting
   int error_toggles;
@@ -540,8 +589,9 @@ module front_tb;
     if (!expect_error && error_toggles != errors_before) begin
       fail($sformatf("%s: unexpected stream error", name));
     end
-    $display("%s: %0dx%0d, %0d batches, %0d error toggles", name, width, height, batches_issued,
-             error_toggles - errors_before);
+    $display("%s: %0dx%0d, %0d batches, %0d error toggles, readout latency %0d..%0d cycles", name,
+             width, height, batches_issued, error_toggles - errors_before, shortest_latency,
+             longest_latency);
   endtask
 
   task automatic wait_qp_drained();
@@ -682,9 +732,11 @@ module front_tb;
     end
   endtask
 
+  // Only a pass of 96 samples or more lasts long enough for the readout to meet the fetch in
+  // the same macro.
   initial begin
-    int stripe_widths [4] = '{16, 24, 48, 8};
-    int stripe_heights [4] = '{16, 8, 24, 16};
+    int stripe_widths [5] = '{16, 24, 48, 8, 96};
+    int stripe_heights [5] = '{16, 8, 24, 16, 24};
     real rate;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -715,7 +767,7 @@ module front_tb;
                100.0 * rate, first_issue_cycle - first_beat_cycle);
       $display("FIGURE stall_cycles %0d", core_stall_cycles);
     end else begin
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < 5; s++) begin
         make_stripe(stripe_widths[s], stripe_heights[s]);
         push_map_rows(0, height / 8 - 1, 1);
         run_stripe("plain stripe", 0);
