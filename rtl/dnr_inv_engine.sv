@@ -81,16 +81,21 @@ module dnr_inv_engine #(
   dnr_product_sum #(.IN_BITS(COEF_BITS), .WIDTH(SUM_BITS), .COEF0(18), .COEF1(-50), .COEF2(75), .COEF3(-89))
     u_odd3 (.in_data(odd_coef), .sum(odd_sum[3]), .carry(odd_carry[3]), .bias(odd_bias[3]));
 
-  logic [SUM_BITS-1:0] even_sum_q [4];
-  logic [SUM_BITS-1:0] even_carry_q [4];
-  logic [SUM_BITS-1:0] odd_sum_q [4];
-  logic [SUM_BITS-1:0] odd_carry_q [4];
+  // These registers and total_q are packed, so that synthesis and sign-off's RTL reader give
+  // each bit the same name (even_sum_q[57]). Unpacked, the register check had to pair them by
+  // function, and in the column engine it failed to pair some carry-save bits.
+  logic [3:0][SUM_BITS-1:0] even_sum_q;
+  logic [3:0][SUM_BITS-1:0] even_carry_q;
+  logic [3:0][SUM_BITS-1:0] odd_sum_q;
+  logic [3:0][SUM_BITS-1:0] odd_carry_q;
 
   always_ff @(posedge clk) begin
-    even_sum_q <= even_sum;
-    even_carry_q <= even_carry;
-    odd_sum_q <= odd_sum;
-    odd_carry_q <= odd_carry;
+    for (int k = 0; k < 4; k++) begin
+      even_sum_q[k] <= even_sum[k];
+      even_carry_q[k] <= even_carry[k];
+      odd_sum_q[k] <= odd_sum[k];
+      odd_carry_q[k] <= odd_carry[k];
+    end
   end
 
   // output pairs E + O and E - O
@@ -105,10 +110,12 @@ module dnr_inv_engine #(
     end
   end
 
-  logic signed [SUM_BITS-1:0] total_q [8];
+  logic [7:0][SUM_BITS-1:0] total_q;
 
   always_ff @(posedge clk) begin
-    total_q <= total;
+    for (int k = 0; k < 8; k++) begin
+      total_q[k] <= total[k];
+    end
   end
 
   // shift and range
@@ -117,7 +124,7 @@ module dnr_inv_engine #(
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      shifted[k] = total_q[k] >>> SHIFT;
+      shifted[k] = $signed(total_q[k]) >>> SHIFT;
       if (SATURATE && shifted[k] > OUT_MAX) begin
         result[k] = OUT_MAX[OUT_BITS-1:0];
       end else if (SATURATE && shifted[k] < OUT_MIN) begin

@@ -47,7 +47,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan chains are stitched after placement. In the RTL scan_out is tied low and scan_in drives nothing."
-
-[[retimed]]
-registers = ["u_inv_transpose.*"]
-reason = "The register check leaves the inverse transpose's 128 output registers unmatched to the RTL, though they keep their names. The project's equivalence checker proves the lane's synthesized and routed netlists equal to its RTL from reset, and the equivalence check of sign-off passes."
