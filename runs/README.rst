@@ -51,6 +51,7 @@ Release 1.2, 666.6 ps, release bars   sign-off    +21.5     0         12.0     0
 Lane, first grid and tree             sign-off    +36.1     0         12.0     0         0        4,299      ``lane_first_pass.rst``
 Lane, M5 at 2.7 um, sink clusters     sign-off    +37.2     0         11.8     0         0        4,292      ``lane_first_pass.rst``
 Lane, whole sign-off, retimed list    sign-off    +37.2     0         11.8     0         0        4,292      ``lane_first_pass.rst``
+Lane, inverse registers packed        final       +35.8     0         12.4     0         0        4,301      ``lane_register_check.rst``
 dnr3 trial synthesis, lanes boxed     synth       none      none      none     none      none     12,145     ``dnr3_trial_floorplan.rst``
 dnr3 lanes apart, placeholder lane    place       -199.1    -53,563   -3.6     24,462    none     14,538     ``dnr3_trial_floorplan.rst``
 dnr3 store channel, placeholder       place       -156.3    -31,764   -1.5     0         none     14,502     ``dnr3_trial_floorplan.rst``

@@ -107,10 +107,12 @@ the lane column at every placer seed (`runs/dnr3_rtl_paths.rst`, `runs/dnr3_plac
 
 The lane is routed and signed off at its own level: `SIGNOFF PASS dnr_lane: 26 passed; not
 applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record`, a whole run with
-`--record` on the build of commit aa17101, with its inverse transpose under `[[retimed]]` because
-sign-off's register check leaves its output registers unmatched while equivalence proves both
-netlists. The top level's first whole sign-off, on the first pass, gave `SIGNOFF FAIL dnr3 (not
-signed off): 24 passed; failed: equiv, rtl, ir, slack, levels, record` (`runs/dnr3_first_pass.rst`).
+`--record` on the build of commit aa17101. That run still waived the inverse transpose under
+`[[retimed]]`. The waiver is gone since the inverse engine's registers were packed, and the
+register check alone passes without it (`runs/lane_register_check.rst`). No whole sign-off of the
+lane has run since. The top level's first whole sign-off, on the first pass, gave `SIGNOFF FAIL
+dnr3 (not signed off): 24 passed; failed: equiv, rtl, ir, slack, levels, record`
+(`runs/dnr3_first_pass.rst`).
 On the second pass (`runs/dnr3_second_pass.rst`), sign-off's slack, clock, electrical, constraint
 and drop checks all pass, and the own checks across both levels (`make checks-dnr3`) pass except
 one sink's clock insertion at 385.8 ps against 380 ps. No whole sign-off of the top has run on
@@ -128,7 +130,7 @@ brought, are caught by new bench cases.
 
 | Target | Limit | dnr3 | Run |
 |---|---|---|---|
-| Synthesized cells, lane | about 23,000 | 23,972 (5,017 flops) | `make synth LEVEL=dnr_lane`, `runs/lane_first_pass.rst` |
+| Synthesized cells, lane | about 23,000 | 24,149 (5,017 flops) | `make synth LEVEL=dnr_lane`, `runs/lane_register_check.rst` |
 | Synthesized cells, top's own | about 70,000 | 70,783 at trial synthesis, 70,557 after the path changes | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_rtl_paths.rst` |
 | Outlines at 62% starting utilization | 1.5:1 die | lane 183.168 x 38.88 um, top 316.98 x 212.76 um | `runs/dnr3_trial_floorplan.rst` |
 | Lane setup / hold at SS, hold at FF | >= 0 | +37.2 / +36.1 / +11.8 ps | lane's whole sign-off, aa17101 |
