@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage 3_power
 set_dont_use $dont_use_cells
 
+# The level's own placement rules
+if {[file exists $level_dir/placement.tcl]} {
+    source $level_dir/placement.tcl
+}
+
 # Spread for the scan order
 global_placement -density $place_density -skip_io
 source [file join [file dirname [info script]] scan_stitch.tcl]
