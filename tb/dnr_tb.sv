@@ -603,6 +603,8 @@ module dnr_tb;
   // ---------------------------------------------------------------------------------------------------
 
   int sink_ready_percent = 100;
+  // a period above 0 makes the sink ready on exactly one cycle in that many, in place of the percentage
+  int sink_ready_period = 0;
   Job current_job = null;
   int beat_index = 0;
   bit current_lost = 0;
@@ -618,6 +620,8 @@ module dnr_tb;
   bit qp_hold = 0;
   longint first_input_cycle = -1;
   int junk_beats = 0;
+  // cycles in which a stripe that has started at the input offers no pixel beat
+  int pixel_idle_cycles = 0;
 
   task automatic send_job(Job job);
     if (job.pixel_data.size() != 0) pixel_queue.push_back(job);
@@ -713,6 +717,7 @@ module dnr_tb;
         return;
       end
       current_job = started_jobs.pop_front();
+      current_job.first_output_cycle = core_cycle;
       beat_index = 0;
       current_lost = 0;
       expect_stripe(current_job);
@@ -796,6 +801,7 @@ module dnr_tb;
     bit qp_taken;
 
     // pixel beat
+    if (!s_axis_pix_tvalid && pixel_queue.size() != 0 && pixel_queue[0].pixel_sent != 0) pixel_idle_cycles++;
     pixel_taken = s_axis_pix_tvalid && s_axis_pix_tready;
     if (pixel_taken) begin
       last_progress = core_cycle;
@@ -882,7 +888,10 @@ module dnr_tb;
     end
 
     // sink
-    m_axis_pix_tready <= !sink_holds() && (sink_ready_percent >= 100 || stream_random.chance(sink_ready_percent));
+    if (sink_ready_period > 0)
+      m_axis_pix_tready <= !sink_holds() && core_cycle % sink_ready_period == 0;
+    else
+      m_axis_pix_tready <= !sink_holds() && (sink_ready_percent >= 100 || stream_random.chance(sink_ready_percent));
   end
 
   bit response_waiting = 0;
@@ -1055,6 +1064,7 @@ module dnr_tb;
       "stalls": test_stalls();
       "statistics": test_statistics();
       "zero_thresholds": test_zero_thresholds();
+      "sink_rate": test_sink_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -391,6 +391,7 @@ package dnr_tb_pkg;
     bit finished;
     bit lost;
     longint accepted_cycle;
+    longint first_output_cycle;
     longint done_cycle;
     Candidate candidates[$];
 
@@ -401,6 +402,7 @@ package dnr_tb_pkg;
       this.name = name;
       expect_output = 1;
       accepted_cycle = -1;
+      first_output_cycle = -1;
       done_cycle = -1;
     endfunction
 

@@ -1474,3 +1474,77 @@ task automatic test_zero_thresholds();
   join
   statistics_paused = 0;
 endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 15. Output rate behind a sink that is ready one cycle in five or six
+// ---------------------------------------------------------------------------------------------------
+
+// Most cycles a W x H stripe may take, first input beat to last output beat, with the sink ready one
+// cycle in period. Nothing leaves before the first output beat, so the fill is taken as measured.
+// Rows 0 to H-7 come from the passes and leave no faster than the block makes them (LANES/2 samples
+// a cycle) or the sink takes them (8 samples a ready cycle). The six flushed rows leave at about 2
+// samples a cycle with the sink always ready, and again no faster than the sink. We add 5% to the
+// two for the row changes.
+function automatic longint sink_rate_bound(Job job, int width, int height, int period);
+  real sink;
+  real pass_rate;
+  real flush_rate;
+  real rows;
+  real flush;
+
+  sink = 8.0 / real'(period);
+  pass_rate = real'(LANES) / 2.0 < sink ? real'(LANES) / 2.0 : sink;
+  flush_rate = 2.0 < sink ? 2.0 : sink;
+  rows = real'((height - 6) * width - 8) / pass_rate;
+  flush = real'(6 * width) / flush_rate;
+  return job.first_output_cycle - job.accepted_cycle + 1 + longint'(1.05 * (rows + flush));
+endfunction
+
+task automatic test_sink_rate();
+  int periods[3] = '{5, 6, 1};
+  int thresholds[64];
+  Job job;
+
+  cycle_limit = 150000;
+  pause_statistics();
+  both_reset();
+  core_cycles(6);
+  sink_ready_percent = 100;
+  pixel_gap_percent = 0;
+  qp_gap_percent = 0;
+  bready_percent = 100;
+  rready_percent = 100;
+  flat_table(thresholds, 0);
+  configure(768, 40, thresholds);
+  statistics_paused = 0;
+
+  // each stripe from idle, input valid in every cycle once its QP row is in
+  foreach (periods[i]) begin
+    string sink;
+    longint cycles;
+    longint bound;
+
+    wait_idle();
+    sink_ready_period = periods[i];
+    pixel_idle_cycles = 0;
+    sink = periods[i] == 1 ? "sink always ready" : $sformatf("sink ready 1 cycle in %0d", periods[i]);
+    job = make_job(sink, 768, 40, PATTERN_NOISE, 0, 63);
+    send_job(job);
+    wait_finished(job);
+    if (!job.finished) begin
+      fail($sformatf("%s did not complete, so its rate is not known", job.describe()));
+      continue;
+    end
+
+    if (pixel_idle_cycles != 0)
+      fail($sformatf("bench: the pixel input of %s was idle in %0d cycles", job.describe(), pixel_idle_cycles));
+    cycles = job.done_cycle - job.accepted_cycle + 1;
+    bound = sink_rate_bound(job, 768, 40, periods[i]);
+    $display("sink_rate: %s, 768 x 40 in %0d core cycles with the first output beat in cycle %0d, bound %0d", sink,
+             cycles, job.first_output_cycle - job.accepted_cycle + 1, bound);
+    if (cycles > bound)
+      fail($sformatf("%s: %0d core cycles from first input beat to last output beat, above the %0d that the sink's rate allows",
+                     job.describe(), cycles, bound));
+  end
+  sink_ready_period = 0;
+endtask
