@@ -68,7 +68,7 @@
       "+test=workload +seed=1",
       "+test=sizes +seed=2",
       "+test=backpressure +seed=3",
-      "+test=backpressure +seed=4",
+      "+test=backpressure,sink_rate +seed=4",
       "+test=qp,zero_thresholds +seed=5",
       "+test=registers +seed=6 +verilator+rand+reset+0",
       "+test=capture +seed=7",
