@@ -10,13 +10,13 @@ set input_port_clocks {core_clk {in_* rst_n scan_en scan_in*}}
 # Floorplan
 # The lane is a band placed three times in the top level, stacked over the carried-row store, so
 # its outline is set by coordinates. Its height is chosen and its width follows from the
-# starting utilization. The lane's netlist has 3,713.2 um2 of cells, 4,078.9 um2 with its 5,017
+# starting utilization. The lane's netlist has 3,718.7 um2 of cells, 4,084.5 um2 with its 5,017
 # flops at the size of their scan twins. With 22.0 um2 of taps and 20.0 um2 of spare cells,
-# 4,120.9 um2 at 62% needs a core of 6,646.6 um2. A core of 136 rows (36.72 um) is then 181.00 um
-# wide, rounded up to 181.008 um (419 steps of 0.432 um, so that a copy in the top level keeps its
-# M3 to M5 tracks). The margin of 1.08 um gives a die of 183.168 x 38.88 um, whose height is 72
+# 4,126.5 um2 at 62% needs a core of 6,655.6 um2. A core of 136 rows (36.72 um) is then 181.25 um
+# wide, rounded up to 181.440 um (420 steps of 0.432 um, so that a copy in the top level keeps its
+# M3 to M5 tracks). The margin of 1.08 um gives a die of 183.600 x 38.88 um, whose height is 72
 # row pairs.
-set die_width 183.168
+set die_width 183.600
 set die_height 38.88
 set core_margin 1.08
 
