@@ -605,6 +605,11 @@ module dnr_tb;
   int sink_ready_percent = 100;
   // a period above 0 makes the sink ready on exactly one cycle in that many, in place of the percentage
   int sink_ready_period = 0;
+  // sink_bursts makes it ready in bursts of 1 to 32 cycles between idle spells of 1 to 160
+  bit sink_bursts = 0;
+  bit burst_ready = 0;
+  int burst_left = 0;
+  longint sink_ready_cycles = 0;
   Job current_job = null;
   int beat_index = 0;
   bit current_lost = 0;
@@ -888,7 +893,15 @@ module dnr_tb;
     end
 
     // sink
-    if (sink_ready_period > 0)
+    if (m_axis_pix_tready) sink_ready_cycles++;
+    if (sink_bursts) begin
+      if (burst_left == 0) begin
+        burst_ready = !burst_ready;
+        burst_left = burst_ready ? stream_random.range(1, 32) : stream_random.range(1, 160);
+      end
+      burst_left--;
+      m_axis_pix_tready <= !sink_holds() && burst_ready;
+    end else if (sink_ready_period > 0)
       m_axis_pix_tready <= !sink_holds() && core_cycle % sink_ready_period == 0;
     else
       m_axis_pix_tready <= !sink_holds() && (sink_ready_percent >= 100 || stream_random.chance(sink_ready_percent));
