@@ -408,9 +408,9 @@ Any tvalid and tready pattern is allowed on every stream, and no data is lost or
 * QP map: the buffer holds three block rows, and block row j is freed after pass 8j+6 or the
   stripe's last pass, whichever comes first. While no row is free the next block row waits, and
   tready falls once the two-entry input FIFO is full.
-* Pixel output: with m_axis_pix_tready low the output FIFO fills, and batches wait for room
-  before they issue. Nothing inside the block stalls mid-window, and throughput drops only by
-  the sink's own rate.
+* Pixel output: with m_axis_pix_tready low the finished rows wait in the line buffer, and the
+  pixel input waits for their macros. Nothing inside the block stalls mid-window, and throughput
+  drops only by the sink's own rate.
 
 tvalid, tdata, tuser and tlast of the output are held while tvalid is high and tready low.
 

@@ -411,40 +411,68 @@ Stall/pass 29.0 41.4 25.4 9.5  0    0    0
 Output rows
 -----------
 
-The output leaves in raster order, with tlast on every row. Row r0 is normalized and sent as its
-columns complete. Row r0+1 completes at the same time but has to wait for the whole of row r0, so
-it is normalized, packed into 6-sample words and parked in line-buffer macro ``(r0+1) mod 10`` at
-the word index of its columns. The fetch has finished with that word by then, because the batch
-that completes a word's last column is the last batch to read the word. Take word 1 (columns
-6 .. 11) at two lanes. Batch 2 completes columns 8 .. 11, and batch 3 reads from word 2 on.
+The output leaves in raster order, with tlast on every row. Rows r0 and r0+1 complete together,
+column by column, as pass r0 moves along. Both are normalized, packed into 6-sample words and
+parked in their own line-buffer macros, ``r0 mod 10`` and ``(r0+1) mod 10``, at the word index of
+their columns. The fetch has finished with that word by then, because the batch that completes a
+word's last column is the last batch to read the word. Take word 1 (columns 6 .. 11) at two lanes.
+Batch 2 completes columns 8 .. 11, and batch 3 reads from word 2 on. A row keeps its parity in
+macro R mod 10, so the even rows are parked through one write port and the odd rows through the
+other.
 
-The parked row is read out, 128 words at one a cycle, as soon as row r0 has been fully sent, and
-word j is read only after it has been parked. Input row r0+11, the next row for that macro, is
-not written until the readout has finished.
+Each row is read back, at most one word a cycle, once the row before it has been sent, and word
+j only after it has been parked. Row r0 is read while pass r0 still reads later words of the same
+macro, so a readout request waits in an 8-entry queue in the line buffer until a cycle in which
+the fetch leaves that macro alone. The fetch reads a macro in at most ``WORDS`` cycles of every 8
+(two at three lanes, three at two and four), which leaves the readout at least 3 samples a cycle,
+well above the LANES/4 samples a cycle at which a pass completes row r0. Input rows
+r0+10 and r0+11, the next rows for these macros, are not written until their readouts have
+finished.
 
-Meanwhile the first results of pass r0+2 collect in the output FIFO. A batch is issued only when
-the FIFO has room for the row-0 samples it completes, which is how a slow sink holds the pipeline
-without a stall signal across the lanes. The room is reserved at issue, about 38 cycles before
-the samples arrive. At two lanes a pass completes four row-0 samples every 8 cycles, so the
-130 cycles of a readout at W = 768 add about 65 samples. With five batches of reservations in
-flight (20 samples) and a partly filled staging row, the FIFO must hold about 95. It holds 160
-samples (20 beats), a size set for three lanes, where the same sum comes to about 140. Two lanes
-therefore leave about 64 samples, or 128 cycles of row-0 results, in hand.
+A slow sink therefore holds the pipeline through the line buffer alone, without a stall signal
+across the lanes. While the sink takes row r0+1, pass r0+2 runs on and parks rows r0+2 and r0+3.
+The line buffer holds the eight rows of the running pass and the two rows being sent, so a pass
+can run up to a pass ahead of the output, and the input waits only for a macro whose row has not
+been sent. The output then follows a steady sink wherever the sink is slower than the block.
 
-We checked the figure with a monitor of the normalizer's credit count, added for this purpose to
-the front end's whole-design run (768 x 1080, threshold 0, RTL of commit 0de2c8a). Outside the
-flush, the free room falls to 64 of 160 at the first pass boundary and never lower, so 96
-samples are held or reserved at the peak. A batch reserves at most 8, so none waited for room.
-
-The output rows therefore come from three sources:
+After the last pass the store's flush rows H-6 .. H-1 pass through both dividers into the output
+FIFO of 160 samples (20 beats), about 2 samples a cycle. The flush fills the FIFO while rows H-8
+and H-7 are read out, and the FIFO's room paces the flush.
 
 ================================ ======================================
 Output row                       Source
 ================================ ======================================
-even rows r0 (passes 0 .. H-8)   output FIFO, as the pass completes them
-odd rows up to H-7               parked words in the line buffer
+rows 0 .. H-7                    parked words in the line buffer
 rows H-6 .. H-1                  flush from the store, through the FIFO
 ================================ ======================================
+
+Each parked row passes the readout gearbox, a ring of 16 words (96 samples) in front of the
+output register. A burst at the sink takes a beat every cycle while the line buffer refills the
+gearbox at most one word a cycle, at a net loss of 2 samples a cycle, so a full gearbox lasts
+through a burst of some tens of cycles. At most 8
+words are in flight, which the readout queue holds.
+
+The testbench's ``sink_rate`` case measures a 768 x 40 stripe at threshold 0 from idle, with the
+input valid in every cycle, from the edge that accepts the first input beat to the edge that
+accepts the last output beat. Its bound is the measured fill plus 5% over the rows up to H-7 at
+the lower of LANES/2 and the sink's rate, and the six flushed rows at the lower of 2 samples a
+cycle and the sink's rate. The figures come from the bench check of sign-off on the RTL of commit
+b1fdce4 (``test=backpressure,sink_rate``, seed 4).
+
+========================================= ======== ======= ========== =======
+Sink                                      Offers   Cycles  Samples a  Bound
+                                                           cycle
+========================================= ======== ======= ========== =======
+Always ready                              8.00     20,841  1.47       21,894
+Ready one cycle in five                   1.60     21,829  1.41       22,501
+Ready one cycle in six                    1.33     24,674  1.25       25,388
+Ready in bursts of 1 to 32 cycles, idle   1.34     26,150  1.17       25,243
+for 1 to 160
+========================================= ======== ======= ========== =======
+
+The bursty sink's stripe misses its bound by about 4%, or 8% over that sink's own rate. A burst
+drains the gearbox faster than the line buffer's port refills it, and each row starts from an
+empty gearbox, since a row's readout begins only after the row before it has been sent.
 
 Stripe boundaries
 -----------------
@@ -524,8 +552,16 @@ Sizes
      - Reason
    * - Line buffer
      - 10 macros of 128 words of 6 samples
-     - A pass reads 8 rows while the input writes the 2 rows that the next pass adds. 128 words
-       of 6 samples hold 768 samples, the widest row.
+     - A pass reads 8 rows while the output reads back the 2 rows of the pass before, whose
+       macros then take the 2 rows that the next pass adds. 128 words of 6 samples hold 768
+       samples, the widest row.
+   * - Readout queue
+     - 8 requests
+     - The normalizer has at most 8 readout words in flight.
+   * - Readout gearbox
+     - 16 words of 6 samples
+     - A burst at the sink takes 8 samples a cycle and the line buffer refills 6, so 96 samples
+       last through a burst of some tens of cycles.
    * - QP buffer
      - 3 block rows of 96 QPs, 6 bits each
      - A pass reads block rows ``r0>>3`` and ``(r0+7)>>3``, and the stream fills the third.
@@ -544,8 +580,8 @@ Sizes
      - The last batch of a pass completes every live column at once.
    * - Output FIFO
      - 160 samples
-     - A parked row's readout lets 96 row-0 samples collect or be reserved at two lanes. The
-       size was set for the 140 of three lanes.
+     - The flush, at about 2 samples a cycle, fills it while the last two parked rows are read
+       out.
 
 Timing
 ======
@@ -591,11 +627,10 @@ it (from release 1.2 that of the last completed stripe).
 Issue rule
 ----------
 
-A batch is *ready* when its line-buffer words have been written by the input, its QP block rows
-are present, and the output FIFO has room for the row-0 samples it completes. It is *issued* when,
-in addition, the store agrees (``store_ok``): the carried words it reads are written, and no
-macro it reads from owes more than 12 read words. The FIFO room is reserved at issue and returned in the cycle
-after its samples leave the FIFO. An issued batch never stalls. Batches issue every 8 cycles at best, and a pass starts
+A batch is *ready* when its line-buffer words have been written by the input and its QP block
+rows are present. It is *issued* when, in addition, the store agrees (``store_ok``): the carried
+words it reads are written, and no macro it reads from owes more than 12 read words. An issued
+batch never stalls. Batches issue every 8 cycles at best, and a pass starts
 directly after the one before. STALL_CYCLES counts cycles in which a batch was ready but not
 issued for lack of a tile or store slot.
 
@@ -960,25 +995,26 @@ RTL would take that choice away and would have to be undone by the stitch.
 Figures at three lanes
 ----------------------
 
-The figures below come from the RTL of commit 3cb5eff. The whole-design run is the front end's
-unit testbench (``tests/unit/front/top_tb.sv``, threshold 0, seed 1, ``make top`` and
-``make top-wide``) in Verilator, which compares every output sample with the model. The lane
-figures come from ``make synth-unit UNIT=dnr_lane SYNTH_THREADS=2``, a synthesis of the lane
+The stripe figures come from the RTL of commit 8d9cff2, in the front end's whole-design run
+(``tests/unit/front/top_tb.sv``, threshold 0, seed 1, ``make top`` and ``make top-wide``) in
+Verilator, which compares every output sample with the model. The lane figures come from the RTL
+of commit 3cb5eff and ``make synth-unit UNIT=dnr_lane SYNTH_THREADS=2``, a synthesis of the lane
 alone at 709.2 ps before scan insertion.
 
 =================== ============== =========== ============ ==============
 Stripe              Cycles         Throughput  STALL_CYCLES MAX_LATENCY
 =================== ============== =========== ============ ==============
-16 x 16             392            43.54%      155          44
-24 x 16             438            58.45%      114          44
-48 x 24             857            89.61%      4            44
-64 x 40             1,710          99.81%      0            44
-768 x 1080          549,151        100.69%     0            44
+16 x 16             393            43.43%      131          44
+24 x 16             439            58.31%      90           44
+48 x 24             890            86.29%      4            44
+64 x 40             1,735          98.37%      0            44
+768 x 1080          549,161        100.69%     0            44
 =================== ============== =========== ============ ==============
 
-The 768 x 1080 stripe gives 829,440 samples in 549,151 cycles, which is 1,510 samples a thousand
+The 768 x 1080 stripe gives 829,440 samples in 549,161 cycles, which is 1,510 samples a thousand
 cycles against the bar of 1,485. The cycle counts run from the first input beat to the last
-output beat.
+output beat. Narrow stripes also wait for input rows, because a row's macro stays with the row
+until it has been sent, and a short pass reaches the next rows' macros sooner.
 
 =================== ============
 Lane, synthesis     Figure
@@ -1000,19 +1036,19 @@ Lane layout
 The lane is laid out once as a band with no macro, which the top level places three times over
 the store. Its outline is set by coordinates, with the height chosen for the stack of three bands
 and the width from the lane's own cells at the 62% starting utilization. The netlist of the lane
-with its input register has 3,713.2 um2 of cells, or 4,078.9 um2 with every flop at the size of
-its scan twin. With 22.0 um2 of taps and 20.0 um2 of spare cells that is 4,120.9 um2, which needs
-a core of 6,646.6 um2. A core of 136 rows (36.72 um) is then 181.00 um wide, and we round it up to
-181.008 um, a whole number of 0.432 um steps, so that every copy keeps its sites and its M3 to M5
+with its input register has 3,718.7 um2 of cells, or 4,084.5 um2 with every flop at the size of
+its scan twin. With 22.0 um2 of taps and 20.0 um2 of spare cells that is 4,126.5 um2, which needs
+a core of 6,655.6 um2. A core of 136 rows (36.72 um) is then 181.25 um wide, and we round it up to
+181.440 um, a whole number of 0.432 um steps, so that every copy keeps its sites and its M3 to M5
 tracks where the top level expects them. A margin of 1.08 um gives the die.
 
 ============================ ================================
 Item                         Lane
 ============================ ================================
-Die                          183.168 x 38.88 um (7,121.6 um2)
-Core                         181.008 x 36.72 um, 1.08 um inside
-Utilization after scan       62.00%
-Rows and sites               136 rows of 3,352 sites
+Die                          183.600 x 38.88 um (7,138.4 um2)
+Core                         181.440 x 36.72 um, 1.08 um inside
+Utilization after scan       61.94%
+Rows and sites               136 rows of 3,360 sites
 ============================ ================================
 
 ========================================================== ==== =====
@@ -1091,7 +1127,7 @@ sites by 772 rows), which is 1.5 to 1. It was sized so that the cells of both le
 at the size of its scan twin, their taps and spare cells, and the 18 SRAM macros fill 62% of the
 core: 14,001.9 um2 of the top's own cells, taps and spares, 3 x 4,120.9 um2 for the lanes and
 14,044.8 um2 of macros make 40,409.4 um2, or 62.01% of the core. Each lane counts at its cell
-area, not its outline of 183.168 by 38.88 um, and the floorplan check counts it the same way.
+area, not its outline of 183.600 by 38.88 um, and the floorplan check counts it the same way.
 
 The line buffer and the store keep release 1.x's places and orientations. Above the store row
 (84 um) the core has 124.44 um, and the three lanes take 116.64 um of it, stacked north to south
@@ -1101,7 +1137,7 @@ with lane 0 to the north, so the lanes stand over the store and nowhere else.
 Region                         Place and contents
 ============================== ======================================================
 Line-buffer band               x 2.16 to 29.74, the ten macros in two columns, no rows
-Lane column                    x 39.312 to 222.480, the lanes abutting from y 90.72 to
+Lane column                    x 39.312 to 222.912, the lanes abutting from y 90.72 to
                                207.36, no rows
 Gap north of lane 0            y 207.36 to 210.60 over the column, clock trunk and
                                register interface, no rows
@@ -1110,9 +1146,21 @@ Channel over the store row     y 86.16 to 90.72 from the store's west end to the
 West strip, south-west corner  Window fetch, line-buffer control, QP buffer, registers
                                and statistics unit
 Store channels                 Store control
-East strip                     x 223.56 to 314.82 above the store: lane combine, tile,
-                               normalizer and output FIFO beside the output pins
+East strip                     x 223.99 to 314.82 above the store: lane combine, tile
+                               and normalizer
+Output end                     x 294.82 to 314.82 from y 119.24 to the core's top:
+                               output FIFO, readout gearbox and staging row. x 304.82 to
+                               314.82 from y 87.24 to 119.24: data flops of the skid
+                               entry and the output register, next to ``tready``
 ============================== ======================================================
+
+The output end's two boxes hold only their registers, and they keep them beside the output
+pins. Left free, the placer drew the FIFO and the gearbox, which every parked row passes, to the
+line buffer in the south-west corner, over 200 um from the output pins. The data flops of the
+output register take their enable from ``m_axis_pix_tready`` through clock gates, whose clock
+arrives about 100 ps ahead of the flops' own, so those gates must stand within some 40 um of the
+pin. The flops that ``core_rst_n`` clears (``tvalid``, ``tuser``, ``tlast`` and the skid entry's
+valid flag) stay free, since the reset pin is on the north edge over the west strip.
 
 A lane blocks M1 to M7 over its outline, and in the kit M5 and M7 run north to south, so nets
 between the west and east of the column can pass only on M2, M4 and M6, around the lanes or under
