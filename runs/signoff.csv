@@ -63,15 +63,15 @@ dnr_lane,bench_output_samples_per_kcycle,1510.4
 dnr_lane,bench_rf_stall_cycles,0
 dnr_lane,bench_throughput_pct,100.69
 dnr_lane,bench_window_latency_cycles,44
-dnr_lane,cell_area_um2,4291.9
-dnr_lane,core_area_um2,6646.61
-dnr_lane,die_area_um2,7121.57
+dnr_lane,cell_area_um2,4298.71
+dnr_lane,core_area_um2,6662.48
+dnr_lane,die_area_um2,7138.37
 dnr_lane,excepted_endpoints,0
 dnr_lane,exceptions,2
-dnr_lane,hold_slack_ns,0.011794
+dnr_lane,hold_slack_ns,0.01122
 dnr_lane,period_ns,0.7092
-dnr_lane,power_mw,19.8006
-dnr_lane,setup_slack_ns,0.037248
-dnr_lane,synth_cells,23972
+dnr_lane,power_mw,19.7125
+dnr_lane,setup_slack_ns,0.038869
+dnr_lane,synth_cells,24149
 dnr_lane,timed_endpoints,20322
-dnr_lane,wire_length_um,91492
+dnr_lane,wire_length_um,92516.9
