@@ -66,10 +66,8 @@ module dnr_normalizer #(
   localparam int FIFO_ROWS = 20;
   localparam int FIFO_SAMPLES = 8 * FIFO_ROWS;
 
-  // Readout gearbox of 96 samples. A burst at the sink takes a beat a cycle while the line buffer
-  // refills at most one 6-sample word a cycle, so the gearbox holds what a burst of some 30 cycles
-  // draws beyond the refill. At most 8 words are in flight, which the readout queue holds.
-  localparam int GEAR_WORDS = 16;
+  // readout gearbox, 48 samples for the four words in flight and two beats
+  localparam int GEAR_WORDS = 8;
   localparam int GEAR = 6 * GEAR_WORDS;
 
   // stripe geometry
@@ -443,15 +441,15 @@ module dnr_normalizer #(
   logic        beat_end;
   logic        skid_valid;
 
-  // Readout gearbox: a ring of sixteen 6-sample words. A parked row always starts at word 0 and
-  // beat 0, so beat k of the ring (k = 0..11) reads samples 8k .. 8k+7 from fixed places. The beat
+  // Readout gearbox: a ring of eight 6-sample words. A parked row always starts at word 0 and
+  // beat 0, so beat k of the ring (k = 0..5) reads samples 8k .. 8k+7 from fixed places. The beat
   // and the FIFO's head row are kept one-hot, so the output register's data is an AND-OR of flops.
   localparam int GEAR_BEATS = GEAR / 8;
 
   logic [59:0] gear [GEAR_WORDS];
-  logic [3:0]  gear_write;
+  logic [2:0]  gear_write;
   logic [GEAR_BEATS-1:0] gear_beat;
-  logic [6:0]  gear_used;
+  logic [5:0]  gear_used;
   logic        gear_take;
   logic [9:0]  gear_sample [8];
   logic [79:0] fifo_head;
@@ -463,7 +461,7 @@ module dnr_normalizer #(
     end
   end
 
-  assign beat_ready = output_parked ? (gear_used >= 7'd8) : (fifo_rows_used != 5'd0);
+  assign beat_ready = output_parked ? (gear_used >= 6'd8) : (fifo_rows_used != 5'd0);
   assign beat_push = output_active && beat_ready && !skid_valid;
   assign fifo_read = beat_push && !output_parked;
   assign gear_take = beat_push && output_parked;
@@ -517,7 +515,7 @@ module dnr_normalizer #(
   logic [3:0]  in_flight;
   logic        read_parked;
   logic        read_request;
-  logic [6:0]  gear_kept;
+  logic [5:0]  gear_kept;
   logic        return_last;
   logic [2:0]  return_samples;
   logic        gear_load;
@@ -530,9 +528,9 @@ module dnr_normalizer #(
   assign source_row = output_row[0] ? parked_row[1] : parked_row[0];
   assign source_words = output_row[0] ? parked_words[1] : parked_words[0];
   assign read_parked = (source_row != output_row) ? (source_row > output_row) : (source_words > read_word);
-  assign gear_kept = gear_used - (gear_take ? 7'd8 : 7'd0);
+  assign gear_kept = gear_used - (gear_take ? 6'd8 : 6'd0);
   assign read_request = output_active && output_parked && (read_column < width) && read_parked
-                        && ({1'b0, gear_kept} + 8'd6 * ({4'd0, in_flight} + 8'd1) <= 8'(GEAR)) && in_flight < 4'd8;
+                        && ({1'b0, gear_kept} + 7'd6 * ({3'd0, in_flight} + 7'd1) <= 7'(GEAR));
   assign return_last = return_column + 10'd6 >= width;
   assign return_samples = return_last ? 3'(width - return_column) : 3'd6;
 
@@ -590,17 +588,17 @@ module dnr_normalizer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gear_used <= 7'd0;
-      gear_write <= 4'd0;
+      gear_used <= 6'd0;
+      gear_write <= 3'd0;
       gear_beat <= GEAR_BEATS'(1);
     end else begin
-      gear_used <= gear_kept + (gear_load ? {4'd0, gear_samples} : 7'd0);
+      gear_used <= gear_kept + (gear_load ? {3'd0, gear_samples} : 6'd0);
       if (stripe_start || (beat_push && beat_last)) begin
-        gear_write <= 4'd0;
+        gear_write <= 3'd0;
         gear_beat <= GEAR_BEATS'(1);
       end else begin
         if (gear_load) begin
-          gear_write <= gear_write + 4'd1;
+          gear_write <= gear_write + 3'd1;
         end
         if (gear_take) begin
           gear_beat <= {gear_beat[GEAR_BEATS-2:0], gear_beat[GEAR_BEATS-1]};
@@ -688,7 +686,7 @@ module dnr_normalizer #(
         else $error("wide drain while the head is busy");
       assert (!(fifo_write && fifo_rows_used == 5'(FIFO_ROWS) && !fifo_read))
         else $error("output FIFO overflow");
-      assert (gear_used <= 7'(GEAR))
+      assert (gear_used <= 6'(GEAR))
         else $error("readout gearbox overflow");
       assert (room <= 8'(FIFO_SAMPLES))
         else $error("credit count out of range");
