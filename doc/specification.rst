@@ -446,18 +446,17 @@ rows 0 .. H-7                    parked words in the line buffer
 rows H-6 .. H-1                  flush from the store, through the FIFO
 ================================ ======================================
 
-Each parked row passes the readout gearbox, a ring of 16 words (96 samples) in front of the
+Each parked row passes the readout gearbox, a ring of 8 words (48 samples) in front of the
 output register. A burst at the sink takes a beat every cycle while the line buffer refills the
 gearbox at most one word a cycle, at a net loss of 2 samples a cycle, so a full gearbox lasts
-through a burst of some tens of cycles. At most 8
-words are in flight, which the readout queue holds.
+through a burst of about 20 cycles. At most 8 words are in flight, which the readout queue holds.
 
 The testbench's ``sink_rate`` case measures a 768 x 40 stripe at threshold 0 from idle, with the
 input valid in every cycle, from the edge that accepts the first input beat to the edge that
 accepts the last output beat. Its bound is the measured fill plus 5% over the rows up to H-7 at
 the lower of LANES/2 and the sink's rate, and the six flushed rows at the lower of 2 samples a
 cycle and the sink's rate. The figures come from the bench check of sign-off on the RTL of commit
-b1fdce4 (``test=backpressure,sink_rate``, seed 4).
+a5b615f (``test=backpressure,sink_rate``, seed 4).
 
 ========================================= ======== ======= ========== =======
 Sink                                      Offers   Cycles  Samples a  Bound
@@ -465,14 +464,17 @@ Sink                                      Offers   Cycles  Samples a  Bound
 ========================================= ======== ======= ========== =======
 Always ready                              8.00     20,841  1.47       21,894
 Ready one cycle in five                   1.60     21,829  1.41       22,501
-Ready one cycle in six                    1.33     24,674  1.25       25,388
-Ready in bursts of 1 to 32 cycles, idle   1.34     26,150  1.17       25,243
+Ready one cycle in six                    1.33     24,676  1.25       25,390
+Ready in bursts of 1 to 32 cycles, idle   1.35     29,396  1.05       25,185
 for 1 to 160
 ========================================= ======== ======= ========== =======
 
-The bursty sink's stripe misses its bound by about 4%, or 8% over that sink's own rate. A burst
-drains the gearbox faster than the line buffer's port refills it, and each row starts from an
-empty gearbox, since a row's readout begins only after the row before it has been sent.
+The bursty sink's stripe misses its bound by 17%, and comes out at 1.05 samples a cycle against the
+1.35 that the sink offers, so the output does not yet follow a sink of that kind. A burst drains
+the gearbox faster than the line buffer's port refills it, and each row starts from an empty
+gearbox, since a row's readout begins only after the row before it has been sent. A gearbox of
+16 words took the stripe to 26,150 cycles (1.17 samples a cycle), but its layout missed setup on
+the readout path from the line buffer, so it is not in the design.
 
 Stripe boundaries
 -----------------
@@ -559,9 +561,9 @@ Sizes
      - 8 requests
      - The normalizer has at most 8 readout words in flight.
    * - Readout gearbox
-     - 16 words of 6 samples
-     - A burst at the sink takes 8 samples a cycle and the line buffer refills 6, so 96 samples
-       last through a burst of some tens of cycles.
+     - 8 words of 6 samples
+     - A burst at the sink takes 8 samples a cycle and the line buffer refills 6, so 48 samples
+       last through a burst of about 20 cycles.
    * - QP buffer
      - 3 block rows of 96 QPs, 6 bits each
      - A pass reads block rows ``r0>>3`` and ``(r0+7)>>3``, and the stream fills the third.

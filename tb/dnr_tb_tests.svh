@@ -1498,8 +1498,8 @@ function automatic longint sink_rate_bound(Job job, int width, int height, real 
   return job.first_output_cycle - job.accepted_cycle + 1 + longint'(1.05 * (rows + flush));
 endfunction
 
-// The stripe behind the bursty sink still takes about 8% more than that sink's rate allows, so it
-// is judged only with +judge_bursts, and the runs of the bench list print its figure alone (a listed
+// The stripe behind the bursty sink still takes about a fifth more than that sink's rate allows, so
+// it is judged only with +judge_bursts, and the runs of the bench list print its figure alone (a listed
 // miss in tests/cases/bench_failures.txt).
 task automatic test_sink_rate();
   // period 0 stands for the bursts, whose rate is measured over the stripe
