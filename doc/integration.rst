@@ -672,6 +672,56 @@ Chains                          Clock     Length (flops)            Inverting
 =============================== ========= ========================= ===========
 
 
+Derivative dnr3
+===============
+
+``dnr3`` is not released. Its two levels are built from the current sources, the lane first,
+with ``make final LEVEL=dnr_lane`` and ``make final LEVEL=dnr3``, and each level's hand-off views
+land in ``build/LEVEL/layout/views``. The top is the block that the SoC instantiates, and its
+files hold the three lanes as instances of ``dnr_lane``, whose own views complete them. Both
+levels write their timing views one corner a session and check them as release 1.2's views are
+checked (section Views).
+
+=================== ================================================ ========================================
+View                Top level (``dnr3``)                             Lane (``dnr_lane``)
+=================== ================================================ ========================================
+GDS                 ``dnr3.gds``, the lanes' cells merged in         ``dnr_lane.gds``
+LEF abstract        ``dnr3.lef``                                     ``dnr_lane.lef``, supply pins on M8
+Netlist             ``dnr3.v``, ``dnr3_pwr.v``                       ``dnr_lane.v``, ``dnr_lane_pwr.v``
+Liberty             ``dnr3_slow.lib``, ``dnr3_typical.lib``,         ``dnr_lane_slow.lib``,
+                    ``dnr3_fast.lib``, from ``dnr3_func.sdc``        ``dnr_lane_typical.lib``,
+                                                                     ``dnr_lane_fast.lib``
+SPEF                ``dnr3_SS.spef``, ``dnr3_TT.spef``,              The same three corners
+                    ``dnr3_FF.spef``
+SDC                 ``dnr3_func_SS.sdc``, ``dnr3_shift_SS.sdc``      ``dnr_lane_func_SS.sdc``,
+                    and the same for TT and FF                       ``dnr_lane_shift_SS.sdc``, TT and FF
+Scan chains         ``dnr3_scan_chains.txt``, 16 chains              ``dnr_lane_scan_chains.txt``, 5
+                                                                     segments
+Liberty check       ``liberty_check.rst``                            ``liberty_check.rst``
+SDC check           ``sdc_check_func.txt``, ``sdc_check_shift.txt``  The same two
+=================== ================================================ ========================================
+
+On the layout of commit a5b615f, the top's stand-alone SDCs time all 322 ports as the original
+constraints do in both modes, and its models read none of 590 port checks more than 0.1 ps better
+than the routed layout at SS, TT or FF. The models count from the clock pins, with the insertion
+inside them. The stand-alone files give the insertion that the top's ports are timed against:
+
+============ ====== =========== ========== ============
+Clock        Corner Early (ps)  Late (ps)  Mean (ps)
+============ ====== =========== ========== ============
+core_clk     SS     285.3       341.8      313.5
+core_clk     TT     218.2       256.6      237.4
+core_clk     FF     179.1       210.0      194.6
+cfg_clk      SS     288.4       338.4      313.4
+cfg_clk      TT     221.6       258.0      239.8
+cfg_clk      FF     183.2       212.4      197.8
+============ ====== =========== ========== ============
+
+The early and late figures are those of the reference register, and the mean is over every
+register of the clock. The insertion over every sink of both levels is in the derivative's run
+records.
+
+
 Estimates
 =========
 
