@@ -94,4 +94,12 @@ dnr3 second pass, routed ECO          final       0.0       0         +10.1    1
 dnr3 second pass, timing sign-off     sign-off    +20.3     0         +9.4     10        0        17,485     ``dnr3_second_pass.rst``
 Lane, whole sign-off, record          sign-off    +37.2     0         11.8     0         0        4,292      ``dnr3_second_pass.rst``
 dnr3 own checks, second pass          own checks  +19.5     0         +9.4     10        0        17,485     ``dnr3_second_pass.rst``
+dnr3 both rows parked, 00a9565        final       -120.1    -3,752    +10.2    none      0        17,572     ``dnr3_third_pass.rst``
+dnr3 output end by the pins, 66930b8  final       0.0       0         +10.0    17        0        none       ``dnr3_third_pass.rst``
+dnr3 16-word gearbox, b1fdce4         grt         -85.7     none      +6.1     none      none     none       ``dnr3_third_pass.rst``
+Lane 183.600 um, a22c737              final       0.0       0         +12.3    0         0        4,299      ``dnr3_third_pass.rst``
+dnr3 third pass, a5b615f              final       -1.6      -1.6      +10.2    43        0        17,932     ``dnr3_third_pass.rst``
+Lane, whole sign-off, third pass      sign-off    +38.9     0         11.2     0         0        4,299      ``dnr3_third_pass.rst``
+dnr3 third pass, whole sign-off       sign-off    +83.0     0         +10.0    43        4        17,932     ``dnr3_third_pass.rst``
+dnr3 own checks, third pass           own checks  -6.1      -11.6     +8.7     43        0        17,932     ``dnr3_third_pass.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

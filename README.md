@@ -105,19 +105,36 @@ statistics are designed RTL, with running sums sized for three lanes. Two rounds
 shortened the top's long paths, and the pins were then placed so that every unit keeps its side of
 the lane column at every placer seed (`runs/dnr3_rtl_paths.rst`, `runs/dnr3_placement_seeds.rst`).
 
-The lane is routed and signed off at its own level: `SIGNOFF PASS dnr_lane: 26 passed; not
-applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record`, a whole run with
-`--record` on the build of commit aa17101. That run still waived the inverse transpose under
-`[[retimed]]`. The waiver is gone since the inverse engine's registers were packed, and the
-register check alone passes without it (`runs/lane_register_check.rst`). No whole sign-off of the
-lane has run since. The top level's first whole sign-off, on the first pass, gave `SIGNOFF FAIL
-dnr3 (not signed off): 24 passed; failed: equiv, rtl, ir, slack, levels, record`
-(`runs/dnr3_first_pass.rst`).
-On the second pass (`runs/dnr3_second_pass.rst`), sign-off's slack, clock, electrical, constraint
-and drop checks all pass, and the own checks across both levels (`make checks-dnr3`) pass except
-one sink's clock insertion at 385.8 ps against 380 ps. No whole sign-off of the top has run on
-that layout, sign-off's equivalence and register checks still fail on the lanes' scan_in pins,
-which the chains rewire, and no figure of the top is recorded. These stand in `signoff/pending`.
+Both output rows of a pass are parked in the line buffer and read back in raster order, so a
+sink slower than the block no longer stalls the next pass: a 768 x 40 stripe behind a sink ready
+one cycle in five takes 21,829 cycles and one in six 24,676, within the bench's bounds at the
+sink's rate (27,164 and 29,374 before). A sink ready in bursts (1 to 32 cycles ready, 1 to 160
+idle, offering 1.35 samples a cycle) still gets only 1.05 samples a cycle (29,396 cycles against a
+bound of 25,185), an open case (*Rumonge-DNR specification*, section Output rows;
+`tests/cases/bench_failures.txt`). The lane's register check passes without any `[[retimed]]`
+entry since the inverse engine's registers were packed (`runs/lane_register_check.rst`), and the
+top writes its own functional SS, TT and FF models and SDCs with their checks (*Rumonge-DNR
+integration notes*, section Derivative dnr3).
+
+The third pass laid both levels out again (`runs/dnr3_third_pass.rst`): the lane from commit
+a22c737 and the top from a5b615f, whose RTL is that of a22c737. The whole sign-off of each level
+ran with
+`--record`:
+
+The lane: `SIGNOFF PASS dnr_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+levels, goals, faults, record` (setup +38.9 ps at SS, hold +11.2 ps at FF, drop 0.49%, tree
+167.0 ps with 10.2 ps of skew).
+
+The top: slack, clock, electrical, constraint, bench and coverage checks pass (setup +83.0 /
++169.6 / +217.5 ps and hold +32.6 / +17.7 / +10.0 ps at SS / TT / FF); the drop check fails at
+2.0078% on VDD against 2.0%, the routing check finds 4 end-of-line keep-out markers on M4 beside
+the lanes' west edges that the router's own check did not report, and equivalence and the
+register check stay open on the lanes' scan_in pins, which the chains rewire
+(`signoff/pending`). The whole run was stopped in its DRC, gate-level simulation and mutant
+checks, before its verdict line and record, so no figure of the top is recorded yet. The own
+checks over both levels (`make checks-dnr3`) pass but for the flat timing, 6.1 ps short at SS on
+one path from the last flop of a chain to its scan_out pin.
+
 The RTL is not frozen, and the lane's port budgets are still the starting 60% of the period
 outside the lane, not yet derived from the top's placed arrivals.
 
@@ -126,23 +143,27 @@ exactly only for a stripe's first pass, so the bench checks the count between th
 model's whole-stripe bound, and a store agreement one cycle late would pass
 (`runs/bench_three_lanes.rst`); mutants 4 and 9 of release 1.2 survive again (on the carry store's
 write stage count and the combine's head room), while survivors 24 and 30, which the path changes
-brought, are caught by new bench cases.
+brought, are caught by new bench cases; control mutant 103 (the odd-row packer's clear at stripe
+start, inverted) survives, since at three lanes each batch completes exactly one parked word and
+the packer never holds part of a word across a gap (argued, not proved); and the bench's stripe
+behind a bursty sink is measured, not judged, because it misses its bound (above).
 
 | Target | Limit | dnr3 | Run |
 |---|---|---|---|
 | Synthesized cells, lane | about 23,000 | 24,149 (5,017 flops) | `make synth LEVEL=dnr_lane`, `runs/lane_register_check.rst` |
-| Synthesized cells, top's own | about 70,000 | 70,783 at trial synthesis, 70,557 after the path changes | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_rtl_paths.rst` |
-| Outlines at 62% starting utilization | 1.5:1 die | lane 183.168 x 38.88 um, top 316.98 x 212.76 um | `runs/dnr3_trial_floorplan.rst` |
-| Lane setup / hold at SS, hold at FF | >= 0 | +37.2 / +36.1 / +11.8 ps | lane's whole sign-off, aa17101 |
-| Top setup at SS / TT / FF | >= 0 | +20.3 / +126.4 / +165.5 ps | top's sign-off timing checks, second pass |
-| Top hold at SS / TT / FF | >= 0 | +28.8 / +16.1 / +9.4 ps | same |
-| Flat setup / hold across both levels | >= 0 | +19.5 / +28.8 ps at SS, +161.0 / +9.4 ps at FF | own flat timing, second pass |
-| Insertion and skew over every sink of both levels | <= 380 ps, <= 60 ps | 334.8 to 385.8 ps and 51.0 ps at SS (one sink over), 48.2 ps at TT, 50.2 ps at FF | own clock check, second pass |
-| Static drop, top / lane | <= 2.0% / 1.0% | 1.90% / 0.42% | top's sign-off drop check, second pass; lane's whole sign-off |
-| SLVT share over both levels | <= 25% | 12.6% | own check, second pass |
-| Scan chains | 16 | 15 core_clk of 2,501 flops (five lane segments of 1,009 each), cfg_clk 1,153; shift passes | own scan check |
+| Synthesized cells, top's own | about 70,000 | 70,783 at trial synthesis, 70,535 on the third pass | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_third_pass.rst` |
+| Outlines at 62% starting utilization | 1.5:1 die | lane 183.600 x 38.88 um, top 316.98 x 212.76 um | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_third_pass.rst` |
+| Lane setup / hold at SS, hold at FF | >= 0 | +38.9 / +35.7 / +11.2 ps | lane's whole sign-off, a22c737 |
+| Top setup at SS / TT / FF | >= 0 | +83.0 / +169.6 / +217.5 ps | top's whole sign-off, third pass (a5b615f) |
+| Top hold at SS / TT / FF | >= 0 | +32.6 / +17.7 / +10.0 ps | same |
+| Flat setup / hold across both levels | >= 0 | -6.1 / +29.7 ps at SS (one scan_out path, a miss), +118.1 / +8.7 ps at FF | own flat timing, third pass |
+| Insertion and skew over every sink of both levels | <= 380 ps, <= 60 ps | 323.5 to 370.3 ps and 46.7 ps at SS, 43.9 ps at TT, 44.3 ps at FF | own clock check, third pass |
+| Static drop, top / lane | <= 2.0% / 1.0% | 2.0078% (a miss) / 0.49% | top's and lane's whole sign-off, third pass |
+| SLVT share over both levels | <= 25% | 13.1% | own check, third pass |
+| Scan chains | 16 | 15 core_clk of 2,545 or 2,546 flops (five lane segments of 1,009 each), cfg_clk 1,153; shift passes | own scan check, third pass |
 | Throughput, samples a kcycle, stalls, window latency | >= 99%, >= 1,485, 0, <= 44 | 100.69%, 1,510.4, 0, 44 | bench `test=workload` |
-| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 20 of 20 | `signoff run signoff/dnr3.toml --only lock,design,bench,mutants,coverage` in the CI dry run of fcd1e31 |
+| 768 x 40 behind a sink ready 1 in 5 / 1 in 6 / in bursts | the sink's rate, +5% | 21,829 / 24,676 / 29,396 cycles against 22,501 / 25,390 / 25,185 (bursts a miss) | bench `test=backpressure,sink_rate`, a5b615f |
+| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 19 of 20 | `signoff run signoff/dnr3.toml --only lock,design,bench,mutants,coverage` in a CI dry run of the third pass |
 | Coverage, lines / branches | >= 90% | 99.8% / 99.9% | same |
 
 ## Release
