@@ -1,8 +1,8 @@
 // Normalizer: turns finished partial sums into output samples and sends the stripe out
 // in raster order. Both rows that a pass completes are divided, packed six to a word and
-// parked in their own line-buffer macros, and we read each row back once the row above has
-// left. After the last pass the store's flush rows run through both dividers into the output
-// FIFO, whose room paces the flush.
+// parked in their own line-buffer macros. We read each row back into the output FIFO through a
+// gearbox, once the row above has passed the gearbox. After the last parked row the store's
+// flush rows run through both dividers into the same FIFO, whose room paces the flush.
 module dnr_normalizer #(
   parameter int LANES = 3
 ) (
@@ -61,12 +61,13 @@ module dnr_normalizer #(
 
   localparam int SPAN = 2 * LANES + 6;
 
-  // The FIFO holds 20 beats of the flush, which fills it while the last two parked rows are
-  // read out.
-  localparam int FIFO_ROWS = 20;
+  // Every beat passes the FIFO. Its 30 beats and the gearbox ride out a burst at the sink, which
+  // takes 8 samples a cycle while the line buffer returns at most 6, and a flush that the sink
+  // holds up.
+  localparam int FIFO_ROWS = 30;
   localparam int FIFO_SAMPLES = 8 * FIFO_ROWS;
 
-  // readout gearbox, 48 samples for the four words in flight and two beats
+  // readout gearbox, 48 samples for the words in flight and those held
   localparam int GEAR_WORDS = 8;
   localparam int GEAR = 6 * GEAR_WORDS;
 
@@ -244,7 +245,11 @@ module dnr_normalizer #(
   logic [2:0]  staging_used;
   logic [9:0]  combined [10];
   logic [3:0]  combined_used;
+  logic        staging_write;
   logic        fifo_write;
+  logic        readout_active;
+  logic        gear_push;
+  logic [79:0] gear_data_beat;
   logic [79:0] fifo [FIFO_ROWS];
   logic [4:0]  fifo_write_row;
   logic [FIFO_ROWS-1:0] fifo_read_select;
@@ -268,7 +273,9 @@ module dnr_normalizer #(
     end
   end
 
-  assign fifo_write = combined_used >= 4'd8;
+  // The gearbox writes the parked rows, and the flush only starts once they have all passed.
+  assign staging_write = combined_used >= 4'd8;
+  assign fifo_write = staging_write || gear_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -290,21 +297,22 @@ module dnr_normalizer #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      staging[i] <= fifo_write ? ((i < 2) ? combined[i + 8] : staging[i]) : combined[i];
+      staging[i] <= staging_write ? ((i < 2) ? combined[i + 8] : staging[i]) : combined[i];
     end
     if (fifo_write) begin
       for (int i = 0; i < 8; i++) begin
-        fifo[fifo_write_row][10*i +: 10] <= combined[i];
+        fifo[fifo_write_row][10*i +: 10] <= gear_push ? gear_data_beat[10*i +: 10] : combined[i];
       end
     end
   end
 
-  // flush credits
+  // FIFO room
   // The flush's ready is a register loaded from the next room and queue use, so the room's own
   // update does not wait for the compare and for the accept's fan-out. Both outcomes of a flush
   // word are worked out ahead, and the accept, which comes from the store, only selects one.
   // A beat read from the FIFO returns its room a cycle later, from a flop, because the read is
-  // decided at the output register beside the east pins.
+  // decided at the output register beside the east pins. The flush waits for the gearbox's last
+  // parked beat, so the rows keep their order in the FIFO.
   logic [7:0] room_held;
   logic [7:0] room_accepted;
   logic       ready_held;
@@ -319,7 +327,7 @@ module dnr_normalizer #(
     end
   end
 
-  assign room_held = room + (room_freed ? 8'd8 : 8'd0);
+  assign room_held = room + (room_freed ? 8'd8 : 8'd0) - (gear_push ? 8'd8 : 8'd0);
   assign room_accepted = room_held - {6'd0, flush_count};
   assign ready_held = (flush_kept <= 3'd3) && (room_held >= 8'd3);
   assign ready_accepted = (flush_used_accepted <= 3'd3) && (room_accepted >= 8'd3);
@@ -330,7 +338,7 @@ module dnr_normalizer #(
       flush_ready <= 1'b1;
     end else begin
       room <= flush_accept ? room_accepted : room_held;
-      flush_ready <= flush_accept ? ready_accepted : ready_held;
+      flush_ready <= (flush_accept ? ready_accepted : ready_held) && !readout_active;
     end
   end
 
@@ -430,9 +438,7 @@ module dnr_normalizer #(
   // output sequence
   logic        output_active;
   logic [11:0] output_row;
-  logic [9:0]  output_macro;
   logic [9:0]  output_column;
-  logic        output_parked;
   logic        beat_ready;
   logic        beat_push;
   logic [79:0] beat_data;
@@ -441,17 +447,6 @@ module dnr_normalizer #(
   logic        beat_end;
   logic        skid_valid;
 
-  // Readout gearbox: a ring of eight 6-sample words. A parked row always starts at word 0 and
-  // beat 0, so beat k of the ring (k = 0..5) reads samples 8k .. 8k+7 from fixed places. The beat
-  // and the FIFO's head row are kept one-hot, so the output register's data is an AND-OR of flops.
-  localparam int GEAR_BEATS = GEAR / 8;
-
-  logic [59:0] gear [GEAR_WORDS];
-  logic [2:0]  gear_write;
-  logic [GEAR_BEATS-1:0] gear_beat;
-  logic [5:0]  gear_used;
-  logic        gear_take;
-  logic [9:0]  gear_sample [8];
   logic [79:0] fifo_head;
 
   always_comb begin
@@ -461,20 +456,10 @@ module dnr_normalizer #(
     end
   end
 
-  assign beat_ready = output_parked ? (gear_used >= 6'd8) : (fifo_rows_used != 5'd0);
+  assign beat_ready = fifo_rows_used != 5'd0;
   assign beat_push = output_active && beat_ready && !skid_valid;
-  assign fifo_read = beat_push && !output_parked;
-  assign gear_take = beat_push && output_parked;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      gear_sample[i] = 10'd0;
-      for (int k = 0; k < GEAR_BEATS; k++) begin
-        gear_sample[i] = gear_sample[i] | (gear[(8 * k + i) / 6][10 * ((8 * k + i) % 6) +: 10] & {10{gear_beat[k]}});
-      end
-      beat_data[10*i +: 10] = output_parked ? gear_sample[i] : fifo_head[10*i +: 10];
-    end
-  end
+  assign fifo_read = beat_push;
+  assign beat_data = fifo_head;
 
   assign beat_user = (output_row == 12'd0) && (output_column == 10'd0);
   assign beat_last = output_column == width - 10'd8;
@@ -484,26 +469,74 @@ module dnr_normalizer #(
     if (!rst_n) begin
       output_active <= 1'b0;
       output_row <= 12'd0;
-      output_macro <= 10'd1;
       output_column <= 10'd0;
-      output_parked <= 1'b0;
     end else if (stripe_start) begin
       output_active <= 1'b1;
       output_row <= 12'd0;
-      output_macro <= 10'd1;
       output_column <= 10'd0;
-      output_parked <= 1'b1;
     end else if (beat_push) begin
       if (beat_last) begin
         output_column <= 10'd0;
         output_row <= output_row + 12'd1;
-        output_macro <= {output_macro[8:0], output_macro[9]};
-        output_parked <= output_row + 12'd1 <= last_parked_row;
         if (beat_end) begin
           output_active <= 1'b0;
         end
       end else begin
         output_column <= output_column + 10'd8;
+      end
+    end
+  end
+
+  // Readout gearbox: a ring of eight 6-sample words. A parked row always starts at word 0 and
+  // beat 0, so beat k of the ring (k = 0..5) reads samples 8k .. 8k+7 from fixed places. The
+  // beat is kept one-hot, so the FIFO's write data is an AND-OR of flops.
+  localparam int GEAR_BEATS = GEAR / 8;
+
+  logic [59:0] gear [GEAR_WORDS];
+  logic [2:0]  gear_write;
+  logic [GEAR_BEATS-1:0] gear_beat;
+  logic [5:0]  gear_used;
+  logic [9:0]  gear_sample [8];
+  logic [11:0] readout_row;
+  logic [9:0]  readout_macro;
+  logic [9:0]  readout_column;
+  logic        readout_last;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      gear_sample[i] = 10'd0;
+      for (int k = 0; k < GEAR_BEATS; k++) begin
+        gear_sample[i] = gear_sample[i] | (gear[(8 * k + i) / 6][10 * ((8 * k + i) % 6) +: 10] & {10{gear_beat[k]}});
+      end
+      gear_data_beat[10*i +: 10] = gear_sample[i];
+    end
+  end
+
+  // The push reads only flops, since it fans out to the FIFO's write port.
+  assign gear_push = readout_active && (gear_used >= 6'd8) && (room >= 8'd8);
+  assign readout_last = readout_column == width - 10'd8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readout_active <= 1'b0;
+      readout_row <= 12'd0;
+      readout_macro <= 10'd1;
+      readout_column <= 10'd0;
+    end else if (stripe_start) begin
+      readout_active <= 1'b1;
+      readout_row <= 12'd0;
+      readout_macro <= 10'd1;
+      readout_column <= 10'd0;
+    end else if (gear_push) begin
+      if (readout_last) begin
+        readout_column <= 10'd0;
+        readout_row <= readout_row + 12'd1;
+        readout_macro <= {readout_macro[8:0], readout_macro[9]};
+        if (readout_row == last_parked_row) begin
+          readout_active <= 1'b0;
+        end
+      end else begin
+        readout_column <= readout_column + 10'd8;
       end
     end
   end
@@ -525,11 +558,11 @@ module dnr_normalizer #(
   logic [11:0] source_row;
   logic [6:0]  source_words;
 
-  assign source_row = output_row[0] ? parked_row[1] : parked_row[0];
-  assign source_words = output_row[0] ? parked_words[1] : parked_words[0];
-  assign read_parked = (source_row != output_row) ? (source_row > output_row) : (source_words > read_word);
-  assign gear_kept = gear_used - (gear_take ? 6'd8 : 6'd0);
-  assign read_request = output_active && output_parked && (read_column < width) && read_parked
+  assign source_row = readout_row[0] ? parked_row[1] : parked_row[0];
+  assign source_words = readout_row[0] ? parked_words[1] : parked_words[0];
+  assign read_parked = (source_row != readout_row) ? (source_row > readout_row) : (source_words > read_word);
+  assign gear_kept = gear_used - (gear_push ? 6'd8 : 6'd0);
+  assign read_request = readout_active && (read_column < width) && read_parked
                         && ({1'b0, gear_kept} + 7'd6 * ({3'd0, in_flight} + 7'd1) <= 7'(GEAR));
   assign return_last = return_column + 10'd6 >= width;
   assign return_samples = return_last ? 3'(width - return_column) : 3'd6;
@@ -546,7 +579,7 @@ module dnr_normalizer #(
       park_rd_valid <= read_request;
       park_rd_done <= park_rd_data_valid && return_last;
       in_flight <= in_flight + (read_request ? 4'd1 : 4'd0) - (gear_load ? 4'd1 : 4'd0);
-      if (stripe_start || (beat_push && beat_last)) begin
+      if (stripe_start || (gear_push && readout_last)) begin
         read_word <= 7'd0;
         read_column <= 10'd0;
         return_column <= 10'd0;
@@ -563,8 +596,8 @@ module dnr_normalizer #(
   end
 
   always_ff @(posedge clk) begin
-    park_rd_row <= output_row;
-    park_rd_macro <= output_macro;
+    park_rd_row <= readout_row;
+    park_rd_macro <= readout_macro;
     park_rd_word <= read_word;
   end
 
@@ -593,14 +626,14 @@ module dnr_normalizer #(
       gear_beat <= GEAR_BEATS'(1);
     end else begin
       gear_used <= gear_kept + (gear_load ? {3'd0, gear_samples} : 6'd0);
-      if (stripe_start || (beat_push && beat_last)) begin
+      if (stripe_start || (gear_push && readout_last)) begin
         gear_write <= 3'd0;
         gear_beat <= GEAR_BEATS'(1);
       end else begin
         if (gear_load) begin
           gear_write <= gear_write + 3'd1;
         end
-        if (gear_take) begin
+        if (gear_push) begin
           gear_beat <= {gear_beat[GEAR_BEATS-2:0], gear_beat[GEAR_BEATS-1]};
         end
       end
@@ -688,6 +721,8 @@ module dnr_normalizer #(
         else $error("output FIFO overflow");
       assert (gear_used <= 6'(GEAR))
         else $error("readout gearbox overflow");
+      assert (!(gear_push && staging_write))
+        else $error("flush and gearbox write the FIFO together");
       assert (room <= 8'(FIFO_SAMPLES))
         else $error("credit count out of range");
     end

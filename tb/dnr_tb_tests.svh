@@ -1498,13 +1498,9 @@ function automatic longint sink_rate_bound(Job job, int width, int height, real 
   return job.first_output_cycle - job.accepted_cycle + 1 + longint'(1.05 * (rows + flush));
 endfunction
 
-// The stripe behind the bursty sink still takes about a fifth more than that sink's rate allows, so
-// it is judged only with +judge_bursts, and the runs of the bench list print its figure alone (a listed
-// miss in tests/cases/bench_failures.txt).
 task automatic test_sink_rate();
   // period 0 stands for the bursts, whose rate is measured over the stripe
   int periods[4] = '{5, 6, 1, 0};
-  bit judge_bursts = $test$plusargs("judge_bursts");
   int thresholds[64];
   Job job;
 
@@ -1553,11 +1549,9 @@ task automatic test_sink_rate();
     bound = sink_rate_bound(job, 768, 40, offered);
     $display("sink_rate: %s (offers %.2f samples a cycle), 768 x 40 in %0d core cycles with the first output beat in cycle %0d, bound %0d",
              sink, offered, cycles, job.first_output_cycle - job.accepted_cycle + 1, bound);
-    if (cycles > bound && (periods[i] != 0 || judge_bursts))
+    if (cycles > bound)
       fail($sformatf("%s: %0d core cycles from first input beat to last output beat, above the %0d that the sink's rate allows",
                      job.describe(), cycles, bound));
-    else if (cycles > bound)
-      $display("sink_rate: %s is over its bound and not judged without +judge_bursts", sink);
   end
   sink_ready_period = 0;
   sink_bursts = 0;

@@ -6,7 +6,7 @@ module normalizer_tb;
 
   localparam int LANES = 3;
   localparam int SPAN = 2 * LANES + 6;
-  localparam int ROOM = 160;
+  localparam int ROOM = 240;
   localparam int READOUT_QUEUE = 8;
 
   logic clk = 1'b0;
