@@ -247,7 +247,7 @@ module dnr_normalizer #(
   logic [3:0]  combined_used;
   logic        staging_write;
   logic        fifo_write;
-  logic        readout_active;
+  logic        gear_active;
   logic        gear_push;
   logic [79:0] gear_data_beat;
   logic [79:0] fifo [FIFO_ROWS];
@@ -338,7 +338,7 @@ module dnr_normalizer #(
       flush_ready <= 1'b1;
     end else begin
       room <= flush_accept ? room_accepted : room_held;
-      flush_ready <= (flush_accept ? ready_accepted : ready_held) && !readout_active;
+      flush_ready <= (flush_accept ? ready_accepted : ready_held) && !gear_active;
     end
   end
 
@@ -497,10 +497,17 @@ module dnr_normalizer #(
   logic [GEAR_BEATS-1:0] gear_beat;
   logic [5:0]  gear_used;
   logic [9:0]  gear_sample [8];
+  logic [9:0]  gear_column;
+  logic        gear_last;
+  logic        read_active;
   logic [11:0] readout_row;
   logic [9:0]  readout_macro;
-  logic [9:0]  readout_column;
-  logic        readout_last;
+  logic        readout_final;
+  logic        readout_freed;
+  logic        readout_passed;
+  logic        return_valid;
+  logic [59:0] return_data;
+  logic [2:0]  return_count;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -513,39 +520,60 @@ module dnr_normalizer #(
   end
 
   // The push reads only flops, since it fans out to the FIFO's write port.
-  assign gear_push = readout_active && (gear_used >= 6'd8) && (room >= 8'd8);
-  assign readout_last = readout_column == width - 10'd8;
+  assign gear_push = gear_active && (gear_used >= 6'd8) && (room >= 8'd8);
+  assign gear_last = gear_column == width - 10'd8;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      readout_active <= 1'b0;
-      readout_row <= 12'd0;
-      readout_macro <= 10'd1;
-      readout_column <= 10'd0;
+      gear_active <= 1'b0;
+      gear_column <= 10'd0;
     end else if (stripe_start) begin
-      readout_active <= 1'b1;
-      readout_row <= 12'd0;
-      readout_macro <= 10'd1;
-      readout_column <= 10'd0;
+      gear_active <= 1'b1;
+      gear_column <= 10'd0;
     end else if (gear_push) begin
-      if (readout_last) begin
-        readout_column <= 10'd0;
-        readout_row <= readout_row + 12'd1;
-        readout_macro <= {readout_macro[8:0], readout_macro[9]};
-        if (readout_row == last_parked_row) begin
-          readout_active <= 1'b0;
+      if (gear_last) begin
+        gear_column <= 10'd0;
+        if (readout_final) begin
+          gear_active <= 1'b0;
         end
       end else begin
-        readout_column <= readout_column + 10'd8;
+        gear_column <= gear_column + 10'd8;
       end
     end
   end
 
   // readout of a parked row
+  // The readout sits by the line buffer and the gearbox by the output pins, so the readout
+  // learns of each push and of each row that has passed the gearbox a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      readout_row <= 12'd0;
+      readout_macro <= 10'd1;
+      readout_freed <= 1'b0;
+      readout_passed <= 1'b0;
+    end else begin
+      readout_freed <= gear_push;
+      readout_passed <= gear_push && gear_last;
+      if (stripe_start) begin
+        read_active <= 1'b1;
+        readout_row <= 12'd0;
+        readout_macro <= 10'd1;
+      end else if (readout_passed) begin
+        readout_row <= readout_row + 12'd1;
+        readout_macro <= {readout_macro[8:0], readout_macro[9]};
+        if (readout_final) begin
+          read_active <= 1'b0;
+        end
+      end
+    end
+    readout_final <= readout_row == last_parked_row;
+  end
+
   logic [6:0]  read_word;
   logic [9:0]  read_column;
   logic [9:0]  return_column;
-  logic [3:0]  in_flight;
+  logic [5:0]  credit;
   logic        read_parked;
   logic        read_request;
   logic [5:0]  gear_kept;
@@ -562,8 +590,11 @@ module dnr_normalizer #(
   assign source_words = readout_row[0] ? parked_words[1] : parked_words[0];
   assign read_parked = (source_row != readout_row) ? (source_row > readout_row) : (source_words > read_word);
   assign gear_kept = gear_used - (gear_push ? 6'd8 : 6'd0);
-  assign read_request = readout_active && (read_column < width) && read_parked
-                        && ({1'b0, gear_kept} + 7'd6 * ({3'd0, in_flight} + 7'd1) <= 7'(GEAR));
+
+  // The credit counts the ring's samples that are neither held nor asked for. A push frees 8,
+  // which always covers the next word, so the request needs no sum.
+  assign read_request = read_active && (read_column < width) && read_parked
+                        && (readout_freed || (credit >= 6'd6));
   assign return_last = return_column + 10'd6 >= width;
   assign return_samples = return_last ? 3'(width - return_column) : 3'd6;
 
@@ -571,15 +602,16 @@ module dnr_normalizer #(
     if (!rst_n) begin
       park_rd_valid <= 1'b0;
       park_rd_done <= 1'b0;
-      in_flight <= 4'd0;
+      credit <= 6'(GEAR);
       read_word <= 7'd0;
       read_column <= 10'd0;
       return_column <= 10'd0;
     end else begin
       park_rd_valid <= read_request;
       park_rd_done <= park_rd_data_valid && return_last;
-      in_flight <= in_flight + (read_request ? 4'd1 : 4'd0) - (gear_load ? 4'd1 : 4'd0);
-      if (stripe_start || (gear_push && readout_last)) begin
+      credit <= credit + (readout_freed ? 6'd8 : 6'd0) - (read_request ? 6'd6 : 6'd0)
+                + (return_valid ? 6'd6 - {3'd0, return_count} : 6'd0);
+      if (stripe_start || readout_passed) begin
         read_word <= 7'd0;
         read_column <= 10'd0;
         return_column <= 10'd0;
@@ -601,21 +633,28 @@ module dnr_normalizer #(
     park_rd_word <= read_word;
   end
 
-  // Parked words are registered once before the gearbox. They come from the line buffer on the
-  // west edge, and the register lets the gearbox, the FIFO and the output flops sit by the east
-  // pins. The line buffer's release still follows the returned words themselves.
+  // Parked words cross from the line buffer on the west edge to the gearbox by the east pins
+  // through two registers, since one cycle is too short for the width of the die. Only the
+  // second stands in the gearbox's region. The line buffer's release still follows the returned
+  // words themselves.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      return_valid <= 1'b0;
       gear_load <= 1'b0;
     end else begin
-      gear_load <= park_rd_data_valid;
+      return_valid <= park_rd_data_valid;
+      gear_load <= return_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (park_rd_data_valid) begin
-      gear_data <= park_rd_data;
-      gear_samples <= return_samples;
+      return_data <= park_rd_data;
+      return_count <= return_samples;
+    end
+    if (return_valid) begin
+      gear_data <= return_data;
+      gear_samples <= return_count;
     end
   end
 
@@ -626,7 +665,7 @@ module dnr_normalizer #(
       gear_beat <= GEAR_BEATS'(1);
     end else begin
       gear_used <= gear_kept + (gear_load ? {3'd0, gear_samples} : 6'd0);
-      if (stripe_start || (gear_push && readout_last)) begin
+      if (stripe_start || (gear_push && gear_last)) begin
         gear_write <= 3'd0;
         gear_beat <= GEAR_BEATS'(1);
       end else begin
@@ -719,7 +758,7 @@ module dnr_normalizer #(
         else $error("wide drain while the head is busy");
       assert (!(fifo_write && fifo_rows_used == 5'(FIFO_ROWS) && !fifo_read))
         else $error("output FIFO overflow");
-      assert (gear_used <= 6'(GEAR))
+      assert (gear_used <= 6'(GEAR) && credit <= 6'(GEAR))
         else $error("readout gearbox overflow");
       assert (!(gear_push && staging_write))
         else $error("flush and gearbox write the FIFO together");
