@@ -56,7 +56,8 @@ module dnr (
 
   localparam int DRAIN_BITS = SPAN * SUM_BITS;
 
-  // Chains are stitched after placement, so the RTL leaves scan_in unread.
+  // Chains are stitched after placement. Each lane's scan_in comes straight from a port, since
+  // its segment starts a chain, and the rest of scan_in is left unread.
   assign scan_out = '0;
 
   // core reset pipeline
@@ -343,7 +344,7 @@ module dnr (
       .gated_clk   (lane_clk)
     );
 
-    // The lane's scan segments are joined to the top's chains after placement.
+    // Lane segments open chains 5*l to 5*l+4, whose ends the layout stitches.
     dnr_lane u_lane (
       .clk          (lane_clk),
       .rst_n        (core_reset_stage2),
@@ -358,7 +359,7 @@ module dnr (
       .count        (lane_count[6*l +: 6]),
       .count_done   (lane_count_done[l]),
       .scan_en      (scan_en),
-      .scan_in      (5'd0),
+      .scan_in      (scan_in[5*l +: 5]),
       .scan_out     ()
     );
   end

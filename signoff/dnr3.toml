@@ -48,7 +48,7 @@ lib = { slow = "build/dnr_lane/layout/views/dnr_lane_slow.lib", typical = "build
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan chains are stitched after placement, through one segment of a lane each. In the RTL scan_out is tied low and scan_in drives nothing."
+reason = "Scan chains are stitched after placement. In the RTL scan_in[0] to scan_in[14] drive the lanes' scan_in pins, whose segments open those chains, scan_in[15] drives nothing and scan_out is tied low."
 
 [[allow]]
 what = "constant_output"
