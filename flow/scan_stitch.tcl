@@ -61,11 +61,27 @@ foreach inst [$block getInsts] {
     dict lappend flops_of $clock $inst
 }
 
+# Input port behind a net, through buffers
+proc driving_port {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![is_repeater $inst] || [string match *INV* [[$inst getMaster] getName]]} { return "" }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    driving_port [$input getNet]
+}
+
 # Segments of hardened blocks
 # A block's own chains were stitched in its own layout and stand here as segments from its
 # scan_in[i] to its scan_out[i] pin, with the length and inversion of the block's chain table.
-# Each joins a chain of the clock that reaches the block's clock pin.
+# The RTL wires each block scan_in pin to a scan_in port, and the segment opens the chain of
+# that port. The chain's other members share the clock that reaches the block's clock pin.
 set segments_of [dict create]
+set segment_chain [dict create]
 foreach clock $scan_clock_ports { dict set segments_of $clock {} }
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -82,41 +98,86 @@ foreach inst [$block getInsts] {
         if {![dict exists $segments_of $clock]} {
             error "scan: segment $index of [$inst getName] is clocked from '$clock', which is not one of $scan_clock_ports"
         }
+        set input_net [[$inst findITerm "scan_in\[$index\]"] getNet]
+        set source [expr {$input_net eq "NULL" ? "" : [driving_port $input_net]}]
+        if {$source eq "" || ![regexp {^scan_in\[(\d+)\]$} [$source getName] -> chain_index]} {
+            error "scan: scan_in\[$index\] of [$inst getName] does not come from a scan_in port"
+        }
+        if {$chain_index in [dict values $segment_chain]} {
+            error "scan: scan_in\[$chain_index\] feeds more than one block segment"
+        }
+        dict set segment_chain "[$inst getName] $index" $chain_index
         dict lappend segments_of $clock [list segment $inst $index $length $inverting]
     }
 }
 
-set total 0
-dict for {clock flops} $flops_of { incr total [llength $flops] }
-dict for {clock segments} $segments_of {
-    foreach segment $segments { incr total [lindex $segment 3] }
+proc clock_size {clock} {
+    set size [llength [dict get $::flops_of $clock]]
+    foreach segment [dict get $::segments_of $clock] { incr size [lindex $segment 3] }
+    return $size
 }
+set total 0
+foreach clock [dict keys $flops_of] { incr total [clock_size $clock] }
 
-# Chains for each clock, by largest remainder
-# A chain holds flops of one clock, so it needs no lockup latch. Each clock gets a share of the
-# chains in proportion to its flops.
+# Chains for each clock
+# A chain holds flops of one clock, so it needs no lockup latch. Each clock takes a chain for
+# every block segment it clocks, and at least one. The chains left go one at a time to the clock
+# furthest below its share by length.
 set chains_of [dict create]
 set given 0
-set remainders {}
 dict for {clock flops} $flops_of {
-    set size [llength $flops]
-    foreach segment [dict get $segments_of $clock] { incr size [lindex $segment 3] }
-    set share [expr {double($scan_chains) * $size / $total}]
-    set count [expr {max(1, int(floor($share)))}]
+    set count [llength [dict get $segments_of $clock]]
+    if {$count == 0 && [llength $flops]} { set count 1 }
     dict set chains_of $clock $count
     incr given $count
-    lappend remainders [list $clock [expr {$share - floor($share)}]]
 }
-foreach entry [lsort -real -decreasing -index 1 $remainders] {
-    if {$given >= $scan_chains} break
-    dict incr chains_of [lindex $entry 0]
+while {$given < $scan_chains} {
+    set best ""
+    dict for {clock count} $chains_of {
+        set short [expr {double($scan_chains) * [clock_size $clock] / $total - $count}]
+        if {$best eq "" || $short > $best_short} {
+            set best $clock
+            set best_short $short
+        }
+    }
+    dict incr chains_of $best
     incr given
 }
 if {$given != $scan_chains} {
     error "scan: $given chains planned for $scan_chains"
 }
 
-# Order within a half strip: bands of ten rows' height, walked back and forth along the edge in turn
+# Scan ports
+proc port_location {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan: no port $name" }
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc port_along {name} {
+    lassign [port_location $name] x y
+    expr {$::scan_pin_edge in {west east} ? $y : $x}
+}
+set scan_in_ports [lsort -integer -index 1 [lmap bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    list $index [port_along [$bterm getName]]
+}]]
+if {[llength $scan_in_ports] != $scan_chains} {
+    error "scan: [llength $scan_in_ports] scan_in ports for $scan_chains chains"
+}
+set free_ports {}
+foreach entry $scan_in_ports {
+    if {[lindex $entry 0] ni [dict values $segment_chain]} { lappend free_ports [lindex $entry 0] }
+}
+
+# A flop whose D comes straight from a port is the first stage of a reset pipeline and never ends a chain.
+proc from_port {inst} {
+    set net [[$inst findITerm D] getNet]
+    expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+}
+
+# Order within a strip: bands of ten rows' height, walked back and forth along the edge in turn,
+# from the edge outward or from the far side in
 proc snake {flops outward} {
     set band [expr {10 * round($::row_height * [[ord::get_db_block] getDefUnits])}]
     set keyed {}
@@ -130,120 +191,109 @@ proc snake {flops outward} {
     lmap entry $ordered { lindex $entry 0 }
 }
 
-# Place of a segment's scan_in pin as {along away}
-proc segment_location {segment} {
-    lassign $segment kind inst index
-    lassign [[$inst findITerm "scan_in\[$index\]"] getAvgXY] found x y
-    expr {$::scan_pin_edge in {west east} ? [list $y $x] : [list $x $y]}
-}
-
-# Strips along the scan pins' edge, one a chain. A chain runs away from the edge in the first half
-# of its strip and comes back in the second, so both ends lie near the scan pins. The segments of a
-# clock are shared out over its chains in order along the edge, and each strip holds as many flops
-# as bring its chain to an equal length. A segment follows the flop of its chain nearest to its
-# scan_in pin.
+# Chains of each clock
+# A segment's chain runs from its scan_in port through the segment, then through its strip from
+# the far side in, so that it comes back to the scan pins' edge. A chain without a segment goes
+# out from the edge in the first half of its strip and comes back in the second. The strips are
+# cut along the edge in the order of the chains' scan_out pins, each with as many flops as bring
+# its chain to an equal length.
+# Every chain ends on the flop nearest its scan_out pin, taken before the strips are cut. The
+# strips reach the edge only where no macro stands, and a chain that ended at the top of its strip
+# left the last flop over 250 um from its pin, behind the output delay.
 set chains {}
+set end_distances {}
 dict for {clock flops} $flops_of {
-    set count [dict get $chains_of $clock]
-    set by_along [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [edge_location $inst] 0] }]]
-    set by_along [lmap entry $by_along { lindex $entry 0 }]
-    set segments [lsort -integer -index 1 [lmap segment [dict get $segments_of $clock] {
-        list $segment [lindex [segment_location $segment] 0]
+    set records {}
+    foreach segment [dict get $segments_of $clock] {
+        set index [dict get $segment_chain "[[lindex $segment 1] getName] [lindex $segment 2]"]
+        lappend records [list $index $segment]
+    }
+    while {[llength $records] < [dict get $chains_of $clock]} {
+        set free_ports [lassign $free_ports index]
+        lappend records [list $index {}]
+    }
+    set records [lsort -integer -index 2 [lmap record $records {
+        list {*}$record [port_along "scan_out\[[lindex $record 0]\]"]
     }]]
-    set segments [lmap entry $segments { lindex $entry 0 }]
-    set length_total [llength $by_along]
-    foreach segment $segments { incr length_total [lindex $segment 3] }
+    set count [llength $records]
+
+    # End flops
+    set pool [dict create]
+    foreach inst $flops { dict set pool $inst [location $inst] }
+    set ends {}
+    foreach record $records {
+        lassign [port_location "scan_out\[[lindex $record 0]\]"] pin_x pin_y
+        set best ""
+        dict for {inst place} $pool {
+            if {[from_port $inst]} continue
+            lassign $place x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "scan: no flop of $clock is left to end chain [lindex $record 0]"
+        }
+        dict unset pool $best
+        lappend ends $best
+        lappend end_distances $best_distance
+    }
+
+    set by_along [lsort -integer -index 1 [lmap inst [dict keys $pool] { list $inst [lindex [edge_location $inst] 0] }]]
+    set by_along [lmap entry $by_along { lindex $entry 0 }]
+    set length_total [clock_size $clock]
     set first 0
     for {set strip 0} {$strip < $count} {incr strip} {
-        set chain_segments [lrange $segments [expr {$strip * [llength $segments] / $count}] \
-            [expr {($strip + 1) * [llength $segments] / $count - 1}]]
-        set wanted [expr {($strip + 1) * $length_total / $count - $strip * $length_total / $count}]
-        foreach segment $chain_segments { incr wanted -[lindex $segment 3] }
+        lassign [lindex $records $strip] index segment
+        set wanted [expr {($strip + 1) * $length_total / $count - $strip * $length_total / $count - 1}]
+        if {$segment ne ""} { incr wanted -[lindex $segment 3] }
         set last [expr {$strip == $count - 1 ? [llength $by_along] - 1 : $first + $wanted - 1}]
         set members [lrange $by_along $first $last]
         if {[llength $members] < 2} {
-            error "scan: chain $strip of $clock would hold [llength $members] flops beside its segments"
+            error "scan: chain $index of $clock would hold [llength $members] flops beside its segment and end"
         }
         set first [expr {$last + 1}]
-        set half [expr {[llength $members] / 2}]
-        set order [concat [snake [lrange $members 0 [expr {$half - 1}]] 1] [snake [lrange $members $half end] 0]]
-        foreach segment $chain_segments {
-            lassign [segment_location $segment] along away
-            set best 0
-            set best_distance ""
-            set position 0
-            foreach inst $order {
-                if {[llength $inst] == 1} {
-                    lassign [edge_location $inst] inst_along inst_away
-                    set distance [expr {abs($inst_along - $along) + abs($inst_away - $away)}]
-                    if {$best_distance eq "" || $distance < $best_distance} {
-                        set best $position
-                        set best_distance $distance
-                    }
-                }
-                incr position
-            }
-            set best [expr {min($best, [llength $order] - 2)}]
-            set order [linsert $order [expr {$best + 1}] $segment]
+        if {$segment ne ""} {
+            set order [concat [list $segment] [snake $members 0] [list [lindex $ends $strip]]]
+        } else {
+            set half [expr {[llength $members] / 2}]
+            set order [concat [snake [lrange $members 0 [expr {$half - 1}]] 1] \
+                [snake [lrange $members $half end] 0] [list [lindex $ends $strip]]]
         }
-        lappend chains [list $clock [lindex [edge_location [lindex $members 0]] 0] $order]
+        lappend chains [list $index $clock $order]
     }
 }
 
-# A chain never ends on the first stage of a reset pipeline, whose D comes straight from a port.
-proc from_port {inst} {
-    set net [[$inst findITerm D] getNet]
-    expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
-}
-
-# Chains to scan ports, both in order along the edge
-set chains [lsort -integer -index 1 $chains]
-set scan_in_ports [lsort -integer -index 1 [lmap bterm [$block getBTerms] {
-    if {![string match {scan_in\[*\]} [$bterm getName]]} continue
-    set box [$bterm getBBox]
-    list $bterm [expr {$scan_pin_edge in {west east} ? [$box yMin] : [$box xMin]}]
-}]]
-if {[llength $scan_in_ports] != $scan_chains} {
-    error "scan: [llength $scan_in_ports] scan_in ports for $scan_chains chains"
-}
-
+# Rewiring
+# A segment's scan_in pin is already on its port in the netlist, so such a chain starts at the
+# block's scan_out pin.
 set stitched {}
-foreach chain $chains entry $scan_in_ports {
-    lassign $chain clock x order
-    set scan_in [lindex $entry 0]
-    regexp {\[(\d+)\]} [$scan_in getName] -> index
+foreach chain [lsort -integer -index 0 $chains] {
+    lassign $chain index clock order
     set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set head [lindex $order 0]
 
-    if {[from_port [lindex $order end]]} {
-        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-    }
-
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [$scan_in getName]]
-        $scan_in connect $net
-    }
-    foreach inst $order {
-        if {[llength $inst] > 1} {
-            # The block's scan_in is tied low in the netlist, and its scan_out open.
-            lassign $inst kind block_inst segment_index
-            set input [$block_inst findITerm "scan_in\[$segment_index\]"]
-            set tie_net [$input getNet]
-            $input disconnect
-            if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] <= 1} {
-                set driver [net_driver $tie_net]
-                if {$driver ne ""} { odb::dbInst_destroy [$driver getInst] }
-                odb::dbNet_destroy $tie_net
-            }
-            $input connect $net
-            set output [$block_inst findITerm "scan_out\[$segment_index\]"]
-            set net [$output getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block "[$block_inst getName]_scan_out_$segment_index"]
-                $output connect $net
-            }
-            continue
+    if {[llength $head] > 1} {
+        lassign $head kind block_inst segment_index
+        set output [$block_inst findITerm "scan_out\[$segment_index\]"]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$block_inst getName]_scan_out_$segment_index"]
+            $output connect $net
         }
+        set flops [lrange $order 1 end]
+    } else {
+        set scan_in [$block findBTerm "scan_in\[$index\]"]
+        set net [$scan_in getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [$scan_in getName]]
+            $scan_in connect $net
+        }
+        set flops $order
+    }
+    foreach inst $flops {
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $net
@@ -272,3 +322,5 @@ puts "scan: [llength $chains] chains, lengths [join [lsort -integer $lengths] { 
 dict for {clock count} $chains_of {
     puts "scan: $clock has [llength [dict get $flops_of $clock]] flops and [llength [dict get $segments_of $clock]] block segments in $count chains"
 }
+set dbu [$block getDefUnits]
+puts [format "scan: end flops %.1f um from their scan_out pins at most" [expr {[tcl::mathfunc::max {*}$end_distances] / double($dbu)}]]
