@@ -39,8 +39,8 @@ libs+=("$lib_dir/fakeregfile_128x64.lib" "$lib_dir/fakeram_256x128.lib")
 
 # Reference
 # The layout stitches the scan chains, so its scan_out is compared nowhere and taken off both sides.
-# The chains also pass through each hardened block, whose scan_in pins the RTL ties low and the
-# layout wires to the chain. eqcheck compares a box's pins, so the netlist's copy ties them low again.
+# A hardened block's scan_in pins come from scan_in ports in the RTL as in the layout, and are
+# compared as they stand.
 ref_options=()
 for box in "${blackboxes[@]}"; do
     ref_options+=(--blackbox "$box")
@@ -64,31 +64,6 @@ text, count = re.subn(r"\boutput\s+(\[\d+:0\]\s+)?scan_out\s*;", r"wire \1scan_o
 if count != 1:
     sys.exit("scan_out declaration not found in " + path)
 open(path, "w").write(text)
-PY
-    done
-    for box in "${blackboxes[@]}"; do
-        python3 - "$work/in/dnr.v" "$box" <<'PY'
-import re, sys
-path, box = sys.argv[1], sys.argv[2]
-text = open(path).read()
-def tie(match):
-    bits = [bit for bit in match.group(1).split(",") if bit.strip()]
-    return ".scan_in({%s})" % ", ".join(["1'b0"] * len(bits))
-count = 0
-out = []
-last = 0
-for start in re.finditer(r"^\s*%s\s+\S+\s*\(" % re.escape(box), text, re.M):
-    end = text.index(");", start.end())
-    out.append(text[last:start.start()])
-    instance, tied = re.subn(r"\.scan_in\(\{([^}]*)\}\)", tie, text[start.start():end])
-    count += tied
-    out.append(instance)
-    last = end
-out.append(text[last:])
-if count == 0:
-    sys.exit("no scan_in connection of a %s found in %s" % (box, path))
-open(path, "w").write("".join(out))
-print("equiv: tied %d scan_in connections of %s low in the netlist's copy" % (count, box))
 PY
     done
 fi
