@@ -101,7 +101,8 @@ foreach bterm [$block getBTerms] {
         lappend order $object
         set net [[$object findITerm QN] getNet]
     }
-    lappend chains [list $index [scan_clock [lindex $order 0]] $order]
+    set first_flop [lsearch -inline -not -glob $order {segment *}]
+    lappend chains [list $index [scan_clock $first_flop] $order]
 }
 set chains [lsort -integer -index 0 $chains]
 if {[llength $chains] != $scan_chains} {
