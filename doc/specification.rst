@@ -988,11 +988,13 @@ own scan_en port. Synthesis turns wide enables inside the lane into clock gates 
 threshold-and-count unit in the lane's trial synthesis), and these take the lane's scan_en on
 their test enable after scan insertion, as do the scan flops.
 
-In the RTL the lane's scan_in is unread and its scan_out is tied low. The top ties each lane's
-scan_in low and leaves its scan_out open, and the top's scan stage connects both after placement.
-Which top chain enters which lane segment, and whether the top segment comes before or after the
-lane, is best chosen from where the lanes and the top's flops are placed. Fixed connections in the
-RTL would take that choice away and would have to be undone by the stitch.
+In the lane's RTL scan_in is unread and scan_out is tied low. The top wires lane ``l``'s
+``scan_in[k]`` from its own ``scan_in[5*l + k]`` and leaves the lane's scan_out open, so chains 0
+to 14 each begin with one lane segment and chain 15 holds the cfg_clk flops. The top's scan stage
+joins each lane's scan_out pin to the top segment of its chain after placement, and the top
+segment ends on the flop nearest the chain's scan_out pin. Because the connection into the lane
+is in the RTL, equivalence compares the lanes' scan_in pins as they stand, where a tie in the RTL
+made all 15 of them differ from the routed netlist.
 
 Figures at three lanes
 ----------------------
