@@ -102,4 +102,5 @@ dnr3 third pass, a5b615f              final       -1.6      -1.6      +10.2    4
 Lane, whole sign-off, third pass      sign-off    +38.9     0         11.2     0         0        4,299      ``dnr3_third_pass.rst``
 dnr3 third pass, whole sign-off       sign-off    +83.0     0         +10.0    43        4        17,932     ``dnr3_third_pass.rst``
 dnr3 own checks, third pass           own checks  -6.1      -11.6     +8.7     43        0        17,932     ``dnr3_third_pass.rst``
+dnr3 lane segments first in chains    final       -126.9    -5,788    +10.1    16        0        17,583     ``dnr3_scan_chains.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

@@ -129,11 +129,17 @@ The top: slack, clock, electrical, constraint, bench and coverage checks pass (s
 +169.6 / +217.5 ps and hold +32.6 / +17.7 / +10.0 ps at SS / TT / FF); the drop check fails at
 2.0078% on VDD against 2.0%, the routing check finds 4 end-of-line keep-out markers on M4 beside
 the lanes' west edges that the router's own check did not report, and equivalence and the
-register check stay open on the lanes' scan_in pins, which the chains rewire
+register check stayed open on the lanes' scan_in pins, which the chains rewired
 (`signoff/pending`). The whole run was stopped in its DRC, gate-level simulation and mutant
 checks, before its verdict line and record, so no figure of the top is recorded yet. The own
-checks over both levels (`make checks-dnr3`) pass but for the flat timing, 6.1 ps short at SS on
+checks over both levels (`make checks-dnr3`) passed but for the flat timing, 6.1 ps short at SS on
 one path from the last flop of a chain to its scan_out pin.
+
+Since then the RTL wires each lane's scan_in from the top's scan_in ports, each lane segment
+opens its chain and every chain ends on the flop nearest its scan_out pin. On that layout
+sign-off's equivalence and register checks prove every macro input and register, and the
+scan_out paths pass with 124 ps or more, but the ports into the lanes miss by up to 43.9 ps and
+the normalizer's clock gates by 114.8 ps in the flat timing (`runs/dnr3_scan_chains.rst`).
 
 The RTL is not frozen, and the lane's port budgets are still the starting 60% of the period
 outside the lane, not yet derived from the top's placed arrivals.
