@@ -197,9 +197,9 @@ proc snake {flops outward} {
 # out from the edge in the first half of its strip and comes back in the second. The strips are
 # cut along the edge in the order of the chains' scan_out pins, each with as many flops as bring
 # its chain to an equal length.
-# Every chain ends on the flop nearest its scan_out pin, taken before the strips are cut. The
-# strips reach the edge only where no macro stands, and a chain that ended at the top of its strip
-# left the last flop over 250 um from its pin, behind the output delay.
+# Every chain ends on the flop nearest its scan_out pin, taken before the strips are cut. A strip
+# reaches the scan edge only where no macro stands, and a chain that ended where its strip stops
+# above the store left its last flop about 310 um from its pin, behind the output delay.
 set chains {}
 set end_distances {}
 dict for {clock flops} $flops_of {
