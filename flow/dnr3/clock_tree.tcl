@@ -107,6 +107,9 @@ foreach clock $clock_names {
     set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
     $root setLocation [expr {$root_x / $site_step * $site_step}] $root_y
     $root setPlacementStatus FIRM
+    # The tree's repair once left the cfg_clk root off the island's rows, which failed the
+    # placement check, so repair may not touch a fixed root.
+    set_dont_touch [get_cells clkbuf_0_$clock]
 }
 detailed_placement
 estimate_parasitics -placement
