@@ -105,11 +105,13 @@ foreach clock $clock_names {
     if {$root eq "NULL"} { error "clock: the $clock tree has no root buffer clkbuf_0_$clock" }
     set pin_box [[$block findBTerm $clock] getBBox]
     set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+    # A root keeps the orientation that the tree builder gave it, which fails the placement check
+    # where the top row's is the other one.
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $root_y} { $root setOrient [$row getOrient] }
+    }
     $root setLocation [expr {$root_x / $site_step * $site_step}] $root_y
     $root setPlacementStatus FIRM
-    # The tree's repair once left the cfg_clk root off the island's rows, which failed the
-    # placement check, so repair may not touch a fixed root.
-    set_dont_touch [get_cells clkbuf_0_$clock]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -163,7 +165,11 @@ set core_root [$block findInst clkbuf_0_core_clk]
 foreach inst [$block getInsts] {
     if {![string match clkbuf_lane_root* [$inst getName]]} continue
     lassign [$core_root getLocation] root_x root_y
-    $inst setLocation [expr {$root_x - [[$inst getMaster] getWidth] / $site_step * $site_step - $site_step}] [expr {$root_y - round($row_height * $dbu)}]
+    set lane_root_y [expr {$root_y - round($row_height * $dbu)}]
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $lane_root_y} { $inst setOrient [$row getOrient] }
+    }
+    $inst setLocation [expr {$root_x - [[$inst getMaster] getWidth] / $site_step * $site_step - $site_step}] $lane_root_y
     $inst setPlacementStatus FIRM
 }
 detailed_placement
