@@ -56,6 +56,10 @@ set lane_west 39.312
 set lane_channel 0.0
 set lane_north_gap 2.16
 set lane_orient R0
+# End-of-line keep-out of M4 ahead of a wire end and to its sides (the kit's LEF58_EOLKEEPOUT),
+# and how far west of a lane the M4 track of an exposed pin is blocked
+set m4_end_of_line_keepout {0.048 0.02425}
+set lane_pin_approach 0.288
 
 # Pins
 # West and east pins run on horizontal layers, north and south ones on M5. West pins sit on M6
