@@ -84,7 +84,7 @@ set clock_island_width 20.0
 # The M9 straps are the block's supply pins. The top's M8 mesh stops at the lanes, whose own M8
 # straps are their supply pins, and the M9 mesh runs over them and lands on those straps.
 set supply_pin_layer M9
-# Cells packed between a macro's halo and the next M5 strap hung on up to 5 um of M1 and M2 rail,
+# Cells packed between a macro's halo and the next M5 strap hung on about 3 um of M1 and M2 rail,
 # and the clock buffers of the west strip read 2.01% at the shared 5.4 um pitch. The straps stand
 # twice as dense, as in the lane.
 set m5_strap_pitch 2.7
