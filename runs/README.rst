@@ -102,4 +102,6 @@ dnr3 third pass, a5b615f              final       -1.6      -1.6      +10.2    4
 Lane, whole sign-off, third pass      sign-off    +38.9     0         11.2     0         0        4,299      ``dnr3_third_pass.rst``
 dnr3 third pass, whole sign-off       sign-off    +83.0     0         +10.0    43        4        17,932     ``dnr3_third_pass.rst``
 dnr3 own checks, third pass           own checks  -6.1      -11.6     +8.7     43        0        17,932     ``dnr3_third_pass.rst``
+Lane at four threads                  final       0.0       0         +12.3    0         0        4,299      ``dnr3_drop_and_end_of_line.rst``
+dnr3 M5 at 2.7 um, pins from M5       final       -16.0     -45.7     +10.1    61        0        18,017     ``dnr3_drop_and_end_of_line.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
