@@ -92,7 +92,10 @@ Estimate, sign-off power           13.9 mV on VDD          9.3 mV on VDD
 =================================  ======================  ======================
 
 The estimate on the new layout reused the third pass's instance power, and cells that it does
-not list took the mean density.
+not list took the mean density. With the new layout's own sign-off power it reads 10.1 mV on VDD
+and 9.9 mV on VSS at the worst cells. Sign-off's VDD voltage file of the new layout reads
+8.57 mV (1.36%) at its worst, at clkbuf_macro44423 (30.348, 122.85). The VSS analysis and the ir
+check's verdict had not finished when this record was written, so the drop row stays pending.
 
 Not run
 -------
