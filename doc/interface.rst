@@ -408,8 +408,8 @@ Any tvalid and tready pattern is allowed on every stream, and no data is lost or
 * QP map: the buffer holds three block rows, and block row j is freed after pass 8j+6 or the
   stripe's last pass, whichever comes first. While no row is free the next block row waits, and
   tready falls once the two-entry input FIFO is full.
-* Pixel output: with m_axis_pix_tready low the finished rows wait in the line buffer, and the
-  pixel input waits for their macros. Nothing inside the block stalls mid-window, and throughput
+* Pixel output: with m_axis_pix_tready low the finished rows wait in the line buffer and the
+  30-beat output FIFO, and the pixel input waits for their macros. Nothing inside the block stalls mid-window, and throughput
   drops only by the sink's own rate.
 
 tvalid, tdata, tuser and tlast of the output are held while tvalid is high and tready low.
@@ -542,13 +542,13 @@ What software and the streams can see at three lanes:
 The workload stripe is 768 by 1080 with the input always valid and the output always ready,
 measured from the first input beat to the last output beat. The figures come from the
 testbench's run ``test=workload`` (seed 1) in the sign-off bench check on the RTL of commit
-3cb5eff, where 829,440 samples took 549,151 cycles:
+9ee79d8, where 829,440 samples took 549,257 cycles:
 
 ================================= =========== =========================
 Figure                            Goal        Three lanes
 ================================= =========== =========================
-throughput_pct                    >= 99       100.69
-output_samples_per_kcycle         >= 1,485    1,510.4
+throughput_pct                    >= 99       100.67
+output_samples_per_kcycle         >= 1,485    1,510.1
 rf_stall_cycles                   0           0
 window_latency_cycles             <= 44       44
 ================================= =========== =========================

@@ -420,61 +420,81 @@ Batch 2 completes columns 8 .. 11, and batch 3 reads from word 2 on. A row keeps
 macro R mod 10, so the even rows are parked through one write port and the odd rows through the
 other.
 
-Each row is read back, at most one word a cycle, once the row before it has been sent, and word
-j only after it has been parked. Row r0 is read while pass r0 still reads later words of the same
-macro, so a readout request waits in an 8-entry queue in the line buffer until a cycle in which
-the fetch leaves that macro alone. The fetch reads a macro in at most ``WORDS`` cycles of every 8
-(two at three lanes, three at two and four), which leaves the readout at least 3 samples a cycle,
-well above the LANES/4 samples a cycle at which a pass completes row r0. Input rows
-r0+10 and r0+11, the next rows for these macros, are not written until their readouts have
+Each row is read back, at most one word a cycle, once the row before it has passed the readout
+gearbox, and word j only after it has been parked. Row r0 is read while pass r0 still reads later
+words of the same macro, so a readout request waits in an 8-entry queue in the line buffer until a
+cycle in which the fetch leaves that macro alone. The fetch reads a macro in at most ``WORDS``
+cycles of every 8 (two at three lanes, three at two and four), which leaves the readout at least
+3 samples a cycle, well above the LANES/4 samples a cycle at which a pass completes row r0. Input
+rows r0+10 and r0+11, the next rows for these macros, are not written until their readouts have
 finished.
 
 A slow sink therefore holds the pipeline through the line buffer alone, without a stall signal
 across the lanes. While the sink takes row r0+1, pass r0+2 runs on and parks rows r0+2 and r0+3.
 The line buffer holds the eight rows of the running pass and the two rows being sent, so a pass
 can run up to a pass ahead of the output, and the input waits only for a macro whose row has not
-been sent. The output then follows a steady sink wherever the sink is slower than the block.
+been sent.
 
-After the last pass the store's flush rows H-6 .. H-1 pass through both dividers into the output
-FIFO of 160 samples (20 beats), about 2 samples a cycle. The flush fills the FIFO while rows H-8
-and H-7 are read out, and the FIFO's room paces the flush.
+Every beat leaves through the output FIFO of 30 beats (240 samples). A parked row passes the
+readout gearbox, a ring of 8 words (48 samples) that turns 6-sample words into 8-sample beats and
+writes them into the FIFO. Each row starts at word 0 of the ring, and the next row's readout
+starts as soon as the row's last beat has entered the FIFO, while the FIFO still holds the end of
+the row for the sink. Returned words cross the die through two registers, from the line buffer on
+the west edge to the gearbox beside the output pins.
+
+After the last parked beat, the store's flush rows H-6 .. H-1 pass through both dividers into the
+same FIFO, about 2 samples a cycle. The flush waits for the gearbox's last beat, so the rows keep
+their order, and the FIFO's room paces it.
 
 ================================ ======================================
 Output row                       Source
 ================================ ======================================
-rows 0 .. H-7                    parked words in the line buffer
-rows H-6 .. H-1                  flush from the store, through the FIFO
+rows 0 .. H-7                    parked words, through the gearbox
+rows H-6 .. H-1                  flush from the store
 ================================ ======================================
 
-Each parked row passes the readout gearbox, a ring of 8 words (48 samples) in front of the
-output register. A burst at the sink takes a beat every cycle while the line buffer refills the
-gearbox at most one word a cycle, at a net loss of 2 samples a cycle, so a full gearbox lasts
-through a burst of about 20 cycles. At most 8 words are in flight, which the readout queue holds.
+A burst at the sink takes a beat every cycle, while the line buffer refills the gearbox at most
+one word a cycle, a net loss of at least 2 samples a cycle. The 288 samples of the FIFO and the
+gearbox last through a burst of well over 32 cycles at that rate. During a flush, which the FIFO
+alone buffers, the block makes 2 samples a cycle.
 
 The testbench's ``sink_rate`` case measures a 768 x 40 stripe at threshold 0 from idle, with the
 input valid in every cycle, from the edge that accepts the first input beat to the edge that
 accepts the last output beat. Its bound is the measured fill plus 5% over the rows up to H-7 at
 the lower of LANES/2 and the sink's rate, and the six flushed rows at the lower of 2 samples a
 cycle and the sink's rate. The figures come from the bench check of sign-off on the RTL of commit
-a5b615f (``test=backpressure,sink_rate``, seed 4).
+9ee79d8 (``test=backpressure,sink_rate``, seed 4).
 
 ========================================= ======== ======= ========== =======
 Sink                                      Offers   Cycles  Samples a  Bound
                                                            cycle
 ========================================= ======== ======= ========== =======
-Always ready                              8.00     20,841  1.47       21,894
-Ready one cycle in five                   1.60     21,829  1.41       22,501
-Ready one cycle in six                    1.33     24,676  1.25       25,390
-Ready in bursts of 1 to 32 cycles, idle   1.35     29,396  1.05       25,185
+Always ready                              8.00     20,937  1.47       21,896
+Ready one cycle in five                   1.60     21,835  1.41       22,502
+Ready one cycle in six                    1.33     24,682  1.24       25,390
+Ready in bursts of 1 to 32 cycles, idle   1.34     24,978  1.23       25,435
 for 1 to 160
 ========================================= ======== ======= ========== =======
 
-The bursty sink's stripe misses its bound by 17%, and comes out at 1.05 samples a cycle against the
-1.35 that the sink offers, so the output does not yet follow a sink of that kind. A burst drains
-the gearbox faster than the line buffer's port refills it, and each row starts from an empty
-gearbox, since a row's readout begins only after the row before it has been sent. A gearbox of
-16 words took the stripe to 26,150 cycles (1.17 samples a cycle), but its layout missed setup on
-the readout path from the line buffer, so it is not in the design.
+The bursty sink's pattern is random, and runs of the case alone (simulator, RTL of 9ee79d8)
+show how its stripe varies with the seed:
+
+====== ======== ======= =======
+Seed   Offers   Cycles  Bound
+====== ======== ======= =======
+1      1.38     24,113  24,618
+2      1.47     23,568  23,227
+3      1.41     23,751  24,028
+4      1.36     24,969  25,022
+5      1.37     24,288  24,807
+6      1.33     25,093  25,569
+7      1.31     25,925  25,806
+====== ======== ======= =======
+
+Seeds 2 and 7 come out above the bound, by 1.5% and 0.5%. At seed 2 the sink offers almost the
+block's own 1.5 samples a cycle, and at seed 7 its bursts bunch up for longer than the block can
+bank between them, a pass of parked rows and the 288 samples of the FIFO and the gearbox. Neither
+seed is in the bench list, and both stand open in the testbench's list of failing cases.
 
 Stripe boundaries
 -----------------
@@ -562,8 +582,7 @@ Sizes
      - The normalizer has at most 8 readout words in flight.
    * - Readout gearbox
      - 8 words of 6 samples
-     - A burst at the sink takes 8 samples a cycle and the line buffer refills 6, so 48 samples
-       last through a burst of about 20 cycles.
+     - Holds the readout's 8 words in flight, and turns words into beats at fixed places.
    * - QP buffer
      - 3 block rows of 96 QPs, 6 bits each
      - A pass reads block rows ``r0>>3`` and ``(r0+7)>>3``, and the stream fills the third.
@@ -581,9 +600,9 @@ Sizes
      - 2L+6 sums, 10 at two lanes
      - The last batch of a pass completes every live column at once.
    * - Output FIFO
-     - 160 samples
-     - The flush, at about 2 samples a cycle, fills it while the last two parked rows are read
-       out.
+     - 30 beats, 240 samples
+     - With the gearbox it carries a burst at the sink, which takes 8 samples a cycle while the
+       line buffer returns at most 6, and it buffers the flush behind a sink that waits.
 
 Timing
 ======
@@ -996,10 +1015,16 @@ segment ends on the flop nearest the chain's scan_out pin. Because the connectio
 is in the RTL, equivalence compares the lanes' scan_in pins as they stand, where a tie in the RTL
 made all 15 of them differ from the routed netlist.
 
+The way from a scan_in pin on the south edge to a lane's first flop is some 150 um long and ends
+behind the lane's own clock tree, which a 1.41 GHz cycle does not cover. The constraints therefore
+leave the setup of paths from scan_in untimed and keep their hold. In functional mode scan_en is
+low, so no register takes scan_in, which the equivalence checks of both levels prove with scan_en
+held low. In shift mode the clock runs at 100 MHz, and the path has 10 ns.
+
 Figures at three lanes
 ----------------------
 
-The stripe figures come from the RTL of commit 8d9cff2, in the front end's whole-design run
+The stripe figures come from the RTL of commit 9ee79d8, in the front end's whole-design run
 (``tests/unit/front/top_tb.sv``, threshold 0, seed 1, ``make top`` and ``make top-wide``) in
 Verilator, which compares every output sample with the model. The lane figures come from the RTL
 of commit 3cb5eff and ``make synth-unit UNIT=dnr_lane SYNTH_THREADS=2``, a synthesis of the lane
@@ -1008,17 +1033,20 @@ alone at 709.2 ps before scan insertion.
 =================== ============== =========== ============ ==============
 Stripe              Cycles         Throughput  STALL_CYCLES MAX_LATENCY
 =================== ============== =========== ============ ==============
-16 x 16             393            43.43%      131          44
-24 x 16             439            58.31%      90           44
-48 x 24             890            86.29%      4            44
-64 x 40             1,735          98.37%      0            44
-768 x 1080          549,161        100.69%     0            44
+16 x 16             424            40.25%      125          44
+24 x 16             473            54.12%      84           44
+48 x 24             936            82.05%      4            44
+64 x 40             1,799          94.87%      0            44
+768 x 1080          549,257        100.67%     0            44
 =================== ============== =========== ============ ==============
 
-The 768 x 1080 stripe gives 829,440 samples in 549,161 cycles, which is 1,510 samples a thousand
+The 768 x 1080 stripe gives 829,440 samples in 549,257 cycles, which is 1,510 samples a thousand
 cycles against the bar of 1,485. The cycle counts run from the first input beat to the last
 output beat. Narrow stripes also wait for input rows, because a row's macro stays with the row
-until it has been sent, and a short pass reaches the next rows' macros sooner.
+until it has been sent, and a short pass reaches the next rows' macros sooner. Every beat now
+passes the output FIFO, and the flush waits for the last parked row to pass the gearbox, so a
+stripe's last rows leave some 30 to 65 cycles later than on the RTL of commit 8d9cff2, which
+counts on narrow stripes (64 x 40 took 1,735 cycles there).
 
 =================== ============
 Lane, synthesis     Figure
@@ -1152,15 +1180,19 @@ West strip, south-west corner  Window fetch, line-buffer control, QP buffer, reg
 Store channels                 Store control
 East strip                     x 223.99 to 314.82 above the store: lane combine, tile
                                and normalizer
-Output end                     x 294.82 to 314.82 from y 119.24 to the core's top:
-                               output FIFO, readout gearbox and staging row. x 304.82 to
+Output end                     x 288.82 to 314.82 from y 119.24 to the core's top:
+                               output FIFO, readout gearbox and its control, staging row.
+                               x 304.82 to
                                314.82 from y 87.24 to 119.24: data flops of the skid
                                entry and the output register, next to ``tready``
 ============================== ======================================================
 
-The output end's two boxes hold only their registers, and they keep them beside the output
-pins. Left free, the placer drew the FIFO and the gearbox, which every parked row passes, to the
-line buffer in the south-west corner, over 200 um from the output pins. The data flops of the
+The output end's two boxes hold their registers, and the band also the gates whose inputs all
+come from its registers (the FIFO's read select and the gearbox's beat select), and they keep
+them beside the output pins. Left free, the placer drew the FIFO and the gearbox, which every parked row passes, to the
+line buffer in the south-west corner, over 200 um from the output pins. The readout's requests,
+credit and row count stay free by the line buffer, and the returned words' first register
+stays free as well, so that the placer splits the way across the die. The data flops of the
 output register take their enable from ``m_axis_pix_tready`` through clock gates, whose clock
 arrives about 100 ps ahead of the flops' own, so those gates must stand within some 40 um of the
 pin. The flops that ``core_rst_n`` clears (``tvalid``, ``tuser``, ``tlast`` and the skid entry's
