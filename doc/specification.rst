@@ -1218,6 +1218,4 @@ north pin but the clocks lies over the column, which has no rows for buffers. Sc
 south edge between the band and the store. The run record *Top level's placement against the
 placer's seed* gives the reasons. The grid is release 1.x's, except that the top's
 M8 and M5 straps stop at the lanes' edges and its M9 straps cross the lanes and land on their M8
-supply straps, which are the lanes' supply pins. The top's M5 straps stand at 2.7 um like the lane's, half
-release 1.x's pitch, because the cells packed between a macro's halo and the next strap read
-just over the top's 2% share at 5.4 um.
+supply straps, which are the lanes' supply pins.

@@ -168,54 +168,6 @@ foreach inst [concat $line_buffers $stores $lanes] {
     odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# Lane pin approach
-# Where the lane's M4 obstruction ends inside the end-of-line keep-out of one of its west pins,
-# a top wire that runs into that pin along M4 leaves a keep-out marker that only sign-off's
-# checker reports. Such pins are blocked on M4 just outside the lane, so the router lands on
-# them from M5 instead.
-set m4 [[ord::get_db_tech] findLayer M4]
-set forward [expr {round([lindex $m4_end_of_line_keepout 0] * $dbu)}]
-set side [expr {round([lindex $m4_end_of_line_keepout 1] * $dbu)}]
-set approach [expr {round($lane_pin_approach * $dbu)}]
-set blocked {}
-foreach inst $lanes {
-    set master [$inst getMaster]
-    set transform [odb::dbTransform]
-    $transform setOrient [$inst getOrient]
-    $transform setOffset [$inst getOrigin]
-    set obstructions {}
-    foreach shape [$master getObstructions] {
-        if {[$shape getTechLayer] ne $m4} continue
-        set rect [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        $transform apply $rect
-        lappend obstructions $rect
-    }
-    set west [[$inst getBBox] xMin]
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        foreach mpin [$mterm getMPins] {
-            foreach shape [$mpin getGeometry] {
-                if {[$shape getTechLayer] ne $m4} continue
-                set pin [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                $transform apply $pin
-                if {[$pin xMin] != $west} continue
-                set end [$pin xMax]
-                set low [expr {[$pin yMin] - $side}]
-                set high [expr {[$pin yMax] + $side}]
-                foreach rect $obstructions {
-                    if {[$rect xMin] >= $end && [$rect xMax] < $end + $forward
-                        && [$rect yMin] < $high && [$rect yMax] > $low} {
-                        odb::dbObstruction_create [ord::get_db_block] $m4 [expr {$west - $approach}] [$pin yMin] $west [$pin yMax]
-                        lappend blocked "[$inst getName]/[$mterm getName]"
-                        break
-                    }
-                }
-            }
-        }
-    }
-}
-puts "floorplan: [llength $blocked] lane pins reached from M5 only, such as [lrange $blocked 0 2]"
-
 # Keep-outs
 # Rows in the line buffer band would be cut into pieces too short for taps, so the band has no
 # rows and takes no cells. The lane column, the channel under it down to the store row and the

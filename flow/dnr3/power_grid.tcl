@@ -8,10 +8,8 @@ set mesh_offset [expr {fmod($mesh_strap_offset - $core_margin + $mesh_strap_pitc
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-# At a quarter pitch the VSS strap next to the line buffer band fell into the macros' halo and
-# was dropped, so the straps start half a pitch in.
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
-    -offset [expr {$m5_strap_pitch / 2}]
+    -offset [expr {$m5_strap_pitch / 4}]
 foreach layer {M8 M9} {
     add_pdn_stripe -grid core -layer $layer -width $mesh_strap_width -pitch $mesh_strap_pitch \
         -spacing [expr {$mesh_strap_pitch / 2 - $mesh_strap_width}] -offset $mesh_offset

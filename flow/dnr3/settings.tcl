@@ -56,10 +56,6 @@ set lane_west 39.312
 set lane_channel 0.0
 set lane_north_gap 2.16
 set lane_orient R0
-# End-of-line keep-out of M4 ahead of a wire end and to its sides (the kit's LEF58_EOLKEEPOUT),
-# and how far west of a lane the M4 track of an exposed pin is blocked
-set m4_end_of_line_keepout {0.048 0.02425}
-set lane_pin_approach 0.288
 
 # Pins
 # West and east pins run on horizontal layers, north and south ones on M5. West pins sit on M6
@@ -84,10 +80,6 @@ set clock_island_width 20.0
 # The M9 straps are the block's supply pins. The top's M8 mesh stops at the lanes, whose own M8
 # straps are their supply pins, and the M9 mesh runs over them and lands on those straps.
 set supply_pin_layer M9
-# Cells packed between a macro's halo and the next M5 strap hung on about 3 um of M1 and M2 rail,
-# and the clock buffers of the west strip read 2.01% at the shared 5.4 um pitch. The straps stand
-# twice as dense, as in the lane.
-set m5_strap_pitch 2.7
 set macro_straps {
     fakeregfile_128x64 {0.312 1.08}
     fakeram_256x128 {0.12 2.16}
