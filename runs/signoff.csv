@@ -59,19 +59,19 @@ dnr_eco1_1500,setup_slack_ns,0.021502
 dnr_eco1_1500,synth_cells,115317
 dnr_eco1_1500,timed_endpoints,137292
 dnr_eco1_1500,wire_length_um,1.18468e+06
-dnr_lane,bench_output_samples_per_kcycle,1510.4
+dnr_lane,bench_output_samples_per_kcycle,1510.1
 dnr_lane,bench_rf_stall_cycles,0
-dnr_lane,bench_throughput_pct,100.69
+dnr_lane,bench_throughput_pct,100.67
 dnr_lane,bench_window_latency_cycles,44
-dnr_lane,cell_area_um2,4298.71
+dnr_lane,cell_area_um2,4317.17
 dnr_lane,core_area_um2,6662.48
 dnr_lane,die_area_um2,7138.37
 dnr_lane,excepted_endpoints,0
 dnr_lane,exceptions,2
-dnr_lane,hold_slack_ns,0.01122
+dnr_lane,hold_slack_ns,0.011307
 dnr_lane,period_ns,0.7092
-dnr_lane,power_mw,19.7125
-dnr_lane,setup_slack_ns,0.038869
+dnr_lane,power_mw,20.0143
+dnr_lane,setup_slack_ns,0.041568
 dnr_lane,synth_cells,24149
 dnr_lane,timed_endpoints,20322
-dnr_lane,wire_length_um,92516.9
+dnr_lane,wire_length_um,93219.4
