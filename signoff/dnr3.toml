@@ -50,6 +50,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan chains are stitched after placement. In the RTL scan_in[0] to scan_in[14] drive the lanes' scan_in pins, whose segments open those chains, scan_in[15] drives nothing and scan_out is tied low."
 
+# The constraints leave setup from scan_in untimed at 1.41 GHz, so scan_in counts as asynchronous
+# where it reaches the lanes' scan_in pins.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+reason = "scan_in is held by the tester or tied off in functional mode, and with scan_en low no register of either level takes it, which the equivalence of both levels with scan_en held low proves. In shift mode the chains run at 100 MHz and the path is timed there."
+
 [[allow]]
 what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
