@@ -65,6 +65,42 @@ proc clock_leaves {net} {
     return $leaves
 }
 
+# x midway between the VDD and the VSS strap on M5 nearest to a point that cross a row there, or
+# the point's own x
+# The line buffer's clock pins face the west strip, whose nearest VDD strap stands 3.3 um east
+# of them. Their buffers, placed at the pins, hung on that much M1 and M2 rail and read the top's
+# worst drop (2.05% on the fourth pass). Straps over a macro reach no rail.
+proc between_straps {x y} {
+    set block [ord::get_db_block]
+    set spans {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] <= $y && [$box yMax] >= $y} { lappend spans [list [$box xMin] [$box xMax]] }
+    }
+    set middle 0
+    foreach net_name {VDD VSS} {
+        set best ""
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+                if {[$wire yMin] > $y || [$wire yMax] < $y} continue
+                set center [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                set over_row 0
+                foreach span $spans {
+                    if {$center >= [lindex $span 0] && $center <= [lindex $span 1]} { set over_row 1 }
+                }
+                if {!$over_row} continue
+                if {$best eq "" || abs($center - $x) < abs($best - $x)} { set best $center }
+            }
+        }
+        if {$best eq ""} { return $x }
+        incr middle $best
+    }
+    # A store's pins stand under the lanes, where the nearest rows are far.
+    set middle [expr {$middle / 2}]
+    expr {abs($middle - $x) <= 4 * [$block getDefUnits] ? $middle : $x}
+}
+
 foreach {iterm net_name} $macro_clock_pins {
     lassign [pin_xy $iterm] x y
     set best ""
@@ -86,7 +122,7 @@ foreach {iterm net_name} $macro_clock_pins {
     set leaf_buffer [$best getInst]
     $iterm connect [[$leaf_buffer findITerm A] getNet]
     insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins [timer_name $iterm]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -location [list [expr {double([between_straps $x $y]) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clkbuf_macro -net_name clk_macro
 }
 puts "clock: [expr {[llength $macro_clock_pins] / 2}] SRAM clock pins on register tree buffers"

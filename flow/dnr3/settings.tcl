@@ -17,14 +17,13 @@ set block_clock_ports {dnr_lane clk}
 # Floorplan
 # The die is 1.5 times as wide as it is tall and sized so that the cells of both levels, every
 # flop at the size of its scan twin, with their taps and spare cells, and the 18 SRAM macros fill
-# 62% of the core. The top's trial netlist has 13,827.6 um2 of cells after scan with its spare
-# cells and 174.3 um2 of taps (14,001.9 um2), a lane 4,120.9 um2 as its own floorplan counts it
-# (12,362.7 um2 for three), and the macros' abstracts cover 14,044.8 um2. That is 40,409.4 um2,
-# which at 62% needs a core of 65,177 um2, or 312.7 x 208.4 um at 1.5:1. The nearest core of
-# whole sites and row pairs at that shape is 312.66 x 208.44 um (5,790 sites by 772 rows,
-# 62.01%), and the margin of 2.16 um gives a die of 316.98 x 212.76 um.
-set die_width 316.98
-set die_height 212.76
+# 62% of the core. With the 30-beat output FIFO the floorplan counts 41,031 um2 of cells, lanes
+# and macros, where the trial netlist gave 40,409.4 um2, and the core of 312.66 x 208.44 um that
+# the trial sized stood at 62.96%. At 62% that needs a core of 66,179 um2, or 315.1 x 210.1 um at
+# 1.5:1. The nearest core of whole sites and row pairs at that shape is 315.09 x 210.06 um (5,835
+# sites by 778 rows, 61.99%), and the margin of 2.16 um gives a die of 319.41 x 214.38 um.
+set die_width 319.41
+set die_height 214.38
 set lane_cell_area 4120.9
 set core_margin 2.16
 
