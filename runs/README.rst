@@ -105,4 +105,14 @@ dnr3 own checks, third pass           own checks  -6.1      -11.6     +8.7     4
 dnr3 lane segments first in chains    final       -126.9    -5,788    +10.1    16        0        17,583     ``dnr3_scan_chains.rst``
 Lane at four threads                  final       0.0       0         +12.3    0         0        4,299      ``dnr3_drop_and_end_of_line.rst``
 dnr3 M5 at 2.7 um, pins from M5       final       -16.0     -45.7     +10.1    61        0        18,017     ``dnr3_drop_and_end_of_line.rst``
+dnr3 FIFO path, first layout          grt         -42.5     -408.6    +10.0    7         none     18,224     ``dnr3_fourth_pass.rst``
+dnr3 two-register return, 9ee79d8     grt         -137.8    -13,291   +6.3     110       none     18,068     ``dnr3_fourth_pass.rst``
+dnr3 band with its gates, 9b10b16     place       -206.2    -1,749    -1.9     none      none     17,846     ``dnr3_fourth_pass.rst``
+Lane, fourth pass, f3e5d56            final       0.0       0         +12.1    0         0        4,317      ``dnr3_fourth_pass.rst``
+Lane, whole sign-off, fourth pass     sign-off    +41.6     0         +11.3    0         0        4,317      ``dnr3_fourth_pass.rst``
+dnr3 trial outline, 61882e2           final       0.0       0         +10.2    36        0        18,195     ``dnr3_fourth_pass.rst``
+dnr3 M5 at 2.7 um on 9ee79d8          route       -47.9     -289.7    +8.6     54        none     18,223     ``dnr3_fourth_pass.rst``
+dnr3 clock buffers between straps     final       -8.6      -11.0     +10.1    40        0        18,030     ``dnr3_fourth_pass.rst``
+dnr3 fourth pass, fbb285e             final       0.0       0         +10.1    5         0        18,390     ``dnr3_fourth_pass.rst``
+dnr3 own checks, fourth pass          own checks  +22.3     0         +8.8     5         0        18,390     ``dnr3_fourth_pass.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
