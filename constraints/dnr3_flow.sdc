@@ -64,11 +64,13 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max 355 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
-# Each chain opens with a lane's segment, so scan_in climbs about 150 um to a lane's first flop,
-# whose clock the lane's own tree delays. At 1.41 GHz scan_en is low and no register takes
+# Each lane chain opens with the lane's segment, so scan_in climbs about 150 um to a lane's first
+# flop, whose clock the lane's own tree delays. At 1.41 GHz scan_en is low and no register takes
 # scan_in: the equivalence of both levels with scan_en held low proves it. In shift mode at
-# 100 MHz the path has 10 ns. Its setup is therefore not timed here, and its hold still is.
-set_false_path -setup -from [get_ports scan_in*]
+# 100 MHz the path has 10 ns. Its setup into the lanes is therefore not timed here, and its hold
+# still is. scan_in[15] opens the cfg_clk chain at a top flop and stays timed, since that path
+# crosses from the budget's core_clk to cfg_clk.
+set_false_path -setup -from [get_ports scan_in*] -to [get_pins {g_lane[*].u_lane/scan_in[*]}]
 
 # scan_en gets no outside delay. It only changes between 100 MHz shift cycles, and with the stream
 # budget its tree to every scan enable of the flat block was its worst path at placement. It now

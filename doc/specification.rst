@@ -1017,7 +1017,8 @@ made all 15 of them differ from the routed netlist.
 
 The way from a scan_in pin on the south edge to a lane's first flop is some 150 um long and ends
 behind the lane's own clock tree, which a 1.41 GHz cycle does not cover. The constraints therefore
-leave the setup of paths from scan_in untimed and keep their hold. In functional mode scan_en is
+leave the setup of paths from scan_in into the lanes untimed and keep their hold. The cfg_clk
+chain's way from scan_in[15] to its first top flop stays timed. In functional mode scan_en is
 low, so no register takes scan_in, which the equivalence checks of both levels prove with scan_en
 held low. In shift mode the clock runs at 100 MHz, and the path has 10 ns.
 
