@@ -114,5 +114,6 @@ dnr3 trial outline, 61882e2           final       0.0       0         +10.2    3
 dnr3 M5 at 2.7 um on 9ee79d8          route       -47.9     -289.7    +8.6     54        none     18,223     ``dnr3_fourth_pass.rst``
 dnr3 clock buffers between straps     final       -8.6      -11.0     +10.1    40        0        18,030     ``dnr3_fourth_pass.rst``
 dnr3 fourth pass, fbb285e             final       0.0       0         +10.1    5         0        18,390     ``dnr3_fourth_pass.rst``
+dnr3 fourth pass, whole sign-off      sign-off    +21.5     0         +8.9     5         0        18,390     ``dnr3_fourth_pass.rst``
 dnr3 own checks, fourth pass          own checks  +22.3     0         +8.8     5         0        18,390     ``dnr3_fourth_pass.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

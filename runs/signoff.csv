@@ -14,6 +14,22 @@ dnr,setup_slack_ns,0.064704
 dnr,synth_cells,114812
 dnr,timed_endpoints,136622
 dnr,wire_length_um,1.17171e+06
+dnr3,bench_output_samples_per_kcycle,1510.1
+dnr3,bench_rf_stall_cycles,0
+dnr3,bench_throughput_pct,100.67
+dnr3,bench_window_latency_cycles,44
+dnr3,cell_area_um2,18390.4
+dnr3,core_area_um2,60391.4
+dnr3,die_area_um2,68475.1
+dnr3,excepted_endpoints,16
+dnr3,exceptions,3
+dnr3,hold_slack_ns,0.008858
+dnr3,period_ns,0.7092
+dnr3,power_mw,257.465
+dnr3,setup_slack_ns,0.021549
+dnr3,synth_cells,72796
+dnr3,timed_endpoints,107726
+dnr3,wire_length_um,1.10963e+06
 dnr_1500,bench_rf_stall_cycles,0
 dnr_1500,bench_throughput_pct,100.65
 dnr_1500,bench_window_latency_cycles,44

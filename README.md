@@ -105,41 +105,48 @@ statistics are designed RTL, with running sums sized for three lanes. Two rounds
 shortened the top's long paths, and the pins were then placed so that every unit keeps its side of
 the lane column at every placer seed (`runs/dnr3_rtl_paths.rst`, `runs/dnr3_placement_seeds.rst`).
 
-Both output rows of a pass are parked in the line buffer and read back in raster order, so a
-sink slower than the block no longer stalls the next pass: a 768 x 40 stripe behind a sink ready
-one cycle in five takes 21,829 cycles and one in six 24,676, within the bench's bounds at the
-sink's rate (27,164 and 29,374 before). A sink ready in bursts (1 to 32 cycles ready, 1 to 160
-idle, offering 1.35 samples a cycle) still gets only 1.05 samples a cycle (29,396 cycles against a
-bound of 25,185), an open case (*Rumonge-DNR specification*, section Output rows;
-`tests/cases/bench_failures.txt`). The lane's register check passes without any `[[retimed]]`
-entry since the inverse engine's registers were packed (`runs/lane_register_check.rst`), and the
-top writes its own functional SS, TT and FF models and SDCs with their checks (*Rumonge-DNR
-integration notes*, section Derivative dnr3).
+Both output rows of a pass are parked in the line buffer and read back in raster order, and
+every beat leaves through a 30-beat output FIFO behind the readout gearbox, so the output follows
+a sink slower than the block, steady or bursty. On a 768 x 40 stripe a sink ready one cycle in
+five takes 21,835 cycles and one in six 24,682, and a sink ready in bursts of 1 to 32 cycles
+between 1 to 160 idle ones (offering 1.34 samples a cycle) 24,978, within the bench's bounds at
+the sink's rate (25,435 for the bursts, which took 29,396 on the third pass). Runs of that case
+alone at seeds 2 and 7 miss their bounds by 1.5% and 0.5%, an open case (*Rumonge-DNR
+specification*, section Output rows; `tests/cases/bench_failures.txt`). The lane's register check
+passes without any `[[retimed]]` entry since the inverse engine's registers were packed
+(`runs/lane_register_check.rst`), and the top writes its own functional SS, TT and FF models and
+SDCs with their checks (*Rumonge-DNR integration notes*, section Derivative dnr3). Each lane's
+scan_in comes from the top's scan_in ports in the RTL, its segment opens a chain, and every chain
+ends beside its scan_out pin, so equivalence proves the lanes' pins (`runs/dnr3_scan_chains.rst`).
+Setup from scan_in into the lanes is not timed at 1.41 GHz, with a written reason in the
+constraints and a static entry in the sign-off configuration.
 
-The third pass laid both levels out again (`runs/dnr3_third_pass.rst`): the lane from commit
-a22c737 and the top from a5b615f, whose RTL is that of a22c737. The whole sign-off of each level
-ran with
+The fourth pass laid both levels out again (`runs/dnr3_fourth_pass.rst`): the lane from commit
+f3e5d56 and the top from fbb285e, whose RTL is that of 9ee79d8, on a die three outline steps
+larger than the third pass's (319.41 x 214.38 um). The whole sign-off of each level ran with
 `--record`:
 
 The lane: `SIGNOFF PASS dnr_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
-levels, goals, faults, record` (setup +38.9 ps at SS, hold +11.2 ps at FF, drop 0.49%, tree
-167.0 ps with 10.2 ps of skew).
+levels, goals, faults, record` (setup +41.6 ps at SS, hold +11.3 ps, 20.0 mW).
 
-The top: slack, clock, electrical, constraint, bench and coverage checks pass (setup +83.0 /
-+169.6 / +217.5 ps and hold +32.6 / +17.7 / +10.0 ps at SS / TT / FF); the drop check fails at
-2.0078% on VDD against 2.0%, the routing check finds 4 end-of-line keep-out markers on M4 beside
-the lanes' west edges that the router's own check did not report, and equivalence and the
-register check stayed open on the lanes' scan_in pins, which the chains rewired
-(`signoff/pending`). The whole run was stopped in its DRC, gate-level simulation and mutant
-checks, before its verdict line and record, so no figure of the top is recorded yet. The own
-checks over both levels (`make checks-dnr3`) passed but for the flat timing, 6.1 ps short at SS on
-one path from the last flop of a chain to its scan_out pin.
+The top: `SIGNOFF FAIL dnr3 (not signed off): 27 passed; failed: ir, constrained`. Equivalence, the
+register check, crossings, slack (setup +21.5 / +103.6 / +146.2 ps and hold +27.6 / +15.8 / +8.9 ps
+at SS / TT / FF), clocks, DRC, LVS, the bench, coverage, mutants, gate-level simulation and power
+(257.5 mW) pass.
 
-Since then the RTL wires each lane's scan_in from the top's scan_in ports, each lane segment
-opens its chain and every chain ends on the flop nearest its scan_out pin. On that layout
-sign-off's equivalence and register checks prove every macro input and register, and the
-scan_out paths pass with 124 ps or more, but the ports into the lanes miss by up to 43.9 ps and
-the normalizer's clock gates by 114.8 ps in the flat timing (`runs/dnr3_scan_chains.rst`).
+The drop misses on both nets, 2.07% on VDD at a delay buffer of a line-buffer macro's clock on
+the west strip's edge and 2.28% on VSS under the lane column's south edge, against the top's 2% share
+(`signoff/pending`). The constraint check missed on the untimed way from scan_in[15] into the
+cfg_clk chain, which commit 11aa4d5 times again; on the same layout at that commit the checks
+that read the constraints pass (crossings, slack with +9.7 ps on that path, exceptions, the
+constraint and SDC checks; `runs/dnr3_fourth_pass.rst`). The layout itself was
+built from the constraints of fbb285e and was not rebuilt from 11aa4d5.
+
+The own checks over both levels (`make checks-dnr3`) pass but for the drop, which reads
+sign-off's tables (above), and the clock tree: every sink is
+within 60 ps of skew (51.3 ps on core_clk, 57.2 ps over both clocks at SS), but the latest sinks
+stand at 393.2 ps on core_clk (the FIFO at the east edge) and 399.1 ps on cfg_clk, against the
+380 ps insertion limit (`signoff/pending`).
 
 The RTL is not frozen, and the lane's port budgets are still the starting 60% of the period
 outside the lane, not yet derived from the top's placed arrivals.
@@ -151,25 +158,26 @@ model's whole-stripe bound, and a store agreement one cycle late would pass
 write stage count and the combine's head room), while survivors 24 and 30, which the path changes
 brought, are caught by new bench cases; control mutant 103 (the odd-row packer's clear at stripe
 start, inverted) survives, since at three lanes each batch completes exactly one parked word and
-the packer never holds part of a word across a gap (argued, not proved); and the bench's stripe
-behind a bursty sink is measured, not judged, because it misses its bound (above).
+the packer never holds part of a word across a gap (argued, not proved); the bursty sink's stripe
+misses its bound at two of seven seeds run alone (above); and at four lanes the bench stops at the
+carry store's assertion on the stripe width, so no four-lane figure is known.
 
 | Target | Limit | dnr3 | Run |
 |---|---|---|---|
 | Synthesized cells, lane | about 23,000 | 24,149 (5,017 flops) | `make synth LEVEL=dnr_lane`, `runs/lane_register_check.rst` |
-| Synthesized cells, top's own | about 70,000 | 70,783 at trial synthesis, 70,535 on the third pass | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_third_pass.rst` |
-| Outlines at 62% starting utilization | 1.5:1 die | lane 183.600 x 38.88 um, top 316.98 x 212.76 um | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_third_pass.rst` |
-| Lane setup / hold at SS, hold at FF | >= 0 | +38.9 / +35.7 / +11.2 ps | lane's whole sign-off, a22c737 |
-| Top setup at SS / TT / FF | >= 0 | +83.0 / +169.6 / +217.5 ps | top's whole sign-off, third pass (a5b615f) |
-| Top hold at SS / TT / FF | >= 0 | +32.6 / +17.7 / +10.0 ps | same |
-| Flat setup / hold across both levels | >= 0 | -6.1 / +29.7 ps at SS (one scan_out path, a miss), +118.1 / +8.7 ps at FF | own flat timing, third pass |
-| Insertion and skew over every sink of both levels | <= 380 ps, <= 60 ps | 323.5 to 370.3 ps and 46.7 ps at SS, 43.9 ps at TT, 44.3 ps at FF | own clock check, third pass |
-| Static drop, top / lane | <= 2.0% / 1.0% | 2.0078% (a miss) / 0.49% | top's and lane's whole sign-off, third pass |
-| SLVT share over both levels | <= 25% | 13.1% | own check, third pass |
-| Scan chains | 16 | 15 core_clk of 2,545 or 2,546 flops (five lane segments of 1,009 each), cfg_clk 1,153; shift passes | own scan check, third pass |
-| Throughput, samples a kcycle, stalls, window latency | >= 99%, >= 1,485, 0, <= 44 | 100.69%, 1,510.4, 0, 44 | bench `test=workload` |
-| 768 x 40 behind a sink ready 1 in 5 / 1 in 6 / in bursts | the sink's rate, +5% | 21,829 / 24,676 / 29,396 cycles against 22,501 / 25,390 / 25,185 (bursts a miss) | bench `test=backpressure,sink_rate`, a5b615f |
-| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 19 of 20 | `signoff run signoff/dnr3.toml --only lock,design,bench,mutants,coverage` in a CI dry run of the third pass |
+| Synthesized cells, top's own | about 70,000 | 70,783 at trial synthesis, 72,796 on the fourth pass | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_fourth_pass.rst` |
+| Outlines at 62% starting utilization | 1.5:1 die | lane 183.600 x 38.88 um, top 319.41 x 214.38 um (61.99%) | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_fourth_pass.rst` |
+| Lane setup at SS, hold | >= 0 | +41.6 / +11.3 ps | lane's whole sign-off, fourth pass (61882e2) |
+| Top setup at SS / TT / FF | >= 0 | +21.5 / +103.6 / +146.2 ps | top's whole sign-off, fourth pass (fbb285e) |
+| Top hold at SS / TT / FF | >= 0 | +27.6 / +15.8 / +8.9 ps | same |
+| Flat setup / hold across both levels | >= 0 | +22.3 / +27.6 ps at SS, +144.4 / +8.8 ps at FF | own flat timing, fourth pass |
+| Insertion and skew over every sink of both levels | <= 380 ps, <= 60 ps | 341.9 to 399.1 ps (a miss) and 57.2 ps at SS | own clock check, fourth pass |
+| Static drop, top / lane | <= 2.0% / 1.0% | 2.07% on VDD and 2.28% on VSS (misses) / 0.43% | top's and lane's whole sign-off, fourth pass |
+| SLVT share over both levels | <= 25% | 14.0% | own check, fourth pass |
+| Scan chains | 16 | 15 core_clk of 2,605 or 2,606 flops, each opening with a lane segment of 1,009, cfg_clk 1,153; shift passes | own scan and floorplan checks, fourth pass |
+| Throughput, samples a kcycle, stalls, window latency | >= 99%, >= 1,485, 0, <= 44 | 100.67%, 1,510.1, 0, 44 | bench `test=workload`, 9ee79d8 |
+| 768 x 40 behind a sink ready 1 in 5 / 1 in 6 / in bursts | the sink's rate, +5% | 21,835 / 24,682 / 24,978 cycles against 22,502 / 25,390 / 25,435 | bench `test=backpressure,sink_rate`, 9ee79d8 |
+| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 19 of 20 | top's whole sign-off, fourth pass |
 | Coverage, lines / branches | >= 90% | 99.8% / 99.9% | same |
 
 ## Release
