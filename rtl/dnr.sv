@@ -184,6 +184,7 @@ module dnr (
   logic [59:0]        park_rd_data;
   logic               park_rd_data_valid;
   logic               park_rd_done;
+  logic [2*12-1:0]    park_next_row;
 
   dnr_line_buffer u_line_buffer (
     .clk                 (core_clk),
@@ -199,7 +200,6 @@ module dnr (
     .pending_width       (pending_width),
     .pending_height      (pending_height),
     .stripe_width        (stripe_width),
-    .stripe_height       (stripe_height),
     .first_beat          (first_beat),
     .pix_error           (pix_error),
     .fetch_read_enable   (fetch_read_enable),
@@ -217,6 +217,7 @@ module dnr (
     .park_rd_row         (park_rd_row),
     .park_rd_macro       (park_rd_macro),
     .park_rd_word        (park_rd_word),
+    .park_next_row       (park_next_row),
     .park_rd_data        (park_rd_data),
     .park_rd_data_valid  (park_rd_data_valid),
     .park_rd_done        (park_rd_done)
@@ -555,6 +556,7 @@ module dnr (
     .park_rd_data       (park_rd_data),
     .park_rd_data_valid (park_rd_data_valid),
     .park_rd_done       (park_rd_done),
+    .park_next_row      (park_next_row),
     .m_axis_pix_tdata   (m_axis_pix_tdata),
     .m_axis_pix_tvalid  (m_axis_pix_tvalid),
     .m_axis_pix_tuser   (m_axis_pix_tuser),

@@ -1,9 +1,9 @@
 // Pixel input and the ten-row line buffer. Accepted beats pass a two-entry FIFO and are
 // unpacked into 6-sample words, which are written in order into macro R mod 10 for stripe row R,
-// once the row that held that macro before (R - 10) has been released by the fetch and, for a
-// parked row, by its readout. The fetch reads any macro through its own port, the normalizer
-// parks both output rows of a pass in their rows' macros and reads them back in raster order,
-// in cycles in which the fetch leaves the macro alone.
+// once the fetch has released row R - 10 and the readout has taken the same word of that row.
+// The fetch reads any macro through its own port, the normalizer parks every output row in its
+// row's macro and reads the rows back in raster order, in cycles in which the fetch leaves the
+// macro alone.
 module dnr_line_buffer (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -22,7 +22,6 @@ module dnr_line_buffer (
   input  logic [9:0]             pending_width,
   input  logic [11:0]            pending_height,
   input  logic [9:0]             stripe_width,
-  input  logic [11:0]            stripe_height,
   output logic                   first_beat,
   output logic                   pix_error,
 
@@ -44,6 +43,7 @@ module dnr_line_buffer (
   input  logic [11:0]            park_rd_row,
   input  logic [9:0]             park_rd_macro,
   input  logic [6:0]             park_rd_word,
+  input  logic [2*12-1:0]        park_next_row,
   output logic [59:0]            park_rd_data,
   output logic                   park_rd_data_valid,
   input  logic                   park_rd_done
@@ -234,8 +234,8 @@ module dnr_line_buffer (
   logic [11:0]  head_row;
   logic [6:0]   head_word;
   logic [9:0]   head_macro;
-  logic [11:0]  readout_released;
-  logic [11:0]  last_readout_row;
+  logic [11:0]  released_row;
+  logic [6:0]   released_words;
   logic         row_writable;
   logic         emit_left;
   logic         take_beat;
@@ -284,15 +284,19 @@ module dnr_line_buffer (
     end
   end
 
-  // row ownership
+  // word ownership
+  // Every row up to H-7 is parked, and rows from H-6 on are parked only after the last input
+  // row, so an input word always waits for the readout of the word below it in its macro. The
+  // input also waits until that row is parked to its end, because a parking write takes the
+  // macro's write port and would drop an input write in the same cycle.
   logic [11:0] previous_row;
   logic        previous_parked;
+  logic        word_read_out;
 
   assign previous_row = head_row - 12'd10;
-  assign previous_parked = previous_row + 12'd7 <= stripe_height;
-  assign row_writable = head_row < 12'd10 ||
-                        (previous_row < fetch_released_rows &&
-                         (!previous_parked || previous_row < readout_released));
+  assign previous_parked = previous_row < (previous_row[0] ? park_next_row[23:12] : park_next_row[11:0]);
+  assign word_read_out = previous_row < released_row || (previous_row == released_row && head_word < released_words);
+  assign row_writable = head_row < 12'd10 || (previous_row < fetch_released_rows && previous_parked && word_read_out);
 
   always_ff @(posedge clk) begin
     if (!rst_n || stripe_begin) begin
@@ -323,17 +327,17 @@ module dnr_line_buffer (
   end
 
   // readout release
+  // Rows are read out in order from row 0, so the release counts returned words, and
+  // park_rd_done, a cycle after a row's last word, moves it to the next row.
   always_ff @(posedge clk) begin
     if (!rst_n || stripe_begin) begin
-      readout_released <= '0;
-      last_readout_row <= '0;
-    end else begin
-      if (park_rd_valid) begin
-        last_readout_row <= park_rd_row;
-      end
-      if (park_rd_done) begin
-        readout_released <= (park_rd_valid ? park_rd_row : last_readout_row) + 12'd1;
-      end
+      released_row <= '0;
+      released_words <= '0;
+    end else if (park_rd_done) begin
+      released_row <= released_row + 12'd1;
+      released_words <= {6'd0, park_rd_data_valid};
+    end else if (park_rd_data_valid) begin
+      released_words <= released_words + 7'd1;
     end
   end
 
@@ -496,6 +500,8 @@ module dnr_line_buffer (
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
       for (int port = 0; port < 2; port++) begin
+        assert (!(park_wr_valid[port] && write_valid && (park_wr_macro[10*port +: 10] & write_macro) != '0))
+          else $error("parking and input write one macro together");
         assert (!(park_wr_valid[port] && (park_wr_macro[10*port +: 10] != 10'(1 << (park_wr_row[12*port +: 12] % 12'd10))
                                           || park_wr_row[12*port] != 1'(port))))
           else $error("parking macro differs from its row");

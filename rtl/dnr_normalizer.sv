@@ -1,8 +1,10 @@
 // Normalizer: turns finished partial sums into output samples and sends the stripe out
-// in raster order. Both rows that a pass completes are divided, packed six to a word and
-// parked in their own line-buffer macros. We read each row back into the output FIFO through a
-// gearbox, once the row above has passed the gearbox. After the last parked row the store's
-// flush rows run through both dividers into the same FIFO, whose room paces the flush.
+// in raster order. Both rows that a pass completes are divided, packed six to a word and parked
+// in their own line-buffer macros, and we read the rows back in raster order into the output
+// FIFO through a gearbox, which keeps one sample stream across rows. The store's six flush rows run through both
+// dividers straight into the FIFO, behind slots held for the parked beats still to come. On a
+// stripe wider than 96 the first flush row is parked as well, so the flush never waits for the
+// readout of row H-7.
 module dnr_normalizer #(
   parameter int LANES = 3
 ) (
@@ -50,6 +52,7 @@ module dnr_normalizer #(
   input  logic [59:0]                   park_rd_data,
   input  logic                          park_rd_data_valid,
   output logic                          park_rd_done,
+  output logic [2*12-1:0]               park_next_row,
 
   // output stream
   output logic [79:0]                   m_axis_pix_tdata,
@@ -62,24 +65,27 @@ module dnr_normalizer #(
   localparam int SPAN = 2 * LANES + 6;
 
   // Every beat passes the FIFO. Its 30 beats and the gearbox ride out a burst at the sink, which
-  // takes 8 samples a cycle while the line buffer returns at most 6, and a flush that the sink
-  // holds up.
+  // takes 8 samples a cycle while the line buffer returns at most 6.
   localparam int FIFO_ROWS = 30;
   localparam int FIFO_SAMPLES = 8 * FIFO_ROWS;
 
   // readout gearbox, 48 samples for the words in flight and those held
-  localparam int GEAR_WORDS = 8;
-  localparam int GEAR = 6 * GEAR_WORDS;
+  localparam int GEAR = 48;
+  localparam int GEAR_SLOTS = GEAR / 2;
 
   // stripe geometry
+  localparam int DIRECT_WIDTH = 96;
+
   logic [9:0]  width;
   logic [11:0] last_row;
+  logic        park_flush;
   logic [11:0] last_parked_row;
 
   always_ff @(posedge clk) begin
     width <= stripe_width;
     last_row <= stripe_height - 12'd1;
-    last_parked_row <= stripe_height - 12'd7;
+    park_flush <= stripe_width > 10'(DIRECT_WIDTH);
+    last_parked_row <= stripe_height - ((stripe_width > 10'(DIRECT_WIDTH)) ? 12'd6 : 12'd7);
   end
 
   // Drain buffers. Each row has a head record that feeds its divider one entry a cycle and a
@@ -159,12 +165,12 @@ module dnr_normalizer #(
   logic        flush_mode;
   logic [1:0]  flush_take;
   logic [2:0]  flush_kept;
-  logic [7:0]  room;
 
   assign flush_accept = flush_valid && flush_ready;
 
-  // Flush sums use the dividers only when no drain is waiting, so the flush rows enter the
-  // FIFO behind every row-0 sample of the last pass.
+  // Flush sums use the dividers only when no drain is waiting, so each divider sends its last
+  // drained sample before its first flush sample, and the flush rows enter the FIFO behind
+  // every parked row.
   assign flush_mode = !entry_take[0] && !entry_take[1];
   assign flush_take = !flush_mode ? 2'd0 : (flush_used >= 3'd2) ? 2'd2 : {1'b0, flush_used[0]};
   assign flush_kept = flush_used - {1'b0, flush_take};
@@ -240,25 +246,35 @@ module dnr_normalizer #(
     );
   end
 
-  // output FIFO: an 8-sample staging row in front of 24 beat rows
+  // output FIFO
+  // The gearbox writes the parked rows' beats in order, and the staging row the direct flush
+  // beats, at a second pointer that starts past the slots held for the beats that the gearbox
+  // still owes. The FIFO is read in the same order, so a direct beat waits until the gearbox
+  // has filled every held slot. The staging row has the write port first, and the gearbox waits.
   logic [9:0]  staging [8];
   logic [2:0]  staging_used;
   logic [9:0]  combined [10];
   logic [3:0]  combined_used;
   logic        staging_write;
-  logic        fifo_write;
+  logic        to_fifo [2];
   logic        gear_active;
   logic        gear_push;
   logic [79:0] gear_data_beat;
   logic [79:0] fifo [FIFO_ROWS];
   logic [4:0]  fifo_write_row;
+  logic [4:0]  direct_write_row;
+  logic [4:0]  write_row;
   logic [FIFO_ROWS-1:0] fifo_read_select;
   logic [4:0]  fifo_rows_used;
+  logic [4:0]  direct_rows_used;
   logic        fifo_read;
-  logic        to_fifo [2];
-
-  assign to_fifo[0] = result_valid[0] && !result_park[0];
-  assign to_fifo[1] = result_valid[1] && !result_park[1];
+  logic        direct_read;
+  logic [7:0]  room;
+  logic        room_freed;
+  logic        held;
+  logic [4:0]  held_left;
+  logic [4:0]  owed;
+  logic        hold_now;
 
   always_comb begin
     combined_used = {1'b0, staging_used} + (to_fifo[0] ? 4'd1 : 4'd0) + (to_fifo[1] ? 4'd1 : 4'd0);
@@ -273,25 +289,35 @@ module dnr_normalizer #(
     end
   end
 
-  // The gearbox writes the parked rows, and the flush only starts once they have all passed.
+  logic [5:0]  held_end;
+
+  assign held_end = {1'b0, fifo_write_row} + {1'b0, owed};
   assign staging_write = combined_used >= 4'd8;
-  assign fifo_write = staging_write || gear_push;
+  assign write_row = staging_write ? direct_write_row : fifo_write_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staging_used <= 3'd0;
       fifo_write_row <= 5'd0;
+      direct_write_row <= 5'd0;
       fifo_read_select <= FIFO_ROWS'(1);
       fifo_rows_used <= 5'd0;
+      direct_rows_used <= 5'd0;
     end else begin
       staging_used <= combined_used[2:0];
-      if (fifo_write) begin
+      if (gear_push) begin
         fifo_write_row <= (fifo_write_row == 5'(FIFO_ROWS - 1)) ? 5'd0 : fifo_write_row + 5'd1;
+      end
+      if (hold_now) begin
+        direct_write_row <= (held_end >= 6'(FIFO_ROWS)) ? 5'(held_end - 6'(FIFO_ROWS)) : held_end[4:0];
+      end else if (staging_write) begin
+        direct_write_row <= (direct_write_row == 5'(FIFO_ROWS - 1)) ? 5'd0 : direct_write_row + 5'd1;
       end
       if (fifo_read) begin
         fifo_read_select <= {fifo_read_select[FIFO_ROWS-2:0], fifo_read_select[FIFO_ROWS-1]};
       end
-      fifo_rows_used <= fifo_rows_used + (fifo_write ? 5'd1 : 5'd0) - (fifo_read ? 5'd1 : 5'd0);
+      fifo_rows_used <= fifo_rows_used + (gear_push ? 5'd1 : 5'd0) - ((fifo_read && !direct_read) ? 5'd1 : 5'd0);
+      direct_rows_used <= direct_rows_used + (staging_write ? 5'd1 : 5'd0) - (direct_read ? 5'd1 : 5'd0);
     end
   end
 
@@ -299,52 +325,131 @@ module dnr_normalizer #(
     for (int i = 0; i < 8; i++) begin
       staging[i] <= staging_write ? ((i < 2) ? combined[i + 8] : staging[i]) : combined[i];
     end
-    if (fifo_write) begin
+    if (gear_push || staging_write) begin
       for (int i = 0; i < 8; i++) begin
-        fifo[fifo_write_row][10*i +: 10] <= gear_push ? gear_data_beat[10*i +: 10] : combined[i];
+        fifo[write_row][10*i +: 10] <= staging_write ? combined[i] : gear_data_beat[10*i +: 10];
       end
     end
   end
 
-  // FIFO room
-  // The flush's ready is a register loaded from the next room and queue use, so the room's own
-  // update does not wait for the compare and for the accept's fan-out. Both outcomes of a flush
-  // word are worked out ahead, and the accept, which comes from the store, only selects one.
-  // A beat read from the FIFO returns its room a cycle later, from a flop, because the read is
-  // decided at the output register beside the east pins. The flush waits for the gearbox's last
-  // parked beat, so the rows keep their order in the FIFO.
-  logic [7:0] room_held;
-  logic [7:0] room_accepted;
-  logic       ready_held;
-  logic       ready_accepted;
-  logic       room_freed;
+  // flush packer
+  // The flush brings two samples a cycle at most, the first from divider 0. On a wide stripe its
+  // first row, H-6, is packed like a drained row and parked on port 0, in the row that port 0's
+  // drain packer would take next. Its last sample may share a cycle with the first of row H-5,
+  // which goes to the staging row.
+  logic [11:0] drain_next_row;
+  logic [9:0]  drain_next_macro;
+  logic        flush_sample [2];
+  logic        flush_parking;
+  logic        parking_now;
+  logic        to_packer [2];
+  logic        flush_started;
+  logic [11:0] flush_pack_row;
+  logic [9:0]  flush_pack_macro;
+  logic [9:0]  flush_pack_column;
+  logic [2:0]  flush_pack_slot;
+  logic [6:0]  flush_pack_word;
+  logic [59:0] flush_pack_data;
+  logic [11:0] flush_row_next;
+  logic [9:0]  flush_macro_next;
+  logic [9:0]  flush_column_next;
+  logic [2:0]  flush_slot_next;
+  logic [6:0]  flush_word_next;
+  logic [59:0] flush_data_next;
+  logic        flush_emit;
+  logic [11:0] flush_emit_row;
+  logic [9:0]  flush_emit_macro;
+  logic [6:0]  flush_emit_word;
+  logic [59:0] flush_emit_data;
+  logic        flush_emit_last;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room_freed <= 1'b0;
-    end else begin
-      room_freed <= fifo_read;
+  assign flush_sample[0] = result_valid[0] && !result_park[0];
+  assign flush_sample[1] = result_valid[1] && !result_park[1];
+  assign parking_now = flush_parking && park_flush;
+  assign to_packer[0] = flush_sample[0] && parking_now;
+  assign to_packer[1] = flush_sample[1] && parking_now && !(flush_sample[0] && flush_pack_column == width - 10'd1);
+  assign to_fifo[0] = flush_sample[0] && !to_packer[0];
+  assign to_fifo[1] = flush_sample[1] && !to_packer[1];
+
+  always_comb begin
+    flush_row_next = flush_started ? flush_pack_row : drain_next_row;
+    flush_macro_next = flush_started ? flush_pack_macro : drain_next_macro;
+    flush_column_next = flush_pack_column;
+    flush_slot_next = flush_pack_slot;
+    flush_word_next = flush_pack_word;
+    flush_data_next = flush_pack_data;
+    flush_emit = 1'b0;
+    flush_emit_row = flush_row_next;
+    flush_emit_macro = flush_macro_next;
+    flush_emit_word = flush_word_next;
+    flush_emit_data = flush_data_next;
+    flush_emit_last = 1'b0;
+    for (int unit = 0; unit < 2; unit++) begin
+      if (to_packer[unit]) begin
+        for (int slot = 0; slot < 6; slot++) begin
+          if (flush_slot_next == 3'(slot)) begin
+            flush_data_next[10*slot +: 10] = result[unit];
+          end
+        end
+        if (flush_slot_next == 3'd5 || flush_column_next == width - 10'd1) begin
+          flush_emit = 1'b1;
+          flush_emit_row = flush_row_next;
+          flush_emit_macro = flush_macro_next;
+          flush_emit_word = flush_word_next;
+          flush_emit_data = flush_data_next;
+          flush_emit_last = flush_column_next == width - 10'd1;
+          flush_data_next = 60'd0;
+          flush_slot_next = 3'd0;
+          if (flush_column_next == width - 10'd1) begin
+            flush_column_next = 10'd0;
+            flush_word_next = 7'd0;
+            flush_row_next = flush_row_next + 12'd1;
+            flush_macro_next = {flush_macro_next[8:0], flush_macro_next[9]};
+          end else begin
+            flush_column_next = flush_column_next + 10'd1;
+            flush_word_next = flush_word_next + 7'd1;
+          end
+        end else begin
+          flush_column_next = flush_column_next + 10'd1;
+          flush_slot_next = flush_slot_next + 3'd1;
+        end
+      end
     end
   end
 
-  assign room_held = room + (room_freed ? 8'd8 : 8'd0) - (gear_push ? 8'd8 : 8'd0);
-  assign room_accepted = room_held - {6'd0, flush_count};
-  assign ready_held = (flush_kept <= 3'd3) && (room_held >= 8'd3);
-  assign ready_accepted = (flush_used_accepted <= 3'd3) && (room_accepted >= 8'd3);
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      room <= 8'(FIFO_SAMPLES);
-      flush_ready <= 1'b1;
-    end else begin
-      room <= flush_accept ? room_accepted : room_held;
-      flush_ready <= (flush_accept ? ready_accepted : ready_held) && !gear_active;
+    if (!rst_n || stripe_start) begin
+      flush_parking <= 1'b1;
+      flush_started <= 1'b0;
+      flush_pack_column <= 10'd0;
+      flush_pack_slot <= 3'd0;
+      flush_pack_word <= 7'd0;
+      flush_pack_data <= 60'd0;
+    end else if (to_packer[0]) begin
+      flush_parking <= !flush_emit_last;
+      flush_started <= 1'b1;
+      flush_pack_column <= flush_column_next;
+      flush_pack_slot <= flush_slot_next;
+      flush_pack_word <= flush_word_next;
+      flush_pack_data <= flush_data_next;
     end
   end
 
-  // parking: results packed into line-buffer words, one packer for each row of the pass
+  always_ff @(posedge clk) begin
+    if (to_packer[0]) begin
+      flush_pack_row <= flush_row_next;
+      flush_pack_macro <= flush_macro_next;
+    end
+  end
+
+  // parking: results packed into line-buffer words, one drain packer for each row of the pass,
+  // even rows on port 0 and odd rows on port 1
   logic [11:0] parked_row [2];
   logic [6:0]  parked_words [2];
+  logic        drain_write [2];
+  logic        flush_write [2];
+
+  assign park_next_row = {parked_row[1], parked_row[0]};
 
   for (genvar port = 0; port < 2; port++) begin : g_park
     logic [9:0]  park_column;
@@ -360,6 +465,8 @@ module dnr_normalizer #(
 
     assign park_sample = result_valid[port] && result_park[port];
     assign park_row_end = park_column == width - 10'd1;
+    assign drain_write[port] = park_sample && ((park_slot == 3'd5) || park_row_end);
+    assign flush_write[port] = flush_emit && (flush_emit_row[0] == port[0]);
 
     // Each slot is selected on its own. Yosys read a variable part-select here differently
     // from Verilator, and parked words kept only slot 0.
@@ -378,7 +485,7 @@ module dnr_normalizer #(
         park_row <= 12'(port);
         park_macro <= 10'(1 << port);
       end else begin
-        park_wr_valid[port] <= park_sample && ((park_slot == 3'd5) || park_row_end);
+        park_wr_valid[port] <= drain_write[port] || flush_write[port];
         if (stripe_start) begin
           park_column <= 10'd0;
           park_slot <= 3'd0;
@@ -415,11 +522,16 @@ module dnr_normalizer #(
       end else if (stripe_start) begin
         park_data <= 60'd0;
       end
-      park_wr_row[12*port +: 12] <= park_row;
-      park_wr_macro[10*port +: 10] <= park_macro;
-      park_wr_word[7*port +: 7] <= park_word;
-      park_wr_data[60*port +: 60] <= park_data_next;
-      park_wr_last <= park_row_end;
+      park_wr_row[12*port +: 12] <= flush_write[port] ? flush_emit_row : park_row;
+      park_wr_macro[10*port +: 10] <= flush_write[port] ? flush_emit_macro : park_macro;
+      park_wr_word[7*port +: 7] <= flush_write[port] ? flush_emit_word : park_word;
+      park_wr_data[60*port +: 60] <= flush_write[port] ? flush_emit_data : park_data_next;
+      park_wr_last <= flush_write[port] ? flush_emit_last : park_row_end;
+    end
+
+    if (port == 0) begin : g_next
+      assign drain_next_row = park_row;
+      assign drain_next_macro = park_macro;
     end
 
     // Parking progress lags the write port by a cycle, so a readout request reaches the line
@@ -456,9 +568,10 @@ module dnr_normalizer #(
     end
   end
 
-  assign beat_ready = fifo_rows_used != 5'd0;
+  assign beat_ready = fifo_rows_used != 5'd0 || (held && held_left == 5'd0 && direct_rows_used != 5'd0);
   assign beat_push = output_active && beat_ready && !skid_valid;
   assign fifo_read = beat_push;
+  assign direct_read = fifo_read && fifo_rows_used == 5'd0;
   assign beat_data = fifo_head;
 
   assign beat_user = (output_row == 12'd0) && (output_column == 10'd0);
@@ -487,24 +600,24 @@ module dnr_normalizer #(
     end
   end
 
-  // Readout gearbox: a ring of eight 6-sample words. A parked row always starts at word 0 and
-  // beat 0, so beat k of the ring (k = 0..5) reads samples 8k .. 8k+7 from fixed places. The
-  // beat is kept one-hot, so the FIFO's write data is an AND-OR of flops.
+  // Readout gearbox: a ring of 24 two-sample slots that holds the parked rows as one stream.
+  // A row's last word may be short, so a word is written into the next one to three slots. Rows
+  // are whole beats long, so beat k (k = 0..5) always reads slots 4k .. 4k+3. The write slot and
+  // the beat are kept one-hot, so the FIFO's write data is an AND-OR of flops.
   localparam int GEAR_BEATS = GEAR / 8;
 
-  logic [59:0] gear [GEAR_WORDS];
-  logic [2:0]  gear_write;
+  logic [19:0] gear [GEAR_SLOTS];
+  logic [GEAR_SLOTS-1:0] gear_write;
   logic [GEAR_BEATS-1:0] gear_beat;
   logic [5:0]  gear_used;
   logic [9:0]  gear_sample [8];
   logic [9:0]  gear_column;
+  logic [11:0] gear_row;
   logic        gear_last;
   logic        read_active;
   logic [11:0] readout_row;
   logic [9:0]  readout_macro;
-  logic        readout_final;
   logic        readout_freed;
-  logic        readout_passed;
   logic        return_valid;
   logic [59:0] return_data;
   logic [2:0]  return_count;
@@ -513,14 +626,14 @@ module dnr_normalizer #(
     for (int i = 0; i < 8; i++) begin
       gear_sample[i] = 10'd0;
       for (int k = 0; k < GEAR_BEATS; k++) begin
-        gear_sample[i] = gear_sample[i] | (gear[(8 * k + i) / 6][10 * ((8 * k + i) % 6) +: 10] & {10{gear_beat[k]}});
+        gear_sample[i] = gear_sample[i] | (gear[4 * k + i / 2][10 * (i % 2) +: 10] & {10{gear_beat[k]}});
       end
       gear_data_beat[10*i +: 10] = gear_sample[i];
     end
   end
 
   // The push reads only flops, since it fans out to the FIFO's write port.
-  assign gear_push = gear_active && (gear_used >= 6'd8) && (room >= 8'd8);
+  assign gear_push = gear_active && (gear_used >= 6'd8) && (held || room >= 8'd8) && !staging_write;
   assign gear_last = gear_column == width - 10'd8;
 
   always_ff @(posedge clk) begin
@@ -530,10 +643,12 @@ module dnr_normalizer #(
     end else if (stripe_start) begin
       gear_active <= 1'b1;
       gear_column <= 10'd0;
+      gear_row <= 12'd0;
     end else if (gear_push) begin
       if (gear_last) begin
         gear_column <= 10'd0;
-        if (readout_final) begin
+        gear_row <= gear_row + 12'd1;
+        if (gear_row == last_parked_row) begin
           gear_active <= 1'b0;
         end
       end else begin
@@ -542,34 +657,79 @@ module dnr_normalizer #(
     end
   end
 
-  // readout of a parked row
-  // The readout sits by the line buffer and the gearbox by the output pins, so the readout
-  // learns of each push and of each row that has passed the gearbox a cycle later.
+  // held slots
+  // Once the gearbox is within two rows of its last parked row, the beats that it still owes
+  // are known, and they are held in one step when the FIFO has room for them. From then on a
+  // gear push fills a held slot and takes no room.
+  logic [11:0] gear_rows_left;
+  logic [7:0]  owed_beats;
+  logic [7:0]  room_base;
+
+  assign gear_rows_left = last_parked_row - gear_row;
+  assign owed_beats = (gear_rows_left == 12'd0 ? {1'b0, width[9:3]} : {width[9:3], 1'b0}) - {1'b0, gear_column[9:3]};
+  assign owed = gear_active ? owed_beats[4:0] : 5'd0;
+  assign hold_now = output_active && !held
+                    && (!gear_active || (gear_rows_left <= 12'd1 && owed_beats <= 8'd30 && {3'd0, room_base[7:3]} >= owed_beats));
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_active <= 1'b0;
-      readout_row <= 12'd0;
-      readout_macro <= 10'd1;
-      readout_freed <= 1'b0;
-      readout_passed <= 1'b0;
-    end else begin
-      readout_freed <= gear_push;
-      readout_passed <= gear_push && gear_last;
-      if (stripe_start) begin
-        read_active <= 1'b1;
-        readout_row <= 12'd0;
-        readout_macro <= 10'd1;
-      end else if (readout_passed) begin
-        readout_row <= readout_row + 12'd1;
-        readout_macro <= {readout_macro[8:0], readout_macro[9]};
-        if (readout_final) begin
-          read_active <= 1'b0;
-        end
-      end
+    if (!rst_n || stripe_start) begin
+      held <= 1'b0;
+      held_left <= 5'd0;
+    end else if (hold_now) begin
+      held <= 1'b1;
+      held_left <= owed - (gear_push ? 5'd1 : 5'd0);
+    end else if (gear_push && held) begin
+      held_left <= held_left - 5'd1;
     end
-    readout_final <= readout_row == last_parked_row;
   end
 
+  // FIFO room and the flush's ready
+  // Room counts FIFO samples neither filled nor held. A beat read from the FIFO returns its room
+  // a cycle later, from a flop, because the read is decided at the output register beside the
+  // east pins. The flush's ready is a register, and both outcomes of a flush word are worked out
+  // ahead, so the accept, which comes from the store, only selects one. Words of a parked flush
+  // row need no room.
+  logic [7:0] room_held;
+  logic [7:0] room_accepted;
+  logic [9:0] accept_column;
+  logic       accept_parking;
+  logic       accept_row_end;
+  logic       ready_held;
+  logic       ready_accepted;
+
+  assign room_base = room + (room_freed ? 8'd8 : 8'd0);
+  assign room_held = room_base - ((gear_push && !held && !hold_now) ? 8'd8 : 8'd0) - (hold_now ? {owed, 3'd0} : 8'd0);
+  assign room_accepted = room_held - {6'd0, flush_count};
+  assign accept_row_end = accept_column + {8'd0, flush_count} >= width;
+  assign ready_held = (flush_kept <= 3'd3) && ((park_flush && accept_parking) || ((held || hold_now) && room_held >= 8'd3));
+  assign ready_accepted = (flush_used_accepted <= 3'd3)
+                          && ((park_flush && accept_parking && !accept_row_end) || ((held || hold_now) && room_accepted >= 8'd3));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_freed <= 1'b0;
+      room <= 8'(FIFO_SAMPLES);
+      flush_ready <= 1'b1;
+    end else begin
+      room_freed <= fifo_read;
+      room <= (flush_accept && !(park_flush && accept_parking)) ? room_accepted : room_held;
+      flush_ready <= flush_accept ? ready_accepted : ready_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stripe_start) begin
+      accept_column <= 10'd0;
+      accept_parking <= 1'b1;
+    end else if (flush_accept && accept_parking) begin
+      accept_column <= accept_column + {8'd0, flush_count};
+      accept_parking <= !accept_row_end;
+    end
+  end
+
+  // readout of a parked row
+  // The readout sits by the line buffer and the gearbox by the output pins, so the readout
+  // learns of each push a cycle later. It moves to the next row with the last word's request.
   logic [6:0]  read_word;
   logic [9:0]  read_column;
   logic [9:0]  return_column;
@@ -582,6 +742,7 @@ module dnr_normalizer #(
   logic        gear_load;
   logic [59:0] gear_data;
   logic [2:0]  gear_samples;
+  logic        read_row_end;
 
   logic [11:0] source_row;
   logic [6:0]  source_words;
@@ -593,8 +754,8 @@ module dnr_normalizer #(
 
   // The credit counts the ring's samples that are neither held nor asked for. A push frees 8,
   // which always covers the next word, so the request needs no sum.
-  assign read_request = read_active && (read_column < width) && read_parked
-                        && (readout_freed || (credit >= 6'd6));
+  assign read_request = read_active && read_parked && (readout_freed || (credit >= 6'd6));
+  assign read_row_end = read_column + 10'd6 >= width;
   assign return_last = return_column + 10'd6 >= width;
   assign return_samples = return_last ? 3'(width - return_column) : 3'd6;
 
@@ -611,17 +772,39 @@ module dnr_normalizer #(
       park_rd_done <= park_rd_data_valid && return_last;
       credit <= credit + (readout_freed ? 6'd8 : 6'd0) - (read_request ? 6'd6 : 6'd0)
                 + (return_valid ? 6'd6 - {3'd0, return_count} : 6'd0);
-      if (stripe_start || readout_passed) begin
+      if (stripe_start) begin
         read_word <= 7'd0;
         read_column <= 10'd0;
         return_column <= 10'd0;
       end else begin
         if (read_request) begin
-          read_word <= read_word + 7'd1;
-          read_column <= read_column + 10'd6;
+          read_word <= read_row_end ? 7'd0 : read_word + 7'd1;
+          read_column <= read_row_end ? 10'd0 : read_column + 10'd6;
         end
         if (park_rd_data_valid) begin
-          return_column <= return_column + 10'd6;
+          return_column <= return_last ? 10'd0 : return_column + 10'd6;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      readout_row <= 12'd0;
+      readout_macro <= 10'd1;
+      readout_freed <= 1'b0;
+    end else begin
+      readout_freed <= gear_push;
+      if (stripe_start) begin
+        read_active <= 1'b1;
+        readout_row <= 12'd0;
+        readout_macro <= 10'd1;
+      end else if (read_request && read_row_end) begin
+        readout_row <= readout_row + 12'd1;
+        readout_macro <= {readout_macro[8:0], readout_macro[9]};
+        if (readout_row == last_parked_row) begin
+          read_active <= 1'b0;
         end
       end
     end
@@ -658,19 +841,28 @@ module dnr_normalizer #(
     end
   end
 
+  // A word of 2, 4 or 6 samples fills 1, 2 or 3 slots.
+  logic [1:0] gear_pieces;
+
+  assign gear_pieces = gear_samples[2:1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gear_used <= 6'd0;
-      gear_write <= 3'd0;
+      gear_write <= GEAR_SLOTS'(1);
       gear_beat <= GEAR_BEATS'(1);
     end else begin
       gear_used <= gear_kept + (gear_load ? {3'd0, gear_samples} : 6'd0);
-      if (stripe_start || (gear_push && gear_last)) begin
-        gear_write <= 3'd0;
+      if (stripe_start) begin
+        gear_write <= GEAR_SLOTS'(1);
         gear_beat <= GEAR_BEATS'(1);
       end else begin
         if (gear_load) begin
-          gear_write <= gear_write + 3'd1;
+          case (gear_pieces)
+            2'd1:    gear_write <= {gear_write[GEAR_SLOTS-2:0], gear_write[GEAR_SLOTS-1]};
+            2'd2:    gear_write <= {gear_write[GEAR_SLOTS-3:0], gear_write[GEAR_SLOTS-1:GEAR_SLOTS-2]};
+            default: gear_write <= {gear_write[GEAR_SLOTS-4:0], gear_write[GEAR_SLOTS-1:GEAR_SLOTS-3]};
+          endcase
         end
         if (gear_push) begin
           gear_beat <= {gear_beat[GEAR_BEATS-2:0], gear_beat[GEAR_BEATS-1]};
@@ -679,9 +871,18 @@ module dnr_normalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gear_load) begin
-      gear[gear_write] <= gear_data;
+  // Slot s takes piece j of the word when the write slot is s - j.
+  for (genvar slot = 0; slot < GEAR_SLOTS; slot++) begin : g_gear
+    always_ff @(posedge clk) begin
+      if (gear_load) begin
+        if (gear_write[slot]) begin
+          gear[slot] <= gear_data[19:0];
+        end else if (gear_write[(slot + GEAR_SLOTS - 1) % GEAR_SLOTS] && gear_pieces >= 2'd2) begin
+          gear[slot] <= gear_data[39:20];
+        end else if (gear_write[(slot + GEAR_SLOTS - 2) % GEAR_SLOTS] && gear_pieces == 2'd3) begin
+          gear[slot] <= gear_data[59:40];
+        end
+      end
     end
   end
 
@@ -756,12 +957,12 @@ module dnr_normalizer #(
       assert (!(drain_in[0] && (!head_free[0] || tail_valid[0]) && norm_drain_count > 4'(TAIL))
               && !(drain_in[1] && (!head_free[1] || tail_valid[1]) && norm_drain_count > 4'(TAIL)))
         else $error("wide drain while the head is busy");
-      assert (!(fifo_write && fifo_rows_used == 5'(FIFO_ROWS) && !fifo_read))
+      assert (!(gear_push && fifo_rows_used == 5'(FIFO_ROWS) && !fifo_read))
         else $error("output FIFO overflow");
       assert (gear_used <= 6'(GEAR) && credit <= 6'(GEAR))
         else $error("readout gearbox overflow");
-      assert (!(gear_push && staging_write))
-        else $error("flush and gearbox write the FIFO together");
+      assert (!(drain_write[0] && flush_write[0]) && !(drain_write[1] && flush_write[1]))
+        else $error("flush and drain park on one port together");
       assert (room <= 8'(FIFO_SAMPLES))
         else $error("credit count out of range");
     end
