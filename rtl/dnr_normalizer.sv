@@ -251,6 +251,7 @@ module dnr_normalizer #(
   // beats, at a second pointer that starts past the slots held for the beats that the gearbox
   // still owes. The FIFO is read in the same order, so a direct beat waits until the gearbox
   // has filled every held slot. The staging row has the write port first, and the gearbox waits.
+  // The next stripe's gearbox starts at the direct pointer.
   logic [9:0]  staging [8];
   logic [2:0]  staging_used;
   logic [9:0]  combined [10];
@@ -305,7 +306,9 @@ module dnr_normalizer #(
       direct_rows_used <= 5'd0;
     end else begin
       staging_used <= combined_used[2:0];
-      if (gear_push) begin
+      if (stripe_start && held) begin
+        fifo_write_row <= direct_write_row;
+      end else if (gear_push) begin
         fifo_write_row <= (fifo_write_row == 5'(FIFO_ROWS - 1)) ? 5'd0 : fifo_write_row + 5'd1;
       end
       if (hold_now) begin

@@ -72,6 +72,7 @@ module front_tb;
   logic [59:0]  park_rd_data;
   logic         park_rd_data_valid;
   logic         park_rd_done;
+  logic [2*12-1:0] park_next_row;
   logic         qp_request_valid;
   logic         qp_request_ready;
   logic [11:0]  qp_request_r0;
@@ -110,7 +111,7 @@ module front_tb;
     .s_axis_pix_tuser (pix_tuser), .s_axis_pix_tlast (pix_tlast), .s_axis_pix_tready (pix_tready),
     .start_enable (start_enable), .stripe_busy (stripe_busy),
     .pending_width (pending_width), .pending_height (pending_height),
-    .stripe_width (stripe_width), .stripe_height (stripe_height),
+    .stripe_width (stripe_width),
     .first_beat (first_beat), .pix_error (pix_error),
     .fetch_read_enable (fetch_read_enable), .fetch_read_word (fetch_read_word),
     .fetch_read_data (fetch_read_data), .fetch_released_rows (fetch_released_rows),
@@ -118,7 +119,7 @@ module front_tb;
     .park_wr_valid (park_wr_valid), .park_wr_row (park_wr_row), .park_wr_macro (park_wr_macro),
     .park_wr_word (park_wr_word), .park_wr_data (park_wr_data), .park_rd_valid (park_rd_valid),
     .park_rd_row (park_rd_row), .park_rd_macro (park_rd_macro), .park_rd_word (park_rd_word),
-    .park_rd_data (park_rd_data),
+    .park_next_row (park_next_row), .park_rd_data (park_rd_data),
     .park_rd_data_valid (park_rd_data_valid), .park_rd_done (park_rd_done)
   );
 
@@ -376,6 +377,7 @@ module front_tb;
   // Both rows of a pass are parked word by word, 50 cycles behind the batch that completes the
   // word, while the fetch still reads later words of the same macros. Rows are read back in
   // raster order with up to 8 words in flight, and park_rd_done follows the row's last word.
+  // park_next_row gives each port's next row once a row's last word has been written.
   // Requests skip random cycles, so that they meet the fetch in every phase of its batch.
   typedef struct {
     int row;
@@ -400,6 +402,8 @@ module front_tb;
   int shortest_latency;
   int longest_latency;
   bit released_by_readout [MAX_HEIGHT_ROWS];
+  int words_read_out [MAX_HEIGHT_ROWS];
+  bit fully_parked [MAX_HEIGHT_ROWS];
 
   function automatic logic [59:0] park_pattern(int row, int word);
     return {row[11:0], word[6:0], 41'(row * 977 + word * 131 + 5)};
@@ -422,7 +426,12 @@ module front_tb;
       pending_times.delete();
       shortest_latency = 1 << 30;
       longest_latency = 0;
-      for (int r = 0; r < MAX_HEIGHT_ROWS; r++) released_by_readout[r] = 1'b0;
+      for (int r = 0; r < MAX_HEIGHT_ROWS; r++) begin
+        released_by_readout[r] = 1'b0;
+        words_read_out[r] = 0;
+        fully_parked[r] = 1'b0;
+      end
+      park_next_row <= {12'd1, 12'd0};
     end else begin
       bit row_finished;
       row_finished = 1'b0;
@@ -442,6 +451,10 @@ module front_tb;
 
       // parking, one word a cycle on each port
       for (int port = 0; port < 2; port++) begin
+        if (park_wr_valid[port] && int'(park_wr_word[7*port +: 7]) == words_per_row - 1) begin
+          park_next_row[12*port +: 12] <= park_wr_row[12*port +: 12] + 12'd2;
+          fully_parked[park_wr_row[12*port +: 12]] = 1'b1;
+        end
         if (park_jobs[port].size() > 0 && park_jobs[port][0].ready_time <= cycle) begin
           park_job_t job;
           job = park_jobs[port].pop_front();
@@ -465,6 +478,7 @@ module front_tb;
           if (cycle - pending_times[0] > longest_latency) longest_latency = cycle - pending_times[0];
           void'(pending_times.pop_front());
           readout_checked++;
+          words_read_out[key / 128]++;
           in_flight--;
           if (park_rd_data != park_pattern(key / 128, key % 128)) begin
             fail($sformatf("readout of row %0d word %0d: %h", key / 128, key % 128, park_rd_data));
@@ -499,13 +513,17 @@ module front_tb;
     end
   end
 
-  // An input row takes the macro of row R - 10 only after that row was read out.
+  // An input word takes the macro of row R - 10 only once that row is parked to its end and
+  // the same word has been read out.
   always @(posedge clk) begin
     if (rst_n && u_line_buffer.write_valid) begin
       int row;
+      int word;
       row = int'(written_rows);
-      if (row >= 10 && row - 10 <= height - 7 && !released_by_readout[row - 10]) begin
-        fail($sformatf("input row %0d written before row %0d was read out", row, row - 10));
+      word = int'(u_line_buffer.write_word);
+      if (row >= 10 && row - 10 <= height - 7 && (!fully_parked[row - 10] || words_read_out[row - 10] <= word)) begin
+        fail($sformatf("input row %0d word %0d written before row %0d was parked and read out there", row, word,
+                       row - 10));
       end
     end
   end

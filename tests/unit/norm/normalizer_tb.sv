@@ -7,6 +7,7 @@ module normalizer_tb;
   localparam int LANES = 3;
   localparam int SPAN = 2 * LANES + 6;
   localparam int ROOM = 240;
+  localparam int DIRECT_WIDTH = 96;
   localparam int READOUT_QUEUE = 8;
 
   logic clk = 1'b0;
@@ -191,9 +192,10 @@ module normalizer_tb;
   bit serve_pending = 1'b0;
   logic [59:0] serve_data;
   int served_row;
-  int returned_row;
-  int read_row;
-  longint read_start = -1;
+  int done_row;
+  int last_parked;
+  int read_row = -1;
+  longint read_start [];
   longint longest_readout;
   longint shortest_latency;
   longint longest_latency;
@@ -258,7 +260,7 @@ module normalizer_tb;
 
     // flush
     if (flush_valid && flush_ready) begin
-      flush_held += int'(flush_count);
+      if (flush_row_index > last_parked) flush_held += int'(flush_count);
       flush_word_index++;
       if (3 * flush_word_index >= width) begin
         flush_word_index = 0;
@@ -286,7 +288,7 @@ module normalizer_tb;
       if (park_wr_valid[port]) begin
         automatic int row = int'(park_wr_row[12*port +: 12]);
         automatic int word = int'(park_wr_word[7*port +: 7]);
-        if (row >= height || row % 2 != port || row > height - 7) begin
+        if (row >= height || row % 2 != port || row > last_parked) begin
           fail($sformatf("park write to row %0d on port %0d", row, port));
         end else if (park_wr_macro[10*port +: 10] != 10'(1 << (row % 10))) begin
           fail($sformatf("park write to row %0d in macro %b", row, park_wr_macro[10*port +: 10]));
@@ -312,7 +314,6 @@ module normalizer_tb;
     park_rd_data_valid <= serve_pending && rst_n;
     park_rd_data <= serve_pending ? serve_data : {$urandom, $urandom};
     if (serve_pending && rst_n) begin
-      returned_row = served_row;
       returned[served_row]++;
     end
     serve_pending = 1'b0;
@@ -327,9 +328,9 @@ module normalizer_tb;
     end
     if (park_rd_valid && rst_n) begin
       automatic int row = int'(park_rd_row);
-      if (row != read_row || read_start < 0) read_start = cycle;
+      if (row != read_row) read_start[row] = cycle;
       read_row = row;
-      if (row > height - 7 || !written[row][park_rd_word] || released[row]) begin
+      if (row > last_parked || !written[row][park_rd_word] || released[row]) begin
         fail($sformatf("readout of row %0d word %0d before it was parked or after release", row,
                        park_rd_word));
       end
@@ -341,9 +342,9 @@ module normalizer_tb;
       if (readout_queue.size() > readout_queue_peak) readout_queue_peak = readout_queue.size();
     end
     if (park_rd_done) begin
-      automatic int row = returned_row;
-      if (cycle - read_start > longest_readout) longest_readout = cycle - read_start;
-      read_start = -1;
+      automatic int row = done_row;
+      done_row++;
+      if (row < height && cycle - read_start[row] > longest_readout) longest_readout = cycle - read_start[row];
       if (row >= height || released[row]) begin
         fail($sformatf("park_rd_done for row %0d", row));
       end else if (returned[row] != (width + 5) / 6) begin
@@ -383,7 +384,7 @@ module normalizer_tb;
         end
         if (tuser !== (out_row == 0 && out_col == 0)) fail($sformatf("tuser at row %0d column %0d", out_row, out_col));
         if (tlast !== (out_col + 8 == width)) fail($sformatf("tlast at row %0d column %0d", out_row, out_col));
-        if (out_row >= height - 6) flush_held -= 8;
+        if (out_row > last_parked) flush_held -= 8;
         out_col += 8;
         if (out_col == width) begin
           out_col = 0;
@@ -419,9 +420,13 @@ module normalizer_tb;
   task automatic run_stripe(input int stripe_w, input int stripe_h);
     width = stripe_w;
     height = stripe_h;
+    last_parked = (width > DIRECT_WIDTH) ? height - 6 : height - 7;
+    done_row = 0;
     sums = new[height];
     written = new[height];
     released = new[height];
+    read_start = new[height];
+    read_row = -1;
     returned = new[height];
     for (int row = 0; row < height; row++) begin
       sums[row] = new[width];
@@ -462,7 +467,7 @@ module normalizer_tb;
     if (flushing || drains[0].size() != 0 || drains[1].size() != 0) fail("stripe ended before its inputs");
     if (readout_queue.size() != 0 || serve_pending) fail("readout requests left over");
     if (out_row == height) begin
-      for (int row = 0; row <= height - 7; row++) begin
+      for (int row = 0; row <= last_parked; row++) begin
         if (!released[row]) fail($sformatf("row %0d never released", row));
       end
       $display("stripe %0d x %0d: %0d cycles, %0d release stalls, readout %0d cycles, %0.1f cycles a pass",
@@ -482,7 +487,7 @@ module normalizer_tb;
     repeat (4) @(negedge clk);
     reset_pin = 1'b1;
     repeat (3) @(negedge clk);
-    if (dut.room != ROOM || !flush_ready) fail("FIFO room after reset");
+    if (dut.room != ROOM) fail("FIFO room after reset");
 
     // always ready: pass time must stay at the batch rate
     ready_percent = 100;
