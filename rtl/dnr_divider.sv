@@ -12,6 +12,8 @@ module dnr_divider #(
   input  logic [33:0]         in_sum,
   output logic                out_valid,
   output logic [TAG_BITS-1:0] out_tag,
+  output logic                next_valid,
+  output logic [TAG_BITS-1:0] next_tag,
   output logic [9:0]          out_sample
 );
 
@@ -115,5 +117,7 @@ module dnr_divider #(
 
   assign out_valid = valid[STAGES-1];
   assign out_tag = tag[STAGES-1];
+  assign next_valid = valid[STAGES-2];
+  assign next_tag = tag[STAGES-2];
 
 endmodule

@@ -217,6 +217,8 @@ module dnr_normalizer #(
   logic [33:0] divide_sum [2];
   logic        result_valid [2];
   logic        result_park [2];
+  logic        ahead_valid [2];
+  logic        ahead_park [2];
   logic [9:0]  result [2];
 
   always_ff @(posedge clk) begin
@@ -242,6 +244,8 @@ module dnr_normalizer #(
       .in_sum    (divide_sum[unit]),
       .out_valid (result_valid[unit]),
       .out_tag   (result_park[unit]),
+      .next_valid(ahead_valid[unit]),
+      .next_tag  (ahead_park[unit]),
       .out_sample(result[unit])
     );
   end
@@ -250,8 +254,9 @@ module dnr_normalizer #(
   // The gearbox writes the parked rows' beats in order, and the staging row the direct flush
   // beats, at a second pointer that starts past the slots held for the beats that the gearbox
   // still owes. The FIFO is read in the same order, so a direct beat waits until the gearbox
-  // has filled every held slot. The staging row has the write port first, and the gearbox waits.
-  // The next stripe's gearbox starts at the direct pointer.
+  // has filled every held slot. The staging row has the write port first: the gearbox waits in
+  // any cycle in which the samples leaving the dividers next could fill the staging row. The next
+  // stripe's gearbox starts at the direct pointer.
   logic [9:0]  staging [8];
   logic [2:0]  staging_used;
   logic [9:0]  combined [10];
@@ -264,7 +269,7 @@ module dnr_normalizer #(
   logic [79:0] fifo [FIFO_ROWS];
   logic [4:0]  fifo_write_row;
   logic [4:0]  direct_write_row;
-  logic [4:0]  write_row;
+  logic        staging_due;
   logic [FIFO_ROWS-1:0] fifo_read_select;
   logic [4:0]  fifo_rows_used;
   logic [4:0]  direct_rows_used;
@@ -294,11 +299,11 @@ module dnr_normalizer #(
 
   assign held_end = {1'b0, fifo_write_row} + {1'b0, owed};
   assign staging_write = combined_used >= 4'd8;
-  assign write_row = staging_write ? direct_write_row : fifo_write_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staging_used <= 3'd0;
+      staging_due <= 1'b0;
       fifo_write_row <= 5'd0;
       direct_write_row <= 5'd0;
       fifo_read_select <= FIFO_ROWS'(1);
@@ -306,6 +311,8 @@ module dnr_normalizer #(
       direct_rows_used <= 5'd0;
     end else begin
       staging_used <= combined_used[2:0];
+      staging_due <= {1'b0, combined_used[2:0]} + ((ahead_valid[0] && !ahead_park[0]) ? 4'd1 : 4'd0)
+                     + ((ahead_valid[1] && !ahead_park[1]) ? 4'd1 : 4'd0) >= 4'd8;
       if (stripe_start && held) begin
         fifo_write_row <= direct_write_row;
       end else if (gear_push) begin
@@ -328,9 +335,11 @@ module dnr_normalizer #(
     for (int i = 0; i < 8; i++) begin
       staging[i] <= staging_write ? ((i < 2) ? combined[i + 8] : staging[i]) : combined[i];
     end
-    if (gear_push || staging_write) begin
-      for (int i = 0; i < 8; i++) begin
-        fifo[write_row][10*i +: 10] <= staging_write ? combined[i] : gear_data_beat[10*i +: 10];
+    for (int row = 0; row < FIFO_ROWS; row++) begin
+      if ((gear_push && fifo_write_row == 5'(row)) || (staging_write && direct_write_row == 5'(row))) begin
+        for (int i = 0; i < 8; i++) begin
+          fifo[row][10*i +: 10] <= gear_push ? gear_data_beat[10*i +: 10] : combined[i];
+        end
       end
     end
   end
@@ -346,6 +355,7 @@ module dnr_normalizer #(
   logic        flush_parking;
   logic        parking_now;
   logic        to_packer [2];
+  logic        flush_pack_at_end;
   logic        flush_started;
   logic [11:0] flush_pack_row;
   logic [9:0]  flush_pack_macro;
@@ -370,7 +380,7 @@ module dnr_normalizer #(
   assign flush_sample[1] = result_valid[1] && !result_park[1];
   assign parking_now = flush_parking && park_flush;
   assign to_packer[0] = flush_sample[0] && parking_now;
-  assign to_packer[1] = flush_sample[1] && parking_now && !(flush_sample[0] && flush_pack_column == width - 10'd1);
+  assign to_packer[1] = flush_sample[1] && parking_now && !(flush_sample[0] && flush_pack_at_end);
   assign to_fifo[0] = flush_sample[0] && !to_packer[0];
   assign to_fifo[1] = flush_sample[1] && !to_packer[1];
 
@@ -423,6 +433,7 @@ module dnr_normalizer #(
   always_ff @(posedge clk) begin
     if (!rst_n || stripe_start) begin
       flush_parking <= 1'b1;
+      flush_pack_at_end <= 1'b0;
       flush_started <= 1'b0;
       flush_pack_column <= 10'd0;
       flush_pack_slot <= 3'd0;
@@ -430,6 +441,7 @@ module dnr_normalizer #(
       flush_pack_data <= 60'd0;
     end else if (to_packer[0]) begin
       flush_parking <= !flush_emit_last;
+      flush_pack_at_end <= flush_column_next == width - 10'd1;
       flush_started <= 1'b1;
       flush_pack_column <= flush_column_next;
       flush_pack_slot <= flush_slot_next;
@@ -636,7 +648,7 @@ module dnr_normalizer #(
   end
 
   // The push reads only flops, since it fans out to the FIFO's write port.
-  assign gear_push = gear_active && (gear_used >= 6'd8) && (held || room >= 8'd8) && !staging_write;
+  assign gear_push = gear_active && (gear_used >= 6'd8) && (held || room >= 8'd8) && !staging_due;
   assign gear_last = gear_column == width - 10'd8;
 
   always_ff @(posedge clk) begin
@@ -663,16 +675,29 @@ module dnr_normalizer #(
   // held slots
   // Once the gearbox is within two rows of its last parked row, the beats that it still owes
   // are known, and they are held in one step when the FIFO has room for them. From then on a
-  // gear push fills a held slot and takes no room.
-  logic [11:0] gear_rows_left;
+  // gear push fills a held slot and takes no room. The owed count and the row test are
+  // registers, worked out from the gearbox's next row and column.
+  logic [9:0]  gear_column_next;
+  logic [11:0] gear_row_next;
+  logic [11:0] gear_rows_next;
+  logic [7:0]  owed_next;
   logic [7:0]  owed_beats;
+  logic        near_end;
   logic [7:0]  room_base;
 
-  assign gear_rows_left = last_parked_row - gear_row;
-  assign owed_beats = (gear_rows_left == 12'd0 ? {1'b0, width[9:3]} : {width[9:3], 1'b0}) - {1'b0, gear_column[9:3]};
+  assign gear_column_next = (stripe_start || (gear_push && gear_last)) ? 10'd0 : gear_push ? gear_column + 10'd8 : gear_column;
+  assign gear_row_next = stripe_start ? 12'd0 : gear_row + ((gear_push && gear_last) ? 12'd1 : 12'd0);
+  assign gear_rows_next = last_parked_row - gear_row_next;
+  assign owed_next = (gear_rows_next == 12'd0 ? {1'b0, width[9:3]} : {width[9:3], 1'b0}) - {1'b0, gear_column_next[9:3]};
+
+  always_ff @(posedge clk) begin
+    owed_beats <= owed_next;
+    near_end <= gear_rows_next <= 12'd1;
+  end
+
   assign owed = gear_active ? owed_beats[4:0] : 5'd0;
   assign hold_now = output_active && !held
-                    && (!gear_active || (gear_rows_left <= 12'd1 && owed_beats <= 8'd30 && {3'd0, room_base[7:3]} >= owed_beats));
+                    && (!gear_active || (near_end && owed_beats <= 8'd30 && {3'd0, room[7:3]} >= owed_beats));
 
   always_ff @(posedge clk) begin
     if (!rst_n || stripe_start) begin
@@ -701,12 +726,17 @@ module dnr_normalizer #(
   logic       ready_accepted;
 
   assign room_base = room + (room_freed ? 8'd8 : 8'd0);
-  assign room_held = room_base - ((gear_push && !held && !hold_now) ? 8'd8 : 8'd0) - (hold_now ? {owed, 3'd0} : 8'd0);
+  // The accepted outcome compares the held room against 3 more than the word's count, so that the
+  // count from the store meets no subtraction.
+  logic room_after_word;
+
+  assign room_held = room_base - (hold_now ? {owed, 3'd0} : (gear_push && !held) ? 8'd8 : 8'd0);
   assign room_accepted = room_held - {6'd0, flush_count};
   assign accept_row_end = accept_column + {8'd0, flush_count} >= width;
+  assign room_after_word = flush_count == 2'd1 ? room_held >= 8'd4 : flush_count == 2'd2 ? room_held >= 8'd5 : room_held >= 8'd6;
   assign ready_held = (flush_kept <= 3'd3) && ((park_flush && accept_parking) || ((held || hold_now) && room_held >= 8'd3));
   assign ready_accepted = (flush_used_accepted <= 3'd3)
-                          && ((park_flush && accept_parking && !accept_row_end) || ((held || hold_now) && room_accepted >= 8'd3));
+                          && ((park_flush && accept_parking && !accept_row_end) || ((held || hold_now) && room_after_word));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -434,10 +434,12 @@ module normalizer_tb;
       for (int col = 0; col < width; col++) sums[row][col] = random_sum();
     end
 
+    // The fetch holds the geometry from the cycle before stripe_start.
     @(negedge clk);
-    stripe_start = 1'b1;
     stripe_width = 10'(width);
     stripe_height = 12'(height);
+    @(negedge clk);
+    stripe_start = 1'b1;
     @(negedge clk);
     stripe_start = 1'b0;
 
