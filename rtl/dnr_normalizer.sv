@@ -627,7 +627,7 @@ module dnr_normalizer #(
   logic [5:0]  gear_used;
   logic [9:0]  gear_sample [8];
   logic [9:0]  gear_column;
-  logic [11:0] gear_row;
+  logic [11:0] rows_after;
   logic        gear_last;
   logic        read_active;
   logic [11:0] readout_row;
@@ -658,12 +658,10 @@ module dnr_normalizer #(
     end else if (stripe_start) begin
       gear_active <= 1'b1;
       gear_column <= 10'd0;
-      gear_row <= 12'd0;
     end else if (gear_push) begin
       if (gear_last) begin
         gear_column <= 10'd0;
-        gear_row <= gear_row + 12'd1;
-        if (gear_row == last_parked_row) begin
+        if (rows_after == 12'd0) begin
           gear_active <= 1'b0;
         end
       end else begin
@@ -673,26 +671,30 @@ module dnr_normalizer #(
   end
 
   // held slots
-  // Once the gearbox is within two rows of its last parked row, the beats that it still owes
-  // are known, and they are held in one step when the FIFO has room for them. From then on a
-  // gear push fills a held slot and takes no room. The owed count and the row test are
-  // registers, worked out from the gearbox's next row and column.
-  logic [9:0]  gear_column_next;
-  logic [11:0] gear_row_next;
-  logic [11:0] gear_rows_next;
-  logic [7:0]  owed_next;
+  // Once the gearbox is on one of the last two parked rows, the beats that it still owes are
+  // known, and they are held in one step when the FIFO has room for them. From then on a gear
+  // push fills a held slot and takes no room. The owed count starts at two rows' beats when the
+  // gearbox enters the second to last row and falls with each push.
   logic [7:0]  owed_beats;
   logic        near_end;
   logic [7:0]  room_base;
 
-  assign gear_column_next = (stripe_start || (gear_push && gear_last)) ? 10'd0 : gear_push ? gear_column + 10'd8 : gear_column;
-  assign gear_row_next = stripe_start ? 12'd0 : gear_row + ((gear_push && gear_last) ? 12'd1 : 12'd0);
-  assign gear_rows_next = last_parked_row - gear_row_next;
-  assign owed_next = (gear_rows_next == 12'd0 ? {1'b0, width[9:3]} : {width[9:3], 1'b0}) - {1'b0, gear_column_next[9:3]};
-
   always_ff @(posedge clk) begin
-    owed_beats <= owed_next;
-    near_end <= gear_rows_next <= 12'd1;
+    if (stripe_start) begin
+      rows_after <= last_parked_row;
+      near_end <= last_parked_row <= 12'd1;
+      owed_beats <= last_parked_row == 12'd0 ? {1'b0, width[9:3]} : {width[9:3], 1'b0};
+    end else if (gear_push) begin
+      if (gear_last) begin
+        rows_after <= rows_after - 12'd1;
+      end
+      if (near_end) begin
+        owed_beats <= owed_beats - 8'd1;
+      end else if (gear_last && rows_after == 12'd2) begin
+        near_end <= 1'b1;
+        owed_beats <= {width[9:3], 1'b0};
+      end
+    end
   end
 
   assign owed = gear_active ? owed_beats[4:0] : 5'd0;
