@@ -76,7 +76,8 @@
       "+test=reset_core +seed=9",
       "+test=reset_cfg +seed=10",
       "+test=reset_both +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=narrow,statistics +seed=12"
+      "+test=narrow,statistics +seed=12",
+      "+test=pass_rate +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

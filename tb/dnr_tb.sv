@@ -610,6 +610,12 @@ module dnr_tb;
   bit burst_ready = 0;
   int burst_left = 0;
   longint sink_ready_cycles = 0;
+  // output beat cycles, and the sink's ready in every cycle, for test_sink_rate
+  bit record_beats = 0;
+  longint beat_cycles[$];
+  bit record_ready = 0;
+  longint ready_start = 0;
+  bit ready_log[$];
   Job current_job = null;
   int beat_index = 0;
   bit current_lost = 0;
@@ -779,6 +785,7 @@ module dnr_tb;
 
     beat_index++;
     output_samples += 8;
+    if (record_beats) beat_cycles.push_back(core_cycle);
     foreach (current_job.candidates[i]) begin
       if (current_job.candidates[i].alive && current_job.candidates[i].beats() == beat_index) begin
         current_job.finished = 1;
@@ -894,6 +901,10 @@ module dnr_tb;
 
     // sink
     if (m_axis_pix_tready) sink_ready_cycles++;
+    if (record_ready) begin
+      if (ready_log.size() == 0) ready_start = core_cycle;
+      ready_log.push_back(m_axis_pix_tready);
+    end
     if (sink_bursts) begin
       if (burst_left == 0) begin
         burst_ready = !burst_ready;
@@ -1078,6 +1089,7 @@ module dnr_tb;
       "statistics": test_statistics();
       "zero_thresholds": test_zero_thresholds();
       "sink_rate": test_sink_rate();
+      "pass_rate": test_pass_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

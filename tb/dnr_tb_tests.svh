@@ -1498,10 +1498,32 @@ function automatic longint sink_rate_bound(Job job, int width, int height, real 
   return job.first_output_cycle - job.accepted_cycle + 1 + longint'(1.05 * (rows + flush));
 endfunction
 
+// Cycles an ideal block would take behind the recorded ready pattern: it makes each beat when the
+// always-ready stripe made it, counted from its own first input beat, and holds any number of beats.
+// A sink ready in bursts can bunch its ready cycles so that no block reaches the bound at the sink's
+// average rate, so the bursty stripe is judged against this block instead.
+function automatic longint ideal_block_cycles(Job job, longint log_start, longint always_accepted);
+  longint t;
+  longint taken;
+  taken = -1;
+  t = job.accepted_cycle;
+  foreach (beat_cycles[k]) begin
+    longint made;
+    made = job.accepted_cycle + beat_cycles[k] - always_accepted;
+    if (t < made) t = made;
+    while (t - log_start < ready_log.size() && !ready_log[t - log_start]) t++;
+    if (t - log_start >= ready_log.size()) return -1;
+    taken = t;
+    t++;
+  end
+  return taken - job.accepted_cycle + 1;
+endfunction
+
 task automatic test_sink_rate();
   // period 0 stands for the bursts, whose rate is measured over the stripe
   int periods[4] = '{5, 6, 1, 0};
   int thresholds[64];
+  longint always_accepted;
   Job job;
 
   cycle_limit = 150000;
@@ -1534,8 +1556,15 @@ task automatic test_sink_rate();
     sink = periods[i] == 1 ? "sink always ready"
          : periods[i] == 0 ? "sink ready in bursts" : $sformatf("sink ready 1 cycle in %0d", periods[i]);
     job = make_job(sink, 768, 40, PATTERN_NOISE, 0, 63);
+    beat_cycles.delete();
+    record_beats = periods[i] == 1;
+    ready_log.delete();
+    record_ready = periods[i] == 0;
     send_job(job);
     wait_finished(job);
+    record_beats = 0;
+    record_ready = 0;
+    if (periods[i] == 1) always_accepted = job.accepted_cycle;
     if (!job.finished) begin
       fail($sformatf("%s did not complete, so its rate is not known", job.describe()));
       continue;
@@ -1549,10 +1578,93 @@ task automatic test_sink_rate();
     bound = sink_rate_bound(job, 768, 40, offered);
     $display("sink_rate: %s (offers %.2f samples a cycle), 768 x 40 in %0d core cycles with the first output beat in cycle %0d, bound %0d",
              sink, offered, cycles, job.first_output_cycle - job.accepted_cycle + 1, bound);
+    if (periods[i] == 0) begin
+      longint ideal;
+      ideal = ideal_block_cycles(job, ready_start, always_accepted);
+      if (ideal < 0) begin
+        fail($sformatf("%s: the ideal block did not finish within the recorded ready pattern", job.describe()));
+        continue;
+      end
+      $display("sink_rate: %s, an ideal block behind the same pattern takes %0d core cycles, bound %0d at 2%% above it",
+               sink, ideal, ideal + ideal / 50);
+      bound = ideal + ideal / 50;
+    end
     if (cycles > bound)
-      fail($sformatf("%s: %0d core cycles from first input beat to last output beat, above the %0d that the sink's rate allows",
+      fail($sformatf("%s: %0d core cycles from first input beat to last output beat, above the %0d that the sink allows",
                      job.describe(), cycles, bound));
   end
   sink_ready_period = 0;
   sink_bursts = 0;
+endtask
+
+// ---------------------------------------------------------------------------------------------------
+// 16. Pass rate and narrow stripes, with the input always valid and the sink always ready
+// ---------------------------------------------------------------------------------------------------
+
+// Cycles from the edge that takes the first input beat to the edge that takes the last output beat,
+// one stripe from idle at threshold 0
+task automatic timed_stripe(int width, int height, output longint cycles);
+  int thresholds[64];
+  Job job;
+
+  wait_idle();
+  flat_table(thresholds, 0);
+  configure(width, height, thresholds);
+  job = make_job("timed stripe", width, height, PATTERN_NOISE, 0, 63);
+  send_job(job);
+  wait_finished(job);
+  cycles = job.finished ? job.done_cycle - job.accepted_cycle : -1;
+  if (!job.finished) fail($sformatf("%s did not complete, so its cycles are not known", job.describe()));
+endtask
+
+// Eight more passes take 8 x 8 x NB cycles once passes run back to back, and the narrow stripes take
+// no longer than the specification's figures at three lanes.
+task automatic test_pass_rate();
+  int widths[3] = '{56, 64, 72};
+  int narrow_widths[4] = '{16, 24, 48, 64};
+  int narrow_heights[4] = '{16, 16, 24, 40};
+  longint narrow_figures[4] = '{392, 438, 857, 1710};
+
+  cycle_limit = 150000;
+  pause_statistics();
+  both_reset();
+  core_cycles(6);
+  sink_ready_percent = 100;
+  sink_ready_period = 0;
+  sink_bursts = 0;
+  pixel_gap_percent = 0;
+  qp_gap_percent = 0;
+  bready_percent = 100;
+  rready_percent = 100;
+  statistics_paused = 0;
+
+  foreach (widths[i]) begin
+    longint short_stripe;
+    longint long_stripe;
+    longint batches;
+
+    batches = (widths[i] / 2 - 3 + LANES - 1) / LANES;
+    timed_stripe(widths[i], 24, short_stripe);
+    timed_stripe(widths[i], 40, long_stripe);
+    $display("pass_rate: %0d x 24 in %0d cycles, %0d x 40 in %0d, eight more passes in %0d against %0d", widths[i],
+             short_stripe, widths[i], long_stripe, long_stripe - short_stripe, 64 * batches);
+    if (long_stripe - short_stripe != 64 * batches)
+      fail($sformatf("pass_rate: eight more passes at %0d wide took %0d cycles, not %0d", widths[i],
+                     long_stripe - short_stripe, 64 * batches));
+  end
+
+  if (LANES != 3) begin
+    fail($sformatf("pass_rate: the narrow stripes' figures are for 3 lanes, not %0d", LANES));
+    return;
+  end
+  foreach (narrow_widths[i]) begin
+    longint cycles;
+
+    timed_stripe(narrow_widths[i], narrow_heights[i], cycles);
+    $display("pass_rate: %0d x %0d in %0d cycles, figure %0d", narrow_widths[i], narrow_heights[i], cycles,
+             narrow_figures[i]);
+    if (cycles > narrow_figures[i])
+      fail($sformatf("pass_rate: %0d x %0d took %0d cycles, above the figure of %0d", narrow_widths[i],
+                     narrow_heights[i], cycles, narrow_figures[i]));
+  end
 endtask

@@ -292,9 +292,10 @@ module top_tb;
     end
     repeat (20) @(posedge core_clk);
 
-    rate = real'(width * height) / real'(last_out_cycle - first_in_cycle + 1) / (real'(LANES) / 2.0);
+    // cycles from the edge that takes the first input beat to the edge that takes the last output beat
+    rate = real'(width * height) / real'(last_out_cycle - first_in_cycle) / (real'(LANES) / 2.0);
     $display("stripe %0dx%0d: %0d of %0d output beats, %0d cycles from first input to last output",
-             width, height, out_beat, pix_total, last_out_cycle - first_in_cycle + 1);
+             width, height, out_beat, pix_total, last_out_cycle - first_in_cycle);
     $display("FIGURE throughput_pct %0.2f", 100.0 * rate);
     $display("FIGURE stall_cycles %0d", u_dnr.core_stall_cycles);
     $display("FIGURE max_latency %0d", u_dnr.core_max_latency);
