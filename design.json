@@ -76,8 +76,7 @@
       "+test=reset_core +seed=9",
       "+test=reset_cfg +seed=10",
       "+test=reset_both +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=narrow,statistics +seed=12",
-      "+test=pass_rate +seed=13"
+      "+test=narrow,statistics,pass_rate +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
