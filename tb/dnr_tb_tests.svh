@@ -1556,7 +1556,7 @@ task automatic test_sink_rate();
     sink = periods[i] == 1 ? "sink always ready"
          : periods[i] == 0 ? "sink ready in bursts" : $sformatf("sink ready 1 cycle in %0d", periods[i]);
     job = make_job(sink, 768, 40, PATTERN_NOISE, 0, 63);
-    beat_cycles.delete();
+    if (periods[i] == 1) beat_cycles.delete();
     record_beats = periods[i] == 1;
     ready_log.delete();
     record_ready = periods[i] == 0;
