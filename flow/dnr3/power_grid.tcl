@@ -3,43 +3,133 @@
 # Standard cell grid
 # The rails reach the M8 and M9 mesh through M5 straps. The M9 straps are the block's supply pins.
 # Each rail's M8 and M9 straps stand at half the mesh pitch from the other rail's. The stripes
-# start from the core's corner, so the offset is taken back to the die origin.
-set mesh_offset [expr {fmod($mesh_strap_offset - $core_margin + $mesh_strap_pitch, $mesh_strap_pitch)}]
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
-    -offset [expr {$m5_strap_pitch / 4}]
-foreach layer {M8 M9} {
-    add_pdn_stripe -grid core -layer $layer -width $mesh_strap_width -pitch $mesh_strap_pitch \
-        -spacing [expr {$mesh_strap_pitch / 2 - $mesh_strap_width}] -offset $mesh_offset
-}
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch -max_rows $m5_m8_cut_rows
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+# start from the core's corner, so the offset is taken back to the die origin. Each entry of
+# feeds is a net and the x of one more M5 strap of that net.
+proc define_grids {feeds} {
+    global supply_pin_layer rail_width m5_strap_width m5_strap_pitch mesh_strap_pitch mesh_strap_width
+    global mesh_strap_offset core_margin m5_m8_cut_pitch m5_m8_cut_rows m8_m9_cut_pitch kit_macros
+    global macro_straps macro_halo hardened_blocks
+    set mesh_offset [expr {fmod($mesh_strap_offset - $core_margin + $mesh_strap_pitch, $mesh_strap_pitch)}]
+    define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+    add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+    add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+    add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
+        -offset [expr {$m5_strap_pitch / 4}]
+    foreach {net x} $feeds {
+        add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
+            -offset [expr {$x - $core_margin}] -number_of_straps 1 -nets $net
+    }
+    foreach layer {M8 M9} {
+        add_pdn_stripe -grid core -layer $layer -width $mesh_strap_width -pitch $mesh_strap_pitch \
+            -spacing [expr {$mesh_strap_pitch / 2 - $mesh_strap_width}] -offset $mesh_offset
+    }
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch -max_rows $m5_m8_cut_rows
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# SRAM macros
-# M5 straps cross every M4 supply pin of a macro and rise to the M8 mesh. A line buffer macro
-# draws about six times the current of a store macro for its area, so its straps are wider
-# and denser.
-foreach master $kit_macros {
-    lassign [dict get $macro_straps $master] width pitch
-    define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE -halo $macro_halo
-    add_pdn_stripe -grid $master -layer M5 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
-    add_pdn_connect -grid $master -layers {M4 M5}
-    add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch -max_rows $m5_m8_cut_rows
+    # SRAM macros
+    # M5 straps cross every M4 supply pin of a macro and rise to the M8 mesh. A line buffer macro
+    # draws about six times the current of a store macro for its area, so its straps are wider
+    # and denser.
+    foreach master $kit_macros {
+        lassign [dict get $macro_straps $master] width pitch
+        define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE -halo $macro_halo
+        add_pdn_stripe -grid $master -layer M5 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
+        add_pdn_connect -grid $master -layers {M4 M5}
+        add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch -max_rows $m5_m8_cut_rows
+    }
+
+    # Lanes
+    # A lane's M8 straps are its supply pins. The grid of the lanes adds no stripe of its own: it
+    # only drops vias from the top's M9 straps onto those pins, and keeps the top's M8 and M5 off
+    # the lane.
+    foreach block_name $hardened_blocks {
+        define_pdn_grid -name $block_name -macro -cells $block_name -voltage_domains CORE -halo $macro_halo
+        add_pdn_connect -grid $block_name -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+    }
 }
 
-# Lanes
-# A lane's M8 straps are its supply pins. The grid of the lanes adds no stripe of its own: it only
-# drops vias from the top's M9 straps onto those pins, and keeps the top's M8 and M5 off the lane.
-foreach block_name $hardened_blocks {
-    define_pdn_grid -name $block_name -macro -cells $block_name -voltage_domains CORE -halo $macro_halo
-    add_pdn_connect -grid $block_name -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+# Rail ends far from a strap
+# Where rows end at a macro's halo or a keep-out, the regular M5 straps fall over the macro or
+# are dropped beside its halo, so a rail can run up to a whole pitch past its last strap of one
+# net. Clock buffers legalized there read the top's worst drop on the fourth pass (VDD at the
+# west strip's edge, 3.5 um of rail, and VSS at the west end of a store pin channel, 5.4 um). Every
+# rail end that lies more than half a pitch past its net's last strap gets a strap of that net
+# just inside the row's end, found on the grid as built, which is then built again with them.
+proc rail_end_feeds {} {
+    global m5_strap_pitch m5_strap_width power_net ground_net
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set reach [expr {round($m5_strap_pitch / 2 * $dbu)}]
+    set inset [expr {round((2 * $m5_strap_width + 0.06) * $dbu)}]
+    set straps {}
+    foreach net_name [list $power_net $ground_net] {
+        set found {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+                lappend found [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+            }
+        }
+        dict set straps $net_name $found
+    }
+    set feeds [dict create]
+    set directions [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach net_name [list $power_net $ground_net] {
+            set west ""
+            set east ""
+            foreach strap [dict get $straps $net_name] {
+                lassign $strap x low high
+                if {$low > [$box yMin] || $high < [$box yMax] || $x < [$box xMin] || $x > [$box xMax]} continue
+                if {$west eq "" || $x < $west} { set west $x }
+                if {$east eq "" || $x > $east} { set east $x }
+            }
+            if {$west eq "" || $west - [$box xMin] > $reach} {
+                dict set feeds "$net_name [expr {[$box xMin] + $inset}]" 1
+                dict set directions "$net_name [expr {[$box xMin] + $inset}]" west
+            }
+            if {$east eq "" || [$box xMax] - $east > $reach} {
+                dict set feeds "$net_name [expr {[$box xMax] - $inset}]" 1
+                dict set directions "$net_name [expr {[$box xMax] - $inset}]" east
+            }
+        }
+    }
+    # A feed that would crowd another strap, or a feed of the other net at the same end, moves
+    # further into its row.
+    set centers [lsort -unique -integer [lmap strap [concat {*}[dict values $straps]] { lindex $strap 0 }]]
+    set clearance [expr {round(3 * $m5_strap_width * $dbu)}]
+    set result {}
+    foreach key [lsort -dictionary [dict keys $feeds]] {
+        lassign $key net_name x
+        set step [expr {$inset / 2}]
+        for {set tries 0} {$tries < 8} {incr tries} {
+            set crowded 0
+            foreach center $centers {
+                if {abs($center - $x) < $clearance} { set crowded 1 }
+            }
+            if {!$crowded} break
+            set x [expr {[dict get $directions $key] eq "west" ? $x + $step : $x - $step}]
+        }
+        lappend centers $x
+        lappend result $net_name [expr {double($x) / $dbu}]
+    }
+    return $result
 }
 
+define_grids {}
 pdngen
+set feeds [rail_end_feeds]
+if {[llength $feeds]} {
+    puts "power: [expr {[llength $feeds] / 2}] M5 straps added at rail ends: [join [lmap {net x} $feeds { format "%s %.3f" $net $x }] {, }]"
+    pdngen -ripup
+    pdngen -reset
+    set_voltage_domain -name CORE -power $power_net -ground $ground_net
+    define_grids $feeds
+    pdngen
+}
 
 # Lane supply pins
 # Every M8 strap of every lane must carry vias from the M9 mesh, so that no strap is left to the
