@@ -54,30 +54,60 @@ proc define_grids {feeds} {
 # Where rows end at a macro's halo or a keep-out, the regular M5 straps fall over the macro or
 # are dropped beside its halo, so a rail can run up to a whole pitch past its last strap of one
 # net. Clock buffers legalized there read the top's worst drop on the fourth pass (VDD at the
-# west strip's edge, 3.5 um of rail, and VSS at the west end of a store pin channel, 5.4 um). Every
-# rail end that lies more than half a pitch past its net's last strap gets a strap of that net
-# just inside the row's end, found on the grid as built, which is then built again with them.
+# west strip's edge, 3.5 um of rail, and VSS at the west end of a store pin channel, 5.4 um).
+# Every rail end that lies more than half a pitch past its net's last strap gets a strap of that
+# net just inside the row's end, found on the grid as built, which is then built again with them.
+# Only a strap with vias up to the M8 mesh counts: at the east strip's west edge the mesh starts
+# 0.9 um inside the rows, and the VSS strap there lost every via (PDN-0195). A new strap is moved
+# in under the mesh of its net, and clear of the other straps.
 proc rail_end_feeds {} {
-    global m5_strap_pitch m5_strap_width power_net ground_net
+    global m5_strap_pitch m5_strap_width mesh_strap_pitch power_net ground_net
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set reach [expr {round($m5_strap_pitch / 2 * $dbu)}]
     set inset [expr {round((2 * $m5_strap_width + 0.06) * $dbu)}]
     set straps {}
+    set meshes {}
+    set all_straps {}
     foreach net_name [list $power_net $ground_net] {
         set found {}
+        set mesh {}
+        set lifts [dict create]
         foreach swire [[$block findNet $net_name] getSWires] {
             foreach wire [$swire getWires] {
-                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
-                lappend found [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+                if {[$wire isVia]} {
+                    set via [$wire getBlockVia]
+                    if {$via eq "NULL"} { set via [$wire getTechVia] }
+                    if {[[$via getBottomLayer] getName] eq "M5"} {
+                        dict lappend lifts [expr {([$wire xMin] + [$wire xMax]) / 2}] [expr {([$wire yMin] + [$wire yMax]) / 2}]
+                    }
+                    continue
+                }
+                set layer [[$wire getTechLayer] getName]
+                if {$layer eq "M8"} { lappend mesh [list [$wire xMin] [$wire xMax] [expr {([$wire yMin] + [$wire yMax]) / 2}]] }
+                if {$layer ne "M5"} continue
+                set center [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                lappend all_straps [list $center [$wire yMin] [$wire yMax]]
+                lappend found [list $center [$wire yMin] [$wire yMax]]
             }
         }
-        dict set straps $net_name $found
+        # Vias may come after their strap in the wire list, so liveness is settled here.
+        set live_straps {}
+        foreach strap $found {
+            lassign $strap center low high
+            if {![dict exists $lifts $center]} continue
+            foreach y [dict get $lifts $center] {
+                if {$y >= $low && $y <= $high} { lappend live_straps [list $center $low $high]; break }
+            }
+        }
+        dict set straps $net_name $live_straps
+        dict set meshes $net_name $mesh
     }
+    set mesh_reach [expr {round($mesh_strap_pitch * $dbu)}]
     set feeds [dict create]
-    set directions [dict create]
     foreach row [$block getRows] {
         set box [$row getBBox]
+        set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
         foreach net_name [list $power_net $ground_net] {
             set west ""
             set east ""
@@ -87,33 +117,67 @@ proc rail_end_feeds {} {
                 if {$west eq "" || $x < $west} { set west $x }
                 if {$east eq "" || $x > $east} { set east $x }
             }
+            set mesh_west ""
+            set mesh_east ""
+            foreach wire [dict get $meshes $net_name] {
+                lassign $wire low high y
+                if {abs($y - $row_y) > $mesh_reach || $high < [$box xMin] || $low > [$box xMax]} continue
+                if {$mesh_west eq "" || $low < $mesh_west} { set mesh_west $low }
+                if {$mesh_east eq "" || $high > $mesh_east} { set mesh_east $high }
+            }
+            if {$mesh_west eq ""} continue
+            # Where the mesh itself stops well short of the row's end, a strap under its end
+            # would stand next to the last one and gains nothing.
+            set ends {}
             if {$west eq "" || $west - [$box xMin] > $reach} {
-                dict set feeds "$net_name [expr {[$box xMin] + $inset}]" 1
-                dict set directions "$net_name [expr {[$box xMin] + $inset}]" west
+                set x [expr {max([$box xMin], $mesh_west) + $inset}]
+                if {$west eq "" || $west - $x >= $reach / 2} { lappend ends west $x }
             }
             if {$east eq "" || [$box xMax] - $east > $reach} {
-                dict set feeds "$net_name [expr {[$box xMax] - $inset}]" 1
-                dict set directions "$net_name [expr {[$box xMax] - $inset}]" east
+                set x [expr {min([$box xMax], $mesh_east) - $inset}]
+                if {$east eq "" || $x - $east >= $reach / 2} { lappend ends east $x }
+            }
+            foreach {side x} $ends {
+                set low [$box yMin]
+                set high [$box yMax]
+                if {[dict exists $feeds "$net_name $x"]} {
+                    lassign [dict get $feeds "$net_name $x"] side low high
+                    set low [expr {min($low, [$box yMin])}]
+                    set high [expr {max($high, [$box yMax])}]
+                }
+                dict set feeds "$net_name $x" [list $side $low $high]
             }
         }
     }
+
     # A feed that would crowd another strap, or a feed of the other net at the same end, moves
-    # further into its row.
-    set centers [lsort -unique -integer [lmap strap [concat {*}[dict values $straps]] { lindex $strap 0 }]]
+    # further into its row. One within a quarter pitch of a feed of its net already taken for the
+    # same rows is left out, and so is one that finds no room.
     set clearance [expr {round(3 * $m5_strap_width * $dbu)}]
+    set step [expr {$inset / 2}]
+    set taken [dict create $power_net {} $ground_net {}]
     set result {}
     foreach key [lsort -dictionary [dict keys $feeds]] {
         lassign $key net_name x
-        set step [expr {$inset / 2}]
-        for {set tries 0} {$tries < 8} {incr tries} {
-            set crowded 0
-            foreach center $centers {
-                if {abs($center - $x) < $clearance} { set crowded 1 }
-            }
-            if {!$crowded} break
-            set x [expr {[dict get $directions $key] eq "west" ? $x + $step : $x - $step}]
+        lassign [dict get $feeds $key] side low high
+        set near 0
+        foreach other [dict get $taken $net_name] {
+            lassign $other other_x other_low other_high
+            if {$other_high > $low && $other_low < $high && abs($other_x - $x) < $reach / 2} { set near 1 }
         }
-        lappend centers $x
+        if {$near} continue
+        set crowded 1
+        for {set tries 0} {$tries < 8 && $crowded} {incr tries} {
+            set crowded 0
+            foreach strap $all_straps {
+                lassign $strap center strap_low strap_high
+                if {$strap_high >= $low && $strap_low <= $high && abs($center - $x) < $clearance} { set crowded 1 }
+            }
+            if {$crowded} { set x [expr {$side eq "west" ? $x + $step : $x - $step}] }
+        }
+        if {$crowded} continue
+        lappend all_straps [list $x 0 [[$block getDieArea] yMax]]
+        dict lappend taken $net_name [list $x $low $high]
         lappend result $net_name [expr {double($x) / $dbu}]
     }
     return $result
