@@ -116,4 +116,6 @@ dnr3 clock buffers between straps     final       -8.6      -11.0     +10.1    4
 dnr3 fourth pass, fbb285e             final       0.0       0         +10.1    5         0        18,390     ``dnr3_fourth_pass.rst``
 dnr3 fourth pass, whole sign-off      sign-off    +21.5     0         +8.9     5         0        18,390     ``dnr3_fourth_pass.rst``
 dnr3 own checks, fourth pass          own checks  +22.3     0         +8.8     5         0        18,390     ``dnr3_fourth_pass.rst``
+dnr3 rail-end straps, tree, e1c8e74   final       0.0       0         +10.1    8         0        18,359     ``dnr3_fifth_pass_layout.rst``
+dnr3 live straps only, 67bf010        grt         -34.8     -1,042    +9.8     18        none     18,565     ``dnr3_fifth_pass_layout.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================
