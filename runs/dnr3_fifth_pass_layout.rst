@@ -98,7 +98,7 @@ Latest sink, 6_grt (late, SS)       400.3             375.4                  395
 Own clock check, core_clk           341.9 .. 393.2    321.4 .. 373.3         not routed
 Own clock check, cfg_clk            386.4 .. 399.1    347.8 .. 364.5         not routed
 Skew over both clocks               57.2              51.8                   not routed
-Sign-off drop VDD / VSS             2.07 / 2.28 %     see below              not run
+Sign-off drop VDD / VSS             2.07 / 2.28 %     1.17 / 1.37 % (below)  not run
 ==================================  ================  =====================  =====================
 
 The first trial was taken to GDS, views and the layout equivalence (``make final equiv-layout``,
@@ -120,6 +120,20 @@ band's gated branches then came another 12 ps later on global routes (overflow 1
 the second late-branch step on global routes did not help on that placement (308.4 to
 382.3 ps, 73.9 ps of skew) and was not kept.
 
+Sign-off's drop on the first trial, run alone in a clean worktree at e1c8e74 beside copies of
+the builds (``signoff run -j 4 signoff/dnr3.toml --only ir``, 34 min)::
+
+    FAIL  ir           2 of 4 items passed, 2034 s
+            fail pending/drop/VDD: nothing fails under the pending row dnr3:ir:drop/VDD: remove the row
+            fail pending/drop/VSS: nothing fails under the pending row dnr3:ir:drop/VSS: remove the row
+
+VDD reads 7.4 mV (1.17%) at line buffer macro 0's pin (6.34, 19.10) and VSS 8.6 mV (1.37%) at
+macro 4's pin (6.34, 193.68), where the fourth pass read the same figures. That run found no
+sign-off report of the lane beside it and so gave the lanes no power (199 mW in all, against
+257.5 mW on the fourth pass, whose lanes drew 19.7 mW each). The fed points sit at the cells,
+so the lanes' own current raises the drop only near them. A second run with the lane's report
+in place was started before the end of this pass (``build/sig-ir-2``).
+
 Own flat timing of the first trial (``make flat-timing``) fails at func SS on paths from
 ``scan_in[0..2]`` into lane 0's first scan flops (-75.5 ps). These are the paths that the flow
 constraints leave untimed for setup since 11aa4d5, whose exception ends at
@@ -131,4 +145,6 @@ Not run
 -------
 
 Sign-off's drop on the second trial, which has no routed layout. The whole sign-off of the
-first trial. Flat setup without the scan_in paths.
+first trial, and its drop with the lanes' power (running at the end of this pass). Flat setup
+without the scan_in paths. The pending rows of the drop and of the clock check were left for the
+sign-off owner.
