@@ -131,8 +131,12 @@ VDD reads 7.4 mV (1.17%) at line buffer macro 0's pin (6.34, 19.10) and VSS 8.6 
 macro 4's pin (6.34, 193.68), where the fourth pass read the same figures. That run found no
 sign-off report of the lane beside it and so gave the lanes no power (199 mW in all, against
 257.5 mW on the fourth pass, whose lanes drew 19.7 mW each). The fed points sit at the cells,
-so the lanes' own current raises the drop only near them. A second run with the lane's report
-in place was started before the end of this pass (``build/sig-ir-2``).
+so the lanes' own current raises the drop only near them; the line buffer macros' pins read the
+same drop as on the fourth pass. A second run with a copy of the lane's sign-off folder beside
+it (``build/sig-ir-2``) again gave the lanes no power and read VDD at 1.17%, so the drop with
+the lanes powered is still to be read from a whole sign-off. Without lane power the east strip's
+corner next to lane 0 reads 7.6 mV on VSS, the second spot after the line buffer; that is where
+67bf010 adds the VSS strap under the mesh.
 
 Own flat timing of the first trial (``make flat-timing``) fails at func SS on paths from
 ``scan_in[0..2]`` into lane 0's first scan flops (-75.5 ps). These are the paths that the flow
@@ -145,6 +149,6 @@ Not run
 -------
 
 Sign-off's drop on the second trial, which has no routed layout. The whole sign-off of the
-first trial, and its drop with the lanes' power (running at the end of this pass). Flat setup
+first trial, and its drop with the lanes' power. Flat setup
 without the scan_in paths. The pending rows of the drop and of the clock check were left for the
 sign-off owner.
