@@ -83,6 +83,30 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# The top's constraints leave setup from scan_in untimed up to the lanes' scan_in pins, which the
+# top reads as block pins. Here those are hierarchical pins of the renamed instances, and the
+# paths end at flops inside the lanes, so the same exception is set through the pins.
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+foreach name [regexp -all -inline -- {source \[file join \[file dirname \[info script\]\] (\S+)\]} $sdc_text] {
+    if {[string match *.sdc $name] && [file exists [file join [file dirname $sdc_file] $name]]} {
+        set channel [open [file join [file dirname $sdc_file] $name]]
+        append sdc_text [read $channel]
+        close $channel
+    }
+}
+if {[string first {-to [get_pins {g_lane[*].u_lane/scan_in[*]}]} $sdc_text] >= 0} {
+    foreach plain [dict keys $block_names] {
+        set pins [get_pins -quiet $plain/scan_in*]
+        if {[llength $pins] == 0} {
+            puts "FAIL no scan_in pin on $plain"
+            exit 1
+        }
+        set_false_path -setup -from [get_ports scan_in*] -through $pins
+    }
+}
+
 # Parasitics, the top's as they stand and each block's under every instance path
 dict for {module spef} $parasitics {
     if {$module eq $top_module} {
