@@ -647,18 +647,21 @@ module dnr_normalizer #(
     end
   end
 
-  // The push reads only flops, since it fans out to the FIFO's write port.
+  // The push reads only flops, since it fans out to the FIFO's write port. gear_last, the row's
+  // last beat, is a flop too, set a push ahead.
   assign gear_push = gear_active && (gear_used >= 6'd8) && (held || room >= 8'd8) && !staging_due;
-  assign gear_last = gear_column == width - 10'd8;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gear_active <= 1'b0;
       gear_column <= 10'd0;
+      gear_last <= 1'b0;
     end else if (stripe_start) begin
       gear_active <= 1'b1;
       gear_column <= 10'd0;
+      gear_last <= width == 10'd8;
     end else if (gear_push) begin
+      gear_last <= gear_last ? width == 10'd8 : gear_column + 10'd16 == width;
       if (gear_last) begin
         gear_column <= 10'd0;
         if (rows_after == 12'd0) begin
@@ -697,9 +700,21 @@ module dnr_normalizer #(
     end
   end
 
+  // The test is registered, and the slots are held a cycle after it passes. Until then a push
+  // takes 8 samples of room and one owed beat, and a read returns room, so it still passes.
+  logic hold_ready;
+
   assign owed = gear_active ? owed_beats[4:0] : 5'd0;
-  assign hold_now = output_active && !held
+  assign hold_now = hold_ready && !held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stripe_start) begin
+      hold_ready <= 1'b0;
+    end else begin
+      hold_ready <= output_active && !held && !hold_ready
                     && (!gear_active || (near_end && owed_beats <= 8'd30 && {3'd0, room[7:3]} >= owed_beats));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || stripe_start) begin
