@@ -276,6 +276,7 @@ module dnr_normalizer #(
   logic        fifo_read;
   logic        direct_read;
   logic [7:0]  room;
+  logic        room_ok;
   logic        room_freed;
   logic        held;
   logic [4:0]  held_left;
@@ -649,7 +650,7 @@ module dnr_normalizer #(
 
   // The push reads only flops, since it fans out to the FIFO's write port. gear_last, the row's
   // last beat, is a flop too, set a push ahead.
-  assign gear_push = gear_active && (gear_used >= 6'd8) && (held || room >= 8'd8) && !staging_due;
+  assign gear_push = gear_active && (gear_used >= 6'd8) && (held || room_ok) && !staging_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -743,14 +744,14 @@ module dnr_normalizer #(
   logic       ready_accepted;
 
   assign room_base = room + (room_freed ? 8'd8 : 8'd0);
-  // The accepted outcome compares the held room against 3 more than the word's count, so that the
-  // count from the store meets no subtraction.
+  // The accepted outcome asks for 6 samples of held room, 3 for the word taken and 3 for the next,
+  // so that the count from the store meets no subtraction.
   logic room_after_word;
 
   assign room_held = room_base - (hold_now ? {owed, 3'd0} : (gear_push && !held) ? 8'd8 : 8'd0);
   assign room_accepted = room_held - {6'd0, flush_count};
   assign accept_row_end = accept_column + {8'd0, flush_count} >= width;
-  assign room_after_word = flush_count == 2'd1 ? room_held >= 8'd4 : flush_count == 2'd2 ? room_held >= 8'd5 : room_held >= 8'd6;
+  assign room_after_word = room_held >= 8'd6;
   assign ready_held = (flush_kept <= 3'd3) && ((park_flush && accept_parking) || ((held || hold_now) && room_held >= 8'd3));
   assign ready_accepted = (flush_used_accepted <= 3'd3)
                           && ((park_flush && accept_parking && !accept_row_end) || ((held || hold_now) && room_after_word));
@@ -759,10 +760,12 @@ module dnr_normalizer #(
     if (!rst_n) begin
       room_freed <= 1'b0;
       room <= 8'(FIFO_SAMPLES);
+      room_ok <= 1'b1;
       flush_ready <= 1'b1;
     end else begin
       room_freed <= fifo_read;
       room <= (flush_accept && !(park_flush && accept_parking)) ? room_accepted : room_held;
+      room_ok <= ((flush_accept && !(park_flush && accept_parking)) ? room_accepted : room_held) >= 8'd8;
       flush_ready <= flush_accept ? ready_accepted : ready_held;
     end
   end
@@ -985,9 +988,9 @@ module dnr_normalizer #(
   end
 
   // Not registered, so BUSY falls at the edge that accepts the last beat. It only reaches a
-  // few flops in the fetch. A beat taken on the edge that first samples core_rst_n low belongs
-  // to the abandoned stripe, so port_enable keeps that stripe from being counted.
-  assign stripe_done = m_axis_pix_tvalid && m_axis_pix_tready && output_end && port_enable;
+  // few flops in the fetch, which take port_enable there themselves, so that the reset pin's
+  // way to them does not pass the output pins.
+  assign stripe_done = m_axis_pix_tvalid && m_axis_pix_tready && output_end;
 
   // buffer limits
   // The checks start with the first reset, because the state they read starts unknown. The

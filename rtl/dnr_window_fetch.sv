@@ -128,7 +128,7 @@ module dnr_window_fetch #(
       stripe_start <= first_beat;
       if (first_beat) begin
         stripe_busy <= 1'b1;
-      end else if (stripe_done) begin
+      end else if (stripe_done && port_enable) begin
         stripe_busy <= 1'b0;
       end
     end
