@@ -542,13 +542,15 @@ What software and the streams can see at three lanes:
 The workload stripe is 768 by 1080 with the input always valid and the output always ready,
 measured from the first input beat to the last output beat. The figures come from the
 testbench's run ``test=workload`` (seed 1) in the sign-off bench check on the RTL of commit
-9ee79d8, where 829,440 samples took 549,257 cycles:
+9feb857 with the testbench of 943da2a, where 829,440 samples took 549,084 cycles counting both
+end cycles, 549,083 from the edge that takes the first input beat to the edge that takes the
+last output beat:
 
 ================================= =========== =========================
 Figure                            Goal        Three lanes
 ================================= =========== =========================
-throughput_pct                    >= 99       100.67
-output_samples_per_kcycle         >= 1,485    1,510.1
+throughput_pct                    >= 99       100.71
+output_samples_per_kcycle         >= 1,485    1,510.6
 rf_stall_cycles                   0           0
 window_latency_cycles             <= 44       44
 ================================= =========== =========================

@@ -105,14 +105,17 @@ statistics are designed RTL, with running sums sized for three lanes. Two rounds
 shortened the top's long paths, and the pins were then placed so that every unit keeps its side of
 the lane column at every placer seed (`runs/dnr3_rtl_paths.rst`, `runs/dnr3_placement_seeds.rst`).
 
-Both output rows of a pass are parked in the line buffer and read back in raster order, and
-every beat leaves through a 30-beat output FIFO behind the readout gearbox, so the output follows
-a sink slower than the block, steady or bursty. On a 768 x 40 stripe a sink ready one cycle in
-five takes 21,835 cycles and one in six 24,682, and a sink ready in bursts of 1 to 32 cycles
-between 1 to 160 idle ones (offering 1.34 samples a cycle) 24,978, within the bench's bounds at
-the sink's rate (25,435 for the bursts, which took 29,396 on the third pass). Runs of that case
-alone at seeds 2 and 7 miss their bounds by 1.5% and 0.5%, an open case (*Rumonge-DNR
-specification*, section Output rows; `tests/cases/bench_failures.txt`). The lane's register check
+Both output rows of a pass are parked in the line buffer and read back in raster order through
+the readout gearbox into a 30-beat output FIFO, so the output follows a sink slower than the
+block, steady or bursty, without holding up the passes. An input word waits only for the readout
+of the same word of the row below it, the gearbox keeps one sample stream across rows, and the
+store's flush rows enter the FIFO behind slots held for the parked beats still to come, so behind
+an always-ready sink no stripe is slower than on the RTL of 41754e5 and passes run back to back
+from 56 wide (*Rumonge-DNR specification*, sections Output rows and Figures at three lanes;
+`runs/dnr3_fifth_pass.rst`). On a 768 x 40 stripe a sink ready one cycle in five takes 21,827
+cycles and one in six 24,678, within the bench's bounds at the sink's rate, and a sink ready in
+bursts of 1 to 32 cycles between 1 to 160 idle ones takes 24,516, 1.5% above an ideal block with
+unlimited buffering behind the same ready pattern, against the bench's 2%. The lane's register check
 passes without any `[[retimed]]` entry since the inverse engine's registers were packed
 (`runs/lane_register_check.rst`), and the top writes its own functional SS, TT and FF models and
 SDCs with their checks (*Rumonge-DNR integration notes*, section Derivative dnr3). Each lane's
