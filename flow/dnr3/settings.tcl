@@ -17,13 +17,14 @@ set block_clock_ports {dnr_lane clk}
 # Floorplan
 # The die is 1.5 times as wide as it is tall and sized so that the cells of both levels, every
 # flop at the size of its scan twin, with their taps and spare cells, and the 18 SRAM macros fill
-# 62% of the core. With the 30-beat output FIFO the floorplan counts 41,031 um2 of cells, lanes
-# and macros, where the trial netlist gave 40,409.4 um2, and the core of 312.66 x 208.44 um that
-# the trial sized stood at 62.96%. At 62% that needs a core of 66,179 um2, or 315.1 x 210.1 um at
-# 1.5:1. The nearest core of whole sites and row pairs at that shape is 315.09 x 210.06 um (5,835
-# sites by 778 rows, 61.99%), and the margin of 2.16 um gives a die of 319.41 x 214.38 um.
-set die_width 319.41
-set die_height 214.38
+# 62% of the core. With the output FIFO, its staging row and the gearbox's slots the floorplan
+# counts 41,288 um2 of cells, lanes and macros, where the trial netlist gave 40,409.4 um2, and a
+# core of 315.09 x 210.06 um stood at 62.38%. At 62% that needs a core of 66,593 um2, or
+# 316.1 x 210.7 um at 1.5:1. The nearest core of whole sites and row pairs at that shape is
+# 315.90 x 210.60 um (5,850 sites by 780 rows, 62.06%), and the margin of 2.16 um gives a die of
+# 320.22 x 214.92 um.
+set die_width 320.22
+set die_height 214.92
 set lane_cell_area 4120.9
 set core_margin 2.16
 
