@@ -701,20 +701,20 @@ Liberty check       ``liberty_check.rst``                            ``liberty_c
 SDC check           ``sdc_check_func.txt``, ``sdc_check_shift.txt``  The same two
 =================== ================================================ ========================================
 
-On the layout of commit fbb285e, the top's stand-alone SDCs time all 322 ports as the original
-constraints do in both modes, and its models read none of 574 port checks more than 0.1 ps better
+On the layout of commit 86a8d55, the top's stand-alone SDCs time all 322 ports as the original
+constraints do in both modes, and its models read none of 575 port checks more than 0.1 ps better
 than the routed layout at SS, TT or FF. The models count from the clock pins, with the insertion
 inside them. The stand-alone files give the insertion that the top's ports are timed against:
 
 ============ ====== =========== ========== ============
 Clock        Corner Early (ps)  Late (ps)  Mean (ps)
 ============ ====== =========== ========== ============
-core_clk     SS     303.1       354.2      328.7
-core_clk     TT     227.9       267.7      247.8
-core_clk     FF     185.4       218.7      202.1
-cfg_clk      SS     334.1       389.7      361.9
-cfg_clk      TT     258.1       299.8      278.9
-cfg_clk      FF     214.9       248.3      231.6
+core_clk     SS     302.5       353.8      328.2
+core_clk     TT     227.3       269.8      248.6
+core_clk     FF     187.5       219.2      203.4
+cfg_clk      SS     312.8       366.8      339.8
+cfg_clk      TT     240.0       278.1      259.0
+cfg_clk      FF     197.9       229.2      213.6
 ============ ====== =========== ========== ============
 
 The early and late figures are those of the reference register, and the mean is over every

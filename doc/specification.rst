@@ -1183,17 +1183,18 @@ and in the segments, and only their D input is tied.
 Top-level floorplan
 -------------------
 
-The top's die is 319.41 by 214.38 um with the core 2.16 um inside it (315.09 by 210.06 um, 5,835
-sites by 778 rows), which is 1.5 to 1. It is sized so that the cells of both levels, every flop
+The top's die is 320.22 by 214.92 um with the core 2.16 um inside it (315.90 by 210.60 um, 5,850
+sites by 780 rows), which is 1.5 to 1. It is sized so that the cells of both levels, every flop
 at the size of its scan twin, their taps and spare cells, and the 18 SRAM macros fill 62% of the
 core. The trial netlist gave 40,409.4 um2 (14,001.9 um2 of the top's own cells, taps and spares,
 3 x 4,120.9 um2 for the lanes and 14,044.8 um2 of macros) and a die of 316.98 by 212.76 um. The
-30-beat output FIFO took that to 41,031 um2, or 62.96%, so the die grew by three row pairs and
-45 sites to 61.99%. Each lane counts at its cell area, not its outline of 183.600 by 38.88 um,
+30-beat output FIFO took that to 41,031 um2, so the die grew by three row pairs and 45 sites, and
+the staging row, the gearbox's slots and the flush packer of the fifth pass to 41,288 um2, one
+row pair and 15 sites more (62.06%). Each lane counts at its cell area, not its outline of 183.600 by 38.88 um,
 and the floorplan check counts it the same way.
 
 The line buffer and the store keep release 1.x's places and orientations. Above the store row
-(84 um) the core has 126.06 um, and the three lanes take 116.64 um of it, stacked north to south
+(84 um) the core has 126.60 um, and the three lanes take 116.64 um of it, stacked north to south
 with lane 0 to the north, so the lanes stand over the store and nowhere else.
 
 ============================== ======================================================
@@ -1202,19 +1203,19 @@ Region                         Place and contents
 Line-buffer band               x 2.16 to 29.74, the ten macros in two columns, no rows
 Lane column                    x 39.312 to 222.912, the lanes abutting from y 92.88 to
                                209.52, no rows
-Gap north of lane 0            y 209.52 to 212.22 over the column, clock trunk and
+Gap north of lane 0            y 209.52 to 212.76 over the column, clock trunk and
                                register interface, no rows
 Channel over the store row     y 86.16 to 92.88 from the store's west end to the
                                column's east edge, routing only
 West strip, south-west corner  Window fetch, line-buffer control, QP buffer, registers
                                and statistics unit
 Store channels                 Store control
-East strip                     x 223.99 to 317.25 above the store: lane combine, tile
+East strip                     x 223.99 to 318.06 above the store: lane combine, tile
                                and normalizer
-Output end                     x 291.25 to 317.25 from y 119.24 to the core's top:
+Output end                     x 292.06 to 318.06 from y 119.24 to the core's top:
                                output FIFO, readout gearbox and its control, staging row.
-                               x 307.25 to
-                               317.25 from y 87.24 to 119.24: data flops of the skid
+                               x 308.06 to
+                               318.06 from y 87.24 to 119.24: data flops of the skid
                                entry and the output register, next to ``tready``
 ============================== ======================================================
 

@@ -118,4 +118,12 @@ dnr3 fourth pass, whole sign-off      sign-off    +21.5     0         +8.9     5
 dnr3 own checks, fourth pass          own checks  +22.3     0         +8.8     5         0        18,390     ``dnr3_fourth_pass.rst``
 dnr3 rail-end straps, tree, e1c8e74   final       0.0       0         +10.1    8         0        18,359     ``dnr3_fifth_pass_layout.rst``
 dnr3 live straps only, 67bf010        grt         -34.8     -1,042    +9.8     18        none     18,565     ``dnr3_fifth_pass_layout.rst``
+dnr3 word release, 3db684e            grt         -58.0     -7,884    +2.0     17        none     18,621     ``dnr3_fifth_pass.rst``
+dnr3 owed count, 9feb857              grt         -101.1    none      +2.3     13        none     none       ``dnr3_fifth_pass.rst``
+dnr3 tree of e1c8e74, 943da2a         eco         -185.1    -4,969    +10.1    9         0        none       ``dnr3_fifth_pass.rst``
+dnr3 tree of e1c8e74, 28be259         final       -50.6     none      +10.1    13        0        none       ``dnr3_fifth_pass.rst``
+dnr3 fourth pass's tree, 28be259      eco         -52.1     none      +7.3     10        0        none       ``dnr3_fifth_pass.rst``
+dnr3 tree of e1c8e74, d418c52         final       -60.8     -6,422    +10.1    21        0        18,441     ``dnr3_fifth_pass.rst``
+dnr3 fifth pass, 31ddbf9              final       -18.6     -249.0    +10.1    5         0        18,572     ``dnr3_fifth_pass.rst``
+dnr3 one step larger, 86a8d55         final       -22.6     -438.1    +10.1    5         0        18,391     ``dnr3_fifth_pass.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

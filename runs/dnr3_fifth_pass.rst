@@ -81,3 +81,50 @@ alone come out 0.01% to 1.3% above that block (*Rumonge-DNR specification*, sect
 A first version of the ideal block cleared the always-ready stripe's beat record before the
 bursty stripe and reported that it could not finish (bench run on 16a324c); 943da2a keeps the
 record.
+
+Layouts of the new RTL
+----------------------
+
+.. image:: dnr3_fifth_pass_units.png
+
+The picture is the routed top of 86a8d55 by unit (``make picture LEVEL=dnr3``), the layout that
+was signed off below. The routed picture is ``dnr3_fifth_pass.png``.
+
+The output rework added about 2,000 cells to the normalizer (16,675 against 14,581 on the fourth
+pass): the staging row and its two FIFO pointers, the gearbox's 3-way slot inputs, the flush
+packer and the held-slot control. Every layout of the new RTL missed setup where the fourth
+pass had met it, first in the new control itself, then in paths that the RTL did not touch: the
+reset pin to the fetch's busy flag and stripe event toggle (a port budget of 320 ps across the
+west strip), the QP stream's ready, and the carried-row store's take and queue paths, whose
+control shares the channels between the store macros with some of the normalizer's cells:
+
+========================================  ========  ========  ========  ====  ============  =========
+Layout (RTL, tree stage)                  Stage     Setup ps  TNS ps    Ovf   Latest sink   Skew ps
+========================================  ========  ========  ========  ====  ============  =========
+3db684e, fourth pass's scripts            6_grt     -58.0     -7,884    17    387.6         54.8
+9feb857, fourth pass's scripts            6_grt     -101.1    not read  13    not read      not read
+943da2a, tree of e1c8e74                  7_eco     -185.1    -4,969    9     410.3         86.7
+28be259, tree of e1c8e74                  8_final   -50.6     not read  13    406.5         93.6
+28be259, fourth pass's tree               7_eco     -52.1     not read  10    402.1         59.9
+d418c52, tree of e1c8e74                  8_final   -60.8     -6,422    21    377.0         49.6
+d418c52, fourth pass's tree (31ddbf9)     8_final   -18.6     -249      5     398.0         53.0
+86a8d55, one outline step larger          8_final   -22.6     -438      5     398.5         67.3
+========================================  ========  ========  ========  ====  ============  =========
+
+Setup and total are the flow's figures at SS, the latest sink and skew the flow's late arrivals
+at SS over the top's register sinks. 4030afa was stopped after placement (-135.8 ps, the new
+control's two-rows-left flag and the store's fill paths), and the RTL changes 4030afa, 9feb857,
+28be259 and d418c52 each took a path of the new control out of the list: the held-slot test and
+the flush's ready, the FIFO's row select, the two-rows-left flag, the gearbox's last-beat compare,
+and the reset pin's way through the output handshake.
+
+The tree stage of e1c8e74 (``dnr3_fifth_pass_layout.rst``) met the insertion limit on d418c52, and
+the own clock check read 326.0 to 375.8 ps at SS with 49.8 ps of skew, but setup came out
+42 ps worse than with the fourth pass's tree stage, most of it on the store's take paths. The
+layout that is signed off keeps this pass's grid (rail-end straps, d750752 and 67bf010) and the
+fourth pass's tree stage (0bc919c). The layout of 31ddbf9 then failed the floorplan check, 62.38%
+against the 62% target within one outline step (0.32%), since the new cells add about 256 um2 to
+the floorplan's count, so 86a8d55 grows the die by one row pair and 15 sites to 320.22 by
+214.92 um (62.06%). On that outline the flow's setup after the routed ECO is -22.6 ps, on the
+store's queue clock gates and fill register and on scan_en into a normalizer clock gate, and the
+latest sink stands at 398.5 ps with 67.3 ps of skew over the top's register sinks.
