@@ -23,6 +23,13 @@ flow settings and the run records. The reviewer worked cases through it and ran 
 gave rows 31 to 35. Where a row names a run of the derivative that has not been made yet, the
 row says so, and the runs table in ``runs/`` shows how far each level has come.
 
+The derivative's output path as the fifth pass left it (both rows of a pass parked, the gearbox's
+single sample stream, the input released word by word, and the flush straight into the FIFO behind
+held slots) was read by one reviewer against the requirements and the specification only. The
+reviewer worked cases from 8 to 768 wide through it, among them sinks that stop at row H-7 or in
+the flush, and ran nothing, which gave rows 36 to 41. The RTL already behaved as the fixes state,
+so each fix is to the specification's text.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 9 27 20
@@ -310,3 +317,45 @@ row says so, and the runs table in ``runs/`` shows how far each level has come.
      - Spare flops take the clock tree and join the chains. Only their functional data input is
        tied.
      - The scan shift simulation through all 16 chains
+   * - 36
+     - The owed beats were counted from the gearbox being "on" the last two rows. At W = 96 and
+       H = 16, if that meant the readout's row, 6 beats of row 7 would still be due when 24 slots
+       were held, and the last 6 beats of row 9 would land on flush row 10's slots.
+     - major
+     - The count follows the beats the gearbox has written into the FIFO, from the last beat of
+       the third to last parked row, as the RTL counts them.
+     - test=sizes and test=narrow against the model, which compare every output beat in order
+   * - 37
+     - A sink that holds the FIFO full from row H-7 on keeps free room below the owed beats until
+       the gearbox's last beat, after which the gearbox is on no parked row, and read literally the
+       hold is never taken and the flush waits for ever.
+     - major
+     - The hold is also taken once the gearbox has finished, with nothing owed, as the RTL does.
+     - test=backpressure,sink_rate (long hold-offs at the sink) and the normalizer's unit bench
+       with hold-offs of 50 to 600 cycles
+   * - 38
+     - A hold of all 30 slots puts the second pointer on the gearbox's own slot, which pointers
+       alone read as an empty FIFO.
+     - minor
+     - Room, the held count and the FIFO's beats are counters, and the text says so.
+     - test=workload (768 wide, where holds of up to 30 slots occur)
+   * - 39
+     - Nothing said how the gearbox's pointer passes the flush beats, so the next stripe's first
+       beat could go 18 slots behind the read pointer (W = 96, H = 8).
+     - minor
+     - The next stripe's gearbox starts at the second pointer.
+     - The normalizer's unit bench, whose second stripe failed on every sample of row 0 before the
+       RTL took this rule
+   * - 40
+     - The readout queue's 8 entries were justified by the normalizer, while the gearbox's 48
+       samples are what limit the words in flight.
+     - minor
+     - The Sizes table gives the gearbox's credit as the reason.
+     - The line buffer's assertion on readout queue overflow, in every bench run
+   * - 41
+     - The reason for parking the first flush row above 96 wide said the two last rows stop
+       fitting there, but up to 120 wide they are 26 to 30 beats and fit.
+     - minor
+     - The text says that 96 leaves at least 6 slots for flush beats, and that from 128 wide the
+       rows no longer fit.
+     - None needed; the RTL's limit is unchanged

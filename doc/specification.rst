@@ -451,14 +451,21 @@ two registers, from the line buffer on the west edge to the gearbox beside the o
 
 The store's flush rows H-6 .. H-1 pass through both dividers, about 2 samples a cycle, and from
 there through an 8-sample staging row straight into the FIFO. They must leave behind every parked
-beat, so once the gearbox is on one of the last two parked rows, the beats that it still owes are
-counted and that many FIFO slots are held for it. The staging row writes at a second pointer past
+beat. The gearbox counts the beats that it has written into the FIFO, so once it has written the
+last beat of the third to last parked row, the beats that it still owes are the two last rows'
+beats less those written since. When the FIFO's free room covers them, that many slots are held
+for the gearbox in one step. Room, the held count and the beats in the FIFO are counters, so a
+hold of all 30 slots is told from an empty FIFO. The staging row writes at a second pointer past
 the held slots, a direct beat is read only once the gearbox has filled all of them, and the flush
-waits only for FIFO room. A stripe's geometry decides which rows are parked. At W = 96 the last
-two parked rows are 24 beats, which fit in the FIFO beside the first flush beats, but on a wider
-stripe the slots for rows H-8 and H-7 could only be held once most of row H-7 had been read, and
-the flush would wait for it. On stripes wider than 96 the first flush row is therefore parked as
-well, while the gearbox sends row H-7.
+takes words only after the hold and while the FIFO has room. If the sink holds the FIFO full
+until the gearbox's last beat, the hold comes then, with nothing owed. The next stripe's gearbox
+starts at the second pointer.
+
+A stripe's geometry decides which rows are parked. At W = 96 the last two parked rows are 24 beats,
+which leaves at least 6 slots for the first flush beats beside them. From 128 wide the two rows no
+longer fit in the 30 slots, so the slots could only be held once most of row H-7 had been written,
+and the flush would wait for it. On stripes wider than 96 the first flush row is therefore parked
+as well, while the gearbox sends row H-7.
 
 ================================ ======================================
 Output row                       Source
@@ -603,7 +610,7 @@ Sizes
        samples, the widest row.
    * - Readout queue
      - 8 requests
-     - The normalizer has at most 8 readout words in flight.
+     - The readout's credit, the gearbox's 48 samples, allows at most 8 words in flight.
    * - Readout gearbox
      - 24 slots of 2 samples
      - Holds the readout's 8 words in flight. Rows are whole beats, so a beat is always read
