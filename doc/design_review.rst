@@ -331,8 +331,8 @@ so each fix is to the specification's text.
        hold is never taken and the flush waits for ever.
      - major
      - The hold is also taken once the gearbox has finished, with nothing owed, as the RTL does.
-     - test=backpressure,sink_rate (long hold-offs at the sink) and the normalizer's unit bench
-       with hold-offs of 50 to 600 cycles
+     - Only at random: the normalizer's unit bench holds the sink off for 50 to 600 cycles at
+       random points of 768 x 16 and 16 x 8 stripes. No case aims a hold-off at row H-7
    * - 38
      - A hold of all 30 slots puts the second pointer on the gearbox's own slot, which pointers
        alone read as an empty FIFO.
