@@ -126,4 +126,7 @@ dnr3 fourth pass's tree, 28be259      eco         -52.1     none      +7.3     1
 dnr3 tree of e1c8e74, d418c52         final       -60.8     -6,422    +10.1    21        0        18,441     ``dnr3_fifth_pass.rst``
 dnr3 fifth pass, 31ddbf9              final       -18.6     -249.0    +10.1    5         0        18,572     ``dnr3_fifth_pass.rst``
 dnr3 one step larger, 86a8d55         final       -22.6     -438.1    +10.1    5         0        18,391     ``dnr3_fifth_pass.rst``
+Lane, whole sign-off, fifth pass      sign-off    +41.6     0         +11.3    0         0        4,317      ``dnr3_fifth_pass.rst``
+dnr3 fifth pass, whole sign-off       sign-off    -19.3     -246.2    +9.0     5         0        18,391     ``dnr3_fifth_pass.rst``
+dnr3 own checks, fifth pass           own checks  -19.6     -216.9    -7.1     5         2        18,391     ``dnr3_fifth_pass.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

@@ -128,3 +128,50 @@ the floorplan's count, so 86a8d55 grows the die by one row pair and 15 sites to 
 214.92 um (62.06%). On that outline the flow's setup after the routed ECO is -22.6 ps, on the
 store's queue clock gates and fill register and on scan_en into a normalizer clock gate, and the
 latest sink stands at 398.5 ps with 67.3 ps of skew over the top's register sinks.
+
+Sign-off
+--------
+
+The lane ran on commit 923179c and the top on abb109f, whose build inputs are those of 86a8d55,
+each whole with ``--record``, the lane first in the same build folder:
+
+``SIGNOFF PASS dnr_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+goals, faults, record`` (setup +41.6 ps, hold +11.3 ps, 20.0 mW, as on the fourth pass).
+
+``SIGNOFF FAIL dnr3 (not signed off): 27 passed; failed: ir, slack; not applicable: frozen,
+antenna, rebuilt, faults, record``::
+
+    FAIL  slack        35 of 36 items passed, 846 s
+            fail setup/func/SS: -0.019303 ns (at least 0), u_carry_store.last_index[4]$_DFF_P_/QN
+            to u_carry_store.clockgate$_288/ENA; 42 of 54073 endpoints miss, by 0.2462 ns in all
+    FAIL  ir           2 of 4 items passed, 2919 s
+            fail pending/drop/VDD: nothing fails under the pending row dnr3:ir:drop/VDD: remove the row
+            fail pending/drop/VSS: nothing fails under the pending row dnr3:ir:drop/VSS: remove the row
+
+The drop is 1.17% on VDD (at a line-buffer macro's pin) and 1.63% on VSS (at an SRAM clock
+buffer), within the top's 2% share, with each lane at its own run's 20.0 mW, so the ir check
+failed only on the fourth pass's two pending rows, which 31ce2f7 removes. The own drop check over
+both levels passes (lane 0.43% and 0.31%). The setup misses are 42 endpoints: the store's queue
+clock gates from its last index (-19.3 and -17.8 ps) and three clock gates of the lane combine fed
+by lane 0 (-14.7 to -14.4 ps). Hold passes at every corner (+27.6, +17.3 and +9.0 ps at SS, TT
+and FF). Every other check passes: equivalence, the register check, crossings, clocks, electrical,
+SDC, constraints, exceptions, DRC (the windows drawn), LVS, routing, the bench (16 of 16),
+coverage (99.85% of lines, 99.77% of branches), mutants (27 of 30 general, 17 of 20 control),
+gate-level simulation, power (256.3 mW) and levels.
+
+The uncovered branch in the normalizer is the owed count's start for a last parked row of 0,
+which no stripe of 8 or more rows reaches. The mutants that survive are general 4 and 8 (as on the
+fourth pass) and 16, which moves the dividers' next_tag a stage and with it only the gearbox's
+conservative wait for the staging row, and control 90 (a fetch reader's enable), 106 (the odd-row
+packer's clear at stripe start, control 105 of the fourth pass) and 108 (a drain packer's write
+on every sample, whose extra writes each land on the word that the last one completes). None of
+the new ones has a better test yet.
+
+The own checks (``make checks-dnr3`` on the same builds): scan (16 chains shifted), SLVT share
+(11.4%), the tile's cells, the four-state reset, the floorplan and scan check (62.06%) and the
+drop pass. Flat timing misses setup at SS by 19.6 ps (the same store clock gate) and hold at FF by
+7.1 ps from the output data flops to ``m_axis_pix_tdata``, and the clock check misses: the latest
+sinks stand at 397.2 ps on core_clk (a spare flop in the west strip) and 381.4 ps on cfg_clk, and
+the skew over both clocks is 68.9 ps, the earliest sinks being those output data flops (328.3 ps).
+The flow's router reports two M8 spacing markers over the clock island, which sign-off's DRC
+windows did not draw. Each miss stands in ``signoff/pending``.

@@ -14,22 +14,22 @@ dnr,setup_slack_ns,0.064704
 dnr,synth_cells,114812
 dnr,timed_endpoints,136622
 dnr,wire_length_um,1.17171e+06
-dnr3,bench_output_samples_per_kcycle,1510.1
+dnr3,bench_output_samples_per_kcycle,1510.6
 dnr3,bench_rf_stall_cycles,0
-dnr3,bench_throughput_pct,100.67
+dnr3,bench_throughput_pct,100.71
 dnr3,bench_window_latency_cycles,44
-dnr3,cell_area_um2,18390.4
-dnr3,core_area_um2,60391.4
-dnr3,die_area_um2,68475.1
-dnr3,excepted_endpoints,16
+dnr3,cell_area_um2,18390.7
+dnr3,core_area_um2,60717.2
+dnr3,die_area_um2,68821.7
+dnr3,excepted_endpoints,15
 dnr3,exceptions,3
-dnr3,hold_slack_ns,0.008858
+dnr3,hold_slack_ns,0.008993
 dnr3,period_ns,0.7092
-dnr3,power_mw,257.465
-dnr3,setup_slack_ns,0.021549
-dnr3,synth_cells,72796
-dnr3,timed_endpoints,107726
-dnr3,wire_length_um,1.10963e+06
+dnr3,power_mw,256.255
+dnr3,setup_slack_ns,-0.019303
+dnr3,synth_cells,74429
+dnr3,timed_endpoints,108439
+dnr3,wire_length_um,1.13705e+06
 dnr_1500,bench_rf_stall_cycles,0
 dnr_1500,bench_throughput_pct,100.65
 dnr_1500,bench_window_latency_cycles,44
@@ -75,9 +75,9 @@ dnr_eco1_1500,setup_slack_ns,0.021502
 dnr_eco1_1500,synth_cells,115317
 dnr_eco1_1500,timed_endpoints,137292
 dnr_eco1_1500,wire_length_um,1.18468e+06
-dnr_lane,bench_output_samples_per_kcycle,1510.1
+dnr_lane,bench_output_samples_per_kcycle,1510.6
 dnr_lane,bench_rf_stall_cycles,0
-dnr_lane,bench_throughput_pct,100.67
+dnr_lane,bench_throughput_pct,100.71
 dnr_lane,bench_window_latency_cycles,44
 dnr_lane,cell_area_um2,4317.17
 dnr_lane,core_area_um2,6662.48
@@ -86,7 +86,7 @@ dnr_lane,excepted_endpoints,0
 dnr_lane,exceptions,2
 dnr_lane,hold_slack_ns,0.011307
 dnr_lane,period_ns,0.7092
-dnr_lane,power_mw,20.0143
+dnr_lane,power_mw,20.0204
 dnr_lane,setup_slack_ns,0.041568
 dnr_lane,synth_cells,24149
 dnr_lane,timed_endpoints,20322

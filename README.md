@@ -124,32 +124,34 @@ ends beside its scan_out pin, so equivalence proves the lanes' pins (`runs/dnr3_
 Setup from scan_in into the lanes is not timed at 1.41 GHz, with a written reason in the
 constraints and a static entry in the sign-off configuration.
 
-The fourth pass laid both levels out again (`runs/dnr3_fourth_pass.rst`): the lane from commit
-f3e5d56 and the top from fbb285e, whose RTL is that of 9ee79d8, on a die three outline steps
-larger than the third pass's (319.41 x 214.38 um). The whole sign-off of each level ran with
-`--record`:
+The fifth pass mended the output rework's slowdown in the RTL and laid the top out again on an
+outline one step larger (320.22 x 214.92 um), with straps added at rail ends (`runs/dnr3_fifth_pass.rst`,
+`runs/dnr3_fifth_pass_layout.rst`). The lane is unchanged. The whole sign-off of each level ran
+with `--record`:
 
-The lane: `SIGNOFF PASS dnr_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
-levels, goals, faults, record` (setup +41.6 ps at SS, hold +11.3 ps, 20.0 mW).
+The lane, on commit 923179c: `SIGNOFF PASS dnr_lane: 26 passed; not applicable: frozen, macros,
+antenna, rebuilt, levels, goals, faults, record` (setup +41.6 ps at SS, hold +11.3 ps, 20.0 mW).
 
-The top: `SIGNOFF FAIL dnr3 (not signed off): 27 passed; failed: ir, constrained`. Equivalence, the
-register check, crossings, slack (setup +21.5 / +103.6 / +146.2 ps and hold +27.6 / +15.8 / +8.9 ps
-at SS / TT / FF), clocks, DRC, LVS, the bench, coverage, mutants, gate-level simulation and power
-(257.5 mW) pass.
+The top, on commit abb109f, whose build inputs are those of 86a8d55: `SIGNOFF FAIL dnr3 (not
+signed off): 27 passed; failed: ir, slack`. Equivalence, the register check, crossings, clocks,
+the electrical checks, DRC, LVS, routing, the bench, coverage (99.85% of lines, 99.77% of
+branches), mutants (27 of 30 general, 17 of 20 control), gate-level simulation and power
+(256.3 mW) pass. The static drop is 1.17% on VDD and 1.63% on VSS, within the top's 2% share, and
+the ir check failed only on the two pending rows of the fourth pass's drop, which no longer fail
+and have since been removed. Setup misses by 19.3 ps at SS (42 of 54,073 endpoints, 246 ps in
+all), on the carried-row store's queue clock gates and on clock gates of the lane combine fed by
+lane 0; hold passes (+27.6 ps at SS, +9.0 ps at FF).
 
-The drop misses on both nets, 2.07% on VDD at a delay buffer of a line-buffer macro's clock on
-the west strip's edge and 2.28% on VSS under the lane column's south edge, against the top's 2% share
-(`signoff/pending`). The constraint check missed on the untimed way from scan_in[15] into the
-cfg_clk chain, which commit 11aa4d5 times again; on the same layout at that commit the checks
-that read the constraints pass (crossings, slack with +9.7 ps on that path, exceptions, the
-constraint and SDC checks; `runs/dnr3_fourth_pass.rst`). The layout itself was
-built from the constraints of fbb285e and was not rebuilt from 11aa4d5.
-
-The own checks over both levels (`make checks-dnr3`) pass but for the drop, which reads
-sign-off's tables (above), and the clock tree: every sink is
-within 60 ps of skew (51.3 ps on core_clk, 57.2 ps over both clocks at SS), but the latest sinks
-stand at 393.2 ps on core_clk (the FIFO at the east edge) and 399.1 ps on cfg_clk, against the
-380 ps insertion limit (`signoff/pending`).
+The layout of the new RTL missed setup where the fourth pass had met it: after the routed ECO the
+flow reads -22.6 ps at SS, on the carried-row store's queue clock gates and fill register, whose
+control now shares the channels between the store macros with some of the normalizer's 2,000 new
+cells, and on scan_en into a normalizer clock gate. The own checks over both levels (`make
+checks-dnr3`) pass for scan, SLVT share (11.4%), the tile's cells, the four-state reset and the
+floorplan, and miss on flat timing (-19.6 ps setup at SS, -7.1 ps hold at FF from the output data
+flops to their pins) and on the clock tree: the latest sinks stand at 397.2 ps on core_clk and
+381.4 ps on cfg_clk against 380 ps, with 68.9 ps of skew against 60. A tree stage that shortens
+the late branches met the insertion on this RTL (375.8 ps, skew 49.8 ps) but cost 42 ps of setup,
+so it was not kept. Each miss stands in `signoff/pending` with its cause.
 
 The RTL is not frozen, and the lane's port budgets are still the starting 60% of the period
 outside the lane, not yet derived from the top's placed arrivals.
@@ -159,29 +161,35 @@ exactly only for a stripe's first pass, so the bench checks the count between th
 model's whole-stripe bound, and a store agreement one cycle late would pass
 (`runs/bench_three_lanes.rst`); mutants 4 and 9 of release 1.2 survive again (on the carry store's
 write stage count and the combine's head room), while survivors 24 and 30, which the path changes
-brought, are caught by new bench cases; control mutant 103 (the odd-row packer's clear at stripe
+brought, are caught by new bench cases; control mutant 106 (the odd-row packer's clear at stripe
 start, inverted) survives, since at three lanes each batch completes exactly one parked word and
-the packer never holds part of a word across a gap (argued, not proved); the bursty sink's stripe
-misses its bound at two of seven seeds run alone (above); and at four lanes the bench stops at the
-carry store's assertion on the stripe width, so no four-lane figure is known.
+the packer never holds part of a word across a gap (argued, not proved); the fifth pass's draw
+leaves general mutant 16 (the dividers' next_tag a stage off) and control mutants 90 (a fetch
+reader's enable) and 108 (a drain packer's write on every sample) without a test that catches
+them; no bench case stops the sink at row H-7 of a stripe up to 96 wide, where the FIFO's held
+slots wait for the gearbox (design review, row 37); the bursty sink's stripe
+is judged against an ideal block with 2% allowed, and at seeds 2 and 7 run alone it stays above
+the bound at the sink's average rate, which the bench no longer judges for that sink; and at four
+lanes the bench stops at the carry store's assertion on the stripe width, so no four-lane figure is
+known.
 
 | Target | Limit | dnr3 | Run |
 |---|---|---|---|
 | Synthesized cells, lane | about 23,000 | 24,149 (5,017 flops) | `make synth LEVEL=dnr_lane`, `runs/lane_register_check.rst` |
-| Synthesized cells, top's own | about 70,000 | 70,783 at trial synthesis, 72,796 on the fourth pass | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_fourth_pass.rst` |
-| Outlines at 62% starting utilization | 1.5:1 die | lane 183.600 x 38.88 um, top 319.41 x 214.38 um (61.99%) | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_fourth_pass.rst` |
-| Lane setup at SS, hold | >= 0 | +41.6 / +11.3 ps | lane's whole sign-off, fourth pass (61882e2) |
-| Top setup at SS / TT / FF | >= 0 | +21.5 / +103.6 / +146.2 ps | top's whole sign-off, fourth pass (fbb285e) |
-| Top hold at SS / TT / FF | >= 0 | +27.6 / +15.8 / +8.9 ps | same |
-| Flat setup / hold across both levels | >= 0 | +22.3 / +27.6 ps at SS, +144.4 / +8.8 ps at FF | own flat timing, fourth pass |
-| Insertion and skew over every sink of both levels | <= 380 ps, <= 60 ps | 341.9 to 399.1 ps (a miss) and 57.2 ps at SS | own clock check, fourth pass |
-| Static drop, top / lane | <= 2.0% / 1.0% | 2.07% on VDD and 2.28% on VSS (misses) / 0.43% | top's and lane's whole sign-off, fourth pass |
-| SLVT share over both levels | <= 25% | 14.0% | own check, fourth pass |
-| Scan chains | 16 | 15 core_clk of 2,605 or 2,606 flops, each opening with a lane segment of 1,009, cfg_clk 1,153; shift passes | own scan and floorplan checks, fourth pass |
-| Throughput, samples a kcycle, stalls, window latency | >= 99%, >= 1,485, 0, <= 44 | 100.67%, 1,510.1, 0, 44 | bench `test=workload`, 9ee79d8 |
-| 768 x 40 behind a sink ready 1 in 5 / 1 in 6 / in bursts | the sink's rate, +5% | 21,835 / 24,682 / 24,978 cycles against 22,502 / 25,390 / 25,435 | bench `test=backpressure,sink_rate`, 9ee79d8 |
-| Mutants, general / control | >= 85% / >= 70% | 28 of 30 / 19 of 20 | top's whole sign-off, fourth pass |
-| Coverage, lines / branches | >= 90% | 99.8% / 99.9% | same |
+| Synthesized cells, top's own | about 70,000 | 70,783 at trial synthesis, 74,429 on the fifth pass | `runs/dnr3_trial_floorplan.rst`, top's whole sign-off, fifth pass |
+| Outlines at 62% starting utilization | 1.5:1 die | lane 183.600 x 38.88 um, top 320.22 x 214.92 um (62.06%) | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_fifth_pass.rst` |
+| Lane setup at SS, hold | >= 0 | +41.6 / +11.3 ps | lane's whole sign-off, fifth pass (923179c) |
+| Top setup at SS / TT / FF | >= 0 | -19.3 ps at SS (a miss), +155.2 / +208.9 ps at TT / FF | top's whole sign-off, fifth pass (abb109f) |
+| Top hold at SS / TT / FF | >= 0 | +27.6 / +17.3 / +9.0 ps | same |
+| Flat setup / hold across both levels | >= 0 | -19.6 / +27.6 ps at SS, +122.0 / -7.1 ps at FF (misses) | own flat timing, fifth pass |
+| Insertion and skew over every sink of both levels | <= 380 ps, <= 60 ps | 328.3 to 397.2 ps and 68.9 ps at SS (misses) | own clock check, fifth pass |
+| Static drop, top / lane | <= 2.0% / 1.0% | 1.17% on VDD and 1.63% on VSS / 0.43% | top's and lane's whole sign-off, fifth pass |
+| SLVT share over both levels | <= 25% | 11.4% | own check, fifth pass |
+| Scan chains | 16 | 15 core_clk of 2,616 or 2,617 flops, each opening with a lane segment, cfg_clk 1,153; shift passes | own scan and floorplan checks, fifth pass |
+| Throughput, samples a kcycle, stalls, window latency | >= 99%, >= 1,485, 0, <= 44 | 100.71%, 1,510.6, 0, 44 | bench `test=workload`, 9feb857 to d418c52 |
+| 768 x 40 behind a sink ready 1 in 5 / 1 in 6 / in bursts | the sink's rate +5%; bursts: ideal block +2% | 21,827 / 24,678 / 24,516 cycles against 22,504 / 25,392 / 24,635 | bench `test=backpressure,sink_rate`, same |
+| Mutants, general / control | >= 85% / >= 70% | 27 of 30 / 17 of 20 | top's whole sign-off, fifth pass |
+| Coverage, lines / branches | >= 90% | 99.85% / 99.77% | same |
 
 ## Release
 
