@@ -149,6 +149,12 @@ Not run
 -------
 
 Sign-off's drop on the second trial, which has no routed layout. The whole sign-off of the
-first trial, and its drop with the lanes' power. Flat setup
-without the scan_in paths. The pending rows of the drop and of the clock check were left for the
-sign-off owner.
+first trial, and its drop with the lanes' power. Flat setup without the scan_in paths.
+
+Afterwards
+----------
+
+The flat check now sets the scan_in exception through the lanes' pins (9b2be3a). Both grid
+changes were kept, and the tree stage of e1c8e74 was taken out again (0bc919c), since on the new
+RTL it cost 42 ps of setup; the layout of the new RTL, its drop (1.17% and 1.63%) and its clock
+check are in ``dnr3_fifth_pass.rst``.
