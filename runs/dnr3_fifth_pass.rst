@@ -95,8 +95,9 @@ pass): the staging row and its two FIFO pointers, the gearbox's 3-way slot input
 packer and the held-slot control. Every layout of the new RTL missed setup where the fourth
 pass had met it, first in the new control itself, then in paths that the RTL did not touch: the
 reset pin to the fetch's busy flag and stripe event toggle (a port budget of 320 ps across the
-west strip), the QP stream's ready, and the carried-row store's take and queue paths, whose
-control shares the channels between the store macros with some of the normalizer's cells:
+west strip), the QP stream's ready, and the carried-row store's take and queue paths. In some
+of these layouts normalizer cells stood in the channels between the store macros, but not in the
+one signed off, and the store's slowdown is not traced. The layouts:
 
 ========================================  ========  ========  ========  ====  ============  =========
 Layout (RTL, tree stage)                  Stage     Setup ps  TNS ps    Ovf   Latest sink   Skew ps

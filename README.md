@@ -143,9 +143,9 @@ all), on the carried-row store's queue clock gates and on clock gates of the lan
 lane 0; hold passes (+27.6 ps at SS, +9.0 ps at FF).
 
 The layout of the new RTL missed setup where the fourth pass had met it: after the routed ECO the
-flow reads -22.6 ps at SS, on the carried-row store's queue clock gates and fill register, whose
-control now shares the channels between the store macros with some of the normalizer's 2,000 new
-cells, and on scan_en into a normalizer clock gate. The own checks over both levels (`make
+flow reads -22.6 ps at SS, on the carried-row store's queue clock gates and fill register and
+on scan_en into a normalizer clock gate. The store's control stands where it stood on the fourth
+pass, and why its paths got slower with the normalizer's 2,000 new cells is not yet traced. The own checks over both levels (`make
 checks-dnr3`) pass for scan, SLVT share (11.4%), the tile's cells, the four-state reset and the
 floorplan, and miss on flat timing (-19.6 ps setup at SS, -7.1 ps hold at FF from the output data
 flops to their pins) and on the clock tree: the latest sinks stand at 397.2 ps on core_clk and
