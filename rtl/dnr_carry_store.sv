@@ -290,6 +290,8 @@ module dnr_carry_store #(
   logic [8:0] take_through;
   logic [2:0] take_words;
   logic [2:0] take_needed;
+  cursor_t    take_cursor_next;
+  logic [1:0][1:0] take_pops;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -316,12 +318,39 @@ module dnr_carry_store #(
   assign take_words = 3'(take_through - 9'(take_first));
   assign take_needed = 3'(end_word(take_cursor, row_words) - 9'(take_first));
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_n || stripe_start) begin
-      take_cursor <= CURSOR_START;
+      take_cursor_next = CURSOR_START;
     end else if (take_valid && take_row == 3'd7) begin
-      take_cursor <= take_last ? CURSOR_START : advance(take_cursor);
+      take_cursor_next = take_last ? CURSOR_START : advance(take_cursor);
+    end else begin
+      take_cursor_next = take_cursor;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    take_cursor <= take_cursor_next;
+  end
+
+  // Words a fill row pops from the even and the odd queue. They depend only on the cursor and the
+  // stripe's geometry, so they are registered from the cursor's next value and the queues' clock
+  // gates start from flops. The geometry settles two cycles after stripe_start, long before the
+  // stripe's first fill, and take_pops follows it in every cycle.
+  function automatic logic [1:0][1:0] fill_pops(input cursor_t cursor, input logic [7:0] last,
+                                                input logic [8:0] words);
+    logic [7:0] first;
+    logic [8:0] through;
+    logic [2:0] count;
+
+    first = first_word(cursor);
+    through = (cursor.index == last) ? words : 9'(first_word(advance(cursor)));
+    count = 3'(through - 9'(first));
+    fill_pops[0] = 2'((count + 3'(!first[0])) >> 1);
+    fill_pops[1] = 2'((count + 3'(first[0])) >> 1);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    take_pops <= fill_pops(take_cursor_next, last_index, row_words);
   end
 
   // flush control
@@ -437,8 +466,8 @@ module dnr_carry_store #(
       pop_count[m][0] = '0;
       pop_count[m][1] = '0;
       if (take_valid && !take_zero && take_select[m]) begin
-        pop_count[m][0] = 2'((take_words + 3'(!take_first[0])) >> 1);
-        pop_count[m][1] = 2'((take_words + 3'(take_first[0])) >> 1);
+        pop_count[m][0] = take_pops[0];
+        pop_count[m][1] = take_pops[1];
       end
       for (int p = 0; p < 2; p++) begin
         if (flush_select[m][p] && flush_popped[m]) begin
@@ -738,6 +767,9 @@ module dnr_carry_store #(
       assert (!(take_valid && !take_zero && (queue_count[take_macro][0] < 2'((take_needed + 3'(!take_first[0])) >> 1)
           || queue_count[take_macro][1] < 2'((take_needed + 3'(take_first[0])) >> 1))))
         else $error("fill words missing at the take");
+      assert (!(take_valid && !take_zero && (take_pops[0] != 2'((take_words + 3'(!take_first[0])) >> 1)
+          || take_pops[1] != 2'((take_words + 3'(take_first[0])) >> 1))))
+        else $error("registered fill pops disagree with the fill position");
       assert (!(take_valid && (take_cursor.index[6:0] != take_index || take_cursor.start != (take_cursor.index == '0)
           || 32'(take_cursor.base) * 3 + 32'(take_cursor.phase) != STEP * 32'(take_cursor.index))))
         else $error("fill position out of step with the batch");

@@ -117,15 +117,29 @@ module dnr_lane_combine #(
   end
 
   // lane row counter
+  // A row leaves the lanes two cycles after its fill request, so the requests, delayed, mark the
+  // lane output cycles and their rows. The lanes' own valid and first flags, which come from the
+  // far side of the lane column, are only checked against them.
+  logic [1:0]       request_seen;
+  logic [1:0][2:0]  request_row_seen;
   logic       row_active;
   logic [2:0] row_count;
   logic [2:0] row;
   logic       batch_end;
   logic       current_valid;
 
-  assign row_active = lane_out_valid[0] & current_valid;
-  assign row = lane_out_first[0] ? 3'd0 : row_count;
+  assign row_active = request_seen[1] & current_valid;
+  assign row = request_row_seen[1];
   assign batch_end = row_active & (row == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seen <= '0;
+    end else begin
+      request_seen <= {request_seen[0], fill_take};
+    end
+    request_row_seen <= {request_row_seen[0], fill_row};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -345,15 +359,6 @@ module dnr_lane_combine #(
     for (int j = 0; j < SPAN; j++) begin
       touched[4'(j) + {current_base, 1'b0}] = column_sum[j] != '0;
     end
-  end
-
-  // Requests as the rows saw them. Only the assertions read them.
-  logic [1:0]       request_seen;
-  logic [1:0][2:0]  request_row_seen;
-
-  always_ff @(posedge clk) begin
-    request_seen <= {request_seen[0], fill_take};
-    request_row_seen <= {request_row_seen[0], fill_row};
   end
 
   // rules
