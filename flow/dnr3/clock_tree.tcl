@@ -152,6 +152,98 @@ foreach clock $clock_names {
 detailed_placement
 estimate_parasitics -placement
 
+# Late branches
+# The tree builder gives every branch the same number of levels and bounds the skew alone. The
+# lanes leave rows only around them, so its upper levels stand at the south edge of the column,
+# and on the fourth pass the branches that climb back to the north end of a strip, and those
+# behind an ICGx1 with a BUFx4 leaf and tens of um of wire in the output band, came 30 ps after
+# the register mean at SS, where the insertion limit counts the latest sink with derates. On the
+# way up from each register sink later than the aim, its leaf driver and the gate or buffer above
+# are made one size stronger, and the lowest buffer whose one load is the next level's buffer a
+# few um away is taken out, for a few rounds, before the lanes, the SRAMs and cfg_clk are brought
+# to the register mean.
+set stronger_cell {
+    ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+    ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+}
+
+proc tree_level_buffer {inst} {
+    expr {[regexp {^clkbuf_(\d+_|leaf_)} [$inst getName]] && ![string match clkbuf_0_* [$inst getName]]}
+}
+
+proc pass_through {inst} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} { return 0 }
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} { return 0 }
+    set load [lindex $loads 0]
+    if {![tree_level_buffer $load]} { return 0 }
+    lassign [$inst getLocation] x y
+    lassign [$load getLocation] load_x load_y
+    expr {abs($x - $load_x) + abs($y - $load_y) <= round($::pass_through_reach * [[ord::get_db_block] getDefUnits])}
+}
+
+proc repair_late_branches {} {
+    global block insertion_target late_sink_margin stronger_cell
+    set late_aim [expr {$insertion_target - $late_sink_margin}]
+    for {set step 0} {$step < 4} {incr step} {
+        set stronger [dict create]
+        set removed [dict create]
+        set late 0
+        foreach entry [late_sink_arrivals slow] {
+            lassign $entry pin clock time
+            if {$time <= $late_aim || [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+            incr late
+            set iterm [sta::sta_to_db_pin $pin]
+            set level 0
+            while {1} {
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} break
+                set inst [$driver getInst]
+                set master [[$inst getMaster] getName]
+                if {![string match clkbuf_* [$inst getName]] && ![string match ICG* $master]} break
+                if {[incr level] <= 2 && [dict exists $stronger_cell $master]} {
+                    dict set stronger [$inst getName] [dict get $stronger_cell $master]
+                }
+                if {[tree_level_buffer $inst] && [pass_through $inst]} {
+                    dict set removed [$inst getName] 1
+                    break
+                }
+                set iterm [expr {[string match ICG* $master] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+            }
+        }
+        foreach name [dict keys $removed] { dict unset stronger $name }
+        puts [format "clock: late branches step %d, %d register sinks later than %.1f ps at slow, %d cells made stronger, %d pass-through buffers taken out" \
+            $step $late $late_aim [dict size $stronger] [dict size $removed]]
+        if {![dict size $stronger] && ![dict size $removed]} break
+        dict for {name master} $stronger {
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        }
+        foreach name [dict keys $removed] {
+            set inst [$block findInst $name]
+            set upper_net [[$inst findITerm A] getNet]
+            set lower_net [[$inst findITerm Y] getNet]
+            foreach iterm [$lower_net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                $iterm disconnect
+                $iterm connect $upper_net
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $lower_net
+        }
+        estimate_parasitics -placement
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+repair_late_branches
+
 # Lanes' clock gates on a branch of their own
 # A lane's registers sit behind its own tree, which its model carries, so its gate must deliver
 # the lane's clock pin that much ahead of the top's register mean. Hung on a trunk net of the
@@ -258,14 +350,37 @@ for {set step 0} {$step < 12} {incr step} {
     if {$removed} { estimate_parasitics -placement }
 }
 
+# Shift of each clock's mean on global routes
+# cfg_clk's trunk runs long wires down the west strip, and on the fourth pass its mean came 22 ps
+# later on the global routes than on the placement estimate, while core_clk's moved by under
+# 1 ps, so the clocks were 27 ps apart once routed. The design is routed globally once here, and
+# each clock's shift is added to its placement mean when the two are brought together.
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $channel_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set routed_means {}
+foreach clock $clock_names {
+    dict set routed_means $clock [mean_clock_arrival $clock slow]
+}
+estimate_parasitics -placement
+set route_shift {}
+foreach clock $clock_names {
+    dict set route_shift $clock [expr {[dict get $routed_means $clock] - [mean_clock_arrival $clock slow]}]
+    puts [format "clock: %s mean at slow %.1f ps on global routes, %+.1f ps from the placement estimate" \
+        $clock [dict get $routed_means $clock] [dict get $route_shift $clock]]
+}
+
 # One insertion for both clocks
 # cfg_clk has far fewer sinks and comes out shallower. Buffers at the root of the earlier clock
 # bring its register mean to that of the other, since every path between them is single-cycle.
 set balance_buffer [lindex $cts_buffers end]
 for {set step 0} {$step < 20} {incr step} {
-    set core_mean [mean_clock_arrival core_clk slow]
-    set cfg_mean [mean_clock_arrival cfg_clk slow]
-    puts [format "clock: mean arrival at slow, core_clk %.1f ps, cfg_clk %.1f ps" $core_mean $cfg_mean]
+    set core_mean [expr {[mean_clock_arrival core_clk slow] + [dict get $route_shift core_clk]}]
+    set cfg_mean [expr {[mean_clock_arrival cfg_clk slow] + [dict get $route_shift cfg_clk]}]
+    puts [format "clock: mean arrival at slow with the route shift, core_clk %.1f ps, cfg_clk %.1f ps" $core_mean $cfg_mean]
     if {abs($core_mean - $cfg_mean) <= $clock_balance_tolerance} break
     set early [expr {$core_mean < $cfg_mean ? "core_clk" : "cfg_clk"}]
     insert_buffer -buffer_cell $balance_buffer -net [[$block findBTerm $early] getNet] \
@@ -335,6 +450,10 @@ for {set step 0} {$step < 8} {incr step} {
     puts "clock: SRAM balance step $step, $moved SRAM clock pins moved"
     if {!$moved} break
 }
+
+# The lanes' branch, the SRAMs moved up the tree and cfg_clk's root buffers load the trunk, so
+# the late branches are looked at once more.
+repair_late_branches
 
 foreach entry [block_register_arrivals slow] {
     lassign $entry pin arrival mean spread

@@ -108,7 +108,16 @@ set scan_pin_edge south
 # The limits are 60 ps of skew and 380 ps of insertion over every sink of both levels, so the
 # bound leaves 10 ps for detailed routing.
 set cts_max_skew 50
+# The top's trunks run round the lane column, over 100 um a level on the way to the north ends
+# of the strips, so the tree may also use BUFx16f. With it the mean register arrival at SS came
+# 9 ps earlier at the tree stage. The lanes' branch and cfg_clk's root take the last of the list.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set insertion_target 380
+# Register sinks later than the target less this margin at the tree stage get stronger drivers
+# and lose a pass-through level, a buffer whose one load is the next level's buffer within this
+# reach (um).
+set late_sink_margin 10
+set pass_through_reach 20.0
 set tree_skew_target 45
 set clock_balance_tolerance 8
 set lane_gate_cell ICGx4_ASAP7_75t_L
