@@ -4,8 +4,9 @@
 # The rails reach the M8 and M9 mesh through M5 straps. The M9 straps are the block's supply pins.
 # Each rail's M8 and M9 straps stand at half the mesh pitch from the other rail's. The stripes
 # start from the core's corner, so the offset is taken back to the die origin. Each entry of
-# feeds is a net and the x of one more M5 strap of that net.
-proc define_grids {feeds} {
+# feeds is a net and the x of one more M5 strap of that net, and each entry of island_straps a
+# net and the lower and upper edge of one more M8 strap of that net.
+proc define_grids {feeds {island_straps {}}} {
     global supply_pin_layer rail_width m5_strap_width m5_strap_pitch mesh_strap_pitch mesh_strap_width
     global mesh_strap_offset core_margin m5_m8_cut_pitch m5_m8_cut_rows m8_m9_cut_pitch kit_macros
     global macro_straps macro_halo hardened_blocks
@@ -22,6 +23,10 @@ proc define_grids {feeds} {
     foreach layer {M8 M9} {
         add_pdn_stripe -grid core -layer $layer -width $mesh_strap_width -pitch $mesh_strap_pitch \
             -spacing [expr {$mesh_strap_pitch / 2 - $mesh_strap_width}] -offset $mesh_offset
+    }
+    foreach {net low high} $island_straps {
+        add_pdn_stripe -grid core -layer M8 -width [expr {$high - $low}] -pitch $mesh_strap_pitch \
+            -offset [expr {($low + $high) / 2 - $core_margin}] -number_of_straps 1 -nets $net
     }
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
@@ -183,15 +188,108 @@ proc rail_end_feeds {} {
     return $result
 }
 
+# Clock island straps
+# The clock island's rows stand in the gap north of lane 0, where the lanes' halos keep the M8
+# mesh off, so its rails would reach no strap of the mesh. Left so, the grid builder added an M8
+# strap of each net of its own accord, 0.5 um wide and 0.06 um apart, which breaks the layer's
+# spacing. Each net without M8 over the island gets one strap of its own within the island's
+# rows instead. The straps run on across the core, so each keeps the spacing that the layer's
+# table asks next to the widest strap of the other net, the mesh's, and stays narrower than the
+# table's first width step, so that the two new straps need only the least spacing between them.
+# The lower net's strap takes the island's lower part.
+proc island_straps {} {
+    global die_width clock_island_width mesh_strap_width power_net ground_net
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set west [expr {round(($die_width - $clock_island_width) / 2 * $dbu)}]
+    set east [expr {round(($die_width + $clock_island_width) / 2 * $dbu)}]
+    set low ""
+    set high ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] < $west || [$box xMax] > $east} continue
+        if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
+        if {$high eq "" || [$box yMax] > $high} { set high [$box yMax] }
+    }
+    if {$low eq ""} { error "power: no rows in the clock island" }
+    # M8's spacing table: 0.04 um under 0.5 um of width, 0.5 um from 0.5 um and 1.0 um from 1.0 um
+    # of width, at parallel runs of 1.8 um and more, the width being the wider strap's.
+    set narrow [expr {round(0.48 * $dbu)}]
+    set least [expr {round(0.04 * $dbu)}]
+    set step [[ord::get_db_tech] getManufacturingGrid]
+    set mesh_gap [expr {round(($mesh_strap_width >= 1.0 ? 1.0 : 0.5) * $dbu)}]
+    set shapes [dict create]
+    set over [dict create]
+    foreach net_name [list $power_net $ground_net] {
+        dict set over $net_name 0
+        dict set shapes $net_name {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+                # The mesh's straps only: the builder's own straps over cut-off rails go with
+                # the rebuild.
+                if {[$wire yMax] - [$wire yMin] < round($mesh_strap_width * $dbu)} continue
+                dict lappend shapes $net_name [list [$wire yMin] [$wire yMax]]
+                if {[$wire xMax] > $west && [$wire xMin] < $east && [$wire yMax] > $low && [$wire yMin] < $high} {
+                    dict set over $net_name 1
+                }
+            }
+        }
+    }
+    set result {}
+    # A small step inside the rows keeps each strap off the halo below.
+    set bottom [expr {$low + $least}]
+    foreach net_name [list $ground_net $power_net] {
+        if {[dict get $over $net_name]} continue
+        set other [expr {$net_name eq $power_net ? $ground_net : $power_net}]
+        set blocked {}
+        foreach shape [dict get $shapes $other] {
+            lassign $shape y0 y1
+            lappend blocked [list [expr {$y0 - $mesh_gap}] [expr {$y1 + $mesh_gap}]]
+        }
+        # The free stretch of the island's height that starts lowest
+        set start $bottom
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach span $blocked {
+                lassign $span y0 y1
+                if {$start >= $y0 && $start < $y1} { set start $y1; set moved 1 }
+            }
+        }
+        set end $high
+        foreach span $blocked {
+            lassign $span y0 y1
+            if {$y0 >= $start && $y0 < $end} { set end $y0 }
+        }
+        # The grid builder takes a single strap only where its centre stands at least its width
+        # below the core's top edge.
+        # A strap's width is a whole number of twice the manufacturing grid, so that its centre
+        # stays on the grid.
+        set end [expr {min($end, $start + $narrow, ($start + 2 * $high) / 3)}]
+        set end [expr {$start + ($end - $start) / (2 * $step) * (2 * $step)}]
+        if {$end - $start < 2 * $least} {
+            error [format "power: no room for an M8 %s strap over the clock island between y %.3f and %.3f" \
+                $net_name [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+        }
+        lappend result $net_name [expr {double($start) / $dbu}] [expr {double($end) / $dbu}]
+        dict lappend shapes $net_name [list $start $end]
+        set bottom [expr {$end + $least}]
+    }
+    return $result
+}
+
 define_grids {}
 pdngen
 set feeds [rail_end_feeds]
-if {[llength $feeds]} {
+set island [island_straps]
+if {[llength $feeds] || [llength $island]} {
     puts "power: [expr {[llength $feeds] / 2}] M5 straps added at rail ends: [join [lmap {net x} $feeds { format "%s %.3f" $net $x }] {, }]"
+    puts "power: [expr {[llength $island] / 3}] M8 straps over the clock island: [join [lmap {net low high} $island { format "%s %.3f to %.3f" $net $low $high }] {, }]"
     pdngen -ripup
     pdngen -reset
     set_voltage_domain -name CORE -power $power_net -ground $ground_net
-    define_grids $feeds
+    define_grids $feeds $island
     pdngen
 }
 
