@@ -137,16 +137,22 @@ module dnr_window_fetch #(
   // Event toggles to the register block clear with the cfg reset, while the register block
   // ignores them, and keep their value through a core reset, which would otherwise look like
   // an event. A handshake on the edge that first samples the core reset belongs to the
-  // abandoned stripe, so it raises no event.
+  // abandoned stripe, so it raises no event. The last output handshake comes from the output
+  // pins on the far side of the die, so it is registered before it toggles the done event, one
+  // cycle after the busy flag drops.
+  logic done_event;
+
   always_ff @(posedge clk) begin
     if (!event_rst_n) begin
       core_stripe_toggle <= 1'b0;
       core_done_toggle <= 1'b0;
-    end else if (port_enable) begin
-      if (first_beat) begin
+      done_event <= 1'b0;
+    end else begin
+      done_event <= port_enable && stripe_done && !first_beat;
+      if (port_enable && first_beat) begin
         core_stripe_toggle <= !core_stripe_toggle;
       end
-      if (stripe_done && !first_beat) begin
+      if (done_event) begin
         core_done_toggle <= !core_done_toggle;
       end
     end
