@@ -282,7 +282,7 @@ rises at edge 12 goes to the next stripe.
 The block holds one stripe at a time. BUSY rises at the edge that accepts the first beat and falls
 at the edge D that accepts the last output beat. The input becomes idle at D+1, so the next
 stripe's first beat is accepted at the first cfg_clk edge from D+2 on. DONE is set, and
-STRIPE_COUNT counts up, at the first cfg_clk edge after D, and irq follows one cfg_clk cycle
+STRIPE_COUNT counts up, at the first cfg_clk edge after D+1, and irq follows one cfg_clk cycle
 later. From release 1.2 the statistics registers take the stripe's figures at D+1 (see Stripe
 statistics).
 
@@ -318,7 +318,7 @@ Copy at the stripe end
 ----------------------
 
 With D the core_clk edge that accepts the stripe's last output beat, the copy is made at D+1.
-DONE is set at the first cfg_clk edge after D (D+1 or D+2), and irq rises one cfg_clk cycle
+DONE is set at the first cfg_clk edge after D+1 (D+2 or D+3), and irq rises one cfg_clk cycle
 later. The next stripe's first beat is accepted at D+2 at the earliest, and its running figures
 restart at the edge after that beat, so they reach the registers only at that stripe's own end.
 Under the read rule in Write and read timing, a read whose data is registered at D+1 returns the
@@ -331,15 +331,15 @@ With cfg_clk edges at the even core_clk edges:
 Event (core_clk edge)                      D = 9   D = 10
 ========================================== ======= ========
 Copy into the four registers               10      11
-DONE set, STRIPE_COUNT counted             10      12
-irq high                                   12      14
+DONE set, STRIPE_COUNT counted             12      12
+irq high                                   14      14
 Next stripe's first beat, at the earliest  12      12
 Its running figures restart                13      13
 First read data edge with the new figures  12      12
 ========================================== ======= ========
 
-For D = 10, a read of AC_SURVIVORS registered at edge 12 already returns the new figure, while a
-read of IRQ_STATUS registered at the same edge still shows DONE at 0.
+A read of AC_SURVIVORS registered at edge 12 already returns the new figure, while a read of
+IRQ_STATUS registered at the same edge still shows DONE at 0.
 
 As an example of the figures, with every threshold at 0xFFFF every window has N = 0, and a
 768 x 1080 stripe (381 windows in each of 537 passes) gives AC_SURVIVORS = 0 and

@@ -277,6 +277,7 @@ module dnr (
     .clk                   (core_clk),
     .rst_n                 (core_reset_stage2),
     .port_enable           (core_port_enable),
+    .reset_pin_sampled     (core_reset_stage1),
     .cfg_rst_n             (cfg_reset_stage1),
     .event_rst_n           (cfg_reset_stage2),
     .cfg_cycle_start       (cfg_cycle_start),

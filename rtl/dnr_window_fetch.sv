@@ -9,6 +9,7 @@ module dnr_window_fetch #(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        port_enable,
+  input  logic                        reset_pin_sampled,
   input  logic                        cfg_rst_n,
   input  logic                        event_rst_n,
   input  logic                        cfg_cycle_start,
@@ -139,7 +140,9 @@ module dnr_window_fetch #(
   // an event. A handshake on the edge that first samples the core reset belongs to the
   // abandoned stripe, so it raises no event. The last output handshake comes from the output
   // pins on the far side of the die, so it is registered before it toggles the done event, one
-  // cycle after the busy flag drops.
+  // cycle after the busy flag drops, and the reset pin and the first beat of that edge are taken
+  // from their own registers then. The stream's valid is already low on any edge after the first
+  // that samples the reset, so the pin as sampled stands for port_enable there.
   logic done_event;
 
   always_ff @(posedge clk) begin
@@ -148,11 +151,11 @@ module dnr_window_fetch #(
       core_done_toggle <= 1'b0;
       done_event <= 1'b0;
     end else begin
-      done_event <= port_enable && stripe_done && !first_beat;
+      done_event <= stripe_done;
       if (port_enable && first_beat) begin
         core_stripe_toggle <= !core_stripe_toggle;
       end
-      if (done_event) begin
+      if (done_event && reset_pin_sampled && !stripe_start) begin
         core_done_toggle <= !core_done_toggle;
       end
     end

@@ -136,7 +136,7 @@ module front_tb;
   );
 
   dnr_window_fetch u_window_fetch (
-    .clk (clk), .rst_n (rst_n), .port_enable (port_enable), .cfg_rst_n (1'b1), .event_rst_n (rst_n), .cfg_cycle_start (1'b1),
+    .clk (clk), .rst_n (rst_n), .port_enable (port_enable), .reset_pin_sampled (rst_n), .cfg_rst_n (1'b1), .event_rst_n (rst_n), .cfg_cycle_start (1'b1),
     .cfg_enable (cfg_enable), .cfg_width (cfg_width), .cfg_height (cfg_height),
     .cfg_threshold (cfg_threshold),
     .first_beat (first_beat), .pix_error (pix_error), .qp_error (qp_error),
