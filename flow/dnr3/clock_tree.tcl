@@ -188,6 +188,24 @@ proc pass_through {inst} {
     expr {abs($x - $load_x) + abs($y - $load_y) <= round($::pass_through_reach * [[ord::get_db_block] getDefUnits])}
 }
 
+# The tree builder gives each gated net a root buffer of its own, even for a few registers, where
+# the gate and that buffer came 70 ps after the leaf above them, and the store's gated branches
+# were the latest sinks once routed. A gated net's root buffer with few loads is taken out like a
+# pass-through buffer, and the gate above it is made stronger in the next round if need be.
+proc small_gated_root {inst} {
+    if {![string match clkbuf_0_* [$inst getName]]} { return 0 }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} { return 0 }
+    set gate [$input getFirstOutput]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} { return 0 }
+    set loads 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    expr {$loads <= $::gated_root_loads}
+}
+
 proc repair_late_branches {} {
     global block insertion_target late_sink_margin stronger_cell
     set late_aim [expr {$insertion_target - $late_sink_margin}]
@@ -211,6 +229,10 @@ proc repair_late_branches {} {
                     dict set stronger [$inst getName] [dict get $stronger_cell $master]
                 }
                 if {[tree_level_buffer $inst] && [pass_through $inst]} {
+                    dict set removed [$inst getName] 1
+                    break
+                }
+                if {$level == 1 && [small_gated_root $inst]} {
                     dict set removed [$inst getName] 1
                     break
                 }
@@ -454,6 +476,158 @@ for {set step 0} {$step < 8} {incr step} {
 # The lanes' branch, the SRAMs moved up the tree and cfg_clk's root buffers load the trunk, so
 # the late branches are looked at once more.
 repair_late_branches
+
+# Early branches
+# Register sinks whose whole leaf comes earlier than the latest sink less the skew target get a
+# delay buffer in front of that leaf's driver, a buffer or a clock gate, for a few rounds, since
+# the skew limit counts the earliest sink too. Leaves of the store channel and a gate of the lane
+# combine came 60 ps before the latest sink once the late branches had been shortened.
+# Registers that capture an input pin's path or launch an output pin's are held to the register
+# mean as well, since the pins' budgets count from it: the output handshake's valid flops, which
+# take the reset pin from the far corner, stood 50 ps before the mean and missed setup by 5 ps,
+# and the output data flops, the earliest sinks, missed hold at FF at their pins.
+proc port_capture_registers {} {
+    set block [ord::get_db_block]
+    set nets {}
+    dict for {clock patterns} $::input_port_clocks {
+        foreach port [get_ports -quiet -filter "direction == input" $patterns] {
+            set name [get_full_name $port]
+            if {[string match scan_* $name]} continue
+            lappend nets [[$block findBTerm $name] getNet]
+        }
+    }
+    # Forward through the logic to the first registers; a clock gate or a macro ends a path.
+    set registers [dict create]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[is_flop $master]} {
+                    dict set registers [$inst getName] 1
+                    continue
+                }
+                if {[string match ICG* $master] || [[$inst getMaster] isBlock]} continue
+                foreach term [$inst getITerms] {
+                    if {[$term isOutputSignal]} { lappend next [$term getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+
+    # Back from the output pins to the registers that launch them
+    set nets {}
+    foreach port [get_ports -filter "direction == output" *] {
+        set name [get_full_name $port]
+        if {![string match scan_* $name]} { lappend nets [[$block findBTerm $name] getNet] }
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_flop $master]} {
+                dict set registers [$inst getName] 1
+                continue
+            }
+            if {[string match ICG* $master] || [[$inst getMaster] isBlock]} continue
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal]} { lappend next [$term getNet] }
+            }
+        }
+        set nets $next
+    }
+    return $registers
+}
+
+# Latest register sink under each leaf driver at SS, and which leaves hold a pin's register
+proc leaf_arrivals {port_registers} {
+    set leaves [dict create]
+    set port_leaves [dict create]
+    set times {}
+    foreach entry [late_sink_arrivals slow] {
+        lassign $entry pin clock time
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend times $time
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match clkbuf_* [$inst getName]] && ![string match ICG* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        if {![dict exists $leaves $name] || $time > [dict get $leaves $name]} { dict set leaves $name $time }
+        if {$clock eq "core_clk" && [dict exists $port_registers [[$iterm getInst] getName]]} {
+            dict set port_leaves $name 1
+        }
+    }
+    list $leaves $port_leaves $times
+}
+
+proc repair_early_branches {} {
+    global block tree_skew_target cts_buffers dbu insertion_target late_sink_margin early_delay_margin
+    set late_aim [expr {$insertion_target - $late_sink_margin}]
+    set port_registers [port_capture_registers]
+    lassign [leaf_arrivals $port_registers] leaves port_leaves times
+    set latest [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set early_aim [expr {$latest - $tree_skew_target}]
+    set settled [dict create]
+    for {set step 0} {$step < 3} {incr step} {
+        set added [dict create]
+        dict for {name time} $leaves {
+            if {[dict exists $settled $name]} continue
+            set aim [expr {[dict exists $port_leaves $name] ? max($early_aim, $mean) : $early_aim}]
+            if {$time >= $aim} continue
+            set inst [$block findInst $name]
+            set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+            lassign [$input getAvgXY] found x y
+            insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins [timer_name $input]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clkbuf_early_delay -net_name clk_early_delay
+            dict set added $name $input
+        }
+        if {![dict size $added]} break
+        detailed_placement
+        estimate_parasitics -placement
+
+        # A delay that takes its leaf past the late aim less the margin goes again, and the leaf
+        # is settled. Delayed leaves came up to 20 ps later on global routes than on the
+        # placement estimate, where the rest moved by under 10 ps.
+        lassign [leaf_arrivals $port_registers] leaves port_leaves times
+        set removed 0
+        dict for {name input} $added {
+            if {[dict get $leaves $name] <= $late_aim - $early_delay_margin} continue
+            set delay_net [$input getNet]
+            set buffer [[$delay_net getFirstOutput] getInst]
+            set upper_net [[$buffer findITerm A] getNet]
+            $input disconnect
+            $input connect $upper_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delay_net
+            dict set settled $name 1
+            incr removed
+        }
+        if {$removed} {
+            estimate_parasitics -placement
+            lassign [leaf_arrivals $port_registers] leaves port_leaves times
+        }
+        puts [format "clock: early branches step %d, register sinks %.1f .. %.1f ps at slow before the step, mean %.1f ps, %d leaves delayed, %d of them taken back past %.1f ps" \
+            $step [tcl::mathfunc::min {*}$times] $latest $mean [dict size $added] $removed [expr {$late_aim - $early_delay_margin}]]
+    }
+}
+
+repair_early_branches
 
 foreach entry [block_register_arrivals slow] {
     lassign $entry pin arrival mean spread

@@ -116,8 +116,12 @@ set insertion_target 380
 # Register sinks later than the target less this margin at the tree stage get stronger drivers
 # and lose a pass-through level, a buffer whose one load is the next level's buffer within this
 # reach (um).
-set late_sink_margin 10
+set late_sink_margin 15
 set pass_through_reach 20.0
+# A gated net's own root buffer with at most this many loads is taken out on a late branch.
+set gated_root_loads 12
+# A leaf delayed for skew or for a pin's budget stays this far under the late aim at the tree stage.
+set early_delay_margin 8
 set tree_skew_target 45
 set clock_balance_tolerance 8
 set lane_gate_cell ICGx4_ASAP7_75t_L
