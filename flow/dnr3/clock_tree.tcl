@@ -158,10 +158,10 @@ estimate_parasitics -placement
 # and on the fourth pass the branches that climb back to the north end of a strip, and those
 # behind an ICGx1 with a BUFx4 leaf and tens of um of wire in the output band, came 30 ps after
 # the register mean at SS, where the insertion limit counts the latest sink with derates. On the
-# way up from each register sink later than the aim, its leaf driver and the gate or buffer above
-# are made one size stronger, and the lowest buffer whose one load is the next level's buffer a
-# few um away is taken out, for a few rounds, before the lanes, the SRAMs and cfg_clk are brought
-# to the register mean.
+# way up from each register sink later than the aim, its leaf driver, the gate or buffer above and
+# any clock gate further up are made one size stronger, and the lowest buffer whose one load is the
+# next level's buffer a few um away is taken out, for a few rounds, before the lanes, the SRAMs
+# and cfg_clk are brought to the register mean.
 set stronger_cell {
     ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
     ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
@@ -225,7 +225,7 @@ proc repair_late_branches {} {
                 set inst [$driver getInst]
                 set master [[$inst getMaster] getName]
                 if {![string match clkbuf_* [$inst getName]] && ![string match ICG* $master]} break
-                if {[incr level] <= 2 && [dict exists $stronger_cell $master]} {
+                if {([incr level] <= 2 || [string match ICG* $master]) && [dict exists $stronger_cell $master]} {
                     dict set stronger [$inst getName] [dict get $stronger_cell $master]
                 }
                 if {[tree_level_buffer $inst] && [pass_through $inst]} {
