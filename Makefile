@@ -376,9 +376,12 @@ ci-dnr3-flow:
 	@$(call run_steps,ci-dnr3,ci-levels)
 
 # A level's make must not inherit this make's exported layout folder, netlist and constraints.
+# The levels are laid out at the thread count of the signed builds, whatever CI's own, since the
+# router's result depends on it: CI then routes exactly the layouts that were signed off.
+CI_LAYOUT_THREADS := 8
 ci-levels:
 	@unset LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC; failed=0; for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level ci-level || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory LEVEL=$$level PNR_THREADS=$(CI_LAYOUT_THREADS) ci-level || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
 # Each level's last netlist is proved against the RTL, the top's with the lanes as black boxes.
