@@ -191,7 +191,9 @@ proc pass_through {inst} {
 # The tree builder gives each gated net a root buffer of its own, even for a few registers, where
 # the gate and that buffer came 70 ps after the leaf above them, and the store's gated branches
 # were the latest sinks once routed. A gated net's root buffer with few loads is taken out like a
-# pass-through buffer, and the gate above it is made stronger in the next round if need be.
+# pass-through buffer, and the gate above it takes that buffer's load: an ICGx1 or ICGx2 that
+# drove eight registers itself gave them 133 ps of clock slew at SS, where the limit at TT is
+# 60 ps, so the gate becomes the strong one of the settings.
 proc small_gated_root {inst} {
     if {![string match clkbuf_0_* [$inst getName]]} { return 0 }
     set input [[$inst findITerm A] getNet]
@@ -207,7 +209,8 @@ proc small_gated_root {inst} {
 }
 
 proc repair_late_branches {} {
-    global block insertion_target late_sink_margin stronger_cell
+    global block insertion_target late_sink_margin stronger_cell gated_root_gate_cell
+    set weaker_gates [dict create ICGx1_ASAP7_75t_L 1 ICGx2_ASAP7_75t_L 1 ICGx3_ASAP7_75t_L 1]
     set late_aim [expr {$insertion_target - $late_sink_margin}]
     for {set step 0} {$step < 4} {incr step} {
         set stronger [dict create]
@@ -257,6 +260,10 @@ proc repair_late_branches {} {
             }
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $lower_net
+            set gate [[$upper_net getFirstOutput] getInst]
+            if {[dict exists $weaker_gates [[$gate getMaster] getName]]} {
+                $gate swapMaster [[ord::get_db] findMaster $gated_root_gate_cell]
+            }
         }
         estimate_parasitics -placement
     }

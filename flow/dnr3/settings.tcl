@@ -118,8 +118,10 @@ set insertion_target 380
 # reach (um).
 set late_sink_margin 15
 set pass_through_reach 20.0
-# A gated net's own root buffer with at most this many loads is taken out on a late branch.
+# A gated net's own root buffer with at most this many loads is taken out on a late branch, and
+# its clock gate becomes this cell.
 set gated_root_loads 12
+set gated_root_gate_cell ICGx4_ASAP7_75t_L
 # A leaf delayed for skew or for a pin's budget stays this far under the late aim at the tree stage.
 set early_delay_margin 8
 set tree_skew_target 45
