@@ -129,4 +129,17 @@ dnr3 one step larger, 86a8d55         final       -22.6     -438.1    +10.1    5
 Lane, whole sign-off, fifth pass      sign-off    +41.6     0         +11.3    0         0        4,317      ``dnr3_fifth_pass.rst``
 dnr3 fifth pass, whole sign-off       sign-off    -19.3     -246.2    +9.0     5         0        18,391     ``dnr3_fifth_pass.rst``
 dnr3 own checks, fifth pass           own checks  -19.6     -216.9    -7.1     5         2        18,391     ``dnr3_fifth_pass.rst``
+dnr3 registered pops, 50e356c         final       +2.7      0         +10.1    11        2        18,290     ``dnr3_sixth_pass.rst``
+dnr3 island straps, 9da49cb           final       +6.6      0         +10.1    8         0        18,590     ``dnr3_sixth_pass.rst``
+dnr3 gated roots, early leaves        final       -9.6      -9.6      +10.1    5         0        18,604     ``dnr3_sixth_pass.rst``
+dnr3 done event, 4bc49a1              final       +3.5      0         +10.1    16        0        18,356     ``dnr3_sixth_pass.rst``
+dnr3 pins' registers, 6b3acf3         final       +14.3     0         +10.1    26        0        18,494     ``dnr3_sixth_pass.rst``
+dnr3 take-back at 365 ps              route       0.0       0         +10.0    17        108      none       ``dnr3_sixth_pass.rst``
+dnr3 output registers, ff97216        final       +12.7     0         +10.1    15        0        18,563     ``dnr3_sixth_pass.rst``
+dnr3 ff97216, whole sign-off          sign-off    +19.5     0         +8.8     15        0        18,563     ``dnr3_sixth_pass.rst``
+dnr3 gates stronger, 8bf0ede          final       +18.7     0         +10.0    26        0        18,588     ``dnr3_sixth_pass.rst``
+dnr3 sixth pass, d235a26              final       +13.0     0         +10.1    26        0        18,508     ``dnr3_sixth_pass.rst``
+Lane, whole sign-off, sixth pass      sign-off    +41.6     0         +11.3    0         0        4,317      ``dnr3_sixth_pass.rst``
+dnr3 sixth pass, whole sign-off       sign-off    +17.8     0         +8.5     26        1        18,508     ``dnr3_sixth_pass.rst``
+dnr3 own checks, sixth pass           own checks  +11.1     0         +5.2     26        0        18,508     ``dnr3_sixth_pass.rst``
 ====================================  ==========  ========  ========  =======  ========  =======  =========  ====================================

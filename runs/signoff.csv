@@ -18,18 +18,18 @@ dnr3,bench_output_samples_per_kcycle,1510.6
 dnr3,bench_rf_stall_cycles,0
 dnr3,bench_throughput_pct,100.71
 dnr3,bench_window_latency_cycles,44
-dnr3,cell_area_um2,18390.7
+dnr3,cell_area_um2,18508
 dnr3,core_area_um2,60717.2
 dnr3,die_area_um2,68821.7
 dnr3,excepted_endpoints,15
 dnr3,exceptions,3
-dnr3,hold_slack_ns,0.008993
+dnr3,hold_slack_ns,0.008513
 dnr3,period_ns,0.7092
-dnr3,power_mw,256.255
-dnr3,setup_slack_ns,-0.019303
-dnr3,synth_cells,74429
-dnr3,timed_endpoints,108439
-dnr3,wire_length_um,1.13705e+06
+dnr3,power_mw,258.937
+dnr3,setup_slack_ns,0.017821
+dnr3,synth_cells,74271
+dnr3,timed_endpoints,108491
+dnr3,wire_length_um,1.15443e+06
 dnr_1500,bench_rf_stall_cycles,0
 dnr_1500,bench_throughput_pct,100.65
 dnr_1500,bench_window_latency_cycles,44
