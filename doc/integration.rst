@@ -701,20 +701,20 @@ Liberty check       ``liberty_check.rst``                            ``liberty_c
 SDC check           ``sdc_check_func.txt``, ``sdc_check_shift.txt``  The same two
 =================== ================================================ ========================================
 
-On the layout of commit 86a8d55, the top's stand-alone SDCs time all 322 ports as the original
-constraints do in both modes, and its models read none of 575 port checks more than 0.1 ps better
+On the layout of commit d235a26, the top's stand-alone SDCs time all 322 ports as the original
+constraints do in both modes, and its models read none of 575 port checks more than 0.4 ps better
 than the routed layout at SS, TT or FF. The models count from the clock pins, with the insertion
 inside them. The stand-alone files give the insertion that the top's ports are timed against:
 
 ============ ====== =========== ========== ============
 Clock        Corner Early (ps)  Late (ps)  Mean (ps)
 ============ ====== =========== ========== ============
-core_clk     SS     302.5       353.8      328.2
-core_clk     TT     227.3       269.8      248.6
-core_clk     FF     187.5       219.2      203.4
-cfg_clk      SS     312.8       366.8      339.8
-cfg_clk      TT     240.0       278.1      259.0
-cfg_clk      FF     197.9       229.2      213.6
+core_clk     SS     297.3       350.1      323.7
+core_clk     TT     227.8       264.0      245.9
+core_clk     FF     186.4       217.8      202.1
+cfg_clk      SS     297.9       348.4      323.1
+cfg_clk      TT     228.3       266.2      247.2
+cfg_clk      FF     189.1       219.9      204.5
 ============ ====== =========== ========== ============
 
 The early and late figures are those of the reference register, and the mean is over every
