@@ -124,34 +124,36 @@ ends beside its scan_out pin, so equivalence proves the lanes' pins (`runs/dnr3_
 Setup from scan_in into the lanes is not timed at 1.41 GHz, with a written reason in the
 constraints and a static entry in the sign-off configuration.
 
-The fifth pass mended the output rework's slowdown in the RTL and laid the top out again on an
-outline one step larger (320.22 x 214.92 um), with straps added at rail ends (`runs/dnr3_fifth_pass.rst`,
-`runs/dnr3_fifth_pass_layout.rst`). The lane is unchanged. The whole sign-off of each level ran
-with `--record`:
+The sixth pass laid the top out again on the same outline (320.22 x 214.92 um) after three RTL
+changes for timing, a mend of the top's grid over the clock island and a new tree stage
+(`runs/dnr3_sixth_pass.rst`). The carried-row store registers its fill pops from the cursor's
+next value, the lane combine times the lane rows from its own fill requests, and the fetch
+registers the stripe's last output handshake before it toggles the done event, so DONE is set one
+core cycle later than before (*Rumonge-DNR interface*, section Copy at the stripe end). None of
+them changes a stripe's cycles. The lane is unchanged. The whole sign-off of each level ran with
+`--record` on commit d235a26, the lane first:
 
-The lane, on commit 923179c: `SIGNOFF PASS dnr_lane: 26 passed; not applicable: frozen, macros,
-antenna, rebuilt, levels, goals, faults, record` (setup +41.6 ps at SS, hold +11.3 ps, 20.0 mW).
+The lane: `SIGNOFF PASS dnr_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+levels, goals, faults, record` (setup +41.6 ps at SS, hold +11.3 ps, 20.0 mW, as on the fifth pass).
 
-The top, on commit abb109f, whose build inputs are those of 86a8d55: `SIGNOFF FAIL dnr3 (not
-signed off): 27 passed; failed: ir, slack`. Equivalence, the register check, crossings, clocks,
-the electrical checks, DRC, LVS, routing, the bench, coverage (99.85% of lines, 99.77% of
-branches), mutants (27 of 30 general, 17 of 20 control), gate-level simulation and power
-(256.3 mW) pass. The static drop is 1.17% on VDD and 1.63% on VSS, within the top's 2% share, and
-the ir check failed only on the two pending rows of the fourth pass's drop, which no longer fail
-and have since been removed. Setup misses by 19.3 ps at SS (42 of 54,073 endpoints, 246 ps in
-all), on the carried-row store's queue clock gates and on clock gates of the lane combine fed by
-lane 0; hold passes (+27.6 ps at SS, +9.0 ps at FF).
+The top: `SIGNOFF FAIL dnr3 (not signed off): 27 passed; failed: drc, clocks`. Setup and hold
+pass at every corner (+17.8, +106.0 and +145.9 ps of setup and +28.8, +16.3 and +8.5 ps of hold
+at SS, TT and FF), and so do equivalence, the register check, crossings, the electrical checks,
+LVS, routing, the bench (16 of 16), coverage (99.85% of lines, 99.77% of branches), mutants
+(27 of 30 general, 16 of 20 control), gate-level simulation, power (258.9 mW), the static drop
+(1.17% on VDD, 1.39% on VSS, within the top's 2%) and levels. Two checks fail. The clock slew at
+TT reaches 62.8 ps against 60 ps at three queue registers of the carried-row store, behind a clock
+gate that drives its eight registers itself since the tree stage takes out a small gated net's
+root buffer. DRC finds one M3 corner-to-corner spacing marker at the lane column's west edge
+beside lane 2, which the router does not report. Both stand in `signoff/pending` with their
+cause, and no other row is left there.
 
-The layout of the new RTL missed setup where the fourth pass had met it: after the routed ECO the
-flow reads -22.6 ps at SS, on the carried-row store's queue clock gates and fill register and
-on scan_en into a normalizer clock gate. The store's control stands where it stood on the fourth
-pass, and why its paths got slower with the normalizer's 2,000 new cells is not yet traced. The own checks over both levels (`make
-checks-dnr3`) pass for scan, SLVT share (11.4%), the tile's cells, the four-state reset and the
-floorplan, and miss on flat timing (-19.6 ps setup at SS, -7.1 ps hold at FF from the output data
-flops to their pins) and on the clock tree: the latest sinks stand at 397.2 ps on core_clk and
-381.4 ps on cfg_clk against 380 ps, with 68.9 ps of skew against 60. A tree stage that shortens
-the late branches met the insertion on this RTL (375.8 ps, skew 49.8 ps) but cost 42 ps of setup,
-so it was not kept. Each miss stands in `signoff/pending` with its cause.
+The own checks over both levels (`make checks-dnr3`) pass: flat timing (setup +11.1 ps at SS,
+hold +5.2 ps at FF), the clock tree at every sink of both levels (323.0 to 371.0 ps at SS, 48.1 ps
+of skew, within 380 ps and 60 ps at SS, TT and FF in both modes), the scan shift through all 16
+chains, each level's drop against its share, the SLVT share (13.0%), the tile's cells, the
+four-state reset and the floorplan and scan checks. The two M8 markers of the fifth pass are gone:
+the grid now draws straps of its own over the clock island, and the router reports no marker.
 
 The RTL is not frozen, and the lane's port budgets are still the starting 60% of the period
 outside the lane, not yet derived from the top's placed arrivals.
@@ -163,10 +165,16 @@ model's whole-stripe bound, and a store agreement one cycle late would pass
 write stage count and the combine's head room), while survivors 24 and 30, which the path changes
 brought, are caught by new bench cases; control mutant 106 (the odd-row packer's clear at stripe
 start, inverted) survives, since at three lanes each batch completes exactly one parked word and
-the packer never holds part of a word across a gap (argued, not proved); the fifth pass's draw
-leaves general mutant 16 (the dividers' next_tag a stage off) and control mutants 90 (a fetch
-reader's enable) and 108 (a drain packer's write on every sample) without a test that catches
-them; no bench case stops the sink at row H-7 of a stripe up to 96 wide, where the FIFO's held
+the packer never holds part of a word across a gap (argued, not proved); general mutant 16 (the
+dividers' next_tag a stage off) and control mutant 108 (a drain packer's write on every sample)
+change no output, since the staging row is empty whenever the two tags differ and an odd row's
+word is always whole before the readout asks for it (argued, with probes on every bench run and
+960 random stripes); control mutant 90 (a fetch reader's enable) can only delay a readout by a
+cycle, and the bench has no reference for each beat's cycle, so it cannot catch that (no changed
+cycle was seen on 900 random stripes); control mutant 93 (lane 0's inverse transpose index)
+survives because the lanes' valid and first flags, since the lane combine times its rows from its
+own fill requests, are read only by the combine's assertions, which the mutant check does not
+carry; no bench case stops the sink at row H-7 of a stripe up to 96 wide, where the FIFO's held
 slots wait for the gearbox (design review, row 37); the bursty sink's stripe
 is judged against an ideal block with 2% allowed, and at seeds 2 and 7 run alone it stays above
 the bound at the sink's average rate, which the bench no longer judges for that sink; and at four
@@ -176,19 +184,20 @@ known.
 | Target | Limit | dnr3 | Run |
 |---|---|---|---|
 | Synthesized cells, lane | about 23,000 | 24,149 (5,017 flops) | `make synth LEVEL=dnr_lane`, `runs/lane_register_check.rst` |
-| Synthesized cells, top's own | about 70,000 | 70,783 at trial synthesis, 74,429 on the fifth pass | `runs/dnr3_trial_floorplan.rst`, top's whole sign-off, fifth pass |
+| Synthesized cells, top's own | about 70,000 | 70,783 at trial synthesis, 74,271 on the sixth pass | `runs/dnr3_trial_floorplan.rst`, top's whole sign-off, sixth pass |
 | Outlines at 62% starting utilization | 1.5:1 die | lane 183.600 x 38.88 um, top 320.22 x 214.92 um (62.06%) | `runs/dnr3_trial_floorplan.rst`, `runs/dnr3_fifth_pass.rst` |
-| Lane setup at SS, hold | >= 0 | +41.6 / +11.3 ps | lane's whole sign-off, fifth pass (923179c) |
-| Top setup at SS / TT / FF | >= 0 | -19.3 ps at SS (a miss), +155.2 / +208.9 ps at TT / FF | top's whole sign-off, fifth pass (abb109f) |
-| Top hold at SS / TT / FF | >= 0 | +27.6 / +17.3 / +9.0 ps | same |
-| Flat setup / hold across both levels | >= 0 | -19.6 / +27.6 ps at SS, +122.0 / -7.1 ps at FF (misses) | own flat timing, fifth pass |
-| Insertion and skew over every sink of both levels | <= 380 ps, <= 60 ps | 328.3 to 397.2 ps and 68.9 ps at SS (misses) | own clock check, fifth pass |
-| Static drop, top / lane | <= 2.0% / 1.0% | 1.17% on VDD and 1.63% on VSS / 0.43% | top's and lane's whole sign-off, fifth pass |
-| SLVT share over both levels | <= 25% | 11.4% | own check, fifth pass |
-| Scan chains | 16 | 15 core_clk of 2,616 or 2,617 flops, each opening with a lane segment, cfg_clk 1,153; shift passes | own scan and floorplan checks, fifth pass |
-| Throughput, samples a kcycle, stalls, window latency | >= 99%, >= 1,485, 0, <= 44 | 100.71%, 1,510.6, 0, 44 | bench `test=workload`, 9feb857 to d418c52 |
+| Lane setup at SS, hold | >= 0 | +41.6 / +11.3 ps | lane's whole sign-off, sixth pass (d235a26) |
+| Top setup at SS / TT / FF | >= 0 | +17.8 / +106.0 / +145.9 ps | top's whole sign-off, sixth pass (d235a26) |
+| Top hold at SS / TT / FF | >= 0 | +28.8 / +16.3 / +8.5 ps | same |
+| Flat setup / hold across both levels | >= 0 | +11.1 / +28.7 ps at SS, +142.0 / +5.2 ps at FF | own flat timing, sixth pass |
+| Insertion and skew over every sink of both levels | <= 380 ps, <= 60 ps | 323.0 to 371.0 ps and 48.1 ps at SS | own clock check, sixth pass |
+| Clock slew at registers | <= 60 ps at TT | 62.8 ps at three store registers (a miss) | top's whole sign-off, sixth pass |
+| Static drop, top / lane | <= 2.0% / 1.0% | 1.17% on VDD and 1.39% on VSS / 0.43% | top's and lane's whole sign-off, sixth pass |
+| SLVT share over both levels | <= 25% | 13.0% | own check, sixth pass |
+| Scan chains | 16 | 15 core_clk of 2,616 or 2,617 flops, each opening with a lane segment, cfg_clk 1,153; shift passes | own scan and floorplan checks, sixth pass |
+| Throughput, samples a kcycle, stalls, window latency | >= 99%, >= 1,485, 0, <= 44 | 100.71%, 1,510.6, 0, 44 | bench `test=workload` in the top's whole sign-off, sixth pass (RTL of 6b3acf3) |
 | 768 x 40 behind a sink ready 1 in 5 / 1 in 6 / in bursts | the sink's rate +5%; bursts: ideal block +2% | 21,827 / 24,678 / 24,516 cycles against 22,504 / 25,392 / 24,635 | bench `test=backpressure,sink_rate`, same |
-| Mutants, general / control | >= 85% / >= 70% | 27 of 30 / 17 of 20 | top's whole sign-off, fifth pass |
+| Mutants, general / control | >= 85% / >= 70% | 27 of 30 / 16 of 20 | top's whole sign-off, sixth pass |
 | Coverage, lines / branches | >= 90% | 99.85% / 99.77% | same |
 
 ## Release
@@ -231,7 +240,7 @@ verdict of `SIGNOFF PASS` from `signoff` signs the block off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: `make ci`, which compares the lock and runs side by side release 1.2's own continuous integration from its release commit (its bench, mutants and coverage, its flow through detailed routing with the ECO's bench, early sign-off, floorplan and scan check and equivalence), the derivative's bench with mutants and coverage, and the derivative's flow at full size through detailed routing at both levels, each with its early sign-off on the placed DEF, its floorplan and scan check and the equivalence of its last netlist with the RTL |
+| `bash .ci/run` | The test command: `make ci`, which compares the lock and runs side by side release 1.2's own continuous integration from its release commit (its bench, mutants and coverage, its flow through detailed routing with the ECO's bench, early sign-off, floorplan and scan check and equivalence), the derivative's bench with mutants and coverage, and the derivative's flow at full size through detailed routing at both levels, at the eight threads of the signed builds, each with its early sign-off on the placed DEF, its floorplan and scan check and the equivalence of its last netlist with the RTL |
 | `make release-1.2` | Release 1.2 rebuilt from its release commit (765e2b4) in `build/release-1.2`: synthesis, release 1.1's layout, ECO 1, fill, GDS, the hand-off views and the equivalence of the routed netlist, each by that commit's own Makefile |
 | `make signoff` | Release 1.2, the released design, from a clean checkout: everything above, then `signoff run` on `dnr_eco1` (1.41 GHz) and `dnr_eco1_1500` (1.5 GHz) with the project's own checks of both grades (scan shift, clock insertion and skew, SLVT share, register file cells, four-state reset, floorplan and scan), and `signoff lock` at the project's root. It fails if any of them fails. `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs, and a record run's rows come back to `runs/signoff.csv` |
 | `make signoff-release-1.2`, `make signoff-release-1.2-1500` | One grade of release 1.2 alone |
