@@ -185,4 +185,5 @@ Not run
 
 A layout with the slew mended, and with it the rows that ``signoff/pending`` now holds. The DRC
 deck drew 146 of the die's 726 windows, so the rest of the die is not checked by sign-off's deck;
-the router reports no marker anywhere. The lane's port budgets are still the starting ones.
+the router reports no marker anywhere. The DRC check alone with ``--seed 2`` on the same layout,
+which draws another 146 windows, passed with no judged marker (1035 s). The lane's port budgets are still the starting ones.
